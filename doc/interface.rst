@@ -1,0 +1,836 @@
+Paisley-MVR interface specification
+===================================
+
+Paisley-MVR resolves the motion of HEVC and AVC prediction units (PUs). It
+takes parsed PU syntax from the entropy decoders, one 64-bit word stream per
+engine, and delivers the final motion of every PU as a 128-bit record toward
+the record writer. Collocated motion is read over an AXI4 read port, and
+control and status registers are reached over a register ring on its own
+clock. The block holds ``NUM_ENGINES`` engines, N for short. This
+implementation has two, engine 0 and engine 1, a count set from the first
+synthesis. Engines N/2 and up sit on the switchable supply VDD_SW and are
+called the upper engines, so engine 1 is the upper engine here.
+
+This document states what is seen at the ports and in the registers. The
+standards are cited as "H.265" (ITU-T H.265, High efficiency video coding)
+and "H.264" (ITU-T H.264, Advanced video coding) with their clause numbers.
+
+Ports
+-----
+
+All ports except the clocks, resets, ``pwr_sw_off_req`` and the scan ports
+are synchronous and registered at the block boundary. No path runs from an input port to an
+output port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.2 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 200 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``syn_valid``
+     - in
+     - N
+     - clk
+     - syntax word valid, one bit per engine
+   * - ``syn_ready``
+     - out
+     - N
+     - clk
+     - syntax word accepted
+   * - ``syn_data``
+     - in
+     - 64 N
+     - clk
+     - syntax words, engine k on bits 64k+63 to 64k
+   * - ``rec_valid``, ``rec_ready``, ``rec_data``
+     - out, in, out
+     - 1, 1, 128
+     - clk
+     - output records
+   * - ``axi_ar*``
+     - out (``arready`` in)
+     -
+     - clk
+     - AXI4 read address channel: ``arvalid``, ``arready``, ``araddr[39:0]``,
+       ``arid[3:0]``, ``arlen[7:0]``, ``arsize[2:0]``, ``arburst[1:0]``,
+       ``arcache[3:0]``, ``arprot[2:0]``
+   * - ``axi_r*``
+     - in (``rready`` out)
+     -
+     - clk
+     - AXI4 read data channel: ``rvalid``, ``rready``, ``rdata[127:0]``,
+       ``rid[3:0]``, ``rresp[1:0]``, ``rlast``
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 32
+     - ring_clk
+     - register ring input
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 32
+     - ring_clk
+     - register ring output
+   * - ``pwr_sw_off_req``
+     - in
+     - 1
+     - async
+     - request to turn VDD_SW off (four-phase handshake)
+   * - ``pwr_sw_off_ack``
+     - out
+     - 1
+     - clk
+     - acknowledge
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - shift clock
+     - scan chains, inserted in the layout
+
+A valid/ready transfer takes place on a rising ``clk`` edge where both are
+high. Once raised, an output valid stays high with its data unchanged until
+the transfer or a reset. The block never waits for ``ready`` before raising
+``valid``.
+
+Syntax stream
+-------------
+
+Each engine reads its own stream of 64-bit words. Bits 63 to 61 give the
+word type. Fields marked reserved must be zero and are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Word
+     - Meaning
+   * - 0
+     - INTRA
+     - an intra-coded area
+   * - 1
+     - PIC
+     - start of a picture
+   * - 2
+     - SLICE
+     - slice parameters
+   * - 3
+     - SCALE
+     - one entry of the reference scale table
+   * - 4
+     - CTU
+     - start of a coding tree unit (macroblock for AVC)
+   * - 5
+     - PU
+     - a prediction unit
+   * - 6
+     - PU2
+     - list 1 fields of a bi-predictive AMVP PU
+   * - 7
+     - END
+     - end of picture
+
+PIC
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Range and use
+   * - 60
+     - ``codec``
+     - 0 HEVC, 1 AVC
+   * - 59:58
+     - ``ctu_size``
+     - 0 for 16, 1 for 32, 2 for 64 luma samples; AVC must use 0
+   * - 57:46
+     - ``width_m1``
+     - picture width in luma samples less one; the width is a multiple of 8
+       from 16 to 4096
+   * - 45:34
+     - ``height_m1``
+     - picture height less one; a multiple of 8 from 16 to 4096
+   * - 33:6
+     - ``col_base``
+     - bits 39 to 12 of the collocated motion buffer's byte address
+   * - 5
+     - ``row_mode``
+     - 0 stream mode, 1 row mode
+   * - 4
+     - ``row_half``
+     - in row mode: 0 for all N engines, 1 for the lower N/2 engines (with
+       N = 2 this must be 0, and engine 0 decodes whole pictures in stream
+       mode while VDD_SW is off)
+   * - 3:0
+     - reserved
+     -
+
+SLICE
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Range and use
+   * - 60:59
+     - ``slice_type``
+     - 0 B, 1 P, 2 I (the HEVC values, also for AVC slices)
+   * - 58:55
+     - ``num_ref_l0_m1``
+     - active references in list 0 less one
+   * - 54:51
+     - ``num_ref_l1_m1``
+     - active references in list 1 less one
+   * - 50:48
+     - ``max_merge_m1``
+     - MaxNumMergeCand less one, 0 to 4
+   * - 47:45
+     - ``par_mrg_m2``
+     - Log2ParMrgLevel less two, 0 to 4
+   * - 44
+     - ``tmvp``
+     - slice_temporal_mvp_enabled_flag
+   * - 43
+     - ``col_from_l0``
+     - collocated_from_l0_flag
+   * - 42
+     - ``mvd_l1_zero``
+     - mvd_l1_zero_flag
+   * - 41
+     - ``no_backward``
+     - NoBackwardPredFlag of H.265 clause 8.5.3.2.9
+   * - 40
+     - ``avc_direct_spatial``
+     - AVC direct_spatial_mv_pred_flag; must be 1 in AVC B slices
+   * - 39
+     - ``avc_field``
+     - AVC field_pic_flag or MbaffFrameFlag; must be 0
+   * - 38:0
+     - reserved
+     -
+
+SCALE
+~~~~~
+
+One word for each active reference of each list, sent after the SLICE word
+that it belongs to and before the first CTU that uses it. The table holds 16
+entries per list and keeps its contents until overwritten.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Range and use
+   * - 60
+     - ``list``
+     - 0 or 1
+   * - 59:56
+     - ``ref_idx``
+     - 0 to 15
+   * - 55:48
+     - ``tb``
+     - Clip3(-128, 127, DiffPicOrderCnt(currPic, refPic)), signed
+   * - 47:32
+     - ``tx``
+     - (16384 + (Abs(tb) >> 1)) / tb, signed; 0 where tb is 0
+   * - 31
+     - ``long_term``
+     - the reference is a long-term picture
+   * - 30:27
+     - ``pic_id``
+     - decoded picture buffer index of the reference picture
+   * - 26:0
+     - reserved
+     -
+
+Two references are the same picture exactly when their ``pic_id`` values
+are equal. Every comparison of reference pictures in H.265 (AMVP spatial
+candidates, combined bi-predictive merge candidates) uses ``pic_id``. ``tb``
+and ``tx`` are used for scaling only.
+
+CTU
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Range and use
+   * - 60:53
+     - ``ctu_x``
+     - CTU column, in CTUs
+   * - 52:45
+     - ``ctu_y``
+     - CTU row, in CTUs
+   * - 44
+     - ``avail_left``
+     - the left CTU is in the same slice and tile
+   * - 43
+     - ``avail_above``
+     - the above CTU is in the same slice and tile
+   * - 42
+     - ``avail_above_right``
+     - the above-right CTU is in the same slice and tile
+   * - 41
+     - ``avail_above_left``
+     - the above-left CTU is in the same slice and tile
+   * - 40:0
+     - reserved
+     -
+
+CTUs of a picture arrive in raster order within the rows that the engine
+owns. An engine may predict the next CTU and load its neighbors early (see
+Neighbor storage). A CTU that differs from the prediction (tile columns, for example) is still
+decoded correctly but may cost stall cycles.
+
+PU and INTRA
+~~~~~~~~~~~~
+
+PU and INTRA words share their geometry fields. Positions and sizes count in
+4x4 blocks inside the current CTU.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Range and use
+   * - 60
+     - ``ctu_end``
+     - last PU or INTRA word of the CTU
+   * - 59:56
+     - ``x4``
+     - horizontal position in the CTU, in 4-sample units
+   * - 55:52
+     - ``y4``
+     - vertical position in the CTU
+   * - 51:48
+     - ``w4_m1``
+     - width in 4-sample units less one
+   * - 47:44
+     - ``h4_m1``
+     - height in 4-sample units less one
+   * - 43:42
+     - ``cu_size``
+     - coding unit size: 0 for 8, 1 for 16, 2 for 32, 3 for 64 (AVC: 1, the
+       macroblock)
+   * - 41:40
+     - ``part_idx``
+     - partition index of the PU in its CU (0 to 3); 0 marks the CU's first
+       PU
+   * - 39
+     - ``merge``
+     - HEVC merge or skip; AVC P_Skip in a P slice, direct in a B slice
+   * - 38:37
+     - ``inter_pred_idc``
+     - AMVP only: 0 PRED_L0, 1 PRED_L1, 2 PRED_BI
+   * - 36
+     - ``mvp_flag``
+     - AMVP: mvp flag of list X, where X is 1 for PRED_L1 and 0 otherwise
+   * - 35:32
+     - ``ref_idx`` / ``merge_idx``
+     - AMVP: reference index of list X; merge: merge_idx in bits 34 to 32
+   * - 31:16
+     - ``mvd_x``
+     - AMVP: horizontal MVD of list X, signed
+   * - 15:0
+     - ``mvd_y``
+     - AMVP: vertical MVD of list X, signed
+
+For INTRA, bits 43 to 0 other than ``cu_size`` are reserved. The CU's
+position is the PU's position rounded down to a multiple of the CU size.
+Every 4x4 block of every CTU inside the picture must be covered by exactly
+one PU or INTRA word. An INTRA word writes unavailable motion (both
+prediction flags 0) into the neighbor stores over its area and produces no
+record.
+
+PU2
+~~~
+
+Follows a PU whose ``merge`` is 0 and ``inter_pred_idc`` is PRED_BI, and no
+other word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Range and use
+   * - 60:57
+     - ``ref_idx_l1``
+     - reference index of list 1
+   * - 56
+     - ``mvp_l1_flag``
+     - mvp flag of list 1
+   * - 55:32
+     - reserved
+     -
+   * - 31:16
+     - ``mvd_x_l1``
+     - horizontal MVD of list 1 (taken as 0 when the slice's
+       ``mvd_l1_zero`` is set)
+   * - 15:0
+     - ``mvd_y_l1``
+     - vertical MVD of list 1
+
+END
+~~~
+
+Bits 60 to 0 are reserved. END closes the picture. The engine emits an end
+record after the records of all PUs before it.
+
+Motion resolution
+-----------------
+
+Motion of a 4x4 block is two prediction flags, two reference indices and two
+vectors of two signed 16-bit components. Fields of a list whose prediction
+flag is 0 are zero, in the stores and in records.
+
+HEVC
+~~~~
+
+Merge PUs follow H.265 clauses 8.5.3.2.2 to 8.5.3.2.5 (spatial candidates
+A1, B1, B0, A0, B2 with their pruning, the temporal candidate with reference
+index 0, combined bi-predictive candidates in B slices, zero candidates) and
+the 8x4 and 4x8 restriction of clause 8.5.3.2.2 (a bi-predictive result of a
+PU with width plus height equal to 12 keeps list 0 only). The parallel merge
+level and the shared merge list of an 8x8 CU with Log2ParMrgLevel above 2
+apply as in the standard. AMVP PUs follow clauses 8.5.3.2.6 to 8.5.3.2.8,
+including spatial scaling. The temporal candidate follows clauses 8.5.3.2.8
+and 8.5.3.2.9: bottom-right block first (inside the picture and in the same
+CTU row), else the centre block, each rounded to the 16x16 grid, and for each
+list separately. The resolved vector is (mvp + mvd) modulo 2^16, read as a
+signed 16-bit value.
+
+The following replace the standard's inputs:
+
+- Reference pictures are compared by ``pic_id``; long-term status comes from
+  the SCALE entry or, for the collocated block, from the record.
+- ``tb`` of a target reference and ``tx`` of a neighbor's reference come from
+  the SCALE table. For the collocated block, ``td`` is the record's distance
+  and its reciprocal is formed by the fetch unit with the same formula as
+  ``tx``.
+- A spatial AMVP candidate whose reference is the target picture itself
+  (equal ``pic_id``) is never scaled, also when the second pass over B0, B1
+  and B2 finds it. This follows the reference decoder, where the scaling of
+  equal distances is skipped.
+- A neighbor position is available when it lies inside the picture, in the
+  current CTU or in the left, above, above-right or above-left CTU whose CTU
+  word flag is set, is already decoded and is not intra. Inside the current
+  CTU, a position in the current CU is decoded unless it lies in the NxN
+  partition still to come (H.265 clause 6.4.2), and a position outside the
+  CU is decoded when its z-order index of 4x4 blocks is below the CU's.
+
+AVC
+~~~
+
+AMVP PUs take the median prediction of H.264 clause 8.4.1.3 with the
+directional rules for 16x8 and 8x16 partitions. ``merge`` selects P_Skip in
+a P slice (clause 8.4.1.1) and spatial direct prediction in a B slice
+(clause 8.4.1.2.2, with direct_8x8_inference). A B_Skip or B_Direct_16x16
+macroblock arrives as four 8x8 PUs with ``merge`` set and ``part_idx`` 0, 1,
+2, 3. Spatial direct uses the macroblock's neighbors A, B, C (D where C is
+unavailable) as captured at the macroblock's first PU, and the colZeroFlag
+bit of the collocated record for the PU's 8x8 quadrant. Inside the current
+macroblock a position is decoded when its z-order index of 4x4 blocks is
+below the PU's. An intra neighbor is available with reference index -1.
+
+Pipeline and throughput
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An engine accepts a PU or INTRA word from its syntax buffer at most once in
+9 clk cycles, and a PU sees the motion of every earlier PU of the same
+engine. CTU, PU2 and END words are taken while a PU is in the pipeline and
+cost no cycle. PIC, SLICE and SCALE words wait until the pipeline is empty
+and then take one cycle each. With back-to-back PUs the engine resolves one
+PU every 9 cycles, so each engine gives 133 million PUs per second at
+1.2 GHz (267 million for two engines, 533 million for four). The figure assumes collocated data and record space are ready, which
+holds for the sustained workload (every engine on back-to-back 8x4 PUs of
+HEVC B slices with temporal scaling).
+
+Neighbor storage
+----------------
+
+Each engine keeps the bottom line of the CTU row above in its above-row
+SRAMs, one entry for each 16 luma samples of width. While a CTU runs, the
+entries of the next predicted CTU (its columns and the first entry to the
+right) are loaded into the second bank of the top row store. The bottom line
+of a CTU is written back as soon as its last PU (``ctu_end``) is resolved.
+
+- Stream mode. The write-back goes to the engine's own SRAMs. A load of an
+  entry with a write-back pending waits for the write.
+- Row mode. Engine k takes the rows r with r modulo M equal to k, where M is
+  N or N/2 (``row_half``). The bottom line of row r goes to engine
+  (k + 1) modulo M over the hand-over link and is written into that engine's
+  above-row SRAMs. Engine k starts CTU (r, c) only once CTU (r - 1, c + 1),
+  or the last CTU of row r - 1, has been handed over. Row 0 has no row above.
+- Entry order. Every above-row entry has a full bit, cleared by the engine's
+  reset. A write-back or hand-over write of an entry waits until the entry is
+  empty and sets its full bit. A load of an entry waits until it is full. The
+  load by the CTU that owns the entry's column empties it, and the load of
+  the same entry as an above-right entry leaves it full. A row writes its
+  line only when a row below it exists in the picture, and row 0 loads
+  nothing. Loads of entries right of the picture edge are skipped. Reads and
+writes of one entry therefore alternate, in the order of
+  the rows and across pictures too, and the start rule of row mode follows
+  from the loads. A picture dropped early (an unsupported PIC or SLICE, or a
+  PIC inside a picture) can leave entries full. In stream mode a PIC word
+  empties every entry. In row mode only a reset of the engines recovers.
+
+Collocated fetch
+----------------
+
+The collocated motion of a picture is one 128-bit record per 16x16 block, at
+byte address ``col_base * 4096 + by * 4096 + bx * 16`` for block column bx
+and block row by. The record is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0, 31:16
+     - list 0 vector, x and y
+   * - 47:32, 63:48
+     - list 1 vector, x and y
+   * - 71:64
+     - ``dist0``: Clip3(-128, 127, DiffPicOrderCnt(colPic, list 0 reference)), signed
+   * - 79:72
+     - ``dist1``: the same for list 1
+   * - 80, 81
+     - long-term flags of the list 0 and list 1 references
+   * - 82, 83
+     - prediction flags of list 0 and list 1 (both 0: intra)
+   * - 87:84
+     - AVC colZeroFlag of the 8x8 quadrants, bit 84 top-left, 85 top-right,
+       86 bottom-left, 87 bottom-right
+   * - 127:88
+     - reserved
+
+Each engine fetches the blocks of the CTUs ahead of it in its row, one burst
+per block row of a CTU, into its collocated window (4 block rows by 64 block
+columns, a ring over the CTU row). A CTU starts only when the blocks of its
+own columns and of the first block column to its right are in the window. A
+window slot is refilled only after every CTU that reads it has ended.
+
+AXI4 requests use ``arid`` = engine number, ``arlen`` = CTU size / 16 - 1,
+``arsize`` = 4, ``arburst`` = INCR, ``arcache`` = 0, ``arprot`` = 0. The fetch
+unit serves the engines round-robin, one request per transfer. Responses of
+one ID return in request order, and beats of different IDs may interleave.
+A beat with ``rresp`` other than OKAY marks its block unavailable for the
+temporal candidate and colZeroFlag, and sets FETCH_ERROR and the engine's
+ERROR bit 3. The AXI slave must be reset with ``rst_n``.
+
+Output records
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 127
+     - 1 for an end record, 0 for a PU record
+   * - 126:124
+     - engine number
+   * - 123:116, 115:108
+     - ``ctu_x``, ``ctu_y``
+   * - 107:104, 103:100
+     - ``x4``, ``y4``
+   * - 99:96, 95:92
+     - ``w4_m1``, ``h4_m1``
+   * - 91, 90
+     - prediction flags of list 0 and list 1
+   * - 89:86, 85:82
+     - reference indices of list 0 and list 1
+   * - 81:80
+     - reserved, 0
+   * - 79:64
+     - serial number: records of this engine since its reset, modulo 2^16,
+       starting at 0
+   * - 63:48, 47:32
+     - list 0 vector, x and y
+   * - 31:16, 15:0
+     - list 1 vector, x and y
+
+An end record has bit 127 set, the engine number and serial number, and
+zeros elsewhere. Records of one engine leave in the order of its PU words.
+The order between engines is free. The two record buffers (lower and upper
+engines) each hold 128 records and drain round-robin.
+
+Register ring
+-------------
+
+The ring passes 32-bit flits, one per ``ring_clk`` cycle with
+``ring_in_valid`` high. A packet is two flits in consecutive cycles, a
+header and a data flit. The ring runs through the block node (node 0) and
+the engine nodes (node k + 1 for engine k), in that order, from
+``ring_in`` to ``ring_out``. Each node delays every flit by one cycle, and a
+flit takes N + 4 ``ring_clk`` cycles from ``ring_in`` to ``ring_out`` (input
+register, framing stage, N + 1 nodes, output register). A valid flit after an
+idle cycle or after a complete packet is a header. A node
+passes packets that are not addressed to it unchanged, and replaces a request
+addressed to it by its response in the same two slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - 31
+     - 0 request, 1 response
+   * - 30
+     - 1 write, 0 read
+   * - 29
+     - response: error
+   * - 28
+     - response: retry (the access is not finished)
+   * - 27:24
+     - node
+   * - 23
+     - response: busy (another access holds the node)
+   * - 22:8
+     - reserved
+   * - 7:0
+     - register address
+
+Registers in the ring domain answer at once. Core-side registers are reached
+by a four-phase handshake with two-flop synchronizers. The first request
+starts the access and is answered with retry set. The master repeats the
+same request (the same header and, for a write, the same data), and the
+first repeat after the access has finished gets the result with retry clear.
+A different request while an access is open or unclaimed is answered with
+retry and busy set and is not started. A read of an address that the node
+does not have returns error set and data 0. A write to it is ignored with
+error set. A response keeps the request's node, write bit and address. Its
+data flit carries the read data, the write data of a write, and 0 when retry,
+busy or error is set. Writes to read-only registers are ignored without an
+error. After a core reset the block waits 8 clk cycles before it serves core-side
+accesses again.
+
+Once power control has seen the off request, every request to an upper
+engine's node is answered at once with error set, and an open access to it
+ends with error set. This lasts until the On sequence drops the acknowledge.
+After the wake-up the registers hold their reset values.
+
+Block node registers
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Reset
+     - Contents
+   * - 0x00
+     - ID
+     - RO
+     - ring
+     - 0x4D565231
+     - block identifier
+   * - 0x01
+     - SCRATCH
+     - RW
+     - ring
+     - 0
+     - free for software
+   * - 0x02
+     - POWER
+     - RO
+     - core
+     -
+     - bit 0 isolation on, 1 switchable reset asserted, 2 switchable clock
+       running, 3 synchronized off request, 4 ``pwr_sw_off_ack``
+   * - 0x03
+     - FETCH_ERROR
+     - W1C
+     - core
+     - 0
+     - bit 0 error response seen (W1C), bits 7:4 ``rid`` of the last one
+       (read only)
+
+Engine node registers
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - STATUS
+     - RO
+     - 0x1
+     - bit 0 idle, 1 inside a picture, 2 row mode, 3 waiting for a hand-over
+   * - 0x01
+     - ERROR
+     - W1C
+     - 0
+     - bit 0 discarded word, 1 malformed word, 2 unsupported feature, 3
+       collocated error response
+   * - 0x02
+     - DISCARDS
+     - RO
+     - 0
+     - discarded words, 16 bits, saturating
+   * - 0x03
+     - PU_COUNT
+     - RW
+     - 0
+     - PU records emitted, 32 bits, wrapping; a write loads the value
+
+A W1C bit that the hardware sets in the cycle of a write of one stays set. A
+write of PU_COUNT in the cycle of an increment loads the written value, and
+the increment is lost.
+
+Error outcomes
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - any word other than PIC after a reset of the engine or after END
+     - discarded; DISCARDS counts it and ERROR bit 0 is set
+   * - PIC with AVC and ``ctu_size`` not 0, ``ctu_size`` 3, or a width or
+       height outside its range
+     - ERROR bit 2; the engine discards words until the next PIC
+   * - SLICE with ``avc_field`` set, or an AVC B slice with
+       ``avc_direct_spatial`` clear
+     - ERROR bit 2; the engine discards words until the next PIC
+   * - PU or INTRA before the picture's first CTU, a PU outside the CTU or
+       the picture, ``inter_pred_idc`` 3, PRED_L1 or PRED_BI in a P slice,
+       ``ref_idx`` beyond the active count, ``merge_idx`` not below
+       MaxNumMergeCand, any PU in an I slice
+     - ERROR bit 1; the area is written as intra and no record is emitted
+   * - a PRED_BI AMVP PU not followed by PU2
+     - ERROR bit 1; the PU is treated as malformed and the next word is
+       processed as usual
+   * - PU2 anywhere else
+     - ERROR bit 1; the word is discarded
+   * - PIC inside a picture (no END since the last PIC)
+     - ERROR bit 1; the open picture is dropped without an end record and
+       the new picture starts
+   * - an AXI error response
+     - see Collocated fetch
+
+Power control
+-------------
+
+The chip's power controller uses a four-phase handshake on
+``pwr_sw_off_req`` and ``pwr_sw_off_ack``. It raises the request only once
+the upper engines' streams have ended with END.
+
+1. Off. After the synchronized request, the upper engines' syntax buffers
+   stop accepting and delivering words. Words they already hold are kept and
+   delivered after the wake-up, where the engines discard all but a PIC. Power control waits until the upper
+   engines are idle, their records are in the record buffer, no AXI read of
+   theirs is open, no ring access to them is open and no hand-over to them is
+   pending. It then turns isolation on, asserts the switchable domain's
+   reset, stops its clock and raises the acknowledge, one step per cycle.
+2. On. The controller restores the rail and drops the request. Power control
+   runs the switchable clock, holds the domain's reset for 16 cycles,
+   releases it, releases isolation and drops the acknowledge, one step per
+   cycle. The upper engines then discard words until a PIC word.
+
+While isolation is on, every signal leaving the switchable domain is forced
+to 0. An upper engine's records, fetch requests, register data and
+hand-over writes are then absent.
+
+After ``rst_n``, power control starts with isolation on, the switchable
+reset asserted, its clock stopped and the acknowledge low. Three cycles
+after its internal reset ends (about six cycles after ``rst_n`` rises) it
+reads the synchronized request. If it is high, the
+acknowledge rises without waiting for the engines, since the rail is off.
+If it is low, the On sequence runs. The chip must not change the rail while
+``rst_n`` is low, and must ignore the acknowledge from ``rst_n`` falling until
+8 cycles after it rises. A PIC word in row mode over all N engines must not
+be sent while VDD_SW is off, because its hand-over to an upper engine would
+wait until the wake-up.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - every register of the clk domain, power control included (so the
+       switchable domain is reset too)
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - every register of the ring domain
+   * - switchable reset
+     - 16 ``clk`` cycles, from power control
+     - the upper engines
+
+Both resets are synchronized inside the block and can be asserted in any
+order. The output valid and ready registers of a port are cleared one cycle
+before the logic behind the port enters reset, and are released one cycle
+after it leaves reset, so no port accepts or offers a transfer while its
+logic is in reset. ``syn_ready``, ``rec_valid``, ``axi_arvalid`` and
+``axi_rready`` fall by the fourth rising ``clk`` edge after ``rst_n`` falls
+(the third after the first edge that samples it low).
+``ring_out_valid`` falls by the fourth rising ``ring_clk`` edge after
+``ring_rst_n`` falls. The AXI slave and the record writer are reset with
+``rst_n``.
+
+- ``rst_n`` alone. The ring keeps running. A core-side access that is open
+  when ``rst_n`` falls is carried out after the reset ends, so its result
+  reflects the reset values. Accesses during the reset are answered with
+  retry.
+- ``ring_rst_n`` alone. The core keeps decoding. Flits in flight are lost.
+  An open core-side access is abandoned: the core side sees the request fall
+  and returns to idle, and a write that had reached it stays done.
+
+Scan
+----
+
+``scan_en`` high selects shift on every chain. It also holds the clamps open
+and enables every clock gate, so a shifted isolation or clock-enable bit
+never blocks a chain. Each of the 16 chains lies in one power domain and one
+clock domain. The chains are stitched in the layout and are not used in
+functional operation.

@@ -1,0 +1,81 @@
+kind = "block"
+kit = "asap7"
+cells = 156000                 # ceiling at twice the planned 78,000
+
+[limits]
+ir_drop_pct = 2.4              # 3% at 1.25 times the workload's power
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+mode = "func"
+workload = "test=workload"
+macro_mw.fakeram_256x128 = 2.5
+macro_mw.fakeram_256x64 = 2.5
+macro_mw.fakeram7_64x256 = 2.5
+
+# CLOCKS
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "func_sw_off"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func", "func_sw_off"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["clk", "ring_clk"]
+modes = ["scan_shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+# PORTS
+[[timing.port]]
+name = ["syn_*"]
+modes = ["func", "func_sw_off"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = ["rec_*"]
+modes = ["func", "func_sw_off"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func", "func_sw_off"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func", "func_sw_off"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# THROUGHPUT
+[[goal]]
+figure = "bench_cycles_per_pu"
+max = 9.0
+
+[[goal]]
+figure = "bench_mpu_per_s"
+min = 533
