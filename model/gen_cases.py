@@ -1,0 +1,818 @@
+#!/usr/bin/env python3
+import os
+import random
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from mvr_model import (CODEC_AVC, CODEC_HEVC, PRED_BI, PRED_L0, PRED_L1, SLICE_B, SLICE_P,
+                       WORD_CTU, WORD_END, WORD_INTRA, WORD_PIC, WORD_PU, WORD_PU2, WORD_SCALE,
+                       WORD_SLICE, ColRecord, ScaleEntry, SliceParams, reciprocal, run_case)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIR = os.path.join(ROOT, 'tests', 'cases')
+ENGINES = 4
+
+
+# WORD ENCODERS
+def pic_word(codec, ctu_size, width, height, col_base, row_mode=0, row_half=0, ctu_code=None):
+    if ctu_code is None:
+        ctu_code = {16: 0, 32: 1, 64: 2}[ctu_size]
+    return (WORD_PIC << 61 | codec << 60 | ctu_code << 58 | (width - 1) << 46 | (height - 1) << 34
+            | col_base << 6 | row_mode << 5 | row_half << 4)
+
+
+def slice_word(params):
+    return (WORD_SLICE << 61 | params.slice_type << 59 | (params.num_ref[0] - 1) << 55
+            | (params.num_ref[1] - 1) << 51 | (params.max_merge - 1) << 48
+            | (params.log2_par_mrg - 2) << 45 | params.tmvp << 44 | params.col_from_l0 << 43
+            | params.mvd_l1_zero << 42 | params.no_backward << 41
+            | params.avc_direct_spatial << 40 | params.avc_field << 39)
+
+
+def scale_word(lst, ref_idx, entry):
+    return (WORD_SCALE << 61 | lst << 60 | ref_idx << 56 | (entry.tb & 0xFF) << 48
+            | (entry.tx & 0xFFFF) << 32 | entry.long_term << 31 | entry.pic_id << 27)
+
+
+def ctu_word(x, y, flags):
+    left, above, above_right, above_left = flags
+    return (WORD_CTU << 61 | x << 53 | y << 45 | left << 44 | above << 43 | above_right << 42
+            | above_left << 41)
+
+
+def geometry(kind, ctu_end, x4, y4, w4, h4, cu_size, part_idx):
+    cu_code = {8: 0, 16: 1, 32: 2, 64: 3}[cu_size]
+    return (kind << 61 | ctu_end << 60 | x4 << 56 | y4 << 52 | (w4 - 1) << 48 | (h4 - 1) << 44
+            | cu_code << 42 | part_idx << 40)
+
+
+def pu_word(ctu_end, x4, y4, w4, h4, cu_size, part_idx, merge, idc=0, mvp_flag=0, index=0,
+            mvd=(0, 0)):
+    return (geometry(WORD_PU, ctu_end, x4, y4, w4, h4, cu_size, part_idx) | merge << 39 | idc << 37
+            | mvp_flag << 36 | index << 32 | (mvd[0] & 0xFFFF) << 16 | (mvd[1] & 0xFFFF))
+
+
+def pu2_word(ref_idx, mvp_flag, mvd):
+    return WORD_PU2 << 61 | ref_idx << 57 | mvp_flag << 56 | (mvd[0] & 0xFFFF) << 16 | (mvd[1] & 0xFFFF)
+
+
+def intra_word(ctu_end, x4, y4, w4, h4, cu_size):
+    return geometry(WORD_INTRA, ctu_end, x4, y4, w4, h4, cu_size, 0)
+
+
+def end_word():
+    return WORD_END << 61
+
+
+# REFERENCE LISTS
+class SliceSpec:
+    def __init__(self, params, lists):
+        self.params = params
+        self.lists = lists          # ScaleEntry lists of L0 and L1
+
+
+def make_slice(rng, slice_type, num_ref=(2, 2), max_merge=5, log2_par_mrg=2, tmvp=1,
+               long_term=0.0, twin=False, past_only=False, distances=None, mvd_l1_zero=None,
+               codec=CODEC_HEVC, first_long_term=(None, None)):
+    if distances is None:
+        distances = rng.sample([d for d in range(-6, 7) if d and (d > 0 or not past_only)], 6)
+    pic_ids = rng.sample(range(16), len(distances) + 2)
+    pictures = []
+    for index, distance in enumerate(distances):
+        lt = 1 if rng.random() < long_term else 0
+        if lt:
+            distance = rng.choice([9, 12, 17, 30]) if past_only or rng.random() < 0.7 else -11
+        pictures.append(ScaleEntry(distance, reciprocal(distance), lt, pic_ids[index]))
+    if twin:
+        original = pictures[0]
+        pictures.insert(1, ScaleEntry(original.tb, original.tx, original.long_term, pic_ids[-1]))
+    past = sorted((p for p in pictures if p.tb > 0), key=lambda p: p.tb)
+    future = sorted((p for p in pictures if p.tb < 0), key=lambda p: -p.tb)
+    order0 = past + future
+    order1 = future + past
+    if twin:
+        order0 = [pictures[0], pictures[1]] + [p for p in order0 if p not in pictures[:2]]
+        order1 = [pictures[1], pictures[0]] + [p for p in order1 if p not in pictures[:2]]
+    lists = ([order0[i % len(order0)] for i in range(num_ref[0])],
+             [order1[i % len(order1)] for i in range(num_ref[1])] if slice_type == SLICE_B else [])
+    for lst in (0, 1):
+        if first_long_term[lst] is not None and lists[lst]:
+            kind = [p for p in pictures if p.long_term == first_long_term[lst]]
+            if not kind:
+                distance = 13 if first_long_term[lst] else 3
+                kind = [ScaleEntry(distance, reciprocal(distance), first_long_term[lst], pic_ids[-2])]
+            lists[lst][0] = kind[0]
+    used = lists[0] + lists[1]
+    no_backward = int(all(entry.tb >= 0 for entry in used))
+    if mvd_l1_zero is None:
+        mvd_l1_zero = int(slice_type == SLICE_B and rng.random() < 0.25)
+    params = SliceParams(slice_type=slice_type, num_ref=num_ref if slice_type == SLICE_B else (num_ref[0], 1),
+                         max_merge=max_merge, log2_par_mrg=log2_par_mrg, tmvp=tmvp,
+                         col_from_l0=rng.randrange(2) if slice_type == SLICE_B else 1,
+                         mvd_l1_zero=mvd_l1_zero, no_backward=no_backward,
+                         avc_direct_spatial=1, avc_field=0)
+    if codec == CODEC_AVC:
+        params = params._replace(tmvp=0, mvd_l1_zero=0, log2_par_mrg=2)
+    return SliceSpec(params, lists)
+
+
+def slice_words(spec):
+    words = [slice_word(spec.params)]
+    for lst in (0, 1):
+        for ref_idx, entry in enumerate(spec.lists[lst]):
+            words.append(scale_word(lst, ref_idx, entry))
+    return words
+
+
+# COLLOCATED BUFFERS
+class ColStyle:
+    def __init__(self, intra=0.15, long_term=0.1, distances=(-4, -3, 3, 4, 5, -5, 7), big=0.1,
+                 split_row=None, second_distances=None, fixed_mv=None):
+        self.intra = intra
+        self.long_term = long_term
+        self.distances = distances
+        self.big = big
+        self.split_row = split_row
+        self.second_distances = second_distances
+        self.fixed_mv = fixed_mv
+
+
+def random_mv(rng, big=0.1):
+    if rng.random() < big:
+        return (rng.randint(-4000, 4000), rng.randint(-4000, 4000))
+    return (rng.randint(-64, 64), rng.randint(-64, 64))
+
+
+def col_record(rng, style, block_row):
+    col_zero = rng.randrange(16)
+    if rng.random() < style.intra:
+        return ColRecord((0, 0), (0, 0), 0, 0, 0, 0, 0, 0, col_zero)
+    pred0, pred1 = rng.choice([(1, 0), (0, 1), (1, 1), (1, 1)])
+    distances = style.distances
+    if style.split_row is not None and block_row >= style.split_row:
+        distances = style.second_distances
+    if style.fixed_mv is not None:
+        mv0 = mv1 = style.fixed_mv
+        dist0, dist1 = distances[0], distances[1]
+    else:
+        mv0, mv1 = random_mv(rng, style.big), random_mv(rng, style.big)
+        dist0, dist1 = rng.choice(distances), rng.choice(distances)
+    lt0 = 1 if rng.random() < style.long_term else 0
+    lt1 = 1 if rng.random() < style.long_term else 0
+    if not pred0:
+        mv0, dist0, lt0 = (0, 0), 0, 0
+    if not pred1:
+        mv1, dist1, lt1 = (0, 0), 0, 0
+    return ColRecord(mv0, mv1, dist0, dist1, lt0, lt1, pred0, pred1, col_zero)
+
+
+def col_buffer(rng, memory, col_base, width, height, ctu_size, style):
+    columns = min(256, (width + ctu_size - 1) // ctu_size * (ctu_size // 16) + ctu_size // 16)
+    rows = (height + ctu_size - 1) // ctu_size * (ctu_size // 16)
+    for by in range(rows):
+        for bx in range(columns):
+            memory[col_base * 4096 + by * 4096 + bx * 16] = col_record(rng, style, by).encode()
+    return rows
+
+
+class ColAllocator:
+    def __init__(self, first=0x1000):
+        self.next = first
+
+    def take(self, rows):
+        base = self.next
+        self.next += rows + 1
+        return base
+
+
+# PICTURE SYNTAX
+PART_MODES = {
+    '2Nx2N': lambda s: [(0, 0, s, s)],
+    '2NxN': lambda s: [(0, 0, s, s // 2), (0, s // 2, s, s // 2)],
+    'Nx2N': lambda s: [(0, 0, s // 2, s), (s // 2, 0, s // 2, s)],
+    'NxN': lambda s: [(0, 0, s // 2, s // 2), (s // 2, 0, s // 2, s // 2),
+                      (0, s // 2, s // 2, s // 2), (s // 2, s // 2, s // 2, s // 2)],
+    '2NxnU': lambda s: [(0, 0, s, s // 4), (0, s // 4, s, 3 * s // 4)],
+    '2NxnD': lambda s: [(0, 0, s, 3 * s // 4), (0, 3 * s // 4, s, s // 4)],
+    'nLx2N': lambda s: [(0, 0, s // 4, s), (s // 4, 0, 3 * s // 4, s)],
+    'nRx2N': lambda s: [(0, 0, 3 * s // 4, s), (3 * s // 4, 0, s // 4, s)],
+}
+
+
+class PictureSpec:
+    def __init__(self, codec=CODEC_HEVC, ctu_size=64, width=128, height=64, slices=None,
+                 tile_columns=(), tile_rows=(), pattern='random', split=None, intra=0.12,
+                 intra_ctu=0.0, merge=0.5, modes=None, col_style=None, row_mode=0, row_half=0,
+                 row_patterns=None, mvd_big=0.05):
+        self.codec = codec
+        self.ctu_size = ctu_size
+        self.width = width
+        self.height = height
+        self.slices = slices or []                  # (first CTU address, SliceSpec)
+        self.tile_columns = tile_columns
+        self.tile_rows = tile_rows
+        self.pattern = pattern
+        self.split = split or {64: 0.8, 32: 0.6, 16: 0.5}
+        self.intra = intra
+        self.intra_ctu = intra_ctu
+        self.merge = merge
+        self.modes = modes or list(PART_MODES)
+        self.col_style = col_style or ColStyle()
+        self.row_mode = row_mode
+        self.row_half = row_half
+        self.row_patterns = row_patterns or {}
+        self.mvd_big = mvd_big
+        self.col_base = None
+
+    @property
+    def columns(self):
+        return (self.width + self.ctu_size - 1) // self.ctu_size
+
+    @property
+    def rows(self):
+        return (self.height + self.ctu_size - 1) // self.ctu_size
+
+    def slice_index(self, address):
+        index = 0
+        for number, (first, _) in enumerate(self.slices):
+            if address >= first:
+                index = number
+        return index
+
+    def ctu_flags(self, x, y):
+        def tile(cx, cy):
+            return (sum(cx >= c for c in self.tile_columns), sum(cy >= r for r in self.tile_rows))
+
+        def same(cx, cy):
+            if not (0 <= cx < self.columns and 0 <= cy < self.rows):
+                return 0
+            return int(self.slice_index(cy * self.columns + cx) == self.slice_index(y * self.columns + x)
+                       and tile(cx, cy) == tile(x, y))
+        return same(x - 1, y), same(x, y - 1), same(x + 1, y - 1), same(x - 1, y - 1)
+
+
+def pu_syntax(rng, spec, slice_spec, merge_share):
+    params = slice_spec.params
+    if rng.random() < merge_share:
+        return {'merge': 1, 'index': rng.randrange(params.max_merge)}
+    if params.slice_type == SLICE_P:
+        idc = PRED_L0
+    else:
+        idc = rng.choice([PRED_L0, PRED_L1, PRED_BI])
+    fields = {'merge': 0, 'idc': idc, 'refs': [rng.randrange(params.num_ref[0]),
+                                               rng.randrange(params.num_ref[1])],
+              'flags': [rng.randrange(2), rng.randrange(2)], 'mvds': []}
+    for _ in range(2):
+        if rng.random() < spec.mvd_big:
+            fields['mvds'].append((rng.randint(-32768, 32767), rng.randint(-32768, 32767)))
+        else:
+            fields['mvds'].append((rng.randint(-20, 20), rng.randint(-20, 20)))
+    return fields
+
+
+def encode_unit(unit, fields, ctu_end):
+    kind, x4, y4, w4, h4, cu_size, part_idx = unit
+    if kind == 'intra':
+        return [intra_word(ctu_end, x4, y4, w4, h4, cu_size)]
+    if fields['merge']:
+        return [pu_word(ctu_end, x4, y4, w4, h4, cu_size, part_idx, 1, index=fields['index'])]
+    idc = fields['idc']
+    lst = 1 if idc == PRED_L1 else 0
+    words = [pu_word(ctu_end, x4, y4, w4, h4, cu_size, part_idx, 0, idc, fields['flags'][lst],
+                     fields['refs'][lst], fields['mvds'][lst])]
+    if idc == PRED_BI:
+        words.append(pu2_word(fields['refs'][1], fields['flags'][1], fields['mvds'][1]))
+    return words
+
+
+def hevc_units(rng, spec, ctu_x, ctu_y, pattern):
+    size = spec.ctu_size
+    origin_x, origin_y = ctu_x * size, ctu_y * size
+    units = []
+    all_intra = pattern == 'random' and rng.random() < spec.intra_ctu
+
+    def leaf(x, y, s):
+        dx, dy = (x - origin_x) // 4, (y - origin_y) // 4
+        if all_intra or (pattern == 'random' and rng.random() < spec.intra):
+            units.append(('intra', dx, dy, s // 4, s // 4, s, 0))
+            return
+        if pattern == 'dense8x4':
+            mode = '2NxN'
+        elif pattern == 'sparse':
+            mode = '2Nx2N'
+        else:
+            amp = [m for m in PART_MODES if 'n' in m]
+            allowed = [m for m in spec.modes if (m not in amp or s >= 16) and (m != 'NxN' or s == 8)]
+            mode = rng.choice(allowed)
+        for part_idx, (px, py, pw, ph) in enumerate(PART_MODES[mode](s)):
+            units.append(('pu', dx + px // 4, dy + py // 4, pw // 4, ph // 4, s, part_idx))
+
+    def quad(x, y, s):
+        if x >= spec.width or y >= spec.height:
+            return
+        outside = x + s > spec.width or y + s > spec.height
+        if pattern == 'dense8x4':
+            wanted = s > 8
+        elif pattern == 'sparse':
+            wanted = False
+        else:
+            wanted = rng.random() < spec.split.get(s, 0.0)
+        if s > 8 and (outside or wanted):
+            half = s // 2
+            for qy in (0, half):
+                for qx in (0, half):
+                    quad(x + qx, y + qy, half)
+        else:
+            leaf(x, y, s)
+    quad(origin_x, origin_y, size)
+    return units
+
+
+def avc_units(rng, spec, slice_spec):
+    params = slice_spec.params
+    units = []
+    b_slice = params.slice_type == SLICE_B
+
+    def amvp(sub_idc=None):
+        idc = sub_idc if sub_idc is not None else (rng.choice([PRED_L0, PRED_L1, PRED_BI]) if b_slice else PRED_L0)
+        return {'merge': 0, 'idc': idc,
+                'refs': [rng.randrange(params.num_ref[0]), rng.randrange(params.num_ref[1])],
+                'flags': [0, 0]}
+
+    def mvds(fields):
+        fields = dict(fields)
+        fields['mvds'] = [(rng.randint(-12, 12), rng.randint(-12, 12)) for _ in range(2)]
+        return fields
+
+    if rng.random() < spec.intra:
+        return [(('intra', 0, 0, 4, 4, 16, 0), None)]
+    if b_slice:
+        kind = rng.choice(['direct16', 'direct16', '16x16', '16x8', '8x16', '8x8', '8x8'])
+    else:
+        kind = rng.choice(['skip', 'skip', '16x16', '16x8', '8x16', '8x8', '8x8'])
+    if kind == 'skip':
+        return [(('pu', 0, 0, 4, 4, 16, 0), {'merge': 1, 'index': 0})]
+    if kind == 'direct16':
+        return [(('pu', x, y, 2, 2, 16, part), {'merge': 1, 'index': 0})
+                for part, (x, y) in enumerate([(0, 0), (2, 0), (0, 2), (2, 2)])]
+    if kind == '16x16':
+        return [(('pu', 0, 0, 4, 4, 16, 0), mvds(amvp()))]
+    if kind == '16x8':
+        return [(('pu', 0, y, 4, 2, 16, part), mvds(amvp())) for part, y in enumerate((0, 2))]
+    if kind == '8x16':
+        return [(('pu', x, 0, 2, 4, 16, part), mvds(amvp())) for part, x in enumerate((0, 2))]
+    for sub, (sx, sy) in enumerate([(0, 0), (2, 0), (0, 2), (2, 2)]):
+        if b_slice and rng.random() < 0.3:
+            units.append((('pu', sx, sy, 2, 2, 16, sub), {'merge': 1, 'index': 0}))
+            continue
+        shared = amvp()
+        shape = rng.choice(['8x8', '8x4', '4x8', '4x4'])
+        parts = {'8x8': [(0, 0, 2, 2)], '8x4': [(0, 0, 2, 1), (0, 1, 2, 1)],
+                 '4x8': [(0, 0, 1, 2), (1, 0, 1, 2)],
+                 '4x4': [(0, 0, 1, 1), (1, 0, 1, 1), (0, 1, 1, 1), (1, 1, 1, 1)]}[shape]
+        for px, py, pw, ph in parts:
+            units.append((('pu', sx + px, sy + py, pw, ph, 16, sub), mvds(shared)))
+    return units
+
+
+def picture_streams(rng, spec, memory, allocator, engines=ENGINES, owner=None):
+    """Words of one picture for every engine taking part (all of them in row
+    mode, or the one owner in stream mode), with the picture's col buffer."""
+    rows = (spec.height + spec.ctu_size - 1) // spec.ctu_size * (spec.ctu_size // 16)
+    if spec.col_base is None:
+        spec.col_base = allocator.take(rows)
+    col_buffer(rng, memory, spec.col_base, spec.width, spec.height, spec.ctu_size, spec.col_style)
+    if spec.row_mode:
+        share = engines // 2 if spec.row_half else engines
+        takers = list(range(share))
+    else:
+        takers = [owner]
+    streams = {k: [pic_word(spec.codec, spec.ctu_size, spec.width, spec.height, spec.col_base,
+                            spec.row_mode, spec.row_half)] for k in takers}
+    last_slice = {k: None for k in takers}
+    for ctu_y in range(spec.rows):
+        engine = takers[ctu_y % len(takers)]
+        words = streams[engine]
+        pattern = spec.row_patterns.get(ctu_y, spec.pattern)
+        for ctu_x in range(spec.columns):
+            address = ctu_y * spec.columns + ctu_x
+            slice_number = spec.slice_index(address)
+            slice_spec = spec.slices[slice_number][1]
+            if last_slice[engine] != slice_number:
+                words.extend(slice_words(slice_spec))
+                last_slice[engine] = slice_number
+            words.append(ctu_word(ctu_x, ctu_y, spec.ctu_flags(ctu_x, ctu_y)))
+            if spec.codec == CODEC_AVC:
+                units = avc_units(rng, spec, slice_spec)
+            else:
+                units = [(unit, None if unit[0] == 'intra'
+                          else pu_syntax(rng, spec, slice_spec, spec.merge))
+                         for unit in hevc_units(rng, spec, ctu_x, ctu_y, pattern)]
+            for index, (unit, fields) in enumerate(units):
+                words.extend(encode_unit(unit, fields, int(index == len(units) - 1)))
+    for words in streams.values():
+        words.append(end_word())
+    return streams
+
+
+# CASE OUTPUT
+def run_and_write(name, streams, memory, error_addresses=(), expect_violations=False):
+    engines = run_case(streams, memory, error_addresses)
+    for engine in engines:
+        if engine.violations and not expect_violations:
+            raise SystemExit('%s: engine %d: %s' % (name, engine.number, engine.violations[0]))
+    folder = os.path.join(CASES_DIR, name)
+    os.makedirs(folder, exist_ok=True)
+    for number, words in enumerate(streams):
+        with open(os.path.join(folder, 'syn%d.hex' % number), 'w') as handle:
+            handle.writelines('%016x\n' % word for word in words)
+        with open(os.path.join(folder, 'rec%d.hex' % number), 'w') as handle:
+            handle.writelines('%032x\n' % record for record in engines[number].records)
+    with open(os.path.join(folder, 'col.hex'), 'w') as handle:
+        handle.writelines('%010x %032x\n' % (address, memory[address]) for address in sorted(memory))
+    with open(os.path.join(folder, 'axi_err.hex'), 'w') as handle:
+        handle.writelines('%010x\n' % address for address in sorted(error_addresses))
+    with open(os.path.join(folder, 'status.hex'), 'w') as handle:
+        for engine in engines:
+            error, discards, pu_count = engine.status()
+            handle.write('%d %02x %04x %08x\n' % (engine.number, error, discards, pu_count))
+    return engines
+
+
+def summary(name, engines, streams):
+    counts = ' '.join('%d/%d' % (len(words), engine.pu_count) for engine, words in zip(engines, streams))
+    print('%-13s words/PUs per engine %s' % (name, counts))
+
+
+# WORKLOAD
+def case_workload():
+    memory = {}
+    allocator = ColAllocator()
+    streams = [[] for _ in range(ENGINES)]
+    for engine in range(ENGINES):
+        rng = random.Random(1000 + engine)
+        slice_spec = make_slice(rng, SLICE_B, num_ref=(2, 2), max_merge=5, tmvp=1,
+                                distances=[1, 2, -1, -2], mvd_l1_zero=0)
+        spec = PictureSpec(width=256, height=64, ctu_size=64, slices=[(0, slice_spec)],
+                           pattern='dense8x4', merge=0.5, mvd_big=0.0,
+                           col_style=ColStyle(intra=0.1, long_term=0.0, distances=(3, -3, 4, -4, 6, -5)))
+        streams[engine] = picture_streams(rng, spec, memory, allocator, owner=engine)[engine]
+    return streams, memory
+
+
+# MIXED HEVC
+def engine_words(rng, specs, memory, allocator, engine):
+    words = []
+    for spec in specs:
+        words.extend(picture_streams(rng, spec, memory, allocator, owner=engine)[engine])
+    return words
+
+
+def hevc_mix_pictures(rng, engine):
+    def b_slice(**options):
+        options.setdefault('max_merge', 5)
+        return make_slice(rng, SLICE_B, **options)
+
+    def p_slice(**options):
+        options.setdefault('max_merge', 5)
+        return make_slice(rng, SLICE_P, **options)
+
+    if engine == 0:
+        return [
+            PictureSpec(ctu_size=16, width=16, height=64, slices=[(0, b_slice())]),
+            PictureSpec(ctu_size=16, width=32, height=48, slices=[(0, b_slice(log2_par_mrg=3))],
+                        split={16: 0.9}, modes=['2NxN', 'Nx2N', '2NxN', 'Nx2N', '2Nx2N', 'NxN']),
+            PictureSpec(ctu_size=16, width=48, height=32, slices=[(0, p_slice(tmvp=0, log2_par_mrg=4))],
+                        split={16: 0.8}, modes=['2NxN', 'Nx2N', '2Nx2N', 'NxN']),
+            PictureSpec(ctu_size=16, width=4096, height=32, slices=[(0, b_slice(long_term=0.2))],
+                        split={16: 0.1}, modes=['2Nx2N', '2NxN', 'Nx2N', '2NxnU', 'nRx2N']),
+            PictureSpec(ctu_size=16, width=64, height=64,
+                        slices=[(0, b_slice(long_term=0.3, twin=True)),
+                                (6, p_slice(num_ref=(3, 1), twin=True, long_term=0.3))],
+                        merge=0.3),
+        ]
+    if engine == 1:
+        return [
+            PictureSpec(ctu_size=32, width=32, height=96,
+                        slices=[(0, b_slice(long_term=0.3, twin=True, num_ref=(3, 2)))], merge=0.25),
+            PictureSpec(ctu_size=32, width=64, height=64,
+                        slices=[(0, p_slice(num_ref=(4, 1), long_term=0.25, twin=True))], merge=0.2),
+            PictureSpec(ctu_size=32, width=4096, height=64, slices=[(0, b_slice())],
+                        split={32: 0.3, 16: 0.2}, intra=0.1),
+            PictureSpec(ctu_size=32, width=96, height=64,
+                        slices=[(0, p_slice(max_merge=3)), (4, b_slice(tmvp=0, max_merge=4, twin=True))]),
+            PictureSpec(ctu_size=32, width=64, height=64,
+                        slices=[(0, b_slice(past_only=True, num_ref=(3, 3)))], merge=0.4),
+        ]
+    if engine == 2:
+        two_slices = ColStyle(intra=0.1, long_term=0.0, split_row=4, fixed_mv=(16, -8),
+                              distances=(2, -2), second_distances=(4, -4))
+        per_list = ColStyle(intra=0.3, long_term=0.4)
+        return [
+            PictureSpec(ctu_size=64, width=64, height=128, slices=[(0, b_slice())]),
+            PictureSpec(ctu_size=64, width=128, height=128,
+                        slices=[(0, b_slice(distances=[1, -1, 2, -3, 3, 6]))], col_style=two_slices,
+                        merge=0.6),
+            PictureSpec(ctu_size=64, width=4096, height=128, slices=[(0, b_slice())],
+                        split={64: 0.3, 32: 0.2, 16: 0.2}, intra=0.1),
+            PictureSpec(ctu_size=64, width=192, height=64,
+                        slices=[(0, b_slice(first_long_term=(0, 1), long_term=0.3))], col_style=per_list,
+                        merge=0.6),
+            PictureSpec(ctu_size=64, width=192, height=64,
+                        slices=[(0, b_slice(first_long_term=(1, 0), long_term=0.3))], col_style=per_list,
+                        merge=0.6),
+        ]
+    return [
+        PictureSpec(ctu_size=32, width=128, height=96, tile_columns=(2,), tile_rows=(2,),
+                    slices=[(0, b_slice()), (3, b_slice(max_merge=2)), (7, p_slice())]),
+        PictureSpec(ctu_size=16, width=64, height=64, tile_columns=(2,), tile_rows=(2,),
+                    slices=[(0, b_slice(log2_par_mrg=3)), (9, b_slice(log2_par_mrg=4))],
+                    split={16: 0.85}, modes=['2NxN', 'Nx2N']),
+        PictureSpec(ctu_size=64, width=128, height=128, slices=[(0, b_slice())], intra=0.25,
+                    intra_ctu=0.3, merge=0.8),
+        PictureSpec(ctu_size=32, width=64, height=64, slices=[(0, p_slice(tmvp=0, max_merge=2))]),
+        PictureSpec(ctu_size=32, width=64, height=32,
+                    slices=[(0, b_slice(log2_par_mrg=2)), (1, b_slice(log2_par_mrg=3))],
+                    split={32: 1.0, 16: 1.0}, modes=['2NxN', 'Nx2N', 'NxN'], merge=0.8),
+        PictureSpec(ctu_size=64, width=200, height=72, slices=[(0, b_slice())], intra=0.15),
+    ]
+
+
+def case_hevc_mix():
+    memory = {}
+    allocator = ColAllocator()
+    streams = []
+    for engine in range(ENGINES):
+        rng = random.Random(2000 + engine)
+        streams.append(engine_words(rng, hevc_mix_pictures(rng, engine), memory, allocator, engine))
+    return streams, memory
+
+
+# AVC
+def avc_pictures(rng):
+    def avc_slice(slice_type, **options):
+        options.setdefault('num_ref', (rng.randint(1, 3), rng.randint(1, 3)))
+        return make_slice(rng, slice_type, codec=CODEC_AVC, **options)
+
+    col_zero_rich = ColStyle(intra=0.2)
+    return [
+        PictureSpec(codec=CODEC_AVC, ctu_size=16, width=64, height=48,
+                    slices=[(0, avc_slice(SLICE_P))], col_style=col_zero_rich),
+        PictureSpec(codec=CODEC_AVC, ctu_size=16, width=64, height=48,
+                    slices=[(0, avc_slice(SLICE_B))], col_style=col_zero_rich),
+        PictureSpec(codec=CODEC_AVC, ctu_size=16, width=80, height=64,
+                    slices=[(0, avc_slice(SLICE_P)), (7, avc_slice(SLICE_B))], intra=0.2),
+        PictureSpec(codec=CODEC_AVC, ctu_size=16, width=128, height=32,
+                    slices=[(0, avc_slice(SLICE_B)), (3, avc_slice(SLICE_B)), (12, avc_slice(SLICE_P))]),
+        PictureSpec(codec=CODEC_AVC, ctu_size=16, width=48, height=48,
+                    slices=[(0, avc_slice(SLICE_B, num_ref=(1, 1)))], col_style=ColStyle(intra=0.0)),
+        PictureSpec(codec=CODEC_AVC, ctu_size=16, width=96, height=48,
+                    slices=[(0, avc_slice(SLICE_P)), (8, avc_slice(SLICE_P))]),
+        PictureSpec(codec=CODEC_AVC, ctu_size=16, width=64, height=64,
+                    slices=[(0, avc_slice(SLICE_B))], intra=0.25),
+    ]
+
+
+def case_avc():
+    memory = {}
+    allocator = ColAllocator()
+    streams = []
+    for engine in range(ENGINES):
+        rng = random.Random(3000 + engine)
+        streams.append(engine_words(rng, avc_pictures(rng), memory, allocator, engine))
+    return streams, memory
+
+
+# ROW MODE
+def row_mode_streams(rng, specs, memory, allocator, engines):
+    streams = [[] for _ in range(ENGINES)]
+    for spec in specs:
+        for engine, words in picture_streams(rng, spec, memory, allocator, engines).items():
+            streams[engine].extend(words)
+    return streams
+
+
+def case_row4():
+    rng = random.Random(4000)
+    memory = {}
+    allocator = ColAllocator()
+    specs = [
+        PictureSpec(ctu_size=64, width=512, height=256, slices=[(0, make_slice(rng, SLICE_B))],
+                    split={64: 0.7, 32: 0.4, 16: 0.3}, row_mode=1),
+        PictureSpec(ctu_size=64, width=480, height=320,
+                    slices=[(0, make_slice(rng, SLICE_B)), (20, make_slice(rng, SLICE_P))],
+                    split={64: 0.6, 32: 0.4, 16: 0.3}, row_mode=1),
+        PictureSpec(ctu_size=64, width=256, height=256, slices=[(0, make_slice(rng, SLICE_B))],
+                    split={64: 0.6, 32: 0.4, 16: 0.3}, row_patterns={2: 'dense8x4', 3: 'dense8x4'},
+                    row_mode=1),
+        PictureSpec(ctu_size=64, width=256, height=192, slices=[(0, make_slice(rng, SLICE_B))],
+                    split={64: 0.6, 32: 0.4, 16: 0.3}, row_patterns={0: 'sparse'}, row_mode=1),
+    ]
+    return row_mode_streams(rng, specs, memory, allocator, ENGINES), memory
+
+
+def case_row2():
+    rng = random.Random(5000)
+    memory = {}
+    allocator = ColAllocator()
+    specs = [
+        PictureSpec(ctu_size=64, width=256, height=192, slices=[(0, make_slice(rng, SLICE_B))],
+                    split={64: 0.7, 32: 0.5, 16: 0.3}, row_mode=1, row_half=1),
+        PictureSpec(ctu_size=32, width=1024, height=128,
+                    slices=[(0, make_slice(rng, SLICE_B)), (40, make_slice(rng, SLICE_B, max_merge=3))],
+                    split={32: 0.5, 16: 0.3}, row_mode=1, row_half=1),
+    ]
+    return row_mode_streams(rng, specs, memory, allocator, ENGINES), memory
+
+
+# ERRORS
+def word_kind(word):
+    return word >> 61
+
+
+def is_ctu_end(word):
+    return (word >> 60) & 1
+
+
+def mutate_first(words, start, test, change):
+    for index in range(start, len(words)):
+        if test(words, index):
+            change(words, index)
+            return index
+    raise SystemExit('no word to mutate')
+
+
+def merge_pu(words, index):
+    word = words[index]
+    return word_kind(word) == WORD_PU and (word >> 39) & 1 and not is_ctu_end(word)
+
+
+def uni_amvp_pu(words, index):
+    word = words[index]
+    return (word_kind(word) == WORD_PU and not (word >> 39) & 1 and (word >> 37) & 3 != PRED_BI
+            and not is_ctu_end(word))
+
+
+def bi_amvp_pu(words, index):
+    word = words[index]
+    return (word_kind(word) == WORD_PU and not (word >> 39) & 1 and (word >> 37) & 3 == PRED_BI
+            and not is_ctu_end(word))
+
+
+def set_field(word, high, low, value):
+    mask = ((1 << (high - low + 1)) - 1) << low
+    return (word & ~mask) | (value << low)
+
+
+def case_errors():
+    memory = {}
+    allocator = ColAllocator()
+    streams = []
+    for engine in range(ENGINES):
+        rng = random.Random(6000 + engine)
+        words = []
+
+        # before the first PIC
+        garbage = [slice_word(SliceParams(slice_type=SLICE_P)), ctu_word(0, 0, (0, 0, 0, 0)),
+                   pu_word(0, 0, 0, 2, 2, 8, 0, 1), end_word(), scale_word(0, 0, ScaleEntry())]
+        words.extend(garbage[:2 + engine])
+
+        # malformed PUs inside a picture
+        spec = PictureSpec(ctu_size=32, width=64, height=64, merge=0.4,
+                           slices=[(0, make_slice(rng, SLICE_B, max_merge=3, num_ref=(2, 2)))])
+        picture = picture_streams(rng, spec, memory, allocator, owner=engine)[engine]
+        start = 10 + 3 * engine
+        at = mutate_first(picture, start, merge_pu,
+                          lambda w, i: w.__setitem__(i, set_field(w[i], 34, 32, 3 + engine)))
+        at = mutate_first(picture, at + 1, uni_amvp_pu,
+                          lambda w, i: w.__setitem__(i, set_field(w[i], 35, 32, 2 + engine)))
+        at = mutate_first(picture, at + 1, bi_amvp_pu, lambda w, i: w.pop(i + 1))
+        at = mutate_first(picture, at + 1, merge_pu,
+                          lambda w, i: w.insert(i + 1, pu2_word(0, 0, (5, -5))))
+        at = mutate_first(picture, at + 2, uni_amvp_pu,
+                          lambda w, i: w.__setitem__(i, set_field(w[i], 38, 37, 3)))
+        words.extend(picture)
+
+        # after END
+        words.extend([pu_word(0, 0, 0, 2, 2, 8, 0, 1), ctu_word(1, 0, (1, 0, 0, 0)), end_word()][:1 + engine % 3])
+
+        # unsupported AVC picture
+        words.append(pic_word(CODEC_AVC, 32, 64, 64, 0x800, ctu_code=1))
+
+        # PUs before any CTU and outside the CTU or the picture
+        spec = PictureSpec(ctu_size=32, width=16, height=64, merge=0.3,
+                           slices=[(0, make_slice(rng, SLICE_P, num_ref=(2, 1)))])
+        picture = picture_streams(rng, spec, memory, allocator, owner=engine)[engine]
+        first_ctu = next(i for i, w in enumerate(picture) if word_kind(w) == WORD_CTU)
+        picture[first_ctu + 1:first_ctu + 1] = [
+            pu_word(0, 4, 0, 2, 2, 8, 0, 0, PRED_L0, 0, 0, (3, 3)),
+            pu_word(0, 6, 2, 4, 2, 16, 0, 1, index=0)]
+        picture[first_ctu:first_ctu] = [pu_word(0, 0, 0, 2, 2, 8, 0, 1, index=0)]
+        mutate_first(picture, first_ctu + 4, uni_amvp_pu,
+                     lambda w, i: w.__setitem__(i, set_field(w[i], 38, 37, PRED_BI)))
+        words.extend(picture)
+
+        # unsupported AVC slices
+        for unsupported in (SliceParams(slice_type=SLICE_P, num_ref=(1, 1), avc_field=1),
+                            SliceParams(slice_type=SLICE_B, num_ref=(1, 1), avc_direct_spatial=0)):
+            col_base = allocator.take(2)
+            col_buffer(rng, memory, col_base, 32, 32, 16, ColStyle())
+            words.append(pic_word(CODEC_AVC, 16, 32, 32, col_base))
+            words.append(slice_word(unsupported))
+
+        # PIC inside a picture, after the first CTU row
+        spec = PictureSpec(ctu_size=64, width=128, height=128, slices=[(0, make_slice(rng, SLICE_B))])
+        picture = picture_streams(rng, spec, memory, allocator, owner=engine)[engine]
+        second_row = next(i for i, w in enumerate(picture) if word_kind(w) == WORD_CTU and (w >> 45) & 0xFF == 1)
+        words.extend(picture[:second_row])
+
+        # valid traffic
+        rng_avc = random.Random(6100 + engine)
+        spec = PictureSpec(codec=CODEC_AVC, ctu_size=16, width=48, height=32,
+                           slices=[(0, make_slice(rng_avc, SLICE_B, codec=CODEC_AVC, num_ref=(2, 2)))])
+        words.extend(picture_streams(rng_avc, spec, memory, allocator, owner=engine)[engine])
+        spec = PictureSpec(ctu_size=64, width=128, height=64, slices=[(0, make_slice(rng, SLICE_B))])
+        words.extend(picture_streams(rng, spec, memory, allocator, owner=engine)[engine])
+        streams.append(words)
+    return streams, memory
+
+
+# AXI ERRORS
+def case_axi():
+    memory = {}
+    allocator = ColAllocator()
+    streams = []
+    for engine in range(ENGINES):
+        rng = random.Random(7000 + engine)
+        streams.append(engine_words(rng, hevc_mix_pictures(rng, engine), memory, allocator, engine))
+
+    # Errors go on bottom-right blocks that merge PUs chose, and on a few centre blocks.
+    engines = run_case(streams, memory, tracing=True)
+    errors = set()
+    rng = random.Random(7100)
+    for engine in engines:
+        bottom_right = []
+        centre = []
+        for pu, merge, notes, motion, col_base in engine.trace:
+            for lst, (kind, bx, by) in sorted(notes.get('col', {}).items()):
+                address = col_base * 4096 + by * 4096 + bx * 16
+                if merge and notes.get('candidate') == 'Col' and kind == 'bottom_right':
+                    bottom_right.append(address)
+                elif kind == 'centre':
+                    centre.append(address)
+        errors.update(rng.sample(sorted(set(bottom_right)), 2))
+        errors.update(rng.sample(sorted(set(centre)), 1))
+    return streams, memory, sorted(errors)
+
+
+# SHORT STREAMS
+def short_case(seed, slice_type=SLICE_B):
+    memory = {}
+    allocator = ColAllocator(first=0x1000 + (seed % 100) * 0x40)
+    streams = []
+    for engine in range(ENGINES):
+        rng = random.Random(seed + engine)
+        spec = PictureSpec(ctu_size=64, width=128, height=64, split={64: 0.8, 32: 0.5, 16: 0.3},
+                           slices=[(0, make_slice(rng, slice_type))])
+        streams.append(picture_streams(rng, spec, memory, allocator, owner=engine)[engine])
+    return streams, memory
+
+
+def case_power_before():
+    return short_case(8000)
+
+
+def case_power_after():
+    return short_case(8010)
+
+
+def case_resets():
+    return short_case(9000)
+
+
+def main():
+    cases = {
+        'workload': case_workload,
+        'hevc_mix': case_hevc_mix,
+        'avc': case_avc,
+        'row4': case_row4,
+        'row2': case_row2,
+        'errors': case_errors,
+        'axi': case_axi,
+        'power_before': case_power_before,
+        'power_after': case_power_after,
+        'resets': case_resets,
+    }
+    selected = sys.argv[1:] or list(cases)
+    for name in selected:
+        result = cases[name]()
+        streams, memory = result[0], result[1]
+        errors = result[2] if len(result) > 2 else ()
+        engines = run_and_write(name, streams, memory, errors)
+        summary(name, engines, streams)
+
+
+if __name__ == '__main__':
+    main()

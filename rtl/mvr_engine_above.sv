@@ -1,0 +1,265 @@
+// Above-row control: full bits, bank prefetch, bottom-line write-back and the row-mode hand-over.
+module mvr_engine_above
+  import mvr_engine_pkg::*;
+(
+  input  logic           clk,
+  input  logic           rst,
+
+  // PICTURE
+  input  logic [1:0]     ctu_size,
+  input  logic           row_mode,
+  input  logic [8:0]     ctus_wide,
+  input  logic [8:0]     ctus_high,
+  input  logic [8:0]     row_step,
+  input  logic           in_picture,
+  input  logic           pic_start,
+  input  ctu_pos_t       first_pos,
+
+  // CTU ORDER
+  input  logic           ctu_start,
+  output logic           bank,                  // bank of the running CTU
+  output logic           load_ready,            // the next CTU's bank is loaded
+  input  logic           reseed,
+  input  ctu_pos_t       reseed_pos,
+  output logic           quiet,
+
+  // BOTTOM LINE OF A CTU
+  input  logic           line_write,
+  input  ctu_pos_t       line_pos,
+  output logic           line_busy,
+  output logic           handover_wait,
+
+  // STORES
+  output logic           load_valid,
+  output logic           load_bank,
+  output logic [2:0]     load_entry,
+  output logic           line_bank,
+  output logic [1:0]     line_entry,
+  input  logic [127:0]   line_mv0,
+  input  logic [127:0]   line_mv1,
+  input  logic [63:0]    line_ref,
+
+  // ABOVE-ROW SRAMS
+  output logic           sram_ce,
+  output logic           sram_we,
+  output logic [7:0]     sram_addr,
+  output logic [127:0]   sram_wmv0,
+  output logic [127:0]   sram_wmv1,
+  output logic [63:0]    sram_wref,
+
+  // HAND-OVER
+  output logic           handover_out_valid,
+  input  logic           handover_out_ready,
+  output logic [7:0]     handover_out_addr,
+  output logic [255:0]   handover_out_mv,
+  output logic [63:0]    handover_out_ref,
+  input  logic           handover_in_valid,
+  output logic           handover_in_ready,
+  input  logic [7:0]     handover_in_addr,
+  input  logic [255:0]   handover_in_mv,
+  input  logic [63:0]    handover_in_ref
+);
+
+  localparam logic [1:0] LOAD_IDLE    = 2'd0;
+  localparam logic [1:0] LOAD_READING = 2'd1;
+  localparam logic [1:0] LOAD_DONE    = 2'd2;
+
+  logic [255:0] full;
+  logic [2:0]   entries;                        // above-row entries per CTU
+
+  assign entries = 3'd1 << ctu_size;
+
+  // ENTRY OF A CTU COLUMN
+  function automatic logic [7:0] entry_of(input logic [8:0] ctu_x, input logic [1:0] size,
+                                          input logic [2:0] offset);
+    return 8'((ctu_x << size) + {6'd0, offset});
+  endfunction
+
+  // WRITE-BACK QUEUE
+  // The bottom line of the next CTU can end while the previous one still waits for its
+  // hand-over, so one more line is held.
+  logic       line_valid;
+  logic       queue_valid;
+  logic [7:0] queue_addr;
+  logic       queue_bank;
+  logic       line_needed;
+  logic [7:0] line_addr;
+  logic       line_step;
+  logic       line_last;
+  logic       own_write;
+
+  assign line_needed = (line_pos.y + 9'd1) < ctus_high;
+  assign line_last   = ({1'b0, line_entry} == entries - 3'd1);
+  assign own_write   = line_valid && !row_mode && !full[line_addr];
+  assign line_step   = own_write || (handover_out_valid && handover_out_ready);
+  assign line_busy   = line_valid || queue_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_valid  <= 1'b0;
+      queue_valid <= 1'b0;
+      line_entry  <= '0;
+      line_bank   <= 1'b0;
+      line_addr   <= '0;
+      queue_addr  <= '0;
+      queue_bank  <= 1'b0;
+    end else begin
+      if (line_step) begin
+        line_entry <= line_entry + 2'd1;
+        line_addr  <= line_addr + 8'd1;
+        if (line_last) begin
+          line_entry  <= '0;
+          line_valid  <= queue_valid;
+          line_addr   <= queue_addr;
+          line_bank   <= queue_bank;
+          queue_valid <= 1'b0;
+        end
+      end
+      if (line_write && line_needed) begin
+        if (!line_valid || (line_step && line_last && !queue_valid)) begin
+          line_valid <= 1'b1;
+          line_addr  <= entry_of(line_pos.x, ctu_size, 3'd0);
+          line_bank  <= bank;
+        end else begin
+          queue_valid <= 1'b1;
+          queue_addr  <= entry_of(line_pos.x, ctu_size, 3'd0);
+          queue_bank  <= bank;
+        end
+      end
+    end
+  end
+
+  assign handover_out_valid = line_valid && row_mode;
+  assign handover_out_addr  = line_addr;
+  assign handover_out_mv    = {line_mv1, line_mv0};
+  assign handover_out_ref   = line_ref;
+
+  // HAND-OVER IN
+  logic handover_write;
+
+  // In stream mode the port belongs to the engine's own write-back, so a hand-over is only
+  // taken while no line is waiting. This keeps the own full bit off the ready path.
+  assign handover_in_ready = !rst && !full[handover_in_addr] && !(line_valid && !row_mode);
+  assign handover_write    = handover_in_valid && handover_in_ready;
+
+  // PREFETCH
+  logic [1:0] load_state;
+  ctu_pos_t   load_ctu;
+  logic [2:0] load_offset;
+  logic [7:0] load_addr;
+  logic       load_exists;
+  logic       load_last;
+  logic       load_read;
+  logic       target_free;
+  logic       capture;
+  logic       capture_bank;
+  logic [2:0] capture_entry;
+
+  assign load_addr   = entry_of(load_ctu.x, ctu_size, load_offset);
+  assign load_exists = load_ctu.y < ctus_high;
+  assign load_last   = (load_ctu.x + 9'd1 < ctus_wide) ? (load_offset == entries) :
+                                                                 (load_offset == entries - 3'd1);
+  assign target_free = !((line_valid && (line_bank == !bank)) || (queue_valid && (queue_bank == !bank)));
+  assign load_read   = (load_state == LOAD_READING) && in_picture && full[load_addr] &&
+                       !own_write && !handover_write;
+  assign load_ready  = (load_state == LOAD_DONE) && !capture;
+  assign quiet       = !capture;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_state  <= LOAD_IDLE;
+      load_ctu    <= '0;
+      load_offset <= '0;
+      bank        <= 1'b1;
+    end else if (pic_start) begin
+      load_state <= LOAD_IDLE;
+      load_ctu   <= first_pos;
+      bank       <= 1'b1;
+    end else if (reseed) begin
+      load_state <= LOAD_IDLE;
+      load_ctu   <= reseed_pos;
+    end else if (ctu_start) begin
+      bank       <= !bank;
+      load_state <= LOAD_IDLE;
+      load_ctu   <= next_ctu(load_ctu, ctus_wide, row_step);
+    end else begin
+      case (load_state)
+        LOAD_IDLE: begin
+          if (in_picture && load_exists && target_free) begin
+            load_offset <= '0;
+            load_state  <= (load_ctu.y == 9'd0) ? LOAD_DONE : LOAD_READING;
+          end
+        end
+        LOAD_READING: begin
+          if (!in_picture) begin
+            load_state <= LOAD_IDLE;
+          end else if (load_read) begin
+            load_offset <= load_offset + 3'd1;
+            if (load_last) begin
+              load_state <= LOAD_DONE;
+            end
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture <= 1'b0;
+    end else begin
+      capture <= load_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_read) begin
+      capture_bank  <= !bank;
+      capture_entry <= (load_offset == entries) ? 3'd4 : load_offset;
+    end
+  end
+
+  assign load_valid    = capture;
+  assign load_bank     = capture_bank;
+  assign load_entry    = capture_entry;
+  assign handover_wait = row_mode && (load_state == LOAD_READING) && !full[load_addr];
+
+  // FULL BITS
+  // A load of the CTU's own columns empties the entry, and the above-right load leaves it full.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      full <= '0;
+    end else begin
+      if (own_write) begin
+        full[line_addr] <= 1'b1;
+      end
+      if (handover_write) begin
+        full[handover_in_addr] <= 1'b1;
+      end
+      if (load_read && (load_offset != entries)) begin
+        full[load_addr] <= 1'b0;
+      end
+    end
+  end
+
+  // SRAM PORT
+  always_comb begin
+    sram_ce   = own_write || handover_write || load_read;
+    sram_we   = own_write || handover_write;
+    sram_addr = load_addr;
+    sram_wmv0 = line_mv0;
+    sram_wmv1 = line_mv1;
+    sram_wref = line_ref;
+    if (own_write) begin
+      sram_addr = line_addr;
+    end else if (handover_write) begin
+      sram_addr = handover_in_addr;
+      sram_wmv0 = handover_in_mv[127:0];
+      sram_wmv1 = handover_in_mv[255:128];
+      sram_wref = handover_in_ref;
+    end
+  end
+
+endmodule

@@ -1,0 +1,174 @@
+// Collocated window control: requests for the CTUs ahead, beat writes and the start rule.
+module mvr_engine_collocated
+  import mvr_engine_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+
+  // PICTURE
+  input  logic [1:0]   ctu_size,
+  input  logic [27:0]  col_base,
+  input  logic [8:0]   ctus_wide,
+  input  logic [8:0]   ctus_high,
+  input  logic [8:0]   row_step,
+  input  logic         in_picture,
+  input  logic         pic_start,
+  input  ctu_pos_t     first_pos,
+
+  // CTU ORDER
+  input  logic         ctu_start,
+  input  logic         reseed,
+  input  ctu_pos_t     reseed_pos,
+  output logic         quiet,
+  output logic         arrived_one,           // the next CTU is in the window
+  output logic         arrived_two,           // and the one after it
+  output logic [5:0]   window_col,            // first block column of the running CTU
+
+  // WINDOW SRAM
+  input  logic         port_busy,
+  output logic         window_write,
+  output logic [7:0]   window_addr,
+  output logic         error_seen,
+
+  // FETCH UNIT
+  output logic         col_req_valid,
+  input  logic         col_req_ready,
+  output logic [39:0]  col_req_addr,
+  output logic [1:0]   col_req_len,
+  input  logic         col_rsp_valid,
+  output logic         col_rsp_ready,
+  input  logic         col_rsp_err,
+  input  logic         col_rsp_last
+);
+
+  logic [2:0] blocks;                           // block columns and rows of a CTU
+  logic [7:0] ring_ctus;                        // CTUs that the window holds
+
+  assign blocks      = 3'd1 << ctu_size;
+  assign ring_ctus   = 8'd64 >> ctu_size;
+  assign col_req_len = 2'(blocks - 3'd1);
+
+  // COUNTS
+  logic [7:0] requested;
+  logic [7:0] arrived;
+  logic [7:0] started;
+  logic [7:0] ended;
+  logic [6:0] outstanding;
+
+  assign ended       = (started == 8'd0) ? 8'd0 : started - 8'd1;
+  assign arrived_one = (arrived - started) >= 8'd1;
+  assign arrived_two = (arrived - started) >= 8'd2;
+  assign quiet       = !col_req_valid && (outstanding == 7'd0);
+
+  // REQUESTS
+  ctu_pos_t    fetch_ctu;
+  logic [1:0]  fetch_row;
+  logic        fetch_exists;
+  logic        fetch_room;
+  logic        issue;
+  logic        fetch_last_row;
+  logic [7:0]  block_row;
+  logic [7:0]  block_col;
+  logic [27:0] row_base;
+
+  assign fetch_exists   = fetch_ctu.y < ctus_high;
+  assign fetch_room     = (requested - ended) < ring_ctus;
+  assign issue          = in_picture && fetch_exists && fetch_room && !reseed && !pic_start &&
+                          (!col_req_valid || col_req_ready);
+  assign fetch_last_row = ({1'b0, fetch_row} == blocks - 3'd1);
+  assign block_row      = 8'(fetch_ctu.y << ctu_size) + {6'd0, fetch_row};
+  assign block_col      = 8'(fetch_ctu.x << ctu_size);
+  assign row_base       = col_base + {20'd0, block_row};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      col_req_valid <= 1'b0;
+      col_req_addr  <= '0;
+      fetch_ctu     <= '0;
+      fetch_row     <= '0;
+      requested     <= '0;
+    end else begin
+      if (col_req_valid && col_req_ready) begin
+        col_req_valid <= 1'b0;
+      end
+      if (pic_start) begin
+        fetch_ctu <= first_pos;
+        fetch_row <= '0;
+        requested <= '0;
+      end else if (reseed) begin
+        fetch_ctu <= reseed_pos;
+        fetch_row <= '0;
+        requested <= '0;
+      end else if (issue) begin
+        col_req_valid <= 1'b1;
+        col_req_addr  <= {row_base, block_col, 4'd0};
+        fetch_row     <= fetch_row + 2'd1;
+        if (fetch_last_row) begin
+          fetch_row <= '0;
+          fetch_ctu <= next_ctu(fetch_ctu, ctus_wide, row_step);
+          requested <= requested + 8'd1;
+        end
+      end
+    end
+  end
+
+  // BEATS
+  logic [1:0] beat_row;
+  logic [1:0] beat_col;
+  logic [5:0] arrive_col;
+  logic       beat;
+
+  assign col_rsp_ready = !rst && !port_busy;
+  assign beat          = col_rsp_valid && col_rsp_ready;
+  assign window_write  = beat;
+  assign window_addr   = {beat_row, arrive_col + {4'd0, beat_col}};
+  assign error_seen    = beat && col_rsp_err;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_row    <= '0;
+      beat_col    <= '0;
+      arrive_col  <= '0;
+      arrived     <= '0;
+      outstanding <= '0;
+    end else begin
+      if (pic_start || reseed) begin
+        beat_row   <= '0;
+        beat_col   <= '0;
+        arrive_col <= '0;
+        arrived    <= '0;
+      end else if (beat) begin
+        beat_col <= beat_col + 2'd1;
+        if (col_rsp_last) begin
+          beat_col <= '0;
+          beat_row <= beat_row + 2'd1;
+          if ({1'b0, beat_row} == blocks - 3'd1) begin
+            beat_row   <= '0;
+            arrive_col <= arrive_col + {3'd0, blocks};
+            arrived    <= arrived + 8'd1;
+          end
+        end
+      end
+      outstanding <= outstanding + 7'(col_req_valid && col_req_ready) - 7'(beat && col_rsp_last);
+    end
+  end
+
+  // RUNNING CTU
+  logic [5:0] next_col;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      started    <= '0;
+      next_col   <= '0;
+      window_col <= '0;
+    end else if (pic_start || reseed) begin
+      started  <= '0;
+      next_col <= '0;
+    end else if (ctu_start) begin
+      started    <= started + 8'd1;
+      window_col <= next_col;
+      next_col   <= next_col + {3'd0, blocks};
+    end
+  end
+
+endmodule

@@ -1,0 +1,166 @@
+// HEVC merge list completion and the selection by merge_idx.
+module mvr_resolve_merge_list
+  import mvr_pkg::*;
+(
+  input  motion_t [4:0]           nb,
+  input  logic [4:0][1:0][3:0]    nb_pic_id,      // [slot][list]
+  input  logic [3:0][4:0]         slot_select,
+  input  logic [2:0]              spatial_count,
+  input  logic [1:0]              col_avail,      // [list]
+  input  logic [31:0]             col_mv0,
+  input  logic [31:0]             col_mv1,
+  input  logic [1:0][3:0]         col_pic_id,     // reference index 0 of each list
+  input  logic                    slice_b,
+  input  logic [3:0]              zero_ref_m1,    // numRefIdx less one
+  input  logic [2:0]              merge_idx,
+  input  logic                    small_block,    // 8x4 or 4x8
+  output motion_t                 motion
+);
+
+  localparam int ORDER [5] = '{NB_A1, NB_B1, NB_B0, NB_A0, NB_B2};
+  localparam int L0_CAND [12] = '{0, 1, 0, 2, 1, 2, 0, 3, 1, 3, 2, 3};
+  localparam int L1_CAND [12] = '{1, 0, 2, 0, 2, 1, 3, 0, 3, 1, 3, 2};
+
+  motion_t [3:0]       slot;
+  logic [3:0][1:0][3:0] slot_pic_id;
+  motion_t             col;
+  motion_t [4:0]       orig;
+  logic [4:0][1:0][3:0] orig_pic_id;
+  logic                col_any;
+  logic [2:0]          orig_count;
+  logic [3:0]          pair_limit;
+  logic [11:0]         pair_ok;
+  logic [2:0]          wanted;
+  logic [1:0]          rank;
+  logic                comb_found;
+  logic [1:0]          comb_l0;
+  logic [1:0]          comb_l1;
+  logic [1:0]          comb_total;
+  logic [2:0]          zero_idx;
+  logic [3:0]          zero_ref;
+  motion_t             chosen;
+
+  // SPATIAL CANDIDATES IN LIST ORDER
+  always_comb begin
+    slot = '0;
+    slot_pic_id = '0;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 5; j++) begin
+        if (slot_select[i][j]) begin
+          slot[i] = slot[i] | nb[ORDER[j]];
+          slot_pic_id[i] = slot_pic_id[i] | nb_pic_id[ORDER[j]];
+        end
+      end
+    end
+  end
+
+  // TEMPORAL CANDIDATE
+  assign col_any = col_avail[0] | col_avail[1];
+
+  always_comb begin
+    col = '0;
+    col.pf0 = col_avail[0];
+    col.pf1 = col_avail[1];
+    {col.mv0y, col.mv0x} = col_avail[0] ? col_mv0 : 32'd0;
+    {col.mv1y, col.mv1x} = col_avail[1] ? col_mv1 : 32'd0;
+  end
+
+  // ORIGINAL LIST
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      if (i < 4 && 3'(i) < spatial_count) begin
+        orig[i] = slot[i % 4];
+        orig_pic_id[i] = slot_pic_id[i % 4];
+      end else if (3'(i) == spatial_count && col_any) begin
+        orig[i] = col;
+        orig_pic_id[i] = col_pic_id;
+      end else begin
+        orig[i] = '0;
+        orig_pic_id[i] = '0;
+      end
+    end
+  end
+
+  assign orig_count = spatial_count + {2'd0, col_any};
+
+  // COMBINED BI-PREDICTIVE CANDIDATES
+  always_comb begin
+    case (orig_count)
+      3'd2: pair_limit = 4'd2;
+      3'd3: pair_limit = 4'd6;
+      3'd4: pair_limit = 4'd12;
+      default: pair_limit = 4'd0;
+    endcase
+  end
+
+  always_comb begin
+    for (int c = 0; c < 12; c++) begin
+      pair_ok[c] = slice_b
+                 & (4'(c) < pair_limit)
+                 & orig[L0_CAND[c]].pf0
+                 & orig[L1_CAND[c]].pf1
+                 & ((orig_pic_id[L0_CAND[c]][0] != orig_pic_id[L1_CAND[c]][1])
+                    | ({orig[L0_CAND[c]].mv0y, orig[L0_CAND[c]].mv0x} != {orig[L1_CAND[c]].mv1y, orig[L1_CAND[c]].mv1x}));
+    end
+  end
+
+  assign wanted = merge_idx - orig_count;
+
+  always_comb begin
+    rank = 2'd0;
+    comb_found = 1'b0;
+    comb_l0 = 2'd0;
+    comb_l1 = 2'd0;
+    for (int c = 0; c < 12; c++) begin
+      if (pair_ok[c]) begin
+        if (!comb_found && {1'b0, rank} == wanted) begin
+          comb_found = 1'b1;
+          comb_l0 = 2'(L0_CAND[c]);
+          comb_l1 = 2'(L1_CAND[c]);
+        end
+        if (rank != 2'd3) begin
+          rank = rank + 2'd1;
+        end
+      end
+    end
+    comb_total = rank;
+  end
+
+  // ZERO CANDIDATES
+  assign zero_idx = wanted - {1'b0, comb_total};
+  assign zero_ref = ({1'b0, zero_idx} <= zero_ref_m1) ? {1'b0, zero_idx} : 4'd0;
+
+  // SELECTION
+  always_comb begin
+    chosen = '0;
+    if (merge_idx < orig_count) begin
+      chosen = orig[(merge_idx > 3'd4) ? 3'd4 : merge_idx];
+    end else if (comb_found) begin
+      chosen.pf0 = 1'b1;
+      chosen.pf1 = 1'b1;
+      chosen.ref0 = orig[comb_l0].ref0;
+      chosen.mv0x = orig[comb_l0].mv0x;
+      chosen.mv0y = orig[comb_l0].mv0y;
+      chosen.ref1 = orig[comb_l1].ref1;
+      chosen.mv1x = orig[comb_l1].mv1x;
+      chosen.mv1y = orig[comb_l1].mv1y;
+    end else begin
+      chosen.pf0 = 1'b1;
+      chosen.pf1 = slice_b;
+      chosen.ref0 = zero_ref;
+      chosen.ref1 = slice_b ? zero_ref : 4'd0;
+    end
+  end
+
+  // 8X4 AND 4X8 KEEP LIST 0
+  always_comb begin
+    motion = chosen;
+    if (small_block && chosen.pf0 && chosen.pf1) begin
+      motion.pf1 = 1'b0;
+      motion.ref1 = 4'd0;
+      motion.mv1x = 16'd0;
+      motion.mv1y = 16'd0;
+    end
+  end
+
+endmodule

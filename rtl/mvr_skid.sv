@@ -1,0 +1,77 @@
+// Two-entry skid buffer with its ready output taken straight from a register.
+module mvr_skid #(
+  parameter int WIDTH      = 64,
+  parameter bit CLEAR_DATA = 1'b0               // clear the output data in reset
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             stop,                // neither accept nor deliver
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             head_valid;
+  logic [WIDTH-1:0] head_data;
+  logic             spare_valid;
+  logic [WIDTH-1:0] spare_data;
+
+  logic accept;
+  logic deliver;
+  logic head_free;
+  logic head_valid_next;
+  logic spare_valid_next;
+
+  // HANDSHAKES
+  // in_ready is low whenever the spare entry is full, so an accepted word always has a place.
+  assign accept = in_valid && in_ready;
+  assign deliver = head_valid && out_ready && !stop;
+  assign head_free = !head_valid || deliver;
+
+  assign out_valid = head_valid && !stop;
+  assign out_data = head_data;
+
+  // OCCUPANCY
+  always_comb begin
+    if (head_free) begin
+      head_valid_next = spare_valid || accept;
+      spare_valid_next = 1'b0;
+    end else begin
+      head_valid_next = 1'b1;
+      spare_valid_next = spare_valid || accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      spare_valid <= spare_valid_next;
+      in_ready <= !stop && !spare_valid_next;
+    end
+  end
+
+  // DATA
+  always_ff @(posedge clk) begin
+    if (CLEAR_DATA && rst) begin
+      head_data <= '0;
+    end else if (head_free && spare_valid) begin
+      head_data <= spare_data;
+    end else if (head_free && accept) begin
+      head_data <= in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && !head_free) begin
+      spare_data <= in_data;
+    end
+  end
+
+endmodule
