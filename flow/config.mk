@@ -1,0 +1,57 @@
+export DESIGN_NAME = paisley_mvr
+export DESIGN_NICKNAME = paisley_mvr
+export PLATFORM = asap7
+
+PROJECT_ROOT := $(abspath $(DESIGN_DIR)/..)
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step (see the top Makefile).
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/flow/synth/paisley_mvr.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/paisley_mvr.sdc
+export PROJECT_SDC = $(SDC_FILE)
+
+# LIBRARIES
+# LVT is the main flavour. RVT serves leakage recovery and SLVT late paths.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+SRAM_NAMES = fakeram_256x128 fakeram_256x64 fakeram7_64x256
+SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# The platform assigns its own list after this file, so ours is an override. DFFHQx4
+# and DFFLQx4 have no scan twin. Scan flops and clock gates come only from our scripts.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+# FLOORPLAN
+# About 1.6:1 (height over width 0.625) at 62% counted as the flow counts it.
+export CORE_UTILIZATION = 62
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 2
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/post_floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/regions.tcl
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/post_pdn.tcl
+
+# ROUTING LAYERS
+# M7 is shared with the chip's buses and M8/M9 carry power.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.66
+export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/domain_buffers.tcl
+export PRE_RESIZE_TCL = $(DESIGN_DIR)/domain_buffers.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/report_timing.tcl
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0

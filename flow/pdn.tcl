@@ -1,0 +1,107 @@
+source $::env(DESIGN_DIR)/floorplan_geometry.tcl
+
+# SUPPLY NETS
+foreach {name type} {VDD POWER VDD_SW POWER VSS GROUND} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+    }
+    $net setSpecial
+    $net setSigType $type
+}
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+# The global rules can't tell the domains apart, so the cells of the fence's group, and
+# the fixed cells inside it (taps), are moved to VDD_SW here and counted.
+lassign [fence_box] fence_lx fence_ly fence_ux fence_uy
+set fence [odb::Rect [ord::microns_to_dbu $fence_lx] [ord::microns_to_dbu $fence_ly] \
+    [ord::microns_to_dbu $fence_ux] [ord::microns_to_dbu $fence_uy]]
+set switched_net [$block findNet VDD_SW]
+set moved 0
+foreach inst [$block getInsts] {
+    set group [$inst getGroup]
+    set in_group [expr {$group ne "NULL" && [$group getName] eq "VDD_SW"}]
+    set box [$inst getBBox]
+    set in_fence [expr {[$inst isFixed] && [$fence contains [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]}]
+    if {!$in_group && !$in_fence} {
+        continue
+    }
+    set iterm [$inst findITerm VDD]
+    if {$iterm ne "NULL"} {
+        $iterm connect $switched_net
+        incr moved
+    }
+}
+utl::info FLW 930 "$moved cells on VDD_SW"
+
+# DOMAINS
+set_voltage_domain -name CORE -power VDD -ground VSS
+set_voltage_domain -name SW -region VDD_SW -power VDD_SW -ground VSS
+
+# STRAP PATTERN
+# M5 straps repeat every M7 period, so the stacks from M8 down land beside the reserved
+# M7 tracks. M8 straps lie between the M6 pairs, so the M6 landing of a stack never
+# meets a strap of the other net. The fence's grid counts its offsets from its own
+# corner, which is shifted to keep both grids on one pattern.
+global m5_width m5_spacing m6_offset m6_pitch m8_width m8_offset m9_width m9_pitch
+set m5_width 0.12
+set m5_spacing 0.072
+set m6_offset 0.513
+set m6_pitch 5.4
+set m8_width 1.6
+set m8_offset [expr {$m6_offset + 0.672 + (5.4 - 0.672 - $m8_width) / 2}]
+set m9_width 1.6
+set m9_pitch [expr {2 * $m7_period}]
+
+proc shifted {offset pitch origin} {
+    global core_lx
+    set value [expr {fmod($offset + $core_lx - $origin, $pitch)}]
+    expr {$value < 0 ? $value + $pitch : $value}
+}
+
+proc grid_straps {grid origin_x origin_y} {
+    global m5_width m5_spacing m5_offset m7_period m6_offset m6_pitch m8_width m8_offset m9_width m9_pitch core_ly
+    add_pdn_stripe -grid $grid -layer M1 -width 0.018 -followpins
+    add_pdn_stripe -grid $grid -layer M2 -width 0.018 -followpins
+    add_pdn_stripe -grid $grid -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m7_period \
+        -offset [shifted $m5_offset $m7_period $origin_x] -starts_with POWER
+    set y_shift [expr {$origin_y - $core_ly}]
+    set m6_start [expr {fmod($m6_offset - $y_shift, $m6_pitch)}]
+    if {$m6_start < 0} { set m6_start [expr {$m6_start + $m6_pitch}] }
+    add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_start -starts_with POWER
+    set m8_start [expr {fmod($m8_offset - $y_shift, 2 * $m6_pitch)}]
+    if {$m8_start < 0} { set m8_start [expr {$m8_start + 2 * $m6_pitch}] }
+    add_pdn_stripe -grid $grid -layer M8 -width $m8_width -spacing [expr {$m6_pitch - $m8_width}] \
+        -pitch [expr {2 * $m6_pitch}] -offset $m8_start -starts_with POWER
+    add_pdn_stripe -grid $grid -layer M9 -width $m9_width -spacing [expr {$m7_period - $m9_width}] \
+        -pitch $m9_pitch -offset [shifted [expr {$m5_offset + $m7_period / 2 - $m9_width / 2}] $m9_pitch $origin_x] -starts_with POWER
+    add_pdn_connect -grid $grid -layers {M1 M2}
+    add_pdn_connect -grid $grid -layers {M2 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+    add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch 0.114
+    add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
+}
+
+# ALWAYS-ON GRID
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+grid_straps core $core_lx $core_ly
+
+# SWITCHABLE GRID
+define_pdn_grid -name switched -voltage_domains SW -starts_with POWER
+grid_straps switched $fence_lx $fence_ly
+
+# SRAM GRIDS
+# The SRAM supply pins are M4 straps, joined to the M5 straps that cross them.
+define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo {1.0 1.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+set switched_srams {}
+foreach inst [$block getInsts] {
+    set group [$inst getGroup]
+    if {[[$inst getMaster] isBlock] && $group ne "NULL" && [$group getName] eq "VDD_SW"} {
+        lappend switched_srams "^[regsub -all {[][\\]} [$inst getName] .]\$"
+    }
+}
+define_pdn_grid -name sram_switched -macro -instances $switched_srams -voltage_domains SW -halo {1.0 1.0}
+add_pdn_connect -grid sram_switched -layers {M4 M5}

@@ -1,0 +1,346 @@
+set project [file normalize [file dirname [info script]]/..]
+read_db $::env(LAYOUT_ODB)
+set ::env(DESIGN_DIR) $project/flow
+source $project/flow/floorplan_geometry.tcl
+
+set failures 0
+proc check {name ok detail} {
+    global failures
+    if {$ok} {
+        puts "PASS $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr failures
+    }
+}
+
+proc um {value} {
+    ord::dbu_to_microns $value
+}
+
+# FLOW SETTINGS
+set settings [dict create]
+set channel [open $project/flow/config.mk]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+        dict set settings $name $value
+    }
+}
+close $channel
+check settings:utilization [expr {[dict get $settings CORE_UTILIZATION] == 62}] "CORE_UTILIZATION [dict get $settings CORE_UTILIZATION]"
+check settings:layers [expr {[dict get $settings MIN_ROUTING_LAYER] eq "M2" && [dict get $settings MAX_ROUTING_LAYER] eq "M7"}] \
+    "signals on [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER]"
+
+# OUTLINE AND UTILIZATION
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+set ratio [expr {$core_width / $core_height}]
+check outline:ratio [expr {abs($ratio - 1.6) <= 0.05}] [format "core %.1f x %.1f um, %.3f:1" $core_width $core_height $ratio]
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+check outline:utilization [expr {$utilization >= 60.0 && $utilization <= 80.0}] \
+    [format "%.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
+
+# MACROS
+# Engine SRAMs stand flush with the north or south edge of the core, in R0 or MY, and
+# no macro lies within 10 um in front of a pin edge. The banks stand in the column.
+set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] {}]
+check macros:count [expr {[llength $macros] == 4 * $engine_count + 2}] "[llength $macros] macros for $engine_count engines"
+foreach inst $macros {
+    set name [plain_name $inst]
+    set box [$inst getBBox]
+    set lx [um [$box xMin]]; set ly [um [$box yMin]]; set ux [um [$box xMax]]; set uy [um [$box yMax]]
+    set orient [$inst getOrient]
+    set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}}]
+    check macro:$name:fixed $fixed [$inst getPlacementStatus]
+    check macro:$name:orientation [expr {$orient in {R0 MY}}] $orient
+    if {[regexp {^g_engine\[(\d+)\]} $name -> engine]} {
+        set flush [expr {$engine >= $engine_count / 2 ? abs($uy - $core_uy) < 0.1 : abs($ly - $core_ly) < 0.1}]
+        check macro:$name:edge $flush [format "y %.3f to %.3f" $ly $uy]
+    } else {
+        check macro:$name:column [expr {$lx >= $column_x}] [format "x %.3f, column from %.3f" $lx $column_x]
+    }
+    set front_lx [expr {$orient eq "R0" ? $lx - 10.0 : $ux}]
+    set front_ux [expr {$orient eq "R0" ? $lx : $ux + 10.0}]
+    set facing {}
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[um [$other_box xMax]] > $front_lx + 0.01 && [um [$other_box xMin]] < $front_ux - 0.01 &&
+            [um [$other_box yMax]] > $ly && [um [$other_box yMin]] < $uy} {
+            lappend facing [plain_name $other]
+        }
+    }
+    check macro:$name:pin_edge [expr {![llength $facing]}] "facing: [expr {[llength $facing] ? $facing : {engine logic}}]"
+}
+
+# PINS
+set sides {
+    west {^syn_}
+    east {^(rec_|axi_)}
+    south {^(ring_in|ring_out|pwr_|scan_|clk$|ring_clk$|rst_n$|ring_rst_n$)}
+}
+set die [$block getDieArea]
+set wrong {}
+set unplaced 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set expected ""
+    dict for {side pattern} $sides {
+        if {[regexp $pattern $name]} { set expected $side }
+    }
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+        incr unplaced
+        continue
+    }
+    set box [[lindex [[lindex $pins 0] getBoxes] 0] getBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set side [expr {$x <= [$die xMin] + 100 ? "west" : $x >= [$die xMax] - 100 ? "east" : $y <= [$die yMin] + 100 ? "south" : "north"}]
+    if {$side ne $expected} {
+        lappend wrong "$name ($side)"
+    }
+}
+check pins:placed [expr {$unplaced == 0}] "$unplaced unplaced"
+check pins:sides [expr {![llength $wrong]}] "[llength $wrong] on the wrong side [lrange $wrong 0 4]"
+
+# FENCE, CLAMP BAND, WEST STRIP AND GAP
+lassign [fence_box] fence_lx fence_ly fence_ux fence_uy
+proc inside {inst box} {
+    lassign $box lx ly ux uy
+    set bbox [$inst getBBox]
+    expr {[um [$bbox xMin]] >= $lx - 0.001 && [um [$bbox xMax]] <= $ux + 0.001 &&
+          [um [$bbox yMin]] >= $ly - 0.001 && [um [$bbox yMax]] <= $uy + 0.001}
+}
+set fence [list $fence_lx $fence_ly $fence_ux $fence_uy]
+set switched_net [$block findNet VDD_SW]
+set misplaced {}
+set wrong_supply {}
+set strays {}
+set switched_cells 0
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set group [$inst getGroup]
+    set group_name [expr {$group eq "NULL" ? "" : [$group getName]}]
+    set supply [$inst findITerm VDD]
+    set on_switched [expr {$supply ne "NULL" && [$supply getNet] eq $switched_net}]
+    if {$group_name eq "VDD_SW"} {
+        incr switched_cells
+        if {![inside $inst $fence]} { lappend misplaced [plain_name $inst] }
+        if {$supply ne "NULL" && !$on_switched} { lappend wrong_supply [plain_name $inst] }
+    } elseif {[inside $inst $fence] && ![[$inst getMaster] isBlock]} {
+        if {![string match TAPCELL* [[$inst getMaster] getName]]} { lappend strays [plain_name $inst] }
+    } elseif {$on_switched} {
+        lappend wrong_supply [plain_name $inst]
+    }
+}
+check fence:cells [expr {$switched_cells > 0 && ![llength $misplaced]}] "$switched_cells cells, [llength $misplaced] outside [lrange $misplaced 0 4]"
+check fence:always_on [expr {![llength $strays]}] "[llength $strays] always-on cells inside [lrange $strays 0 4]"
+check fence:supply [expr {![llength $wrong_supply]}] "[llength $wrong_supply] cells on the wrong supply [lrange $wrong_supply 0 4]"
+
+set gap_cells {}
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set lx [um [$box xMin]]; set ly [um [$box yMin]]; set ux [um [$box xMax]]; set uy [um [$box yMax]]
+    set west_gap [expr {$ux > $fence_lx - $domain_gap + 0.001 && $lx < $fence_lx - 0.001 && $uy > $fence_ly - $domain_gap && $ly < $fence_uy}]
+    set south_gap [expr {$uy > $fence_ly - $domain_gap + 0.001 && $ly < $fence_ly - 0.001 && $ux > $fence_lx - $domain_gap && $lx < $fence_ux + $domain_gap}]
+    set east_gap [expr {$lx < $fence_ux + $domain_gap - 0.001 && $ux > $fence_ux + 0.001 && $uy > $fence_ly - $domain_gap && $ly < $fence_uy}]
+    if {$west_gap || $south_gap || $east_gap} { lappend gap_cells [plain_name $inst] }
+}
+check keepout:domain_gap [expr {![llength $gap_cells]}] "[llength $gap_cells] cells in the gap [lrange $gap_cells 0 4]"
+
+set clamp_outside {}
+set clamp_count 0
+set west_box [list $core_lx $core_ly $engines_x $core_uy]
+foreach inst [$block getInsts] {
+    set name [plain_name $inst]
+    if {![regexp {u_clamp_|^u_clamp_scan_out_} $name] && ![regexp {\.u_syntax_skid\.} $name]} continue
+    incr clamp_count
+    set group [$inst getGroup]
+    set group_name [expr {$group eq "NULL" ? "" : [$group getName]}]
+    if {$group_name ni {CLAMPS WEST_STRIP}} {
+        lappend clamp_outside $name
+    } elseif {$group_name eq "WEST_STRIP" && ![inside $inst $west_box]} {
+        lappend clamp_outside $name
+    } elseif {$group_name eq "CLAMPS" && ([inside $inst $fence] || [um [[$inst getBBox] yMin]] < $core_cy - 0.001)} {
+        lappend clamp_outside $name
+    }
+}
+check clamps:placement [expr {$clamp_count > 0 && ![llength $clamp_outside]}] "$clamp_count clamps and skid cells, [llength $clamp_outside] misplaced [lrange $clamp_outside 0 4]"
+
+# RESERVED M7 TRACKS
+set m7 [[ord::get_db_tech] findLayer M7]
+set reserved {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m7} {
+        lappend reserved [list [$box xMin] [$box xMax]]
+    }
+}
+set reserved_width 0
+foreach span $reserved {
+    incr reserved_width [expr {[lindex $span 1] - [lindex $span 0]}]
+}
+set share [expr {double($reserved_width) / ([$die xMax] - [$die xMin])}]
+check m7:share [expr {abs($share - 1.0 / 3) <= 0.02}] [format "%.1f%% of M7 in %d blockages" [expr {100 * $share}] [llength $reserved]]
+
+set crossing 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            set layers {}
+            if {[$sbox isVia]} {
+                set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                foreach via_box [$via getBoxes] { lappend layers [$via_box getTechLayer] }
+            } else {
+                lappend layers [$sbox getTechLayer]
+            }
+            if {$m7 ni $layers} continue
+            foreach span $reserved {
+                if {[$sbox xMax] > [lindex $span 0] && [$sbox xMin] < [lindex $span 1]} { incr crossing }
+            }
+        }
+    }
+}
+check m7:power [expr {$crossing == 0}] "$crossing supply shapes on reserved M7 tracks"
+
+# SCAN CHAINS
+# Each chain runs from scan_in through SI and QN to scan_out, inside one clock and one
+# power domain, and every scan flop lies on exactly one chain.
+set ::env(DESIGN_DIR) $project/flow
+proc root_of {net} {
+    set seen 0
+    while {$net ne "NULL" && [incr seen] < 64} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                foreach pin {CLK A} {
+                    set input [$driver findITerm $pin]
+                    if {$input ne "NULL"} { set next [$input getNet]; break }
+                }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+# Repair puts buffers on the chains and at the ports, and VDD_SW chains leave through a
+# clamp, so the walk passes buffers, inverters and the clamp's data pin.
+proc through_cells {net} {
+    set nets [list $net]
+    set seen [dict create]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        set current [lindex $nets $index]
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {($pin eq "A" && [regexp {^(BUF|INV|HB|CKINVDC|CKBUF)} $master]) || ($pin eq "A" && [regexp {u_clamp_scan_out_} [$inst getName]])} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL" && ![dict exists $seen [$output getName]]} {
+                    dict set seen [$output getName] 1
+                    lappend nets $output
+                }
+            }
+        }
+    }
+    return $nets
+}
+proc scan_successor {net} {
+    foreach current [through_cells $net] {
+        foreach iterm [$current getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                return [$iterm getInst]
+            }
+        }
+    }
+    return ""
+}
+proc reaches_port {net port} {
+    foreach current [through_cells $net] {
+        foreach bterm [$current getBTerms] {
+            if {[$bterm getName] eq $port} { return 1 }
+        }
+    }
+    return 0
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+set chain_ports [llength [lsearch -all [lmap b [$block getBTerms] { $b getName }] scan_in*]]
+set on_chains 0
+set bad_chains {}
+for {set chain 0} {$chain < $chain_ports} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set roots {}
+    set domains {}
+    set last ""
+    while {$net ne "NULL"} {
+        set next [scan_successor $net]
+        if {$next eq ""} break
+        incr length
+        set last $next
+        set group [$next getGroup]
+        lappend roots [root_of [[$next findITerm CLK] getNet]]
+        lappend domains [expr {$group ne "NULL" && [$group getName] eq "VDD_SW" ? "VDD_SW" : "VDD"}]
+        set net [[$next findITerm QN] getNet]
+        if {$length > $scan_flops} break
+    }
+    set reaches [expr {$last ne "" && [reaches_port [[$last findITerm QN] getNet] "scan_out\[$chain\]"]}]
+    set roots [lsort -unique $roots]
+    set domains [lsort -unique $domains]
+    set stage1 [expr {$last ne "" && [regexp {\.stage1} [$last getName]]}]
+    incr on_chains $length
+    if {!$reaches || [llength $roots] != 1 || [llength $domains] != 1 || $stage1} {
+        lappend bad_chains "$chain (to scan_out $reaches, clocks $roots, domains $domains, ends on a first stage $stage1)"
+    }
+    puts "chain $chain: $length flops, $roots, $domains"
+}
+check scan:chains [expr {$chain_ports == 16 && ![llength $bad_chains]}] "$chain_ports chains, faults: [expr {[llength $bad_chains] ? $bad_chains : {none}}]"
+check scan:coverage [expr {$on_chains == $scan_flops && $scan_flops > 0}] "$on_chains of $scan_flops scan flops on chains"
+
+set plain_flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master isSequential] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
+        incr plain_flops
+    }
+}
+check scan:swap [expr {$plain_flops == 0}] "$plain_flops flops without scan"
+
+set scan_enable_loads 0
+set se_pins 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    incr se_pins
+    if {[root_of [[$inst findITerm SE] getNet]] eq "scan_en"} { incr scan_enable_loads }
+}
+check scan:enable [expr {$se_pins > 0 && $scan_enable_loads == $se_pins}] "$scan_enable_loads of $se_pins SE pins reach scan_en"
+
+if {$failures} {
+    puts "check_floorplan: $failures failed"
+    exit 1
+}
+puts "check_floorplan: all passed"

@@ -1,0 +1,52 @@
+upf_version 2.1
+set_design_top paisley_mvr
+set_scope .
+
+# SUPPLIES
+create_supply_port VDD -direction in
+create_supply_port VDD_SW -direction in
+create_supply_port VSS -direction in
+create_supply_net VDD
+create_supply_net VDD_SW
+create_supply_net VSS
+connect_supply_net VDD -ports VDD
+connect_supply_net VDD_SW -ports VDD_SW
+connect_supply_net VSS -ports VSS
+create_supply_set SS_AON -function {power VDD} -function {ground VSS}
+create_supply_set SS_SW -function {power VDD_SW} -function {ground VSS}
+
+# POWER DOMAINS
+# Everything but the upper engine (NUM_ENGINES = 2) is always on: the syntax skid buffers, the clamps,
+# the shared section, the register ring and power control. The upper engine holds
+# its own SRAM wrappers, so those switch with it.
+create_power_domain PD_AON -include_scope -supply {primary SS_AON}
+create_power_domain PD_SW -elements {g_engine[1].u_engine} -supply {primary SS_SW}
+
+# POWER STATES
+add_port_state VDD -state {ON 0.63} -state {OFF off}
+add_port_state VDD_SW -state {ON 0.63} -state {OFF off}
+add_port_state VSS -state {ON 0.0}
+create_pst pst_paisley -supplies {VDD VDD_SW VSS}
+add_pst_state all_on -pst pst_paisley -state {ON ON ON}
+add_pst_state sw_off -pst pst_paisley -state {ON OFF ON}
+
+# ISOLATION
+# Every output of the switchable domain is forced to 0 in the always-on parent while
+# clamp_pass is low. The RTL instantiates the clamps (mvr_clamp, kit AND2 cells), since
+# the kit has no isolation cells, so the strategy names them rather than asking for new
+# ones. VDD_SW scan chains leave through clamps that the layout adds on the same signal.
+set_isolation iso_sw_outputs -domain PD_SW -applies_to outputs -clamp_value 0 \
+    -isolation_supply SS_AON -isolation_signal clamp_pass -isolation_sense low -location parent \
+    -instance {
+        {g_engine[1].g_clamp.u_clamp_syn_ready data_out}
+        {g_engine[1].g_clamp.u_clamp_rec data_out}
+        {g_engine[1].g_clamp.u_clamp_col_req data_out}
+        {g_engine[1].g_clamp.u_clamp_col_rsp_ready data_out}
+        {g_engine[1].g_clamp.u_clamp_handover_out data_out}
+        {g_engine[1].g_clamp.u_clamp_handover_in_ready data_out}
+        {g_engine[1].g_clamp.u_clamp_reg data_out}
+        {g_engine[1].g_clamp.u_clamp_status data_out}
+    }
+
+# Inputs of the switchable domain need no isolation: they come from VDD, which is on
+# whenever VDD_SW is.
