@@ -7,8 +7,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from mvr_model import (PRED_BI, PRED_L0, SLICE_B, SLICE_P, ZERO_MV, ColRecord, Motion, Picture, Pu,
                        ScaleEntry, SliceParams, make_motion, pu_record, reciprocal, resolve_amvp,
-                       resolve_avc, resolve_merge, run_case, scale_mv)
-from gen_cases import (ctu_word, end_word, intra_word, pic_word, pu_word, scale_word, slice_word)
+                       resolve_avc, resolve_merge, run_case, scale_mv, signed)
+from gen_cases import (amvp_same_picture_words, ctu_word, end_word, intra_word, pic_word, pu_word,
+                       scale_word, slice_word)
 
 failures = []
 
@@ -142,6 +143,38 @@ for flag, result in ((0, (3, 3)), (1, (16, 0))):
 # The MVD wraps modulo 2^16.
 check('AMVP wrap', resolve_amvp(pu, PRED_L0, (1, 0), (1, 0), ((32767, -32768), ZERO_MV), B_SLICE, scale,
                                 spatial, no_col, PICTURE), make_motion(1, 1, (-32753, 32768 - 65536), 0, 0, ZERO_MV))
+
+# The second pass over B0, B1 and B2 finds the target picture (pic_id 4, tb 75) in list 1 of B0.
+# It stays unscaled, equals the first predictor and is pruned, so flag 1 takes the zero vector.
+# Scaling by tb 75 and tx 218 would give (1020, -558) instead.
+check('tb 75 scaling changes the vector', scale_mv((1024, -560), 75, reciprocal(75)), (1020, -558))
+pu = Pu(0, 8, 8, 8, 0, 8, 8, 0)
+scale = table([entry(75, 4), entry(2, 7)], [entry(-3, 9), entry(75, 4)])
+spatial = neighbours({(8, 7): make_motion(0, 0, ZERO_MV, 1, 1, (1024, -560)),
+                      (7, 7): make_motion(1, 0, (1000, -600), 0, 0, ZERO_MV)})
+for flag, result in ((0, (1029, -555)), (1, (5, 5))):
+    check('AMVP second pass finds the target picture, flag %d' % flag,
+          resolve_amvp(pu, PRED_L0, (0, 0), (flag, 0), ((5, 5), ZERO_MV), B_SLICE, scale, spatial,
+                       no_col, PICTURE), make_motion(1, 0, result, 0, 0, ZERO_MV))
+
+
+def record_motion(record):
+    return ((record >> 91) & 1, (record >> 90) & 1, (record >> 86) & 15, (record >> 82) & 15,
+            (signed(record >> 48, 16), signed(record >> 32, 16)), (signed(record >> 16, 16), signed(record, 16)))
+
+
+# The amvp_same_picture case. PU 2 takes A1 = PU 1 through list 0, the same picture as its list 1
+# target. PU 3 is the check above. PU 4 takes A1 = PU 3 with flag 0. PU 5 in the second CTU has
+# B0 = PU 4 on the target picture in its own list, so flag 1 again gives MVD + 0 where scaling
+# would give (-1994, 2996).
+engine = run_case([amvp_same_picture_words(0x30)], {})[0]
+check('amvp_same_picture records', [record_motion(record) for record in engine.records[:5]], [
+    (1, 0, 0, 0, (1000, -600), ZERO_MV),
+    (0, 1, 0, 1, ZERO_MV, (1024, -560)),
+    (1, 0, 0, 0, (5, 5), ZERO_MV),
+    (1, 0, 0, 0, (-1995, 3005), ZERO_MV),
+    (1, 0, 0, 0, (-7, 3), ZERO_MV)])
+check('amvp_same_picture status', (len(engine.records), engine.status()), (6, (0, 0, 5)))
 
 # AVC
 P_AVC = SliceParams(slice_type=SLICE_P, num_ref=(2, 1))

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import os
 import random
 import sys
@@ -12,7 +13,7 @@ from mvr_model import (CODEC_AVC, CODEC_HEVC, PRED_BI, PRED_L0, PRED_L1, SLICE_B
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, 'tests', 'cases')
-ENGINES = 4
+NUM_ENGINES = 2
 
 
 # WORD ENCODERS
@@ -377,9 +378,10 @@ def avc_units(rng, spec, slice_spec):
     return units
 
 
-def picture_streams(rng, spec, memory, allocator, engines=ENGINES, owner=None):
-    """Words of one picture for every engine taking part (all of them in row
-    mode, or the one owner in stream mode), with the picture's col buffer."""
+def picture_streams(rng, spec, memory, allocator, engines=None, owner=None):
+    """Words of one picture for every engine taking part (the first M of the
+    given engines in row mode, or the one owner in stream mode), with the
+    picture's col buffer."""
     rows = (spec.height + spec.ctu_size - 1) // spec.ctu_size * (spec.ctu_size // 16)
     if spec.col_base is None:
         spec.col_base = allocator.take(rows)
@@ -418,12 +420,12 @@ def picture_streams(rng, spec, memory, allocator, engines=ENGINES, owner=None):
 
 
 # CASE OUTPUT
-def run_and_write(name, streams, memory, error_addresses=(), expect_violations=False):
+def run_and_write(output, name, streams, memory, error_addresses=()):
     engines = run_case(streams, memory, error_addresses)
     for engine in engines:
-        if engine.violations and not expect_violations:
+        if engine.violations:
             raise SystemExit('%s: engine %d: %s' % (name, engine.number, engine.violations[0]))
-    folder = os.path.join(CASES_DIR, name)
+    folder = os.path.join(output, name)
     os.makedirs(folder, exist_ok=True)
     for number, words in enumerate(streams):
         with open(os.path.join(folder, 'syn%d.hex' % number), 'w') as handle:
@@ -443,15 +445,30 @@ def run_and_write(name, streams, memory, error_addresses=(), expect_violations=F
 
 def summary(name, engines, streams):
     counts = ' '.join('%d/%d' % (len(words), engine.pu_count) for engine, words in zip(engines, streams))
-    print('%-13s words/PUs per engine %s' % (name, counts))
+    cycles = 9 * max(engine.pu_count for engine in engines)
+    print('%-17s words/PUs per engine %-30s %6d PU cycles' % (name, counts, cycles))
+
+
+# Per-engine traffic is built in at least four lanes with their own seeds. With
+# fewer engines, engine k takes lanes k, k + N and so on, so every lane of the
+# four-engine cases is still sent.
+def lane_count(engines):
+    return max(4, engines)
+
+
+def lane_streams(engines, build):
+    streams = [[] for _ in range(engines)]
+    for lane in range(lane_count(engines)):
+        streams[lane % engines].extend(build(lane, lane % engines))
+    return streams
 
 
 # WORKLOAD
-def case_workload():
+def case_workload(engines):
     memory = {}
     allocator = ColAllocator()
-    streams = [[] for _ in range(ENGINES)]
-    for engine in range(ENGINES):
+    streams = [[] for _ in range(engines)]
+    for engine in range(engines):
         rng = random.Random(1000 + engine)
         slice_spec = make_slice(rng, SLICE_B, num_ref=(2, 2), max_merge=5, tmvp=1,
                                 distances=[1, 2, -1, -2], mvd_l1_zero=0)
@@ -470,7 +487,7 @@ def engine_words(rng, specs, memory, allocator, engine):
     return words
 
 
-def hevc_mix_pictures(rng, engine):
+def hevc_mix_pictures(rng, lane):
     def b_slice(**options):
         options.setdefault('max_merge', 5)
         return make_slice(rng, SLICE_B, **options)
@@ -479,7 +496,7 @@ def hevc_mix_pictures(rng, engine):
         options.setdefault('max_merge', 5)
         return make_slice(rng, SLICE_P, **options)
 
-    if engine == 0:
+    if lane == 0:
         return [
             PictureSpec(ctu_size=16, width=16, height=64, slices=[(0, b_slice())]),
             PictureSpec(ctu_size=16, width=32, height=48, slices=[(0, b_slice(log2_par_mrg=3))],
@@ -493,7 +510,7 @@ def hevc_mix_pictures(rng, engine):
                                 (6, p_slice(num_ref=(3, 1), twin=True, long_term=0.3))],
                         merge=0.3),
         ]
-    if engine == 1:
+    if lane == 1:
         return [
             PictureSpec(ctu_size=32, width=32, height=96,
                         slices=[(0, b_slice(long_term=0.3, twin=True, num_ref=(3, 2)))], merge=0.25),
@@ -506,7 +523,7 @@ def hevc_mix_pictures(rng, engine):
             PictureSpec(ctu_size=32, width=64, height=64,
                         slices=[(0, b_slice(past_only=True, num_ref=(3, 3)))], merge=0.4),
         ]
-    if engine == 2:
+    if lane == 2:
         two_slices = ColStyle(intra=0.1, long_term=0.0, split_row=4, fixed_mv=(16, -8),
                               distances=(2, -2), second_distances=(4, -4))
         per_list = ColStyle(intra=0.3, long_term=0.4)
@@ -540,14 +557,14 @@ def hevc_mix_pictures(rng, engine):
     ]
 
 
-def case_hevc_mix():
+def case_hevc_mix(engines):
     memory = {}
     allocator = ColAllocator()
-    streams = []
-    for engine in range(ENGINES):
-        rng = random.Random(2000 + engine)
-        streams.append(engine_words(rng, hevc_mix_pictures(rng, engine), memory, allocator, engine))
-    return streams, memory
+
+    def build(lane, engine):
+        rng = random.Random(2000 + lane)
+        return engine_words(rng, hevc_mix_pictures(rng, lane), memory, allocator, engine)
+    return lane_streams(engines, build), memory
 
 
 # AVC
@@ -575,26 +592,26 @@ def avc_pictures(rng):
     ]
 
 
-def case_avc():
+def case_avc(engines):
     memory = {}
     allocator = ColAllocator()
-    streams = []
-    for engine in range(ENGINES):
-        rng = random.Random(3000 + engine)
-        streams.append(engine_words(rng, avc_pictures(rng), memory, allocator, engine))
-    return streams, memory
+
+    def build(lane, engine):
+        rng = random.Random(3000 + lane)
+        return engine_words(rng, avc_pictures(rng), memory, allocator, engine)
+    return lane_streams(engines, build), memory
 
 
 # ROW MODE
 def row_mode_streams(rng, specs, memory, allocator, engines):
-    streams = [[] for _ in range(ENGINES)]
+    streams = [[] for _ in range(engines)]
     for spec in specs:
         for engine, words in picture_streams(rng, spec, memory, allocator, engines).items():
             streams[engine].extend(words)
     return streams
 
 
-def case_row4():
+def case_row_all(engines):
     rng = random.Random(4000)
     memory = {}
     allocator = ColAllocator()
@@ -610,10 +627,17 @@ def case_row4():
         PictureSpec(ctu_size=64, width=256, height=192, slices=[(0, make_slice(rng, SLICE_B))],
                     split={64: 0.6, 32: 0.4, 16: 0.3}, row_patterns={0: 'sparse'}, row_mode=1),
     ]
-    return row_mode_streams(rng, specs, memory, allocator, ENGINES), memory
+
+    # Two engines have no half mode, so the CTU 32 picture of that case comes here.
+    if engines == 2:
+        specs.append(PictureSpec(ctu_size=32, width=1024, height=128,
+                                 slices=[(0, make_slice(rng, SLICE_B)),
+                                         (40, make_slice(rng, SLICE_B, max_merge=3))],
+                                 split={32: 0.5, 16: 0.3}, row_mode=1))
+    return row_mode_streams(rng, specs, memory, allocator, engines), memory
 
 
-def case_row2():
+def case_row_half(engines):
     rng = random.Random(5000)
     memory = {}
     allocator = ColAllocator()
@@ -624,7 +648,7 @@ def case_row2():
                     slices=[(0, make_slice(rng, SLICE_B)), (40, make_slice(rng, SLICE_B, max_merge=3))],
                     split={32: 0.5, 16: 0.3}, row_mode=1, row_half=1),
     ]
-    return row_mode_streams(rng, specs, memory, allocator, ENGINES), memory
+    return row_mode_streams(rng, specs, memory, allocator, engines), memory
 
 
 # ERRORS
@@ -666,28 +690,28 @@ def set_field(word, high, low, value):
     return (word & ~mask) | (value << low)
 
 
-def case_errors():
+def case_errors(engines):
     memory = {}
     allocator = ColAllocator()
-    streams = []
-    for engine in range(ENGINES):
-        rng = random.Random(6000 + engine)
+
+    def build(lane, engine):
+        rng = random.Random(6000 + lane)
         words = []
 
         # before the first PIC
         garbage = [slice_word(SliceParams(slice_type=SLICE_P)), ctu_word(0, 0, (0, 0, 0, 0)),
                    pu_word(0, 0, 0, 2, 2, 8, 0, 1), end_word(), scale_word(0, 0, ScaleEntry())]
-        words.extend(garbage[:2 + engine])
+        words.extend(garbage[:2 + lane])
 
         # malformed PUs inside a picture
         spec = PictureSpec(ctu_size=32, width=64, height=64, merge=0.4,
                            slices=[(0, make_slice(rng, SLICE_B, max_merge=3, num_ref=(2, 2)))])
         picture = picture_streams(rng, spec, memory, allocator, owner=engine)[engine]
-        start = 10 + 3 * engine
+        start = 10 + 3 * lane
         at = mutate_first(picture, start, merge_pu,
-                          lambda w, i: w.__setitem__(i, set_field(w[i], 34, 32, 3 + engine)))
+                          lambda w, i: w.__setitem__(i, set_field(w[i], 34, 32, 3 + lane % 5)))
         at = mutate_first(picture, at + 1, uni_amvp_pu,
-                          lambda w, i: w.__setitem__(i, set_field(w[i], 35, 32, 2 + engine)))
+                          lambda w, i: w.__setitem__(i, set_field(w[i], 35, 32, 2 + lane)))
         at = mutate_first(picture, at + 1, bi_amvp_pu, lambda w, i: w.pop(i + 1))
         at = mutate_first(picture, at + 1, merge_pu,
                           lambda w, i: w.insert(i + 1, pu2_word(0, 0, (5, -5))))
@@ -696,7 +720,7 @@ def case_errors():
         words.extend(picture)
 
         # after END
-        words.extend([pu_word(0, 0, 0, 2, 2, 8, 0, 1), ctu_word(1, 0, (1, 0, 0, 0)), end_word()][:1 + engine % 3])
+        words.extend([pu_word(0, 0, 0, 2, 2, 8, 0, 1), ctu_word(1, 0, (1, 0, 0, 0)), end_word()][:1 + lane % 3])
 
         # unsupported AVC picture
         words.append(pic_word(CODEC_AVC, 32, 64, 64, 0x800, ctu_code=1))
@@ -729,30 +753,31 @@ def case_errors():
         words.extend(picture[:second_row])
 
         # valid traffic
-        rng_avc = random.Random(6100 + engine)
+        rng_avc = random.Random(6100 + lane)
         spec = PictureSpec(codec=CODEC_AVC, ctu_size=16, width=48, height=32,
                            slices=[(0, make_slice(rng_avc, SLICE_B, codec=CODEC_AVC, num_ref=(2, 2)))])
         words.extend(picture_streams(rng_avc, spec, memory, allocator, owner=engine)[engine])
         spec = PictureSpec(ctu_size=64, width=128, height=64, slices=[(0, make_slice(rng, SLICE_B))])
         words.extend(picture_streams(rng, spec, memory, allocator, owner=engine)[engine])
-        streams.append(words)
-    return streams, memory
+        return words
+    return lane_streams(engines, build), memory
 
 
 # AXI ERRORS
-def case_axi():
+def case_axi(engines):
     memory = {}
     allocator = ColAllocator()
-    streams = []
-    for engine in range(ENGINES):
-        rng = random.Random(7000 + engine)
-        streams.append(engine_words(rng, hevc_mix_pictures(rng, engine), memory, allocator, engine))
+
+    def build(lane, engine):
+        rng = random.Random(7000 + lane)
+        return engine_words(rng, hevc_mix_pictures(rng, lane), memory, allocator, engine)
+    streams = lane_streams(engines, build)
 
     # Errors go on bottom-right blocks that merge PUs chose, and on a few centre blocks.
-    engines = run_case(streams, memory, tracing=True)
+    lanes = lane_count(engines) // engines
     errors = set()
     rng = random.Random(7100)
-    for engine in engines:
+    for engine in run_case(streams, memory, tracing=True):
         bottom_right = []
         centre = []
         for pu, merge, notes, motion, col_base in engine.trace:
@@ -762,55 +787,124 @@ def case_axi():
                     bottom_right.append(address)
                 elif kind == 'centre':
                     centre.append(address)
-        errors.update(rng.sample(sorted(set(bottom_right)), 2))
-        errors.update(rng.sample(sorted(set(centre)), 1))
+        errors.update(rng.sample(sorted(set(bottom_right)), 2 * lanes))
+        errors.update(rng.sample(sorted(set(centre)), lanes))
     return streams, memory, sorted(errors)
 
 
 # SHORT STREAMS
-def short_case(seed, slice_type=SLICE_B):
+def short_case(seed, engines, slice_type=SLICE_B):
     memory = {}
     allocator = ColAllocator(first=0x1000 + (seed % 100) * 0x40)
-    streams = []
-    for engine in range(ENGINES):
-        rng = random.Random(seed + engine)
+
+    def build(lane, engine):
+        rng = random.Random(seed + lane)
         spec = PictureSpec(ctu_size=64, width=128, height=64, split={64: 0.8, 32: 0.5, 16: 0.3},
                            slices=[(0, make_slice(rng, slice_type))])
-        streams.append(picture_streams(rng, spec, memory, allocator, owner=engine)[engine])
+        return picture_streams(rng, spec, memory, allocator, owner=engine)[engine]
+    return lane_streams(engines, build), memory
+
+
+def case_power_before(engines):
+    return short_case(8000, engines)
+
+
+def case_power_after(engines):
+    return short_case(8010, engines)
+
+
+def case_resets(engines):
+    return short_case(9000, engines)
+
+
+# AMVP SAME PICTURE
+def amvp_same_picture_words(col_base):
+    """A 16x32 picture of two CTUs. The PUs at x = 0 have no A neighbours, so
+    their second AMVP pass runs over B0, B1 and B2 and finds a reference with
+    the target's pic_id. tb 75 would turn 1024 into 1020 if it were scaled."""
+    target = ScaleEntry(75, reciprocal(75), 0, 4)
+    params = SliceParams(slice_type=SLICE_B, num_ref=(2, 2), max_merge=5, tmvp=0)
+    return [
+        pic_word(CODEC_HEVC, 16, 16, 32, col_base),
+        slice_word(params),
+        scale_word(0, 0, target),
+        scale_word(0, 1, ScaleEntry(2, reciprocal(2), 0, 7)),
+        scale_word(1, 0, ScaleEntry(-3, reciprocal(-3), 0, 9)),
+        scale_word(1, 1, target),
+        ctu_word(0, 0, (0, 0, 0, 0)),
+        pu_word(0, 0, 0, 2, 2, 8, 0, 0, PRED_L0, 0, 0, (1000, -600)),
+        pu_word(0, 2, 0, 2, 2, 8, 0, 0, PRED_L1, 0, 1, (24, 40)),
+        pu_word(0, 0, 2, 2, 2, 8, 0, 0, PRED_L0, 1, 0, (5, 5)),
+        pu_word(1, 2, 2, 2, 2, 8, 0, 0, PRED_L0, 0, 0, (-2000, 3000)),
+        ctu_word(0, 1, (0, 1, 0, 0)),
+        pu_word(0, 0, 0, 2, 2, 8, 0, 0, PRED_L0, 1, 0, (-7, 3)),
+        intra_word(0, 2, 0, 2, 2, 8),
+        intra_word(0, 0, 2, 2, 2, 8),
+        intra_word(1, 2, 2, 2, 2, 8),
+        end_word(),
+    ]
+
+
+def case_amvp_same_picture(engines):
+    rng = random.Random(9500)
+    memory = {}
+    allocator = ColAllocator()
+    streams = []
+    for _ in range(engines):
+        col_base = allocator.take(2)
+        col_buffer(rng, memory, col_base, 16, 32, 16, ColStyle())
+        streams.append(amvp_same_picture_words(col_base))
     return streams, memory
 
 
-def case_power_before():
-    return short_case(8000)
-
-
-def case_power_after():
-    return short_case(8010)
-
-
-def case_resets():
-    return short_case(9000)
+# MAIN
+def case_list(engines):
+    cases = [
+        ('workload', case_workload),
+        ('hevc_mix', case_hevc_mix),
+        ('amvp_same_picture', case_amvp_same_picture),
+        ('avc', case_avc),
+        ('row%d' % engines, case_row_all),
+    ]
+    if engines >= 4:
+        cases.append(('row%d' % (engines // 2), case_row_half))
+    cases += [
+        ('errors', case_errors),
+        ('axi', case_axi),
+        ('power_before', case_power_before),
+        ('power_after', case_power_after),
+        ('resets', case_resets),
+    ]
+    return dict(cases)
 
 
 def main():
-    cases = {
-        'workload': case_workload,
-        'hevc_mix': case_hevc_mix,
-        'avc': case_avc,
-        'row4': case_row4,
-        'row2': case_row2,
-        'errors': case_errors,
-        'axi': case_axi,
-        'power_before': case_power_before,
-        'power_after': case_power_after,
-        'resets': case_resets,
-    }
-    selected = sys.argv[1:] or list(cases)
-    for name in selected:
-        result = cases[name]()
+    parser = argparse.ArgumentParser(description='Generate the test cases from the reference model.')
+    parser.add_argument('cases', nargs='*', help='case names, all by default')
+    parser.add_argument('--engines', type=int, default=NUM_ENGINES, choices=(2, 4, 6),
+                        help='NUM_ENGINES of the build (default %(default)s)')
+    parser.add_argument('--output', help='folder for the case folders (default tests/cases for '
+                        '%d engines, else build/model2/cases<N>)' % NUM_ENGINES)
+    args = parser.parse_args()
+
+    output = args.output
+    if output is None:
+        if args.engines == NUM_ENGINES:
+            output = CASES_DIR
+        else:
+            output = os.path.join(ROOT, 'build', 'model2', 'cases%d' % args.engines)
+    if args.engines != NUM_ENGINES and os.path.abspath(output) == CASES_DIR:
+        raise SystemExit('tests/cases holds the %d-engine cases only' % NUM_ENGINES)
+
+    cases = case_list(args.engines)
+    unknown = [name for name in args.cases if name not in cases]
+    if unknown:
+        raise SystemExit('unknown case %s, expected one of: %s' % (unknown[0], ' '.join(cases)))
+    for name in args.cases or list(cases):
+        result = cases[name](args.engines)
         streams, memory = result[0], result[1]
         errors = result[2] if len(result) > 2 else ()
-        engines = run_and_write(name, streams, memory, errors)
+        engines = run_and_write(output, name, streams, memory, errors)
         summary(name, engines, streams)
 
 
