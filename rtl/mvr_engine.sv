@@ -57,6 +57,28 @@ module mvr_engine
   output logic         handover_busy            // a hand-over write toward the next engine is open
 );
 
+  // SYNTAX INPUT
+  // The engine's ready depends on the word type, so a skid buffer at the engine keeps that
+  // loop local and gives the long route from the west strip a register at each end.
+  logic        word_valid;
+  logic        word_ready;
+  logic [63:0] word_data;
+
+  mvr_skid #(
+    .WIDTH (64)
+  ) u_input_skid (
+    .clk       (clk),
+    .rst       (rst),
+    .stop      (1'b0),
+    .in_valid  (syn_valid),
+    .in_ready  (syn_ready),
+    .in_data   (syn_data),
+    .out_valid (word_valid),
+    .out_ready (word_ready),
+    .out_data  (word_data)
+  );
+
+
   // DECODE AND SEQUENCING
   logic               avc;
   logic [1:0]         ctu_size;
@@ -67,6 +89,8 @@ module mvr_engine
   logic [8:0]         row_step;
   logic               in_picture;
   logic               pic_start;
+  logic               above_clear;
+  logic [7:0]         last_entry;
   ctu_pos_t           first_pos;
   pu_ctx_t            pu_ctx;
   logic [2:0]         par_mrg_m2;
@@ -89,13 +113,17 @@ module mvr_engine
   ctu_pos_t           line_pos;
   logic               pu_load;
   logic               cu_first;
-  logic               read_enable;
-  logic               snap_enable;
+  logic               read_first;
+  logic               read_second;
+  logic               snap_first;
+  logic               snap_second;
   logic               col_read_br;
   logic               col_read_ctr;
   logic               resolve_valid;
   logic               resolved_valid;
   motion_t            resolved_motion;
+  logic               record_read;
+  motion_t            record_motion;
   logic               write_enable;
   logic [3:0]         write_x4;
   logic [3:0]         write_y4;
@@ -113,9 +141,9 @@ module mvr_engine
   ) u_decode (
     .clk             (clk),
     .rst             (rst),
-    .syn_valid       (syn_valid),
-    .syn_ready       (syn_ready),
-    .syn_data        (syn_data),
+    .syn_valid       (word_valid),
+    .syn_ready       (word_ready),
+    .syn_data        (word_data),
     .avc             (avc),
     .ctu_size        (ctu_size),
     .col_base        (col_base),
@@ -125,6 +153,8 @@ module mvr_engine
     .row_step        (row_step),
     .in_picture      (in_picture),
     .pic_start       (pic_start),
+    .above_clear     (above_clear),
+    .last_entry      (last_entry),
     .first_pos       (first_pos),
     .pu_ctx          (pu_ctx),
     .par_mrg_m2      (par_mrg_m2),
@@ -147,13 +177,17 @@ module mvr_engine
     .line_pos        (line_pos),
     .pu_load         (pu_load),
     .cu_first        (cu_first),
-    .read_enable     (read_enable),
-    .snap_enable     (snap_enable),
+    .read_first      (read_first),
+    .read_second     (read_second),
+    .snap_first      (snap_first),
+    .snap_second     (snap_second),
     .col_read_br     (col_read_br),
     .col_read_ctr    (col_read_ctr),
     .resolve_valid   (resolve_valid),
     .resolved_valid  (resolved_valid),
     .resolved_motion (resolved_motion),
+    .record_read     (record_read),
+    .record_motion   (record_motion),
     .write_enable    (write_enable),
     .write_x4        (write_x4),
     .write_y4        (write_y4),
@@ -187,13 +221,13 @@ module mvr_engine
   mvr_engine_neighbors u_neighbors (
     .clk           (clk),
     .load          (pu_load),
-    .x4            (syn_data[59:56]),
-    .y4            (syn_data[55:52]),
-    .w4_m1         (syn_data[51:48]),
-    .h4_m1         (syn_data[47:44]),
-    .cu_size       (syn_data[43:42]),
-    .part_idx      (syn_data[41:40]),
-    .merge         (syn_data[39]),
+    .x4            (word_data[59:56]),
+    .y4            (word_data[55:52]),
+    .w4_m1         (word_data[51:48]),
+    .h4_m1         (word_data[47:44]),
+    .cu_size       (word_data[43:42]),
+    .part_idx      (word_data[41:40]),
+    .merge         (word_data[39]),
     .cu_first      (cu_first),
     .avc           (avc),
     .ctu_size      (ctu_size),
@@ -238,8 +272,10 @@ module mvr_engine
     .clk           (clk),
     .ctu_size      (ctu_size),
     .bank          (bank),
-    .read_enable   (read_enable),
-    .snap_enable   (snap_enable),
+    .read_first    (read_first),
+    .read_second   (read_second),
+    .snap_first    (snap_first),
+    .snap_second   (snap_second),
     .use_snap      (use_snap),
     .read_left     (read_left),
     .read_top      (read_top),
@@ -248,6 +284,8 @@ module mvr_engine
     .snap_top      (snap_top),
     .snap_diagonal (snap_diagonal),
     .nb_motion     (nb_motion),
+    .record_read   (record_read),
+    .record_motion (record_motion),
     .write_enable  (write_enable),
     .write_x4      (write_x4),
     .write_y4      (write_y4),
@@ -287,6 +325,8 @@ module mvr_engine
     .row_step           (row_step),
     .in_picture         (in_picture),
     .pic_start          (pic_start),
+    .above_clear        (above_clear),
+    .last_entry         (last_entry),
     .first_pos          (first_pos),
     .ctu_start          (ctu_start),
     .bank               (bank),
@@ -414,8 +454,12 @@ module mvr_engine
   );
 
   // RESOLVER
-  // The window holds each read until its next access, so the bottom-right record is taken
-  // in cycle 2 and the centre record in cycle 3, each with its own error bit.
+  // The resolver starts in cycle 3 and answers in cycle 8. From its start until its answer
+  // in_pu, in_nb, in_nb_avail, in_nb_merge_ok and in_scale hold: the decode and neighbor
+  // registers change in cycles 0 and 1 of the next PU, the reads in its cycles 1 and 2,
+  // and PIC, SLICE and SCALE words are taken only while the loop is empty. The window holds
+  // each read until its next access, so the bottom-right record is valid in cycle 3 only
+  // and the centre record in cycle 4 only, each with its own error bit.
   mvr_resolver u_resolver (
     .clk              (clk),
     .rst              (rst),
@@ -434,7 +478,7 @@ module mvr_engine
   );
 
   // REGISTERS
-  assign idle          = !decode_busy && !line_busy && col_quiet;
+  assign idle          = !word_valid && !decode_busy && !line_busy && col_quiet;
   assign handover_busy = handover_out_valid;
 
   mvr_engine_registers u_registers (

@@ -13,6 +13,8 @@ module mvr_engine_above
   input  logic [8:0]     row_step,
   input  logic           in_picture,
   input  logic           pic_start,
+  input  logic           above_clear,
+  input  logic [7:0]     last_entry,            // entries beyond it lie right of the picture edge
   input  ctu_pos_t       first_pos,
 
   // CTU ORDER
@@ -77,7 +79,8 @@ module mvr_engine_above
 
   // WRITE-BACK QUEUE
   // The bottom line of the next CTU can end while the previous one still waits for its
-  // hand-over, so one more line is held.
+  // hand-over, so one more line is held. Entries right of the picture edge are stepped over
+  // here and in the prefetch, so their full bits stay clear.
   logic       line_valid;
   logic       queue_valid;
   logic [7:0] queue_addr;
@@ -86,12 +89,14 @@ module mvr_engine_above
   logic [7:0] line_addr;
   logic       line_step;
   logic       line_last;
+  logic       line_skip;
   logic       own_write;
 
   assign line_needed = (line_pos.y + 9'd1) < ctus_high;
   assign line_last   = ({1'b0, line_entry} == entries - 3'd1);
-  assign own_write   = line_valid && !row_mode && !full[line_addr];
-  assign line_step   = own_write || (handover_out_valid && handover_out_ready);
+  assign line_skip   = line_valid && (line_addr > last_entry);
+  assign own_write   = line_valid && !line_skip && !row_mode && !full[line_addr];
+  assign line_step   = own_write || line_skip || (handover_out_valid && handover_out_ready);
   assign line_busy   = line_valid || queue_valid;
 
   always_ff @(posedge clk) begin
@@ -129,7 +134,7 @@ module mvr_engine_above
     end
   end
 
-  assign handover_out_valid = line_valid && row_mode;
+  assign handover_out_valid = line_valid && !line_skip && row_mode;
   assign handover_out_addr  = line_addr;
   assign handover_out_mv    = {line_mv1, line_mv0};
   assign handover_out_ref   = line_ref;
@@ -150,6 +155,7 @@ module mvr_engine_above
   logic       load_exists;
   logic       load_last;
   logic       load_read;
+  logic       load_skip;
   logic       target_free;
   logic       capture;
   logic       capture_bank;
@@ -160,7 +166,8 @@ module mvr_engine_above
   assign load_last   = (load_ctu.x + 9'd1 < ctus_wide) ? (load_offset == entries) :
                                                                  (load_offset == entries - 3'd1);
   assign target_free = !((line_valid && (line_bank == !bank)) || (queue_valid && (queue_bank == !bank)));
-  assign load_read   = (load_state == LOAD_READING) && in_picture && full[load_addr] &&
+  assign load_skip   = (load_state == LOAD_READING) && in_picture && (load_addr > last_entry);
+  assign load_read   = (load_state == LOAD_READING) && in_picture && !load_skip && full[load_addr] &&
                        !own_write && !handover_write;
   assign load_ready  = (load_state == LOAD_DONE) && !capture;
   assign quiet       = !capture;
@@ -193,7 +200,7 @@ module mvr_engine_above
         LOAD_READING: begin
           if (!in_picture) begin
             load_state <= LOAD_IDLE;
-          end else if (load_read) begin
+          end else if (load_read || load_skip) begin
             load_offset <= load_offset + 3'd1;
             if (load_last) begin
               load_state <= LOAD_DONE;
@@ -224,14 +231,18 @@ module mvr_engine_above
   assign load_valid    = capture;
   assign load_bank     = capture_bank;
   assign load_entry    = capture_entry;
-  assign handover_wait = row_mode && (load_state == LOAD_READING) && !full[load_addr];
+  assign handover_wait = row_mode && (load_state == LOAD_READING) && !load_skip && !full[load_addr];
 
   // FULL BITS
   // A load of the CTU's own columns empties the entry, and the above-right load leaves it full.
+  // A picture dropped early can leave entries full, so a stream-mode PIC empties them all.
   always_ff @(posedge clk) begin
     if (rst) begin
       full <= '0;
     end else begin
+      if (above_clear) begin
+        full <= '0;
+      end
       if (own_write) begin
         full[line_addr] <= 1'b1;
       end

@@ -24,6 +24,8 @@ module mvr_engine_decode
   output logic [8:0]          row_step,
   output logic                in_picture,
   output logic                pic_start,
+  output logic                above_clear,      // a stream-mode PIC empties the above row
+  output logic [7:0]          last_entry,       // last above-row entry inside the picture
   output ctu_pos_t            first_pos,
   output pu_ctx_t             pu_ctx,
   output logic [2:0]          par_mrg_m2,
@@ -50,13 +52,17 @@ module mvr_engine_decode
   // LOOP
   output logic                pu_load,          // cycle 0
   output logic                cu_first,         // cycle 0: first PU of its CU or macroblock
-  output logic                read_enable,      // cycle 1
-  output logic                snap_enable,      // cycle 2
-  output logic                col_read_br,      // cycle 1
-  output logic                col_read_ctr,     // cycle 2
-  output logic                resolve_valid,    // cycle 2
-  input  logic                resolved_valid,   // cycle 7
+  output logic                read_first,       // cycle 1
+  output logic                read_second,      // cycle 2
+  output logic                snap_first,       // cycle 3
+  output logic                snap_second,      // cycle 4
+  output logic                col_read_br,      // cycle 2
+  output logic                col_read_ctr,     // cycle 3
+  output logic                resolve_valid,    // cycle 3
+  input  logic                resolved_valid,   // cycle 8
   input  motion_t             resolved_motion,
+  output logic                record_read,      // cycle 8
+  input  motion_t             record_motion,
   output logic                write_enable,     // cycle 8
   output logic [3:0]          write_x4,
   output logic [3:0]          write_y4,
@@ -84,12 +90,13 @@ module mvr_engine_decode
   // PICTURE STATE
   picture_t picture;
 
-  assign avc       = picture.avc;
-  assign ctu_size  = picture.ctu_size;
-  assign col_base  = picture.col_base;
-  assign row_mode  = picture.row_mode;
-  assign ctus_wide = picture.ctus_wide;
-  assign ctus_high = picture.ctus_high;
+  assign avc        = picture.avc;
+  assign ctu_size   = picture.ctu_size;
+  assign col_base   = picture.col_base;
+  assign row_mode   = picture.row_mode;
+  assign ctus_wide  = picture.ctus_wide;
+  assign ctus_high  = picture.ctus_high;
+  assign last_entry = picture.width4_m1[9:2];
 
   // ENGINES IN ROW MODE
   localparam logic [8:0] ALL_ENGINES  = 9'(NUM_ENGINES);
@@ -191,7 +198,8 @@ module mvr_engine_decode
     end
   end
 
-  assign syn_ready = !rst && (pic_take || slice_take || scale_take || ctu_take || pu_take || pu_drop ||
+  assign above_clear = pic_take && !syn_data[5];
+  assign syn_ready   = !rst && (pic_take || slice_take || scale_take || ctu_take || pu_take || pu_drop ||
                               pu2_take || pu2_stray || end_take || other_discard);
 
   // PIC CHECKS
@@ -530,42 +538,47 @@ module mvr_engine_decode
   assign pu_ctx.no_backward   = no_backward;
 
   // LOOP CONTROLS
-  assign read_enable   = stage == 4'd1;
-  assign snap_enable   = (stage == 4'd2) && pu_is_pu && pu_cu_first;
-  assign col_read_br   = (stage == 4'd1) && pu_resolve;
-  assign col_read_ctr  = (stage == 4'd2) && pu_resolve;
-  assign resolve_valid = (stage == 4'd2) && pu_resolve;
+  assign read_first    = stage == 4'd1;
+  assign read_second   = stage == 4'd2;
+  assign snap_first    = (stage == 4'd3) && pu_is_pu && pu_cu_first;
+  assign snap_second   = (stage == 4'd4) && pu_is_pu && pu_cu_first;
+  assign col_read_br   = (stage == 4'd2) && pu_resolve;
+  assign col_read_ctr  = (stage == 4'd3) && pu_resolve;
+  assign resolve_valid = (stage == 4'd3) && pu_resolve;
 
   // RESULT
-  // Fields of a list that is not used are cleared, as the stores and records require.
-  motion_t result;
+  // The resolver answers in cycle 8, which is also the write-back cycle, so the stores take
+  // its output directly to close the loop in nine cycles. Fields of a list that is not used
+  // are cleared, as the stores and records require.
+  motion_t resolved;
+  motion_t final_motion;
 
-  always_ff @(posedge clk) begin
-    if (stage == LAST_STAGE - 4'd1) begin
-      result <= '0;
-      if (pu_resolve && resolved_valid) begin
-        result.pf0 <= resolved_motion.pf0;
-        result.pf1 <= resolved_motion.pf1;
-        if (resolved_motion.pf0) begin
-          result.ref0 <= resolved_motion.ref0;
-          result.mv0x <= resolved_motion.mv0x;
-          result.mv0y <= resolved_motion.mv0y;
-        end
-        if (resolved_motion.pf1) begin
-          result.ref1 <= resolved_motion.ref1;
-          result.mv1x <= resolved_motion.mv1x;
-          result.mv1y <= resolved_motion.mv1y;
-        end
+  always_comb begin
+    resolved = '0;
+    if (pu_resolve && resolved_valid) begin
+      resolved.pf0 = resolved_motion.pf0;
+      resolved.pf1 = resolved_motion.pf1;
+      if (resolved_motion.pf0) begin
+        resolved.ref0 = resolved_motion.ref0;
+        resolved.mv0x = resolved_motion.mv0x;
+        resolved.mv0y = resolved_motion.mv0y;
+      end
+      if (resolved_motion.pf1) begin
+        resolved.ref1 = resolved_motion.ref1;
+        resolved.mv1x = resolved_motion.mv1x;
+        resolved.mv1y = resolved_motion.mv1y;
       end
     end
   end
 
+  assign record_read  = stage == LAST_STAGE;
+  assign final_motion = write_cycle ? resolved : record_motion;
   assign write_enable = write_cycle;
   assign write_x4     = pu_ctx.x4;
   assign write_y4     = pu_ctx.y4;
   assign write_w4_m1  = pu_ctx.w4_m1;
   assign write_h4_m1  = pu_ctx.h4_m1;
-  assign write_motion = result;
+  assign write_motion = resolved;
 
   // RECORDS
   localparam logic [2:0] ENGINE_ID = 3'(ENGINE);
@@ -589,8 +602,9 @@ module mvr_engine_decode
         rec_valid <= 1'b1;
         serial    <= serial + 16'd1;
         record    <= {1'b0, current_x, current_y, pu_ctx.x4, pu_ctx.y4, pu_ctx.w4_m1,
-                      pu_ctx.h4_m1, result.pf0, result.pf1, result.ref0, result.ref1, 2'd0, serial,
-                      result.mv0x, result.mv0y, result.mv1x, result.mv1y};
+                      pu_ctx.h4_m1, final_motion.pf0, final_motion.pf1, final_motion.ref0,
+                      final_motion.ref1, 2'd0, serial, final_motion.mv0x, final_motion.mv0y,
+                      final_motion.mv1x, final_motion.mv1y};
       end else if (end_fire) begin
         rec_valid <= 1'b1;
         serial    <= serial + 16'd1;
@@ -605,8 +619,8 @@ module mvr_engine_decode
   assign pu_record = rec_valid && rec_ready && !record[124];
   assign discard   = other_discard;
   assign error_set = {(pic_take && pic_bad) || (slice_take && slice_bad),
-                      (pu_take && is_pu_word && pu_bad) || (pu_drop) || pu2_stray ||
-                      ((stage == 4'd1) && pu_need_pu2 && stage1_go && pu2_bad),
+                      (pic_take && in_picture) || (pu_take && is_pu_word && pu_bad) || pu_drop ||
+                      pu2_stray || ((stage == 4'd1) && pu_need_pu2 && stage1_go && pu2_bad),
                       other_discard};
   assign busy      = (stage != 4'd0) || pending || end_pending || rec_valid;
 

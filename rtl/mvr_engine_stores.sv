@@ -7,8 +7,10 @@ module mvr_engine_stores
   input  logic            bank,             // bank of the running CTU
 
   // READS
-  input  logic            read_enable,      // cycle 1
-  input  logic            snap_enable,      // cycle 2 of a CU's first PU
+  input  logic            read_first,       // cycle 1: A1, B1 and B2
+  input  logic            read_second,      // cycle 2: A0 and B0
+  input  logic            snap_first,       // cycles 3 and 4 of a CU's first PU
+  input  logic            snap_second,
   input  logic            use_snap,
   input  logic [1:0][3:0] read_left,
   input  logic [1:0][4:0] read_top,
@@ -17,6 +19,8 @@ module mvr_engine_stores
   input  logic [1:0][4:0] snap_top,
   input  logic [5:0]      snap_diagonal,
   output motion_t [4:0]   nb_motion,
+  input  logic            record_read,      // cycle 8
+  output motion_t         record_motion,    // the PU's motion from its first row
 
   // PU WRITE-BACK IN CYCLE 8
   input  logic            write_enable,
@@ -47,7 +51,7 @@ module mvr_engine_stores
 
   motion_t left [16];
   motion_t top [2][17];
-  motion_t diagonal [33];                       // index x - y + 16 over x, y in -1 to 15
+  motion_t diagonal [1:31];                     // index x - y + 16 of a B2 position
   motion_t snapshot [5];
   motion_t corner;
 
@@ -67,36 +71,63 @@ module mvr_engine_stores
   endfunction
 
   // READ MUXES
-  logic [1:0][3:0] left_index;
-  logic [1:0][4:0] top_index;
-  logic [5:0]      diagonal_index;
-  motion_t [4:0]   store_read;
+  // Each store has one read port. The neighbor reads take cycles 1 and 2 and the snapshot
+  // of a CU's first PU cycles 3 and 4, all before the write-back in cycle 8. From then on
+  // the left column holds the PU's motion in its first row until the next write-back, so
+  // a record that waits for rec_ready reads it from there.
+  logic       second;
+  logic       snap;
+  logic [3:0] left_index;
+  logic [4:0] top_index;
+  logic [5:0] diagonal_index;
+  motion_t    left_read;
+  motion_t    top_read;
+  motion_t    diagonal_read;
 
-  assign left_index     = snap_enable ? snap_left : read_left;
-  assign top_index      = snap_enable ? snap_top : read_top;
-  assign diagonal_index = snap_enable ? snap_diagonal : read_diagonal;
+  assign second         = read_second || snap_second;
+  assign snap           = snap_first || snap_second;
+  assign left_index     = record_read ? write_y4 : snap ? snap_left[!second] : read_left[!second];
+  assign top_index      = snap ? snap_top[!second] : read_top[!second];
+  assign diagonal_index = snap ? snap_diagonal : read_diagonal;
+
+  motion_t diagonal_word [32];
 
   always_comb begin
-    store_read[NB_A0] = left[left_index[0]];
-    store_read[NB_A1] = left[left_index[1]];
-    store_read[NB_B0] = (top_index[0] <= 5'd16) ? top[bank][top_index[0]] : '0;
-    store_read[NB_B1] = (top_index[1] <= 5'd16) ? top[bank][top_index[1]] : '0;
-    store_read[NB_B2] = (diagonal_index <= 6'd32) ? diagonal[diagonal_index] : '0;
+    diagonal_word[0] = '0;
+    for (int index = 1; index < 32; index++) begin
+      diagonal_word[index] = diagonal[index];
+    end
   end
 
+  always_comb begin
+    left_read     = left[left_index];
+    top_read      = (top_index <= 5'd16) ? top[bank][top_index] : '0;
+    diagonal_read = diagonal_word[diagonal_index[4:0]];
+  end
+
+  assign record_motion = left_read;
+
   always_ff @(posedge clk) begin
-    if (read_enable) begin
-      for (int slot = 0; slot < 5; slot++) begin
-        nb_motion[slot] <= use_snap ? snapshot[slot] : store_read[slot];
-      end
+    if (read_first) begin
+      nb_motion[NB_A1] <= use_snap ? snapshot[NB_A1] : left_read;
+      nb_motion[NB_B1] <= use_snap ? snapshot[NB_B1] : top_read;
+      nb_motion[NB_B2] <= use_snap ? snapshot[NB_B2] : diagonal_read;
+    end
+    if (read_second) begin
+      nb_motion[NB_A0] <= use_snap ? snapshot[NB_A0] : left_read;
+      nb_motion[NB_B0] <= use_snap ? snapshot[NB_B0] : top_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (snap_enable) begin
-      for (int slot = 0; slot < 5; slot++) begin
-        snapshot[slot] <= store_read[slot];
-      end
+    if (snap_first) begin
+      snapshot[NB_A1] <= left_read;
+      snapshot[NB_B1] <= top_read;
+      snapshot[NB_B2] <= diagonal_read;
+    end
+    if (snap_second) begin
+      snapshot[NB_A0] <= left_read;
+      snapshot[NB_B0] <= top_read;
     end
   end
 
@@ -156,6 +187,8 @@ module mvr_engine_stores
   end
 
   // DIAGONAL STORE AND CORNER
+  // B2 lies at x - 1, y - 1 of a PU inside the CTU, so diagonals -16 and 16 are never read
+  // and have no entry.
   // At a CTU start the diagonal store takes the left column as just written, the new bank
   // as loaded and the corner. The corner then keeps the new bank's last column, which is
   // the above-left block of the next CTU and is overwritten in the bank by the PUs.
@@ -171,16 +204,16 @@ module mvr_engine_stores
 
   always_ff @(posedge clk) begin
     if (ctu_start) begin
-      for (int index = 0; index < 16; index++) begin
+      for (int index = 1; index < 16; index++) begin
         diagonal[index] <= left_next[15 - index];
       end
       diagonal[16] <= corner;
-      for (int index = 17; index < 33; index++) begin
+      for (int index = 17; index < 32; index++) begin
         diagonal[index] <= top[!bank][index - 17];
       end
       corner <= top[!bank][{1'b0, last_column}];
     end else if (write_enable) begin
-      for (int index = 0; index < 33; index++) begin
+      for (int index = 1; index < 32; index++) begin
         if ((index - 16 >= int'(d_first)) && (index - 16 <= int'(d_last))) begin
           diagonal[index] <= write_motion;
         end
