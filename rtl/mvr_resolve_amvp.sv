@@ -8,7 +8,6 @@ module mvr_resolve_amvp
   input  logic [4:0]              nb_avail,
   input  logic [4:0][1:0][3:0]    nb_pic_id,   // [slot][list]
   input  logic [4:0][1:0]         nb_long_term,
-  input  logic [4:0][1:0][15:0]   nb_tx,
   input  logic [3:0]              target_pic_id,
   input  logic                    target_long_term,
   output logic                    a_avail,
@@ -16,7 +15,8 @@ module mvr_resolve_amvp
   output logic                    a_scaled,    // A is the vector that goes through the multiplier
   output logic [31:0]             scale_mv,    // A when a_scaled, otherwise B
   output logic                    scale_on,
-  output logic [15:0]             scale_tx,
+  output logic                    scale_list,  // list and reference index whose tx scales scale_mv
+  output logic [3:0]              scale_ref,
   output logic [31:0]             other_mv     // the candidate that is not scale_mv
 );
 
@@ -26,6 +26,8 @@ module mvr_resolve_amvp
   logic [4:0]        pf_y;
   logic [4:0][31:0]  mv_x;
   logic [4:0][31:0]  mv_y;
+  logic [4:0][3:0]   ref_x;
+  logic [4:0][3:0]   ref_y;
   logic [4:0]        same_x;
   logic [4:0]        same_y;
   logic [4:0]        kind_x;
@@ -36,12 +38,14 @@ module mvr_resolve_amvp
   logic [31:0]       a_first_mv;
   logic              a_second;
   logic [31:0]       a_second_mv;
-  logic [15:0]       a_second_tx;
+  logic              a_second_list;
+  logic [3:0]        a_second_ref;
   logic              b_first;
   logic [31:0]       b_first_mv;
   logic              b_second;
   logic [31:0]       b_second_mv;
-  logic [15:0]       b_second_tx;
+  logic              b_second_list;
+  logic [3:0]        b_second_ref;
   logic              b_second_same;
 
   // NEIGHBOR TESTS
@@ -51,6 +55,8 @@ module mvr_resolve_amvp
       pf_y[k] = nb_avail[k] & (LIST ? nb[k].pf0 : nb[k].pf1);
       mv_x[k] = LIST ? {nb[k].mv1y, nb[k].mv1x} : {nb[k].mv0y, nb[k].mv0x};
       mv_y[k] = LIST ? {nb[k].mv0y, nb[k].mv0x} : {nb[k].mv1y, nb[k].mv1x};
+      ref_x[k] = LIST ? nb[k].ref1 : nb[k].ref0;
+      ref_y[k] = LIST ? nb[k].ref0 : nb[k].ref1;
       same_x[k] = pf_x[k] & (nb_pic_id[k][LIST] == target_pic_id);
       same_y[k] = pf_y[k] & (nb_pic_id[k][OTHER] == target_pic_id);
       kind_x[k] = pf_x[k] & (nb_long_term[k][LIST] == target_long_term);
@@ -81,17 +87,21 @@ module mvr_resolve_amvp
     a_second = 1'b1;
     if (kind_x[NB_A0]) begin
       a_second_mv = mv_x[NB_A0];
-      a_second_tx = nb_tx[NB_A0][LIST];
+      a_second_list = LIST;
+      a_second_ref = ref_x[NB_A0];
     end else if (kind_y[NB_A0]) begin
       a_second_mv = mv_y[NB_A0];
-      a_second_tx = nb_tx[NB_A0][OTHER];
+      a_second_list = OTHER;
+      a_second_ref = ref_y[NB_A0];
     end else if (kind_x[NB_A1]) begin
       a_second_mv = mv_x[NB_A1];
-      a_second_tx = nb_tx[NB_A1][LIST];
+      a_second_list = LIST;
+      a_second_ref = ref_x[NB_A1];
     end else begin
       a_second = kind_y[NB_A1];
       a_second_mv = mv_y[NB_A1];
-      a_second_tx = nb_tx[NB_A1][OTHER];
+      a_second_list = OTHER;
+      a_second_ref = ref_y[NB_A1];
     end
   end
 
@@ -122,28 +132,34 @@ module mvr_resolve_amvp
     b_second = 1'b1;
     if (kind_x[NB_B0]) begin
       b_second_mv = mv_x[NB_B0];
-      b_second_tx = nb_tx[NB_B0][LIST];
+      b_second_list = LIST;
+      b_second_ref = ref_x[NB_B0];
       b_second_same = same_x[NB_B0];
     end else if (kind_y[NB_B0]) begin
       b_second_mv = mv_y[NB_B0];
-      b_second_tx = nb_tx[NB_B0][OTHER];
+      b_second_list = OTHER;
+      b_second_ref = ref_y[NB_B0];
       b_second_same = same_y[NB_B0];
     end else if (kind_x[NB_B1]) begin
       b_second_mv = mv_x[NB_B1];
-      b_second_tx = nb_tx[NB_B1][LIST];
+      b_second_list = LIST;
+      b_second_ref = ref_x[NB_B1];
       b_second_same = same_x[NB_B1];
     end else if (kind_y[NB_B1]) begin
       b_second_mv = mv_y[NB_B1];
-      b_second_tx = nb_tx[NB_B1][OTHER];
+      b_second_list = OTHER;
+      b_second_ref = ref_y[NB_B1];
       b_second_same = same_y[NB_B1];
     end else if (kind_x[NB_B2]) begin
       b_second_mv = mv_x[NB_B2];
-      b_second_tx = nb_tx[NB_B2][LIST];
+      b_second_list = LIST;
+      b_second_ref = ref_x[NB_B2];
       b_second_same = same_x[NB_B2];
     end else begin
       b_second = kind_y[NB_B2];
       b_second_mv = mv_y[NB_B2];
-      b_second_tx = nb_tx[NB_B2][OTHER];
+      b_second_list = OTHER;
+      b_second_ref = ref_y[NB_B2];
       b_second_same = same_y[NB_B2];
     end
   end
@@ -157,7 +173,8 @@ module mvr_resolve_amvp
       a_scaled = !a_first;
       scale_mv = a_first ? b_first_mv : a_second_mv;
       scale_on = !a_first & !target_long_term;
-      scale_tx = a_second_tx;
+      scale_list = a_second_list;
+      scale_ref = a_second_ref;
       other_mv = a_first ? a_first_mv : b_first_mv;
     end else begin
       a_avail = b_first;
@@ -165,7 +182,8 @@ module mvr_resolve_amvp
       a_scaled = 1'b0;
       scale_mv = b_second_mv;
       scale_on = !target_long_term & !b_second_same;
-      scale_tx = b_second_tx;
+      scale_list = b_second_list;
+      scale_ref = b_second_ref;
       other_mv = b_first_mv;
     end
   end

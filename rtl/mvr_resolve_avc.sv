@@ -1,9 +1,8 @@
 // AVC motion vector predictor of one list, with the spatial direct reference choice.
 module mvr_resolve_avc
   import mvr_pkg::*;
-#(
-  parameter bit LIST = 1'b0
-) (
+(
+  input  logic              list,
   input  motion_t [4:0]     nb,              // A in NB_A1, B in NB_B1, C in NB_B0, D in NB_B2
   input  logic [4:0]        nb_avail,
   input  logic              direct,          // spatial direct: reference from the neighbors
@@ -47,9 +46,9 @@ module mvr_resolve_avc
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
-      pf[k] = LIST ? nb[k].pf1 : nb[k].pf0;
-      ref_idx_nb[k] = LIST ? nb[k].ref1 : nb[k].ref0;
-      mv_nb[k] = LIST ? {nb[k].mv1y, nb[k].mv1x} : {nb[k].mv0y, nb[k].mv0x};
+      pf[k] = list ? nb[k].pf1 : nb[k].pf0;
+      ref_idx_nb[k] = list ? nb[k].ref1 : nb[k].ref0;
+      mv_nb[k] = list ? {nb[k].mv1y, nb[k].mv1x} : {nb[k].mv0y, nb[k].mv0x};
       used[k] = nb_avail[k] & pf[k];
     end
   end

@@ -2,12 +2,14 @@
 module mvr_resolve_merge_list
   import mvr_pkg::*;
 (
+  input  logic                    clk,
+  input  logic                    load,           // the cycle before the selection
   input  motion_t [4:0]           nb,
-  input  logic [4:0][1:0][3:0]    nb_pic_id,      // [slot][list]
+  input  logic [3:0][1:0][3:0]    slot_pic_id,    // [list position][list]
   input  logic [3:0][4:0]         slot_select,
   input  logic [2:0]              spatial_count,
   input  logic [1:0]              col_avail,      // [list]
-  input  logic [31:0]             col_mv0,
+  input  logic [31:0]             col_mv0,        // needed only in the cycle after load
   input  logic [31:0]             col_mv1,
   input  logic [1:0][3:0]         col_pic_id,     // reference index 0 of each list
   input  logic                    slice_b,
@@ -22,13 +24,21 @@ module mvr_resolve_merge_list
   localparam int L1_CAND [12] = '{1, 0, 2, 0, 2, 1, 3, 0, 3, 1, 3, 2};
 
   motion_t [3:0]       slot;
-  logic [3:0][1:0][3:0] slot_pic_id;
   motion_t             col;
   motion_t [4:0]       orig;
   logic [4:0][1:0][3:0] orig_pic_id;
   logic                col_any;
   logic [2:0]          orig_count;
   logic [3:0]          pair_limit;
+  logic [4:0]          is_col;
+  logic [11:0]         pair_known;
+  logic [11:0]         pair_open;
+  logic [11:0]         held_known;
+  logic [11:0]         held_open;
+  logic [4:0]          nb_differs0;
+  logic [4:0]          nb_differs1;
+  logic [2:0]          col_differs0;
+  logic [2:0]          col_differs1;
   logic [11:0]         pair_ok;
   logic [2:0]          wanted;
   logic [1:0]          rank;
@@ -43,12 +53,10 @@ module mvr_resolve_merge_list
   // SPATIAL CANDIDATES IN LIST ORDER
   always_comb begin
     slot = '0;
-    slot_pic_id = '0;
     for (int i = 0; i < 4; i++) begin
       for (int j = 0; j < 5; j++) begin
         if (slot_select[i][j]) begin
           slot[i] = slot[i] | nb[ORDER[j]];
-          slot_pic_id[i] = slot_pic_id[i] | nb_pic_id[ORDER[j]];
         end
       end
     end
@@ -93,14 +101,69 @@ module mvr_resolve_merge_list
     endcase
   end
 
+  // PAIRS BEFORE THE TEMPORAL VECTORS
+  // All but the vector compare with the temporal candidate is settled a cycle ahead,
+  // because the scaled temporal vectors arrive only in the selection cycle.
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      is_col[i] = col_any & (3'(i) == spatial_count);
+    end
+  end
+
   always_comb begin
     for (int c = 0; c < 12; c++) begin
-      pair_ok[c] = slice_b
-                 & (4'(c) < pair_limit)
-                 & orig[L0_CAND[c]].pf0
-                 & orig[L1_CAND[c]].pf1
-                 & ((orig_pic_id[L0_CAND[c]][0] != orig_pic_id[L1_CAND[c]][1])
-                    | ({orig[L0_CAND[c]].mv0y, orig[L0_CAND[c]].mv0x} != {orig[L1_CAND[c]].mv1y, orig[L1_CAND[c]].mv1x}));
+      logic base;
+      logic pic_differs;
+      logic mv_differs;
+      logic with_col;
+      base = slice_b
+           & (4'(c) < pair_limit)
+           & orig[L0_CAND[c]].pf0
+           & orig[L1_CAND[c]].pf1;
+      pic_differs = (orig_pic_id[L0_CAND[c]][0] != orig_pic_id[L1_CAND[c]][1]);
+      mv_differs = ({slot[L0_CAND[c]].mv0y, slot[L0_CAND[c]].mv0x} != {slot[L1_CAND[c]].mv1y, slot[L1_CAND[c]].mv1x});
+      with_col = is_col[L0_CAND[c]] | is_col[L1_CAND[c]];
+      pair_known[c] = base & (pic_differs | (!with_col & mv_differs));
+      pair_open[c] = base & !pic_differs & with_col;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      held_known <= pair_known;
+      held_open <= pair_open;
+    end
+  end
+
+  // PAIRS WITH THE TEMPORAL CANDIDATE
+  // The temporal vectors are compared with every neighbor and the results then sorted into
+  // list positions, which keeps the position multiplexers out of the late path. A partner
+  // comes before the temporal candidate in the list, so only positions 0 to 2 are needed.
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      nb_differs0[k] = (col_mv0 != {nb[k].mv1y, nb[k].mv1x});
+      nb_differs1[k] = ({nb[k].mv0y, nb[k].mv0x} != col_mv1);
+    end
+  end
+
+  always_comb begin
+    col_differs0 = '0;
+    col_differs1 = '0;
+    for (int i = 0; i < 3; i++) begin
+      for (int j = 0; j < 5; j++) begin
+        col_differs0[i] = col_differs0[i] | (slot_select[i][j] & nb_differs0[ORDER[j]]);
+        col_differs1[i] = col_differs1[i] | (slot_select[i][j] & nb_differs1[ORDER[j]]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 12; c++) begin
+      if (is_col[L0_CAND[c]]) begin
+        pair_ok[c] = held_known[c] | (held_open[c] & col_differs0[L1_CAND[c] % 3]);
+      end else begin
+        pair_ok[c] = held_known[c] | (held_open[c] & col_differs1[L0_CAND[c] % 3]);
+      end
     end
   end
 

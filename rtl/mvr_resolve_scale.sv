@@ -1,7 +1,5 @@
-// Motion vector component scaled by a distance factor over two cycles.
+// Motion vector component scaled by a distance factor, with rounding and clipping.
 module mvr_resolve_scale (
-  input  logic               clk,
-  input  logic               load,
   input  logic signed [12:0] factor,
   input  logic signed [15:0] mv,
   output logic signed [15:0] scaled
@@ -9,7 +7,6 @@ module mvr_resolve_scale (
 
   logic               negative;
   logic signed [28:0] product;
-  logic signed [28:0] product_q;
   logic signed [20:0] shifted;
 
   // MULTIPLY AND ROUND
@@ -17,16 +14,9 @@ module mvr_resolve_scale (
   // constant joins the product and no absolute value is formed.
   assign negative = factor[12] ^ mv[15];
   assign product = factor * mv + (negative ? 29'sd128 : 29'sd127);
+  assign shifted = 21'(product >>> 8);
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      product_q <= product;
-    end
-  end
-
-  // SHIFT AND CLIP
-  assign shifted = 21'(product_q >>> 8);
-
+  // CLIP
   always_comb begin
     if (shifted < -21'sd32768) begin
       scaled = -16'sd32768;

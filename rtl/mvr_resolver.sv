@@ -5,6 +5,11 @@ module mvr_resolver
   input  logic                 clk,
   input  logic                 rst,
 
+  // The engine holds in_pu, in_nb, in_nb_avail, in_nb_merge_ok and in_scale from in_valid
+  // until out_valid, because it keeps its read registers and takes SCALE and SLICE words
+  // only with an empty pipeline. They are read without input registers in every cycle.
+  // The collocated inputs are window SRAM outputs and are valid only in their own cycle.
+
   // CYCLE 2
   input  logic                 in_valid,
   input  pu_ctx_t              in_pu,
@@ -24,13 +29,109 @@ module mvr_resolver
   output motion_t              out_motion
 );
 
+  // PIPELINE STEPS
+  // A PU arrives at most once in 9 cycles, so the steps of one PU never overlap those of
+  // the next, and the factor units and multipliers serve a different job in each cycle.
+  logic c3_valid;
+  logic c4_valid;
+  logic c5_valid;
+  logic c6_valid;
+  logic c7_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c3_valid <= 1'b0;
+      c4_valid <= 1'b0;
+      c5_valid <= 1'b0;
+      c6_valid <= 1'b0;
+      c7_valid <= 1'b0;
+    end else begin
+      c3_valid <= in_valid;
+      c4_valid <= c3_valid;
+      c5_valid <= c4_valid;
+      c6_valid <= c5_valid;
+      c7_valid <= c6_valid;
+    end
+  end
+
+  // COLLOCATED RECORDS
+  // Both records are registered before any logic, because the window read data arrives late
+  // in the cycle and changes with later window accesses.
+  logic [63:0] c3_br_mv;                        // {mv1y, mv1x, mv0y, mv0x}
+  logic [31:0] c3_br_tx;
+  logic [15:0] c3_br_dist;
+  logic [1:0]  c3_br_long_term;
+  logic [1:0]  c3_br_pf;
+  logic        c3_br_err;
+  logic        c3_br_avail;
+  logic [63:0] c4_ctr_mv;
+  logic [31:0] c4_ctr_tx;
+  logic [15:0] c4_ctr_dist;
+  logic [1:0]  c4_ctr_long_term;
+  logic [1:0]  c4_ctr_pf;
+  logic [3:0]  c4_ctr_col_zero;
+  logic        c4_ctr_err;
+  logic        c4_ctr_avail;
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      c3_br_mv <= {in_col_br.mv1y, in_col_br.mv1x, in_col_br.mv0y, in_col_br.mv0x};
+      c3_br_tx <= {in_col_br.tx1, in_col_br.tx0};
+      c3_br_dist <= {in_col_br.dist1, in_col_br.dist0};
+      c3_br_long_term <= {in_col_br.lt1, in_col_br.lt0};
+      c3_br_pf <= {in_col_br.pf1, in_col_br.pf0};
+      c3_br_err <= in_col_br.err;
+      c3_br_avail <= in_col_br_avail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c3_valid) begin
+      c4_ctr_mv <= {in_col_ctr.mv1y, in_col_ctr.mv1x, in_col_ctr.mv0y, in_col_ctr.mv0x};
+      c4_ctr_tx <= {in_col_ctr.tx1, in_col_ctr.tx0};
+      c4_ctr_dist <= {in_col_ctr.dist1, in_col_ctr.dist0};
+      c4_ctr_long_term <= {in_col_ctr.lt1, in_col_ctr.lt0};
+      c4_ctr_pf <= {in_col_ctr.pf1, in_col_ctr.pf0};
+      c4_ctr_col_zero <= in_col_ctr.col_zero;
+      c4_ctr_err <= in_col_ctr.err;
+      c4_ctr_avail <= in_col_ctr_avail;
+    end
+  end
+
+  // PU FIELDS
+  logic       slice_b;
+  logic [3:0] zero_ref_m1;
+  logic       small_block;
+  logic       wide;
+  logic       tall;
+  logic       avc_direct;
+  logic       avc_skip;
+
+  assign slice_b = (in_pu.slice_type == SLICE_B);
+  assign small_block = ({1'b0, in_pu.w4_m1} + {1'b0, in_pu.h4_m1} == 5'd1);
+  assign wide = (in_pu.w4_m1 == 4'd3) && (in_pu.h4_m1 == 4'd1);
+  assign tall = (in_pu.w4_m1 == 4'd1) && (in_pu.h4_m1 == 4'd3);
+  assign avc_direct = in_pu.merge & slice_b;
+  assign avc_skip = in_pu.merge & !slice_b;
+
+  always_comb begin
+    if (slice_b && in_pu.num_ref_l1_m1 < in_pu.num_ref_l0_m1) begin
+      zero_ref_m1 = in_pu.num_ref_l1_m1;
+    end else begin
+      zero_ref_m1 = in_pu.num_ref_l0_m1;
+    end
+  end
+
   // SCALE TABLE LOOKUPS
-  logic [4:0][1:0][3:0]  nb_pic_id;
-  logic [4:0][1:0]       nb_long_term;
-  logic [4:0][1:0][15:0] nb_tx;
-  logic [1:0][3:0]       target_ref;
-  scale_t [1:0]          target;
-  logic [3:0]            zero_ref_m1;
+  // Only picture numbers and long-term flags are looked up for every neighbor. A tx is
+  // looked up once per list, for the candidate that the AMVP search picked.
+  logic [4:0][1:0][3:0] nb_pic_id;
+  logic [4:0][1:0]      nb_long_term;
+  scale_t [1:0]         amvp_target;
+  scale_t [1:0]         target;
+  logic [1:0][3:0]      c3_target_pic_id;
+  logic [1:0]           c3_target_long_term;
+  logic [1:0][7:0]      c3_target_tb;
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
@@ -38,157 +139,131 @@ module mvr_resolver
       nb_pic_id[k][1] = in_scale[1][in_nb[k].ref1].pic_id;
       nb_long_term[k][0] = in_scale[0][in_nb[k].ref0].long_term;
       nb_long_term[k][1] = in_scale[1][in_nb[k].ref1].long_term;
-      nb_tx[k][0] = in_scale[0][in_nb[k].ref0].tx;
-      nb_tx[k][1] = in_scale[1][in_nb[k].ref1].tx;
     end
   end
 
   // Merge and AVC direct use reference index 0 as the target of both lists.
-  assign target_ref[0] = in_pu.merge ? 4'd0 : in_pu.ref_l0;
-  assign target_ref[1] = in_pu.merge ? 4'd0 : in_pu.ref_l1;
-  assign target[0] = in_scale[0][target_ref[0]];
-  assign target[1] = in_scale[1][target_ref[1]];
-
-  always_comb begin
-    if (in_pu.slice_type == SLICE_B && in_pu.num_ref_l1_m1 < in_pu.num_ref_l0_m1) begin
-      zero_ref_m1 = in_pu.num_ref_l1_m1;
-    end else begin
-      zero_ref_m1 = in_pu.num_ref_l0_m1;
-    end
-  end
-
-  // CYCLE 3 REGISTERS
-  logic                  c3_valid;
-  logic                  c3_avc;
-  logic                  c3_slice_b;
-  logic [3:0]            c3_zero_ref_m1;
-  logic                  c3_tmvp;
-  logic                  c3_col_from_l0;
-  logic                  c3_no_backward;
-  logic [1:0]            c3_quadrant;      // {y4[1], x4[1]}
-  logic                  c3_small_block;
-  logic                  c3_wide;
-  logic                  c3_tall;
-  logic [1:0]            c3_part_idx;
-  logic                  c3_merge;
-  logic [2:0]            c3_merge_idx;
-  logic [1:0]            c3_pred_idc;
-  logic                  c3_mvp_l0;
-  logic                  c3_mvp_l1;
-  logic [3:0]            c3_ref_l0;
-  logic [3:0]            c3_ref_l1;
-  logic [31:0]           c3_mvd_l0;        // {y, x}, zero for merge
-  logic [31:0]           c3_mvd_l1;
-  motion_t [4:0]         c3_nb;
-  logic [4:0]            c3_nb_avail;
-  logic [4:0]            c3_nb_merge_ok;
-  logic [4:0][1:0][3:0]  c3_nb_pic_id;
-  logic [4:0][1:0]       c3_nb_long_term;
-  logic [4:0][1:0][15:0] c3_nb_tx;
-  logic [1:0][3:0]       c3_target_pic_id;
-  logic [1:0]            c3_target_long_term;
-  logic [1:0][7:0]       c3_target_tb;
-  logic [63:0]           c3_br_mv;         // {mv1y, mv1x, mv0y, mv0x}
-  logic [31:0]           c3_br_tx;
-  logic [15:0]           c3_br_dist;
-  logic [1:0]            c3_br_long_term;
-  logic [1:0]            c3_br_pf;
-  logic                  c3_br_avail;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      c3_valid <= 1'b0;
-    end else begin
-      c3_valid <= in_valid;
-    end
-  end
+  assign amvp_target[0] = in_scale[0][in_pu.ref_l0];
+  assign amvp_target[1] = in_scale[1][in_pu.ref_l1];
+  assign target[0] = in_pu.merge ? in_scale[0][0] : amvp_target[0];
+  assign target[1] = in_pu.merge ? in_scale[1][0] : amvp_target[1];
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      c3_avc <= in_pu.avc;
-      c3_slice_b <= (in_pu.slice_type == SLICE_B);
-      c3_zero_ref_m1 <= zero_ref_m1;
-      c3_tmvp <= in_pu.tmvp;
-      c3_col_from_l0 <= in_pu.col_from_l0;
-      c3_no_backward <= in_pu.no_backward;
-      c3_quadrant <= {in_pu.y4[1], in_pu.x4[1]};
-      c3_small_block <= ({1'b0, in_pu.w4_m1} + {1'b0, in_pu.h4_m1} == 5'd1);
-      c3_wide <= (in_pu.w4_m1 == 4'd3) && (in_pu.h4_m1 == 4'd1);
-      c3_tall <= (in_pu.w4_m1 == 4'd1) && (in_pu.h4_m1 == 4'd3);
-      c3_part_idx <= in_pu.part_idx;
-      c3_merge <= in_pu.merge;
-      c3_merge_idx <= in_pu.merge_idx;
-      c3_pred_idc <= in_pu.inter_pred_idc;
-      c3_mvp_l0 <= in_pu.mvp_l0;
-      c3_mvp_l1 <= in_pu.mvp_l1;
-      c3_ref_l0 <= in_pu.ref_l0;
-      c3_ref_l1 <= in_pu.ref_l1;
-      c3_mvd_l0 <= in_pu.merge ? 32'd0 : {in_pu.mvd_l0y, in_pu.mvd_l0x};
-      c3_mvd_l1 <= in_pu.merge ? 32'd0 : {in_pu.mvd_l1y, in_pu.mvd_l1x};
-      c3_nb <= in_nb;
-      c3_nb_avail <= in_nb_avail;
-      c3_nb_merge_ok <= in_nb_merge_ok;
-      c3_nb_pic_id <= nb_pic_id;
-      c3_nb_long_term <= nb_long_term;
-      c3_nb_tx <= nb_tx;
-      c3_target_pic_id <= {target[1].pic_id, target[0].pic_id};
-      c3_target_long_term <= {target[1].long_term, target[0].long_term};
-      c3_target_tb <= {target[1].tb, target[0].tb};
-      c3_br_mv <= {in_col_br.mv1y, in_col_br.mv1x, in_col_br.mv0y, in_col_br.mv0x};
-      c3_br_tx <= {in_col_br.tx1, in_col_br.tx0};
-      c3_br_dist <= {in_col_br.dist1, in_col_br.dist0};
-      c3_br_long_term <= {in_col_br.lt1, in_col_br.lt0};
-      c3_br_pf <= {in_col_br.pf1, in_col_br.pf0};
-      c3_br_avail <= in_col_br_avail & !in_col_br.err;
+      for (int list = 0; list < 2; list++) begin
+        c3_target_pic_id[list] <= target[list].pic_id;
+        c3_target_long_term[list] <= target[list].long_term;
+        c3_target_tb[list] <= target[list].tb;
+      end
     end
   end
 
-  // CYCLE 3: HEVC MERGE SPATIAL CANDIDATES
+  // CYCLE 2: HEVC MERGE SPATIAL CANDIDATES
   logic [3:0][4:0] slot_select;
   logic [2:0]      spatial_count;
+  logic [3:0][4:0] c3_slot_select;
+  logic [2:0]      c3_spatial_count;
 
   mvr_resolve_merge u_merge (
-    .nb            (c3_nb),
-    .nb_avail      (c3_nb_avail),
-    .nb_merge_ok   (c3_nb_merge_ok),
+    .nb            (in_nb),
+    .nb_avail      (in_nb_avail),
+    .nb_merge_ok   (in_nb_merge_ok),
     .slot_select   (slot_select),
     .spatial_count (spatial_count)
   );
 
-  // CYCLE 3: HEVC AMVP SPATIAL CANDIDATES
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      c3_slot_select <= slot_select;
+      c3_spatial_count <= spatial_count;
+    end
+  end
+
+  // CYCLE 3: PICTURES OF THE MERGE CANDIDATES
+  localparam int MERGE_ORDER [5] = '{NB_A1, NB_B1, NB_B0, NB_A0, NB_B2};
+
+  logic [3:0][1:0][3:0] slot_pic_id;
+  logic [3:0][1:0][3:0] c4_slot_pic_id;
+
+  always_comb begin
+    slot_pic_id = '0;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 5; j++) begin
+        if (c3_slot_select[i][j]) begin
+          slot_pic_id[i] = slot_pic_id[i] | nb_pic_id[MERGE_ORDER[j]];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c3_valid) begin
+      c4_slot_pic_id <= slot_pic_id;
+    end
+  end
+
+  // CYCLE 2: HEVC AMVP SPATIAL CANDIDATES
   logic [1:0]       amvp_a_avail;
   logic [1:0]       amvp_b_avail;
   logic [1:0]       amvp_a_scaled;
   logic [1:0][31:0] amvp_scale_mv;
   logic [1:0]       amvp_scale_on;
-  logic [1:0][15:0] amvp_scale_tx;
+  logic [1:0]       amvp_scale_list;
+  logic [1:0][3:0]  amvp_scale_ref;
   logic [1:0][31:0] amvp_other_mv;
+  logic [1:0]       c3_a_avail;
+  logic [1:0]       c3_b_avail;
+  logic [1:0]       c3_a_scaled;
+  logic [1:0]       c3_scale_on;
+  logic [1:0][15:0] c3_scale_tx;
+  logic [1:0][31:0] c3_other_mv;
 
   for (genvar list = 0; list < 2; list++) begin : g_amvp
     mvr_resolve_amvp #(
       .LIST (list[0])
     ) u_amvp (
-      .nb               (c3_nb),
-      .nb_avail         (c3_nb_avail),
-      .nb_pic_id        (c3_nb_pic_id),
-      .nb_long_term     (c3_nb_long_term),
-      .nb_tx            (c3_nb_tx),
-      .target_pic_id    (c3_target_pic_id[list]),
-      .target_long_term (c3_target_long_term[list]),
+      .nb               (in_nb),
+      .nb_avail         (in_nb_avail),
+      .nb_pic_id        (nb_pic_id),
+      .nb_long_term     (nb_long_term),
+      .target_pic_id    (amvp_target[list].pic_id),
+      .target_long_term (amvp_target[list].long_term),
       .a_avail          (amvp_a_avail[list]),
       .b_avail          (amvp_b_avail[list]),
       .a_scaled         (amvp_a_scaled[list]),
       .scale_mv         (amvp_scale_mv[list]),
       .scale_on         (amvp_scale_on[list]),
-      .scale_tx         (amvp_scale_tx[list]),
+      .scale_list       (amvp_scale_list[list]),
+      .scale_ref        (amvp_scale_ref[list]),
       .other_mv         (amvp_other_mv[list])
     );
   end
 
-  // CYCLE 3: COLLOCATED CANDIDATES
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      c3_a_avail <= amvp_a_avail;
+      c3_b_avail <= amvp_b_avail;
+      c3_a_scaled <= amvp_a_scaled;
+      c3_scale_on <= amvp_scale_on;
+      for (int list = 0; list < 2; list++) begin
+        c3_scale_tx[list] <= in_scale[amvp_scale_list[list]][amvp_scale_ref[list]].tx;
+      end
+      c3_other_mv <= amvp_other_mv;
+    end
+  end
+
+  // CYCLE 3 AND 4: COLLOCATED CANDIDATES
+  // The bottom-right test is made in cycle 3 and held, so that only the centre test lies
+  // before the factor in cycle 4.
   col_t             bottom_right;
+  col_t             centre;
   logic [1:0]       col_enable;
+  logic [1:0]       br_ok;
+  logic [1:0]       br_list;
+  logic [1:0]       c4_br_ok;
+  logic [1:0]       c4_br_list;
   logic [1:0]       col_avail;
+  logic [1:0]       c5_col_avail;
   logic [1:0][31:0] col_mv;
   logic [1:0]       col_scale;
   logic [1:0][15:0] col_tx;
@@ -200,312 +275,268 @@ module mvr_resolver
     {bottom_right.dist1, bottom_right.dist0} = c3_br_dist;
     {bottom_right.lt1, bottom_right.lt0} = c3_br_long_term;
     {bottom_right.pf1, bottom_right.pf0} = c3_br_pf;
+    bottom_right.err = c3_br_err;
+    centre = '0;
+    {centre.mv1y, centre.mv1x, centre.mv0y, centre.mv0x} = c4_ctr_mv;
+    {centre.tx1, centre.tx0} = c4_ctr_tx;
+    {centre.dist1, centre.dist0} = c4_ctr_dist;
+    {centre.lt1, centre.lt0} = c4_ctr_long_term;
+    {centre.pf1, centre.pf0} = c4_ctr_pf;
+    centre.err = c4_ctr_err;
   end
 
-  assign col_enable[0] = c3_tmvp & !c3_avc;
-  assign col_enable[1] = c3_tmvp & !c3_avc & c3_slice_b;
+  assign col_enable[0] = in_pu.tmvp & !in_pu.avc;
+  assign col_enable[1] = in_pu.tmvp & !in_pu.avc & slice_b;
 
   for (genvar list = 0; list < 2; list++) begin : g_col
     mvr_resolve_col #(
       .LIST (list[0])
     ) u_col (
-      .enable             (col_enable[list]),
-      .no_backward        (c3_no_backward),
-      .col_from_l0        (c3_col_from_l0),
-      .bottom_right       (bottom_right),
-      .bottom_right_avail (c3_br_avail),
-      .centre             (in_col_ctr),
-      .centre_avail       (in_col_ctr_avail),
-      .target_long_term   (c3_target_long_term[list]),
-      .target_tb          (c3_target_tb[list]),
-      .avail              (col_avail[list]),
-      .mv                 (col_mv[list]),
-      .scale              (col_scale[list]),
-      .tx                 (col_tx[list])
+      .enable                  (col_enable[list]),
+      .no_backward             (in_pu.no_backward),
+      .col_from_l0             (in_pu.col_from_l0),
+      .bottom_right            (bottom_right),
+      .bottom_right_avail      (c3_br_avail),
+      .bottom_right_taken      (c4_br_ok[list]),
+      .bottom_right_taken_list (c4_br_list[list]),
+      .centre                  (centre),
+      .centre_avail            (c4_ctr_avail),
+      .target_long_term        (c3_target_long_term[list]),
+      .target_tb               (c3_target_tb[list]),
+      .bottom_right_ok         (br_ok[list]),
+      .bottom_right_list       (br_list[list]),
+      .avail                   (col_avail[list]),
+      .mv                      (col_mv[list]),
+      .scale                   (col_scale[list]),
+      .tx                      (col_tx[list])
     );
   end
 
-  // CYCLE 3: AVC PREDICTION
-  logic                   avc_direct;
-  logic                   avc_skip;
-  logic [1:0][4:0]        avc_direct_ref;
-  logic [1:0][31:0]       avc_mvp;
-  logic [1:0]             avc_skip_zero;
-  logic                   direct_zero;
-  logic                   col_zero;
-  logic [1:0]             avc_pf;
-  logic [1:0][3:0]        avc_ref;
-  logic [1:0][31:0]       avc_mv;
-
-  assign avc_direct = c3_merge & c3_slice_b;
-  assign avc_skip = c3_merge & !c3_slice_b;
-
-  for (genvar list = 0; list < 2; list++) begin : g_avc
-    mvr_resolve_avc #(
-      .LIST (list[0])
-    ) u_avc (
-      .nb         (c3_nb),
-      .nb_avail   (c3_nb_avail),
-      .direct     (avc_direct),
-      .skip       (avc_skip),
-      .ref_idx    (list == 0 ? c3_ref_l0 : c3_ref_l1),
-      .part_idx   (c3_part_idx),
-      .wide       (c3_wide),
-      .tall       (c3_tall),
-      .direct_ref (avc_direct_ref[list]),
-      .mvp        (avc_mvp[list]),
-      .skip_zero  (avc_skip_zero[list])
-    );
+  always_ff @(posedge clk) begin
+    if (c3_valid) begin
+      c4_br_ok <= br_ok;
+      c4_br_list <= br_list;
+    end
   end
 
-  // colZeroFlag also needs a short-term RefPicList1[0], which only this slice knows.
-  assign direct_zero = avc_direct_ref[0][4] & avc_direct_ref[1][4];
-  assign col_zero = in_col_ctr_avail
-                  & !in_col_ctr.err
-                  & in_col_ctr.col_zero[c3_quadrant]
-                  & !c3_target_long_term[1];
+  always_ff @(posedge clk) begin
+    if (c4_valid) begin
+      c5_col_avail <= col_avail;
+    end
+  end
+
+  // CYCLE 3 AND 4: DISTANCE FACTORS
+  // Each list has one factor unit. It forms the factor of the spatial AMVP candidate in
+  // cycle 3 and that of the collocated candidate in cycle 4. A factor of 256 passes a
+  // vector through unchanged.
+  logic [1:0][15:0] factor_tx;
+  logic [1:0]       factor_on;
+  logic [1:0][12:0] factor;
+  logic [1:0][12:0] operand_factor;
+  logic [1:0][31:0] operand_mv;
 
   always_comb begin
     for (int list = 0; list < 2; list++) begin
-      if (avc_direct) begin
-        avc_pf[list] = direct_zero | !avc_direct_ref[list][4];
-        avc_ref[list] = direct_zero ? 4'd0 : avc_direct_ref[list][3:0];
-        if (direct_zero || avc_direct_ref[list][4] || (avc_direct_ref[list] == 5'd0 && col_zero)) begin
-          avc_mv[list] = 32'd0;
-        end else begin
-          avc_mv[list] = avc_mvp[list];
-        end
-      end else if (avc_skip) begin
-        avc_pf[list] = (list == 0);
-        avc_ref[list] = 4'd0;
-        avc_mv[list] = (list == 0 && !avc_skip_zero[0]) ? avc_mvp[0] : 32'd0;
-      end else begin
-        avc_pf[list] = (list == 0) ? (c3_pred_idc != PRED_L1) : (c3_pred_idc != PRED_L0);
-        avc_ref[list] = (list == 0) ? c3_ref_l0 : c3_ref_l1;
-        avc_mv[list] = avc_mvp[list];
-      end
+      factor_tx[list] = c4_valid ? col_tx[list] : c3_scale_tx[list];
+      factor_on[list] = c4_valid ? col_scale[list] : c3_scale_on[list];
     end
   end
 
-  // CYCLE 3 AND 4: DISTANCE FACTORS AND MULTIPLIER OPERANDS
-  // List 1 of a bi-predictive AMVP PU follows list 0 through the same multipliers one
-  // cycle later. Its collocated choice is held from cycle 3, when the centre block is valid.
-  logic                    c4_valid;
-  logic                    amvp_bi;
-  logic                    second_pass;
-  logic                    lane;             // list of the AMVP pass
-  logic [1:0][7:0]         factor_tb;
-  logic [1:0][15:0]        factor_tx;
-  logic [1:0]              factor_on;
-  logic [1:0][31:0]        operand_mv;
-  logic [1:0][12:0]        factor;
-  logic [1:0][31:0]        c4_operand_mv;
-  logic [1:0][12:0]        c4_operand_factor;
-  logic                    c4_col1_avail;
-  logic [31:0]             c4_col1_mv;
-  logic                    c4_col1_scale;
-  logic [15:0]             c4_col1_tx;
-  logic                    c4_col0_avail;
-
-  assign amvp_bi = !c3_avc & !c3_merge & (c3_pred_idc == PRED_BI);
-  assign second_pass = c4_valid & amvp_bi;
-  assign lane = second_pass | (c3_pred_idc == PRED_L1);
-
-  always_comb begin
-    if (second_pass) begin
-      factor_tb = {c3_target_tb[1], c3_target_tb[1]};
-      factor_tx = {c4_col1_tx, amvp_scale_tx[1]};
-      factor_on = {c4_col1_scale, amvp_scale_on[1]};
-      operand_mv = {c4_col1_mv, amvp_scale_mv[1]};
-    end else if (c3_avc) begin
-      factor_tb = c3_target_tb;
-      factor_tx = col_tx;
-      factor_on = 2'b00;
-      operand_mv = avc_mv;
-    end else if (c3_merge) begin
-      factor_tb = c3_target_tb;
-      factor_tx = col_tx;
-      factor_on = col_scale;
-      operand_mv = col_mv;
-    end else begin
-      factor_tb = {c3_target_tb[lane], c3_target_tb[lane]};
-      factor_tx = {col_tx[lane], amvp_scale_tx[lane]};
-      factor_on = {col_scale[lane], amvp_scale_on[lane]};
-      operand_mv = {col_mv[lane], amvp_scale_mv[lane]};
-    end
-  end
-
-  for (genvar pair = 0; pair < 2; pair++) begin : g_factor
+  for (genvar list = 0; list < 2; list++) begin : g_factor
     mvr_resolve_factor u_factor (
-      .tb     (factor_tb[pair]),
-      .tx     (factor_tx[pair]),
-      .factor (factor[pair])
+      .tb     (c3_target_tb[list]),
+      .tx     (factor_tx[list]),
+      .factor (factor[list])
     );
   end
 
-  // A factor of 256 passes a vector through unchanged.
   always_ff @(posedge clk) begin
-    if (c3_valid || second_pass) begin
-      for (int pair = 0; pair < 2; pair++) begin
-        c4_operand_mv[pair] <= operand_mv[pair];
-        c4_operand_factor[pair] <= factor_on[pair] ? factor[pair] : 13'd256;
+    if (c3_valid || c4_valid) begin
+      for (int list = 0; list < 2; list++) begin
+        operand_factor[list] <= factor_on[list] ? factor[list] : 13'd256;
       end
     end
   end
 
-  // CYCLE 4 REGISTERS
-  logic [3:0][4:0]  c4_slot_select;
-  logic [2:0]       c4_spatial_count;
-  logic [1:0]       c4_avc_pf;
-  logic [1:0][3:0]  c4_avc_ref;
-  logic             c4_a_avail;
-  logic             c4_b_avail;
-  logic             c4_a_scaled;
-  logic [31:0]      c4_other_mv;
-  logic             c4_second_a_avail;
-  logic             c4_second_b_avail;
-  logic             c4_second_a_scaled;
-  logic [31:0]      c4_second_other_mv;
+  // The spatial vector waits from cycle 2 for its multiply in cycle 4, and the collocated
+  // vector then takes its place.
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      operand_mv <= amvp_scale_mv;
+    end else if (c4_valid) begin
+      operand_mv <= col_mv;
+    end
+  end
+
+  // CYCLE 4 AND 5: SCALING MULTIPLIERS
+  logic [1:0][31:0] scaled;                     // [list] {y, x}
+  logic [1:0][31:0] c5_spatial_scaled;
+  logic [1:0][31:0] c6_col_scaled;
+
+  for (genvar unit = 0; unit < 4; unit++) begin : g_scale
+    mvr_resolve_scale u_scale (
+      .factor (operand_factor[unit / 2]),
+      .mv     (operand_mv[unit / 2][16 * (unit % 2) +: 16]),
+      .scaled (scaled[unit / 2][16 * (unit % 2) +: 16])
+    );
+  end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      c4_valid <= 1'b0;
-    end else begin
-      c4_valid <= c3_valid;
+    if (c4_valid) begin
+      c5_spatial_scaled <= scaled;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c5_valid) begin
+      c6_col_scaled <= scaled;
+    end
+  end
+
+  // CYCLE 2 AND 3: AVC PREDICTION
+  // One predictor serves both lists, list 0 in cycle 2 and list 1 in cycle 3.
+  logic             avc_list;
+  logic [4:0]       avc_direct_ref;
+  logic [31:0]      avc_mvp;
+  logic             avc_skip_zero;
+  logic [4:0]       c3_avc_direct_ref;
+  logic [31:0]      c3_avc_mvp;
+  logic             c3_avc_skip_zero;
+  logic [4:0]       c4_avc_direct_ref;
+  logic [31:0]      c4_avc_mvp;
+
+  assign avc_list = c3_valid;
+
+  mvr_resolve_avc u_avc (
+    .list       (avc_list),
+    .nb         (in_nb),
+    .nb_avail   (in_nb_avail),
+    .direct     (avc_direct),
+    .skip       (avc_skip),
+    .ref_idx    (avc_list ? in_pu.ref_l1 : in_pu.ref_l0),
+    .part_idx   (in_pu.part_idx),
+    .wide       (wide),
+    .tall       (tall),
+    .direct_ref (avc_direct_ref),
+    .mvp        (avc_mvp),
+    .skip_zero  (avc_skip_zero)
+  );
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      c3_avc_direct_ref <= avc_direct_ref;
+      c3_avc_mvp <= avc_mvp;
+      c3_avc_skip_zero <= avc_skip_zero;
     end
   end
 
   always_ff @(posedge clk) begin
     if (c3_valid) begin
-      c4_slot_select <= slot_select;
-      c4_spatial_count <= spatial_count;
-      c4_col0_avail <= col_avail[0];
-      c4_col1_avail <= col_avail[1];
-      c4_col1_mv <= col_mv[1];
-      c4_col1_scale <= col_scale[1];
-      c4_col1_tx <= col_tx[1];
-      c4_avc_pf <= avc_pf;
-      c4_avc_ref <= avc_ref;
-      c4_a_avail <= amvp_a_avail[lane];
-      c4_b_avail <= amvp_b_avail[lane];
-      c4_a_scaled <= amvp_a_scaled[lane];
-      c4_other_mv <= amvp_other_mv[lane];
+      c4_avc_direct_ref <= avc_direct_ref;
+      c4_avc_mvp <= avc_mvp;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (second_pass) begin
-      c4_second_a_avail <= amvp_a_avail[1];
-      c4_second_b_avail <= amvp_b_avail[1];
-      c4_second_a_scaled <= amvp_a_scaled[1];
-      c4_second_other_mv <= amvp_other_mv[1];
-    end
-  end
+  // CYCLE 6: AVC MOTION
+  logic [1:0][4:0]  direct_ref;
+  logic [1:0][31:0] avc_list_mvp;
+  logic             direct_zero;
+  logic             col_zero;
+  motion_t          avc_motion;
 
-  // CYCLE 4 TO 6: SCALING MULTIPLIERS
-  logic             c5_valid;
-  logic             c6_valid;
-  logic [3:0][15:0] scaled;
-  logic [3:0][15:0] c6_scaled;         // {pair 1 y, pair 1 x, pair 0 y, pair 0 x}
-  logic [1:0][31:0] c6_result;
+  assign direct_ref = {c4_avc_direct_ref, c3_avc_direct_ref};
+  assign avc_list_mvp = {c4_avc_mvp, c3_avc_mvp};
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      c5_valid <= 1'b0;
-      c6_valid <= 1'b0;
+  // colZeroFlag also needs a short-term RefPicList1[0], which only this slice knows.
+  assign direct_zero = direct_ref[0][4] & direct_ref[1][4];
+  assign col_zero = c4_ctr_avail
+                  & !c4_ctr_err
+                  & c4_ctr_col_zero[{in_pu.y4[1], in_pu.x4[1]}]
+                  & !c3_target_long_term[1];
+
+  always_comb begin
+    avc_motion = '0;
+    if (avc_direct) begin
+      avc_motion.pf0 = direct_zero | !direct_ref[0][4];
+      avc_motion.pf1 = direct_zero | !direct_ref[1][4];
+      avc_motion.ref0 = direct_zero ? 4'd0 : direct_ref[0][3:0];
+      avc_motion.ref1 = direct_zero ? 4'd0 : direct_ref[1][3:0];
+      if (!(direct_zero || direct_ref[0][4] || (direct_ref[0] == 5'd0 && col_zero))) begin
+        {avc_motion.mv0y, avc_motion.mv0x} = avc_list_mvp[0];
+      end
+      if (!(direct_zero || direct_ref[1][4] || (direct_ref[1] == 5'd0 && col_zero))) begin
+        {avc_motion.mv1y, avc_motion.mv1x} = avc_list_mvp[1];
+      end
+    end else if (avc_skip) begin
+      avc_motion.pf0 = 1'b1;
+      if (!c3_avc_skip_zero) begin
+        {avc_motion.mv0y, avc_motion.mv0x} = avc_list_mvp[0];
+      end
     end else begin
-      c5_valid <= c4_valid;
-      c6_valid <= c5_valid;
+      avc_motion.pf0 = (in_pu.inter_pred_idc != PRED_L1);
+      avc_motion.pf1 = (in_pu.inter_pred_idc != PRED_L0);
+      avc_motion.ref0 = in_pu.ref_l0;
+      avc_motion.ref1 = in_pu.ref_l1;
+      {avc_motion.mv0y, avc_motion.mv0x} = avc_list_mvp[0];
+      {avc_motion.mv1y, avc_motion.mv1x} = avc_list_mvp[1];
     end
   end
 
-  for (genvar unit = 0; unit < 4; unit++) begin : g_scale
-    mvr_resolve_scale u_scale (
-      .clk    (clk),
-      .load   (c4_valid | (c5_valid & amvp_bi)),
-      .factor (c4_operand_factor[unit / 2]),
-      .mv     (c4_operand_mv[unit / 2][16 * (unit % 2) +: 16]),
-      .scaled (scaled[unit])
-    );
-  end
-
-  always_ff @(posedge clk) begin
-    if (c5_valid || (c6_valid && amvp_bi)) begin
-      c6_scaled <= scaled;
-    end
-  end
-
-  assign c6_result[0] = {c6_scaled[1], c6_scaled[0]};
-  assign c6_result[1] = {c6_scaled[3], c6_scaled[2]};
-
-  // CYCLE 6: MERGE LIST
+  // CYCLE 5 AND 6: MERGE LIST
   motion_t merge_motion;
 
   mvr_resolve_merge_list u_merge_list (
-    .nb            (c3_nb),
-    .nb_pic_id     (c3_nb_pic_id),
-    .slot_select   (c4_slot_select),
-    .spatial_count (c4_spatial_count),
-    .col_avail     ({c4_col1_avail, c4_col0_avail}),
-    .col_mv0       (c6_result[0]),
-    .col_mv1       (c6_result[1]),
+    .clk           (clk),
+    .load          (c5_valid),
+    .nb            (in_nb),
+    .slot_pic_id   (c4_slot_pic_id),
+    .slot_select   (c3_slot_select),
+    .spatial_count (c3_spatial_count),
+    .col_avail     (c5_col_avail),
+    .col_mv0       (c6_col_scaled[0]),
+    .col_mv1       (c6_col_scaled[1]),
     .col_pic_id    (c3_target_pic_id),
-    .slice_b       (c3_slice_b),
-    .zero_ref_m1   (c3_zero_ref_m1),
-    .merge_idx     (c3_merge_idx),
-    .small_block   (c3_small_block),
+    .slice_b       (slice_b),
+    .zero_ref_m1   (zero_ref_m1),
+    .merge_idx     (in_pu.merge_idx),
+    .small_block   (small_block),
     .motion        (merge_motion)
   );
 
-  // CYCLE 6: AMVP LIST OF THE FIRST PASS
-  logic        first_lane;
-  logic [31:0] first_mvp;
+  // CYCLE 6: AMVP LISTS
+  logic [1:0][31:0] amvp_mvp;
 
-  assign first_lane = (c3_pred_idc == PRED_L1);
-
-  mvr_resolve_amvp_list u_amvp_list (
-    .a_avail   (c4_a_avail),
-    .b_avail   (c4_b_avail),
-    .a_scaled  (c4_a_scaled),
-    .col_avail (first_lane ? c4_col1_avail : c4_col0_avail),
-    .other_mv  (c4_other_mv),
-    .scaled_mv (c6_result[0]),
-    .col_mv    (c6_result[1]),
-    .mvp_flag  (first_lane ? c3_mvp_l1 : c3_mvp_l0),
-    .mvp       (first_mvp)
-  );
+  for (genvar list = 0; list < 2; list++) begin : g_amvp_list
+    mvr_resolve_amvp_list u_amvp_list (
+      .a_avail   (c3_a_avail[list]),
+      .b_avail   (c3_b_avail[list]),
+      .a_scaled  (c3_a_scaled[list]),
+      .col_avail (c5_col_avail[list]),
+      .other_mv  (c3_other_mv[list]),
+      .scaled_mv (c5_spatial_scaled[list]),
+      .col_mv    (c6_col_scaled[list]),
+      .mvp_flag  (list == 0 ? in_pu.mvp_l0 : in_pu.mvp_l1),
+      .mvp       (amvp_mvp[list])
+    );
+  end
 
   // CYCLE 6: PREDICTED MOTION
   motion_t predicted;
-  logic    c7_valid;
   motion_t c7_predicted;
 
   always_comb begin
     predicted = '0;
-    if (c3_avc) begin
-      predicted.pf0 = c4_avc_pf[0];
-      predicted.pf1 = c4_avc_pf[1];
-      predicted.ref0 = c4_avc_ref[0];
-      predicted.ref1 = c4_avc_ref[1];
-      {predicted.mv0y, predicted.mv0x} = c6_result[0];
-      {predicted.mv1y, predicted.mv1x} = c6_result[1];
-    end else if (c3_merge) begin
+    if (in_pu.avc) begin
+      predicted = avc_motion;
+    end else if (in_pu.merge) begin
       predicted = merge_motion;
     end else begin
-      predicted.pf0 = (c3_pred_idc != PRED_L1);
-      predicted.pf1 = (c3_pred_idc != PRED_L0);
-      predicted.ref0 = c3_ref_l0;
-      predicted.ref1 = c3_ref_l1;
-      {predicted.mv0y, predicted.mv0x} = first_mvp;
-      {predicted.mv1y, predicted.mv1x} = first_mvp;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      c7_valid <= 1'b0;
-    end else begin
-      c7_valid <= c6_valid;
+      predicted.pf0 = (in_pu.inter_pred_idc != PRED_L1);
+      predicted.pf1 = (in_pu.inter_pred_idc != PRED_L0);
+      predicted.ref0 = in_pu.ref_l0;
+      predicted.ref1 = in_pu.ref_l1;
+      {predicted.mv0y, predicted.mv0x} = amvp_mvp[0];
+      {predicted.mv1y, predicted.mv1x} = amvp_mvp[1];
     end
   end
 
@@ -515,24 +546,6 @@ module mvr_resolver
     end
   end
 
-  // CYCLE 7: AMVP LIST OF THE SECOND PASS
-  logic [31:0] second_mvp;
-  logic [31:0] mvp_l1;
-
-  mvr_resolve_amvp_list u_second_amvp_list (
-    .a_avail   (c4_second_a_avail),
-    .b_avail   (c4_second_b_avail),
-    .a_scaled  (c4_second_a_scaled),
-    .col_avail (c4_col1_avail),
-    .other_mv  (c4_second_other_mv),
-    .scaled_mv (c6_result[0]),
-    .col_mv    (c6_result[1]),
-    .mvp_flag  (c3_mvp_l1),
-    .mvp       (second_mvp)
-  );
-
-  assign mvp_l1 = amvp_bi ? second_mvp : {c7_predicted.mv1y, c7_predicted.mv1x};
-
   // CYCLE 7: MVD ADD
   // The sums wrap modulo 2^16.
   logic [15:0] sum_l0x;
@@ -540,10 +553,10 @@ module mvr_resolver
   logic [15:0] sum_l1x;
   logic [15:0] sum_l1y;
 
-  assign sum_l0x = c7_predicted.mv0x + c3_mvd_l0[15:0];
-  assign sum_l0y = c7_predicted.mv0y + c3_mvd_l0[31:16];
-  assign sum_l1x = mvp_l1[15:0] + c3_mvd_l1[15:0];
-  assign sum_l1y = mvp_l1[31:16] + c3_mvd_l1[31:16];
+  assign sum_l0x = c7_predicted.mv0x + (in_pu.merge ? 16'd0 : in_pu.mvd_l0x);
+  assign sum_l0y = c7_predicted.mv0y + (in_pu.merge ? 16'd0 : in_pu.mvd_l0y);
+  assign sum_l1x = c7_predicted.mv1x + (in_pu.merge ? 16'd0 : in_pu.mvd_l1x);
+  assign sum_l1y = c7_predicted.mv1y + (in_pu.merge ? 16'd0 : in_pu.mvd_l1y);
 
   assign out_valid = c7_valid;
 
@@ -563,6 +576,6 @@ module mvr_resolver
 
   assign unused_context = ^{in_pu.max_merge_m1, in_pu.cu_size, in_pu.x4[3:2], in_pu.x4[0], in_pu.y4[3:2],
                             in_pu.y4[0], in_col_br.reserved, in_col_br.col_zero, in_col_ctr.reserved,
-                            target[0].tx, target[1].tx, avc_skip_zero[1]};
+                            target[0].tx, target[1].tx, amvp_target[0].tb, amvp_target[1].tb};
 
 endmodule
