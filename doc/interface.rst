@@ -478,7 +478,10 @@ and then take one cycle each. With back-to-back PUs the engine resolves one
 PU every 9 cycles, so each engine gives 133 million PUs per second at
 1.2 GHz (267 million for two engines, 533 million for four). The figure assumes collocated data and record space are ready, which
 holds for the sustained workload (every engine on back-to-back 8x4 PUs of
-HEVC B slices with temporal scaling).
+HEVC B slices with temporal scaling). The port buffers take the first words
+of a picture while the engine waits for its first collocated blocks, so the
+sustained rate is counted from the first PU word accepted after the engine's
+first record has left the block.
 
 Neighbor storage
 ----------------
@@ -758,7 +761,9 @@ Power control
 
 The chip's power controller uses a four-phase handshake on
 ``pwr_sw_off_req`` and ``pwr_sw_off_ack``. It raises the request only once
-the upper engines' streams have ended with END.
+the upper engines' streams have ended with END and their end records have
+left the block. Words still held in an upper engine's syntax buffer would
+otherwise wait over the off period and be discarded after it.
 
 1. Off. After the synchronized request, the upper engines' syntax buffers
    stop accepting and delivering words. Words they already hold are kept and

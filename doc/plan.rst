@@ -612,6 +612,10 @@ gives the activity for power and prints two figures:
 
 - ``FIGURE cycles_per_pu``, the largest over the engines of the cycles between
   an engine's first and last accepted PU, divided by its PU count less one.
+  The count starts with the first PU word accepted after the engine's first
+  record has left, because the port buffers take the first words of the
+  picture while the engine still waits for its first collocated blocks (about
+  70 cycles at picture start in the workload run).
   The target is at most 9.0.
 - ``FIGURE mpu_per_s``, ``NUM_ENGINES`` x 1000 / (``cycles_per_pu`` x
   period in ns). The target is at least 533.

@@ -144,11 +144,12 @@ module mvr_ring_node #(
     end else begin
       out_valid <= in_valid;
       out_head <= in_head;
-      replace_data <= head_here && !head_write;
+      replace_data <= head_here && (!head_write || answer_error || answer_retry);
     end
   end
 
-  // A write response keeps its data flit, a read response carries the register or 0.
+  // A finished write keeps its data flit. A read, and any answer with error or retry, carries
+  // the register or 0.
   always_ff @(posedge ring_clk) begin
     data_source <= answer_source;
 

@@ -1,0 +1,152 @@
+`timescale 1ns/1ps
+
+module mvr_tb_syntax_driver #(
+  parameter int ENGINES = 4
+) (
+  input  logic                  clk,
+  output logic [ENGINES-1:0]    syn_valid,
+  output logic [64*ENGINES-1:0] syn_data,
+  input  logic [ENGINES-1:0]    syn_ready
+);
+
+  localparam logic [2:0] TYPE_PU = 3'd5;
+
+  // STATE
+  logic [63:0]     words [ENGINES][$];
+  bit              offered [ENGINES];
+  longint unsigned limit [ENGINES];           // words offered before the engine is held
+  longint unsigned accepted [ENGINES];        // words taken since the last clear
+  longint unsigned pu_words [ENGINES];
+  longint unsigned first_pu_cycle [ENGINES];
+  longint unsigned last_pu_cycle [ENGINES];
+  int unsigned     gap_percent = 0;
+  int unsigned     rng = 32'h1234_5679;
+  longint unsigned cycle = 0;
+  int              errors = 0;
+
+  initial begin
+    syn_valid = '0;
+    syn_data = '0;
+    for (int k = 0; k < ENGINES; k++) begin
+      offered[k] = 0;
+      limit[k] = 64'hffff_ffff_ffff_ffff;
+      accepted[k] = 0;
+      pu_words[k] = 0;
+      first_pu_cycle[k] = 0;
+      last_pu_cycle[k] = 0;
+    end
+  end
+
+  function automatic int unsigned random_number();
+    rng ^= rng << 13;
+    rng ^= rng >> 17;
+    rng ^= rng << 5;
+    return rng;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("%0t ERROR syntax: %s", $time, message);
+    end
+  endfunction
+
+  // CONTROL
+  task automatic set_seed(int unsigned seed);
+    rng = (seed * 32'h9e37_79b9) ^ 32'h5bd1_e995;
+    if (rng == 0) begin
+      rng = 1;
+    end
+  endtask
+
+  task automatic set_gaps(int unsigned percent);
+    gap_percent = percent;
+  endtask
+
+  // The engine is offered this many more words and then held.
+  task automatic hold_after(int engine, longint unsigned words_offered);
+    limit[engine] = accepted[engine] + words_offered;
+  endtask
+
+  task automatic release_engine(int engine);
+    limit[engine] = 64'hffff_ffff_ffff_ffff;
+  endtask
+
+  // Called while the engine's port is in reset or idle, so no word is lost half-offered.
+  task automatic clear(int engine);
+    words[engine].delete();
+    offered[engine] = 0;
+    accepted[engine] = 0;
+    pu_words[engine] = 0;
+    first_pu_cycle[engine] = 0;
+    last_pu_cycle[engine] = 0;
+  endtask
+
+  task automatic push(int engine, logic [63:0] word);
+    words[engine].push_back(word);
+  endtask
+
+  // Returns the number of words read, or -1 when the file is missing.
+  task automatic load(int engine, string path, output int count);
+    int fd;
+    int items;
+    logic [63:0] word;
+    count = 0;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      count = -1;
+      return;
+    end
+    while (!$feof(fd)) begin
+      items = $fscanf(fd, "%h\n", word);
+      if (items != 1) begin
+        break;
+      end
+      words[engine].push_back(word);
+      count++;
+    end
+    $fclose(fd);
+  endtask
+
+  function automatic int pending(int engine);
+    return words[engine].size();
+  endfunction
+
+  function automatic logic [63:0] word_at(int engine, int index);
+    return index < words[engine].size() ? words[engine][index] : 64'd0;
+  endfunction
+
+  // TRANSFER AND OFFER
+  always @(posedge clk) begin
+    cycle++;
+    for (int k = 0; k < ENGINES; k++) begin
+      if (syn_valid[k] === 1'b1 && syn_ready[k] === 1'b1) begin
+        if (words[k].size() == 0) begin
+          fail($sformatf("engine %0d took a word that was withdrawn", k));
+        end else begin
+          if (words[k][0][63:61] == TYPE_PU) begin
+            if (pu_words[k] == 0) begin
+              first_pu_cycle[k] = cycle;
+            end
+            last_pu_cycle[k] = cycle;
+            pu_words[k]++;
+          end
+          void'(words[k].pop_front());
+        end
+        accepted[k]++;
+        offered[k] = 0;
+      end
+
+      // A word once offered stays until taken, so gaps only open between words.
+      if (words[k].size() == 0 || accepted[k] >= limit[k]) begin
+        offered[k] = 0;
+      end else if (!offered[k]) begin
+        offered[k] = !(gap_percent != 0 && random_number() % 100 < gap_percent);
+      end
+
+      syn_valid[k] <= offered[k];
+      syn_data[64*k +: 64] <= offered[k] ? words[k][0] : 64'd0;
+    end
+  end
+
+endmodule
