@@ -1,0 +1,104 @@
+# The top Makefile sets TOP, RTL_SOURCES, FLOW_HOME and RESULTS before it includes this file.
+
+POPPY ?= poppy
+CHECKS ?= build/checks
+CHECKS_DIR = $(CURDIR)/$(CHECKS)
+SIM_RTL = $(abspath $(RTL_SOURCES) tb/cells/asap7_cells.sv $(wildcard tb/macros/*.sv))
+SIM_OPTIONS = --timescale 1ns/1ps
+
+# GATE-LEVEL MODELS
+# The kit ships models of the RVT cells only. The other flavours share their function,
+# so a copy of the netlist is mapped to the RVT names and the kit files are read in place.
+KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+GATE_OPTIONS = $(SIM_OPTIONS) -nospecify $(addprefix -v ,$(KIT_MODELS)) $(addprefix -v ,$(abspath $(wildcard tb/macros/*.sv)))
+
+# $(1): netlist, $(2): copy with RVT cell names
+define rvt_netlist
+	@test -n "$(KIT_MODELS)" || { echo "no cell models under $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }
+	@test -f $(1) || { echo "netlist $(1) not found"; exit 1; }
+	mkdir -p $(dir $(2))
+	sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(1) > $(2)
+endef
+
+# $(1): run folder, $(2): poppy arguments, $(3): pass line, $(4): log name
+define poppy_run
+	mkdir -p $(1)
+	cd $(1) && $(POPPY) sim $(2) > $(4) 2>&1; status=$$?; grep -v ': warning: ' $(4) | tail -20; \
+	test $$status -eq 0 && grep -q '^$(3)' $(4)
+endef
+
+# $(1): run folder, $(2): poppy arguments, $(3): fail line, $(4): log name
+define poppy_run_fails
+	mkdir -p $(1)
+	cd $(1) && $(POPPY) sim $(2) > $(4) 2>&1; status=$$?; grep -v ': warning: ' $(4) | tail -6; \
+	test $$status -ne 0 && grep -q '$(3)' $(4) && echo "failed as expected"
+endef
+
+.PHONY: power_down power_down_open_clamps power_down_netlist power_down_netlist_open_clamps \
+	reset_x reset_x_short reset_x_netlist scan_shift scan_shift_case scan_shift_broken
+
+# POWER-DOWN RUN
+POWER_DOWN_RTL = --top power_down_tb $(SIM_OPTIONS) $(SIM_RTL) $(abspath tb/mvr_tb_axi_slave.sv tests/power_down/power_down_tb.sv) \
+	+cases=$(CURDIR)/tests/cases
+
+power_down:
+	$(call poppy_run,$(CHECKS_DIR)/power_down,$(POWER_DOWN_RTL),POWER DOWN PASS,run.log)
+
+power_down_open_clamps:
+	$(call poppy_run_fails,$(CHECKS_DIR)/power_down,$(POWER_DOWN_RTL) +open_clamps,POWER DOWN FAIL,open_clamps.log)
+
+POWER_NETLIST ?= build/flow/synth/$(TOP).v
+POWER_NETLIST_DIR = $(CHECKS_DIR)/power_down_netlist
+POWER_DOWN_GATES = --top power_down_tb $(GATE_OPTIONS) -DGATE_LEVEL +incdir+$(POWER_NETLIST_DIR) netlist.v \
+	$(abspath tb/mvr_tb_axi_slave.sv tests/power_down/power_down_tb.sv) +cases=$(CURDIR)/tests/cases
+
+$(POWER_NETLIST_DIR)/netlist.v: $(POWER_NETLIST) FORCE
+	$(call rvt_netlist,$(POWER_NETLIST),$@)
+	python3 scripts/check_clamps.py $(POWER_NETLIST) --force-file $(POWER_NETLIST_DIR)/switched_outputs.svh
+
+power_down_netlist: $(POWER_NETLIST_DIR)/netlist.v
+	$(call poppy_run,$(POWER_NETLIST_DIR),$(POWER_DOWN_GATES),POWER DOWN PASS,run.log)
+
+power_down_netlist_open_clamps: $(POWER_NETLIST_DIR)/netlist.v
+	$(call poppy_run_fails,$(POWER_NETLIST_DIR),$(POWER_DOWN_GATES) +open_clamps,POWER DOWN FAIL,open_clamps.log)
+
+# CONTROL OUTPUTS AFTER RESET
+RESET_X_RTL = --top reset_x_tb $(SIM_OPTIONS) $(SIM_RTL) $(abspath tests/reset_x/reset_x_tb.sv)
+
+reset_x:
+	$(call poppy_run,$(CHECKS_DIR)/reset_x,$(RESET_X_RTL),RESET X PASS,run.log)
+
+reset_x_short:
+	$(call poppy_run_fails,$(CHECKS_DIR)/reset_x,$(RESET_X_RTL) +rst_cycles=1,RESET X FAIL,short_core.log)
+	$(call poppy_run_fails,$(CHECKS_DIR)/reset_x,$(RESET_X_RTL) +ring_rst_cycles=1,RESET X FAIL,short_ring.log)
+
+RESET_NETLIST ?= build/flow/synth/$(TOP).v
+
+reset_x_netlist: $(RESET_NETLIST) FORCE
+	$(call rvt_netlist,$(RESET_NETLIST),$(CHECKS_DIR)/reset_x_netlist/netlist.v)
+	$(call poppy_run,$(CHECKS_DIR)/reset_x_netlist,--top reset_x_tb $(GATE_OPTIONS) netlist.v $(abspath tests/reset_x/reset_x_tb.sv),RESET X PASS,run.log)
+
+# SCAN SHIFT
+# The chain table comes from the netlist check, which must pass first.
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_DEF ?=
+
+# $(1): netlist, $(2): run folder, $(3): chain table
+define scan_shift_run
+	$(call rvt_netlist,$(1),$(2)/netlist.v)
+	$(call poppy_run,$(2),--top scan_shift_tb $(GATE_OPTIONS) -initreg random:7 netlist.v $(abspath tests/scan_shift/scan_shift_tb.sv) +chains=$(3),SCAN SHIFT PASS,run.log)
+endef
+
+scan_shift: FORCE
+	python3 scripts/check_scan_chains.py $(SCAN_NETLIST) $(if $(SCAN_DEF),--def $(SCAN_DEF)) --table $(CHECKS_DIR)/scan_shift/chains.txt
+	$(call scan_shift_run,$(SCAN_NETLIST),$(CHECKS_DIR)/scan_shift,$(CHECKS_DIR)/scan_shift/chains.txt)
+
+scan_shift_case: FORCE
+	python3 scripts/check_scan_chains.py tests/cases/scan_small/netlist.v --table $(CHECKS_DIR)/scan_shift_case/chains.txt
+	$(call scan_shift_run,tests/cases/scan_small/netlist.v,$(CHECKS_DIR)/scan_shift_case,$(CHECKS_DIR)/scan_shift_case/chains.txt)
+
+# The broken case has a flop whose SE is tied low. It shifts with the good case's table.
+scan_shift_broken: scan_shift_case
+	$(call rvt_netlist,tests/cases/scan_bad/netlist.v,$(CHECKS_DIR)/scan_shift_broken/netlist.v)
+	$(call poppy_run_fails,$(CHECKS_DIR)/scan_shift_broken,--top scan_shift_tb $(GATE_OPTIONS) -initreg random:7 netlist.v \
+		$(abspath tests/scan_shift/scan_shift_tb.sv) +chains=$(CHECKS_DIR)/scan_shift_case/chains.txt,SCAN SHIFT FAIL,run.log)
