@@ -1,0 +1,289 @@
+#!/usr/bin/env python3
+import argparse
+import itertools
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist_reader as reader  # noqa: E402
+
+CONE_LIMIT = 64
+
+
+def arguments():
+    parser = argparse.ArgumentParser(description="Every net leaving the switchable domain must pass a clamp.")
+    parser.add_argument("netlist")
+    parser.add_argument("--upf", default="upf/paisley_mvr.upf")
+    parser.add_argument("--def", dest="def_file", help="placed DEF whose group adds layout cells to the domain")
+    parser.add_argument("--group", default="VDD_SW", help="DEF group of the switchable domain")
+    parser.add_argument("--iso-register", default="u_power.iso_on", help="register behind the clamp enable")
+    parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--liberty", nargs="*", help="Liberty files, by default the kit's SS views")
+    parser.add_argument("--show", type=int, default=40, help="violations listed")
+    parser.add_argument("--force-file", help="simulation tasks that force the crossing nets, for the power-down run")
+    parser.add_argument("--scope", default="dut", help="instance of the netlist in that simulation")
+    return parser.parse_args()
+
+
+def register_leaf(cell, pin):
+    """Polarity of a flop output against the value that the flop captured, or None."""
+    function = reader.parse_function(cell.functions.get(pin, ""))
+    variables = reader.function_variables(function)
+    states = {}
+    for state, (partner, next_state) in cell.state.items():
+        if next_state is None:
+            return None
+        tree = reader.parse_function(next_state)
+        for captured in (0, 1):
+            values = {name: 0 for name in reader.function_variables(tree)}
+            values["D"] = captured
+            states.setdefault(state, []).append(reader.evaluate(tree, values))
+        states[partner] = [1 - value for value in states[state]]
+    if not variables or not variables <= set(states):
+        return None
+    results = [reader.evaluate(function, {name: states[name][captured] for name in states}) for captured in (0, 1)]
+    if results == [0, 1]:
+        return "same"
+    if results == [1, 0]:
+        return "inverted"
+    return None
+
+
+class Checker:
+    def __init__(self, netlist, cells, connectivity, switched, options):
+        self.netlist = netlist
+        self.cells = cells
+        self.connectivity = connectivity
+        self.switched = switched
+        self.options = options
+        self.control_cache = {}
+        self.and_cache = {}
+
+    # CLAMP ENABLE CONE
+    def cone(self, net, leaves, depth):
+        """Function of a net over its leaves, as a callable on a dict of leaf values."""
+        if net in ("1'b0", "1'b1"):
+            value = int(net[-1])
+            return lambda values: value
+        driver = self.connectivity.drivers.get(net)
+        if driver is None:
+            raise ValueError(f"net {net} has no driver")
+        if driver[0] == "port":
+            leaves.add(("port", driver[1]))
+            key = ("port", driver[1])
+            return lambda values: values[key]
+        instance, pin, _ = driver
+        cell = self.cells[instance.master]
+        polarity = register_leaf(cell, pin) if cell.state else None
+        if cell.state:
+            if polarity is None:
+                raise ValueError(f"{instance.name} pin {pin} is no plain flop output")
+            key = ("register", instance.name)
+            leaves.add(key)
+            if polarity == "same":
+                return lambda values: values[key]
+            return lambda values: 1 - values[key]
+        if pin not in cell.functions:
+            raise ValueError(f"{instance.name} ({instance.master}) pin {pin} has no function")
+        if depth > CONE_LIMIT:
+            raise ValueError(f"cone deeper than {CONE_LIMIT} cells at {net}")
+        tree = reader.parse_function(cell.functions[pin])
+        inputs = {}
+        for variable in reader.function_variables(tree):
+            bits = instance.pins.get(variable)
+            if not bits or len(bits) != 1:
+                raise ValueError(f"{instance.name} pin {variable} is not connected")
+            inputs[variable] = self.cone(self.connectivity.root(bits[0]), leaves, depth + 1)
+        return lambda values: reader.evaluate(tree, {name: branch(values) for name, branch in inputs.items()})
+
+    def control_problem(self, net):
+        """None when the net is the clamp enable, NOT(iso_on AND NOT scan_en), else the reason."""
+        if net in self.control_cache:
+            return self.control_cache[net]
+        problem = None
+        leaves = set()
+        try:
+            function = self.cone(net, leaves, 0)
+        except (ValueError, reader.ParseError) as error:
+            problem = str(error)
+        if problem is None:
+            registers = [leaf for leaf in leaves if leaf[0] == "register"]
+            ports = [leaf for leaf in leaves if leaf[0] == "port"]
+            iso = [leaf for leaf in registers if leaf[1].startswith(self.options.iso_register)]
+            scan = [leaf for leaf in ports if leaf[1] == self.options.scan_enable]
+            others = sorted(leaf[1] for leaf in leaves if leaf not in iso and leaf not in scan)
+            if len(iso) != 1 or len(scan) != 1 or others:
+                problem = f"enable {net} comes from {', '.join(sorted(leaf[1] for leaf in leaves)) or 'nothing'}"
+            else:
+                for iso_on, scan_en in itertools.product((0, 1), repeat=2):
+                    expected = 0 if iso_on and not scan_en else 1
+                    if function({iso[0]: iso_on, scan[0]: scan_en}) != expected:
+                        problem = f"enable {net} is not NOT({self.options.iso_register} AND NOT {self.options.scan_enable})"
+                        break
+        self.control_cache[net] = problem
+        return problem
+
+    # CLAMP CELLS
+    def is_and2(self, instance):
+        if instance.master in self.and_cache:
+            return self.and_cache[instance.master]
+        cell = self.cells[instance.master]
+        result = None
+        outputs = cell.outputs()
+        inputs = cell.inputs()
+        if len(outputs) == 1 and len(inputs) == 2 and outputs[0] in cell.functions and not cell.state:
+            tree = reader.parse_function(cell.functions[outputs[0]])
+            table = [reader.evaluate(tree, dict(zip(inputs, values))) for values in itertools.product((0, 1), repeat=2)]
+            if table == [0, 0, 0, 1]:
+                result = (inputs, outputs[0])
+        self.and_cache[instance.master] = result
+        return result
+
+    def clamp_problem(self, instance, pin):
+        """None when the load is a clamp whose other input is the clamp enable."""
+        shape = self.is_and2(instance)
+        if shape is None:
+            return f"read by {instance.name} ({instance.master}), which is no clamp"
+        inputs, _ = shape
+        other = [name for name in inputs if name != pin]
+        bits = instance.pins.get(other[0], [])
+        if len(bits) != 1:
+            return f"clamp {instance.name} has no enable"
+        problem = self.control_problem(self.connectivity.root(bits[0]))
+        if problem:
+            return f"read by {instance.name} ({instance.master}), which is no clamp: {problem}"
+        return None
+
+
+def write_force_file(path, scope, netlist, leaving_nets, enable_nets):
+    def reference(net):
+        return f"{scope}.{reader.verilog_reference(netlist, net)}"
+
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write("task automatic force_switched_outputs();\n")
+        handle.writelines(f"  force {reference(net)} = 1'bx;\n" for net in sorted(leaving_nets))
+        handle.write("endtask\n\ntask automatic release_switched_outputs();\n")
+        handle.writelines(f"  release {reference(net)};\n" for net in sorted(leaving_nets))
+        handle.write("endtask\n\ntask automatic force_clamps_open();\n")
+        handle.writelines(f"  force {reference(net)} = 1'b1;\n" for net in sorted(enable_nets))
+        handle.write("endtask\n\ntask automatic release_clamps();\n")
+        handle.writelines(f"  release {reference(net)};\n" for net in sorted(enable_nets))
+        handle.write("endtask\n")
+
+
+def main():
+    options = arguments()
+    try:
+        domains, strategies = reader.read_upf(options.upf)
+        switched_domains = [name for name, domain in domains.items() if domain["elements"]]
+        if len(switched_domains) != 1:
+            raise reader.ParseError(f"expected one power domain with elements, found {len(switched_domains)}")
+        domain_name = switched_domains[0]
+        elements = domains[domain_name]["elements"]
+        strategies = [item for item in strategies if item["domain"] == domain_name]
+        if len(strategies) != 1:
+            raise reader.ParseError(f"expected one isolation strategy on {domain_name}, found {len(strategies)}")
+        strategy = strategies[0]
+        if (strategy["clamp"], strategy["sense"], strategy["location"], strategy["applies_to"]) != ("0", "low", "parent", "outputs"):
+            raise reader.ParseError(f"isolation {strategy['name']} is not a clamp to 0 on outputs, low sense, in the parent")
+        clamp_scopes = strategy["instances"]
+
+        cells = reader.read_liberty(options.liberty or reader.default_liberty())
+        netlist = reader.read_netlist(options.netlist)
+        connectivity = reader.Connectivity(netlist, cells)
+        group_members = set()
+        if options.def_file:
+            groups = reader.read_def_groups(options.def_file)
+            if options.group not in groups:
+                raise reader.ParseError(f"DEF has no group {options.group}")
+            group_members = set(groups[options.group])
+    except reader.ParseError as error:
+        print(f"ERROR: {error}")
+        return 2
+
+    names = {instance.name for instance in netlist.instances}
+    problems = []
+    for element in elements:
+        if not any(reader.in_scope(name, [element]) for name in names):
+            problems.append(f"UPF element {element} matches no instance")
+    for scope in clamp_scopes:
+        if not any(reader.in_scope(name, [scope]) for name in names):
+            problems.append(f"UPF clamp instance {scope} matches no cell")
+    unknown_members = group_members - names
+    if unknown_members:
+        problems.append(f"DEF group {options.group} names {len(unknown_members)} cells missing from the netlist, such as {sorted(unknown_members)[0]}")
+    if problems:
+        for problem in problems:
+            print(f"ERROR: {problem}")
+        return 2
+
+    switched = {instance.name for instance in netlist.instances if reader.in_scope(instance.name, elements)} | group_members
+    checker = Checker(netlist, cells, connectivity, switched, options)
+
+    # NETS LEAVING THE DOMAIN
+    leaving = 0
+    leaving_nets = []
+    clamped = 0
+    upf_clamps = set()
+    other_clamps = set()
+    violations = []
+    for net, driver in connectivity.drivers.items():
+        if driver[0] == "port" or driver[0].name not in switched:
+            continue
+        outside = [load for load in connectivity.loads.get(net, []) if load[0] == "port" or load[0].name not in switched]
+        if not outside:
+            continue
+        leaving += 1
+        leaving_nets.append(net)
+        net_problems = []
+        for load in outside:
+            if load[0] == "port":
+                net_problems.append(f"drives port {load[1]} directly")
+                continue
+            instance, pin, _ = load
+            problem = checker.clamp_problem(instance, pin)
+            if problem:
+                net_problems.append(problem)
+            elif reader.in_scope(instance.name, clamp_scopes):
+                upf_clamps.add(instance.name)
+            else:
+                other_clamps.add(instance.name)
+        if net_problems:
+            violations.extend(f"{net} from {driver[0].name}: {problem}" for problem in net_problems)
+        else:
+            clamped += 1
+
+    # CLAMPS INSIDE THE DOMAIN
+    enable_nets = [net for net, problem in checker.control_cache.items() if problem is None]
+    for instance in netlist.instances:
+        if instance.name in switched and reader.in_scope(instance.name, clamp_scopes):
+            violations.append(f"UPF clamp cell {instance.name} lies in {domain_name}")
+    for net in enable_nets:
+        for load in connectivity.loads.get(net, []):
+            if load[0] != "port" and load[0].name in switched:
+                violations.append(f"clamp enable {net} reaches {load[0].name} inside {domain_name}")
+
+    if options.force_file:
+        write_force_file(options.force_file, options.scope, netlist, leaving_nets, enable_nets)
+
+    print(f"netlist {options.netlist}")
+    print(f"domain {domain_name}: {len(switched)} cells ({', '.join(elements)}"
+          f"{', DEF group ' + options.group if options.def_file else ''})")
+    print(f"nets leaving {leaving}")
+    print(f"clamped {clamped} (clamp cells: {len(upf_clamps)} named in the UPF, {len(other_clamps)} added in layout)")
+    print(f"clamp enables {len(enable_nets)}")
+    print(f"violations {len(violations)}")
+    for violation in violations[:options.show]:
+        print(f"  {violation}")
+    if len(violations) > options.show:
+        print(f"  ... {len(violations) - options.show} more")
+    if leaving == 0:
+        print("ERROR: no net leaves the domain, so nothing was checked")
+        return 2
+    print("CLAMPS PASS" if not violations else "CLAMPS FAIL")
+    return 0 if not violations else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

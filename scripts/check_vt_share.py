@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist_reader as reader  # noqa: E402
+
+FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
+MACROS = re.compile(r"^fakeram")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Share of standard cells on SLVT masters.")
+    parser.add_argument("netlist")
+    parser.add_argument("--limit", type=float, default=25.0, help="largest SLVT share, percent of the cells")
+    options = parser.parse_args()
+
+    try:
+        netlist = reader.read_netlist(options.netlist)
+    except reader.ParseError as error:
+        print(f"ERROR: {error}")
+        return 2
+
+    counts = {name: 0 for name in FLAVOURS.values()}
+    macros = 0
+    physical = 0
+    unknown = []
+    for instance in netlist.instances:
+        match = re.fullmatch(r"\w+_ASAP7_75t_(SL|L|R)", instance.master)
+        if PHYSICAL.match(instance.master):
+            physical += 1
+        elif match:
+            counts[FLAVOURS[match.group(1)]] += 1
+        elif MACROS.match(instance.master):
+            macros += 1
+        else:
+            unknown.append(instance)
+    if unknown:
+        print(f"ERROR: {len(unknown)} cells of no known flavour, such as {unknown[0].name} ({unknown[0].master})")
+        return 2
+
+    cells = sum(counts.values())
+    if cells == 0:
+        print("ERROR: the netlist holds no standard cell")
+        return 2
+    share = 100.0 * counts["SLVT"] / cells
+    print(f"netlist {options.netlist}")
+    print(f"standard cells {cells} ({macros} macros and {physical} tap, fill and decap cells not counted)")
+    for flavour, count in counts.items():
+        print(f"{flavour:5s} {count:7d} {100.0 * count / cells:6.2f}%")
+    print(f"SLVT share {share:.2f}% against a limit of {options.limit:g}%")
+    if share > options.limit:
+        print("VT SHARE FAIL")
+        return 1
+    print("VT SHARE PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,487 @@
+`timescale 1ns/1ps
+
+module power_down_tb;
+
+  localparam int  ENGINES = 2;
+  localparam int  UPPER = 1;
+  localparam real CLK_PERIOD = 0.833;
+  localparam real RING_PERIOD = 5.0;
+  localparam int  OFF_CYCLES = 600;             // clk cycles with the rail off
+  localparam int  TIMEOUT_CYCLES = 40000;
+
+  logic                  clk = 1'b0;
+  logic                  ring_clk = 1'b0;
+  logic                  rst_n = 1'b0;
+  logic                  ring_rst_n = 1'b0;
+  logic [ENGINES-1:0]    syn_valid = '0;
+  wire  [ENGINES-1:0]    syn_ready;
+  logic [64*ENGINES-1:0] syn_data = '0;
+  wire                   rec_valid;
+  logic                  rec_ready = 1'b1;
+  wire  [127:0]          rec_data;
+  wire                   axi_arvalid;
+  wire                   axi_arready;
+  wire  [39:0]           axi_araddr;
+  wire  [3:0]            axi_arid;
+  wire  [7:0]            axi_arlen;
+  wire  [2:0]            axi_arsize;
+  wire  [1:0]            axi_arburst;
+  wire  [3:0]            axi_arcache;
+  wire  [2:0]            axi_arprot;
+  wire                   axi_rvalid;
+  wire                   axi_rready;
+  wire  [127:0]          axi_rdata;
+  wire  [3:0]            axi_rid;
+  wire  [1:0]            axi_rresp;
+  wire                   axi_rlast;
+  wire                   ring_out_valid;
+  wire  [31:0]           ring_out_data;
+  logic                  pwr_sw_off_req = 1'b0;
+  wire                   pwr_sw_off_ack;
+  wire  [15:0]           scan_out;
+  logic                  rail_off = 1'b0;
+
+  paisley_mvr dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .syn_valid      (syn_valid),
+    .syn_ready      (syn_ready),
+    .syn_data       (syn_data),
+    .rec_valid      (rec_valid),
+    .rec_ready      (rec_ready),
+    .rec_data       (rec_data),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_araddr     (axi_araddr),
+    .axi_arid       (axi_arid),
+    .axi_arlen      (axi_arlen),
+    .axi_arsize     (axi_arsize),
+    .axi_arburst    (axi_arburst),
+    .axi_arcache    (axi_arcache),
+    .axi_arprot     (axi_arprot),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rdata      (axi_rdata),
+    .axi_rid        (axi_rid),
+    .axi_rresp      (axi_rresp),
+    .axi_rlast      (axi_rlast),
+    .ring_in_valid  (1'b0),
+    .ring_in_data   (32'd0),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .pwr_sw_off_req (pwr_sw_off_req),
+    .pwr_sw_off_ack (pwr_sw_off_ack),
+    .scan_en        (1'b0),
+    .scan_in        (16'd0),
+    .scan_out       (scan_out)
+  );
+
+  mvr_tb_axi_slave #(
+    .ENGINES (ENGINES)
+  ) u_axi (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .upper_off   (rail_off),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_arid    (axi_arid),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_arcache (axi_arcache),
+    .axi_arprot  (axi_arprot),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rid     (axi_rid),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast)
+  );
+
+  always #(CLK_PERIOD / 2) clk = ~clk;
+  always #(RING_PERIOD / 2) ring_clk = ~ring_clk;
+
+  // FAILURES
+  int errors;
+  longint unsigned cycle;
+  bit checking;                                  // outputs are watched from the end of the first reset
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 30) begin
+      $display("%0t ERROR: %s", $time, message);
+    end
+  endfunction
+
+  // CASE FILES
+  string case_dir;
+  logic [63:0]  words [ENGINES][$];
+  logic [127:0] expected [ENGINES][$];
+  int           received [ENGINES];
+
+  task automatic read_words(int engine, string path);
+    int fd;
+    logic [63:0] word;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $fatal(1, "cannot open %s", path);
+    end
+    while ($fscanf(fd, "%h\n", word) == 1) begin
+      words[engine].push_back(word);
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic read_records(int engine, string path);
+    int fd;
+    logic [127:0] record;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $fatal(1, "cannot open %s", path);
+    end
+    while ($fscanf(fd, "%h\n", record) == 1) begin
+      expected[engine].push_back(record);
+    end
+    $fclose(fd);
+  endtask
+
+  // The second case's collocated buffers are added to the first's. An address that both
+  // hold with different records would make one of them wrong, so it stops the run.
+  task automatic add_collocated(string directory);
+    int fd;
+    logic [39:0] address;
+    logic [127:0] record;
+    fd = $fopen({directory, "/col.hex"}, "r");
+    if (fd == 0) begin
+      $fatal(1, "cannot open %s/col.hex", directory);
+    end
+    while ($fscanf(fd, "%h %h\n", address, record) == 2) begin
+      if (u_axi.memory.exists(longint'(address)) && u_axi.memory[longint'(address)] !== record) begin
+        $fatal(1, "collocated address %010h differs between the cases", address);
+      end
+      u_axi.memory[longint'(address)] = record;
+    end
+    $fclose(fd);
+    fd = $fopen({directory, "/axi_err.hex"}, "r");
+    if (fd == 0) begin
+      $fatal(1, "cannot open %s/axi_err.hex", directory);
+    end
+    while ($fscanf(fd, "%h\n", address) == 1) begin
+      u_axi.error_address[longint'(address)] = 1;
+    end
+    $fclose(fd);
+  endtask
+
+  // SYNTAX DRIVERS
+  bit hold_upper;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    for (int k = 0; k < ENGINES; k++) begin
+      if (syn_valid[k] && syn_ready[k] === 1'b1) begin
+        void'(words[k].pop_front());
+      end
+      if (words[k].size() > 0 && !(k == UPPER && hold_upper) && rst_n) begin
+        syn_valid[k] <= 1'b1;
+        syn_data[64*k +: 64] <= words[k][0];
+      end else begin
+        syn_valid[k] <= 1'b0;
+        syn_data[64*k +: 64] <= '0;
+      end
+    end
+  end
+
+  // RECORD CHECK
+  always @(posedge clk) begin
+    int engine;
+    if (checking && rec_valid === 1'b1 && rec_ready) begin
+      engine = rec_data[126:124];
+      if (engine >= ENGINES) begin
+        fail($sformatf("record of engine %0d: %032h", engine, rec_data));
+      end else if (expected[engine].size() == 0) begin
+        fail($sformatf("engine %0d: record %032h beyond the expected ones", engine, rec_data));
+      end else begin
+        if (rec_data !== expected[engine][0]) begin
+          fail($sformatf("engine %0d record %0d: %032h, expected %032h", engine, received[engine],
+                         rec_data, expected[engine][0]));
+        end
+        void'(expected[engine].pop_front());
+        received[engine]++;
+      end
+    end
+  end
+
+  // UNKNOWN OUTPUTS
+  // Control outputs are checked on every edge, and a data bus while its valid is high.
+  // Data registers without a reset may hold X from the unknown start until their first
+  // transfer, so a bus is checked on every edge only once it has been fully known.
+  int unknown_samples;
+  bit rec_data_known;
+  bit araddr_known;
+  bit ring_data_known;
+
+  function automatic void unknown(string what, string clock_name);
+    unknown_samples++;
+    fail($sformatf("unknown %s at a %s edge", what, clock_name));
+  endfunction
+
+  function automatic void check_bus(string what, string clock_name, bit valid, bit is_unknown, ref bit known);
+    if (is_unknown && (valid || known)) begin
+      unknown(what, clock_name);
+    end
+    known |= !is_unknown;
+  endfunction
+
+  function automatic void check_outputs(string clock_name);
+    if ($isunknown(syn_ready)) unknown($sformatf("syn_ready %b", syn_ready), clock_name);
+    if ($isunknown(rec_valid)) unknown("rec_valid", clock_name);
+    if ($isunknown(axi_arvalid)) unknown("axi_arvalid", clock_name);
+    if ($isunknown(axi_rready)) unknown("axi_rready", clock_name);
+    if ($isunknown(pwr_sw_off_ack)) unknown("pwr_sw_off_ack", clock_name);
+    if ($isunknown(ring_out_valid)) unknown("ring_out_valid", clock_name);
+    if ($isunknown(scan_out)) unknown($sformatf("scan_out %h", scan_out), clock_name);
+    check_bus($sformatf("rec_data %032h", rec_data), clock_name, rec_valid === 1'b1, $isunknown(rec_data),
+              rec_data_known);
+    check_bus($sformatf("axi_ar fields %010h", axi_araddr), clock_name, axi_arvalid === 1'b1,
+              $isunknown({axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst, axi_arcache, axi_arprot}),
+              araddr_known);
+    check_bus($sformatf("ring_out_data %08h", ring_out_data), clock_name, ring_out_valid === 1'b1,
+              $isunknown(ring_out_data), ring_data_known);
+  endfunction
+
+  always @(posedge clk) begin
+    if (checking) begin
+      check_outputs("clk");
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (checking) begin
+      check_outputs("ring_clk");
+    end
+  end
+
+  // RAIL OFF
+  // Every output of the upper engine is unknown and its SRAMs lose their contents while
+  // the rail is off. On a netlist the outputs are the nets that leave the domain, listed
+  // by the clamp check in switched_outputs.svh.
+`ifdef GATE_LEVEL
+  `include "switched_outputs.svh"
+
+  task automatic clear_memories();
+    for (int address = 0; address < 256; address++) begin
+      dut.\g_engine[1].u_engine.u_above_mv0.u_macro .mem[address] = 'x;
+      dut.\g_engine[1].u_engine.u_above_mv1.u_macro .mem[address] = 'x;
+      dut.\g_engine[1].u_engine.u_above_ref.u_macro .mem[address] = 'x;
+      dut.\g_engine[1].u_engine.u_col_window.u_macro .mem[address] = 'x;
+    end
+  endtask
+`else
+  task automatic force_switched_outputs();
+    force dut.g_engine[1].u_engine.syn_ready = 'x;
+    force dut.g_engine[1].u_engine.rec_valid = 'x;
+    force dut.g_engine[1].u_engine.rec_data = 'x;
+    force dut.g_engine[1].u_engine.col_req_valid = 'x;
+    force dut.g_engine[1].u_engine.col_req_addr = 'x;
+    force dut.g_engine[1].u_engine.col_req_len = 'x;
+    force dut.g_engine[1].u_engine.col_rsp_ready = 'x;
+    force dut.g_engine[1].u_engine.handover_out_valid = 'x;
+    force dut.g_engine[1].u_engine.handover_out_addr = 'x;
+    force dut.g_engine[1].u_engine.handover_out_mv = 'x;
+    force dut.g_engine[1].u_engine.handover_out_ref = 'x;
+    force dut.g_engine[1].u_engine.handover_in_ready = 'x;
+    force dut.g_engine[1].u_engine.reg_done = 'x;
+    force dut.g_engine[1].u_engine.reg_rdata = 'x;
+    force dut.g_engine[1].u_engine.idle = 'x;
+    force dut.g_engine[1].u_engine.handover_busy = 'x;
+  endtask
+
+  task automatic release_switched_outputs();
+    release dut.g_engine[1].u_engine.syn_ready;
+    release dut.g_engine[1].u_engine.rec_valid;
+    release dut.g_engine[1].u_engine.rec_data;
+    release dut.g_engine[1].u_engine.col_req_valid;
+    release dut.g_engine[1].u_engine.col_req_addr;
+    release dut.g_engine[1].u_engine.col_req_len;
+    release dut.g_engine[1].u_engine.col_rsp_ready;
+    release dut.g_engine[1].u_engine.handover_out_valid;
+    release dut.g_engine[1].u_engine.handover_out_addr;
+    release dut.g_engine[1].u_engine.handover_out_mv;
+    release dut.g_engine[1].u_engine.handover_out_ref;
+    release dut.g_engine[1].u_engine.handover_in_ready;
+    release dut.g_engine[1].u_engine.reg_done;
+    release dut.g_engine[1].u_engine.reg_rdata;
+    release dut.g_engine[1].u_engine.idle;
+    release dut.g_engine[1].u_engine.handover_busy;
+  endtask
+
+  task automatic force_clamps_open();
+    force dut.clamp_pass = 1'b1;
+  endtask
+
+  task automatic release_clamps();
+    release dut.clamp_pass;
+  endtask
+
+  task automatic clear_memories();
+    for (int address = 0; address < 256; address++) begin
+      dut.g_engine[1].u_engine.u_above_mv0.u_macro.mem[address] = 'x;
+      dut.g_engine[1].u_engine.u_above_mv1.u_macro.mem[address] = 'x;
+      dut.g_engine[1].u_engine.u_above_ref.u_macro.mem[address] = 'x;
+      dut.g_engine[1].u_engine.u_col_window.u_macro.mem[address] = 'x;
+    end
+  endtask
+`endif
+
+  // +open_clamps holds the clamps open over the off period, which must fail the run.
+  task automatic rail_down();
+    rail_off = 1'b1;
+    force_switched_outputs();
+    clear_memories();
+    if ($test$plusargs("open_clamps")) begin
+      force_clamps_open();
+    end
+  endtask
+
+  task automatic rail_up();
+    release_switched_outputs();
+    if ($test$plusargs("open_clamps")) begin
+      release_clamps();
+    end
+    rail_off = 1'b0;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_until_empty(int engine, string what);
+    longint unsigned start = cycle;
+    while (expected[engine].size() > 0 && cycle - start < TIMEOUT_CYCLES) begin
+      @(posedge clk);
+    end
+    if (expected[engine].size() > 0) begin
+      fail($sformatf("engine %0d: %0d records of %s still missing after %0d cycles", engine,
+                     expected[engine].size(), what, TIMEOUT_CYCLES));
+    end
+  endtask
+
+  // SEQUENCE
+  initial begin
+    int count;
+    int engine0_during_off;
+    longint unsigned start;
+
+    errors = 0;
+    checking = 0;
+    hold_upper = 0;
+    if (!$value$plusargs("cases=%s", case_dir)) begin
+      $fatal(1, "no +cases=DIR given");
+    end
+    u_axi.load({case_dir, "/power_before"}, count);
+    if (count <= 0) begin
+      $fatal(1, "no collocated memory in %s/power_before", case_dir);
+    end
+    add_collocated({case_dir, "/power_after"});
+
+    // Engine 0 runs both cases back to back without a reset. Engine 1 runs power_before,
+    // is turned off, and runs power_after from its wake-up reset.
+    read_words(0, {case_dir, "/power_before/syn0.hex"});
+    read_words(0, {case_dir, "/power_after/syn0.hex"});
+    read_words(UPPER, {case_dir, "/power_before/syn1.hex"});
+    read_records(0, {case_dir, "/power_before/rec0.hex"});
+    count = expected[0].size();
+    read_records(0, {case_dir, "/power_after/rec0.hex"});
+    // Engine 0 is not reset between the cases, so its serial numbers go on.
+    if (expected[0][count][79:64] == 16'd0) begin
+      for (int index = count; index < expected[0].size(); index++) begin
+        expected[0][index][79:64] = expected[0][index][79:64] + 16'(count);
+      end
+    end else if (expected[0][count][79:64] != 16'(count)) begin
+      $fatal(1, "power_after serial numbers of engine 0 start at %0d", expected[0][count][79:64]);
+    end
+    read_records(UPPER, {case_dir, "/power_before/rec1.hex"});
+
+    // Resets at their minimum lengths from the unknown start
+    wait_cycles(2);
+    fork
+      begin
+        repeat (4) @(posedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        wait_cycles(8);
+        rst_n = 1'b1;
+      end
+    join
+    @(posedge ring_clk);
+    wait_cycles(2);
+    checking = 1;
+
+    // Workload until engine 1's end record has left. Words still in the skid buffer at the
+    // request would be held over the off period and discarded at the wake-up.
+    wait_until_empty(UPPER, "power_before");
+
+    // Off request while engine 0 is still decoding
+    if (words[0].size() == 0) begin
+      fail("engine 0 had no words left when the off request was raised");
+    end
+    pwr_sw_off_req = 1'b1;
+    start = cycle;
+    while (pwr_sw_off_ack !== 1'b1 && cycle - start < TIMEOUT_CYCLES) begin
+      @(posedge clk);
+    end
+    if (pwr_sw_off_ack !== 1'b1) begin
+      $fatal(1, "pwr_sw_off_ack did not rise");
+    end
+    $display("%0t power off: ack after %0d cycles, engine 0 has %0d words left", $time, cycle - start,
+             words[0].size());
+    rail_down();
+    engine0_during_off = received[0];
+    wait_cycles(OFF_CYCLES);
+    engine0_during_off = received[0] - engine0_during_off;
+    if (engine0_during_off == 0) begin
+      fail("engine 0 gave no record while VDD_SW was off");
+    end
+
+    // Wake-up with a fresh stream for engine 1
+    hold_upper = 1;
+    read_words(UPPER, {case_dir, "/power_after/syn1.hex"});
+    read_records(UPPER, {case_dir, "/power_after/rec1.hex"});
+    received[UPPER] = 0;
+    rail_up();
+    pwr_sw_off_req = 1'b0;
+    start = cycle;
+    while (pwr_sw_off_ack !== 1'b0 && cycle - start < 1000) begin
+      @(posedge clk);
+    end
+    if (pwr_sw_off_ack !== 1'b0) begin
+      $fatal(1, "pwr_sw_off_ack did not fall after the request dropped");
+    end
+    $display("%0t power on: ack fell after %0d cycles, engine 0 gave %0d records while off", $time,
+             cycle - start, engine0_during_off);
+    hold_upper = 0;
+
+    wait_until_empty(0, "power_before and power_after");
+    wait_until_empty(UPPER, "power_after");
+    wait_cycles(50);
+
+    $display("engine 0: %0d records, engine 1: %0d records after the wake-up, %0d unknown output samples, %0d errors",
+             received[0], received[UPPER], unknown_samples, errors);
+    if (errors != 0 || u_axi.errors != 0) begin
+      $error("POWER DOWN FAIL: %0d errors, %0d from the AXI slave", errors, u_axi.errors);
+    end else begin
+      $display("POWER DOWN PASS");
+    end
+    $finish;
+  end
+
+  initial begin
+    #(CLK_PERIOD * 200000);
+    $fatal(1, "simulation time limit reached");
+  end
+
+endmodule

@@ -1,0 +1,69 @@
+# The top Makefile sets TOP, NETLIST, RESULTS and BUILD before it includes this file.
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG = signoff/paisley_mvr.toml
+CHECK_NETLIST ?= $(NETLIST)
+CLAMP_DEF ?=
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+
+.PHONY: cases check_model bench_signoff mutants_signoff early_signoff signoff \
+	check_clamps check_clamps_bad check_clamps_bypass check_vt_share check_vt_share_bad \
+	check_scan_chains check_scan_chains_case own_checks ci
+
+# MODEL AND CASES
+cases:
+	python3 model/gen_cases.py
+
+check_model:
+	python3 model/check_model.py
+
+# SIGN-OFF RUNS
+bench_signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+
+mutants_signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_mutants
+
+early_signoff: $(STAMPS)/place.done
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff_early
+
+signoff: $(STAMPS)/final.done
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff_full
+
+# CLAMPS
+check_clamps: $(CHECK_NETLIST)
+	python3 scripts/check_clamps.py $(CHECK_NETLIST) --upf upf/paisley_mvr.upf $(if $(CLAMP_DEF),--def $(CLAMP_DEF))
+
+check_clamps_bad:
+	python3 scripts/check_clamps.py tests/cases/clamp_bad/netlist.v --upf tests/cases/clamp_bad/domains.upf \
+		--def tests/cases/clamp_bad/layout.def; test $$? -eq 1
+	python3 scripts/check_clamps.py tests/cases/vt_unparsed/netlist.v --upf tests/cases/clamp_bad/domains.upf; test $$? -eq 2
+
+check_clamps_bypass: $(CHECK_NETLIST)
+	mkdir -p $(CHECKS)/clamps_bypass
+	sed '/u_clamp_rec\.g_bit\[128\]\.u_and /s/AND2x2_ASAP7_75t_R/OR2x2_ASAP7_75t_R/' $(CHECK_NETLIST) > $(CHECKS)/clamps_bypass/netlist.v
+	python3 scripts/check_clamps.py $(CHECKS)/clamps_bypass/netlist.v; test $$? -eq 1
+
+# THRESHOLD-VOLTAGE SHARE
+check_vt_share: $(CHECK_NETLIST)
+	python3 scripts/check_vt_share.py $(CHECK_NETLIST)
+
+check_vt_share_bad:
+	python3 scripts/check_vt_share.py tests/cases/vt_bad/netlist.v; test $$? -eq 1
+	python3 scripts/check_vt_share.py tests/cases/vt_unparsed/netlist.v; test $$? -eq 2
+
+# SCAN CHAINS
+check_scan_chains:
+	python3 scripts/check_scan_chains.py $(SCAN_NETLIST)
+
+check_scan_chains_case:
+	python3 scripts/check_scan_chains.py tests/cases/scan_small/netlist.v
+	python3 scripts/check_scan_chains.py tests/cases/scan_bad/netlist.v; test $$? -eq 1
+
+# OWN CHECKS ON THE SYNTHESIZED NETLIST AND THE RTL
+own_checks: check_model check_clamps check_clamps_bad check_vt_share check_vt_share_bad \
+	check_scan_chains_case power_down power_down_open_clamps reset_x reset_x_short \
+	scan_shift_case scan_shift_broken
+
+# CONTINUOUS INTEGRATION
+ci: mutants_signoff own_checks check_floorplan early_signoff route
