@@ -9,8 +9,9 @@ of the plan with the interface specification. Each finding was worked again
 against the plan and the kit files before its fix went in.
 
 Tests named below are runs of the top-level testbench (``tb/paisley_mvr_tb.sv``)
-built from the generated cases of the same names in ``tests/cases/``. None of
-them has run yet, so each is marked planned.
+built from the generated cases of the same names in ``tests/cases/``. The
+bench check of the sign-off command ran all eleven runs on the RTL of commit
+940e7d8, and every one passed. Rows still marked planned wait for the layout.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ them has run yet, so each is marked planned.
      - Both records are read (cycles 1 and 2) and the choice is made per list
        in cycle 3.
      - ``hevc_mix``, cases with intra and long-term bottom-right blocks in
-       each list. Planned.
+       each list. Passed in the bench check (commit 940e7d8).
    * - 2
      - Loading CTU k+1's above-row entries before CTU k's write-back destroyed
        the only copy of CTU k's bottom line. Writing first stalls about 9
@@ -41,7 +42,7 @@ them has run yet, so each is marked planned.
        write-back from the old bank. The full bits of finding 13 now hold a
        load until its write is done.
      - ``hevc_mix``, pictures of 1, 2 and 64 CTUs per row, and
-       ``cycles_per_pu`` of ``workload``. Planned.
+       ``cycles_per_pu`` of ``workload`` (9.000). Passed in the bench check (commit 940e7d8).
    * - 3
      - With Log2ParMrgLevel = 3, PU 1 of an 8x8 CU split 2NxN must use the
        CU's B1 and B2, which PU 0's write-back had replaced. AVC B_Direct_8x8
@@ -50,14 +51,15 @@ them has run yet, so each is marked planned.
      - high
      - A 5-entry CU snapshot taken at the first PU of each CU or macroblock.
      - ``hevc_mix``, shared merge lists, and ``avc``, direct
-       sub-macroblocks. Planned.
+       sub-macroblocks. Passed in the bench check (commit 940e7d8).
    * - 4
      - In row mode engine 1 read row 0's bottom line from its own SRAMs,
        which engine 0 never wrote, and nothing held row 1 behind row 0.
      - high
-     - Hand-over link between neighbouring engines (0, 1, 2, 3, 0) and the
-       start rule of CTU (r, c) after (r-1, c+1).
-     - ``row4``, and ``row2`` with VDD_SW off. Planned.
+     - Hand-over link between neighbouring engines (0, 1, 0 with the two
+       engines built) and the start rule of CTU (r, c) after (r-1, c+1).
+     - ``row2``, row mode over both engines with engine 0 held back so that
+       engine 1 waits for the hand-over. Passed in the bench check (commit 940e7d8).
    * - 5
      - A single ``txcol`` per (list, index) of the current slice is wrong when
        the collocated picture has two slices with different lists. A
@@ -66,7 +68,7 @@ them has run yet, so each is marked planned.
      - The collocated record carries each list's POC distance and long-term
        flag, and the fetch unit turns the distance into ``txcol`` with a
        reciprocal table.
-     - ``hevc_mix``, a two-slice collocated picture. Planned.
+     - ``hevc_mix``, a two-slice collocated picture. Passed in the bench check (commit 940e7d8).
    * - 6
      - VDD_SW chains leave through clamps whose enable is a scan flop, so a
        shifted 1 blocked every VDD_SW chain. The switchable clock gate's
@@ -75,7 +77,8 @@ them has run yet, so each is marked planned.
      - Clamp enable is isolation AND NOT ``scan_en``. The switchable clock
        gate takes ``scan_en`` as its test enable.
      - scan shift simulation through each chain from a random start.
-       Planned.
+       Planned: it has passed on a small hand-stitched netlist only and
+       waits for the stitched final netlist.
    * - 7
      - An upper engine stopped mid-picture with a word held on its port meets
        reset slice state after wake and decodes the word wrongly.
@@ -83,17 +86,18 @@ them has run yet, so each is marked planned.
      - The chip requests off only after END on the upper streams. After any
        reset an engine discards words until PIC and counts each as an error.
      - ``power``, ``resets`` (reset mid-picture) and the four-state
-       power-down simulation. Planned.
+       power-down simulation. Passed (bench check of commit 940e7d8, and the
+       power-down run on the RTL and the synthesized netlist).
    * - 8
-     - A read of engine 2's counter started just before isolation waits out
+     - A read of an upper engine's counter started just before isolation waits out
        the off period and after wake returns a reset value without the error
        bit.
      - medium
      - Off waits for open ring accesses. Once the request is synchronized,
        accesses to upper engines return at once with the error bit, and
        isolation ends an open access with it.
-     - ``ring`` and ``power``, a ring access in each cycle of the off and on
-       sequences. Planned.
+     - ``ring`` and ``power``, ring accesses back to back through the off and
+       on sequences. Passed in the bench check (commit 940e7d8).
    * - 9
      - With synchronous reset behind a two-flop synchronizer, ``axi_arvalid``
        stayed high about 2.5 cycles after ``rst_n`` fell, which AXI forbids.
@@ -103,7 +107,7 @@ them has run yet, so each is marked planned.
        third ``clk`` edge after ``rst_n`` falls, and the AXI slave, reset by
        the same ``rst_n``, ignores it.
      - ``resets`` and ``axi``, reset asserted with ``axi_arvalid``,
-       ``syn_ready`` and ``rec_valid`` high. Planned.
+       ``syn_ready`` and ``rec_valid`` high. Passed in the bench check (commit 940e7d8).
    * - 10
      - The shared section's 6,200 logic cells were counted at 0.031 um2 each,
        the engine's flops left 700 for all pipeline state, and scan was left
@@ -112,8 +116,10 @@ them has run yet, so each is marked planned.
      - Area redone from kit cell areas with scan (87,000 cells, core
        318 x 199 um, now 89,300 cells and 320 x 200 um with the later
        stores). Shared column trimmed to 40 um and west strip to 4 um.
-     - first synthesis cell and area count, and ``scripts/check_floorplan``
-       for utilization. Planned.
+     - first synthesis cell and area count (104,753 cells with two engines,
+       runs/first_synthesis.rst), and ``scripts/check_floorplan`` for
+       utilization. The engine came out far above its estimate, so the block
+       is built with two engines.
    * - 11
      - Sign-off adds the 2.5 mW count to the view's own power (1.345 pJ a
        clock edge, 3.4 mW for an ungated macro at 1.2 GHz), which gave about
@@ -130,7 +136,7 @@ them has run yet, so each is marked planned.
      - INTRA word, which writes unavailable motion over its area and emits no
        record.
      - ``hevc_mix`` and ``avc``, intra CUs and macroblocks next to inter
-       PUs. Planned.
+       PUs. Passed in the bench check (commit 940e7d8).
    * - 13
      - In row mode engine 0 finished picture n early, started row 0 of
        picture n+1 and handed its line to engine 1, overwriting above-row
@@ -139,8 +145,8 @@ them has run yet, so each is marked planned.
      - high
      - A full bit per above-row entry. A write waits for empty, and the load
        by the owning CTU empties the entry.
-     - ``row4`` and ``row2``, back-to-back pictures with a slow engine.
-       Planned.
+     - ``row2``, back-to-back pictures whose first has dense last rows and
+       whose second has a sparse row 0. Passed in the bench check (commit 940e7d8).
    * - 14
      - ``rst_n`` asserted while VDD_SW is off had no defined outcome. A reset
        to the run state opens isolation on an unpowered domain, so unknowns
@@ -151,7 +157,7 @@ them has run yet, so each is marked planned.
        clock stopped, and decides three cycles after reset from the
        synchronized request.
      - ``resets`` and ``power``, core reset in each power state, and the
-       four-state power-down simulation. Planned.
+       four-state power-down simulation. Passed in the bench check (commit 940e7d8).
    * - 15
      - The 8-bit POC distance clips at 127, so references 130 and 200
        pictures back both had ``tb`` = 127 and were taken as the same
@@ -160,7 +166,7 @@ them has run yet, so each is marked planned.
      - ``pic_id`` in each SCALE entry, used for every same-picture
        comparison. ``tb`` and ``tx`` serve scaling only.
      - ``hevc_mix``, references beyond the clipped distance and long-term
-       references. Planned.
+       references (34 records decided by ``pic_id`` alone). Passed in the bench check (commit 940e7d8).
    * - 16
      - Row mode with two engines on a picture one CTU wide. Engine 0 held
        CTU (0,0)'s line until it started CTU (2,0), which waited for row 1,
@@ -168,7 +174,8 @@ them has run yet, so each is marked planned.
      - high
      - ``ctu_end`` marks a CTU's last word, and the bottom line is written
        back as soon as that word is resolved.
-     - ``row2`` and ``row4``, pictures one and two CTUs wide. Planned.
+     - ``row2``, a picture four CTUs wide with three rows and narrow
+       pictures, and ``hevc_mix``, stream-mode pictures one CTU wide. Passed in the bench check (commit 940e7d8).
    * - 17
      - The raw-reset gates of finding 9 dropped ``syn_ready`` and
        ``ring_out_valid`` at an arbitrary point in a cycle, which sent an
@@ -180,7 +187,7 @@ them has run yet, so each is marked planned.
        after it, so no path runs from an input port to an output port.
      - ``resets``, each reset alone and together in mid-traffic, at its
        minimum length, with an access in the first cycle after it ends.
-       Planned.
+       Passed in the bench check (commit 940e7d8).
 
 The reviews also checked and found to hold: the macro area of 22,775 um2 and
 the 1.6:1 outline, the store and scale-table widths, the multiplier count per
