@@ -92,7 +92,8 @@
       "+test=axi +seed=7",
       "+test=errors +seed=8",
       "+test=amvp_same_picture +seed=9",
-      "+test=stalls +seed=10"
+      "+test=stalls +seed=10",
+      "+test=hevc_edges +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

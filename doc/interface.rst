@@ -310,10 +310,11 @@ CTU
      - reserved
      -
 
-CTUs of a picture arrive in raster order within the rows that the engine
-owns. An engine may predict the next CTU and load its neighbors early (see
-Neighbor storage). A CTU that differs from the prediction (tile columns, for example) is still
-decoded correctly but may cost stall cycles.
+CTUs of a picture must arrive in raster order within the rows that the
+engine owns, and each engine loads the neighbors of the next CTU in that
+order ahead of time (see Neighbor storage). Pictures with more than one tile
+column are therefore not supported. A CTU word out of that order is not
+detected as an error and can stall the engine until its next reset.
 
 PU and INTRA
 ~~~~~~~~~~~~

@@ -857,12 +857,39 @@ def case_amvp_same_picture(engines):
     return streams, memory
 
 
+# COLLOCATED CORNERS
+def edge_pictures(rng):
+    def b_slice(**options):
+        return make_slice(rng, SLICE_B, **options)
+
+    # A collocated distance of 9 or 10 differs from tb 1 or 2 in bit 3 alone.
+    near_tb = ColStyle(intra=0.05, long_term=0.0, distances=(9, 10, -9, -10), big=0.5)
+    return [
+        PictureSpec(ctu_size=16, width=16, height=2048, slices=[(0, b_slice())], split={16: 0.0},
+                    intra=0.05, merge=0.6, col_style=ColStyle(intra=0.05, big=0.5)),
+        PictureSpec(ctu_size=32, width=256, height=128,
+                    slices=[(0, b_slice(distances=[1, 2, -1, -2], long_term=0.0))],
+                    split={32: 0.5, 16: 0.3}, intra=0.0, merge=0.5, col_style=near_tb),
+    ]
+
+
+def case_hevc_edges(engines):
+    memory = {}
+    allocator = ColAllocator()
+    streams = []
+    for engine in range(engines):
+        rng = random.Random(9600 + engine)
+        streams.append(engine_words(rng, edge_pictures(rng), memory, allocator, engine))
+    return streams, memory
+
+
 # MAIN
 def case_list(engines):
     cases = [
         ('workload', case_workload),
         ('hevc_mix', case_hevc_mix),
         ('amvp_same_picture', case_amvp_same_picture),
+        ('hevc_edges', case_hevc_edges),
         ('avc', case_avc),
         ('row%d' % engines, case_row_all),
     ]
