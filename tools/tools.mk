@@ -1,6 +1,6 @@
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
-THREADS ?= 4
+THREADS ?= 8
 
 # SYNTHESIS
 # $(1): output folder
