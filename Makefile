@@ -9,6 +9,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
+include tools/sim.mk
+include verify.mk
 
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
@@ -19,7 +21,7 @@ RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
-.PHONY: synth floorplan place check_floorplan FORCE
+.PHONY: synth floorplan place check_floorplan bump_plan cts route final FORCE
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its inputs or settings changes, so a
@@ -74,3 +76,51 @@ $(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.inputs
 # FLOORPLAN CHECK
 check_floorplan: $(STAMPS)/place.done
 	LAYOUT_ODB=$(RESULTS)/3_place.odb $(LAYOUT_SHELL) scripts/check_floorplan.tcl
+
+# BUMP PLAN
+# Feed points on the top straps under each bump, for sign-off's power sources.
+bump_plan: $(STAMPS)/floorplan.done
+	LAYOUT_ODB=$(RESULTS)/2_floorplan.odb $(LAYOUT_SHELL) flow/bump_plan.tcl > $(BUILD)/bump_plan.log
+	grep -E '^(#|sources)' $(BUILD)/bump_plan.log > $(BUILD)/bump_plan.toml
+	grep '^# site' $(BUILD)/bump_plan.toml
+
+# CLOCK TREE
+cts: $(STAMPS)/cts.done
+
+CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/domain_legalize.tcl flow/domain_buffers.tcl
+
+$(STAMPS)/cts.inputs: $(CTS_INPUTS) FORCE
+	$(call content_stamp,)
+
+$(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.inputs
+	$(ORFS) do-cts
+	touch $@
+
+# ROUTING
+route: $(STAMPS)/route.done
+
+ROUTE_INPUTS = flow/pre_global_route.tcl flow/post_detail_route.tcl
+
+$(STAMPS)/route.inputs: $(ROUTE_INPUTS) FORCE
+	$(call content_stamp,)
+
+$(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.inputs
+	$(ORFS) do-route
+	touch $@
+
+# FINAL LAYOUT
+# Fill, the final netlist, DEF and GDS, copied under the design's name for sign-off.
+final: $(STAMPS)/final.done
+
+FINAL_DIR := $(BUILD)/final
+FINAL_INPUTS = flow/pre_final.tcl flow/final_timing.tcl
+
+$(STAMPS)/final.inputs: $(FINAL_INPUTS) FORCE
+	$(call content_stamp,)
+
+$(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.inputs
+	$(ORFS) do-final do-gds
+	mkdir -p $(FINAL_DIR)
+	for view in def gds v sdc spef; do cp $(RESULTS)/6_final.$$view $(FINAL_DIR)/$(TOP).$$view; done
+	head -8 $(ORFS_WORK)/reports/asap7/$(TOP)/base/6_final_timing.rpt
+	touch $@

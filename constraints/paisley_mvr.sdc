@@ -12,9 +12,10 @@ if {$mode ni {flow func func_sw_off scan_shift}} {
 }
 
 # CLOCKS
+set shift_period 10000
 if {$mode eq "scan_shift"} {
-    set clk_period 10000
-    set ring_period 10000
+    set clk_period $shift_period
+    set ring_period $shift_period
 } else {
     set clk_period 833
     set ring_period 5000
@@ -31,6 +32,11 @@ if {$mode eq "scan_shift"} {
 } elseif {$mode ne "flow"} {
     # Functional modes hold scan_en low.
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en changes only in shift mode, where both clocks run at the shift period. Its
+    # paths through the clamp enables into functional logic would otherwise be timed at
+    # the core clock and steer repair in the layout flow.
+    set_max_delay $shift_period -from [get_ports scan_en]
 }
 
 if {$mode eq "func_sw_off"} {
@@ -55,7 +61,8 @@ set_timing_derate -late 1.05 -net_delay
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_64x256}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
-set_timing_derate -early 0.90 -cell_check $sram_cells
+# Setup and hold times both grow by 10%, since a smaller hold time would help.
+set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # DRIVERS AND LOADS

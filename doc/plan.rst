@@ -344,6 +344,17 @@ of the synthesized netlist plus macro area, over the core). The core comes to
 about 320 x 200 um (see Sizes and budgets), and the flow sets it from the
 synthesized netlist.
 
+With two engines each half of the core holds one engine, so each half must
+hold an upright 84 um SRAM, and the north half also the 2 um clamp band and
+the 1.5 um gap below the fence. The core is therefore at least
+2 x (84 + 2 + 1.5) = 175 um tall. At 62% the current netlist of 27,260 um2
+(cells and macros) needs 43,960 um2 of core. At 1.6:1 that is 265 x 166 um,
+and three of engine 1's SRAMs would reach below the fence. The flow instead
+takes the aspect ratio from the synthesized area for a core 176 um tall,
+which leaves 1 um for row snapping. This is the widest outline at which both
+halves hold their macros, and it comes to 250 x 176 um (1.42:1) today. The
+ratio moves between about 1.4 and 1.5:1 as the netlist changes.
+
 .. list-table::
    :header-rows: 1
 

@@ -2,7 +2,7 @@ export DESIGN_NAME = paisley_mvr
 export DESIGN_NICKNAME = paisley_mvr
 export PLATFORM = asap7
 
-PROJECT_ROOT := $(abspath $(DESIGN_DIR)/..)
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
 
 # SYNTHESIS
 # The netlist comes from the project's own synthesis step (see the top Makefile).
@@ -27,9 +27,18 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
 # FLOORPLAN
-# About 1.6:1 (height over width 0.625) at 62% counted as the flow counts it.
+# Each half of the core holds an 84 um SRAM upright, and the north half also the clamp
+# band (2 um) and the domain gap (1.5 um) below the fence, so the core must be at least
+# 175 um tall. The area follows from 62% utilization, so the aspect ratio (height over
+# width) is taken for a height of 176 um, which leaves one um for row snapping.
 export CORE_UTILIZATION = 62
-export CORE_ASPECT_RATIO = 0.625
+CORE_HEIGHT = 176
+SYNTH_RESULTS = $(PROJECT_ROOT)/build/flow/synth/results.rpt
+export CORE_ASPECT_RATIO := $(shell awk -v height=$(CORE_HEIGHT) -v utilization=$(CORE_UTILIZATION) \
+	'$$1 == "area" { printf "%.4f", height * height * utilization / 100 / $$2 }' $(SYNTH_RESULTS))
+ifeq ($(CORE_ASPECT_RATIO),)
+$(error no synthesized area in $(SYNTH_RESULTS))
+endif
 export CORE_MARGIN = 2
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
@@ -53,5 +62,25 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/domain_buffers.tcl
 export PRE_RESIZE_TCL = $(DESIGN_DIR)/domain_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/report_timing.tcl
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# CLOCK TREE
+# Repair runs in the post-tree hook, after the port budgets are taken from the tree. The
+# hook reads the constraints again under a name of its own, as the flow drops SDC_FILE.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
+
+# ROUTING
+# The global route's repairs legalize between hooks, so the same domain step is wrapped
+# around them as after the clock tree.
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/pre_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/post_detail_route.tcl
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/pre_final.tcl
+export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_timing.tcl
+export PWR_NETS_VOLTAGES = VDD 0.63 VDD_SW 0.63
+export GND_NETS_VOLTAGES = VSS 0

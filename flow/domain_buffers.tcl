@@ -1,10 +1,11 @@
 source $::env(DESIGN_DIR)/floorplan_geometry.tcl
 
 # DOMAIN OF ADDED CELLS
-# Buffers and tie cells that the flow adds belong to no group. A cell whose loads all lie
-# in VDD_SW, or are data inputs of clamps, joins the fence's group and VDD_SW, so that
-# a signal from VDD_SW stays in its own domain up to the clamp. The search repeats
-# because buffers feed buffers.
+# Buffers and tie cells that the flow adds belong to no group. A buffer, inverter or tie
+# cell whose loads all lie in VDD_SW, or are data inputs of clamps, joins the fence's
+# group and VDD_SW, so that a signal from VDD_SW stays in its own domain up to the clamp.
+# Other always-on cells stay always on, the switchable clock gate among them. The search
+# repeats because buffers feed buffers.
 set block [ord::get_db_block]
 set switched [$block findGroup VDD_SW]
 set switched_net [$block findNet VDD_SW]
@@ -27,7 +28,7 @@ set changed 1
 while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![regexp {^(BUF|INV|HB|CKINV|TIE)} [[$inst getMaster] getName]]} {
             continue
         }
         set loads 0

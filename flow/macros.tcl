@@ -27,17 +27,25 @@ proc place_sram {inst x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
+# The pairs stand near the ends of the quadrant, so that most of the engine's logic lies
+# in one lane between them. A pair is a wall on M1 to M4 almost the height of its half,
+# and only M6 crosses it horizontally. The outer lanes keep the logic at the outer pins.
+# The collocated window faces east, towards the fetch unit that writes it, and the
+# 256x64 macro faces the main lane, so that the fewest buses cross the east pair.
+set outer_lane_share 0.15
 set pair_slots {
     {u_above_mv0 u_above_mv1}
-    {u_col_window u_above_ref}
+    {u_above_ref u_col_window}
 }
 dict for {engine srams} $engine_srams {
     lassign [engine_quadrant $engine] x0 y0 x1 y1
     set upper [expr {$engine >= $engine_count / 2}]
     set pair_width [expr {2 * $sram_width}]
-    set lane [expr {(($x1 - $x0) - 2 * $pair_width) / 3.0}]
-    set x [snap_x [expr {$x0 + $lane}]]
-    foreach pair $pair_slots {
+    set free_width [expr {($x1 - $x0) - 2 * $pair_width}]
+    set outer_lane [expr {$outer_lane_share * $free_width}]
+    set inner_lane [expr {$free_width - 2 * $outer_lane}]
+    set x [snap_x [expr {$x0 + $outer_lane}]]
+    foreach pair $pair_slots lane [list $inner_lane $outer_lane] {
         foreach wrapper $pair orientation {R0 MY} {
             if {![dict exists $srams $wrapper]} {
                 utl::error FLW 911 "engine $engine has no SRAM $wrapper"
@@ -45,6 +53,9 @@ dict for {engine srams} $engine_srams {
             set inst [dict get $srams $wrapper]
             set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
             set y [expr {$upper ? $core_uy - $height : $core_ly}]
+            if {$upper && $y < [lindex [fence_box] 1]} {
+                utl::error FLW 913 "engine $engine's SRAMs reach below the fence: the core is too short"
+            }
             place_sram $inst $x $y $orientation
             set x [expr {$x + $sram_width}]
         }

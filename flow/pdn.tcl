@@ -37,8 +37,14 @@ foreach inst [$block getInsts] {
 utl::info FLW 930 "$moved cells on VDD_SW"
 
 # DOMAINS
+# The switchable grid's region reaches 0.7 um below the fence into the gap. With the
+# fence's own edge, the vias of its bottom rail straddle the region's edge and the grid
+# generator drops them all.
+set grid_region [odb::dbRegion_create $block VDD_SW_GRID]
+odb::dbBox_create $grid_region [ord::microns_to_dbu $fence_lx] [ord::microns_to_dbu [expr {$fence_ly - 0.7}]] \
+    [ord::microns_to_dbu $fence_ux] [ord::microns_to_dbu $fence_uy]
 set_voltage_domain -name CORE -power VDD -ground VSS
-set_voltage_domain -name SW -region VDD_SW -power VDD_SW -ground VSS
+set_voltage_domain -name SW -region VDD_SW_GRID -power VDD_SW -ground VSS
 
 # STRAP PATTERN
 # M5 straps repeat every M7 period, so the stacks from M8 down land beside the reserved
@@ -93,8 +99,10 @@ define_pdn_grid -name switched -voltage_domains SW -starts_with POWER
 grid_straps switched $fence_lx $fence_ly
 
 # SRAM GRIDS
-# The SRAM supply pins are M4 straps, joined to the M5 straps that cross them.
-define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo {1.0 1.0}
+# The SRAM supply pins are M4 straps, joined to the M5 straps that cross them. The halo
+# stays 0.2 um inside the rows' own halo of 1 um, so that no rail next to a macro ends up
+# in it and loses its vias.
+define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo {0.8 0.8}
 add_pdn_connect -grid sram -layers {M4 M5}
 set switched_srams {}
 foreach inst [$block getInsts] {
@@ -103,5 +111,5 @@ foreach inst [$block getInsts] {
         lappend switched_srams "^[regsub -all {[][\\]} [$inst getName] .]\$"
     }
 }
-define_pdn_grid -name sram_switched -macro -instances $switched_srams -voltage_domains SW -halo {1.0 1.0}
+define_pdn_grid -name sram_switched -macro -instances $switched_srams -voltage_domains SW -halo {0.8 0.8}
 add_pdn_connect -grid sram_switched -layers {M4 M5}

@@ -28,7 +28,15 @@ set_io_pin_constraint -pin_names [port_names axi_*] \
     -region [format "right:%.2f-%.2f" $core_ly [expr {$core_cy - $bank_half}]]
 
 # RING, POWER CONTROL, CLOCKS, RESETS AND SCAN (south)
-# These serve the south end of the shared column.
+# These serve the south end of the shared column. They start east of the lower engines'
+# SRAMs, which stand on the south edge and leave no room for wires to the pins there.
+set south_start $engines_x
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [ord::dbu_to_microns [$box yMin]] <= $core_ly + 0.1} {
+        set south_start [expr {max($south_start, [ord::dbu_to_microns [$box xMax]] + 1.0)}]
+    }
+}
 set south_names [port_names {ring_* pwr_* clk ring_clk rst_n ring_rst_n scan_*}]
 set_io_pin_constraint -pin_names $south_names \
-    -region [format "bottom:%.2f-%.2f" [expr {$column_x - 80.0}] $core_ux]
+    -region [format "bottom:%.2f-%.2f" $south_start $core_ux]

@@ -49,21 +49,30 @@ proc in_switched_domain {inst} {
 
 # A synchronizer's first stage takes its data from a port or from a flop of the other
 # clock. No chain may end there, or the scan output would carry its metastability.
+# The data is traced back through buffers and inverters, since the flops have only QN.
 proc first_stage {inst root} {
     set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    if {[llength [$net getBTerms]]} {
-        return 1
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-            if {[string match SDFH* [[$driver getMaster] getName]]} {
-                return [expr {[clock_root [[$driver findITerm CLK] getNet]] ne $root}]
+    for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
             }
         }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match SDFH* $master]} {
+            return [expr {[clock_root [[$driver findITerm CLK] getNet]] ne $root}]
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
     }
     return 0
 }

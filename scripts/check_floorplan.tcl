@@ -35,7 +35,13 @@ check settings:layers [expr {[dict get $settings MIN_ROUTING_LAYER] eq "M2" && [
 set core_width [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
 set ratio [expr {$core_width / $core_height}]
-check outline:ratio [expr {abs($ratio - 1.6) <= 0.05}] [format "core %.1f x %.1f um, %.3f:1" $core_width $core_height $ratio]
+check outline:ratio [expr {abs($ratio - 1.5) <= 0.1}] [format "core %.1f x %.1f um, %.3f:1" $core_width $core_height $ratio]
+
+# Each half holds an 84 um SRAM upright, and the north half also the clamp band and the
+# domain gap below the fence. This sets the least height and, at 62%, a ratio of 1.4 to
+# 1.6:1 as the synthesized area moves, rather than the 1.6:1 first planned.
+set least_height [expr {2 * (84.0 + $clamp_band_width + $domain_gap)}]
+check outline:height [expr {$core_height >= $least_height}] [format "core %.1f um tall, at least %.1f" $core_height $least_height]
 
 set cell_area 0.0
 set macro_area 0.0
@@ -142,7 +148,8 @@ foreach inst [$block getInsts] {
         if {![inside $inst $fence]} { lappend misplaced [plain_name $inst] }
         if {$supply ne "NULL" && !$on_switched} { lappend wrong_supply [plain_name $inst] }
     } elseif {[inside $inst $fence] && ![[$inst getMaster] isBlock]} {
-        if {![string match TAPCELL* [[$inst getMaster] getName]]} { lappend strays [plain_name $inst] }
+        # Taps and fill inside the fence are on VDD_SW (fence:supply) without joining its group.
+        if {![regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} { lappend strays [plain_name $inst] }
     } elseif {$on_switched} {
         lappend wrong_supply [plain_name $inst]
     }

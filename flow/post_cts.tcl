@@ -1,0 +1,14 @@
+source $::env(DESIGN_DIR)/floorplan_geometry.tcl
+
+# PORT BUDGETS ON THE TREE
+# The constraints set the port delays at the mean clock arrival, which exists only now
+# that the tree is built.
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose

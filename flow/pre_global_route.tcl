@@ -1,0 +1,1 @@
+source $::env(DESIGN_DIR)/domain_legalize.tcl
