@@ -117,8 +117,8 @@ module mvr_engine
   logic               read_second;
   logic               snap_first;
   logic               snap_second;
-  logic               col_read_br;
-  logic               col_read_ctr;
+  logic               col_br_next;
+  logic               col_ctr_next;
   logic               resolve_valid;
   logic               resolved_valid;
   motion_t            resolved_motion;
@@ -181,8 +181,8 @@ module mvr_engine
     .read_second     (read_second),
     .snap_first      (snap_first),
     .snap_second     (snap_second),
-    .col_read_br     (col_read_br),
-    .col_read_ctr    (col_read_ctr),
+    .col_br_next     (col_br_next),
+    .col_ctr_next    (col_ctr_next),
     .resolve_valid   (resolve_valid),
     .resolved_valid  (resolved_valid),
     .resolved_motion (resolved_motion),
@@ -206,10 +206,10 @@ module mvr_engine
   // NEIGHBOR POSITIONS
   logic [1:0][3:0] read_left;
   logic [1:0][4:0] read_top;
-  logic [5:0]      read_diagonal;
+  logic [4:0]      read_diagonal;
   logic [1:0][3:0] snap_left;
   logic [1:0][4:0] snap_top;
-  logic [5:0]      snap_diagonal;
+  logic [4:0]      snap_diagonal;
   logic            use_snap;
   logic [4:0]      nb_avail;
   logic [4:0]      nb_merge_ok;
@@ -395,8 +395,10 @@ module mvr_engine
   );
 
   // COLLOCATED WINDOW
-  logic       window_write;
+  logic       window_ce;
+  logic       window_we;
   logic [7:0] window_addr;
+  col_t       window_wdata;
   logic       col_error;
   col_t       window_rdata;
 
@@ -418,9 +420,14 @@ module mvr_engine
     .arrived_one   (arrived_one),
     .arrived_two   (arrived_two),
     .window_col    (window_col),
-    .port_busy     (col_read_br || col_read_ctr),
-    .window_write  (window_write),
+    .br_next       (col_br_next),
+    .br_addr       (col_br_addr),
+    .ctr_next      (col_ctr_next),
+    .ctr_addr      (col_ctr_addr),
+    .window_ce     (window_ce),
+    .window_we     (window_we),
     .window_addr   (window_addr),
+    .window_wdata  (window_wdata),
     .error_seen    (col_error),
     .col_req_valid (col_req_valid),
     .col_req_ready (col_req_ready),
@@ -428,28 +435,17 @@ module mvr_engine
     .col_req_len   (col_req_len),
     .col_rsp_valid (col_rsp_valid),
     .col_rsp_ready (col_rsp_ready),
-    .col_rsp_err   (col_rsp_data.err),
+    .col_rsp_data  (col_rsp_data),
     .col_rsp_last  (col_rsp_last)
   );
-
-  logic [7:0] window_port_addr;
-
-  always_comb begin
-    window_port_addr = col_ctr_addr;
-    if (window_write) begin
-      window_port_addr = window_addr;
-    end else if (col_read_br) begin
-      window_port_addr = col_br_addr;
-    end
-  end
 
   mvr_sram_256x128 u_col_window (
     .clk     (clk),
     .scan_en (scan_en),
-    .ce      (window_write || col_read_br || col_read_ctr),
-    .we      (window_write),
-    .addr    (window_port_addr),
-    .wdata   (col_rsp_data),
+    .ce      (window_ce),
+    .we      (window_we),
+    .addr    (window_addr),
+    .wdata   (window_wdata),
     .rdata   (window_rdata)
   );
 

@@ -90,12 +90,14 @@ module mvr_engine_above
   logic       line_step;
   logic       line_last;
   logic       line_skip;
+  logic       own_line;                         // a line waits for the engine's own SRAMs
   logic       own_write;
 
   assign line_needed = (line_pos.y + 9'd1) < ctus_high;
   assign line_last   = ({1'b0, line_entry} == entries - 3'd1);
   assign line_skip   = line_valid && (line_addr > last_entry);
-  assign own_write   = line_valid && !line_skip && !row_mode && !full[line_addr];
+  assign own_line    = line_valid && !row_mode;
+  assign own_write   = own_line && !line_skip && !full[line_addr];
   assign line_step   = own_write || line_skip || (handover_out_valid && handover_out_ready);
   assign line_busy   = line_valid || queue_valid;
 
@@ -144,7 +146,7 @@ module mvr_engine_above
 
   // In stream mode the port belongs to the engine's own write-back, so a hand-over is only
   // taken while no line is waiting. This keeps the own full bit off the ready path.
-  assign handover_in_ready = !rst && !full[handover_in_addr] && !(line_valid && !row_mode);
+  assign handover_in_ready = !rst && !full[handover_in_addr] && !own_line;
   assign handover_write    = handover_in_valid && handover_in_ready;
 
   // PREFETCH
@@ -157,6 +159,9 @@ module mvr_engine_above
   logic       load_read;
   logic       load_skip;
   logic       target_free;
+  logic       sram_read;                        // a load read is at the macros
+  logic       read_bank;
+  logic [2:0] read_entry;
   logic       capture;
   logic       capture_bank;
   logic [2:0] capture_entry;
@@ -169,8 +174,9 @@ module mvr_engine_above
   assign load_skip   = (load_state == LOAD_READING) && in_picture && (load_addr > last_entry);
   assign load_read   = (load_state == LOAD_READING) && in_picture && !load_skip && full[load_addr] &&
                        !own_write && !handover_write;
-  assign load_ready  = (load_state == LOAD_DONE) && !capture;
-  assign quiet       = !capture;
+  assign sram_read   = sram_ce && !sram_we;
+  assign load_ready  = (load_state == LOAD_DONE) && !sram_read && !capture;
+  assign quiet       = !sram_read && !capture;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -213,18 +219,23 @@ module mvr_engine_above
     end
   end
 
+  // A read reaches the macros a cycle after it is chosen and returns its data a cycle later.
   always_ff @(posedge clk) begin
     if (rst) begin
       capture <= 1'b0;
     end else begin
-      capture <= load_read;
+      capture <= sram_read;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_read) begin
-      capture_bank  <= !bank;
-      capture_entry <= (load_offset == entries) ? 3'd4 : load_offset;
+      read_bank  <= !bank;
+      read_entry <= (load_offset == entries) ? 3'd4 : load_offset;
+    end
+    if (sram_read) begin
+      capture_bank  <= read_bank;
+      capture_entry <= read_entry;
     end
   end
 
@@ -256,21 +267,52 @@ module mvr_engine_above
   end
 
   // SRAM PORT
-  always_comb begin
-    sram_ce   = own_write || handover_write || load_read;
-    sram_we   = own_write || handover_write;
-    sram_addr = load_addr;
-    sram_wmv0 = line_mv0;
-    sram_wmv1 = line_mv1;
-    sram_wref = line_ref;
-    if (own_write) begin
-      sram_addr = line_addr;
-    end else if (handover_write) begin
-      sram_addr = handover_in_addr;
-      sram_wmv0 = handover_in_mv[127:0];
-      sram_wmv1 = handover_in_mv[255:128];
-      sram_wref = handover_in_ref;
+  // The macros and their clock gates are clocked early, so every port pin comes from a flop.
+  // Each register holds its pin inverted because the flops that synthesis may use have only
+  // a QN output, and this leaves no inverter in front of the pin. Address and write data
+  // load in every cycle to avoid an inferred clock gate whose enable carries the arbitration.
+  logic         ce_n;
+  logic         we_n;
+  logic [7:0]   addr_n;
+  logic [127:0] wmv0_n;
+  logic [127:0] wmv1_n;
+  logic [63:0]  wref_n;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ce_n <= 1'b1;
+      we_n <= 1'b1;
+    end else begin
+      ce_n <= !(own_write || handover_write || load_read);
+      we_n <= !(own_write || handover_write);
     end
   end
+
+  // The write data is chosen by own_line alone, which keeps the full bits and the hand-over
+  // handshake off the wide multiplexer. No hand-over is taken while an own line waits.
+  always_ff @(posedge clk) begin
+    addr_n <= ~load_addr;
+    if (own_write) begin
+      addr_n <= ~line_addr;
+    end else if (handover_write) begin
+      addr_n <= ~handover_in_addr;
+    end
+    if (own_line) begin
+      wmv0_n <= ~line_mv0;
+      wmv1_n <= ~line_mv1;
+      wref_n <= ~line_ref;
+    end else begin
+      wmv0_n <= ~handover_in_mv[127:0];
+      wmv1_n <= ~handover_in_mv[255:128];
+      wref_n <= ~handover_in_ref;
+    end
+  end
+
+  assign sram_ce   = !ce_n;
+  assign sram_we   = !we_n;
+  assign sram_addr = ~addr_n;
+  assign sram_wmv0 = ~wmv0_n;
+  assign sram_wmv1 = ~wmv1_n;
+  assign sram_wref = ~wref_n;
 
 endmodule

@@ -1,5 +1,6 @@
 // Collocated window control: requests for the CTUs ahead, beat writes and the start rule.
 module mvr_engine_collocated
+  import mvr_pkg::*;
   import mvr_engine_pkg::*;
 (
   input  logic         clk,
@@ -24,10 +25,17 @@ module mvr_engine_collocated
   output logic         arrived_two,           // and the one after it
   output logic [5:0]   window_col,            // first block column of the running CTU
 
+  // LOOP READS
+  input  logic         br_next,               // the bottom-right read is in the next cycle
+  input  logic [7:0]   br_addr,
+  input  logic         ctr_next,              // the centre read is in the next cycle
+  input  logic [7:0]   ctr_addr,
+
   // WINDOW SRAM
-  input  logic         port_busy,
-  output logic         window_write,
+  output logic         window_ce,
+  output logic         window_we,
   output logic [7:0]   window_addr,
+  output col_t         window_wdata,
   output logic         error_seen,
 
   // FETCH UNIT
@@ -37,7 +45,7 @@ module mvr_engine_collocated
   output logic [1:0]   col_req_len,
   input  logic         col_rsp_valid,
   output logic         col_rsp_ready,
-  input  logic         col_rsp_err,
+  input  col_t         col_rsp_data,
   input  logic         col_rsp_last
 );
 
@@ -118,11 +126,9 @@ module mvr_engine_collocated
   logic [5:0] arrive_col;
   logic       beat;
 
-  assign col_rsp_ready = !rst && !port_busy;
+  assign col_rsp_ready = !rst && !br_next && !ctr_next;
   assign beat          = col_rsp_valid && col_rsp_ready;
-  assign window_write  = beat;
-  assign window_addr   = {beat_row, arrive_col + {4'd0, beat_col}};
-  assign error_seen    = beat && col_rsp_err;
+  assign error_seen    = beat && col_rsp_data.err;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -152,6 +158,42 @@ module mvr_engine_collocated
       outstanding <= outstanding + 7'(col_req_valid && col_req_ready) - 7'(beat && col_rsp_last);
     end
   end
+
+  // WINDOW PORT
+  // Every port pin comes from a flop because the macro and its clock gate are clocked early.
+  // The registers hold the pins inverted, so the QN output of each flop drives its pin with
+  // no inverter. A beat is written in the cycle after it is taken, and none is taken before
+  // a loop read.
+  logic       ce_n;
+  logic       we_n;
+  logic [7:0] addr_n;
+  col_t       wdata_n;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ce_n <= 1'b1;
+      we_n <= 1'b1;
+    end else begin
+      ce_n <= !(beat || br_next || ctr_next);
+      we_n <= !beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wdata_n <= ~col_rsp_data;
+    if (br_next) begin
+      addr_n <= ~br_addr;
+    end else if (ctr_next) begin
+      addr_n <= ~ctr_addr;
+    end else begin
+      addr_n <= ~{beat_row, arrive_col + {4'd0, beat_col}};
+    end
+  end
+
+  assign window_ce    = !ce_n;
+  assign window_we    = !we_n;
+  assign window_addr  = ~addr_n;
+  assign window_wdata = ~wdata_n;
 
   // RUNNING CTU
   logic [5:0] next_col;

@@ -56,8 +56,8 @@ module mvr_engine_decode
   output logic                read_second,      // cycle 2
   output logic                snap_first,       // cycle 3
   output logic                snap_second,      // cycle 4
-  output logic                col_read_br,      // cycle 2
-  output logic                col_read_ctr,     // cycle 3
+  output logic                col_br_next,      // cycle 1: the bottom-right read follows
+  output logic                col_ctr_next,     // cycle 2: the centre read follows
   output logic                resolve_valid,    // cycle 3
   input  logic                resolved_valid,   // cycle 8
   input  motion_t             resolved_motion,
@@ -542,8 +542,8 @@ module mvr_engine_decode
   assign read_second   = stage == 4'd2;
   assign snap_first    = (stage == 4'd3) && pu_is_pu && pu_cu_first;
   assign snap_second   = (stage == 4'd4) && pu_is_pu && pu_cu_first;
-  assign col_read_br   = (stage == 4'd2) && pu_resolve;
-  assign col_read_ctr  = (stage == 4'd3) && pu_resolve;
+  assign col_br_next   = (stage == 4'd1) && stage1_go && pu_resolve && !(pu_need_pu2 && pu2_bad);
+  assign col_ctr_next  = (stage == 4'd2) && pu_resolve;
   assign resolve_valid = (stage == 4'd3) && pu_resolve;
 
   // RESULT

@@ -30,10 +30,10 @@ module mvr_engine_neighbors
   // STORE READS IN CYCLE 1 AND SNAPSHOT READS IN CYCLE 2
   output logic [1:0][3:0] read_left,        // A0, A1
   output logic [1:0][4:0] read_top,         // B0, B1
-  output logic [5:0]      read_diagonal,    // B2
+  output logic [4:0]      read_diagonal,    // B2
   output logic [1:0][3:0] snap_left,
   output logic [1:0][4:0] snap_top,
-  output logic [5:0]      snap_diagonal,
+  output logic [4:0]      snap_diagonal,
   output logic            use_snap,
   output logic [4:0]      nb_avail,
   output logic [4:0]      nb_merge_ok,
@@ -213,12 +213,12 @@ module mvr_engine_neighbors
       read_left[1]  <= pos_y[NB_A1][3:0];
       read_top[0]   <= pos_x[NB_B0][4:0];
       read_top[1]   <= pos_x[NB_B1][4:0];
-      read_diagonal <= 6'(pos_x[NB_B2] - pos_y[NB_B2] + 7'sd16);
+      read_diagonal <= 5'(pos_x[NB_B2] - pos_y[NB_B2] + 7'sd16);
       snap_left[0]  <= cu_pos_y[NB_A0][3:0];
       snap_left[1]  <= cu_pos_y[NB_A1][3:0];
       snap_top[0]   <= cu_pos_x[NB_B0][4:0];
       snap_top[1]   <= cu_pos_x[NB_B1][4:0];
-      snap_diagonal <= 6'(cu_pos_x[NB_B2] - cu_pos_y[NB_B2] + 7'sd16);
+      snap_diagonal <= 5'(cu_pos_x[NB_B2] - cu_pos_y[NB_B2] + 7'sd16);
       use_snap      <= use_cu && !cu_first;
       nb_avail      <= avail_next;
       nb_merge_ok   <= merge_ok_next;

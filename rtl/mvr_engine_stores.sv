@@ -14,10 +14,10 @@ module mvr_engine_stores
   input  logic            use_snap,
   input  logic [1:0][3:0] read_left,
   input  logic [1:0][4:0] read_top,
-  input  logic [5:0]      read_diagonal,
+  input  logic [4:0]      read_diagonal,
   input  logic [1:0][3:0] snap_left,
   input  logic [1:0][4:0] snap_top,
-  input  logic [5:0]      snap_diagonal,
+  input  logic [4:0]      snap_diagonal,
   output motion_t [4:0]   nb_motion,
   input  logic            record_read,      // cycle 8
   output motion_t         record_motion,    // the PU's motion from its first row
@@ -79,7 +79,7 @@ module mvr_engine_stores
   logic       snap;
   logic [3:0] left_index;
   logic [4:0] top_index;
-  logic [5:0] diagonal_index;
+  logic [4:0] diagonal_index;
   motion_t    left_read;
   motion_t    top_read;
   motion_t    diagonal_read;
@@ -102,7 +102,7 @@ module mvr_engine_stores
   always_comb begin
     left_read     = left[left_index];
     top_read      = (top_index <= 5'd16) ? top[bank][top_index] : '0;
-    diagonal_read = diagonal_word[diagonal_index[4:0]];
+    diagonal_read = diagonal_word[diagonal_index];
   end
 
   assign record_motion = left_read;
