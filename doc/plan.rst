@@ -142,7 +142,10 @@ each 16 luma samples of width. An entry packs four 4x4 blocks. A CTU of 64
 needs four entries above it and one above-right.
 
 While CTU k runs in one top-row bank, the entries of the next predicted CTU are
-read into the other, so a CTU boundary costs no cycle. The bottom line of a
+read into the other, so a CTU boundary costs no cycle when the CTU before it
+holds more than a few PUs. In pictures one or two CTUs wide the load waits for
+the write-back of the row above, and a CTU start there costs a few cycles
+(about 2.5% of the throughput of such pictures). The bottom line of a
 CTU is written back from its bank as soon as its ``ctu_end`` word is
 resolved. It does not wait for the next CTU, because in row mode the next CTU
 may itself wait for that line.
