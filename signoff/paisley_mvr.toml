@@ -1,11 +1,14 @@
-include = "signoff/paisley_mvr.limits.toml"
+include = ["signoff/paisley_mvr.limits.toml", "signoff/paisley_mvr.bumps.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow/final"
+
 [files]
-synth = "build/flow/synth/paisley_mvr.v"
-def = "build/flow/final/paisley_mvr.def"
-gds = "build/flow/final/paisley_mvr.gds"
+synth = "$layout/paisley_mvr_synth.v"
+def = "$layout/paisley_mvr.def"
+gds = "$layout/paisley_mvr.gds"
 
 # MODES
 [[mode]]
@@ -42,3 +45,54 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains and the clamps on the switchable chains' outputs are stitched in the layout"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["axi_rdata[88]", "axi_rdata[89]", "axi_rdata[90]", "axi_rdata[91]", "axi_rdata[92]", "axi_rdata[93]", "axi_rdata[94]", "axi_rdata[95]", "axi_rdata[96]", "axi_rdata[97]", "axi_rdata[98]", "axi_rdata[99]", "axi_rdata[100]", "axi_rdata[101]", "axi_rdata[102]", "axi_rdata[103]", "axi_rdata[104]", "axi_rdata[105]", "axi_rdata[106]", "axi_rdata[107]", "axi_rdata[108]", "axi_rdata[109]", "axi_rdata[110]", "axi_rdata[111]", "axi_rdata[112]", "axi_rdata[113]", "axi_rdata[114]", "axi_rdata[115]", "axi_rdata[116]", "axi_rdata[117]", "axi_rdata[118]", "axi_rdata[119]", "axi_rdata[120]", "axi_rdata[121]", "axi_rdata[122]", "axi_rdata[123]", "axi_rdata[124]", "axi_rdata[125]", "axi_rdata[126]", "axi_rdata[127]"]
+reason = "bits 127 to 88 of a collocated record are reserved and never read"
+
+# SCAN PORTS IN THE FUNCTIONAL MODES
+# The limits budget the scan ports in scan_shift only. In the functional modes the
+# same 40% of the period applies, so that every port keeps a bound.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "func_sw_off"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage1"]
+reason = "the core reset is asynchronous at the pin and enters the clk domain through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst_sync.stage1"]
+reason = "the ring reset is asynchronous at the pin and enters the ring_clk domain through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_sw_off_req"]
+to = ["u_power.u_req_sync.stage1"]
+reason = "the chip's power controller drives the off request asynchronously, as a four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_power.domain_stopped", "u_ring.g_node[*].u_bridge.ack", "u_ring.g_node[*].u_node.req"]
+reason = "the off status and the request and acknowledge of each ring node's four-phase handshake between ring_clk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.g_node[*].u_node.held_write", "u_ring.g_node[*].u_node.held_wdata", "u_ring.g_node[*].u_node.held_addr"]
+to = ["u_ring.g_node[*].u_bridge.access_write", "u_ring.g_node[*].u_bridge.access_wdata", "u_ring.g_node[*].u_bridge.access_addr"]
+reason = "the ring side holds the access while its request is high, and the core side takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.g_node[*].u_bridge.ack_rdata"]
+to = ["u_ring.g_node[*].u_node.result"]
+reason = "the core side holds the read data while its acknowledge is high, and the ring side takes it on the synchronized acknowledge"
