@@ -9,24 +9,19 @@ module mvr_resolve_col
   input  logic              col_from_l0,
   input  col_t              bottom_right,
   input  logic              bottom_right_avail,
-  input  logic              bottom_right_taken, // bottom_right_ok of the cycle before
-  input  logic              bottom_right_taken_list, // bottom_right_list of the cycle before
-  input  col_t              centre,
+  input  col_t              centre,            // arrives late in the cycle
   input  logic              centre_avail,
   input  logic              target_long_term,
-  input  logic signed [7:0] target_tb,
-  output logic              bottom_right_ok,
-  output logic              bottom_right_list,
   output logic              avail,
   output logic [31:0]       mv,                // {y, x}
-  output logic              scale,
-  output logic [15:0]       tx
+  output logic [15:0]       tx,
+  output logic [7:0]        distance
 );
 
   logic       br_list;
+  logic       br_ok;
   logic       centre_list;
   logic       centre_ok;
-  logic [7:0] distance;
   logic       unused_fields;
 
   // LIST OF THE COLLOCATED MOTION
@@ -55,7 +50,7 @@ module mvr_resolve_col
   end
 
   // INTER AND OF MATCHING LONG-TERM KIND
-  assign bottom_right_ok = enable
+  assign br_ok = enable
                & bottom_right_avail
                & !bottom_right.err
                & (bottom_right.pf0 | bottom_right.pf1)
@@ -67,23 +62,20 @@ module mvr_resolve_col
                    & ((centre_list ? centre.lt1 : centre.lt0) == target_long_term);
 
   // CHOICE
-  assign bottom_right_list = br_list;
-
+  // The bottom-right test settles early, so only the centre's own list choice lies behind
+  // the late centre record.
   always_comb begin
-    avail = bottom_right_taken | centre_ok;
-    if (bottom_right_taken) begin
-      mv = bottom_right_taken_list ? {bottom_right.mv1y, bottom_right.mv1x} : {bottom_right.mv0y, bottom_right.mv0x};
-      tx = bottom_right_taken_list ? bottom_right.tx1 : bottom_right.tx0;
-      distance = bottom_right_taken_list ? bottom_right.dist1 : bottom_right.dist0;
+    avail = br_ok | centre_ok;
+    if (br_ok) begin
+      mv = br_list ? {bottom_right.mv1y, bottom_right.mv1x} : {bottom_right.mv0y, bottom_right.mv0x};
+      tx = br_list ? bottom_right.tx1 : bottom_right.tx0;
+      distance = br_list ? bottom_right.dist1 : bottom_right.dist0;
     end else begin
       mv = centre_list ? {centre.mv1y, centre.mv1x} : {centre.mv0y, centre.mv0x};
       tx = centre_list ? centre.tx1 : centre.tx0;
       distance = centre_list ? centre.dist1 : centre.dist0;
     end
   end
-
-  // A long-term target keeps the vector, and so does an equal distance.
-  assign scale = !target_long_term & (distance != target_tb);
 
   assign unused_fields = ^{bottom_right.reserved, bottom_right.col_zero, centre.reserved, centre.col_zero};
 

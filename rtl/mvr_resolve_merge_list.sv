@@ -11,6 +11,8 @@ module mvr_resolve_merge_list
   input  logic [1:0]              col_avail,      // [list]
   input  logic [31:0]             col_mv0,        // needed only in the cycle after load
   input  logic [31:0]             col_mv1,
+  input  logic [1:0][20:0]        col_shifted0,   // col_mv0 before the clip, [y, x]
+  input  logic [1:0][20:0]        col_shifted1,
   input  logic [1:0][3:0]         col_pic_id,     // reference index 0 of each list
   input  logic                    slice_b,
   input  logic [3:0]              zero_ref_m1,    // numRefIdx less one
@@ -41,12 +43,12 @@ module mvr_resolve_merge_list
   logic [2:0]          col_differs1;
   logic [11:0]         pair_ok;
   logic [2:0]          wanted;
-  logic [1:0]          rank;
+  logic [12:0][3:0]     earlier;        // [pair][at least k + 1 earlier pairs are ok]
+  logic [11:0]         pair_pick;
   logic                comb_found;
-  logic [1:0]          comb_l0;
-  logic [1:0]          comb_l1;
-  logic [1:0]          comb_total;
-  logic [2:0]          zero_idx;
+  logic [3:0]          comb_l0_pick;
+  logic [3:0]          comb_l1_pick;
+  logic [3:0][3:0]     zero_ref_by_total;
   logic [3:0]          zero_ref;
   motion_t             chosen;
 
@@ -139,10 +141,25 @@ module mvr_resolve_merge_list
   // The temporal vectors are compared with every neighbor and the results then sorted into
   // list positions, which keeps the position multiplexers out of the late path. A partner
   // comes before the temporal candidate in the list, so only positions 0 to 2 are needed.
+  // The compare reads the unclipped vectors and tests the saturated case beside it, so the
+  // clip does not lie in front of the compare.
+  function automatic logic clipped_equal(logic [20:0] shifted, logic [15:0] value);
+    logic above;
+    logic below;
+    above = !shifted[20] & (shifted[19:15] != 5'h00);
+    below = shifted[20] & (shifted[19:15] != 5'h1f);
+    if (above) begin
+      return value == 16'h7fff;
+    end else if (below) begin
+      return value == 16'h8000;
+    end
+    return shifted[15:0] == value;
+  endfunction
+
   always_comb begin
     for (int k = 0; k < 5; k++) begin
-      nb_differs0[k] = (col_mv0 != {nb[k].mv1y, nb[k].mv1x});
-      nb_differs1[k] = ({nb[k].mv0y, nb[k].mv0x} != col_mv1);
+      nb_differs0[k] = !(clipped_equal(col_shifted0[1], nb[k].mv1y) & clipped_equal(col_shifted0[0], nb[k].mv1x));
+      nb_differs1[k] = !(clipped_equal(col_shifted1[1], nb[k].mv0y) & clipped_equal(col_shifted1[0], nb[k].mv0x));
     end
   end
 
@@ -169,29 +186,65 @@ module mvr_resolve_merge_list
 
   assign wanted = merge_idx - orig_count;
 
+  // The rank of each pair is kept as flags of at least one, two, three and four earlier
+  // pairs, which synthesis flattens into AND-OR trees rather than a chain of adders.
   always_comb begin
-    rank = 2'd0;
-    comb_found = 1'b0;
-    comb_l0 = 2'd0;
-    comb_l1 = 2'd0;
-    for (int c = 0; c < 12; c++) begin
-      if (pair_ok[c]) begin
-        if (!comb_found && {1'b0, rank} == wanted) begin
-          comb_found = 1'b1;
-          comb_l0 = 2'(L0_CAND[c]);
-          comb_l1 = 2'(L1_CAND[c]);
-        end
-        if (rank != 2'd3) begin
-          rank = rank + 2'd1;
+    for (int c = 0; c <= 12; c++) begin
+      earlier[c] = '0;
+      for (int j = 0; j < c; j++) begin
+        earlier[c][0] = earlier[c][0] | pair_ok[j];
+      end
+    end
+    for (int k = 1; k < 4; k++) begin
+      for (int c = 0; c <= 12; c++) begin
+        for (int j = 0; j < c; j++) begin
+          earlier[c][k] = earlier[c][k] | (pair_ok[j] & earlier[j][k - 1]);
         end
       end
     end
-    comb_total = rank;
+  end
+
+  always_comb begin
+    for (int c = 0; c < 12; c++) begin
+      case (wanted)
+        3'd0: pair_pick[c] = pair_ok[c] & !earlier[c][0];
+        3'd1: pair_pick[c] = pair_ok[c] & earlier[c][0] & !earlier[c][1];
+        3'd2: pair_pick[c] = pair_ok[c] & earlier[c][1] & !earlier[c][2];
+        3'd3: pair_pick[c] = pair_ok[c] & earlier[c][2] & !earlier[c][3];
+        default: pair_pick[c] = 1'b0;
+      endcase
+    end
+  end
+
+  always_comb begin
+    comb_found = |pair_pick;
+    comb_l0_pick = '0;
+    comb_l1_pick = '0;
+    for (int c = 0; c < 12; c++) begin
+      comb_l0_pick[L0_CAND[c]] = comb_l0_pick[L0_CAND[c]] | pair_pick[c];
+      comb_l1_pick[L1_CAND[c]] = comb_l1_pick[L1_CAND[c]] | pair_pick[c];
+    end
   end
 
   // ZERO CANDIDATES
-  assign zero_idx = wanted - {1'b0, comb_total};
-  assign zero_ref = ({1'b0, zero_idx} <= zero_ref_m1) ? {1'b0, zero_idx} : 4'd0;
+  // The reference index is formed for every possible count of combined candidates, and the
+  // count only picks one at the end.
+  always_comb begin
+    for (int total = 0; total < 4; total++) begin
+      logic [2:0] index;
+      index = wanted - 3'(total);
+      zero_ref_by_total[total] = ({1'b0, index} <= zero_ref_m1) ? {1'b0, index} : 4'd0;
+    end
+    if (earlier[12][2]) begin
+      zero_ref = zero_ref_by_total[3];
+    end else if (earlier[12][1]) begin
+      zero_ref = zero_ref_by_total[2];
+    end else if (earlier[12][0]) begin
+      zero_ref = zero_ref_by_total[1];
+    end else begin
+      zero_ref = zero_ref_by_total[0];
+    end
+  end
 
   // SELECTION
   always_comb begin
@@ -201,12 +254,18 @@ module mvr_resolve_merge_list
     end else if (comb_found) begin
       chosen.pf0 = 1'b1;
       chosen.pf1 = 1'b1;
-      chosen.ref0 = orig[comb_l0].ref0;
-      chosen.mv0x = orig[comb_l0].mv0x;
-      chosen.mv0y = orig[comb_l0].mv0y;
-      chosen.ref1 = orig[comb_l1].ref1;
-      chosen.mv1x = orig[comb_l1].mv1x;
-      chosen.mv1y = orig[comb_l1].mv1y;
+      for (int i = 0; i < 4; i++) begin
+        if (comb_l0_pick[i]) begin
+          chosen.ref0 = chosen.ref0 | orig[i].ref0;
+          chosen.mv0x = chosen.mv0x | orig[i].mv0x;
+          chosen.mv0y = chosen.mv0y | orig[i].mv0y;
+        end
+        if (comb_l1_pick[i]) begin
+          chosen.ref1 = chosen.ref1 | orig[i].ref1;
+          chosen.mv1x = chosen.mv1x | orig[i].mv1x;
+          chosen.mv1y = chosen.mv1y | orig[i].mv1y;
+        end
+      end
     end else begin
       chosen.pf0 = 1'b1;
       chosen.pf1 = slice_b;

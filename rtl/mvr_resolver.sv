@@ -55,8 +55,9 @@ module mvr_resolver
   end
 
   // COLLOCATED RECORDS
-  // Both records are registered before any logic, because the window read data arrives late
-  // in the cycle and changes with later window accesses.
+  // The bottom-right record is registered before any logic, because the window read data
+  // arrives late in the cycle and changes with later window accesses. The centre record
+  // goes through the list choice first and is registered per list.
   logic [63:0] c3_br_mv;                        // {mv1y, mv1x, mv0y, mv0x}
   logic [31:0] c3_br_tx;
   logic [15:0] c3_br_dist;
@@ -64,14 +65,6 @@ module mvr_resolver
   logic [1:0]  c3_br_pf;
   logic        c3_br_err;
   logic        c3_br_avail;
-  logic [63:0] c4_ctr_mv;
-  logic [31:0] c4_ctr_tx;
-  logic [15:0] c4_ctr_dist;
-  logic [1:0]  c4_ctr_long_term;
-  logic [1:0]  c4_ctr_pf;
-  logic [3:0]  c4_ctr_col_zero;
-  logic        c4_ctr_err;
-  logic        c4_ctr_avail;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
@@ -82,19 +75,6 @@ module mvr_resolver
       c3_br_pf <= {in_col_br.pf1, in_col_br.pf0};
       c3_br_err <= in_col_br.err;
       c3_br_avail <= in_col_br_avail;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (c3_valid) begin
-      c4_ctr_mv <= {in_col_ctr.mv1y, in_col_ctr.mv1x, in_col_ctr.mv0y, in_col_ctr.mv0x};
-      c4_ctr_tx <= {in_col_ctr.tx1, in_col_ctr.tx0};
-      c4_ctr_dist <= {in_col_ctr.dist1, in_col_ctr.dist0};
-      c4_ctr_long_term <= {in_col_ctr.lt1, in_col_ctr.lt0};
-      c4_ctr_pf <= {in_col_ctr.pf1, in_col_ctr.pf0};
-      c4_ctr_col_zero <= in_col_ctr.col_zero;
-      c4_ctr_err <= in_col_ctr.err;
-      c4_ctr_avail <= in_col_ctr_avail;
     end
   end
 
@@ -124,7 +104,7 @@ module mvr_resolver
 
   // SCALE TABLE LOOKUPS
   // Only picture numbers and long-term flags are looked up for every neighbor. A tx is
-  // looked up once per list, for the candidate that the AMVP search picked.
+  // looked up once per list in cycle 3, for the candidate that the AMVP search picked.
   logic [4:0][1:0][3:0] nb_pic_id;
   logic [4:0][1:0]      nb_long_term;
   scale_t [1:0]         amvp_target;
@@ -214,8 +194,7 @@ module mvr_resolver
   logic [1:0]       c3_a_avail;
   logic [1:0]       c3_b_avail;
   logic [1:0]       c3_a_scaled;
-  logic [1:0]       c3_scale_on;
-  logic [1:0][15:0] c3_scale_tx;
+  logic [1:0][1:0][15:0] scale_select;        // [list][table list][ref_idx]
   logic [1:0][31:0] c3_other_mv;
 
   for (genvar list = 0; list < 2; list++) begin : g_amvp
@@ -239,34 +218,38 @@ module mvr_resolver
     );
   end
 
+  always_comb begin
+    for (int list = 0; list < 2; list++) begin
+      for (int table_list = 0; table_list < 2; table_list++) begin
+        for (int index = 0; index < 16; index++) begin
+          scale_select[list][table_list][index] = (amvp_scale_list[list] == table_list[0])
+                                                & (amvp_scale_ref[list] == index[3:0]);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (in_valid) begin
       c3_a_avail <= amvp_a_avail;
       c3_b_avail <= amvp_b_avail;
       c3_a_scaled <= amvp_a_scaled;
-      c3_scale_on <= amvp_scale_on;
-      for (int list = 0; list < 2; list++) begin
-        c3_scale_tx[list] <= in_scale[amvp_scale_list[list]][amvp_scale_ref[list]].tx;
-      end
       c3_other_mv <= amvp_other_mv;
     end
   end
 
-  // CYCLE 3 AND 4: COLLOCATED CANDIDATES
-  // The bottom-right test is made in cycle 3 and held, so that only the centre test lies
-  // before the factor in cycle 4.
+  // CYCLE 3: COLLOCATED CANDIDATES
   col_t             bottom_right;
-  col_t             centre;
   logic [1:0]       col_enable;
-  logic [1:0]       br_ok;
-  logic [1:0]       br_list;
-  logic [1:0]       c4_br_ok;
-  logic [1:0]       c4_br_list;
   logic [1:0]       col_avail;
-  logic [1:0]       c5_col_avail;
   logic [1:0][31:0] col_mv;
-  logic [1:0]       col_scale;
+  logic [1:0][7:0]  col_distance;
   logic [1:0][15:0] col_tx;
+  logic [1:0]       c4_col_avail;
+  logic [1:0][31:0] c4_col_mv;
+  logic [1:0][15:0] c4_col_tx;
+  logic [1:0][7:0]  c4_col_distance;
+  logic             c4_col_zero;
 
   always_comb begin
     bottom_right = '0;
@@ -276,13 +259,6 @@ module mvr_resolver
     {bottom_right.lt1, bottom_right.lt0} = c3_br_long_term;
     {bottom_right.pf1, bottom_right.pf0} = c3_br_pf;
     bottom_right.err = c3_br_err;
-    centre = '0;
-    {centre.mv1y, centre.mv1x, centre.mv0y, centre.mv0x} = c4_ctr_mv;
-    {centre.tx1, centre.tx0} = c4_ctr_tx;
-    {centre.dist1, centre.dist0} = c4_ctr_dist;
-    {centre.lt1, centre.lt0} = c4_ctr_long_term;
-    {centre.pf1, centre.pf0} = c4_ctr_pf;
-    centre.err = c4_ctr_err;
   end
 
   assign col_enable[0] = in_pu.tmvp & !in_pu.avc;
@@ -292,53 +268,77 @@ module mvr_resolver
     mvr_resolve_col #(
       .LIST (list[0])
     ) u_col (
-      .enable                  (col_enable[list]),
-      .no_backward             (in_pu.no_backward),
-      .col_from_l0             (in_pu.col_from_l0),
-      .bottom_right            (bottom_right),
-      .bottom_right_avail      (c3_br_avail),
-      .bottom_right_taken      (c4_br_ok[list]),
-      .bottom_right_taken_list (c4_br_list[list]),
-      .centre                  (centre),
-      .centre_avail            (c4_ctr_avail),
-      .target_long_term        (c3_target_long_term[list]),
-      .target_tb               (c3_target_tb[list]),
-      .bottom_right_ok         (br_ok[list]),
-      .bottom_right_list       (br_list[list]),
-      .avail                   (col_avail[list]),
-      .mv                      (col_mv[list]),
-      .scale                   (col_scale[list]),
-      .tx                      (col_tx[list])
+      .enable             (col_enable[list]),
+      .no_backward        (in_pu.no_backward),
+      .col_from_l0        (in_pu.col_from_l0),
+      .bottom_right       (bottom_right),
+      .bottom_right_avail (c3_br_avail),
+      .centre             (in_col_ctr),
+      .centre_avail       (in_col_ctr_avail),
+      .target_long_term   (c3_target_long_term[list]),
+      .avail              (col_avail[list]),
+      .mv                 (col_mv[list]),
+      .distance           (col_distance[list]),
+      .tx                 (col_tx[list])
     );
   end
 
   always_ff @(posedge clk) begin
     if (c3_valid) begin
-      c4_br_ok <= br_ok;
-      c4_br_list <= br_list;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (c4_valid) begin
-      c5_col_avail <= col_avail;
+      c4_col_avail <= col_avail;
+      c4_col_mv <= col_mv;
+      c4_col_tx <= col_tx;
+      c4_col_distance <= col_distance;
+      c4_col_zero <= in_col_ctr_avail & !in_col_ctr.err & in_col_ctr.col_zero[{in_pu.y4[1], in_pu.x4[1]}];
     end
   end
 
   // CYCLE 3 AND 4: DISTANCE FACTORS
   // Each list has one factor unit. It forms the factor of the spatial AMVP candidate in
   // cycle 3 and that of the collocated candidate in cycle 4. A factor of 256 passes a
-  // vector through unchanged.
-  logic [1:0][15:0] factor_tx;
+  // vector through unchanged. The tx of either candidate comes through one AND-OR
+  // selection by a one-hot register, so that neither the table index nor the cycle drives
+  // a wide multiplexer in front of the factor.
+  logic [1:0][32:0] operand_select;             // [list] {collocated, table list 1, table list 0}
+  logic [1:0]       operand_on;
+  logic [1:0]       col_scale;
   logic [1:0]       factor_on;
+  logic [1:0][15:0] factor_tx;
   logic [1:0][12:0] factor;
   logic [1:0][12:0] operand_factor;
   logic [1:0][31:0] operand_mv;
 
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      for (int list = 0; list < 2; list++) begin
+        operand_select[list] <= {1'b0, scale_select[list]};
+      end
+      operand_on <= amvp_scale_on;
+    end else if (c3_valid) begin
+      for (int list = 0; list < 2; list++) begin
+        operand_select[list] <= {1'b1, 32'd0};
+      end
+    end
+  end
+
+  // A long-term target keeps the collocated vector, and so does an equal distance.
   always_comb begin
     for (int list = 0; list < 2; list++) begin
-      factor_tx[list] = c4_valid ? col_tx[list] : c3_scale_tx[list];
-      factor_on[list] = c4_valid ? col_scale[list] : c3_scale_on[list];
+      col_scale[list] = !c3_target_long_term[list] & (c4_col_distance[list] != c3_target_tb[list]);
+      factor_on[list] = operand_select[list][32] ? col_scale[list] : operand_on[list];
+    end
+  end
+
+  always_comb begin
+    for (int list = 0; list < 2; list++) begin
+      factor_tx[list] = operand_select[list][32] ? c4_col_tx[list] : 16'd0;
+      for (int table_list = 0; table_list < 2; table_list++) begin
+        for (int index = 0; index < 16; index++) begin
+          if (operand_select[list][16 * table_list + index]) begin
+            factor_tx[list] = factor_tx[list] | in_scale[table_list][index].tx;
+          end
+        end
+      end
     end
   end
 
@@ -364,32 +364,53 @@ module mvr_resolver
     if (in_valid) begin
       operand_mv <= amvp_scale_mv;
     end else if (c4_valid) begin
-      operand_mv <= col_mv;
+      operand_mv <= c4_col_mv;
     end
   end
 
   // CYCLE 4 AND 5: SCALING MULTIPLIERS
-  logic [1:0][31:0] scaled;                     // [list] {y, x}
-  logic [1:0][31:0] c5_spatial_scaled;
-  logic [1:0][31:0] c6_col_scaled;
+  // The products are held unclipped. The clip is made in cycle 6, where it runs beside
+  // the candidate compares.
+  logic [1:0][1:0][20:0] shifted;               // [list][y, x]
+  logic [1:0][1:0][20:0] c5_spatial_shifted;
+  logic [1:0][1:0][20:0] c6_col_shifted;
+  logic [1:0][31:0]      spatial_scaled;
+  logic [1:0][31:0]      col_scaled;
 
   for (genvar unit = 0; unit < 4; unit++) begin : g_scale
     mvr_resolve_scale u_scale (
-      .factor (operand_factor[unit / 2]),
-      .mv     (operand_mv[unit / 2][16 * (unit % 2) +: 16]),
-      .scaled (scaled[unit / 2][16 * (unit % 2) +: 16])
+      .factor  (operand_factor[unit / 2]),
+      .mv      (operand_mv[unit / 2][16 * (unit % 2) +: 16]),
+      .shifted (shifted[unit / 2][unit % 2])
     );
   end
 
   always_ff @(posedge clk) begin
     if (c4_valid) begin
-      c5_spatial_scaled <= scaled;
+      c5_spatial_shifted <= shifted;
     end
   end
 
   always_ff @(posedge clk) begin
     if (c5_valid) begin
-      c6_col_scaled <= scaled;
+      c6_col_shifted <= shifted;
+    end
+  end
+
+  // CYCLE 6: CLIP
+  function automatic logic [15:0] clip(logic signed [20:0] value);
+    if (value < -21'sd32768) begin
+      return 16'h8000;
+    end else if (value > 21'sd32767) begin
+      return 16'h7fff;
+    end
+    return value[15:0];
+  endfunction
+
+  always_comb begin
+    for (int list = 0; list < 2; list++) begin
+      spatial_scaled[list] = {clip(c5_spatial_shifted[list][1]), clip(c5_spatial_shifted[list][0])};
+      col_scaled[list] = {clip(c6_col_shifted[list][1]), clip(c6_col_shifted[list][0])};
     end
   end
 
@@ -449,9 +470,7 @@ module mvr_resolver
 
   // colZeroFlag also needs a short-term RefPicList1[0], which only this slice knows.
   assign direct_zero = direct_ref[0][4] & direct_ref[1][4];
-  assign col_zero = c4_ctr_avail
-                  & !c4_ctr_err
-                  & c4_ctr_col_zero[{in_pu.y4[1], in_pu.x4[1]}]
+  assign col_zero = c4_col_zero
                   & !c3_target_long_term[1];
 
   always_comb begin
@@ -492,9 +511,11 @@ module mvr_resolver
     .slot_pic_id   (c4_slot_pic_id),
     .slot_select   (c3_slot_select),
     .spatial_count (c3_spatial_count),
-    .col_avail     (c5_col_avail),
-    .col_mv0       (c6_col_scaled[0]),
-    .col_mv1       (c6_col_scaled[1]),
+    .col_avail     (c4_col_avail),
+    .col_mv0       (col_scaled[0]),
+    .col_mv1       (col_scaled[1]),
+    .col_shifted0  (c6_col_shifted[0]),
+    .col_shifted1  (c6_col_shifted[1]),
     .col_pic_id    (c3_target_pic_id),
     .slice_b       (slice_b),
     .zero_ref_m1   (zero_ref_m1),
@@ -511,18 +532,20 @@ module mvr_resolver
       .a_avail   (c3_a_avail[list]),
       .b_avail   (c3_b_avail[list]),
       .a_scaled  (c3_a_scaled[list]),
-      .col_avail (c5_col_avail[list]),
+      .col_avail (c4_col_avail[list]),
       .other_mv  (c3_other_mv[list]),
-      .scaled_mv (c5_spatial_scaled[list]),
-      .col_mv    (c6_col_scaled[list]),
+      .scaled_mv (spatial_scaled[list]),
+      .col_mv    (col_scaled[list]),
       .mvp_flag  (list == 0 ? in_pu.mvp_l0 : in_pu.mvp_l1),
       .mvp       (amvp_mvp[list])
     );
   end
 
   // CYCLE 6: PREDICTED MOTION
-  motion_t predicted;
-  motion_t c7_predicted;
+  // Fields of an unused list are cleared here, so that cycle 7 holds only the MVD add.
+  motion_t    predicted;
+  motion_t    c7_predicted;
+  logic [1:0] c7_mvd_on;
 
   always_comb begin
     predicted = '0;
@@ -538,44 +561,43 @@ module mvr_resolver
       {predicted.mv0y, predicted.mv0x} = amvp_mvp[0];
       {predicted.mv1y, predicted.mv1x} = amvp_mvp[1];
     end
+    if (!predicted.pf0) begin
+      predicted.ref0 = 4'd0;
+      predicted.mv0x = 16'd0;
+      predicted.mv0y = 16'd0;
+    end
+    if (!predicted.pf1) begin
+      predicted.ref1 = 4'd0;
+      predicted.mv1x = 16'd0;
+      predicted.mv1y = 16'd0;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (c6_valid) begin
       c7_predicted <= predicted;
+      c7_mvd_on[0] <= predicted.pf0 & !in_pu.merge;
+      c7_mvd_on[1] <= predicted.pf1 & !in_pu.merge;
     end
   end
 
   // CYCLE 7: MVD ADD
   // The sums wrap modulo 2^16.
-  logic [15:0] sum_l0x;
-  logic [15:0] sum_l0y;
-  logic [15:0] sum_l1x;
-  logic [15:0] sum_l1y;
-
-  assign sum_l0x = c7_predicted.mv0x + (in_pu.merge ? 16'd0 : in_pu.mvd_l0x);
-  assign sum_l0y = c7_predicted.mv0y + (in_pu.merge ? 16'd0 : in_pu.mvd_l0y);
-  assign sum_l1x = c7_predicted.mv1x + (in_pu.merge ? 16'd0 : in_pu.mvd_l1x);
-  assign sum_l1y = c7_predicted.mv1y + (in_pu.merge ? 16'd0 : in_pu.mvd_l1y);
-
   assign out_valid = c7_valid;
 
   always_comb begin
-    out_motion.pf0 = c7_predicted.pf0;
-    out_motion.pf1 = c7_predicted.pf1;
-    out_motion.ref0 = c7_predicted.pf0 ? c7_predicted.ref0 : 4'd0;
-    out_motion.ref1 = c7_predicted.pf1 ? c7_predicted.ref1 : 4'd0;
-    out_motion.mv0x = c7_predicted.pf0 ? sum_l0x : 16'd0;
-    out_motion.mv0y = c7_predicted.pf0 ? sum_l0y : 16'd0;
-    out_motion.mv1x = c7_predicted.pf1 ? sum_l1x : 16'd0;
-    out_motion.mv1y = c7_predicted.pf1 ? sum_l1y : 16'd0;
+    out_motion = c7_predicted;
+    out_motion.mv0x = c7_predicted.mv0x + (c7_mvd_on[0] ? in_pu.mvd_l0x : 16'd0);
+    out_motion.mv0y = c7_predicted.mv0y + (c7_mvd_on[0] ? in_pu.mvd_l0y : 16'd0);
+    out_motion.mv1x = c7_predicted.mv1x + (c7_mvd_on[1] ? in_pu.mvd_l1x : 16'd0);
+    out_motion.mv1y = c7_predicted.mv1y + (c7_mvd_on[1] ? in_pu.mvd_l1y : 16'd0);
   end
 
   // UNUSED CONTEXT
   logic unused_context;
 
   assign unused_context = ^{in_pu.max_merge_m1, in_pu.cu_size, in_pu.x4[3:2], in_pu.x4[0], in_pu.y4[3:2],
-                            in_pu.y4[0], in_col_br.reserved, in_col_br.col_zero, in_col_ctr.reserved,
+                            in_pu.y4[0], in_col_br.reserved, in_col_br.col_zero,
                             target[0].tx, target[1].tx, amvp_target[0].tb, amvp_target[1].tb};
 
 endmodule
