@@ -11,6 +11,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 include tools/tools.mk
 include tools/sim.mk
 include verify.mk
+include tools/equiv.mk
 
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
@@ -21,7 +22,7 @@ RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
-.PHONY: synth floorplan place check_floorplan bump_plan cts route final FORCE
+.PHONY: synth floorplan place check_floorplan bump_plan cts route eco final ir_drop handoff picture FORCE
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its inputs or settings changes, so a
@@ -91,7 +92,7 @@ bump_plan: $(STAMPS)/floorplan.done
 # CLOCK TREE
 cts: $(STAMPS)/cts.done
 
-CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/domain_legalize.tcl flow/domain_buffers.tcl
+CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/domain_legalize.tcl flow/domain_buffers.tcl
 
 $(STAMPS)/cts.inputs: $(CTS_INPUTS) FORCE
 	$(call content_stamp,)
@@ -103,7 +104,7 @@ $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.inputs
 # ROUTING
 route: $(STAMPS)/route.done
 
-ROUTE_INPUTS = flow/pre_global_route.tcl flow/post_detail_route.tcl
+ROUTE_INPUTS = flow/pre_global_route.tcl flow/post_detail_route.tcl flow/route_markers.tcl
 
 $(STAMPS)/route.inputs: $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,)
@@ -112,8 +113,26 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.inputs
 	$(ORFS) do-route
 	touch $@
 
+# ECO ON THE ROUTED LAYOUT
+# Repair of slew, capacitance and hold with the extracted parasitics, then the touched
+# nets are routed again. The result replaces the routed database that the final step
+# reads.
+eco: $(STAMPS)/eco.done
+
+$(STAMPS)/eco.inputs: flow/eco.tcl flow/pre_final.tcl flow/route_markers.tcl FORCE
+	$(call content_stamp,)
+
+$(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.inputs
+	rm -f $(RESULTS)/5_4_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cat $(ORFS_WORK)/reports/asap7/$(TOP)/base/5_4_eco.rpt | head -3
+	touch $@
+
 # FINAL LAYOUT
-# Fill, the final netlist, DEF and GDS, copied under the design's name for sign-off.
+# Fill, the final netlist, DEF and GDS, copied under the design's name for sign-off. The
+# flow's own DEF has lost the M7 blockages, so the DEF is written again from the final
+# database, which keeps them.
 final: $(STAMPS)/final.done
 
 FINAL_DIR := $(BUILD)/final
@@ -122,10 +141,56 @@ FINAL_INPUTS = flow/pre_final.tcl flow/final_timing.tcl
 $(STAMPS)/final.inputs: $(FINAL_INPUTS) FORCE
 	$(call content_stamp,)
 
-$(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.inputs
+$(STAMPS)/final.done: $(STAMPS)/eco.done $(STAMPS)/final.inputs
 	$(ORFS) do-final do-gds
 	mkdir -p $(FINAL_DIR)
-	for view in def gds v sdc spef; do cp $(RESULTS)/6_final.$$view $(FINAL_DIR)/$(TOP).$$view; done
+	for view in gds v sdc spef; do cp $(RESULTS)/6_final.$$view $(FINAL_DIR)/$(TOP).$$view; done
+	LAYOUT_ODB=$(RESULTS)/6_final.odb LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def $(LAYOUT_SHELL) flow/write_def.tcl
 	cp $(NETLIST) $(FINAL_DIR)/$(TOP)_synth.v
 	head -8 $(ORFS_WORK)/reports/asap7/$(TOP)/base/6_final_timing.rpt
 	touch $@
+
+# STATIC DROP
+# The final layout's drop with each supply fed at its bumps' points of the committed
+# bump plan, as sign-off feeds it.
+ir_drop: $(STAMPS)/final.done
+	BUMP_PLAN=$(CURDIR)/signoff/$(TOP).bumps.toml $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ir_drop.tcl RUN_LOG_NAME_STEM=6_ir_drop
+	grep -E '^(Net|Worstcase IR drop|Percentage drop)' $(ORFS_WORK)/logs/asap7/$(TOP)/base/6_ir_drop.log
+
+# HAND-OFF VIEWS
+# Liberty views are written one corner a session, since a session with both corners
+# gives the fast view the slow clock-to-output.
+HANDOFF := build/handoff
+MODES := func func_sw_off scan_shift
+
+handoff: $(STAMPS)/final.done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).spef $(HANDOFF)/
+	cp upf/*.upf signoff/$(TOP).bumps.toml $(HANDOFF)/
+	HANDOFF_DIR=$(CURDIR)/$(HANDOFF) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_abstract.tcl RUN_LOG_NAME_STEM=7_handoff_abstract
+	for mode in $(MODES); do \
+		SDC_MODE=$$mode HANDOFF_DIR=$(CURDIR)/$(HANDOFF) $(ORFS) run CORNERS=slow \
+			RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=7_handoff_sdc_$$mode || exit 1; \
+	done
+	for corner in slow fast; do \
+		HANDOFF_DIR=$(CURDIR)/$(HANDOFF) $(ORFS) run CORNERS=$$corner \
+			RUN_SCRIPT=$(CURDIR)/flow/handoff_liberty.tcl RUN_LOG_NAME_STEM=7_handoff_liberty_$$corner || exit 1; \
+	done
+	ls -l $(HANDOFF)
+	for view in gds def v spef lef func.sdc func_sw_off.sdc scan_shift.sdc slow.lib fast.lib; do \
+		test -s $(HANDOFF)/$(TOP)*$$view || { echo "hand-off view $$view missing"; exit 1; }; \
+	done
+
+# LAYOUT PICTURE
+# Cells, macros and the fence, without the supply grid, which would hide everything
+# under the M8 and M9 mesh. The viewer draws no cell below a few pixels, so the picture
+# is taken at 0.2 um a pixel and scaled down for the README.
+PICTURE := build/layout.png
+PICTURE_SHELL ?= openroad -no_splash -exit
+
+picture: $(STAMPS)/final.done
+	PICTURE_DEF=$(CURDIR)/$(FINAL_DIR)/$(TOP).def PICTURE_PNG=$(CURDIR)/$(BUILD)/layout_full.png \
+		PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen $(PICTURE_SHELL) flow/picture.tcl
+	convert $(BUILD)/layout_full.png -resize 720x -colors 64 $(PICTURE)
+	test $$(stat -c %s $(PICTURE)) -lt 300000
