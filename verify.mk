@@ -6,7 +6,7 @@ CHECK_NETLIST ?= $(NETLIST)
 CLAMP_DEF ?=
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
 
-.PHONY: cases check_model bench_signoff mutants_signoff early_signoff signoff \
+.PHONY: check_flow check_flow_bad cases check_model bench_signoff mutants_signoff early_signoff signoff \
 	check_clamps check_clamps_bad check_clamps_bypass check_vt_share check_vt_share_bad \
 	check_scan_chains check_scan_chains_case own_checks ci
 
@@ -66,4 +66,14 @@ own_checks: check_model check_clamps check_clamps_bad check_vt_share check_vt_sh
 	scan_shift_case scan_shift_broken
 
 # CONTINUOUS INTEGRATION
-ci: mutants_signoff own_checks check_floorplan early_signoff route
+ci: mutants_signoff own_checks check_flow_bad check_floorplan early_signoff final check_flow equiv_final
+
+# FLOW RESULTS
+# Slack, electrical and router misses of the final layout fail unless signoff/pending lists them.
+FLOW_LOGS ?= $(ORFS_WORK)/logs/asap7/$(TOP)/base
+
+check_flow: $(STAMPS)/final.done
+	python3 scripts/check_flow.py $(FLOW_LOGS)
+
+check_flow_bad:
+	python3 scripts/check_flow.py tests/cases/flow_bad --pending tests/cases/flow_bad/pending; test $$? -eq 1
