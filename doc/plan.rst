@@ -265,11 +265,20 @@ Clocks, resets and modes
 Setup uncertainty is 25 ps and hold uncertainty 8 ps in all modes, with 5%
 OCV derates on cells and nets. The ``clk`` tree starts at the south edge and
 feeds the south engines, the shared column and the switchable clock gate.
-The gate is placed in the always-on region at the fence's south-east corner,
-and the switchable tree is built inside the fence. The ring and its nodes sit
-at the south end of the shared column, so ``ring_clk`` has a small local
-tree. Clock nets route on M4 and above. SRAM inputs need 50 ps of hold, which
-we meet by clocking the macros early rather than with delay chains.
+An upper engine's SRAM pairs are walls almost the full height of the fence,
+which split it into three lanes. The gate is therefore placed in the always-on
+channel below the fence, under the middle of the inner lane nearest the
+fence's centre. The switchable tree starts in that lane and reaches each outer
+lane across one pair, instead of across both pairs from the fence's corner.
+The ring and its nodes sit at the south end of the shared column, so
+``ring_clk`` has a small local tree. Clock nets route on M4 and above. SRAM
+inputs need 50 ps of hold, which we meet by clocking the macros early rather
+than with delay chains.
+
+Scan shift has no setup constraint to speak of, but each hop of a chain is a
+hold path whose skew is that between two leaves of the tree. Once the tree is
+built, each chain is therefore stitched again leaf by leaf, keeping its flops
+and its last flop. Only one hop for each leaf then crosses to another leaf.
 
 Flip-flops reset synchronously, because the kit's scan flops have no
 asynchronous reset. ``rst_n`` and ``ring_rst_n`` each pass a two-flop
@@ -425,9 +434,18 @@ Power grid and bumps
 VDD and VDD_SW each have a grid over their region:
 
 - M1 and M2 follow-pin rails.
-- M5 straps on the 5.376 um M7 period.
-- M6 straps on a 5.4 um pitch.
-- An M8 and M9 mesh, 1.6 um wide, on 10.8 um and 10.752 um pitches.
+- M5 straps, 0.12 um wide, on the 5.376 um M7 period.
+- M6 straps, 0.288 um wide, on a 5.4 um pitch.
+- M8 straps, 1.6 um wide, on a 10.8 um pitch.
+- M9 straps, 2.0 um wide, on a 10.752 um pitch.
+
+With the bumps as the only sources, most of the fence's drop lies in the M5
+straps between the rails and the stacks from M8, and most of the rest in the
+M8 and M9 mesh. Both levers cost routing over the SRAM walls, where M6 is the
+only horizontal layer. Every stack from M8 to M5 puts a pad as tall as the M8
+strap on M6, so wider M8 straps close more M6 tracks across a wall, and wider
+M5 straps widen the pads. M9 carries no signal and is therefore the widest
+that the rules allow (see ``runs/grid_drop.rst``).
 
 The fence's grid keeps the same pattern as the always-on grid, shifted to its
 own origin. VSS is one net joined in metal across both domains. The 1.5 um gap

@@ -58,7 +58,7 @@ set m6_offset 0.513
 set m6_pitch 5.4
 set m8_width 1.6
 set m8_offset [expr {$m6_offset + 0.672 + (5.4 - 0.672 - $m8_width) / 2}]
-set m9_width 1.6
+set m9_width 2.0
 set m9_pitch [expr {2 * $m7_period}]
 
 proc shifted {offset pitch origin} {

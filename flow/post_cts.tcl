@@ -1,4 +1,5 @@
 source $::env(DESIGN_DIR)/floorplan_geometry.tcl
+source $::env(DESIGN_DIR)/scan_reorder.tcl
 
 # PORT BUDGETS ON THE TREE
 # The constraints set the port delays at the mean clock arrival, which exists only now

@@ -89,3 +89,27 @@ cell and macro area at that stage.
      -
      -
      -
+   * - scan_leaf_order
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+   * - grid_drop
+     - drop analysis on the first final layout
+     -
+     -
+     -
+     -
+     -
+     -
+   * - route_wall_markers
+     - detailed route, 39 markers, ECO failed
+     -
+     -
+     -
+     -
+     -
+     -

@@ -1,0 +1,100 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+source $::env(DESIGN_DIR)/domain_legalize.tcl
+source $::env(DESIGN_DIR)/route_markers.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set report $::env(REPORTS_DIR)/5_4_eco.rpt
+set channel [open $report w]
+
+define_process_corner -ext_model_index 0 X
+proc extract_and_read {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+    }
+}
+
+proc summary {channel stage} {
+    set slew [sta::max_slew_violation_count]
+    set capacitance [sta::max_capacitance_violation_count]
+    set line [format "%-6s setup slow %.1f  hold fast %.1f  hold tns fast %.1f  slew %d  capacitance %d  cells %d" $stage \
+        [worst_slack -max -corner slow] [worst_slack -min -corner fast] [total_negative_slack -min -corner fast] \
+        $slew $capacitance [llength [[ord::get_db_block] getInsts]]]
+    puts $channel $line
+    utl::info FLW 970 $line
+}
+
+# PARASITICS OF THE ROUTED LAYOUT
+extract_and_read 5_4_eco_before
+summary $channel before
+
+# REPAIR
+# Every cell's place and master are noted first, so that the nets of new, moved and
+# resized cells can be found afterwards.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 5 -verbose
+detailed_placement
+check_placement -verbose
+
+# Wires of every net on a new, moved or resized cell are removed, so that the router
+# connects them again. Supplies keep their special wires.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 971 "[dict size $touched] nets to route again"
+global_route -end_incremental
+
+# ROUTING OF THE TOUCHED NETS
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set route_args [list -output_drc $drc_report -verbose 1 -droute_end_iter 64]
+if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
+    lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+}
+if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} {
+    lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+}
+detailed_route {*}$route_args
+set markers [reroute_marked_nets $drc_report]
+puts $channel "router violations after the ECO: $markers"
+
+# FILL AND SUPPLIES
+# The domain-aware connection of the final step stands in for global_connect, whose
+# rules would put the fence's new cells on VDD.
+filler_placement $::env(FILL_CELLS)
+check_placement
+source $::env(DESIGN_DIR)/pre_final.tcl
+
+# PARASITICS AFTER THE ECO
+extract_and_read 5_4_eco_after
+summary $channel after
+close $channel
+report_check_types -max_slew -max_capacitance -violators >> $report
+if {![design_is_routed]} {
+    utl::error FLW 972 "nets left unrouted by the ECO"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
