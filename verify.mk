@@ -6,7 +6,7 @@ CHECK_NETLIST ?= $(NETLIST)
 CLAMP_DEF ?=
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
 
-.PHONY: check_flow check_flow_bad cases check_model bench_signoff mutants_signoff early_signoff signoff \
+.PHONY: check_flow check_route check_flow_bad cases check_model bench_signoff mutants_signoff early_signoff signoff \
 	check_clamps check_clamps_bad check_clamps_bypass check_vt_share check_vt_share_bad \
 	check_scan_chains check_scan_chains_case own_checks ci
 
@@ -27,7 +27,7 @@ mutants_signoff:
 early_signoff: $(STAMPS)/place.done
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff_early
 
-signoff: $(STAMPS)/final.done
+signoff: $(STAMPS)/final.done check_flow equiv_final check_clamps check_scan_chains scan_shift
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff_full
 
 # CLAMPS
@@ -66,7 +66,10 @@ own_checks: check_model check_clamps check_clamps_bad check_vt_share check_vt_sh
 	scan_shift_case scan_shift_broken
 
 # CONTINUOUS INTEGRATION
-ci: mutants_signoff own_checks check_flow_bad check_floorplan early_signoff final check_flow equiv_final
+# The flow runs through detailed routing, and the synthesized netlist is proved equal to
+# the RTL. The final step, its own checks and the final netlist's proof belong to make
+# signoff, since the ECO step needs a route without markers.
+ci: mutants_signoff own_checks check_flow_bad check_floorplan early_signoff check_route equiv_synth
 
 # FLOW RESULTS
 # Slack, electrical and router misses of the final layout fail unless signoff/pending lists them.
@@ -75,5 +78,9 @@ FLOW_LOGS ?= $(ORFS_WORK)/logs/asap7/$(TOP)/base
 check_flow: $(STAMPS)/final.done
 	python3 scripts/check_flow.py $(FLOW_LOGS)
 
+check_route: $(STAMPS)/route.done
+	python3 scripts/check_flow.py $(FLOW_LOGS) --stage route
+
 check_flow_bad:
 	python3 scripts/check_flow.py tests/cases/flow_bad --pending tests/cases/flow_bad/pending; test $$? -eq 1
+	python3 scripts/check_flow.py tests/cases/flow_bad --pending tests/cases/flow_bad/pending --stage route; test $$? -eq 1

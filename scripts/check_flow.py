@@ -15,9 +15,10 @@ CHECKS = [
 ]
 
 
-def read_metrics(folder):
+def read_metrics(folder, stage):
     metrics = {}
-    for name in ("5_2_route.json", "6_report.json"):
+    names = ["5_2_route.json"] if stage == "route" else ["5_2_route.json", "6_report.json"]
+    for name in names:
         path = folder / name
         if not path.is_file():
             sys.exit(f"check_flow: {path} is missing")
@@ -40,12 +41,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("logs", type=pathlib.Path, help="the flow's log folder with the stage metrics")
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
+    parser.add_argument("--stage", choices=["route", "final"], default="final",
+                        help="route judges the router alone, before the final step")
     arguments = parser.parse_args()
 
-    metrics = read_metrics(arguments.logs)
+    metrics = read_metrics(arguments.logs, arguments.stage)
     pending = read_pending(arguments.pending)
     failed = False
     for label, key, bad, pending_key in CHECKS:
+        if arguments.stage == "route" and not key.startswith("detailedroute"):
+            continue
         if key not in metrics:
             print(f"FAIL {label}: {key} not reported")
             failed = True
