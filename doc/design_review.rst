@@ -127,7 +127,7 @@ bench check of the sign-off command ran all eleven runs on the RTL of commit
      - medium
      - Each wrapper gates the macro clock with its enable. The 2.5 mW count
        stays on top of the view's figure and is marked an estimate.
-     - sign-off ``power`` and ``ir`` on the routed layout. Planned.
+     - sign-off ``power`` and ``ir`` on the routed layout: the first whole run gave 47.8 mW, 28.5 mW of it in the SRAMs, and failed ``ir`` on VDD_SW (3.26%) and VSS (2.71%), which stays open.
    * - 12
      - Intra blocks had no syntax word. An AMVP PU to the right of an intra
        CU found the earlier PU's motion still in the left store at A1 and
