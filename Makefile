@@ -9,9 +9,6 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
-include tools/sim.mk
-include verify.mk
-include tools/equiv.mk
 
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
@@ -194,3 +191,9 @@ picture: $(STAMPS)/final.done
 		PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen $(PICTURE_SHELL) flow/picture.tcl
 	convert $(BUILD)/layout_full.png -resize 720x -colors 64 $(PICTURE)
 	test $$(stat -c %s $(PICTURE)) -lt 300000
+
+# CHECKS, SIMULATION AND EQUIVALENCE
+# Included last, since their prerequisites name the netlists and stamps set above.
+include tools/sim.mk
+include verify.mk
+include tools/equiv.mk
