@@ -113,3 +113,11 @@ cell and macro area at that stage.
      -
      -
      -
+   * - signoff_first
+     - whole sign-off of the final_first layout
+     - -112.7
+     - -33,450
+     - -40.0
+     -
+     - 346 (DRC deck), 0 (router)
+     - 31,618
