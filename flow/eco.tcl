@@ -40,7 +40,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -verbose
 repair_timing -hold -hold_margin 5 -verbose
+
+# Hold buffers can leave a slow edge behind them (335 ps after a first ECO), so the slew
+# repair runs once more on what the hold repair added.
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
 

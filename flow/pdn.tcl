@@ -86,7 +86,10 @@ proc grid_straps {grid origin_x origin_y} {
     add_pdn_connect -grid $grid -layers {M1 M2}
     add_pdn_connect -grid $grid -layers {M2 M5}
     add_pdn_connect -grid $grid -layers {M5 M6}
-    add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch 0.114
+    # The stacks from M8 down keep to five rows of cuts. Their pads on M6 are then 0.51 um
+    # tall, within the 0.64 um that M6 allows across its direction, and leave M6 tracks
+    # over the SRAM walls, where M6 is the only horizontal signal layer.
+    add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch 0.114 -max_rows 5
     add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
 }
 

@@ -121,3 +121,11 @@ cell and macro area at that stage.
      -
      - 346 (DRC deck), 0 (router)
      - 31,618
+   * - route_stack_rows
+     - final (GDS), ECO passed
+     - 0.9
+     - 0
+     - 10.7
+     - 1,387
+     - 0
+     - 32,296
