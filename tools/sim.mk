@@ -48,13 +48,16 @@ power_down_open_clamps:
 	$(call poppy_run_fails,$(CHECKS_DIR)/power_down,$(POWER_DOWN_RTL) +open_clamps,POWER DOWN FAIL,open_clamps.log)
 
 POWER_NETLIST ?= build/flow/synth/$(TOP).v
+# With a layout's DEF, the cells that its VDD_SW group adds are forced too.
+POWER_DEF ?=
 POWER_NETLIST_DIR = $(CHECKS_DIR)/power_down_netlist
 POWER_DOWN_GATES = --top power_down_tb $(GATE_OPTIONS) -DGATE_LEVEL +incdir+$(POWER_NETLIST_DIR) netlist.v \
 	$(abspath tb/mvr_tb_axi_slave.sv tests/power_down/power_down_tb.sv) +cases=$(CURDIR)/tests/cases
 
 $(POWER_NETLIST_DIR)/netlist.v: $(POWER_NETLIST) FORCE
 	$(call rvt_netlist,$(POWER_NETLIST),$@)
-	python3 scripts/check_clamps.py $(POWER_NETLIST) --force-file $(POWER_NETLIST_DIR)/switched_outputs.svh
+	python3 scripts/check_clamps.py $(POWER_NETLIST) $(if $(POWER_DEF),--def $(POWER_DEF)) \
+		--force-file $(POWER_NETLIST_DIR)/switched_outputs.svh
 
 power_down_netlist: $(POWER_NETLIST_DIR)/netlist.v
 	$(call poppy_run,$(POWER_NETLIST_DIR),$(POWER_DOWN_GATES),POWER DOWN PASS,run.log)
