@@ -60,7 +60,8 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 # PLACEMENT
 place: $(STAMPS)/place.done
 
-PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl flow/domain_buffers.tcl flow/report_timing.tcl
+PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl flow/domain_buffers.tcl flow/report_timing.tcl \
+	flow/place_repair.tcl flow/post_detail_place.tcl
 
 $(STAMPS)/place.inputs: $(PLACE_INPUTS) FORCE
 	$(call content_stamp,)
@@ -71,9 +72,24 @@ $(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.inputs
 	head -4 $(ORFS_WORK)/reports/asap7/$(TOP)/base/3_place_timing.rpt
 	touch $@
 
+# PLACED TIMING BY MODE
+# Each functional mode of the sign-off constraints on the placed database, held to 5% of
+# the period by flow/placed_modes.tcl.
+# $(1): placed database, $(2): report folder
+define placed_modes
+	mkdir -p $(2)
+	for mode in func func_sw_off; do \
+		SDC_MODE=$$mode LAYOUT_ODB=$(1) PLATFORM_DIR=$(PLATFORM_DIR) CONSTRAINTS_SDC=$(CURDIR)/$(SDC) \
+		REPORT=$(2)/placed_$$mode.rpt $(LAYOUT_SHELL) flow/placed_modes.tcl > $(2)/placed_$$mode.log 2>&1 \
+			|| { tail -3 $(2)/placed_$$mode.log; exit 1; }; \
+		grep '^placed' $(2)/placed_$$mode.log || exit 1; \
+	done
+endef
+
 # FLOORPLAN CHECK
 check_floorplan: $(STAMPS)/place.done
 	LAYOUT_ODB=$(RESULTS)/3_place.odb $(LAYOUT_SHELL) scripts/check_floorplan.tcl
+	$(call placed_modes,$(RESULTS)/3_place.odb,$(BUILD)/reports)
 
 # BUMP PLAN
 # Feed points on the top straps under each bump, for sign-off's power sources.
@@ -89,7 +105,8 @@ bump_plan: $(STAMPS)/floorplan.done
 # CLOCK TREE
 cts: $(STAMPS)/cts.done
 
-CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/domain_legalize.tcl flow/domain_buffers.tcl
+CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/domain_legalize.tcl flow/domain_buffers.tcl \
+	flow/port_skew.tcl
 
 $(STAMPS)/cts.inputs: $(CTS_INPUTS) FORCE
 	$(call content_stamp,)
@@ -116,7 +133,7 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.inputs
 # reads.
 eco: $(STAMPS)/eco.done
 
-$(STAMPS)/eco.inputs: flow/eco.tcl flow/pre_final.tcl flow/route_markers.tcl FORCE
+$(STAMPS)/eco.inputs: flow/eco.tcl flow/pre_final.tcl flow/route_markers.tcl flow/port_skew.tcl FORCE
 	$(call content_stamp,)
 
 $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.inputs

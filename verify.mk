@@ -7,7 +7,7 @@ CLAMP_DEF ?=
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
 
 .PHONY: check_flow check_route check_flow_bad cases check_model bench_signoff mutants_signoff early_signoff signoff \
-	check_clamps check_clamps_bad check_clamps_bypass check_vt_share check_vt_share_bad \
+	check_clamps check_clamps_final check_clamps_bad check_clamps_bypass check_vt_share check_vt_share_bad \
 	check_scan_chains check_scan_chains_case own_checks ci
 
 # MODEL AND CASES
@@ -27,12 +27,17 @@ mutants_signoff:
 early_signoff: $(STAMPS)/place.done
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff_early
 
-signoff: $(STAMPS)/final.done check_flow equiv_final check_clamps check_scan_chains scan_shift
+signoff: $(STAMPS)/final.done check_flow equiv_final check_clamps check_clamps_final check_scan_chains scan_shift
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff_full
 
 # CLAMPS
 check_clamps: $(CHECK_NETLIST)
 	python3 scripts/check_clamps.py $(CHECK_NETLIST) --upf upf/paisley_mvr.upf $(if $(CLAMP_DEF),--def $(CLAMP_DEF))
+
+# The final netlist, with the clamps' places read from the final DEF: timing repair must
+# have left every clamp in place and in the always-on region.
+check_clamps_final: $(STAMPS)/final.done
+	python3 scripts/check_clamps.py $(BUILD)/final/$(TOP).v --upf upf/paisley_mvr.upf --def $(BUILD)/final/$(TOP).def
 
 check_clamps_bad:
 	python3 scripts/check_clamps.py tests/cases/clamp_bad/netlist.v --upf tests/cases/clamp_bad/domains.upf \

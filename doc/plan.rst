@@ -571,6 +571,12 @@ applies to both. With logic L, 1.05 x (L + 95) <= 808 gives L <= 675 ps, and
 we plan about 670 ps. The SRAM read takes 218 x 1.10 = 240 ps of that, which
 leaves about 430 ps after a collocated window read.
 
+The placed netlist, timed in func and in func_sw_off at the slow corner with ideal
+clocks, the scan flip-flops, clock gates, derates and uncertainty, and wires estimated
+from the placement, may miss by at most 5% of the period: its worst setup slack is at
+least -42 ps. The placement step repairs setup before it is judged, and ``make place``
+stops when either mode misses this bound.
+
 Port budgets
 ~~~~~~~~~~~~
 

@@ -61,7 +61,7 @@ export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/domain_buffers.tcl
 export PRE_RESIZE_TCL = $(DESIGN_DIR)/domain_buffers.tcl
-export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/report_timing.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/post_detail_place.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

@@ -1,11 +1,10 @@
 source $::env(DESIGN_DIR)/floorplan_geometry.tcl
 
 # DOMAIN OF ADDED CELLS
-# Buffers and tie cells that the flow adds belong to no group. A buffer, inverter or tie
-# cell whose loads all lie in VDD_SW, or are data inputs of clamps, joins the fence's
-# group and VDD_SW, so that a signal from VDD_SW stays in its own domain up to the clamp.
-# Other always-on cells stay always on, the switchable clock gate among them. The search
-# repeats because buffers feed buffers.
+# A buffer, inverter or tie cell that the flow adds, whose loads all lie in VDD_SW or are
+# data inputs of clamps, joins the fence's group and VDD_SW, so that a signal from VDD_SW
+# stays in its own domain up to the clamp. Other added cells are always on, the
+# switchable clock gate among them. The search repeats because buffers feed buffers.
 set block [ord::get_db_block]
 set switched [$block findGroup VDD_SW]
 set switched_net [$block findNet VDD_SW]
@@ -17,18 +16,37 @@ proc load_domain {iterm switched clamp_enable_pin} {
     if {$group eq $switched} {
         return switched
     }
-    if {$group ne "NULL" && [$group getName] eq "CLAMPS" && [[$iterm getMTerm] getName] ne $clamp_enable_pin} {
+    # A clamp's data input counts as switched, in the clamp band or in the west strip;
+    # other cells that stand in those groups are always on.
+    if {[[$iterm getMTerm] getName] ne $clamp_enable_pin && [regexp {^AND2} [[$inst getMaster] getName]]
+        && [regexp {(^|\.)u_clamp_} [plain_name $inst]]} {
         return switched
     }
     return always_on
 }
 
+# The repairs put some of their buffers into a group of their own choosing: a hold buffer
+# on a clamp's data input went into the clamp band, on VDD, and a buffer behind a clamp's
+# output into the fence, on VDD_SW. So every buffer, inverter and tie cell outside the
+# RTL's hierarchy (top-level names) is judged again by its loads, in whatever group it
+# stands: all loads switched sends it to the fence's group, any always-on load takes it
+# out of the fence's group. Cells of the RTL's own modules keep their groups.
+set power_net [$block findNet VDD]
 set joined 0
+set left 0
 set changed 1
+set rounds 0
 while {$changed} {
     set changed 0
+    if {[incr rounds] > 50} {
+        utl::error FLW 961 "domains of added cells still change after 50 rounds"
+    }
     foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![regexp {^(BUF|INV|HB|CKINV|TIE)} [[$inst getMaster] getName]]} {
+        if {[$inst isFixed] || ![regexp {^(BUF|INV|HB|CKINV|TIE)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set group [$inst getGroup]
+        if {[string first . [plain_name $inst]] >= 0} {
             continue
         }
         set loads 0
@@ -51,13 +69,39 @@ while {$changed} {
                 }
             }
         }
-        if {$loads > 0 && $loads == $switched_loads} {
-            $switched addInst $inst
-            set supply [$inst findITerm VDD]
-            if {$supply ne "NULL"} {
-                $supply connect $switched_net
+        # A repair can leave a buffer with no load at all (four in one run); it then
+        # stays in the domain of its driver.
+        if {$loads == 0} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    foreach driver [[$iterm getNet] getITerms] {
+                        if {[$driver isOutputSignal] && [[$driver getInst] getGroup] eq $switched} {
+                            set loads 1
+                            set switched_loads 1
+                        }
+                    }
+                }
             }
-            incr joined
+        }
+        set supply [$inst findITerm VDD]
+        if {$loads > 0 && $loads == $switched_loads} {
+            if {$group ne $switched} {
+                if {$group ne "NULL"} {
+                    $group removeInst $inst
+                }
+                $switched addInst $inst
+                if {$supply ne "NULL"} {
+                    $supply connect $switched_net
+                }
+                incr joined
+                set changed 1
+            }
+        } elseif {$group eq $switched} {
+            $switched removeInst $inst
+            if {$supply ne "NULL" && $power_net ne "NULL"} {
+                $supply connect $power_net
+            }
+            incr left
             set changed 1
         }
     }
@@ -79,4 +123,4 @@ foreach inst [$block getInsts] {
         incr moved
     }
 }
-utl::info FLW 960 "$joined added cells joined VDD_SW, $moved always-on cells moved out of the fence"
+utl::info FLW 960 "$joined added cells joined VDD_SW, $left left it, $moved always-on cells moved out of the fence"

@@ -39,8 +39,17 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# PORT REGISTERS ON THE EXTRACTED TREE
+# After the start of the incremental route, so that the clock nets whose pins move are
+# routed again globally too.
+set port_skew_estimate 0
+source $::env(DESIGN_DIR)/port_skew.tcl
+
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -verbose
+# Sign-off's slack on a routed layout came out up to 6 ps below the flow's own (runs/
+# placed_repair.rst), so setup is repaired with 10 ps in hand.
+repair_timing -setup -setup_margin 10 -verbose
 repair_timing -hold -hold_margin 5 -verbose
 
 # Hold buffers can leave a slow edge behind them (335 ps after a first ECO), so the slew
@@ -64,6 +73,9 @@ foreach inst [$block getInsts] {
             dict set touched [$net getName] $net
         }
     }
+}
+foreach net $::port_skew_nets {
+    dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
     set wire [$net getWire]

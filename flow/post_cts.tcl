@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(DESIGN_DIR)/port_skew.tcl
 
 # REPAIR
 repair_timing_helper

@@ -22,9 +22,19 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set type [[$iterm getMTerm] getSigType]
         if {$type eq "GROUND"} {
-            $iterm connect $ground
+            set supply $ground
         } elseif {$type eq "POWER"} {
-            $iterm connect [expr {$switched ? $switched_power : $power}]
+            set supply [expr {$switched ? $switched_power : $power}]
+        } else {
+            continue
+        }
+        # Clamps are kept untouched for the repairs (place_repair.tcl), which also bars
+        # a new supply connection; the mark is lifted for that connection alone.
+        if {[$iterm getNet] ne $supply} {
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm connect $supply
+            $inst setDoNotTouch $kept
         }
     }
     if {$switched} {
