@@ -133,7 +133,7 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.inputs
 # reads.
 eco: $(STAMPS)/eco.done
 
-$(STAMPS)/eco.inputs: flow/eco.tcl flow/pre_final.tcl flow/route_markers.tcl flow/port_skew.tcl FORCE
+$(STAMPS)/eco.inputs: flow/eco.tcl flow/pre_final.tcl flow/route_markers.tcl flow/port_skew.tcl flow/vt_share.tcl FORCE
 	$(call content_stamp,)
 
 $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.inputs

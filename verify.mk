@@ -7,7 +7,7 @@ CLAMP_DEF ?=
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
 
 .PHONY: check_flow check_route check_flow_bad cases check_model bench_signoff mutants_signoff early_signoff signoff \
-	check_clamps check_clamps_final check_clamps_bad check_clamps_bypass check_vt_share check_vt_share_bad \
+	check_clamps check_clamps_final check_clamps_bad check_clamps_bypass check_vt_share check_vt_share_final check_vt_share_bad \
 	check_scan_chains check_scan_chains_case own_checks ci
 
 # MODEL AND CASES
@@ -27,7 +27,8 @@ mutants_signoff:
 early_signoff: $(STAMPS)/place.done
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff_early
 
-signoff: $(STAMPS)/final.done check_flow equiv_final check_clamps check_clamps_final check_scan_chains scan_shift
+signoff: $(STAMPS)/final.done check_flow equiv_final check_clamps check_clamps_final check_vt_share_final \
+	check_scan_chains scan_shift
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff_full
 
 # CLAMPS
@@ -52,6 +53,9 @@ check_clamps_bypass: $(CHECK_NETLIST)
 # THRESHOLD-VOLTAGE SHARE
 check_vt_share: $(CHECK_NETLIST)
 	python3 scripts/check_vt_share.py $(CHECK_NETLIST)
+
+check_vt_share_final: $(STAMPS)/final.done
+	python3 scripts/check_vt_share.py $(BUILD)/final/$(TOP).v
 
 check_vt_share_bad:
 	python3 scripts/check_vt_share.py tests/cases/vt_bad/netlist.v; test $$? -eq 1

@@ -50,6 +50,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # Sign-off's slack on a routed layout came out up to 6 ps below the flow's own (runs/
 # placed_repair.rst), so setup is repaired with 10 ps in hand.
 repair_timing -setup -setup_margin 10 -verbose
+source $::env(DESIGN_DIR)/vt_share.tcl
 repair_timing -hold -hold_margin 5 -verbose
 
 # Hold buffers can leave a slow edge behind them (335 ps after a first ECO), so the slew

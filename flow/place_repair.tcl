@@ -9,14 +9,15 @@ source $::env(DESIGN_DIR)/floorplan_geometry.tcl
 # A clamp is the isolation cell that the UPF names. Timing repair rebuilds cones of logic,
 # and it folded the AND2 of two one-bit clamps into the gates behind them: the function
 # stayed, but those outputs of VDD_SW lost their isolation. From here on, every clamp cell
-# is kept as it is, the scan-out clamps that the stitching added among them; repairs may
-# buffer its nets but not resize, merge or remove it.
+# is kept as it is, the scan-out clamps that the stitching added among them, and so is
+# the scan_en gate at each chain's end; repairs may buffer their nets but not resize,
+# merge or remove them.
 # Marked before global placement, the cells cost the placer's timing mode its estimate
 # (a worst slack of -0.9 ns against -0.25 ns, on the same floorplan), so the mark is set
 # here, ahead of the first timing repair.
 set kept 0
 foreach inst [$block getInsts] {
-    if {[regexp {(^|\.)u_clamp_} [plain_name $inst]]} {
+    if {[regexp {(^|\.)u_clamp_|^u_scan_out_gate_} [plain_name $inst]]} {
         $inst setDoNotTouch 1
         incr kept
     }

@@ -169,7 +169,8 @@ lappend chains [list $ring_domain [serpentine [dict get $domains $ring_domain] $
 # STITCHING
 # scan_in feeds the first SI, each QN the next SI and the last QN drives scan_out, so
 # every chain inverts at each flop. Chains of VDD_SW leave through a clamp in the band
-# outside the fence, on the same enable as the RTL's clamps.
+# outside the fence, on the same enable as the RTL's clamps. Every chain ends in an AND
+# with scan_en.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set clamp_group [$block findGroup CLAMPS]
 set enable_nets [dict create]
@@ -256,6 +257,21 @@ foreach chain $chains {
         $clamp setLocation $x $y
         $clamp setPlacementStatus PLACED
     }
+    # The scan output is gated with scan_en, so that in functional operation it is 0 and
+    # not the state of a flop that no reset reaches (unknown in four-state simulation,
+    # and toggling a port for nothing).
+    set gate [odb::dbInst_create $block $clamp_master "u_scan_out_gate_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    set previous [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm Y] connect $previous
+    if {$power eq "VDD_SW"} {
+        lassign [$clamp getLocation] x y
+    } else {
+        lassign [[lindex $flops end] getLocation] x y
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
     drive_port $block "scan_out\[$index\]" $previous
     utl::info FLW 954 "chain $index: $domain, [llength $flops] flops"
     incr index

@@ -74,6 +74,7 @@ class Chains:
         self.checker = checker
         self.options = options
         self.clock_cache = {}
+        self.scan_gates = set()
 
     def is_scan_flop(self, instance):
         cell = self.cells[instance.master]
@@ -97,6 +98,18 @@ class Chains:
                 root = self.clock_root(self.connectivity.root(bits[0]), depth + 1)
         self.clock_cache[net] = root
         return root
+
+    def is_scan_gate(self, instance, pin):
+        """An AND2 whose other input is scan_en: the gate at a chain's end, no clamp."""
+        shape = self.checker.is_and2(instance)
+        if shape is None:
+            return False
+        other = [name for name in shape[0] if name != pin]
+        bits = instance.pins.get(other[0], [])
+        if len(bits) != 1 or not self.follows_scan_enable(self.connectivity.root(bits[0])):
+            return False
+        self.scan_gates.add(instance.name)
+        return True
 
     def follows_scan_enable(self, net):
         inverted = False
@@ -139,6 +152,8 @@ class Chains:
                 step = single_input(cell, output) if output else None
                 if step is None and output and self.checker.is_and2(instance) \
                         and self.checker.clamp_problem(instance, pin) is None:
+                    step = (pin, False)
+                if step is None and output and self.is_scan_gate(instance, pin):
                     step = (pin, False)
                 if step is None:
                     continue
@@ -209,7 +224,7 @@ def main():
         while True:
             kind, target, inversions, passed = chains.next_stage(net)
             inverted ^= inversions
-            clamps += sum(1 for instance in passed if checker.is_and2(instance))
+            clamps += sum(1 for instance in passed if checker.is_and2(instance) and instance.name not in chains.scan_gates)
             if kind == "flop":
                 if target.name in on_chain:
                     problems.append(f"chain {index}: {target.name} is on two chains or loops")

@@ -125,7 +125,7 @@ module paisley_mvr(clk, ring_clk, rst_n, ring_rst_n, syn_valid, syn_ready, syn_d
   SDFHx1_ASAP7_75t_L \u_fetch.chain0_reg[0]$_DFF_P_  (.QN(chain0_q0), .CLK(clk), .D(syn_data[0]), .SE(scan_en), .SI(scan_in[0]));
   SDFHx1_ASAP7_75t_L \u_power.iso_on$_DFFE_PP_  (.QN(iso_qn), .CLK(clk), .D(iso_d), .SE(scan_en), .SI(chain0_q0));
   SDFHx1_ASAP7_75t_SL \u_fetch.chain0_reg[2]$_DFF_P_  (.QN(chain0_q2), .CLK(clk), .D(syn_data[1]), .SE(scan_en), .SI(iso_qn));
-  BUFx2_ASAP7_75t_L scan_out_buffer_0 (.Y(scan_out[0]), .A(chain0_q2));
+  AND2x2_ASAP7_75t_L u_scan_out_gate_0 (.Y(scan_out[0]), .A(chain0_q2), .B(scan_en_buffered));
   SDFHx1_ASAP7_75t_L \u_fetch.chain1_reg[0]$_DFF_P_  (.QN(chain1_q0), .CLK(clk), .D(syn_data[2]), .SE(scan_en_buffered), .SI(scan_in[1]));
   SDFHx1_ASAP7_75t_L \u_fetch.chain1_reg[1]$_DFF_P_  (.QN(chain1_q1), .CLK(clk), .D(syn_data[3]), .SE(scan_en_buffered), .SI(chain1_q0));
   SDFHx1_ASAP7_75t_SL \u_power.sw_clock_on$_DFFE_PP_  (.QN(clock_on_qn), .CLK(clk), .D(clock_on_d), .SE(scan_en_buffered), .SI(chain1_q1));
