@@ -142,7 +142,9 @@ Scan
 ``scan_en`` selects shift on all 16 chains and holds the clamps open and the
 clock gates enabled. The last chain holds the ``ring_clk`` flops and is timed
 on ``ring_clk``, and the others on ``clk``. Each chain lies in one power
-domain, so VDD_SW must be on to test the chains of the upper engines.
+domain, so VDD_SW must be on to test the chains of the upper engines. Each
+``scan_out`` bit leaves through an AND with ``scan_en``, so it is 0 in
+functional operation.
 
 Routing tracks for the chip
 ---------------------------
@@ -193,18 +195,12 @@ Liberty model and SPEF-based timing, and the SRAM share of the power figures,
 are therefore estimates and carry a 10% derate each way. The power figures
 count 2.5 mW per SRAM on top of each view's own power.
 
-Not yet verified
-----------------
+What the views rest on
+----------------------
 
-None of the following has run yet:
-
-- The testbench runs, including the sustained workload and its throughput
-  figures.
-- Synthesis of the full RTL. The cell counts and the core size are plan
-  estimates.
-- Placement, routing and sign-off in the three modes. No timing, IR drop or
-  DRC figure is measured.
-- The clamp check on the routed layout and the four-state power-down
-  simulation.
-- The scan shift simulation through each chain.
-- The bump assignment, whose site count is an estimate.
+The hand-off views come from ``make handoff`` on the final layout whose
+whole sign-off run is recorded in the project's run records; the README names
+the run and the commit. The SRAM timing and power in them are estimates from
+typical-only views, as stated above. The block has not been simulated with
+the chip's own bus models, and no bump or package analysis beyond the
+block's static drop from its bump sites has been made.
