@@ -250,8 +250,9 @@ proc root_of {net} {
     }
     return ""
 }
-# Repair puts buffers on the chains and at the ports, and VDD_SW chains leave through a
-# clamp, so the walk passes buffers, inverters and the clamp's data pin.
+# Repair puts buffers on the chains and at the ports, VDD_SW chains leave through a
+# clamp, and every chain ends in its AND with scan_en, so the walk passes buffers,
+# inverters and the data pin of those two.
 proc through_cells {net} {
     set nets [list $net]
     set seen [dict create]
@@ -261,7 +262,7 @@ proc through_cells {net} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
-            if {($pin eq "A" && [regexp {^(BUF|INV|HB|CKINVDC|CKBUF)} $master]) || ($pin eq "A" && [regexp {u_clamp_scan_out_} [$inst getName]])} {
+            if {($pin eq "A" && [regexp {^(BUF|INV|HB|CKINVDC|CKBUF)} $master]) || ($pin eq "A" && [regexp {^u_(clamp_scan_out|scan_out_gate)_} [$inst getName]])} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL" && ![dict exists $seen [$output getName]]} {
                     dict set seen [$output getName] 1
