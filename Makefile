@@ -19,7 +19,7 @@ RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
-.PHONY: synth floorplan place check_floorplan bump_plan cts route eco final ir_drop handoff picture FORCE
+.PHONY: all synth floorplan place check_floorplan bump_plan cts route eco final ir_drop handoff picture FORCE
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its inputs or settings changes, so a
@@ -30,6 +30,11 @@ define content_stamp
 	@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
+
+# EVERYTHING
+# A plain make rebuilds every result from the committed files: the final layout, its
+# own checks, the hand-off views and the picture. The whole sign-off run is make signoff.
+all: final check_floorplan check_flow check_clamps_final check_vt_share_final scan_shift handoff picture
 
 # SYNTHESIS
 synth: $(NETLIST)

@@ -127,7 +127,7 @@ bench check of the sign-off command ran all eleven runs on the RTL of commit
      - medium
      - Each wrapper gates the macro clock with its enable. The 2.5 mW count
        stays on top of the view's figure and is marked an estimate.
-     - sign-off ``power`` and ``ir`` on the routed layout: the first whole run gave 47.8 mW, 28.5 mW of it in the SRAMs, and failed ``ir`` on VDD_SW (3.26%) and VSS (2.71%), which stays open.
+     - sign-off ``power`` and ``ir`` on the routed layout: the final whole run (runs/signoff_final.rst) gave 49.56 mW, 28.47 mW of it in the SRAMs (typical-only views) and passed ``ir`` at VDD 1.44%, VDD_SW 1.51%, VSS 1.52% (limit 2.4%); the first whole run had failed ``ir`` on VDD_SW (3.26%) and VSS (2.71%).
    * - 12
      - Intra blocks had no syntax word. An AMVP PU to the right of an intra
        CU found the earlier PU's motion still in the left store at A1 and
