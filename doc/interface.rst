@@ -112,7 +112,8 @@ output port.
      - in, out
      - 16, 16
      - shift clock
-     - scan chains, inserted in the layout
+     - scan chains, inserted in the layout; each ``scan_out`` bit is 0 while
+       ``scan_en`` is low
 
 A valid/ready transfer takes place on a rising ``clk`` edge where both are
 high. Once raised, an output valid stays high with its data unchanged until
