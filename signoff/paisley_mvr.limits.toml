@@ -79,3 +79,9 @@ max = 9.0
 [[goal]]
 figure = "bench_mpu_per_s"
 min = 533
+
+# OUTLINE
+# Die of the frozen two-engine design at 62% starting utilization (259.9 x 180.9 um)
+[[goal]]
+figure = "die_area_um2"
+max = 47100
