@@ -35,9 +35,56 @@ foreach inst [$block getInsts] {
 # south edges, outside the gap.
 set band_x [expr {$fence_ux + $domain_gap}]
 set band_y [snap_y $core_cy]
-set clamp_boxes [list \
-    [list $engines_x $band_y [snap_x [expr {$band_x + $clamp_band_width}]] [snap_y [expr {$band_y + $clamp_band_width}]]] \
-    [list [snap_x $band_x] $band_y [snap_x [expr {$band_x + $clamp_band_width}]] $core_uy]]
+
+# CHANNELS OVER THE LOWER SRAMS
+# A lower SRAM that reaches up to the band is a wall on M1 to M4, so nothing crossing it
+# should start or end right above it. The strip between its top and the band is kept
+# free of rows, and the band has no clamp slots over it: a clamp there would take its
+# input from an upper lane and drive a lower lane sideways through that strip.
+set channels {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![regexp {^g_engine\[(\d+)\]\.} [plain_name $inst] -> engine]} {
+        continue
+    }
+    if {$engine >= $engine_count / 2} {
+        continue
+    }
+    set box [$inst getBBox]
+    set top [ord::dbu_to_microns [$box yMax]]
+    if {$band_y - $top > 2 * $clamp_band_width + $domain_gap} {
+        continue
+    }
+    lappend channels [list [ord::dbu_to_microns [$box xMin]] $top [ord::dbu_to_microns [$box xMax]]]
+}
+set channels [lsort -real -index 0 $channels]
+set merged {}
+foreach channel $channels {
+    lassign $channel lx top ux
+    if {[llength $merged] && $lx <= [lindex $merged end 2] + 0.001} {
+        lset merged end 2 [expr {max([lindex $merged end 2], $ux)}]
+        lset merged end 1 [expr {min([lindex $merged end 1], $top)}]
+    } else {
+        lappend merged $channel
+    }
+}
+set channel_boxes [lmap channel $merged {
+    lassign $channel lx top ux
+    list $lx $top $ux $band_y
+}]
+
+set band_uy [snap_y [expr {$band_y + $clamp_band_width}]]
+set clamp_boxes {}
+set slot_lx $engines_x
+foreach channel $merged {
+    lassign $channel lx top ux
+    if {$lx > $slot_lx} {
+        lappend clamp_boxes [list $slot_lx $band_y [snap_x $lx] $band_uy]
+    }
+    set slot_lx [snap_x $ux]
+}
+lappend clamp_boxes [list $slot_lx $band_y [snap_x [expr {$band_x + $clamp_band_width}]] $band_uy]
+lappend clamp_boxes [list [snap_x $band_x] $band_y [snap_x [expr {$band_x + $clamp_band_width}]] $core_uy]
+utl::info FLW 922 "[llength $merged] channels over the lower SRAMs, [llength $clamp_boxes] clamp boxes"
 set clamps [make_region CLAMPS EXCLUSIVE $clamp_boxes]
 set west [make_region WEST_STRIP EXCLUSIVE [list [list $core_lx $core_ly $engines_x $core_uy]]]
 
@@ -79,13 +126,13 @@ if {$switched_count == 0 || $clamp_count == 0} {
 
 # DOMAIN GAP
 # Rows are cut in the gap around the fence so that neither domain's rails or cells
-# reach into it.
+# reach into it, and over the lower SRAMs' channels.
 set gap_boxes [list \
     [list [expr {$fence_lx - $domain_gap}] [expr {$fence_ly - $domain_gap}] $fence_lx $fence_uy] \
     [list [expr {$fence_lx - $domain_gap}] [expr {$fence_ly - $domain_gap}] [expr {$fence_ux + $domain_gap}] $fence_ly] \
     [list $fence_ux [expr {$fence_ly - $domain_gap}] [expr {$fence_ux + $domain_gap}] $fence_uy]]
 
-foreach gap $gap_boxes {
+foreach gap [concat $gap_boxes $channel_boxes] {
     lassign [box_dbu $gap] gap_lx gap_ly gap_ux gap_uy
     foreach row [$block getRows] {
         set box [$row getBBox]
