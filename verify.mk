@@ -8,7 +8,7 @@ SCAN_NETLIST ?= $(RESULTS)/6_final.v
 
 .PHONY: check_flow check_route check_flow_bad cases check_model bench_signoff mutants_signoff early_signoff signoff \
 	check_clamps check_clamps_final check_clamps_bad check_clamps_bypass check_vt_share check_vt_share_final check_vt_share_bad \
-	check_scan_chains check_scan_chains_case own_checks ci
+	check_scan_chains check_scan_chains_case own_checks ci power_down_final reset_x_final
 
 # MODEL AND CASES
 cases:
@@ -28,7 +28,7 @@ early_signoff: $(STAMPS)/place.done
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff_early
 
 signoff: $(STAMPS)/final.done check_flow equiv_final check_clamps check_clamps_final check_vt_share_final \
-	check_scan_chains scan_shift
+	check_scan_chains scan_shift power_down_final reset_x_final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff_full
 
 # CLAMPS
@@ -39,6 +39,16 @@ check_clamps: $(CHECK_NETLIST)
 # have left every clamp in place and in the always-on region.
 check_clamps_final: $(STAMPS)/final.done
 	python3 scripts/check_clamps.py $(BUILD)/final/$(TOP).v --upf upf/paisley_mvr.upf --def $(BUILD)/final/$(TOP).def
+
+# ISOLATION AND RESET ON THE FINAL NETLIST
+# The four-state runs again on the routed netlist, with the cells that the layout's VDD_SW
+# group holds forced unknown too.
+power_down_final: $(STAMPS)/final.done
+	$(MAKE) power_down_netlist POWER_NETLIST=$(FINAL_DIR)/$(TOP).v POWER_DEF=$(FINAL_DIR)/$(TOP).def \
+		CHECKS=$(BUILD)/checks_final
+
+reset_x_final: $(STAMPS)/final.done
+	$(MAKE) reset_x_netlist RESET_NETLIST=$(FINAL_DIR)/$(TOP).v CHECKS=$(BUILD)/checks_final
 
 check_clamps_bad:
 	python3 scripts/check_clamps.py tests/cases/clamp_bad/netlist.v --upf tests/cases/clamp_bad/domains.upf \
@@ -72,7 +82,7 @@ check_scan_chains_case:
 # OWN CHECKS ON THE SYNTHESIZED NETLIST AND THE RTL
 own_checks: check_model check_clamps check_clamps_bad check_vt_share check_vt_share_bad \
 	check_scan_chains_case power_down power_down_open_clamps reset_x reset_x_short \
-	scan_shift_case scan_shift_broken
+	scan_shift_case scan_shift_broken power_down_netlist power_down_netlist_open_clamps reset_x_netlist
 
 # CONTINUOUS INTEGRATION
 # The flow runs through detailed routing, and the synthesized netlist is proved equal to
