@@ -1,22 +1,101 @@
 Paisley-MVR integration notes
 =============================
 
-Paisley-MVR is one flat hard block, ``paisley_mvr``, in ASAP7. It takes PU
-syntax from the entropy decoders on the west edge, sends resolved motion
-records and reads collocated motion on the east edge, and has the register
-ring, power control, clocks, resets and scan on the south edge. The upper half
-of the engines runs on the switchable rail VDD_SW, and the rest of the block
-on VDD. The fields, registers and sequences behind these ports are stated in
-the Paisley-MVR interface specification. These notes cover what the chip must
-provide and what it receives.
+Paisley-MVR is one flat hard block, ``paisley_mvr``, in ASAP7 at 1.2 GHz. It
+holds two engines and ten SRAM macros. Engine 0 is on VDD. Engine 1 with its
+four SRAMs is on the switchable supply VDD_SW, in a fence over the north half,
+and every signal it drives out passes a clamp. The block takes PU syntax from
+the entropy decoders on the west edge, reads collocated motion and sends
+resolved motion records on the east edge, and has the register ring, power
+control, clocks, resets and scan on the south edge. The fields, registers and
+sequences behind the ports are stated in the Paisley-MVR interface
+specification. These notes cover what the chip must provide and what it
+receives.
+
+The block is not signed off. The final whole sign-off run on the layout of
+commit 626e3e3 ended ``SIGNOFF OPEN`` with every check passed but the
+throughput goal (run record "Final whole sign-off run: SIGNOFF OPEN"). Figures
+below come from that run unless another run is named. Every figure that rests
+on the SRAM views is an estimate, because the kit gives those views at a
+typical corner only.
+
+Engines and throughput
+----------------------
+
+Each engine resolves one PU every 9 ``clk`` cycles with back-to-back PUs. The
+chip's worst case is sixteen 4K60 streams in 8x4 partitions, which is
+16 x 60 x 3840 x 2160 / 32 = 249 M PU/s, about 250 M PU/s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured
+   * - cycles per PU, sustained workload
+     - at most 9.0
+     - 9.000
+   * - throughput, two engines
+     - at least 533 M PU/s
+     - 266.8 M PU/s, not met
+   * - throughput, engine 0 alone while VDD_SW is off
+     -
+     - 133.4 M PU/s (half of the above)
+
+The target of 533 M PU/s needs four engines. One engine synthesized to about
+47,000 cells (run record "First synthesis and the engine count"), so four
+would exceed what the sign-off command can run on this machine, and the block
+is built with two. Two engines cover the worst case of 250 M PU/s with a
+margin of 6.7%. Fetch stalls may therefore take at most about 6% of an
+engine's cycles before the worst case is missed. With VDD_SW off, engine 0
+alone covers the eight streams or fewer (124 M PU/s) that the chip runs then,
+with a margin of about 7%.
+
+The workload run measures throughput with collocated data and record space
+always ready. Throughput under AXI latency or record back-pressure has not
+been measured. The testbench runs such stalls for correctness only.
 
 Ports and budgets
 -----------------
 
-Every port except the clocks, resets and ``pwr_sw_off_req`` is registered at
-the block boundary, and no path runs from an input port to an output port. The
-block's constraints leave the chip the share of the period below, for inputs
-and outputs alike.
+Every port except the clocks, resets, ``pwr_sw_off_req`` and the scan ports is
+registered at the block boundary, and no path runs from an input port to an
+output port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Place in the final layout
+   * - west
+     - ``syn_valid``, ``syn_ready``, ``syn_data`` of each engine
+     - 132
+     - M4
+     - engine 0 in the south half, engine 1 in the north half
+   * - east
+     - ``rec_valid``, ``rec_ready``, ``rec_data``
+     - 130
+     - M4
+     - y 138.5 to 150.9 um, north of the record-buffer banks
+   * - east
+     - ``axi_ar*``, ``axi_r*``
+     - 203
+     - M4
+     - y 2.2 to 42.4 um, south of the record-buffer banks
+   * - south
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``ring_in_*``,
+       ``ring_out_*``, ``pwr_sw_off_req``, ``pwr_sw_off_ack``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - 105
+     - M5
+     - x 197.3 to 254.5 um, east of engine 0's SRAMs
+
+The north edge has no pins. The block's constraints leave the chip the share
+of the period below, for inputs and outputs alike. The shares count from the
+mean arrival of the port's clock at the block's port registers.
 
 .. list-table::
    :header-rows: 1
@@ -46,44 +125,82 @@ and outputs alike.
      - ``ring_clk``
      - 50% of 5 ns
      - 2,500
-   * - scan
+   * - scan, in shift
      - south
-     - shift clock, 10 ns
+     - ``clk`` or ``ring_clk`` at 10 ns
      - 40%
      - 4,000
-   * - ``pwr_sw_off_req``, ``pwr_sw_off_ack``
+   * - ``pwr_sw_off_req``, ``rst_n``, ``ring_rst_n``
      - south
-     - asynchronous
+     - asynchronous, synchronized inside the block
      -
      -
-   * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
+   * - ``pwr_sw_off_ack``
      - south
-     -
+     - ``clk`` register output, synchronized by the chip
      -
      -
 
 Each input is assumed to be driven by a BUFx4_ASAP7_75t_L, and each output to
 see a load of 10 fF. A longer route on the chip side must come out of the
-chip's share.
+chip's share. The syntax inputs are the tightest. The worst setup path of the
+final run starts at ``syn_valid[1]`` and keeps +15.6 ps, and the port
+registers lie within 19.7 ps of the mean clock arrival (limit 41.65 ps).
 
-``clk`` is 1.2 GHz and ``ring_clk`` 200 MHz, asynchronous to each other. In
-scan shift both run at 100 MHz. The acknowledge ``pwr_sw_off_ack`` is a
-``clk`` register output that the chip's power controller must synchronize.
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Serves
+   * - ``clk``
+     - 0.833 ns (1.2 GHz) at SS, 0.63 V, 100 C
+     - engines, shared section, power control, scan chains 0 to 14
+   * - ``ring_clk``
+     - 5.0 ns (200 MHz)
+     - register ring and its nodes, scan chain 15
+
+The two clocks are asynchronous to each other, and the chip may run them from
+unrelated sources. Every crossing passes a two-flop synchronizer or carries
+data held under a four-phase handshake, and the constraints bound each
+crossing by one ``clk`` period. The engine 1 clock is ``clk`` through a clock
+gate that power control stops while VDD_SW is off. In scan shift both clocks
+run at 10 ns.
+
+The clock tree of the final layout has a latency of 420.2 ps, a skew of
+69.4 ps and a slew of 35.6 ps. The hand-off constraints of each mode carry the
+port delays with the built tree's latency.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring is a daisy chain on ``ring_clk`` through the block node (node 0) and
+one node per engine (nodes 1 and 2). A flit takes N + 4 = 6 ``ring_clk``
+cycles from ``ring_in`` to ``ring_out``. Ring-side registers answer at once.
+A core-side register is reached across the clock boundary, so the first
+request is answered with retry, and the ring master must repeat the same
+request until the answer comes with retry clear. From the synchronized off
+request until the On sequence drops the acknowledge, requests to engine 1's
+node are answered at once with the error bit.
 
 Connected units
 ---------------
 
 - Entropy decoders. A word is taken on a rising ``clk`` edge with
-  ``syn_valid`` and ``syn_ready`` both high. An upper engine's ``syn_ready``
-  stays low from the synchronized off request until the domain is back on.
+  ``syn_valid`` and ``syn_ready`` both high. Engine 1's ``syn_ready`` stays
+  low from the synchronized off request until the domain is back on.
 - Record writer. Records of one engine leave in the order of its PU words.
   The order between engines is free.
 - AXI slave. Requests carry ``arid`` = engine number, ``arsize`` = 4, INCR
-  bursts and ``arlen`` = CTU size / 16 less one (at most 3). Responses of one
-  ID must return in request order, and beats of different IDs may interleave.
-- Register ring. The block adds one ``ring_clk`` cycle of delay per node
-  (``NUM_ENGINES`` + 1 nodes). Core-side registers answer with retry until
-  the access is finished, so the ring master must repeat the request.
+  bursts, ``arlen`` = CTU size / 16 less one (at most 3), ``arcache`` = 0 and
+  ``arprot`` = 0. Responses of one ID must return in request order, and beats
+  of different IDs may interleave. An error response marks the motion of
+  that 16x16 block unavailable, sets FETCH_ERROR and the engine's ERROR bit 3,
+  and decoding goes on.
+- Ring master. It must repeat a request answered with retry, as above.
 
 Resets
 ------
@@ -93,114 +210,284 @@ Resets
 
    * - Reset
      - Minimum length
-     - Outputs cleared
+     - What it clears
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - ``syn_ready``, ``rec_valid``, ``axi_arvalid``, ``axi_rready`` by the
-       third rising ``clk`` edge after ``rst_n`` falls
+     - every register of the ``clk`` domain, power control included, so
+       engine 1 is reset too
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - ``ring_out_valid`` by the third rising ``ring_clk`` edge after
-       ``ring_rst_n`` falls
+     - every register of the ring domain
+   * - switchable reset (inside the block)
+     - 16 ``clk`` cycles, from power control
+     - engine 1
 
 Both resets are synchronized inside the block and can be asserted in any
-order. The block gates no output with a raw reset, so an output valid can stay
-high for up to two edges after its reset falls. The AXI slave and the record
-writer must therefore be reset with ``rst_n``, to avoid taking a transfer in
-that window. After ``rst_n`` every engine discards words until a PIC word, so
-each stream must restart with PIC and SLICE words.
+order. The valid and ready registers of each port are cleared one cycle
+before the logic behind the port enters reset and released one cycle after it
+leaves reset, so no port takes or offers a transfer while its logic is in
+reset. ``syn_ready``, ``rec_valid``, ``axi_arvalid`` and ``axi_rready`` fall
+by the fourth rising ``clk`` edge after ``rst_n`` falls, and
+``ring_out_valid`` by the fourth rising ``ring_clk`` edge after
+``ring_rst_n`` falls. No output is gated with a raw reset, so the AXI slave
+and the record writer must be reset with ``rst_n`` to avoid taking a transfer
+in that window.
 
-Power-off handshake
--------------------
+- ``rst_n`` alone. The ring keeps running. Core-side ring accesses during the
+  reset are answered with retry, and the block serves them again 8 ``clk``
+  cycles after the reset ends. After the reset every engine discards words
+  until a PIC word, so each stream must restart with PIC, SLICE and SCALE
+  words.
+- ``ring_rst_n`` alone. The core keeps decoding. Flits in flight are lost,
+  and an open core-side access is abandoned.
 
-The chip's power controller drives a four-phase handshake:
+Power domains and clamps
+------------------------
 
-1. It raises ``pwr_sw_off_req`` only once the upper engines' streams have
-   ended with an END word.
-2. It waits for ``pwr_sw_off_ack`` to rise before it turns VDD_SW off.
-3. To wake, it restores the rail, waits until the rail is stable and then
-   drops the request.
-4. The block drops the acknowledge once the domain is out of reset and
-   isolation is released. The upper streams then restart with PIC and SLICE
-   words.
+The UPF describes the supply ports VDD, VDD_SW and VSS, the domains PD_AON
+(the whole block but engine 1) and PD_SW (``g_engine[1].u_engine`` with its
+SRAM wrappers), and two power states. VDD and VSS are always on, and VDD_SW is
+on or off. VDD_SW must never be on while VDD is off, since the inputs of
+engine 1 come from VDD without isolation. VSS is one net across both domains.
+The block has no power switch, so the chip must supply VDD_SW through its own
+switch or regulator.
 
-The chip must not change the rail while ``rst_n`` is low. After ``rst_n`` the
-block reads the synchronized request three cycles after its internal reset
-ends. A high request is taken to mean that the rail is off, and the
-acknowledge rises again without waiting. A low request starts the wake-up
-sequence. Note that the acknowledge is low during ``rst_n`` even when the rail
-is off, and the chip's controller must not take that as the end of a
-handshake.
+ASAP7 has no isolation cells, so the clamps are kit AND2 cells behind the
+``mvr_clamp`` wrapper, instantiated in the RTL and placed in the always-on
+region. The UPF's isolation strategy names them. Each clamp forces its output
+to 0 while ``clamp_pass`` is low, which is while isolation is on and
+``scan_en`` is low. The clamps of engine 1's ``syn_ready`` stand in the west
+strip beside the syntax skid buffers, and the others in a 2 um band along the
+fence's south and east edges.
 
-While VDD_SW is off, row-mode pictures must set ``row_half`` so that only the
-lower engines take part. Ring accesses to an upper engine return at once with
-the error bit from the synchronized request until the domain is back on.
+.. list-table::
+   :header-rows: 1
+
+   * - Clamp
+     - Bits
+     - Signals forced to 0
+   * - ``u_clamp_syn_ready``
+     - 1
+     - engine 1's ``syn_ready`` toward its syntax skid buffer
+   * - ``u_clamp_rec``
+     - 129
+     - engine 1's record valid and data toward the packer
+   * - ``u_clamp_col_req``
+     - 43
+     - collocated fetch request valid, address and length
+   * - ``u_clamp_col_rsp_ready``
+     - 1
+     - ready for collocated data
+   * - ``u_clamp_handover_out``
+     - 329
+     - hand-over of engine 1's bottom line to engine 0 in row mode
+   * - ``u_clamp_handover_in_ready``
+     - 1
+     - ready for the hand-over from engine 0
+   * - ``u_clamp_reg``
+     - 33
+     - register access done and read data toward the ring node
+   * - ``u_clamp_status``
+     - 2
+     - idle and hand-over busy flags toward power control
+   * - scan chain ends
+     -
+     - outputs of engine 1's scan chains, clamped in the layout
+
+In the final netlist and DEF, 518 of 518 nets leaving VDD_SW pass a clamp in
+the always-on region (``make check_clamps_final``). A four-state simulation
+that forces engine 1's outputs unknown mid-workload passes on the RTL, the
+synthesized netlist and the final netlist: engine 0 keeps correct records,
+no unknown reaches a block output, and engine 1 decodes correctly after the
+wake-up (``make power_down power_down_netlist``).
+
+Power-off and power-on sequences
+--------------------------------
+
+The chip's power controller drives a four-phase handshake on
+``pwr_sw_off_req`` and ``pwr_sw_off_ack``. The block's power control answers
+one step per ``clk`` cycle.
+
+To turn VDD_SW off, the chip's controller must:
+
+1. End engine 1's stream with an END word and wait until engine 1's end
+   record has left the block. Words still in engine 1's syntax buffer would
+   otherwise wait over the off period and be discarded after it.
+2. Raise ``pwr_sw_off_req``.
+3. Wait for ``pwr_sw_off_ack`` to rise, through its own synchronizer.
+4. Turn VDD_SW off.
+
+Between steps 2 and 3 the block stops engine 1's syntax buffer, waits until
+engine 1 is idle with its records in the record buffer and no AXI read, ring
+access or hand-over of its own open, and then turns isolation on, asserts the
+switchable reset, stops the switchable clock and raises the acknowledge.
+
+To turn VDD_SW on, the chip's controller must:
+
+1. Restore VDD_SW and wait until the rail is stable.
+2. Drop ``pwr_sw_off_req``.
+3. Wait for ``pwr_sw_off_ack`` to fall.
+4. Restart engine 1's stream with PIC, SLICE and SCALE words.
+
+Between steps 2 and 3 the block runs the switchable clock, holds the
+switchable reset for 16 cycles, releases it, releases isolation and drops the
+acknowledge. Engine 1's registers then hold their reset values.
+
+The chip must not change the rail while ``rst_n`` is low. After ``rst_n``,
+power control starts with isolation on, the switchable reset asserted and the
+switchable clock stopped. About six cycles after ``rst_n`` rises it reads the
+synchronized request. A high request is taken to mean that the rail is off,
+and the acknowledge rises without waiting. A low request starts the On
+sequence. The acknowledge is low during ``rst_n`` even when the rail is off,
+so the chip's controller must ignore it from ``rst_n`` falling until 8 cycles
+after ``rst_n`` rises.
+
+With two engines, row mode needs both engines. While VDD_SW is off the chip
+must therefore send no row-mode PIC word, and engine 0 decodes whole pictures
+in stream mode.
 
 Scan
 ----
 
 ``scan_en`` selects shift on all 16 chains and holds the clamps open and the
-clock gates enabled. The last chain holds the ``ring_clk`` flops and is timed
-on ``ring_clk``, and the others on ``clk``. Each chain lies in one power
-domain, so VDD_SW must be on to test the chains of the upper engines. Each
-``scan_out`` bit leaves through an AND with ``scan_en``, so it is 0 in
-functional operation.
+clock gates enabled. Chain 15 holds the ``ring_clk`` flops and the others the
+``clk`` flops. Each chain lies in one power domain, so VDD_SW must be on to
+test engine 1's chains. Each ``scan_out`` bit leaves through an AND with
+``scan_en``, so it is 0 in functional operation. All 16 chains of the final
+netlist shift from a random start in simulation (``make scan_shift``).
 
 Routing tracks for the chip
 ---------------------------
 
 A third of the M7 tracks over the block is left to the chip's buses to the
-other decoder. The block carries an M7 blockage of 28 tracks in every 84, one
-every 5.376 um, over the whole block, each centred between two of the block's
-M5 strap pairs. The chip may route on those tracks freely. The block uses M2
-to M7 for its signals and M8 and M9 for its power mesh.
+other decoder. The block keeps 28 M7 tracks in every 84 free, one band
+1.792 um wide in every 5.376 um, over the full height of the block and each
+centred between two of the block's M5 strap pairs. The chip may route on
+those bands freely. The block uses M2 to M7 for its signals and M8 and M9 for
+its power grid, which leaves the chip no track on those layers over the
+block. The abstract leaves the reserved bands open, and the DEF carries them
+as M7 blockages.
 
 Bumps and power grid
 --------------------
 
-Bumps stand on a 50 um array over the whole block. Sites over the VDD_SW fence
-(the north engine row) carry VDD_SW and VSS, and the others VDD and VSS. VSS is
-one net across both domains. The chip must supply VDD_SW through its own
-switch or regulator, since the block has no power switch.
+Bumps stand on a 50 um array over the block, five columns by four rows on the
+final layout. Sites over the fence carry VDD_SW and VSS, and the others VDD
+and VSS. The positions, the feed points on the M9 straps and the strap
+pattern are given in the Paisley-MVR power grid and bumps note, and the feed
+points are handed over as the bump plan. If the chip's bump array does not
+fall on these positions, the block's drop must be analysed again.
 
-The block holds its static IR drop to 3% at 1.25 times the power of the peak
-workload, measured from its bumps to its cells. Drop in the package and on the
-chip above the bumps adds to this and must be budgeted at the chip level.
+The specification allows 3% static drop at 1.25 times the power of the peak
+workload. The block holds each net to 2.4% at the workload's own power, from
+its bumps to its cells. The drop of the package and of the chip above the
+bumps adds to this and must be budgeted at the chip level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - static drop, VDD
+     - 2.4%
+     - 1.44% (estimate, SRAM power from typical-only views)
+   * - static drop, VDD_SW
+     - 2.4%
+     - 1.51% (estimate)
+   * - static drop, VSS
+     - 2.4%
+     - 1.52% (estimate)
+   * - power at the workload
+     -
+     - 49.56 mW (estimate), of which 28.47 mW in the SRAMs (estimate)
+   * - leakage
+     -
+     - 1.71 mW
 
 Hand-off views
 --------------
+
+``make handoff`` writes the views of the final layout into ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
-     - routed layout with the SRAM macros merged
+     - ``paisley_mvr.gds``
+     - routed layout with the standard cells merged. The SRAMs are empty
+       cells named after their macros (``fakeram_256x128``,
+       ``fakeram_256x64``, ``fakeram7_64x256``), because the kit gives them
+       an abstract only.
    * - LEF
-     - abstract with pins, blockages and the reserved M7 tracks
+     - ``paisley_mvr.lef``
+     - abstract with pins, supply pins VDD, VDD_SW and VSS, and blockages,
+       with the reserved M7 bands open
    * - Liberty
-     - timing and power model of the block at the sign-off corners
+     - ``paisley_mvr_slow.lib``, ``paisley_mvr_fast.lib``
+     - timing model at the slow corner (0.63 V, 100 C) and the fast corner
+       (0.77 V, 0 C) from the routed layout and its parasitics, in the
+       ``func`` mode. It holds timing only, without power groups.
    * - netlist
-     - final Verilog netlist with scan and clamps
+     - ``paisley_mvr.v``
+     - final Verilog netlist with scan chains and clamps
    * - SPEF
+     - ``paisley_mvr.spef``
      - extracted parasitics of the routed block
    * - SDC
-     - one file per mode: ``func``, ``func_sw_off``, ``scan_shift``
+     - ``paisley_mvr_func.sdc``, ``paisley_mvr_func_sw_off.sdc``,
+       ``paisley_mvr_scan_shift.sdc``
+     - one file per mode, with the port delays taken from the built clock
+       tree
+   * - DEF
+     - ``paisley_mvr.def``
+     - placed and routed design with the regions and the M7 blockages
    * - UPF
-     - supplies VDD, VDD_SW and VSS, both domains and the isolation strategy
-
-The SRAM views have a typical corner only. Timing through the SRAMs in the
-Liberty model and SPEF-based timing, and the SRAM share of the power figures,
-are therefore estimates and carry a 10% derate each way. The power figures
-count 2.5 mW per SRAM on top of each view's own power.
+     - ``paisley_mvr.upf``
+     - supplies, domains, power states and the isolation strategy
+   * - bump plan
+     - ``paisley_mvr.bumps.toml``
+     - feed points of VDD, VDD_SW and VSS on the M9 straps under the bumps
 
 What the views rest on
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
-The hand-off views come from ``make handoff`` on the final layout whose
-whole sign-off run is recorded in the project's run records; the README names
-the run and the commit. The SRAM timing and power in them are estimates from
-typical-only views, as stated above. The block has not been simulated with
-the chip's own bus models, and no bump or package analysis beyond the
-block's static drop from its bump sites has been made.
+- The SRAM views have a typical corner only (clock to output 218 ps, setup
+  and hold 50 ps, 1.345 pJ a clock edge). The constraints derate their arcs
+  by 10% each way. Timing through the SRAMs, in the Liberty model and in the
+  sign-off figures, and every SRAM power figure are therefore estimates. The
+  Liberty files say so in their library comment.
+- The power figures count 2.5 mW for each SRAM on top of its view's power.
+- One set of RC rules serves both corners, so the SPEF is one extraction.
+- The Liberty model leaves out path exceptions given with ``-through`` or
+  ``-to``, so it may be tighter than the block.
+- ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells'
+  pins instead. Its DRC deck ran on 99 of the die's 494 windows, and 63,637
+  markers in 13 rules that stock blocks also break were not judged.
+- The block has not been simulated with the chip's own bus models, and no
+  package or chip-level drop analysis has been made.
+
+Known weaknesses
+----------------
+
+- A CTU word out of raster order within the rows that an engine owns is not
+  detected. It can stall the engine until its next reset. Pictures with more
+  than one tile column are therefore not supported.
+- In pictures one or two CTUs wide, the above-row load of a CTU waits for the
+  write-back of the row above, and each CTU start costs a few cycles. The
+  plan estimates about 2.5% of such a picture's throughput. It has not been
+  measured.
+- A row-mode picture dropped early (an unsupported PIC or SLICE word, or a
+  PIC word inside a picture) can leave above-row entries full. In stream mode
+  the next PIC word clears them, but in row mode only a reset of the engines
+  recovers.
+- SRAM timing and power rest on typical-only views and are estimates.
+- The outline is about 1.45:1 (core 255.9 x 176.6 um, die 259.9 x 180.9 um)
+  instead of the target of about 1.6:1. Two rows of upright 84 um SRAMs with
+  the clamp band and the domain gap need a core at least 175 um tall, and the
+  62% starting utilization then sets the width.
+- The throughput goal of 533 M PU/s is open. Two engines give 266.8 M PU/s,
+  which covers the chip's worst case with a margin of 6.7%.

@@ -350,22 +350,14 @@ the rail, as long as the rail does not change while ``rst_n`` is low.
 Floorplan
 ---------
 
-The outline is a rectangle of about 1.6:1, sized for 62% utilization at the
-floorplan as the layout flow counts ``CORE_UTILIZATION`` (standard-cell area
-of the synthesized netlist plus macro area, over the core). The core comes to
-about 320 x 200 um (see Sizes and budgets), and the flow sets it from the
-synthesized netlist.
-
-With two engines each half of the core holds one engine, so each half must
-hold an upright 84 um SRAM, and the north half also the 2 um clamp band and
-the 1.5 um gap below the fence. The core is therefore at least
-2 x (84 + 2 + 1.5) = 175 um tall. At 62% the current netlist of 27,260 um2
-(cells and macros) needs 43,960 um2 of core. At 1.6:1 that is 265 x 166 um,
-and three of engine 1's SRAMs would reach below the fence. The flow instead
-takes the aspect ratio from the synthesized area for a core 176 um tall,
-which leaves 1 um for row snapping. This is the widest outline at which both
-halves hold their macros, and it comes to 250 x 176 um (1.42:1) today. The
-ratio moves between about 1.4 and 1.5:1 as the netlist changes.
+The outline is a rectangle sized for 62% utilization at the floorplan, as
+the layout flow counts ``CORE_UTILIZATION`` (standard-cell area of the
+synthesized netlist plus macro area, over the core). The target ratio is
+about 1.6:1. With two engines the two rows of upright 84 um SRAMs set the
+height instead, so the flow takes the aspect ratio from the synthesized area
+for a core 176 um tall. This is the widest outline at which both halves hold
+their macros. The final layout's core is 255.9 x 176.6 um, about 1.45:1, and
+Sizes and budgets derives it.
 
 .. list-table::
    :header-rows: 1
@@ -454,9 +446,10 @@ joined to the M5 straps that cross them, and an upper engine's macros connect
 to the VDD_SW grid.
 
 Bumps stand on a 50 um array over the whole block. Sites over the fence carry
-VDD_SW and VSS, and the others VDD and VSS. With a 320 x 200 um core the array
-has about seven columns and four rows, of which about twelve sites lie over
-the fence (plan estimate).
+VDD_SW and VSS, and the others VDD and VSS. On the core of the final layout
+the array has five columns and four rows, and eight of its twenty sites lie
+over the fence, four of them VDD_SW. The positions are listed in the
+Paisley-MVR power grid and bumps note, section Bump plan.
 
 The limit is 3% static drop at 1.25 times the peak workload's power. Drop is
 linear in current, so we hold each net to 3% / 1.25 = 2.4% at the workload's
@@ -466,101 +459,111 @@ view gives for its activity, which is stricter than the count alone.
 Sizes and budgets
 -----------------
 
-All figures in this section are plan estimates. The first synthesis of the
-full RTL replaces the cell counts, and ``NUM_ENGINES`` is then set to the
-count nearest 78,000 cells.
+The plan sized the block for four engines. The first synthesis of the full
+RTL replaced those estimates, and ``NUM_ENGINES`` was set to 2, the count
+nearest the planned 78,000 cells (run record "First synthesis and the engine
+count"). Four engines synthesized to 204,540 cells, far beyond the roughly
+110,000 synthesized cells that the sign-off command can run on this machine.
 
-Flip-flops
-~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Engine state
-     - Bits
-     - Flip-flops
-   * - left column
-     - 16 x 74
-     - 1,184
-   * - top row, two banks
-     - 34 x 74
-     - 2,516
-   * - above-left
-     - 33 x 74
-     - 2,442
-   * - CU snapshot and corner
-     - 6 x 74
-     - 444
-   * - scale table
-     - 2 x 16 x 29 (``tb`` 8, ``tx`` 16, long-term 1, ``pic_id`` 4)
-     - 928
-   * - above-row full bits
-     - 256
-     - 256
-   * - pipeline, syntax state and registers
-     -
-     - about 1,000
-   * - engine total
-     -
-     - about 8,770
-
-The shared section is estimated at 3,900 flip-flops, most of them in the port
-registers, skid buffers, fetch tracking and the ring.
+Unless a row names another run, the measured figures below come from the
+final whole sign-off run on the layout of commit 626e3e3 (run record "Final
+whole sign-off run: SIGNOFF OPEN").
 
 Cells and area
 ~~~~~~~~~~~~~~
 
-Areas use the kit's cells: DFFHQNx1 at 0.292 um2, its scan twin SDFHx1 at
-0.365 um2, and about 0.11 um2 for an average logic cell. An engine has about
-10,800 logic cells (multipliers, compares, muxes of the stores) and the shared
-section about 7,100.
-
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - Cells
-     - Flip-flops
-     - Area at synthesis (um2)
-     - After scan (um2)
-   * - engine, each
+   * - Figure
+     - Planned, four engines
+     - Measured, two engines
+   * - synthesized cells, one engine
      - 19,600
-     - 8,770
-     - 3,750
-     - 4,390
-   * - shared section
-     - 11,000
-     - 3,900
-     - 1,920
-     - 2,200
-   * - total, four engines
+     - about 47,000 (first synthesis)
+   * - synthesized cells, block
      - 89,300
+     - 104,753 (first synthesis)
+   * - registers, block
      - 39,000
-     - 16,900
-     - 19,800
+     - 23,842 (first synthesis)
+   * - cell and macro area at synthesis (um2)
+     - 16,900 + 22,775
+     - 28,720 (first synthesis)
+   * - synthesized cells of the netlist laid out
+     -
+     - 96,602
+   * - scan flip-flops in the final netlist
+     -
+     - 23,780
+   * - placed cells
+     - about 100,000
+     - 120,905
+   * - cell area after layout (um2)
+     - 19,800 after scan, before the clock tree
+     - 19,016
+   * - SRAM macros, area (um2)
+     - 18, 22,775
+     - 10, 12,944
+   * - core (um)
+     - 320 x 200, 1.6:1
+     - 255.9 x 176.6, 1.45:1 (45,178 um2)
+   * - die (um)
+     -
+     - 259.9 x 180.9 (47,015 um2)
+   * - utilization at the floorplan, final
+     - 62%, about 75%
+     - 62%, 71.17%
 
-For an engine, 8,770 x 0.292 + 10,800 x 0.11 = 3,750 um2 at synthesis and
-8,770 x 0.365 + 10,800 x 0.11 = 4,390 um2 after scan.
+An engine came out at about 47,000 cells and 10,300 registers against the
+planned 19,600 and 8,770. The neighbor stores alone take 24,700 cells (6,956
+registers with their read and write multiplexers), the resolver 17,900 and the
+syntax decode with the scale table 4,000. Every register in the kit has only
+an inverted output, which adds an inverter to most of them.
 
-Macro area is 12 x (16.72 x 84.0) + 4 x (16.72 x 42.0) + 2 x (33.25 x 46.8)
-= 16,854 + 2,809 + 3,112 = 22,775 um2.
+The macro area is that of the ten SRAMs that two engines need:
+2 x (3 x 16.72 x 84.0 + 16.72 x 42.0) + 2 x (33.25 x 46.8)
+= 9,831 + 3,112 = 12,944 um2.
 
-At 62%, the core is (16,900 + 22,775) / 0.62 = 64,000 um2, which is
-320 x 200 um at 1.6:1. Before the 33-entry above-left store, ``pic_id`` and
-the full bits were added, the same count gave 87,000 cells and a core of
-318 x 199 um. Scan brings utilization to about 66% and the clock trees and
-repair to about 75%.
+The netlist that was laid out comes from the frozen RTL. Its synthesized
+cell count leaves about 12% of the sign-off command's capacity unused.
 
-A lower quadrant of 138 x 100 um holds 4,916 um2 of macros and 4,390 um2 of
-cells after scan, which is 49% of the 8,900 um2 left free. An upper quadrant
-loses the gap and the clamp band, leaves about 8,200 um2 free and reaches 54%.
-At 75% overall these become about 63% and 69%. The upper row is the densest
-part of the block and borders the clamps, so we expect it to set the
-congestion limit.
+Outline
+~~~~~~~
 
-About 89,000 synthesized cells and about 100,000 after layout are close to the
-sign-off command's capacity of about 110,000 on this machine. Cells that serve
-no function are found and removed early.
+Each half of the core holds one engine, whose SRAMs stand upright, 84 um tall,
+on the core's south edge (engine 0) or hang from its north edge (engine 1).
+The north half also holds the 2 um clamp band and the 1.5 um gap below the
+fence. The core must therefore be at least 2 x (84 + 2 + 1.5) = 175 um tall.
+The flow asks for 176 um, which leaves 1 um for row snapping, and takes the
+width from the 62% starting utilization.
+
+The synthesized netlist that was laid out has 27,789 um2 of cells and SRAMs
+(run record "Router markers at the SRAM walls"). At 62% it needs
+27,789 / 0.62 = 44,820 um2 of core, which is 254.7 um wide at 176 um. The
+floorplan counts a little more area than the synthesis report and snaps the
+core to whole rows and sites, so the core of the final layout is
+255.9 x 176.6 um (45,178 um2), about 1.45:1. With a margin of about 2 um the
+die is 259.9 x 180.9 um (47,015 um2). This is within the specification's
+die-area limit of 47,100 um2, which was added after the final whole sign-off
+run and has not yet been judged by a run.
+
+The outline misses the target of about 1.6:1, because the height is set by
+two rows of upright 84 um SRAMs and not by the area. At 1.6:1 a core of
+45,178 um2 would be 268.9 x 168.0 um, 7 um short of 175 um, and engine 1's
+SRAMs would reach below the fence. The first two-engine floorplan did exactly
+that at 273.5 x 170.6 um and failed the floorplan check (run record
+"Two-engine floorplan and power grid"). Holding 1.6:1 at a height of 175 um
+would take a core of 280 x 175 = 49,000 um2, which starts at about 57%
+instead of 62%. Since the height is fixed, the ratio moves with the
+netlist's area.
+
+The densest part of the layout is not the fence, as the plan expected, but
+the band between the top of engine 0's SRAM walls and the fence, where the
+engines' horizontal traffic to the shared column crosses. The final global
+route overflowed 2,535 tracks over the adjusted capacity there and along the
+west strip, none short of physical tracks, and detailed routing closed with
+no violation.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -569,13 +572,30 @@ At the slow corner a stage has 833 ps less 25 ps of uncertainty. About 95 ps
 go to scan flip-flop clock to output and setup, and the late derate of 5%
 applies to both. With logic L, 1.05 x (L + 95) <= 808 gives L <= 675 ps, and
 we plan about 670 ps. The SRAM read takes 218 x 1.10 = 240 ps of that, which
-leaves about 430 ps after a collocated window read.
+leaves about 430 ps after a collocated window read. The SRAM figures here
+are estimates from the typical-only view.
 
 The placed netlist, timed in func and in func_sw_off at the slow corner with ideal
 clocks, the scan flip-flops, clock gates, derates and uncertainty, and wires estimated
 from the placement, may miss by at most 5% of the period: its worst setup slack is at
 least -42 ps. The placement step repairs setup before it is judged, and ``make place``
 stops when either mode misses this bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Measured
+   * - placed setup slack, func, SS, ideal clocks
+     - at least -42 ps
+     - +21.2 ps
+   * - setup slack, every mode and corner
+     - at least 0
+     - +15.6 ps
+   * - hold slack, every mode and corner
+     - at least 0
+     - +10.4 ps
 
 Port budgets
 ~~~~~~~~~~~~
@@ -609,16 +629,39 @@ Port budgets
      - 6,000
 
 Each port is registered at the edge. The internal share covers the route
-from the pin to its register, less the 25 ps of uncertainty.
+from the pin to its register, less the 25 ps of uncertainty. The port
+registers of the final layout lie within 19.7 ps of the mean clock arrival,
+against a limit of 41.65 ps (5% of the period).
 
 Power and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the typical corner we estimate 30 to 45 mW of logic and 50 to 60 mW of
-SRAMs as sign-off counts them with clock-gated macros. An ungated macro would
-draw 3.4 mW from its view at 1.2 GHz, which with the 2.5 mW count gave about
-105 mW for 18 macros. LVT is the main flavour, SLVT is held to 25% of the
-cells, and RVT serves leakage recovery.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned, four engines, 18 SRAMs
+     - Measured, two engines, 10 SRAMs
+   * - power of the logic at the workload
+     - 30 to 45 mW
+     - about 21.1 mW
+   * - power of the SRAMs at the workload (estimate)
+     - 50 to 60 mW
+     - 28.47 mW
+   * - leakage
+     -
+     - 1.71 mW
+   * - SLVT share of the cells
+     - at most 25%
+     - 22.92%
+
+The block draws 49.56 mW at the workload, of which the SRAMs take 28.47 mW
+and the logic the remaining 21.1 mW. Sign-off adds the 2.5 mW counted for each
+macro to its view's power, so 25 mW of the SRAM figure is the count. The SRAM
+views are typical only, and the SRAM figure and the total that contains it are
+estimates. LVT is the main flavour, SLVT is held to 25% of the cells (the
+final netlist's share is measured by ``make check_vt_share_final``), and RVT
+serves leakage recovery.
 
 Throughput
 ----------

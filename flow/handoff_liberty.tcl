@@ -22,4 +22,19 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
-write_timing_model -scene $corner $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set liberty $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -scene $corner $liberty
+
+# ESTIMATE NOTE
+# The SRAM views have a typical corner only. The library comment, which the writer leaves
+# empty, says so to the chip's timing and power runs.
+set channel [open $liberty]
+set model [read $channel]
+close $channel
+set note "SRAM timing and power in this model are estimates from typical-only SRAM views"
+if {![regsub {comment : "[^"]*";} $model "comment : \"$note\";" model]} {
+    utl::error FLW 997 "no library comment in $liberty"
+}
+set channel [open $liberty w]
+puts -nonewline $channel $model
+close $channel
