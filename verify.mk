@@ -2,6 +2,7 @@
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/paisley_mvr.toml
+SIGNOFF_CORES ?= 8
 CHECK_NETLIST ?= $(NETLIST)
 CLAMP_DEF ?=
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
@@ -29,7 +30,7 @@ early_signoff: $(STAMPS)/place.done
 
 signoff: $(STAMPS)/final.done check_flow equiv_final check_clamps check_clamps_final check_vt_share_final \
 	check_scan_chains scan_shift power_down_final reset_x_final
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff_full
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff_full
 
 # CLAMPS
 check_clamps: $(CHECK_NETLIST)
