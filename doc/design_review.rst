@@ -5,13 +5,17 @@ The plan was reviewed against the requirements by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets, the
 clock and power plans, and the design's own hazards. Findings 1 to 11 come
 from the review of the first plan. Findings 12 to 17 come from a second review
-of the plan with the interface specification. Each finding was worked again
+of the plan with the interface specification, and findings 18 to 20 from a
+review of the first signed-off layout against the plan. Each finding was worked again
 against the plan and the kit files before its fix went in.
 
-Tests named below are runs of the top-level testbench (``tb/paisley_mvr_tb.sv``)
-built from the generated cases of the same names in ``tests/cases/``. The
-bench check of the sign-off command ran all eleven runs on the RTL of commit
-940e7d8, and every one passed. Rows still marked planned wait for the layout.
+Tests named below are runs of the top-level testbench (``tb/paisley_mvr_tb.sv``,
+``+test=NAME``). Most read the generated case of the same name in
+``tests/cases/``; ``power`` reads ``power_before`` and ``power_after``, and
+``ring`` and ``stalls`` drive the ring and the port stalls around other cases.
+The bench check of the sign-off command ran all twelve runs on the RTL of
+commit 940e7d8, and every one passed; the RTL has not changed in behaviour
+since.
 
 .. list-table::
    :header-rows: 1
@@ -76,9 +80,9 @@ bench check of the sign-off command ran all eleven runs on the RTL of commit
      - high
      - Clamp enable is isolation AND NOT ``scan_en``. The switchable clock
        gate takes ``scan_en`` as its test enable.
-     - scan shift simulation through each chain from a random start.
-       Planned: it has passed on a small hand-stitched netlist only and
-       waits for the stitched final netlist.
+     - scan shift simulation through each chain from a random start
+       (``make scan_shift``): 16 of 16 chains of the final netlist passed
+       (runs/route_channels.rst).
    * - 7
      - An upper engine stopped mid-picture with a word held on its port meets
        reset slice state after wake and decodes the word wrongly.
@@ -104,7 +108,7 @@ bench check of the sign-off command ran all eleven runs on the RTL of commit
      - medium
      - First fixed by ANDing valid and ready outputs with the raw reset.
        That gate was removed by finding 17. ``axi_arvalid`` now falls by the
-       third ``clk`` edge after ``rst_n`` falls, and the AXI slave, reset by
+       fourth ``clk`` edge after ``rst_n`` falls, and the AXI slave, reset by
        the same ``rst_n``, ignores it.
      - ``resets`` and ``axi``, reset asserted with ``axi_arvalid``,
        ``syn_ready`` and ``rec_valid`` high. Passed in the bench check (commit 940e7d8).
@@ -117,7 +121,7 @@ bench check of the sign-off command ran all eleven runs on the RTL of commit
        318 x 199 um, now 89,300 cells and 320 x 200 um with the later
        stores). Shared column trimmed to 40 um and west strip to 4 um.
      - first synthesis cell and area count (104,753 cells with two engines,
-       runs/first_synthesis.rst), and ``scripts/check_floorplan`` for
+       runs/first_synthesis.rst), and ``scripts/check_floorplan.tcl`` for
        utilization. The engine came out far above its estimate, so the block
        is built with two engines.
    * - 11
@@ -189,8 +193,42 @@ bench check of the sign-off command ran all eleven runs on the RTL of commit
        minimum length, with an access in the first cycle after it ends.
        Passed in the bench check (commit 940e7d8).
 
-The reviews also checked and found to hold: the macro area of 22,775 um2 and
-the 1.6:1 outline, the store and scale-table widths, the multiplier count per
-list, the 64-bit PU word, the loop's write in cycle 8 against the next read in
-cycle 10, the pin counts on each edge, the IR scaling 3% / 1.25 = 2.4%, and
-the 533 M PU/s figure.
+   * - 18
+     - The plan's sizes (19,600 cells an engine, 89,300 in all, a 320 x 200 um
+       core) were still given after the first synthesis measured about
+       47,000 cells an engine and 104,753 with two engines.
+     - low
+     - Sizes and budgets in the plan give the measured figures beside the
+       planned ones and derive the outline from the measured netlist.
+     - first synthesis (runs/first_synthesis.rst) and ``make
+       check_floorplan`` (utilization and least core height).
+   * - 19
+     - Global routing of the final layout ended 2,535 tracks over capacity,
+       mostly on M6 between the lower SRAMs' tops and the fence (y 86 to
+       92 um) and at x 196 um beside the shared column. Clamps above the SRAM
+       walls drove sideways into the lanes, and M6, the only horizontal
+       layer over a wall, kept the platform's quarter in reserve.
+     - medium
+     - Rows cut and no clamp slots over the lower SRAMs up to the band, and a
+       tenth reserve on M5 to M7. 91 tracks remain, one a gcell edge, at the
+       walls of the west pair and the collocated window and at the record
+       bank's pin edge, all with free tracks.
+     - runs/route_channels.rst (2,535 to 152 tracks, 91 after the repairs,
+       no router marker).
+   * - 20
+     - The outline is about 1.45:1 against about 1.6:1.
+     - low
+     - None with two engines: each half must hold an upright 84 um SRAM, and
+       the north half also the clamp band and the gap, so the core is at
+       least 2 x (84 + 2 + 1.5) = 175 um tall, and 62% of the measured area
+       then gives about 256 um of width. A four-engine core would have the
+       height for 1.6:1, but four engines do not fit the sign-off capacity.
+     - ``make check_floorplan`` (least core height) and the plan's Sizes and
+       budgets.
+
+The first two reviews also checked and found to hold, for the planned four
+engines: the macro area of 22,775 um2 and the 1.6:1 outline, the store and
+scale-table widths, the multiplier count per list, the 64-bit PU word, the
+loop's write in cycle 8 against the next read in cycle 10, the pin counts on
+each edge, the IR scaling 3% / 1.25 = 2.4%, and the 533 M PU/s figure. The
+built design has two engines and ten macros (findings 18 and 20).

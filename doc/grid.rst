@@ -48,10 +48,14 @@ Outline and regions
      - 7.560, 93.260
      - 214.380, 178.740
      - 206.8 x 85.5
-   * - clamp band, south arm (VDD)
+   * - clamp band, south arm (VDD), in three parts
      - 6.052, 90.450
      - 217.890, 92.340
-     - 211.8 x 1.9
+     - 211.8 x 1.9, less the channels' spans
+   * - channels over the lower SRAMs (no rows)
+     - 27.810, 86.160 and 179.476, 86.160
+     - 61.250, 90.450 and 196.196, 90.450
+     - 33.4 x 4.3 and 16.7 x 4.3
    * - clamp band, east arm (VDD)
      - 215.892, 90.450
      - 217.890, 178.740
@@ -73,7 +77,9 @@ The fence follows from the core and the floorplan's fixed widths:
 - North edge: the core's north edge.
 
 The gap of about 1.5 um on the fence's west, south and east sides holds no
-rows and no rails. The core's north edge closes the fence on the fourth side.
+rows and no rails. Nor do the channels above the lower SRAMs that reach the
+band (the west pair and the collocated window), and the band has no clamp
+slots over them (run record "Channels at the fence and the SRAM walls"). The core's north edge closes the fence on the fourth side.
 
 Bump plan
 ---------
