@@ -873,13 +873,26 @@ def edge_pictures(rng):
     ]
 
 
+# In the middle row of a full-width picture, every above-row entry is written while the entry
+# 64 or 128 places to its right still holds the line of the row above.
+def wide_picture(rng):
+    return PictureSpec(ctu_size=64, width=4096, height=192, slices=[(0, make_slice(rng, SLICE_B))],
+                       split={64: 0.3, 32: 0.2, 16: 0.2}, intra=0.05, merge=0.6)
+
+
 def case_hevc_edges(engines):
     memory = {}
     allocator = ColAllocator()
     streams = []
+    generators = []
     for engine in range(engines):
         rng = random.Random(9600 + engine)
         streams.append(engine_words(rng, edge_pictures(rng), memory, allocator, engine))
+        generators.append(rng)
+
+    # Wide pictures go last, so the earlier pictures and their buffers stay as they were.
+    for engine, rng in enumerate(generators):
+        streams[engine].extend(engine_words(rng, [wide_picture(rng)], memory, allocator, engine))
     return streams, memory
 
 
