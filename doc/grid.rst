@@ -14,9 +14,8 @@ carries no power. The block's signals use two thirds of its tracks, and the
 rest is reserved for the chip.
 
 Positions are in um from the lower-left corner of the die. Unless a figure
-names another run, it comes from the layout of commit 626e3e3, whose views the
-final whole sign-off run judged (run record "Final whole sign-off run:
-SIGNOFF OPEN").
+names another run, it comes from the release 1.0 run, one ``make signoff`` from a
+clean checkout of commit 04456b2 (run record "Release 1.0").
 
 Outline and regions
 -------------------
@@ -77,9 +76,10 @@ The fence follows from the core and the floorplan's fixed widths:
 - North edge: the core's north edge.
 
 The gap of about 1.5 um on the fence's west, south and east sides holds no
-rows and no rails. Nor do the channels above the lower SRAMs that reach the
-band (the west pair and the collocated window), and the band has no clamp
-slots over them (run record "Channels at the fence and the SRAM walls"). The core's north edge closes the fence on the fourth side.
+rows and no rails, and the core's north edge closes the fence on the fourth
+side. The channels above the lower SRAMs that reach the band (the west pair
+and the collocated window) hold no rows either, and the band has no clamp
+slots over them (run record "Channels at the fence and the SRAM walls").
 
 Bump plan
 ---------
@@ -305,17 +305,17 @@ are typical only, so the SRAM power and the drop figures are estimates.
      - Limit
      - Run
    * - VDD
-     - 1.44%
+     - 1.31%
      - 2.4%
-     - final whole sign-off run, layout of commit 626e3e3
+     - release 1.0 run, commit 04456b2
    * - VDD_SW
-     - 1.51%
+     - 1.40%
      - 2.4%
-     - final whole sign-off run, layout of commit 626e3e3
+     - release 1.0 run, commit 04456b2
    * - VSS
-     - 1.52%
+     - 1.43%
      - 2.4%
-     - final whole sign-off run, layout of commit 626e3e3
+     - release 1.0 run, commit 04456b2
 
 The layout flow has a drop step of its own (``make ir_drop``) that takes the
 same feed points but lets every net switch 0.15 times a cycle instead of
@@ -334,14 +334,14 @@ Power
      - Value
      - Run
    * - power at the workload, whole block
-     - 49.56 mW (estimate, contains the SRAM estimate)
-     - final whole sign-off run, layout of commit 626e3e3
+     - 49.62 mW (estimate, contains the SRAM estimate)
+     - release 1.0 run, commit 04456b2
    * - of it in the ten SRAMs
-     - 28.47 mW (estimate, typical-only views)
-     - final whole sign-off run, layout of commit 626e3e3
+     - 28.49 mW (estimate, typical-only views)
+     - release 1.0 run, commit 04456b2
    * - leakage
-     - 1.71 mW
-     - final whole sign-off run, layout of commit 626e3e3
+     - 1.64 mW
+     - release 1.0 run, commit 04456b2
 
 Of the SRAM figure, 10 x 2.5 = 25 mW is the count per macro and the rest,
 about 3.5 mW, comes from the views at the workload's activity.

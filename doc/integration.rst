@@ -12,9 +12,9 @@ sequences behind the ports are stated in the Paisley-MVR interface
 specification. These notes cover what the chip must provide and what it
 receives.
 
-The block is not signed off. The final whole sign-off run on the layout of
-commit 626e3e3 ended ``SIGNOFF OPEN`` with every check passed but the
-throughput goal (run record "Final whole sign-off run: SIGNOFF OPEN"). Figures
+The block is not signed off. The release 1.0 run, one ``make signoff`` from a
+clean checkout of commit 04456b2, ended ``SIGNOFF OPEN`` with every check
+passed but the throughput goal (run record "Release 1.0"). Figures
 below come from that run unless another run is named. Every figure that rests
 on the SRAM views is an estimate, because the kit gives those views at a
 typical corner only.
@@ -44,8 +44,10 @@ chip's worst case is sixteen 4K60 streams in 8x4 partitions, which is
 
 The target of 533 M PU/s needs four engines. One engine synthesized to about
 47,000 cells (run record "First synthesis and the engine count"), so four
-would exceed what the sign-off command can run on this machine, and the block
-is built with two. Two engines cover the worst case of 250 M PU/s with a
+would exceed what the sign-off command can run on this machine. Three
+attempts at a smaller engine left the best four-engine design at 168,804
+cells against about 110,000 (run record "Engine count after the area
+attempts"), so the block is built with two. Two engines cover the worst case of 250 M PU/s with a
 margin of 6.7%. Fetch stalls may therefore take at most about 6% of an
 engine's cycles before the worst case is missed. With VDD_SW off, engine 0
 alone covers the eight streams or fewer (124 M PU/s) that the chip runs then,
@@ -143,9 +145,10 @@ mean arrival of the port's clock at the block's port registers.
 
 Each input is assumed to be driven by a BUFx4_ASAP7_75t_L, and each output to
 see a load of 10 fF. A longer route on the chip side must come out of the
-chip's share. The syntax inputs are the tightest. The worst setup path of the
-final run starts at ``syn_valid[1]`` and keeps +15.6 ps, and the port
-registers lie within 19.7 ps of the mean clock arrival (limit 41.65 ps).
+chip's share. The syntax inputs are the tightest. In the release 1.0 run the worst hold
+paths start there, +6.8 ps at FF from ``syn_data[75]`` and +18.7 ps at SS
+from ``syn_valid[1]``, and the port registers lie within 19.2 ps of the mean
+clock arrival (limit 41.65 ps).
 
 Clocks
 ------
@@ -170,8 +173,8 @@ crossing by one ``clk`` period. The engine 1 clock is ``clk`` through a clock
 gate that power control stops while VDD_SW is off. In scan shift both clocks
 run at 10 ns.
 
-The clock tree of the final layout has a latency of 420.2 ps, a skew of
-69.4 ps and a slew of 35.6 ps. The hand-off constraints of each mode carry the
+The clock tree of the released layout has a latency of 437.4 ps at SS, a
+skew of 78.3 ps and a slew of 45.0 ps at TT. The hand-off constraints of each mode carry the
 port delays with the built tree's latency.
 
 Register ring
@@ -258,7 +261,9 @@ region. The UPF's isolation strategy names them. Each clamp forces its output
 to 0 while ``clamp_pass`` is low, which is while isolation is on and
 ``scan_en`` is low. The clamps of engine 1's ``syn_ready`` stand in the west
 strip beside the syntax skid buffers, and the others in a 2 um band along the
-fence's south and east edges.
+fence's south and east edges. The band's south arm leaves out the spans over
+engine 0's west SRAM pair and collocated window, where the rows are cut to
+keep the routing channels above those macros free.
 
 .. list-table::
    :header-rows: 1
@@ -294,12 +299,17 @@ fence's south and east edges.
      -
      - outputs of engine 1's scan chains, clamped in the layout
 
+The table counts RTL bits (539). The check counts nets: in the synthesized
+netlist 538 clamp cells take their data from 513 nets (one net reaches 26
+clamps), and 511 of those nets are driven from inside VDD_SW. The layout adds
+clamps at the seven ends of engine 1's scan chains.
+
 In the final netlist and DEF, 518 of 518 nets leaving VDD_SW pass a clamp in
 the always-on region (``make check_clamps_final``). A four-state simulation
 that forces engine 1's outputs unknown mid-workload passes on the RTL, the
 synthesized netlist and the final netlist: engine 0 keeps correct records,
 no unknown reaches a block output, and engine 1 decodes correctly after the
-wake-up (``make power_down power_down_netlist``).
+wake-up (``make power_down power_down_netlist power_down_final``).
 
 Power-off and power-on sequences
 --------------------------------
@@ -391,19 +401,19 @@ bumps adds to this and must be budgeted at the chip level.
      - Measured
    * - static drop, VDD
      - 2.4%
-     - 1.44% (estimate, SRAM power from typical-only views)
+     - 1.31% (estimate, SRAM power from typical-only views)
    * - static drop, VDD_SW
      - 2.4%
-     - 1.51% (estimate)
+     - 1.40% (estimate)
    * - static drop, VSS
      - 2.4%
-     - 1.52% (estimate)
+     - 1.43% (estimate)
    * - power at the workload
      -
-     - 49.56 mW (estimate), of which 28.47 mW in the SRAMs (estimate)
+     - 49.62 mW (estimate), of which 28.49 mW in the SRAMs (estimate)
    * - leakage
      -
-     - 1.71 mW
+     - 1.64 mW
 
 Hand-off views
 --------------
@@ -465,7 +475,7 @@ What the views rest on
 - The Liberty model leaves out path exceptions given with ``-through`` or
   ``-to``, so it may be tighter than the block.
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells'
-  pins instead. Its DRC deck ran on 99 of the die's 494 windows, and 63,637
+  pins instead. Its DRC deck ran on 99 of the die's 494 windows, and 62,995
   markers in 13 rules that stock blocks also break were not judged.
 - The block has not been simulated with the chip's own bus models, and no
   package or chip-level drop analysis has been made.

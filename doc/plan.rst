@@ -17,9 +17,10 @@ switchable rail VDD_SW. Everything else is on VDD.
 
 What is seen at the ports and in the registers is stated in the Paisley-MVR
 interface specification. This note covers how the block is built: the
-engines, memories, clocks, power, floorplan and the budgets behind them. All
-sizes below are plan estimates until the first synthesis of the full RTL
-replaces them.
+engines, memories, clocks, power, floorplan and the budgets behind them. The
+plan was sized for four engines. The built design has two (``NUM_ENGINES`` =
+2) and ten SRAMs, and Sizes and budgets gives its measured figures beside the
+planned ones.
 
 Engines
 -------
@@ -28,7 +29,9 @@ Syntax
 ~~~~~~
 
 An engine takes either a whole stream (stream mode) or every M-th CTU row of a
-picture that M engines share (row mode, M = 4, or 2 while VDD_SW is off).
+picture that M engines share (row mode, M = ``NUM_ENGINES`` or half of it).
+With the two engines built, row mode takes both engines, so it is not used
+while VDD_SW is off.
 Picture, slice and scale-table state arrives in band as PIC, SLICE and SCALE
 words, so a slice change needs no software action. CTU words carry the
 availability of the left, above, above-right and above-left CTUs. PU words
@@ -166,9 +169,9 @@ write-back without a separate check.
 
 In row mode engine k takes the rows r with r modulo M equal to k. The bottom
 line of row r is handed over on a link to engine (k + 1) modulo M and written
-into that engine's above-row SRAMs. The link order 0, 1, 2, 3, 0 runs between
-neighbouring quadrants, and with M = 2 it is 0, 1, 0 in the south row. The
-start rule (CTU (r, c) only after CTU (r - 1, c + 1) or the last CTU of
+into that engine's above-row SRAMs. With four engines the link order
+0, 1, 2, 3, 0 runs between neighbouring quadrants. With the two engines built
+it is 0, 1, 0 between the south and the north half. The start rule (CTU (r, c) only after CTU (r - 1, c + 1) or the last CTU of
 row r - 1 has been handed over) follows from the full bits.
 
 Collocated window
@@ -212,28 +215,31 @@ Memories
    * - Instance group
      - Macro
      - Size (um)
-     - Count
+     - Count, two engines
      - Domain
    * - above-row vectors, two per engine
      - fakeram_256x128
      - 16.72 x 84.0
-     - 8
+     - 4
      - engine's
    * - above-row reference indices and flags
      - fakeram_256x64
      - 16.72 x 42.0
-     - 4
+     - 2
      - engine's
    * - collocated window
      - fakeram_256x128
      - 16.72 x 84.0
-     - 4
+     - 2
      - engine's
    * - record buffer banks
      - fakeram7_64x256
      - 33.25 x 46.8
      - 2
      - VDD
+
+The plan's four engines would have had 18 macros, four per engine and the two
+record-buffer banks.
 
 Each macro sits behind a wrapper that also gates the macro's clock with its
 chip enable. The kit's Verilog model of fakeram7_64x256 is an empty stub, so
@@ -291,8 +297,10 @@ The valid and ready registers of each port are cleared from the synchronized
 reset one cycle before the logic behind the port enters reset, and released
 one cycle after it leaves reset. No port therefore handshakes with logic in
 reset. No gate takes the raw reset input, so no path runs from an input port
-to an output port. The cost is that output valids fall by the third rising
-edge after the reset input falls. The AXI slave and the record writer are
+to an output port. The cost is that output valids fall by the fourth rising
+edge after the reset input falls (the third after the first edge that samples
+it low), as the Paisley-MVR interface specification states in its section
+Resets. The AXI slave and the record writer are
 reset with ``rst_n``, so they ignore those edges.
 
 .. list-table::
@@ -369,34 +377,49 @@ Sizes and budgets derives it.
      - west edge, 4 um wide, full height, always on
      - syntax port registers and skid buffers of all engines, clamps of the
        upper engines' ready paths
-   * - engine quadrants
-     - 2 x 2 array between the strip and the shared column, about 138 x 100 um
-       each
-     - engine 0 south-west, 1 south-east, 2 north-east, 3 north-west
+   * - engine halves
+     - between the strip and the shared column, about 212 x 88 um each
+     - engine 0 in the south half, engine 1 in the north half
    * - VDD_SW fence
-     - the north row, inside a 1.5 um gap on its west, south and east sides
-     - engines 2 and 3 with their SRAMs
+     - the north half, inside a 1.5 um gap on its west, south and east sides
+     - engine 1 with its SRAMs
    * - clamp band
-     - 2 um wide, along the fence's south and east edges, outside the gap
-     - clamps of records, fetch requests, status, scan and the engine 3 to
+     - 2 um wide, along the fence's south and east edges, outside the gap,
+       with no clamp slots over the channels
+     - clamps of records, fetch requests, status, scan and the engine 1 to
        engine 0 hand-over
+   * - channels
+     - over each lower SRAM that reaches the band, from its top edge to the
+       band
+     - no rows and no cells
    * - shared column
      - east edge, about 40 um wide, full height
      - AXI and record port registers at the edge, record-buffer banks in the
        middle, ring, power control and reset synchronizers at the south end
 
-The lower engines fill the south row from west to east and the upper engines
-the north row from east to west. Engines k and k + 1 are thus neighbours, the
-fence is one rectangle, and engines 1 and 2 sit next to the shared column.
-Engines 0 and 3 reach it across their neighbours on M4 to M7. For engine 3
-that route stays inside VDD_SW up to the clamps.
+The floorplan scripts take any even engine count. The lower engines fill the
+south row from west to east and the upper engines the north row from east to
+west, so engines k and k + 1 are neighbours and the fence is one rectangle.
+In the planned four-engine floorplan engines 1 and 2 sit next to the shared
+column, and engines 0 and 3 reach it across their neighbours on M4 to M7. With
+the two engines built, each half holds one engine that reaches the shared
+column directly.
 
 An engine's four SRAMs stand flush with the core's south edge (lower engines)
 or north edge (upper engines) as two back-to-back pairs. The west macro of a
 pair faces west (R0) and the east one east (MY), so each pin edge faces a lane
 of engine logic and none faces another macro. The three lanes split the
-quadrant's width evenly. Channels between macros are kept free of cells. The
-record-buffer banks stand against the east edge at the centre line, back to
+engine's width evenly. Channels between macros are kept free of cells.
+
+A lower SRAM that reaches up to the clamp band is a wall on M1 to M4 right
+below it. The rows above such an SRAM are cut up to the band, and the band
+has no clamp slots over it, which splits the band's south arm in three parts.
+A clamp there would take its input from an upper lane and drive a lower lane
+sideways through the strip above the wall. The channels lie over engine 0's
+west pair and its collocated window (run record "Channels at the fence and
+the SRAM walls").
+
+The record-buffer banks stand against the east edge at the centre line, back to
 back, with their pins facing west.
 
 .. list-table::
@@ -407,7 +430,7 @@ back, with their pins facing west.
      - Pins
    * - west
      - syntax of each engine
-     - 264
+     - 132 (264 with four engines)
    * - east
      - records, AXI4 read
      - 333
@@ -464,10 +487,13 @@ RTL replaced those estimates, and ``NUM_ENGINES`` was set to 2, the count
 nearest the planned 78,000 cells (run record "First synthesis and the engine
 count"). Four engines synthesized to 204,540 cells, far beyond the roughly
 110,000 synthesized cells that the sign-off command can run on this machine.
+Three later attempts at a smaller engine left the best four-engine design at
+168,804 cells, so the block stays at two engines and the throughput goal
+stays open (run record "Engine count after the area attempts").
 
 Unless a row names another run, the measured figures below come from the
-final whole sign-off run on the layout of commit 626e3e3 (run record "Final
-whole sign-off run: SIGNOFF OPEN").
+release 1.0 run, one ``make signoff`` from a clean checkout of commit
+04456b2 (run record "Release 1.0").
 
 Cells and area
 ~~~~~~~~~~~~~~
@@ -495,13 +521,13 @@ Cells and area
      - 96,602
    * - scan flip-flops in the final netlist
      -
-     - 23,780
+     - 23,780 (final whole sign-off run)
    * - placed cells
      - about 100,000
-     - 120,905
+     - 120,327
    * - cell area after layout (um2)
      - 19,800 after scan, before the clock tree
-     - 19,016
+     - 18,756
    * - SRAM macros, area (um2)
      - 18, 22,775
      - 10, 12,944
@@ -513,7 +539,7 @@ Cells and area
      - 259.9 x 180.9 (47,015 um2)
    * - utilization at the floorplan, final
      - 62%, about 75%
-     - 62%, 71.17%
+     - 62%, 70.59%
 
 An engine came out at about 47,000 cells and 10,300 registers against the
 planned 19,600 and 8,770. The neighbor stores alone take 24,700 cells (6,956
@@ -545,8 +571,7 @@ floorplan counts a little more area than the synthesis report and snaps the
 core to whole rows and sites, so the core of the final layout is
 255.9 x 176.6 um (45,178 um2), about 1.45:1. With a margin of about 2 um the
 die is 259.9 x 180.9 um (47,015 um2). This is within the specification's
-die-area limit of 47,100 um2, which was added after the final whole sign-off
-run and has not yet been judged by a run.
+die-area limit of 47,100 um2, against which the release 1.0 run judged it.
 
 The outline misses the target of about 1.6:1, because the height is set by
 two rows of upright 84 um SRAMs and not by the area. At 1.6:1 a core of
@@ -560,10 +585,13 @@ netlist's area.
 
 The densest part of the layout is not the fence, as the plan expected, but
 the band between the top of engine 0's SRAM walls and the fence, where the
-engines' horizontal traffic to the shared column crosses. The final global
-route overflowed 2,535 tracks over the adjusted capacity there and along the
-west strip, none short of physical tracks, and detailed routing closed with
-no violation.
+engines' horizontal traffic to the shared column crosses. On the layout of
+the final whole sign-off run the global route overflowed 2,535 tracks over
+the adjusted capacity there and along the west strip, none short of physical
+tracks. The channels over the lower SRAMs and a smaller reserve on M5 to M7
+brought this down to 91 tracks in the release 1.0 run, one on each edge and
+all with free tracks, and detailed routing closed with no violation (run
+record "Channels at the fence and the SRAM walls").
 
 Stage budget
 ~~~~~~~~~~~~
@@ -577,7 +605,7 @@ are estimates from the typical-only view.
 
 The placed netlist, timed in func and in func_sw_off at the slow corner with ideal
 clocks, the scan flip-flops, clock gates, derates and uncertainty, and wires estimated
-from the placement, may miss by at most 5% of the period: its worst setup slack is at
+from the placement, may miss by at most 5% of the period, so its worst setup slack must be at
 least -42 ps. The placement step repairs setup before it is judged, and ``make place``
 stops when either mode misses this bound.
 
@@ -589,13 +617,13 @@ stops when either mode misses this bound.
      - Measured
    * - placed setup slack, func, SS, ideal clocks
      - at least -42 ps
-     - +21.2 ps
+     - +23.3 ps (run record "Channels at the fence and the SRAM walls")
    * - setup slack, every mode and corner
      - at least 0
-     - +15.6 ps
+     - +23.7 ps
    * - hold slack, every mode and corner
      - at least 0
-     - +10.4 ps
+     - +6.8 ps
 
 Port budgets
 ~~~~~~~~~~~~
@@ -630,7 +658,7 @@ Port budgets
 
 Each port is registered at the edge. The internal share covers the route
 from the pin to its register, less the 25 ps of uncertainty. The port
-registers of the final layout lie within 19.7 ps of the mean clock arrival,
+registers of the released layout lie within 19.2 ps of the mean clock arrival,
 against a limit of 41.65 ps (5% of the period).
 
 Power and threshold voltages
@@ -647,15 +675,15 @@ Power and threshold voltages
      - about 21.1 mW
    * - power of the SRAMs at the workload (estimate)
      - 50 to 60 mW
-     - 28.47 mW
+     - 28.49 mW
    * - leakage
      -
-     - 1.71 mW
+     - 1.64 mW
    * - SLVT share of the cells
      - at most 25%
-     - 22.92%
+     - 22.17%
 
-The block draws 49.56 mW at the workload, of which the SRAMs take 28.47 mW
+The block draws 49.62 mW at the workload, of which the SRAMs take 28.49 mW
 and the logic the remaining 21.1 mW. Sign-off adds the 2.5 mW counted for each
 macro to its view's power, so 25 mW of the SRAM figure is the count. The SRAM
 views are typical only, and the SRAM figure and the total that contains it are
@@ -671,14 +699,17 @@ engines give 4 x 1200 MHz / 9 = 533 M PU/s. CTU, PU2 and END words are taken
 while a PU is in the pipeline and cost no cycle, and a CTU boundary costs none
 because of the second top-row bank. PIC, SLICE and SCALE words wait for an
 empty pipeline and take one cycle each, which is negligible per picture. The
-figure assumes that collocated data and record space are ready. It is derived,
-and the workload run will measure it.
+figure assumes that collocated data and record space are ready. The workload
+run measures 9 cycles per PU (run record "Final whole sign-off run: SIGNOFF
+OPEN").
 
 The block's worst case is sixteen 4K60 streams in 8x4 partitions:
 16 x 60 x (3840 x 2160 / 32) = 249 M PU/s, about 250 M PU/s. Four engines leave
-a factor of 2.1 for fetch stalls. Two engines give 267 M PU/s, which just
-covers the worst case, and they serve the eight streams or fewer that run
-while VDD_SW is off (124 M PU/s).
+a factor of 2.1 for fetch stalls. Four engines do not fit the sign-off
+command's capacity (Sizes and budgets), so the block is built with two. Two
+engines give 266.8 M PU/s, which just covers the worst case with a margin of
+6.7%, and engine 0 alone (133.4 M PU/s) serves the eight streams or fewer that
+run while VDD_SW is off (124 M PU/s). The goal of 533 M PU/s stays open.
 
 Sign-off
 --------

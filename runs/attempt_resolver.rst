@@ -14,7 +14,7 @@ Measurement
 -----------
 
 Each unit was synthesized alone with the flow's synthesis script and settings (only the
-kept engine hierarchy is dropped), with a 833 ps clock and 60 ps input delays. A second
+kept engine hierarchy is dropped), with an 833 ps clock and 60 ps input delays. A second
 run kept the resolver's submodules as separate modules to split its count. Registers are
 counted from the netlist by name.
 

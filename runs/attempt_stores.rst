@@ -12,7 +12,8 @@ store, corner and CU snapshot are all in flops, and the register count is unchan
 
 Every figure below comes from ``make synth THREADS=3 NUM_ENGINES=N BUILD=build/...``
 on commit 16f740c, before the change (``build/base_n2``, ``build/base_n4``) and with
-the change applied (its part of ``engine_small.patch``) (``build/final_n2``, ``build/final_n4``). Per-unit
+the change applied (its part of ``engine_small.patch``, in ``build/final_n2`` and
+``build/final_n4``). Per-unit
 figures are engine 0 of each netlist, split by ``scripts/cell_breakdown.py`` as
 described in ``engine_breakdown.rst``. Worst slack is by ideal clocks before repair,
 from ``results.rpt``.
@@ -212,8 +213,8 @@ runs. Synthesis works the resolver harder as the slack at its inputs improves, s
 unit's count outside the stores moves by several hundred cells from run to run, and
 the NUM_ENGINES=4 engine gained less than the two-engine one for that reason.
 
-Four engines remain far above the 110,000 cells that the sign-off command fits: an
-engine is now about 37,600 to 39,100 cells against the 24,500 needed.
+Four engines remain far above the 110,000 cells that the sign-off command fits,
+because an engine is now about 37,600 to 39,100 cells against the 24,500 needed.
 
 Checks
 ------

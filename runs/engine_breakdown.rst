@@ -200,9 +200,9 @@ What the numbers show
 The neighbor stores hold half of the engine, and only 29% of their cells are the
 6,438 stored bits. Each stored bit carries about one write or hold multiplexer cell and
 one read multiplexer cell, and 30% of the bits an inverter on their output. The hold
-multiplexers are gated away by synthesis only in part: 914 inferred clock gates serve the
-stores (about seven registers each), because every top-row column and diagonal entry has
-two write sources, and the data of each source is selected again at every entry.
+multiplexers are gated away by synthesis only in part. Synthesis inferred 914 clock
+gates for the stores (about seven registers each), because every top-row column and
+diagonal entry has two write sources, and the data of each source is selected again at every entry.
 
 The resolver is the second block at 12,358 cells, of which 2,557 are the six multipliers
 and about 7,400 are other logic (list building, selection, MVD add and clipping). The

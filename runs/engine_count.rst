@@ -37,9 +37,9 @@ flow's settings (``make synth``, the synthesis script in tools/).
      - -175.1 / -192.4
 
 Slacks are by ideal clocks before any repair. The first synthesis of the
-complete RTL gave 104,753 and 204,540 cells; the figures of attempt 1 are the
+complete RTL gave 104,753 and 204,540 cells. The figures of attempt 1 are the
 same RTL after the timing fixes that preceded RTL freeze. The build folders
-named in the attempt records were working folders and are not kept; the
+named in the attempt records were working folders and are not kept. The
 combined change is ``engine_small.patch`` (``git diff 16f740c 068bf6a --
 rtl/`` of the working branch), and the cell split is made by
 ``scripts/cell_breakdown.py``.
@@ -52,12 +52,12 @@ One engine of the combined change is still about 38,000 cells
 
 - The neighbor stores hold 6,438 bits in flops, as the specification requires
   for the left and in-CTU motion, and read them through five read ports whose
-  multiplexers take about 5,600 cells. Their write and hold multiplexers
-  (6,778 cells) and most output inverters are gone in attempt 2.
+  multiplexers take about 5,600 cells. Attempt 2 takes their write and hold
+  multiplexers from 6,778 to 4,309 cells and removes most output inverters.
 - The resolver is about 11,000 cells, of which the four scaling multipliers
   and two factor units are about 2,400. They are already shared across the
-  loop's cycles: per list, one cycle needs a factor and two vector multiplies
-  at once.
+  loop's cycles, and per list one cycle still needs a factor and two vector
+  multiplies at once.
 - Registers alone are 44,757 at four engines, 41% of the capacity.
 
 Four engines therefore come to about 169,000 synthesized cells, about 1.5
@@ -72,8 +72,12 @@ The combined change was also taken through the layout at two engines
 85,107 synthesized cells, bench 16 of 16 and mutants 90.0% and 85.0%, a core
 of 242.9 x 176.6 um, setup +19.5 ps and hold +9.9 ps after the ECO, 0 router
 markers, 518 of 518 leaving nets clamped and 22.83% SLVT. Its floorplan
-check failed on the outline: the core is 1.376:1 against the window of 1.4
+check failed on the outline. The core is 1.376:1 against the window of 1.4
 to 1.6:1, because the two SRAM rows fix the height at 176.6 um and 62% of the
-smaller area narrows the core. Its mutant draw also left three new survivors
-(90, 94 and 101) without an answer. It therefore did not reach a whole
-sign-off run, and the frozen RTL of commit ab3dfd8 stays in the design.
+smaller area narrows the core. Its mutant draw left three new survivors. A
+three-row picture 4,096 pixels wide, since added to ``hevc_edges``, caught 101
+(the above-row full-bit read with bit 6 of its address stuck at 1), and 90 and
+94 (ring reset value of the last node's valid, and the engine 1 bridge loading
+its access fields in every cycle) were answered by reasoning on the working
+branch. With its floorplan check failed, it was not taken to a whole sign-off
+run, and the frozen RTL of commit ab3dfd8 stays in the design.

@@ -10,8 +10,8 @@ expected limit. This run finds the cause from the data flow and removes it
 before detailed routing.
 
 ``make final BUILD=build/flow_x THREADS=8`` at commit 93b1772 (RTL of
-ab3dfd8, same netlist), from the floorplan on, with the own checks of the
-final views after it.
+ab3dfd8, same netlist), from the floorplan on, with the project's own checks of
+the final views after it.
 
 Cause
 -----
@@ -65,7 +65,7 @@ Results
      - +21.2
      - +23.3
    * - setup after the ECO, slow (ps)
-     - +15.6
+     - +10.2
      - +15.6
    * - hold after the ECO, fast (ps)
      - +10.7
@@ -80,7 +80,12 @@ Results
      - 31,960
      - 31,893
 
-Own checks on the final views of this run: ``check_floorplan`` passed (814
+Slacks in the table are the flow's own figures. On the layout of 626e3e3 the
+sign-off command measured +15.6 ps setup and +10.4 ps hold. The release 1.0
+run, which rebuilt this layout from a clean checkout of commit 04456b2, again
+left 91 tracks of global-route overflow.
+
+The project's own checks on the final views of this run: ``check_floorplan`` passed (814
 clamps and skid cells placed, 16 chains), ``check_clamps_final`` 518 of 518
 leaving nets clamped, ``check_vt_share_final`` 22.17%, ``scan_shift`` 16 of
 16 chains, ``power_down_final`` and ``reset_x_final`` passed.
@@ -99,4 +104,4 @@ write side is the fetch unit and its read side is the resolver. Detailed
 routing therefore still starts with 91 tracks over the adjusted capacity, all
 with free tracks, and ended without a marker. A floorplan with the window
 outside the pair (its own column between the main lane and the shared
-section) is the next step if the overflow grows; it was not tried.
+section) is the next step if the overflow grows. It was not tried.
