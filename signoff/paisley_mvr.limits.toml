@@ -85,3 +85,10 @@ min = 533
 [[goal]]
 figure = "die_area_um2"
 max = 47100
+
+# Rectangle of about 1.6:1, die width over height
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.52
+max = 1.68
