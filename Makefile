@@ -19,7 +19,7 @@ RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
-.PHONY: all synth floorplan place check_floorplan bump_plan cts route eco final ir_drop handoff picture FORCE
+.PHONY: all synth floorplan place check_floorplan bump_plan cts route eco final ir_drop clock_report handoff picture FORCE
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its inputs or settings changes, so a
@@ -35,7 +35,7 @@ endef
 # A plain make rebuilds every result from the committed files: the final layout, its
 # own checks, the hand-off views and the picture. The whole sign-off run is make signoff.
 all: final check_floorplan check_flow check_clamps_final check_vt_share_final scan_shift power_down_final reset_x_final \
-	handoff picture
+	clock_report handoff picture
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -176,6 +176,13 @@ $(STAMPS)/final.done: $(STAMPS)/eco.done $(STAMPS)/final.inputs
 ir_drop: $(STAMPS)/final.done
 	BUMP_PLAN=$(CURDIR)/signoff/$(TOP).bumps.toml $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ir_drop.tcl RUN_LOG_NAME_STEM=6_ir_drop
 	grep -E '^(Net|Worstcase IR drop|Percentage drop)' $(ORFS_WORK)/logs/asap7/$(TOP)/base/6_ir_drop.log
+
+# CLOCK TREE BY DOMAIN
+# Latency and skew of the final layout's clock sinks at the slow corner, by clock, supply
+# domain and kind of sink, with the buffers and clock gates on each path.
+clock_report: $(STAMPS)/final.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report
+	cat $(ORFS_WORK)/reports/asap7/$(TOP)/base/clock_tree_final.rpt
 
 # HAND-OFF VIEWS
 # Liberty views are written one corner a session, since a session with both corners

@@ -4,21 +4,27 @@ set ::env(DESIGN_DIR) $project/flow
 source $project/flow/floorplan_geometry.tcl
 
 # BUMP SITES
-# The array is centred on the core in x. Its rows stand half a pitch either side of the
-# centre line, so that none falls on the domain gap and each half has whole rows. Power
-# and ground alternate as on a chessboard. A power site over the fence carries VDD_SW.
+# The array is centred on the core in x, and its rows stand half a pitch either side of
+# the centre line. Power and ground alternate as on a chessboard. A power site over the
+# fence carries VDD_SW, and no pad may reach over the domain gap.
 set pad_size 16.0                 ;# bump pad, the strap area that it feeds
 set feed_spacing 6.0              ;# between feed points along a strap
 lassign [fence_box] fence_lx fence_ly fence_ux fence_uy
+set gap_ux [lindex [clamp_band_box] 0]
 set core_cx [expr {($core_lx + $core_ux) / 2}]
 set columns [expr {int(floor(($core_ux - $core_lx) / $bump_pitch))}]
 set half_rows [expr {int(floor(($core_cy - $core_ly - $bump_pitch / 2) / $bump_pitch)) + 1}]
 
 set sites {}
+set failures 0
 for {set row [expr {-$half_rows}]} {$row < $half_rows} {incr row} {
     set y [expr {$core_cy + ($row + 0.5) * $bump_pitch}]
     for {set column 0} {$column < $columns} {incr column} {
         set x [expr {$core_cx + ($column - ($columns - 1) / 2.0) * $bump_pitch}]
+        if {$x + $pad_size / 2 > $fence_ux && $x - $pad_size / 2 < $gap_ux} {
+            puts "# FAIL the bump at $x $y reaches over the domain gap"
+            incr failures
+        }
         if {($row + $column) % 2} {
             set net VSS
         } elseif {$x > $fence_lx && $x < $fence_ux && $y > $fence_ly && $y < $fence_uy} {
@@ -34,7 +40,6 @@ for {set row [expr {-$half_rows}]} {$row < $half_rows} {incr row} {
 # Each site feeds the M9 straps of its net under its pad, at several points a strap.
 set m9 [[ord::get_db_tech] findLayer M9]
 set points [dict create VDD {} VDD_SW {} VSS {}]
-set failures 0
 foreach site $sites {
     lassign $site net x y
     set pad_lx [ord::microns_to_dbu [expr {$x - $pad_size / 2}]]

@@ -27,18 +27,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
 # FLOORPLAN
-# Each half of the core holds an 84 um SRAM upright, and the north half also the clamp
-# band (2 um) and the domain gap (1.5 um) below the fence, so the core must be at least
-# 175 um tall. The area follows from 62% utilization, so the aspect ratio (height over
-# width) is taken for a height of 176 um, which leaves one um for row snapping.
+# The core is 1.6 times as wide as it is tall (the aspect ratio is height over width).
+# Each engine's SRAMs stand in one 84 um row along the north edge of its slab, and at 62%
+# the core is about 167 um tall, which leaves the engines' logic a band of about 83 um
+# below the macros.
 export CORE_UTILIZATION = 62
-CORE_HEIGHT = 176
-SYNTH_RESULTS = $(PROJECT_ROOT)/build/flow/synth/results.rpt
-export CORE_ASPECT_RATIO := $(shell awk -v height=$(CORE_HEIGHT) -v utilization=$(CORE_UTILIZATION) \
-	'$$1 == "area" { printf "%.4f", height * height * utilization / 100 / $$2 }' $(SYNTH_RESULTS))
-ifeq ($(CORE_ASPECT_RATIO),)
-$(error no synthesized area in $(SYNTH_RESULTS))
-endif
+export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 2
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2 2

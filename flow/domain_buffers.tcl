@@ -2,9 +2,13 @@ source $::env(DESIGN_DIR)/floorplan_geometry.tcl
 
 # DOMAIN OF ADDED CELLS
 # A buffer, inverter or tie cell that the flow adds, whose loads all lie in VDD_SW or are
-# data inputs of clamps, joins the fence's group and VDD_SW, so that a signal from VDD_SW
-# stays in its own domain up to the clamp. Other added cells are always on, the
-# switchable clock gate among them. The search repeats because buffers feed buffers.
+# data inputs of clamps, joins the fence's group and VDD_SW when its own input comes from
+# VDD_SW, so that a signal from VDD_SW stays in its own domain up to the clamp. A cell
+# that only feeds VDD_SW from the always-on side joins VDD_SW only if it stands inside the
+# fence. Placed outside, it stays on VDD, which the UPF allows because VDD is on whenever
+# VDD_SW is, and engine 1's inputs from the shared column keep their repeaters in engine
+# 0's slab. Other added cells are always on, the switchable clock gate among them. The
+# search repeats because buffers feed buffers.
 set block [ord::get_db_block]
 set switched [$block findGroup VDD_SW]
 set switched_net [$block findNet VDD_SW]
@@ -16,8 +20,7 @@ proc load_domain {iterm switched clamp_enable_pin} {
     if {$group eq $switched} {
         return switched
     }
-    # A clamp's data input counts as switched, in the clamp band or in the west strip;
-    # other cells that stand in those groups are always on.
+    # A clamp's data input counts as switched. Other cells are always on.
     if {[[$iterm getMTerm] getName] ne $clamp_enable_pin && [regexp {^AND2} [[$inst getMaster] getName]]
         && [regexp {(^|\.)u_clamp_} [plain_name $inst]]} {
         return switched
@@ -31,6 +34,9 @@ proc load_domain {iterm switched clamp_enable_pin} {
 # RTL's hierarchy (top-level names) is judged again by its loads, in whatever group it
 # stands: all loads switched sends it to the fence's group, any always-on load takes it
 # out of the fence's group. Cells of the RTL's own modules keep their groups.
+lassign [fence_box] fence_lx fence_ly fence_ux fence_uy
+set fence [odb::Rect [ord::microns_to_dbu $fence_lx] [ord::microns_to_dbu $fence_ly] \
+    [ord::microns_to_dbu $fence_ux] [ord::microns_to_dbu $fence_uy]]
 set power_net [$block findNet VDD]
 set joined 0
 set left 0
@@ -83,8 +89,23 @@ while {$changed} {
                 }
             }
         }
+        set from_switched 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach driver [[$iterm getNet] getITerms] {
+                if {[$driver isOutputSignal] && [[$driver getInst] getGroup] eq $switched} {
+                    set from_switched 1
+                }
+            }
+        }
+        set in_fence 0
+        if {[$inst isPlaced]} {
+            set in_fence [$fence overlaps [odb::Point {*}[$inst getLocation]]]
+        }
         set supply [$inst findITerm VDD]
-        if {$loads > 0 && $loads == $switched_loads} {
+        if {$loads > 0 && $loads == $switched_loads && ($from_switched || $in_fence)} {
             if {$group ne $switched} {
                 if {$group ne "NULL"} {
                     $group removeInst $inst
@@ -107,11 +128,9 @@ while {$changed} {
     }
 }
 
-# Always-on cells that the steps left inside the fence are moved to just below it.
-lassign [fence_box] fence_lx fence_ly fence_ux fence_uy
-set fence [odb::Rect [ord::microns_to_dbu $fence_lx] [ord::microns_to_dbu $fence_ly] \
-    [ord::microns_to_dbu $fence_ux] [ord::microns_to_dbu $fence_uy]]
-set below [ord::microns_to_dbu [expr {$core_cy - 2 * $row_height}]]
+# Always-on cells that the steps left inside the fence are moved east of it, beyond the
+# clamp band, at the same height.
+set outside [ord::microns_to_dbu [expr {[lindex [clamp_band_box] 2] + 2 * $site_width}]]
 set moved 0
 foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![$inst isPlaced]} {
@@ -119,7 +138,7 @@ foreach inst [$block getInsts] {
     }
     lassign [$inst getLocation] x y
     if {[$fence overlaps [odb::Point $x $y]]} {
-        $inst setLocation $x $below
+        $inst setLocation $outside $y
         incr moved
     }
 }

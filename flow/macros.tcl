@@ -1,9 +1,10 @@
 source $::env(DESIGN_DIR)/floorplan_geometry.tcl
 
 # ENGINE SRAMS
-# Each engine has two back-to-back pairs: the left macro faces west (R0) and the right
-# one east (MY), so every pin edge faces a lane of engine logic. Lower engines stand on
-# the south edge of the core and upper engines hang from the north edge.
+# Each engine has two back-to-back pairs: the left macro faces west (MX) and the right
+# one east (R180), so every pin edge faces a lane of engine logic. Both are flipped
+# upside down, which brings the clock, address and enable pins from the macro's top,
+# at the core's north edge, down next to the logic band.
 set engine_srams [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -19,44 +20,48 @@ if {[dict size $engine_srams] != $engine_count} {
 }
 
 # The SRAM pins are on M4, so the macros sit on the M4 track pitch in y and exactly
-# side by side in x, which the placer's own snapping would not allow.
+# side by side in x, which the placer's own snapping would not allow. The M4 tracks
+# start 12 nm above a multiple of the pitch, and so do the pins of a macro in R0 at a
+# multiple of the pitch. A macro flipped upside down mirrors its pins about its middle,
+# so it sits 24 nm above a multiple of the pitch to keep them on track.
 proc place_sram {inst x y orientation} {
-    set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
+    set pitch 0.048
+    set shift [expr {$orientation in {MX R180} ? 0.024 : 0.0}]
+    set y [expr {floor(($y - $shift) / $pitch + 1e-6) * $pitch + $shift}]
     place_macro -macro_name [$inst getName] -location [list [format %.3f $x] [format %.3f $y]] \
         -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
 
-# The pairs stand near the ends of the quadrant, so that most of the engine's logic lies
-# in one lane between them. A pair is a wall on M1 to M4 almost the height of its half,
-# and only M6 crosses it horizontally. The outer lanes keep the logic at the outer pins.
-# The collocated window faces east, towards the fetch unit that writes it, and the
-# 256x64 macro faces the main lane, so that the fewest buses cross the east pair.
-set outer_lane_share 0.15
+# Every engine's SRAMs stand in one row along the north edge of its slab, so the south
+# part holds the engine's logic over the slab's full width, and engine 1's traffic to and
+# from the shared column crosses engine 0's slab there, below the macros. The pairs stand
+# near the slab's ends. A lane faces each pin edge: the outer lanes one macro each and the
+# inner lane two, so the inner lane is twice as wide. The collocated window faces east,
+# towards the fetch unit that writes it.
+set outer_lane_share 0.25
 set pair_slots {
     {u_above_mv0 u_above_mv1}
     {u_above_ref u_col_window}
 }
 dict for {engine srams} $engine_srams {
-    lassign [engine_quadrant $engine] x0 y0 x1 y1
-    set upper [expr {$engine >= $engine_count / 2}]
+    lassign [engine_slab $engine] x0 y0 x1 y1
     set pair_width [expr {2 * $sram_width}]
     set free_width [expr {($x1 - $x0) - 2 * $pair_width}]
     set outer_lane [expr {$outer_lane_share * $free_width}]
     set inner_lane [expr {$free_width - 2 * $outer_lane}]
+    if {$outer_lane < 5.0} {
+        utl::error FLW 913 "engine $engine's slab is too narrow for its SRAM pairs"
+    }
     set x [snap_x [expr {$x0 + $outer_lane}]]
     foreach pair $pair_slots lane [list $inner_lane $outer_lane] {
-        foreach wrapper $pair orientation {R0 MY} {
+        foreach wrapper $pair orientation {MX R180} {
             if {![dict exists $srams $wrapper]} {
                 utl::error FLW 911 "engine $engine has no SRAM $wrapper"
             }
             set inst [dict get $srams $wrapper]
             set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-            set y [expr {$upper ? $core_uy - $height : $core_ly}]
-            if {$upper && $y < [lindex [fence_box] 1]} {
-                utl::error FLW 913 "engine $engine's SRAMs reach below the fence: the core is too short"
-            }
-            place_sram $inst $x $y $orientation
+            place_sram $inst $x [expr {$core_uy - $height}] $orientation
             set x [expr {$x + $sram_width}]
         }
         set x [snap_x [expr {$x + $lane}]]

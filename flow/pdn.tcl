@@ -37,12 +37,11 @@ foreach inst [$block getInsts] {
 utl::info FLW 930 "$moved cells on VDD_SW"
 
 # DOMAINS
-# The switchable grid's region reaches 0.7 um below the fence into the gap. With the
-# fence's own edge, the vias of its bottom rail straddle the region's edge and the grid
-# generator drops them all.
+# The switchable grid's region reaches 0.7 um east of the fence into the gap, so that an
+# M5 strap on the fence's edge keeps its vias to the rails that end there.
 set grid_region [odb::dbRegion_create $block VDD_SW_GRID]
-odb::dbBox_create $grid_region [ord::microns_to_dbu $fence_lx] [ord::microns_to_dbu [expr {$fence_ly - 0.7}]] \
-    [ord::microns_to_dbu $fence_ux] [ord::microns_to_dbu $fence_uy]
+odb::dbBox_create $grid_region [ord::microns_to_dbu $fence_lx] [ord::microns_to_dbu $fence_ly] \
+    [ord::microns_to_dbu [expr {$fence_ux + 0.7}]] [ord::microns_to_dbu $fence_uy]
 set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name SW -region VDD_SW_GRID -power VDD_SW -ground VSS
 

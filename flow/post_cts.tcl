@@ -3,7 +3,12 @@ source $::env(DESIGN_DIR)/scan_reorder.tcl
 
 # PORT BUDGETS ON THE TREE
 # The constraints set the port delays at the mean clock arrival, which exists only now
-# that the tree is built.
+# that the tree is built. The pre-tree delays have no reference pin, so delays sourced on
+# top of them would stand beside them, and a port would keep both. They are removed first.
+foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+}
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]

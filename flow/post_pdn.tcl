@@ -32,37 +32,48 @@ for {} {$centre < $die_ux} {set centre [expr {$centre + $m7_period}]} {
 utl::info FLW 940 "$reserved M7 blockages of $reserved_tracks tracks every $m7_period um"
 
 # VSS JOINT
-# The two grids are built apart, so the fence's VSS would float. Each VSS M9 strap of the
-# fence grid is extended down across the gap and the clamp band to the always-on strap on
-# the same track, which both grids share.
+# The two grids are built apart, so the fence's VSS would float. The fence reaches the
+# core's north and south edges, so the grids meet only across the gap at its east edge.
+# Both grids share one M8 pattern, so each VSS strap of the fence ends across the gap from
+# an always-on VSS strap at the same height, and an M8 piece joins the two.
 lassign [fence_box] fence_lx fence_ly fence_ux fence_uy
 set ground [$block findNet VSS]
-set m9 [$tech findLayer M9]
-set fence_bottom [ord::microns_to_dbu [expr {$fence_ly - 0.7}]]
+set m8 [$tech findLayer M8]
+set fence_edge [ord::microns_to_dbu $fence_ux]
 set straps {}
 foreach swire [$ground getSWires] {
     foreach sbox [$swire getWires] {
-        if {![$sbox isVia] && [$sbox getTechLayer] eq $m9} {
+        if {![$sbox isVia] && [$sbox getTechLayer] eq $m8} {
             lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
         }
     }
 }
 set joint [odb::dbSWire_create $ground ROUTED]
 set joints 0
-foreach upper $straps {
-    lassign $upper upper_lx upper_ly upper_ux upper_uy
-    if {$upper_ly < $fence_bottom} {
+foreach inner $straps {
+    lassign $inner inner_lx inner_ly inner_ux inner_uy
+    if {$inner_lx >= $fence_edge || $inner_ux < $fence_edge - [ord::microns_to_dbu 5.0]} {
         continue
     }
-    foreach lower $straps {
-        lassign $lower lower_lx lower_ly lower_ux lower_uy
-        if {$lower_lx == $upper_lx && $lower_ux == $upper_ux && $lower_uy < $fence_bottom} {
-            odb::dbSBox_create $joint $m9 $lower_lx $lower_uy $upper_ux $upper_ly STRIPE
-            incr joints
+    set nearest ""
+    foreach outer $straps {
+        lassign $outer outer_lx outer_ly outer_ux outer_uy
+        if {$outer_ly == $inner_ly && $outer_uy == $inner_uy && $outer_lx > $inner_ux} {
+            if {$nearest eq "" || $outer_lx < [lindex $nearest 0]} {
+                set nearest $outer
+            }
         }
     }
+    if {$nearest eq ""} {
+        continue
+    }
+    odb::dbSBox_create $joint $m8 $inner_ux $inner_ly [lindex $nearest 0] $inner_uy STRIPE
+    incr joints
 }
-utl::info FLW 941 "VSS joined across the domain gap by $joints M9 straps"
+utl::info FLW 941 "VSS joined across the domain gap by $joints M8 pieces"
+if {$joints == 0} {
+    utl::error FLW 942 "no VSS strap of the fence meets one across the gap"
+}
 
 # GRID CONNECTIVITY
 foreach supply {VDD VDD_SW VSS} {

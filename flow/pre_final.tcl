@@ -3,8 +3,8 @@ source $::env(DESIGN_DIR)/floorplan_geometry.tcl
 # SUPPLY PINS
 # The final step joins every supply pin by the global rules, which know no domains and
 # would put the fence's cells on VDD. The rules are cleared and the pins connected here:
-# cells of the fence's group and every cell inside the fence (taps, fill) on VDD_SW, all
-# others on VDD.
+# cells of the fence's group and the taps and fill inside the fence on VDD_SW, all others
+# on VDD.
 clear_global_connect
 lassign [fence_box] fence_lx fence_ly fence_ux fence_uy
 set fence [odb::Rect [ord::microns_to_dbu $fence_lx] [ord::microns_to_dbu $fence_ly] \
@@ -18,7 +18,13 @@ foreach inst [$block getInsts] {
     set group [$inst getGroup]
     set box [$inst getBBox]
     set in_fence [$fence contains [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
-    set switched [expr {$in_fence || ($group ne "NULL" && [$group getName] eq "VDD_SW")}]
+    set in_group [expr {$group ne "NULL" && [$group getName] eq "VDD_SW"}]
+    set switched [expr {$in_fence || $in_group}]
+    # An always-on cell that a step left inside the fence would lose its supply with
+    # VDD_SW. Only taps, fill and decaps join VDD_SW by their place alone.
+    if {$in_fence && !$in_group && ![regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+        utl::error FLW 992 "always-on cell [$inst getName] stands inside the fence"
+    }
     foreach iterm [$inst getITerms] {
         set type [[$iterm getMTerm] getSigType]
         if {$type eq "GROUND"} {

@@ -32,16 +32,40 @@ check settings:layers [expr {[dict get $settings MIN_ROUTING_LAYER] eq "M2" && [
     "signals on [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER]"
 
 # OUTLINE AND UTILIZATION
+# The die's width over its height is held to the window of the specification's outline
+# goal in the limits file.
+proc goal_window {file figure} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set window {}
+    foreach entry [lrange [split [string map {{[[goal]]} \x01} $text] \x01] 1 end] {
+        set entry [lindex [split [string map {"\n\[" \x02} $entry] \x02] 0]
+        if {![string match "*figure = \"$figure\"*" $entry]} continue
+        if {[regexp {\nmin = ([0-9.]+)} $entry -> low] && [regexp {\nmax = ([0-9.]+)} $entry -> high]} {
+            set window [list $low $high]
+        }
+    }
+    return $window
+}
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set die_ratio [expr {$die_width / $die_height}]
+set window [goal_window $project/signoff/paisley_mvr.limits.toml die_aspect]
+if {[llength $window] != 2} {
+    check outline:ratio 0 "no die_aspect window in the limits"
+} else {
+    lassign $window ratio_low ratio_high
+    check outline:ratio [expr {$die_ratio >= $ratio_low && $die_ratio <= $ratio_high}] \
+        [format "die %.1f x %.1f um, %.3f:1, window %s to %s" $die_width $die_height $die_ratio $ratio_low $ratio_high]
+}
 set core_width [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
-set ratio [expr {$core_width / $core_height}]
-check outline:ratio [expr {abs($ratio - 1.5) <= 0.1}] [format "core %.1f x %.1f um, %.3f:1" $core_width $core_height $ratio]
 
-# Each half holds an 84 um SRAM upright, and the north half also the clamp band and the
-# domain gap below the fence. This sets the least height and, at 62%, a ratio of 1.4 to
-# 1.6:1 as the synthesized area moves, rather than the 1.6:1 first planned.
-set least_height [expr {2 * (84.0 + $clamp_band_width + $domain_gap)}]
-check outline:height [expr {$core_height >= $least_height}] [format "core %.1f um tall, at least %.1f" $core_height $least_height]
+# The engines' logic needs a band of rows below the macro row.
+set logic_band [expr {$core_height - $sram_height}]
+check outline:height [expr {$logic_band >= 60.0}] [format "core %.1f um tall, %.1f um below the macro row" $core_height $logic_band]
 
 set cell_area 0.0
 set macro_area 0.0
@@ -59,8 +83,9 @@ check outline:utilization [expr {$utilization >= 60.0 && $utilization <= 80.0}] 
     [format "%.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
 
 # MACROS
-# Engine SRAMs stand flush with the north or south edge of the core, in R0 or MY, and
-# no macro lies within 10 um in front of a pin edge. The banks stand in the column.
+# Engine SRAMs stand flush with the north edge of the core, upside down (MX facing west,
+# R180 facing east), and no macro lies within 10 um in front of a pin edge. The banks
+# stand in the column, in R0.
 set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] {}]
 check macros:count [expr {[llength $macros] == 4 * $engine_count + 2}] "[llength $macros] macros for $engine_count engines"
 foreach inst $macros {
@@ -70,15 +95,17 @@ foreach inst $macros {
     set orient [$inst getOrient]
     set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}}]
     check macro:$name:fixed $fixed [$inst getPlacementStatus]
-    check macro:$name:orientation [expr {$orient in {R0 MY}}] $orient
+    set engine_macro [regexp {^g_engine\[} $name]
+    check macro:$name:orientation [expr {$engine_macro ? $orient in {MX R180} : $orient eq "R0"}] $orient
     if {[regexp {^g_engine\[(\d+)\]} $name -> engine]} {
-        set flush [expr {$engine >= $engine_count / 2 ? abs($uy - $core_uy) < 0.1 : abs($ly - $core_ly) < 0.1}]
+        set flush [expr {abs($uy - $core_uy) < 0.1}]
         check macro:$name:edge $flush [format "y %.3f to %.3f" $ly $uy]
     } else {
         check macro:$name:column [expr {$lx >= $column_x}] [format "x %.3f, column from %.3f" $lx $column_x]
     }
-    set front_lx [expr {$orient eq "R0" ? $lx - 10.0 : $ux}]
-    set front_ux [expr {$orient eq "R0" ? $lx : $ux + 10.0}]
+    set west_facing [expr {$orient in {R0 MX}}]
+    set front_lx [expr {$west_facing ? $lx - 10.0 : $ux}]
+    set front_ux [expr {$west_facing ? $lx : $ux + 10.0}]
     set facing {}
     foreach other $macros {
         if {$other eq $inst} continue
@@ -122,9 +149,18 @@ foreach bterm [$block getBTerms] {
 }
 check pins:placed [expr {$unplaced == 0}] "$unplaced unplaced"
 check pins:sides [expr {![llength $wrong]}] "[llength $wrong] on the wrong side [lrange $wrong 0 4]"
-
-# FENCE, CLAMP BAND, WEST STRIP AND GAP
 lassign [fence_box] fence_lx fence_ly fence_ux fence_uy
+set under_fence {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} continue
+    set box [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getBox]
+    if {[$box yMin] <= [$die yMin] + 100 && [um [$box xMin]] < [lindex [clamp_band_box] 2]} {
+        lappend under_fence [$bterm getName]
+    }
+}
+check pins:south_of_fence [expr {![llength $under_fence]}] "[llength $under_fence] south pins under the fence or the band [lrange $under_fence 0 4]"
+
+# FENCE, CLAMP BAND AND GAP
 proc inside {inst box} {
     lassign $box lx ly ux uy
     set bbox [$inst getBBox]
@@ -158,36 +194,37 @@ check fence:cells [expr {$switched_cells > 0 && ![llength $misplaced]}] "$switch
 check fence:always_on [expr {![llength $strays]}] "[llength $strays] always-on cells inside [lrange $strays 0 4]"
 check fence:supply [expr {![llength $wrong_supply]}] "[llength $wrong_supply] cells on the wrong supply [lrange $wrong_supply 0 4]"
 
+set band [clamp_band_box]
+set gap_ux [lindex $band 0]
 set gap_cells {}
 foreach inst [$block getInsts] {
     if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    set lx [um [$box xMin]]; set ly [um [$box yMin]]; set ux [um [$box xMax]]; set uy [um [$box yMax]]
-    set west_gap [expr {$ux > $fence_lx - $domain_gap + 0.001 && $lx < $fence_lx - 0.001 && $uy > $fence_ly - $domain_gap && $ly < $fence_uy}]
-    set south_gap [expr {$uy > $fence_ly - $domain_gap + 0.001 && $ly < $fence_ly - 0.001 && $ux > $fence_lx - $domain_gap && $lx < $fence_ux + $domain_gap}]
-    set east_gap [expr {$lx < $fence_ux + $domain_gap - 0.001 && $ux > $fence_ux + 0.001 && $uy > $fence_ly - $domain_gap && $ly < $fence_uy}]
-    if {$west_gap || $south_gap || $east_gap} { lappend gap_cells [plain_name $inst] }
+    if {[um [$box xMax]] > $fence_ux + 0.001 && [um [$box xMin]] < $gap_ux - 0.001} { lappend gap_cells [plain_name $inst] }
 }
 check keepout:domain_gap [expr {![llength $gap_cells]}] "[llength $gap_cells] cells in the gap [lrange $gap_cells 0 4]"
 
+# Every clamp stands in the band, the scan-out clamps too. The syntax skid buffers are
+# always on, east of the fence.
 set clamp_outside {}
 set clamp_count 0
-set west_box [list $core_lx $core_ly $engines_x $core_uy]
+set skid_count 0
 foreach inst [$block getInsts] {
     set name [plain_name $inst]
-    if {![regexp {u_clamp_|^u_clamp_scan_out_} $name] && ![regexp {\.u_syntax_skid\.} $name]} continue
+    if {[regexp {\.u_syntax_skid\.} $name]} {
+        incr skid_count
+        if {[$inst getGroup] ne "NULL" || [um [[$inst getBBox] xMin]] < $gap_ux} { lappend clamp_outside $name }
+        continue
+    }
+    if {![regexp {u_clamp_} $name]} continue
     incr clamp_count
     set group [$inst getGroup]
-    set group_name [expr {$group eq "NULL" ? "" : [$group getName]}]
-    if {$group_name ni {CLAMPS WEST_STRIP}} {
-        lappend clamp_outside $name
-    } elseif {$group_name eq "WEST_STRIP" && ![inside $inst $west_box]} {
-        lappend clamp_outside $name
-    } elseif {$group_name eq "CLAMPS" && ([inside $inst $fence] || [um [[$inst getBBox] yMin]] < $core_cy - 0.001)} {
+    if {$group eq "NULL" || [$group getName] ne "CLAMPS" || ![inside $inst $band]} {
         lappend clamp_outside $name
     }
 }
-check clamps:placement [expr {$clamp_count > 0 && ![llength $clamp_outside]}] "$clamp_count clamps and skid cells, [llength $clamp_outside] misplaced [lrange $clamp_outside 0 4]"
+check clamps:placement [expr {$clamp_count > 0 && $skid_count > 0 && ![llength $clamp_outside]}] \
+    "$clamp_count clamps in the band, $skid_count skid cells east of it, [llength $clamp_outside] misplaced [lrange $clamp_outside 0 4]"
 
 # RESERVED M7 TRACKS
 set m7 [[ord::get_db_tech] findLayer M7]
