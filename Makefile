@@ -146,7 +146,7 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.inputs
 	rm -f $(RESULTS)/5_4_eco.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
-	cat $(ORFS_WORK)/reports/asap7/$(TOP)/base/5_4_eco.rpt | head -3
+	head -8 $(ORFS_WORK)/reports/asap7/$(TOP)/base/5_4_eco.rpt
 	touch $@
 
 # FINAL LAYOUT

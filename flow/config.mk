@@ -63,6 +63,9 @@ export SETUP_SLACK_MARGIN = 0
 # Repair runs in the post-tree hook, after the port budgets are taken from the tree. The
 # hook reads the constraints again under a name of its own, as the flow drops SDC_FILE.
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree builder took RVT buffers (3,900, half of them BUFx2 and BUFx3) when left to
+# choose, for 371 to 418 ps of insertion at the slow corner. LVT is the flops' flavour.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl

@@ -30,86 +30,100 @@ proc summary {channel stage} {
 extract_and_read 5_4_eco_before
 summary $channel before
 
-# REPAIR
-# Every cell's place and master are noted first, so that the nets of new, moved and
-# resized cells can be found afterwards.
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
-remove_fillers
-global_route -start_incremental
-
-# PORT REGISTERS ON THE EXTRACTED TREE
-# After the start of the incremental route, so that the clock nets whose pins move are
-# routed again globally too.
-set port_skew_estimate 0
-source $::env(DESIGN_DIR)/port_skew.tcl
-
-repair_design -slew_margin 10 -cap_margin 10
-# Sign-off's slack on a routed layout came out up to 6 ps below the flow's own (runs/
-# placed_repair.rst), so setup is repaired with 10 ps in hand.
-repair_timing -setup -setup_margin 10 -verbose
-source $::env(DESIGN_DIR)/vt_share.tcl
-repair_timing -hold -hold_margin 5 -verbose
-
-# Hold buffers can leave a slow edge behind them (335 ps after a first ECO), so the slew
-# repair runs once more on what the hold repair added.
-repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
-check_placement -verbose
-
-# Wires of every net on a new, moved or resized cell are removed, so that the router
-# connects them again. Supplies keep their special wires.
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-        continue
+# ROUNDS
+# A round repairs on the extracted parasitics and routes what it touched. A hold buffer
+# routed with a detour can still leave a slow edge (385 ps against 320 on one layout), so
+# a second round follows when the extracted result still misses.
+for {set round 1} {$round <= 2} {incr round} {
+    # REPAIR
+    # Every cell's place and master are noted first, so that the nets of new, moved and
+    # resized cells can be found afterwards.
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+    remove_fillers
+    global_route -start_incremental
+
+    # PORT REGISTERS ON THE EXTRACTED TREE
+    # After the start of the incremental route, so that the clock nets whose pins move are
+    # routed again globally too. In the first round only.
+    set ::port_skew_nets {}
+    if {$round == 1} {
+        set port_skew_estimate 0
+        source $::env(DESIGN_DIR)/port_skew.tcl
+    }
+
+    repair_design -slew_margin 10 -cap_margin 10
+    # Sign-off's slack on a routed layout came out up to 6 ps below the flow's own (runs/
+    # placed_repair.rst), so setup is repaired with 10 ps in hand.
+    repair_timing -setup -setup_margin 10 -verbose
+    source $::env(DESIGN_DIR)/vt_share.tcl
+    repair_timing -hold -hold_margin 5 -verbose
+
+    # Hold buffers can leave a slow edge behind them (335 ps after a first ECO), so the slew
+    # repair runs once more on what the hold repair added.
+    repair_design -slew_margin 10 -cap_margin 10
+    detailed_placement
+    check_placement -verbose
+
+    # Wires of every net on a new, moved or resized cell are removed, so that the router
+    # connects them again. Supplies keep their special wires.
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
         }
     }
-}
-foreach net $::port_skew_nets {
-    dict set touched [$net getName] $net
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    foreach net $::port_skew_nets {
+        dict set touched [$net getName] $net
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    utl::info FLW 971 "[dict size $touched] nets to route again"
+    global_route -end_incremental
+
+    # ROUTING OF THE TOUCHED NETS
+    set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+    set route_args [list -output_drc $drc_report -verbose 1 -droute_end_iter 64]
+    if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
+        lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+    }
+    if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} {
+        lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+    }
+    detailed_route {*}$route_args
+    set markers [reroute_marked_nets $drc_report]
+    puts $channel "router violations after round $round: $markers"
+
+    # FILL AND SUPPLIES
+    # The domain-aware connection of the final step stands in for global_connect, whose
+    # rules would put the fence's new cells on VDD.
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    source $::env(DESIGN_DIR)/pre_final.tcl
+
+    # PARASITICS AFTER THE ROUND
+    extract_and_read 5_4_eco_after
+    summary $channel after
+    if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 &&
+        [worst_slack -min -corner fast] >= 0 && [worst_slack -max -corner slow] >= 0} {
+        break
     }
 }
-utl::info FLW 971 "[dict size $touched] nets to route again"
-global_route -end_incremental
 
-# ROUTING OF THE TOUCHED NETS
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-set route_args [list -output_drc $drc_report -verbose 1 -droute_end_iter 64]
-if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
-    lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-}
-if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} {
-    lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-}
-detailed_route {*}$route_args
-set markers [reroute_marked_nets $drc_report]
-puts $channel "router violations after the ECO: $markers"
-
-# FILL AND SUPPLIES
-# The domain-aware connection of the final step stands in for global_connect, whose
-# rules would put the fence's new cells on VDD.
-filler_placement $::env(FILL_CELLS)
-check_placement
-source $::env(DESIGN_DIR)/pre_final.tcl
-
-# PARASITICS AFTER THE ECO
-extract_and_read 5_4_eco_after
-summary $channel after
 close $channel
 report_check_types -max_slew -max_capacitance -violators >> $report
 if {![design_is_routed]} {

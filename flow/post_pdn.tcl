@@ -75,6 +75,68 @@ if {$joints == 0} {
     utl::error FLW 942 "no VSS strap of the fence meets one across the gap"
 }
 
+# M6 OVER THE MACROS
+# Over an SRAM, M6 is the only horizontal signal layer, and the first side-by-side
+# layouts ran over capacity there (102 of 129 tracks on M6). The macros take their
+# supply on M4 straps joined to the M5 straps, and the stacks from M8 reach M5 without
+# an M6 strap, so the M6 straps are cut back from every macro. Only vias from M5 to an
+# M6 strap go with them, and the M6 landings of the stacks stay.
+set m5 [$tech findLayer M5]
+set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc via_layers {sbox} {
+    set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+    lsort -unique [lmap box [$via getBoxes] { [$box getTechLayer] getName }]
+}
+set cut_straps 0
+set cut_vias 0
+foreach macro $macro_boxes {
+    lassign $macro macro_lx macro_ly macro_ux macro_uy
+    foreach name {VDD VDD_SW VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            set stack_points [dict create]
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] && [via_layers $sbox] eq {M6 M7 V6}} {
+                    dict set stack_points "[expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]" 1
+                }
+            }
+            foreach sbox [$swire getWires] {
+                if {[$sbox xMax] <= $macro_lx || [$sbox xMin] >= $macro_ux || [$sbox yMin] < $macro_ly || [$sbox yMax] > $macro_uy} {
+                    continue
+                }
+                if {[$sbox isVia]} {
+                    set centre "[expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]"
+                    if {[via_layers $sbox] eq {M5 M6 V5} && ![dict exists $stack_points $centre]} {
+                        odb::dbSBox_destroy $sbox
+                        incr cut_vias
+                    }
+                } elseif {[$sbox getTechLayer] eq $m6} {
+                    set lx [$sbox xMin]
+                    set ly [$sbox yMin]
+                    set ux [$sbox xMax]
+                    set uy [$sbox yMax]
+                    odb::dbSBox_destroy $sbox
+                    if {$lx < $macro_lx} {
+                        odb::dbSBox_create $swire $m6 $lx $ly $macro_lx $uy STRIPE
+                    }
+                    if {$ux > $macro_ux} {
+                        odb::dbSBox_create $swire $m6 $macro_ux $ly $ux $uy STRIPE
+                    }
+                    incr cut_straps
+                }
+            }
+        }
+    }
+}
+utl::info FLW 943 "M6 straps cut back from the macros: $cut_straps straps, $cut_vias vias"
+
 # GRID CONNECTIVITY
 foreach supply {VDD VDD_SW VSS} {
     check_power_grid -net $supply -floorplanning -dont_require_terminals
