@@ -37,12 +37,14 @@ proc place_sram {inst x y orientation} {
 # part holds the engine's logic over the slab's full width, and engine 1's traffic to and
 # from the shared column crosses engine 0's slab there, below the macros. The pairs stand
 # near the slab's ends. A lane faces each pin edge: the outer lanes one macro each and the
-# inner lane two, so the inner lane is twice as wide. The collocated window faces east,
-# towards the fetch unit that writes it.
+# inner lane two, so the inner lane is twice as wide. The collocated window faces the
+# inner lane. Facing east, its read data crossed the macro on M6 to reach the engine's
+# logic, and the global route ran over capacity along its pin edge. Its writes from the
+# fetch unit reach the inner lane from below the macro row.
 set outer_lane_share 0.25
 set pair_slots {
     {u_above_mv0 u_above_mv1}
-    {u_above_ref u_col_window}
+    {u_col_window u_above_ref}
 }
 dict for {engine srams} $engine_srams {
     lassign [engine_slab $engine] x0 y0 x1 y1

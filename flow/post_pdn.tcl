@@ -79,11 +79,11 @@ if {$joints == 0} {
 # Over an SRAM, M6 is the only horizontal signal layer, and the first side-by-side
 # layouts ran over capacity there (102 of 129 tracks on M6). The macros take their
 # supply on M4 straps joined to the M5 straps, and the stacks from M8 reach M5 without
-# an M6 strap, so the M6 straps are cut back from every macro. Only vias from M5 to an
-# M6 strap go with them, and the M6 landings of the stacks stay.
-set m5 [$tech findLayer M5]
+# an M6 strap, so the M6 straps are cut back from every macro to the last via before
+# it. A strap that ran to the macro's edge pinched the tracks where wires leave the pin
+# edge. Vias from M5 to an M6 strap go with the strap. Each stack keeps an M6 patch
+# that covers its two via landings, because their union alone is not a rectangle.
 set m6 [$tech findLayer M6]
-set m7 [$tech findLayer M7]
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -91,51 +91,104 @@ foreach inst [$block getInsts] {
         lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
+
 proc via_layers {sbox} {
     set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
     lsort -unique [lmap box [$via getBoxes] { [$box getTechLayer] getName }]
 }
+
+# Vias of one special wire that land on M6, as {x_min x_max y_min y_max kind}.
+proc m6_vias {swire} {
+    set vias {}
+    foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+            continue
+        }
+        set layers [via_layers $sbox]
+        if {$layers eq {M5 M6 V5}} {
+            lappend vias [list [$sbox xMin] [$sbox xMax] [$sbox yMin] [$sbox yMax] lower $sbox]
+        } elseif {$layers eq {M6 M7 V6}} {
+            lappend vias [list [$sbox xMin] [$sbox xMax] [$sbox yMin] [$sbox yMax] stack $sbox]
+        }
+    }
+    return $vias
+}
+
+proc overlaps_y {via ly uy} {
+    expr {[lindex $via 3] > $ly && [lindex $via 2] < $uy}
+}
+
 set cut_straps 0
 set cut_vias 0
+set patches 0
 foreach macro $macro_boxes {
     lassign $macro macro_lx macro_ly macro_ux macro_uy
     foreach name {VDD VDD_SW VSS} {
         foreach swire [[$block findNet $name] getSWires] {
-            set stack_points [dict create]
+            set vias [m6_vias $swire]
+            set stacks [lsearch -all -inline -index 4 $vias stack]
             foreach sbox [$swire getWires] {
-                if {[$sbox isVia] && [via_layers $sbox] eq {M6 M7 V6}} {
-                    dict set stack_points "[expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]" 1
-                }
-            }
-            foreach sbox [$swire getWires] {
-                if {[$sbox xMax] <= $macro_lx || [$sbox xMin] >= $macro_ux || [$sbox yMin] < $macro_ly || [$sbox yMax] > $macro_uy} {
+                if {[$sbox isVia] || [$sbox getTechLayer] ne $m6} {
                     continue
                 }
-                if {[$sbox isVia]} {
-                    set centre "[expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]"
-                    if {[via_layers $sbox] eq {M5 M6 V5} && ![dict exists $stack_points $centre]} {
-                        odb::dbSBox_destroy $sbox
-                        incr cut_vias
+                set lx [$sbox xMin]
+                set ly [$sbox yMin]
+                set ux [$sbox xMax]
+                set uy [$sbox yMax]
+                if {$ux <= $macro_lx || $lx >= $macro_ux || $ly < $macro_ly || $uy > $macro_uy} {
+                    continue
+                }
+                odb::dbSBox_destroy $sbox
+                incr cut_straps
+                set west_end $lx
+                set east_start $ux
+                foreach via $vias {
+                    lassign $via via_lx via_ux
+                    if {![overlaps_y $via $ly $uy]} {
+                        continue
                     }
-                } elseif {[$sbox getTechLayer] eq $m6} {
-                    set lx [$sbox xMin]
-                    set ly [$sbox yMin]
-                    set ux [$sbox xMax]
-                    set uy [$sbox yMax]
+                    if {$via_ux <= $macro_lx && $via_ux > $west_end} {
+                        set west_end $via_ux
+                    }
+                    if {$via_lx >= $macro_ux && $via_lx < $east_start} {
+                        set east_start $via_lx
+                    }
+                }
+                if {$west_end > $lx} {
+                    odb::dbSBox_create $swire $m6 $lx $ly $west_end $uy STRIPE
+                }
+                if {$east_start < $ux} {
+                    odb::dbSBox_create $swire $m6 $east_start $ly $ux $uy STRIPE
+                }
+            }
+
+            # Vias left under no strap
+            foreach via $vias {
+                lassign $via via_lx via_ux via_ly via_uy kind sbox
+                if {$kind ne "lower" || $via_ux <= $macro_lx || $via_lx >= $macro_ux || $via_ly < $macro_ly || $via_uy > $macro_uy} {
+                    continue
+                }
+                set centre_x [expr {($via_lx + $via_ux) / 2.0}]
+                set centre_y [expr {($via_ly + $via_uy) / 2.0}]
+                set on_stack 0
+                foreach stack $stacks {
+                    lassign $stack stack_lx stack_ux stack_ly stack_uy
+                    if {$centre_x > $stack_lx && $centre_x < $stack_ux && $centre_y > $stack_ly && $centre_y < $stack_uy} {
+                        set on_stack 1
+                        odb::dbSBox_create $swire $m6 $stack_lx [expr {min($stack_ly, $via_ly)}] $stack_ux \
+                            [expr {max($stack_uy, $via_uy)}] STRIPE
+                        incr patches
+                    }
+                }
+                if {!$on_stack} {
                     odb::dbSBox_destroy $sbox
-                    if {$lx < $macro_lx} {
-                        odb::dbSBox_create $swire $m6 $lx $ly $macro_lx $uy STRIPE
-                    }
-                    if {$ux > $macro_ux} {
-                        odb::dbSBox_create $swire $m6 $macro_ux $ly $ux $uy STRIPE
-                    }
-                    incr cut_straps
+                    incr cut_vias
                 }
             }
         }
     }
 }
-utl::info FLW 943 "M6 straps cut back from the macros: $cut_straps straps, $cut_vias vias"
+utl::info FLW 943 "M6 straps cut back from the macros: $cut_straps straps, $cut_vias vias, $patches stack patches"
 
 # GRID CONNECTIVITY
 foreach supply {VDD VDD_SW VSS} {

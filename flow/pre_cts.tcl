@@ -6,6 +6,21 @@ source $::env(DESIGN_DIR)/domain_legalize.tcl
 # default clock estimate is nearly three times as resistive.
 set_wire_rc -clock -layer M5
 
+# CLOCK GATES
+# Synthesis maps the RTL's clock gates to ICGx1 in RVT. Each heads a gated branch, so its
+# delay is in the latency of every register behind it, and the slowest flavour at the
+# smallest drive set the latest sinks of the first trees. The gates take the tree's
+# flavour and the next drive here, before the tree is built.
+set db [ord::get_db]
+set swapped 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_L]
+        incr swapped
+    }
+}
+utl::info FLW 982 "$swapped clock gates taken to ICGx2 in LVT"
+
 # SWITCHABLE CLOCK GATE
 # The gate stands in the always-on region just east of the clamp band, at the middle
 # height of the fence's logic, which fills the fence below the macro row. The tree then
