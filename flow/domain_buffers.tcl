@@ -28,6 +28,37 @@ proc load_domain {iterm switched clamp_enable_pin} {
     return always_on
 }
 
+# Whether a cell's input comes from VDD_SW: back through added buffers and inverters
+# to the first cell of the RTL's own modules, or to a port. Repair builds chains of
+# such cells between VDD_SW and a clamp, and only the chain's source tells its domain.
+proc source_switched {inst switched} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver ""
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach candidate [[$iterm getNet] getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        if {[$driver getGroup] eq $switched} {
+            return 1
+        }
+        set added [expr {[string first . [plain_name $driver]] < 0 && [regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]}]
+        if {!$added} {
+            return 0
+        }
+        set inst $driver
+    }
+    return 0
+}
+
 # The repairs put some of their buffers into a group of their own choosing: a hold buffer
 # on a clamp's data input went into the clamp band, on VDD, and a buffer behind a clamp's
 # output into the fence, on VDD_SW. So every buffer, inverter and tie cell outside the
@@ -89,17 +120,7 @@ while {$changed} {
                 }
             }
         }
-        set from_switched 0
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-                continue
-            }
-            foreach driver [[$iterm getNet] getITerms] {
-                if {[$driver isOutputSignal] && [[$driver getInst] getGroup] eq $switched} {
-                    set from_switched 1
-                }
-            }
-        }
+        set from_switched [source_switched $inst $switched]
         set in_fence 0
         if {[$inst isPlaced]} {
             set in_fence [$fence overlaps [odb::Point {*}[$inst getLocation]]]
