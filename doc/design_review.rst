@@ -7,8 +7,9 @@ clock and power plans, and the design's own hazards. Findings 1 to 11 come
 from the review of the first plan. Findings 12 to 17 come from a second review
 of the plan with the interface specification, and findings 18 to 20 from a
 review of the layout of commit 626e3e3, which is not signed off, against the
-plan. Each finding was worked again
-against the plan and the kit files before its fix went in.
+plan. Findings 21 to 29 concern the side-by-side floorplan of release 1.1, and
+findings 30 to 33 come from the review of release 1.0. Each finding was worked
+again against the plan and the kit files before its fix went in.
 
 Tests named below are runs of the top-level testbench (``tb/paisley_mvr_tb.sv``,
 ``+test=NAME``). Most read the generated case of the same name in
@@ -226,13 +227,12 @@ release 1.0 run on the frozen RTL of commit ab3dfd8 with the cases of commit
    * - 20
      - The outline is about 1.45:1 against about 1.6:1.
      - low
-     - None with two engines. Each half must hold an upright 84 um SRAM, and
-       the north half also the clamp band and the gap, so the core is at
-       least 2 x (84 + 2 + 1.5) = 175 um tall, and 62% of the measured area
-       then gives about 256 um of width. A four-engine core would have the
-       height for 1.6:1, but four engines do not fit the sign-off capacity.
-     - ``make check_floorplan`` (least core height) and the plan's Sizes and
-       budgets.
+     - None in release 1.0: each half held an upright 84 um SRAM, so the core
+       was at least 2 x (84 + 2 + 1.5) = 175 um tall. Release 1.1 puts the
+       domains side by side with every engine macro in one row, and the die
+       is 1.586:1 (findings 21 to 29).
+     - ``make check_floorplan`` (the limits' outline window) and sign-off
+       goals in the release 1.1 run.
 
 The first two reviews also checked and found to hold, for the planned four
 engines: the macro area of 22,775 um2 and the 1.6:1 outline, the store and
@@ -240,3 +240,192 @@ scale-table widths, the multiplier count per list, the 64-bit PU word, the
 loop's write in cycle 8 against the next read in cycle 10, the pin counts on
 each edge, the IR scaling 3% / 1.25 = 2.4%, and the 533 M PU/s figure. The
 built design has two engines and ten macros (findings 18 and 20).
+
+Side-by-side floorplan
+----------------------
+
+Release 1.0 split the domains north and south and came out at 1.45:1. The
+plan's Floorplan section was rewritten with the domains side by side and every
+engine macro in one row along the north edge. Findings 21 to 23 were found in
+the plan before its floorplan was written. Findings 24 to 29 come from one
+review of the rewritten plan by a reviewer who had no part in it and had only
+the requirements and the plan. The floorplan scripts had been run once, up to
+global placement, to see that they build, and the review came back before the
+first layout was routed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - An always-on strip at the west edge, cut off by a full-height fence,
+       would be fed VDD only through a corridor of rails and one M6 strap
+       about 118 um long (about 156 ohm). At about 0.2 mW for the syntax skid
+       flops and the ready clamp it drops about 39 mV, 5.6% against 2.4%.
+     - high
+     - No west strip. The syntax port registers, skid buffers and the upper
+       ready clamp stand in engine 0's slab just east of the fence, and the
+       132 syntax port nets cross the fence as plain wires.
+     - Sign-off ir on the release 1.1 layout (VDD 1.40%, VDD_SW 1.92%, VSS
+       1.75%) and ``syn_`` port timing in func (slack and clocks pass in the
+       release 1.1 run); ``make check_floorplan``
+       (skid cells east of the band).
+   * - 22
+     - The 1.0 grid joined the fence's VSS to the always-on VSS by extending
+       M9 straps south. A fence that reaches the north and south core edges
+       has no always-on VSS mesh to its south, so VSS would stay in two
+       pieces and the grid check and LVS fail.
+     - medium
+     - VSS joined on M8 across the gap at the fence's east edge, 15 pieces
+       over 168 um (``flow/post_pdn.tcl``).
+     - Sign-off grid and lvs on the release 1.1 layout, and the grid
+       connectivity check of ``flow/post_pdn.tcl`` at every floorplan.
+   * - 23
+     - About 170 nets run from the shared column across engine 0's slab into
+       the fence. The 1.0 domain step put every added buffer whose loads are
+       all in VDD_SW into the fence's group, so a repeater placed in engine
+       0's slab, about 58 um from the fence, would be pulled into the fence,
+       or the net would cross 113 um unrepeated.
+     - medium
+     - An added cell outside the fence stays on VDD, which the UPF allows
+       because VDD is on whenever VDD_SW is. Only a cell placed inside the
+       fence, or one on a net from VDD_SW to a clamp, joins VDD_SW
+       (``flow/domain_buffers.tcl``).
+     - Detailed placement of the side-by-side layouts
+       (runs/side_by_side.rst); ``make check_clamps_final`` and ``make
+       power_down_final`` on the release 1.1 final netlist.
+   * - 24
+     - Repair buffers take their supply from where they stand. The stock
+       flow buffers every port, and the buffers of the 132 west pins land
+       inside the fence. A repeater on a net with loads in both domains
+       (``scan_en``, the clamp enable) can land inside the fence and drive
+       always-on loads.
+     - high
+     - The domain step already moves every always-on cell that a step leaves
+       inside the fence out east of the band, port buffers included, and
+       takes added cells out of the fence's group when any load is always
+       on. The final step now stops (FLW-992) if an always-on cell other
+       than a tap, fill or decap stands inside the fence, instead of putting
+       it on VDD_SW.
+     - ``make check_floorplan`` (``fence:always_on``, 0 cells) on the
+       placed layout, the final step of every layout, and ``make
+       power_down_final``, which forces the cells of the layout's VDD_SW
+       group unknown.
+   * - 25
+     - If the fence grid's M8 straps ended 0.7 um into the gap and the
+       always-on straps at the band, their ends would be 0.8 um apart
+       against the 1.0 um that the deck asks between wide M8 shapes.
+     - medium
+     - None needed. On the floorplan the VDD_SW M8 straps end at x 115.31 um
+       and the always-on VDD straps start at x 120.56 um, 5.26 um apart. The
+       VSS pieces join VSS straps only.
+     - The floorplan DEF of commit 78e15d7, and sign-off drc on the release
+       1.1 layout.
+   * - 26
+     - The plan's clock section still placed the switchable gate in a
+       channel below the fence, which no longer exists, and the engine
+       SRAMs in R0 and MY had their clock pins at the core's north edge,
+       84 um above the logic, the farthest leaves of both trees.
+     - medium
+     - Clock section rewritten. The engine SRAMs stand upside down (MX
+       facing west, R180 facing east), so clock, address and enable pins
+       lie at the macro row's bottom edge, next to the logic. ``clk`` enters
+       at the middle of the south edge. The port budgets need no insertion
+       term, because the constraints count port delays from the mean clock
+       arrival of the block's registers.
+     - ``make check_floorplan`` (orientations), ``make clock_report`` (SRAM
+       latency against flop latency per domain, runs/clock_tree.rst), and
+       sign-off clocks and slack on the release 1.1 layout.
+   * - 27
+     - The single macro row does not scale to four engines: 16 macros take
+       267.5 um of a core about 363 um wide and leave about 3 um for an
+       outer lane. The hand-over links 1 to 2 and 3 to 0 would each span a
+       slab.
+     - low
+     - The plan states that the side-by-side arrangement serves two
+       engines and that four need a second macro row. The macro script
+       stops when an outer lane falls below 5 um.
+     - The plan's Floorplan section; FLW-913 in ``flow/macros.tcl``.
+   * - 28
+     - ``scan_en`` opens every clamp whatever the state of the rail, so
+       shifting with VDD_SW off would pass the floating outputs of VDD_SW.
+     - low
+     - None in the frozen RTL. Scan shift needs VDD_SW on, and the chip's
+       test sequence must turn it on before raising ``scan_en``. The plan
+       and the integration notes say so.
+     - The plan, Power domains and isolation; the integration notes.
+   * - 29
+     - The plan gave no keep-out around the macros. The platform's default
+       halo of 10 um would take about 12,000 um2 of rows.
+     - low
+     - The rows keep 1 um from every macro edge (``MACRO_ROWS_HALO_X`` and
+       ``_Y``), and the macros stand where the script puts them, so no
+       wider halo applies. The plan says so.
+     - ``make check_floorplan`` (utilization) and the placed layouts.
+
+The review also checked and found to hold: the core of 269.0 x 167.9 um and
+the die of 273.1 x 172.2 um (1.586:1, 47,033 um2), the slab and lane widths,
+the pins on each edge against their layers' tracks, the clamp band's area,
+the crossing counts against the tracks below the macro row, the unbuffered
+syntax wires (about 30 to 40 ps), the engine 1 to shared column paths, and
+the eight bump sites over the fence, four of them VDD_SW. It did not check the
+drop itself, because the kit gives M8 and M9 no resistance.
+
+Review of release 1.0
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - Global routing overflowed 91 tracks before detailed routing.
+     - medium
+     - Not met in full. Over a macro M6 is the only horizontal layer, so the
+       M6 straps are cut back from every macro to their last via, and the
+       collocated window faces the inner lane, where its read data go. The
+       side-by-side layouts went from 70 to 10 tracks. The release 1.1 run
+       starts detailed routing with 9 tracks over the adjusted capacity, one
+       per edge, all with free tracks, in the M8 strap rows over the macros
+       where the stacks' M6 landings leave one or two tracks in a gcell.
+     - runs/side_by_side.rst (seven runs), and the release 1.1 run
+       (runs/release_1_1.rst).
+   * - 31
+     - The post-tree pass read the constraints again over the pre-tree port
+       delays, and 197 output ports carried both (STA-3438).
+     - medium
+     - The post-tree hook removes every clock's port delays before it reads
+       the constraints again.
+     - runs/post_tree_constraints.rst; no STA-3438 in the clock-tree logs
+       of the release 1.1 run.
+   * - 32
+     - 437.4 ps of insertion delay at the slow corner and 78.3 ps of skew in
+       a 260 um block.
+     - medium
+     - The tree builder had chosen 4,089 RVT buffers, half of them BUFx2 and
+       BUFx3, and the RTL's 2,763 clock gates were ICGx1 in RVT. The tree now
+       takes LVT buffers from BUFx4 up, the gates are taken to ICGx2 in LVT
+       before the tree, and the clock enters at the middle of the south edge.
+       The latest ``clk`` flop arrives 194 ps earlier on the flow's own
+       extraction, and the spread over all flops fell from 80.8 to 49.2 ps.
+     - runs/clock_tree.rst, with the latency and skew of each domain, and
+       ``make clock_report`` and sign-off clocks in the release 1.1 run.
+   * - 33
+     - The floorplan check held the ratio to 1.4 to 1.6, not the
+       specification's window.
+     - low
+     - ``scripts/check_floorplan.tcl`` reads the die_aspect window from the
+       limits file and holds the die's width over height to it.
+     - ``make check_floorplan`` (seen to fail on a window of 1.60 to 1.68,
+       runs/side_by_side.rst).
+

@@ -2,9 +2,11 @@ Paisley-MVR integration notes
 =============================
 
 Paisley-MVR is one flat hard block, ``paisley_mvr``, in ASAP7 at 1.2 GHz. It
-holds two engines and ten SRAM macros. Engine 0 is on VDD. Engine 1 with its
-four SRAMs is on the switchable supply VDD_SW, in a fence over the north half,
-and every signal it drives out passes a clamp. The block takes PU syntax from
+holds two engines and ten SRAM macros on a die of 273.1 x 172.2 um. Engine 0
+is on VDD. Engine 1 with its four SRAMs is on the switchable supply VDD_SW, in
+a fence over the full height of the block's west end, and every signal it
+drives out passes a clamp. East of the fence stand the clamp band, engine 0
+and the shared section along the east edge. The block takes PU syntax from
 the entropy decoders on the west edge, reads collocated motion and sends
 resolved motion records on the east edge, and has the register ring, power
 control, clocks, resets and scan on the south edge. The fields, registers and
@@ -12,12 +14,12 @@ sequences behind the ports are stated in the Paisley-MVR interface
 specification. These notes cover what the chip must provide and what it
 receives.
 
-The block is not signed off. The release 1.0 run, one ``make signoff`` from a
-clean checkout of commit 04456b2, ended ``SIGNOFF OPEN`` with every check
-passed but the throughput goal (run record "Release 1.0"). Figures
-below come from that run unless another run is named. Every figure that rests
-on the SRAM views is an estimate, because the kit gives those views at a
-typical corner only.
+The block is not signed off, because two engines leave the throughput goal
+open. Figures below come from the release 1.1 run, one ``make signoff`` from
+a clean checkout of commit 084a977 (runs/release_1_1.rst), unless another
+run is named. Every figure that
+rests on the SRAM views is an estimate, because the kit gives those views at
+a typical corner only.
 
 Engines and throughput
 ----------------------
@@ -76,26 +78,30 @@ output port.
      - ``syn_valid``, ``syn_ready``, ``syn_data`` of each engine
      - 132
      - M4
-     - engine 0 in the south half, engine 1 in the north half
+     - y 2.2 to 8.5 um (engine 0) and y 43.2 to 49.5 um (engine 1), below
+       the macro row
    * - east
      - ``rec_valid``, ``rec_ready``, ``rec_data``
      - 130
      - M4
-     - y 138.5 to 150.9 um, north of the record-buffer banks
+     - y 134.2 to 146.6 um, north of the record-buffer banks
    * - east
      - ``axi_ar*``, ``axi_r*``
      - 203
      - M4
-     - y 2.2 to 42.4 um, south of the record-buffer banks
+     - y 2.2 to 38.1 um, south of the record-buffer banks
    * - south
      - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``ring_in_*``,
        ``ring_out_*``, ``pwr_sw_off_req``, ``pwr_sw_off_ack``, ``scan_en``,
        ``scan_in``, ``scan_out``
      - 105
      - M5
-     - x 197.3 to 254.5 um, east of engine 0's SRAMs
+     - x 119.3 to 263.4 um, under engine 0 and the shared column, with
+       ``clk`` at x 138.5 um
 
-The north edge has no pins. The block's constraints leave the chip the share
+Pin places are pin centres in um from the die's lower-left corner, as are
+the other positions in these notes. The north edge has no pins, and no pin
+stands under the fence. The block's constraints leave the chip the share
 of the period below, for inputs and outputs alike. The shares count from the
 mean arrival of the port's clock at the block's port registers.
 
@@ -145,10 +151,12 @@ mean arrival of the port's clock at the block's port registers.
 
 Each input is assumed to be driven by a BUFx4_ASAP7_75t_L, and each output to
 see a load of 10 fF. A longer route on the chip side must come out of the
-chip's share. The syntax inputs are the tightest. In the release 1.0 run the worst hold
-paths start there, +6.8 ps at FF from ``syn_data[75]`` and +18.7 ps at SS
-from ``syn_valid[1]``, and the port registers lie within 19.2 ps of the mean
-clock arrival (limit 41.65 ps).
+chip's share. Inside the block, the syntax inputs cross the fence to their
+port registers in engine 0's slab as plain wires of about 115 um, because no
+always-on repeater may stand in the fence. That wire comes out of the block's
+share. In the release 1.1 run the port registers lie within 17.8 ps of the
+mean clock arrival (limit 41.65 ps), and the block's worst hold slack is
++9.7 ps at FF, on a path inside engine 1's resolver.
 
 Clocks
 ------
@@ -169,13 +177,18 @@ Clocks
 The two clocks are asynchronous to each other, and the chip may run them from
 unrelated sources. Every crossing passes a two-flop synchronizer or carries
 data held under a four-phase handshake, and the constraints bound each
-crossing by one ``clk`` period. The engine 1 clock is ``clk`` through a clock
-gate that power control stops while VDD_SW is off. In scan shift both clocks
-run at 10 ns.
+crossing by one ``clk`` period. ``clk`` enters near the middle of the south
+edge, so its farthest sinks, the fence's west corners and the shared column's
+north-east corner, are at about equal reach. The engine 1 clock is ``clk``
+through a clock gate that power control stops while VDD_SW is off. The gate
+stands in the always-on region just east of the clamp band, at the middle
+height of engine 1's logic, and the switchable tree enters the fence across
+the domain gap. In scan shift both clocks run at 10 ns.
 
-The clock tree of the released layout has a latency of 437.4 ps at SS, a
-skew of 78.3 ps and a slew of 45.0 ps at TT. The hand-off constraints of each mode carry the
-port delays with the built tree's latency.
+The clock tree of the released layout has a mean latency of 272.3 ps at SS,
+a skew of 40.8 ps and a slew of 31.5 ps (limit 60 ps), against 437.4 ps,
+78.3 ps and 45.0 ps in release 1.0 (runs/clock_tree.rst). The hand-off constraints of each mode
+carry the port delays with the built tree's latency.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -259,11 +272,18 @@ ASAP7 has no isolation cells, so the clamps are kit AND2 cells behind the
 ``mvr_clamp`` wrapper, instantiated in the RTL and placed in the always-on
 region. The UPF's isolation strategy names them. Each clamp forces its output
 to 0 while ``clamp_pass`` is low, which is while isolation is on and
-``scan_en`` is low. The clamps of engine 1's ``syn_ready`` stand in the west
-strip beside the syntax skid buffers, and the others in a 2 um band along the
-fence's south and east edges. The band's south arm leaves out the spans over
-engine 0's west SRAM pair and collocated window, where the rows are cut to
-keep the routing channels above those macros free.
+``scan_en`` is low.
+
+The fence covers x 2.05 to 114.80 um over the full height of the core. East
+of it follow a domain gap of 1.5 um with no cells or rails, and then the clamp
+band (x 116.32 to 118.31 um), also of full height. The band holds every
+clamp, engine 1's ``syn_ready`` clamp included. The syntax port registers and
+skid buffers of both engines stand in engine 0's slab just east of the band,
+and no always-on strip runs along the west edge. A repeater that the layout
+adds on one of engine 1's inputs outside the fence stays on VDD, which
+the UPF allows because VDD is on whenever VDD_SW is. Only cells inside the
+fence are on VDD_SW, and the final layout step stops if an always-on cell
+other than a tap, fill or decap cell stands there.
 
 .. list-table::
    :header-rows: 1
@@ -361,9 +381,12 @@ Scan
 
 ``scan_en`` selects shift on all 16 chains and holds the clamps open and the
 clock gates enabled. Chain 15 holds the ``ring_clk`` flops and the others the
-``clk`` flops. Each chain lies in one power domain, so VDD_SW must be on to
-test engine 1's chains. Each ``scan_out`` bit leaves through an AND with
-``scan_en``, so it is 0 in functional operation. All 16 chains of the final
+``clk`` flops. Each chain lies in one power domain. Because ``scan_en`` opens
+the clamps whatever the state of the rail, every scan shift needs VDD_SW on,
+and the chip's test sequence must turn VDD_SW on before it raises
+``scan_en``. With the rail off, the open clamps would pass the unknown outputs
+of engine 1 into the always-on logic. Each ``scan_out`` bit leaves through an
+AND with ``scan_en``, so it is 0 in functional operation. All 16 chains of the final
 netlist shift from a random start in simulation (``make scan_shift``).
 
 Routing tracks for the chip
@@ -381,12 +404,15 @@ as M7 blockages.
 Bumps and power grid
 --------------------
 
-Bumps stand on a 50 um array over the block, five columns by four rows on the
-final layout. Sites over the fence carry VDD_SW and VSS, and the others VDD
-and VSS. The positions, the feed points on the M9 straps and the strap
-pattern are given in the Paisley-MVR power grid and bumps note, and the feed
-points are handed over as the bump plan. If the chip's bump array does not
-fall on these positions, the block's drop must be analysed again.
+Bumps stand on a 50 um array over the block, five columns (x 36.57 to
+236.57 um) by four rows (y 11.13 to 161.13 um). The two west columns, eight
+sites, lie over the fence and carry VDD_SW and VSS, four of them VDD_SW. The
+other twelve sites carry VDD and VSS. The fence's VSS grid is joined to the
+always-on VSS grid by 15 M8 pieces across the domain gap. The feed points on
+the M9 straps and the strap pattern are given in the Paisley-MVR power grid
+and bumps note, section Bump plan, and the feed points are handed over as the
+bump plan. If the chip's bump array does not fall on these positions, the
+block's drop must be analysed again.
 
 The specification allows 3% static drop at 1.25 times the power of the peak
 workload. The block holds each net to 2.4% at the workload's own power, from
@@ -401,19 +427,19 @@ bumps adds to this and must be budgeted at the chip level.
      - Measured
    * - static drop, VDD
      - 2.4%
-     - 1.31% (estimate, SRAM power from typical-only views)
+     - 1.40% (estimate, SRAM power from typical-only views)
    * - static drop, VDD_SW
      - 2.4%
-     - 1.40% (estimate)
+     - 1.92% (estimate)
    * - static drop, VSS
      - 2.4%
-     - 1.43% (estimate)
+     - 1.75% (estimate)
    * - power at the workload
      -
-     - 49.62 mW (estimate), of which 28.49 mW in the SRAMs (estimate)
+     - 51.16 mW (estimate), of which 28.50 mW in the SRAMs (estimate)
    * - leakage
      -
-     - 1.64 mW
+     - 1.70 mW
 
 Hand-off views
 --------------
@@ -475,8 +501,8 @@ What the views rest on
 - The Liberty model leaves out path exceptions given with ``-through`` or
   ``-to``, so it may be tighter than the block.
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells'
-  pins instead. Its DRC deck ran on 99 of the die's 494 windows, and 62,995
-  markers in 13 rules that stock blocks also break were not judged.
+  pins instead. Its DRC deck ran on 101 of the die's 504 windows, and 59,196
+  markers in 14 rules that stock blocks also break were not judged.
 - The block has not been simulated with the chip's own bus models, and no
   package or chip-level drop analysis has been made.
 
@@ -495,9 +521,9 @@ Known weaknesses
   the next PIC word clears them, but in row mode only a reset of the engines
   recovers.
 - SRAM timing and power rest on typical-only views and are estimates.
-- The outline is about 1.45:1 (core 255.9 x 176.6 um, die 259.9 x 180.9 um)
-  instead of the target of about 1.6:1. Two rows of upright 84 um SRAMs with
-  the clamp band and the domain gap need a core at least 175 um tall, and the
-  62% starting utilization then sets the width.
+- The syntax inputs have no repeater between their west pins and their port
+  registers beyond the fence (see Ports and budgets). The wire loads the
+  chip's driver, which the constraints take to be a BUFx4_ASAP7_75t_L, so a
+  weaker driver must be checked against the syntax budget.
 - The throughput goal of 533 M PU/s is open. Two engines give 266.8 M PU/s,
   which covers the chip's worst case with a margin of 6.7%.

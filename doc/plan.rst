@@ -169,9 +169,10 @@ write-back without a separate check.
 
 In row mode engine k takes the rows r with r modulo M equal to k. The bottom
 line of row r is handed over on a link to engine (k + 1) modulo M and written
-into that engine's above-row SRAMs. With four engines the link order
-0, 1, 2, 3, 0 runs between neighbouring quadrants. With the two engines built
-it is 0, 1, 0 between the south and the north half. The start rule (CTU (r, c) only after CTU (r - 1, c + 1) or the last CTU of
+into that engine's above-row SRAMs. With the two engines built the links run
+0, 1, 0 between the two neighbouring slabs, across the gap and the clamp band.
+With four engines in the side-by-side order (3, 2, 0, 1 from the west) the
+links 1 to 2 and 3 to 0 would each span a whole slab. The start rule (CTU (r, c) only after CTU (r - 1, c + 1) or the last CTU of
 row r - 1 has been handed over) follows from the full bits.
 
 Collocated window
@@ -269,13 +270,15 @@ Clocks, resets and modes
      - power control
 
 Setup uncertainty is 25 ps and hold uncertainty 8 ps in all modes, with 5%
-OCV derates on cells and nets. The ``clk`` tree starts at the south edge and
-feeds the south engines, the shared column and the switchable clock gate.
-An upper engine's SRAM pairs are walls almost the full height of the fence,
-which split it into three lanes. The gate is therefore placed in the always-on
-channel below the fence, under the middle of the inner lane nearest the
-fence's centre. The switchable tree starts in that lane and reaches each outer
-lane across one pair, instead of across both pairs from the fence's corner.
+OCV derates on cells and nets. The ``clk`` port stands at the middle of the
+south edge, under engine 0, so the farthest sinks (the fence's west corners
+and the shared column's north-east corner) are at about equal reach. The tree
+feeds engine 0, the shared column and the switchable clock gate, which stands
+in the always-on region just east of the clamp band at the middle height of
+the fence's logic. The switchable tree enters the fence across the gap. The
+engine SRAMs stand upside down (MX and R180), so their clock, address and
+enable pins lie at the macro row's south edge, next to the logic band, and
+not at the core's north edge.
 The ring and its nodes sit at the south end of the shared column, so
 ``ring_clk`` has a small local tree. Clock nets route on M4 and above. SRAM
 inputs need 50 ps of hold, which we meet by clocking the macros early rather
@@ -333,7 +336,9 @@ has no isolation cells or power switches.
 VDD_SW chains also leave through clamps. The clamp enable is therefore the
 isolation register ANDed with NOT ``scan_en``, and the switchable clock gate
 takes ``scan_en`` as its test enable. A shifted isolation or clock-enable bit
-can then never block a chain.
+can then never block a chain. The cost is that ``scan_en`` opens the clamps
+whatever the state of the rail, so scan shift needs VDD_SW on, and the
+chip's test sequence must turn it on before it raises ``scan_en``.
 
 Power control answers a four-phase handshake on ``pwr_sw_off_req`` and
 ``pwr_sw_off_ack``, one step per cycle:
@@ -358,14 +363,14 @@ the rail, as long as the rail does not change while ``rst_n`` is low.
 Floorplan
 ---------
 
-The outline is a rectangle sized for 62% utilization at the floorplan, as
-the layout flow counts ``CORE_UTILIZATION`` (standard-cell area of the
-synthesized netlist plus macro area, over the core). The target ratio is
-about 1.6:1. With two engines the two rows of upright 84 um SRAMs set the
-height instead, so the flow takes the aspect ratio from the synthesized area
-for a core 176 um tall. This is the widest outline at which both halves hold
-their macros. The final layout's core is 255.9 x 176.6 um, about 1.45:1, and
-Sizes and budgets derives it.
+The outline is a rectangle of about 1.6:1, sized for 62% utilization at the
+floorplan, as the layout flow counts ``CORE_UTILIZATION`` (standard-cell area
+of the synthesized netlist plus macro area, over the core). The flow asks for
+a core 1.6 times as wide as it is tall. Release 1.0 split the domains north
+and south, and its two rows of upright 84 um SRAMs held the core at 176.6 um
+and the ratio at 1.45:1. From release 1.1 the domains stand side by side and
+every engine macro stands in one 84 um row along the north edge, so the height
+follows from the area.
 
 .. list-table::
    :header-rows: 1
@@ -373,54 +378,89 @@ Sizes and budgets derives it.
    * - Region
      - Place and size
      - Content
-   * - west strip
-     - west edge, 4 um wide, full height, always on
-     - syntax port registers and skid buffers of all engines, clamps of the
-       upper engines' ready paths
-   * - engine halves
-     - between the strip and the shared column, about 212 x 88 um each
-     - engine 0 in the south half, engine 1 in the north half
    * - VDD_SW fence
-     - the north half, inside a 1.5 um gap on its west, south and east sides
-     - engine 1 with its SRAMs
+     - west end, full core height, about 113 um wide
+     - engine 1 with its SRAMs (the upper engines, with four)
+   * - domain gap
+     - 1.5 um along the fence's east edge
+     - no rows, no cells, no rails
    * - clamp band
-     - 2 um wide, along the fence's south and east edges, outside the gap,
-       with no clamp slots over the channels
-     - clamps of records, fetch requests, status, scan and the engine 1 to
-       engine 0 hand-over
-   * - channels
-     - over each lower SRAM that reaches the band, from its top edge to the
-       band
-     - no rows and no cells
+     - 2 um wide, full height, east of the gap
+     - every clamp: records, fetch requests, register read data, status,
+       the engine 1 to engine 0 hand-over, the upper ready clamps and the
+       scan-out clamps of the VDD_SW chains
+   * - engine 0 slab
+     - east of the band, full height, about 113 um wide
+     - engine 0 with its SRAMs, the syntax port registers and skid buffers
+       of both engines, repeaters of engine 1's traffic
    * - shared column
-     - east edge, about 40 um wide, full height
+     - east edge, 40 um wide, full height
      - AXI and record port registers at the edge, record-buffer banks in the
        middle, ring, power control and reset synchronizers at the south end
 
-The floorplan scripts take any even engine count. The lower engines fill the
-south row from west to east and the upper engines the north row from east to
-west, so engines k and k + 1 are neighbours and the fence is one rectangle.
-In the planned four-engine floorplan engines 1 and 2 sit next to the shared
-column, and engines 0 and 3 reach it across their neighbours on M4 to M7. With
-the two engines built, each half holds one engine that reaches the shared
-column directly.
+The fence stands at the west end because the fewest always-on nets cross it
+there: the 132 syntax port nets, which run as plain wires from the west pins
+to the port registers and skid buffers in engine 0's slab, just east of the
+fence. With the fence between engine 0 and the shared column, engine 0's
+records, collocated requests and responses, register access and status (about
+400 nets) would cross 113 um of fence, where no always-on cell can stand.
+There is no always-on strip at the west edge: cut off by a full-height fence,
+it could be fed VDD only through a long corridor of rails (design review
+finding 12).
 
-An engine's four SRAMs stand flush with the core's south edge (lower engines)
-or north edge (upper engines) as two back-to-back pairs. The west macro of a
-pair faces west (R0) and the east one east (MY), so each pin edge faces a lane
-of engine logic and none faces another macro. The three lanes split the
-engine's width evenly. Channels between macros are kept free of cells.
+The fence spans the core's full height, so the always-on region is one piece.
+The clamp band faces engine 0 and the data flow towards the shared column.
+Engine 1's traffic to the shared column (about 210 clamped nets) and from it
+(about 170 nets: collocated responses, register access, ready inputs) crosses
+engine 0's slab in the always-on region. A repeater added on such a net
+outside the fence stays on VDD, which the UPF allows because VDD is on
+whenever VDD_SW is. Only a cell placed inside the fence joins VDD_SW (design
+review finding 14). A repeater on a net from VDD_SW to a clamp joins VDD_SW
+and stands in the fence. Engines 0 and 1 are neighbours, so the two 330-bit
+hand-over links are short.
 
-A lower SRAM that reaches up to the clamp band is a wall on M1 to M4 right
-below it. The rows above such an SRAM are cut up to the band, and the band
-has no clamp slots over it, which splits the band's south arm in three parts.
-A clamp there would take its input from an upper lane and drive a lower lane
-sideways through the strip above the wall. The channels lie over engine 0's
-west pair and its collocated window (run record "Channels at the fence and
-the SRAM walls").
+The floorplan scripts take any even engine count. The upper engines fill the
+fence from the west, from the highest number down, and the lower engines
+follow east of the band from engine 0. With four engines the order from west
+to east would be engines 3, 2, 0 and 1 and the shared column. The single
+macro row serves two engines. Four would put 16 macros (267.5 um) in the row
+of a core about 363 um wide and leave about 3 um for an outer lane, so four
+engines need a second macro row along the south edge. The macro script stops
+when an outer lane falls below 5 um.
 
-The record-buffer banks stand against the east edge at the centre line, back to
-back, with their pins facing west.
+The rows keep 1 um from every macro edge, and the macros stand exactly where
+the script puts them, so no wider keep-out takes rows from the lanes.
+
+Each engine's four SRAMs stand in one row along the north edge of its slab, as
+two back-to-back pairs near the slab's ends. The west macro of a pair faces
+west (MX) and the east one east (R180), so each pin edge faces a lane and none
+faces another macro. Both stand upside down, which brings the clock, address
+and enable pins from the macro's top down to the logic band. The outer lanes
+face one macro each and the inner lane two, so the inner lane is twice as wide
+(about 11.5, 23 and 11.5 um of the 45.9 um that the macros leave). The west
+pair holds the two above-row MV macros. In the east pair the collocated window
+faces the inner lane and the 256x64 macro the east lane. Facing east, the
+window's read data crossed the macro on M6 to reach the engine's logic, and
+the global route ran over capacity along its pin edge. Its writes from the
+fetch unit now reach the inner lane from below the macro row (run record
+"Side-by-side floorplan"). The
+macros of both engines stand along the north edge, so the engines' logic
+fills a band about 84 um tall below them, over the slab's full width. Engine
+1's traffic to and from the shared column crosses engine 0's slab in that
+band on M2 to M7, and never over a macro, where M6 would be the only
+horizontal layer. The south edge is then free for pins under engine 0.
+
+The record-buffer banks stand against the east edge at the centre line, one
+above the other, with their pins facing west.
+
+The syntax ports stand on the west edge below the macro row, one segment per
+engine from the south, so their wires run east at the height of the engines'
+logic. The record port stands on the east edge north of the banks and the AXI
+port south of them. The ring, power control, clocks, resets and scan stand on
+the south edge from the clamp band eastwards, under engine 0 and the shared
+column, and no pin stands under the fence. The switchable clock gate stands in
+the always-on region just east of the clamp band, at the middle height of the
+fence's logic.
 
 .. list-table::
    :header-rows: 1
@@ -462,17 +502,23 @@ strap on M6, so wider M8 straps close more M6 tracks across a wall, and wider
 M5 straps widen the pads. M9 carries no signal and is therefore the widest
 that the rules allow (see ``runs/grid_drop.rst``).
 
-The fence's grid keeps the same pattern as the always-on grid, shifted to its
-own origin. VSS is one net joined in metal across both domains. The 1.5 um gap
-around the fence has no rows or rails. The SRAM supply pins are M4 straps,
-joined to the M5 straps that cross them, and an upper engine's macros connect
-to the VDD_SW grid.
+The fence's grid keeps the same pattern as the always-on grid. VSS is one net
+joined in metal across both domains. The fence reaches the north and south
+core edges, so the two VSS grids meet only across the 1.5 um gap at its east
+edge, which has no rows or rails. There each VSS M8 strap of the fence is
+joined to the always-on VSS strap at the same height by an M8 piece across the
+gap (design review finding 13). The switchable grid's region reaches 0.7 um
+into the gap, so that an M5 strap at the fence's edge keeps its vias to the
+rails that end there. The SRAM supply pins are M4 straps, joined to the M5
+straps that cross them, and an upper engine's macros connect to the VDD_SW
+grid.
 
-Bumps stand on a 50 um array over the whole block. Sites over the fence carry
-VDD_SW and VSS, and the others VDD and VSS. On the core of the final layout
-the array has five columns and four rows, and eight of its twenty sites lie
-over the fence, four of them VDD_SW. The positions are listed in the
-Paisley-MVR power grid and bumps note, section Bump plan.
+Bumps stand on a 50 um array over the whole block, centred on the core in x,
+with rows half a pitch either side of the centre line. Sites over the fence
+carry VDD_SW and VSS, and the others VDD and VSS. The array has five columns
+and four rows, and the two west columns, eight sites, lie over the fence,
+four of them VDD_SW. No pad reaches over the domain gap. The positions are
+listed in the Paisley-MVR power grid and bumps note, section Bump plan.
 
 The limit is 3% static drop at 1.25 times the peak workload's power. Drop is
 linear in current, so we hold each net to 3% / 1.25 = 2.4% at the workload's
@@ -492,8 +538,8 @@ Three later attempts at a smaller engine left the best four-engine design at
 stays open (run record "Engine count after the area attempts").
 
 Unless a row names another run, the measured figures below come from the
-release 1.0 run, one ``make signoff`` from a clean checkout of commit
-04456b2 (run record "Release 1.0").
+release 1.1 run, one ``make signoff`` from a clean checkout of commit
+084a977 (run record "Release 1.1").
 
 Cells and area
 ~~~~~~~~~~~~~~
@@ -521,25 +567,25 @@ Cells and area
      - 96,602
    * - scan flip-flops in the final netlist
      -
-     - 23,780 (final whole sign-off run)
+     - 23,780
    * - placed cells
      - about 100,000
-     - 120,327
+     - 117,858
    * - cell area after layout (um2)
      - 19,800 after scan, before the clock tree
-     - 18,756
+     - 18,741
    * - SRAM macros, area (um2)
      - 18, 22,775
      - 10, 12,944
    * - core (um)
      - 320 x 200, 1.6:1
-     - 255.9 x 176.6, 1.45:1 (45,178 um2)
+     - 269.0 x 167.9, 1.60:1 (45,181 um2)
    * - die (um)
      -
-     - 259.9 x 180.9 (47,015 um2)
+     - 273.1 x 172.2, 1.586:1 (47,033 um2)
    * - utilization at the floorplan, final
      - 62%, about 75%
-     - 62%, 70.59%
+     - 62%, 70.56%
 
 An engine came out at about 47,000 cells and 10,300 registers against the
 planned 19,600 and 8,770. The neighbor stores alone take 24,700 cells (6,956
@@ -557,41 +603,17 @@ cell count leaves about 12% of the sign-off command's capacity unused.
 Outline
 ~~~~~~~
 
-Each half of the core holds one engine, whose SRAMs stand upright, 84 um tall,
-on the core's south edge (engine 0) or hang from its north edge (engine 1).
-The north half also holds the 2 um clamp band and the 1.5 um gap below the
-fence. The core must therefore be at least 2 x (84 + 2 + 1.5) = 175 um tall.
-The flow asks for 176 um, which leaves 1 um for row snapping, and takes the
-width from the 62% starting utilization.
+The synthesized netlist that is laid out has 27,789 um2 of cells and SRAMs.
+At 62% it needs 27,789 / 0.62 = 44,820 um2 of core, which at 1.6:1 is
+267.8 x 167.4 um. The floorplan counts a little more area than the synthesis
+report and snaps the core to whole rows and sites, so the core is
+269.0 x 167.9 um (45,181 um2). With a margin of about 2 um the die is
+273.1 x 172.2 um (47,033 um2), 1.586:1. This is within the specification's
+die-area limit of 47,100 um2 and its outline window of 1.52 to 1.68:1.
 
-The synthesized netlist that was laid out has 27,789 um2 of cells and SRAMs
-(run record "Router markers at the SRAM walls"). At 62% it needs
-27,789 / 0.62 = 44,820 um2 of core, which is 254.7 um wide at 176 um. The
-floorplan counts a little more area than the synthesis report and snaps the
-core to whole rows and sites, so the core of the final layout is
-255.9 x 176.6 um (45,178 um2), about 1.45:1. With a margin of about 2 um the
-die is 259.9 x 180.9 um (47,015 um2). This is within the specification's
-die-area limit of 47,100 um2, against which the release 1.0 run judged it.
-
-The outline misses the target of about 1.6:1, because the height is set by
-two rows of upright 84 um SRAMs and not by the area. At 1.6:1 a core of
-45,178 um2 would be 268.9 x 168.0 um, 7 um short of 175 um, and engine 1's
-SRAMs would reach below the fence. The first two-engine floorplan did exactly
-that at 273.5 x 170.6 um and failed the floorplan check (run record
-"Two-engine floorplan and power grid"). Holding 1.6:1 at a height of 175 um
-would take a core of 280 x 175 = 49,000 um2, which starts at about 57%
-instead of 62%. Since the height is fixed, the ratio moves with the
-netlist's area.
-
-The densest part of the layout is not the fence, as the plan expected, but
-the band between the top of engine 0's SRAM walls and the fence, where the
-engines' horizontal traffic to the shared column crosses. On the layout of
-the final whole sign-off run the global route overflowed 2,535 tracks over
-the adjusted capacity there and along the west strip, none short of physical
-tracks. The channels over the lower SRAMs and a smaller reserve on M5 to M7
-brought this down to 91 tracks in the release 1.0 run, one on each edge and
-all with free tracks, and detailed routing closed with no violation (run
-record "Channels at the fence and the SRAM walls").
+The height leaves 83.9 um of rows below the 84 um macro row. Each engine slab
+is (269.0 - 40 - 1.5 - 2) / 2 = 112.8 um wide, and its four macros take
+4 x 16.72 = 66.9 um of that width, which leaves 45.9 um of lanes.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -617,13 +639,13 @@ stops when either mode misses this bound.
      - Measured
    * - placed setup slack, func, SS, ideal clocks
      - at least -42 ps
-     - +23.3 ps (run record "Channels at the fence and the SRAM walls")
+     - +15.7 ps
    * - setup slack, every mode and corner
      - at least 0
-     - +23.7 ps
+     - +20.4 ps
    * - hold slack, every mode and corner
      - at least 0
-     - +6.8 ps
+     - +9.7 ps
 
 Port budgets
 ~~~~~~~~~~~~
@@ -658,7 +680,7 @@ Port budgets
 
 Each port is registered at the edge. The internal share covers the route
 from the pin to its register, less the 25 ps of uncertainty. The port
-registers of the released layout lie within 19.2 ps of the mean clock arrival,
+registers of the released layout lie within 17.8 ps of the mean clock arrival,
 against a limit of 41.65 ps (5% of the period).
 
 Power and threshold voltages
@@ -672,19 +694,19 @@ Power and threshold voltages
      - Measured, two engines, 10 SRAMs
    * - power of the logic at the workload
      - 30 to 45 mW
-     - about 21.1 mW
+     - about 22.7 mW
    * - power of the SRAMs at the workload (estimate)
      - 50 to 60 mW
-     - 28.49 mW
+     - 28.50 mW
    * - leakage
      -
-     - 1.64 mW
+     - 1.70 mW
    * - SLVT share of the cells
      - at most 25%
-     - 22.17%
+     - 21.17%
 
-The block draws 49.62 mW at the workload, of which the SRAMs take 28.49 mW
-and the logic the remaining 21.1 mW. Sign-off adds the 2.5 mW counted for each
+The block draws 51.16 mW at the workload, of which the SRAMs take 28.50 mW
+and the logic the remaining 22.7 mW. Sign-off adds the 2.5 mW counted for each
 macro to its view's power, so 25 mW of the SRAM figure is the count. The SRAM
 views are typical only, and the SRAM figure and the total that contains it are
 estimates. LVT is the main flavour, SLVT is held to 25% of the cells (the
