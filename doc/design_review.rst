@@ -396,8 +396,10 @@ Review of release 1.0
        collocated window faces the inner lane, where its read data go. The
        side-by-side layouts went from 70 to 10 tracks. The release 1.1 run
        starts detailed routing with 9 tracks over the adjusted capacity, one
-       per edge, all with free tracks, in the M8 strap rows over the macros
-       where the stacks' M6 landings leave one or two tracks in a gcell.
+       per edge, all with free tracks, in gcells over the macros that hold a
+       stack's 54 nm wide M6 landing. The global router counts every M6
+       track across it as blocked for the whole gcell, and the detailed
+       router passes beside it and closes with no marker.
      - runs/side_by_side.rst (seven runs), and the release 1.1 run
        (runs/release_1_1.rst).
    * - 31

@@ -148,7 +148,17 @@ global route 4 tracks over the adjusted capacity before the repairs of the
 global-route step and 10 after them, and the release run at eight threads 9
 and 9, against 91 in release 1.0. Detailed routing therefore still starts a
 few tracks over the adjusted capacity, one per edge, all with free tracks,
-so the review's request to start it with none is not met. The last edges lie in the M8 strap rows over the macros, where the
+so the review's request to start it with none is not met.
+
+The remaining edges lie in gcells that hold the M6 landing of a stack over a
+macro. A landing is 54 nm wide and 510 nm tall, and the global router counts
+every M6 track that crosses it as blocked over the whole 0.57 um gcell, which
+leaves one or two tracks there (``cap 1 use 2`` at x 71.8, 77.0, 130.5 and
+131.1 um, y 91.2 um, each holding a landing at an M5 strap). The detailed
+router blocks only the landing itself and passes beside it, which is why it
+closes these edges every time. Removing the stacks over the macros would feed
+the SRAMs' M5 straps only from below the macro row, 84 um away, and was not
+tried. The last edges lie in the M8 strap rows over the macros, where the
 stacks' M6 landings leave one or two tracks in a gcell, and at the engine 0
 west pair's pin edge. The detailed router closes them every time.
 
