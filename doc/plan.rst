@@ -75,7 +75,8 @@ PU n.
        factors ``tb`` x ``tx``
    * - 4, 5
      - Scaling multiply of MV by factor, rounding and clipping, over two
-       cycles
+       cycles. Vector compares of the combined bi-predictive merge pairs,
+       walked over cycles 3 to 5 (see below)
    * - 6
      - Merge and AMVP list completion, selection by index
    * - 7
@@ -90,6 +91,20 @@ spatial and one temporal vector of one list, or the temporal vectors of both
 lists for a merge PU. A bi-predictive AMVP PU runs list 0 and list 1 through
 them in consecutive cycles. INTRA words take a pipeline slot
 and write unavailable motion over their area.
+
+A combined bi-predictive merge candidate needs its list 0 vector compared with
+the list 1 vector of its partner, for twelve pairs of the four spatial
+candidates. The pairs fall into three groups by the distance between their
+list positions, so four comparators serve them: in cycle 3 each list 0
+position is compared with the next position, in cycle 4 with the one after,
+and in cycle 5 with the third. The results of cycles 3 and 4 are held until
+the list is completed in cycle 6. The spatial candidates are stable from
+cycle 3 on, so each compare sees the same vectors as a compare in cycle 5
+would. Compares with the temporal candidate stay in cycle 6, because its
+scaled vectors arrive only then. The resolver keeps no copy of a register that
+another stage already holds. The bottom-right collocated record's vectors are
+read in cycle 3 only, so the same registers then hold the chosen collocated
+vectors of each list for the scaling.
 
 Neighbor stores
 ~~~~~~~~~~~~~~~
@@ -131,6 +146,22 @@ store sizes.
 A left column and a top row alone do not give B2, because the left PU may
 already have overwritten column x-1 below y-1. The diagonal store keeps it.
 
+Every entry of the left column, the top-row banks, the above-left store and
+the corner register is loaded through its own clock gate from one write bus of
+its store, so no entry needs a hold multiplexer. That is 86 clock gates per
+engine (16 + 2 x 17 + 31 + 1, and two each for the neighbor registers and the
+CU snapshot). A top-row bank takes either the write-back of a PU or a load from
+the above-row SRAMs in one cycle, never both, because a CTU starts only with no
+load in flight and loads go to the idle bank. The kit's flip-flops have only
+an inverted output. The left column, the top-row banks and the snapshot
+therefore hold their motion inverted, and the read multiplexers take the flop
+output as it is. The above-left store and the corner copy the left column and
+the top row at a CTU start and hold the motion true. No entry has a reset,
+because a neighbor is used only where its availability, derived from the PU's
+position, slice and picture edge, says that it was written in the current
+picture. Scan enable opens every one of these gates, so the entries
+shift like any other flip-flop.
+
 Later PUs of a CU read the snapshot where the standard uses the CU's
 neighbors. This covers the shared merge list of an 8x8 CU with
 Log2ParMrgLevel above 2, and AVC spatial direct, which uses the macroblock's
@@ -153,8 +184,11 @@ CTU is written back from its bank as soon as its ``ctu_end`` word is
 resolved. It does not wait for the next CTU, because in row mode the next CTU
 may itself wait for that line.
 
-Each above-row entry has a full bit, cleared by the engine's reset. The order
-of one entry is fixed by three rules:
+Each above-row entry has a full bit, cleared by the engine's reset. The bits
+are held as empty flags, so that the flop's inverted output is the full bit
+itself, and the write-back and the hand-over write share one read and one set
+of them, because the two are never open together. The order of one entry is
+fixed by three rules:
 
 - A write-back or hand-over write waits until the entry is empty and then sets
   it full.

@@ -270,6 +270,7 @@ module mvr_engine
 
   mvr_engine_stores u_stores (
     .clk           (clk),
+    .scan_en       (scan_en),
     .ctu_size      (ctu_size),
     .bank          (bank),
     .read_first    (read_first),

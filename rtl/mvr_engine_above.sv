@@ -67,7 +67,11 @@ module mvr_engine_above
   localparam logic [1:0] LOAD_DONE    = 2'd2;
 
   logic [255:0] full;
+  logic [255:0] empty;
   logic [2:0]   entries;                        // above-row entries per CTU
+  logic [7:0]   write_addr;                     // entry of the own line or of the hand-over
+  logic         write_full;
+  logic         load_full;
 
   assign entries = 3'd1 << ctu_size;
 
@@ -97,7 +101,7 @@ module mvr_engine_above
   assign line_last   = ({1'b0, line_entry} == entries - 3'd1);
   assign line_skip   = line_valid && (line_addr > last_entry);
   assign own_line    = line_valid && !row_mode;
-  assign own_write   = own_line && !line_skip && !full[line_addr];
+  assign own_write   = own_line && !line_skip && !write_full;
   assign line_step   = own_write || line_skip || (handover_out_valid && handover_out_ready);
   assign line_busy   = line_valid || queue_valid;
 
@@ -145,8 +149,11 @@ module mvr_engine_above
   logic handover_write;
 
   // In stream mode the port belongs to the engine's own write-back, so a hand-over is only
-  // taken while no line is waiting. This keeps the own full bit off the ready path.
-  assign handover_in_ready = !rst && !full[handover_in_addr] && !own_line;
+  // taken while no line is waiting. The two writes are never open together, so they share
+  // one full-bit read and one set.
+  assign write_addr        = own_line ? line_addr : handover_in_addr;
+  assign write_full        = full[write_addr];
+  assign handover_in_ready = !rst && !write_full && !own_line;
   assign handover_write    = handover_in_valid && handover_in_ready;
 
   // PREFETCH
@@ -172,7 +179,8 @@ module mvr_engine_above
                                                                  (load_offset == entries - 3'd1);
   assign target_free = !((line_valid && (line_bank == !bank)) || (queue_valid && (queue_bank == !bank)));
   assign load_skip   = (load_state == LOAD_READING) && in_picture && (load_addr > last_entry);
-  assign load_read   = (load_state == LOAD_READING) && in_picture && !load_skip && full[load_addr] &&
+  assign load_full   = full[load_addr];
+  assign load_read   = (load_state == LOAD_READING) && in_picture && !load_skip && load_full &&
                        !own_write && !handover_write;
   assign sram_read   = sram_ce && !sram_we;
   assign load_ready  = (load_state == LOAD_DONE) && !sram_read && !capture;
@@ -242,29 +250,29 @@ module mvr_engine_above
   assign load_valid    = capture;
   assign load_bank     = capture_bank;
   assign load_entry    = capture_entry;
-  assign handover_wait = row_mode && (load_state == LOAD_READING) && !load_skip && !full[load_addr];
+  assign handover_wait = row_mode && (load_state == LOAD_READING) && !load_skip && !load_full;
 
   // FULL BITS
   // A load of the CTU's own columns empties the entry, and the above-right load leaves it full.
   // A picture dropped early can leave entries full, so a stream-mode PIC empties them all.
+  // The flops hold the empty state, so that their inverted output is the full bit itself.
   always_ff @(posedge clk) begin
     if (rst) begin
-      full <= '0;
+      empty <= '1;
     end else begin
       if (above_clear) begin
-        full <= '0;
+        empty <= '1;
       end
-      if (own_write) begin
-        full[line_addr] <= 1'b1;
-      end
-      if (handover_write) begin
-        full[handover_in_addr] <= 1'b1;
+      if (own_write || handover_write) begin
+        empty[write_addr] <= 1'b0;
       end
       if (load_read && (load_offset != entries)) begin
-        full[load_addr] <= 1'b0;
+        empty[load_addr] <= 1'b1;
       end
     end
   end
+
+  assign full = ~empty;
 
   // SRAM PORT
   // The macros and their clock gates are clocked early, so every port pin comes from a flop.

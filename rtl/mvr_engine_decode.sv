@@ -583,8 +583,9 @@ module mvr_engine_decode
   // RECORDS
   localparam logic [2:0] ENGINE_ID = 3'(ENGINE);
 
-  logic        record_pu;
-  logic [15:0] serial;
+  logic         record_pu;
+  logic [15:0]  serial;
+  logic [124:0] record_n;
   logic [124:0] record;
 
   assign record_pu = (stage == LAST_STAGE) && pu_resolve && out_free;
@@ -593,7 +594,7 @@ module mvr_engine_decode
     if (rst) begin
       rec_valid <= 1'b0;
       serial    <= '0;
-      record    <= '0;
+      record_n  <= '1;
     end else begin
       if (rec_valid && rec_ready) begin
         rec_valid <= 1'b0;
@@ -601,18 +602,21 @@ module mvr_engine_decode
       if (record_pu) begin
         rec_valid <= 1'b1;
         serial    <= serial + 16'd1;
-        record    <= {1'b0, current_x, current_y, pu_ctx.x4, pu_ctx.y4, pu_ctx.w4_m1,
-                      pu_ctx.h4_m1, final_motion.pf0, final_motion.pf1, final_motion.ref0,
-                      final_motion.ref1, 2'd0, serial, final_motion.mv0x, final_motion.mv0y,
-                      final_motion.mv1x, final_motion.mv1y};
+        record_n  <= ~{1'b0, current_x, current_y, pu_ctx.x4, pu_ctx.y4, pu_ctx.w4_m1,
+                       pu_ctx.h4_m1, final_motion.pf0, final_motion.pf1, final_motion.ref0,
+                       final_motion.ref1, 2'd0, serial, final_motion.mv0x, final_motion.mv0y,
+                       final_motion.mv1x, final_motion.mv1y};
       end else if (end_fire) begin
         rec_valid <= 1'b1;
         serial    <= serial + 16'd1;
-        record    <= {1'b1, 44'd0, serial, 64'd0};
+        record_n  <= ~{1'b1, 44'd0, serial, 64'd0};
       end
     end
   end
 
+  // The record is held inverted, because the flops have only a QN output and it leaves the
+  // engine without other logic.
+  assign record   = ~record_n;
   assign rec_data = {record[124], ENGINE_ID, record[123:0]};
 
   // EVENTS

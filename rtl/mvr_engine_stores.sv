@@ -3,6 +3,7 @@ module mvr_engine_stores
   import mvr_pkg::*;
 (
   input  logic            clk,
+  input  logic            scan_en,
   input  logic [1:0]      ctu_size,
   input  logic            bank,             // bank of the running CTU
 
@@ -49,11 +50,32 @@ module mvr_engine_stores
   output logic [63:0]     line_ref
 );
 
+  // STORAGE
+  // Every entry is loaded through its own clock gate from a write bus shared by the whole
+  // store, so no entry has a hold multiplexer. The kit's flops have only an inverted output.
+  // The left column, the top row and the snapshot hold their motion inverted, which leaves
+  // no inverter behind the flop. The diagonal store and the corner copy the left column and
+  // the top row at a CTU start, so they hold it true and take those outputs as they are.
+  // The neighbor registers also hold it true: held inverted, they gave a larger resolver.
+  motion_t left_n [16];
+  motion_t top_n [2][17];
+  motion_t diagonal [1:31];                     // index x - y + 16 of a B2 position
+  motion_t snapshot_n [5];
+  motion_t corner;
+
   motion_t left [16];
   motion_t top [2][17];
-  motion_t diagonal [1:31];                     // index x - y + 16 of a B2 position
-  motion_t snapshot [5];
-  motion_t corner;
+
+  always_comb begin
+    for (int row = 0; row < 16; row++) begin
+      left[row] = ~left_n[row];
+    end
+    for (int side = 0; side < 2; side++) begin
+      for (int column = 0; column < 17; column++) begin
+        top[side][column] = ~top_n[side][column];
+      end
+    end
+  end
 
   // PACKING OF AN ABOVE-ROW ENTRY
   function automatic motion_t unpack(input logic [127:0] mv0, input logic [127:0] mv1,
@@ -107,28 +129,58 @@ module mvr_engine_stores
 
   assign record_motion = left_read;
 
-  always_ff @(posedge clk) begin
-    if (read_first) begin
-      nb_motion[NB_A1] <= use_snap ? snapshot[NB_A1] : left_read;
-      nb_motion[NB_B1] <= use_snap ? snapshot[NB_B1] : top_read;
-      nb_motion[NB_B2] <= use_snap ? snapshot[NB_B2] : diagonal_read;
-    end
-    if (read_second) begin
-      nb_motion[NB_A0] <= use_snap ? snapshot[NB_A0] : left_read;
-      nb_motion[NB_B0] <= use_snap ? snapshot[NB_B0] : top_read;
-    end
+  // NEIGHBOR REGISTERS AND SNAPSHOT
+  logic [1:0] nb_clk;
+  logic [1:0] snapshot_clk;
+
+  mvr_clock_gate u_nb_first_gate (
+    .clk         (clk),
+    .enable      (read_first),
+    .test_enable (scan_en),
+    .gated_clk   (nb_clk[0])
+  );
+
+  mvr_clock_gate u_nb_second_gate (
+    .clk         (clk),
+    .enable      (read_second),
+    .test_enable (scan_en),
+    .gated_clk   (nb_clk[1])
+  );
+
+  mvr_clock_gate u_snapshot_first_gate (
+    .clk         (clk),
+    .enable      (snap_first),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk[0])
+  );
+
+  mvr_clock_gate u_snapshot_second_gate (
+    .clk         (clk),
+    .enable      (snap_second),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk[1])
+  );
+
+  always_ff @(posedge nb_clk[0]) begin
+    nb_motion[NB_A1] <= use_snap ? ~snapshot_n[NB_A1] : left_read;
+    nb_motion[NB_B1] <= use_snap ? ~snapshot_n[NB_B1] : top_read;
+    nb_motion[NB_B2] <= use_snap ? ~snapshot_n[NB_B2] : diagonal_read;
   end
 
-  always_ff @(posedge clk) begin
-    if (snap_first) begin
-      snapshot[NB_A1] <= left_read;
-      snapshot[NB_B1] <= top_read;
-      snapshot[NB_B2] <= diagonal_read;
-    end
-    if (snap_second) begin
-      snapshot[NB_A0] <= left_read;
-      snapshot[NB_B0] <= top_read;
-    end
+  always_ff @(posedge nb_clk[1]) begin
+    nb_motion[NB_A0] <= use_snap ? ~snapshot_n[NB_A0] : left_read;
+    nb_motion[NB_B0] <= use_snap ? ~snapshot_n[NB_B0] : top_read;
+  end
+
+  always_ff @(posedge snapshot_clk[0]) begin
+    snapshot_n[NB_A1] <= ~left_read;
+    snapshot_n[NB_B1] <= ~top_read;
+    snapshot_n[NB_B2] <= ~diagonal_read;
+  end
+
+  always_ff @(posedge snapshot_clk[1]) begin
+    snapshot_n[NB_A0] <= ~left_read;
+    snapshot_n[NB_B0] <= ~top_read;
   end
 
   // WRITE RANGES
@@ -138,50 +190,81 @@ module mvr_engine_stores
   logic [4:0]        y_last;
   logic signed [6:0] d_first;
   logic signed [6:0] d_last;
+  motion_t           write_bus_n;
 
-  assign x_first = {1'b0, write_x4};
-  assign x_last  = {1'b0, write_x4} + {1'b0, write_w4_m1};
-  assign y_first = {1'b0, write_y4};
-  assign y_last  = {1'b0, write_y4} + {1'b0, write_h4_m1};
-  assign d_first = $signed({2'b0, x_first}) - $signed({2'b0, y_last});
-  assign d_last  = $signed({2'b0, x_last}) - $signed({2'b0, y_first});
+  assign x_first     = {1'b0, write_x4};
+  assign x_last      = {1'b0, write_x4} + {1'b0, write_w4_m1};
+  assign y_first     = {1'b0, write_y4};
+  assign y_last      = {1'b0, write_y4} + {1'b0, write_h4_m1};
+  assign d_first     = $signed({2'b0, x_first}) - $signed({2'b0, y_last});
+  assign d_last      = $signed({2'b0, x_last}) - $signed({2'b0, y_first});
+  assign write_bus_n = ~write_motion;
 
   // LEFT COLUMN
-  motion_t left_next [16];
+  logic [15:0] left_write;
+  logic [15:0] left_clk;
 
-  always_comb begin
-    for (int row = 0; row < 16; row++) begin
-      left_next[row] = left[row];
-      if (write_enable && (5'(row) >= y_first) && (5'(row) <= y_last)) begin
-        left_next[row] = write_motion;
-      end
-    end
-  end
+  for (genvar row = 0; row < 16; row++) begin : g_left
+    assign left_write[row] = write_enable && (5'(row) >= y_first) && (5'(row) <= y_last);
 
-  always_ff @(posedge clk) begin
-    for (int row = 0; row < 16; row++) begin
-      left[row] <= left_next[row];
+    mvr_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (left_write[row]),
+      .test_enable (scan_en),
+      .gated_clk   (left_clk[row])
+    );
+
+    always_ff @(posedge left_clk[row]) begin
+      left_n[row] <= write_bus_n;
     end
   end
 
   // TOP ROW BANKS
-  logic [4:0] right_position;
+  // A bank takes either the write-back or a load in one cycle, never both, because a CTU
+  // starts only with no load in flight and loads go to the idle bank. Each bank therefore
+  // has one bus per block position of an above-row entry, and the above-right entry,
+  // whose column is a multiple of four, takes block 0 like the columns below it.
+  logic [4:0]         right_position;
+  logic [1:0]         load_into;
+  motion_t [1:0][3:0] top_bus_n;
+  logic [1:0][16:0]   top_write;
+  logic [1:0][16:0]   top_clk;
 
   assign right_position = 5'd4 << ctu_size;
 
-  always_ff @(posedge clk) begin
-    for (int column = 0; column < 17; column++) begin
-      if (write_enable && (5'(column) >= x_first) && (5'(column) <= x_last)) begin
-        top[bank][column] <= write_motion;
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      load_into[side] = load_valid && (load_bank == 1'(side));
+      for (int block = 0; block < 4; block++) begin
+        top_bus_n[side][block] = load_into[side] ? ~unpack(load_mv0, load_mv1, load_ref, block) :
+                                                   write_bus_n;
       end
-      if (load_valid) begin
-        if (load_entry == 3'd4) begin
-          if (5'(column) == right_position) begin
-            top[load_bank][column] <= unpack(load_mv0, load_mv1, load_ref, 0);
+      for (int column = 0; column < 17; column++) begin
+        top_write[side][column] = write_enable && (bank == 1'(side)) &&
+                                  (5'(column) >= x_first) && (5'(column) <= x_last);
+        if (load_into[side]) begin
+          if (load_entry == 3'd4) begin
+            top_write[side][column] = top_write[side][column] || (5'(column) == right_position);
+          end else begin
+            top_write[side][column] = top_write[side][column] ||
+                                      (5'(column) >> 2 == {3'd0, load_entry[1:0]});
           end
-        end else if (5'(column) >> 2 == {3'd0, load_entry[1:0]}) begin
-          top[load_bank][column] <= unpack(load_mv0, load_mv1, load_ref, column % 4);
         end
+      end
+    end
+  end
+
+  for (genvar side = 0; side < 2; side++) begin : g_bank
+    for (genvar column = 0; column < 17; column++) begin : g_column
+      mvr_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (top_write[side][column]),
+        .test_enable (scan_en),
+        .gated_clk   (top_clk[side][column])
+      );
+
+      always_ff @(posedge top_clk[side][column]) begin
+        top_n[side][column] <= top_bus_n[side][column % 4];
       end
     end
   end
@@ -192,7 +275,10 @@ module mvr_engine_stores
   // At a CTU start the diagonal store takes the left column as just written, the new bank
   // as loaded and the corner. The corner then keeps the new bank's last column, which is
   // the above-left block of the next CTU and is overwritten in the bank by the PUs.
-  logic [3:0] last_column;
+  logic [3:0]  last_column;
+  logic [31:1] diagonal_write;
+  logic [31:1] diagonal_clk;
+  logic        corner_clk;
 
   always_comb begin
     case (ctu_size)
@@ -202,23 +288,42 @@ module mvr_engine_stores
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (ctu_start) begin
-      for (int index = 1; index < 16; index++) begin
-        diagonal[index] <= left_next[15 - index];
+  for (genvar index = 1; index < 32; index++) begin : g_diagonal
+    assign diagonal_write[index] = ctu_start || (write_enable && (index - 16 >= int'(d_first)) &&
+                                                 (index - 16 <= int'(d_last)));
+
+    mvr_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (diagonal_write[index]),
+      .test_enable (scan_en),
+      .gated_clk   (diagonal_clk[index])
+    );
+
+    // A row of the left column written in the CTU's start cycle passes its new motion on.
+    if (index < 16) begin : g_left_side
+      always_ff @(posedge diagonal_clk[index]) begin
+        diagonal[index] <= (ctu_start && !left_write[15 - index]) ? left[15 - index] : write_motion;
       end
-      diagonal[16] <= corner;
-      for (int index = 17; index < 32; index++) begin
-        diagonal[index] <= top[!bank][index - 17];
+    end else if (index == 16) begin : g_corner_side
+      always_ff @(posedge diagonal_clk[index]) begin
+        diagonal[index] <= ctu_start ? corner : write_motion;
       end
-      corner <= top[!bank][{1'b0, last_column}];
-    end else if (write_enable) begin
-      for (int index = 1; index < 32; index++) begin
-        if ((index - 16 >= int'(d_first)) && (index - 16 <= int'(d_last))) begin
-          diagonal[index] <= write_motion;
-        end
+    end else begin : g_top_side
+      always_ff @(posedge diagonal_clk[index]) begin
+        diagonal[index] <= ctu_start ? top[!bank][index - 17] : write_motion;
       end
     end
+  end
+
+  mvr_clock_gate u_corner_gate (
+    .clk         (clk),
+    .enable      (ctu_start),
+    .test_enable (scan_en),
+    .gated_clk   (corner_clk)
+  );
+
+  always_ff @(posedge corner_clk) begin
+    corner <= top[!bank][{1'b0, last_column}];
   end
 
   // BOTTOM LINE

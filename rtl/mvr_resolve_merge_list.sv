@@ -3,6 +3,7 @@ module mvr_resolve_merge_list
   import mvr_pkg::*;
 (
   input  logic                    clk,
+  input  logic [1:0]              walk,           // the two cycles before load
   input  logic                    load,           // the cycle before the selection
   input  motion_t [4:0]           nb,
   input  logic [3:0][1:0][3:0]    slot_pic_id,    // [list position][list]
@@ -25,38 +26,51 @@ module mvr_resolve_merge_list
   localparam int L0_CAND [12] = '{0, 1, 0, 2, 1, 2, 0, 3, 1, 3, 2, 3};
   localparam int L1_CAND [12] = '{1, 0, 2, 0, 2, 1, 3, 0, 3, 1, 3, 2};
 
-  motion_t [3:0]       slot;
-  motion_t             col;
-  motion_t [4:0]       orig;
+  motion_t [3:0]        slot;
+  motion_t              col;
+  logic                 col_any;
+  logic [4:0]           in_slot;        // [list position] holds a spatial candidate
+  logic [4:0]           is_col;         // [list position] holds the temporal candidate
+  logic [4:0]           orig_pf0;
+  logic [4:0]           orig_pf1;
   logic [4:0][1:0][3:0] orig_pic_id;
-  logic                col_any;
-  logic [2:0]          orig_count;
-  logic [3:0]          pair_limit;
-  logic [4:0]          is_col;
-  logic [11:0]         pair_known;
-  logic [11:0]         pair_open;
-  logic [11:0]         held_known;
-  logic [11:0]         held_open;
-  logic [4:0]          nb_differs0;
-  logic [4:0]          nb_differs1;
-  logic [2:0]          col_differs0;
-  logic [2:0]          col_differs1;
-  logic [11:0]         pair_ok;
-  logic [2:0]          wanted;
+  logic [2:0]           orig_count;
+  logic [3:0]           pair_limit;
+  logic [2:0]           step;
+  logic [3:0][31:0]     partner_mv;     // [list 0 position] list 1 vector of this step's partner
+  logic [3:0]           step_differs;
+  logic [1:0][3:0]      walked_differs; // [step]
+  logic [11:0]          mv_differs;
+  logic [11:0]          pair_known;
+  logic [11:0]          pair_open;
+  logic [11:0]          held_known;
+  logic [11:0]          held_open;
+  logic [4:0]           nb_differs0;
+  logic [4:0]           nb_differs1;
+  logic [2:0]           col_differs0;
+  logic [2:0]           col_differs1;
+  logic [11:0]          pair_ok;
+  logic [2:0]           wanted;
   logic [12:0][3:0]     earlier;        // [pair][at least k + 1 earlier pairs are ok]
-  logic [11:0]         pair_pick;
-  logic                comb_found;
-  logic [3:0]          comb_l0_pick;
-  logic [3:0]          comb_l1_pick;
-  logic [3:0][3:0]     zero_ref_by_total;
-  logic [3:0]          zero_ref;
-  motion_t             chosen;
+  logic [11:0]          pair_pick;
+  logic                 take_orig;
+  logic                 comb_found;
+  logic                 use_zero;
+  logic [3:0]           comb_l0_pick;
+  logic [3:0]           comb_l1_pick;
+  logic [3:0]           l0_from_slot;
+  logic [3:0]           l1_from_slot;
+  logic                 l0_from_col;
+  logic                 l1_from_col;
+  logic [3:0][3:0]      zero_ref_by_total;
+  logic [3:0]           zero_ref;
+  motion_t              chosen;
 
   // SPATIAL CANDIDATES IN LIST ORDER
   always_comb begin
     slot = '0;
     for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 5; j++) begin
+      for (int j = i; j < 5; j++) begin
         if (slot_select[i][j]) begin
           slot[i] = slot[i] | nb[ORDER[j]];
         end
@@ -76,16 +90,19 @@ module mvr_resolve_merge_list
   end
 
   // ORIGINAL LIST
+  // Only the flags and pictures of each list position are formed here. The motion words are
+  // taken from the slots and the temporal candidate at the selection.
   always_comb begin
     for (int i = 0; i < 5; i++) begin
-      if (i < 4 && 3'(i) < spatial_count) begin
-        orig[i] = slot[i % 4];
+      in_slot[i] = (i < 4) && (3'(i) < spatial_count);
+      is_col[i] = col_any & (3'(i) == spatial_count);
+      orig_pf0[i] = (in_slot[i] & slot[i % 4].pf0) | (is_col[i] & col_avail[0]);
+      orig_pf1[i] = (in_slot[i] & slot[i % 4].pf1) | (is_col[i] & col_avail[1]);
+      if (in_slot[i]) begin
         orig_pic_id[i] = slot_pic_id[i % 4];
-      end else if (3'(i) == spatial_count && col_any) begin
-        orig[i] = col;
+      end else if (is_col[i]) begin
         orig_pic_id[i] = col_pic_id;
       end else begin
-        orig[i] = '0;
         orig_pic_id[i] = '0;
       end
     end
@@ -103,29 +120,57 @@ module mvr_resolve_merge_list
     endcase
   end
 
-  // PAIRS BEFORE THE TEMPORAL VECTORS
-  // All but the vector compare with the temporal candidate is settled a cycle ahead,
-  // because the scaled temporal vectors arrive only in the selection cycle.
+  // PAIR VECTOR COMPARES
+  // One comparator for each list 0 position walks over its three partners, the position
+  // (a + 1 + k) mod 4 in step k. Steps 0 and 1 are the two cycles before load and are held,
+  // and step 2 is the load cycle itself. The slots are stable from the first step on.
+  assign step = {load, walk};
+
   always_comb begin
-    for (int i = 0; i < 5; i++) begin
-      is_col[i] = col_any & (3'(i) == spatial_count);
+    for (int a = 0; a < 4; a++) begin
+      partner_mv[a] = '0;
+      for (int k = 0; k < 3; k++) begin
+        if (step[k]) begin
+          partner_mv[a] = partner_mv[a] | {slot[(a + 1 + k) % 4].mv1y, slot[(a + 1 + k) % 4].mv1x};
+        end
+      end
+      step_differs[a] = ({slot[a].mv0y, slot[a].mv0x} != partner_mv[a]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (walk[k]) begin
+        walked_differs[k] <= step_differs;
+      end
     end
   end
 
   always_comb begin
     for (int c = 0; c < 12; c++) begin
+      case ((L1_CAND[c] - L0_CAND[c] + 3) % 4)
+        0: mv_differs[c] = walked_differs[0][L0_CAND[c]];
+        1: mv_differs[c] = walked_differs[1][L0_CAND[c]];
+        default: mv_differs[c] = step_differs[L0_CAND[c]];
+      endcase
+    end
+  end
+
+  // PAIRS BEFORE THE TEMPORAL VECTORS
+  // All but the vector compare with the temporal candidate is settled a cycle ahead,
+  // because the scaled temporal vectors arrive only in the selection cycle.
+  always_comb begin
+    for (int c = 0; c < 12; c++) begin
       logic base;
       logic pic_differs;
-      logic mv_differs;
       logic with_col;
       base = slice_b
            & (4'(c) < pair_limit)
-           & orig[L0_CAND[c]].pf0
-           & orig[L1_CAND[c]].pf1;
+           & orig_pf0[L0_CAND[c]]
+           & orig_pf1[L1_CAND[c]];
       pic_differs = (orig_pic_id[L0_CAND[c]][0] != orig_pic_id[L1_CAND[c]][1]);
-      mv_differs = ({slot[L0_CAND[c]].mv0y, slot[L0_CAND[c]].mv0x} != {slot[L1_CAND[c]].mv1y, slot[L1_CAND[c]].mv1x});
       with_col = is_col[L0_CAND[c]] | is_col[L1_CAND[c]];
-      pair_known[c] = base & (pic_differs | (!with_col & mv_differs));
+      pair_known[c] = base & (pic_differs | (!with_col & mv_differs[c]));
       pair_open[c] = base & !pic_differs & with_col;
     end
   end
@@ -247,26 +292,54 @@ module mvr_resolve_merge_list
   end
 
   // SELECTION
+  // Each list of the result is an AND-OR of the four slots and the temporal candidate. An
+  // original candidate drives both lists from one source, a combined one drives each list
+  // from its own, and the zero candidate adds its reference index alone.
+  assign take_orig = merge_idx < orig_count;
+  assign use_zero = !take_orig & !comb_found;
+
+  always_comb begin
+    l0_from_col = 1'b0;
+    l1_from_col = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      l0_from_slot[i] = in_slot[i] & (take_orig ? (merge_idx == 3'(i)) : comb_l0_pick[i]);
+      l1_from_slot[i] = in_slot[i] & (take_orig ? (merge_idx == 3'(i)) : comb_l1_pick[i]);
+      l0_from_col = l0_from_col | (is_col[i] & !take_orig & comb_l0_pick[i]);
+      l1_from_col = l1_from_col | (is_col[i] & !take_orig & comb_l1_pick[i]);
+    end
+    if (take_orig && col_any && (merge_idx == spatial_count)) begin
+      l0_from_col = 1'b1;
+      l1_from_col = 1'b1;
+    end
+  end
+
   always_comb begin
     chosen = '0;
-    if (merge_idx < orig_count) begin
-      chosen = orig[(merge_idx > 3'd4) ? 3'd4 : merge_idx];
-    end else if (comb_found) begin
-      chosen.pf0 = 1'b1;
-      chosen.pf1 = 1'b1;
-      for (int i = 0; i < 4; i++) begin
-        if (comb_l0_pick[i]) begin
-          chosen.ref0 = chosen.ref0 | orig[i].ref0;
-          chosen.mv0x = chosen.mv0x | orig[i].mv0x;
-          chosen.mv0y = chosen.mv0y | orig[i].mv0y;
-        end
-        if (comb_l1_pick[i]) begin
-          chosen.ref1 = chosen.ref1 | orig[i].ref1;
-          chosen.mv1x = chosen.mv1x | orig[i].mv1x;
-          chosen.mv1y = chosen.mv1y | orig[i].mv1y;
-        end
+    for (int i = 0; i < 4; i++) begin
+      if (l0_from_slot[i]) begin
+        chosen.pf0 = chosen.pf0 | slot[i].pf0;
+        chosen.ref0 = chosen.ref0 | slot[i].ref0;
+        chosen.mv0x = chosen.mv0x | slot[i].mv0x;
+        chosen.mv0y = chosen.mv0y | slot[i].mv0y;
       end
-    end else begin
+      if (l1_from_slot[i]) begin
+        chosen.pf1 = chosen.pf1 | slot[i].pf1;
+        chosen.ref1 = chosen.ref1 | slot[i].ref1;
+        chosen.mv1x = chosen.mv1x | slot[i].mv1x;
+        chosen.mv1y = chosen.mv1y | slot[i].mv1y;
+      end
+    end
+    if (l0_from_col) begin
+      chosen.pf0 = chosen.pf0 | col.pf0;
+      chosen.mv0x = chosen.mv0x | col.mv0x;
+      chosen.mv0y = chosen.mv0y | col.mv0y;
+    end
+    if (l1_from_col) begin
+      chosen.pf1 = chosen.pf1 | col.pf1;
+      chosen.mv1x = chosen.mv1x | col.mv1x;
+      chosen.mv1y = chosen.mv1y | col.mv1y;
+    end
+    if (use_zero) begin
       chosen.pf0 = 1'b1;
       chosen.pf1 = slice_b;
       chosen.ref0 = zero_ref;

@@ -57,20 +57,19 @@ module mvr_resolver
   // COLLOCATED RECORDS
   // The bottom-right record is registered before any logic, because the window read data
   // arrives late in the cycle and changes with later window accesses. The centre record
-  // goes through the list choice first and is registered per list.
-  logic [63:0] c3_br_mv;                        // {mv1y, mv1x, mv0y, mv0x}
-  logic [31:0] c3_br_tx;
-  logic [15:0] c3_br_dist;
-  logic [1:0]  c3_br_long_term;
-  logic [1:0]  c3_br_pf;
-  logic        c3_br_err;
-  logic        c3_br_avail;
+  // goes through the list choice first and is registered per list. Vectors, tx and
+  // distances of the bottom-right record are read in cycle 3 only, so the same registers
+  // then hold the chosen collocated candidate of each list for cycle 4.
+  logic [1:0][31:0] col_held_mv;                // [list] {y, x}
+  logic [1:0][15:0] col_held_tx;
+  logic [1:0][7:0]  col_held_distance;
+  logic [1:0]       c3_br_long_term;
+  logic [1:0]       c3_br_pf;
+  logic             c3_br_err;
+  logic             c3_br_avail;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      c3_br_mv <= {in_col_br.mv1y, in_col_br.mv1x, in_col_br.mv0y, in_col_br.mv0x};
-      c3_br_tx <= {in_col_br.tx1, in_col_br.tx0};
-      c3_br_dist <= {in_col_br.dist1, in_col_br.dist0};
       c3_br_long_term <= {in_col_br.lt1, in_col_br.lt0};
       c3_br_pf <= {in_col_br.pf1, in_col_br.pf0};
       c3_br_err <= in_col_br.err;
@@ -107,7 +106,6 @@ module mvr_resolver
   // looked up once per list in cycle 3, for the candidate that the AMVP search picked.
   logic [4:0][1:0][3:0] nb_pic_id;
   logic [4:0][1:0]      nb_long_term;
-  scale_t [1:0]         amvp_target;
   scale_t [1:0]         target;
   logic [1:0][3:0]      c3_target_pic_id;
   logic [1:0]           c3_target_long_term;
@@ -122,11 +120,10 @@ module mvr_resolver
     end
   end
 
-  // Merge and AVC direct use reference index 0 as the target of both lists.
-  assign amvp_target[0] = in_scale[0][in_pu.ref_l0];
-  assign amvp_target[1] = in_scale[1][in_pu.ref_l1];
-  assign target[0] = in_pu.merge ? in_scale[0][0] : amvp_target[0];
-  assign target[1] = in_pu.merge ? in_scale[1][0] : amvp_target[1];
+  // Merge and AVC direct use reference index 0 as the target of both lists. The decode
+  // register holds index 0 in both lists of such a PU, so one lookup serves every mode.
+  assign target[0] = in_scale[0][in_pu.ref_l0];
+  assign target[1] = in_scale[1][in_pu.ref_l1];
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
@@ -141,6 +138,7 @@ module mvr_resolver
   // CYCLE 2: HEVC MERGE SPATIAL CANDIDATES
   logic [3:0][4:0] slot_select;
   logic [2:0]      spatial_count;
+  logic [13:0]     c3_slot_held;                // position i keeps candidates i to 4
   logic [3:0][4:0] c3_slot_select;
   logic [2:0]      c3_spatial_count;
 
@@ -152,12 +150,19 @@ module mvr_resolver
     .spatial_count (spatial_count)
   );
 
+  // A candidate never moves to a list position beyond its own index, so the other six
+  // select bits are constant 0 and are not held.
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      c3_slot_select <= slot_select;
+      c3_slot_held <= {slot_select[3][4:3], slot_select[2][4:2], slot_select[1][4:1], slot_select[0]};
       c3_spatial_count <= spatial_count;
     end
   end
+
+  assign c3_slot_select = {c3_slot_held[13:12], 3'd0,
+                           c3_slot_held[11:9], 2'd0,
+                           c3_slot_held[8:5], 1'd0,
+                           c3_slot_held[4:0]};
 
   // CYCLE 3: PICTURES OF THE MERGE CANDIDATES
   localparam int MERGE_ORDER [5] = '{NB_A1, NB_B1, NB_B0, NB_A0, NB_B2};
@@ -168,7 +173,7 @@ module mvr_resolver
   always_comb begin
     slot_pic_id = '0;
     for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 5; j++) begin
+      for (int j = i; j < 5; j++) begin
         if (c3_slot_select[i][j]) begin
           slot_pic_id[i] = slot_pic_id[i] | nb_pic_id[MERGE_ORDER[j]];
         end
@@ -195,7 +200,6 @@ module mvr_resolver
   logic [1:0]       c3_b_avail;
   logic [1:0]       c3_a_scaled;
   logic [1:0][1:0][15:0] scale_select;        // [list][table list][ref_idx]
-  logic [1:0][31:0] c3_other_mv;
 
   for (genvar list = 0; list < 2; list++) begin : g_amvp
     mvr_resolve_amvp #(
@@ -205,8 +209,8 @@ module mvr_resolver
       .nb_avail         (in_nb_avail),
       .nb_pic_id        (nb_pic_id),
       .nb_long_term     (nb_long_term),
-      .target_pic_id    (amvp_target[list].pic_id),
-      .target_long_term (amvp_target[list].long_term),
+      .target_pic_id    (target[list].pic_id),
+      .target_long_term (target[list].long_term),
       .a_avail          (amvp_a_avail[list]),
       .b_avail          (amvp_b_avail[list]),
       .a_scaled         (amvp_a_scaled[list]),
@@ -234,7 +238,6 @@ module mvr_resolver
       c3_a_avail <= amvp_a_avail;
       c3_b_avail <= amvp_b_avail;
       c3_a_scaled <= amvp_a_scaled;
-      c3_other_mv <= amvp_other_mv;
     end
   end
 
@@ -246,16 +249,13 @@ module mvr_resolver
   logic [1:0][7:0]  col_distance;
   logic [1:0][15:0] col_tx;
   logic [1:0]       c4_col_avail;
-  logic [1:0][31:0] c4_col_mv;
-  logic [1:0][15:0] c4_col_tx;
-  logic [1:0][7:0]  c4_col_distance;
   logic             c4_col_zero;
 
   always_comb begin
     bottom_right = '0;
-    {bottom_right.mv1y, bottom_right.mv1x, bottom_right.mv0y, bottom_right.mv0x} = c3_br_mv;
-    {bottom_right.tx1, bottom_right.tx0} = c3_br_tx;
-    {bottom_right.dist1, bottom_right.dist0} = c3_br_dist;
+    {bottom_right.mv1y, bottom_right.mv1x, bottom_right.mv0y, bottom_right.mv0x} = col_held_mv;
+    {bottom_right.tx1, bottom_right.tx0} = col_held_tx;
+    {bottom_right.dist1, bottom_right.dist0} = col_held_distance;
     {bottom_right.lt1, bottom_right.lt0} = c3_br_long_term;
     {bottom_right.pf1, bottom_right.pf0} = c3_br_pf;
     bottom_right.err = c3_br_err;
@@ -284,11 +284,20 @@ module mvr_resolver
   end
 
   always_ff @(posedge clk) begin
+    if (in_valid) begin
+      col_held_mv <= {in_col_br.mv1y, in_col_br.mv1x, in_col_br.mv0y, in_col_br.mv0x};
+      col_held_tx <= {in_col_br.tx1, in_col_br.tx0};
+      col_held_distance <= {in_col_br.dist1, in_col_br.dist0};
+    end else if (c3_valid) begin
+      col_held_mv <= col_mv;
+      col_held_tx <= col_tx;
+      col_held_distance <= col_distance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (c3_valid) begin
       c4_col_avail <= col_avail;
-      c4_col_mv <= col_mv;
-      c4_col_tx <= col_tx;
-      c4_col_distance <= col_distance;
       c4_col_zero <= in_col_ctr_avail & !in_col_ctr.err & in_col_ctr.col_zero[{in_pu.y4[1], in_pu.x4[1]}];
     end
   end
@@ -298,8 +307,8 @@ module mvr_resolver
   // cycle 3 and that of the collocated candidate in cycle 4. A factor of 256 passes a
   // vector through unchanged. The tx of either candidate comes through one AND-OR
   // selection by a one-hot register, so that neither the table index nor the cycle drives
-  // a wide multiplexer in front of the factor.
-  logic [1:0][32:0] operand_select;             // [list] {collocated, table list 1, table list 0}
+  // a wide multiplexer in front of the factor. The collocated term is enabled by c4_valid.
+  logic [1:0][31:0] operand_select;             // [list] {table list 1, table list 0}
   logic [1:0]       operand_on;
   logic [1:0]       col_scale;
   logic [1:0]       factor_on;
@@ -311,12 +320,12 @@ module mvr_resolver
   always_ff @(posedge clk) begin
     if (in_valid) begin
       for (int list = 0; list < 2; list++) begin
-        operand_select[list] <= {1'b0, scale_select[list]};
+        operand_select[list] <= scale_select[list];
       end
       operand_on <= amvp_scale_on;
     end else if (c3_valid) begin
       for (int list = 0; list < 2; list++) begin
-        operand_select[list] <= {1'b1, 32'd0};
+        operand_select[list] <= '0;
       end
     end
   end
@@ -324,14 +333,14 @@ module mvr_resolver
   // A long-term target keeps the collocated vector, and so does an equal distance.
   always_comb begin
     for (int list = 0; list < 2; list++) begin
-      col_scale[list] = !c3_target_long_term[list] & (c4_col_distance[list] != c3_target_tb[list]);
-      factor_on[list] = operand_select[list][32] ? col_scale[list] : operand_on[list];
+      col_scale[list] = !c3_target_long_term[list] & (col_held_distance[list] != c3_target_tb[list]);
+      factor_on[list] = c4_valid ? col_scale[list] : operand_on[list];
     end
   end
 
   always_comb begin
     for (int list = 0; list < 2; list++) begin
-      factor_tx[list] = operand_select[list][32] ? c4_col_tx[list] : 16'd0;
+      factor_tx[list] = c4_valid ? col_held_tx[list] : 16'd0;
       for (int table_list = 0; table_list < 2; table_list++) begin
         for (int index = 0; index < 16; index++) begin
           if (operand_select[list][16 * table_list + index]) begin
@@ -364,7 +373,7 @@ module mvr_resolver
     if (in_valid) begin
       operand_mv <= amvp_scale_mv;
     end else if (c4_valid) begin
-      operand_mv <= c4_col_mv;
+      operand_mv <= col_held_mv;
     end
   end
 
@@ -421,10 +430,8 @@ module mvr_resolver
   logic [31:0]      avc_mvp;
   logic             avc_skip_zero;
   logic [4:0]       c3_avc_direct_ref;
-  logic [31:0]      c3_avc_mvp;
   logic             c3_avc_skip_zero;
   logic [4:0]       c4_avc_direct_ref;
-  logic [31:0]      c4_avc_mvp;
 
   assign avc_list = c3_valid;
 
@@ -446,7 +453,6 @@ module mvr_resolver
   always_ff @(posedge clk) begin
     if (in_valid) begin
       c3_avc_direct_ref <= avc_direct_ref;
-      c3_avc_mvp <= avc_mvp;
       c3_avc_skip_zero <= avc_skip_zero;
     end
   end
@@ -454,7 +460,20 @@ module mvr_resolver
   always_ff @(posedge clk) begin
     if (c3_valid) begin
       c4_avc_direct_ref <= avc_direct_ref;
-      c4_avc_mvp <= avc_mvp;
+    end
+  end
+
+  // HELD PREDICTORS
+  // A PU is either HEVC or AVC, so the unscaled AMVP candidate of a list and the AVC
+  // predictor of that list share one register. AVC list 1 is loaded in cycle 3.
+  logic [1:0][31:0] held_mv;
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      held_mv[0] <= in_pu.avc ? avc_mvp : amvp_other_mv[0];
+      held_mv[1] <= amvp_other_mv[1];
+    end else if (c3_valid && in_pu.avc) begin
+      held_mv[1] <= avc_mvp;
     end
   end
 
@@ -466,7 +485,7 @@ module mvr_resolver
   motion_t          avc_motion;
 
   assign direct_ref = {c4_avc_direct_ref, c3_avc_direct_ref};
-  assign avc_list_mvp = {c4_avc_mvp, c3_avc_mvp};
+  assign avc_list_mvp = held_mv;
 
   // colZeroFlag also needs a short-term RefPicList1[0], which only this slice knows.
   assign direct_zero = direct_ref[0][4] & direct_ref[1][4];
@@ -506,6 +525,7 @@ module mvr_resolver
 
   mvr_resolve_merge_list u_merge_list (
     .clk           (clk),
+    .walk          ({c4_valid, c3_valid}),
     .load          (c5_valid),
     .nb            (in_nb),
     .slot_pic_id   (c4_slot_pic_id),
@@ -533,7 +553,7 @@ module mvr_resolver
       .b_avail   (c3_b_avail[list]),
       .a_scaled  (c3_a_scaled[list]),
       .col_avail (c4_col_avail[list]),
-      .other_mv  (c3_other_mv[list]),
+      .other_mv  (held_mv[list]),
       .scaled_mv (spatial_scaled[list]),
       .col_mv    (col_scaled[list]),
       .mvp_flag  (list == 0 ? in_pu.mvp_l0 : in_pu.mvp_l1),
@@ -598,6 +618,6 @@ module mvr_resolver
 
   assign unused_context = ^{in_pu.max_merge_m1, in_pu.cu_size, in_pu.x4[3:2], in_pu.x4[0], in_pu.y4[3:2],
                             in_pu.y4[0], in_col_br.reserved, in_col_br.col_zero,
-                            target[0].tx, target[1].tx, amvp_target[0].tb, amvp_target[1].tb};
+                            target[0].tx, target[1].tx};
 
 endmodule
