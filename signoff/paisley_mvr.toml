@@ -10,6 +10,17 @@ synth = "$layout/paisley_mvr_synth.v"
 def = "$layout/paisley_mvr.def"
 gds = "$layout/paisley_mvr.gds"
 
+# SIZE AND OUTLINE OF RELEASE 1.2
+# The smaller engine synthesizes to about 85,100 cells, and at 62% its core is about
+# 262 x 164 um, so the die stays under 45,000 um2 at about 1.58:1.
+[[goal]]
+figure = "synth_cells"
+max = 87000
+
+[[goal]]
+figure = "die_area_um2"
+max = 45000
+
 # MODES
 [[mode]]
 name = "func"
