@@ -187,9 +187,10 @@ PIC
      - 0 stream mode, 1 row mode
    * - 4
      - ``row_half``
-     - in row mode: 0 for all N engines, 1 for the lower N/2 engines (with
-       N = 2 this must be 0, and engine 0 decodes whole pictures in stream
-       mode while VDD_SW is off)
+     - in row mode: 0 for all N engines, 1 for the lower N/2 engines. With
+       N = 2 and ``row_half`` = 1, engine 0 takes every row of the picture
+       and hands each row's bottom line over to its own above-row SRAMs
+       (M = 1, see Neighbor storage), and engine 1 takes no row
    * - 3:0
      - reserved
      -
@@ -499,7 +500,9 @@ of a CTU is written back as soon as its last PU (``ctu_end``) is resolved.
 - Row mode. Engine k takes the rows r with r modulo M equal to k, where M is
   N or N/2 (``row_half``). The bottom line of row r goes to engine
   (k + 1) modulo M over the hand-over link and is written into that engine's
-  above-row SRAMs. Engine k starts CTU (r, c) only once CTU (r - 1, c + 1),
+  above-row SRAMs. With M = 1 the link runs from engine 0 to itself,
+  so engine 0 takes every row in order and its own bottom lines come back
+  into its above-row SRAMs under the same rules. Engine k starts CTU (r, c) only once CTU (r - 1, c + 1),
   or the last CTU of row r - 1, has been handed over. Row 0 has no row above.
 - Entry order. Every above-row entry has a full bit, cleared by the engine's
   reset. A write-back or hand-over write of an entry waits until the entry is
@@ -792,7 +795,10 @@ If it is low, the On sequence runs. The chip must not change the rail while
 ``rst_n`` is low, and must ignore the acknowledge from ``rst_n`` falling until
 8 cycles after it rises. A PIC word in row mode over all N engines must not
 be sent while VDD_SW is off, because its hand-over to an upper engine would
-wait until the wake-up.
+wait until the wake-up. Row mode over the lower N/2 engines (``row_half`` =
+1) runs with VDD_SW off, also with N = 2, where engine 0 alone takes every
+row. An off request that arrives during such a picture is acknowledged once
+the hand-over link is idle between two lines.
 
 Resets
 ------

@@ -30,8 +30,11 @@ Syntax
 
 An engine takes either a whole stream (stream mode) or every M-th CTU row of a
 picture that M engines share (row mode, M = ``NUM_ENGINES`` or half of it).
-With the two engines built, row mode takes both engines, so it is not used
-while VDD_SW is off.
+With the two engines built, row mode over all engines takes both, so it is
+not used while VDD_SW is off. Row mode over the lower half (``row_half`` = 1)
+is M = 1: engine 0 takes every row and hands each bottom line over to itself,
+so it runs with VDD_SW off, and its records are those of stream mode.
+
 Picture, slice and scale-table state arrives in band as PIC, SLICE and SCALE
 words, so a slice change needs no software action. CTU words carry the
 availability of the left, above, above-right and above-left CTUs. PU words

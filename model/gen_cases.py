@@ -651,6 +651,37 @@ def case_row_half(engines):
     return row_mode_streams(rng, specs, memory, allocator, engines), memory
 
 
+# With two engines, row_half 1 gives M = 1. Engine 0 takes every row and hands each
+# bottom line over to itself, while engine 1 decodes its own stream.
+def case_row_one(engines):
+    rng = random.Random(5200)
+    memory = {}
+    allocator = ColAllocator()
+    specs = [
+        PictureSpec(ctu_size=64, width=256, height=256, slices=[(0, make_slice(rng, SLICE_B))],
+                    split={64: 0.6, 32: 0.4, 16: 0.3}, row_patterns={3: 'sparse'}, row_mode=1, row_half=1),
+        PictureSpec(ctu_size=32, width=168, height=136,
+                    slices=[(0, make_slice(rng, SLICE_B)), (14, make_slice(rng, SLICE_P))],
+                    split={32: 0.5, 16: 0.3}, row_patterns={1: 'dense8x4', 2: 'sparse'},
+                    row_mode=1, row_half=1),
+        PictureSpec(ctu_size=16, width=64, height=96, slices=[(0, make_slice(rng, SLICE_B))],
+                    split={16: 0.4}, row_mode=1, row_half=1),
+    ]
+    streams = row_mode_streams(rng, specs, memory, allocator, engines)
+    stream_picture = PictureSpec(ctu_size=64, width=192, height=128, slices=[(0, make_slice(rng, SLICE_B))],
+                                 split={64: 0.6, 32: 0.4, 16: 0.3})
+    streams[0].extend(engine_words(rng, [stream_picture], memory, allocator, 0))
+    for engine in range(1, engines):
+        upper_pictures = [
+            PictureSpec(ctu_size=32, width=128, height=96, slices=[(0, make_slice(rng, SLICE_B))],
+                        split={32: 0.5, 16: 0.3}),
+            PictureSpec(ctu_size=64, width=128, height=128, slices=[(0, make_slice(rng, SLICE_P))],
+                        split={64: 0.6, 32: 0.4, 16: 0.3}),
+        ]
+        streams[engine].extend(engine_words(rng, upper_pictures, memory, allocator, engine))
+    return streams, memory
+
+
 # ERRORS
 def word_kind(word):
     return word >> 61
@@ -908,6 +939,8 @@ def case_list(engines):
     ]
     if engines >= 4:
         cases.append(('row%d' % (engines // 2), case_row_half))
+    else:
+        cases.append(('row1', case_row_one))
     cases += [
         ('errors', case_errors),
         ('axi', case_axi),

@@ -50,6 +50,44 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
 
+# SECOND BENCH
+# The locked top plays a case by name, so the M = 1 row-mode case runs on the same top.
+# Both tops also bind the rules between engine units that the stores and the resolver
+# rely on (tests/bench2/engine_rules.sv).
+[[extra_bench]]
+top = "paisley_mvr_tb"
+files = [
+  "tb/macros/fakeram_256x128.sv",
+  "tb/macros/fakeram_256x64.sv",
+  "tb/macros/fakeram7_64x256.sv",
+  "tb/mvr_tb_syntax_driver.sv",
+  "tb/mvr_tb_record_checker.sv",
+  "tb/mvr_tb_axi_slave.sv",
+  "tb/mvr_tb_ring_master.sv",
+  "tb/mvr_tb_port_monitor.sv",
+  "tb/paisley_mvr_tb.sv",
+  "tests/bench2/engine_rules.sv",
+]
+plusargs = ["+test=row1 +seed=12"]
+
+# Power sequences around a case need their own top, because the locked one runs a named
+# case only with both engines powered.
+[[extra_bench]]
+top = "paisley_mvr_rail_tb"
+files = [
+  "tb/macros/fakeram_256x128.sv",
+  "tb/macros/fakeram_256x64.sv",
+  "tb/macros/fakeram7_64x256.sv",
+  "tb/mvr_tb_syntax_driver.sv",
+  "tb/mvr_tb_record_checker.sv",
+  "tb/mvr_tb_axi_slave.sv",
+  "tb/mvr_tb_ring_master.sv",
+  "tb/mvr_tb_port_monitor.sv",
+  "tests/bench2/paisley_mvr_rail_tb.sv",
+  "tests/bench2/engine_rules.sv",
+]
+plusargs = ["+test=row1 +off=before +seed=13", "+test=row1 +off=during +seed=14"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

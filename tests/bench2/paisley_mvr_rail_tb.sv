@@ -1,0 +1,485 @@
+`timescale 1ns/1ps
+
+module paisley_mvr_rail_tb;
+
+  localparam int ENGINES = 2;                      // the design's default NUM_ENGINES
+  localparam int CHAINS = 16;
+  localparam int ALL = (1 << ENGINES) - 1;
+  localparam int LOWER = (1 << (ENGINES / 2)) - 1;
+  localparam int UPPER = ALL & ~LOWER;
+
+  localparam int         BLOCK_NODE = 0;
+  localparam logic [7:0] REG_POWER = 8'h02;
+  localparam logic [7:0] REG_STATUS = 8'h00;
+  localparam logic [7:0] REG_ERROR = 8'h01;
+  localparam logic [7:0] REG_DISCARDS = 8'h02;
+  localparam logic [7:0] REG_PU_COUNT = 8'h03;
+
+  localparam logic [31:0] POWER_RUNNING = 32'h04;
+  localparam logic [31:0] POWER_OFF = 32'h1b;
+
+  localparam int HEADER_ERROR = 29;
+  localparam int HEADER_RETRY = 28;
+
+  // PORTS
+  logic                  clk = 1'b0;
+  logic                  ring_clk = 1'b0;
+  logic                  rst_n = 1'b0;
+  logic                  ring_rst_n = 1'b0;
+  logic [ENGINES-1:0]    syn_valid;
+  logic [ENGINES-1:0]    syn_ready;
+  logic [64*ENGINES-1:0] syn_data;
+  logic                  rec_valid;
+  logic                  rec_ready;
+  logic [127:0]          rec_data;
+  logic                  axi_arvalid;
+  logic                  axi_arready;
+  logic [39:0]           axi_araddr;
+  logic [3:0]            axi_arid;
+  logic [7:0]            axi_arlen;
+  logic [2:0]            axi_arsize;
+  logic [1:0]            axi_arburst;
+  logic [3:0]            axi_arcache;
+  logic [2:0]            axi_arprot;
+  logic                  axi_rvalid;
+  logic                  axi_rready;
+  logic [127:0]          axi_rdata;
+  logic [3:0]            axi_rid;
+  logic [1:0]            axi_rresp;
+  logic                  axi_rlast;
+  logic                  ring_in_valid;
+  logic [31:0]           ring_in_data;
+  logic                  ring_out_valid;
+  logic [31:0]           ring_out_data;
+  logic                  pwr_sw_off_req = 1'b0;
+  logic                  pwr_sw_off_ack;
+  logic                  scan_en = 1'b0;
+  logic [CHAINS-1:0]     scan_in = '0;
+  logic [CHAINS-1:0]     scan_out;
+
+  // RUN SETTINGS
+  string           test_name = "";
+  string           off_point = "before";        // before the case, or once the upper stream has ended
+  int unsigned     seed = 1;
+  real             period_ns = 0.833;
+  real             ring_phase_ns = 1.3;
+  int unsigned     rng = 32'h6c07_8965;
+  int              errors = 0;
+  bit              armed = 0;
+  bit              rail_off = 0;
+  longint unsigned cycle = 0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("off=%s", off_point));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    rng = (seed * 32'h2c1b_3c6d) ^ 32'h297a_2d39;
+    if (rng == 0) begin
+      rng = 1;
+    end
+    ring_phase_ns = 0.25 + 0.001 * real'(seed * 739 % 4500);
+  end
+
+  // CLOCKS
+  initial begin
+    real high_ns;
+    real low_ns;
+    #0;
+    high_ns = real'(int'(period_ns * 500.0)) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0;
+    #(ring_phase_ns);
+    forever begin
+      #2.5 ring_clk = 1'b1;
+      #2.5 ring_clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+  end
+
+  // DESIGN
+  paisley_mvr dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .syn_valid      (syn_valid),
+    .syn_ready      (syn_ready),
+    .syn_data       (syn_data),
+    .rec_valid      (rec_valid),
+    .rec_ready      (rec_ready),
+    .rec_data       (rec_data),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_araddr     (axi_araddr),
+    .axi_arid       (axi_arid),
+    .axi_arlen      (axi_arlen),
+    .axi_arsize     (axi_arsize),
+    .axi_arburst    (axi_arburst),
+    .axi_arcache    (axi_arcache),
+    .axi_arprot     (axi_arprot),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rdata      (axi_rdata),
+    .axi_rid        (axi_rid),
+    .axi_rresp      (axi_rresp),
+    .axi_rlast      (axi_rlast),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .pwr_sw_off_req (pwr_sw_off_req),
+    .pwr_sw_off_ack (pwr_sw_off_ack),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // BENCH MODELS
+  mvr_tb_syntax_driver #(.ENGINES(ENGINES)) u_syntax (
+    .clk       (clk),
+    .syn_valid (syn_valid),
+    .syn_data  (syn_data),
+    .syn_ready (syn_ready)
+  );
+
+  mvr_tb_record_checker #(.ENGINES(ENGINES)) u_records (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .rec_valid (rec_valid),
+    .rec_data  (rec_data),
+    .rec_ready (rec_ready)
+  );
+
+  mvr_tb_axi_slave #(.ENGINES(ENGINES)) u_axi (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .upper_off   (rail_off),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_arid    (axi_arid),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_arcache (axi_arcache),
+    .axi_arprot  (axi_arprot),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rid     (axi_rid),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast)
+  );
+
+  mvr_tb_ring_master u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  mvr_tb_port_monitor #(.ENGINES(ENGINES)) u_monitor (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .armed          (armed),
+    .upper_off      (rail_off),
+    .syn_ready      (syn_ready),
+    .rec_valid      (rec_valid),
+    .rec_data       (rec_data),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arid       (axi_arid),
+    .axi_rready     (axi_rready),
+    .ring_out_valid (ring_out_valid),
+    .pwr_sw_off_ack (pwr_sw_off_ack)
+  );
+
+  // REPORTING
+  function automatic int unsigned random_number();
+    rng ^= rng << 13;
+    rng ^= rng >> 17;
+    rng ^= rng << 5;
+    return rng;
+  endfunction
+
+  function automatic int unsigned random_range(int unsigned low, int unsigned high);
+    return low + random_number() % (high - low + 1);
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("%0t ERROR %s: %s", $time, test_name, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    int count;
+    count = errors + u_syntax.errors + u_records.errors + u_axi.errors + u_ring.errors + u_monitor.errors;
+    $display("errors: bench %0d, syntax %0d, records %0d, axi %0d, ring %0d, ports %0d",
+             errors, u_syntax.errors, u_records.errors, u_axi.errors, u_ring.errors, u_monitor.errors);
+    $display("records %0d, read requests %0d", u_records.records_received, u_axi.requests);
+    if (count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", count);
+    end
+    $finish;
+    forever @(posedge clk);
+  endtask
+
+  task automatic abort(string message);
+    $display("%0t ERROR %s: %s", $time, test_name, message);
+    $display("BENCH FAIL");
+    $finish;
+    forever @(posedge clk);
+  endtask
+
+  task automatic note(string message);
+    $display("%0t %s", $time, message);
+  endtask
+
+  function automatic string case_file(string name, string file);
+    return {"tests/cases/", name, "/", file};
+  endfunction
+
+  function automatic int engine_node(int engine);
+    return engine + 1;
+  endfunction
+
+  // WATCHDOG
+  initial begin
+    #(2.0e5);
+    abort("watchdog after 200000 ns");
+  end
+
+  // RESETS
+  task automatic initial_reset();
+    fork
+      begin
+        repeat (16) @(posedge clk);
+        rst_n <= 1'b1;
+      end
+      begin
+        repeat (8) @(posedge ring_clk);
+        ring_rst_n <= 1'b1;
+      end
+    join
+    armed = 1;
+    repeat (64) @(posedge clk);
+    if (pwr_sw_off_ack !== 1'b0) begin
+      fail("pwr_sw_off_ack high after reset with the request low");
+    end
+  endtask
+
+  // CASE FILES
+  task automatic load_engine(string name, int engine);
+    int count;
+    u_syntax.load(engine, case_file(name, $sformatf("syn%0d.hex", engine)), count);
+    if (count < 0) begin
+      abort($sformatf("missing case file %s", case_file(name, $sformatf("syn%0d.hex", engine))));
+    end
+    u_records.load(engine, case_file(name, $sformatf("rec%0d.hex", engine)), count);
+    if (count < 0) begin
+      abort($sformatf("missing case file %s", case_file(name, $sformatf("rec%0d.hex", engine))));
+    end
+  endtask
+
+  task automatic load_memory(string name);
+    int count;
+    u_axi.load({"tests/cases/", name}, count);
+    if (count < 0) begin
+      abort($sformatf("missing case file %s", case_file(name, "col.hex")));
+    end
+  endtask
+
+  task automatic wait_engines(string name, int mask);
+    longint unsigned start;
+    bit done;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      done = 1;
+      for (int k = 0; k < ENGINES; k++) begin
+        if (mask[k] && (u_syntax.pending(k) != 0 || u_records.pending(k) != 0)) begin
+          done = 0;
+        end
+      end
+    end while (!done && cycle - start < 200000);
+    if (!done) begin
+      for (int k = 0; k < ENGINES; k++) begin
+        if (mask[k]) begin
+          fail($sformatf("case %s engine %0d not finished: %0d words and %0d records left", name, k,
+                         u_syntax.pending(k), u_records.pending(k)));
+        end
+      end
+      finish_run();
+    end
+    repeat (20) @(posedge clk);
+  endtask
+
+  // Every engine in the mask starts this case from its reset or wake-up.
+  task automatic check_status(string name, int mask);
+    int fd;
+    int engine;
+    logic [7:0] error_bits;
+    logic [15:0] discards;
+    logic [31:0] pu_count;
+    logic [31:0] value;
+    logic [31:0] response;
+    int tries;
+    fd = $fopen(case_file(name, "status.hex"), "r");
+    if (fd == 0) begin
+      abort($sformatf("missing case file %s", case_file(name, "status.hex")));
+    end
+    while ($fscanf(fd, "%d %h %h %h\n", engine, error_bits, discards, pu_count) == 4) begin
+      if (engine >= 0 && engine < ENGINES && mask[engine]) begin
+        tries = 0;
+        do begin
+          u_ring.read(engine_node(engine), REG_STATUS, value, response);
+          tries++;
+        end while (value[0] !== 1'b1 && tries < 50);
+        if (value[0] !== 1'b1) begin
+          fail($sformatf("engine %0d not idle, STATUS %08h", engine, value));
+        end
+        u_ring.expect_read(engine_node(engine), REG_ERROR, {24'd0, error_bits}, 32'hffff_ffff,
+                           $sformatf("%s engine %0d ERROR", name, engine));
+        u_ring.expect_read(engine_node(engine), REG_DISCARDS, {16'd0, discards}, 32'hffff_ffff,
+                           $sformatf("%s engine %0d DISCARDS", name, engine));
+        u_ring.expect_read(engine_node(engine), REG_PU_COUNT, pu_count, 32'hffff_ffff,
+                           $sformatf("%s engine %0d PU_COUNT", name, engine));
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  // POWER CONTROL
+  task automatic set_request(logic value);
+    @(posedge clk);
+    #(period_ns * real'(random_range(5, 95)) / 100.0);
+    pwr_sw_off_req = value;
+  endtask
+
+  task automatic power_off();
+    longint unsigned start;
+    set_request(1'b1);
+    start = cycle;
+    do begin
+      @(negedge clk);
+    end while (pwr_sw_off_ack !== 1'b1 && cycle - start < 20000);
+    if (pwr_sw_off_ack !== 1'b1) begin
+      abort("pwr_sw_off_ack did not rise within 20000 cycles");
+    end
+    note($sformatf("power off: ack %0d cycles after the request, engine 0 has %0d words and %0d records left",
+                   cycle - start, u_syntax.pending(0), u_records.pending(0)));
+    rail_off = 1;
+    for (int k = ENGINES / 2; k < ENGINES; k++) begin
+      u_records.restart_serial(k);
+    end
+    u_ring.expect_read(BLOCK_NODE, REG_POWER, POWER_OFF, 32'h1f, "POWER while off");
+    for (int k = ENGINES / 2; k < ENGINES; k++) begin
+      logic [31:0] response;
+      logic [31:0] value;
+      u_ring.exchange(u_ring.header(engine_node(k), 0, REG_PU_COUNT), 32'd0, response, value);
+      if (response[HEADER_ERROR] !== 1'b1 || response[HEADER_RETRY] !== 1'b0) begin
+        fail($sformatf("engine %0d read with VDD_SW off answered %08h", k, response));
+      end
+    end
+  endtask
+
+  task automatic power_on();
+    longint unsigned start;
+    set_request(1'b0);
+    start = cycle;
+    do begin
+      @(negedge clk);
+    end while (pwr_sw_off_ack !== 1'b0 && cycle - start < 1000);
+    if (pwr_sw_off_ack !== 1'b0) begin
+      abort("pwr_sw_off_ack did not fall within 1000 cycles");
+    end
+    note($sformatf("power on: ack fell %0d cycles after the request", cycle - start));
+    rail_off = 0;
+    u_ring.expect_read(BLOCK_NODE, REG_POWER, POWER_RUNNING, 32'h1f, "POWER after wake-up");
+  endtask
+
+  // TESTS
+  // The rail goes off with the engines idle. Engine 0 decodes the case alone, while the
+  // upper stream waits at its port, and the upper engine decodes it after the wake-up.
+  task automatic test_off_before(string name);
+    power_off();
+    load_memory(name);
+    for (int k = 0; k < ENGINES; k++) begin
+      load_engine(name, k);
+    end
+    note($sformatf("case %s on the lower engines with VDD_SW off", name));
+    wait_engines(name, LOWER);
+    if (u_records.pending(1) == 0) begin
+      fail($sformatf("%s gives engine 1 no words", name));
+    end
+    check_status(name, LOWER);
+    power_on();
+    note($sformatf("case %s on the upper engines after the wake-up", name));
+    wait_engines(name, UPPER);
+    check_status(name, UPPER);
+  endtask
+
+  // The upper stream ends first, and the off request then lands while engine 0 is inside its
+  // pictures. Engine 0 finishes with VDD_SW off, and the upper engine replays its stream
+  // after the wake-up.
+  task automatic test_off_during(string name);
+    load_memory(name);
+    for (int k = 0; k < ENGINES; k++) begin
+      load_engine(name, k);
+    end
+    note($sformatf("case %s on every engine", name));
+    wait_engines(name, UPPER);
+    check_status(name, UPPER);
+    if (u_records.pending(0) == 0) begin
+      fail("engine 0 finished before the off request");
+    end
+    power_off();
+    wait_engines(name, LOWER);
+    check_status(name, LOWER);
+    load_engine(name, 1);
+    power_on();
+    note($sformatf("case %s on the upper engines after the wake-up", name));
+    wait_engines(name, UPPER);
+    check_status(name, UPPER);
+  endtask
+
+  // SEQUENCE
+  initial begin
+    #0;
+    u_syntax.set_seed(seed);
+    u_records.set_seed(seed);
+    u_axi.set_seed(seed);
+    u_syntax.set_gaps(20);
+    u_records.ready_random(80);
+    u_axi.set_timing(2, 40, 1, 80);
+    $display("test %s off %s seed %0d clk period %0.3f ns ring phase %0.3f ns", test_name, off_point,
+             seed, period_ns, ring_phase_ns);
+    initial_reset();
+    case (off_point)
+      "before": test_off_before(test_name);
+      "during": test_off_during(test_name);
+      default:  abort($sformatf("unknown +off=%s", off_point));
+    endcase
+    repeat (100) @(posedge clk);
+    finish_run();
+  end
+
+endmodule
