@@ -57,10 +57,12 @@ module mvr_engine_stores
   // no inverter behind the flop. The diagonal store and the corner copy the left column and
   // the top row at a CTU start, so they hold it true and take those outputs as they are.
   // The neighbor registers also hold it true: held inverted, they gave a larger resolver.
-  motion_t left_n [16];
-  motion_t top_n [2][17];
-  motion_t diagonal [1:31];                     // index x - y + 16 of a B2 position
-  motion_t snapshot_n [5];
+  // The stored entries are packed arrays. Unpacked, each would read as one memory written
+  // on many clocks, which the equivalence reader cannot map to flops.
+  motion_t [15:0]       left_n;
+  motion_t [1:0][16:0]  top_n;
+  motion_t [31:1]       diagonal;               // index x - y + 16 of a B2 position
+  motion_t [4:0]        snapshot_n;
   motion_t corner;
 
   motion_t left [16];
