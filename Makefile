@@ -66,7 +66,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 # PLACEMENT
 place: $(STAMPS)/place.done
 
-PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl flow/domain_buffers.tcl flow/report_timing.tcl \
+PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/domain_buffers.tcl flow/report_timing.tcl \
 	flow/place_repair.tcl flow/post_detail_place.tcl
 
 $(STAMPS)/place.inputs: $(PLACE_INPUTS) FORCE
@@ -186,7 +186,8 @@ clock_report: $(STAMPS)/final.done
 
 # HAND-OFF VIEWS
 # Liberty views are written one corner a session, since a session with both corners
-# gives the fast view the slow clock-to-output.
+# gives the fast view the slow clock-to-output. The spare cells' table gives the place,
+# supply, clock and pins of each spare for a change in metal.
 HANDOFF := build/handoff
 MODES := func func_sw_off scan_shift
 
@@ -204,8 +205,9 @@ handoff: $(STAMPS)/final.done
 		HANDOFF_DIR=$(CURDIR)/$(HANDOFF) $(ORFS) run CORNERS=$$corner \
 			RUN_SCRIPT=$(CURDIR)/flow/handoff_liberty.tcl RUN_LOG_NAME_STEM=7_handoff_liberty_$$corner || exit 1; \
 	done
+	LAYOUT_ODB=$(RESULTS)/6_final.odb SPARE_CSV=$(CURDIR)/$(HANDOFF)/$(TOP)_spares.csv $(LAYOUT_SHELL) flow/handoff_spares.tcl
 	ls -l $(HANDOFF)
-	for view in gds def v spef lef func.sdc func_sw_off.sdc scan_shift.sdc slow.lib fast.lib; do \
+	for view in gds def .v spef lef func.sdc func_sw_off.sdc scan_shift.sdc slow.lib fast.lib spares.csv; do \
 		test -s $(HANDOFF)/$(TOP)*$$view || { echo "hand-off view $$view missing"; exit 1; }; \
 	done
 

@@ -9,7 +9,7 @@ SCAN_NETLIST ?= $(RESULTS)/6_final.v
 
 .PHONY: check_flow check_route check_flow_bad cases check_model bench_signoff mutants_signoff early_signoff signoff \
 	check_clamps check_clamps_final check_clamps_bad check_clamps_bypass check_vt_share check_vt_share_final check_vt_share_bad \
-	check_scan_chains check_scan_chains_case own_checks ci power_down_final reset_x_final
+	check_scan_chains check_scan_chains_case check_scan_chains_spare_bad own_checks ci power_down_final reset_x_final
 
 # MODEL AND CASES
 cases:
@@ -29,7 +29,7 @@ early_signoff: $(STAMPS)/place.done
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff_early
 
 signoff: $(STAMPS)/final.done check_flow equiv_final check_clamps check_clamps_final check_vt_share_final \
-	check_scan_chains scan_shift power_down_final reset_x_final
+	check_scan_chains check_scan_chains_spare_bad scan_shift power_down_final reset_x_final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff_full
 
 # CLAMPS
@@ -79,6 +79,13 @@ check_scan_chains:
 check_scan_chains_case:
 	python3 scripts/check_scan_chains.py tests/cases/scan_small/netlist.v
 	python3 scripts/check_scan_chains.py tests/cases/scan_bad/netlist.v; test $$? -eq 1
+
+# A spare flop whose data input a change has taken is a flop without scan like any other.
+check_scan_chains_spare_bad: $(STAMPS)/final.done
+	mkdir -p $(CHECKS)/scan_spare_bad
+	sed '/ spare_x[0-9]*_y[0-9]*_dff_0 (/,/;/s/\.D([^)]*)/.D(scan_en)/' $(FINAL_DIR)/$(TOP).v > $(CHECKS)/scan_spare_bad/netlist.v
+	! cmp -s $(FINAL_DIR)/$(TOP).v $(CHECKS)/scan_spare_bad/netlist.v
+	python3 scripts/check_scan_chains.py $(CHECKS)/scan_spare_bad/netlist.v; test $$? -eq 1
 
 # OWN CHECKS ON THE SYNTHESIZED NETLIST AND THE RTL
 own_checks: check_model check_clamps check_clamps_bad check_vt_share check_vt_share_bad \

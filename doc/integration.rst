@@ -389,6 +389,68 @@ of engine 1 into the always-on logic. Each ``scan_out`` bit leaves through an
 AND with ``scan_en``, so it is 0 in functional operation. All 16 chains of the final
 netlist shift from a random start in simulation (``make scan_shift``).
 
+Spare cells and metal-only changes
+----------------------------------
+
+The block carries 20 islands of spare cells on a grid of about 40 um over the
+logic of both domains, 9 in the fence and 11 in the always-on region, and 4
+spare clamps in the clamp band. Each island holds 6 INVx2, 6 NAND2x1,
+6 NOR2x1, 3 AOI22x1 and 3 OAI22x1 gates, a BUFx4 and a DFFHQNx1 flop, all
+LVT, and beside each of them a TIEHI or TIELO cell that drives all its
+inputs. Every output is open. The spare clamps are the clamp wrapper's
+AND2x2_ASAP7_75t_R with both inputs tied low. All spares are named
+``spare_`` followed by the island's grid place, kind and number (for example
+``spare_x3_y1_nand2_0``, its tie ``spare_x3_y1_nand2_0_tie``), and
+``make handoff`` lists them in ``paisley_mvr_spares.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``name``, ``cell``
+     - instance and master
+   * - ``x_um``, ``y_um``, ``orientation``
+     - lower-left corner and orientation in the final DEF
+   * - ``domain``
+     - supply of the cell, VDD or VDD_SW
+   * - ``clock_net``
+     - for a flop, the net at its CLK pin (a leaf of the clock tree)
+   * - ``tie``
+     - the tie cell that drives the spare's inputs
+   * - ``state``
+     - ``idle``, or ``in use`` once a change has connected it
+   * - ``pins``
+     - each signal pin: ``tied``, ``open``, ``clock``, ``drives`` (a tie's
+       loads) or ``used``
+
+A fix in metal alone uses a spare as follows:
+
+- Choose an idle spare of the needed kind in the island nearest to the logic
+  that the fix touches, and in the same domain. A signal of engine 1 takes a
+  spare of a fence island, and a signal of the always-on logic a spare east of
+  the band.
+- Cut the wire from the tie to each input that the fix uses, at the input
+  pin, and connect the new signals there. Inputs that the fix leaves unused
+  stay on the tie. A tie left without a load needs no action.
+- Connect the open output to its loads. New wires use M2 to M7, in the
+  tracks that the block's own nets leave, and never the reserved M7 bands or
+  M8 and M9, which carry power.
+- A spare flop is already on its domain's clock tree, and its clock needs no
+  change. In the fence that is the switchable clock, gated off with the
+  domain, and outside it ``clk``. The flop has no scan input, so a fix that
+  uses it leaves one register off the chains.
+- A new signal from a fence spare to the always-on logic must pass a spare
+  clamp in the band. The clamp's enable input (B) is cut from the tie and
+  connected to the enable net of the neighbouring clamps, and the signal
+  takes input A, so that the output is 0 while isolation is on.
+
+Every spare is a fixed cell. Its place, supply and master do not change, so
+the base layers of the GDS stay as they are. After a change, the
+project's own checks count a spare in use as ordinary logic: the clamp check
+requires a clamp on any net that it takes out of VDD_SW, and the scan check
+counts a used spare flop as a flop without scan.
+
 Routing tracks for the chip
 ---------------------------
 
@@ -487,6 +549,10 @@ Hand-off views
    * - bump plan
      - ``paisley_mvr.bumps.toml``
      - feed points of VDD, VDD_SW and VSS on the M9 straps under the bumps
+   * - spare cells
+     - ``paisley_mvr_spares.csv``
+     - every spare cell with its place, supply, clock, tie and pins (see
+       Spare cells and metal-only changes)
 
 What the views rest on
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -562,6 +562,107 @@ linear in current, so we hold each net to 3% / 1.25 = 2.4% at the workload's
 own power. Sign-off adds the 2.5 mW counted for each SRAM to what the SRAM's
 view gives for its activity, which is stricter than the count alone.
 
+Spare cells
+-----------
+
+Islands of spare cells stand over the logic of both domains, so that a later
+fix can be made in the metal layers alone. The layout inserts them right
+after the first global placement, as fixed cells on legal sites, so that the
+full global placement and every later step place the logic around them.
+
+We aim at about 1% of the placed cells. The layout is expected to hold about
+105,000 placed cells, so the spares come to about 1,050. With an island
+every 40 um or so, nine cells in ten lie within 24 um of an island of their
+own domain, and none lies farther than 60 um.
+Each region has its own grid, so that no island straddles the fence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Width x height (um)
+     - Grid
+     - Points
+     - Islands
+   * - VDD_SW fence
+     - 109.4 x 163.6
+     - 3 columns of 36.5 um, 4 rows of 40.9 um
+     - 12
+     - 9
+   * - always-on, east of the clamp band (engine 0 and the shared column)
+     - 149.3 x 163.6
+     - 4 columns of 37.3 um, 4 rows of 40.9 um
+     - 16
+     - 11
+
+An island's point is dropped when its box comes within 2 um of a macro (the
+macros' placement halo), which takes out the points over the two engine macro
+rows and the record-buffer banks. This leaves 20 islands, so an island holds
+about 1,050 / 20 = 52 cells. Every island has the same mix, in LVT, the main
+flavour:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs tied
+     - Use in a fix
+   * - INVx2_ASAP7_75t_L
+     - 6
+     - low
+     - polarity, a short repeater
+   * - NAND2x1_ASAP7_75t_L
+     - 6
+     - high
+     - gating, a missing product term
+   * - NOR2x1_ASAP7_75t_L
+     - 6
+     - low
+     - gating, a missing sum term
+   * - AOI22x1_ASAP7_75t_L
+     - 3
+     - high
+     - a 2-to-1 multiplexer or an and-or term in one cell
+   * - OAI22x1_ASAP7_75t_L
+     - 3
+     - low
+     - the dual of AOI22
+   * - BUFx4_ASAP7_75t_L
+     - 1
+     - low
+     - a repeater for a long or heavy net
+   * - DFFHQNx1_ASAP7_75t_L
+     - 1
+     - low (D)
+     - a missing register or pipeline bit
+   * - TIEHIx1 or TIELOx1 (LVT)
+     - 26
+     -
+     - one beside each gate, driving all of its inputs
+
+The simple gates make up most of the mix because most fixes are a missing
+term or a wrong polarity. The flop is the kit's plain DFFHQNx1, the register
+that synthesis maps, and not a scan flop. A tie cell for each gate keeps
+every tie net within the gate's own pair of cells, so a fix cuts one short
+net and leaves the other spares untouched. NAND2 and AOI22 are tied high and
+the others low, so each island offers both constants.
+
+Islands in the fence join the fence's group, are on VDD_SW, and their flop
+takes the switchable clock (the switchable clock gate's output, which also
+feeds engine 1's registers). The others are on VDD and ``clk``. The clamp
+band gets one spare clamp (the clamp wrapper's AND2x2_ASAP7_75t_R) at the
+height of each of the fence's four island rows, on VDD with both inputs tied
+low, for a new signal that a fix takes out of VDD_SW.
+
+In all, 20 x 52 + 4 x 2 = 1,048 spare cells with about 77 um2 of cell area,
+0.96% of the 109,323 standard cells of the final layout. Gates and ties are kept from the repairs (do not touch). The flops are not,
+because a flop that is kept stops the clock tree builder. Spares sit on no
+scan chain. The own checks count idle spares apart (a spare that drives
+nothing and takes its inputs from its tie), so a spare flop is not an
+unchained flop, and a spare that a fix puts to use is judged like any other
+cell.
+
 Sizes and budgets
 -----------------
 

@@ -64,7 +64,8 @@ proc source_switched {inst switched} {
 # output into the fence, on VDD_SW. So every buffer, inverter and tie cell outside the
 # RTL's hierarchy (top-level names) is judged again by its loads, in whatever group it
 # stands: all loads switched sends it to the fence's group, any always-on load takes it
-# out of the fence's group. Cells of the RTL's own modules keep their groups.
+# out of the fence's group. Cells of the RTL's own modules keep their groups, and so do
+# the spare cells, whose open outputs would otherwise send them to their driver's domain.
 lassign [fence_box] fence_lx fence_ly fence_ux fence_uy
 set fence [odb::Rect [ord::microns_to_dbu $fence_lx] [ord::microns_to_dbu $fence_ly] \
     [ord::microns_to_dbu $fence_ux] [ord::microns_to_dbu $fence_uy]]
@@ -83,7 +84,7 @@ while {$changed} {
             continue
         }
         set group [$inst getGroup]
-        if {[string first . [plain_name $inst]] >= 0} {
+        if {[string first . [plain_name $inst]] >= 0 || [string match spare_* [$inst getName]]} {
             continue
         }
         set loads 0

@@ -23,6 +23,11 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 922 "$kept clamp cells kept as synthesized"
+# The detailed placement step sets no dont-use list of its own, and without one the
+# repair drove the 112 um scan-in wire of a fence chain from an INVxp33 (399 ps, -180 ps
+# of placed slack).
+set_dont_use $::env(DONT_USE_CELLS)
+
 # The repair weighs area against slack. At this utilization the default stops about
 # 45 ps short on the engines' resolver paths, saying that 1% of the period is worth 2%
 # of area; the weight set here lets it go on to the target of the placed netlist.

@@ -328,3 +328,6 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 955 "$tied clock gates take scan_en as test enable, $removed idle tie cells removed"
+
+# SPARE CELLS
+source $::env(DESIGN_DIR)/spare_cells.tcl

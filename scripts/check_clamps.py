@@ -254,6 +254,18 @@ def main():
         else:
             clamped += 1
 
+    # SPARE CELLS
+    # Idle spares drive nothing, so the spare gates in the domain start no leaving net and
+    # the spare clamps in the band guard none. A spare that a change has put to use is
+    # judged above as any other cell. A spare clamp must stand outside the domain, where
+    # a change can put it to use.
+    spares, used_spares = reader.spare_cells(netlist, cells, connectivity)
+    switched_spares = [instance for instance in spares if instance.name in switched]
+    spare_clamps = [instance for instance in spares if checker.is_and2(instance)]
+    for instance in spare_clamps:
+        if instance.name in switched:
+            violations.append(f"spare clamp {instance.name} lies in {domain_name}")
+
     # CLAMPS INSIDE THE DOMAIN
     enable_nets = [net for net, problem in checker.control_cache.items() if problem is None]
     for instance in netlist.instances:
@@ -273,6 +285,8 @@ def main():
     print(f"nets leaving {leaving}")
     print(f"clamped {clamped} (clamp cells: {len(upf_clamps)} named in the UPF, {len(other_clamps)} added in layout)")
     print(f"clamp enables {len(enable_nets)}")
+    print(f"spare cells {len(spares)} idle ({len(switched_spares)} in {domain_name}, {len(spare_clamps)} spare clamps), "
+          f"{len(used_spares)} in use")
     print(f"violations {len(violations)}")
     for violation in violations[:options.show]:
         print(f"  {violation}")

@@ -69,6 +69,7 @@ check outline:height [expr {$logic_band >= 60.0}] [format "core %.1f um tall, %.
 
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -76,11 +77,14 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } elseif {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
+        if {[string match spare_* [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+        }
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 check outline:utilization [expr {$utilization >= 60.0 && $utilization <= 80.0}] \
-    [format "%.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
+    [format "%.1f%% (cells %.0f um2 with %.0f um2 of spare cells, macros %.0f um2)" $utilization $cell_area $spare_area $macro_area]
 
 # MACROS
 # Engine SRAMs stand flush with the north edge of the core, upside down (MX facing west,
@@ -226,6 +230,65 @@ foreach inst [$block getInsts] {
 check clamps:placement [expr {$clamp_count > 0 && $skid_count > 0 && ![llength $clamp_outside]}] \
     "$clamp_count clamps in the band, $skid_count skid cells east of it, [llength $clamp_outside] misplaced [lrange $clamp_outside 0 4]"
 
+# SPARE CELLS
+# A spare inside the fence belongs to its group and is on VDD_SW, any other is always on.
+# Spare clamps stand in the band. An idle spare drives nothing and takes its inputs from
+# its tie, a flop's clock aside.
+proc idle_spare {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && [llength [$net getITerms]] > 1 && ![string match TIE* [[$inst getMaster] getName]]} {
+                return 0
+            }
+        } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+            if {$net eq "NULL"} continue
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal] && ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+                    return 0
+                }
+            }
+        }
+    }
+    return 1
+}
+set spare_counts [dict create VDD_SW 0 VDD 0 band 0]
+set spare_faults {}
+set placed_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    incr placed_cells
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    set group [$inst getGroup]
+    set group_name [expr {$group eq "NULL" ? "" : [$group getName]}]
+    set supply [[$inst findITerm VDD] getNet]
+    set supply_name [expr {$supply eq "NULL" ? "none" : [$supply getName]}]
+    if {[string match spare_clamp_* $name]} {
+        set domain band
+        set ok [expr {$group_name eq "CLAMPS" && [inside $inst $band] && $supply_name ne "VDD_SW"}]
+    } elseif {[inside $inst $fence]} {
+        set domain VDD_SW
+        set ok [expr {$group_name eq "VDD_SW" && $supply_name eq "VDD_SW"}]
+    } else {
+        set domain VDD
+        set ok [expr {$group_name ne "VDD_SW" && $supply_name ne "VDD_SW"}]
+    }
+    if {![$inst isPlaced] || ![idle_spare $inst]} {
+        set ok 0
+    }
+    if {!$ok} {
+        lappend spare_faults "$name ($domain, group '$group_name', $supply_name)"
+    }
+    dict incr spare_counts $domain
+}
+set spare_total [expr {[dict get $spare_counts VDD_SW] + [dict get $spare_counts VDD] + [dict get $spare_counts band]}]
+check spares:domains [expr {$spare_total > 0 && ![llength $spare_faults]}] \
+    [format "%d spare cells (%d in VDD_SW, %d on VDD, %d in the clamp band), %.2f%% of %d placed cells, %d misplaced or in use %s" \
+        $spare_total [dict get $spare_counts VDD_SW] [dict get $spare_counts VDD] [dict get $spare_counts band] \
+        [expr {100.0 * $spare_total / max(1, $placed_cells)}] $placed_cells [llength $spare_faults] [lrange $spare_faults 0 4]]
+
 # RESERVED M7 TRACKS
 set m7 [[ord::get_db_tech] findLayer M7]
 set reserved {}
@@ -367,13 +430,18 @@ check scan:chains [expr {$chain_ports == 16 && ![llength $bad_chains]}] "$chain_
 check scan:coverage [expr {$on_chains == $scan_flops && $scan_flops > 0}] "$on_chains of $scan_flops scan flops on chains"
 
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] && [$master isSequential] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
-        incr plain_flops
+        if {[string match spare_* [$inst getName]] && [idle_spare $inst]} {
+            incr spare_flops
+        } else {
+            incr plain_flops
+        }
     }
 }
-check scan:swap [expr {$plain_flops == 0}] "$plain_flops flops without scan"
+check scan:swap [expr {$plain_flops == 0}] "$plain_flops flops without scan, $spare_flops idle spare flops"
 
 set scan_enable_loads 0
 set se_pins 0

@@ -261,13 +261,22 @@ def main():
             problems.append(f"chain {index}: SE of {len(unshifted)} flops, such as {unshifted[0]}, is not {options.scan_enable}")
         rows.append((index, len(flops), inverted, "/".join(sorted(powers)), "/".join(sorted(str(clock) for clock in clocks)), clamps))
 
+    # Idle spare flops hold a tied input and drive nothing, so they belong on no chain. A
+    # spare that a change has put to use counts as any other flop.
+    spares, used_spares = reader.spare_cells(netlist, cells, connectivity)
+    spare_names = {instance.name for instance in spares}
+    spare_flops = [instance for instance in spares if cells[instance.master].state]
+    for instance in spare_flops:
+        if chains.is_scan_flop(instance) or instance.name in on_chain:
+            problems.append(f"spare flop {instance.name} is a scan flop or lies on a chain")
     logic = [instance for instance in netlist.instances if instance.pins]
     stray = [instance.name for instance in logic if chains.is_scan_flop(instance) and instance.name not in on_chain]
     if stray:
         problems.append(f"{len(stray)} scan flops lie on no chain, such as {stray[0]}")
     plain = [instance.name for instance in logic
              if cells[instance.master].state and "CLK" in cells[instance.master].inputs()
-             and not chains.is_scan_flop(instance) and "ENA" not in cells[instance.master].inputs()]
+             and not chains.is_scan_flop(instance) and "ENA" not in cells[instance.master].inputs()
+             and instance.name not in spare_names]
     if plain:
         problems.append(f"{len(plain)} flops have no scan input, such as {plain[0]}")
 
@@ -276,6 +285,7 @@ def main():
     for index, length, inverted, power, clock, clamps in rows:
         print(f"{index:5d} {length:7d} {'yes' if inverted else 'no':>7} {power:>7} {clock:>9} {clamps:6d}")
     print(f"scan flops {len(on_chain)} on {len(rows)} chains")
+    print(f"spare cells {len(spares)} idle, {len(spare_flops)} of them flops on no chain; {len(used_spares)} in use")
     print(f"violations {len(problems)}")
     for problem in problems[:40]:
         print(f"  {problem}")

@@ -25,6 +25,7 @@ def main():
         return 2
 
     counts = {name: 0 for name in FLAVOURS.values()}
+    spares = {}
     macros = 0
     physical = 0
     unknown = []
@@ -34,6 +35,8 @@ def main():
             physical += 1
         elif match:
             counts[FLAVOURS[match.group(1)]] += 1
+            if instance.name.startswith(reader.SPARE_PREFIX):
+                spares[instance.master] = spares.get(instance.master, 0) + 1
         elif MACROS.match(instance.master):
             macros += 1
         else:
@@ -51,6 +54,10 @@ def main():
     print(f"standard cells {cells} ({macros} macros and {physical} tap, fill and decap cells not counted)")
     for flavour, count in counts.items():
         print(f"{flavour:5s} {count:7d} {100.0 * count / cells:6.2f}%")
+    # Spare cells are counted in the share like any other cell.
+    print(f"spare cells {sum(spares.values())}")
+    for master, count in sorted(spares.items()):
+        print(f"  {master:24s} {count:5d}")
     print(f"SLVT share {share:.2f}% against a limit of {options.limit:g}%")
     if share > options.limit:
         print("VT SHARE FAIL")

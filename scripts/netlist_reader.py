@@ -466,6 +466,48 @@ class Connectivity:
         return bit
 
 
+# SPARE CELLS
+SPARE_PREFIX = "spare_"
+
+
+def spare_cells(netlist, cells, connectivity):
+    """Cells named as spares, split into idle ones and those that a change has put to use.
+
+    A spare is idle when it drives no load and every input but a flop's clock comes from a
+    tie cell or a constant. Its own tie cells count as idle while they feed only such spares.
+    """
+    named = [instance for instance in netlist.instances if instance.name.startswith(SPARE_PREFIX) and instance.pins]
+
+    def driver_is_tie(bit):
+        net = connectivity.root(bit)
+        if net in ("1'b0", "1'b1"):
+            return True
+        driver = connectivity.drivers.get(net)
+        return bool(driver) and driver[0] != "port" and not cells[driver[0].master].inputs()
+
+    idle = set()
+    for instance in named:
+        cell = cells[instance.master]
+        if not cell.inputs():
+            continue
+        loaded = any(connectivity.loads.get(connectivity.root(bit))
+                     for pin in cell.outputs() for bit in instance.pins.get(pin, []))
+        tied = all(driver_is_tie(bit) for pin in cell.inputs() if not (cell.state and pin == "CLK")
+                   for bit in instance.pins.get(pin, []))
+        if not loaded and tied:
+            idle.add(instance.name)
+    for instance in named:
+        cell = cells[instance.master]
+        if cell.inputs():
+            continue
+        loads = [load for pin in cell.outputs() for bit in instance.pins.get(pin, [])
+                 for load in connectivity.loads.get(connectivity.root(bit), [])]
+        if all(load[0] != "port" and load[0].name in idle for load in loads):
+            idle.add(instance.name)
+    used = [instance for instance in named if instance.name not in idle]
+    return [instance for instance in named if instance.name in idle], used
+
+
 def cell_pin_direction(cell, pin):
     if pin in cell.directions:
         return cell.directions[pin]
