@@ -50,7 +50,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-export PLACE_DENSITY = 0.66
+# The neighbor stores pack their entries tightly once no hold multiplexer stands between
+# them, and at 0.66 the global route ran 29 tracks over capacity above them. At 0.60 the
+# placer spreads them, and placed setup slack stays above 25 ps.
+export PLACE_DENSITY = 0.60
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/domain_buffers.tcl

@@ -41,13 +41,23 @@ proc place_sram {inst x y orientation} {
 # inner lane. Facing east, its read data crossed the macro on M6 to reach the engine's
 # logic, and the global route ran over capacity along its pin edge. Its writes from the
 # fetch unit reach the inner lane from below the macro row.
+#
+# The fence's slabs are mirrored, so that the above-row pairs of the engines on either
+# side of the gap stand next to it. The hand-over buses (329 bits each way) then run
+# from one pair to the other across the gap, and not over a whole slab below the
+# macros, where they overflowed the global route's horizontal tracks.
 set outer_lane_share 0.25
-set pair_slots {
+set east_pair_slots {
     {u_above_mv0 u_above_mv1}
     {u_col_window u_above_ref}
 }
+set west_pair_slots {
+    {u_above_ref u_col_window}
+    {u_above_mv1 u_above_mv0}
+}
 dict for {engine srams} $engine_srams {
     lassign [engine_slab $engine] x0 y0 x1 y1
+    set pair_slots [expr {$engine >= $engine_count / 2 ? $west_pair_slots : $east_pair_slots}]
     set pair_width [expr {2 * $sram_width}]
     set free_width [expr {($x1 - $x0) - 2 * $pair_width}]
     set outer_lane [expr {$outer_lane_share * $free_width}]
