@@ -88,6 +88,9 @@ foreach inst [$block getInsts] {
     set group [$inst getGroup]
     set domain [expr {$group ne "NULL" && [$group getName] eq "VDD_SW" ? "VDD_SW" : "VDD"}]
     lassign [tree_path $iterm] buffers gates root
+    if {$kind eq "flop" && [lsearch -glob $gates *.u_stores.*] >= 0} {
+        set kind entry
+    }
     set key "$root $domain $kind"
     dict lappend groups $key [list $arrival $buffers [llength $gates]]
 }
@@ -108,6 +111,25 @@ foreach key [lsort [dict keys $groups]] {
     set line [format "%-24s %7d %8.1f %8.1f %8.1f %8.1f %6d to %-4d %4d to %-4d" $key [llength $entries] \
         $low $mean $high [expr {$high - $low}] [tcl::mathfunc::min {*}$buffers] [tcl::mathfunc::max {*}$buffers] \
         [tcl::mathfunc::min {*}$gates] [tcl::mathfunc::max {*}$gates]]
+    puts $channel $line
+    puts $line
+}
+
+# CLOCK GATES BY DOMAIN
+# The neighbor stores load every entry through a gate of its own, and their flops are the
+# group "entry" above.
+set gate_counts [dict create]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set group [$inst getGroup]
+    set domain [expr {$group ne "NULL" && [$group getName] eq "VDD_SW" ? "VDD_SW" : "VDD"}]
+    set kind [expr {[string match *.u_stores.* [plain_name $inst]] ? "entry" : "other"}]
+    dict incr gate_counts "$domain $kind"
+}
+foreach key [lsort [dict keys $gate_counts]] {
+    set line "clock gates $key [dict get $gate_counts $key]"
     puts $channel $line
     puts $line
 }
