@@ -7,8 +7,9 @@ clock and power plans, and the design's own hazards. Findings 1 to 11 come
 from the review of the first plan. Findings 12 to 17 come from a second review
 of the plan with the interface specification, and findings 18 to 20 from a
 review of the layout of commit 626e3e3, which is not signed off, against the
-plan. Findings 21 to 29 concern the side-by-side floorplan of release 1.1, and
-findings 30 to 33 come from the review of release 1.0. Each finding was worked
+plan. Findings 21 to 29 concern the side-by-side floorplan of release 1.1,
+findings 30 to 33 come from the review of release 1.0, and findings 34 to 40
+concern the smaller engine and the spare cells of release 1.2. Each finding was worked
 again against the plan and the kit files before its fix went in.
 
 Tests named below are runs of the top-level testbench (``tb/paisley_mvr_tb.sv``,
@@ -431,3 +432,111 @@ Review of release 1.0
      - ``make check_floorplan`` (seen to fail on a window of 1.60 to 1.68,
        runs/side_by_side.rst).
 
+
+Smaller engine and spare cells
+------------------------------
+
+Release 1.2 takes the smaller engine (stores loaded through per-entry clock
+gates, inverted storage, pair compares walked over the loop's cycles) into
+the side-by-side floorplan and adds spare cells. Findings 34 to 37 come from
+a review of the plan's section on the change against the rest of the plan and
+the budgets. Findings 38 and 39 come from a review of the RTL change itself by
+a reviewer who had no part in it. It worked the write and read order of the
+gated entries, the bank hand-over, each cycle of the walked compares, and
+reset and wake-up in each cycle through the RTL, and compared each changed
+unit with its earlier version in random simulation (about 1.46 million
+resolver results, 300,000 cycles each of the stores and the above-row unit,
+no difference, and every deliberate error in the new code found). It found no
+fault that changes an output. Finding 40 came from the first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 34
+     - Closure was claimed from the wrong floorplan. The smaller netlist had
+       been laid out only in the north/south floorplan, whose outline fails
+       the ratio, and its hold closed only after an ECO. In the side-by-side
+       floorplan the slabs narrow from 112.8 to 109.4 um and the logic band
+       from 83.9 to 79.6 um under the same crossing nets.
+     - medium
+     - The plan no longer claims closure from that run. The side-by-side
+       layout of the smaller netlist is the one that counts, hold repair
+       stays in the flow, and the ECO takes only the last misses.
+     - runs/smaller_engine_layout.rst and the release 1.2 run
+       (runs/release_1_2.rst)
+   * - 35
+     - Row mode with VDD_SW off at two engines. With two engines, row mode
+       over all engines sends the odd rows to the unpowered engine 1, and
+       the specification said only that ``row_half`` must be 0 with N = 2.
+     - medium
+     - The specification now says what ``row_half`` = 1 does with two
+       engines: M = 1, engine 0 takes every row and hands each bottom line
+       over to itself, engine 1 takes no row, and this runs with VDD_SW off.
+       The RTL already did so.
+     - second bench: ``+test=row1`` on the locked top, and the rail top with
+       VDD_SW going off before and during the case (tb/README.rst)
+   * - 36
+     - The bench is locked, and the trial of the smaller engine had left new
+       surviving mutants that only a new case catches.
+     - low
+     - Tests for survivors go into a second bench of the same top, which the
+       mutant and coverage checks count. Of the seven survivors of the
+       locked bench, the second bench catches two (the link-half branch of
+       the hand-over multiplexer and the link route's update). The other
+       five are answered in the testbench notes.
+     - mutant check (93.3% and 85.0% with the second bench, 90.0% and 80.0%
+       with the locked bench alone), tb/README.rst
+   * - 37
+     - The size table still planned four engines at 87,000 cells, while four
+       engines measure about 169,754 cells after the area recovery, beyond
+       the sign-off command's capacity here.
+     - low
+     - The plan's Sizes section gives the measured counts and keeps two
+       engines.
+     - synthesis count of the release 1.2 run, runs/engine_count.rst
+   * - 38
+     - A top-row bank now takes the write-back and the load over one shared
+       write bus per block. A load into the bank that a PU writes back to
+       would silently give the written columns the load's data (4,624 bad
+       cycles in 20,000 with the rule lifted in the unit comparison). The
+       rule holds, because a CTU starts only with no load in flight and loads
+       go to the idle bank, but nothing checked it.
+     - low
+     - A rule bound to every store instance in the second bench ends the run
+       on a load and a write-back in one bank.
+     - second bench; seen to fire on an RTL copy with ``load_bank`` inverted
+   * - 39
+     - One scale-table lookup by ``ref_l0`` and ``ref_l1`` now serves merge
+       PUs too, which relies on the decode loading reference index 0 into
+       both lists of a merge PU.
+     - low
+     - A rule bound to every resolver in the second bench ends the run on a
+       merge PU with another reference index.
+     - second bench; seen to fire on an RTL copy whose decode keeps the
+       syntax's index
+   * - 40
+     - The first layout of the smaller netlist with the floorplan of release
+       1.1 started detailed routing 89 tracks over capacity. Engine 1's
+       above-row pair stood at the fence's west end, so both hand-over buses
+       (329 bits each way) crossed its whole slab below the macro row, and
+       the stores' flops stood packed without their hold multiplexers.
+     - medium
+     - The fence's slab is mirrored, which puts both engines' above-row pairs
+       next to the gap, and the placement density falls from 0.66 to 0.60.
+     - runs/smaller_engine_layout.rst (89 to 10 tracks at the first global
+       route) and the release 1.2 run
+
+The reviewer could not settle by reading, and left to the layout and the
+netlist checks: the timing of the new gate enables (``ctu_start`` drives 32 of
+them), scan shift through the 172 added gates, and a wake-up from a random
+state of the gate latches and store flops, which the power-down run covers
+only in part because it forces engine 1's outputs and not its state. The
+first two are covered by the layout's timing and ``make scan_shift`` on the
+final netlist. The third rests on the argument that every store entry is
+written before it is read in a picture, as before the change.
