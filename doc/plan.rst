@@ -474,9 +474,15 @@ west (MX) and the east one east (R180), so each pin edge faces a lane and none
 faces another macro. Both stand upside down, which brings the clock, address
 and enable pins from the macro's top down to the logic band. The outer lanes
 face one macro each and the inner lane two, so the inner lane is twice as wide
-(about 11.5, 23 and 11.5 um of the 45.9 um that the macros leave). The west
-pair holds the two above-row MV macros. In the east pair the collocated window
-faces the inner lane and the 256x64 macro the east lane. Facing east, the
+(about 10.5, 21 and 10.5 um of the 42.5 um that the macros leave). In
+engine 0's slab the west pair holds the two above-row MV macros, and in the
+east pair the collocated window faces the inner lane and the 256x64 macro the
+east lane. The fence's slab is the mirror image, so the above-row pairs of
+both engines stand next to the gap, and the hand-over buses run from one pair
+to the other across the gap and the clamp band. With the fence's pair at its
+west end, both buses crossed the whole slab below the macro row, and the
+global route of the smaller engine ran 89 tracks over capacity (run record
+"Smaller engine in the side-by-side floorplan"). Facing east, the
 window's read data crossed the macro on M6 to reach the engine's logic, and
 the global route ran over capacity along its pin edge. Its writes from the
 fetch unit now reach the inner lane from below the macro row (run record
@@ -672,12 +678,14 @@ nearest the planned 78,000 cells (run record "First synthesis and the engine
 count"). Four engines synthesized to 204,540 cells, far beyond the roughly
 110,000 synthesized cells that the sign-off command can run on this machine.
 Three later attempts at a smaller engine left the best four-engine design at
-168,804 cells, so the block stays at two engines and the throughput goal
-stays open (run record "Engine count after the area attempts").
+168,804 cells, and the smaller engine that release 1.2 takes in comes to about
+169,754 at four engines, so the block stays at two engines and the throughput
+goal stays open (run record "Engine count after the area attempts"). Two is
+the only engine count that the sign-off command can run here.
 
 Unless a row names another run, the measured figures below come from the
-release 1.1 run, one ``make signoff`` from a clean checkout of commit
-084a977 (run record "Release 1.1").
+release 1.2 run, one ``make signoff`` from a clean checkout of commit
+2895592 (run record "Release 1.2"), with release 1.1's beside them.
 
 Cells and area
 ~~~~~~~~~~~~~~
