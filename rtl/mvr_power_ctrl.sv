@@ -45,6 +45,7 @@ module mvr_power_ctrl (
   logic   ack;
   logic   domain_stopped;
   logic   drained;
+  logic   rail_off;
 
   mvr_sync u_req_sync (
     .clk      (clk),
@@ -145,6 +146,14 @@ module mvr_power_ctrl (
     end
   end
 
+  // RAIL MAY BE OFF
+  // Set by a reset or by the acknowledgement while the switchable clock is stopped, and
+  // held while the request stays high. It sits with the request synchronizer off the scan
+  // chains, so a shift or capture with the rail off can never open the clamps.
+  always_ff @(posedge clk) begin
+    rail_off <= req_sync && (rail_off || (ack && !sw_clock_on) || rst);
+  end
+
   // SWITCHABLE DOMAIN CONTROLS
   mvr_clock_gate u_sw_clock_gate (
     .clk         (clk),
@@ -153,7 +162,7 @@ module mvr_power_ctrl (
     .gated_clk   (sw_clk)
   );
 
-  assign clamp_pass = !(iso_on && !scan_en);
+  assign clamp_pass = !((iso_on && !scan_en) || rail_off);
   assign sw_rst = sw_reset_on;
   assign pwr_sw_off_ack = ack;
   assign upper_stop = domain_stopped;
