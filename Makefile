@@ -19,7 +19,7 @@ RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 
-.PHONY: all synth floorplan place check_floorplan bump_plan cts route eco final ir_drop clock_report handoff picture FORCE
+.PHONY: all base synth floorplan place check_floorplan bump_plan cts route eco final ir_drop clock_report handoff picture FORCE
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its inputs or settings changes, so a
@@ -223,6 +223,27 @@ picture: $(STAMPS)/final.done
 		PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen $(PICTURE_SHELL) flow/picture.tcl
 	convert $(BUILD)/layout_full.png -resize 720x -colors 64 $(PICTURE)
 	test $$(stat -c %s $(PICTURE)) -lt 300000
+
+# RELEASE 1.2 BASE
+# Release 1.3 is a change in metal on release 1.2's routed layout. That layout is rebuilt
+# from the files of its own commit, at a fixed thread count so that it repeats exactly.
+BASE_COMMIT := 2895592
+BASE_THREADS := 8
+BASE := build/base
+BASE_FINAL := $(BASE)/src/build/flow/final
+
+base: $(BASE)/base.done
+
+$(BASE)/base.inputs: FORCE
+	$(call content_stamp,$(BASE_COMMIT) $(BASE_THREADS))
+
+$(BASE)/base.done: $(BASE)/base.inputs
+	git cat-file -e $(BASE_COMMIT)^{commit} || { echo "commit $(BASE_COMMIT) is not in this clone"; exit 1; }
+	rm -rf $(BASE)/src
+	mkdir -p $(BASE)/src
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE)/src
+	$(MAKE) -C $(BASE)/src final THREADS=$(BASE_THREADS) > $(BASE)/make.log 2>&1 || { tail -30 $(BASE)/make.log; exit 1; }
+	touch $@
 
 # CHECKS, SIMULATION AND EQUIVALENCE
 # Included last, since their prerequisites name the netlists and stamps set above.
