@@ -51,6 +51,22 @@ if {$mode eq "func_sw_off"} {
     # launch passes the closed clamps.
 }
 
+# RAIL_OFF TO THE CLAMPS
+# rail_off rises and falls only while iso_on already closes the clamps and scan_en is low,
+# which the second bench's bound rule rail_off_rule asserts. Outside scan its edges never
+# pass a clamp, so its paths through the clamp enables are false there. They stay timed
+# in scan_shift. In release 1.3's layout the register is the spare flop that the change
+# file names for it.
+if {$mode ne "scan_shift"} {
+    set rail_off [get_cells -quiet u_power.rail_off*]
+    if {[llength $rail_off] == 0} {
+        set rail_off [get_cells spare_x3_y1_dff_0]
+    }
+    set clamp_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ AND2x*" *u_clamp_*] \
+        -filter "name == B"]
+    set_false_path -from $rail_off -through $clamp_enables
+}
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
