@@ -6,9 +6,24 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set swapped 0
+
+# The request synchronizer and rail_off stay off the chains: a shift must never change
+# whether the clamps hold while VDD_SW may be off.
+set unscanned {u_power.u_req_sync.stage1* u_power.u_req_sync.stage2* u_power.rail_off*}
+set kept {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $name -> drive flavour]} {
+        continue
+    }
+    set listed 0
+    foreach pattern $unscanned {
+        if {[string match $pattern [$inst getName]]} {
+            set listed 1
+        }
+    }
+    if {$listed} {
+        lappend kept [$inst getName]
         continue
     }
     set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
@@ -38,6 +53,9 @@ foreach inst [$block getInsts] {
 set refused {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[lsearch -exact $kept [$inst getName]] >= 0} {
+        continue
+    }
     if {![$master isBlock] && [$master isSequential] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
         lappend refused "[$inst getName] ([$master getName])"
     }
@@ -45,4 +63,7 @@ foreach inst [$block getInsts] {
 if {[llength $refused]} {
     utl::error FLW 902 "flops without a scan twin: [lrange $refused 0 9]"
 }
-utl::info FLW 903 "swapped $swapped flops to scan flops"
+if {[llength $kept] != 3} {
+    utl::error FLW 904 "expected the three unscanned flops of power control, found: $kept"
+}
+utl::info FLW 903 "swapped $swapped flops to scan flops, kept [join $kept {, }] off the chains"
