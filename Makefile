@@ -16,10 +16,45 @@ SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
 RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
+
+# RELEASE 1.2 BASE
+# Release 1.3 is a change in metal on release 1.2's routed layout. That layout is rebuilt
+# from the files of its own commit, at a fixed thread count so that it repeats exactly.
+BASE_COMMIT := 2895592
+BASE_THREADS := 8
+# Checksum of release 1.2's final DEF, written by its release run, which gave 107,892 placed
+# cells, 1,298,576 um of wire, 1,377,580 vias and +20.0 ps of setup slack (runs/release_1_2.rst).
+BASE_DEF_SHA256 := 6720e5f60cda5d74d51c7317ae3de5b9732864e9761aa38f1bfe3f3553c6cff1
+BASE := build/base
+BASE_FINAL := $(BASE)/src/build/flow/final
+BASE_RESULTS := $(BASE)/src/build/flow/orfs/results/asap7/$(TOP)/base
+
+# LAYOUT OF THE RELEASE
+# LAYOUT = change (the release) finishes the change in metal on release 1.2's layout,
+# LAYOUT = scratch lays the RTL out from the start.
+LAYOUT ?= change
+ifeq ($(LAYOUT),change)
+LAYOUT_VARIANT := change
+LAYOUT_DONE = $(STAMPS)/change.done
+ROUTED_DONE = $(STAMPS)/change.done
+PLACED_DONE = $(BASE)/base.done
+PLACED_RESULTS = $(BASE_RESULTS)
+else ifeq ($(LAYOUT),scratch)
+LAYOUT_VARIANT := base
+LAYOUT_DONE = $(STAMPS)/eco.done
+ROUTED_DONE = $(STAMPS)/route.done
+PLACED_DONE = $(STAMPS)/place.done
+PLACED_RESULTS = $(RESULTS)
+else
+$(error LAYOUT must be change or scratch)
+endif
+FINAL_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/$(LAYOUT_VARIANT)
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
+ORFS_FINAL = $(ORFS) FLOW_VARIANT=$(LAYOUT_VARIANT)
 
-.PHONY: all base synth floorplan place check_floorplan bump_plan cts route eco final ir_drop clock_report handoff picture FORCE
+.PHONY: all base change clamp_enable_timing synth floorplan place check_floorplan bump_plan cts route eco final ir_drop clock_report handoff picture FORCE
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its inputs or settings changes, so a
@@ -93,9 +128,9 @@ define placed_modes
 endef
 
 # FLOORPLAN CHECK
-check_floorplan: $(STAMPS)/place.done
-	LAYOUT_ODB=$(RESULTS)/3_place.odb $(LAYOUT_SHELL) scripts/check_floorplan.tcl
-	$(call placed_modes,$(RESULTS)/3_place.odb,$(BUILD)/reports)
+check_floorplan: $(PLACED_DONE)
+	LAYOUT_ODB=$(PLACED_RESULTS)/3_place.odb $(LAYOUT_SHELL) scripts/check_floorplan.tcl
+	$(call placed_modes,$(PLACED_RESULTS)/3_place.odb,$(BUILD)/reports)
 
 # BUMP PLAN
 # Feed points on the top straps under each bump, for sign-off's power sources.
@@ -159,30 +194,30 @@ FINAL_DIR := $(BUILD)/final
 FINAL_INPUTS = flow/pre_final.tcl flow/final_timing.tcl
 
 $(STAMPS)/final.inputs: $(FINAL_INPUTS) FORCE
-	$(call content_stamp,)
+	$(call content_stamp,$(LAYOUT))
 
-$(STAMPS)/final.done: $(STAMPS)/eco.done $(STAMPS)/final.inputs
-	$(ORFS) do-final do-gds
+$(STAMPS)/final.done: $(LAYOUT_DONE) $(STAMPS)/final.inputs
+	$(ORFS) FLOW_VARIANT=$(LAYOUT_VARIANT) do-final do-gds
 	mkdir -p $(FINAL_DIR)
-	for view in gds v sdc spef; do cp $(RESULTS)/6_final.$$view $(FINAL_DIR)/$(TOP).$$view; done
-	LAYOUT_ODB=$(RESULTS)/6_final.odb LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def $(LAYOUT_SHELL) flow/write_def.tcl
+	for view in gds v sdc spef; do cp $(FINAL_RESULTS)/6_final.$$view $(FINAL_DIR)/$(TOP).$$view; done
+	LAYOUT_ODB=$(FINAL_RESULTS)/6_final.odb LAYOUT_DEF=$(FINAL_DIR)/$(TOP).def $(LAYOUT_SHELL) flow/write_def.tcl
 	cp $(NETLIST) $(FINAL_DIR)/$(TOP)_synth.v
-	head -8 $(ORFS_WORK)/reports/asap7/$(TOP)/base/6_final_timing.rpt
+	head -8 $(ORFS_WORK)/reports/asap7/$(TOP)/$(LAYOUT_VARIANT)/6_final_timing.rpt
 	touch $@
 
 # STATIC DROP
 # The final layout's drop with each supply fed at its bumps' points of the committed
 # bump plan, as sign-off feeds it.
 ir_drop: $(STAMPS)/final.done
-	BUMP_PLAN=$(CURDIR)/signoff/$(TOP).bumps.toml $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ir_drop.tcl RUN_LOG_NAME_STEM=6_ir_drop
-	grep -E '^(Net|Worstcase IR drop|Percentage drop)' $(ORFS_WORK)/logs/asap7/$(TOP)/base/6_ir_drop.log
+	BUMP_PLAN=$(CURDIR)/signoff/$(TOP).bumps.toml $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/ir_drop.tcl RUN_LOG_NAME_STEM=6_ir_drop
+	grep -E '^(Net|Worstcase IR drop|Percentage drop)' $(ORFS_WORK)/logs/asap7/$(TOP)/$(LAYOUT_VARIANT)/6_ir_drop.log
 
 # CLOCK TREE BY DOMAIN
 # Latency and skew of the final layout's clock sinks at the slow corner, by clock, supply
 # domain and kind of sink, with the buffers and clock gates on each path.
 clock_report: $(STAMPS)/final.done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report
-	cat $(ORFS_WORK)/reports/asap7/$(TOP)/base/clock_tree_final.rpt
+	$(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report
+	cat $(ORFS_WORK)/reports/asap7/$(TOP)/$(LAYOUT_VARIANT)/clock_tree_final.rpt
 
 # HAND-OFF VIEWS
 # Liberty views are written one corner a session, since a session with both corners
@@ -196,16 +231,16 @@ handoff: $(STAMPS)/final.done
 	mkdir -p $(HANDOFF)
 	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).spef $(HANDOFF)/
 	cp upf/*.upf signoff/$(TOP).bumps.toml $(HANDOFF)/
-	HANDOFF_DIR=$(CURDIR)/$(HANDOFF) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_abstract.tcl RUN_LOG_NAME_STEM=7_handoff_abstract
+	HANDOFF_DIR=$(CURDIR)/$(HANDOFF) $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/handoff_abstract.tcl RUN_LOG_NAME_STEM=7_handoff_abstract
 	for mode in $(MODES); do \
-		SDC_MODE=$$mode HANDOFF_DIR=$(CURDIR)/$(HANDOFF) $(ORFS) run CORNERS=slow \
+		SDC_MODE=$$mode HANDOFF_DIR=$(CURDIR)/$(HANDOFF) $(ORFS_FINAL) run CORNERS=slow \
 			RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=7_handoff_sdc_$$mode || exit 1; \
 	done
 	for corner in slow fast; do \
-		HANDOFF_DIR=$(CURDIR)/$(HANDOFF) $(ORFS) run CORNERS=$$corner \
+		HANDOFF_DIR=$(CURDIR)/$(HANDOFF) $(ORFS_FINAL) run CORNERS=$$corner \
 			RUN_SCRIPT=$(CURDIR)/flow/handoff_liberty.tcl RUN_LOG_NAME_STEM=7_handoff_liberty_$$corner || exit 1; \
 	done
-	LAYOUT_ODB=$(RESULTS)/6_final.odb SPARE_CSV=$(CURDIR)/$(HANDOFF)/$(TOP)_spares.csv $(LAYOUT_SHELL) flow/handoff_spares.tcl
+	LAYOUT_ODB=$(FINAL_RESULTS)/6_final.odb SPARE_CSV=$(CURDIR)/$(HANDOFF)/$(TOP)_spares.csv $(LAYOUT_SHELL) flow/handoff_spares.tcl
 	ls -l $(HANDOFF)
 	for view in gds def .v spef lef func.sdc func_sw_off.sdc scan_shift.sdc slow.lib fast.lib spares.csv; do \
 		test -s $(HANDOFF)/$(TOP)*$$view || { echo "hand-off view $$view missing"; exit 1; }; \
@@ -225,13 +260,6 @@ picture: $(STAMPS)/final.done
 	test $$(stat -c %s $(PICTURE)) -lt 300000
 
 # RELEASE 1.2 BASE
-# Release 1.3 is a change in metal on release 1.2's routed layout. That layout is rebuilt
-# from the files of its own commit, at a fixed thread count so that it repeats exactly.
-BASE_COMMIT := 2895592
-BASE_THREADS := 8
-BASE := build/base
-BASE_FINAL := $(BASE)/src/build/flow/final
-
 base: $(BASE)/base.done
 
 $(BASE)/base.inputs: FORCE
@@ -243,7 +271,61 @@ $(BASE)/base.done: $(BASE)/base.inputs
 	mkdir -p $(BASE)/src
 	git archive $(BASE_COMMIT) | tar -x -C $(BASE)/src
 	$(MAKE) -C $(BASE)/src final THREADS=$(BASE_THREADS) > $(BASE)/make.log 2>&1 || { tail -30 $(BASE)/make.log; exit 1; }
+	echo "$(BASE_DEF_SHA256)  $(BASE_FINAL)/$(TOP).def" | sha256sum -c - \
+		|| { echo "the rebuilt base differs from release 1.2's layout"; exit 1; }
 	touch $@
+
+# THE CHANGE IN METAL
+# Release 1.3 on release 1.2's routed layout: the netlist edits of the change file, then
+# the touched nets routed alone on M2 to M6 with every other wire held, and the result
+# put back into the layout as its routed database. Slack through the clamp enables is
+# read on the base and on the change in each mode and corner.
+CHANGE_FILE := eco/isolation_in_scan.txt
+CHANGE_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/change
+CHANGE_LOGS := $(ORFS_WORK)/logs/asap7/$(TOP)/change
+CHANGE_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/change
+CHANGE_ENV = CHANGE_FILE=$(CURDIR)/$(CHANGE_FILE) ECO_NETS=$(CHANGE_RESULTS)/change_nets.txt \
+	ECO_PATCHED_DEF=$(CHANGE_RESULTS)/6_0_patched.def ECO_ROUTED_DEF=$(CHANGE_RESULTS)/6_0_routed_nets.def \
+	ECO_SPLICED_DEF=$(CHANGE_RESULTS)/6_0_spliced.def ECO_ODB=$(CHANGE_RESULTS)/5_route.odb \
+	ECO_DRC_REPORT=$(CHANGE_REPORTS)/6_0_change_drc.rpt ECO_ROUTE_METRICS=$(CHANGE_LOGS)/5_2_route.json \
+	ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=M6
+CLAMP_MODES := func func_sw_off scan_shift
+
+# $(1): routed database, $(2): its parasitics, $(3): report folder
+define clamp_enable_timing
+	mkdir -p $(3)
+	rm -f $(3)/clamp_enables_*.rpt
+	for mode in $(CLAMP_MODES); do for corner in slow fast; do \
+		SDC_MODE=$$mode CORNER=$$corner LAYOUT_ODB=$(1) LAYOUT_SPEF=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+		CONSTRAINTS_SDC=$(CURDIR)/$(SDC) REPORT=$(3)/clamp_enables_$$mode.rpt \
+		$(LAYOUT_SHELL) flow/clamp_enable_timing.tcl > $(3)/clamp_enables.log 2>&1 \
+			|| { tail -5 $(3)/clamp_enables.log; exit 1; }; \
+		grep '^clamp enables' $(3)/clamp_enables.log || exit 1; \
+	done; done
+endef
+
+change: $(STAMPS)/change.done
+
+CHANGE_INPUTS = $(CHANGE_FILE) $(SDC) flow/eco_isolation.tcl flow/eco_change.tcl flow/eco_route.tcl flow/eco_splice.tcl \
+	flow/route_markers.tcl
+
+$(STAMPS)/change.inputs: $(CHANGE_INPUTS) FORCE
+	$(call content_stamp,)
+
+$(STAMPS)/change.done: $(BASE)/base.done $(STAMPS)/change.inputs
+	rm -rf $(CHANGE_RESULTS) $(CHANGE_LOGS) $(CHANGE_REPORTS)
+	mkdir -p $(CHANGE_RESULTS) $(CHANGE_LOGS) $(CHANGE_REPORTS)
+	cp $(BASE_RESULTS)/6_final.odb $(CHANGE_RESULTS)/6_0_base.odb
+	cp $(BASE_RESULTS)/5_route.sdc $(CHANGE_RESULTS)/6_0_base.sdc
+	$(call clamp_enable_timing,$(BASE_RESULTS)/6_final.odb,$(BASE_RESULTS)/6_final.spef,$(CHANGE_REPORTS)/base)
+	$(CHANGE_ENV) $(ORFS) FLOW_VARIANT=change run RUN_SCRIPT=$(CURDIR)/flow/eco_change.tcl RUN_LOG_NAME_STEM=6_0_change
+	$(CHANGE_ENV) $(ORFS) FLOW_VARIANT=change run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_route
+	$(CHANGE_ENV) $(ORFS) FLOW_VARIANT=change run RUN_SCRIPT=$(CURDIR)/flow/eco_splice.tcl RUN_LOG_NAME_STEM=6_0_splice
+	touch $@
+
+# Slack through the clamp enables once the change is finished and extracted.
+clamp_enable_timing: $(STAMPS)/final.done
+	$(call clamp_enable_timing,$(FINAL_RESULTS)/6_final.odb,$(FINAL_RESULTS)/6_final.spef,$(CHANGE_REPORTS)/change)
 
 # CHECKS, SIMULATION AND EQUIVALENCE
 # Included last, since their prerequisites name the netlists and stamps set above.

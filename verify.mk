@@ -5,7 +5,7 @@ SIGNOFF_CONFIG = signoff/paisley_mvr.toml
 SIGNOFF_CORES ?= 8
 CHECK_NETLIST ?= $(NETLIST)
 CLAMP_DEF ?=
-SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 
 .PHONY: check_flow check_route check_flow_bad cases check_model bench_signoff mutants_signoff early_signoff signoff \
 	check_clamps check_clamps_final check_clamps_bad check_clamps_bypass check_vt_share check_vt_share_final check_vt_share_bad \
@@ -25,8 +25,8 @@ bench_signoff:
 mutants_signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_mutants
 
-early_signoff: $(STAMPS)/place.done
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out build/signoff_early
+early_signoff: $(PLACED_DONE)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_RESULTS)/3_place.def --out build/signoff_early
 
 signoff: $(STAMPS)/final.done check_flow equiv_final check_clamps check_clamps_final check_vt_share_final \
 	check_scan_chains check_scan_chains_spare_bad scan_shift power_down_final reset_x_final
@@ -100,12 +100,12 @@ ci: mutants_signoff own_checks check_flow_bad check_floorplan early_signoff chec
 
 # FLOW RESULTS
 # Slack, electrical and router misses of the final layout fail unless signoff/pending lists them.
-FLOW_LOGS ?= $(ORFS_WORK)/logs/asap7/$(TOP)/base
+FLOW_LOGS ?= $(ORFS_WORK)/logs/asap7/$(TOP)/$(LAYOUT_VARIANT)
 
 check_flow: $(STAMPS)/final.done
 	python3 scripts/check_flow.py $(FLOW_LOGS)
 
-check_route: $(STAMPS)/route.done
+check_route: $(ROUTED_DONE)
 	python3 scripts/check_flow.py $(FLOW_LOGS) --stage route
 
 check_flow_bad:

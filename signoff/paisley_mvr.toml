@@ -21,6 +21,15 @@ max = 87000
 figure = "die_area_um2"
 max = 45000
 
+# RELEASE 1.3: A CHANGE IN METAL ON RELEASE 1.2
+# The start is release 1.2's final layout as make base rebuilds it from its commit. The
+# change's nets are routed on M2 to M6 and reach the cells' pins on M1, so it touches M1
+# to M6 and the cuts V1 to V5. The cut V6 and M7 to M9 are held.
+[frozen]
+start = "build/base/src/build/flow/final/paisley_mvr.def"
+keep = ["base_layers", "ports", "pins", "outline"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+
 # MODES
 [[mode]]
 name = "func"
