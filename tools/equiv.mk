@@ -7,7 +7,7 @@ EQUIV_THREADS ?= 4
 # eqcheck refuses a path through a symbolic link and inputs in its own working folder, so
 # every run works in the real build folder and reads its inputs from in/ below it.
 EQUIV_DIR = $(realpath build)/equiv
-FINAL_NETLIST ?= $(RESULTS)/6_final.v
+FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 
 EQUIV_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 EQUIV_LIBERTY = $(foreach vt,LVT RVT SLVT, \

@@ -83,7 +83,7 @@ reset_x_netlist: $(RESET_NETLIST) FORCE
 
 # SCAN SHIFT
 # The chain table comes from the netlist check, which must pass first.
-SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 SCAN_DEF ?=
 
 # $(1): netlist, $(2): run folder, $(3): chain table
