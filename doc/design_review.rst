@@ -9,8 +9,10 @@ of the plan with the interface specification, and findings 18 to 20 from a
 review of the layout of commit 626e3e3, which is not signed off, against the
 plan. Findings 21 to 29 concern the side-by-side floorplan of release 1.1,
 findings 30 to 33 come from the review of release 1.0, and findings 34 to 40
-concern the smaller engine and the spare cells of release 1.2. Each finding was worked
-again against the plan and the kit files before its fix went in.
+concern the smaller engine and the spare cells of release 1.2. Findings 41 to
+44 concern release 1.3, which holds the clamps in scan while the rail may be
+off. Each finding was worked again against the plan and the kit files before
+its fix went in.
 
 Tests named below are runs of the top-level testbench (``tb/paisley_mvr_tb.sv``,
 ``+test=NAME``). Most read the generated case of the same name in
@@ -358,7 +360,8 @@ first layout was routed.
      - low
      - None in the frozen RTL. Scan shift needs VDD_SW on, and the chip's
        test sequence must turn it on before raising ``scan_en``. The plan
-       and the integration notes say so.
+       and the integration notes say so. Release 1.3 holds the clamps
+       whenever the rail may be off (findings 41 to 44).
      - The plan, Power domains and isolation; the integration notes.
    * - 29
      - The plan gave no keep-out around the macros. The platform's default
@@ -540,3 +543,106 @@ only in part because it forces engine 1's outputs and not its state. The
 first two are covered by the layout's timing and ``make scan_shift`` on the
 final netlist. The third rests on the argument that every store entry is
 written before it is read in a picture, as before the change.
+
+Isolation in test: a metal-only change
+--------------------------------------
+
+Release 1.2 opens every clamp while ``scan_en`` is high (finding 28), so a
+scan with VDD_SW off passes the rail's floating outputs into the always-on
+logic. Release 1.3 holds the clamps whenever the rail may be off, through an
+unscanned ``rail_off`` register in power control, and is made in metal on
+release 1.2's layout with its spare cells. One reviewer who had no part in
+the change worked the plan's sections Power domains and isolation and
+Release 1.3, a metal-only change against the RTL, the UPF, the constraints,
+the scan and spare scripts and the project's own checks. The plan now
+carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 41
+     - The project's own checks rejected the change by construction. The
+       clamp check accepted an enable only if its cone was ``iso_on`` and
+       ``scan_en`` with the function NOT (``iso_on`` AND NOT ``scan_en``), so
+       a third leaf made it report every leaving net and the seven
+       chain-end clamps as unclamped. The power-down runs take their forces
+       from that check and would stop. The scan check counted the used spare
+       flops as flops without scan and then lost the seven VDD_SW chain ends
+       behind the clamps.
+     - high
+     - Both checks learn the rule in the same change. The clamp check takes
+       ``rail_off`` as a third leaf and compares the exact function over all
+       eight input combinations. The scan check accepts the three named
+       unscanned flops with their reason, and any other spare flop in use
+       still fails it. Each check is seen to fail once on a bad input.
+     - own checks ``check_clamps_final`` and ``check_scan_chains`` on the
+       final netlist, their bad inputs ``check_clamps_rail_bad`` and
+       ``check_scan_chains_unscanned_bad``; ``power_down_final``
+   * - 42
+     - The enable path slows and cannot be repaired. In ``func`` at the slow
+       corner the path from ``iso_on`` through the clamp-enable tree into
+       engine 0's early-clocked above-row SRAMs has been critical before.
+       The change adds spare stages of x1 drive and a detour to an island,
+       and nothing may be sized. ``rail_off``'s own arcs would be timed at
+       833 ps, although they never change a clamp in functional operation.
+     - medium
+     - The rebuilt base's slack through the clamp enable pins is read first
+       (+59.0 ps in ``func`` at the slow corner). The OR2 beside ``iso_on``
+       stays as the first stage, and a spare clamp next to it adds the
+       ``rail_off`` term, so ``iso_on``'s path grows by one gate. A first
+       version through an island's OAI22 and INV lost 78 ps and was dropped.
+       ``rail_off``'s paths to the clamps are false in ``func`` and
+       ``func_sw_off`` and stay timed in ``scan_shift``. The reason is a
+       bound assertion that ``rail_off`` changes only while ``iso_on`` is 1
+       with ``scan_en`` low.
+     - slack through the clamp enable pins, base against change
+       (runs/release_1_3.rst); bound assertion ``rail_off_rule`` in the
+       second bench, seen to fire on a broken copy
+   * - 43
+     - No RTL test could kill a weakened ``rail_off``. Every RTL bench held
+       ``scan_en`` at 0, where ``clamp_pass`` is NOT ``iso_on``, so the
+       mutants ``rail_off <= 0`` and those without the hold or reset term
+       changed no port and survived. Only the gate-level run sees them, and
+       the mutant check does not count it.
+     - medium
+     - A second-bench case raises ``scan_en`` after a reset with the request
+       high, forces power control's scanned registers as a shift could leave
+       them, captures once and checks the clamps and the ports. It then
+       drops the request and checks that ``clamp_pass`` returns to 1 within
+       three cycles.
+     - second bench case ``scan_rail_off``; the rail-off scan run
+       ``scan_rail_off`` on the final netlist, failing on release 1.2's as
+       ``scan_rail_off_base``
+   * - 44
+     - A request raised again during a wake-up hung the block as reviewed.
+       From OFF the request fell and ``rail_off`` cleared. Raised again
+       before the acknowledge fell, the acknowledge set ``rail_off`` again,
+       RELEASED cleared ``iso_on`` while ``rail_off`` stayed 1, and the next
+       DRAIN never saw engine 1 idle through the closed clamps. A one-cycle
+       low pulse seen by only one of two synchronizers did the same. The
+       handshake forbids both, but release 1.2 completed them.
+     - low
+     - The acknowledge sets ``rail_off`` only while the switchable clock is
+       stopped (``ack && !sw_clock_on``), and the sequencer takes its
+       request from the same unscanned synchronizer, so both read one
+       signal.
+     - second bench case ``wake_rerequest``
+
+The review also checked and found to hold:
+
+- The off and wake sequences, a reset in every sequencer state and a reset
+  with the rail off keep ``rail_off`` at 1 only where ``iso_on`` is 1.
+- With the request low, ``rail_off`` is 0 within three ``clk`` edges
+  whatever the scanned flops hold, and with it high ``rail_off`` holds through every
+  shift and capture.
+- Scan with the rail on is unchanged.
+- The always-on islands nearest power control offer the three spare flops
+  and the gates that the change needs.
+- Equivalence with ``scan_en`` at 0 and the case analysis of
+  ``func_sw_off`` still hold.

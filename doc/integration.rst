@@ -271,8 +271,9 @@ switch or regulator.
 ASAP7 has no isolation cells, so the clamps are kit AND2 cells behind the
 ``mvr_clamp`` wrapper, instantiated in the RTL and placed in the always-on
 region. The UPF's isolation strategy names them. Each clamp forces its output
-to 0 while ``clamp_pass`` is low, which is while isolation is on and
-``scan_en`` is low.
+to 0 while ``clamp_pass`` is low. That is while isolation is on with
+``scan_en`` low, and in every mode while power control's ``rail_off``
+register says that VDD_SW may be off.
 
 The fence covers x 2.05 to 114.80 um over the full height of the core. East
 of it follow a domain gap of 1.5 um with no cells or rails, and then the clamp
@@ -379,15 +380,31 @@ in stream mode.
 Scan
 ----
 
-``scan_en`` selects shift on all 16 chains and holds the clamps open and the
-clock gates enabled. Chain 15 holds the ``ring_clk`` flops and the others the
-``clk`` flops. Each chain lies in one power domain. Because ``scan_en`` opens
-the clamps whatever the state of the rail, every scan shift needs VDD_SW on,
-and the chip's test sequence must turn VDD_SW on before it raises
-``scan_en``. With the rail off, the open clamps would pass the unknown outputs
-of engine 1 into the always-on logic. Each ``scan_out`` bit leaves through an
-AND with ``scan_en``, so it is 0 in functional operation. All 16 chains of the final
-netlist shift from a random start in simulation (``make scan_shift``).
+``scan_en`` selects shift on all 16 chains and holds the clock gates enabled.
+Chain 15 holds the ``ring_clk`` flops and the others the ``clk`` flops. Each
+chain lies in one power domain. ``scan_en`` also opens the clamps, so that
+engine 1's chains can leave the fence, but not while ``rail_off`` holds them.
+From release 1.3 the always-on chains can therefore be shifted and captured
+with VDD_SW off, which release 1.2 did not allow. Each ``scan_out`` bit
+leaves through an AND with ``scan_en``, so it is 0 in functional operation.
+All 16 chains of the final netlist shift from a random start in simulation
+(``make scan_shift``).
+
+The chip's test sequence must hold ``pwr_sw_off_req`` high while VDD_SW is
+off and low while it is on:
+
+- VDD_SW on. The request is low for at least three ``clk`` edges before
+  ``scan_en`` rises, and every chain shifts and captures.
+- VDD_SW off. The request is high, and the block has been reset with it high
+  or has acknowledged it before ``scan_en`` rises. The always-on chains shift
+  and capture, the clamps stay closed, and the ``scan_out`` bits of engine
+  1's chains read 0.
+
+A request held high with the rail on keeps engine 1's chains clamped. One
+held low with the rail off would let the clamps open and pass engine 1's
+unknown outputs into the always-on logic. The behaviour of ``rail_off`` in
+each case is given in the Paisley-MVR interface specification, section
+Power control.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -450,6 +467,23 @@ the base layers of the GDS stay as they are. After a change, the
 project's own checks count a spare in use as ordinary logic: the clamp check
 requires a clamp on any net that it takes out of VDD_SW, and the scan check
 counts a used spare flop as a flop without scan.
+
+Release 1.3 is such a change on release 1.2's layout. It uses spares of the
+always-on islands nearest power control:
+
+- The flops ``spare_x4_y0_dff_0`` and ``spare_x3_y0_dff_0`` are the two
+  stages of the request synchronizer, with an INV of island x4_y0 between
+  them.
+- The flop ``spare_x3_y1_dff_0`` is ``rail_off``.
+- Four INV, two NAND2 and one OAI22 of island x3_y0 form the next state of
+  ``rail_off``.
+- The spare clamp ``spare_clamp_0`` drives the clamp-enable tree from the old
+  OR2's output and NOT ``rail_off``.
+
+These spares are marked ``in use`` in the spare table of release 1.3's
+hand-off, with their used pins, and the other spares stay ``idle``. The scan
+check accepts the three flops by name, because they must stay off the chains,
+and still fails on any other used spare flop.
 
 Routing tracks for the chip
 ---------------------------

@@ -97,7 +97,8 @@ output port.
      - in
      - 1
      - async
-     - request to turn VDD_SW off (four-phase handshake)
+     - request to turn VDD_SW off (four-phase handshake), held high while
+       the rail is off
    * - ``pwr_sw_off_ack``
      - out
      - 1
@@ -782,9 +783,10 @@ otherwise wait over the off period and be discarded after it.
    releases it, releases isolation and drops the acknowledge, one step per
    cycle. The upper engines then discard words until a PIC word.
 
-While isolation is on, every signal leaving the switchable domain is forced
-to 0. An upper engine's records, fetch requests, register data and
-hand-over writes are then absent.
+While the clamps are closed, every signal leaving the switchable domain is
+forced to 0. An upper engine's records, fetch requests, register data and
+hand-over writes are then absent. In functional operation (``scan_en`` low)
+the clamps are closed exactly while isolation is on (POWER bit 0).
 
 After ``rst_n``, power control starts with isolation on, the switchable
 reset asserted, its clock stopped and the acknowledge low. Three cycles
@@ -799,6 +801,68 @@ wait until the wake-up. Row mode over the lower N/2 engines (``row_half`` =
 1) runs with VDD_SW off, also with N = 2, where engine 0 alone takes every
 row. An off request that arrives during such a picture is acknowledged once
 the hand-over link is idle between two lines.
+
+Clamps while the rail may be off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clamps hold whenever VDD_SW may be unpowered, in every mode, scan shift
+and capture included. Power control keeps a register for this, ``rail_off``,
+which is 1 while the rail may be off. It stands on no scan chain, and
+neither do the two flops that synchronize ``pwr_sw_off_req``. The sequencer
+reads the request from the same two flops, so both act on one signal, and no
+shift or capture changes any of the three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_en``
+     - ``rail_off``
+     - Clamps
+   * - 0
+     - 0
+     - closed while isolation is on, open otherwise
+   * - 1
+     - 0
+     - open
+   * - 0 or 1
+     - 1
+     - closed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - ``rail_off``
+   * - ``pwr_sw_off_req`` low
+     - 0 from the third rising ``clk`` edge on, counting the first edge that
+       samples the request low, whatever the scanned flops hold
+   * - synchronized request (POWER bit 3) high on a ``clk`` edge inside the
+       core reset
+     - set to 1
+   * - synchronized request high on a ``clk`` edge with the acknowledge high
+       and the switchable clock stopped (POWER bit 2 low)
+     - set to 1
+   * - request high after ``rail_off`` was set
+     - stays 1 through every shift and capture
+   * - request raised again during a wake-up, after the switchable clock
+       has restarted
+     - stays 0
+
+In functional operation ``rail_off`` is 1 only while isolation is on. A
+reset sets both, the acknowledge rises after isolation, and ``rail_off``
+falls with the synchronized request, before the On sequence releases
+isolation. With ``scan_en`` low the clamps therefore follow isolation alone in
+every reachable state, and the power sequence and the ports do not depend on
+``rail_off``. Scan with the request low opens the clamps as the first table
+shows, so every chain shifts.
+
+A request raised again before the acknowledge falls breaks the handshake.
+If it happens during a wake-up, ``rail_off`` stays 0, the wake-up completes,
+the acknowledge falls, and the next Off sequence runs as usual.
+
+``rail_off`` is seen at the ports only in scan. With ``scan_en`` high the
+``scan_out`` bits of engine 1's chains, which leave through clamps, are 0
+while it is 1.
 
 Resets
 ------
@@ -842,8 +906,21 @@ logic is in reset. ``syn_ready``, ``rec_valid``, ``axi_arvalid`` and
 Scan
 ----
 
-``scan_en`` high selects shift on every chain. It also holds the clamps open
-and enables every clock gate, so a shifted isolation or clock-enable bit
-never blocks a chain. Each of the 16 chains lies in one power domain and one
-clock domain. The chains are stitched in the layout and are not used in
-functional operation.
+``scan_en`` high selects shift on every chain and enables every clock gate,
+so a shifted clock-enable bit never blocks a chain. It also opens the clamps
+unless ``rail_off`` holds them, so a shifted isolation bit never blocks
+engine 1's chains, which leave through clamps. Each of the 16 chains lies in
+one power domain and one clock domain. The chains are stitched in the layout
+and are not used in functional operation. The two request synchronizer
+flops and ``rail_off`` are the only functional flops on no chain (see
+Clamps while the rail may be off).
+
+The chip's test sequence must hold ``pwr_sw_off_req`` high while VDD_SW is
+off and low while it is on:
+
+- Rail on. The request is low and ``rail_off`` has cleared before
+  ``scan_en`` rises. Every chain shifts and captures.
+- Rail off. The request is high, and ``rail_off`` has been set by a core
+  reset or by a completed Off sequence (acknowledge high) before ``scan_en``
+  rises. The always-on chains shift and capture with VDD_SW unpowered, the
+  clamps stay closed, and the ``scan_out`` bits of engine 1's chains are 0.

@@ -354,11 +354,16 @@ reset with ``rst_n``, so they ignore those edges.
      - VDD_SW off, clamps closed (case analysis on the clamp enable),
        switchable clock stopped
    * - ``scan_shift``
-     - ``scan_en`` = 1, clamps open, clock gates on, both clocks at 10 ns
+     - ``scan_en`` = 1, clamps open unless ``rail_off`` holds them, clock
+       gates on, both clocks at 10 ns
 
 Full scan with 16 chains is inserted in the layout. Each chain lies in one
 clock domain and one power domain. The ``ring_clk`` flops form the last chain
-and the other 15 are shared between VDD and VDD_SW by flop count.
+and the other 15 are shared between VDD and VDD_SW by flop count. Three
+functional flops of power control stay off the chains, the two that
+synchronize ``pwr_sw_off_req`` and ``rail_off`` (see Power domains and
+isolation). With the clamps held while the rail is off, the always-on chains
+can be shifted and captured with VDD_SW off.
 
 Power domains and isolation
 ---------------------------
@@ -369,13 +374,6 @@ always-on region, which forces it to 0 while isolation is on. Signals into
 VDD_SW need no clamp. The UPF describes the supplies VDD, VDD_SW and VSS, the
 two domains and the isolation strategy on the clamp instances, since the kit
 has no isolation cells or power switches.
-
-VDD_SW chains also leave through clamps. The clamp enable is therefore the
-isolation register ANDed with NOT ``scan_en``, and the switchable clock gate
-takes ``scan_en`` as its test enable. A shifted isolation or clock-enable bit
-can then never block a chain. The cost is that ``scan_en`` opens the clamps
-whatever the state of the rail, so scan shift needs VDD_SW on, and the
-chip's test sequence must turn it on before it raises ``scan_en``.
 
 Power control answers a four-phase handshake on ``pwr_sw_off_req`` and
 ``pwr_sw_off_ack``, one step per cycle:
@@ -396,6 +394,57 @@ after its reset ends it reads the synchronized request. If the request is
 high, the rail is off and the acknowledge rises at once. If it is low, the On
 sequence runs. A core reset therefore has a safe outcome whatever the state of
 the rail, as long as the rail does not change while ``rst_n`` is low.
+
+VDD_SW chains also leave through clamps. ``scan_en`` therefore overrides the
+isolation register at the clamps, and the switchable clock gate takes
+``scan_en`` as its test enable, so a shifted isolation or clock-enable bit
+can never block a chain. In release 1.2 that was the whole enable, and
+``scan_en`` opened the clamps with the rail off too. Scan then needed VDD_SW
+on, because one capture with the rail off would fill always-on flops with
+engine 1's floating outputs.
+
+From release 1.3 the clamps hold whenever VDD_SW may be unpowered, in every
+mode, scan shift and capture included. Power control keeps a register
+``rail_off`` on VDD beside the two flops of ``u_req_sync``, which synchronize
+the request, and the sequencer reads the same synchronized request
+(``req_sync``), so both act on one signal::
+
+   rail_off <= req_sync && (rail_off || (ack && !sw_clock_on) || rst);
+   clamp_pass = !((iso_on && !scan_en) || rail_off);
+
+- With the request low, ``rail_off`` is 0 within three ``clk`` edges
+  whatever the scanned flops hold, so the clamps follow release 1.2's rule
+  and every chain shifts with the rail on.
+- With the request high, once set by a reset or by the acknowledge with the
+  switchable clock stopped, ``rail_off`` stays 1 through every shift and
+  capture.
+- A request raised again during a wake-up, after the switchable clock has
+  restarted, does not set it. If it did, the wake-up would release isolation
+  with the clamps still held, and the next Off sequence would never see
+  engine 1 idle through them (design review finding 44).
+- In functional operation ``rail_off`` is 1 only while ``iso_on`` is 1. A
+  reset sets both, the acknowledge comes after isolation, and ``rail_off``
+  falls with the request, before the wake-up clears ``iso_on``. The
+  functional clamp enable, the power sequence and the ports are therefore
+  unchanged.
+
+The three flops are the block's only functional flops off the scan chains.
+They must stay off, because a shift or capture would otherwise clear
+``rail_off`` while the rail is off, or feed it a shifted request. The chip's
+test sequence holds the request high while the rail is off and low while it
+is on.
+
+The switchable clock gate's test enable stays ``scan_en``. Clocking an
+unpowered domain drives only gate inputs.
+
+The enable path from ``iso_on`` into the clamps reaches engine 0's
+early-clocked above-row SRAMs and has been critical before. The new logic
+therefore keeps one stage on ``iso_on``'s side, so that path grows by one
+gate and its wires at most. ``rail_off``'s paths to the clamps are declared
+false in ``func`` and ``func_sw_off``, because in functional operation it
+changes only while ``iso_on`` is 1 with ``scan_en`` low and so never changes
+a clamp. A bound assertion in the second bench checks that rule. The paths
+stay timed in ``scan_shift`` (design review finding 42).
 
 Floorplan
 ---------
@@ -668,6 +717,71 @@ scan chain. The own checks count idle spares apart (a spare that drives
 nothing and takes its inputs from its tie), so a spare flop is not an
 unchained flop, and a spare that a fix puts to use is judged like any other
 cell.
+
+Release 1.3, a metal-only change
+--------------------------------
+
+Release 1.3 brings the clamp rule of Power domains and isolation into
+release 1.2's routed layout in metal alone. ``make base`` rebuilds that
+layout from the files of its commit, 2895592, at a fixed thread count so that
+it repeats exactly. The rebuilt base is checked against release 1.2's figures
+before the change is applied to it.
+
+The change uses spare cells that release 1.2 placed, in the always-on
+islands nearest power control:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Use
+   * - ``spare_x4_y0_dff_0``
+     - request synchronizer, stage 1
+   * - one INV of island x4_y0
+     - between the synchronizer stages
+   * - ``spare_x3_y0_dff_0``
+     - request synchronizer, stage 2
+   * - ``spare_x3_y1_dff_0``
+     - ``rail_off``
+   * - four INV, two NAND2 and one OAI22 of island x3_y0
+     - the synchronized request's true value, ``ack``, the set term and
+       next state of ``rail_off``, and ``rail_off`` from the flop's QN
+   * - ``spare_clamp_0``
+     - the AND2 that drives the clamp-enable tree
+
+The three flops are already on ``clk`` and on no chain, and each holds its
+RTL register in the same polarity, which the equivalence check needs. The
+OR2 that drove the clamp-enable tree in release 1.2 stays where it is, next
+to ``iso_on``, and still forms NOT (``iso_on`` AND NOT ``scan_en``). The
+spare clamp ``spare_clamp_0``, an AND2 on VDD a few um from it, takes that
+output and NOT ``rail_off`` and drives the tree, so the path from ``iso_on``
+grows by one gate and its wires. A first version drove the tree from an OAI22
+and an INV of island x3_y0 in place of the OR2. Its detour of about 25 um each
+way cost 78 ps, and the clamp-enable slack in ``func`` at the slow corner
+fell from +59.0 ps to -19.2 ps (run record "Release 1.3"). The rebuilt base's
+worst slack through the clamp enable pins is read before the change and
+after it, in every mode and corner.
+
+The tie nets of the used spares are cut, the old synchronizer flops keep only
+their place on their chain, and nothing is added, moved or resized, so the
+base layers stay as they are. The nets whose pins change (30 of them) are
+routed alone on M2 to M6. Every other wire is held as fixed metal while they
+are routed, so the change touches the masks of M1 to M6 and the cuts V1 to
+V5, and V6 and M7 to M9 keep every shape. Two of the nets that had to be
+routed again, the old synchronizer's output and the core reset's inverted
+leaf beside power control, already ran on M6.
+
+The project's own checks learn the rule in the same change. The clamp check
+takes ``rail_off`` as a third leaf of the clamp enable and compares the
+enable with ``clamp_pass`` of Power domains and isolation over all eight
+input combinations. The scan check accepts the three flops above without
+scan and still fails on any other flop without scan, a spare in use
+included.
+
+The sign-off configuration keeps the same limits and gains a frozen table.
+It starts from the rebuilt base's DEF, keeps the base layers, ports, pins and
+outline, and holds V6 and M7 to M9. The netlist for equivalence is the new
+RTL synthesized.
 
 Sizes and budgets
 -----------------

@@ -32,9 +32,12 @@ add_pst_state sw_off -pst pst_paisley -state {ON OFF ON}
 
 # ISOLATION
 # Every output of the switchable domain is forced to 0 in the always-on parent while
-# clamp_pass is low. The RTL instantiates the clamps (mvr_clamp, kit AND2 cells), since
-# the kit has no isolation cells, so the strategy names them rather than asking for new
-# ones. VDD_SW scan chains leave through clamps that the layout adds on the same signal.
+# clamp_pass is low. That is while isolation is on with scan_en low, and in every mode,
+# scan shift and capture included, while power control's unscanned rail_off register
+# says that the rail may be off. The RTL instantiates the clamps (mvr_clamp, kit AND2
+# cells), since the kit has no isolation cells, so the strategy names them rather than
+# asking for new ones. VDD_SW scan chains leave through clamps that the layout adds on
+# the same signal.
 set_isolation iso_sw_outputs -domain PD_SW -applies_to outputs -clamp_value 0 \
     -isolation_supply SS_AON -isolation_signal clamp_pass -isolation_sense low -location parent \
     -instance {
