@@ -26,14 +26,15 @@ comma := ,
 
 # REFERENCE
 # The reference takes the default parameters of the top, so it is refused for any other
-# engine count. $(1): run folder, $(2): extra options
+# engine count. The hints name the netlist's registers as the synthesis that made it did.
+# $(1): run folder, $(2): extra options, $(3): hints folder
 define equiv_reference
 	@test "$(NUM_ENGINES)" = 2 || { echo "the reference is built for NUM_ENGINES = 2 only"; exit 1; }
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) $(2) --threads $(EQUIV_THREADS) \
 		--findings $(1)/in/ref.findings -o $(1)/in/ref.v $(EQUIV_SOURCES) > $(1)/ref.log 2>&1 \
 		|| { tail -20 $(1)/ref.log; exit 1; }
-	cp -r $(SYNTH_DIR)/hints $(1)/in/hints
+	cp -r $(if $(3),$(3),$(SYNTH_DIR)/hints) $(1)/in/hints
 endef
 
 # JOB FILE
@@ -63,7 +64,7 @@ equiv_synth: $(NETLIST)
 # scan outputs are taken off both designs.
 equiv_final:
 	@test -f $(FINAL_NETLIST) || { echo "netlist $(FINAL_NETLIST) not found"; exit 1; }
-	$(call equiv_reference,$(EQUIV_DIR)/final,--remove-port scan_out)
+	$(call equiv_reference,$(EQUIV_DIR)/final,--remove-port scan_out,$(FINAL_HINTS))
 	python3 tools/equiv/remove_ports.py $(FINAL_NETLIST) $(EQUIV_DIR)/final/in/netlist.v --top $(TOP) --port scan_out
 	$(call equiv_job,$(EQUIV_DIR)/final,2400,constants: {scan_en: 0})
 	$(call equiv_run,$(EQUIV_DIR)/final,0)
