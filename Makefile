@@ -39,12 +39,14 @@ LAYOUT_DONE = $(STAMPS)/change.done
 ROUTED_DONE = $(STAMPS)/change.done
 PLACED_DONE = $(BASE)/base.done
 PLACED_RESULTS = $(BASE_RESULTS)
+FINAL_HINTS = $(BASE)/src/build/flow/synth/hints
 else ifeq ($(LAYOUT),scratch)
 LAYOUT_VARIANT := base
 LAYOUT_DONE = $(STAMPS)/eco.done
 ROUTED_DONE = $(STAMPS)/route.done
 PLACED_DONE = $(STAMPS)/place.done
 PLACED_RESULTS = $(RESULTS)
+FINAL_HINTS = $(SYNTH_DIR)/hints
 else
 $(error LAYOUT must be change or scratch)
 endif

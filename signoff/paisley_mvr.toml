@@ -135,8 +135,8 @@ reason = "the ring reset is asynchronous at the pin and enters the ring_clk doma
 [[crossing]]
 scheme = "synchroniser"
 from = ["pwr_sw_off_req"]
-to = ["u_power.u_req_sync.stage1"]
-reason = "the chip's power controller drives the off request asynchronously, as a four-phase handshake"
+to = ["u_power.u_req_sync.stage1", "spare_x4_y0_dff_0"]
+reason = "the chip's power controller drives the off request asynchronously, as a four-phase handshake; in release 1.3's layout the spare flop spare_x4_y0_dff_0 is the first stage of the unscanned synchronizer that the sequencer and rail_off read, and release 1.2's stages stay on their chain"
 
 [[crossing]]
 scheme = "synchroniser"
