@@ -71,8 +71,8 @@ endef
 # EVERYTHING
 # A plain make rebuilds every result from the committed files: the final layout, its
 # own checks, the hand-off views and the picture. The whole sign-off run is make signoff.
-all: final check_floorplan check_flow check_clamps_final check_vt_share_final scan_shift power_down_final reset_x_final \
-	clock_report handoff picture
+all: final check_floorplan check_flow check_clamps_final check_vt_share_final scan_shift scan_rail_off power_down_final \
+	reset_x_final clock_report handoff picture
 
 # SYNTHESIS
 synth: $(NETLIST)

@@ -5,11 +5,32 @@ SIGNOFF_CONFIG = signoff/paisley_mvr.toml
 SIGNOFF_CORES ?= 8
 CHECK_NETLIST ?= $(NETLIST)
 CLAMP_DEF ?=
-SCAN_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+SCAN_NETLIST ?= $(FINAL_DIR)/$(TOP).v
+
+# FLOPS OFF THE CHAINS
+# The request synchronizer and rail_off are kept off the chains, so that a shift or capture
+# with VDD_SW off can't open the clamps. In the changed final netlist they are spare flops
+# of release 1.2's layout, named by the change file, elsewhere they carry their RTL names.
+RTL_RAIL_OFF := u_power.rail_off
+RTL_UNSCANNED := u_power.u_req_sync.stage1 u_power.u_req_sync.stage2 $(RTL_RAIL_OFF)
+ifeq ($(LAYOUT),change)
+FINAL_RAIL_OFF := $(shell awk '$$1 == "register" && $$2 == "$(RTL_RAIL_OFF)" {print $$3}' $(CHANGE_FILE))
+FINAL_UNSCANNED := $(shell awk '$$1 == "register" {print $$3}' $(CHANGE_FILE))
+else
+FINAL_RAIL_OFF := $(RTL_RAIL_OFF)
+FINAL_UNSCANNED := $(RTL_UNSCANNED)
+endif
+UNSCANNED_REASON := request synchronizer and rail_off hold the clamps through shift and capture with VDD_SW off
+CLAMP_RAIL_OFF ?= $(RTL_RAIL_OFF)
+SCAN_RAIL_OFF ?= $(FINAL_RAIL_OFF)
+SCAN_UNSCANNED ?= $(FINAL_UNSCANNED)
+SCAN_OPTIONS = --rail-off-register $(SCAN_RAIL_OFF) --unscanned $(SCAN_UNSCANNED) --unscanned-reason '$(UNSCANNED_REASON)'
+CASE_OPTIONS = --unscanned $(RTL_UNSCANNED) --unscanned-reason '$(UNSCANNED_REASON)'
 
 .PHONY: check_flow check_route check_flow_bad cases check_model bench_signoff mutants_signoff early_signoff signoff \
-	check_clamps check_clamps_final check_clamps_bad check_clamps_bypass check_vt_share check_vt_share_final check_vt_share_bad \
-	check_scan_chains check_scan_chains_case check_scan_chains_spare_bad own_checks ci power_down_final reset_x_final
+	check_clamps check_clamps_final check_clamps_bad check_clamps_rail_bad check_clamps_bypass check_vt_share check_vt_share_final \
+	check_vt_share_bad check_scan_chains check_scan_chains_case check_scan_chains_spare_bad check_scan_chains_unscanned_bad \
+	own_checks ci power_down_final reset_x_final
 
 # MODEL AND CASES
 cases:
@@ -29,24 +50,26 @@ early_signoff: $(PLACED_DONE)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_RESULTS)/3_place.def --out build/signoff_early
 
 signoff: $(STAMPS)/final.done check_flow equiv_final check_clamps check_clamps_final check_vt_share_final \
-	check_scan_chains check_scan_chains_spare_bad scan_shift power_down_final reset_x_final
+	check_scan_chains check_scan_chains_spare_bad scan_shift scan_rail_off scan_rail_off_base power_down_final reset_x_final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff_full
 
 # CLAMPS
 check_clamps: $(CHECK_NETLIST)
-	python3 scripts/check_clamps.py $(CHECK_NETLIST) --upf upf/paisley_mvr.upf $(if $(CLAMP_DEF),--def $(CLAMP_DEF))
+	python3 scripts/check_clamps.py $(CHECK_NETLIST) --upf upf/paisley_mvr.upf $(if $(CLAMP_DEF),--def $(CLAMP_DEF)) \
+		--rail-off-register $(CLAMP_RAIL_OFF)
 
 # The final netlist, with the clamps' places read from the final DEF: timing repair must
 # have left every clamp in place and in the always-on region.
 check_clamps_final: $(STAMPS)/final.done
-	python3 scripts/check_clamps.py $(BUILD)/final/$(TOP).v --upf upf/paisley_mvr.upf --def $(BUILD)/final/$(TOP).def
+	python3 scripts/check_clamps.py $(BUILD)/final/$(TOP).v --upf upf/paisley_mvr.upf --def $(BUILD)/final/$(TOP).def \
+		--rail-off-register $(FINAL_RAIL_OFF)
 
 # ISOLATION AND RESET ON THE FINAL NETLIST
 # The four-state runs again on the routed netlist, with the cells that the layout's VDD_SW
 # group holds forced unknown too.
 power_down_final: $(STAMPS)/final.done
 	$(MAKE) power_down_netlist POWER_NETLIST=$(FINAL_DIR)/$(TOP).v POWER_DEF=$(FINAL_DIR)/$(TOP).def \
-		CHECKS=$(BUILD)/checks_final
+		POWER_RAIL_OFF=$(FINAL_RAIL_OFF) CHECKS=$(BUILD)/checks_final
 
 reset_x_final: $(STAMPS)/final.done
 	$(MAKE) reset_x_netlist RESET_NETLIST=$(FINAL_DIR)/$(TOP).v CHECKS=$(BUILD)/checks_final
@@ -55,6 +78,14 @@ check_clamps_bad:
 	python3 scripts/check_clamps.py tests/cases/clamp_bad/netlist.v --upf tests/cases/clamp_bad/domains.upf \
 		--def tests/cases/clamp_bad/layout.def; test $$? -eq 1
 	python3 scripts/check_clamps.py tests/cases/vt_unparsed/netlist.v --upf tests/cases/clamp_bad/domains.upf; test $$? -eq 2
+
+# One clamp with the rule's enable and five with an enable that misses it, release 1.2's among them.
+check_clamps_rail_bad:
+	mkdir -p $(CHECKS)/clamps_rail_bad
+	python3 scripts/check_clamps.py tests/cases/clamp_rail_bad/netlist.v --upf tests/cases/clamp_rail_bad/domains.upf \
+		> $(CHECKS)/clamps_rail_bad/report.txt; status=$$?; cat $(CHECKS)/clamps_rail_bad/report.txt; test $$status -eq 1
+	grep -q '^clamped 1 ' $(CHECKS)/clamps_rail_bad/report.txt
+	grep -q '^violations 5$$' $(CHECKS)/clamps_rail_bad/report.txt
 
 check_clamps_bypass: $(CHECK_NETLIST)
 	mkdir -p $(CHECKS)/clamps_bypass
@@ -74,22 +105,38 @@ check_vt_share_bad:
 
 # SCAN CHAINS
 check_scan_chains:
-	python3 scripts/check_scan_chains.py $(SCAN_NETLIST)
+	python3 scripts/check_scan_chains.py $(SCAN_NETLIST) $(SCAN_OPTIONS)
 
 check_scan_chains_case:
-	python3 scripts/check_scan_chains.py tests/cases/scan_small/netlist.v
-	python3 scripts/check_scan_chains.py tests/cases/scan_bad/netlist.v; test $$? -eq 1
+	python3 scripts/check_scan_chains.py tests/cases/scan_small/netlist.v $(CASE_OPTIONS)
+	python3 scripts/check_scan_chains.py tests/cases/scan_bad/netlist.v $(CASE_OPTIONS); test $$? -eq 1
+
+# A fourth flop off the chains, a named flop that is missing and one that is scanned.
+UNSCANNED_BAD = $(CHECKS)/scan_unscanned_bad
+
+check_scan_chains_unscanned_bad:
+	mkdir -p $(UNSCANNED_BAD)
+	python3 scripts/check_scan_chains.py tests/cases/scan_unscanned_bad/netlist.v $(CASE_OPTIONS) \
+		> $(UNSCANNED_BAD)/fourth.txt; status=$$?; tail -3 $(UNSCANNED_BAD)/fourth.txt; test $$status -eq 1
+	grep -q '1 flops have no scan input, such as u_power.ack' $(UNSCANNED_BAD)/fourth.txt
+	python3 scripts/check_scan_chains.py tests/cases/scan_small/netlist.v --unscanned u_power.u_req_sync.stage1 \
+		u_power.u_req_sync.stage2 u_power.rail_hold --unscanned-reason '$(UNSCANNED_REASON)' \
+		> $(UNSCANNED_BAD)/missing.txt; status=$$?; tail -4 $(UNSCANNED_BAD)/missing.txt; test $$status -eq 1
+	grep -q 'unscanned flop u_power.rail_hold is missing' $(UNSCANNED_BAD)/missing.txt
+	python3 scripts/check_scan_chains.py tests/cases/scan_small/netlist.v --unscanned $(RTL_UNSCANNED) u_power.iso_on \
+		--unscanned-reason '$(UNSCANNED_REASON)' > $(UNSCANNED_BAD)/scanned.txt; status=$$?; tail -3 $(UNSCANNED_BAD)/scanned.txt; test $$status -eq 1
+	grep -q 'unscanned flop u_power.iso_on.* is a scan flop' $(UNSCANNED_BAD)/scanned.txt
 
 # A spare flop whose data input a change has taken is a flop without scan like any other.
 check_scan_chains_spare_bad: $(STAMPS)/final.done
 	mkdir -p $(CHECKS)/scan_spare_bad
 	sed '/ spare_x[0-9]*_y[0-9]*_dff_0 (/,/;/s/\.D([^)]*)/.D(scan_en)/' $(FINAL_DIR)/$(TOP).v > $(CHECKS)/scan_spare_bad/netlist.v
 	! cmp -s $(FINAL_DIR)/$(TOP).v $(CHECKS)/scan_spare_bad/netlist.v
-	python3 scripts/check_scan_chains.py $(CHECKS)/scan_spare_bad/netlist.v; test $$? -eq 1
+	python3 scripts/check_scan_chains.py $(CHECKS)/scan_spare_bad/netlist.v $(SCAN_OPTIONS); test $$? -eq 1
 
 # OWN CHECKS ON THE SYNTHESIZED NETLIST AND THE RTL
-own_checks: check_model check_clamps check_clamps_bad check_vt_share check_vt_share_bad \
-	check_scan_chains_case power_down power_down_open_clamps reset_x reset_x_short \
+own_checks: check_model check_clamps check_clamps_bad check_clamps_rail_bad check_vt_share check_vt_share_bad \
+	check_scan_chains_case check_scan_chains_unscanned_bad power_down power_down_open_clamps reset_x reset_x_short \
 	scan_shift_case scan_shift_broken power_down_netlist power_down_netlist_open_clamps reset_x_netlist
 
 # CONTINUOUS INTEGRATION

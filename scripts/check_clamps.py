@@ -17,6 +17,8 @@ def arguments():
     parser.add_argument("--def", dest="def_file", help="placed DEF whose group adds layout cells to the domain")
     parser.add_argument("--group", default="VDD_SW", help="DEF group of the switchable domain")
     parser.add_argument("--iso-register", default="u_power.iso_on", help="register behind the clamp enable")
+    parser.add_argument("--rail-off-register", default="u_power.rail_off",
+                        help="unscanned register that holds the clamps while the rail may be off")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--liberty", nargs="*", help="Liberty files, by default the kit's SS views")
     parser.add_argument("--show", type=int, default=40, help="violations listed")
@@ -57,11 +59,24 @@ class Checker:
         self.switched = switched
         self.options = options
         self.control_cache = {}
+        self.cone_cache = {}
+        self.leaf_cache = {}
         self.and_cache = {}
 
     # CLAMP ENABLE CONE
+    # Cones are kept by net, since the scan check asks for the cones of many functional
+    # AND gates whose inputs share most of their logic.
     def cone(self, net, leaves, depth):
         """Function of a net over its leaves, as a callable on a dict of leaf values."""
+        if net not in self.cone_cache:
+            own = set()
+            function = self.cone_step(net, own, depth)
+            self.cone_cache[net] = (function, frozenset(own))
+        function, own = self.cone_cache[net]
+        leaves.update(own)
+        return function
+
+    def cone_step(self, net, leaves, depth):
         if net in ("1'b0", "1'b1"):
             value = int(net[-1])
             return lambda values: value
@@ -97,7 +112,7 @@ class Checker:
         return lambda values: reader.evaluate(tree, {name: branch(values) for name, branch in inputs.items()})
 
     def control_problem(self, net):
-        """None when the net is the clamp enable, NOT(iso_on AND NOT scan_en), else the reason."""
+        """None when the net is the clamp enable, NOT((iso_on AND NOT scan_en) OR rail_off), else the reason."""
         if net in self.control_cache:
             return self.control_cache[net]
         problem = None
@@ -106,22 +121,31 @@ class Checker:
             function = self.cone(net, leaves, 0)
         except (ValueError, reader.ParseError) as error:
             problem = str(error)
+        self.leaf_cache[net] = leaves
         if problem is None:
             registers = [leaf for leaf in leaves if leaf[0] == "register"]
-            ports = [leaf for leaf in leaves if leaf[0] == "port"]
             iso = [leaf for leaf in registers if leaf[1].startswith(self.options.iso_register)]
-            scan = [leaf for leaf in ports if leaf[1] == self.options.scan_enable]
-            others = sorted(leaf[1] for leaf in leaves if leaf not in iso and leaf not in scan)
-            if len(iso) != 1 or len(scan) != 1 or others:
+            rail = [leaf for leaf in registers if leaf[1].startswith(self.options.rail_off_register)]
+            scan = [leaf for leaf in leaves if leaf[0] == "port" and leaf[1] == self.options.scan_enable]
+            named = set(iso) | set(rail) | set(scan)
+            if len(iso) != 1 or len(rail) != 1 or len(scan) != 1 or leaves - named:
                 problem = f"enable {net} comes from {', '.join(sorted(leaf[1] for leaf in leaves)) or 'nothing'}"
             else:
-                for iso_on, scan_en in itertools.product((0, 1), repeat=2):
-                    expected = 0 if iso_on and not scan_en else 1
-                    if function({iso[0]: iso_on, scan[0]: scan_en}) != expected:
-                        problem = f"enable {net} is not NOT({self.options.iso_register} AND NOT {self.options.scan_enable})"
+                for iso_on, scan_en, rail_off in itertools.product((0, 1), repeat=3):
+                    expected = 0 if (iso_on and not scan_en) or rail_off else 1
+                    value = function({iso[0]: iso_on, scan[0]: scan_en, rail[0]: rail_off})
+                    if value != expected:
+                        problem = (f"enable {net} is not NOT(({self.options.iso_register} AND NOT {self.options.scan_enable})"
+                                   f" OR {self.options.rail_off_register}): {value} with iso_on {iso_on},"
+                                   f" scan_en {scan_en}, rail_off {rail_off}")
                         break
         self.control_cache[net] = problem
         return problem
+
+    def enable_leaves(self, net):
+        """Leaves of an enable cone, after control_problem has walked it."""
+        self.control_problem(net)
+        return self.leaf_cache.get(net, set())
 
     # CLAMP CELLS
     def is_and2(self, instance):
@@ -155,7 +179,7 @@ class Checker:
         return None
 
 
-def write_force_file(path, scope, netlist, leaving_nets, enable_nets):
+def write_force_file(path, scope, netlist, leaving_nets, enable_nets, clamp_outputs):
     def reference(net):
         return f"{scope}.{reader.verilog_reference(netlist, net)}"
 
@@ -169,7 +193,13 @@ def write_force_file(path, scope, netlist, leaving_nets, enable_nets):
         handle.writelines(f"  force {reference(net)} = 1'b1;\n" for net in sorted(enable_nets))
         handle.write("endtask\n\ntask automatic release_clamps();\n")
         handle.writelines(f"  release {reference(net)};\n" for net in sorted(enable_nets))
-        handle.write("endtask\n")
+        handle.write("endtask\n\nfunction automatic int clamps_not_low(output string first);\n")
+        handle.write("  first = \"\";\n  clamps_not_low = 0;\n")
+        for name, net in sorted(clamp_outputs):
+            handle.write(f"  if ({reference(net)} !== 1'b0) begin\n")
+            handle.write(f"    if (clamps_not_low == 0) first = \"{name}\";\n")
+            handle.write("    clamps_not_low++;\n  end\n")
+        handle.write("endfunction\n")
 
 
 def main():
@@ -227,7 +257,13 @@ def main():
     clamped = 0
     upf_clamps = set()
     other_clamps = set()
+    clamp_outputs = set()
     violations = []
+    for label, register in (("isolation", options.iso_register), ("rail-off", options.rail_off_register)):
+        flops = [instance for instance in netlist.instances
+                 if instance.name.startswith(register) and instance.pins and cells[instance.master].state]
+        if len(flops) != 1:
+            violations.append(f"{label} register {register} matches {len(flops)} flops")
     for net, driver in connectivity.drivers.items():
         if driver[0] == "port" or driver[0].name not in switched:
             continue
@@ -242,6 +278,9 @@ def main():
                 net_problems.append(f"drives port {load[1]} directly")
                 continue
             instance, pin, _ = load
+            shape = checker.is_and2(instance)
+            if shape:
+                clamp_outputs.add((instance.name, connectivity.root(instance.pins[shape[1]][0])))
             problem = checker.clamp_problem(instance, pin)
             if problem:
                 net_problems.append(problem)
@@ -277,14 +316,15 @@ def main():
                 violations.append(f"clamp enable {net} reaches {load[0].name} inside {domain_name}")
 
     if options.force_file:
-        write_force_file(options.force_file, options.scope, netlist, leaving_nets, enable_nets)
+        write_force_file(options.force_file, options.scope, netlist, leaving_nets, enable_nets, clamp_outputs)
 
     print(f"netlist {options.netlist}")
     print(f"domain {domain_name}: {len(switched)} cells ({', '.join(elements)}"
           f"{', DEF group ' + options.group if options.def_file else ''})")
     print(f"nets leaving {leaving}")
     print(f"clamped {clamped} (clamp cells: {len(upf_clamps)} named in the UPF, {len(other_clamps)} added in layout)")
-    print(f"clamp enables {len(enable_nets)}")
+    print(f"clamp enables {len(enable_nets)}, each NOT(({options.iso_register} AND NOT {options.scan_enable}) "
+          f"OR {options.rail_off_register})")
     print(f"spare cells {len(spares)} idle ({len(switched_spares)} in {domain_name}, {len(spare_clamps)} spare clamps), "
           f"{len(used_spares)} in use")
     print(f"violations {len(violations)}")

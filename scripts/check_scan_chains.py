@@ -22,6 +22,9 @@ def arguments():
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--iso-register", default="u_power.iso_on")
+    parser.add_argument("--rail-off-register", default="u_power.rail_off")
+    parser.add_argument("--unscanned", nargs="*", default=[], help="functional flops kept off the chains on purpose")
+    parser.add_argument("--unscanned-reason", help="why they are kept off, printed with them")
     parser.add_argument("--chains", type=int, default=16, help="expected chain count")
     parser.add_argument("--table", help="chain table written for the shift simulation")
     parser.add_argument("--liberty", nargs="*")
@@ -75,6 +78,7 @@ class Chains:
         self.options = options
         self.clock_cache = {}
         self.scan_gates = set()
+        self.bad_clamps = {}
 
     def is_scan_flop(self, instance):
         cell = self.cells[instance.master]
@@ -109,6 +113,25 @@ class Chains:
         if len(bits) != 1 or not self.follows_scan_enable(self.connectivity.root(bits[0])):
             return False
         self.scan_gates.add(instance.name)
+        return True
+
+    def is_clamp(self, instance, pin):
+        """An AND2 whose other input is a clamp enable. One whose enable breaks the clamp rule
+        is still followed, so the chain table stays whole, and is kept in bad_clamps."""
+        shape = self.checker.is_and2(instance)
+        if shape is None:
+            return False
+        problem = self.checker.clamp_problem(instance, pin)
+        if problem is None:
+            return True
+        other = [name for name in shape[0] if name != pin]
+        bits = instance.pins.get(other[0], [])
+        if len(bits) != 1:
+            return False
+        leaves = self.checker.enable_leaves(self.connectivity.root(bits[0]))
+        if not any(leaf[0] == "register" and leaf[1].startswith(self.options.iso_register) for leaf in leaves):
+            return False
+        self.bad_clamps[instance.name] = problem
         return True
 
     def follows_scan_enable(self, net):
@@ -150,8 +173,7 @@ class Chains:
                     continue
                 output = cell.outputs()[0] if len(cell.outputs()) == 1 else None
                 step = single_input(cell, output) if output else None
-                if step is None and output and self.checker.is_and2(instance) \
-                        and self.checker.clamp_problem(instance, pin) is None:
+                if step is None and output and self.is_clamp(instance, pin):
                     step = (pin, False)
                 if step is None and output and self.is_scan_gate(instance, pin):
                     step = (pin, False)
@@ -168,8 +190,17 @@ class Chains:
         return ends[0]
 
 
+def names_flop(instance_name, name):
+    """A flop is named by its register with or without the suffix that synthesis adds."""
+    rest = instance_name[len(name):] if instance_name.startswith(name) else None
+    return rest is not None and (rest == "" or rest[0] in "$[")
+
+
 def main():
     options = arguments()
+    if options.unscanned and not options.unscanned_reason:
+        print("ERROR: --unscanned needs --unscanned-reason")
+        return 2
     try:
         domains, _ = reader.read_upf(options.upf)
         switched_domains = [name for name, domain in domains.items() if domain["elements"]]
@@ -207,7 +238,8 @@ def main():
         print(f"ERROR: DEF group {options.group} names cells missing from the netlist")
         return 2
     switched = {name for name in names if reader.in_scope(name, elements)} | group_members
-    clamp_options = SimpleNamespace(iso_register=options.iso_register, scan_enable=options.scan_enable)
+    clamp_options = SimpleNamespace(iso_register=options.iso_register, rail_off_register=options.rail_off_register,
+                                    scan_enable=options.scan_enable)
     checker = Checker(netlist, cells, connectivity, switched, clamp_options)
     chains = Chains(netlist, cells, connectivity, checker, options)
 
@@ -220,11 +252,13 @@ def main():
         flops = []
         inverted = False
         clamps = 0
+        passed_clamps = []
         end = None
         while True:
             kind, target, inversions, passed = chains.next_stage(net)
             inverted ^= inversions
             clamps += sum(1 for instance in passed if checker.is_and2(instance) and instance.name not in chains.scan_gates)
+            passed_clamps += [instance for instance in passed if checker.is_and2(instance)]
             if kind == "flop":
                 if target.name in on_chain:
                     problems.append(f"chain {index}: {target.name} is on two chains or loops")
@@ -256,6 +290,9 @@ def main():
             problems.append(f"chain {index}: crosses clock domains ({', '.join(sorted(str(clock) for clock in clocks))})")
         if "VDD_SW" in powers and clamps == 0:
             problems.append(f"chain {index}: leaves VDD_SW without a clamp")
+        broken = [instance.name for instance in passed_clamps if instance.name in chains.bad_clamps]
+        if broken:
+            problems.append(f"chain {index}: {chains.bad_clamps[broken[0]]}")
         unshifted = [flop.name for flop in flops if not chains.follows_scan_enable(connectivity.root(flop.pins["SE"][0]))]
         if unshifted:
             problems.append(f"chain {index}: SE of {len(unshifted)} flops, such as {unshifted[0]}, is not {options.scan_enable}")
@@ -273,10 +310,27 @@ def main():
     stray = [instance.name for instance in logic if chains.is_scan_flop(instance) and instance.name not in on_chain]
     if stray:
         problems.append(f"{len(stray)} scan flops lie on no chain, such as {stray[0]}")
-    plain = [instance.name for instance in logic
+    flops = [instance for instance in logic
              if cells[instance.master].state and "CLK" in cells[instance.master].inputs()
-             and not chains.is_scan_flop(instance) and "ENA" not in cells[instance.master].inputs()
-             and instance.name not in spare_names]
+             and "ENA" not in cells[instance.master].inputs()]
+    unscanned = set()
+    for name in options.unscanned:
+        named = [instance for instance in flops if names_flop(instance.name, name)]
+        if not named:
+            problems.append(f"unscanned flop {name} is missing")
+            continue
+        if len(named) > 1:
+            problems.append(f"unscanned flop {name} names {len(named)} flops")
+        for instance in named:
+            unscanned.add(instance.name)
+            if chains.is_scan_flop(instance) or instance.name in on_chain:
+                problems.append(f"unscanned flop {instance.name} is a scan flop or lies on a chain")
+            elif instance.name in spare_names:
+                problems.append(f"unscanned flop {instance.name} is an idle spare")
+            if instance.name in switched:
+                problems.append(f"unscanned flop {instance.name} lies in VDD_SW")
+    plain = [instance.name for instance in flops
+             if not chains.is_scan_flop(instance) and instance.name not in spare_names and instance.name not in unscanned]
     if plain:
         problems.append(f"{len(plain)} flops have no scan input, such as {plain[0]}")
 
@@ -286,14 +340,16 @@ def main():
         print(f"{index:5d} {length:7d} {'yes' if inverted else 'no':>7} {power:>7} {clock:>9} {clamps:6d}")
     print(f"scan flops {len(on_chain)} on {len(rows)} chains")
     print(f"spare cells {len(spares)} idle, {len(spare_flops)} of them flops on no chain; {len(used_spares)} in use")
+    if options.unscanned:
+        print(f"unscanned by design {len(unscanned)} ({options.unscanned_reason}): {', '.join(sorted(unscanned))}")
     print(f"violations {len(problems)}")
     for problem in problems[:40]:
         print(f"  {problem}")
     if options.table:
         os.makedirs(os.path.dirname(os.path.abspath(options.table)), exist_ok=True)
         with open(options.table, "w") as handle:
-            for index, length, inverted, *_ in rows:
-                handle.write(f"{index} {length} {int(inverted)}\n")
+            for index, length, inverted, power, *_ in rows:
+                handle.write(f"{index} {length} {int(inverted)} {int('VDD_SW' in power)}\n")
     print("SCAN CHAINS PASS" if not problems else "SCAN CHAINS FAIL")
     return 0 if not problems else 1
 

@@ -35,7 +35,7 @@ define poppy_run_fails
 endef
 
 .PHONY: power_down power_down_open_clamps power_down_netlist power_down_netlist_open_clamps \
-	reset_x reset_x_short reset_x_netlist scan_shift scan_shift_case scan_shift_broken
+	reset_x reset_x_short reset_x_netlist scan_shift scan_shift_case scan_shift_broken scan_rail_off scan_rail_off_base
 
 # POWER-DOWN RUN
 POWER_DOWN_RTL = --top power_down_tb $(SIM_OPTIONS) $(SIM_RTL) $(abspath tb/mvr_tb_axi_slave.sv tests/power_down/power_down_tb.sv) \
@@ -50,6 +50,7 @@ power_down_open_clamps:
 POWER_NETLIST ?= build/flow/synth/$(TOP).v
 # With a layout's DEF, the cells that its VDD_SW group adds are forced too.
 POWER_DEF ?=
+POWER_RAIL_OFF ?= $(RTL_RAIL_OFF)
 POWER_NETLIST_DIR = $(CHECKS_DIR)/power_down_netlist
 POWER_DOWN_GATES = --top power_down_tb $(GATE_OPTIONS) -DGATE_LEVEL +incdir+$(POWER_NETLIST_DIR) netlist.v \
 	$(abspath tb/mvr_tb_axi_slave.sv tests/power_down/power_down_tb.sv) +cases=$(CURDIR)/tests/cases
@@ -57,7 +58,7 @@ POWER_DOWN_GATES = --top power_down_tb $(GATE_OPTIONS) -DGATE_LEVEL +incdir+$(PO
 $(POWER_NETLIST_DIR)/netlist.v: $(POWER_NETLIST) FORCE
 	$(call rvt_netlist,$(POWER_NETLIST),$@)
 	python3 scripts/check_clamps.py $(POWER_NETLIST) $(if $(POWER_DEF),--def $(POWER_DEF)) \
-		--force-file $(POWER_NETLIST_DIR)/switched_outputs.svh
+		--rail-off-register $(POWER_RAIL_OFF) --force-file $(POWER_NETLIST_DIR)/switched_outputs.svh
 
 power_down_netlist: $(POWER_NETLIST_DIR)/netlist.v
 	$(call poppy_run,$(POWER_NETLIST_DIR),$(POWER_DOWN_GATES),POWER DOWN PASS,run.log)
@@ -83,7 +84,7 @@ reset_x_netlist: $(RESET_NETLIST) FORCE
 
 # SCAN SHIFT
 # The chain table comes from the netlist check, which must pass first.
-SCAN_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+SCAN_NETLIST ?= $(FINAL_DIR)/$(TOP).v
 SCAN_DEF ?=
 
 # $(1): netlist, $(2): run folder, $(3): chain table
@@ -93,11 +94,13 @@ define scan_shift_run
 endef
 
 scan_shift: FORCE
-	python3 scripts/check_scan_chains.py $(SCAN_NETLIST) $(if $(SCAN_DEF),--def $(SCAN_DEF)) --table $(CHECKS_DIR)/scan_shift/chains.txt
+	python3 scripts/check_scan_chains.py $(SCAN_NETLIST) $(if $(SCAN_DEF),--def $(SCAN_DEF)) $(SCAN_OPTIONS) \
+		--table $(CHECKS_DIR)/scan_shift/chains.txt
 	$(call scan_shift_run,$(SCAN_NETLIST),$(CHECKS_DIR)/scan_shift,$(CHECKS_DIR)/scan_shift/chains.txt)
 
 scan_shift_case: FORCE
-	python3 scripts/check_scan_chains.py tests/cases/scan_small/netlist.v --table $(CHECKS_DIR)/scan_shift_case/chains.txt
+	python3 scripts/check_scan_chains.py tests/cases/scan_small/netlist.v $(CASE_OPTIONS) \
+		--table $(CHECKS_DIR)/scan_shift_case/chains.txt
 	$(call scan_shift_run,tests/cases/scan_small/netlist.v,$(CHECKS_DIR)/scan_shift_case,$(CHECKS_DIR)/scan_shift_case/chains.txt)
 
 # The broken case has a flop whose SE is tied low. It shifts with the good case's table.
@@ -105,3 +108,36 @@ scan_shift_broken: scan_shift_case
 	$(call rvt_netlist,tests/cases/scan_bad/netlist.v,$(CHECKS_DIR)/scan_shift_broken/netlist.v)
 	$(call poppy_run_fails,$(CHECKS_DIR)/scan_shift_broken,--top scan_shift_tb $(GATE_OPTIONS) -initreg random:7 netlist.v \
 		$(abspath tests/scan_shift/scan_shift_tb.sv) +chains=$(CHECKS_DIR)/scan_shift_case/chains.txt,SCAN SHIFT FAIL,run.log)
+
+# SCAN WITH THE RAIL OFF
+# Reset with the off request high, every net leaving VDD_SW forced unknown, then a shift,
+# one capture and a second shift through the always-on chains. The forces and clamp
+# outputs come from the clamp check, the chain table from the scan check, each with the
+# layout's VDD_SW group.
+RAIL_OFF_NETLIST ?= $(FINAL_DIR)/$(TOP).v
+RAIL_OFF_DEF ?= $(FINAL_DIR)/$(TOP).def
+RAIL_OFF_DIR = $(CHECKS_DIR)/scan_rail_off
+RAIL_OFF_BASE_DIR = $(CHECKS_DIR)/scan_rail_off_base
+
+# $(1): run folder
+define rail_off_gates
+--top scan_rail_off_tb $(GATE_OPTIONS) +incdir+$(1) netlist.v $(abspath tests/scan_rail_off/scan_rail_off_tb.sv) +chains=$(1)/chains.txt
+endef
+
+scan_rail_off: FORCE
+	$(call rvt_netlist,$(RAIL_OFF_NETLIST),$(RAIL_OFF_DIR)/netlist.v)
+	python3 scripts/check_clamps.py $(RAIL_OFF_NETLIST) --def $(RAIL_OFF_DEF) --rail-off-register $(SCAN_RAIL_OFF) \
+		--force-file $(RAIL_OFF_DIR)/switched_outputs.svh
+	python3 scripts/check_scan_chains.py $(RAIL_OFF_NETLIST) --def $(RAIL_OFF_DEF) $(SCAN_OPTIONS) \
+		--table $(RAIL_OFF_DIR)/chains.txt
+	$(call poppy_run,$(RAIL_OFF_DIR),$(call rail_off_gates,$(RAIL_OFF_DIR)),SCAN RAIL OFF PASS,run.log)
+
+# Release 1.2 opens every clamp while scan_en is high. Both checks reject its clamp enable,
+# and still write the forces and the chain table for the run, which must fail.
+scan_rail_off_base: $(BASE)/base.done
+	$(call rvt_netlist,$(BASE_FINAL)/$(TOP).v,$(RAIL_OFF_BASE_DIR)/netlist.v)
+	python3 scripts/check_clamps.py $(BASE_FINAL)/$(TOP).v --def $(BASE_FINAL)/$(TOP).def --show 4 \
+		--force-file $(RAIL_OFF_BASE_DIR)/switched_outputs.svh; test $$? -eq 1
+	python3 scripts/check_scan_chains.py $(BASE_FINAL)/$(TOP).v --def $(BASE_FINAL)/$(TOP).def \
+		--table $(RAIL_OFF_BASE_DIR)/chains.txt; test $$? -eq 1
+	$(call poppy_run_fails,$(RAIL_OFF_BASE_DIR),$(call rail_off_gates,$(RAIL_OFF_BASE_DIR)),SCAN RAIL OFF FAIL,run.log)

@@ -5,6 +5,7 @@ module scan_shift_tb;
   localparam int CHAINS = 16;
   localparam real PERIOD = 10.0;                // scan_shift mode, both clocks
   localparam int MAX_CYCLES = 8192;
+  localparam int SETTLE_CYCLES = 4;             // edges with the request low before the shift
 
   logic          clk = 1'b0;
   logic          ring_clk = 1'b0;
@@ -80,6 +81,7 @@ module scan_shift_tb;
     int index;
     int chain_length;
     int chain_inverts;
+    int chain_switched;
     bit seen [CHAINS];
     if (!$value$plusargs("chains=%s", path)) begin
       $fatal(1, "no +chains=FILE given");
@@ -88,7 +90,7 @@ module scan_shift_tb;
     if (fd == 0) begin
       $fatal(1, "cannot open %s", path);
     end
-    while ($fscanf(fd, "%d %d %d\n", index, chain_length, chain_inverts) == 3) begin
+    while ($fscanf(fd, "%d %d %d %d\n", index, chain_length, chain_inverts, chain_switched) == 4) begin
       if (index < 0 || index >= CHAINS || chain_length < 1 || chain_length > MAX_CYCLES / 2) begin
         $fatal(1, "bad table line: %0d %0d %0d", index, chain_length, chain_inverts);
       end
@@ -134,6 +136,9 @@ module scan_shift_tb;
     read_table();
     make_pattern();
     cycles = longest + 64;
+
+    // The unscanned rail_off starts at random and closes every clamp until it clears.
+    repeat (SETTLE_CYCLES) @(negedge clk);
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);

@@ -9,6 +9,9 @@ module paisley_mvr(clk, scan_en, data_in, data_out, valid_out, flag_out, status_
   wire iso_qn;
   wire iso_next;
   wire clamp_pass;
+  wire clamp_hold;
+  wire rail_off_n;
+  wire rail_next;
   wire pass_buffered;
   wire engine_data;
   wire engine_data_buffered;
@@ -27,7 +30,10 @@ module paisley_mvr(clk, scan_en, data_in, data_out, valid_out, flag_out, status_
   // ISOLATION CONTROL
   DFFHQNx1_ASAP7_75t_L \u_power.iso_on$_DFFE_PP_  (.QN(iso_qn), .CLK(clk), .D(iso_next));
   INVx1_ASAP7_75t_L \u_power._10_  (.Y(iso_next), .A(iso_qn));
-  OR2x2_ASAP7_75t_L _20_ (.Y(clamp_pass), .A(iso_qn), .B(scan_en));
+  NOR2x1_ASAP7_75t_L \u_power._11_  (.Y(rail_next), .A(rail_off_n), .B(iso_next));
+  DFFHQNx1_ASAP7_75t_L \u_power.rail_off$_DFF_P_  (.QN(rail_off_n), .CLK(clk), .D(rail_next));
+  OAI22x1_ASAP7_75t_L _20_ (.Y(clamp_hold), .A1(iso_qn), .A2(scan_en), .B1(rail_off_n), .B2(rail_off_n));
+  INVx1_ASAP7_75t_L _22_ (.Y(clamp_pass), .A(clamp_hold));
   BUFx4_ASAP7_75t_L _21_ (.Y(pass_buffered), .A(clamp_pass));
 
   // SWITCHABLE ENGINE

@@ -42,6 +42,12 @@ module paisley_mvr(clk, ring_clk, rst_n, ring_rst_n, syn_valid, syn_ready, syn_d
   wire clock_on_qn;
   wire clock_on_d;
   wire clamp_enable;
+  wire clamp_hold;
+  wire req_stage1_n;
+  wire req_stage1;
+  wire req_sync_n;
+  wire rail_off_n;
+  wire rail_off_d;
   wire sw_clk;
   wire ring_clk_buffered;
   wire scan_en_buffered;
@@ -117,7 +123,13 @@ module paisley_mvr(clk, ring_clk, rst_n, ring_rst_n, syn_valid, syn_ready, syn_d
   wire chain15_q3;
 
   BUFx4_ASAP7_75t_L scan_en_buffer_1 (.Y(scan_en_buffered), .A(scan_en));
-  OR2x2_ASAP7_75t_L _100_ (.Y(clamp_enable), .A(iso_qn), .B(scan_en));
+  DFFHQNx1_ASAP7_75t_L \u_power.u_req_sync.stage1$_DFF_P_  (.QN(req_stage1_n), .CLK(clk), .D(pwr_sw_off_req));
+  INVx1_ASAP7_75t_L _103_ (.Y(req_stage1), .A(req_stage1_n));
+  DFFHQNx1_ASAP7_75t_L \u_power.u_req_sync.stage2$_DFF_P_  (.QN(req_sync_n), .CLK(clk), .D(req_stage1));
+  AOI21x1_ASAP7_75t_L _104_ (.Y(rail_off_d), .A1(rail_off_n), .A2(iso_qn), .B(req_sync_n));
+  DFFHQNx1_ASAP7_75t_L \u_power.rail_off$_DFF_P_  (.QN(rail_off_n), .CLK(clk), .D(rail_off_d));
+  OAI22x1_ASAP7_75t_L _100_ (.Y(clamp_hold), .A1(iso_qn), .A2(scan_en), .B1(rail_off_n), .B2(rail_off_n));
+  INVx1_ASAP7_75t_L _105_ (.Y(clamp_enable), .A(clamp_hold));
   INVx1_ASAP7_75t_L _101_ (.Y(iso_d), .A(pwr_sw_off_req));
   INVx1_ASAP7_75t_L _102_ (.Y(clock_on_d), .A(iso_d));
   ICGx1_ASAP7_75t_R \u_power.u_sw_clock_gate.u_icg  (.GCLK(sw_clk), .CLK(clk), .ENA(clock_on_qn), .SE(scan_en));
