@@ -39,6 +39,10 @@ LAYOUT_DONE = $(STAMPS)/change.done
 ROUTED_DONE = $(STAMPS)/change.done
 PLACED_DONE = $(BASE)/base.done
 PLACED_RESULTS = $(BASE_RESULTS)
+# The base's placed database lacks the change's rail_off, which the constraints name, so
+# the early check reads the change's DEF before its final step.
+EARLY_DONE = $(STAMPS)/change.done
+EARLY_DEF = $(CHANGE_RESULTS)/6_0_spliced.def
 FINAL_HINTS = $(BASE)/src/build/flow/synth/hints
 else ifeq ($(LAYOUT),scratch)
 LAYOUT_VARIANT := base
@@ -46,6 +50,8 @@ LAYOUT_DONE = $(STAMPS)/eco.done
 ROUTED_DONE = $(STAMPS)/route.done
 PLACED_DONE = $(STAMPS)/place.done
 PLACED_RESULTS = $(RESULTS)
+EARLY_DONE = $(STAMPS)/place.done
+EARLY_DEF = $(RESULTS)/3_place.def
 FINAL_HINTS = $(SYNTH_DIR)/hints
 else
 $(error LAYOUT must be change or scratch)

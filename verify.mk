@@ -46,8 +46,8 @@ bench_signoff:
 mutants_signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_mutants
 
-early_signoff: $(PLACED_DONE)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_RESULTS)/3_place.def --out build/signoff_early
+early_signoff: $(EARLY_DONE)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out build/signoff_early
 
 signoff: $(STAMPS)/final.done check_flow equiv_final check_clamps check_clamps_final check_vt_share_final \
 	check_scan_chains check_scan_chains_spare_bad scan_shift scan_rail_off scan_rail_off_base power_down_final reset_x_final
