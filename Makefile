@@ -20,7 +20,7 @@ RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 # RELEASE 1.2 BASE
 # Release 1.3 is a change in metal on release 1.2's routed layout. That layout is rebuilt
 # from the files of its own commit, at a fixed thread count so that it repeats exactly.
-BASE_COMMIT := 2895592
+BASE_COMMIT := 289559221c80c5d265622b98d941728d5e2b060d
 BASE_THREADS := 8
 # Checksum of release 1.2's final DEF, written by its release run, which gave 107,892 placed
 # cells, 1,298,576 um of wire, 1,377,580 vias and +20.0 ps of setup slack (runs/release_1_2.rst).
@@ -274,6 +274,8 @@ $(BASE)/base.inputs: FORCE
 	$(call content_stamp,$(BASE_COMMIT) $(BASE_THREADS))
 
 $(BASE)/base.done: $(BASE)/base.inputs
+	git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || git fetch --quiet --unshallow 2>/dev/null \
+		|| git fetch --quiet origin $(BASE_COMMIT) || true
 	git cat-file -e $(BASE_COMMIT)^{commit} || { echo "commit $(BASE_COMMIT) is not in this clone"; exit 1; }
 	rm -rf $(BASE)/src
 	mkdir -p $(BASE)/src

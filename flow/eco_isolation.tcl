@@ -118,4 +118,4 @@ foreach name $::eco_nets {
         odb::dbWire_destroy $wire
     }
 }
-utl::info FLW 954 "change: [llength $spares] spares, [llength $::eco_ties] tie nets cut, [llength $edits] edits, [llength $::eco_nets] nets to route"
+utl::info FLW 954 "change: [llength $spares] spares, [llength [lsort -unique $::eco_ties]] tie nets cut, [llength $edits] edits, [llength $::eco_nets] nets to route"
