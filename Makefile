@@ -78,7 +78,7 @@ endef
 # A plain make rebuilds every result from the committed files: the final layout, its
 # own checks, the hand-off views and the picture. The whole sign-off run is make signoff.
 all: final check_floorplan check_flow check_clamps_final check_vt_share_final scan_shift scan_rail_off power_down_final \
-	reset_x_final clock_report handoff picture
+	reset_x_final clock_report handoff picture $(if $(filter change,$(LAYOUT)),clamp_enable_timing)
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -304,13 +304,13 @@ CLAMP_MODES := func func_sw_off scan_shift
 # $(1): routed database, $(2): its parasitics, $(3): report folder
 define clamp_enable_timing
 	mkdir -p $(3)
-	rm -f $(3)/clamp_enables_*.rpt
+	rm -f $(3)/clamp_enables_*.rpt $(3)/clamp_enables*.log
 	for mode in $(CLAMP_MODES); do for corner in slow fast; do \
 		SDC_MODE=$$mode CORNER=$$corner LAYOUT_ODB=$(1) LAYOUT_SPEF=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
 		CONSTRAINTS_SDC=$(CURDIR)/$(SDC) REPORT=$(3)/clamp_enables_$$mode.rpt \
-		$(LAYOUT_SHELL) flow/clamp_enable_timing.tcl > $(3)/clamp_enables.log 2>&1 \
-			|| { tail -5 $(3)/clamp_enables.log; exit 1; }; \
-		grep '^clamp enables' $(3)/clamp_enables.log || exit 1; \
+		$(LAYOUT_SHELL) flow/clamp_enable_timing.tcl > $(3)/clamp_enables_$${mode}_$${corner}.log 2>&1 \
+			|| { tail -5 $(3)/clamp_enables_$${mode}_$${corner}.log; exit 1; }; \
+		grep '^clamp enables' $(3)/clamp_enables_$${mode}_$${corner}.log | tee -a $(3)/clamp_enables.log || exit 1; \
 	done; done
 endef
 
