@@ -76,6 +76,7 @@ files = [
   "tb/mvr_tb_port_monitor.sv",
   "tb/paisley_mvr_tb.sv",
   "tests/bench2/engine_rules.sv",
+  "tests/bench2/power_rules.sv",
 ]
 plusargs = ["+test=row1 +seed=12"]
 
@@ -92,10 +93,17 @@ files = [
   "tb/mvr_tb_axi_slave.sv",
   "tb/mvr_tb_ring_master.sv",
   "tb/mvr_tb_port_monitor.sv",
+  "tests/bench2/power_rules.sv",
+  "tests/bench2/rail_scan_access.sv",
   "tests/bench2/paisley_mvr_rail_tb.sv",
   "tests/bench2/engine_rules.sv",
 ]
-plusargs = ["+test=row1 +off=before +seed=13", "+test=row1 +off=during +seed=14"]
+plusargs = [
+  "+test=row1 +off=before +seed=13",
+  "+test=row1 +off=during +seed=14",
+  "+test=row1 +off=scan +seed=15",
+  "+test=row1 +off=again +seed=16",
+]
 
 # SCAN
 [[inserted]]

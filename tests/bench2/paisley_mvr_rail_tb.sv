@@ -18,8 +18,19 @@ module paisley_mvr_rail_tb;
   localparam logic [31:0] POWER_RUNNING = 32'h04;
   localparam logic [31:0] POWER_OFF = 32'h1b;
 
+  // STATES OF POWER CONTROL
+  localparam logic [3:0] STATE_RUN = 4'd1;
+  localparam logic [3:0] STATE_DRAIN = 4'd2;
+  localparam logic [3:0] STATE_OFF = 4'd6;
+  localparam logic [3:0] STATE_WAKE = 4'd7;
+  localparam logic [3:0] STATE_RELEASED = 4'd8;
+  localparam logic [3:0] STATE_OPENED = 4'd9;
+
   localparam int HEADER_ERROR = 29;
   localparam int HEADER_RETRY = 28;
+
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int CLAMPS = 8 * (ENGINES - ENGINES / 2);   // clamp instances of the upper engines
 
   // PORTS
   logic                  clk = 1'b0;
@@ -59,7 +70,7 @@ module paisley_mvr_rail_tb;
 
   // RUN SETTINGS
   string           test_name = "";
-  string           off_point = "before";        // before the case, or once the upper stream has ended
+  string           off_point = "before";        // before, during, scan or again
   int unsigned     seed = 1;
   real             period_ns = 0.833;
   real             ring_phase_ns = 1.3;
@@ -208,6 +219,31 @@ module paisley_mvr_rail_tb;
     .pwr_sw_off_ack (pwr_sw_off_ack)
   );
 
+  // PORTS IN SCAN
+  // With the rail off, nothing of the upper engines may leave the block in shift or capture.
+  bit ports_watched = 0;
+  bit scan_watched = 0;
+
+  // The ring outputs are judged once the ring domain is out of reset, which the scan case
+  // releases later than rst_n.
+  always @(negedge clk) begin
+    if (ports_watched && $isunknown({syn_ready, rec_valid, rec_data, axi_arvalid, axi_araddr, axi_arid, axi_arlen,
+                                     axi_arsize, axi_arburst, axi_arcache, axi_arprot, axi_rready, pwr_sw_off_ack,
+                                     scan_out})) begin
+      fail($sformatf("unknown output: syn_ready %b rec_valid %b rec_data %h arvalid %b araddr %h rready %b ack %b",
+                     syn_ready, rec_valid, rec_data, axi_arvalid, axi_araddr, axi_rready, pwr_sw_off_ack));
+    end
+    if (ports_watched && ring_rst_n === 1'b1 && $isunknown({ring_out_valid, ring_out_data})) begin
+      fail($sformatf("unknown ring output: valid %b data %h", ring_out_valid, ring_out_data));
+    end
+    if (scan_watched && rec_valid === 1'b1 && rec_data[126:124] >= 3'(ENGINES / 2)) begin
+      fail($sformatf("record of engine %0d in scan with VDD_SW off", rec_data[126:124]));
+    end
+    if (scan_watched && axi_arvalid === 1'b1 && axi_arid >= 4'(ENGINES / 2)) begin
+      fail($sformatf("read request of engine %0d in scan with VDD_SW off", axi_arid));
+    end
+  end
+
   // REPORTING
   function automatic int unsigned random_number();
     rng ^= rng << 13;
@@ -229,9 +265,11 @@ module paisley_mvr_rail_tb;
 
   task automatic finish_run();
     int count;
-    count = errors + u_syntax.errors + u_records.errors + u_axi.errors + u_ring.errors + u_monitor.errors;
-    $display("errors: bench %0d, syntax %0d, records %0d, axi %0d, ring %0d, ports %0d",
-             errors, u_syntax.errors, u_records.errors, u_axi.errors, u_ring.errors, u_monitor.errors);
+    count = errors + u_syntax.errors + u_records.errors + u_axi.errors + u_ring.errors + u_monitor.errors +
+            rail_scan_pkg::errors;
+    $display("errors: bench %0d, syntax %0d, records %0d, axi %0d, ring %0d, ports %0d, inside %0d",
+             errors, u_syntax.errors, u_records.errors, u_axi.errors, u_ring.errors, u_monitor.errors,
+             rail_scan_pkg::errors);
     $display("records %0d, read requests %0d", u_records.records_received, u_axi.requests);
     if (count == 0) begin
       $display("BENCH PASS");
@@ -284,6 +322,21 @@ module paisley_mvr_rail_tb;
     if (pwr_sw_off_ack !== 1'b0) begin
       fail("pwr_sw_off_ack high after reset with the request low");
     end
+  endtask
+
+  task automatic core_reset();
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    rst_n <= 1'b1;
+    for (int k = 0; k < ENGINES; k++) begin
+      u_records.restart_serial(k);
+    end
+    repeat (64) @(posedge clk);
+    if (pwr_sw_off_ack !== 1'b0) begin
+      fail("pwr_sw_off_ack high after rst_n with the request low");
+    end
+    u_ring.expect_read(BLOCK_NODE, REG_POWER, POWER_RUNNING, 32'h1f, "POWER after rst_n");
   endtask
 
   // CASE FILES
@@ -386,11 +439,15 @@ module paisley_mvr_rail_tb;
     end
     note($sformatf("power off: ack %0d cycles after the request, engine 0 has %0d words and %0d records left",
                    cycle - start, u_syntax.pending(0), u_records.pending(0)));
+    check_off("POWER while off");
+  endtask
+
+  task automatic check_off(string what);
     rail_off = 1;
     for (int k = ENGINES / 2; k < ENGINES; k++) begin
       u_records.restart_serial(k);
     end
-    u_ring.expect_read(BLOCK_NODE, REG_POWER, POWER_OFF, 32'h1f, "POWER while off");
+    u_ring.expect_read(BLOCK_NODE, REG_POWER, POWER_OFF, 32'h1f, what);
     for (int k = ENGINES / 2; k < ENGINES; k++) begin
       logic [31:0] response;
       logic [31:0] value;
@@ -461,6 +518,207 @@ module paisley_mvr_rail_tb;
     check_status(name, UPPER);
   endtask
 
+  // The case on every engine from a reset or a wake-up of both.
+  task automatic test_all(string name);
+    load_memory(name);
+    for (int k = 0; k < ENGINES; k++) begin
+      load_engine(name, k);
+    end
+    note($sformatf("case %s on every engine", name));
+    wait_engines(name, ALL);
+    check_status(name, ALL);
+  endtask
+
+  // A shift can leave the scanned registers of power control at any value, iso_on low
+  // included, while rail_off and the request synchronizer keep theirs. Each pattern is held
+  // for a few shift cycles and then captured once. The last is the off state, so that iso_on
+  // is still high when the request falls.
+  function automatic rail_scan_pkg::registers_t scan_pattern(int index);
+    rail_scan_pkg::registers_t pattern;
+    case (index)
+      0: pattern = '0;
+      1: pattern = '1;
+      2: pattern = '{state: STATE_RUN, count: 4'd0, iso_on: 1'b0, ack: 1'b0, sw_clock_on: 1'b1,
+                     sw_reset_on: 1'b0, domain_stopped: 1'b0};
+      3: pattern = '{state: STATE_OPENED, count: 4'd0, iso_on: 1'b0, ack: 1'b1, sw_clock_on: 1'b1,
+                     sw_reset_on: 1'b0, domain_stopped: 1'b0};
+      4: pattern = '{state: STATE_DRAIN, count: 4'd5, iso_on: 1'b0, ack: 1'b0, sw_clock_on: 1'b0,
+                     sw_reset_on: 1'b1, domain_stopped: 1'b1};
+      5: pattern = '{state: STATE_WAKE, count: 4'd15, iso_on: 1'b1, ack: 1'b1, sw_clock_on: 1'b1,
+                     sw_reset_on: 1'b1, domain_stopped: 1'b1};
+      6: pattern = '{state: STATE_RELEASED, count: 4'd3, iso_on: 1'b1, ack: 1'b1, sw_clock_on: 1'b1,
+                     sw_reset_on: 1'b0, domain_stopped: 1'b1};
+      9: pattern = '{state: STATE_OFF, count: 4'd0, iso_on: 1'b1, ack: 1'b1, sw_clock_on: 1'b0,
+                     sw_reset_on: 1'b1, domain_stopped: 1'b1};
+      default: pattern = rail_scan_pkg::registers_t'(random_number());
+    endcase
+    return pattern;
+  endfunction
+
+  // rst_n is low and the request high on entry. The upper engines' outputs are forced once the
+  // reset has closed the clamps, and shift starts at the first edge after rst_n rises.
+  task automatic scan_session(logic fill, bit bound);
+    longint unsigned start;
+    int edges;
+    rail_scan_pkg::registers_t pattern;
+
+    // Reset with the request high
+    repeat (4) @(posedge clk);
+    rail_scan_pkg::fill = fill;
+    rail_scan_pkg::hold_outputs = 1'b1;
+    repeat (4) @(posedge clk);
+    rail_scan_pkg::clamps_closed = 1'b1;
+    repeat (2 * CORE_RESET_CYCLES - 8) @(posedge clk);
+    rst_n <= 1'b1;
+    armed = 1;
+    start = cycle;
+
+    // rail_off's rule holds in the functional modes only.
+    power_rules_pkg::rail_off_rule_on = 1'b0;
+    @(negedge clk);
+    scan_en = 1'b1;
+    ports_watched = 1;
+    scan_watched = 1;
+    repeat (8) @(negedge clk);
+    while (pwr_sw_off_ack !== 1'b1 && cycle - start < 100) begin
+      @(negedge clk);
+    end
+    if (cycle - start > 16) begin
+      fail($sformatf("pwr_sw_off_ack rose %0d cycles after rst_n with the request high, not by 16", cycle - start));
+    end
+    wait (ring_rst_n === 1'b1);
+    repeat (8) @(posedge ring_clk);
+    check_off("POWER after rst_n with the request high");
+
+    // Shift and capture
+    // The scanned values can open the upper syntax port, so the scan checks stand in for the
+    // port rules of the off state here.
+    rail_off = 0;
+    for (int index = 0; index < 10; index++) begin
+      pattern = scan_pattern(index);
+      rail_scan_pkg::registers = pattern;
+      rail_scan_pkg::hold_registers = 1'b1;
+      repeat (4) @(negedge clk);
+      if (bound && rail_scan_pkg::iso_on !== pattern.iso_on) begin
+        fail($sformatf("pattern %0d: iso_on is %b, not the forced %b", index, rail_scan_pkg::iso_on, pattern.iso_on));
+      end
+      rail_scan_pkg::hold_registers = 1'b0;
+      scan_en = 1'b0;
+      @(negedge clk);
+      scan_en = 1'b1;
+      repeat (2) @(negedge clk);
+    end
+    note({"10 patterns shifted and captured with VDD_SW off and the upper outputs at ", fill === 1'b1 ? "ones" : "'x"});
+
+    // Request low with scan_en high
+    rail_scan_pkg::hold_outputs = 1'b0;
+    repeat (2) @(negedge clk);
+    if (bound && rail_scan_pkg::clamp_pass !== 1'b0) begin
+      fail("clamp_pass high in scan before the request fell");
+    end
+    set_request(1'b0);
+    rail_scan_pkg::clamps_closed = 1'b0;
+    ports_watched = 0;
+    scan_watched = 0;
+    if (bound) begin
+      edges = 0;
+      do begin
+        @(posedge clk);
+        edges++;
+        @(negedge clk);
+      end while (rail_scan_pkg::clamp_pass !== 1'b1 && edges < 10);
+      if (edges > 3) begin
+        fail($sformatf("clamp_pass rose %0d clk edges after the request fell, not within 3", edges));
+      end
+      note($sformatf("clamp_pass rose %0d clk edges after the request fell in scan", edges));
+    end
+    repeat (4) @(negedge clk);
+    scan_en = 1'b0;
+    core_reset();
+    power_rules_pkg::rail_off_rule_on = 1'b1;
+  endtask
+
+  // The first session starts at power-up. The second starts with the rail on, so only the reset
+  // can set rail_off before the acknowledge. A two-state simulator turns 'x into 0 or 1, so the
+  // second session forces ones.
+  task automatic test_scan(string name);
+    bit bound;
+    pwr_sw_off_req = 1'b1;
+    fork
+      begin
+        repeat (8) @(posedge ring_clk);
+        ring_rst_n <= 1'b1;
+      end
+    join_none
+    repeat (2) @(posedge clk);
+    bound = rail_scan_pkg::power_bound;
+    if (bound && (rail_scan_pkg::engines_bound != ENGINES - ENGINES / 2 || rail_scan_pkg::clamps_bound != CLAMPS)) begin
+      abort($sformatf("%0d upper engines and %0d clamps are bound, not %0d and %0d", rail_scan_pkg::engines_bound,
+                      rail_scan_pkg::clamps_bound, ENGINES - ENGINES / 2, CLAMPS));
+    end
+    if (!bound) begin
+      note("power control is not bound (a flattened design), so the case runs without forces and checks only the ports");
+    end
+    scan_session(1'bx, bound);
+
+    set_request(1'b1);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    scan_session(1'b1, bound);
+
+    test_all(name);
+  endtask
+
+  // The request rises again after the switchable clock has restarted and before the
+  // acknowledge falls. The wake-up finishes first, and the next power-off must drain and
+  // isolate the domain as usual.
+  task automatic test_again(string name);
+    longint unsigned start;
+    longint unsigned fall;
+    int unsigned delay;
+    initial_reset();
+    power_off();
+    set_request(1'b0);
+    start = cycle;
+    delay = random_range(6, 15);
+    while (cycle - start < delay) begin
+      @(posedge clk);
+    end
+    if (pwr_sw_off_ack !== 1'b1) begin
+      fail("pwr_sw_off_ack fell before the request rose again");
+    end
+    rail_scan_pkg::clock_on_at_request = 1'bx;
+    rail_scan_pkg::ack_at_request = 1'bx;
+    set_request(1'b1);
+    note($sformatf("request raised again %0d cycles after it fell", cycle - start));
+    repeat (4) @(negedge clk);
+    if (rail_scan_pkg::power_bound && (rail_scan_pkg::clock_on_at_request !== 1'b1 || rail_scan_pkg::ack_at_request !== 1'b1)) begin
+      fail($sformatf("the request reached power control again with sw_clock_on %b and ack %b, not both high",
+                     rail_scan_pkg::clock_on_at_request, rail_scan_pkg::ack_at_request));
+    end
+
+    while (pwr_sw_off_ack !== 1'b0 && cycle - start < 40) begin
+      @(negedge clk);
+    end
+    if (pwr_sw_off_ack !== 1'b0) begin
+      abort("pwr_sw_off_ack did not fall within 40 cycles of the request falling");
+    end
+    rail_off = 0;
+    fall = cycle;
+    note($sformatf("wake-up: ack fell %0d cycles after the request fell", fall - start));
+    while (pwr_sw_off_ack !== 1'b1 && cycle - fall < 20000) begin
+      @(negedge clk);
+    end
+    if (pwr_sw_off_ack !== 1'b1) begin
+      abort("the power-off after the raised request gave no acknowledge within 20000 cycles");
+    end
+    note($sformatf("power off again: ack %0d cycles after it fell", cycle - fall));
+    check_off("POWER after the request rose again");
+
+    power_on();
+    test_all(name);
+  endtask
+
   // SEQUENCE
   initial begin
     #0;
@@ -472,10 +730,17 @@ module paisley_mvr_rail_tb;
     u_axi.set_timing(2, 40, 1, 80);
     $display("test %s off %s seed %0d clk period %0.3f ns ring phase %0.3f ns", test_name, off_point,
              seed, period_ns, ring_phase_ns);
-    initial_reset();
     case (off_point)
-      "before": test_off_before(test_name);
-      "during": test_off_during(test_name);
+      "before": begin
+        initial_reset();
+        test_off_before(test_name);
+      end
+      "during": begin
+        initial_reset();
+        test_off_during(test_name);
+      end
+      "scan":   test_scan(test_name);
+      "again":  test_again(test_name);
       default:  abort($sformatf("unknown +off=%s", off_point));
     endcase
     repeat (100) @(posedge clk);

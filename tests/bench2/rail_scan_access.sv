@@ -1,0 +1,170 @@
+// Forces and probes of the rail top's scan case, bound into power control, the engines and the clamps.
+package rail_scan_pkg;
+
+  typedef struct packed {
+    logic [3:0] state;
+    logic [3:0] count;
+    logic       iso_on;
+    logic       ack;
+    logic       sw_clock_on;
+    logic       sw_reset_on;
+    logic       domain_stopped;
+  } registers_t;
+
+  // SET BY THE BENCH
+  bit         hold_outputs = 1'b0;              // outputs of the upper engines forced to fill
+  logic       fill = 1'bx;
+  bit         hold_registers = 1'b0;            // scanned registers of power control forced
+  registers_t registers = '0;
+  bit         clamps_closed = 1'b0;             // every clamp output must be 0
+
+  // SET BY THE BOUND MODULES
+  bit         power_bound = 1'b0;
+  int         engines_bound = 0;
+  int         clamps_bound = 0;
+  logic       clamp_pass;
+  logic       iso_on;
+  logic       clock_on_at_request;              // as the synchronized request rises
+  logic       ack_at_request;
+  int         errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("%0t ERROR inside: %s", $time, message);
+    end
+  endfunction
+
+endpackage
+
+module rail_power_access (
+  input logic clk,
+  input logic req_sync,
+  input logic ack,
+  input logic sw_clock_on,
+  input logic iso_on,
+  input logic clamp_pass
+);
+
+  logic req_sync_before = 1'b0;
+
+  initial begin
+    rail_scan_pkg::power_bound = 1'b1;
+  end
+
+  // SHIFTED VALUES
+  initial begin
+    forever begin
+      wait (rail_scan_pkg::hold_registers);
+      force mvr_power_ctrl.state = type(mvr_power_ctrl.state)'(rail_scan_pkg::registers.state);
+      force mvr_power_ctrl.count = rail_scan_pkg::registers.count;
+      force mvr_power_ctrl.iso_on = rail_scan_pkg::registers.iso_on;
+      force mvr_power_ctrl.ack = rail_scan_pkg::registers.ack;
+      force mvr_power_ctrl.sw_clock_on = rail_scan_pkg::registers.sw_clock_on;
+      force mvr_power_ctrl.sw_reset_on = rail_scan_pkg::registers.sw_reset_on;
+      force mvr_power_ctrl.domain_stopped = rail_scan_pkg::registers.domain_stopped;
+      wait (!rail_scan_pkg::hold_registers);
+      release mvr_power_ctrl.state;
+      release mvr_power_ctrl.count;
+      release mvr_power_ctrl.iso_on;
+      release mvr_power_ctrl.ack;
+      release mvr_power_ctrl.sw_clock_on;
+      release mvr_power_ctrl.sw_reset_on;
+      release mvr_power_ctrl.domain_stopped;
+    end
+  end
+
+  // PROBES
+  always @(clamp_pass, iso_on) begin
+    rail_scan_pkg::clamp_pass = clamp_pass;
+    rail_scan_pkg::iso_on = iso_on;
+  end
+
+  always @(posedge clk) begin
+    if (req_sync === 1'b1 && req_sync_before !== 1'b1) begin
+      rail_scan_pkg::clock_on_at_request = sw_clock_on;
+      rail_scan_pkg::ack_at_request = ack;
+    end
+    req_sync_before <= req_sync;
+  end
+
+endmodule
+
+module rail_engine_access #(
+  parameter bit UPPER = 1'b0
+) ();
+
+  if (UPPER) begin : g_upper
+    initial begin
+      rail_scan_pkg::engines_bound++;
+    end
+
+    // OUTPUTS INTO THE CLAMPS
+    initial begin
+      forever begin
+        wait (rail_scan_pkg::hold_outputs);
+        force mvr_engine.syn_ready = rail_scan_pkg::fill;
+        force mvr_engine.rec_valid = rail_scan_pkg::fill;
+        force mvr_engine.rec_data = {128{rail_scan_pkg::fill}};
+        force mvr_engine.col_req_valid = rail_scan_pkg::fill;
+        force mvr_engine.col_req_addr = {40{rail_scan_pkg::fill}};
+        force mvr_engine.col_req_len = {2{rail_scan_pkg::fill}};
+        force mvr_engine.col_rsp_ready = rail_scan_pkg::fill;
+        force mvr_engine.handover_out_valid = rail_scan_pkg::fill;
+        force mvr_engine.handover_out_addr = {8{rail_scan_pkg::fill}};
+        force mvr_engine.handover_out_mv = {256{rail_scan_pkg::fill}};
+        force mvr_engine.handover_out_ref = {64{rail_scan_pkg::fill}};
+        force mvr_engine.handover_in_ready = rail_scan_pkg::fill;
+        force mvr_engine.reg_done = rail_scan_pkg::fill;
+        force mvr_engine.reg_rdata = {32{rail_scan_pkg::fill}};
+        force mvr_engine.idle = rail_scan_pkg::fill;
+        force mvr_engine.handover_busy = rail_scan_pkg::fill;
+        wait (!rail_scan_pkg::hold_outputs);
+        release mvr_engine.syn_ready;
+        release mvr_engine.rec_valid;
+        release mvr_engine.rec_data;
+        release mvr_engine.col_req_valid;
+        release mvr_engine.col_req_addr;
+        release mvr_engine.col_req_len;
+        release mvr_engine.col_rsp_ready;
+        release mvr_engine.handover_out_valid;
+        release mvr_engine.handover_out_addr;
+        release mvr_engine.handover_out_mv;
+        release mvr_engine.handover_out_ref;
+        release mvr_engine.handover_in_ready;
+        release mvr_engine.reg_done;
+        release mvr_engine.reg_rdata;
+        release mvr_engine.idle;
+        release mvr_engine.handover_busy;
+      end
+    end
+  end
+
+endmodule
+
+module rail_clamp_watch #(
+  parameter int WIDTH = 1
+) (
+  input logic [WIDTH-1:0] data_in,
+  input logic [WIDTH-1:0] data_out
+);
+
+  initial begin
+    rail_scan_pkg::clamps_bound++;
+  end
+
+  // The clamp has no clock of its own, so it is sampled on the block's.
+  always @(negedge paisley_mvr.clk) begin
+    if (rail_scan_pkg::clamps_closed && data_out !== '0) begin
+      rail_scan_pkg::fail($sformatf("clamp %m passes %0h", data_out));
+    end
+    if (rail_scan_pkg::hold_outputs && rail_scan_pkg::fill === 1'b1 && data_in !== '1) begin
+      rail_scan_pkg::fail($sformatf("the forced outputs do not reach clamp %m (%0h)", data_in));
+    end
+  end
+
+endmodule
+
+bind mvr_power_ctrl rail_power_access u_rail_access (.*);
+bind mvr_engine rail_engine_access #(.UPPER(ENGINE >= NUM_ENGINES / 2)) u_rail_access ();
+bind mvr_clamp rail_clamp_watch #(.WIDTH(WIDTH)) u_rail_watch (.*);
