@@ -53,10 +53,10 @@ if {$mode eq "func_sw_off"} {
 
 # RAIL_OFF TO THE CLAMPS
 # rail_off rises and falls only while iso_on already closes the clamps and scan_en is low,
-# which the second bench's bound rule rail_off_rule asserts. Outside scan its edges never
-# pass a clamp, so its paths through the clamp enables are false there. They stay timed
-# in scan_shift. In release 1.3's layout the register is the spare flop that the change
-# file names for it.
+# which the second bench's bound rule (tests/bench2/power_rules.sv) asserts. Outside scan
+# its edges never pass a clamp, so its paths through the clamp enables are false there.
+# They stay timed in scan_shift. In release 1.3's layout the register is the spare flop
+# that the change file names for it.
 if {$mode ne "scan_shift"} {
     set rail_off [get_cells -quiet u_power.rail_off*]
     if {[llength $rail_off] == 0} {

@@ -602,8 +602,9 @@ carries each fix.
        bound assertion that ``rail_off`` changes only while ``iso_on`` is 1
        with ``scan_en`` low.
      - slack through the clamp enable pins, base against change
-       (runs/release_1_3.rst); bound assertion ``rail_off_rule`` in the
-       second bench, seen to fire on a broken copy
+       (runs/release_1_3.rst); the second bench's bound rule on
+       ``rail_off`` (``tests/bench2/power_rules.sv``), seen to fire on two
+       broken copies
    * - 43
      - No RTL test could kill a weakened ``rail_off``. Every RTL bench held
        ``scan_en`` at 0, where ``clamp_pass`` is NOT ``iso_on``, so the
@@ -616,9 +617,14 @@ carries each fix.
        them, captures once and checks the clamps and the ports. It then
        drops the request and checks that ``clamp_pass`` returns to 1 within
        three cycles.
-     - second bench case ``scan_rail_off``; the rail-off scan run
+     - second bench run ``+test=row1 +off=scan``, which caught four broken
+       copies of power control (tb/README.rst); the rail-off scan run
        ``scan_rail_off`` on the final netlist, failing on release 1.2's as
-       ``scan_rail_off_base``
+       ``scan_rail_off_base``. The mutant check cannot count this case: it
+       simulates a flattened copy of the design, where the case's forces on
+       power control's registers do not attach, so a mutant that shows only
+       in scan survives there. None of the 50 mutants drawn fell on
+       ``rail_off``, ``clamp_pass`` or the synchronizer.
    * - 44
      - A request raised again during a wake-up hung the block as reviewed.
        From OFF the request fell and ``rail_off`` cleared. Raised again
@@ -632,7 +638,7 @@ carries each fix.
        stopped (``ack && !sw_clock_on``), and the sequencer takes its
        request from the same unscanned synchronizer, so both read one
        signal.
-     - second bench case ``wake_rerequest``
+     - second bench run ``+test=row1 +off=again``
 
 The review also checked and found to hold:
 
