@@ -204,7 +204,7 @@ FINAL_INPUTS = flow/pre_final.tcl flow/final_timing.tcl
 $(STAMPS)/final.inputs: $(FINAL_INPUTS) FORCE
 	$(call content_stamp,$(LAYOUT))
 
-$(STAMPS)/final.done: $(LAYOUT_DONE) $(STAMPS)/final.inputs
+$(STAMPS)/final.done: $(LAYOUT_DONE) $(STAMPS)/final.inputs $(NETLIST)
 	$(ORFS) FLOW_VARIANT=$(LAYOUT_VARIANT) do-final do-gds
 	mkdir -p $(FINAL_DIR)
 	for view in gds v sdc spef; do cp $(FINAL_RESULTS)/6_final.$$view $(FINAL_DIR)/$(TOP).$$view; done
