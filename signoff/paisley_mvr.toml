@@ -30,6 +30,14 @@ start = "build/base/src/build/flow/final/paisley_mvr.def"
 keep = ["base_layers", "ports", "pins", "outline"]
 layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 
+# The three registers that release 1.3 keeps off the chains are spare flip-flops of
+# release 1.2's layout, with the spares' names. The RTL match paired them by behaviour
+# in one run and not in the next, so what they feed rests on its random runs; the
+# project's equiv_final proves them under their RTL names.
+[[retimed]]
+registers = ["u_power.rail_off", "u_power.u_req_sync.stage1", "u_power.u_req_sync.stage2"]
+reason = "spare flops of release 1.2's layout hold these registers under the names that eco/isolation_in_scan.txt gives"
+
 # MODES
 [[mode]]
 name = "func"
