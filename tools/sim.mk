@@ -35,6 +35,7 @@ define poppy_run_fails
 endef
 
 .PHONY: power_down power_down_open_clamps power_down_netlist power_down_netlist_open_clamps \
+	lost_state lost_state_unlisted lost_state_netlist lost_state_netlist_fails \
 	reset_x reset_x_short reset_x_netlist scan_shift scan_shift_case scan_shift_broken scan_rail_off scan_rail_off_base
 
 # POWER-DOWN RUN
@@ -65,6 +66,53 @@ power_down_netlist: $(POWER_NETLIST_DIR)/netlist.v
 
 power_down_netlist_open_clamps: $(POWER_NETLIST_DIR)/netlist.v
 	$(call poppy_run_fails,$(POWER_NETLIST_DIR),$(POWER_DOWN_GATES) +open_clamps,POWER DOWN FAIL,open_clamps.log)
+
+# LOST STATE OVER A POWER-DOWN
+# The power-down run with every register, latch and SRAM word of VDD_SW unknown (x) or
+# random (randomN, seed N) from the rail's drop, and drawn again at its return. The
+# _reset variants pulse rst_n while the rail is off. The elements come from the RTL's
+# elaboration, or from the netlist with the layout's VDD_SW group where a DEF is given.
+LOST_VARIANTS ?= x random1 random2 random3 random4 x_reset random1_reset
+LOST_ALLOWED = $(CURDIR)/tests/cases/lost_state/unknown_allowed.txt
+LOST_RTL_DIR = $(CHECKS_DIR)/lost_state
+
+# $(1): variant
+define lost_plusargs
+$(if $(filter x%,$(1)),+lost_state=x,+lost_state=random +lost_seed=$(patsubst random%,%,$(firstword $(subst _, ,$(1))))) $(if $(filter %_reset,$(1)),+reset_while_off) +unknown_allowed=$(LOST_ALLOWED)
+endef
+
+$(LOST_RTL_DIR)/lost_state.svh: FORCE
+	python3 scripts/lost_state.py --rtl $(SIM_RTL) --upf upf/$(TOP).upf --out $@
+
+lost_state_rtl_%: $(LOST_RTL_DIR)/lost_state.svh
+	$(call poppy_run,$(LOST_RTL_DIR),$(POWER_DOWN_RTL) -DLOST_STATE +incdir+$(LOST_RTL_DIR) $(call lost_plusargs,$*),POWER DOWN PASS,$*.log)
+
+lost_state: $(addprefix lost_state_rtl_,$(LOST_VARIANTS))
+
+# With no always-on register allowed to turn unknown, the four-state variant must fail.
+lost_state_unlisted: $(LOST_RTL_DIR)/lost_state.svh
+	$(call poppy_run_fails,$(LOST_RTL_DIR),$(POWER_DOWN_RTL) -DLOST_STATE +incdir+$(LOST_RTL_DIR) \
+		$(subst $(LOST_ALLOWED),$(CURDIR)/tests/cases/lost_state/none_allowed.txt,$(call lost_plusargs,x)),POWER DOWN FAIL,unlisted.log)
+
+LOST_NETLIST_DIR = $(CHECKS_DIR)/lost_state_netlist
+LOST_GATES = --top power_down_tb $(GATE_OPTIONS) -DGATE_LEVEL -DLOST_STATE +incdir+$(LOST_NETLIST_DIR) netlist.v \
+	$(abspath tb/mvr_tb_axi_slave.sv tests/power_down/power_down_tb.sv) +cases=$(CURDIR)/tests/cases
+
+$(LOST_NETLIST_DIR)/lost_state.svh: $(POWER_NETLIST) FORCE
+	$(call rvt_netlist,$(POWER_NETLIST),$(LOST_NETLIST_DIR)/netlist.v)
+	python3 scripts/check_clamps.py $(POWER_NETLIST) $(if $(POWER_DEF),--def $(POWER_DEF)) \
+		--rail-off-register $(POWER_RAIL_OFF) --force-file $(LOST_NETLIST_DIR)/switched_outputs.svh
+	python3 scripts/lost_state.py --netlist $(POWER_NETLIST) $(if $(POWER_DEF),--def $(POWER_DEF)) --upf upf/$(TOP).upf \
+		--models $(KIT_MODELS) --out $@
+
+lost_state_netlist_%: $(LOST_NETLIST_DIR)/lost_state.svh
+	$(call poppy_run,$(LOST_NETLIST_DIR),$(LOST_GATES) $(call lost_plusargs,$*),POWER DOWN PASS,$*.log)
+
+lost_state_netlist: $(addprefix lost_state_netlist_,$(LOST_VARIANTS))
+
+# A netlist that must fail the four-state variant
+lost_state_netlist_fails: $(LOST_NETLIST_DIR)/lost_state.svh
+	$(call poppy_run_fails,$(LOST_NETLIST_DIR),$(LOST_GATES) $(call lost_plusargs,x),POWER DOWN FAIL,x_fails.log)
 
 # CONTROL OUTPUTS AFTER RESET
 RESET_X_RTL = --top reset_x_tb $(SIM_OPTIONS) $(SIM_RTL) $(abspath tests/reset_x/reset_x_tb.sv)
