@@ -78,6 +78,7 @@ endef
 # A plain make rebuilds every result from the committed files: the final layout, its
 # own checks, the hand-off views and the picture. The whole sign-off run is make signoff.
 all: final check_floorplan check_flow check_clamps_final check_vt_share_final scan_shift scan_rail_off power_down_final \
+	lost_state_final lost_state_bad \
 	reset_x_final clock_report handoff picture $(if $(filter change,$(LAYOUT)),clamp_enable_timing)
 
 # SYNTHESIS

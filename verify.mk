@@ -30,7 +30,7 @@ CASE_OPTIONS = --unscanned $(RTL_UNSCANNED) --unscanned-reason '$(UNSCANNED_REAS
 .PHONY: check_flow check_route check_flow_bad cases check_model bench_signoff mutants_signoff early_signoff signoff \
 	check_clamps check_clamps_final check_clamps_bad check_clamps_rail_bad check_clamps_bypass check_vt_share check_vt_share_final \
 	check_vt_share_bad check_scan_chains check_scan_chains_case check_scan_chains_spare_bad check_scan_chains_unscanned_bad \
-	own_checks ci power_down_final reset_x_final
+	own_checks ci power_down_final reset_x_final lost_state_final lost_state_bad
 
 # MODEL AND CASES
 cases:
@@ -50,7 +50,8 @@ early_signoff: $(EARLY_DONE)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out build/signoff_early
 
 signoff: $(STAMPS)/final.done check_flow equiv_final check_clamps check_clamps_final check_vt_share_final \
-	check_scan_chains check_scan_chains_spare_bad scan_shift scan_rail_off scan_rail_off_base power_down_final reset_x_final
+	check_scan_chains check_scan_chains_spare_bad scan_shift scan_rail_off scan_rail_off_base power_down_final reset_x_final \
+	lost_state_final lost_state_bad
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff_full
 
 # CLAMPS
@@ -70,6 +71,23 @@ check_clamps_final: $(STAMPS)/final.done
 power_down_final: $(STAMPS)/final.done
 	$(MAKE) power_down_netlist POWER_NETLIST=$(FINAL_DIR)/$(TOP).v POWER_DEF=$(FINAL_DIR)/$(TOP).def \
 		POWER_RAIL_OFF=$(FINAL_RAIL_OFF) CHECKS=$(BUILD)/checks_final
+
+# The lost-state variants on the routed netlist, with the layout's VDD_SW group, and once
+# on a copy in which engine 1's rec_valid is cleared by the core reset but not by the
+# wake-up reset, which must fail. Engine 1's clock is stopped through the core reset, so
+# that copy fails the plain power-down run as well.
+LOST_BAD = $(BUILD)/checks_final/lost_state_bad
+
+lost_state_final: $(STAMPS)/final.done
+	$(MAKE) lost_state_netlist POWER_NETLIST=$(FINAL_DIR)/$(TOP).v POWER_DEF=$(FINAL_DIR)/$(TOP).def \
+		POWER_RAIL_OFF=$(FINAL_RAIL_OFF) CHECKS=$(BUILD)/checks_final
+
+lost_state_bad: $(STAMPS)/final.done
+	mkdir -p $(LOST_BAD)
+	python3 scripts/unreset_register.py $(FINAL_DIR)/$(TOP).v 'g_engine[1].u_engine.u_decode.rec_valid' \
+		--reset-register u_power.sw_reset_on --keep-register u_rst_ctrl.rst_core --out $(LOST_BAD)/$(TOP).v
+	$(MAKE) lost_state_netlist_fails POWER_NETLIST=$(LOST_BAD)/$(TOP).v POWER_DEF=$(FINAL_DIR)/$(TOP).def \
+		POWER_RAIL_OFF=$(FINAL_RAIL_OFF) CHECKS=$(BUILD)/checks_final/lost_state_bad
 
 reset_x_final: $(STAMPS)/final.done
 	$(MAKE) reset_x_netlist RESET_NETLIST=$(FINAL_DIR)/$(TOP).v CHECKS=$(BUILD)/checks_final
@@ -137,7 +155,8 @@ check_scan_chains_spare_bad: $(STAMPS)/final.done
 # OWN CHECKS ON THE SYNTHESIZED NETLIST AND THE RTL
 own_checks: check_model check_clamps check_clamps_bad check_clamps_rail_bad check_vt_share check_vt_share_bad \
 	check_scan_chains_case check_scan_chains_unscanned_bad power_down power_down_open_clamps reset_x reset_x_short \
-	scan_shift_case scan_shift_broken power_down_netlist power_down_netlist_open_clamps reset_x_netlist
+	scan_shift_case scan_shift_broken power_down_netlist power_down_netlist_open_clamps reset_x_netlist \
+	lost_state lost_state_unlisted lost_state_netlist
 
 # CONTINUOUS INTEGRATION
 # The flow runs through detailed routing, and the synthesized netlist is proved equal to

@@ -109,10 +109,15 @@ module power_down_tb;
   longint unsigned cycle;
   bit checking;                                  // outputs are watched from the end of the first reset
 
+  // A run with a thousand errors has shown its fault, so it stops there.
   function automatic void fail(string message);
     errors++;
     if (errors <= 30) begin
       $display("%0t ERROR: %s", $time, message);
+    end
+    if (errors == 1000) begin
+      $error("POWER DOWN FAIL: stopped at %0d errors", errors);
+      $finish;
     end
   endfunction
 
@@ -176,7 +181,6 @@ module power_down_tb;
   endtask
 
   // SYNTAX DRIVERS
-  bit hold_upper;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -184,7 +188,7 @@ module power_down_tb;
       if (syn_valid[k] && syn_ready[k] === 1'b1) begin
         void'(words[k].pop_front());
       end
-      if (words[k].size() > 0 && !(k == UPPER && hold_upper) && rst_n) begin
+      if (words[k].size() > 0 && rst_n) begin
         syn_valid[k] <= 1'b1;
         syn_data[64*k +: 64] <= words[k][0];
       end else begin
@@ -273,10 +277,10 @@ module power_down_tb;
 
   task automatic clear_memories();
     for (int address = 0; address < 256; address++) begin
-      dut.\g_engine[1].u_engine.u_above_mv0.u_macro .mem[address] = 'x;
-      dut.\g_engine[1].u_engine.u_above_mv1.u_macro .mem[address] = 'x;
-      dut.\g_engine[1].u_engine.u_above_ref.u_macro .mem[address] = 'x;
-      dut.\g_engine[1].u_engine.u_col_window.u_macro .mem[address] = 'x;
+      dut.\g_engine[1].u_engine.u_above_mv0.u_macro .mem[address] = lost_word(128);
+      dut.\g_engine[1].u_engine.u_above_mv1.u_macro .mem[address] = lost_word(128);
+      dut.\g_engine[1].u_engine.u_above_ref.u_macro .mem[address] = lost_word(64);
+      dut.\g_engine[1].u_engine.u_col_window.u_macro .mem[address] = lost_word(128);
     end
   endtask
 `else
@@ -328,25 +332,152 @@ module power_down_tb;
 
   task automatic clear_memories();
     for (int address = 0; address < 256; address++) begin
-      dut.g_engine[1].u_engine.u_above_mv0.u_macro.mem[address] = 'x;
-      dut.g_engine[1].u_engine.u_above_mv1.u_macro.mem[address] = 'x;
-      dut.g_engine[1].u_engine.u_above_ref.u_macro.mem[address] = 'x;
-      dut.g_engine[1].u_engine.u_col_window.u_macro.mem[address] = 'x;
+      dut.g_engine[1].u_engine.u_above_mv0.u_macro.mem[address] = lost_word(128);
+      dut.g_engine[1].u_engine.u_above_mv1.u_macro.mem[address] = lost_word(128);
+      dut.g_engine[1].u_engine.u_above_ref.u_macro.mem[address] = lost_word(64);
+      dut.g_engine[1].u_engine.u_col_window.u_macro.mem[address] = lost_word(128);
     end
   endtask
 `endif
+
+  // LOST STATE
+  // With +lost_state=x every register, latch and SRAM word of VDD_SW becomes unknown when
+  // the rail drops, and again as it returns, since the state at power-up need not be the
+  // one left at power-down. +lost_state=random draws a 0 or 1 for each bit instead, from
+  // +lost_seed. The elements come from lost_state.svh, which the domain query writes.
+  bit lost_random;
+  bit lost_state;
+
+`ifdef LOST_STATE
+  `include "lost_state.svh"
+`else
+  localparam int LOST_COUNT = 0;
+  localparam int WATCH_COUNT = 1;
+  wire [0:0] watch_state = 1'b0;
+
+  task automatic lose_elements(input bit random_values);
+    $fatal(1, "+lost_state needs a build with LOST_STATE");
+  endtask
+
+  function automatic string watch_name(int index);
+    return "";
+  endfunction
+`endif
+
+  function automatic logic [127:0] lost_word(int width);
+    logic [127:0] word;
+    word = 'x;
+    if (lost_random) begin
+      word = {$urandom, $urandom, $urandom, $urandom};
+    end
+    return width == 128 ? word : {64'd0, word[63:0]};
+  endfunction
+
+  task automatic lose_state(string when);
+    lose_elements(lost_random);
+    $display("%0t %s: %0d elements of VDD_SW and its SRAM words set to %s", $time, when, LOST_COUNT,
+             lost_random ? "random values" : "unknown");
+  endtask
+
+  // ALWAYS-ON ELEMENTS AFTER THE WAKE-UP
+  // From the rail's return on, every always-on register and clock-gate latch that turns
+  // unknown is listed once. Elements already unknown at the return, such as data
+  // registers never written since the start, are counted apart. An element fails the run
+  // unless the file given by +unknown_allowed names it by prefix, with the reason that
+  // its value is never used while unknown.
+  bit watching;
+  longint unsigned return_cycle;
+  logic [WATCH_COUNT-1:0] watch_at_return;
+  bit watch_reported [int];
+  int watch_new;
+  int watch_before;
+  string allowed [$];
+  int allowed_hits [$];
+
+  task automatic read_allowed();
+    string path;
+    string line;
+    string prefix;
+    int fd;
+    if (!$value$plusargs("unknown_allowed=%s", path)) begin
+      $fatal(1, "no +unknown_allowed=FILE given");
+    end
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $fatal(1, "cannot open %s", path);
+    end
+    while ($fgets(line, fd)) begin
+      if (line.len() > 0 && line[0] != "#" && $sscanf(line, "%s", prefix) == 1) begin
+        allowed.push_back(prefix);
+        allowed_hits.push_back(0);
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  function automatic int allowed_index(string name);
+    foreach (allowed[item]) begin
+      if (name.len() > allowed[item].len() && name.substr(0, allowed[item].len() - 1) == allowed[item]
+          && name[allowed[item].len()] inside {"[", "$", " ", "."}) begin
+        return item;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic start_watch();
+    read_allowed();
+    watch_at_return = watch_state;
+    watch_before = 0;
+    for (int index = 0; index < WATCH_COUNT; index++) begin
+      if ($isunknown(watch_at_return[index])) begin
+        watch_before++;
+      end
+    end
+    return_cycle = cycle;
+    watching = 1;
+  endtask
+
+  always @(posedge clk) begin
+    int item;
+    if (watching && $isunknown(watch_state)) begin
+      for (int index = 0; index < WATCH_COUNT; index++) begin
+        if ($isunknown(watch_state[index]) && !$isunknown(watch_at_return[index]) && !watch_reported.exists(index)) begin
+          watch_reported[index] = 1;
+          watch_new++;
+          item = allowed_index(watch_name(index));
+          if (item < 0) begin
+            fail($sformatf("always-on element turned unknown %0d cycles after the rail returned: %s",
+                           cycle - return_cycle, watch_name(index)));
+          end else begin
+            allowed_hits[item]++;
+          end
+        end
+      end
+    end
+  end
 
   // +open_clamps holds the clamps open over the off period, which must fail the run.
   task automatic rail_down();
     rail_off = 1'b1;
     force_switched_outputs();
     clear_memories();
+    if (lost_state) begin
+      lose_state("rail down");
+    end
     if ($test$plusargs("open_clamps")) begin
       force_clamps_open();
     end
   endtask
 
   task automatic rail_up();
+    if (lost_state) begin
+      clear_memories();
+      lose_state("rail up");
+    end
+`ifdef LOST_STATE
+    start_watch();
+`endif
     release_switched_outputs();
     if ($test$plusargs("open_clamps")) begin
       release_clamps();
@@ -369,18 +500,58 @@ module power_down_tb;
     end
   endtask
 
+  // UPPER PORT THROUGH THE WAKE-UP
+  // While the acknowledge is high engine 1 is off or in its wake-up reset, so its syntax
+  // port must not be ready. From the rail's return the bench offers engine 1's first
+  // word, so it is taken in the first cycle that the port is ready.
+  bit wake_watch;
+  bit rail_off_seen;
+  longint unsigned first_ready_cycle;
+  longint unsigned ack_fall_cycle;
+
+  always @(posedge clk) begin
+    if (checking && pwr_sw_off_ack === 1'b1 && rail_off_seen && syn_ready[UPPER] !== 1'b0) begin
+      fail($sformatf("syn_ready[%0d] is %b while the acknowledge is high", UPPER, syn_ready[UPPER]));
+    end
+    if (wake_watch && first_ready_cycle == 0 && syn_ready[UPPER] === 1'b1) begin
+      first_ready_cycle = cycle;
+      if (syn_valid[UPPER] !== 1'b1) begin
+        fail("engine 1's first word was not offered in the first cycle of syn_ready");
+      end
+    end
+  end
+
   // SEQUENCE
   initial begin
     int count;
     int engine0_during_off;
     longint unsigned start;
+    string variant;
+    int seed;
+    bit reset_while_off;
 
     errors = 0;
     checking = 0;
-    hold_upper = 0;
     if (!$value$plusargs("cases=%s", case_dir)) begin
       $fatal(1, "no +cases=DIR given");
     end
+    if ($value$plusargs("lost_state=%s", variant)) begin
+      if (variant != "x" && variant != "random") begin
+        $fatal(1, "+lost_state=%s: expected x or random", variant);
+      end
+      lost_state = 1;
+      lost_random = variant == "random";
+      if (lost_random && !$value$plusargs("lost_seed=%d", seed)) begin
+        $fatal(1, "+lost_state=random needs +lost_seed=N");
+      end
+      if (lost_random) begin
+        void'($urandom(seed));
+      end
+    end
+    reset_while_off = $test$plusargs("reset_while_off");
+    $display("variant: lost state %s%s%s", lost_state ? variant : "kept", lost_random ? $sformatf(", seed %0d", seed) : "",
+             reset_while_off ? ", rst_n while the rail is off" : "");
+
     u_axi.load({case_dir, "/power_before"}, count);
     if (count <= 0) begin
       $fatal(1, "no collocated memory in %s/power_before", case_dir);
@@ -388,20 +559,23 @@ module power_down_tb;
     add_collocated({case_dir, "/power_after"});
 
     // Engine 0 runs both cases back to back without a reset. Engine 1 runs power_before,
-    // is turned off, and runs power_after from its wake-up reset.
+    // is turned off, and runs power_after from its wake-up reset. With +reset_while_off,
+    // rst_n is pulsed while the rail is off, so engine 0 runs power_after from that reset.
     read_words(0, {case_dir, "/power_before/syn0.hex"});
-    read_words(0, {case_dir, "/power_after/syn0.hex"});
     read_words(UPPER, {case_dir, "/power_before/syn1.hex"});
     read_records(0, {case_dir, "/power_before/rec0.hex"});
     count = expected[0].size();
-    read_records(0, {case_dir, "/power_after/rec0.hex"});
-    // Engine 0 is not reset between the cases, so its serial numbers go on.
-    if (expected[0][count][79:64] == 16'd0) begin
-      for (int index = count; index < expected[0].size(); index++) begin
-        expected[0][index][79:64] = expected[0][index][79:64] + 16'(count);
+    if (!reset_while_off) begin
+      read_words(0, {case_dir, "/power_after/syn0.hex"});
+      read_records(0, {case_dir, "/power_after/rec0.hex"});
+      // Engine 0 is not reset between the cases, so its serial numbers go on.
+      if (expected[0][count][79:64] == 16'd0) begin
+        for (int index = count; index < expected[0].size(); index++) begin
+          expected[0][index][79:64] = expected[0][index][79:64] + 16'(count);
+        end
+      end else if (expected[0][count][79:64] != 16'(count)) begin
+        $fatal(1, "power_after serial numbers of engine 0 start at %0d", expected[0][count][79:64]);
       end
-    end else if (expected[0][count][79:64] != 16'(count)) begin
-      $fatal(1, "power_after serial numbers of engine 0 start at %0d", expected[0][count][79:64]);
     end
     read_records(UPPER, {case_dir, "/power_before/rec1.hex"});
 
@@ -440,6 +614,7 @@ module power_down_tb;
     $display("%0t power off: ack after %0d cycles, engine 0 has %0d words left", $time, cycle - start,
              words[0].size());
     rail_down();
+    rail_off_seen = 1;
     engine0_during_off = received[0];
     wait_cycles(OFF_CYCLES);
     engine0_during_off = received[0] - engine0_during_off;
@@ -447,28 +622,65 @@ module power_down_tb;
       fail("engine 0 gave no record while VDD_SW was off");
     end
 
-    // Wake-up with a fresh stream for engine 1
-    hold_upper = 1;
+    // Both resets: rst_n at its minimum length once engine 0 has finished power_before,
+    // with the rail still off. Power control then acknowledges the request again.
+    if (reset_while_off) begin
+      wait_until_empty(0, "power_before");
+      wait_cycles(4);
+      rst_n = 1'b0;
+      wait_cycles(8);
+      rst_n = 1'b1;
+      start = cycle;
+      while (pwr_sw_off_ack !== 1'b1 && cycle - start < 1000) begin
+        @(posedge clk);
+      end
+      if (pwr_sw_off_ack !== 1'b1) begin
+        $fatal(1, "pwr_sw_off_ack did not rise again after rst_n");
+      end
+      wait_cycles(8);
+      $display("%0t rst_n pulsed for 8 cycles with the rail off, ack high again after %0d cycles", $time, cycle - start);
+      read_words(0, {case_dir, "/power_after/syn0.hex"});
+      read_records(0, {case_dir, "/power_after/rec0.hex"});
+      received[0] = 0;
+    end
+
+    // Wake-up with a fresh stream for engine 1, whose first word waits at the port
     read_words(UPPER, {case_dir, "/power_after/syn1.hex"});
     read_records(UPPER, {case_dir, "/power_after/rec1.hex"});
     received[UPPER] = 0;
     rail_up();
-    pwr_sw_off_req = 1'b0;
+    first_ready_cycle = 0;
+    wake_watch = 1;
     start = cycle;
+    pwr_sw_off_req = 1'b0;
     while (pwr_sw_off_ack !== 1'b0 && cycle - start < 1000) begin
       @(posedge clk);
     end
     if (pwr_sw_off_ack !== 1'b0) begin
       $fatal(1, "pwr_sw_off_ack did not fall after the request dropped");
     end
+    ack_fall_cycle = cycle;
+    rail_off_seen = 0;
     $display("%0t power on: ack fell after %0d cycles, engine 0 gave %0d records while off", $time,
              cycle - start, engine0_during_off);
-    hold_upper = 0;
 
     wait_until_empty(0, "power_before and power_after");
     wait_until_empty(UPPER, "power_after");
     wait_cycles(50);
 
+    if (first_ready_cycle == 0) begin
+      fail("syn_ready of engine 1 never rose after the wake-up");
+    end else begin
+      $display("engine 1: first word taken %0d cycles after the request fell, %0d after the acknowledge fell",
+               first_ready_cycle - start, first_ready_cycle - ack_fall_cycle);
+    end
+    if (watching) begin
+      $display("always-on elements: %0d watched, %0d unknown already at the rail's return, %0d turned unknown after it",
+               WATCH_COUNT, watch_before, watch_new);
+      foreach (allowed[item]) begin
+        $display("  %5d bits under %s", allowed_hits[item], allowed[item]);
+      end
+    end
     $display("engine 0: %0d records, engine 1: %0d records after the wake-up, %0d unknown output samples, %0d errors",
              received[0], received[UPPER], unknown_samples, errors);
     if (errors != 0 || u_axi.errors != 0) begin
