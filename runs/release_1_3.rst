@@ -144,15 +144,37 @@ with 27 checks passed and one failed:
            note: 3 registers of the RTL have no partner: u_packer.u_fifo_lower.u_arbiter.after_last, u_packer.u_fifo_upper.u_arbiter.after_last, u_power.rail_off
            note: 3 registers of the final netlist have no partner: spare_x3_y0_dff_0, spare_x3_y1_dff_0, spare_x4_y0_dff_0
 
-The same check on the same final netlist had passed two hours earlier, with
-every register paired (23,124 of 23,601 next states proved, the rest by
-random runs). It pairs registers of other names by their behaviour, and in
-the release run it found no partner for the three spare flops, so every
-register that ``clamp_pass`` reaches read as different. The three registers
-are now listed under ``[[retimed]]``, so that what they feed rests on the
-random runs, and ``make equiv_final`` proves the netlist with the spare flops
-under their RTL names. ``signoff run --only rtl`` then passed, 7 of 7, and the
-release run below was made again from a fresh clone of d25e7c0.
+The same check had passed at 16:08, in a partial sign-off run of the logic
+checks on the working build, with every register paired (23,124 of 23,601
+next states proved, the rest by random runs). This failure came at 18:36.
+Both runs read the same final netlist. Each run's ``report.json`` lists the
+checksums of its inputs, and both give the final DEF as sha256
+``a326bbc5...b7d29`` and every RTL file with the same checksum. The netlist
+that sign-off wrote from that DEF into each run's ``layout`` folder is
+``9a34458a...3d884`` in both. The match pairs registers of other names by
+their behaviour, and on the same netlist it paired the three spare flops in
+one run and found no partner for them in the next, so every register that
+``clamp_pass`` reaches read as different.
+
+The three registers are now listed under ``[[retimed]]``. The match still
+pairs them where it can, and where it cannot, it passes with the next states
+of the 1,346 registers behind them resting on its random runs alone.
+``signoff run --only rtl`` (19:06) and the release run below both paired
+them. The release run's report lists no register without a partner and
+proves 23,058 of 23,444 next states:
+
+::
+
+   PASS  rtl          7 of 7 items passed, 1850 s
+           note: not a full proof: 386 of 72051 compare points rest on 20000 random cycles (g_engine[0].u_engine.u_resolver.c5_spatial_shifted[0], ...
+
+The 386 undecided points (``rtl/points.txt``) are the resolvers' scaling
+products and factors, none of them behind ``clamp_pass``. The proof of the
+1,346 registers that does not rest on the pairing is ``make equiv_final``, the
+final netlist against the new RTL's synthesized netlist with the spare flops
+under their RTL names, together with ``make equiv_synth`` for that netlist
+against the RTL. The release run below was made again from a fresh clone of
+d25e7c0.
 
 Verdict
 -------
@@ -282,9 +304,10 @@ SRAM paths rest on typical-only SRAM views and are estimates.
 Setup slack in func fell by 4.8 ps, on the clamp-enable path whose cause is
 above; every other path and every other mode is unchanged. The synthesized
 cell count is that of the new RTL, which synthesis mapped 1,992 cells larger
-than release 1.2's although only power control changed. We did not trace
-where synthesis spent them. That netlist is the reference for equivalence
-only, and stays under the release's goal of 87,000.
+than release 1.2's although only power control changed. The growth comes
+from the constraints' new exception on ``rail_off``, which synthesis reads
+too (runs/synth_cells_release_1_3.rst). That netlist is the reference for
+equivalence only, and stays under the release's goal of 87,000.
 
 Own checks in the same run
 --------------------------
@@ -300,22 +323,27 @@ shifted and captured with 0 unknowns, clamp outputs sampled 6,716 times, all
 0), power-down and reset runs on the final netlist, clock report, hand-off
 views with the spare table (12 in use, 1,036 idle). ``make signoff`` ran them
 again with ``equiv_final`` (EQUIVALENT, the final netlist against the new
-RTL's synthesized netlist, which ``equiv_synth`` proves against the RTL) and
-``scan_rail_off_base``, which failed on release 1.2's netlist as it must.
+RTL's synthesized netlist) and ``scan_rail_off_base``, which failed on release
+1.2's netlist as it must. Sign-off's ``equiv`` check proved the same pair of
+netlists (23,501 of 23,501 next states).
 
 Not run or not counted
 ----------------------
 
 DRC judged 92 of the die's 459 windows, as the command draws them. The SRAMs
 are black boxes to DRC and LVS, and ASAP7 has no LVS deck, so LVS traced the
-GDS's metal to the cells' pins. Of the RTL match, 386 of 72,051 compare
-points rest on random cycles, as do the registers that the spare flops hold
-and what they feed ([[retimed]]). The mutant check does not count the second
-bench's scan case, which forces power control's registers by name in a
-design that the check flattens (tb/README.rst). The rail-off scan run forces
-the nets leaving VDD_SW rather than every VDD_SW cell, holds the always-on
-SRAMs' read data at 0, and checks that captured bits are known, not their
-values. The name map of ``equiv_final`` (``tools/equiv/name_registers.py``)
-was not run on a wrong change file to see the proof fail. Global routing was
-not run again: the change routes its nets alone, and the 17 tracks of
-overflow are the base's.
+GDS's metal to the cells' pins. Of the RTL match, 386 of 72,051 compare points
+rest on random cycles. It paired the spare flops in this run, but
+``[[retimed]]`` lets it pass without pairing them, with the 1,346 registers
+behind ``clamp_pass`` on random cycles alone. ``equiv_synth``, which proves
+the synthesized netlist against the RTL, was not part of this run. CI ran it
+at 24b8ef8 (EQUIVALENT) on a netlist synthesized from the same RTL,
+constraints and script, and kept no checksum of that netlist. The mutant check
+does not count the second bench's scan case, which forces power control's
+registers by name in a design that the check flattens (tb/README.rst). The
+rail-off scan run forces the nets leaving VDD_SW rather than every VDD_SW
+cell, holds the always-on SRAMs' read data at 0, and checks that captured bits
+are known, not their values. The name map of ``equiv_final``
+(``tools/equiv/name_registers.py``) was not run on a wrong change file to see
+the proof fail. Global routing was not run again: the change routes its nets
+alone, and the 17 tracks of overflow are the base's.
