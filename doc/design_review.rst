@@ -541,8 +541,15 @@ them), scan shift through the 172 added gates, and a wake-up from a random
 state of the gate latches and store flops, which the power-down run covers
 only in part because it forces engine 1's outputs and not its state. The
 first two are covered by the layout's timing and ``make scan_shift`` on the
-final netlist. The third rests on the argument that every store entry is
-written before it is read in a picture, as before the change.
+final netlist. The third rested on the argument that every store entry is
+written before it is read in a picture. The lost-state runs now cover it
+(``make lost_state lost_state_netlist lost_state_final``): every register,
+gate latch and SRAM word of VDD_SW is set unknown, or random from four seeds,
+at the rail's drop and return, with and without ``rst_n`` pulsed while the
+rail is off, and the wake-up decodes exactly on the RTL, the synthesized
+netlist and release 1.3's final netlist (runs/lost_state_release_1_3.rst).
+The runs fail on a copy of the final netlist whose ``rec_valid`` of engine 1
+the wake-up reset does not clear.
 
 Isolation in test: a metal-only change
 --------------------------------------

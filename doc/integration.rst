@@ -332,6 +332,25 @@ synthesized netlist and the final netlist: engine 0 keeps correct records,
 no unknown reaches a block output, and engine 1 decodes correctly after the
 wake-up (``make power_down power_down_netlist power_down_final``).
 
+The wake-up does not depend on what VDD_SW held before or during the off
+period. Power control keeps the switchable clock stopped from the off
+sequence to the wake-up, then runs it for 16 cycles with the wake-up reset
+held, and releases isolation one cycle after the reset ends. Every valid,
+state, count and control register of engine 1 is cleared by that reset, and
+its data registers and SRAM words are written before they are read, so the
+chip may power VDD_SW up into any state. The lost-state runs show this on the
+RTL, the synthesized netlist and the final netlist (``make lost_state
+lost_state_netlist lost_state_final``): with every register, clock-gate latch
+and SRAM word of VDD_SW unknown or random at the rail's drop and return, and
+also with ``rst_n`` pulsed while the rail is off, engine 0's records stay
+exact, no block output is unknown, engine 1 accepts nothing while the
+acknowledge is high, takes its first word in the first cycle that its
+``syn_ready`` rises, and decodes its new stream exactly. No always-on
+register captures an unknown after the clamps open except ten registers of
+engine 0 that hold hand-over write data and the data and flags of collocated
+and neighbour candidates, each used only under a valid or availability bit
+that stays known (tb/README.rst).
+
 Power-off and power-on sequences
 --------------------------------
 
