@@ -20,7 +20,8 @@ and ``lost_state_bad`` on them, with the elements from the final DEF's
 VDD_SW group.
 ``.ci/run`` in a second fresh clone of the same commit, with an empty
 ``HOME``, ran the RTL variants, ``lost_state_unlisted`` and the variants on
-the synthesized netlist (UPF domain), as part of ``make ci``.
+the synthesized netlist (UPF domain), as part of ``make ci``, which passed in
+28 minutes beside the ``make all``.
 
 .. list-table::
    :header-rows: 1
