@@ -659,3 +659,39 @@ The review also checked and found to hold:
   and the gates that the change needs.
 - Equivalence with ``scan_en`` at 0 and the case analysis of
   ``func_sw_off`` still hold.
+
+Wake-up from lost state
+-----------------------
+
+The release 1.2 review left the wake-up from a random state of the gate
+latches and store flops to an argument (above). The lost-state runs now
+stand in for it. They found no fault, so nothing in the design changed and
+no review of a change was needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 45
+     - The power-down run kept engine 1's flip-flops and gate latches through
+       the off period, so every wake-up it ran decoded from the state that
+       engine 1 had left, and a wake-up from lost state rested on the
+       argument that every store entry is written before it is read.
+     - low
+     - None needed. With every register, gate latch and SRAM word of VDD_SW
+       unknown or random at the drop and the return, and with ``rst_n``
+       pulsed while the rail is off, the wake-up reset clears every control
+       register and engine 1 decodes exactly. Always-on registers that turn
+       unknown are data registers of engine 0 used only under a known valid
+       or availability bit, each listed with its reason.
+     - ``make lost_state`` and ``lost_state_netlist`` (CI), ``lost_state_final``
+       and ``lost_state_bad`` (``make all``), runs/lost_state_release_1_3.rst.
+       Not covered: glitches at the rail's return (no timing in the runs),
+       a rail that returns while the request is high, and scan with the rail
+       off, which ``scan_rail_off`` covers.
+
