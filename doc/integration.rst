@@ -646,3 +646,8 @@ Known weaknesses
   weaker driver must be checked against the syntax budget.
 - The throughput goal of 533 M PU/s is open. Two engines give 266.8 M PU/s,
   which covers the chip's worst case with a margin of 6.7%.
+- The wake-up is shown from lost state in simulation without timing. A glitch
+  on the clamp enables or on engine 1's clock gates while VDD_SW ramps is
+  not modelled, so the chip should keep the rail's ramp inside the off
+  period, with the request high and the acknowledge high, as the power
+  sequence requires.
