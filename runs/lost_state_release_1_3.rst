@@ -23,6 +23,16 @@ VDD_SW group.
 the synthesized netlist (UPF domain), as part of ``make ci``, which passed in
 28 minutes beside the ``make all``.
 
+``make signoff`` then ran in the first clone, moved to 7b5492f (later
+commits change documents only), which adds the lost-state runs to its own
+checks. It ended as release 1.3's run did, in 71 minutes, with the same
+slack (setup +15.2 ps func SS, hold +9.9 ps FF) and ``frozen`` passing::
+
+   PASS  rtl          7 of 7 items passed, 1629 s
+   PASS  frozen       10 of 10 items passed, 299 s
+   OPEN  goals        6 of 7 items passed, 0 s
+   SIGNOFF OPEN paisley_mvr (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
 .. list-table::
    :header-rows: 1
 
