@@ -23,10 +23,11 @@ read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
 # Fractional-drive cells crowd the pin tracks, and scan flops, latches and the larger
 # clock gates are left to later steps. DFFHQx4 and DFFLQx4 have no scan twin, so every
-# flop is kept to DFFHQN to allow the swap to SDFH after the floorplan. RVT is kept for
-# leakage recovery in layout, so synthesis maps to LVT and SLVT, with the one RVT clock
-# gate as the exception.
-set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* DHL* DLL* DFFHQx4* DFFLQx4* DFFLQN* ICG* *_ASAP7_75t_R]
+# flop is kept to DFFHQN to allow the swap to SDFH after the floorplan. Synthesis maps to
+# LVT only, with the one RVT clock gate as the exception: RVT is kept for leakage
+# recovery in layout, and SLVT for the layout's repairs, whose share the layout's
+# slack-driven swap holds under its limit.
+set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* DHL* DLL* DFFHQx4* DFFLQx4* DFFLQN* ICG* *_ASAP7_75t_R *_ASAP7_75t_SL]
 unset_dont_use ICGx1_ASAP7_75t_R
 
 # SOURCES

@@ -6,7 +6,7 @@ THREADS ?= 8
 # $(1): output folder
 define synthesize
 	mkdir -p $(1)
-	SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(abspath $(RTL_SOURCES))" SYNTH_PARAMETERS="$(RTL_PARAMETERS)" \
+	SDC_MODE=synthesis SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(abspath $(RTL_SOURCES))" SYNTH_PARAMETERS="$(RTL_PARAMETERS)" \
 	SYNTH_SDC=$(abspath $(SDC)) SYNTH_OUT=$(abspath $(1)) SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	grep -E 'FLOW-040|FLOW-042' $(1)/synth.log
