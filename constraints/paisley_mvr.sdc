@@ -2,13 +2,14 @@ source /opt/signoff/sdc.tcl
 
 # SDC_MODE is func, func_sw_off or scan_shift for sign-off. The layout flow leaves it
 # unset, which times the functional clocks with scan_en free so that shift paths get
-# hold repair.
+# hold repair. Synthesis reads the view synthesis, which is the layout flow's without
+# the exception on rail_off (see RAIL_OFF TO THE CLAMPS).
 set mode flow
 if {[info exists ::env(SDC_MODE)]} {
     set mode $::env(SDC_MODE)
 }
-if {$mode ni {flow func func_sw_off scan_shift}} {
-    error "SDC_MODE must be func, func_sw_off or scan_shift, not $mode"
+if {$mode ni {flow synthesis func func_sw_off scan_shift}} {
+    error "SDC_MODE must be synthesis, func, func_sw_off or scan_shift, not $mode"
 }
 
 # CLOCKS
@@ -17,7 +18,7 @@ if {$mode eq "scan_shift"} {
     set clk_period $shift_period
     set ring_period $shift_period
 } else {
-    set clk_period 833
+    set clk_period 769
     set ring_period 5000
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -29,7 +30,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 if {$mode eq "scan_shift"} {
     # Shift mode holds scan_en high, which also opens the clamps and the gated clocks.
     set_case_analysis 1 [get_ports scan_en]
-} elseif {$mode ne "flow"} {
+} elseif {$mode ni {flow synthesis}} {
     # Functional modes hold scan_en low.
     set_case_analysis 0 [get_ports scan_en]
 } else {
@@ -52,16 +53,16 @@ if {$mode eq "func_sw_off"} {
 }
 
 # RAIL_OFF TO THE CLAMPS
-# rail_off rises and falls only while iso_on already closes the clamps and scan_en is low,
-# which the second bench's bound rule (tests/bench2/power_rules.sv) asserts. Outside scan
-# its edges never pass a clamp, so its paths through the clamp enables are false there.
-# They stay timed in scan_shift. In release 1.3's layout the register is the spare flop
-# that the change file names for it.
-if {$mode ne "scan_shift"} {
-    set rail_off [get_cells -quiet u_power.rail_off*]
-    if {[llength $rail_off] == 0} {
-        set rail_off [get_cells spare_x3_y1_dff_0]
-    }
+# rail_off rises and falls only while iso_on and each of its copies already close the
+# clamps and scan_en is low, which the second bench's bound rule
+# (tests/bench2/power_rules.sv) asserts. Outside scan its edges never pass a clamp, so
+# its paths through the clamp enables are false there. They stay timed in scan_shift.
+# Synthesis reads the view without this exception: under it, synthesis keeps the
+# multiplexer of every register enable on such a path, builds again without the gates
+# of late enables, and lost the clock gate of 1,227 registers
+# (runs/synth_gating_release_2_0.rst). The path is short and met in synthesis.
+if {$mode ni {scan_shift synthesis}} {
+    set rail_off [get_cells u_power.rail_off*]
     set clamp_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ AND2x*" *u_clamp_*] \
         -filter "name == B"]
     set_false_path -from $rail_off -through $clamp_enables

@@ -20,7 +20,7 @@ set island_mix {
     buf   BUFx4_ASAP7_75t_L    1 TIELOx1_ASAP7_75t_L
     dff   DFFHQNx1_ASAP7_75t_L 1 TIELOx1_ASAP7_75t_L
 }
-set clamp_master_name AND2x2_ASAP7_75t_R
+set clamp_master_name AND2x2_ASAP7_75t_L
 set clamp_tie_name TIELOx1_ASAP7_75t_L
 
 foreach name [concat {*}[lmap {kind master count tie} $island_mix {list $master $tie}] $clamp_master_name $clamp_tie_name] {

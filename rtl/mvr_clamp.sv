@@ -8,7 +8,7 @@ module mvr_clamp #(
 );
 
   for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
-    AND2x2_ASAP7_75t_R u_and (
+    AND2x2_ASAP7_75t_L u_and (
       .A (data_in[bit_index]),
       .B (pass),
       .Y (data_out[bit_index])
