@@ -110,7 +110,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 # PLACEMENT
 place: $(STAMPS)/place.done
 
-PLACE_INPUTS = flow/pins.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/domain_buffers.tcl flow/report_timing.tcl \
+PLACE_INPUTS = flow/vt_share.tcl flow/pins.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/domain_buffers.tcl flow/report_timing.tcl \
 	flow/place_repair.tcl flow/post_detail_place.tcl
 
 $(STAMPS)/place.inputs: $(PLACE_INPUTS) FORCE
@@ -155,7 +155,7 @@ bump_plan: $(STAMPS)/floorplan.done
 # CLOCK TREE
 cts: $(STAMPS)/cts.done
 
-CTS_INPUTS = flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/domain_legalize.tcl flow/domain_buffers.tcl \
+CTS_INPUTS = flow/vt_share.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/domain_legalize.tcl flow/domain_buffers.tcl \
 	flow/port_skew.tcl
 
 $(STAMPS)/cts.inputs: $(CTS_INPUTS) FORCE
@@ -168,7 +168,7 @@ $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.inputs
 # ROUTING
 route: $(STAMPS)/route.done
 
-ROUTE_INPUTS = flow/pre_global_route.tcl flow/post_detail_route.tcl flow/route_markers.tcl
+ROUTE_INPUTS = flow/vt_share.tcl flow/pre_global_route.tcl flow/post_detail_route.tcl flow/route_markers.tcl
 
 $(STAMPS)/route.inputs: $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,)

@@ -34,6 +34,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 set_opt_config -area_per_period 20
 repair_timing -setup -repair_tns 100 -setup_margin 0
+set vt_share_margin 0.0
+source $::env(DESIGN_DIR)/vt_share.tcl
 source $::env(DESIGN_DIR)/domain_buffers.tcl
 detailed_placement
 check_placement -verbose

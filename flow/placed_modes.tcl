@@ -22,7 +22,7 @@ if {![string is double -strict $wns]} {
     utl::error FLW 971 "no setup slack in mode $::env(SDC_MODE)"
 }
 # The placed netlist is held to 5% of the clk period (Paisley-MVR plan, Stage budget).
-set limit [expr {-0.05 * 833}]
+set limit [expr {-0.05 * [get_property [get_clocks clk] period]}]
 if {$wns < $limit} {
     utl::error FLW 972 [format "placed setup slack %.1f ps in %s is below %.1f ps" $wns $::env(SDC_MODE) $limit]
 }

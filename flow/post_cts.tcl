@@ -17,5 +17,7 @@ source $::env(DESIGN_DIR)/port_skew.tcl
 
 # REPAIR
 repair_timing_helper
+set vt_share_margin 0.0
+source $::env(DESIGN_DIR)/vt_share.tcl
 detailed_placement
 check_placement -verbose

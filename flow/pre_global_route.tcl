@@ -7,3 +7,15 @@ source $::env(DESIGN_DIR)/domain_legalize.tcl
 # over capacity, every one on an edge with free tracks. Those layers keep a tenth.
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.10
+
+# SLVT SHARE AFTER THE GLOBAL ROUTE'S REPAIR
+# The flow repairs timing on the global route with no hook after it, so the repair is
+# wrapped too, and the share step closes it as it closes every other round.
+if {[info commands ::repair_timing_helper_unchecked] eq ""} {
+    rename ::repair_timing_helper ::repair_timing_helper_unchecked
+    proc ::repair_timing_helper {args} {
+        ::repair_timing_helper_unchecked {*}$args
+        set vt_share_margin 0.0
+        source $::env(DESIGN_DIR)/vt_share.tcl
+    }
+}
