@@ -21,22 +21,11 @@ max = 87000
 figure = "die_area_um2"
 max = 45000
 
-# RELEASE 1.3: A CHANGE IN METAL ON RELEASE 1.2
-# The start is release 1.2's final layout as make base rebuilds it from its commit. The
-# change's nets are routed on M2 to M6 and reach the cells' pins on M1, so it touches M1
-# to M6 and the cuts V1 to V5. The cut V6 and M7 to M9 are held.
-[frozen]
-start = "build/base/src/build/flow/final/paisley_mvr.def"
-keep = ["base_layers", "ports", "pins", "outline"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-
-# The three registers that release 1.3 keeps off the chains are spare flip-flops of
-# release 1.2's layout, with the spares' names. The RTL match paired them by behaviour
-# in one run and not in the next, so what they feed rests on its random runs; the
-# project's equiv_final proves them under their RTL names.
-[[retimed]]
-registers = ["u_power.rail_off", "u_power.u_req_sync.stage1", "u_power.u_req_sync.stage2"]
-reason = "spare flops of release 1.2's layout hold these registers under the names that eco/isolation_in_scan.txt gives"
+# RELEASE 2.0: THE 1.3 GHZ SPEED GRADE
+# The locked 0.833 ns stays the ceiling; the grade's own period is 0.769 ns.
+[[goal]]
+figure = "period_ns"
+max = 0.769
 
 # MODES
 [[mode]]
@@ -151,8 +140,8 @@ reason = "the ring reset is asynchronous at the pin and enters the ring_clk doma
 [[crossing]]
 scheme = "synchroniser"
 from = ["pwr_sw_off_req"]
-to = ["u_power.u_req_sync.stage1", "spare_x4_y0_dff_0"]
-reason = "the chip's power controller drives the off request asynchronously, as a four-phase handshake; in release 1.3's layout the spare flop spare_x4_y0_dff_0 is the first stage of the unscanned synchronizer that the sequencer and rail_off read, and release 1.2's stages stay on their chain"
+to = ["u_power.u_req_sync.stage1"]
+reason = "the chip's power controller drives the off request asynchronously, as a four-phase handshake, into the unscanned two-flop synchronizer that the sequencer and rail_off read"
 
 [[crossing]]
 scheme = "synchroniser"
