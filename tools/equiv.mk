@@ -63,37 +63,19 @@ equiv_synth: $(NETLIST)
 # FINAL NETLIST
 # The stitched chains only shift while scan_en is high, so scan_en is held low and the
 # scan outputs are taken off both designs.
-ifeq ($(LAYOUT),change)
-# A change in metal keeps release 1.2's netlist, which an older synthesis made, so its
-# final netlist is proved against the new RTL's synthesized netlist, and equiv_synth
-# proves that one against the RTL. In the copy that is proved, the spare flops take the
-# names of the registers that the change file gives them.
-equiv_final: $(NETLIST)
-	@test -f $(FINAL_NETLIST) || { echo "netlist $(FINAL_NETLIST) not found"; exit 1; }
-	rm -rf $(EQUIV_DIR)/final && mkdir -p $(EQUIV_DIR)/final/in
-	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out --threads $(EQUIV_THREADS) \
-		--findings $(EQUIV_DIR)/final/in/ref.findings -o $(EQUIV_DIR)/final/in/ref.v $(abspath $(NETLIST)) \
-		> $(EQUIV_DIR)/final/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/final/ref.log; exit 1; }
-	python3 tools/equiv/remove_ports.py $(FINAL_NETLIST) $(EQUIV_DIR)/final/ports.v --top $(TOP) --port scan_out
-	python3 tools/equiv/name_registers.py $(EQUIV_DIR)/final/ports.v $(EQUIV_DIR)/final/in/netlist.v \
-		--change $(CHANGE_FILE) --reference $(NETLIST)
-	$(call equiv_job,$(EQUIV_DIR)/final,2400,constants: {scan_en: 0},netlist)
-	$(call equiv_run,$(EQUIV_DIR)/final,0)
-else
 equiv_final:
 	@test -f $(FINAL_NETLIST) || { echo "netlist $(FINAL_NETLIST) not found"; exit 1; }
 	$(call equiv_reference,$(EQUIV_DIR)/final,--remove-port scan_out,$(FINAL_HINTS))
 	python3 tools/equiv/remove_ports.py $(FINAL_NETLIST) $(EQUIV_DIR)/final/in/netlist.v --top $(TOP) --port scan_out
 	$(call equiv_job,$(EQUIV_DIR)/final,2400,constants: {scan_en: 0})
 	$(call equiv_run,$(EQUIV_DIR)/final,0)
-endif
 
 # BROKEN NETLIST
 # One clamp of the record output becomes an OR gate. The rule passes only on a proven
 # difference, because exit 2 is no answer.
 equiv_bad: $(NETLIST)
 	$(call equiv_reference,$(EQUIV_DIR)/bad,)
-	sed '/u_clamp_rec\.g_bit\[128\]\.u_and /s/AND2x2_ASAP7_75t_R/OR2x2_ASAP7_75t_R/' $(NETLIST) > $(EQUIV_DIR)/bad/in/netlist.v
+	sed '/u_clamp_rec\.g_bit\[128\]\.u_and /s/AND2x2_ASAP7_75t_L/OR2x2_ASAP7_75t_L/' $(NETLIST) > $(EQUIV_DIR)/bad/in/netlist.v
 	! cmp -s $(NETLIST) $(EQUIV_DIR)/bad/in/netlist.v
 	$(call equiv_job,$(EQUIV_DIR)/bad,1800,)
 	$(call equiv_run,$(EQUIV_DIR)/bad,1)
