@@ -18,8 +18,9 @@ ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
 RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 
 # RELEASE 1.2 BASE
-# Release 1.3 is a change in metal on release 1.2's routed layout. That layout is rebuilt
-# from the files of its own commit, at a fixed thread count so that it repeats exactly.
+# Release 1.2's routed layout, rebuilt from the files of its own commit at a fixed thread
+# count so that it repeats exactly. Only the rail-off scan run reads it, as the layout
+# whose chains must fail that run.
 BASE_COMMIT := 289559221c80c5d265622b98d941728d5e2b060d
 BASE_THREADS := 8
 # Checksum of release 1.2's final DEF, written by its release run, which gave 107,892 placed
@@ -29,22 +30,9 @@ BASE := build/base
 BASE_FINAL := $(BASE)/src/build/flow/final
 BASE_RESULTS := $(BASE)/src/build/flow/orfs/results/asap7/$(TOP)/base
 
-# LAYOUT OF THE RELEASE
-# LAYOUT = change (the release) finishes the change in metal on release 1.2's layout,
-# LAYOUT = scratch lays the RTL out from the start.
-LAYOUT ?= change
-ifeq ($(LAYOUT),change)
-LAYOUT_VARIANT := change
-LAYOUT_DONE = $(STAMPS)/change.done
-ROUTED_DONE = $(STAMPS)/change.done
-PLACED_DONE = $(BASE)/base.done
-PLACED_RESULTS = $(BASE_RESULTS)
-# The base's placed database lacks the change's rail_off, which the constraints name, so
-# the early check reads the change's DEF before its final step.
-EARLY_DONE = $(STAMPS)/change.done
-EARLY_DEF = $(CHANGE_RESULTS)/6_0_spliced.def
-FINAL_HINTS = $(BASE)/src/build/flow/synth/hints
-else ifeq ($(LAYOUT),scratch)
+# LAYOUT
+# Release 2.0 lays the RTL out from the start. Release 1.3, a change in metal on release
+# 1.2's layout, is built by make in a checkout of its own commit (README).
 LAYOUT_VARIANT := base
 LAYOUT_DONE = $(STAMPS)/eco.done
 ROUTED_DONE = $(STAMPS)/route.done
@@ -53,16 +41,13 @@ PLACED_RESULTS = $(RESULTS)
 EARLY_DONE = $(STAMPS)/place.done
 EARLY_DEF = $(RESULTS)/3_place.def
 FINAL_HINTS = $(SYNTH_DIR)/hints
-else
-$(error LAYOUT must be change or scratch)
-endif
-FINAL_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/$(LAYOUT_VARIANT)
+FINAL_RESULTS := $(RESULTS)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 ORFS_FINAL = $(ORFS) FLOW_VARIANT=$(LAYOUT_VARIANT)
 
-.PHONY: all base change clamp_enable_timing synth floorplan place check_floorplan bump_plan cts route eco final ir_drop clock_report handoff picture FORCE
+.PHONY: all base clamp_enable_timing synth floorplan place check_floorplan bump_plan cts route eco final ir_drop clock_report handoff picture FORCE
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its inputs or settings changes, so a
@@ -79,7 +64,7 @@ endef
 # own checks, the hand-off views and the picture. The whole sign-off run is make signoff.
 all: final check_floorplan check_flow check_clamps_final check_vt_share_final scan_shift scan_rail_off power_down_final \
 	lost_state_final lost_state_bad \
-	reset_x_final clock_report handoff picture $(if $(filter change,$(LAYOUT)),clamp_enable_timing)
+	reset_x_final clock_report handoff picture clamp_enable_timing
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -203,7 +188,7 @@ FINAL_DIR := $(BUILD)/final
 FINAL_INPUTS = flow/pre_final.tcl flow/final_timing.tcl
 
 $(STAMPS)/final.inputs: $(FINAL_INPUTS) FORCE
-	$(call content_stamp,$(LAYOUT))
+	$(call content_stamp,)
 
 $(STAMPS)/final.done: $(LAYOUT_DONE) $(STAMPS)/final.inputs $(NETLIST)
 	$(ORFS) FLOW_VARIANT=$(LAYOUT_VARIANT) do-final do-gds
@@ -286,57 +271,22 @@ $(BASE)/base.done: $(BASE)/base.inputs
 		|| { echo "the rebuilt base differs from release 1.2's layout"; exit 1; }
 	touch $@
 
-# THE CHANGE IN METAL
-# Release 1.3 on release 1.2's routed layout: the netlist edits of the change file, then
-# the touched nets routed alone on M2 to M6 with every other wire held, and the result
-# put back into the layout as its routed database. Slack through the clamp enables is
-# read on the base and on the change in each mode and corner.
-CHANGE_FILE := eco/isolation_in_scan.txt
-CHANGE_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/change
-CHANGE_LOGS := $(ORFS_WORK)/logs/asap7/$(TOP)/change
-CHANGE_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/change
-CHANGE_ENV = CHANGE_FILE=$(CURDIR)/$(CHANGE_FILE) ECO_NETS=$(CHANGE_RESULTS)/change_nets.txt \
-	ECO_PATCHED_DEF=$(CHANGE_RESULTS)/6_0_patched.def ECO_ROUTED_DEF=$(CHANGE_RESULTS)/6_0_routed_nets.def \
-	ECO_SPLICED_DEF=$(CHANGE_RESULTS)/6_0_spliced.def ECO_ODB=$(CHANGE_RESULTS)/5_route.odb \
-	ECO_DRC_REPORT=$(CHANGE_REPORTS)/6_0_change_drc.rpt ECO_ROUTE_METRICS=$(CHANGE_LOGS)/5_2_route.json \
-	ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=M6
+# CLAMP ENABLES
+# Slack through the clamp enables on the final layout, extracted, in each mode and corner.
 CLAMP_MODES := func func_sw_off scan_shift
+CLAMP_REPORTS := $(BUILD)/reports/clamp_enables
 
-# $(1): routed database, $(2): its parasitics, $(3): report folder
-define clamp_enable_timing
-	mkdir -p $(3)
-	rm -f $(3)/clamp_enables_*.rpt $(3)/clamp_enables*.log
-	for mode in $(CLAMP_MODES); do for corner in slow fast; do \
-		SDC_MODE=$$mode CORNER=$$corner LAYOUT_ODB=$(1) LAYOUT_SPEF=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
-		CONSTRAINTS_SDC=$(CURDIR)/$(SDC) REPORT=$(3)/clamp_enables_$$mode.rpt \
-		$(LAYOUT_SHELL) flow/clamp_enable_timing.tcl > $(3)/clamp_enables_$${mode}_$${corner}.log 2>&1 \
-			|| { tail -5 $(3)/clamp_enables_$${mode}_$${corner}.log; exit 1; }; \
-		grep '^clamp enables' $(3)/clamp_enables_$${mode}_$${corner}.log | tee -a $(3)/clamp_enables.log || exit 1; \
-	done; done
-endef
-
-change: $(STAMPS)/change.done
-
-CHANGE_INPUTS = $(CHANGE_FILE) $(SDC) flow/eco_isolation.tcl flow/eco_change.tcl flow/eco_route.tcl flow/eco_splice.tcl \
-	flow/route_markers.tcl
-
-$(STAMPS)/change.inputs: $(CHANGE_INPUTS) FORCE
-	$(call content_stamp,)
-
-$(STAMPS)/change.done: $(BASE)/base.done $(STAMPS)/change.inputs
-	rm -rf $(CHANGE_RESULTS) $(CHANGE_LOGS) $(CHANGE_REPORTS)
-	mkdir -p $(CHANGE_RESULTS) $(CHANGE_LOGS) $(CHANGE_REPORTS)
-	cp $(BASE_RESULTS)/6_final.odb $(CHANGE_RESULTS)/6_0_base.odb
-	cp $(BASE_RESULTS)/5_route.sdc $(CHANGE_RESULTS)/6_0_base.sdc
-	$(call clamp_enable_timing,$(BASE_RESULTS)/6_final.odb,$(BASE_RESULTS)/6_final.spef,$(CHANGE_REPORTS)/base)
-	$(CHANGE_ENV) $(ORFS) FLOW_VARIANT=change run RUN_SCRIPT=$(CURDIR)/flow/eco_change.tcl RUN_LOG_NAME_STEM=6_0_change
-	$(CHANGE_ENV) $(ORFS) FLOW_VARIANT=change run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_route
-	$(CHANGE_ENV) $(ORFS) FLOW_VARIANT=change run RUN_SCRIPT=$(CURDIR)/flow/eco_splice.tcl RUN_LOG_NAME_STEM=6_0_splice
-	touch $@
-
-# Slack through the clamp enables once the change is finished and extracted.
 clamp_enable_timing: $(STAMPS)/final.done
-	$(call clamp_enable_timing,$(FINAL_RESULTS)/6_final.odb,$(FINAL_RESULTS)/6_final.spef,$(CHANGE_REPORTS)/change)
+	mkdir -p $(CLAMP_REPORTS)
+	rm -f $(CLAMP_REPORTS)/clamp_enables*
+	for mode in $(CLAMP_MODES); do for corner in slow fast; do \
+		SDC_MODE=$$mode CORNER=$$corner LAYOUT_ODB=$(FINAL_RESULTS)/6_final.odb LAYOUT_SPEF=$(FINAL_RESULTS)/6_final.spef \
+		PLATFORM_DIR=$(PLATFORM_DIR) CONSTRAINTS_SDC=$(CURDIR)/$(SDC) REPORT=$(CLAMP_REPORTS)/clamp_enables_$$mode.rpt \
+		$(LAYOUT_SHELL) flow/clamp_enable_timing.tcl > $(CLAMP_REPORTS)/clamp_enables_$${mode}_$${corner}.log 2>&1 \
+			|| { tail -5 $(CLAMP_REPORTS)/clamp_enables_$${mode}_$${corner}.log; exit 1; }; \
+		grep '^clamp enables' $(CLAMP_REPORTS)/clamp_enables_$${mode}_$${corner}.log | tee -a $(CLAMP_REPORTS)/clamp_enables.log \
+			|| exit 1; \
+	done; done
 
 # CHECKS, SIMULATION AND EQUIVALENCE
 # Included last, since their prerequisites name the netlists and stamps set above.

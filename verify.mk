@@ -9,17 +9,11 @@ SCAN_NETLIST ?= $(FINAL_DIR)/$(TOP).v
 
 # FLOPS OFF THE CHAINS
 # The request synchronizer and rail_off are kept off the chains, so that a shift or capture
-# with VDD_SW off can't open the clamps. In the changed final netlist they are spare flops
-# of release 1.2's layout, named by the change file, elsewhere they carry their RTL names.
+# with VDD_SW off can't open the clamps.
 RTL_RAIL_OFF := u_power.rail_off
 RTL_UNSCANNED := u_power.u_req_sync.stage1 u_power.u_req_sync.stage2 $(RTL_RAIL_OFF)
-ifeq ($(LAYOUT),change)
-FINAL_RAIL_OFF := $(shell awk '$$1 == "register" && $$2 == "$(RTL_RAIL_OFF)" {print $$3}' $(CHANGE_FILE))
-FINAL_UNSCANNED := $(shell awk '$$1 == "register" {print $$3}' $(CHANGE_FILE))
-else
 FINAL_RAIL_OFF := $(RTL_RAIL_OFF)
 FINAL_UNSCANNED := $(RTL_UNSCANNED)
-endif
 UNSCANNED_REASON := request synchronizer and rail_off hold the clamps through shift and capture with VDD_SW off
 CLAMP_RAIL_OFF ?= $(RTL_RAIL_OFF)
 SCAN_RAIL_OFF ?= $(FINAL_RAIL_OFF)
