@@ -3,7 +3,7 @@
 POPPY ?= poppy
 CHECKS ?= build/checks
 CHECKS_DIR = $(CURDIR)/$(CHECKS)
-SIM_RTL = $(abspath $(RTL_SOURCES) tb/cells/asap7_cells.sv $(wildcard tb/macros/*.sv))
+SIM_RTL = $(abspath $(RTL_SOURCES) tb/cells/asap7_cells.sv tb/cells/asap7_cells_lvt.sv $(wildcard tb/macros/*.sv))
 SIM_OPTIONS = --timescale 1ns/1ps
 
 # GATE-LEVEL MODELS
