@@ -270,10 +270,17 @@ switch or regulator.
 
 ASAP7 has no isolation cells, so the clamps are kit AND2 cells behind the
 ``mvr_clamp`` wrapper, instantiated in the RTL and placed in the always-on
-region. The UPF's isolation strategy names them. Each clamp forces its output
-to 0 while ``clamp_pass`` is low. That is while isolation is on with
-``scan_en`` low, and in every mode while power control's ``rail_off``
-register says that VDD_SW may be off.
+region. Each clamp forces its output to 0 while its group's bit of
+``clamp_pass`` is low. That is while isolation is on with ``scan_en`` low,
+and in every mode while power control's ``rail_off`` register says that
+VDD_SW may be off.
+
+The clamps fall into five groups, and each group's enable comes from its
+own copy of ``iso_on`` (``iso_on_copy``), so that no one register drives
+every clamp. A copy is a plain register with the same next state, clock and
+reset as ``iso_on``, scanned like it, and ``iso_on`` itself only feeds
+``power_status``. The UPF has one isolation strategy per group, each naming
+its bit of ``clamp_pass`` as the isolation signal.
 
 The fence covers x 2.05 to 114.80 um over the full height of the core. East
 of it follow a domain gap of 1.5 um with no cells or rails, and then the clamp
@@ -291,39 +298,61 @@ other than a tap, fill or decap cell stands there.
 
    * - Clamp
      - Bits
+     - ``clamp_pass`` bit (strategy)
      - Signals forced to 0
    * - ``u_clamp_syn_ready``
      - 1
+     - 0 (``iso_sw_flags``)
      - engine 1's ``syn_ready`` toward its syntax skid buffer
    * - ``u_clamp_rec``
      - 129
+     - 1 (``iso_sw_rec``)
      - engine 1's record valid and data toward the packer
    * - ``u_clamp_col_req``
      - 43
+     - 2 (``iso_sw_col_req``)
      - collocated fetch request valid, address and length
    * - ``u_clamp_col_rsp_ready``
      - 1
+     - 0 (``iso_sw_flags``)
      - ready for collocated data
    * - ``u_clamp_handover_out``
      - 329
+     - 3 (``iso_sw_handover_out``)
      - hand-over of engine 1's bottom line to engine 0 in row mode
    * - ``u_clamp_handover_in_ready``
      - 1
+     - 0 (``iso_sw_flags``)
      - ready for the hand-over from engine 0
    * - ``u_clamp_reg``
      - 33
+     - 4 (``iso_sw_reg``)
      - register access done and read data toward the ring node
    * - ``u_clamp_status``
      - 2
+     - 0 (``iso_sw_flags``)
      - idle and hand-over busy flags toward power control
    * - scan chain ends
      -
+     - 0
      - outputs of engine 1's scan chains, clamped in the layout
 
 The table counts RTL bits (539). The check counts nets: in the synthesized
 netlist 538 clamp cells take their data from 513 nets (one net reaches 26
 clamps), and 511 of those nets are driven from inside VDD_SW. The layout adds
 clamps at the seven ends of engine 1's scan chains.
+
+The clamp check (``scripts/check_clamps.py``) accepts an enable whose cone is
+one isolation register, ``scan_en`` and ``rail_off`` with the function above
+over all eight input combinations. The register must be ``iso_on`` or a copy
+that the check proves: it has ``iso_on``'s clock source, and with ``scan_en``
+low its next state equals ``iso_on``'s whenever ``iso_on`` and the other
+accepted copies hold the same value. Since a reset loads all of them, they
+then stay equal. The check also requires that the clamps of each UPF strategy
+share one register and that no register serves two strategies, and it lists
+how many clamps each register closes. In the synthesized netlist these are 4,
+126, 43, 305 and 33 clamps for copies 0 to 4. The seven scan-chain clamps
+that the layout adds take the enable of the flag clamps (copy 0).
 
 In the final netlist and DEF, 518 of 518 nets leaving VDD_SW pass a clamp in
 the always-on region (``make check_clamps_final``). A four-state simulation

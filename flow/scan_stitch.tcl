@@ -169,14 +169,16 @@ lappend chains [list $ring_domain [serpentine [dict get $domains $ring_domain] $
 # STITCHING
 # scan_in feeds the first SI, each QN the next SI and the last QN drives scan_out, so
 # every chain inverts at each flop. Chains of VDD_SW leave through a clamp in the band
-# outside the fence, on the same enable as the RTL's clamps. Every chain ends in an AND
+# outside the fence, on the enable of the 1- and 2-bit clamps (ready and status flags).
+# That group has the fewest clamps on its copy of iso_on. Every chain ends in an AND
 # with scan_en.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set clamp_group [$block findGroup CLAMPS]
 set enable_nets [dict create]
 foreach inst [$clamp_group getInsts] {
     set iterm [$inst findITerm $clamp_enable_pin]
-    if {$iterm eq "NULL" || ![string match AND2* [[$inst getMaster] getName]]} {
+    if {$iterm eq "NULL" || ![string match AND2* [[$inst getMaster] getName]]
+            || ![regexp {(^|\.)u_clamp_(syn_ready|col_rsp_ready|handover_in_ready|status)\.} [plain_name $inst]]} {
         continue
     }
     set net [$iterm getNet]
@@ -184,7 +186,10 @@ foreach inst [$clamp_group getInsts] {
         dict incr enable_nets [$net getName]
     }
 }
-set clamp_enable [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $enable_nets] 0]]
+if {[dict size $enable_nets] != 1} {
+    utl::error FLW 1011 "the flag clamps have [dict size $enable_nets] enable nets, not one"
+}
+set clamp_enable [$block findNet [lindex [dict keys $enable_nets] 0]]
 set clamp_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 
 proc find_port {block name} {

@@ -301,7 +301,9 @@ foreach area $areas {
 
 # SPARE CLAMPS
 # One clamp in the band at the height of each island row of the fence, always on, both
-# inputs tied low, for a VDD_SW output that a change adds.
+# inputs tied low, for a VDD_SW output that a change adds. Such a change takes the enable
+# of the clamp group that the new output joins, so that every enable stays on one copy of
+# iso_on.
 set clamp_count 0
 foreach centre_y $row_centres {
     set box_ly [snap_y [expr {$centre_y - $row_height}]]

@@ -1,5 +1,7 @@
 // Power control of the switchable domain: isolation, reset, clock and the off handshake.
-module mvr_power_ctrl (
+module mvr_power_ctrl #(
+  parameter int CLAMP_GROUPS = 1
+) (
   input  logic       clk,
   input  logic       rst,
   input  logic       scan_en,
@@ -14,7 +16,7 @@ module mvr_power_ctrl (
 
   output logic       upper_stop,
   output logic       upper_off,
-  output logic       clamp_pass,
+  output logic [CLAMP_GROUPS-1:0] clamp_pass,  // one enable per clamp group
   output logic       sw_rst,
   output logic       sw_clk,
   output logic [4:0] power_status
@@ -40,6 +42,7 @@ module mvr_power_ctrl (
   state_t state;
   logic [3:0] count;
   logic   iso_on;
+  logic [CLAMP_GROUPS-1:0] iso_on_copy;         // iso_on beside each clamp group
   logic   sw_clock_on;
   logic   sw_reset_on;
   logic   ack;
@@ -63,6 +66,7 @@ module mvr_power_ctrl (
       state <= START;
       count <= '0;
       iso_on <= 1'b1;
+      iso_on_copy <= '1;
       sw_reset_on <= 1'b1;
       sw_clock_on <= 1'b0;
       ack <= 1'b0;
@@ -93,6 +97,7 @@ module mvr_power_ctrl (
         DRAIN: begin
           if (drained) begin
             iso_on <= 1'b1;
+            iso_on_copy <= '1;
             state <= ISOLATED;
           end
         end
@@ -130,6 +135,7 @@ module mvr_power_ctrl (
 
         RELEASED: begin
           iso_on <= 1'b0;
+          iso_on_copy <= '0;
           state <= OPENED;
         end
 
@@ -162,7 +168,12 @@ module mvr_power_ctrl (
     .gated_clk   (sw_clk)
   );
 
-  assign clamp_pass = !((iso_on && !scan_en) || rail_off);
+  // CLAMP ENABLES
+  // Each clamp group has its own copy of iso_on, so that no register drives all of the
+  // clamps. Synthesis keeps every register, so the copies stay apart.
+  for (genvar group = 0; group < CLAMP_GROUPS; group++) begin : g_clamp_pass
+    assign clamp_pass[group] = !((iso_on_copy[group] && !scan_en) || rail_off);
+  end
   assign sw_rst = sw_reset_on;
   assign pwr_sw_off_ack = ack;
   assign upper_stop = domain_stopped;

@@ -141,14 +141,26 @@ module paisley_mvr
   logic       upper_ring_idle;
   logic       upper_stop;
   logic       upper_off;
-  logic       clamp_pass;
   logic       sw_rst;
   logic       sw_clk;
   logic [4:0] power_status;
 
+  // Clamp groups of the upper engine, each closed by its own copy of iso_on. The 1- and
+  // 2-bit groups share one.
+  localparam int CLAMP_FLAGS = 0;               // syn_ready, col_rsp_ready, handover_in_ready, status
+  localparam int CLAMP_REC = 1;
+  localparam int CLAMP_COL_REQ = 2;
+  localparam int CLAMP_HANDOVER_OUT = 3;
+  localparam int CLAMP_REG = 4;
+  localparam int CLAMP_GROUPS = 5;
+
+  logic [CLAMP_GROUPS-1:0] clamp_pass;
+
   assign upper_idle = &engine_idle[NUM_ENGINES-1:HALF];
 
-  mvr_power_ctrl u_power (
+  mvr_power_ctrl #(
+    .CLAMP_GROUPS (CLAMP_GROUPS)
+  ) u_power (
     .clk                    (clk),
     .rst                    (rst_core),
     .scan_en                (scan_en),
@@ -257,7 +269,7 @@ module paisley_mvr
       mvr_clamp #(
         .WIDTH (1)
       ) u_clamp_syn_ready (
-        .pass     (clamp_pass),
+        .pass     (clamp_pass[CLAMP_FLAGS]),
         .data_in  (raw_syn_ready),
         .data_out (engine_syn_ready[k])
       );
@@ -265,7 +277,7 @@ module paisley_mvr
       mvr_clamp #(
         .WIDTH (129)
       ) u_clamp_rec (
-        .pass     (clamp_pass),
+        .pass     (clamp_pass[CLAMP_REC]),
         .data_in  ({raw_rec_valid, raw_rec_data}),
         .data_out ({engine_rec_valid[k], engine_rec_data[k]})
       );
@@ -273,7 +285,7 @@ module paisley_mvr
       mvr_clamp #(
         .WIDTH (43)
       ) u_clamp_col_req (
-        .pass     (clamp_pass),
+        .pass     (clamp_pass[CLAMP_COL_REQ]),
         .data_in  ({raw_col_req_valid, raw_col_req_addr, raw_col_req_len}),
         .data_out ({col_req_valid[k], col_req_addr[k], col_req_len[k]})
       );
@@ -281,7 +293,7 @@ module paisley_mvr
       mvr_clamp #(
         .WIDTH (1)
       ) u_clamp_col_rsp_ready (
-        .pass     (clamp_pass),
+        .pass     (clamp_pass[CLAMP_FLAGS]),
         .data_in  (raw_col_rsp_ready),
         .data_out (col_rsp_ready[k])
       );
@@ -289,7 +301,7 @@ module paisley_mvr
       mvr_clamp #(
         .WIDTH (329)
       ) u_clamp_handover_out (
-        .pass     (clamp_pass),
+        .pass     (clamp_pass[CLAMP_HANDOVER_OUT]),
         .data_in  ({raw_handover_out_valid, raw_handover_out_addr, raw_handover_out_mv, raw_handover_out_ref}),
         .data_out ({handover_out_valid[k], handover_out_addr[k], handover_out_mv[k], handover_out_ref[k]})
       );
@@ -297,7 +309,7 @@ module paisley_mvr
       mvr_clamp #(
         .WIDTH (1)
       ) u_clamp_handover_in_ready (
-        .pass     (clamp_pass),
+        .pass     (clamp_pass[CLAMP_FLAGS]),
         .data_in  (raw_handover_in_ready),
         .data_out (handover_in_ready[k])
       );
@@ -305,7 +317,7 @@ module paisley_mvr
       mvr_clamp #(
         .WIDTH (33)
       ) u_clamp_reg (
-        .pass     (clamp_pass),
+        .pass     (clamp_pass[CLAMP_REG]),
         .data_in  ({raw_reg_done, raw_reg_rdata}),
         .data_out ({reg_done[k], reg_rdata[k]})
       );
@@ -313,7 +325,7 @@ module paisley_mvr
       mvr_clamp #(
         .WIDTH (2)
       ) u_clamp_status (
-        .pass     (clamp_pass),
+        .pass     (clamp_pass[CLAMP_FLAGS]),
         .data_in  ({raw_idle, raw_handover_busy}),
         .data_out ({engine_idle[k], handover_busy[k]})
       );

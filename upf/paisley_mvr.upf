@@ -31,24 +31,45 @@ add_pst_state all_on -pst pst_paisley -state {ON ON ON}
 add_pst_state sw_off -pst pst_paisley -state {ON OFF ON}
 
 # ISOLATION
-# Every output of the switchable domain is forced to 0 in the always-on parent while
-# clamp_pass is low. That is while isolation is on with scan_en low, and in every mode,
-# scan shift and capture included, while power control's unscanned rail_off register
-# says that the rail may be off. The RTL instantiates the clamps (mvr_clamp, kit AND2
-# cells), since the kit has no isolation cells, so the strategy names them rather than
-# asking for new ones. VDD_SW scan chains leave through clamps that the layout adds on
-# the same signal.
-set_isolation iso_sw_outputs -domain PD_SW -applies_to outputs -clamp_value 0 \
-    -isolation_supply SS_AON -isolation_signal clamp_pass -isolation_sense low -location parent \
+# Every output of the switchable domain is forced to 0 in the always-on parent while its
+# clamp group's bit of clamp_pass is low. That is while isolation is on with scan_en low, and
+# in every mode, scan shift and capture included, while power control's unscanned rail_off
+# register says that the rail may be off. Each group has its own copy of iso_on behind its
+# bit, to keep the fanout of any one register small, so each group has its own strategy.
+# The RTL instantiates the clamps (mvr_clamp, kit AND2 cells), since the kit has no
+# isolation cells, so the strategies name them rather than asking for new ones. VDD_SW scan
+# chains leave through clamps that the layout adds on the bit of iso_sw_flags.
+set_isolation iso_sw_flags -domain PD_SW -applies_to outputs -clamp_value 0 \
+    -isolation_supply SS_AON -isolation_signal {clamp_pass[0]} -isolation_sense low -location parent \
     -instance {
         {g_engine[1].g_clamp.u_clamp_syn_ready data_out}
-        {g_engine[1].g_clamp.u_clamp_rec data_out}
-        {g_engine[1].g_clamp.u_clamp_col_req data_out}
         {g_engine[1].g_clamp.u_clamp_col_rsp_ready data_out}
-        {g_engine[1].g_clamp.u_clamp_handover_out data_out}
         {g_engine[1].g_clamp.u_clamp_handover_in_ready data_out}
-        {g_engine[1].g_clamp.u_clamp_reg data_out}
         {g_engine[1].g_clamp.u_clamp_status data_out}
+    }
+
+set_isolation iso_sw_rec -domain PD_SW -applies_to outputs -clamp_value 0 \
+    -isolation_supply SS_AON -isolation_signal {clamp_pass[1]} -isolation_sense low -location parent \
+    -instance {
+        {g_engine[1].g_clamp.u_clamp_rec data_out}
+    }
+
+set_isolation iso_sw_col_req -domain PD_SW -applies_to outputs -clamp_value 0 \
+    -isolation_supply SS_AON -isolation_signal {clamp_pass[2]} -isolation_sense low -location parent \
+    -instance {
+        {g_engine[1].g_clamp.u_clamp_col_req data_out}
+    }
+
+set_isolation iso_sw_handover_out -domain PD_SW -applies_to outputs -clamp_value 0 \
+    -isolation_supply SS_AON -isolation_signal {clamp_pass[3]} -isolation_sense low -location parent \
+    -instance {
+        {g_engine[1].g_clamp.u_clamp_handover_out data_out}
+    }
+
+set_isolation iso_sw_reg -domain PD_SW -applies_to outputs -clamp_value 0 \
+    -isolation_supply SS_AON -isolation_signal {clamp_pass[4]} -isolation_sense low -location parent \
+    -instance {
+        {g_engine[1].g_clamp.u_clamp_reg data_out}
     }
 
 # Inputs of the switchable domain need no isolation: they come from VDD, which is on

@@ -37,16 +37,19 @@ package rail_scan_pkg;
 
 endpackage
 
-module rail_power_access (
-  input logic clk,
-  input logic req_sync,
-  input logic ack,
-  input logic sw_clock_on,
-  input logic iso_on,
-  input logic clamp_pass
+module rail_power_access #(
+  parameter int CLAMP_GROUPS = 1
+) (
+  input logic                    clk,
+  input logic                    req_sync,
+  input logic                    ack,
+  input logic                    sw_clock_on,
+  input logic                    iso_on,
+  input logic [CLAMP_GROUPS-1:0] clamp_pass
 );
 
   logic req_sync_before = 1'b0;
+  logic [CLAMP_GROUPS-1:0] shifted_copies;
 
   initial begin
     rail_scan_pkg::power_bound = 1'b1;
@@ -56,6 +59,11 @@ module rail_power_access (
   initial begin
     forever begin
       wait (rail_scan_pkg::hold_registers);
+      // A shift can leave the copies of iso_on apart from it and from each other.
+      for (int group = 0; group < CLAMP_GROUPS; group++) begin
+        shifted_copies[group] = rail_scan_pkg::registers.iso_on ^ rail_scan_pkg::registers.count[group % 4];
+      end
+      force mvr_power_ctrl.iso_on_copy = shifted_copies;
       force mvr_power_ctrl.state = type(mvr_power_ctrl.state)'(rail_scan_pkg::registers.state);
       force mvr_power_ctrl.count = rail_scan_pkg::registers.count;
       force mvr_power_ctrl.iso_on = rail_scan_pkg::registers.iso_on;
@@ -67,6 +75,7 @@ module rail_power_access (
       release mvr_power_ctrl.state;
       release mvr_power_ctrl.count;
       release mvr_power_ctrl.iso_on;
+      release mvr_power_ctrl.iso_on_copy;
       release mvr_power_ctrl.ack;
       release mvr_power_ctrl.sw_clock_on;
       release mvr_power_ctrl.sw_reset_on;
@@ -75,8 +84,9 @@ module rail_power_access (
   end
 
   // PROBES
+  // The bench sees one clamp_pass, 0 or 1 only while every group agrees.
   always @(clamp_pass, iso_on) begin
-    rail_scan_pkg::clamp_pass = clamp_pass;
+    rail_scan_pkg::clamp_pass = clamp_pass === '0 ? 1'b0 : clamp_pass === '1 ? 1'b1 : 1'bx;
     rail_scan_pkg::iso_on = iso_on;
   end
 
@@ -165,6 +175,6 @@ module rail_clamp_watch #(
 
 endmodule
 
-bind mvr_power_ctrl rail_power_access u_rail_access (.*);
+bind mvr_power_ctrl rail_power_access #(.CLAMP_GROUPS(CLAMP_GROUPS)) u_rail_access (.*);
 bind mvr_engine rail_engine_access #(.UPPER(ENGINE >= NUM_ENGINES / 2)) u_rail_access ();
 bind mvr_clamp rail_clamp_watch #(.WIDTH(WIDTH)) u_rail_watch (.*);

@@ -323,7 +323,7 @@ module power_down_tb;
   endtask
 
   task automatic force_clamps_open();
-    force dut.clamp_pass = 1'b1;
+    force dut.clamp_pass = '1;
   endtask
 
   task automatic release_clamps();
