@@ -78,7 +78,7 @@ $(NETLIST): $(STAMPS)/synth.inputs
 # FLOORPLAN
 floorplan: $(STAMPS)/floorplan.done
 
-FLOORPLAN_INPUTS = $(NETLIST) $(SDC) flow/config.mk flow/floorplan_geometry.tcl flow/post_floorplan.tcl \
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC) flow/config.mk flow/outline_release_1_3.tcl flow/floorplan_geometry.tcl flow/post_floorplan.tcl \
 	flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/post_pdn.tcl
 
 $(STAMPS)/floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
@@ -123,7 +123,9 @@ endef
 
 # FLOORPLAN CHECK
 check_floorplan: $(PLACED_DONE)
-	LAYOUT_ODB=$(PLACED_RESULTS)/3_place.odb $(LAYOUT_SHELL) scripts/check_floorplan.tcl
+	CHECK_STAGE=floorplan LAYOUT_ODB=$(PLACED_RESULTS)/2_floorplan.odb SYNTH_NETLIST=$(PLACED_RESULTS)/1_2_yosys.v \
+		$(LAYOUT_SHELL) scripts/check_floorplan.tcl
+	CHECK_STAGE=placed LAYOUT_ODB=$(PLACED_RESULTS)/3_place.odb $(LAYOUT_SHELL) scripts/check_floorplan.tcl
 	$(call placed_modes,$(PLACED_RESULTS)/3_place.odb,$(BUILD)/reports)
 
 # BUMP PLAN

@@ -22,9 +22,9 @@ SCAN_OPTIONS = --rail-off-register $(SCAN_RAIL_OFF) --unscanned $(SCAN_UNSCANNED
 CASE_OPTIONS = --unscanned $(RTL_UNSCANNED) --unscanned-reason '$(UNSCANNED_REASON)'
 
 .PHONY: check_flow check_route check_flow_bad cases check_model bench_signoff mutants_signoff early_signoff signoff \
-	check_clamps check_clamps_final check_clamps_bad check_clamps_rail_bad check_clamps_bypass check_vt_share check_vt_share_final \
+	check_clamps check_clamps_final check_clamps_bad check_clamps_rail_bad check_clamps_copy_bad check_clamps_bypass check_vt_share check_vt_share_final \
 	check_vt_share_bad check_scan_chains check_scan_chains_case check_scan_chains_spare_bad check_scan_chains_unscanned_bad \
-	own_checks ci power_down_final reset_x_final lost_state_final lost_state_bad
+	own_checks ci power_down_final reset_x_final lost_state_final lost_state_bad check_outline_lef check_outline_lef_bad
 
 # MODEL AND CASES
 cases:
@@ -99,9 +99,20 @@ check_clamps_rail_bad:
 	grep -q '^clamped 1 ' $(CHECKS)/clamps_rail_bad/report.txt
 	grep -q '^violations 5$$' $(CHECKS)/clamps_rail_bad/report.txt
 
+# One clamp on iso_on, one on a copy with iso_on's next state from other gates, one on a
+# copy that takes iso_on a cycle late and one on a copy with another clock. The last two fail.
+check_clamps_copy_bad:
+	mkdir -p $(CHECKS)/clamps_copy_bad
+	python3 scripts/check_clamps.py tests/cases/clamp_copy_bad/netlist.v --upf tests/cases/clamp_copy_bad/domains.upf \
+		> $(CHECKS)/clamps_copy_bad/report.txt; status=$$?; cat $(CHECKS)/clamps_copy_bad/report.txt; test $$status -eq 1
+	grep -q '^clamped 2 ' $(CHECKS)/clamps_copy_bad/report.txt
+	grep -q '^violations 2$$' $(CHECKS)/clamps_copy_bad/report.txt
+	grep -q 'iso_on_copy\[1\].* is no copy of u_power.iso_on: next state' $(CHECKS)/clamps_copy_bad/report.txt
+	grep -q 'iso_on_copy\[2\].* is no copy of u_power.iso_on: clock' $(CHECKS)/clamps_copy_bad/report.txt
+
 check_clamps_bypass: $(CHECK_NETLIST)
 	mkdir -p $(CHECKS)/clamps_bypass
-	sed '/u_clamp_rec\.g_bit\[128\]\.u_and /s/AND2x2_ASAP7_75t_R/OR2x2_ASAP7_75t_R/' $(CHECK_NETLIST) > $(CHECKS)/clamps_bypass/netlist.v
+	sed '/u_clamp_rec\.g_bit\[128\]\.u_and /s/AND2x2_ASAP7_75t_\([LR]\)/OR2x2_ASAP7_75t_\1/' $(CHECK_NETLIST) > $(CHECKS)/clamps_bypass/netlist.v
 	python3 scripts/check_clamps.py $(CHECKS)/clamps_bypass/netlist.v; test $$? -eq 1
 
 # THRESHOLD-VOLTAGE SHARE
@@ -146,8 +157,30 @@ check_scan_chains_spare_bad: $(STAMPS)/final.done
 	! cmp -s $(FINAL_DIR)/$(TOP).v $(CHECKS)/scan_spare_bad/netlist.v
 	python3 scripts/check_scan_chains.py $(CHECKS)/scan_spare_bad/netlist.v $(SCAN_OPTIONS); test $$? -eq 1
 
+# RELEASE OUTLINE
+# The hand-off abstract has release 1.3's size, and every signal pin has its layer and
+# rectangle. A copy with syn_valid[0] one M4 track (48 nm) higher must fail, and a cut
+# copy must fail to parse.
+RELEASE_OUTLINE := flow/outline_release_1_3.tcl
+OUTLINE_BAD = $(CHECKS)/outline_bad
+
+check_outline_lef: handoff
+	python3 scripts/compare_outline.py $(HANDOFF)/$(TOP).lef $(RELEASE_OUTLINE)
+
+check_outline_lef_bad: handoff
+	mkdir -p $(OUTLINE_BAD)
+	awk '$$1 == "PIN" {pin = $$2} pin == "syn_valid[0]" && $$1 == "RECT" {$$3 += 0.048; $$5 += 0.048} {print}' \
+		$(HANDOFF)/$(TOP).lef > $(OUTLINE_BAD)/moved.lef
+	! cmp -s $(HANDOFF)/$(TOP).lef $(OUTLINE_BAD)/moved.lef
+	python3 scripts/compare_outline.py $(OUTLINE_BAD)/moved.lef $(RELEASE_OUTLINE) > $(OUTLINE_BAD)/moved.txt; \
+		status=$$?; cat $(OUTLINE_BAD)/moved.txt; test $$status -eq 1
+	grep -q '^PIN syn_valid\[0\]: M4 0 8.496 ' $(OUTLINE_BAD)/moved.txt
+	grep -q '^1 differences' $(OUTLINE_BAD)/moved.txt
+	head -c 1000000 $(HANDOFF)/$(TOP).lef > $(OUTLINE_BAD)/cut.lef
+	python3 scripts/compare_outline.py $(OUTLINE_BAD)/cut.lef $(RELEASE_OUTLINE); test $$? -eq 2
+
 # OWN CHECKS ON THE SYNTHESIZED NETLIST AND THE RTL
-own_checks: check_model check_clamps check_clamps_bad check_clamps_rail_bad check_vt_share check_vt_share_bad \
+own_checks: check_model check_clamps check_clamps_bad check_clamps_rail_bad check_clamps_copy_bad check_vt_share check_vt_share_bad \
 	check_scan_chains_case check_scan_chains_unscanned_bad power_down power_down_open_clamps reset_x reset_x_short \
 	scan_shift_case scan_shift_broken power_down_netlist power_down_netlist_open_clamps reset_x_netlist \
 	lost_state lost_state_unlisted lost_state_netlist

@@ -27,13 +27,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
 # FLOORPLAN
-# The core is 1.6 times as wide as it is tall (the aspect ratio is height over width).
-# Each engine's SRAMs stand in one 84 um row along the north edge of its slab, and at 62%
-# the core is about 167 um tall, which leaves the engines' logic a band of about 83 um
-# below the macros.
-export CORE_UTILIZATION = 62
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 2
+# The die and the core are release 1.3's, so that the block drops into the chip's
+# floorplan in its place. Both come from the outline file, which is generated from
+# release 1.3's final DEF. The core is its rows' extent, 163.6 um tall, which leaves the
+# engines' logic a band of about 80 um below the 84 um macro row.
+OUTLINE_FILE = $(PROJECT_ROOT)/flow/outline_release_1_3.tcl
+outline_box = $(shell awk '$$2 == "outline_dbu" {dbu = $$3} $$2 == "outline_$(1)" {gsub(/[{}]/, ""); \
+	printf "%.3f %.3f %.3f %.3f", $$3 / dbu, $$4 / dbu, $$5 / dbu, $$6 / dbu}' $(OUTLINE_FILE))
+export DIE_AREA := $(call outline_box,die)
+export CORE_AREA := $(call outline_box,core)
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1

@@ -1,7 +1,13 @@
 set project [file normalize [file dirname [info script]]/..]
+set stage $::env(CHECK_STAGE)
+if {$stage ni {floorplan placed}} {
+    puts "FAIL stage: CHECK_STAGE is '$stage', expected floorplan or placed"
+    exit 1
+}
 read_db $::env(LAYOUT_ODB)
 set ::env(DESIGN_DIR) $project/flow
 source $project/flow/floorplan_geometry.tcl
+source $project/flow/outline_release_1_3.tcl
 
 set failures 0
 proc check {name ok detail} {
@@ -19,17 +25,65 @@ proc um {value} {
 }
 
 # FLOW SETTINGS
+# The die and the core come from the release outline, never from a utilization setting.
 set settings [dict create]
 set channel [open $project/flow/config.mk]
 foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+    if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*:?=\s*(.*?)\s*$} $line -> name value]} {
         dict set settings $name $value
     }
 }
 close $channel
-check settings:utilization [expr {[dict get $settings CORE_UTILIZATION] == 62}] "CORE_UTILIZATION [dict get $settings CORE_UTILIZATION]"
+set sizing {}
+foreach name {CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN} {
+    if {[dict exists $settings $name]} {
+        lappend sizing $name
+    }
+}
+check settings:outline [expr {[dict exists $settings DIE_AREA] && [dict exists $settings CORE_AREA] && ![llength $sizing]}] \
+    "DIE_AREA and CORE_AREA from the outline file, sizing settings: [expr {[llength $sizing] ? $sizing : {none}}]"
 check settings:layers [expr {[dict get $settings MIN_ROUTING_LAYER] eq "M2" && [dict get $settings MAX_ROUTING_LAYER] eq "M7"}] \
     "signals on [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER]"
+
+# RELEASE OUTLINE
+# The die and the core rows are release 1.3's, to the database unit.
+proc box_text {box} {
+    format "(%d %d) (%d %d)" {*}$box
+}
+set die [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+check outline:die [expr {$die_box eq $outline_die}] "[box_text $die_box], release $outline_release [box_text $outline_die]"
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+check outline:core [expr {$core_box eq $outline_core}] "[box_text $core_box], release $outline_release [box_text $outline_core]"
+
+# Rows may be cut around macros and at the domain gap, but each piece stays on the
+# release's row and site grid.
+set grid $outline_rows
+lassign $outline_core grid_lx grid_ly grid_ux grid_uy
+set flipped [dict create N FS FS N]
+set orient_names [dict create R0 N MX FS]
+set row_faults {}
+set row_heights [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set index [expr {([$box yMin] - $grid_ly) / [dict get $grid row_height]}]
+    set expected [dict get $grid first_orientation]
+    if {$index % 2} {
+        set expected [dict get $flipped $expected]
+    }
+    set orient [$row getOrient]
+    set orient [expr {[dict exists $orient_names $orient] ? [dict get $orient_names $orient] : $orient}]
+    dict set row_heights [$box yMin] 1
+    if {[[$row getSite] getName] ne [dict get $grid site] || [$row getSpacing] != [dict get $grid site_width] ||
+        ([$box yMin] - $grid_ly) % [dict get $grid row_height] || ([$box xMin] - $grid_lx) % [dict get $grid site_width] ||
+        [$box xMin] < $grid_lx || [$box xMax] > $grid_ux || [$box yMin] < $grid_ly || [$box yMax] > $grid_uy ||
+        $orient ne $expected} {
+        lappend row_faults "[$row getName] ([$box xMin] [$box yMin] $orient)"
+    }
+}
+check outline:rows [expr {![llength $row_faults] && [dict size $row_heights] == [dict get $grid row_count]}] \
+    "[dict size $row_heights] rows of [dict get $grid site], release $outline_release [dict get $grid row_count],\
+    [llength $row_faults] off its grid [lrange $row_faults 0 4]"
 
 # OUTLINE AND UTILIZATION
 # The die's width over its height is held to the window of the specification's outline
@@ -67,6 +121,56 @@ set core_height [expr {$core_uy - $core_ly}]
 set logic_band [expr {$core_height - $sram_height}]
 check outline:height [expr {$logic_band >= 60.0}] [format "core %.1f um tall, %.1f um below the macro row" $core_height $logic_band]
 
+# STARTING UTILIZATION
+# The synthesized netlist's cells and the macros over the core, as the flow counted
+# CORE_UTILIZATION when it sized release 1.2's core. The floorplan's own database can't
+# give it, because its flops are already swapped for their larger scan twins. Tap cells
+# are listed apart, since that count had none, and spare cells only come with placement.
+if {$stage eq "floorplan"} {
+    set db [ord::get_db]
+    set cell_area 0.0
+    set macro_area 0.0
+    set cell_count 0
+    set unknown {}
+    set channel [open $::env(SYNTH_NETLIST)]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^\s+([A-Za-z_]\w*)\s+\S+\s*\($} $line -> master_name]} continue
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} {
+            lappend unknown $master_name
+            continue
+        }
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+            incr cell_count
+        }
+    }
+    close $channel
+    set tap_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match TAPCELL* [$master getName]]} {
+            set tap_area [expr {$tap_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+    }
+    set core_area [expr {$core_width * $core_height}]
+    set start [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    check outline:start_utilization [expr {$cell_count > 0 && ![llength $unknown] && $start <= 63.0}] \
+        [format "%.2f%% of %.0f um2 of core, at most 63%% (%d cells %.0f um2, macros %.0f um2, taps %.0f um2 more\
+            at %.2f%%, %d instances of unknown masters %s)" $start $core_area $cell_count $cell_area $macro_area $tap_area \
+            [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}] [llength $unknown] [lrange $unknown 0 4]]
+    if {$failures} {
+        puts "check_floorplan: $failures failed at the floorplan"
+        exit 1
+    }
+    puts "check_floorplan: all passed at the floorplan"
+    exit 0
+}
+
+# PLACED UTILIZATION
 set cell_area 0.0
 set macro_area 0.0
 set spare_area 0.0
@@ -152,6 +256,35 @@ foreach bterm [$block getBTerms] {
     }
 }
 check pins:placed [expr {$unplaced == 0}] "$unplaced unplaced"
+
+# Every pin has release 1.3's layer and shape at its place, to the database unit.
+set release_pins [dict create]
+foreach pin $outline_pins {
+    lassign $pin name direction layer lx ly ux uy x y
+    dict set release_pins $name [list $layer [expr {$x + $lx}] [expr {$y + $ly}] [expr {$x + $ux}] [expr {$y + $uy}]]
+}
+set moved {}
+set port_count 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr port_count
+    set name [$bterm getName]
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {![dict exists $release_pins $name]} {
+        lappend moved "$name (not in the release)"
+    } elseif {$shapes ne [list [dict get $release_pins $name]]} {
+        lappend moved "$name ([join $shapes {, }] against [dict get $release_pins $name])"
+    }
+    dict unset release_pins $name
+}
+check pins:release [expr {$port_count > 0 && ![llength $moved] && ![dict size $release_pins]}] \
+    "$port_count ports, [dict size $release_pins] release pins without a port, [llength $moved] off release\
+    $outline_release's places [lrange $moved 0 2] [lrange [dict keys $release_pins] 0 4]"
 check pins:sides [expr {![llength $wrong]}] "[llength $wrong] on the wrong side [lrange $wrong 0 4]"
 lassign [fence_box] fence_lx fence_ly fence_ux fence_uy
 set under_fence {}
@@ -429,19 +562,25 @@ for {set chain 0} {$chain < $chain_ports} {incr chain} {
 check scan:chains [expr {$chain_ports == 16 && ![llength $bad_chains]}] "$chain_ports chains, faults: [expr {[llength $bad_chains] ? $bad_chains : {none}}]"
 check scan:coverage [expr {$on_chains == $scan_flops && $scan_flops > 0}] "$on_chains of $scan_flops scan flops on chains"
 
+# The request synchronizer and rail_off stay off the chains, so that a shift or capture
+# with VDD_SW off can't open the clamps.
 set plain_flops 0
 set spare_flops 0
+set unscanned {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] && [$master isSequential] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
         if {[string match spare_* [$inst getName]] && [idle_spare $inst]} {
             incr spare_flops
+        } elseif {[regexp {^u_power\.(u_req_sync\.stage[12]|rail_off)\$} [plain_name $inst]]} {
+            lappend unscanned [plain_name $inst]
         } else {
             incr plain_flops
         }
     }
 }
-check scan:swap [expr {$plain_flops == 0}] "$plain_flops flops without scan, $spare_flops idle spare flops"
+check scan:swap [expr {$plain_flops == 0 && [llength $unscanned] == 3}] \
+    "$plain_flops flops without scan, [llength $unscanned] of 3 power-control flops kept off the chains, $spare_flops idle spare flops"
 
 set scan_enable_loads 0
 set se_pins 0
