@@ -10,12 +10,15 @@ synth = "$layout/paisley_mvr_synth.v"
 def = "$layout/paisley_mvr.def"
 gds = "$layout/paisley_mvr.gds"
 
-# SIZE AND OUTLINE OF RELEASE 1.2
-# The smaller engine synthesizes to about 85,100 cells, and at 62% its core is about
-# 262 x 164 um, so the die stays under 45,000 um2 at about 1.58:1.
+# SIZE AND OUTLINE
+# Release 1.2's smaller engine synthesized to about 85,100 cells, and at 62% its core
+# was about 262 x 164 um, so the die stayed under 45,000 um2 at about 1.58:1. Release
+# 2.0 keeps that die and core and maps to LVT only at 0.769 ns, which takes about 3,300
+# cells and 1.3% of area more (runs/synth_gating_release_2_0.rst); its
+# area is held by the floorplan check's starting utilization of at most 63%.
 [[goal]]
 figure = "synth_cells"
-max = 87000
+max = 89000
 
 [[goal]]
 figure = "die_area_um2"
