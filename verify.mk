@@ -45,7 +45,7 @@ early_signoff: $(EARLY_DONE)
 
 signoff: $(STAMPS)/final.done check_flow equiv_final check_clamps check_clamps_final check_vt_share_final \
 	check_scan_chains check_scan_chains_spare_bad scan_shift scan_rail_off scan_rail_off_base power_down_final reset_x_final \
-	lost_state_final lost_state_bad
+	lost_state_final lost_state_bad check_outline_lef check_outline_lef_bad
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff_full
 
 # CLAMPS
