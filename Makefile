@@ -143,7 +143,7 @@ bump_plan: $(STAMPS)/floorplan.done
 cts: $(STAMPS)/cts.done
 
 CTS_INPUTS = flow/vt_share.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/domain_legalize.tcl flow/domain_buffers.tcl \
-	flow/port_skew.tcl
+	flow/port_skew.tcl flow/clock_trunk.tcl flow/sram_lead.tcl
 
 $(STAMPS)/cts.inputs: $(CTS_INPUTS) FORCE
 	$(call content_stamp,)
@@ -209,11 +209,28 @@ ir_drop: $(STAMPS)/final.done
 	grep -E '^(Net|Worstcase IR drop|Percentage drop)' $(ORFS_WORK)/logs/asap7/$(TOP)/$(LAYOUT_VARIANT)/6_ir_drop.log
 
 # CLOCK TREE BY DOMAIN
-# Latency and skew of the final layout's clock sinks at the slow corner, by clock, supply
-# domain and kind of sink, with the buffers and clock gates on each path.
-clock_report: $(STAMPS)/final.done
-	$(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report
-	cat $(ORFS_WORK)/reports/asap7/$(TOP)/$(LAYOUT_VARIANT)/clock_tree_final.rpt
+# Latency and skew of the final layout's clock sinks, by clock, supply domain and kind of
+# sink, with the buffers and clock gates on each path, and the SRAMs' lead over the
+# registers. Each corner is read in a session of its own. CLOCK_STAGE=4_cts reads the
+# tree as built instead, in the layout from scratch.
+CLOCK_STAGE ?= final
+ifeq ($(CLOCK_STAGE),final)
+CLOCK_DONE = $(STAMPS)/final.done
+CLOCK_ORFS = $(ORFS_FINAL)
+CLOCK_REPORTS = $(ORFS_WORK)/reports/asap7/$(TOP)/$(LAYOUT_VARIANT)
+else
+CLOCK_DONE = $(STAMPS)/cts.done
+CLOCK_ORFS = $(ORFS)
+CLOCK_REPORTS = $(ORFS_WORK)/reports/asap7/$(TOP)/base
+endif
+
+clock_report: $(CLOCK_DONE)
+	for corner in slow fast; do \
+		CLOCK_STAGE=$(CLOCK_STAGE) $(CLOCK_ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl \
+			RUN_LOG_NAME_STEM=clock_report_$(CLOCK_STAGE)_$$corner || exit 1; \
+	done
+	cat $(CLOCK_REPORTS)/clock_tree_$(CLOCK_STAGE).rpt
+	grep -A2 '^SRAM lead' $(CLOCK_REPORTS)/clock_tree_$(CLOCK_STAGE)_fast.rpt
 
 # HAND-OFF VIEWS
 # Liberty views are written one corner a session, since a session with both corners

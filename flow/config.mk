@@ -73,6 +73,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
+# The tree starts with placed trunk buffers from the clock pin to a tap in each engine
+# slab and in the shared column, and the tree builder grows the rest below the taps.
+export CLOCK_TRUNK ?= 1
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+# Lead of the SRAMs' clock over their domain's mean register arrival at SS, in ps: the
+# middle of the 55 to 75 ps that release 1.2's SRAM hold rested on.
+export CLOCK_SRAM_LEAD = 65
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 
 # ROUTING

@@ -34,3 +34,54 @@ set gate_y [snap_y [expr {($core_ly + $core_uy - $sram_height) / 2}]]
 $gate setLocation [ord::microns_to_dbu $gate_x] [ord::microns_to_dbu $gate_y]
 $gate setPlacementStatus PLACED
 utl::info FLW 981 [format "switchable clock gate at %.3f %.3f um" $gate_x $gate_y]
+
+# GATES BESIDE THEIR SINKS
+# Each clock gate moves to the centroid of the sinks it clocks, so the stores' entry gates
+# stand among their entries and an SRAM's gate at its clock pin. The legalizer after the
+# tree finds the nearest free site.
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc centroid {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [inst_center [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $iterms]
+    list [ord::dbu_to_microns [expr {round($sum_x / $count)}]] [ord::dbu_to_microns [expr {round($sum_y / $count)}]]
+}
+
+proc place_cell {inst x y} {
+    $inst setLocation [ord::microns_to_dbu [snap_x $x]] [ord::microns_to_dbu [snap_y $y]]
+    $inst setPlacementStatus PLACED
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+    if {$inst eq $gate || ![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set sinks {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    if {[llength $sinks] == 0} {
+        continue
+    }
+    lassign [centroid $sinks] x y
+    place_cell $inst $x $y
+    incr moved
+}
+utl::info FLW 983 "$moved clock gates moved to their sinks"
+
+# TRUNK
+if {$::env(CLOCK_TRUNK)} {
+    source $::env(DESIGN_DIR)/clock_trunk.tcl
+}
