@@ -319,17 +319,81 @@ SRAM gate (trunk 3 against trunk 5), or in the gates' places only (stock against
 gates), so one run of each does not settle the -34.5 ps against the stock tree's
 -3.0 ps. That figure, and the aims below, are open.
 
+Routed layouts
+--------------
+
+Both trees were then taken through routing, the ECO and the final step, and
+read by ``make clock_report`` on the extracted layout, each corner in a
+session of its own:
+
+- trunk 6: ``make final THREADS=6`` at commit 7eb9866 in /work/main (trial 3
+  of runs/trial_0769.rst); the release run's layout is the same, byte for
+  byte, at THREADS=8 from commit 4001c5a;
+- the stock tree with the gates moved: ``make final CLOCK_TRUNK=0 THREADS=5``
+  in a clone of 7eb9866 whose ``flow/post_cts.tcl`` skips the SRAM lead step
+  without the trunk (commit 4001c5a makes that the rule).
+
+.. list-table:: Extracted final layouts, SS (mean latency and skew per group in ps)
+   :header-rows: 1
+
+   * - Group
+     - Trunk 6
+     - Stock tree, gates moved
+   * - clk VDD entry
+     - 319.0 (57.3)
+     - 311.2 (38.2)
+   * - clk VDD flop
+     - 305.0 (69.2)
+     - 300.5 (36.9)
+   * - clk VDD sram
+     - 255.1 (48.3)
+     - 266.2 (44.0)
+   * - clk VDD_SW entry
+     - 332.4 (60.4)
+     - 312.1 (43.9)
+   * - clk VDD_SW flop
+     - 315.0 (38.0)
+     - 299.9 (39.7)
+   * - clk VDD_SW sram
+     - 276.4 (17.0)
+     - 257.7 (39.0)
+   * - SRAM lead at SS, VDD / VDD_SW (mean, least)
+     - 57.2, 24.0 / 50.3, 40.9
+     - 40.0, 12.4 / 50.5, 25.2
+   * - SRAM lead at FF, VDD / VDD_SW (mean, least)
+     - 30.2, 9.8 / 26.4, 20.6
+     - 23.2, 3.4 / 31.2, 19.0
+   * - flow's final setup (SS) / hold (FF)
+     - +10.1 / +10.4 ps
+     - +10.0 / +10.5 ps
+   * - global-route overflow before detailed routing
+     - 43 tracks
+     - 37 tracks
+
+Both trees close the routed layout with the same slack. The trunk keeps the
+SRAMs' lead (the VDD SRAMs lead by 57 ps against 40), which is what their
+hold rests on, and the stock tree has less latency and skew. Trunk 6 stays,
+as the plan asks for a trunk; its latency and skew are over the aims.
+
+On trial 3's tree (``4_cts.odb``, wires estimated from the placement) the
+registers behind each tap spread over 45 to 52 ps (column tap 274 to 319 ps,
+mean 300; engine 0's 280 to 333, mean 306; engine 1's 290 to 334, mean 314),
+while the tap means lie within 14 ps of each other. The skew is the tree
+builder's below the taps, which spends skew on setup, not the trunk's
+balance; bounding it at 40 ps cost 15 ps of setup and about 1,400 hold
+buffers (trunk 4 above).
+
 Open
 ----
 
 - Setup after the post-tree repair: -34.5 ps on trunk 6 against -3.0 ps on the
-  stock tree. The routed layout's repair decides it, and the next release run
-  compares both trees there (``CLOCK_TRUNK=0`` gives the stock one).
+  stock tree. The routed layouts close both at about +10 ps (above).
 - Latency: 311.5 to 317.4 ps of mean per group, so the VDD_SW entries are not
   below release 1.2's 316 ps.
 - Skew of the VDD registers: 50.8 ps against the aim of 46 ps.
 - The VDD_SW SRAMs' lead at SS: 51.3 ps mean against 55 ps.
 - The SRAM lead at FF: 28.6 to 37.1 ps, and about 34 ps on the stock tree, with
   hold at the SRAM inputs met after the repair.
-- Latency on the extracted final layout and the sign-off clock arrival were not
-  measured: no variant was routed.
+- On the extracted layout, trunk 6 has 305 to 332 ps of mean latency and up to
+  69 ps of skew per group, over release 1.2's 304 to 316 ps and 41 to 46 ps;
+  runs/release_2_0.rst gives sign-off's clock arrival.
