@@ -4,7 +4,7 @@ Paisley-MVR plan
 Paisley-MVR resolves the motion of HEVC and AVC prediction units (PUs) in the
 front stage of the decoder. It sits between the entropy decoders and
 reconstruction and is built flat as one level, ``paisley_mvr``, in ASAP7 at
-1.2 GHz. The block holds ``NUM_ENGINES`` engines (four planned, two to six in
+1.3 GHz from release 2.0 (1.2 GHz up to release 1.3). The block holds ``NUM_ENGINES`` engines (four planned, two to six in
 pairs) and one shared section. Each engine reads a 64-bit syntax stream,
 builds the merge or AMVP predictors of each PU, adds the MVD and writes the
 result back to its neighbor stores. The shared section fetches collocated
@@ -297,7 +297,8 @@ Clocks, resets and modes
      - Period
      - Source
    * - ``clk``
-     - 0.833 ns (1.2 GHz) at SS, 0.63 V, 100 C
+     - 0.769 ns (1.3 GHz) at SS, 0.63 V, 100 C, from release 2.0 (0.833 ns
+       before)
      - port on the south edge
    * - ``ring_clk``
      - 5.0 ns (200 MHz), asynchronous to ``clk``
@@ -412,6 +413,11 @@ the request, and the sequencer reads the same synchronized request
    rail_off <= req_sync && (rail_off || (ack && !sw_clock_on) || rst);
    clamp_pass = !((iso_on && !scan_en) || rail_off);
 
+From release 2.0 each of five clamp groups has its own copy of ``iso_on``,
+loaded like ``iso_on``, and its bit of ``clamp_pass`` is the same function of
+its copy; the clamp check proves each copy's next state equal to
+``iso_on``'s.
+
 - With the request low, ``rail_off`` is 0 within three ``clk`` edges
   whatever the scanned flops hold, so the clamps follow release 1.2's rule
   and every chain shifts with the rail on.
@@ -449,8 +455,10 @@ stay timed in ``scan_shift`` (design review finding 42).
 Floorplan
 ---------
 
-The outline is a rectangle of about 1.6:1, sized for 62% utilization at the
-floorplan, as the layout flow counts ``CORE_UTILIZATION`` (standard-cell area
+From release 2.0 the die, core and pin places are release 1.3's, read from
+its DEF, and the floorplan check holds the starting utilization to at most
+63%. Up to release 1.3 the outline was a rectangle of about 1.6:1, sized for
+62% utilization at the floorplan, as the layout flow counts ``CORE_UTILIZATION`` (standard-cell area
 of the synthesized netlist plus macro area, over the core). The flow asks for
 a core 1.6 times as wide as it is tall. Release 1.0 split the domains north
 and south, and its two rows of upright 84 um SRAMs held the core at 176.6 um
