@@ -10,6 +10,7 @@ import netlist_reader as reader  # noqa: E402
 from check_clamps import Checker  # noqa: E402
 
 LEAF_LIMIT = 8  # registers in a reset cone, every setting tried
+GATE_LIMIT = 200  # gates of the D logic that the reset may reach
 
 
 class Refusal(Exception):
@@ -76,32 +77,52 @@ def find_cut(netlist, cells, connectivity, options):
         raise Refusal(f"D of {flop.name} is not driven by a gate")
     gate = driver[0]
 
-    # INPUT CARRYING THE RESET
-    gate_cell = cells[gate.master]
-    reaching = []
-    for pin in gate_cell.inputs():
-        bits = gate.pins.get(pin, [])
-        if len(bits) != 1:
-            raise Refusal(f"{gate.name} pin {pin} is not connected to one net")
-        net = connectivity.root(bits[0])
-        leaves = cone_leaves(connectivity, cells, net)
-        if ("register", reset_name) in leaves:
-            reaching.append((pin, bits[0], net, leaves))
-    if len(reaching) != 1:
-        pins = ", ".join(pin for pin, _, _, _ in reaching)
-        raise Refusal(f"{reset_name} reaches {len(reaching)} inputs of {gate.name} ({gate.master})"
-                      f"{' (' + pins + ')' if pins else ''}, not exactly one")
-    pin, bit, net, leaves = reaching[0]
-    others = sorted(name for kind, name in leaves if kind != "register")
-    if others:
-        raise Refusal(f"reset cone of {gate.name} pin {pin} reaches {others[0]}, which is no register")
-    if len(leaves) > LEAF_LIMIT:
-        raise Refusal(f"reset cone of {gate.name} pin {pin} has {len(leaves)} registers, more than {LEAF_LIMIT}")
+    # INPUTS CARRYING THE RESET
+    # The reset enters the flop's D logic through nets that depend on reset registers
+    # alone. Synthesis may feed one such net to several gates of the cone, so the walk
+    # descends through every gate input whose cone holds the reset and stops at those
+    # nets; each of them is cut.
+    key = ("register", reset_name)
+    entries = []
+    visited = set()
+    pending = [gate]
+    while pending:
+        current = pending.pop()
+        if current.name in visited:
+            continue
+        visited.add(current.name)
+        if len(visited) > GATE_LIMIT:
+            raise Refusal(f"the reset reaches more than {GATE_LIMIT} gates in the D logic of {flop.name}")
+        for pin in cells[current.master].inputs():
+            bits = current.pins.get(pin, [])
+            if len(bits) != 1:
+                raise Refusal(f"{current.name} pin {pin} is not connected to one net")
+            net = connectivity.root(bits[0])
+            leaves = cone_leaves(connectivity, cells, net)
+            if key not in leaves:
+                continue
+            if all(kind == "register" for kind, _ in leaves) and len(leaves) <= LEAF_LIMIT:
+                entries.append((current, pin, bits[0], net))
+                continue
+            driver = connectivity.drivers.get(net)
+            if driver is None or driver[0] == "port" or cells[driver[0].master].state:
+                raise Refusal(f"reset cone of {current.name} pin {pin} reaches {net}, which no gate drives")
+            pending.append(driver[0])
+    if not entries:
+        raise Refusal(f"{reset_name} does not reach D of {flop.name}")
 
     loads = connectivity.loads.get(d_net, [])
     if [(load[0], load[1]) for load in loads] != [(flop, "D")]:
         raise Refusal(f"{gate.name} drives more than D of {flop.name}, so a cut there would reach other loads")
 
+    cuts = []
+    for current, pin, bit, net in entries:
+        cuts.append((current, pin, bit, replacement(netlist, cells, connectivity, options, key, current, pin, net)))
+    return flop, cuts
+
+
+def replacement(netlist, cells, connectivity, options, key, gate, pin, net):
+    """What a reset net is replaced by: its idle value, or the kept register's QN."""
     # VALUE WITHOUT RESET
     leaves = set()
     try:
@@ -112,42 +133,47 @@ def find_cut(netlist, cells, connectivity, options):
 
     # The cut only removes the reset when the named register forces the pin away from its
     # idle value whatever the other reset registers hold.
-    key = ("register", reset_name)
     rest = sorted(leaves - {key})
     for values in itertools.product((0, 1), repeat=len(rest)):
         if function({key: 1, **dict(zip(rest, values))}) == idle:
-            raise Refusal(f"{reset_name} does not force {gate.name} pin {pin} away from {idle}")
+            raise Refusal(f"{key[1]} does not force {gate.name} pin {pin} away from {idle}")
     if not options.keep_register:
-        return flop, gate, pin, bit, f"1'b{idle}"
+        return f"1'b{idle}"
 
     # The other reset stays: with the named register at 0, the pin must follow the kept
     # register's inverted output, which then replaces the pin's net.
     keep = single([leaf for leaf in rest if leaf[1].startswith(options.keep_register)],
                   f"kept register {options.keep_register} in the reset cone")
     if len(rest) != 1:
-        raise Refusal(f"reset cone of {gate.name} pin {pin} has {len(rest)} registers beside {reset_name}")
+        raise Refusal(f"reset cone of {gate.name} pin {pin} has {len(rest)} registers beside {key[1]}")
     if [function({key: 0, keep: value}) for value in (0, 1)] != [1, 0]:
         raise Refusal(f"{gate.name} pin {pin} does not follow the inverse of {keep[1]} alone")
     keep_instance = single([instance for instance in netlist.instances if instance.name == keep[1]], keep[1])
     outputs = keep_instance.pins.get("QN", [])
     if len(outputs) != 1:
         raise Refusal(f"{keep[1]} has no inverted output QN")
-    return flop, gate, pin, bit, reader.verilog_reference(netlist, connectivity.root(outputs[0]))
+    return reader.verilog_reference(netlist, connectivity.root(outputs[0]))
 
 
-def write_copy(netlist, options, gate, pin, bit, constant):
+def write_copy(netlist, options, cuts):
     with open(options.netlist) as handle:
         text = handle.read()
 
-    # EDIT THE ONE CONNECTION
-    gate_reference = gate.name if re.fullmatch(r"[A-Za-z_][\w$]*", gate.name) else "\\" + gate.name
-    header = re.compile(rf"(?<![\w$\\]){re.escape(gate.master)}\s+{re.escape(gate_reference)}(?![\w$\[])\s*\(")
-    start = single([match.end() for match in header.finditer(text)], f"instance {gate.name} in the text")
-    end = text.find(";", start)
-    net_reference = reader.verilog_reference(netlist, bit).rstrip()
-    connection = re.compile(rf"\.{re.escape(pin)}\s*\(\s*{re.escape(net_reference)}\s*\)")
-    match = single(list(connection.finditer(text, start, end)), f"connection .{pin}({net_reference}) of {gate.name}")
-    copy = text[:match.start()] + f".{pin}({constant})" + text[match.end():]
+    # EDIT THE CONNECTIONS
+    edits = []
+    for gate, pin, bit, constant in cuts:
+        gate_reference = gate.name if re.fullmatch(r"[A-Za-z_][\w$]*", gate.name) else "\\" + gate.name
+        header = re.compile(rf"(?<![\w$\\]){re.escape(gate.master)}\s+{re.escape(gate_reference)}(?![\w$\[])\s*\(")
+        start = single([match.end() for match in header.finditer(text)], f"instance {gate.name} in the text")
+        end = text.find(";", start)
+        net_reference = reader.verilog_reference(netlist, bit).rstrip()
+        connection = re.compile(rf"\.{re.escape(pin)}\s*\(\s*{re.escape(net_reference)}\s*\)")
+        match = single(list(connection.finditer(text, start, end)), f"connection .{pin}({net_reference}) of {gate.name}")
+        edits.append((match.start(), match.end(), f".{pin}({constant})"))
+    edits.sort()
+    copy = text
+    for start, end, replacement_text in reversed(edits):
+        copy = copy[:start] + replacement_text + copy[end:]
     with open(options.out, "w") as handle:
         handle.write(copy)
 
@@ -156,10 +182,10 @@ def write_copy(netlist, options, gate, pin, bit, constant):
         written = handle.read().split("\n")
     original = text.split("\n")
     changed = [number for number, (before, after) in enumerate(zip(original, written), 1) if before != after]
-    expected = text.count("\n", 0, match.start()) + 1
-    if len(written) != len(original) or changed != [expected]:
+    expected = sorted({text.count("\n", 0, start) + 1 for start, _, _ in edits})
+    if len(written) != len(original) or changed != expected:
         os.remove(options.out)
-        raise Refusal(f"the copy differs from {options.netlist} in lines {changed[:4]}, not only in line {expected}")
+        raise Refusal(f"the copy differs from {options.netlist} in lines {changed[:4]}, not only in lines {expected}")
 
 
 def main():
@@ -171,13 +197,14 @@ def main():
         cells = reader.read_liberty(options.liberty or reader.default_liberty())
         netlist = reader.read_netlist(options.netlist)
         connectivity = reader.Connectivity(netlist, cells)
-        flop, gate, pin, bit, constant = find_cut(netlist, cells, connectivity, options)
-        write_copy(netlist, options, gate, pin, bit, constant)
+        flop, cuts = find_cut(netlist, cells, connectivity, options)
+        write_copy(netlist, options, cuts)
     except (reader.ParseError, Refusal, OSError) as error:
         print(f"ERROR: {error}")
         return 2
-    target = f"tied to {constant}" if constant.startswith("1'b") else f"moved to {constant.strip()}, the kept reset alone"
-    print(f"{flop.name}: gate {gate.name} ({gate.master}) pin {pin}, net {bit} cut, {target}")
+    for gate, pin, bit, constant in cuts:
+        target = f"tied to {constant}" if constant.startswith("1'b") else f"moved to {constant.strip()}, the kept reset alone"
+        print(f"{flop.name}: gate {gate.name} ({gate.master}) pin {pin}, net {bit} cut, {target}")
     return 0
 
 
