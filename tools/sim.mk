@@ -4,7 +4,11 @@ POPPY ?= poppy
 CHECKS ?= build/checks
 CHECKS_DIR = $(CURDIR)/$(CHECKS)
 SIM_RTL = $(abspath $(RTL_SOURCES) tb/cells/asap7_cells.sv tb/cells/asap7_cells_lvt.sv $(wildcard tb/macros/*.sv))
-SIM_OPTIONS = --timescale 1ns/1ps
+# The simulator takes every core unless told. At that count one lost-state variant of
+# release 2.0's final netlist ran for over 28 minutes and another for 15, where four
+# threads in one steady order finish it in under 5; so the count is pinned.
+SIM_THREADS ?= 4
+SIM_OPTIONS = --timescale 1ns/1ps --threads $(SIM_THREADS) --repeat
 
 # GATE-LEVEL MODELS
 # The kit ships models of the RVT cells only. The other flavours share their function,
