@@ -1,8 +1,9 @@
 Paisley-MVR integration notes
 =============================
 
-Paisley-MVR is one flat hard block, ``paisley_mvr``, in ASAP7 at 1.2 GHz. It
-holds two engines and ten SRAM macros on a die of 273.1 x 172.2 um. Engine 0
+Paisley-MVR is one flat hard block, ``paisley_mvr``, in ASAP7. Release 2.0
+is the 1.3 GHz grade (``clk`` at 0.769 ns); release 1.3 ran at 1.2 GHz. It
+holds two engines and ten SRAM macros on a die of 266.2 x 167.9 um. Engine 0
 is on VDD. Engine 1 with its four SRAMs is on the switchable supply VDD_SW, in
 a fence over the full height of the block's west end, and every signal it
 drives out passes a clamp. East of the fence stand the clamp band, engine 0
@@ -15,11 +16,37 @@ specification. These notes cover what the chip must provide and what it
 receives.
 
 The block is not signed off, because two engines leave the throughput goal
-open. Figures below come from the release 1.1 run, one ``make signoff`` from
-a clean checkout of commit 084a977 (runs/release_1_1.rst), unless another
-run is named. Every figure that
-rests on the SRAM views is an estimate, because the kit gives those views at
-a typical corner only.
+open. Figures below come from release 2.0's run, one ``make all`` and one
+``make signoff`` in a clean checkout (runs/release_2_0.rst), unless another
+run is named. Every figure that rests on the SRAM views is an estimate,
+because the kit gives those views at a typical corner only.
+
+Release 2.0 for the chip
+------------------------
+
+Release 2.0 drops into the chip's floorplan where release 1.3 sits. What
+stays and what changes:
+
+- Outline and pins stay. The die (266.188 x 167.868 um), the core, the rows
+  and every one of the 570 pin places are release 1.3's, taken from its DEF;
+  ``make check_outline_lef`` compares the hand-off LEF with them.
+- Clock: ``clk`` runs at 0.769 ns at SS, 0.63 V, 100 C, with 5% OCV and 25
+  and 8 ps of uncertainty. ``ring_clk`` (5 ns) and scan shift (10 ns) do not
+  change. Port budgets are the same shares of the new period: syntax 346 ps,
+  records 308 ps and AXI 385 ps of external delay, and port registers
+  stand within 38.5 ps of the mean clock arrival. The tree has a placed trunk from the clock pin to a tap in each slab and the shared column; sign-off reads a clock arrival of 292.4 ps at SS (285.4 ps in release 1.3), 74.9 ps of skew and 38.2 ps of slew, and port registers within 26.5 ps of the mean arrival.
+- Power and drop: the workload takes 47.07 mW at 1.3 GHz (46.01 mW in release 1.3), and the static drop is 1.33% on VDD, 1.65% on VDD_SW and 1.36% on VSS against 2.4% (estimates). The bump plan and the power grid do not
+  change.
+- Timing views: the hand-off Liberty and SDC are written again at 0.769 ns;
+  the chip must take release 2.0's views, not release 1.3's. Each Liberty
+  corner is written in a session of its own.
+- Isolation: each clamp group has its own copy of ``iso_on`` in the
+  always-on region beside its clamps, and the UPF gives each group its own
+  strategy on its bit of ``clamp_pass``. The function is release 1.3's:
+  clamps close while isolation is on with ``scan_en`` low, and whenever
+  ``rail_off`` says the rail may be off.
+- Netlist, DEF, SPEF and GDS are new; the spare islands are placed again
+  (about 1,000 cells) and listed in the spare table, none in use.
 
 Engines and throughput
 ----------------------
@@ -39,21 +66,22 @@ chip's worst case is sixteen 4K60 streams in 8x4 partitions, which is
      - 9.000
    * - throughput, two engines
      - at least 533 M PU/s
-     - 266.8 M PU/s, not met
+     - 289.0 M PU/s at 0.769 ns, not met (266.8 at 0.833 ns)
    * - throughput, engine 0 alone while VDD_SW is off
      -
-     - 133.4 M PU/s (half of the above)
+     - 144.5 M PU/s (half of the above)
 
 The target of 533 M PU/s needs four engines. One engine synthesized to about
 47,000 cells (run record "First synthesis and the engine count"), so four
 would exceed what the sign-off command can run on this machine. Three
 attempts at a smaller engine left the best four-engine design at 168,804
 cells against about 110,000 (run record "Engine count after the area
-attempts"), so the block is built with two. Two engines cover the worst case of 250 M PU/s with a
-margin of 6.7%. Fetch stalls may therefore take at most about 6% of an
-engine's cycles before the worst case is missed. With VDD_SW off, engine 0
-alone covers the eight streams or fewer (124 M PU/s) that the chip runs then,
-with a margin of about 7%.
+attempts"), so the block is built with two. At 1.3 GHz two engines cover the
+worst case of 250 M PU/s with a margin of 15.6% (6.7% at 1.2 GHz). Fetch
+stalls may therefore take at most about 13% of an engine's cycles before the
+worst case is missed. With VDD_SW off, engine 0 alone covers the eight
+streams or fewer (124 M PU/s) that the chip runs then, with a margin of about
+16%.
 
 The workload run measures throughput with collocated data and record space
 always ready. Throughput under AXI latency or record back-pressure has not
@@ -168,7 +196,7 @@ Clocks
      - Period
      - Serves
    * - ``clk``
-     - 0.833 ns (1.2 GHz) at SS, 0.63 V, 100 C
+     - 0.769 ns (1.3 GHz) at SS, 0.63 V, 100 C (0.833 ns in release 1.3)
      - engines, shared section, power control, scan chains 0 to 14
    * - ``ring_clk``
      - 5.0 ns (200 MHz)
@@ -185,9 +213,10 @@ stands in the always-on region just east of the clamp band, at the middle
 height of engine 1's logic, and the switchable tree enters the fence across
 the domain gap. In scan shift both clocks run at 10 ns.
 
-The clock tree of the released layout has a mean latency of 272.3 ps at SS,
-a skew of 40.8 ps and a slew of 31.5 ps (limit 60 ps), against 437.4 ps,
-78.3 ps and 45.0 ps in release 1.0 (runs/clock_tree.rst). The hand-off constraints of each mode
+The clock tree of release 2.0 has a sign-off clock arrival of 292.4 ps at SS,
+74.9 ps of skew and 38.2 ps of slew (limit 60 ps); the SRAMs' clock leads the
+registers' by 57.2 ps (VDD) and 50.3 ps (VDD_SW) at SS, which their hold
+rests on (runs/clock_tree_release_2_0.rst). The hand-off constraints of each mode
 carry the port delays with the built tree's latency.
 
 Register ring
@@ -571,19 +600,19 @@ bumps adds to this and must be budgeted at the chip level.
      - Measured
    * - static drop, VDD
      - 2.4%
-     - 1.40% (estimate, SRAM power from typical-only views)
+     - 1.33% (estimate, SRAM power from typical-only views)
    * - static drop, VDD_SW
      - 2.4%
-     - 1.92% (estimate)
+     - 1.65% (estimate)
    * - static drop, VSS
      - 2.4%
-     - 1.75% (estimate)
+     - 1.36% (estimate)
    * - power at the workload
      -
-     - 51.16 mW (estimate), of which 28.50 mW in the SRAMs (estimate)
+     - 47.07 mW at 1.3 GHz (estimate), of which 28.62 mW in the SRAMs (estimate)
    * - leakage
      -
-     - 1.70 mW
+     - 1.69 mW
 
 Hand-off views
 --------------
