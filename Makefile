@@ -64,7 +64,8 @@ endef
 # own checks, the hand-off views and the picture. The whole sign-off run is make signoff.
 all: final check_floorplan check_flow check_clamps_final check_vt_share_final scan_shift scan_rail_off power_down_final \
 	lost_state_final lost_state_bad \
-	reset_x_final clock_report handoff check_outline_lef check_outline_lef_bad picture clamp_enable_timing
+	reset_x_final clock_report handoff check_outline_lef check_outline_lef_bad check_handoff_corners check_handoff_corners_bad \
+	picture clamp_enable_timing
 
 # SYNTHESIS
 synth: $(NETLIST)

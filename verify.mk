@@ -24,7 +24,8 @@ CASE_OPTIONS = --unscanned $(RTL_UNSCANNED) --unscanned-reason '$(UNSCANNED_REAS
 .PHONY: check_flow check_route check_flow_bad cases check_model bench_signoff mutants_signoff early_signoff signoff \
 	check_clamps check_clamps_final check_clamps_bad check_clamps_rail_bad check_clamps_copy_bad check_clamps_bypass check_vt_share check_vt_share_final \
 	check_vt_share_bad check_scan_chains check_scan_chains_case check_scan_chains_spare_bad check_scan_chains_unscanned_bad \
-	own_checks ci power_down_final reset_x_final lost_state_final lost_state_bad check_outline_lef check_outline_lef_bad
+	own_checks ci power_down_final reset_x_final lost_state_final lost_state_bad check_outline_lef check_outline_lef_bad \
+	check_handoff_corners check_handoff_corners_bad
 
 # MODEL AND CASES
 cases:
@@ -45,7 +46,7 @@ early_signoff: $(EARLY_DONE)
 
 signoff: $(STAMPS)/final.done check_flow equiv_final check_clamps check_clamps_final check_vt_share_final \
 	check_scan_chains check_scan_chains_spare_bad scan_shift scan_rail_off scan_rail_off_base power_down_final reset_x_final \
-	lost_state_final lost_state_bad check_outline_lef check_outline_lef_bad
+	lost_state_final lost_state_bad check_outline_lef check_outline_lef_bad check_handoff_corners check_handoff_corners_bad
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff_full
 
 # CLAMPS
@@ -178,6 +179,23 @@ check_outline_lef_bad: handoff
 	grep -q '^1 differences' $(OUTLINE_BAD)/moved.txt
 	head -c 1000000 $(HANDOFF)/$(TOP).lef > $(OUTLINE_BAD)/cut.lef
 	python3 scripts/compare_outline.py $(OUTLINE_BAD)/cut.lef $(RELEASE_OUTLINE); test $$? -eq 2
+
+# HAND-OFF TIMING VIEWS BY CORNER
+# Each clock-to-output arc of the fast view must be faster than the slow view's, which
+# a view written with both corners loaded would miss. The slow view given as the fast
+# one must fail, and so must an empty fast view.
+HANDOFF_CORNERS_BAD = $(CHECKS)/handoff_corners_bad
+
+check_handoff_corners: handoff
+	python3 scripts/check_handoff_corners.py $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_fast.lib
+
+check_handoff_corners_bad: handoff
+	mkdir -p $(HANDOFF_CORNERS_BAD)
+	python3 scripts/check_handoff_corners.py $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_slow.lib \
+		> $(HANDOFF_CORNERS_BAD)/slow_as_fast.txt; status=$$?; tail -3 $(HANDOFF_CORNERS_BAD)/slow_as_fast.txt; test $$status -eq 1
+	grep -q '^HANDOFF CORNERS FAIL' $(HANDOFF_CORNERS_BAD)/slow_as_fast.txt
+	: > $(HANDOFF_CORNERS_BAD)/empty.lib
+	python3 scripts/check_handoff_corners.py $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF_CORNERS_BAD)/empty.lib; test $$? -eq 1
 
 # OWN CHECKS ON THE SYNTHESIZED NETLIST AND THE RTL
 own_checks: check_model check_clamps check_clamps_bad check_clamps_rail_bad check_clamps_copy_bad check_vt_share check_vt_share_bad \
