@@ -39,7 +39,12 @@ stays and what changes:
   change.
 - Timing views: the hand-off Liberty and SDC are written again at 0.769 ns;
   the chip must take release 2.0's views, not release 1.3's. Each Liberty
-  corner is written in a session of its own.
+  corner is written in a session of its own, since a session with both
+  corners loaded gives the fast view the slow clock-to-output and hides hold
+  misses at the chip's top. ``make check_handoff_corners`` holds every
+  clock-to-output arc of the fast view below the slow view's (release run at
+  5bd9cc9: 924 tables, fast/slow 0.467 to 0.676), and fails when the slow view
+  is given as the fast one.
 - Isolation: each clamp group has its own copy of ``iso_on`` in the
   always-on region beside its clamps, and the UPF gives each group its own
   strategy on its bit of ``clamp_pass``. The function is release 1.3's:
