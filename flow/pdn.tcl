@@ -75,7 +75,12 @@ proc grid_straps {grid origin_x origin_y} {
     set y_shift [expr {$origin_y - $core_ly}]
     set m6_start [expr {fmod($m6_offset - $y_shift, $m6_pitch)}]
     if {$m6_start < 0} { set m6_start [expr {$m6_start + $m6_pitch}] }
-    add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_start -starts_with POWER
+    # M6 straps are 0.160 um, the narrowest width above the minimum that the rules allow.
+    # A pair of 0.288 um straps took 0.672 um, more than a whole global-routing cell row, so
+    # those rows crossed the M5 strap columns on M2 and M4 alone and overflowed there. The
+    # grid variants of runs/grid_drop.rst found M6 at twice the width worth under 0.1 point
+    # of drop, since the M8 stacks join M5 directly.
+    add_pdn_stripe -grid $grid -layer M6 -width 0.160 -spacing 0.096 -pitch $m6_pitch -offset $m6_start -starts_with POWER
     set m8_start [expr {fmod($m8_offset - $y_shift, 2 * $m6_pitch)}]
     if {$m8_start < 0} { set m8_start [expr {$m8_start + 2 * $m6_pitch}] }
     add_pdn_stripe -grid $grid -layer M8 -width $m8_width -spacing [expr {$m6_pitch - $m8_width}] \
@@ -83,7 +88,10 @@ proc grid_straps {grid origin_x origin_y} {
     add_pdn_stripe -grid $grid -layer M9 -width $m9_width -spacing [expr {$m7_period - $m9_width}] \
         -pitch $m9_pitch -offset [shifted [expr {$m5_offset + $m7_period / 2 - $m9_width / 2}] $m9_pitch $origin_x] -starts_with POWER
     add_pdn_connect -grid $grid -layers {M1 M2}
-    add_pdn_connect -grid $grid -layers {M2 M5}
+    # The stacks from the rails to M5 land on M4 at every rail. Off the M4 tracks each
+    # landing took two of a row's five and a half tracks along the strap; on track it takes
+    # one (runs/route_channels_release_2_0.rst).
+    add_pdn_connect -grid $grid -layers {M2 M5} -ongrid {M3 M4}
     add_pdn_connect -grid $grid -layers {M5 M6}
     # The stacks from M8 down keep to five rows of cuts. Their pads on M6 are then 0.51 um
     # tall, within the 0.64 um that M6 allows across its direction, and leave M6 tracks
