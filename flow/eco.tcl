@@ -34,6 +34,10 @@ summary $channel before
 # A round repairs on the extracted parasitics and routes what it touched. A hold buffer
 # routed with a detour can still leave a slow edge (385 ps against 320 on one layout), so
 # a second round follows when the extracted result still misses.
+#
+# Sign-off's setup slack on a routed layout has come out up to 6 ps below the flow's own
+# (runs/placed_repair.rst), so a round that leaves less than that repeats too.
+set setup_goal 6.0
 for {set round 1} {$round <= 2} {incr round} {
     # REPAIR
     # Every cell's place and master are noted first, so that the nets of new, moved and
@@ -119,7 +123,7 @@ for {set round 1} {$round <= 2} {incr round} {
     extract_and_read 5_4_eco_after
     summary $channel after
     if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 &&
-        [worst_slack -min -corner fast] >= 0 && [worst_slack -max -corner slow] >= 0} {
+        [worst_slack -min -corner fast] >= 0 && [worst_slack -max -corner slow] >= $setup_goal} {
         break
     }
 }
