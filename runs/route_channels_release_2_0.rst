@@ -60,7 +60,76 @@ its area. It was run from the floorplan through global routing in a clone of
 
 Emptying the channels moved the congestion into the logic band below the
 macros and cost placed slack. The milder limit gave more overflow still, which
-was not traced. The blockages were dropped. The overflow is
-not met: detailed routing starts with 30 to 45 tracks over the adjusted
-capacity, each with free tracks, and ends with no markers. This stays open
-and is listed among the README's known weaknesses.
+was not traced. The blockages were dropped.
+
+Cause: the power grid at the M5 strap columns
+---------------------------------------------
+
+The congestion report of the release run at 5bd9cc9 (``congestion.rpt`` of
+the global route, 45 edges listed) was read again against the power grid.
+Every one of the 45 edges lies across an M5 strap pair: the global-routing
+cell on one side of it holds the pair (0.312 um every 5.376 um). Only 6 of
+them lie in a row of M6 straps, and 9 lie over the macro row. Two things
+narrow the horizontal layers at those columns:
+
+- The stacks from the M1/M2 rails to M5 stand at every rail under the strap of
+  its net, with landings on M3 and M4. The rails are 0.27 um apart and the M4
+  tracks 0.048 um, starting 12 nm above the core's edge, so most landings sat
+  between two M4 tracks and took both: about two of every five and a half M4
+  tracks along each strap.
+- The M6 straps were 0.288 um wide, a pair 0.672 um every 5.4 um, more than a
+  whole routing cell row (0.57 um); and the stacks from M8 down land on M6
+  with pads 0.51 um tall.
+
+Trials, each from the floorplan through global routing with the netlist of
+e24e1fa, at 7 threads, in clones (``flow/pdn.tcl`` changed only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - First report, tracks over (M2 / M3 / M4 / M6)
+     - After the global route's repair
+     - Global-route setup estimate, SS
+   * - release run at 5bd9cc9
+     - 46 (3 / 2 / 13 / 28)
+     - 43
+     - -43.8 ps
+   * - A: rail stacks on the M3 and M4 tracks (``-ongrid {M3 M4}``)
+     - 19 (0 / 0 / 1 / 18)
+     - 16
+     - -33.2 ps
+   * - B: A, and the M8 stacks at 3 rows of cuts in place of 5
+     - 25 (0 / 0 / 1 / 24)
+     - 24
+     - -29.1 ps
+   * - C: A, and M6 straps of 0.160 um
+     - 14 (0 / 0 / 1 / 13)
+     - 13
+     - -45.8 ps
+   * - D: C, and the M8 stacks at 3 rows of cuts
+     - 17 (0 / 1 / 0 / 16)
+     - 15
+     - -27.3 ps
+
+The stacks on track took M4's overflow from 13 tracks to 1 and M2's and M3's
+to none. The narrower M6 straps took M6's from 18 to 13. Smaller M8 stack pads
+gained nothing in B or D, so the stacks keep five rows of cuts, which the drop
+rests on. The global route's setup estimate spans 19 ps over these runs,
+whose placements differ, and is not read as an effect of the grid.
+
+Grid C is built (commit 875b37c). M6 at 0.160 um is the narrowest width
+above the minimum that the rules allow (0.144 um was refused by the grid
+generator). The grid variants of runs/grid_drop.rst had found M6 at twice the
+width worth under 0.1 point of drop. The same run at 8 threads in the main
+build gave the same figures: 13 tracks after repair, 0 router markers after
+detailed routing, and +1.6 ps of setup after the ECO's round, which led to the
+ECO's second round (runs/release_2_0.rst).
+
+Of the 14 edges left in C's first report, 8 lie over the macro row, where M6
+is the only horizontal layer and the edges hold 1 to 5 tracks, at the pin
+edges of engine 0's ``u_col_window`` and over engine 1's ``u_above_mv0`` and
+``u_above_mv1``; the other 6 lie across strap columns in the logic band under
+the macros. Each has free tracks. The overflow is cut from 43 to 13 tracks and
+is not met: the plan asks for none. This stays open and is listed among the
+README's known weaknesses.
