@@ -198,9 +198,9 @@ a VSS strap.
      - 0.192
    * - M6
      - horizontal
-     - 0.288
+     - 0.160
      - 5.4
-     - 0.384
+     - 0.256
    * - M8
      - horizontal
      - 1.6
@@ -222,9 +222,21 @@ macros:
 - M9 has one strap of each net in every two M7 periods (10.752 um), placed
   between the M5 pairs. At 2.0 um it is the widest that the rules allow. It
   carries no signal.
-- M8 repeats at twice the M6 pitch (10.8 um). Each M8 strap is centred in the
-  4.728 um between two M6 pairs (5.4 - 0.288 - 0.096 - 0.288), so the M6
-  landing of a via stack never meets a strap of the other net.
+- M8 repeats at twice the M6 pitch (10.8 um). Each M8 strap stands in the
+  gap between two M6 pairs, where the 0.288 um straps of release 2.0's first
+  layouts left 4.728 um, so the M6 landing of a via stack never meets a strap
+  of the other net. The M6 straps are 0.160 um since, and M8 kept its place:
+  its straps now stand 1.82 um above one pair and 1.56 um below the next.
+- M6 at 0.160 um is the narrowest width above the minimum that the grid
+  generator takes. A pair of 0.288 um straps was 0.672 um tall, more than a
+  global-routing cell row of 0.57 um, and global routing overflowed where
+  those rows crossed the M5 strap columns. M6 at twice the width had gained
+  under 0.1 point of drop (runs/grid_drop.rst).
+- The stacks from the rails to M5 land on M3 and M4 on the routing tracks.
+  The rails stand 0.27 um apart and the M4 tracks start 12 nm off the core's
+  edge, so an M4 landing at the rail's height mostly fell between two tracks
+  and blocked both. On track it blocks one, and the global route's overflow on
+  M4 fell from 13 tracks to 1 (runs/route_channels_release_2_0.rst).
 - Over a macro, M1 to M4 are blocked and M6 is the only horizontal signal
   layer. A stack from M8 to M5 puts a pad on M6, so the stacks keep to five
   rows of cuts on a 0.114 um pitch. The pads are then 0.51 um tall, within

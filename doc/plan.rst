@@ -590,7 +590,7 @@ VDD and VDD_SW each have a grid over their region:
 
 - M1 and M2 follow-pin rails.
 - M5 straps, 0.12 um wide, on the 5.376 um M7 period.
-- M6 straps, 0.288 um wide, on a 5.4 um pitch.
+- M6 straps, 0.160 um wide, on a 5.4 um pitch (0.288 um before release 2.0).
 - M8 straps, 1.6 um wide, on a 10.8 um pitch.
 - M9 straps, 2.0 um wide, on a 10.752 um pitch.
 
