@@ -9,7 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from mvr_model import (CODEC_AVC, CODEC_HEVC, PRED_BI, PRED_L0, PRED_L1, SLICE_B, SLICE_P,
                        WORD_CTU, WORD_END, WORD_INTRA, WORD_PIC, WORD_PU, WORD_PU2, WORD_SCALE,
-                       WORD_SLICE, ColRecord, ScaleEntry, SliceParams, reciprocal, run_case)
+                       WORD_SLICE, COMBINED_ORDER, ColRecord, ScaleEntry, SliceParams, reciprocal,
+                       run_case)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, 'tests', 'cases')
@@ -888,6 +889,101 @@ def case_amvp_same_picture(engines):
     return streams, memory
 
 
+# COMBINED MERGE PAIRS
+# One 32x32 picture with CTU 16 per setup. The 8x8 merge PU at (16, 16) takes merge_idx 4 and
+# sees A1, B1 and B0, then A0 or the temporal candidate, so four original candidates leave room
+# for exactly one combined candidate. Each neighbour is an 8x8 AMVP PU of one list, and every
+# earlier pair repeats a picture and vector or misses a list, so the pair of the setup is taken.
+# Twin entries hold the same picture under a second reference index.
+PAIR_PICTURES = {'X': ScaleEntry(2, reciprocal(2), 0, 3), 'Y': ScaleEntry(-2, reciprocal(-2), 0, 5),
+                 'Z': ScaleEntry(-4, reciprocal(-4), 0, 6), 'W': ScaleEntry(4, reciprocal(4), 0, 7)}
+
+# pair, tmvp, list 0 and list 1 pictures, then A1, B1, B0 and A0 as (list, ref_idx, vector)
+PAIR_SETUPS = [
+    (8, 0, 'YW', 'Y', (0, 0, (0, 0)), (0, 0, (-7, 2)), (0, 1, (0, 0)), (1, 0, (0, 0))),
+    (9, 0, 'X', 'XY', (1, 0, (0, 0)), (1, 0, (5, -3)), (1, 1, (0, 0)), (0, 0, (0, 0))),
+    (10, 0, 'YYW', 'Y', (0, 0, (0, 0)), (0, 1, (0, 0)), (0, 2, (0, 0)), (1, 0, (0, 0))),
+    (11, 0, 'X', 'XXZ', (1, 0, (0, 0)), (1, 1, (0, 0)), (1, 2, (0, 0)), (0, 0, (0, 0))),
+    (11, 1, 'X', 'YXX', (1, 1, (0, 0)), (1, 2, (0, 0)), (1, 1, (9, 4)), None),
+    (10, 1, 'XYY', 'Y', (0, 1, (0, 0)), (0, 2, (0, 0)), (0, 1, (-6, 11)), None),
+]
+
+
+def merge_pair_words(setup, col_base, memory):
+    pair, tmvp, names0, names1, a1, b1, b0, a0 = setup
+    lists = ([PAIR_PICTURES[name] for name in names0], [PAIR_PICTURES[name] for name in names1])
+    used = lists[0] + lists[1]
+    params = SliceParams(slice_type=SLICE_B, num_ref=(len(lists[0]), len(lists[1])), max_merge=5,
+                         tmvp=tmvp, col_from_l0=1, no_backward=int(all(p.tb >= 0 for p in used)))
+    words = [pic_word(CODEC_HEVC, 16, 32, 32, col_base), slice_word(params)]
+    for lst in (0, 1):
+        words.extend(scale_word(lst, ref_idx, entry) for ref_idx, entry in enumerate(lists[lst]))
+
+    # NEIGHBOURS
+    targets = {}
+
+    def unit(ctu_end, x4, y4, neighbour):
+        if neighbour is None:
+            return intra_word(ctu_end, x4, y4, 2, 2, 8)
+        lst, ref_idx, vector = neighbour
+        targets[len(words)] = (lst, vector)
+        return pu_word(ctu_end, x4, y4, 2, 2, 8, 0, 0, PRED_L1 if lst else PRED_L0, 0, ref_idx)
+
+    words.append(ctu_word(0, 0, (0, 0, 0, 0)))
+    for index, (x4, y4) in enumerate(((0, 0), (2, 0), (0, 2), (2, 2))):
+        words.append(intra_word(int(index == 3), x4, y4, 2, 2, 8))
+    words.append(ctu_word(1, 0, (1, 0, 0, 0)))
+    words.extend([intra_word(0, 0, 0, 2, 2, 8), intra_word(0, 2, 0, 2, 2, 8)])
+    words.append(unit(0, 0, 2, b1))
+    words.append(unit(1, 2, 2, b0))
+    words.append(ctu_word(0, 1, (0, 1, 1, 0)))
+    words.append(intra_word(0, 0, 0, 2, 2, 8))
+    words.append(unit(0, 2, 0, a1))
+    words.append(intra_word(0, 0, 2, 2, 2, 8))
+    words.append(unit(1, 2, 2, a0))
+
+    # MERGE PU
+    words.append(ctu_word(1, 1, (1, 1, 0, 1)))
+    words.append(pu_word(0, 0, 0, 2, 2, 8, 0, 1, index=4))
+    words.extend([intra_word(0, 2, 0, 2, 2, 8), intra_word(0, 0, 2, 2, 2, 8), intra_word(1, 2, 2, 2, 2, 8)])
+    words.append(end_word())
+
+    # Each MVD is the target less the predictor, which a model run up to the PU gives.
+    for index in sorted(targets):
+        lst, vector = targets[index]
+        engine = run_case([words[:index + 1] + [end_word()]], memory, tracing=True)[0]
+        predictor = engine.trace[-1][3].mv(lst)
+        mvd = tuple((v - p) & 0xFFFF for v, p in zip(vector, predictor))
+        words[index] = set_field(set_field(words[index], 31, 16, mvd[0]), 15, 0, mvd[1])
+
+    # The merge PU must take the named pair. The temporal candidate of a zero-vector collocated
+    # picture has reference index 0 and vector 0 in both lists.
+    first, second = COMBINED_ORDER[pair]
+    candidates = [a1, b1, b0, a0 or (None, 0, (0, 0))]
+    _, _, notes, motion, _ = run_case([words], memory, tracing=True)[0].trace[-1]
+    expected = (1, 1) + candidates[first][1:] + candidates[second][1:]
+    got = (motion.pred0, motion.pred1, motion.ref0, motion.mv0, motion.ref1, motion.mv1)
+    if notes['candidate'] != 'Combined' or got != expected:
+        raise SystemExit('merge_pairs: pair %d not taken, got %s %s' % (pair, notes['candidate'], got))
+    return words
+
+
+def case_merge_pairs(engines):
+    rng = random.Random(9700)
+    memory = {}
+    allocator = ColAllocator()
+    streams = []
+    for engine in range(engines):
+        words = []
+        for setup in PAIR_SETUPS:
+            col_base = allocator.take(2)
+            col_buffer(rng, memory, col_base, 32, 32, 16,
+                       ColStyle(intra=0.0, long_term=0.0, fixed_mv=(0, 0)))
+            words.extend(merge_pair_words(setup, col_base, memory))
+        streams.append(words)
+    return streams, memory
+
+
 # COLLOCATED CORNERS
 def edge_pictures(rng):
     def b_slice(**options):
@@ -933,6 +1029,7 @@ def case_list(engines):
         ('workload', case_workload),
         ('hevc_mix', case_hevc_mix),
         ('amvp_same_picture', case_amvp_same_picture),
+        ('merge_pairs', case_merge_pairs),
         ('hevc_edges', case_hevc_edges),
         ('avc', case_avc),
         ('row%d' % engines, case_row_all),

@@ -60,7 +60,8 @@ name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
 
 # SECOND BENCH
-# The locked top plays a case by name, so the M = 1 row-mode case runs on the same top.
+# The locked top plays a case by name, so the M = 1 row-mode case and the combined merge
+# pairs run on the same top.
 # Both tops also bind the rules between engine units that the stores and the resolver
 # rely on (tests/bench2/engine_rules.sv).
 [[extra_bench]]
@@ -78,7 +79,7 @@ files = [
   "tests/bench2/engine_rules.sv",
   "tests/bench2/power_rules.sv",
 ]
-plusargs = ["+test=row1 +seed=12"]
+plusargs = ["+test=row1 +seed=12", "+test=merge_pairs +seed=17"]
 
 # Power sequences around a case need their own top, because the locked one runs a named
 # case only with both engines powered.
