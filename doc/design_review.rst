@@ -773,4 +773,6 @@ release run's.
        covers.
      - ``make check_clamps_final`` and ``check_clamps_copy_bad``;
        ``make clamp_enable_timing`` in every mode and corner (setup +46.4 ps
-       in func at SS in trial 1, runs/trial_0769.rst).
+       in func at SS in trial 1, runs/trial_0769.rst; +12.9 ps in the release
+       run, on a path that continues through a hand-over clamp into engine
+       0's logic, runs/release_2_0.rst).

@@ -379,18 +379,22 @@ are typical only, so the SRAM power and the drop figures are estimates.
    :header-rows: 1
 
    * - Net
-     - Static drop, release 1.1 (runs/release_1_1.rst)
+     - Static drop, release 2.0 (runs/release_2_0.rst)
+     - Release 1.1 (runs/release_1_1.rst)
      - Release 1.0 (runs/release_1_0.rst)
      - Limit
    * - VDD
+     - 1.36%
      - 1.40%
      - 1.31%
      - 2.4%
    * - VDD_SW
+     - 1.62%
      - 1.92%
      - 1.40%
      - 2.4%
    * - VSS
+     - 1.66%
      - 1.75%
      - 1.43%
      - 2.4%

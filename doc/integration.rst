@@ -34,16 +34,15 @@ stays and what changes:
   and 8 ps of uncertainty. ``ring_clk`` (5 ns) and scan shift (10 ns) do not
   change. Port budgets are the same shares of the new period: syntax 346 ps,
   records 308 ps and AXI 385 ps of external delay, and port registers
-  stand within 38.5 ps of the mean clock arrival. The tree has a placed trunk from the clock pin to a tap in each slab and the shared column; sign-off reads a clock arrival of 292.4 ps at SS (285.4 ps in release 1.3), 74.9 ps of skew and 38.2 ps of slew, and port registers within 26.5 ps of the mean arrival.
-- Power and drop: the workload takes 47.07 mW at 1.3 GHz (46.01 mW in release 1.3), and the static drop is 1.33% on VDD, 1.65% on VDD_SW and 1.36% on VSS against 2.4% (estimates). The bump plan and the power grid do not
-  change.
+  stand within 38.5 ps of the mean clock arrival. The tree has a placed trunk from the clock pin to a tap in each slab and the shared column; sign-off reads a clock arrival of 292.0 ps at SS (285.4 ps in release 1.3), 84.2 ps of skew and 32.2 ps of slew, and port registers within 27.3 ps of the mean arrival.
+- Power and drop: the workload takes 46.39 mW at 1.3 GHz (46.01 mW in release 1.3), and the static drop is 1.36% on VDD, 1.62% on VDD_SW and 1.66% on VSS against 2.4% (estimates). The bump plan does not change. The power grid keeps its straps' places, with M6 straps of 0.160 um in place of 0.288 um and the rail stacks on the routing tracks. Neither change reaches the block's edge or its M8 and M9 straps.
 - Timing views: the hand-off Liberty and SDC are written again at 0.769 ns;
   the chip must take release 2.0's views, not release 1.3's. Each Liberty
   corner is written in a session of its own, since a session with both
   corners loaded gives the fast view the slow clock-to-output and hides hold
   misses at the chip's top. ``make check_handoff_corners`` holds every
-  clock-to-output arc of the fast view below the slow view's (release run at
-  5bd9cc9: 924 tables, fast/slow 0.467 to 0.676), and fails when the slow view
+  clock-to-output arc of the fast view below the slow view's (release run:
+  924 tables, fast/slow 0.461 to 0.677), and fails when the slow view
   is given as the fast one.
 - Isolation: each clamp group has its own copy of ``iso_on`` in the
   always-on region beside its clamps, and the UPF gives each group its own
@@ -218,9 +217,9 @@ stands in the always-on region just east of the clamp band, at the middle
 height of engine 1's logic, and the switchable tree enters the fence across
 the domain gap. In scan shift both clocks run at 10 ns.
 
-The clock tree of release 2.0 has a sign-off clock arrival of 292.4 ps at SS,
-74.9 ps of skew and 38.2 ps of slew (limit 60 ps); the SRAMs' clock leads the
-registers' by 57.2 ps (VDD) and 50.3 ps (VDD_SW) at SS, which their hold
+The clock tree of release 2.0 has a sign-off clock arrival of 292.0 ps at SS,
+84.2 ps of skew and 32.2 ps of slew (limit 60 ps); the SRAMs' clock leads the
+registers' by 70.2 ps (VDD) and 50.5 ps (VDD_SW) at SS, which their hold
 rests on (runs/clock_tree_release_2_0.rst). The hand-off constraints of each mode
 carry the port delays with the built tree's latency.
 
@@ -605,16 +604,16 @@ bumps adds to this and must be budgeted at the chip level.
      - Measured
    * - static drop, VDD
      - 2.4%
-     - 1.33% (estimate, SRAM power from typical-only views)
+     - 1.36% (estimate, SRAM power from typical-only views)
    * - static drop, VDD_SW
      - 2.4%
-     - 1.65% (estimate)
+     - 1.62% (estimate)
    * - static drop, VSS
      - 2.4%
-     - 1.36% (estimate)
+     - 1.66% (estimate)
    * - power at the workload
      -
-     - 47.07 mW at 1.3 GHz (estimate), of which 28.62 mW in the SRAMs (estimate)
+     - 46.39 mW at 1.3 GHz (estimate), of which 28.62 mW in the SRAMs (estimate)
    * - leakage
      -
      - 1.69 mW

@@ -394,6 +394,7 @@ Open
 - The VDD_SW SRAMs' lead at SS: 51.3 ps mean against 55 ps.
 - The SRAM lead at FF: 28.6 to 37.1 ps, and about 34 ps on the stock tree, with
   hold at the SRAM inputs met after the repair.
-- On the extracted layout, trunk 6 has 305 to 332 ps of mean latency and up to
-  69 ps of skew per group, over release 1.2's 304 to 316 ps and 41 to 46 ps;
-  runs/release_2_0.rst gives sign-off's clock arrival.
+- On the extracted layout of the release run (75955da), trunk 6 has 303 to
+  332 ps of mean latency and up to 74 ps of skew per group (305 to 332 ps and
+  69 ps in the first release run at 5bd9cc9), over release 1.2's 304 to 316 ps
+  and 41 to 46 ps; runs/release_2_0.rst gives sign-off's clock arrival.
