@@ -193,3 +193,9 @@ scan_rail_off_base: $(BASE)/base.done
 	python3 scripts/check_scan_chains.py $(BASE_FINAL)/$(TOP).v --def $(BASE_FINAL)/$(TOP).def \
 		--table $(RAIL_OFF_BASE_DIR)/chains.txt; test $$? -eq 1
 	$(call poppy_run_fails,$(RAIL_OFF_BASE_DIR),$(call rail_off_gates,$(RAIL_OFF_BASE_DIR)),SCAN RAIL OFF FAIL,run.log)
+
+# PORT COMPARISON
+# The comparison runs its cases side by side. A run with one simulation and build thread
+# still kept about 1.3 cores busy, so two at a time stay within SIM_THREADS.
+COMPARE_SIM = $(POPPY) sim --timescale 1ns/1ps --threads 1 --build-threads 1 --repeat
+COMPARE_JOBS ?= 2
