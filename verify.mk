@@ -25,7 +25,7 @@ CASE_OPTIONS = --unscanned $(RTL_UNSCANNED) --unscanned-reason '$(UNSCANNED_REAS
 	check_clamps check_clamps_final check_clamps_bad check_clamps_rail_bad check_clamps_copy_bad check_clamps_bypass check_vt_share check_vt_share_final \
 	check_vt_share_bad check_scan_chains check_scan_chains_case check_scan_chains_spare_bad check_scan_chains_unscanned_bad \
 	own_checks ci power_down_final reset_x_final lost_state_final lost_state_bad check_outline_lef check_outline_lef_bad \
-	check_handoff_corners check_handoff_corners_bad
+	check_handoff_corners check_handoff_corners_bad compare_ports compare_ports_bad
 
 # MODEL AND CASES
 cases:
@@ -196,6 +196,47 @@ check_handoff_corners_bad: handoff
 	grep -q '^HANDOFF CORNERS FAIL' $(HANDOFF_CORNERS_BAD)/slow_as_fast.txt
 	: > $(HANDOFF_CORNERS_BAD)/empty.lib
 	python3 scripts/check_handoff_corners.py $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF_CORNERS_BAD)/empty.lib; test $$? -eq 1
+
+# PORTS AGAINST RELEASE 2.0
+# Every case of the locked and the second bench runs on release 2.0's RTL and on the RTL
+# of the working tree, and every output bit must match at every clk and ring_clk edge.
+# COMPARE_OPTIONS=--defined-only skips data outputs while their valid is low.
+COMPARE_REFERENCE := 75955da
+COMPARE_DIR = $(CHECKS)/compare_ports
+COMPARE_BAD = $(CHECKS)/compare_ports_bad
+COMPARE_OPTIONS ?=
+
+# $(1): run folder
+define compare_reference_rtl
+	git cat-file -e $(COMPARE_REFERENCE)^{commit} 2>/dev/null \
+		|| { echo "release 2.0 (commit $(COMPARE_REFERENCE)) is not in this clone; a shallow clone needs git fetch --unshallow"; exit 1; }
+	rm -rf $(1)/release_2_0
+	mkdir -p $(1)/release_2_0
+	git archive $(COMPARE_REFERENCE) rtl | tar -x -C $(1)/release_2_0
+endef
+
+# $(1): run folder, $(2): RTL folder under test
+compare_ports_command = python3 scripts/compare_ports.py --reference-rtl $(1)/release_2_0/rtl --rtl $(2) \
+	--cells $(wildcard tb/cells/*.sv) --simulator '$(COMPARE_SIM)' --jobs $(COMPARE_JOBS) --out $(1) $(COMPARE_OPTIONS)
+
+compare_ports:
+	$(call compare_reference_rtl,$(COMPARE_DIR))
+	$(call compare_ports_command,$(COMPARE_DIR),rtl)
+
+# The bad copy takes rec_valid and rec_data from the packer through one more register.
+compare_ports_bad:
+	$(call compare_reference_rtl,$(COMPARE_BAD))
+	rm -rf $(COMPARE_BAD)/rtl
+	cp -r rtl $(COMPARE_BAD)/rtl
+	sed -i -e 's/^    \.rec_valid     (rec_valid),$$/    .rec_valid     (packed_rec_valid),/' \
+		-e 's/^    \.rec_data      (rec_data)$$/    .rec_data      (packed_rec_data)/' \
+		-e 's/^  \/\/ RECORD PACKER$$/  logic         packed_rec_valid;\n  logic [127:0] packed_rec_data;\n\n  always_ff @(posedge clk) begin\n    rec_valid <= packed_rec_valid;\n    rec_data <= packed_rec_data;\n  end\n\n&/' \
+		$(COMPARE_BAD)/rtl/paisley_mvr.sv
+	test $$(grep -c 'packed_rec_' $(COMPARE_BAD)/rtl/paisley_mvr.sv) -eq 6
+	$(call compare_ports_command,$(COMPARE_BAD),$(COMPARE_BAD)/rtl) > $(COMPARE_BAD)/compare.log; \
+		status=$$?; grep -E '^FAIL|MISMATCH|^PORT COMPARE' $(COMPARE_BAD)/compare.log; test $$status -eq 1
+	rm -f $(COMPARE_BAD)/reference/*/ports.trace $(COMPARE_BAD)/current/*/ports.trace
+	grep -q 'MISMATCH .*: rec_valid reference ' $(COMPARE_BAD)/compare.log
 
 # OWN CHECKS ON THE SYNTHESIZED NETLIST AND THE RTL
 own_checks: check_model check_clamps check_clamps_bad check_clamps_rail_bad check_clamps_copy_bad check_vt_share check_vt_share_bad \
