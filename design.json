@@ -13,6 +13,7 @@
     "rtl/mvr_engine_neighbors.sv",
     "rtl/mvr_engine_registers.sv",
     "rtl/mvr_engine_stores.sv",
+    "rtl/mvr_gated_register.sv",
     "rtl/mvr_power_ctrl.sv",
     "rtl/mvr_reciprocal.sv",
     "rtl/mvr_record_fifo.sv",

@@ -7,6 +7,7 @@ module mvr_col_fetch
   input  logic                              clk,
   input  logic                              rst_port,
   input  logic                              rst_core,
+  input  logic                              scan_en,
 
   // ENGINE REQUESTS
   input  logic [NUM_ENGINES-1:0]            req_valid,
@@ -122,6 +123,7 @@ module mvr_col_fetch
   ) u_ar_skid (
     .clk       (clk),
     .rst       (rst_port),
+    .scan_en   (scan_en),
     .stop      (1'b0),
     .in_valid  (held != '0),
     .in_ready  (ar_space),
@@ -159,6 +161,7 @@ module mvr_col_fetch
   ) u_r_skid (
     .clk       (clk),
     .rst       (rst_port),
+    .scan_en   (scan_en),
     .stop      (1'b0),
     .in_valid  (axi_rvalid),
     .in_ready  (axi_rready),
@@ -213,10 +216,12 @@ module mvr_col_fetch
 
   for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_channel
     mvr_skid #(
-      .WIDTH (RECORD_BITS + 1)
+      .WIDTH     (RECORD_BITS + 1),
+      .GATE_DATA (1'b1)
     ) u_channel_skid (
       .clk       (clk),
       .rst       (rst_core),
+      .scan_en   (scan_en),
       .stop      (1'b0),
       .in_valid  (beat_valid && beat_id == 4'(engine)),
       .in_ready  (channel_space[engine]),

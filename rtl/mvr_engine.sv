@@ -69,6 +69,7 @@ module mvr_engine
   ) u_input_skid (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .stop      (1'b0),
     .in_valid  (syn_valid),
     .in_ready  (syn_ready),
@@ -141,6 +142,7 @@ module mvr_engine
   ) u_decode (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .syn_valid       (word_valid),
     .syn_ready       (word_ready),
     .syn_data        (word_data),
@@ -319,6 +321,7 @@ module mvr_engine
   mvr_engine_above u_above (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .ctu_size           (ctu_size),
     .row_mode           (row_mode),
     .ctus_wide          (ctus_wide),
@@ -406,6 +409,7 @@ module mvr_engine
   mvr_engine_collocated u_collocated (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .ctu_size      (ctu_size),
     .col_base      (col_base),
     .ctus_wide     (ctus_wide),
@@ -481,6 +485,7 @@ module mvr_engine
   mvr_engine_registers u_registers (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .reg_valid (reg_valid),
     .reg_write (reg_write),
     .reg_addr  (reg_addr),

@@ -4,6 +4,7 @@ module mvr_engine_above
 (
   input  logic           clk,
   input  logic           rst,
+  input  logic           scan_en,
 
   // PICTURE
   input  logic [1:0]     ctu_size,
@@ -256,20 +257,46 @@ module mvr_engine_above
   // A load of the CTU's own columns empties the entry, and the above-right load leaves it full.
   // A picture dropped early can leave entries full, so a stream-mode PIC empties them all.
   // The flops hold the empty state, so that their inverted output is the full bit itself.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      empty <= '1;
-    end else begin
-      if (above_clear) begin
-        empty <= '1;
-      end
-      if (own_write || handover_write) begin
-        empty[write_addr] <= 1'b0;
-      end
-      if (load_read && (load_offset != entries)) begin
-        empty[load_addr] <= 1'b1;
+  // Sixteen entries share a clock gate. It opens in reset and on a stream-mode PIC, and
+  // whenever a write or a load may reach its entries: the full-bit read that decides the
+  // write or load itself is too late for a gate enable.
+  localparam int FLAG_GROUPS = 16;
+
+  logic write_open;
+  logic load_open;
+
+  assign write_open = own_line || handover_in_valid;
+  assign load_open  = load_state == LOAD_READING;
+
+  for (genvar group = 0; group < FLAG_GROUPS; group++) begin : g_flags
+    logic        flag_clk;
+    logic [15:0] flags;
+
+    mvr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst || above_clear || (write_open && (write_addr[7:4] == 4'(group))) ||
+                    (load_open && (load_addr[7:4] == 4'(group)))),
+      .test_enable (scan_en),
+      .gated_clk   (flag_clk)
+    );
+
+    always_ff @(posedge flag_clk) begin
+      if (rst) begin
+        flags <= '1;
+      end else begin
+        if (above_clear) begin
+          flags <= '1;
+        end
+        if ((own_write || handover_write) && (write_addr[7:4] == 4'(group))) begin
+          flags[write_addr[3:0]] <= 1'b0;
+        end
+        if (load_read && (load_offset != entries) && (load_addr[7:4] == 4'(group))) begin
+          flags[load_addr[3:0]] <= 1'b1;
+        end
       end
     end
+
+    assign empty[16*group +: 16] = flags;
   end
 
   assign full = ~empty;
@@ -277,8 +304,8 @@ module mvr_engine_above
   // SRAM PORT
   // The macros and their clock gates are clocked early, so every port pin comes from a flop.
   // Each register holds its pin inverted because the flops that synthesis may use have only
-  // a QN output, and this leaves no inverter in front of the pin. Address and write data
-  // load in every cycle to avoid an inferred clock gate whose enable carries the arbitration.
+  // a QN output, and this leaves no inverter in front of the pin. The address loads in
+  // every cycle to avoid an inferred clock gate whose enable carries the arbitration.
   logic         ce_n;
   logic         we_n;
   logic [7:0]   addr_n;
@@ -305,16 +332,38 @@ module mvr_engine_above
     end else if (handover_write) begin
       addr_n <= ~handover_in_addr;
     end
-    if (own_line) begin
-      wmv0_n <= ~line_mv0;
-      wmv1_n <= ~line_mv1;
-      wref_n <= ~line_ref;
-    end else begin
-      wmv0_n <= ~handover_in_mv[127:0];
-      wmv1_n <= ~handover_in_mv[255:128];
-      wref_n <= ~handover_in_ref;
-    end
   end
+
+  // The data registers load whenever a write may follow, so they hold between lines.
+  mvr_gated_register #(
+    .WIDTH (128)
+  ) u_wmv0 (
+    .clk     (clk),
+    .enable  (write_open),
+    .scan_en (scan_en),
+    .d       (own_line ? ~line_mv0 : ~handover_in_mv[127:0]),
+    .q       (wmv0_n)
+  );
+
+  mvr_gated_register #(
+    .WIDTH (128)
+  ) u_wmv1 (
+    .clk     (clk),
+    .enable  (write_open),
+    .scan_en (scan_en),
+    .d       (own_line ? ~line_mv1 : ~handover_in_mv[255:128]),
+    .q       (wmv1_n)
+  );
+
+  mvr_gated_register #(
+    .WIDTH (64)
+  ) u_wref (
+    .clk     (clk),
+    .enable  (write_open),
+    .scan_en (scan_en),
+    .d       (own_line ? ~line_ref : ~handover_in_ref),
+    .q       (wref_n)
+  );
 
   assign sram_ce   = !ce_n;
   assign sram_we   = !we_n;

@@ -5,6 +5,7 @@ module mvr_engine_collocated
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // PICTURE
   input  logic [1:0]   ctu_size,
@@ -179,8 +180,18 @@ module mvr_engine_collocated
     end
   end
 
+  // The write data loads while a beat is offered, so it holds between beats.
+  mvr_gated_register #(
+    .WIDTH ($bits(col_t))
+  ) u_wdata (
+    .clk     (clk),
+    .enable  (col_rsp_valid),
+    .scan_en (scan_en),
+    .d       (~col_rsp_data),
+    .q       (wdata_n)
+  );
+
   always_ff @(posedge clk) begin
-    wdata_n <= ~col_rsp_data;
     if (br_next) begin
       addr_n <= ~br_addr;
     end else if (ctr_next) begin

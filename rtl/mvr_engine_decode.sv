@@ -8,6 +8,7 @@ module mvr_engine_decode
 ) (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   // SYNTAX
   input  logic                syn_valid,
@@ -594,25 +595,44 @@ module mvr_engine_decode
     if (rst) begin
       rec_valid <= 1'b0;
       serial    <= '0;
-      record_n  <= '1;
     end else begin
       if (rec_valid && rec_ready) begin
         rec_valid <= 1'b0;
       end
-      if (record_pu) begin
+      if (record_pu || end_fire) begin
         rec_valid <= 1'b1;
         serial    <= serial + 16'd1;
-        record_n  <= ~{1'b0, current_x, current_y, pu_ctx.x4, pu_ctx.y4, pu_ctx.w4_m1,
-                       pu_ctx.h4_m1, final_motion.pf0, final_motion.pf1, final_motion.ref0,
-                       final_motion.ref1, 2'd0, serial, final_motion.mv0x, final_motion.mv0y,
-                       final_motion.mv1x, final_motion.mv1y};
-      end else if (end_fire) begin
-        rec_valid <= 1'b1;
-        serial    <= serial + 16'd1;
-        record_n  <= ~{1'b1, 44'd0, serial, 64'd0};
       end
     end
   end
+
+  // The record loads under gates that open in reset, in the last stage and while an END
+  // waits. The output handshake in record_pu and end_fire is too late for a gate enable.
+  logic [124:0] record_next;
+
+  always_comb begin
+    record_next = record_n;
+    if (rst) begin
+      record_next = '1;
+    end else if (record_pu) begin
+      record_next = ~{1'b0, current_x, current_y, pu_ctx.x4, pu_ctx.y4, pu_ctx.w4_m1,
+                      pu_ctx.h4_m1, final_motion.pf0, final_motion.pf1, final_motion.ref0,
+                      final_motion.ref1, 2'd0, serial, final_motion.mv0x, final_motion.mv0y,
+                      final_motion.mv1x, final_motion.mv1y};
+    end else if (end_fire) begin
+      record_next = ~{1'b1, 44'd0, serial, 64'd0};
+    end
+  end
+
+  mvr_gated_register #(
+    .WIDTH (125)
+  ) u_record (
+    .clk     (clk),
+    .enable  (rst || (stage == LAST_STAGE) || end_pending),
+    .scan_en (scan_en),
+    .d       (record_next),
+    .q       (record_n)
+  );
 
   // The record is held inverted, because the flops have only a QN output and it leaves the
   // engine without other logic.

@@ -2,6 +2,7 @@
 module mvr_engine_registers (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // ACCESS
   input  logic        reg_valid,
@@ -63,12 +64,28 @@ module mvr_engine_registers (
   end
 
   // READ
+  // The read data changes only in reset and on an access, so it loads under its own gate.
+  logic rdata_clk;
+
+  mvr_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (rst || reg_valid),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      reg_done  <= 1'b0;
-      reg_rdata <= '0;
+      reg_done <= 1'b0;
     end else begin
       reg_done <= reg_valid;
+    end
+  end
+
+  always_ff @(posedge rdata_clk) begin
+    if (rst) begin
+      reg_rdata <= '0;
+    end else begin
       if (reg_valid && !reg_write) begin
         case (reg_addr)
           ADDR_STATUS:   reg_rdata <= {28'd0, status};

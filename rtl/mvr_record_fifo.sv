@@ -4,6 +4,7 @@ module mvr_record_fifo #(
 ) (
   input  logic                            clk,
   input  logic                            rst,
+  input  logic                            scan_en,
 
   // RECORDS FROM THE ENGINES
   input  logic [NUM_INPUTS-1:0]           rec_valid,
@@ -98,13 +99,22 @@ module mvr_record_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (record_valid && !pair_base[0]) begin
-      pair_data[0] <= record;
-    end
-    if (record_valid && pair_base[0]) begin
-      pair_data[1] <= record;
-    end
+  // Each half loads under its own gate, so the data needs no hold multiplexer.
+  logic [1:0] pair_load;
+
+  assign pair_load[0] = record_valid && !pair_base[0];
+  assign pair_load[1] = record_valid && pair_base[0];
+
+  for (genvar half = 0; half < 2; half++) begin : g_pair
+    mvr_gated_register #(
+      .WIDTH (128)
+    ) u_data (
+      .clk     (clk),
+      .enable  (pair_load[half]),
+      .scan_en (scan_en),
+      .d       (record),
+      .q       (pair_data[half])
+    );
   end
 
   // FIFO STATE
@@ -155,10 +165,28 @@ module mvr_record_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_go) begin
-      upper_half_valid[write_pointer] <= pair_valid[1];
+  // Sixteen words share a clock gate, opened by a wanted write to one of them.
+  for (genvar group = 0; group < WORDS / 16; group++) begin : g_upper_half
+    logic        half_clk;
+    logic [15:0] halves;
+
+    mvr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_want && (write_pointer[5:4] == 2'(group))),
+      .test_enable (scan_en),
+      .gated_clk   (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      if (write_go) begin
+        halves[write_pointer[3:0]] <= pair_valid[1];
+      end
     end
+
+    assign upper_half_valid[16*group +: 16] = halves;
+  end
+
+  always_ff @(posedge clk) begin
     if (read_go) begin
       read_pending_upper <= upper_half_valid[read_pointer];
     end

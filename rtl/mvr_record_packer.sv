@@ -36,6 +36,7 @@ module mvr_record_packer #(
   ) u_fifo_lower (
     .clk        (clk),
     .rst        (rst_core),
+    .scan_en    (scan_en),
     .rec_valid  (eng_rec_valid[HALF-1:0]),
     .rec_ready  (eng_rec_ready[HALF-1:0]),
     .rec_data   (eng_rec_data[HALF-1:0]),
@@ -71,6 +72,7 @@ module mvr_record_packer #(
   ) u_fifo_upper (
     .clk        (clk),
     .rst        (rst_core),
+    .scan_en    (scan_en),
     .rec_valid  (eng_rec_valid[NUM_ENGINES-1:HALF]),
     .rec_ready  (eng_rec_ready[NUM_ENGINES-1:HALF]),
     .rec_data   (eng_rec_data[NUM_ENGINES-1:HALF]),
@@ -119,6 +121,7 @@ module mvr_record_packer #(
   ) u_output_skid (
     .clk       (clk),
     .rst       (rst_port),
+    .scan_en   (scan_en),
     .stop      (1'b0),
     .in_valid  (bank_valid != 2'b00),
     .in_ready  (output_space),

@@ -1,10 +1,12 @@
 // Two-entry skid buffer with its ready output taken straight from a register.
 module mvr_skid #(
   parameter int WIDTH      = 64,
-  parameter bit CLEAR_DATA = 1'b0               // clear the output data in reset
+  parameter bit CLEAR_DATA = 1'b0,              // clear the output data in reset
+  parameter bit GATE_DATA  = 1'b0               // data registers behind their own clock gates
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             stop,                // neither accept nor deliver
   input  logic             in_valid,
   output logic             in_ready,
@@ -58,19 +60,48 @@ module mvr_skid #(
   end
 
   // DATA
-  always_ff @(posedge clk) begin
-    if (CLEAR_DATA && rst) begin
-      head_data <= '0;
-    end else if (head_free && spare_valid) begin
-      head_data <= spare_data;
-    end else if (head_free && accept) begin
-      head_data <= in_data;
-    end
-  end
+  logic head_load;
+  logic spare_load;
 
-  always_ff @(posedge clk) begin
-    if (accept && !head_free) begin
-      spare_data <= in_data;
+  assign head_load  = head_free && (spare_valid || accept);
+  assign spare_load = accept && !head_free;
+
+  if (GATE_DATA) begin : g_gated
+    // Each entry loads only under its own gates, so the data needs no hold multiplexer.
+    mvr_gated_register #(
+      .WIDTH (WIDTH)
+    ) u_head (
+      .clk     (clk),
+      .enable  (head_load || (CLEAR_DATA && rst)),
+      .scan_en (scan_en),
+      .d       ((CLEAR_DATA && rst) ? '0 : (spare_valid ? spare_data : in_data)),
+      .q       (head_data)
+    );
+
+    mvr_gated_register #(
+      .WIDTH (WIDTH)
+    ) u_spare (
+      .clk     (clk),
+      .enable  (spare_load),
+      .scan_en (scan_en),
+      .d       (in_data),
+      .q       (spare_data)
+    );
+  end else begin : g_plain
+    always_ff @(posedge clk) begin
+      if (CLEAR_DATA && rst) begin
+        head_data <= '0;
+      end else if (head_load && spare_valid) begin
+        head_data <= spare_data;
+      end else if (head_load) begin
+        head_data <= in_data;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (spare_load) begin
+        spare_data <= in_data;
+      end
     end
   end
 

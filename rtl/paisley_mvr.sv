@@ -210,10 +210,12 @@ module paisley_mvr
     end
 
     mvr_skid #(
-      .WIDTH (64)
+      .WIDTH     (64),
+      .GATE_DATA (1'b1)
     ) u_syntax_skid (
       .clk       (clk),
       .rst       (rst_port),
+      .scan_en   (scan_en),
       .stop      (UPPER && upper_stop),
       .in_valid  (syn_valid[k]),
       .in_ready  (syn_ready[k]),
@@ -426,6 +428,7 @@ module paisley_mvr
     .clk              (clk),
     .rst_port         (rst_port),
     .rst_core         (rst_core),
+    .scan_en          (scan_en),
     .req_valid        (col_req_valid),
     .req_ready        (col_req_ready),
     .req_addr         (col_req_addr),
