@@ -30,6 +30,13 @@ max = 45000
 figure = "period_ns"
 max = 0.769
 
+# RELEASE 2.1: POWER RECOVERY AT 1.3 GHZ
+# The standard cells' share of the workload's power, a tenth below release 2.0's 17.77 mW.
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 15.99
+
 # MODES
 [[mode]]
 name = "func"
