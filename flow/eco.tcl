@@ -36,9 +36,10 @@ summary $channel before
 # a second round follows when the extracted result still misses.
 #
 # Sign-off's setup slack on a routed layout has come out up to 6 ps below the flow's own
-# (runs/placed_repair.rst), so a round that leaves less than that repeats too.
+# (runs/placed_repair.rst), so a round that leaves less than that repeats too. The first
+# layout of release 2.1 still had 0.9 ps after two rounds, so a third is allowed.
 set setup_goal 6.0
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
     # REPAIR
     # Every cell's place and master are noted first, so that the nets of new, moved and
     # resized cells can be found afterwards.
