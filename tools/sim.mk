@@ -199,3 +199,29 @@ scan_rail_off_base: $(BASE)/base.done
 # still kept about 1.3 cores busy, so two at a time stay within SIM_THREADS.
 COMPARE_SIM = $(POPPY) sim --timescale 1ns/1ps --threads 1 --build-threads 1 --repeat
 COMPARE_JOBS ?= 2
+
+# WORKLOAD ACTIVITY
+# The locked testbench's workload on a netlist, twice: once from the start to the end
+# with the activity of every net of the design, and once over the busy window that the
+# first run's power_window monitor prints, from the first to the last accepted PU word.
+# Registers start from a random state, as in silicon. From an unknown start, each register
+# that no reset clears stays unknown until it is loaded, and unknown time counts no transitions. That took 4.5% of the
+# transitions and 2.2% of the standard cells' power off release 2.0's final netlist.
+ACTIVITY_SEED ?= 1
+# $(1): run folder with the netlist copy, $(2): testbench top, $(3): testbench files,
+# $(4): clk period in ns
+define workload_activity
+	mkdir -p $(1)
+	ln -sfn $(CURDIR)/tests $(1)/tests
+	cd $(1) && $(POPPY) sim --top $(2) --top power_window $(GATE_OPTIONS) -initreg random:$(ACTIVITY_SEED) \
+		netlist.v $(3) +test=workload +period_ns=$(4) --activity run.saif --activity-scope $(2).dut > run.log 2>&1; \
+		status=$$?; grep -v ': warning: ' run.log | tail -4; test $$status -eq 0 && grep -q '^BENCH PASS' run.log
+	cd $(1) && set -- $$(sed -n 's/^POWER WINDOW first_ps \([0-9]*\) last_ps \([0-9]*\) .*/\1 \2/p' run.log) \
+		&& test $$# -eq 2 && test $$1 -lt $$2 || { echo "no busy window in $(1)/run.log"; exit 1; }; \
+		$(POPPY) sim --top $(2) --top power_window $(GATE_OPTIONS) -initreg random:$(ACTIVITY_SEED) \
+		netlist.v $(3) +test=workload +period_ns=$(4) +window_end_ps=$$2 --activity busy.saif --activity-scope $(2).dut \
+		--activity-from $$1 > busy.log 2>&1; \
+		status=$$?; grep -v ': warning: ' busy.log | tail -2; test $$status -eq 0 && grep -q "^POWER WINDOW END $$2 ps" busy.log \
+		&& test "$$(sed -n 's/^(DURATION \([0-9]*\))$$/\1/p' busy.saif)" = "$$(($$2 - $$1))" \
+		|| { echo "the busy window's run or activity in $(1) is not the window $$1 to $$2 ps"; exit 1; }
+endef
