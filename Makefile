@@ -313,3 +313,4 @@ clamp_enable_timing: $(STAMPS)/final.done
 include tools/sim.mk
 include verify.mk
 include tools/equiv.mk
+include power.mk

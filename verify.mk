@@ -242,7 +242,8 @@ compare_ports_bad:
 own_checks: check_model check_clamps check_clamps_bad check_clamps_rail_bad check_clamps_copy_bad check_vt_share check_vt_share_bad \
 	check_scan_chains_case check_scan_chains_unscanned_bad power_down power_down_open_clamps reset_x reset_x_short \
 	scan_shift_case scan_shift_broken power_down_netlist power_down_netlist_open_clamps reset_x_netlist \
-	lost_state lost_state_unlisted lost_state_netlist
+	lost_state lost_state_unlisted lost_state_netlist power_breakdown_case power_breakdown_bad \
+	power_activity_bad power_table_bad
 
 # CONTINUOUS INTEGRATION
 # The flow runs through detailed routing, and the synthesized netlist is proved equal to
