@@ -96,7 +96,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 # PLACEMENT
 place: $(STAMPS)/place.done
 
-PLACE_INPUTS = flow/vt_share.tcl flow/pins.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/domain_buffers.tcl flow/report_timing.tcl \
+PLACE_INPUTS = flow/vt_share.tcl flow/recovery_batches.tcl flow/pins.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/domain_buffers.tcl flow/report_timing.tcl \
 	flow/place_repair.tcl flow/post_detail_place.tcl
 
 $(STAMPS)/place.inputs: $(PLACE_INPUTS) FORCE
@@ -143,7 +143,7 @@ bump_plan: $(STAMPS)/floorplan.done
 # CLOCK TREE
 cts: $(STAMPS)/cts.done
 
-CTS_INPUTS = flow/vt_share.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/domain_legalize.tcl flow/domain_buffers.tcl \
+CTS_INPUTS = flow/vt_share.tcl flow/recovery_batches.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/domain_legalize.tcl flow/domain_buffers.tcl \
 	flow/port_skew.tcl flow/clock_trunk.tcl flow/sram_lead.tcl
 
 $(STAMPS)/cts.inputs: $(CTS_INPUTS) FORCE
@@ -156,7 +156,7 @@ $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.inputs
 # ROUTING
 route: $(STAMPS)/route.done
 
-ROUTE_INPUTS = flow/vt_share.tcl flow/pre_global_route.tcl flow/post_detail_route.tcl flow/route_markers.tcl
+ROUTE_INPUTS = flow/vt_share.tcl flow/recovery_batches.tcl flow/pre_global_route.tcl flow/post_detail_route.tcl flow/route_markers.tcl
 
 $(STAMPS)/route.inputs: $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,)
@@ -171,7 +171,8 @@ $(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.inputs
 # reads.
 eco: $(STAMPS)/eco.done
 
-$(STAMPS)/eco.inputs: flow/eco.tcl flow/pre_final.tcl flow/route_markers.tcl flow/port_skew.tcl flow/vt_share.tcl FORCE
+$(STAMPS)/eco.inputs: flow/eco.tcl flow/pre_final.tcl flow/route_markers.tcl flow/port_skew.tcl flow/vt_share.tcl \
+		flow/recovery_batches.tcl FORCE
 	$(call content_stamp,)
 
 $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.inputs

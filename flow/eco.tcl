@@ -63,23 +63,32 @@ for {set round 1} {$round <= 3} {incr round} {
     # Sign-off's slack on a routed layout came out up to 6 ps below the flow's own (runs/
     # placed_repair.rst), so setup is repaired with 10 ps in hand.
     repair_timing -setup -setup_margin 10 -verbose
-    source $::env(DESIGN_DIR)/vt_share.tcl
     repair_timing -hold -hold_margin 5 -verbose
 
     # Hold buffers can leave a slow edge behind them (335 ps after a first ECO), so the slew
     # repair runs once more on what the hold repair added.
     repair_design -slew_margin 10 -cap_margin 10
+
+    set vt_share_margin 10.0
+    set vt_share_recovery 0
+    source $::env(DESIGN_DIR)/vt_share.tcl
     detailed_placement
     check_placement -verbose
 
     # Wires of every net on a new, moved or resized cell are removed, so that the router
-    # connects them again. Supplies keep their special wires.
+    # connects them again. Supplies keep their special wires. A cell that only changed to
+    # its twin of another threshold keeps its wires, as the twins differ only in the
+    # implant layer.
     set touched [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-            continue
+        if {[dict exists $before $name]} {
+            set was [dict get $before $name]
+            if {$was eq $now || ([regsub {_ASAP7_75t_(SL|L|R)$} $was {} old_cell]
+                && [regsub {_ASAP7_75t_(SL|L|R)$} $now {} new_cell] && $old_cell eq $new_cell)} {
+                continue
+            }
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -128,6 +137,20 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
 }
+
+# POWER RECOVERY
+# SLVT cells go back to LVT once, after the last round, on the extracted parasitics of the
+# routed layout. A twin of another threshold keeps the cell's pins and wires, so the
+# margins checked here are those that the final views will show. Within the rounds, cells
+# returned with 10 ps on the old wires lost up to 4 ps when their neighbours were routed
+# again, and one layout ended at +5.2 ps. Size recovery is left out here because resized
+# cells must be routed again: on one layout its first round ended at -6.8 ps where the
+# step had kept 10 ps, against +4.4 ps without it.
+set vt_share_margin 10.0
+set vt_share_recovery 1
+set vt_share_hold_margin 5.0
+source $::env(DESIGN_DIR)/vt_share.tcl
+summary $channel power
 
 close $channel
 report_check_types -max_slew -max_capacitance -violators >> $report
