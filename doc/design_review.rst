@@ -776,3 +776,94 @@ release run's.
        in func at SS in trial 1, runs/trial_0769.rst; +12.9 ps in the release
        run, on a path that continues through a hand-over clamp into engine
        0's logic, runs/release_2_0.rst).
+
+Power recovery at 1.3 GHz
+-------------------------
+
+Release 2.1 takes power out of release 2.0's standard cells in the same period,
+die and pins. The review of the plan's section "Power recovery at 1.3 GHz"
+numbered its findings 28 to 32; in this table they are 51 to 55. The release
+run's figures are in runs/release_2_1.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 51
+     - A clock gate opened only by a valid never sees the synchronous reset.
+       The above-row full bits are set by reset and by a stream-mode PIC;
+       behind a gate opened only by writes and loads, engine 1's flags keep
+       their power-up values through the wake-up reset, a flag that comes up
+       0 reads as full, and in row mode engine 1 loads an entry that engine 0
+       has not handed over. A count gated by cycle 8's valid misses a ring
+       write while the engine idles.
+     - high
+     - Every gate added in the RTL opens for every condition that changes its
+       registers. The full bits' 16 gates an engine open in reset (the
+       engine's reset, which for engine 1 includes the switchable domain's),
+       on a stream-mode PIC (``above_clear``), and for any write or load that
+       may reach their entries. The record's gates open in reset, the ring
+       read data's in reset and on every access. No enable is registered, so
+       none has to be held open in reset. No count was gated.
+     - ``make compare_ports`` (port comparison against release 2.0, both
+       benches, including ``row1``, ``row2``, ``power`` and the four
+       power-sequence cases), ``reset_x`` and ``reset_x_final``, the seven
+       lost-state variants and the bad copy (``lost_state``,
+       ``lost_state_netlist``, ``lost_state_final``, ``lost_state_bad``), on
+       each RTL version of runs/power_recovery_release_2_1.rst and in the
+       release run
+   * - 52
+     - Nothing compared the new ports with release 2.0's. The record checker
+       checks content and order, not cycles, and throughput ignores a
+       one-cycle shift. A registered enable on the packer's pair data sends
+       ``rec_valid`` a cycle later and every check passes.
+     - high
+     - ``scripts/compare_ports.py`` builds release 2.0's RTL (from its commit)
+       and the current RTL with a recorder bound to the top, runs every case
+       of both benches, and compares every output bit at every ``clk`` and
+       ``ring_clk`` edge.
+     - ``make compare_ports`` on each RTL change and in the release run;
+       ``make compare_ports_bad``, whose copy sends ``rec_valid`` and the
+       record a cycle late, fails on all 18 cases
+   * - 53
+     - There is no area budget: release 2.0 starts at 62.90% against 63%. An
+       enable on the above-row SRAM port registers is late, so synthesis
+       keeps a multiplexer on each bit and the floorplan check fails.
+     - medium
+     - Each change was synthesized in turn and judged on the floorplan
+       check's measure. The gates are instances of the clock-gate wrapper in
+       the RTL, so no enable is left to synthesis as a multiplexer; where an
+       exact enable is too late, the gate opens on an earlier superset and
+       the registers keep their own condition behind it. The SRAM address
+       register still loads every cycle.
+     - runs/power_recovery_release_2_1.rst (62.905% to 62.868% over eight
+       steps); ``make check_floorplan`` in the release run; ``make
+       clamp_enable_timing`` in the release run
+   * - 54
+     - Two sizing facts were wrong: about 1,390 bits, not 1,861, have an
+       enable and no gate, and release 2.0's hold buffers were never counted
+       by the pin they drive. Bounding skew added about 1,400 hold buffers.
+     - medium
+     - ``scripts/power_breakdown.py`` counts ungated bits from the final
+       netlist and hold buffers by the pin that their chain ends on. The
+       tree's skew stays unbounded.
+     - runs/power_breakdown_release_2_0.rst (1,927 bits on ``clk`` hold
+       through logic, including engine 1's behind the switchable domain's
+       gate; hold buffers 2,746 on scan inputs, 915 on flop data, 684 on
+       other logic) and the same table of the release run
+   * - 55
+     - The power figure is a whole-run average. Savings made while the
+       engines idle count toward the tenth but not toward the peak that the
+       drop limit is about.
+     - medium
+     - The goal is on the standard cells (``power_mw`` less
+       ``macro_power_mw``, at most 15.99 mW). The project's estimate
+       (``make power_estimate``) reads the same run from its start and also
+       gives the busy window from the first to the last accepted PU word.
+     - sign-off's power check and the estimate's busy window in the release
+       record (runs/release_2_1.rst)
