@@ -62,10 +62,11 @@ endef
 # EVERYTHING
 # A plain make rebuilds every result from the committed files: the final layout, its
 # own checks, the hand-off views and the picture. The whole sign-off run is make signoff.
+# The port comparison needs release 2.0's commit in the clone's history.
 all: final check_floorplan check_flow check_clamps_final check_vt_share_final scan_shift scan_rail_off power_down_final \
 	lost_state_final lost_state_bad \
 	reset_x_final clock_report handoff check_outline_lef check_outline_lef_bad check_handoff_corners check_handoff_corners_bad \
-	picture clamp_enable_timing
+	picture clamp_enable_timing compare_ports compare_ports_bad power_estimate
 
 # SYNTHESIS
 synth: $(NETLIST)
