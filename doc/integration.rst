@@ -1,8 +1,9 @@
 Paisley-MVR integration notes
 =============================
 
-Paisley-MVR is one flat hard block, ``paisley_mvr``, in ASAP7. Release 2.0
-is the 1.3 GHz grade (``clk`` at 0.769 ns); release 1.3 ran at 1.2 GHz. It
+Paisley-MVR is one flat hard block, ``paisley_mvr``, in ASAP7. Release 2.1
+is the 1.3 GHz grade (``clk`` at 0.769 ns) with its standard cells' power
+cut by clock gates; release 1.3 ran at 1.2 GHz. It
 holds two engines and ten SRAM macros on a die of 266.2 x 167.9 um. Engine 0
 is on VDD. Engine 1 with its four SRAMs is on the switchable supply VDD_SW, in
 a fence over the full height of the block's west end, and every signal it
@@ -16,15 +17,20 @@ specification. These notes cover what the chip must provide and what it
 receives.
 
 The block is not signed off, because two engines leave the throughput goal
-open. Figures below come from release 2.0's run, one ``make all`` and one
-``make signoff`` in a clean checkout (runs/release_2_0.rst), unless another
+open. Figures below come from release 2.1's run, one ``make all`` and one
+``make signoff`` in a clean checkout (runs/release_2_1.rst), unless another
 run is named. Every figure that rests on the SRAM views is an estimate,
 because the kit gives those views at a typical corner only.
 
-Release 2.0 for the chip
+Release 2.1 for the chip
 ------------------------
 
-Release 2.0 drops into the chip's floorplan where release 1.3 sits. What
+Release 2.1 is a drop-in for release 2.0, which dropped in where release 1.3
+sits. Its timing views, outline and pins take the place of release 2.0's
+without a change at the chip: the die, core, rows and all 570 pin places are
+release 1.3's, every port keeps its cycle behaviour (the port comparison with
+release 2.0's RTL finds every output bit equal at every clock edge on every
+bench case), and the port budgets, modes and clocks are release 2.0's. What
 stays and what changes:
 
 - Outline and pins stay. The die (266.188 x 167.868 um), the core, the rows
@@ -32,17 +38,18 @@ stays and what changes:
   ``make check_outline_lef`` compares the hand-off LEF with them.
 - Clock: ``clk`` runs at 0.769 ns at SS, 0.63 V, 100 C, with 5% OCV and 25
   and 8 ps of uncertainty. ``ring_clk`` (5 ns) and scan shift (10 ns) do not
-  change. Port budgets are the same shares of the new period: syntax 346 ps,
+  change. Port budgets are the same shares of the period: syntax 346 ps,
   records 308 ps and AXI 385 ps of external delay, and port registers
-  stand within 38.5 ps of the mean clock arrival. The tree has a placed trunk from the clock pin to a tap in each slab and the shared column; sign-off reads a clock arrival of 292.0 ps at SS (285.4 ps in release 1.3), 84.2 ps of skew and 32.2 ps of slew, and port registers within 27.3 ps of the mean arrival.
-- Power and drop: the workload takes 46.39 mW at 1.3 GHz (46.01 mW in release 1.3), and the static drop is 1.36% on VDD, 1.62% on VDD_SW and 1.66% on VSS against 2.4% (estimates). The bump plan does not change. The power grid keeps its straps' places, with M6 straps of 0.160 um in place of 0.288 um and the rail stacks on the routing tracks. Neither change reaches the block's edge or its M8 and M9 straps.
-- Timing views: the hand-off Liberty and SDC are written again at 0.769 ns;
-  the chip must take release 2.0's views, not release 1.3's. Each Liberty
+  stand within 38.5 ps of the mean clock arrival. The tree has a placed trunk from the clock pin to a tap in each slab and the shared column; sign-off reads a clock arrival of 315.8 ps at SS (292.0 ps in release 2.0), 76.4 ps of skew and 44.9 ps of slew, and port registers within 22.2 ps of the mean arrival.
+- Power and drop: the workload takes 41.24 mW at 1.3 GHz (46.39 mW in release 2.0), of which 12.62 mW in the standard cells (17.77 mW in release 2.0), and the static drop is 1.33% on VDD, 1.08% on VDD_SW and 1.31% on VSS against 2.4% (estimates). Between the first and the last accepted PU of the workload the project's estimate reads 15.27 mW in the standard cells (20.52 mW for release 2.0), the figure to budget the peak with. The bump plan and the power grid do not change.
+- Logic: clock gates in the RTL hold about 2,400 registers that took every edge in release 2.0. The 16 scan chains are stitched by place again, the scan ports keep their function, and every added gate passes the clock in shift (``scan_en``). The SLVT share is 10.79%, and the repair and threshold steps change cells inside the block only.
+- Timing views: the hand-off Liberty and SDC are written again for release
+  2.1 and replace release 2.0's. Each Liberty
   corner is written in a session of its own, since a session with both
   corners loaded gives the fast view the slow clock-to-output and hides hold
   misses at the chip's top. ``make check_handoff_corners`` holds every
   clock-to-output arc of the fast view below the slow view's (release run:
-  924 tables, fast/slow 0.461 to 0.677), and fails when the slow view
+  924 tables, fast/slow 0.467 to 0.671), and fails when the slow view
   is given as the fast one.
 - Isolation: each clamp group has its own copy of ``iso_on`` in the
   always-on region beside its clamps, and the UPF gives each group its own
@@ -604,19 +611,22 @@ bumps adds to this and must be budgeted at the chip level.
      - Measured
    * - static drop, VDD
      - 2.4%
-     - 1.36% (estimate, SRAM power from typical-only views)
+     - 1.33% (estimate, SRAM power from typical-only views)
    * - static drop, VDD_SW
      - 2.4%
-     - 1.62% (estimate)
+     - 1.08% (estimate)
    * - static drop, VSS
      - 2.4%
-     - 1.66% (estimate)
+     - 1.31% (estimate)
    * - power at the workload
      -
-     - 46.39 mW at 1.3 GHz (estimate), of which 28.62 mW in the SRAMs (estimate)
+     - 41.24 mW at 1.3 GHz (estimate), of which 28.62 mW in the SRAMs (estimate)
+   * - standard cells' power at the workload
+     - at most 15.99 mW (the project's goal)
+     - 12.62 mW over the whole run; 15.27 mW between the first and the last accepted PU (the project's estimate)
    * - leakage
      -
-     - 1.69 mW
+     - 1.52 mW
 
 Hand-off views
 --------------
@@ -682,8 +692,8 @@ What the views rest on
 - The Liberty model leaves out path exceptions given with ``-through`` or
   ``-to``, so it may be tighter than the block.
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells'
-  pins instead. Its DRC deck ran on 101 of the die's 504 windows, and 59,196
-  markers in 14 rules that stock blocks also break were not judged.
+  pins instead. Its DRC deck ran on 92 of the die's 459 windows, and 61,828
+  markers in 13 rules that stock blocks also break were not judged.
 - The block has not been simulated with the chip's own bus models, and no
   package or chip-level drop analysis has been made.
 
@@ -706,8 +716,13 @@ Known weaknesses
   registers beyond the fence (see Ports and budgets). The wire loads the
   chip's driver, which the constraints take to be a BUFx4_ASAP7_75t_L, so a
   weaker driver must be checked against the syntax budget.
-- The throughput goal of 533 M PU/s is open. Two engines give 266.8 M PU/s,
-  which covers the chip's worst case with a margin of 6.7%.
+- The throughput goal of 533 M PU/s is open. Two engines give 289.0 M PU/s
+  at 1.3 GHz, which covers the chip's worst case with a margin of 15.6%.
+- Sign-off's power figure is the average over the whole workload run, with its
+  reset, ring accesses and drain. While the engines are busy the standard
+  cells draw more: 15.27 mW by the project's estimate, which reads the
+  whole run at 12.78 mW against sign-off's 12.62 mW. The drop is
+  analysed at the whole run's power.
 - The wake-up is shown from lost state in simulation without timing. A glitch
   on the clamp enables or on engine 1's clock gates while VDD_SW ramps is
   not modelled, so the chip should keep the rail's ramp inside the off

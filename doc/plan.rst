@@ -959,27 +959,42 @@ Power and threshold voltages
 
    * - Figure
      - Planned, four engines, 18 SRAMs
-     - Measured, two engines, 10 SRAMs
-   * - power of the logic at the workload
+     - Release 2.0, two engines, 10 SRAMs
+     - Release 2.1
+   * - power of the standard cells at the workload
      - 30 to 45 mW
-     - about 22.7 mW
+     - 17.77 mW
+     - 12.62 mW (goal at most 15.99)
+   * - the same between the first and the last accepted PU (project's estimate)
+     -
+     - 20.52 mW
+     - 15.27 mW
    * - power of the SRAMs at the workload (estimate)
      - 50 to 60 mW
-     - 28.50 mW
-   * - leakage
+     - 28.62 mW
+     - 28.62 mW
+   * - leakage, SRAMs included
      -
-     - 1.70 mW
+     - 1.69 mW
+     - 1.52 mW
    * - SLVT share of the cells
      - at most 25%
-     - 21.17%
+     - 22.83%
+     - 10.79%
 
-The block draws 51.16 mW at the workload, of which the SRAMs take 28.50 mW
-and the logic the remaining 22.7 mW. Sign-off adds the 2.5 mW counted for each
-macro to its view's power, so 25 mW of the SRAM figure is the count. The SRAM
-views are typical only, and the SRAM figure and the total that contains it are
-estimates. LVT is the main flavour, SLVT is held to 25% of the cells (the
-final netlist's share is measured by ``make check_vt_share_final``), and RVT
-serves leakage recovery.
+Sign-off adds the 2.5 mW counted for each macro to its view's power, so 25 mW
+of the SRAM figure is the count. The SRAM views are typical only, and the SRAM
+figure and the totals that contain it are estimates. LVT is the main flavour,
+SLVT is held to 25% of the cells (the final netlist's share is measured by
+``make check_vt_share_final``), and RVT serves leakage recovery.
+
+Release 2.1 gates every register group that took the clock on every edge for
+more than a few bits: a group whose enable is late gets a gate on an earlier
+superset of its load conditions and keeps its own condition behind it, and
+each gate opens in reset and on every condition that changes its registers.
+After the ECO's last round, every SLVT cell whose paths keep 10 ps of setup
+and 5 ps of hold returns to LVT. The standard cells' power is a goal of the
+sign-off configuration.
 
 Throughput
 ----------
