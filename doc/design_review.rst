@@ -749,8 +749,11 @@ release run's.
      - medium
      - The constraint fix (a synthesis view without the exception on
        ``rail_off``) was judged at 0.833 ns: 886 gates for 6,721 bits, as in
-       release 1.2. At 0.769 ns no register group loses its gate, so no
-       enable was moved.
+       release 1.2. At 0.769 ns the period alone costs no group its gate,
+       and no enable was moved; the copies of ``iso_on`` then moved one
+       64-bit group to no gate (878 gates for 6,657 bits, 8 gates fewer).
+       Release 2.1 gates the groups with late enables in the RTL (finding
+       53).
      - runs/synth_gating_release_2_0.rst, with the gating of each run and
        the register records compared group by group.
    * - 49

@@ -122,7 +122,8 @@ Judged at 0.833 ns, the synthesis view gives back release 1.2's gating exactly:
 1.2 and 514 over release 1.3's RTL under release 1.2's constraints (84,136).
 Mapping to LVT only costs 2,072 cells and 1% of area at 0.833 ns.
 
-At 0.769 ns no register group loses its gate. The registers with an enable and
+At 0.769 ns alone no register group loses its gate, but the copies of
+``iso_on`` cost one group of 64 bits its gate (below). The registers with an enable and
 no gate are the same 89 groups (1,329 bits, small sets included) at 0.833 and
 0.769 ns and in release 1.2, by the register records of the three runs. The
 five copies of ``iso_on`` move one group of 64 bits from a gate that keeps its
