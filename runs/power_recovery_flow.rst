@@ -1,5 +1,5 @@
 Threshold, size and hold-cell recovery in the layout flow
-========================================================
+=========================================================
 
 Release 2.0 leaves power on the table in three places of the layout flow. The
 share step returns SLVT cells to LVT only until the share is under its target,
