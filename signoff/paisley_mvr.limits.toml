@@ -1,9 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 156000                 # ceiling at twice the planned 78,000
+cells = 20000                  # ceiling at twice the planned 10,000 of the shared section; the engine pairs are a level of their own
 
 [limits]
-ir_drop_pct = 2.4              # 3% at 1.25 times the workload's power
+ir_drop_pct = 1.2              # the top's share of 2.4% (3% at 1.25 times the workload's power); the pair holds the other 1.2%
 
 [routing]
 top_layer = "M7"
@@ -12,8 +12,6 @@ top_supply_layer = "M9"
 [power]
 mode = "func"
 workload = "test=workload"
-macro_mw.fakeram_256x128 = 2.5
-macro_mw.fakeram_256x64 = 2.5
 macro_mw.fakeram7_64x256 = 2.5
 
 # CLOCKS
@@ -81,10 +79,10 @@ figure = "bench_mpu_per_s"
 min = 533
 
 # OUTLINE
-# Die of the frozen two-engine design at 62% starting utilization (259.9 x 180.9 um)
+# Die of four engines at 62% starting utilization over both levels (about 365 x 228 um)
 [[goal]]
 figure = "die_area_um2"
-max = 47100
+max = 84000
 
 # Rectangle of about 1.6:1, die width over height
 [[goal]]
