@@ -14,7 +14,7 @@ from mvr_model import (CODEC_AVC, CODEC_HEVC, PRED_BI, PRED_L0, PRED_L1, SLICE_B
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, 'tests', 'cases')
-NUM_ENGINES = 2
+NUM_ENGINES = 4
 
 
 # WORD ENCODERS
@@ -627,34 +627,17 @@ def case_row_all(engines):
                     row_mode=1),
         PictureSpec(ctu_size=64, width=256, height=192, slices=[(0, make_slice(rng, SLICE_B))],
                     split={64: 0.6, 32: 0.4, 16: 0.3}, row_patterns={0: 'sparse'}, row_mode=1),
-    ]
-
-    # Two engines have no half mode, so the CTU 32 picture of that case comes here.
-    if engines == 2:
-        specs.append(PictureSpec(ctu_size=32, width=1024, height=128,
-                                 slices=[(0, make_slice(rng, SLICE_B)),
-                                         (40, make_slice(rng, SLICE_B, max_merge=3))],
-                                 split={32: 0.5, 16: 0.3}, row_mode=1))
-    return row_mode_streams(rng, specs, memory, allocator, engines), memory
-
-
-def case_row_half(engines):
-    rng = random.Random(5000)
-    memory = {}
-    allocator = ColAllocator()
-    specs = [
-        PictureSpec(ctu_size=64, width=256, height=192, slices=[(0, make_slice(rng, SLICE_B))],
-                    split={64: 0.7, 32: 0.5, 16: 0.3}, row_mode=1, row_half=1),
         PictureSpec(ctu_size=32, width=1024, height=128,
                     slices=[(0, make_slice(rng, SLICE_B)), (40, make_slice(rng, SLICE_B, max_merge=3))],
-                    split={32: 0.5, 16: 0.3}, row_mode=1, row_half=1),
+                    split={32: 0.5, 16: 0.3}, row_mode=1),
     ]
     return row_mode_streams(rng, specs, memory, allocator, engines), memory
 
 
-# With two engines, row_half 1 gives M = 1. Engine 0 takes every row and hands each
-# bottom line over to itself, while engine 1 decodes its own stream.
-def case_row_one(engines):
+# row_half 1 puts the rows on the lower half of the engines (engines 0 and 1 of four, or
+# engine 0 alone of two, which then hands each bottom line over to itself), while the
+# upper engines decode their own streams.
+def case_row_half(engines):
     rng = random.Random(5200)
     memory = {}
     allocator = ColAllocator()
@@ -669,10 +652,11 @@ def case_row_one(engines):
                     split={16: 0.4}, row_mode=1, row_half=1),
     ]
     streams = row_mode_streams(rng, specs, memory, allocator, engines)
-    stream_picture = PictureSpec(ctu_size=64, width=192, height=128, slices=[(0, make_slice(rng, SLICE_B))],
-                                 split={64: 0.6, 32: 0.4, 16: 0.3})
-    streams[0].extend(engine_words(rng, [stream_picture], memory, allocator, 0))
-    for engine in range(1, engines):
+    for engine in range(engines // 2):
+        stream_picture = PictureSpec(ctu_size=64, width=192, height=128, slices=[(0, make_slice(rng, SLICE_B))],
+                                     split={64: 0.6, 32: 0.4, 16: 0.3})
+        streams[engine].extend(engine_words(rng, [stream_picture], memory, allocator, engine))
+    for engine in range(engines // 2, engines):
         upper_pictures = [
             PictureSpec(ctu_size=32, width=128, height=96, slices=[(0, make_slice(rng, SLICE_B))],
                         split={32: 0.5, 16: 0.3}),
@@ -825,20 +809,29 @@ def case_axi(engines):
 
 
 # SHORT STREAMS
-def short_case(seed, engines, slice_type=SLICE_B):
+# Each engine takes the given number of pictures, two by default, so that a reset or an
+# off request can land while it still decodes. Pictures are dealt out in rounds, so with
+# two engines at two pictures each, engine k takes lanes k and k + 2.
+def short_case(seed, engines, pictures=None, slice_type=SLICE_B):
+    pictures = pictures or [2] * engines
     memory = {}
     allocator = ColAllocator(first=0x1000 + (seed % 100) * 0x40)
+    streams = [[] for _ in range(engines)]
+    lane = 0
+    for turn in range(max(pictures)):
+        for engine in range(engines):
+            if turn < pictures[engine]:
+                rng = random.Random(seed + lane)
+                spec = PictureSpec(ctu_size=64, width=128, height=64, split={64: 0.8, 32: 0.5, 16: 0.3},
+                                   slices=[(0, make_slice(rng, slice_type))])
+                streams[engine].extend(picture_streams(rng, spec, memory, allocator, owner=engine)[engine])
+                lane += 1
+    return streams, memory
 
-    def build(lane, engine):
-        rng = random.Random(seed + lane)
-        spec = PictureSpec(ctu_size=64, width=128, height=64, split={64: 0.8, 32: 0.5, 16: 0.3},
-                           slices=[(0, make_slice(rng, slice_type))])
-        return picture_streams(rng, spec, memory, allocator, owner=engine)[engine]
-    return lane_streams(engines, build), memory
 
-
+# The upper streams end first, and the lower engines decode on through the off sequence.
 def case_power_before(engines):
-    return short_case(8000, engines)
+    return short_case(8000, engines, [3 if engine < engines // 2 else 1 for engine in range(engines)])
 
 
 def case_power_after(engines):
@@ -1032,13 +1025,8 @@ def case_list(engines):
         ('merge_pairs', case_merge_pairs),
         ('hevc_edges', case_hevc_edges),
         ('avc', case_avc),
-        ('row%d' % engines, case_row_all),
-    ]
-    if engines >= 4:
-        cases.append(('row%d' % (engines // 2), case_row_half))
-    else:
-        cases.append(('row1', case_row_one))
-    cases += [
+        ('row2', case_row_all),
+        ('row1', case_row_half),
         ('errors', case_errors),
         ('axi', case_axi),
         ('power_before', case_power_before),

@@ -2,8 +2,8 @@
 
 module paisley_mvr_tb;
 
-  localparam int ENGINES = 2;                      // the design's default NUM_ENGINES
-  localparam int CHAINS = 16;
+  localparam int ENGINES = 4;                      // the design's default NUM_ENGINES
+  localparam int CHAINS = 30;
   localparam int ALL = (1 << ENGINES) - 1;
   localparam int LOWER = (1 << (ENGINES / 2)) - 1;
   localparam int UPPER = ALL & ~LOWER;

@@ -2,8 +2,8 @@
 
 module paisley_mvr_rail_tb;
 
-  localparam int ENGINES = 2;                      // the design's default NUM_ENGINES
-  localparam int CHAINS = 16;
+  localparam int ENGINES = 4;                      // the design's default NUM_ENGINES
+  localparam int CHAINS = 30;
   localparam int ALL = (1 << ENGINES) - 1;
   localparam int LOWER = (1 << (ENGINES / 2)) - 1;
   localparam int UPPER = ALL & ~LOWER;
@@ -28,6 +28,8 @@ module paisley_mvr_rail_tb;
 
   localparam int HEADER_ERROR = 29;
   localparam int HEADER_RETRY = 28;
+
+  localparam logic [2:0] TYPE_PIC = 3'd1;
 
   localparam int CORE_RESET_CYCLES = 8;
   localparam int CLAMPS = 8 * (ENGINES - ENGINES / 2);   // clamp instances of the upper engines
@@ -70,7 +72,7 @@ module paisley_mvr_rail_tb;
 
   // RUN SETTINGS
   string           test_name = "";
-  string           off_point = "before";        // before, during, scan or again
+  string           off_point = "before";        // before, during, wake, scan or again
   int unsigned     seed = 1;
   real             period_ns = 0.833;
   real             ring_phase_ns = 1.3;
@@ -474,8 +476,8 @@ module paisley_mvr_rail_tb;
   endtask
 
   // TESTS
-  // The rail goes off with the engines idle. Engine 0 decodes the case alone, while the
-  // upper stream waits at its port, and the upper engine decodes it after the wake-up.
+  // The rail goes off with the engines idle. The lower engines decode the case alone, while
+  // the upper streams wait at their ports, and the upper engines decode them after the wake-up.
   task automatic test_off_before(string name);
     power_off();
     load_memory(name);
@@ -484,8 +486,10 @@ module paisley_mvr_rail_tb;
     end
     note($sformatf("case %s on the lower engines with VDD_SW off", name));
     wait_engines(name, LOWER);
-    if (u_records.pending(1) == 0) begin
-      fail($sformatf("%s gives engine 1 no words", name));
+    for (int k = ENGINES / 2; k < ENGINES; k++) begin
+      if (u_records.pending(k) == 0) begin
+        fail($sformatf("%s gives engine %0d no words", name, k));
+      end
     end
     check_status(name, LOWER);
     power_on();
@@ -494,9 +498,9 @@ module paisley_mvr_rail_tb;
     check_status(name, UPPER);
   endtask
 
-  // The upper stream ends first, and the off request then lands while engine 0 is inside its
-  // pictures. Engine 0 finishes with VDD_SW off, and the upper engine replays its stream
-  // after the wake-up.
+  // The upper streams end first, and the off request then lands while engine 0 is inside its
+  // pictures. The lower engines finish with VDD_SW off, and the upper engines replay their
+  // streams after the wake-up.
   task automatic test_off_during(string name);
     load_memory(name);
     for (int k = 0; k < ENGINES; k++) begin
@@ -511,12 +515,74 @@ module paisley_mvr_rail_tb;
     power_off();
     wait_engines(name, LOWER);
     check_status(name, LOWER);
-    load_engine(name, 1);
+    for (int k = ENGINES / 2; k < ENGINES; k++) begin
+      load_engine(name, k);
+    end
     power_on();
     note($sformatf("case %s on the upper engines after the wake-up", name));
     wait_engines(name, UPPER);
     check_status(name, UPPER);
   endtask
+
+  // HALF-ENGINE PICTURE ACROSS A WAKE-UP
+  // PIC words still queued for the engine
+  function automatic int pictures_left(int engine);
+    int count;
+    logic [63:0] word;
+    count = 0;
+    for (int i = 0; i < u_syntax.pending(engine); i++) begin
+      word = u_syntax.word_at(engine, i);
+      if (word[63:61] == TYPE_PIC) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // The lower engines share the first row_half picture of the case while the upper engines
+  // are idle. The rail goes off and comes back before that picture ends, and the upper
+  // engines start their own streams at once, so their first words meet the lower engines'
+  // hand-overs of the same picture.
+  task automatic test_wake(string name);
+    int pictures [ENGINES];
+    int records;
+    longint unsigned start;
+    load_memory(name);
+    for (int k = 0; k < ENGINES / 2; k++) begin
+      load_engine(name, k);
+      pictures[k] = pictures_left(k);
+    end
+    records = u_records.pending(ENGINES / 2 - 1);
+    note($sformatf("case %s on the lower engines, the upper engines idle", name));
+    start = cycle;
+    while (u_records.pending(ENGINES / 2 - 1) == records && cycle - start < 50000) begin
+      @(posedge clk);
+    end
+    if (u_records.pending(ENGINES / 2 - 1) == records) begin
+      abort($sformatf("engine %0d gave no record of the first picture", ENGINES / 2 - 1));
+    end
+    check_first_picture(pictures, "at the off request");
+    power_off();
+    repeat (random_range(100, 400)) @(posedge clk);
+    check_first_picture(pictures, "at the on request");
+    power_on();
+    check_first_picture(pictures, "after the wake-up");
+    for (int k = ENGINES / 2; k < ENGINES; k++) begin
+      load_engine(name, k);
+    end
+    note($sformatf("case %s on the upper engines after the wake-up", name));
+    wait_engines(name, ALL);
+    check_status(name, ALL);
+  endtask
+
+  function automatic void check_first_picture(int pictures [ENGINES], string when);
+    for (int k = 0; k < ENGINES / 2; k++) begin
+      if (pictures_left(k) != pictures[k] - 1) begin
+        fail($sformatf("engine %0d is not inside the first picture %s: %0d of %0d PIC words left", k, when,
+                       pictures_left(k), pictures[k]));
+      end
+    end
+  endfunction
 
   // The case on every engine from a reset or a wake-up of both.
   task automatic test_all(string name);
@@ -738,6 +804,10 @@ module paisley_mvr_rail_tb;
       "during": begin
         initial_reset();
         test_off_during(test_name);
+      end
+      "wake": begin
+        initial_reset();
+        test_wake(test_name);
       end
       "scan":   test_scan(test_name);
       "again":  test_again(test_name);

@@ -2,8 +2,8 @@
 
 module power_down_tb;
 
-  localparam int  ENGINES = 2;
-  localparam int  UPPER = 1;
+  localparam int  ENGINES = 4;
+  localparam int  HALF = ENGINES / 2;           // engines HALF and up are on VDD_SW
   localparam real CLK_PERIOD = 0.833;
   localparam real RING_PERIOD = 5.0;
   localparam int  OFF_CYCLES = 600;             // clk cycles with the rail off
@@ -38,7 +38,7 @@ module power_down_tb;
   wire  [31:0]           ring_out_data;
   logic                  pwr_sw_off_req = 1'b0;
   wire                   pwr_sw_off_ack;
-  wire  [15:0]           scan_out;
+  wire  [29:0]           scan_out;
   logic                  rail_off = 1'b0;
 
   paisley_mvr dut (
@@ -74,7 +74,7 @@ module power_down_tb;
     .pwr_sw_off_req (pwr_sw_off_req),
     .pwr_sw_off_ack (pwr_sw_off_ack),
     .scan_en        (1'b0),
-    .scan_in        (16'd0),
+    .scan_in        (30'd0),
     .scan_out       (scan_out)
   );
 
@@ -269,7 +269,7 @@ module power_down_tb;
   end
 
   // RAIL OFF
-  // Every output of the upper engine is unknown and its SRAMs lose their contents while
+  // Every output of the upper engines is unknown and their SRAMs lose their contents while
   // the rail is off. On a netlist the outputs are the nets that leave the domain, listed
   // by the clamp check in switched_outputs.svh.
 `ifdef GATE_LEVEL
@@ -277,49 +277,74 @@ module power_down_tb;
 
   task automatic clear_memories();
     for (int address = 0; address < 256; address++) begin
-      dut.\g_engine[1].u_engine.u_above_mv0.u_macro .mem[address] = lost_word(128);
-      dut.\g_engine[1].u_engine.u_above_mv1.u_macro .mem[address] = lost_word(128);
-      dut.\g_engine[1].u_engine.u_above_ref.u_macro .mem[address] = lost_word(64);
-      dut.\g_engine[1].u_engine.u_col_window.u_macro .mem[address] = lost_word(128);
+      dut.\g_engine[2].u_engine.u_above_mv0.u_macro .mem[address] = lost_word(128);
+      dut.\g_engine[2].u_engine.u_above_mv1.u_macro .mem[address] = lost_word(128);
+      dut.\g_engine[2].u_engine.u_above_ref.u_macro .mem[address] = lost_word(64);
+      dut.\g_engine[2].u_engine.u_col_window.u_macro .mem[address] = lost_word(128);
+      dut.\g_engine[3].u_engine.u_above_mv0.u_macro .mem[address] = lost_word(128);
+      dut.\g_engine[3].u_engine.u_above_mv1.u_macro .mem[address] = lost_word(128);
+      dut.\g_engine[3].u_engine.u_above_ref.u_macro .mem[address] = lost_word(64);
+      dut.\g_engine[3].u_engine.u_col_window.u_macro .mem[address] = lost_word(128);
     end
   endtask
 `else
+  for (genvar k = HALF; k < ENGINES; k++) begin : g_upper
+    task automatic force_outputs();
+      force dut.g_engine[k].u_engine.syn_ready = 'x;
+      force dut.g_engine[k].u_engine.rec_valid = 'x;
+      force dut.g_engine[k].u_engine.rec_data = 'x;
+      force dut.g_engine[k].u_engine.col_req_valid = 'x;
+      force dut.g_engine[k].u_engine.col_req_addr = 'x;
+      force dut.g_engine[k].u_engine.col_req_len = 'x;
+      force dut.g_engine[k].u_engine.col_rsp_ready = 'x;
+      force dut.g_engine[k].u_engine.handover_out_valid = 'x;
+      force dut.g_engine[k].u_engine.handover_out_addr = 'x;
+      force dut.g_engine[k].u_engine.handover_out_mv = 'x;
+      force dut.g_engine[k].u_engine.handover_out_ref = 'x;
+      force dut.g_engine[k].u_engine.handover_in_ready = 'x;
+      force dut.g_engine[k].u_engine.reg_done = 'x;
+      force dut.g_engine[k].u_engine.reg_rdata = 'x;
+      force dut.g_engine[k].u_engine.idle = 'x;
+      force dut.g_engine[k].u_engine.handover_busy = 'x;
+    endtask
+
+    task automatic release_outputs();
+      release dut.g_engine[k].u_engine.syn_ready;
+      release dut.g_engine[k].u_engine.rec_valid;
+      release dut.g_engine[k].u_engine.rec_data;
+      release dut.g_engine[k].u_engine.col_req_valid;
+      release dut.g_engine[k].u_engine.col_req_addr;
+      release dut.g_engine[k].u_engine.col_req_len;
+      release dut.g_engine[k].u_engine.col_rsp_ready;
+      release dut.g_engine[k].u_engine.handover_out_valid;
+      release dut.g_engine[k].u_engine.handover_out_addr;
+      release dut.g_engine[k].u_engine.handover_out_mv;
+      release dut.g_engine[k].u_engine.handover_out_ref;
+      release dut.g_engine[k].u_engine.handover_in_ready;
+      release dut.g_engine[k].u_engine.reg_done;
+      release dut.g_engine[k].u_engine.reg_rdata;
+      release dut.g_engine[k].u_engine.idle;
+      release dut.g_engine[k].u_engine.handover_busy;
+    endtask
+
+    task automatic clear_memories();
+      for (int address = 0; address < 256; address++) begin
+        dut.g_engine[k].u_engine.u_above_mv0.u_macro.mem[address] = lost_word(128);
+        dut.g_engine[k].u_engine.u_above_mv1.u_macro.mem[address] = lost_word(128);
+        dut.g_engine[k].u_engine.u_above_ref.u_macro.mem[address] = lost_word(64);
+        dut.g_engine[k].u_engine.u_col_window.u_macro.mem[address] = lost_word(128);
+      end
+    endtask
+  end
+
   task automatic force_switched_outputs();
-    force dut.g_engine[1].u_engine.syn_ready = 'x;
-    force dut.g_engine[1].u_engine.rec_valid = 'x;
-    force dut.g_engine[1].u_engine.rec_data = 'x;
-    force dut.g_engine[1].u_engine.col_req_valid = 'x;
-    force dut.g_engine[1].u_engine.col_req_addr = 'x;
-    force dut.g_engine[1].u_engine.col_req_len = 'x;
-    force dut.g_engine[1].u_engine.col_rsp_ready = 'x;
-    force dut.g_engine[1].u_engine.handover_out_valid = 'x;
-    force dut.g_engine[1].u_engine.handover_out_addr = 'x;
-    force dut.g_engine[1].u_engine.handover_out_mv = 'x;
-    force dut.g_engine[1].u_engine.handover_out_ref = 'x;
-    force dut.g_engine[1].u_engine.handover_in_ready = 'x;
-    force dut.g_engine[1].u_engine.reg_done = 'x;
-    force dut.g_engine[1].u_engine.reg_rdata = 'x;
-    force dut.g_engine[1].u_engine.idle = 'x;
-    force dut.g_engine[1].u_engine.handover_busy = 'x;
+    g_upper[2].force_outputs();
+    g_upper[3].force_outputs();
   endtask
 
   task automatic release_switched_outputs();
-    release dut.g_engine[1].u_engine.syn_ready;
-    release dut.g_engine[1].u_engine.rec_valid;
-    release dut.g_engine[1].u_engine.rec_data;
-    release dut.g_engine[1].u_engine.col_req_valid;
-    release dut.g_engine[1].u_engine.col_req_addr;
-    release dut.g_engine[1].u_engine.col_req_len;
-    release dut.g_engine[1].u_engine.col_rsp_ready;
-    release dut.g_engine[1].u_engine.handover_out_valid;
-    release dut.g_engine[1].u_engine.handover_out_addr;
-    release dut.g_engine[1].u_engine.handover_out_mv;
-    release dut.g_engine[1].u_engine.handover_out_ref;
-    release dut.g_engine[1].u_engine.handover_in_ready;
-    release dut.g_engine[1].u_engine.reg_done;
-    release dut.g_engine[1].u_engine.reg_rdata;
-    release dut.g_engine[1].u_engine.idle;
-    release dut.g_engine[1].u_engine.handover_busy;
+    g_upper[2].release_outputs();
+    g_upper[3].release_outputs();
   endtask
 
   task automatic force_clamps_open();
@@ -331,12 +356,8 @@ module power_down_tb;
   endtask
 
   task automatic clear_memories();
-    for (int address = 0; address < 256; address++) begin
-      dut.g_engine[1].u_engine.u_above_mv0.u_macro.mem[address] = lost_word(128);
-      dut.g_engine[1].u_engine.u_above_mv1.u_macro.mem[address] = lost_word(128);
-      dut.g_engine[1].u_engine.u_above_ref.u_macro.mem[address] = lost_word(64);
-      dut.g_engine[1].u_engine.u_col_window.u_macro.mem[address] = lost_word(128);
-    end
+    g_upper[2].clear_memories();
+    g_upper[3].clear_memories();
   endtask
 `endif
 
@@ -500,23 +521,25 @@ module power_down_tb;
     end
   endtask
 
-  // UPPER PORT THROUGH THE WAKE-UP
-  // While the acknowledge is high engine 1 is off or in its wake-up reset, so its syntax
-  // port must not be ready. From the rail's return the bench offers engine 1's first
-  // word, so it is taken in the first cycle that the port is ready.
+  // UPPER PORTS THROUGH THE WAKE-UP
+  // While the acknowledge is high the upper engines are off or in their wake-up reset, so
+  // their syntax ports must not be ready. From the rail's return the bench offers each
+  // upper engine's first word, so it is taken in the first cycle that the port is ready.
   bit wake_watch;
   bit rail_off_seen;
-  longint unsigned first_ready_cycle;
+  longint unsigned first_ready_cycle [ENGINES];
   longint unsigned ack_fall_cycle;
 
   always @(posedge clk) begin
-    if (checking && pwr_sw_off_ack === 1'b1 && rail_off_seen && syn_ready[UPPER] !== 1'b0) begin
-      fail($sformatf("syn_ready[%0d] is %b while the acknowledge is high", UPPER, syn_ready[UPPER]));
-    end
-    if (wake_watch && first_ready_cycle == 0 && syn_ready[UPPER] === 1'b1) begin
-      first_ready_cycle = cycle;
-      if (syn_valid[UPPER] !== 1'b1) begin
-        fail("engine 1's first word was not offered in the first cycle of syn_ready");
+    for (int k = HALF; k < ENGINES; k++) begin
+      if (checking && pwr_sw_off_ack === 1'b1 && rail_off_seen && syn_ready[k] !== 1'b0) begin
+        fail($sformatf("syn_ready[%0d] is %b while the acknowledge is high", k, syn_ready[k]));
+      end
+      if (wake_watch && first_ready_cycle[k] == 0 && syn_ready[k] === 1'b1) begin
+        first_ready_cycle[k] = cycle;
+        if (syn_valid[k] !== 1'b1) begin
+          fail($sformatf("engine %0d's first word was not offered in the first cycle of syn_ready", k));
+        end
       end
     end
   end
@@ -524,7 +547,7 @@ module power_down_tb;
   // SEQUENCE
   initial begin
     int count;
-    int engine0_during_off;
+    int lower_during_off [HALF];
     longint unsigned start;
     string variant;
     int seed;
@@ -558,26 +581,31 @@ module power_down_tb;
     end
     add_collocated({case_dir, "/power_after"});
 
-    // Engine 0 runs both cases back to back without a reset. Engine 1 runs power_before,
-    // is turned off, and runs power_after from its wake-up reset. With +reset_while_off,
-    // rst_n is pulsed while the rail is off, so engine 0 runs power_after from that reset.
-    read_words(0, {case_dir, "/power_before/syn0.hex"});
-    read_words(UPPER, {case_dir, "/power_before/syn1.hex"});
-    read_records(0, {case_dir, "/power_before/rec0.hex"});
-    count = expected[0].size();
-    if (!reset_while_off) begin
-      read_words(0, {case_dir, "/power_after/syn0.hex"});
-      read_records(0, {case_dir, "/power_after/rec0.hex"});
-      // Engine 0 is not reset between the cases, so its serial numbers go on.
-      if (expected[0][count][79:64] == 16'd0) begin
-        for (int index = count; index < expected[0].size(); index++) begin
-          expected[0][index][79:64] = expected[0][index][79:64] + 16'(count);
+    // The lower engines run both cases back to back without a reset. The upper engines run
+    // power_before, are turned off, and run power_after from their wake-up reset. With
+    // +reset_while_off, rst_n is pulsed while the rail is off, so the lower engines run
+    // power_after from that reset.
+    for (int k = 0; k < HALF; k++) begin
+      read_words(k, $sformatf("%s/power_before/syn%0d.hex", case_dir, k));
+      read_records(k, $sformatf("%s/power_before/rec%0d.hex", case_dir, k));
+      count = expected[k].size();
+      if (!reset_while_off) begin
+        read_words(k, $sformatf("%s/power_after/syn%0d.hex", case_dir, k));
+        read_records(k, $sformatf("%s/power_after/rec%0d.hex", case_dir, k));
+        // The engine is not reset between the cases, so its serial numbers go on.
+        if (expected[k][count][79:64] == 16'd0) begin
+          for (int index = count; index < expected[k].size(); index++) begin
+            expected[k][index][79:64] = expected[k][index][79:64] + 16'(count);
+          end
+        end else if (expected[k][count][79:64] != 16'(count)) begin
+          $fatal(1, "power_after serial numbers of engine %0d start at %0d", k, expected[k][count][79:64]);
         end
-      end else if (expected[0][count][79:64] != 16'(count)) begin
-        $fatal(1, "power_after serial numbers of engine 0 start at %0d", expected[0][count][79:64]);
       end
     end
-    read_records(UPPER, {case_dir, "/power_before/rec1.hex"});
+    for (int k = HALF; k < ENGINES; k++) begin
+      read_words(k, $sformatf("%s/power_before/syn%0d.hex", case_dir, k));
+      read_records(k, $sformatf("%s/power_before/rec%0d.hex", case_dir, k));
+    end
 
     // Resets at their minimum lengths from the unknown start
     wait_cycles(2);
@@ -595,13 +623,17 @@ module power_down_tb;
     wait_cycles(2);
     checking = 1;
 
-    // Workload until engine 1's end record has left. Words still in the skid buffer at the
-    // request would be held over the off period and discarded at the wake-up.
-    wait_until_empty(UPPER, "power_before");
+    // Workload until the upper engines' end records have left. Words still in a skid buffer
+    // at the request would be held over the off period and discarded at the wake-up.
+    for (int k = HALF; k < ENGINES; k++) begin
+      wait_until_empty(k, "power_before");
+    end
 
-    // Off request while engine 0 is still decoding
-    if (words[0].size() == 0) begin
-      fail("engine 0 had no words left when the off request was raised");
+    // Off request while the lower engines are still decoding
+    for (int k = 0; k < HALF; k++) begin
+      if (words[k].size() == 0) begin
+        fail($sformatf("engine %0d had no words left when the off request was raised", k));
+      end
     end
     pwr_sw_off_req = 1'b1;
     start = cycle;
@@ -611,21 +643,27 @@ module power_down_tb;
     if (pwr_sw_off_ack !== 1'b1) begin
       $fatal(1, "pwr_sw_off_ack did not rise");
     end
-    $display("%0t power off: ack after %0d cycles, engine 0 has %0d words left", $time, cycle - start,
-             words[0].size());
+    $display("%0t power off: ack after %0d cycles, engines 0 and 1 have %0d and %0d words left", $time,
+             cycle - start, words[0].size(), words[1].size());
     rail_down();
     rail_off_seen = 1;
-    engine0_during_off = received[0];
+    for (int k = 0; k < HALF; k++) begin
+      lower_during_off[k] = received[k];
+    end
     wait_cycles(OFF_CYCLES);
-    engine0_during_off = received[0] - engine0_during_off;
-    if (engine0_during_off == 0) begin
-      fail("engine 0 gave no record while VDD_SW was off");
+    for (int k = 0; k < HALF; k++) begin
+      lower_during_off[k] = received[k] - lower_during_off[k];
+      if (lower_during_off[k] == 0) begin
+        fail($sformatf("engine %0d gave no record while VDD_SW was off", k));
+      end
     end
 
-    // Both resets: rst_n at its minimum length once engine 0 has finished power_before,
-    // with the rail still off. Power control then acknowledges the request again.
+    // Both resets: rst_n at its minimum length once the lower engines have finished
+    // power_before, with the rail still off. Power control then acknowledges the request again.
     if (reset_while_off) begin
-      wait_until_empty(0, "power_before");
+      for (int k = 0; k < HALF; k++) begin
+        wait_until_empty(k, "power_before");
+      end
       wait_cycles(4);
       rst_n = 1'b0;
       wait_cycles(8);
@@ -639,17 +677,21 @@ module power_down_tb;
       end
       wait_cycles(8);
       $display("%0t rst_n pulsed for 8 cycles with the rail off, ack high again after %0d cycles", $time, cycle - start);
-      read_words(0, {case_dir, "/power_after/syn0.hex"});
-      read_records(0, {case_dir, "/power_after/rec0.hex"});
-      received[0] = 0;
+      for (int k = 0; k < HALF; k++) begin
+        read_words(k, $sformatf("%s/power_after/syn%0d.hex", case_dir, k));
+        read_records(k, $sformatf("%s/power_after/rec%0d.hex", case_dir, k));
+        received[k] = 0;
+      end
     end
 
-    // Wake-up with a fresh stream for engine 1, whose first word waits at the port
-    read_words(UPPER, {case_dir, "/power_after/syn1.hex"});
-    read_records(UPPER, {case_dir, "/power_after/rec1.hex"});
-    received[UPPER] = 0;
+    // Wake-up with fresh streams for the upper engines, whose first words wait at the ports
+    for (int k = HALF; k < ENGINES; k++) begin
+      read_words(k, $sformatf("%s/power_after/syn%0d.hex", case_dir, k));
+      read_records(k, $sformatf("%s/power_after/rec%0d.hex", case_dir, k));
+      received[k] = 0;
+      first_ready_cycle[k] = 0;
+    end
     rail_up();
-    first_ready_cycle = 0;
     wake_watch = 1;
     start = cycle;
     pwr_sw_off_req = 1'b0;
@@ -661,18 +703,24 @@ module power_down_tb;
     end
     ack_fall_cycle = cycle;
     rail_off_seen = 0;
-    $display("%0t power on: ack fell after %0d cycles, engine 0 gave %0d records while off", $time,
-             cycle - start, engine0_during_off);
+    $display("%0t power on: ack fell after %0d cycles, engines 0 and 1 gave %0d and %0d records while off",
+             $time, cycle - start, lower_during_off[0], lower_during_off[1]);
 
-    wait_until_empty(0, "power_before and power_after");
-    wait_until_empty(UPPER, "power_after");
+    for (int k = 0; k < HALF; k++) begin
+      wait_until_empty(k, "power_before and power_after");
+    end
+    for (int k = HALF; k < ENGINES; k++) begin
+      wait_until_empty(k, "power_after");
+    end
     wait_cycles(50);
 
-    if (first_ready_cycle == 0) begin
-      fail("syn_ready of engine 1 never rose after the wake-up");
-    end else begin
-      $display("engine 1: first word taken %0d cycles after the request fell, %0d after the acknowledge fell",
-               first_ready_cycle - start, first_ready_cycle - ack_fall_cycle);
+    for (int k = HALF; k < ENGINES; k++) begin
+      if (first_ready_cycle[k] == 0) begin
+        fail($sformatf("syn_ready of engine %0d never rose after the wake-up", k));
+      end else begin
+        $display("engine %0d: first word taken %0d cycles after the request fell, %0d after the acknowledge fell",
+                 k, first_ready_cycle[k] - start, first_ready_cycle[k] - ack_fall_cycle);
+      end
     end
     if (watching) begin
       $display("always-on elements: %0d watched, %0d unknown already at the rail's return, %0d turned unknown after it",
@@ -681,8 +729,8 @@ module power_down_tb;
         $display("  %5d bits under %s", allowed_hits[item], allowed[item]);
       end
     end
-    $display("engine 0: %0d records, engine 1: %0d records after the wake-up, %0d unknown output samples, %0d errors",
-             received[0], received[UPPER], unknown_samples, errors);
+    $display("engines 0 to 3: %0d, %0d, %0d and %0d records, the last two after the wake-up, %0d unknown output samples, %0d errors",
+             received[0], received[1], received[2], received[3], unknown_samples, errors);
     if (errors != 0 || u_axi.errors != 0) begin
       $error("POWER DOWN FAIL: %0d errors, %0d from the AXI slave", errors, u_axi.errors);
     end else begin

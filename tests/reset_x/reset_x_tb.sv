@@ -10,7 +10,7 @@ module reset_x_tb;
   logic          ring_clk = 1'b0;
   logic          rst_n = 1'b0;
   logic          ring_rst_n = 1'b0;
-  wire  [1:0]    syn_ready;
+  wire  [3:0]    syn_ready;
   wire           rec_valid;
   wire  [127:0]  rec_data;
   wire           axi_arvalid;
@@ -25,16 +25,16 @@ module reset_x_tb;
   wire           ring_out_valid;
   wire  [31:0]   ring_out_data;
   wire           pwr_sw_off_ack;
-  wire  [15:0]   scan_out;
+  wire  [29:0]   scan_out;
 
   paisley_mvr dut (
     .clk            (clk),
     .ring_clk       (ring_clk),
     .rst_n          (rst_n),
     .ring_rst_n     (ring_rst_n),
-    .syn_valid      (2'b00),
+    .syn_valid      (4'b0000),
     .syn_ready      (syn_ready),
-    .syn_data       (128'd0),
+    .syn_data       (256'd0),
     .rec_valid      (rec_valid),
     .rec_ready      (1'b1),
     .rec_data       (rec_data),
@@ -60,7 +60,7 @@ module reset_x_tb;
     .pwr_sw_off_req (1'b0),
     .pwr_sw_off_ack (pwr_sw_off_ack),
     .scan_en        (1'b0),
-    .scan_in        (16'd0),
+    .scan_in        (30'd0),
     .scan_out       (scan_out)
   );
 
