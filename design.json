@@ -11,9 +11,11 @@
     "rtl/mvr_engine_collocated.sv",
     "rtl/mvr_engine_decode.sv",
     "rtl/mvr_engine_neighbors.sv",
+    "rtl/mvr_engine_pair.sv",
     "rtl/mvr_engine_registers.sv",
     "rtl/mvr_engine_stores.sv",
     "rtl/mvr_gated_register.sv",
+    "rtl/mvr_handover_skid.sv",
     "rtl/mvr_power_ctrl.sv",
     "rtl/mvr_reciprocal.sv",
     "rtl/mvr_record_fifo.sv",
@@ -33,6 +35,7 @@
     "rtl/mvr_ring_node.sv",
     "rtl/mvr_round_robin.sv",
     "rtl/mvr_skid.sv",
+    "rtl/mvr_slice.sv",
     "rtl/mvr_sram_256x128.sv",
     "rtl/mvr_sram_256x64.sv",
     "rtl/mvr_sram_64x256.sv",
@@ -43,8 +46,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.769,
-      "target_ns": 0.769
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "ring_clk",

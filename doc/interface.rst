@@ -7,9 +7,9 @@ engine, and delivers the final motion of every PU as a 128-bit record toward
 the record writer. Collocated motion is read over an AXI4 read port, and
 control and status registers are reached over a register ring on its own
 clock. The block holds ``NUM_ENGINES`` engines, N for short. This
-implementation has two, engine 0 and engine 1, a count set from the first
-synthesis. Engines N/2 and up sit on the switchable supply VDD_SW and are
-called the upper engines, so engine 1 is the upper engine here.
+implementation has four, engines 0 to 3, built as two engine pairs (see
+Engine pair). Engines N/2 and up sit on the switchable supply VDD_SW and are
+called the upper engines, so engines 2 and 3 are the upper engines here.
 
 This document states what is seen at the ports and in the registers. The
 standards are cited as "H.265" (ITU-T H.265, High efficiency video coding)
@@ -111,7 +111,7 @@ output port.
      - scan shift enable, 0 in functional operation
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 16, 16
+     - 30, 30
      - shift clock
      - scan chains, inserted in the layout; each ``scan_out`` bit is 0 while
        ``scan_en`` is low
@@ -189,9 +189,9 @@ PIC
    * - 4
      - ``row_half``
      - in row mode: 0 for all N engines, 1 for the lower N/2 engines. With
-       N = 2 and ``row_half`` = 1, engine 0 takes every row of the picture
-       and hands each row's bottom line over to its own above-row SRAMs
-       (M = 1, see Neighbor storage), and engine 1 takes no row
+       ``row_half`` = 1, engines 0 and 1 take the rows, engine 1 hands its
+       bottom lines back to engine 0 (see Neighbor storage), and the upper
+       engines take no row
    * - 3:0
      - reserved
      -
@@ -501,10 +501,10 @@ of a CTU is written back as soon as its last PU (``ctu_end``) is resolved.
 - Row mode. Engine k takes the rows r with r modulo M equal to k, where M is
   N or N/2 (``row_half``). The bottom line of row r goes to engine
   (k + 1) modulo M over the hand-over link and is written into that engine's
-  above-row SRAMs. With M = 1 the link runs from engine 0 to itself,
-  so engine 0 takes every row in order and its own bottom lines come back
-  into its above-row SRAMs under the same rules. Engine k starts CTU (r, c) only once CTU (r - 1, c + 1),
-  or the last CTU of row r - 1, has been handed over. Row 0 has no row above.
+  above-row SRAMs. With M = N/2 the link from engine N/2 - 1 runs back to
+  engine 0, and the upper engines may decode their own streams meanwhile.
+  Engine k starts CTU (r, c) only once CTU (r - 1, c + 1), or the last CTU
+  of row r - 1, has been handed over. Row 0 has no row above.
 - Entry order. Every above-row entry has a full bit, cleared by the engine's
   reset. A write-back or hand-over write of an entry waits until the entry is
   empty and sets its full bit. A load of an entry waits until it is full. The
@@ -512,8 +512,8 @@ of a CTU is written back as soon as its last PU (``ctu_end``) is resolved.
   the same entry as an above-right entry leaves it full. A row writes its
   line only when a row below it exists in the picture, and row 0 loads
   nothing. Loads of entries right of the picture edge are skipped. Reads and
-writes of one entry therefore alternate, in the order of
-  the rows and across pictures too, and the start rule of row mode follows
+  writes of one entry therefore alternate, in the order of the rows and
+  across pictures too, and the start rule of row mode follows
   from the loads. A picture dropped early (an unsupported PIC or SLICE, or a
   PIC inside a picture) can leave entries full. In stream mode a PIC word
   empties every entry. In row mode only a reset of the engines recovers.
@@ -776,7 +776,7 @@ otherwise wait over the off period and be discarded after it.
    delivered after the wake-up, where the engines discard all but a PIC. Power control waits until the upper
    engines are idle, their records are in the record buffer, no AXI read of
    theirs is open, no ring access to them is open and no hand-over to them is
-   pending. It then turns isolation on, asserts the switchable domain's
+   pending (see Engine pair for what the last covers). It then turns isolation on, asserts the switchable domain's
    reset, stops its clock and raises the acknowledge, one step per cycle.
 2. On. The controller restores the rail and drops the request. Power control
    runs the switchable clock, holds the domain's reset for 16 cycles,
@@ -798,9 +798,9 @@ If it is low, the On sequence runs. The chip must not change the rail while
 8 cycles after it rises. A PIC word in row mode over all N engines must not
 be sent while VDD_SW is off, because its hand-over to an upper engine would
 wait until the wake-up. Row mode over the lower N/2 engines (``row_half`` =
-1) runs with VDD_SW off, also with N = 2, where engine 0 alone takes every
-row. An off request that arrives during such a picture is acknowledged once
-the hand-over link is idle between two lines.
+1) runs with VDD_SW off. An off request that arrives during such a picture
+does not wait for the lower engines' hand-overs, which then stay inside the
+lower pair.
 
 Clamps while the rail may be off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -861,8 +861,8 @@ If it happens during a wake-up, ``rail_off`` stays 0, the wake-up completes,
 the acknowledge falls, and the next Off sequence runs as usual.
 
 ``rail_off`` is seen at the ports only in scan. With ``scan_en`` high the
-``scan_out`` bits of engine 1's chains, which leave through clamps, are 0
-while it is 1.
+``scan_out`` bits of the upper engines' chains, which leave through clamps,
+are 0 while it is 1.
 
 Resets
 ------
@@ -909,9 +909,11 @@ Scan
 ``scan_en`` high selects shift on every chain and enables every clock gate,
 so a shifted clock-enable bit never blocks a chain. It also opens the clamps
 unless ``rail_off`` holds them, so a shifted isolation bit never blocks
-engine 1's chains, which leave through clamps. Each of the 16 chains lies in
-one power domain and one clock domain. The chains are stitched in the layout
-and are not used in functional operation. The two request synchronizer
+the upper engines' chains, which leave through clamps. Each of the 30 chains
+lies in one power domain and one clock domain: chains 0 to 13 in the lower
+pair, 14 to 27 in the upper pair and 28 and 29 in the shared section. The
+chains are stitched in the layout and are not used in functional
+operation. The two request synchronizer
 flops and ``rail_off`` are the only functional flops on no chain (see
 Clamps while the rail may be off).
 
@@ -923,4 +925,172 @@ off and low while it is on:
 - Rail off. The request is high, and ``rail_off`` has been set by a core
   reset or by a completed Off sequence (acknowledge high) before ``scan_en``
   rises. The always-on chains shift and capture with VDD_SW unpowered, the
-  clamps stay closed, and the ``scan_out`` bits of engine 1's chains are 0.
+  clamps stay closed, and the ``scan_out`` bits of the upper engines' chains
+  are 0.
+
+Engine pair
+-----------
+
+The engines are built in pairs, each a hardened level of its own,
+``mvr_engine_pair``. The lower pair ``u_pair_low`` holds engines 0 and 1 on
+VDD, and the upper pair ``u_pair_high`` holds engines 2 and 3 on VDD_SW. A
+pair holds two engines with their SRAMs, the hand-over from its first engine
+to its second, and registers on every port. The top keeps the shared
+section, the syntax skid buffers, the clamps of the upper pair and the
+switchable clock gate. The pair has no parameter that the top overrides, and
+its engines take their numbers from the ``pair_id`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst``, ``scan_en``
+     - in
+     - 1 each
+     - clock, synchronous reset (active high), scan enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 14, 14
+     - seven chains for each engine, stitched in the layout; 0 in the RTL
+   * - ``pair_id``
+     - in
+     - 1
+     - tied at the top; the engines are numbers 2 ``pair_id`` and
+       2 ``pair_id`` + 1
+   * - ``syn_valid``, ``syn_ready``, ``syn_data``
+     - in, out, in
+     - 2, 2, 128
+     - syntax words, local engine k on bits 64k+63 to 64k
+   * - ``rec_valid``, ``rec_ready``, ``rec_data``
+     - out, in, out
+     - 2, 2, 256
+     - records toward the record buffer
+   * - ``col_req_valid``, ``col_req_ready``, ``col_req_addr``, ``col_req_len``
+     - out, in, out, out
+     - 2, 2, 80, 4
+     - collocated requests (40-bit byte address and beats less one per engine)
+   * - ``col_rsp_valid``, ``col_rsp_ready``, ``col_rsp_data``, ``col_rsp_last``
+     - in, out, in, in
+     - 2, 2, 256, 2
+     - collocated records as the fetch unit converts them; bits 127 to 121 of
+       each record are not used
+   * - ``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 2, 2, 4, 64
+     - core-side register access, one-cycle request
+   * - ``reg_done``, ``reg_rdata``
+     - out
+     - 2, 64
+     - done and read data, two cycles after ``reg_valid``
+   * - ``idle``
+     - out
+     - 2
+     - engine idle, its words, records and fetches included
+   * - ``handover_busy``
+     - out
+     - 1
+     - the second engine's link is in use (below)
+   * - ``handover_out_valid``, ``handover_out_ready``, ``handover_out_addr``,
+       ``handover_out_mv``, ``handover_out_ref``
+     - out, in, out, out, out
+     - 1, 1, 8, 256, 64
+     - bottom-line entries from the pair's second engine
+   * - ``handover_in_valid``, ``handover_in_ready``, ``handover_in_addr``,
+       ``handover_in_mv``, ``handover_in_ref``
+     - in, out, in, in, in
+     - 1, 1, 8, 256, 64
+     - bottom-line entries to the pair's first engine
+   * - ``pair_alone``
+     - in
+     - 1
+     - the second engine's lines go back to the first engine; tied low on the
+       upper pair
+
+Every output of the pair is a register output. Every input reaches a
+register through at most 30% of the period, and no path runs from an input to
+an output. ``rst`` is registered beside each engine before it fans out, and
+``pair_id`` is registered too. The interfaces are registered as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Register in the pair
+     - Latency against release 2.1
+   * - syntax
+     - the engine's own two-entry input skid
+     - none
+   * - records
+     - one-entry slice, registered ready, a record every second cycle at most
+     - 1 cycle
+   * - collocated requests
+     - one-entry slice, registered ready, a request every second cycle at
+       most
+     - 1 cycle
+   * - collocated responses
+     - two-entry skid, a beat every cycle
+     - 1 cycle
+   * - register access
+     - request registers at the pins, then the engine's done and read-data
+       registers
+     - 1 cycle
+   * - ``idle``, ``handover_busy``
+     - one register each
+     - 1 cycle
+   * - hand-over, first to second engine
+     - none, inside the pair
+     - none
+   * - hand-over between the pairs
+     - one-entry slice at the sender, registered ready, an entry every second
+       cycle at most; two-entry skid at the receiver, registered ready
+     - 2 cycles
+   * - hand-over looped back (``pair_alone`` high)
+     - the receiving skid
+     - 1 cycle
+   * - reset of the engines
+     - ``rst`` register
+     - 1 cycle later in and out of reset
+
+A record leaves an engine at most every ninth cycle and a line has at most
+four entries, so the slices that take a word every second cycle cost no
+throughput. The sustained rate stays at one PU per 9 cycles per engine.
+
+Hand-over route
+~~~~~~~~~~~~~~~
+
+Engine 1's lines go to engine 2 in row mode over all engines and back to
+engine 0 with ``row_half`` = 1. The top keeps the route in a register,
+``link_half``, which drives the lower pair's ``pair_alone``. It takes
+``row_mode`` and ``row_half`` of the last PIC word that engine 1 took from its
+syntax skid buffer, and changes only in a cycle in which the lower pair's
+``handover_busy`` is low.
+
+Inside the pair a multiplexer ahead of the receiving skid takes the second
+engine's lines when ``pair_alone`` is high and the port when it is low. Both
+readies of the skid are registers formed from the same sample of
+``pair_alone``, so the second engine gets the skid's ready while the line
+loops back, and ``handover_in_ready`` is low. The output slice neither takes
+nor offers a line while ``pair_alone`` is high, so ``handover_out_valid`` stays
+low. A line leaves the second engine only while ``pair_alone``, as the pair
+registered it, equals ``row_mode`` and ``row_half`` of the engine's own
+picture. A picture that the engine starts before the route has switched
+therefore waits for the switch, and no line reaches the wrong engine.
+
+``handover_busy`` is the register of the OR of:
+
+- the second engine in a row-mode picture on the route that ``pair_alone``
+  gives, from its PIC until its last line has left the engine,
+- a line held in the output slice,
+- a line held in the receiving skid, or taken from the port in that cycle.
+
+On the lower pair this covers engine 1's link up to the upper pair's skid
+while the route leads there, and the whole loop-back while it loops. A line
+already in the upper pair's skid reaches engine 2 whatever the route, so the
+route does not wait for it. Power control takes the hand-over to the upper
+engines as idle when ``link_half`` is high or the lower pair's flag is low,
+and the upper pair's flag is low. The upper pair's flag covers its skid
+(lines from engine 1), engine 3's link to engine 0 and engine 3's open
+pictures over all engines.

@@ -3,8 +3,11 @@ Paisley-MVR plan
 
 Paisley-MVR resolves the motion of HEVC and AVC prediction units (PUs) in the
 front stage of the decoder. It sits between the entropy decoders and
-reconstruction and is built flat as one level, ``paisley_mvr``, in ASAP7 at
-1.3 GHz from release 2.0 (1.2 GHz up to release 1.3). The block holds ``NUM_ENGINES`` engines (four planned, two to six in
+reconstruction. Up to release 2.1 it is built flat as one level,
+``paisley_mvr``, with two engines in ASAP7 (1.2 GHz up to release 1.3,
+1.3 GHz in releases 2.0 and 2.1). From release 3.0 it has four engines in two
+levels at 1.2 GHz, the engine pair ``mvr_engine_pair`` and the top
+``paisley_mvr`` (Four engines in two levels). The block holds ``NUM_ENGINES`` engines (four planned, two to six in
 pairs) and one shared section. Each engine reads a 64-bit syntax stream,
 builds the merge or AMVP predictors of each PU, adds the MVD and writes the
 result back to its neighbor stores. The shared section fetches collocated
@@ -18,9 +21,10 @@ switchable rail VDD_SW. Everything else is on VDD.
 What is seen at the ports and in the registers is stated in the Paisley-MVR
 interface specification. This note covers how the block is built: the
 engines, memories, clocks, power, floorplan and the budgets behind them. The
-plan was sized for four engines. The built design has two (``NUM_ENGINES`` =
-2) and ten SRAMs, and Sizes and budgets gives its measured figures beside the
-planned ones.
+plan was sized for four engines. Releases 1.0 to 2.1 built two
+(``NUM_ENGINES`` = 2) and ten SRAMs, and Sizes and budgets gives their
+measured figures beside the planned ones. Release 3.0 builds four
+(``NUM_ENGINES`` = 4) with 18 SRAMs.
 
 Engines
 -------
@@ -996,6 +1000,75 @@ After the ECO's last round, every SLVT cell whose paths keep 10 ps of setup
 and 5 ps of hold returns to LVT. The standard cells' power is a goal of the
 sign-off configuration.
 
+Four engines in two levels
+--------------------------
+
+Four engines are about 170,000 synthesized cells flat, past the sign-off
+command's capacity in one level, so from release 3.0 the engines are built in
+hardened pairs. ``mvr_engine_pair`` holds two engines with their eight SRAMs,
+the hand-over from its first engine to its second, and registers on every
+port. The top ``paisley_mvr`` holds the shared section, the four syntax skid
+buffers in the west strip (the upper ones on VDD, stopped as before), the
+clamps of the upper pair with their copies of ``iso_on``, the switchable clock
+gate, the two record banks and the two pairs:
+
+- ``u_pair_low``: engines 0 and 1, ``clk``, ``rst_core``, ``pair_id`` 0,
+  ``pair_alone`` from the top's ``link_half`` register.
+- ``u_pair_high``: engines 2 and 3, the switchable clock, ``rst_core`` or the
+  switchable reset, ``pair_id`` 1, ``pair_alone`` tied low.
+
+Sign-off links the hardened pair without parameter overrides, so the pair
+has no parameter and fixes ``NUM_ENGINES`` at 4 inside. The top's
+``NUM_ENGINES`` is 4 by default and it refuses any other value. An engine's
+number is the input ``engine_id``, ``{pair_id, local engine}``, which
+synthesis of the pair keeps as logic (the first row of a row-mode picture and
+the record's engine field).
+
+The boundary splits each crossing 30/40/30: every output of the pair is a
+register output, every input reaches a register through at most 30% of the
+period, and the top's 40% covers its wires, repeaters and clamps. The pair's
+registers, what ``handover_busy`` covers and the latency they add to each
+interface are in the interface specification, section Engine pair. In short:
+
+- Syntax keeps release 2.1's register, the engine's input skid, and adds no
+  cycle.
+- Records and collocated requests pass a one-entry slice with registered
+  ready, collocated responses a two-entry skid with gated data, one cycle
+  each. A register request is registered at the pins, one cycle, because
+  the address decode and PU_COUNT's write multiplexer missed the input
+  budget by about 70 ps in a trial synthesis of the pair.
+- ``rst`` is registered beside each engine, so the engines enter and leave
+  reset one cycle after the shared section.
+- The links between the pairs pass a one-entry slice at the sender and a
+  two-entry skid at the receiver (registered ``handover_in_ready``), two
+  cycles. This ends release 2.1's worst path (a copy of ``iso_on``, the
+  clamped hand-over valid, the receiver's ready and the sender's line
+  address) at a register in each pair.
+
+Row mode over engines 0 and 1 follows the picture, not the rail (design review
+finding 33). ``link_half`` takes ``row_mode`` and ``row_half`` of the last PIC
+word that engine 1 took from its syntax skid, and changes only while the lower
+pair's ``handover_busy`` is low. The engine's own input skid can hold the
+next PIC word while its picture still has lines to send, so the flag also
+covers engine 1's open row-mode picture, not only a line on the link. Inside the pair a
+multiplexer ahead of the receiving skid, selected by ``pair_alone``, returns
+engine 1's lines to engine 0 and the skid's ready to engine 1, and the output
+slice holds ``handover_out_valid`` low. A line leaves the second engine only
+while the pair's registered ``pair_alone`` matches its own picture's
+``row_half``, so a picture started before the switch waits for it. With
+release 2.1's rule alone, a picture over all engines followed by a
+``row_half`` one sent engine 1's last line of the first picture to engine 0,
+because the next PIC word had reached engine 1's input skid before that line
+left, and engine 2 then waited for it forever.
+
+Every output of ``u_pair_high`` passes a clamp, 761 nets in six groups with
+a copy of ``iso_on`` each: status, readies and chain ends (22), each engine's
+records (129 each), collocated requests (86), hand-over out (329) and
+register data (66). The pairs' chains run between the top's scan pins
+(0 to 13 the lower pair, 14 to 27 the upper pair through their clamps) and
+the pairs' pins; chains 28 and 29 of the shared section are stitched in the
+layout.
+
 Throughput
 ----------
 
@@ -1011,10 +1084,10 @@ OPEN").
 The block's worst case is sixteen 4K60 streams in 8x4 partitions:
 16 x 60 x (3840 x 2160 / 32) = 249 M PU/s, about 250 M PU/s. Four engines leave
 a factor of 2.1 for fetch stalls. Four engines do not fit the sign-off
-command's capacity (Sizes and budgets), so the block is built with two. Two
-engines give 266.8 M PU/s, which just covers the worst case with a margin of
-6.7%, and engine 0 alone (133.4 M PU/s) serves the eight streams or fewer that
-run while VDD_SW is off (124 M PU/s). The goal of 533 M PU/s stays open.
+command's capacity in one level (Sizes and budgets), so releases 1.0 to 2.1
+are built with two, which give 266.8 M PU/s. Release 3.0 builds four in two
+levels. Engines 0 and 1 alone (266.8 M PU/s) serve the eight streams or fewer
+that run while VDD_SW is off (124 M PU/s).
 
 Sign-off
 --------

@@ -3,12 +3,12 @@ module mvr_engine
   import mvr_pkg::*;
   import mvr_engine_pkg::*;
 #(
-  parameter int ENGINE      = 0,
   parameter int NUM_ENGINES = 4
 ) (
   input  logic         clk,                     // gated clock for upper engines
   input  logic         rst,                     // synchronous, active high
   input  logic         scan_en,
+  input  logic [2:0]   engine_id,               // tied at the pair's pins
 
   // SYNTAX FROM THE SKID BUFFER
   input  logic         syn_valid,
@@ -54,7 +54,8 @@ module mvr_engine
 
   // STATUS
   output logic         idle,
-  output logic         handover_busy            // a hand-over write toward the next engine is open
+  output logic         handover_busy,           // a row-mode picture may still hand a line over
+  output logic         handover_half            // its lines go back within the lower half
 );
 
   // SYNTAX INPUT
@@ -85,6 +86,7 @@ module mvr_engine
   logic [1:0]         ctu_size;
   logic [27:0]        col_base;
   logic               row_mode;
+  logic               row_half;
   logic [8:0]         ctus_wide;
   logic [8:0]         ctus_high;
   logic [8:0]         row_step;
@@ -137,12 +139,12 @@ module mvr_engine
   logic               pu_record;
 
   mvr_engine_decode #(
-    .ENGINE      (ENGINE),
     .NUM_ENGINES (NUM_ENGINES)
   ) u_decode (
     .clk             (clk),
     .rst             (rst),
     .scan_en         (scan_en),
+    .engine_id       (engine_id),
     .syn_valid       (word_valid),
     .syn_ready       (word_ready),
     .syn_data        (word_data),
@@ -150,6 +152,7 @@ module mvr_engine
     .ctu_size        (ctu_size),
     .col_base        (col_base),
     .row_mode        (row_mode),
+    .row_half        (row_half),
     .ctus_wide       (ctus_wide),
     .ctus_high       (ctus_high),
     .row_step        (row_step),
@@ -480,7 +483,8 @@ module mvr_engine
 
   // REGISTERS
   assign idle          = !word_valid && !decode_busy && !line_busy && col_quiet;
-  assign handover_busy = handover_out_valid;
+  assign handover_busy = row_mode && (in_picture || decode_busy || line_busy);
+  assign handover_half = row_mode && row_half;
 
   mvr_engine_registers u_registers (
     .clk       (clk),

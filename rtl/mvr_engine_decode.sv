@@ -3,12 +3,12 @@ module mvr_engine_decode
   import mvr_pkg::*;
   import mvr_engine_pkg::*;
 #(
-  parameter int ENGINE      = 0,
   parameter int NUM_ENGINES = 4
 ) (
   input  logic                clk,
   input  logic                rst,
   input  logic                scan_en,
+  input  logic [2:0]          engine_id,
 
   // SYNTAX
   input  logic                syn_valid,
@@ -20,6 +20,7 @@ module mvr_engine_decode
   output logic [1:0]          ctu_size,
   output logic [27:0]         col_base,
   output logic                row_mode,
+  output logic                row_half,
   output logic [8:0]          ctus_wide,
   output logic [8:0]          ctus_high,
   output logic [8:0]          row_step,
@@ -95,6 +96,7 @@ module mvr_engine_decode
   assign ctu_size   = picture.ctu_size;
   assign col_base   = picture.col_base;
   assign row_mode   = picture.row_mode;
+  assign row_half   = picture.row_half;
   assign ctus_wide  = picture.ctus_wide;
   assign ctus_high  = picture.ctus_high;
   assign last_entry = picture.width4_m1[9:2];
@@ -109,7 +111,7 @@ module mvr_engine_decode
   assign row_step    = picture.row_mode ? row_engines : 9'd1;
   assign first_pos.x = 9'd0;
   assign first_pos.y = !picture.row_mode ? 9'd0 :
-                       (9'(ENGINE) < row_engines) ? 9'(ENGINE) : 9'h1ff;
+                       ({6'd0, engine_id} < row_engines) ? {6'd0, engine_id} : 9'h1ff;
 
   // SLICE STATE
   logic [1:0] slice_type;
@@ -582,8 +584,6 @@ module mvr_engine_decode
   assign write_motion = resolved;
 
   // RECORDS
-  localparam logic [2:0] ENGINE_ID = 3'(ENGINE);
-
   logic         record_pu;
   logic [15:0]  serial;
   logic [124:0] record_n;
@@ -637,7 +637,7 @@ module mvr_engine_decode
   // The record is held inverted, because the flops have only a QN output and it leaves the
   // engine without other logic.
   assign record   = ~record_n;
-  assign rec_data = {record[124], ENGINE_ID, record[123:0]};
+  assign rec_data = {record[124], engine_id, record[123:0]};
 
   // EVENTS
   assign pu_record = rec_valid && rec_ready && !record[124];

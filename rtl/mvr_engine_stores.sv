@@ -19,7 +19,9 @@ module mvr_engine_stores
   input  logic [1:0][3:0] snap_left,
   input  logic [1:0][4:0] snap_top,
   input  logic [4:0]      snap_diagonal,
-  output motion_t [4:0]   nb_motion,
+  /* verilator lint_off MULTIDRIVEN */
+  output motion_t [4:0]   nb_motion,        // two groups on their own gated clocks
+  /* verilator lint_on MULTIDRIVEN */
   input  logic            record_read,      // cycle 8
   output motion_t         record_motion,    // the PU's motion from its first row
 
@@ -59,9 +61,12 @@ module mvr_engine_stores
   // The neighbor registers also hold it true: held inverted, they gave a larger resolver.
   // The stored entries are packed arrays. Unpacked, each would read as one memory written
   // on many clocks, which the equivalence reader cannot map to flops.
+  // Each entry loads on its own gated clock, so these arrays have many clocked drivers.
+  /* verilator lint_off MULTIDRIVEN */
   motion_t [15:0]       left_n;
   motion_t [1:0][16:0]  top_n;
   motion_t [31:1]       diagonal;               // index x - y + 16 of a B2 position
+  /* verilator lint_on MULTIDRIVEN */
   motion_t [4:0]        snapshot_n;
   motion_t corner;
 
@@ -207,7 +212,9 @@ module mvr_engine_stores
   logic [15:0] left_clk;
 
   for (genvar row = 0; row < 16; row++) begin : g_left
+    /* verilator lint_off UNSIGNED */
     assign left_write[row] = write_enable && (5'(row) >= y_first) && (5'(row) <= y_last);
+    /* verilator lint_on UNSIGNED */
 
     mvr_clock_gate u_clock_gate (
       .clk         (clk),

@@ -2,8 +2,8 @@
 module paisley_mvr
   import mvr_pkg::*;
 #(
-  parameter int NUM_ENGINES = 2,
-  parameter int NUM_CHAINS  = 16
+  parameter int NUM_ENGINES = 4,
+  parameter int NUM_CHAINS  = 30
 ) (
   // CLOCKS AND RESETS
   input  logic                      clk,
@@ -51,14 +51,18 @@ module paisley_mvr
   // SCAN
   input  logic                      scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [NUM_CHAINS-1:0]     scan_in,    // chains are stitched in the layout
+  input  logic [NUM_CHAINS-1:0]     scan_in,    // the shared section's chains are stitched in the layout
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [NUM_CHAINS-1:0]     scan_out
 );
 
   localparam int HALF = NUM_ENGINES / 2;
+  localparam int PAIR_CHAINS = 14;
 
-  assign scan_out = '0;
+  // The engines stand in two hardened pairs, whose pins fix both counts.
+  if (NUM_ENGINES != 4 || NUM_CHAINS != 2 * PAIR_CHAINS + 2) begin : g_size_check
+    $error("paisley_mvr holds two engine pairs: NUM_ENGINES must be 4 and NUM_CHAINS 30");
+  end
 
   // RESETS
   logic rst_sync_n;
@@ -112,17 +116,6 @@ module paisley_mvr
   col_t [NUM_ENGINES-1:0]        col_rsp_data;
   logic [NUM_ENGINES-1:0]        col_rsp_last;
 
-  logic [NUM_ENGINES-1:0]        handover_out_valid;
-  logic [NUM_ENGINES-1:0]        handover_out_ready;
-  logic [NUM_ENGINES-1:0][7:0]   handover_out_addr;
-  logic [NUM_ENGINES-1:0][255:0] handover_out_mv;
-  logic [NUM_ENGINES-1:0][63:0]  handover_out_ref;
-  logic [NUM_ENGINES-1:0]        handover_in_valid;
-  logic [NUM_ENGINES-1:0]        handover_in_ready;
-  logic [NUM_ENGINES-1:0][7:0]   handover_in_addr;
-  logic [NUM_ENGINES-1:0][255:0] handover_in_mv;
-  logic [NUM_ENGINES-1:0][63:0]  handover_in_ref;
-
   logic [NUM_ENGINES-1:0]        reg_valid;
   logic [NUM_ENGINES-1:0]        reg_write;
   logic [NUM_ENGINES-1:0][1:0]   reg_addr;
@@ -133,26 +126,42 @@ module paisley_mvr
   /* verilator lint_off UNUSEDSIGNAL */
   logic [NUM_ENGINES-1:0]        engine_idle;   // only the upper engines' flags are used
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [NUM_ENGINES-1:0]        handover_busy;
+  logic [1:0]                    pair_handover_busy;
+
+  // HAND-OVER LINKS BETWEEN THE PAIRS
+  logic         low_out_valid;
+  logic         low_out_ready;
+  logic [7:0]   low_out_addr;
+  logic [255:0] low_out_mv;
+  logic [63:0]  low_out_ref;
+  logic         high_out_valid;
+  logic         high_out_ready;
+  logic [7:0]   high_out_addr;
+  logic [255:0] high_out_mv;
+  logic [63:0]  high_out_ref;
+  logic         low_in_ready;
+  logic         high_in_ready;
 
   // POWER CONTROL
   logic       upper_idle;
   logic       upper_fetch_idle;
   logic       upper_ring_idle;
+  logic       handover_idle;
   logic       upper_stop;
   logic       upper_off;
   logic       sw_rst;
   logic       sw_clk;
   logic [4:0] power_status;
 
-  // Clamp groups of the upper engine, each closed by its own copy of iso_on. The 1- and
-  // 2-bit groups share one.
-  localparam int CLAMP_FLAGS = 0;               // syn_ready, col_rsp_ready, handover_in_ready, status
-  localparam int CLAMP_REC = 1;
-  localparam int CLAMP_COL_REQ = 2;
-  localparam int CLAMP_HANDOVER_OUT = 3;
-  localparam int CLAMP_REG = 4;
-  localparam int CLAMP_GROUPS = 5;
+  // Clamp groups of the upper pair, each closed by its own copy of iso_on. The 1- and
+  // 2-bit groups and the chain ends share one.
+  localparam int CLAMP_FLAGS = 0;               // syn_ready, col_rsp_ready, handover_in_ready, status, scan_out
+  localparam int CLAMP_REC_FIRST = 1;
+  localparam int CLAMP_REC_SECOND = 2;
+  localparam int CLAMP_COL_REQ = 3;
+  localparam int CLAMP_HANDOVER_OUT = 4;
+  localparam int CLAMP_REG = 5;
+  localparam int CLAMP_GROUPS = 6;
 
   logic [CLAMP_GROUPS-1:0] clamp_pass;
 
@@ -169,7 +178,7 @@ module paisley_mvr
     .upper_idle             (upper_idle),
     .upper_fetch_idle       (upper_fetch_idle),
     .upper_ring_idle        (upper_ring_idle),
-    .handover_to_upper_idle (!handover_busy[HALF-1]),
+    .handover_to_upper_idle (handover_idle),
     .upper_stop             (upper_stop),
     .upper_off              (upper_off),
     .clamp_pass             (clamp_pass),
@@ -178,36 +187,11 @@ module paisley_mvr
     .power_status           (power_status)
   );
 
-  // ENGINES
-  for (genvar k = 0; k < NUM_ENGINES; k++) begin : g_engine
+  // SYNTAX SKIDS
+  // All four stand in the west strip on VDD. The upper engines' skids stop accepting
+  // before their rail goes off.
+  for (genvar k = 0; k < NUM_ENGINES; k++) begin : g_syntax
     localparam bit UPPER = k >= HALF;
-
-    logic         engine_clk;
-    logic         engine_rst;
-    logic         raw_syn_ready;
-    logic         raw_rec_valid;
-    logic [127:0] raw_rec_data;
-    logic         raw_col_req_valid;
-    logic [39:0]  raw_col_req_addr;
-    logic [1:0]   raw_col_req_len;
-    logic         raw_col_rsp_ready;
-    logic         raw_handover_out_valid;
-    logic [7:0]   raw_handover_out_addr;
-    logic [255:0] raw_handover_out_mv;
-    logic [63:0]  raw_handover_out_ref;
-    logic         raw_handover_in_ready;
-    logic         raw_reg_done;
-    logic [31:0]  raw_reg_rdata;
-    logic         raw_idle;
-    logic         raw_handover_busy;
-
-    if (UPPER) begin : g_switched
-      assign engine_clk = sw_clk;
-      assign engine_rst = rst_core || sw_rst;
-    end else begin : g_always_on
-      assign engine_clk = clk;
-      assign engine_rst = rst_core;
-    end
 
     mvr_skid #(
       .WIDTH     (64),
@@ -224,138 +208,14 @@ module paisley_mvr
       .out_ready (engine_syn_ready[k]),
       .out_data  (engine_syn_data[k])
     );
-
-    mvr_engine #(
-      .ENGINE      (k),
-      .NUM_ENGINES (NUM_ENGINES)
-    ) u_engine (
-      .clk                (engine_clk),
-      .rst                (engine_rst),
-      .scan_en            (scan_en),
-      .syn_valid          (engine_syn_valid[k]),
-      .syn_ready          (raw_syn_ready),
-      .syn_data           (engine_syn_data[k]),
-      .rec_valid          (raw_rec_valid),
-      .rec_ready          (engine_rec_ready[k]),
-      .rec_data           (raw_rec_data),
-      .col_req_valid      (raw_col_req_valid),
-      .col_req_ready      (col_req_ready[k]),
-      .col_req_addr       (raw_col_req_addr),
-      .col_req_len        (raw_col_req_len),
-      .col_rsp_valid      (col_rsp_valid[k]),
-      .col_rsp_ready      (raw_col_rsp_ready),
-      .col_rsp_data       (col_rsp_data[k]),
-      .col_rsp_last       (col_rsp_last[k]),
-      .handover_out_valid (raw_handover_out_valid),
-      .handover_out_ready (handover_out_ready[k]),
-      .handover_out_addr  (raw_handover_out_addr),
-      .handover_out_mv    (raw_handover_out_mv),
-      .handover_out_ref   (raw_handover_out_ref),
-      .handover_in_valid  (handover_in_valid[k]),
-      .handover_in_ready  (raw_handover_in_ready),
-      .handover_in_addr   (handover_in_addr[k]),
-      .handover_in_mv     (handover_in_mv[k]),
-      .handover_in_ref    (handover_in_ref[k]),
-      .reg_valid          (reg_valid[k]),
-      .reg_write          (reg_write[k]),
-      .reg_addr           (reg_addr[k]),
-      .reg_wdata          (reg_wdata[k]),
-      .reg_done           (raw_reg_done),
-      .reg_rdata          (raw_reg_rdata),
-      .idle               (raw_idle),
-      .handover_busy      (raw_handover_busy)
-    );
-
-    // ISOLATION CLAMPS
-    if (UPPER) begin : g_clamp
-      mvr_clamp #(
-        .WIDTH (1)
-      ) u_clamp_syn_ready (
-        .pass     (clamp_pass[CLAMP_FLAGS]),
-        .data_in  (raw_syn_ready),
-        .data_out (engine_syn_ready[k])
-      );
-
-      mvr_clamp #(
-        .WIDTH (129)
-      ) u_clamp_rec (
-        .pass     (clamp_pass[CLAMP_REC]),
-        .data_in  ({raw_rec_valid, raw_rec_data}),
-        .data_out ({engine_rec_valid[k], engine_rec_data[k]})
-      );
-
-      mvr_clamp #(
-        .WIDTH (43)
-      ) u_clamp_col_req (
-        .pass     (clamp_pass[CLAMP_COL_REQ]),
-        .data_in  ({raw_col_req_valid, raw_col_req_addr, raw_col_req_len}),
-        .data_out ({col_req_valid[k], col_req_addr[k], col_req_len[k]})
-      );
-
-      mvr_clamp #(
-        .WIDTH (1)
-      ) u_clamp_col_rsp_ready (
-        .pass     (clamp_pass[CLAMP_FLAGS]),
-        .data_in  (raw_col_rsp_ready),
-        .data_out (col_rsp_ready[k])
-      );
-
-      mvr_clamp #(
-        .WIDTH (329)
-      ) u_clamp_handover_out (
-        .pass     (clamp_pass[CLAMP_HANDOVER_OUT]),
-        .data_in  ({raw_handover_out_valid, raw_handover_out_addr, raw_handover_out_mv, raw_handover_out_ref}),
-        .data_out ({handover_out_valid[k], handover_out_addr[k], handover_out_mv[k], handover_out_ref[k]})
-      );
-
-      mvr_clamp #(
-        .WIDTH (1)
-      ) u_clamp_handover_in_ready (
-        .pass     (clamp_pass[CLAMP_FLAGS]),
-        .data_in  (raw_handover_in_ready),
-        .data_out (handover_in_ready[k])
-      );
-
-      mvr_clamp #(
-        .WIDTH (33)
-      ) u_clamp_reg (
-        .pass     (clamp_pass[CLAMP_REG]),
-        .data_in  ({raw_reg_done, raw_reg_rdata}),
-        .data_out ({reg_done[k], reg_rdata[k]})
-      );
-
-      mvr_clamp #(
-        .WIDTH (2)
-      ) u_clamp_status (
-        .pass     (clamp_pass[CLAMP_FLAGS]),
-        .data_in  ({raw_idle, raw_handover_busy}),
-        .data_out ({engine_idle[k], handover_busy[k]})
-      );
-    end else begin : g_direct
-      assign engine_syn_ready[k] = raw_syn_ready;
-      assign engine_rec_valid[k] = raw_rec_valid;
-      assign engine_rec_data[k] = raw_rec_data;
-      assign col_req_valid[k] = raw_col_req_valid;
-      assign col_req_addr[k] = raw_col_req_addr;
-      assign col_req_len[k] = raw_col_req_len;
-      assign col_rsp_ready[k] = raw_col_rsp_ready;
-      assign handover_out_valid[k] = raw_handover_out_valid;
-      assign handover_out_addr[k] = raw_handover_out_addr;
-      assign handover_out_mv[k] = raw_handover_out_mv;
-      assign handover_out_ref[k] = raw_handover_out_ref;
-      assign handover_in_ready[k] = raw_handover_in_ready;
-      assign reg_done[k] = raw_reg_done;
-      assign reg_rdata[k] = raw_reg_rdata;
-      assign engine_idle[k] = raw_idle;
-      assign handover_busy[k] = raw_handover_busy;
-    end
   end
 
   // HAND-OVER ROUTE
-  // Engine HALF-1 hands over to engine HALF when all engines share the rows and to
-  // engine 0 when only the lower half does. The route follows row_mode and row_half of
-  // the last PIC word that engine took, and changes only while its link is quiet, so a
-  // hand-over still open from the previous picture finishes on the old route.
+  // Engine 1 hands over to engine 2 when all engines share the rows and back to engine 0
+  // when only the lower pair does. The route follows row_mode and row_half of the last PIC
+  // word that engine 1 took, and changes only while the lower pair reports engine 1's link
+  // empty, so a picture still open finishes on the old route. A line already in the upper
+  // pair's skid reaches engine 2 whatever the route.
   localparam int LINK_SOURCE = HALF - 1;
 
   logic link_picture;
@@ -374,49 +234,192 @@ module paisley_mvr
       if (link_picture) begin
         link_half_pending <= engine_syn_data[LINK_SOURCE][5] && engine_syn_data[LINK_SOURCE][4];
       end
-      if (!handover_busy[LINK_SOURCE] && !handover_out_valid[LINK_SOURCE]) begin
+      if (!pair_handover_busy[0]) begin
         link_half <= link_half_pending;
       end
     end
   end
 
-  // HAND-OVER LINKS
-  always_comb begin
-    for (int target = 0; target < NUM_ENGINES; target++) begin
-      if (target == 0) begin
-        if (link_half) begin
-          handover_in_valid[target] = handover_out_valid[LINK_SOURCE];
-          handover_in_addr[target] = handover_out_addr[LINK_SOURCE];
-          handover_in_mv[target] = handover_out_mv[LINK_SOURCE];
-          handover_in_ref[target] = handover_out_ref[LINK_SOURCE];
-        end else begin
-          handover_in_valid[target] = handover_out_valid[NUM_ENGINES-1];
-          handover_in_addr[target] = handover_out_addr[NUM_ENGINES-1];
-          handover_in_mv[target] = handover_out_mv[NUM_ENGINES-1];
-          handover_in_ref[target] = handover_out_ref[NUM_ENGINES-1];
-        end
-      end else begin
-        handover_in_valid[target] = handover_out_valid[target-1] && !(target == HALF && link_half);
-        handover_in_addr[target] = handover_out_addr[target-1];
-        handover_in_mv[target] = handover_out_mv[target-1];
-        handover_in_ref[target] = handover_out_ref[target-1];
-      end
-    end
-  end
+  // Nothing is in flight to the upper pair once the lower pair's link is empty or loops
+  // back, and the upper pair's own link and skid are empty.
+  assign handover_idle = (link_half || !pair_handover_busy[0]) && !pair_handover_busy[1];
 
-  always_comb begin
-    for (int source = 0; source < NUM_ENGINES; source++) begin
-      if (source == LINK_SOURCE && link_half) begin
-        handover_out_ready[source] = handover_in_ready[0];
-      end else if (source == NUM_ENGINES - 1 && link_half) begin
-        handover_out_ready[source] = 1'b0;
-      end else if (source == NUM_ENGINES - 1) begin
-        handover_out_ready[source] = handover_in_ready[0];
-      end else begin
-        handover_out_ready[source] = handover_in_ready[source+1];
-      end
-    end
-  end
+  // LOWER PAIR
+  logic [PAIR_CHAINS-1:0] low_scan_out;
+
+  mvr_engine_pair u_pair_low (
+    .clk                (clk),
+    .rst                (rst_core),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in[PAIR_CHAINS-1:0]),
+    .scan_out           (low_scan_out),
+    .pair_id            (1'b0),
+    .syn_valid          (engine_syn_valid[HALF-1:0]),
+    .syn_ready          (engine_syn_ready[HALF-1:0]),
+    .syn_data           (engine_syn_data[HALF-1:0]),
+    .rec_valid          (engine_rec_valid[HALF-1:0]),
+    .rec_ready          (engine_rec_ready[HALF-1:0]),
+    .rec_data           (engine_rec_data[HALF-1:0]),
+    .col_req_valid      (col_req_valid[HALF-1:0]),
+    .col_req_ready      (col_req_ready[HALF-1:0]),
+    .col_req_addr       (col_req_addr[HALF-1:0]),
+    .col_req_len        (col_req_len[HALF-1:0]),
+    .col_rsp_valid      (col_rsp_valid[HALF-1:0]),
+    .col_rsp_ready      (col_rsp_ready[HALF-1:0]),
+    .col_rsp_data       (col_rsp_data[HALF-1:0]),
+    .col_rsp_last       (col_rsp_last[HALF-1:0]),
+    .reg_valid          (reg_valid[HALF-1:0]),
+    .reg_write          (reg_write[HALF-1:0]),
+    .reg_addr           (reg_addr[HALF-1:0]),
+    .reg_wdata          (reg_wdata[HALF-1:0]),
+    .reg_done           (reg_done[HALF-1:0]),
+    .reg_rdata          (reg_rdata[HALF-1:0]),
+    .idle               (engine_idle[HALF-1:0]),
+    .handover_busy      (pair_handover_busy[0]),
+    .handover_out_valid (low_out_valid),
+    .handover_out_ready (low_out_ready),
+    .handover_out_addr  (low_out_addr),
+    .handover_out_mv    (low_out_mv),
+    .handover_out_ref   (low_out_ref),
+    .handover_in_valid  (high_out_valid),
+    .handover_in_ready  (low_in_ready),
+    .handover_in_addr   (high_out_addr),
+    .handover_in_mv     (high_out_mv),
+    .handover_in_ref    (high_out_ref),
+    .pair_alone         (link_half)
+  );
+
+  assign low_out_ready = high_in_ready;
+  assign high_out_ready = low_in_ready;
+
+  // UPPER PAIR
+  // Every output leaves VDD_SW through a clamp in the always-on region. Its inputs need none.
+  logic                   high_rst;
+  logic [PAIR_CHAINS-1:0] high_scan_out;
+  logic [PAIR_CHAINS-1:0] high_scan_out_clamped;
+  logic [1:0]             high_syn_ready;
+  logic [1:0]             high_rec_valid;
+  logic [1:0][127:0]      high_rec_data;
+  logic [1:0]             high_col_req_valid;
+  logic [1:0][39:0]       high_col_req_addr;
+  logic [1:0][1:0]        high_col_req_len;
+  logic [1:0]             high_col_rsp_ready;
+  logic [1:0]             high_reg_done;
+  logic [1:0][31:0]       high_reg_rdata;
+  logic [1:0]             high_idle;
+  logic                   high_handover_busy;
+  logic                   high_raw_out_valid;
+  logic [7:0]             high_raw_out_addr;
+  logic [255:0]           high_raw_out_mv;
+  logic [63:0]            high_raw_out_ref;
+  logic                   high_raw_in_ready;
+
+  assign high_rst = rst_core || sw_rst;
+
+  mvr_engine_pair u_pair_high (
+    .clk                (sw_clk),
+    .rst                (high_rst),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in[2*PAIR_CHAINS-1:PAIR_CHAINS]),
+    .scan_out           (high_scan_out),
+    .pair_id            (1'b1),
+    .syn_valid          (engine_syn_valid[NUM_ENGINES-1:HALF]),
+    .syn_ready          (high_syn_ready),
+    .syn_data           (engine_syn_data[NUM_ENGINES-1:HALF]),
+    .rec_valid          (high_rec_valid),
+    .rec_ready          (engine_rec_ready[NUM_ENGINES-1:HALF]),
+    .rec_data           (high_rec_data),
+    .col_req_valid      (high_col_req_valid),
+    .col_req_ready      (col_req_ready[NUM_ENGINES-1:HALF]),
+    .col_req_addr       (high_col_req_addr),
+    .col_req_len        (high_col_req_len),
+    .col_rsp_valid      (col_rsp_valid[NUM_ENGINES-1:HALF]),
+    .col_rsp_ready      (high_col_rsp_ready),
+    .col_rsp_data       (col_rsp_data[NUM_ENGINES-1:HALF]),
+    .col_rsp_last       (col_rsp_last[NUM_ENGINES-1:HALF]),
+    .reg_valid          (reg_valid[NUM_ENGINES-1:HALF]),
+    .reg_write          (reg_write[NUM_ENGINES-1:HALF]),
+    .reg_addr           (reg_addr[NUM_ENGINES-1:HALF]),
+    .reg_wdata          (reg_wdata[NUM_ENGINES-1:HALF]),
+    .reg_done           (high_reg_done),
+    .reg_rdata          (high_reg_rdata),
+    .idle               (high_idle),
+    .handover_busy      (high_handover_busy),
+    .handover_out_valid (high_raw_out_valid),
+    .handover_out_ready (high_out_ready),
+    .handover_out_addr  (high_raw_out_addr),
+    .handover_out_mv    (high_raw_out_mv),
+    .handover_out_ref   (high_raw_out_ref),
+    .handover_in_valid  (low_out_valid),
+    .handover_in_ready  (high_raw_in_ready),
+    .handover_in_addr   (low_out_addr),
+    .handover_in_mv     (low_out_mv),
+    .handover_in_ref    (low_out_ref),
+    .pair_alone         (1'b0)
+  );
+
+  // ISOLATION CLAMPS
+  mvr_clamp #(
+    .WIDTH (8)
+  ) u_clamp_flags (
+    .pass     (clamp_pass[CLAMP_FLAGS]),
+    .data_in  ({high_syn_ready, high_col_rsp_ready, high_raw_in_ready, high_idle, high_handover_busy}),
+    .data_out ({engine_syn_ready[NUM_ENGINES-1:HALF], col_rsp_ready[NUM_ENGINES-1:HALF], high_in_ready,
+                engine_idle[NUM_ENGINES-1:HALF], pair_handover_busy[1]})
+  );
+
+  mvr_clamp #(
+    .WIDTH (PAIR_CHAINS)
+  ) u_clamp_scan (
+    .pass     (clamp_pass[CLAMP_FLAGS]),
+    .data_in  (high_scan_out),
+    .data_out (high_scan_out_clamped)
+  );
+
+  mvr_clamp #(
+    .WIDTH (129)
+  ) u_clamp_rec_first (
+    .pass     (clamp_pass[CLAMP_REC_FIRST]),
+    .data_in  ({high_rec_valid[0], high_rec_data[0]}),
+    .data_out ({engine_rec_valid[HALF], engine_rec_data[HALF]})
+  );
+
+  mvr_clamp #(
+    .WIDTH (129)
+  ) u_clamp_rec_second (
+    .pass     (clamp_pass[CLAMP_REC_SECOND]),
+    .data_in  ({high_rec_valid[1], high_rec_data[1]}),
+    .data_out ({engine_rec_valid[HALF+1], engine_rec_data[HALF+1]})
+  );
+
+  mvr_clamp #(
+    .WIDTH (86)
+  ) u_clamp_col_req (
+    .pass     (clamp_pass[CLAMP_COL_REQ]),
+    .data_in  ({high_col_req_valid, high_col_req_addr, high_col_req_len}),
+    .data_out ({col_req_valid[NUM_ENGINES-1:HALF], col_req_addr[NUM_ENGINES-1:HALF], col_req_len[NUM_ENGINES-1:HALF]})
+  );
+
+  mvr_clamp #(
+    .WIDTH (329)
+  ) u_clamp_handover_out (
+    .pass     (clamp_pass[CLAMP_HANDOVER_OUT]),
+    .data_in  ({high_raw_out_valid, high_raw_out_addr, high_raw_out_mv, high_raw_out_ref}),
+    .data_out ({high_out_valid, high_out_addr, high_out_mv, high_out_ref})
+  );
+
+  mvr_clamp #(
+    .WIDTH (66)
+  ) u_clamp_reg (
+    .pass     (clamp_pass[CLAMP_REG]),
+    .data_in  ({high_reg_done, high_reg_rdata}),
+    .data_out ({reg_done[NUM_ENGINES-1:HALF], reg_rdata[NUM_ENGINES-1:HALF]})
+  );
+
+  // SCAN CHAIN ENDS
+  // The pairs' chains run straight between the top's scan pins and the pairs' pins; the
+  // shared section's two chains are stitched in the layout.
+  assign scan_out = {2'b00, high_scan_out_clamped, low_scan_out};
 
   // COLLOCATED FETCH
   logic       fetch_error_set;

@@ -10,32 +10,12 @@ synth = "$layout/paisley_mvr_synth.v"
 def = "$layout/paisley_mvr.def"
 gds = "$layout/paisley_mvr.gds"
 
-# SIZE AND OUTLINE
-# Release 1.2's smaller engine synthesized to about 85,100 cells, and at 62% its core
-# was about 262 x 164 um, so the die stayed under 45,000 um2 at about 1.58:1. Release
-# 2.0 keeps that die and core and maps to LVT only at 0.769 ns, which takes about 3,300
-# cells and 1.3% of area more (runs/synth_gating_release_2_0.rst); its
-# area is held by the floorplan check's starting utilization of at most 63%.
-[[goal]]
-figure = "synth_cells"
-max = 89000
-
-[[goal]]
-figure = "die_area_um2"
-max = 45000
-
-# RELEASE 2.0: THE 1.3 GHZ SPEED GRADE
-# The locked 0.833 ns stays the ceiling; the grade's own period is 0.769 ns.
+# PERIOD
+# Release 3.0 runs at the specification's 1.2 GHz, which the four engines need for the
+# throughput goal.
 [[goal]]
 figure = "period_ns"
-max = 0.769
-
-# RELEASE 2.1: POWER RECOVERY AT 1.3 GHZ
-# The standard cells' share of the workload's power, a tenth below release 2.0's 17.77 mW.
-[[goal]]
-figure = "standard_cell_power_mw"
-value = "power_mw - macro_power_mw"
-max = 15.99
+max = 0.833
 
 # MODES
 [[mode]]
@@ -54,6 +34,14 @@ sdc = ["constraints/paisley_mvr.sdc"]
 vars = { SDC_MODE = "scan_shift" }
 
 # MACROS
+# The engine pair is hardened once and placed twice. Its views come from its routed
+# layout, its Liberty from a session of its own for each corner.
+[[macro]]
+name = "mvr_engine_pair"
+lef = "build/pair/views/mvr_engine_pair.lef"
+gds = "build/pair/final/mvr_engine_pair.gds"
+lib = { slow = "build/pair/views/mvr_engine_pair_slow.lib", typical = "build/pair/views/mvr_engine_pair_typical.lib", fast = "build/pair/views/mvr_engine_pair_fast.lib" }
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
@@ -67,7 +55,7 @@ name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
 
 # SECOND BENCH
-# The locked top plays a case by name, so the M = 1 row-mode case and the combined merge
+# The locked top plays a case by name, so the half-engine row-mode case and the combined merge
 # pairs run on the same top.
 # Both tops also bind the rules between engine units that the stores and the resolver
 # rely on (tests/bench2/engine_rules.sv).
@@ -89,7 +77,7 @@ files = [
 plusargs = ["+test=row1 +seed=12", "+test=merge_pairs +seed=17"]
 
 # Power sequences around a case need their own top, because the locked one runs a named
-# case only with both engines powered.
+# case only with every engine powered.
 [[extra_bench]]
 top = "paisley_mvr_rail_tb"
 files = [
@@ -111,6 +99,7 @@ plusargs = [
   "+test=row1 +off=during +seed=14",
   "+test=row1 +off=scan +seed=15",
   "+test=row1 +off=again +seed=16",
+  "+test=row1 +off=wake +seed=18",
 ]
 
 # SCAN

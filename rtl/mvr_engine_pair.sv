@@ -1,0 +1,358 @@
+// Engine pair: two resolution engines with their SRAMs, the hand-over between them and the registered boundary.
+module mvr_engine_pair
+  import mvr_pkg::*;
+(
+  // CLOCK, RESET AND TEST
+  input  logic         clk,
+  input  logic         rst,                     // synchronous, active high
+  input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [13:0]  scan_in,                 // chains are stitched in the layout
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [13:0]  scan_out,
+  input  logic         pair_id,                 // engines 2*pair_id and 2*pair_id+1
+
+  // SYNTAX
+  input  logic [1:0]   syn_valid,
+  output logic [1:0]   syn_ready,
+  input  logic [127:0] syn_data,
+
+  // RECORDS
+  output logic [1:0]   rec_valid,
+  input  logic [1:0]   rec_ready,
+  output logic [255:0] rec_data,
+
+  // COLLOCATED FETCH
+  output logic [1:0]   col_req_valid,
+  input  logic [1:0]   col_req_ready,
+  output logic [79:0]  col_req_addr,
+  output logic [3:0]   col_req_len,
+  input  logic [1:0]   col_rsp_valid,
+  output logic [1:0]   col_rsp_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  col_t [1:0]   col_rsp_data,            // the reserved fields are not stored
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [1:0]   col_rsp_last,
+
+  // REGISTER ACCESS
+  input  logic [1:0]   reg_valid,
+  input  logic [1:0]   reg_write,
+  input  logic [3:0]   reg_addr,
+  input  logic [63:0]  reg_wdata,
+  output logic [1:0]   reg_done,
+  output logic [63:0]  reg_rdata,
+
+  // STATUS
+  output logic [1:0]   idle,
+  output logic         handover_busy,           // the second engine's link or the input skid holds a line
+
+  // HAND-OVER OUT, FROM THE SECOND ENGINE
+  output logic         handover_out_valid,
+  input  logic         handover_out_ready,
+  output logic [7:0]   handover_out_addr,
+  output logic [255:0] handover_out_mv,
+  output logic [63:0]  handover_out_ref,
+
+  // HAND-OVER IN, TO THE FIRST ENGINE
+  input  logic         handover_in_valid,
+  output logic         handover_in_ready,
+  input  logic [7:0]   handover_in_addr,
+  input  logic [255:0] handover_in_mv,
+  input  logic [63:0]  handover_in_ref,
+
+  // ROW MODE WITHOUT THE OTHER PAIR
+  input  logic         pair_alone
+);
+
+  // Sign-off links the hardened pair without overrides, so the engine count is fixed here.
+  localparam int NUM_ENGINES = 4;
+  localparam int HANDOVER_BITS = 8 + 256 + 64;
+  localparam int RECORD_BITS = $bits(col_t) - 7;  // col_t less its reserved field
+
+  assign scan_out = '0;
+
+  // RESET
+  // The reset pin is registered beside each engine before it fans out, so the pin sees two
+  // loads and the pair's engines leave reset one cycle after the shared section.
+  logic [1:0] engine_rst;
+
+  always_ff @(posedge clk) begin
+    engine_rst <= {2{rst}};
+  end
+
+  // PAIR NUMBER
+  // A tie at the top, but it reaches the row-mode start and the record through the
+  // engine's logic, so it is registered like every other pin.
+  logic pair_number;
+
+  always_ff @(posedge clk) begin
+    pair_number <= pair_id;
+  end
+
+  // ENGINE-SIDE SIGNALS
+  logic [1:0]                    eng_rec_valid;
+  logic [1:0]                    eng_rec_ready;
+  logic [1:0][127:0]             eng_rec_data;
+
+  logic [1:0]                    eng_col_req_valid;
+  logic [1:0]                    eng_col_req_ready;
+  logic [1:0][39:0]              eng_col_req_addr;
+  logic [1:0][1:0]               eng_col_req_len;
+  logic [1:0]                    eng_col_rsp_valid;
+  logic [1:0]                    eng_col_rsp_ready;
+  col_t [1:0]                    eng_col_rsp_data;
+  logic [1:0]                    eng_col_rsp_last;
+
+  logic [1:0]                    eng_out_valid;
+  logic [1:0]                    eng_out_ready;
+  logic [1:0][7:0]               eng_out_addr;
+  logic [1:0][255:0]             eng_out_mv;
+  logic [1:0][63:0]              eng_out_ref;
+  logic [1:0]                    eng_in_valid;
+  logic [1:0]                    eng_in_ready;
+  logic [1:0][7:0]               eng_in_addr;
+  logic [1:0][255:0]             eng_in_mv;
+  logic [1:0][63:0]              eng_in_ref;
+
+  logic [1:0]                    eng_idle;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]                    eng_handover_busy;   // the first engine's link stays inside the pair
+  logic [1:0]                    eng_handover_half;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // ENGINES
+  for (genvar local_engine = 0; local_engine < 2; local_engine++) begin : g_engine
+    logic        rec_held;
+    logic        col_req_held;
+    logic        reg_valid_held;
+    logic        reg_write_held;
+    logic [1:0]  reg_addr_held;
+    logic [31:0] reg_wdata_held;
+
+    // REGISTER REQUEST
+    // The address decode and PU_COUNT's write multiplexer behind it take more than the
+    // input budget, so the request is registered at the pins.
+    always_ff @(posedge clk) begin
+      if (engine_rst[local_engine]) begin
+        reg_valid_held <= 1'b0;
+      end else begin
+        reg_valid_held <= reg_valid[local_engine];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reg_valid[local_engine]) begin
+        reg_write_held <= reg_write[local_engine];
+        reg_addr_held  <= reg_addr[2*local_engine +: 2];
+        reg_wdata_held <= reg_wdata[32*local_engine +: 32];
+      end
+    end
+
+    mvr_engine #(
+      .NUM_ENGINES (NUM_ENGINES)
+    ) u_engine (
+      .clk                (clk),
+      .rst                (engine_rst[local_engine]),
+      .scan_en            (scan_en),
+      .engine_id          ({1'b0, pair_number, 1'(local_engine)}),
+      .syn_valid          (syn_valid[local_engine]),
+      .syn_ready          (syn_ready[local_engine]),
+      .syn_data           (syn_data[64*local_engine +: 64]),
+      .rec_valid          (eng_rec_valid[local_engine]),
+      .rec_ready          (eng_rec_ready[local_engine]),
+      .rec_data           (eng_rec_data[local_engine]),
+      .col_req_valid      (eng_col_req_valid[local_engine]),
+      .col_req_ready      (eng_col_req_ready[local_engine]),
+      .col_req_addr       (eng_col_req_addr[local_engine]),
+      .col_req_len        (eng_col_req_len[local_engine]),
+      .col_rsp_valid      (eng_col_rsp_valid[local_engine]),
+      .col_rsp_ready      (eng_col_rsp_ready[local_engine]),
+      .col_rsp_data       (eng_col_rsp_data[local_engine]),
+      .col_rsp_last       (eng_col_rsp_last[local_engine]),
+      .handover_out_valid (eng_out_valid[local_engine]),
+      .handover_out_ready (eng_out_ready[local_engine]),
+      .handover_out_addr  (eng_out_addr[local_engine]),
+      .handover_out_mv    (eng_out_mv[local_engine]),
+      .handover_out_ref   (eng_out_ref[local_engine]),
+      .handover_in_valid  (eng_in_valid[local_engine]),
+      .handover_in_ready  (eng_in_ready[local_engine]),
+      .handover_in_addr   (eng_in_addr[local_engine]),
+      .handover_in_mv     (eng_in_mv[local_engine]),
+      .handover_in_ref    (eng_in_ref[local_engine]),
+      .reg_valid          (reg_valid_held),
+      .reg_write          (reg_write_held),
+      .reg_addr           (reg_addr_held),
+      .reg_wdata          (reg_wdata_held),
+      .reg_done           (reg_done[local_engine]),
+      .reg_rdata          (reg_rdata[32*local_engine +: 32]),
+      .idle               (eng_idle[local_engine]),
+      .handover_busy      (eng_handover_busy[local_engine]),
+      .handover_half      (eng_handover_half[local_engine])
+    );
+
+    // RECORD SLICE
+    // A record leaves at most every ninth cycle, so a slice of one entry is enough.
+    mvr_slice #(
+      .WIDTH     (128),
+      .GATE_DATA (1'b1)
+    ) u_rec_slice (
+      .clk       (clk),
+      .rst       (engine_rst[local_engine]),
+      .scan_en   (scan_en),
+      .stop      (1'b0),
+      .in_valid  (eng_rec_valid[local_engine]),
+      .in_ready  (eng_rec_ready[local_engine]),
+      .in_data   (eng_rec_data[local_engine]),
+      .out_valid (rec_valid[local_engine]),
+      .out_ready (rec_ready[local_engine]),
+      .out_data  (rec_data[128*local_engine +: 128]),
+      .full      (rec_held)
+    );
+
+    // COLLOCATED REQUEST SLICE
+    mvr_slice #(
+      .WIDTH     (42),
+      .GATE_DATA (1'b1)
+    ) u_col_req_slice (
+      .clk       (clk),
+      .rst       (engine_rst[local_engine]),
+      .scan_en   (scan_en),
+      .stop      (1'b0),
+      .in_valid  (eng_col_req_valid[local_engine]),
+      .in_ready  (eng_col_req_ready[local_engine]),
+      .in_data   ({eng_col_req_addr[local_engine], eng_col_req_len[local_engine]}),
+      .out_valid (col_req_valid[local_engine]),
+      .out_ready (col_req_ready[local_engine]),
+      .out_data  ({col_req_addr[40*local_engine +: 40], col_req_len[2*local_engine +: 2]}),
+      .full      (col_req_held)
+    );
+
+    // COLLOCATED RESPONSE SKID
+    // Beats of a burst come back to back, and a slower channel would hold the shared AXI
+    // read data channel, so the responses keep a full-rate skid.
+    mvr_skid #(
+      .WIDTH     (RECORD_BITS + 1),
+      .GATE_DATA (1'b1)
+    ) u_col_rsp_skid (
+      .clk       (clk),
+      .rst       (engine_rst[local_engine]),
+      .scan_en   (scan_en),
+      .stop      (1'b0),
+      .in_valid  (col_rsp_valid[local_engine]),
+      .in_ready  (col_rsp_ready[local_engine]),
+      .in_data   ({col_rsp_last[local_engine], col_rsp_data[local_engine][RECORD_BITS-1:0]}),
+      .out_valid (eng_col_rsp_valid[local_engine]),
+      .out_ready (eng_col_rsp_ready[local_engine]),
+      .out_data  ({eng_col_rsp_last[local_engine], eng_col_rsp_data[local_engine][RECORD_BITS-1:0]})
+    );
+
+    assign eng_col_rsp_data[local_engine].reserved = '0;
+
+    // IDLE
+    // Formed from this cycle's state and the words that arrive in it, so the registered
+    // flag is never idle while a word has just entered the pair.
+    always_ff @(posedge clk) begin
+      if (engine_rst[local_engine]) begin
+        idle[local_engine] <= 1'b0;
+      end else begin
+        idle[local_engine] <= eng_idle[local_engine]
+                           && !(syn_valid[local_engine] && syn_ready[local_engine])
+                           && !(col_rsp_valid[local_engine] && col_rsp_ready[local_engine])
+                           && !eng_col_rsp_valid[local_engine]
+                           && !rec_held
+                           && !col_req_held;
+      end
+    end
+  end
+
+  // HAND-OVER FROM THE FIRST ENGINE TO THE SECOND
+  assign eng_in_valid[1]  = eng_out_valid[0];
+  assign eng_in_addr[1]   = eng_out_addr[0];
+  assign eng_in_mv[1]     = eng_out_mv[0];
+  assign eng_in_ref[1]    = eng_out_ref[0];
+  assign eng_out_ready[0] = eng_in_ready[1];
+
+  // ROUTE OF THE SECOND ENGINE'S LINES
+  // pair_alone is registered here as the output slice and the input skid take it. A line
+  // leaves the second engine only while that route is the one its own picture asks for, so
+  // a picture taken before the top has switched the route waits for the switch, and no line
+  // of it ever reaches the wrong engine.
+  logic route_alone;
+  logic route_match;
+  logic second_valid;
+  logic out_ready_slice;
+  logic loop_ready;
+
+  always_ff @(posedge clk) begin
+    if (engine_rst[1]) begin
+      route_alone <= 1'b0;
+    end else begin
+      route_alone <= pair_alone;
+    end
+  end
+
+  assign route_match      = eng_handover_half[1] == route_alone;
+  assign second_valid     = eng_out_valid[1] && route_match;
+  assign eng_out_ready[1] = route_match && (out_ready_slice || loop_ready);
+
+  // HAND-OVER OUT
+  // pair_alone stops the slice, so it neither takes a line nor offers one while the
+  // second engine's lines loop back to the first.
+  logic out_held;
+
+  mvr_slice #(
+    .WIDTH     (HANDOVER_BITS),
+    .GATE_DATA (1'b1)
+  ) u_handover_out (
+    .clk       (clk),
+    .rst       (engine_rst[1]),
+    .scan_en   (scan_en),
+    .stop      (pair_alone),
+    .in_valid  (second_valid),
+    .in_ready  (out_ready_slice),
+    .in_data   ({eng_out_addr[1], eng_out_mv[1], eng_out_ref[1]}),
+    .out_valid (handover_out_valid),
+    .out_ready (handover_out_ready),
+    .out_data  ({handover_out_addr, handover_out_mv, handover_out_ref}),
+    .full      (out_held)
+  );
+
+  // HAND-OVER IN AND LOOP-BACK
+  // The skid's two readies come from one sample of pair_alone, so the second engine sees
+  // exactly one of them, or neither, as its ready.
+  logic in_held;
+
+  mvr_handover_skid #(
+    .WIDTH (HANDOVER_BITS)
+  ) u_handover_in (
+    .clk        (clk),
+    .rst        (engine_rst[0]),
+    .scan_en    (scan_en),
+    .loop       (pair_alone),
+    .port_valid (handover_in_valid),
+    .port_ready (handover_in_ready),
+    .port_data  ({handover_in_addr, handover_in_mv, handover_in_ref}),
+    .loop_valid (second_valid),
+    .loop_ready (loop_ready),
+    .loop_data  ({eng_out_addr[1], eng_out_mv[1], eng_out_ref[1]}),
+    .out_valid  (eng_in_valid[0]),
+    .out_ready  (eng_in_ready[0]),
+    .out_data   ({eng_in_addr[0], eng_in_mv[0], eng_in_ref[0]}),
+    .held       (in_held)
+  );
+
+  // HAND-OVER BUSY
+  // Set while the second engine has a row-mode picture open on the route that pair_alone
+  // gives, while the output slice or the input skid holds a line, and while the skid takes
+  // one from the port. A picture that waits for the other route does not count, so the top
+  // can switch to it.
+  always_ff @(posedge clk) begin
+    if (engine_rst[1]) begin
+      handover_busy <= 1'b0;
+    end else begin
+      handover_busy <= (eng_handover_busy[1] && route_match) || out_held || in_held ||
+                       (handover_in_valid && handover_in_ready);
+    end
+  end
+
+endmodule

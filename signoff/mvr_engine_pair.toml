@@ -1,0 +1,59 @@
+include = ["signoff/mvr_engine_pair.limits.toml"]
+design = "designs/mvr_engine_pair.json"
+patience = 4
+
+[vars]
+layout = "build/pair/final"
+
+[files]
+synth = "$layout/mvr_engine_pair_synth.v"
+def = "$layout/mvr_engine_pair.def"
+gds = "$layout/mvr_engine_pair.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mvr_engine_pair.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/mvr_engine_pair.sdc"]
+vars = { SDC_MODE = "scan_shift" }
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the pair's fourteen chains are stitched in the layout"
+
+# PORT BUDGETS
+# Every input of the pair reaches a register within 30% of the period and every output
+# leaves a register, so the top keeps 40% of each crossing for its wires, repeaters and
+# clamps.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
