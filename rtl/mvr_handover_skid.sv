@@ -78,11 +78,17 @@ module mvr_handover_skid #(
 
   // DATA
   // Each entry loads only under its own gates, so the data needs no hold multiplexer.
+  // The gates open on the registered readies, not on the port's valid: an input must
+  // reach a register within 30% of the period, and a clock gate's enable, taken early on
+  // the tree, did not. An entry then also loads while it is empty and nothing arrives,
+  // which its valid bit ignores.
+  logic can_take;
   logic head_load;
   logic spare_load;
 
-  assign head_load  = head_free && (spare_valid || accept);
-  assign spare_load = accept && !head_free;
+  assign can_take   = port_ready || loop_ready;
+  assign head_load  = head_free && (spare_valid || can_take);
+  assign spare_load = can_take && head_valid;
 
   mvr_gated_register #(
     .WIDTH (WIDTH)
