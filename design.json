@@ -103,6 +103,7 @@
   "spec": "doc/interface.rst",
   "model": "model/mvr_model.py",
   "macros": [
+    "mvr_engine_pair",
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeram7_64x256"

@@ -870,3 +870,92 @@ run's figures are in runs/release_2_1.rst.
        gives the busy window from the first to the last accepted PU word.
      - sign-off's power check and the estimate's busy window in the release
        record (runs/release_2_1.rst)
+
+Four engines in two levels
+--------------------------
+
+Release 3.0 builds four engines as two copies of the hardened engine pair
+under the top. The review of the plan's section "Four engines in two levels"
+numbered its findings 33 to 37; in this table they are 56 to 60. Row 61 was
+found while the pair's RTL was written, by running release 2.1's route rule
+at four engines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 56
+     - The loop-back followed the rail, but row mode over half the engines
+       follows the picture. A PIC word with ``row_half`` set may come while
+       VDD_SW is on, with engines 2 and 3 in their own streams. Engine 1's
+       bottom line then went to engine 2 and wrote its above-row SRAM, and
+       engine 0 waited for row 2 forever. A wake-up during a half-engine
+       picture did the same with a freshly reset engine 2.
+     - high
+     - ``pair_alone`` is release 2.1's ``link_half`` register at the top,
+       taken from the last PIC word engine 1 accepted and switched only
+       while the low pair's ``handover_busy`` is low. The loop-back returns
+       engine 0's skid ready to engine 1 and holds the pair's
+       ``handover_out_valid`` low.
+     - second bench ``+test=row1`` (engines 2 and 3 in stream mode); rail
+       bench ``+test=row1 +off=wake``, which stalls with 352 and 335 words
+       left on a copy whose route follows the rail
+       (runs/bench_four_engines.rst)
+   * - 57
+     - The locked bench fixed two engines and 16 chains, so at four engines
+       engines 2 and 3 never ran, the power case took engine 1 for the
+       switchable one, and the throughput read 266.8 M PU/s.
+     - high
+     - The bench and its cases left the lock for this change. The bench
+       changes only in the engine count, the chain count and what follows
+       from them, and every case was made again by the reference model.
+     - the diff of the bench against release 2.1 with the reason for each
+       change (runs/bench_four_engines.rst); 533.5 M PU/s in the workload
+       run; the lock check after relocking
+   * - 58
+     - The top's locked outline was still the two-engine die, and the goals
+       of releases 2.0 and 2.1 (die, ``period_ns`` 0.769, standard-cell
+       power) would fail every four-engine run.
+     - medium
+     - The top's limits hold the four-engine die (at most 84,000 um2, aspect
+       1.52 to 1.68), the pair has limits of its own, and the release 2.x
+       goals left the configuration. The period goal is 0.833 ns.
+     - sign-off goals of the top
+   * - 59
+     - The drop split gave the pair 0.8% where most of the drop lies, in the
+       M5 straps and the stacks below M8. At about 1.0 W/mm2 the pair could
+       not pass its own drop check, and the top's ``levels`` check would fail
+       with it.
+     - medium
+     - 1.2% in the pair and 1.2% at the top, both locked. The project's check
+       adds the pair's worst drop and the top's worst at the pair's pins for
+       each net.
+     - sign-off ``ir`` at both levels; the project's drop sum per net
+   * - 60
+     - Mirroring the high pair about the x axis keeps x, so both links
+       between the pairs ran diagonally, about 660 sideways tracks in a band
+       that holds about 365.
+     - medium
+     - The pair puts its hand-over pins in one x range at the boundary
+       between its engines, out bit k beside in bit k, so each out pin faces
+       its in pin across the band. The floorplan check holds the pins to it.
+     - floorplan check of the pins; global-route overflow in the band
+   * - 61
+     - Release 2.1's ``link_half`` rule alone misroutes at four engines.
+       Engine 1's input skid takes the next PIC word before the current
+       picture's last line has left, so after a picture over all engines a
+       ``row_half`` picture switched the route early and engine 1's last line
+       went to engine 0. Engine 2 waited for it forever.
+     - high
+     - A line leaves engine 1 only while the pair's registered
+       ``pair_alone`` equals its own picture's route, and ``handover_busy``
+       covers the whole open picture. ``link_half`` waits for the low pair's
+       flag alone, since a line already in the high pair's skid reaches
+       engine 2 on either route.
+     - a case that alternates pictures over all engines and over engines 0
+       and 1 while engines 2 and 3 stream, run by the second bench

@@ -40,11 +40,13 @@ reason = "the pair's fourteen chains are stitched in the layout"
 # PORT BUDGETS
 # Every input of the pair reaches a register within 30% of the period and every output
 # leaves a register, so the top keeps 40% of each crossing for its wires, repeaters and
-# clamps.
+# clamps. Every input is driven from a register of the top or of the other pair, whose
+# output moves no sooner than 20 ps (2.4%) after the mean clock arrival; flat timing
+# checks hold at each crossing with both levels' real clocks.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_pct = [0, 70]
+input_pct = [2.4, 70]
 output_pct = [0, 70]
 
 [[timing.port]]
