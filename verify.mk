@@ -25,7 +25,7 @@ CASE_OPTIONS = --unscanned $(RTL_UNSCANNED) --unscanned-reason '$(UNSCANNED_REAS
 	check_clamps check_clamps_final check_clamps_bad check_clamps_rail_bad check_clamps_copy_bad check_clamps_bypass check_vt_share check_vt_share_final \
 	check_vt_share_bad check_scan_chains check_scan_chains_case check_scan_chains_spare_bad check_scan_chains_unscanned_bad \
 	own_checks ci power_down_final reset_x_final lost_state_final lost_state_bad check_outline_lef check_outline_lef_bad \
-	check_handoff_corners check_handoff_corners_bad compare_ports compare_ports_bad
+	check_handoff_corners check_handoff_corners_bad compare_ports compare_ports_bad drop_sum_case drop_sum_bad
 
 # MODEL AND CASES
 cases:
@@ -238,12 +238,24 @@ compare_ports_bad:
 	rm -f $(COMPARE_BAD)/reference/*/ports.trace $(COMPARE_BAD)/current/*/ports.trace
 	grep -q 'MISMATCH .*: rec_valid reference ' $(COMPARE_BAD)/compare.log
 
+# DROP ADDED OVER THE LEVELS
+# Each copy of the pair sees its own drop plus the top's drop at its supply pins. The
+# hand-written case sums to 2.17% at most, and its bad copy to 2.60% on VDD_SW.
+drop_sum_case:
+	python3 scripts/drop_sum.py tests/cases/drop_sum/pair_report.json tests/cases/drop_sum/ir
+
+drop_sum_bad:
+	python3 scripts/drop_sum.py tests/cases/drop_sum_bad/pair_report.json tests/cases/drop_sum_bad/ir \
+		> $(CHECKS)/drop_sum_bad.txt; status=$$?; cat $(CHECKS)/drop_sum_bad.txt; test $$status -eq 1
+	grep -q '^u_pair_high  VDD_SW .* OVER$$' $(CHECKS)/drop_sum_bad.txt
+	python3 scripts/drop_sum.py tests/cases/drop_sum/pair_report.json tests/cases/drop_sum; test $$? -eq 2
+
 # OWN CHECKS ON THE SYNTHESIZED NETLIST AND THE RTL
 own_checks: check_model check_clamps check_clamps_bad check_clamps_rail_bad check_clamps_copy_bad check_vt_share check_vt_share_bad \
 	check_scan_chains_case check_scan_chains_unscanned_bad power_down power_down_open_clamps reset_x reset_x_short \
 	scan_shift_case scan_shift_broken power_down_netlist power_down_netlist_open_clamps reset_x_netlist \
 	lost_state lost_state_unlisted lost_state_netlist power_breakdown_case power_breakdown_bad \
-	power_activity_bad power_table_bad
+	power_activity_bad power_table_bad drop_sum_case drop_sum_bad
 
 # CONTINUOUS INTEGRATION
 # The flow runs through detailed routing, and the synthesized netlist is proved equal to
