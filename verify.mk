@@ -68,9 +68,9 @@ power_down_final: $(STAMPS)/final.done
 		POWER_RAIL_OFF=$(FINAL_RAIL_OFF) CHECKS=$(BUILD)/checks_final
 
 # The lost-state variants on the routed netlist, with the layout's VDD_SW group, and once
-# on a copy in which engine 1's rec_valid is cleared by the core reset but not by the
-# wake-up reset, which must fail. Engine 1's clock is stopped through the core reset, so
-# that copy fails the plain power-down run as well.
+# on a copy in which engine 3's rec_valid (the upper pair's second engine) is cleared by
+# the core reset but not by the wake-up reset, which must fail. Engine 3's clock is stopped
+# through the core reset, so that copy fails the plain power-down run as well.
 LOST_BAD = $(BUILD)/checks_final/lost_state_bad
 
 lost_state_final: $(STAMPS)/final.done
@@ -79,7 +79,7 @@ lost_state_final: $(STAMPS)/final.done
 
 lost_state_bad: $(STAMPS)/final.done
 	mkdir -p $(LOST_BAD)
-	python3 scripts/unreset_register.py $(FINAL_DIR)/$(TOP).v 'g_engine[1].u_engine.u_decode.rec_valid' \
+	python3 scripts/unreset_register.py $(FINAL_DIR)/$(TOP).v 'u_pair_high.g_engine[1].u_engine.u_decode.rec_valid' \
 		--reset-register u_power.sw_reset_on --keep-register u_rst_ctrl.rst_core --out $(LOST_BAD)/$(TOP).v
 	$(MAKE) lost_state_netlist_fails POWER_NETLIST=$(LOST_BAD)/$(TOP).v POWER_DEF=$(FINAL_DIR)/$(TOP).def \
 		POWER_RAIL_OFF=$(FINAL_RAIL_OFF) CHECKS=$(BUILD)/checks_final/lost_state_bad
@@ -113,7 +113,7 @@ check_clamps_copy_bad:
 
 check_clamps_bypass: $(CHECK_NETLIST)
 	mkdir -p $(CHECKS)/clamps_bypass
-	sed '/u_clamp_rec\.g_bit\[128\]\.u_and /s/AND2x2_ASAP7_75t_\([LR]\)/OR2x2_ASAP7_75t_\1/' $(CHECK_NETLIST) > $(CHECKS)/clamps_bypass/netlist.v
+	sed '/u_clamp_rec_first\.g_bit\[128\]\.u_and /s/AND2x2_ASAP7_75t_\([LR]\)/OR2x2_ASAP7_75t_\1/' $(CHECK_NETLIST) > $(CHECKS)/clamps_bypass/netlist.v
 	python3 scripts/check_clamps.py $(CHECKS)/clamps_bypass/netlist.v; test $$? -eq 1
 
 # THRESHOLD-VOLTAGE SHARE

@@ -5,9 +5,9 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from mvr_model import (PRED_BI, PRED_L0, SLICE_B, SLICE_P, ZERO_MV, ColRecord, Motion, Picture, Pu,
-                       ScaleEntry, SliceParams, make_motion, pu_record, reciprocal, resolve_amvp,
-                       resolve_avc, resolve_merge, run_case, scale_mv, signed)
+from mvr_model import (PRED_BI, PRED_L0, SLICE_B, SLICE_P, ZERO_MV, ColRecord, ModelError, Motion, Picture,
+                       Pu, ScaleEntry, SliceParams, make_motion, pu_record, reciprocal, resolve_amvp,
+                       resolve_avc, resolve_merge, row_picture_order, run_case, scale_mv, signed)
 from gen_cases import (amvp_same_picture_words, ctu_word, end_word, intra_word, pic_word, pu_word,
                        scale_word, slice_word)
 
@@ -250,6 +250,20 @@ memory = {0x20000 + bx * 16: 0 for bx in range(3)}
 engine = run_case([avc_words], memory)[0]
 check('AVC 4x4 sub-partitions', [((r >> 48) & 0xFFFF, (r >> 32) & 0xFFFF) for r in engine.records[:4]],
       [(4, 0), (4, 8), (2, 0xFFFE), (4, 0)])
+
+# Row-mode pictures are matched by col_base. Engine 0 takes a half picture between two
+# pictures over all engines that engine 2 also takes; two engines that take two pictures
+# in opposite orders have no common order.
+full_a, half, full_b = (pic_word(0, 32, 64, 64, base, 1, row_half) for base, row_half in
+                        ((0x100, 0), (0x110, 1), (0x120, 0)))
+check('row-mode picture order', row_picture_order([[full_a, half, full_b], [], [full_a, full_b]]),
+      {(0x100, 0): 0, (0x110, 0): 1, (0x120, 0): 2})
+try:
+    row_picture_order([[full_a, full_b], [full_b, full_a]])
+    crossed = 'no error'
+except ModelError:
+    crossed = 'error'
+check('row-mode pictures in crossed orders', crossed, 'error')
 
 if failures:
     print('%d checks failed' % len(failures))

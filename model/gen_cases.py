@@ -667,6 +667,35 @@ def case_row_half(engines):
     return streams, memory
 
 
+# Pictures over all engines alternate with row_half pictures on the lower half, and the
+# upper engines decode a short stream-mode picture during each half picture. Each picture
+# ends with a dense row on engine 1 that hands its line on, so engine 1 takes the next
+# PIC word while that line is still to leave, and the route must not switch under it.
+# With late_rows, a picture over all engines has two more rows and ends on engine 0, so
+# the last engine's line to engine 0 is still to come when engine 1 has finished.
+def case_row_switch(engines, late_rows=False):
+    rng = random.Random(5600)
+    memory = {}
+    allocator = ColAllocator()
+    streams = [[] for _ in range(engines)]
+    for index in range(5):
+        half = index % 2
+        share = engines // 2 if half else engines
+        rows = 2 * share + 1 if half or late_rows else 2 * share - 1
+        last_handing_row = max(row for row in range(rows - 1) if row % share == 1 % share)
+        spec = PictureSpec(ctu_size=32, width=128, height=32 * rows, slices=[(0, make_slice(rng, SLICE_B))],
+                           split={32: 0.5, 16: 0.3}, row_patterns={last_handing_row: 'dense8x4'},
+                           row_mode=1, row_half=half)
+        for engine, words in picture_streams(rng, spec, memory, allocator, engines).items():
+            streams[engine].extend(words)
+        if half:
+            for engine in range(engines // 2, engines):
+                stream_picture = PictureSpec(ctu_size=32, width=64, height=32,
+                                             slices=[(0, make_slice(rng, SLICE_P))], split={32: 0.3})
+                streams[engine].extend(engine_words(rng, [stream_picture], memory, allocator, engine))
+    return streams, memory
+
+
 # ERRORS
 def word_kind(word):
     return word >> 61
@@ -775,6 +804,27 @@ def case_errors(engines):
         words.extend(picture_streams(rng_avc, spec, memory, allocator, owner=engine)[engine])
         spec = PictureSpec(ctu_size=64, width=128, height=64, slices=[(0, make_slice(rng, SLICE_B))])
         words.extend(picture_streams(rng, spec, memory, allocator, owner=engine)[engine])
+        return words
+    return lane_streams(engines, build), memory
+
+
+# PICTURE CUT IN ITS FIRST ROW
+# A PIC word arrives after the first four to six CTUs of a wide picture's first row, whose
+# lines are then written but not yet loaded. The next picture starts in stream mode, so its
+# PIC word must empty those entries before the next picture's own rows use them.
+def case_pic_cut(engines):
+    memory = {}
+    allocator = ColAllocator()
+
+    def build(lane, engine):
+        rng = random.Random(6400 + lane)
+        spec = PictureSpec(ctu_size=64, width=512, height=128, slices=[(0, make_slice(rng, SLICE_B))])
+        picture = picture_streams(rng, spec, memory, allocator, owner=engine)[engine]
+        ctu_words = [index for index, word in enumerate(picture) if word_kind(word) == WORD_CTU]
+        words = picture[:ctu_words[4 + lane % 3]]
+        specs = [PictureSpec(ctu_size=16, width=64, height=64, slices=[(0, make_slice(rng, SLICE_B))]),
+                 PictureSpec(ctu_size=32, width=128, height=64, slices=[(0, make_slice(rng, SLICE_P))])]
+        words.extend(engine_words(rng, specs, memory, allocator, engine))
         return words
     return lane_streams(engines, build), memory
 
@@ -1027,7 +1077,10 @@ def case_list(engines):
         ('avc', case_avc),
         ('row2', case_row_all),
         ('row1', case_row_half),
+        ('row_switch', case_row_switch),
+        ('row_switch_late', lambda engines: case_row_switch(engines, late_rows=True)),
         ('errors', case_errors),
+        ('pic_cut', case_pic_cut),
         ('axi', case_axi),
         ('power_before', case_power_before),
         ('power_after', case_power_after),

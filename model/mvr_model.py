@@ -557,12 +557,13 @@ class Ctu(NamedTuple):
 
 # ENGINE
 class Engine:
-    def __init__(self, number, memory, error_addresses, shared_pictures=None):
+    def __init__(self, number, memory, error_addresses, shared_pictures=None, picture_order=None):
         self.number = number
         self.memory = memory
         self.error_addresses = error_addresses
         self.shared_pictures = shared_pictures if shared_pictures is not None else {}
-        self.row_pictures = 0
+        self.picture_order = picture_order if picture_order is not None else {}
+        self.row_pictures = {}
         self.discarding = True
         self.picture = None
         self.slice = SliceParams()
@@ -593,8 +594,8 @@ class Engine:
     # WORD STREAM
     def process(self, words):
         """Generator over the words of one stream. In row mode it yields the key
-        (picture, CTU row, CTU column) before each CTU so that a scheduler can
-        run the CTUs of a shared picture in raster order."""
+        (picture order, CTU row, CTU column) before each CTU so that a scheduler
+        can run the CTUs of a shared picture in raster order."""
         for word in words:
             kind = word >> 61
             if self.pending is not None:
@@ -621,7 +622,7 @@ class Engine:
                 ctu = Ctu(bits(word, 60, 53), bits(word, 52, 45), bits(word, 44, 44),
                           bits(word, 43, 43), bits(word, 42, 42), bits(word, 41, 41))
                 if self.picture.row_mode:
-                    yield (self.picture.group, ctu.y, ctu.x)
+                    yield (self.picture.order, ctu.y, ctu.x)
                 self.start_ctu(ctu)
             elif kind in (WORD_PU, WORD_INTRA):
                 self.prediction_unit(word)
@@ -637,6 +638,9 @@ class Engine:
         height = bits(word, 45, 34) + 1
         row_mode = bits(word, 5, 5)
         row_half = bits(word, 4, 4)
+        group = None
+        if row_mode:
+            group = row_picture_key(word, self.row_pictures)
         self.picture = None
         self.ctu = None
         if (codec == CODEC_AVC and ctu_code != 0) or ctu_code == 3 or \
@@ -647,10 +651,11 @@ class Engine:
         self.discarding = False
         picture = Picture(codec, 16 << ctu_code, width, height, bits(word, 33, 6), row_mode, row_half)
         if row_mode:
-            group = self.row_pictures
-            self.row_pictures += 1
+            if group not in self.picture_order:
+                raise ModelError('engine %d: row-mode picture at col_base %x has no place in the picture order'
+                                 % (self.number, group[0]))
             picture = self.shared_pictures.setdefault(group, picture)
-            picture.group = group
+            picture.order = self.picture_order[group]
         self.picture = picture
 
     def start_slice(self, word):
@@ -855,13 +860,54 @@ class Engine:
         self.pu_count = (self.pu_count + 1) & 0xFFFFFFFF
 
 
+# ROW-MODE PICTURES
+# The engines of a row-mode picture are told apart from those of other pictures by
+# col_base, and by how many row-mode pictures of the same col_base came before on the
+# same engine. Every PIC word with row_mode set counts, valid or not.
+def row_picture_key(word, seen):
+    col_base = bits(word, 33, 6)
+    key = (col_base, seen.get(col_base, 0))
+    seen[col_base] = key[1] + 1
+    return key
+
+
+def row_picture_order(streams):
+    """Places of the row-mode pictures in one order that keeps each engine's own.
+    Engines may take different sets of pictures, such as pictures over all engines
+    between pictures over the lower half."""
+    sequences = []
+    for words in streams:
+        seen = {}
+        sequences.append([row_picture_key(word, seen) for word in words
+                          if word >> 61 == WORD_PIC and bits(word, 5, 5)])
+    heads = [0] * len(sequences)
+    order = {}
+    while any(head < len(sequence) for head, sequence in zip(heads, sequences)):
+        chosen = None
+        for head, sequence in zip(heads, sequences):
+            if head == len(sequence):
+                continue
+            key = sequence[head]
+            if all(key not in other[other_head + 1:] for other_head, other in zip(heads, sequences)):
+                chosen = key
+                break
+        if chosen is None:
+            raise ModelError('the engines take their row-mode pictures in different orders')
+        order[chosen] = len(order)
+        for number, sequence in enumerate(sequences):
+            if heads[number] < len(sequence) and sequence[heads[number]] == chosen:
+                heads[number] += 1
+    return order
+
+
 # CASE
 def run_case(streams, memory, error_addresses=(), tracing=False):
     """Runs the word streams of every engine. memory maps col byte addresses to
     records. Returns the engines with their records and registers."""
     shared_pictures = {}
+    picture_order = row_picture_order(streams)
     errors = set(error_addresses)
-    engines = [Engine(number, memory, errors, shared_pictures) for number in range(len(streams))]
+    engines = [Engine(number, memory, errors, shared_pictures, picture_order) for number in range(len(streams))]
     for engine in engines:
         engine.tracing = tracing
     runners = [engine.process(words) for engine, words in zip(engines, streams)]
@@ -877,9 +923,9 @@ def run_case(streams, memory, error_addresses=(), tracing=False):
         advance(number)
     while waiting:
         advance(min(waiting, key=lambda number: waiting[number]))
-    for group, picture in sorted(shared_pictures.items()):
+    for picture in sorted(shared_pictures.values(), key=lambda picture: picture.order):
         missing = picture.missing_blocks()
         if missing or picture.overlaps:
             engines[0].violations.append('row-mode picture %d with %d missing and %d doubly covered blocks'
-                                         % (group, missing, picture.overlaps))
+                                         % (picture.order, missing, picture.overlaps))
     return engines

@@ -30,6 +30,41 @@ model = ["tb/macros/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
+# SECOND BENCH
+# The pair is tested where it stands, so the top's second bench plays the row-mode cases,
+# the combined merge pairs and the cut picture here too. The route-match gate and the
+# loop-back are reached by no run of the locked bench.
+[[extra_bench]]
+top = "paisley_mvr_tb"
+files = [
+  "rtl/mvr_clamp.sv",
+  "rtl/mvr_col_fetch.sv",
+  "rtl/mvr_power_ctrl.sv",
+  "rtl/mvr_reciprocal.sv",
+  "rtl/mvr_record_fifo.sv",
+  "rtl/mvr_record_packer.sv",
+  "rtl/mvr_reg_bridge.sv",
+  "rtl/mvr_reset_ctrl.sv",
+  "rtl/mvr_ring.sv",
+  "rtl/mvr_ring_node.sv",
+  "rtl/mvr_round_robin.sv",
+  "rtl/mvr_sram_64x256.sv",
+  "rtl/mvr_sync.sv",
+  "rtl/paisley_mvr.sv",
+  "tb/macros/fakeram_256x128.sv",
+  "tb/macros/fakeram_256x64.sv",
+  "tb/macros/fakeram7_64x256.sv",
+  "tb/mvr_tb_syntax_driver.sv",
+  "tb/mvr_tb_record_checker.sv",
+  "tb/mvr_tb_axi_slave.sv",
+  "tb/mvr_tb_ring_master.sv",
+  "tb/mvr_tb_port_monitor.sv",
+  "tb/paisley_mvr_tb.sv",
+  "tests/bench2/engine_rules.sv",
+  "tests/bench2/power_rules.sv",
+]
+plusargs = ["+test=row1 +seed=12", "+test=merge_pairs +seed=17", "+test=row_switch +seed=19", "+test=row_switch_late +seed=20", "+test=pic_cut +seed=21"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -55,8 +55,9 @@ name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
 
 # SECOND BENCH
-# The locked top plays a case by name, so the half-engine row-mode case and the combined merge
-# pairs run on the same top.
+# The locked top plays a case by name, so the half-engine row-mode case, the combined merge
+# pairs, the case that switches the hand-over route between pictures and a picture cut in
+# its first row run on the same top.
 # Both tops also bind the rules between engine units that the stores and the resolver
 # rely on (tests/bench2/engine_rules.sv).
 [[extra_bench]]
@@ -74,7 +75,7 @@ files = [
   "tests/bench2/engine_rules.sv",
   "tests/bench2/power_rules.sv",
 ]
-plusargs = ["+test=row1 +seed=12", "+test=merge_pairs +seed=17"]
+plusargs = ["+test=row1 +seed=12", "+test=merge_pairs +seed=17", "+test=row_switch +seed=19", "+test=row_switch_late +seed=20", "+test=pic_cut +seed=21"]
 
 # Power sequences around a case need their own top, because the locked one runs a named
 # case only with every engine powered.

@@ -16,11 +16,11 @@ create_supply_set SS_AON -function {power VDD} -function {ground VSS}
 create_supply_set SS_SW -function {power VDD_SW} -function {ground VSS}
 
 # POWER DOMAINS
-# Everything but the upper engine (NUM_ENGINES = 2) is always on: the syntax skid buffers, the clamps,
-# the shared section, the register ring and power control. The upper engine holds
-# its own SRAM wrappers, so those switch with it.
+# Everything but the upper engine pair is always on: the syntax skid buffers, the clamps,
+# the shared section, the register ring and power control. The upper pair holds
+# its engines' SRAM wrappers, so those switch with it.
 create_power_domain PD_AON -include_scope -supply {primary SS_AON}
-create_power_domain PD_SW -elements {g_engine[1].u_engine} -supply {primary SS_SW}
+create_power_domain PD_SW -elements {u_pair_high} -supply {primary SS_SW}
 
 # POWER STATES
 add_port_state VDD -state {ON 0.63} -state {OFF off}

@@ -30,9 +30,11 @@ module paisley_mvr_rail_tb;
   localparam int HEADER_RETRY = 28;
 
   localparam logic [2:0] TYPE_PIC = 3'd1;
+  localparam logic [2:0] TYPE_CTU = 3'd4;
 
   localparam int CORE_RESET_CYCLES = 8;
-  localparam int CLAMPS = 8 * (ENGINES - ENGINES / 2);   // clamp instances of the upper engines
+  localparam int UPPER_PAIRS = 1;
+  localparam int CLAMPS = 7;                       // clamp instances at the upper pair's outputs
 
   // PORTS
   logic                  clk = 1'b0;
@@ -496,6 +498,44 @@ module paisley_mvr_rail_tb;
     note($sformatf("case %s on the upper engines after the wake-up", name));
     wait_engines(name, UPPER);
     check_status(name, UPPER);
+    clear_errors(UPPER);
+  endtask
+
+  // ERROR CLEARED BY A WRITE
+  // CTU words outside a picture are discarded and set ERROR bit 0. Once they have gone, a
+  // write of one must clear it.
+  task automatic clear_errors(int mask);
+    longint unsigned start;
+    bit done;
+    for (int k = 0; k < ENGINES; k++) begin
+      if (mask[k]) begin
+        for (int i = 0; i < 4; i++) begin
+          u_syntax.push(k, {TYPE_CTU, 61'(i)});
+        end
+      end
+    end
+    start = cycle;
+    do begin
+      @(posedge clk);
+      done = 1;
+      for (int k = 0; k < ENGINES; k++) begin
+        if (mask[k] && u_syntax.pending(k) != 0) begin
+          done = 0;
+        end
+      end
+    end while (!done && cycle - start < 2000);
+    if (!done) begin
+      abort("stray CTU words not taken within 2000 cycles");
+    end
+    repeat (20) @(posedge clk);
+    for (int k = 0; k < ENGINES; k++) begin
+      if (mask[k]) begin
+        u_ring.expect_read(engine_node(k), REG_ERROR, 32'h1, 32'hffff_ffff,
+                           $sformatf("engine %0d ERROR after stray words", k));
+        u_ring.expect_write(engine_node(k), REG_ERROR, 32'h1, "ERROR");
+        u_ring.expect_read(engine_node(k), REG_ERROR, 32'h0, 32'hffff_ffff, $sformatf("engine %0d ERROR cleared", k));
+      end
+    end
   endtask
 
   // The upper streams end first, and the off request then lands while engine 0 is inside its
@@ -621,7 +661,7 @@ module paisley_mvr_rail_tb;
     return pattern;
   endfunction
 
-  // rst_n is low and the request high on entry. The upper engines' outputs are forced once the
+  // rst_n is low and the request high on entry. The upper pair's outputs are forced once the
   // reset has closed the clamps, and shift starts at the first edge after rst_n rises.
   task automatic scan_session(logic fill, bit bound);
     longint unsigned start;
@@ -718,9 +758,9 @@ module paisley_mvr_rail_tb;
     join_none
     repeat (2) @(posedge clk);
     bound = rail_scan_pkg::power_bound;
-    if (bound && (rail_scan_pkg::engines_bound != ENGINES - ENGINES / 2 || rail_scan_pkg::clamps_bound != CLAMPS)) begin
-      abort($sformatf("%0d upper engines and %0d clamps are bound, not %0d and %0d", rail_scan_pkg::engines_bound,
-                      rail_scan_pkg::clamps_bound, ENGINES - ENGINES / 2, CLAMPS));
+    if (bound && (rail_scan_pkg::upper_pairs_bound != UPPER_PAIRS || rail_scan_pkg::clamps_bound != CLAMPS)) begin
+      abort($sformatf("%0d upper pairs and %0d clamps are bound, not %0d and %0d", rail_scan_pkg::upper_pairs_bound,
+                      rail_scan_pkg::clamps_bound, UPPER_PAIRS, CLAMPS));
     end
     if (!bound) begin
       note("power control is not bound (a flattened design), so the case runs without forces and checks only the ports");

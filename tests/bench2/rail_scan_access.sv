@@ -1,4 +1,4 @@
-// Forces and probes of the rail top's scan case, bound into power control, the engines and the clamps.
+// Forces and probes of the rail top's scan case, bound into power control, the engine pairs and the clamps.
 package rail_scan_pkg;
 
   typedef struct packed {
@@ -12,7 +12,7 @@ package rail_scan_pkg;
   } registers_t;
 
   // SET BY THE BENCH
-  bit         hold_outputs = 1'b0;              // outputs of the upper engines forced to fill
+  bit         hold_outputs = 1'b0;              // outputs of the upper pair forced to fill
   logic       fill = 1'bx;
   bit         hold_registers = 1'b0;            // scanned registers of power control forced
   registers_t registers = '0;
@@ -20,7 +20,7 @@ package rail_scan_pkg;
 
   // SET BY THE BOUND MODULES
   bit         power_bound = 1'b0;
-  int         engines_bound = 0;
+  int         upper_pairs_bound = 0;
   int         clamps_bound = 0;
   logic       clamp_pass;
   logic       iso_on;
@@ -100,52 +100,60 @@ module rail_power_access #(
 
 endmodule
 
-module rail_engine_access #(
-  parameter bit UPPER = 1'b0
-) ();
+module rail_pair_access (
+  input logic pair_id
+);
 
-  if (UPPER) begin : g_upper
-    initial begin
-      rail_scan_pkg::engines_bound++;
-    end
+  // The pair's number is a pin tied at the top, so the upper pair is found at run time.
+  initial begin
+    wait (pair_id === 1'b1);
+    rail_scan_pkg::upper_pairs_bound++;
+  end
 
-    // OUTPUTS INTO THE CLAMPS
-    initial begin
-      forever begin
-        wait (rail_scan_pkg::hold_outputs);
-        force mvr_engine.syn_ready = rail_scan_pkg::fill;
-        force mvr_engine.rec_valid = rail_scan_pkg::fill;
-        force mvr_engine.rec_data = {128{rail_scan_pkg::fill}};
-        force mvr_engine.col_req_valid = rail_scan_pkg::fill;
-        force mvr_engine.col_req_addr = {40{rail_scan_pkg::fill}};
-        force mvr_engine.col_req_len = {2{rail_scan_pkg::fill}};
-        force mvr_engine.col_rsp_ready = rail_scan_pkg::fill;
-        force mvr_engine.handover_out_valid = rail_scan_pkg::fill;
-        force mvr_engine.handover_out_addr = {8{rail_scan_pkg::fill}};
-        force mvr_engine.handover_out_mv = {256{rail_scan_pkg::fill}};
-        force mvr_engine.handover_out_ref = {64{rail_scan_pkg::fill}};
-        force mvr_engine.handover_in_ready = rail_scan_pkg::fill;
-        force mvr_engine.reg_done = rail_scan_pkg::fill;
-        force mvr_engine.reg_rdata = {32{rail_scan_pkg::fill}};
-        force mvr_engine.idle = rail_scan_pkg::fill;
-        force mvr_engine.handover_busy = rail_scan_pkg::fill;
+  // OUTPUTS INTO THE CLAMPS
+  // The pair's outputs are forced rather than its engines', because the boundary registers
+  // would hold an engine's forced value back from the clamps.
+  initial begin
+    forever begin
+      wait (rail_scan_pkg::hold_outputs);
+      if (pair_id === 1'b1) begin
+        force mvr_engine_pair.scan_out = {14{rail_scan_pkg::fill}};
+        force mvr_engine_pair.syn_ready = {2{rail_scan_pkg::fill}};
+        force mvr_engine_pair.rec_valid = {2{rail_scan_pkg::fill}};
+        force mvr_engine_pair.rec_data = {256{rail_scan_pkg::fill}};
+        force mvr_engine_pair.col_req_valid = {2{rail_scan_pkg::fill}};
+        force mvr_engine_pair.col_req_addr = {80{rail_scan_pkg::fill}};
+        force mvr_engine_pair.col_req_len = {4{rail_scan_pkg::fill}};
+        force mvr_engine_pair.col_rsp_ready = {2{rail_scan_pkg::fill}};
+        force mvr_engine_pair.reg_done = {2{rail_scan_pkg::fill}};
+        force mvr_engine_pair.reg_rdata = {64{rail_scan_pkg::fill}};
+        force mvr_engine_pair.idle = {2{rail_scan_pkg::fill}};
+        force mvr_engine_pair.handover_busy = rail_scan_pkg::fill;
+        force mvr_engine_pair.handover_out_valid = rail_scan_pkg::fill;
+        force mvr_engine_pair.handover_out_addr = {8{rail_scan_pkg::fill}};
+        force mvr_engine_pair.handover_out_mv = {256{rail_scan_pkg::fill}};
+        force mvr_engine_pair.handover_out_ref = {64{rail_scan_pkg::fill}};
+        force mvr_engine_pair.handover_in_ready = rail_scan_pkg::fill;
         wait (!rail_scan_pkg::hold_outputs);
-        release mvr_engine.syn_ready;
-        release mvr_engine.rec_valid;
-        release mvr_engine.rec_data;
-        release mvr_engine.col_req_valid;
-        release mvr_engine.col_req_addr;
-        release mvr_engine.col_req_len;
-        release mvr_engine.col_rsp_ready;
-        release mvr_engine.handover_out_valid;
-        release mvr_engine.handover_out_addr;
-        release mvr_engine.handover_out_mv;
-        release mvr_engine.handover_out_ref;
-        release mvr_engine.handover_in_ready;
-        release mvr_engine.reg_done;
-        release mvr_engine.reg_rdata;
-        release mvr_engine.idle;
-        release mvr_engine.handover_busy;
+        release mvr_engine_pair.scan_out;
+        release mvr_engine_pair.syn_ready;
+        release mvr_engine_pair.rec_valid;
+        release mvr_engine_pair.rec_data;
+        release mvr_engine_pair.col_req_valid;
+        release mvr_engine_pair.col_req_addr;
+        release mvr_engine_pair.col_req_len;
+        release mvr_engine_pair.col_rsp_ready;
+        release mvr_engine_pair.reg_done;
+        release mvr_engine_pair.reg_rdata;
+        release mvr_engine_pair.idle;
+        release mvr_engine_pair.handover_busy;
+        release mvr_engine_pair.handover_out_valid;
+        release mvr_engine_pair.handover_out_addr;
+        release mvr_engine_pair.handover_out_mv;
+        release mvr_engine_pair.handover_out_ref;
+        release mvr_engine_pair.handover_in_ready;
+      end else begin
+        wait (!rail_scan_pkg::hold_outputs);
       end
     end
   end
@@ -176,5 +184,5 @@ module rail_clamp_watch #(
 endmodule
 
 bind mvr_power_ctrl rail_power_access #(.CLAMP_GROUPS(CLAMP_GROUPS)) u_rail_access (.*);
-bind mvr_engine rail_engine_access #(.UPPER(ENGINE >= NUM_ENGINES / 2)) u_rail_access ();
+bind mvr_engine_pair rail_pair_access u_rail_access (.*);
 bind mvr_clamp rail_clamp_watch #(.WIDTH(WIDTH)) u_rail_watch (.*);

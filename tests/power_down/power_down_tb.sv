@@ -269,7 +269,7 @@ module power_down_tb;
   end
 
   // RAIL OFF
-  // Every output of the upper engines is unknown and their SRAMs lose their contents while
+  // Every output of the upper pair is unknown and its SRAMs lose their contents while
   // the rail is off. On a netlist the outputs are the nets that leave the domain, listed
   // by the clamp check in switched_outputs.svh.
 `ifdef GATE_LEVEL
@@ -277,74 +277,57 @@ module power_down_tb;
 
   task automatic clear_memories();
     for (int address = 0; address < 256; address++) begin
-      dut.\g_engine[2].u_engine.u_above_mv0.u_macro .mem[address] = lost_word(128);
-      dut.\g_engine[2].u_engine.u_above_mv1.u_macro .mem[address] = lost_word(128);
-      dut.\g_engine[2].u_engine.u_above_ref.u_macro .mem[address] = lost_word(64);
-      dut.\g_engine[2].u_engine.u_col_window.u_macro .mem[address] = lost_word(128);
-      dut.\g_engine[3].u_engine.u_above_mv0.u_macro .mem[address] = lost_word(128);
-      dut.\g_engine[3].u_engine.u_above_mv1.u_macro .mem[address] = lost_word(128);
-      dut.\g_engine[3].u_engine.u_above_ref.u_macro .mem[address] = lost_word(64);
-      dut.\g_engine[3].u_engine.u_col_window.u_macro .mem[address] = lost_word(128);
+      dut.u_pair_high.\g_engine[0].u_engine.u_above_mv0.u_macro .mem[address] = lost_word(128);
+      dut.u_pair_high.\g_engine[0].u_engine.u_above_mv1.u_macro .mem[address] = lost_word(128);
+      dut.u_pair_high.\g_engine[0].u_engine.u_above_ref.u_macro .mem[address] = lost_word(64);
+      dut.u_pair_high.\g_engine[0].u_engine.u_col_window.u_macro .mem[address] = lost_word(128);
+      dut.u_pair_high.\g_engine[1].u_engine.u_above_mv0.u_macro .mem[address] = lost_word(128);
+      dut.u_pair_high.\g_engine[1].u_engine.u_above_mv1.u_macro .mem[address] = lost_word(128);
+      dut.u_pair_high.\g_engine[1].u_engine.u_above_ref.u_macro .mem[address] = lost_word(64);
+      dut.u_pair_high.\g_engine[1].u_engine.u_col_window.u_macro .mem[address] = lost_word(128);
     end
   endtask
 `else
-  for (genvar k = HALF; k < ENGINES; k++) begin : g_upper
-    task automatic force_outputs();
-      force dut.g_engine[k].u_engine.syn_ready = 'x;
-      force dut.g_engine[k].u_engine.rec_valid = 'x;
-      force dut.g_engine[k].u_engine.rec_data = 'x;
-      force dut.g_engine[k].u_engine.col_req_valid = 'x;
-      force dut.g_engine[k].u_engine.col_req_addr = 'x;
-      force dut.g_engine[k].u_engine.col_req_len = 'x;
-      force dut.g_engine[k].u_engine.col_rsp_ready = 'x;
-      force dut.g_engine[k].u_engine.handover_out_valid = 'x;
-      force dut.g_engine[k].u_engine.handover_out_addr = 'x;
-      force dut.g_engine[k].u_engine.handover_out_mv = 'x;
-      force dut.g_engine[k].u_engine.handover_out_ref = 'x;
-      force dut.g_engine[k].u_engine.handover_in_ready = 'x;
-      force dut.g_engine[k].u_engine.reg_done = 'x;
-      force dut.g_engine[k].u_engine.reg_rdata = 'x;
-      force dut.g_engine[k].u_engine.idle = 'x;
-      force dut.g_engine[k].u_engine.handover_busy = 'x;
-    endtask
-
-    task automatic release_outputs();
-      release dut.g_engine[k].u_engine.syn_ready;
-      release dut.g_engine[k].u_engine.rec_valid;
-      release dut.g_engine[k].u_engine.rec_data;
-      release dut.g_engine[k].u_engine.col_req_valid;
-      release dut.g_engine[k].u_engine.col_req_addr;
-      release dut.g_engine[k].u_engine.col_req_len;
-      release dut.g_engine[k].u_engine.col_rsp_ready;
-      release dut.g_engine[k].u_engine.handover_out_valid;
-      release dut.g_engine[k].u_engine.handover_out_addr;
-      release dut.g_engine[k].u_engine.handover_out_mv;
-      release dut.g_engine[k].u_engine.handover_out_ref;
-      release dut.g_engine[k].u_engine.handover_in_ready;
-      release dut.g_engine[k].u_engine.reg_done;
-      release dut.g_engine[k].u_engine.reg_rdata;
-      release dut.g_engine[k].u_engine.idle;
-      release dut.g_engine[k].u_engine.handover_busy;
-    endtask
-
-    task automatic clear_memories();
-      for (int address = 0; address < 256; address++) begin
-        dut.g_engine[k].u_engine.u_above_mv0.u_macro.mem[address] = lost_word(128);
-        dut.g_engine[k].u_engine.u_above_mv1.u_macro.mem[address] = lost_word(128);
-        dut.g_engine[k].u_engine.u_above_ref.u_macro.mem[address] = lost_word(64);
-        dut.g_engine[k].u_engine.u_col_window.u_macro.mem[address] = lost_word(128);
-      end
-    endtask
-  end
-
+  // The upper pair's ports are forced, not its engines' outputs, because the pair's boundary
+  // registers would hold an engine's forced value back from the clamps.
   task automatic force_switched_outputs();
-    g_upper[2].force_outputs();
-    g_upper[3].force_outputs();
+    force dut.u_pair_high.scan_out = 'x;
+    force dut.u_pair_high.syn_ready = 'x;
+    force dut.u_pair_high.rec_valid = 'x;
+    force dut.u_pair_high.rec_data = 'x;
+    force dut.u_pair_high.col_req_valid = 'x;
+    force dut.u_pair_high.col_req_addr = 'x;
+    force dut.u_pair_high.col_req_len = 'x;
+    force dut.u_pair_high.col_rsp_ready = 'x;
+    force dut.u_pair_high.reg_done = 'x;
+    force dut.u_pair_high.reg_rdata = 'x;
+    force dut.u_pair_high.idle = 'x;
+    force dut.u_pair_high.handover_busy = 'x;
+    force dut.u_pair_high.handover_out_valid = 'x;
+    force dut.u_pair_high.handover_out_addr = 'x;
+    force dut.u_pair_high.handover_out_mv = 'x;
+    force dut.u_pair_high.handover_out_ref = 'x;
+    force dut.u_pair_high.handover_in_ready = 'x;
   endtask
 
   task automatic release_switched_outputs();
-    g_upper[2].release_outputs();
-    g_upper[3].release_outputs();
+    release dut.u_pair_high.scan_out;
+    release dut.u_pair_high.syn_ready;
+    release dut.u_pair_high.rec_valid;
+    release dut.u_pair_high.rec_data;
+    release dut.u_pair_high.col_req_valid;
+    release dut.u_pair_high.col_req_addr;
+    release dut.u_pair_high.col_req_len;
+    release dut.u_pair_high.col_rsp_ready;
+    release dut.u_pair_high.reg_done;
+    release dut.u_pair_high.reg_rdata;
+    release dut.u_pair_high.idle;
+    release dut.u_pair_high.handover_busy;
+    release dut.u_pair_high.handover_out_valid;
+    release dut.u_pair_high.handover_out_addr;
+    release dut.u_pair_high.handover_out_mv;
+    release dut.u_pair_high.handover_out_ref;
+    release dut.u_pair_high.handover_in_ready;
   endtask
 
   task automatic force_clamps_open();
@@ -355,9 +338,20 @@ module power_down_tb;
     release dut.clamp_pass;
   endtask
 
+  for (genvar k = 0; k < 2; k++) begin : g_upper
+    task automatic clear_memories();
+      for (int address = 0; address < 256; address++) begin
+        dut.u_pair_high.g_engine[k].u_engine.u_above_mv0.u_macro.mem[address] = lost_word(128);
+        dut.u_pair_high.g_engine[k].u_engine.u_above_mv1.u_macro.mem[address] = lost_word(128);
+        dut.u_pair_high.g_engine[k].u_engine.u_above_ref.u_macro.mem[address] = lost_word(64);
+        dut.u_pair_high.g_engine[k].u_engine.u_col_window.u_macro.mem[address] = lost_word(128);
+      end
+    endtask
+  end
+
   task automatic clear_memories();
-    g_upper[2].clear_memories();
-    g_upper[3].clear_memories();
+    g_upper[0].clear_memories();
+    g_upper[1].clear_memories();
   endtask
 `endif
 

@@ -148,10 +148,14 @@ module scan_rail_off_tb;
   // unknown from VDD_SW. Their read data is held at 0 so that every unknown captured in
   // the always-on chains has come through a clamp.
   task automatic hold_macros();
-    force dut.\g_engine[0].u_engine.u_above_mv0.u_macro .rd_out = '0;
-    force dut.\g_engine[0].u_engine.u_above_mv1.u_macro .rd_out = '0;
-    force dut.\g_engine[0].u_engine.u_above_ref.u_macro .rd_out = '0;
-    force dut.\g_engine[0].u_engine.u_col_window.u_macro .rd_out = '0;
+    force dut.u_pair_low.\g_engine[0].u_engine.u_above_mv0.u_macro .rd_out = '0;
+    force dut.u_pair_low.\g_engine[0].u_engine.u_above_mv1.u_macro .rd_out = '0;
+    force dut.u_pair_low.\g_engine[0].u_engine.u_above_ref.u_macro .rd_out = '0;
+    force dut.u_pair_low.\g_engine[0].u_engine.u_col_window.u_macro .rd_out = '0;
+    force dut.u_pair_low.\g_engine[1].u_engine.u_above_mv0.u_macro .rd_out = '0;
+    force dut.u_pair_low.\g_engine[1].u_engine.u_above_mv1.u_macro .rd_out = '0;
+    force dut.u_pair_low.\g_engine[1].u_engine.u_above_ref.u_macro .rd_out = '0;
+    force dut.u_pair_low.\g_engine[1].u_engine.u_col_window.u_macro .rd_out = '0;
     force dut.\u_packer.u_bank_lower.u_macro .rd_out = '0;
     force dut.\u_packer.u_bank_upper.u_macro .rd_out = '0;
   endtask
