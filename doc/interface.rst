@@ -1069,10 +1069,14 @@ syntax skid buffer, and changes only in a cycle in which the lower pair's
 ``handover_busy`` is low.
 
 Inside the pair a multiplexer ahead of the receiving skid takes the second
-engine's lines when ``pair_alone`` is high and the port when it is low. Both
-readies of the skid are registers formed from the same sample of
-``pair_alone``, so the second engine gets the skid's ready while the line
-loops back, and ``handover_in_ready`` is low. The output slice neither takes
+engine's lines when ``pair_alone`` is high and the first engine's own picture
+is a row-mode picture with ``row_half`` set, and the port otherwise. The
+route can switch as soon as engine 1 is done with a picture over all engines,
+while engine 0 still waits for engine 3's last line of it, so the skid keeps
+taking the port until engine 0 has left that picture. Both readies of the
+skid are registers formed from the same sample of that choice, so the second
+engine gets the skid's ready while the line loops back, and
+``handover_in_ready`` is low. The output slice neither takes
 nor offers a line while ``pair_alone`` is high, so ``handover_out_valid`` stays
 low. A line leaves the second engine only while ``pair_alone``, as the pair
 registered it, equals ``row_mode`` and ``row_half`` of the engine's own

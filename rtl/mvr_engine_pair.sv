@@ -318,9 +318,16 @@ module mvr_engine_pair
   );
 
   // HAND-OVER IN AND LOOP-BACK
-  // The skid's two readies come from one sample of pair_alone, so the second engine sees
-  // exactly one of them, or neither, as its ready.
+  // The skid takes the loop-back only while the first engine's own picture is one over
+  // this pair alone. After a picture over all engines, the top may switch pair_alone as
+  // soon as the second engine is done, while the first engine still waits for the other
+  // pair's last line of that picture, which must still get in. The skid's two readies
+  // come from one sample of that choice, so the second engine sees exactly one of them,
+  // or neither, as its ready.
   logic in_held;
+  logic take_loop;
+
+  assign take_loop = pair_alone && eng_handover_half[0];
 
   mvr_handover_skid #(
     .WIDTH (HANDOVER_BITS)
@@ -328,7 +335,7 @@ module mvr_engine_pair
     .clk        (clk),
     .rst        (engine_rst[0]),
     .scan_en    (scan_en),
-    .loop       (pair_alone),
+    .loop       (take_loop),
     .port_valid (handover_in_valid),
     .port_ready (handover_in_ready),
     .port_data  ({handover_in_addr, handover_in_mv, handover_in_ref}),
