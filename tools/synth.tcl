@@ -18,6 +18,19 @@ foreach vt {LVT RVT SLVT} {
 foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x256} {
     read_liberty $lib_dir/$macro.lib
 }
+
+# HARDENED LEVELS
+# A level below the top (SYNTH_BLACKBOXES) stays an instance, timed by its own slow view
+# (SYNTH_BOX_LIBERTY), and its engines are not built again here.
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+    set boxes $::env(SYNTH_BLACKBOXES)
+}
+if {[info exists ::env(SYNTH_BOX_LIBERTY)]} {
+    foreach view $::env(SYNTH_BOX_LIBERTY) {
+        read_liberty $view
+    }
+}
 read_lef -tech $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
@@ -35,6 +48,9 @@ set parameters {}
 foreach assignment $::env(SYNTH_PARAMETERS) {
     lappend parameters -parameter $assignment
 }
+foreach box $boxes {
+    lappend parameters -blackbox $box
+}
 read_rtl -top $top {*}$parameters {*}$::env(SYNTH_SOURCES)
 
 # REGISTERS
@@ -48,7 +64,9 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 # HIERARCHY
 # The engines are built as kept modules and written flat with their paths, so that
 # every cell of an upper engine carries its engine's name for the VDD_SW fence.
-set_keep_hierarchy mvr_engine
+if {![llength $boxes]} {
+    set_keep_hierarchy mvr_engine
+}
 set_flatten_separator .
 
 # CONSTRAINTS
