@@ -1,12 +1,23 @@
 TOP := paisley_mvr
-# Two engines: the first synthesis gave 104,753 cells with two and 204,540 with four
-# (runs/first_synthesis.rst), and the count nearest the planned size is taken.
-NUM_ENGINES ?= 2
-RTL_PARAMETERS = NUM_ENGINES=$(NUM_ENGINES)
+RTL_PARAMETERS =
 RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
 SDC := constraints/paisley_mvr.sdc
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# ENGINE PAIR VIEWS
+# The top places two copies of the hardened engine pair and is timed by the pair's own
+# routed views. The pair's outline file sizes the top's core.
+PAIR_VIEW_DIR ?= build/pair/views/final
+PAIR_LEF ?= $(PAIR_VIEW_DIR)/mvr_engine_pair.lef
+PAIR_LIB_SLOW ?= $(PAIR_VIEW_DIR)/mvr_engine_pair_slow.lib
+PAIR_LIB_FAST ?= $(PAIR_VIEW_DIR)/mvr_engine_pair_fast.lib
+PAIR_GDS ?= $(PAIR_VIEW_DIR)/mvr_engine_pair.gds
+PAIR_SYNTH_NETLIST ?= build/pair/synth/mvr_engine_pair.v
+PAIR_OUTLINE ?= flow/pair/outline.tcl
+PAIR_FILES = $(PAIR_LEF) $(PAIR_LIB_SLOW) $(PAIR_LIB_FAST) $(PAIR_OUTLINE)
+PAIR_SETTINGS = PAIR_LEF=$(abspath $(PAIR_LEF)) PAIR_LIB_SLOW=$(abspath $(PAIR_LIB_SLOW)) \
+	PAIR_LIB_FAST=$(abspath $(PAIR_LIB_FAST)) PAIR_GDS=$(abspath $(PAIR_GDS)) PAIR_OUTLINE=$(abspath $(PAIR_OUTLINE))
 
 include tools/tools.mk
 
@@ -44,7 +55,7 @@ FINAL_HINTS = $(SYNTH_DIR)/hints
 FINAL_RESULTS := $(RESULTS)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
+	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOLS) $(PAIR_SETTINGS)
 ORFS_FINAL = $(ORFS) FLOW_VARIANT=$(LAYOUT_VARIANT)
 
 .PHONY: all base clamp_enable_timing synth floorplan place check_floorplan bump_plan cts route eco final ir_drop clock_report handoff picture FORCE
@@ -71,20 +82,26 @@ all: final check_floorplan check_flow check_clamps_final check_vt_share_final sc
 # SYNTHESIS
 synth: $(NETLIST)
 
-$(STAMPS)/synth.inputs: $(RTL_SOURCES) tools/synth.tcl $(SDC) FORCE
+$(STAMPS)/synth.inputs: $(RTL_SOURCES) tools/synth.tcl $(SDC) $(PAIR_LIB_SLOW) FORCE
 	$(call content_stamp,$(RTL_PARAMETERS) $(RTL_SOURCES))
 
+# The pair stays an instance of its slow view. Cells are counted by level: the top's
+# own, then the pair's synthesized netlist, which stands twice in the design.
+$(NETLIST): export SYNTH_BLACKBOXES = mvr_engine_pair
+$(NETLIST): export SYNTH_BOX_LIBERTY = $(abspath $(PAIR_LIB_SLOW))
 $(NETLIST): $(STAMPS)/synth.inputs
 	$(call synthesize,$(SYNTH_DIR))
+	@echo "cells by level: top $$(grep -c '^ *[A-Za-z0-9_]*_ASAP7_75t_[LRS]* ' $@)," \
+		"pair $$(test -f $(PAIR_SYNTH_NETLIST) && grep -c '^ *[A-Za-z0-9_]*_ASAP7_75t_[LRS]* ' $(PAIR_SYNTH_NETLIST) || echo unknown) (twice)"
 
 # FLOORPLAN
 floorplan: $(STAMPS)/floorplan.done
 
-FLOORPLAN_INPUTS = $(NETLIST) $(SDC) flow/config.mk flow/outline_release_1_3.tcl flow/floorplan_geometry.tcl flow/post_floorplan.tcl \
-	flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/post_pdn.tcl
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC) flow/config.mk flow/floorplan_geometry.tcl flow/post_floorplan.tcl \
+	flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/post_pdn.tcl $(PAIR_FILES)
 
 $(STAMPS)/floorplan.inputs: $(FLOORPLAN_INPUTS) FORCE
-	$(call content_stamp,)
+	$(call content_stamp,$(PAIR_SETTINGS))
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 	mkdir -p $(RESULTS)
@@ -97,7 +114,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 # PLACEMENT
 place: $(STAMPS)/place.done
 
-PLACE_INPUTS = flow/vt_share.tcl flow/recovery_batches.tcl flow/pins.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/domain_buffers.tcl flow/report_timing.tcl \
+PLACE_INPUTS = flow/vt_share.tcl flow/recovery_batches.tcl flow/pins.tcl flow/scan_stitch.tcl flow/report_timing.tcl \
 	flow/place_repair.tcl flow/post_detail_place.tcl
 
 $(STAMPS)/place.inputs: $(PLACE_INPUTS) FORCE
@@ -116,7 +133,7 @@ $(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.inputs
 define placed_modes
 	mkdir -p $(2)
 	for mode in func func_sw_off; do \
-		SDC_MODE=$$mode LAYOUT_ODB=$(1) PLATFORM_DIR=$(PLATFORM_DIR) CONSTRAINTS_SDC=$(CURDIR)/$(SDC) \
+		SDC_MODE=$$mode LAYOUT_ODB=$(1) PLATFORM_DIR=$(PLATFORM_DIR) CONSTRAINTS_SDC=$(CURDIR)/$(SDC) PAIR_LIB_SLOW=$(abspath $(PAIR_LIB_SLOW)) \
 		REPORT=$(2)/placed_$$mode.rpt $(LAYOUT_SHELL) flow/placed_modes.tcl > $(2)/placed_$$mode.log 2>&1 \
 			|| { tail -3 $(2)/placed_$$mode.log; exit 1; }; \
 		grep '^placed' $(2)/placed_$$mode.log || exit 1; \
@@ -124,16 +141,22 @@ define placed_modes
 endef
 
 # FLOORPLAN CHECK
+# The geometry script reads the floorplan's sizes from the flow's settings.
+GEOMETRY_SETTINGS = $(foreach name,WEST_STRIP DOMAIN_GAP CLAMP_BAND COLUMN_WIDTH PAIR_WIDTH PAIR_HEIGHT PAIR_CORE_MARGIN PAIR_GRID,\
+	$(name)=$(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+		$(PAIR_SETTINGS) print-$(name) 2>/dev/null | sed -n 's/^$(name): //p'))
+
 check_floorplan: $(PLACED_DONE)
 	CHECK_STAGE=floorplan LAYOUT_ODB=$(PLACED_RESULTS)/2_floorplan.odb SYNTH_NETLIST=$(PLACED_RESULTS)/1_2_yosys.v \
+		PAIR_NETLIST=$(PAIR_SYNTH_NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) $(GEOMETRY_SETTINGS) $(LAYOUT_SHELL) scripts/check_floorplan.tcl
+	CHECK_STAGE=placed LAYOUT_ODB=$(PLACED_RESULTS)/3_place.odb PLATFORM_DIR=$(PLATFORM_DIR) $(GEOMETRY_SETTINGS) \
 		$(LAYOUT_SHELL) scripts/check_floorplan.tcl
-	CHECK_STAGE=placed LAYOUT_ODB=$(PLACED_RESULTS)/3_place.odb $(LAYOUT_SHELL) scripts/check_floorplan.tcl
 	$(call placed_modes,$(PLACED_RESULTS)/3_place.odb,$(BUILD)/reports)
 
 # BUMP PLAN
 # Feed points on the top straps under each bump, for sign-off's power sources.
 bump_plan: $(STAMPS)/floorplan.done
-	LAYOUT_ODB=$(RESULTS)/2_floorplan.odb $(LAYOUT_SHELL) flow/bump_plan.tcl > $(BUILD)/bump_plan.log
+	LAYOUT_ODB=$(RESULTS)/2_floorplan.odb $(GEOMETRY_SETTINGS) $(LAYOUT_SHELL) flow/bump_plan.tcl > $(BUILD)/bump_plan.log
 	{ echo '# Generated by make bump_plan (flow/bump_plan.tcl) from the floorplan: the feed points of each'; \
 	  echo '# supply net on the M9 straps under its bumps, on the 50 um bump array.'; \
 	  echo '[power]'; grep '^sources' $(BUILD)/bump_plan.log; } > $(BUILD)/bump_plan.toml
@@ -144,8 +167,8 @@ bump_plan: $(STAMPS)/floorplan.done
 # CLOCK TREE
 cts: $(STAMPS)/cts.done
 
-CTS_INPUTS = flow/vt_share.tcl flow/recovery_batches.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/domain_legalize.tcl flow/domain_buffers.tcl \
-	flow/port_skew.tcl flow/clock_trunk.tcl flow/sram_lead.tcl
+CTS_INPUTS = flow/vt_share.tcl flow/recovery_batches.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl \
+	flow/port_skew.tcl flow/sram_lead.tcl
 
 $(STAMPS)/cts.inputs: $(CTS_INPUTS) FORCE
 	$(call content_stamp,)

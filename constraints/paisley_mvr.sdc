@@ -18,7 +18,7 @@ if {$mode eq "scan_shift"} {
     set clk_period $shift_period
     set ring_period $shift_period
 } else {
-    set clk_period 769
+    set clk_period 833
     set ring_period 5000
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -74,8 +74,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM views have a typical corner only, so their arcs carry 10% either way.
-set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_64x256}]
+# The record banks' views have a typical corner only, so their arcs carry 10% either way.
+set sram_cells [get_lib_cells */fakeram7_64x256]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 # Setup and hold times both grow by 10%, since a smaller hold time would help.

@@ -5,12 +5,12 @@ source $project/flow/floorplan_geometry.tcl
 
 # BUMP SITES
 # The array is centred on the core in x, and its rows stand half a pitch either side of
-# the centre line. Power and ground alternate as on a chessboard. A power site over the
-# fence carries VDD_SW, and no pad may reach over the domain gap.
+# the centre line, which falls in the band between the pairs. Power and ground alternate
+# as on a chessboard. A power site over the fence carries VDD_SW, and no pad may reach
+# over the domain gap.
 set pad_size 16.0                 ;# bump pad, the strap area that it feeds
 set feed_spacing 6.0              ;# between feed points along a strap
 lassign [fence_box] fence_lx fence_ly fence_ux fence_uy
-set gap_ux [lindex [clamp_band_box] 0]
 set core_cx [expr {($core_lx + $core_ux) / 2}]
 set columns [expr {int(floor(($core_ux - $core_lx) / $bump_pitch))}]
 set half_rows [expr {int(floor(($core_cy - $core_ly - $bump_pitch / 2) / $bump_pitch)) + 1}]
@@ -21,9 +21,13 @@ for {set row [expr {-$half_rows}]} {$row < $half_rows} {incr row} {
     set y [expr {$core_cy + ($row + 0.5) * $bump_pitch}]
     for {set column 0} {$column < $columns} {incr column} {
         set x [expr {$core_cx + ($column - ($columns - 1) / 2.0) * $bump_pitch}]
-        if {$x + $pad_size / 2 > $fence_ux && $x - $pad_size / 2 < $gap_ux} {
-            puts "# FAIL the bump at $x $y reaches over the domain gap"
-            incr failures
+        foreach gap [gap_boxes] {
+            lassign $gap gap_lx gap_ly gap_ux gap_uy
+            if {$x + $pad_size / 2 > $gap_lx && $x - $pad_size / 2 < $gap_ux
+                    && $y + $pad_size / 2 > $gap_ly && $y - $pad_size / 2 < $gap_uy} {
+                puts "# FAIL the bump at $x $y reaches over the domain gap"
+                incr failures
+            }
         }
         if {($row + $column) % 2} {
             set net VSS

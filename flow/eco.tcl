@@ -1,6 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
-source $::env(DESIGN_DIR)/domain_legalize.tcl
 source $::env(DESIGN_DIR)/route_markers.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]

@@ -2,18 +2,25 @@
 # Sizes in um, shared by the floorplan, placement and check scripts. The flow sources
 # its hooks inside a procedure, so the names are declared global for the procedures
 # below.
-global column_width domain_gap clamp_band_width sram_width sram_height m7_reserved_share \
-    m7_period m5_offset bump_pitch block core core_lx core_ly core_ux core_uy core_cy column_x \
-    site_width row_height engine_count
-set column_width 40.0             ;# shared section along the east edge
-set domain_gap 1.5                ;# no cells and no rails between the two domains
-set clamp_band_width 2.0          ;# clamp rows outside the fence
-set sram_width 16.72              ;# fakeram_256x128 and fakeram_256x64
-set sram_height 84.0              ;# fakeram_256x128, the engine's macro row
+global west_strip domain_gap clamp_band column_width east_band_width pair_width pair_height pair_core_margin \
+    m7_reserved_share m7_period m7_pitch m7_first m5_phase pair_grid bump_pitch block core core_lx core_ly core_ux core_uy \
+    core_cy site_width row_height pair_x column_x fence_ly
+set west_strip $::env(WEST_STRIP)       ;# syntax ports, skids and ready clamps
+set domain_gap $::env(DOMAIN_GAP)       ;# no cells and no rails around the fence
+set clamp_band $::env(CLAMP_BAND)       ;# clamps of the high pair's south edge
+set column_width $::env(COLUMN_WIDTH)   ;# shared section along the east edge
+set east_band_width 3.24                ;# clamps of the high pair's east edge
+set pair_width $::env(PAIR_WIDTH)
+set pair_height $::env(PAIR_HEIGHT)
+set pair_core_margin $::env(PAIR_CORE_MARGIN)
 set m7_reserved_share [expr {1.0 / 3}]
-set m7_period 5.376               ;# 84 M7 tracks, also the M5 strap pitch
-set m5_offset 0.3                 ;# first M5 strap from the core's west edge
+set m7_pitch 0.064
+set m7_first 0.016                      ;# first M7 track from the die's west edge
+set m7_period [expr {84 * $m7_pitch}]   ;# 28 reserved tracks in every 84
+set pair_grid $::env(PAIR_GRID)         ;# three M7 pitches, also on the M5 and M4 tracks
 set bump_pitch 50.0
+set site_width 0.054
+set row_height 0.270
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -22,24 +29,11 @@ set core_ly [ord::dbu_to_microns [$core yMin]]
 set core_ux [ord::dbu_to_microns [$core xMax]]
 set core_uy [ord::dbu_to_microns [$core yMax]]
 set core_cy [expr {($core_ly + $core_uy) / 2}]
-set column_x [expr {$core_ux - $column_width}]
 
-# Instance names keep the escapes of the netlist (g_engine\[0\].u_engine); matching goes
-# by the plain form.
+# Instance names keep the escapes of the netlist (g_engine\[0\].u_syntax_skid); matching
+# goes by the plain form.
 proc plain_name {inst} {
     string map {\\ {}} [$inst getName]
-}
-
-set site_width 0.054
-set row_height 0.270
-set engine_count 0
-foreach inst [$block getInsts] {
-    if {[regexp {^g_engine\[(\d+)\]\.u_engine\.u_above_mv0\.u_macro$} [plain_name $inst] -> engine]} {
-        set engine_count [expr {max($engine_count, $engine + 1)}]
-    }
-}
-if {$engine_count < 2 || $engine_count % 2} {
-    utl::error FLW 900 "found $engine_count engines, expected an even number from 2"
 }
 
 proc snap_x {x} {
@@ -52,32 +46,47 @@ proc snap_y {y} {
     expr {round($y / $row_height) * $row_height}
 }
 
-# Engine slabs run the core's full height. The upper engines stand in the fence at the
-# west end, from the highest number, and the lower engines east of the gap and the clamp
-# band, from engine 0, so that the fence's last engine and engine 0 are neighbours.
-proc engine_slab {engine} {
-    global engine_count core_lx core_ly core_uy column_x domain_gap clamp_band_width
-    set per_domain [expr {$engine_count / 2}]
-    set width [expr {($column_x - $core_lx - $domain_gap - $clamp_band_width) / $engine_count}]
-    if {$engine >= $per_domain} {
-        set x0 [expr {$core_lx + ($engine_count - 1 - $engine) * $width}]
-    } else {
-        set x0 [expr {$core_lx + ($per_domain + $engine) * $width + $domain_gap + $clamp_band_width}]
-    }
-    list $x0 $core_ly [expr {$x0 + $width}] $core_uy
+# PAIRS
+# Both pairs share one x. The low pair sits on the core's south edge, and the high
+# pair's fence reaches the north edge, above the clamp band and the domain gap.
+set pair_x [expr {ceil(($core_lx + $west_strip + $domain_gap) / $pair_grid - 1e-6) * $pair_grid}]
+set column_x [snap_x [expr {$pair_x + $pair_width + $domain_gap}]]
+set fence_ly [expr {$core_uy - $pair_height}]
+
+# STRAP AND RESERVATION PHASE
+# The pair's M5 straps start 0.3 um inside its core, and its reserved M7 bands sit between
+# them. The top takes the same phase in the die's frame from the pair's origin, so its own
+# straps and bands continue the pairs'.
+set m5_phase [expr {fmod($pair_x + $pair_core_margin + 0.3, $m7_period)}]
+
+proc pair_box {which} {
+    global pair_x pair_width pair_height core_ly fence_ly
+    set y [expr {$which eq "high" ? $fence_ly : $core_ly}]
+    list $pair_x $y [expr {$pair_x + $pair_width}] [expr {$y + $pair_height}]
 }
 
-# The fence holds the upper engines' slabs, from the core's west edge over its full
-# height. The gap and the clamp band follow on its east side.
 proc fence_box {} {
-    global engine_count core_lx core_ly core_uy
-    set last [lindex [engine_slab [expr {$engine_count / 2}]] 2]
-    list [snap_x $core_lx] $core_ly [snap_x $last] $core_uy
+    pair_box high
 }
 
+# The band between the pairs spans their width, from the low pair's north edge up to the
+# domain gap under the fence.
 proc clamp_band_box {} {
-    global domain_gap clamp_band_width core_ly core_uy
-    set fence_ux [lindex [fence_box] 2]
-    set lx [snap_x [expr {$fence_ux + $domain_gap}]]
-    list $lx $core_ly [snap_x [expr {$lx + $clamp_band_width}]] $core_uy
+    global pair_x pair_width core_ly pair_height clamp_band
+    set ly [expr {$core_ly + $pair_height}]
+    list $pair_x $ly [expr {$pair_x + $pair_width}] [expr {$ly + $clamp_band}]
+}
+
+proc east_band_box {} {
+    global column_x east_band_width fence_ly core_uy
+    list $column_x $fence_ly [snap_x [expr {$column_x + $east_band_width}]] $core_uy
+}
+
+# The domain gap rings the fence on its west, south and east sides.
+proc gap_boxes {} {
+    global domain_gap core_uy
+    lassign [fence_box] lx ly ux uy
+    list [list [expr {$lx - $domain_gap}] [expr {$ly - $domain_gap}] $lx $core_uy] \
+        [list $lx [expr {$ly - $domain_gap}] $ux $ly] \
+        [list $ux [expr {$ly - $domain_gap}] [expr {$ux + $domain_gap}] $core_uy]
 }

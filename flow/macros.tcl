@@ -1,99 +1,107 @@
 source $::env(DESIGN_DIR)/floorplan_geometry.tcl
 
-# ENGINE SRAMS
-# Each engine has two back-to-back pairs: the left macro faces west (MX) and the right
-# one east (R180), so every pin edge faces a lane of engine logic. Both are flipped
-# upside down, which brings the clock, address and enable pins from the macro's top,
-# at the core's north edge, down next to the logic band.
-set engine_srams [dict create]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
+proc find_macro {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+        utl::error FLW 910 "macro $name not found"
     }
-    set name [plain_name $inst]
-    if {[regexp {^g_engine\[(\d+)\]\.u_engine\.(u_\w+)\.u_macro$} $name -> engine wrapper]} {
-        dict set engine_srams $engine $wrapper $inst
-    }
-}
-if {[dict size $engine_srams] != $engine_count} {
-    utl::error FLW 910 "found SRAMs of [dict size $engine_srams] engines, expected $engine_count"
+    return $inst
 }
 
-# The SRAM pins are on M4, so the macros sit on the M4 track pitch in y and exactly
-# side by side in x, which the placer's own snapping would not allow. The M4 tracks
-# start 12 nm above a multiple of the pitch, and so do the pins of a macro in R0 at a
-# multiple of the pitch. A macro flipped upside down mirrors its pins about its middle,
-# so it sits 24 nm above a multiple of the pitch to keep them on track.
-proc place_sram {inst x y orientation} {
-    set pitch 0.048
-    set shift [expr {$orientation in {MX R180} ? 0.024 : 0.0}]
-    set y [expr {floor(($y - $shift) / $pitch + 1e-6) * $pitch + $shift}]
+# Horizontal pins lie on M4 and M6, on tracks that start 12 and 16 nm above a multiple of
+# their pitch (48 and 64 nm), as they do in each macro's own frame. A macro mirrored about
+# the x axis turns its pins about its middle, so its height shifts them too. No mirrored
+# place puts both layers on track, because the two offsets differ, so a macro that is
+# mirrored must keep its horizontal pins on one of them. A macro's y is searched in 2 nm
+# steps from its aim, upward or downward, for the place whose pins lie on the tracks of
+# the layers that its pins use.
+proc pin_tracks {master} {
+    set tracks {}
+    foreach {layer pitch offset} {M4 0.048 0.012 M6 0.064 0.016} {
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[[$box getTechLayer] getName] eq $layer} {
+                        dict set tracks $pitch $offset
+                    }
+                }
+            }
+        }
+    }
+    return $tracks
+}
+
+proc track_error {y height orientation tracks} {
+    set worst 0.0
+    dict for {pitch offset} $tracks {
+        set shift [expr {$orientation eq "MX" ? $height - 2 * $offset : 0.0}]
+        set error [expr {fmod($y + $shift + 1000 * $pitch, $pitch)}]
+        set error [expr {min($error, $pitch - $error)}]
+        set worst [expr {max($worst, $error)}]
+    }
+    return $worst
+}
+
+proc on_tracks {inst y orientation direction} {
+    set master [$inst getMaster]
+    set height [ord::dbu_to_microns [$master getHeight]]
+    set tracks [pin_tracks $master]
+    set best $y
+    set best_error 1.0
+    for {set step 0} {$step < 200} {incr step} {
+        set candidate [expr {round(($y + $direction * 0.002 * $step) * 1000) / 1000.0}]
+        set error [track_error $candidate $height $orientation $tracks]
+        if {$error < $best_error - 1e-9} {
+            set best $candidate
+            set best_error $error
+        }
+    }
+    if {$best_error > 0.001} {
+        utl::error FLW 912 [format "%s: no %s place puts its pins on %s on their tracks" [$inst getName] $orientation \
+            [lmap {pitch offset} $tracks { expr {$pitch == 0.048 ? "M4" : "M6"} }]]
+    }
+    return $best
+}
+
+proc place_at {inst x y orientation} {
     place_macro -macro_name [$inst getName] -location [list [format %.3f $x] [format %.3f $y]] \
         -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
 
-# Every engine's SRAMs stand in one row along the north edge of its slab, so the south
-# part holds the engine's logic over the slab's full width, and engine 1's traffic to and
-# from the shared column crosses engine 0's slab there, below the macros. The pairs stand
-# near the slab's ends. A lane faces each pin edge: the outer lanes one macro each and the
-# inner lane two, so the inner lane is twice as wide. The collocated window faces the
-# inner lane. Facing east, its read data crossed the macro on M6 to reach the engine's
-# logic, and the global route ran over capacity along its pin edge. Its writes from the
-# fetch unit reach the inner lane from below the macro row.
-#
-# The fence's slabs are mirrored, so that the above-row pairs of the engines on either
-# side of the gap stand next to it. The hand-over buses (329 bits each way) then run
-# from one pair to the other across the gap, and not over a whole slab below the
-# macros, where they overflowed the global route's horizontal tracks.
-set outer_lane_share 0.25
-set east_pair_slots {
-    {u_above_mv0 u_above_mv1}
-    {u_col_window u_above_ref}
-}
-set west_pair_slots {
-    {u_above_ref u_col_window}
-    {u_above_mv1 u_above_mv0}
-}
-dict for {engine srams} $engine_srams {
-    lassign [engine_slab $engine] x0 y0 x1 y1
-    set pair_slots [expr {$engine >= $engine_count / 2 ? $west_pair_slots : $east_pair_slots}]
-    set pair_width [expr {2 * $sram_width}]
-    set free_width [expr {($x1 - $x0) - 2 * $pair_width}]
-    set outer_lane [expr {$outer_lane_share * $free_width}]
-    set inner_lane [expr {$free_width - 2 * $outer_lane}]
-    if {$outer_lane < 5.0} {
-        utl::error FLW 913 "engine $engine's slab is too narrow for its SRAM pairs"
-    }
-    set x [snap_x [expr {$x0 + $outer_lane}]]
-    foreach pair $pair_slots lane [list $inner_lane $outer_lane] {
-        foreach wrapper $pair orientation {MX R180} {
-            if {![dict exists $srams $wrapper]} {
-                utl::error FLW 911 "engine $engine has no SRAM $wrapper"
-            }
-            set inst [dict get $srams $wrapper]
-            set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-            place_sram $inst $x [expr {$core_uy - $height}] $orientation
-            set x [expr {$x + $sram_width}]
-        }
-        set x [snap_x [expr {$x + $lane}]]
-    }
+# ENGINE PAIRS
+# The low pair stands upright on the south edge, its hand-over pins on its north edge.
+# The high pair is mirrored about the x axis, so its hand-over pins face south across the
+# clamp band and each out pin stands over the low pair's in pin of the same bit. Mirroring
+# keeps x, so both origins lie on the reserved M7 pattern.
+set low [find_macro u_pair_low]
+set high [find_macro u_pair_high]
+lassign [pair_box low] low_lx low_ly
+place_at $low $low_lx [on_tracks $low $low_ly R0 1] R0
+lassign [pair_box high] high_lx high_ly
+place_at $high $high_lx [on_tracks $high $high_ly MX -1] MX
+foreach inst [list $low $high] {
+    set box [$inst getBBox]
+    utl::info FLW 911 [format "%s at %.3f %.3f to %.3f %.3f um, %s" [$inst getName] \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] [$inst getOrient]]
 }
 
 # RECORD BUFFER BANKS
 # The two banks stand against the east edge of the core in the middle of the shared
-# column, one above the other with a row between them, pins facing west.
+# column, one above the other with a row between them, pins facing west toward the
+# packer's logic.
 set bank_y [snap_y $core_cy]
 foreach bank {upper lower} {
-    set inst [$block findInst "u_packer.u_bank_$bank.u_macro"]
-    if {$inst eq "NULL"} {
-        utl::error FLW 912 "record buffer bank $bank not found"
-    }
+    set inst [find_macro u_packer.u_bank_$bank.u_macro]
     set master [$inst getMaster]
     set width [ord::dbu_to_microns [$master getWidth]]
     set height [ord::dbu_to_microns [$master getHeight]]
     if {$bank eq "lower"} {
         set bank_y [expr {$bank_y - $row_height - ceil($height / $row_height) * $row_height}]
     }
-    place_sram $inst [snap_x [expr {$core_ux - $width}]] $bank_y R0
+    place_at $inst [snap_x [expr {$core_ux - $width}]] [on_tracks $inst $bank_y R0 -1] R0
 }

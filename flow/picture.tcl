@@ -3,9 +3,8 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x256} {
-    read_lef $platform/lef/$macro.lef
-}
+read_lef $platform/lef/fakeram7_64x256.lef
+read_lef $::env(PAIR_LEF)
 read_def $::env(PICTURE_DEF)
 
 # Cells, macros and the fence's region, without wires or fill. The display settings take

@@ -1,8 +1,7 @@
 # PLACED REPAIR
 # Setup repair on the placed netlist with ideal clocks, so that the clock tree starts from
 # a placement whose long paths are already buffered and sized. The tree's own repair then
-# only answers the clock's skew and the port budgets taken from it. Cells that the repair
-# adds join the domain of their loads before they are legalized.
+# only answers the clock's skew and the port budgets taken from it.
 source $::env(DESIGN_DIR)/floorplan_geometry.tcl
 
 # CLAMPS KEPT
@@ -23,6 +22,7 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 922 "$kept clamp cells kept as synthesized"
+
 # The detailed placement step sets no dont-use list of its own, and without one the
 # repair drove the 112 um scan-in wire of a fence chain from an INVxp33 (399 ps, -180 ps
 # of placed slack).
@@ -36,6 +36,5 @@ set_opt_config -area_per_period 20
 repair_timing -setup -repair_tns 100 -setup_margin 0
 set vt_share_margin 0.0
 source $::env(DESIGN_DIR)/vt_share.tcl
-source $::env(DESIGN_DIR)/domain_buffers.tcl
 detailed_placement
 check_placement -verbose

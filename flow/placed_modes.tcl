@@ -6,9 +6,8 @@
 foreach lib [lsort [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_SS_*.lib*]] {
     read_liberty $lib
 }
-foreach name {fakeram_256x128 fakeram_256x64 fakeram7_64x256} {
-    read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$name.lib
-}
+read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+read_liberty $::env(PAIR_LIB_SLOW)
 read_db $::env(LAYOUT_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(CONSTRAINTS_SDC)

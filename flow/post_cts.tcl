@@ -12,9 +12,7 @@ foreach clock [all_clocks] {
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
-if {$::env(CLOCK_TRUNK)} {
-    source $::env(DESIGN_DIR)/sram_lead.tcl
-}
+source $::env(DESIGN_DIR)/sram_lead.tcl
 estimate_parasitics -placement
 source $::env(DESIGN_DIR)/port_skew.tcl
 

@@ -2,17 +2,16 @@ source $::env(DESIGN_DIR)/floorplan_geometry.tcl
 
 # M7 RESERVATION
 # A third of the M7 tracks, 28 of every 84, is kept for the chip's buses as blockages
-# over the whole die. Each blockage is centred between two M5 strap pairs, so no power
-# stack from M8 crosses it.
+# over the whole die, pairs included. Each blockage is centred between two M5 strap pairs,
+# so no power stack from M8 crosses it. The straps take the pairs' phase, so the bands
+# fall on the tracks that the pairs keep free inside.
 set tech [ord::get_db_tech]
 set m7 [$tech findLayer M7]
-set m7_pitch 0.064
-set m7_first 0.016
 set reserved_tracks [expr {round(84 * $m7_reserved_share)}]
 set die [$block getDieArea]
 set die_lx [ord::dbu_to_microns [$die xMin]]
 set die_ux [ord::dbu_to_microns [$die xMax]]
-set centre [expr {$core_lx + $m5_offset + 0.156 + $m7_period / 2}]
+set centre [expr {$m5_phase + 0.156 + $m7_period / 2}]
 while {$centre - $m7_period > $die_lx} {
     set centre [expr {$centre - $m7_period}]
 }
@@ -32,61 +31,60 @@ for {} {$centre < $die_ux} {set centre [expr {$centre + $m7_period}]} {
 utl::info FLW 940 "$reserved M7 blockages of $reserved_tracks tracks every $m7_period um"
 
 # VSS JOINT
-# The two grids are built apart, so the fence's VSS would float. The fence reaches the
-# core's north and south edges, so the grids meet only across the gap at its east edge.
-# Both grids share one M8 pattern, so each VSS strap of the fence ends across the gap from
-# an always-on VSS strap at the same height, and an M8 piece joins the two.
-lassign [fence_box] fence_lx fence_ly fence_ux fence_uy
+# The two grids are built apart, so the fence's VSS mesh would reach the rest only
+# through the high pair, and not at all. Each VSS strap of the fence's M9 mesh, which
+# stops 5 to 10 um inside the fence, is joined by an M9 piece to the always-on VSS strap
+# below it in the same column.
 set ground [$block findNet VSS]
-set m8 [$tech findLayer M8]
-set fence_edge [ord::microns_to_dbu $fence_ux]
+set m9 [$tech findLayer M9]
+set fence_bottom [ord::microns_to_dbu $fence_ly]
 set straps {}
 foreach swire [$ground getSWires] {
     foreach sbox [$swire getWires] {
-        if {![$sbox isVia] && [$sbox getTechLayer] eq $m8} {
+        if {![$sbox isVia] && [$sbox getTechLayer] eq $m9} {
             lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
         }
     }
 }
 set joint [odb::dbSWire_create $ground ROUTED]
 set joints 0
-foreach inner $straps {
-    lassign $inner inner_lx inner_ly inner_ux inner_uy
-    if {$inner_lx >= $fence_edge || $inner_ux < $fence_edge - [ord::microns_to_dbu 5.0]} {
+foreach upper $straps {
+    lassign $upper upper_lx upper_ly upper_ux upper_uy
+    if {$upper_ly < $fence_bottom || $upper_ly > $fence_bottom + [ord::microns_to_dbu 10.0]} {
         continue
     }
     set nearest ""
-    foreach outer $straps {
-        lassign $outer outer_lx outer_ly outer_ux outer_uy
-        if {$outer_ly == $inner_ly && $outer_uy == $inner_uy && $outer_lx > $inner_ux} {
-            if {$nearest eq "" || $outer_lx < [lindex $nearest 0]} {
-                set nearest $outer
+    foreach lower $straps {
+        lassign $lower lower_lx lower_ly lower_ux lower_uy
+        if {$lower_lx == $upper_lx && $lower_ux == $upper_ux && $lower_uy < $upper_ly} {
+            if {$nearest eq "" || $lower_uy > [lindex $nearest 3]} {
+                set nearest $lower
             }
         }
     }
-    if {$nearest eq ""} {
+    if {$nearest eq "" || [lindex $nearest 3] == $upper_ly} {
         continue
     }
-    odb::dbSBox_create $joint $m8 $inner_ux $inner_ly [lindex $nearest 0] $inner_uy STRIPE
+    odb::dbSBox_create $joint $m9 $upper_lx [lindex $nearest 3] $upper_ux $upper_ly STRIPE
     incr joints
 }
-utl::info FLW 941 "VSS joined across the domain gap by $joints M8 pieces"
+utl::info FLW 941 "VSS joined across the domain gap by $joints M9 pieces"
 if {$joints == 0} {
     utl::error FLW 942 "no VSS strap of the fence meets one across the gap"
 }
 
-# M6 OVER THE MACROS
-# Over an SRAM, M6 is the only horizontal signal layer, and the first side-by-side
-# layouts ran over capacity there (102 of 129 tracks on M6). The macros take their
-# supply on M4 straps joined to the M5 straps, and the stacks from M8 reach M5 without
-# an M6 strap, so the M6 straps are cut back from every macro to the last via before
-# it. A strap that ran to the macro's edge pinched the tracks where wires leave the pin
-# edge. Vias from M5 to an M6 strap go with the strap. Each stack keeps an M6 patch
-# that covers its two via landings, because their union alone is not a rectangle.
+# M6 OVER THE RECORD BANKS
+# Over a bank, M6 is the only horizontal signal layer, and its pins on M4 leave the west
+# edge in a dense row: the first routed top left 180 of its 194 router violations within
+# 10 um of the banks' pin edges. The banks take their supply on M4 straps joined to the
+# M5 straps, and the stacks from M8 reach M5 without an M6 strap, so the M6 straps are
+# cut back from each bank to the last via before it. Vias from M5 to an M6 strap go with
+# the strap. Each stack keeps an M6 patch that covers its two via landings, because
+# their union alone is not a rectangle.
 set m6 [$tech findLayer M6]
 set macro_boxes {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
         set box [$inst getBBox]
         lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
@@ -188,7 +186,7 @@ foreach macro $macro_boxes {
         }
     }
 }
-utl::info FLW 943 "M6 straps cut back from the macros: $cut_straps straps, $cut_vias vias, $patches stack patches"
+utl::info FLW 943 "M6 straps cut back from the banks: $cut_straps straps, $cut_vias vias, $patches stack patches"
 
 # GRID CONNECTIVITY
 foreach supply {VDD VDD_SW VSS} {

@@ -1,5 +1,3 @@
-source $::env(DESIGN_DIR)/domain_legalize.tcl
-
 # LAYER ADJUSTMENT
 # M2 to M4 carry the cells' and the SRAMs' pin access, so they keep the platform's
 # quarter in reserve. M5 to M7 hold no pins, and over the SRAM walls M6 is the only

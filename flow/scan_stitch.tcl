@@ -2,7 +2,6 @@ source $::env(DESIGN_DIR)/floorplan_geometry.tcl
 global clock_roots
 
 set block [ord::get_db_block]
-set clamp_enable_pin B            ;# the clamp wrapper's enable; A is the data
 set band_height 10.0              ;# serpentine band of a chain, um
 
 # CLOCK ROOTS
@@ -96,19 +95,54 @@ dict for {domain flops} $domains {
 }
 
 # CHAIN COUNTS
-# The ring_clk flops form the last chain, as the constraints expect. The other chains
-# are shared out by flop count, at least one to each domain.
-set chain_count [llength [get_ports scan_in*]]
+# The pairs' chains pass through the top on their own scan ports. The top's flops take
+# the ports that reach no pair: the ring_clk flops the last of them, as the constraints
+# expect, and the other domains the rest, shared out by flop count.
+
+# Port buffers may stand between a scan input and its pair, so the walk passes buffers.
+proc reaches_pair {bterm} {
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master getName] eq "mvr_engine_pair"} {
+                return 1
+            }
+            if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    return 0
+}
+set free_ports {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index] && ![reaches_pair $bterm]} {
+        lappend free_ports $index
+    }
+}
+set free_ports [lsort -integer $free_ports]
 set ring_domains [lsearch -all -inline -index 0 [dict keys $domains] ring_clk]
 if {[llength $ring_domains] != 1} {
     utl::error FLW 952 "expected one ring_clk scan domain, found [llength $ring_domains]"
 }
 set other_domains [lsearch -all -inline -not -index 0 [dict keys $domains] ring_clk]
+if {[lsearch -all -index 1 [dict keys $domains] VDD_SW] ne ""} {
+    utl::error FLW 957 "the top has scan flops on VDD_SW"
+}
 set other_flops 0
 foreach domain $other_domains {
     incr other_flops [llength [dict get $domains $domain]]
 }
-set free_chains [expr {$chain_count - 1}]
+set free_chains [expr {[llength $free_ports] - 1}]
+if {$free_chains < [llength $other_domains]} {
+    utl::error FLW 953 "[llength $free_ports] free scan ports for [expr {[llength $other_domains] + 1}] domains"
+}
 set shares [dict create]
 set given 0
 foreach domain $other_domains {
@@ -128,9 +162,6 @@ while {$given < $free_chains} {
     }
     dict incr shares $largest
     incr given
-}
-if {$given != $free_chains} {
-    utl::error FLW 953 "could not share $free_chains chains among [llength $other_domains] domains"
 }
 
 # CHAIN ORDER
@@ -152,6 +183,23 @@ proc serpentine {flops band_height} {
     lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }
 }
 
+# Flops of the west strip, the syntax skids, run first in one pass up the strip, so that
+# a chain crosses the die between the strip and the shared column only once.
+proc strip_first {flops band_height} {
+    global pair_x
+    set west {}
+    set rest {}
+    foreach inst $flops {
+        lassign [location $inst] x y
+        if {$x < $pair_x} {
+            lappend west [list $y $inst]
+        } else {
+            lappend rest $inst
+        }
+    }
+    concat [lmap item [lsort -real -index 0 $west] { lindex $item 1 }] [serpentine $rest $band_height]
+}
+
 set chains {}
 foreach domain $other_domains {
     set flops [dict get $domains $domain]
@@ -160,37 +208,17 @@ foreach domain $other_domains {
     set size [expr {int(ceil([llength $by_x] / double($parts)))}]
     for {set part 0} {$part < $parts} {incr part} {
         set strip [lrange $by_x [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
-        lappend chains [list $domain [serpentine $strip $band_height]]
+        lappend chains [list $domain [strip_first $strip $band_height]]
     }
 }
 set ring_domain [lindex $ring_domains 0]
-lappend chains [list $ring_domain [serpentine [dict get $domains $ring_domain] $band_height]]
+lappend chains [list $ring_domain [strip_first [dict get $domains $ring_domain] $band_height]]
 
 # STITCHING
 # scan_in feeds the first SI, each QN the next SI and the last QN drives scan_out, so
-# every chain inverts at each flop. Chains of VDD_SW leave through a clamp in the band
-# outside the fence, on the enable of the 1- and 2-bit clamps (ready and status flags).
-# That group has the fewest clamps on its copy of iso_on. Every chain ends in an AND
-# with scan_en.
+# every chain inverts at each flop. Every chain ends in an AND with scan_en.
 set scan_enable [[$block findBTerm scan_en] getNet]
-set clamp_group [$block findGroup CLAMPS]
-set enable_nets [dict create]
-foreach inst [$clamp_group getInsts] {
-    set iterm [$inst findITerm $clamp_enable_pin]
-    if {$iterm eq "NULL" || ![string match AND2* [[$inst getMaster] getName]]
-            || ![regexp {(^|\.)u_clamp_(syn_ready|col_rsp_ready|handover_in_ready|status)\.} [plain_name $inst]]} {
-        continue
-    }
-    set net [$iterm getNet]
-    if {$net ne "NULL"} {
-        dict incr enable_nets [$net getName]
-    }
-}
-if {[dict size $enable_nets] != 1} {
-    utl::error FLW 1011 "the flag clamps have [dict size $enable_nets] enable nets, not one"
-}
-set clamp_enable [$block findNet [lindex [dict keys $enable_nets] 0]]
-set clamp_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 
 proc find_port {block name} {
     set bterm [$block findBTerm $name]
@@ -221,8 +249,7 @@ proc drive_port {block port_name net} {
     $bterm connect $net
 }
 
-set index 0
-foreach chain $chains {
+foreach chain $chains index $free_ports {
     lassign $chain domain flops
     lassign $domain root power
     set last [lindex $flops end]
@@ -251,35 +278,19 @@ foreach chain $chains {
             $output connect $previous
         }
     }
-    if {$power eq "VDD_SW"} {
-        set clamp [odb::dbInst_create $block $clamp_master "u_clamp_scan_out_$index"]
-        $clamp_group addInst $clamp
-        [$clamp findITerm A] connect $previous
-        [$clamp findITerm B] connect $clamp_enable
-        set previous [odb::dbNet_create $block "scan_out_clamped_$index"]
-        [$clamp findITerm Y] connect $previous
-        lassign [[lindex $flops end] getLocation] x y
-        $clamp setLocation $x $y
-        $clamp setPlacementStatus PLACED
-    }
     # The scan output is gated with scan_en, so that in functional operation it is 0 and
     # not the state of a flop that no reset reaches (unknown in four-state simulation,
     # and toggling a port for nothing).
-    set gate [odb::dbInst_create $block $clamp_master "u_scan_out_gate_$index"]
+    set gate [odb::dbInst_create $block $gate_master "u_scan_out_gate_$index"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_enable
     set previous [odb::dbNet_create $block "scan_out_gated_$index"]
     [$gate findITerm Y] connect $previous
-    if {$power eq "VDD_SW"} {
-        lassign [$clamp getLocation] x y
-    } else {
-        lassign [[lindex $flops end] getLocation] x y
-    }
+    lassign [[lindex $flops end] getLocation] x y
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
     drive_port $block "scan_out\[$index\]" $previous
     utl::info FLW 954 "chain $index: $domain, [llength $flops] flops"
-    incr index
 }
 
 # CLOCK GATE TEST ENABLES
@@ -333,6 +344,3 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 955 "$tied clock gates take scan_en as test enable, $removed idle tie cells removed"
-
-# SPARE CELLS
-source $::env(DESIGN_DIR)/spare_cells.tcl

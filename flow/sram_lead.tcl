@@ -1,8 +1,9 @@
 # SRAM LEAD
-# The SRAMs' inputs need about 50 ps of hold, which they meet because their clock arrives
-# ahead of the launching registers'. The tree builder balances an SRAM's clock gate with
-# the registers, so each SRAM gate is moved to the tree net from which the SRAM's clock
-# leads its domain's mean register arrival by closest to the aim.
+# The record banks' inputs need about 50 ps of hold, which they meet because their clock
+# arrives ahead of the launching registers'. The tree builder balances a bank's clock gate
+# with the registers, so each bank's gate is moved to the tree net from which the bank's
+# clock leads the mean register arrival by closest to the aim. The pairs are blocks too,
+# with their own SRAMs inside, and are left alone.
 set lead_aim $::env(CLOCK_SRAM_LEAD)
 set fence_group [$block findGroup VDD_SW]
 estimate_parasitics -placement
@@ -59,7 +60,7 @@ foreach inst [$block getInsts] {
 set reach [ord::microns_to_dbu 25.0]
 set moved 0
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
         continue
     }
     set gate [[net_driver [[$inst findITerm clk] getNet]] getInst]
@@ -85,10 +86,12 @@ foreach inst [$block getInsts] {
             break
         }
         set cell [$driver getInst]
-        if {[$cell isDoNotTouch] || [string match ICG* [[$cell getMaster] getName]] || [clock_input $cell] eq ""} {
+        set input [clock_input $cell]
+        if {[$cell isDoNotTouch] || [string match ICG* [[$cell getMaster] getName]] || $input eq ""
+                || [net_driver [$input getNet]] eq ""} {
             break
         }
-        set top [[clock_input $cell] getNet]
+        set top [$input getNet]
     }
 
     lassign [$gate getLocation] gate_x gate_y

@@ -7,7 +7,6 @@ if {$stage ni {floorplan placed}} {
 read_db $::env(LAYOUT_ODB)
 set ::env(DESIGN_DIR) $project/flow
 source $project/flow/floorplan_geometry.tcl
-source $project/flow/outline_release_1_3.tcl
 
 set failures 0
 proc check {name ok detail} {
@@ -24,8 +23,17 @@ proc um {value} {
     ord::dbu_to_microns $value
 }
 
+proc box_um {box} {
+    list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+proc near {a b} {
+    expr {abs($a - $b) < 0.002}
+}
+
 # FLOW SETTINGS
-# The die and the core come from the release outline, never from a utilization setting.
+# The die and the core are derived from the pair's outline, never from a utilization
+# setting.
 set settings [dict create]
 set channel [open $project/flow/config.mk]
 foreach line [split [read $channel] \n] {
@@ -41,100 +49,63 @@ foreach name {CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN} {
     }
 }
 check settings:outline [expr {[dict exists $settings DIE_AREA] && [dict exists $settings CORE_AREA] && ![llength $sizing]}] \
-    "DIE_AREA and CORE_AREA from the outline file, sizing settings: [expr {[llength $sizing] ? $sizing : {none}}]"
+    "DIE_AREA and CORE_AREA derived from the pair's outline, sizing settings: [expr {[llength $sizing] ? $sizing : {none}}]"
 check settings:layers [expr {[dict get $settings MIN_ROUTING_LAYER] eq "M2" && [dict get $settings MAX_ROUTING_LAYER] eq "M7"}] \
     "signals on [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER]"
 
-# RELEASE OUTLINE
-# The die and the core rows are release 1.3's, to the database unit.
-proc box_text {box} {
-    format "(%d %d) (%d %d)" {*}$box
-}
-set die [$block getDieArea]
-set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-check outline:die [expr {$die_box eq $outline_die}] "[box_text $die_box], release $outline_release [box_text $outline_die]"
-set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
-check outline:core [expr {$core_box eq $outline_core}] "[box_text $core_box], release $outline_release [box_text $outline_core]"
-
-# Rows may be cut around macros and at the domain gap, but each piece stays on the
-# release's row and site grid.
-set grid $outline_rows
-lassign $outline_core grid_lx grid_ly grid_ux grid_uy
-set flipped [dict create N FS FS N]
-set orient_names [dict create R0 N MX FS]
-set row_faults {}
-set row_heights [dict create]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set index [expr {([$box yMin] - $grid_ly) / [dict get $grid row_height]}]
-    set expected [dict get $grid first_orientation]
-    if {$index % 2} {
-        set expected [dict get $flipped $expected]
-    }
-    set orient [$row getOrient]
-    set orient [expr {[dict exists $orient_names $orient] ? [dict get $orient_names $orient] : $orient}]
-    dict set row_heights [$box yMin] 1
-    if {[[$row getSite] getName] ne [dict get $grid site] || [$row getSpacing] != [dict get $grid site_width] ||
-        ([$box yMin] - $grid_ly) % [dict get $grid row_height] || ([$box xMin] - $grid_lx) % [dict get $grid site_width] ||
-        [$box xMin] < $grid_lx || [$box xMax] > $grid_ux || [$box yMin] < $grid_ly || [$box yMax] > $grid_uy ||
-        $orient ne $expected} {
-        lappend row_faults "[$row getName] ([$box xMin] [$box yMin] $orient)"
-    }
-}
-check outline:rows [expr {![llength $row_faults] && [dict size $row_heights] == [dict get $grid row_count]}] \
-    "[dict size $row_heights] rows of [dict get $grid site], release $outline_release [dict get $grid row_count],\
-    [llength $row_faults] off its grid [lrange $row_faults 0 4]"
-
-# OUTLINE AND UTILIZATION
-# The die's width over its height is held to the window of the specification's outline
-# goal in the limits file.
-proc goal_window {file figure} {
+# OUTLINE
+# The die's width over its height and its area are held to the specification's outline
+# goals in the limits file.
+proc goal_value {file figure key} {
     set channel [open $file]
     set text [read $channel]
     close $channel
-    set window {}
     foreach entry [lrange [split [string map {{[[goal]]} \x01} $text] \x01] 1 end] {
         set entry [lindex [split [string map {"\n\[" \x02} $entry] \x02] 0]
-        if {![string match "*figure = \"$figure\"*" $entry]} continue
-        if {[regexp {\nmin = ([0-9.]+)} $entry -> low] && [regexp {\nmax = ([0-9.]+)} $entry -> high]} {
-            set window [list $low $high]
+        if {[string match "*figure = \"$figure\"*" $entry] && [regexp "\n$key = (\[0-9.\]+)" $entry -> value]} {
+            return $value
         }
     }
-    return $window
+    return ""
 }
+set limits $project/signoff/paisley_mvr.limits.toml
 set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set die_ratio [expr {$die_width / $die_height}]
-set window [goal_window $project/signoff/paisley_mvr.limits.toml die_aspect]
-if {[llength $window] != 2} {
-    check outline:ratio 0 "no die_aspect window in the limits"
-} else {
-    lassign $window ratio_low ratio_high
-    check outline:ratio [expr {$die_ratio >= $ratio_low && $die_ratio <= $ratio_high}] \
-        [format "die %.1f x %.1f um, %.3f:1, window %s to %s" $die_width $die_height $die_ratio $ratio_low $ratio_high]
-}
+set ratio_low [goal_value $limits die_aspect min]
+set ratio_high [goal_value $limits die_aspect max]
+set area_high [goal_value $limits die_area_um2 max]
+check outline:ratio [expr {$ratio_low ne "" && $die_ratio >= $ratio_low && $die_ratio <= $ratio_high}] \
+    [format "die %.3f x %.3f um, %.3f:1, window %s to %s" $die_width $die_height $die_ratio $ratio_low $ratio_high]
+set die_area [expr {$die_width * $die_height}]
+check outline:area [expr {$area_high ne "" && $die_area <= $area_high}] [format "%.0f um2, at most %s" $die_area $area_high]
 set core_width [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
-
-# The engines' logic needs a band of rows below the macro row.
-set logic_band [expr {$core_height - $sram_height}]
-check outline:height [expr {$logic_band >= 60.0}] [format "core %.1f um tall, %.1f um below the macro row" $core_height $logic_band]
+set core_area [expr {$core_width * $core_height}]
 
 # STARTING UTILIZATION
-# The synthesized netlist's cells and the macros over the core, as the flow counted
-# CORE_UTILIZATION when it sized release 1.2's core. The floorplan's own database can't
-# give it, because its flops are already swapped for their larger scan twins. Tap cells
-# are listed apart, since that count had none, and spare cells only come with placement.
-if {$stage eq "floorplan"} {
+# Counted over the whole design: the standard cells of the top's synthesized netlist and
+# of the pair's, which stands twice, with every macro of both (two record banks and eight
+# SRAMs in each pair), over the top's core. The floorplan's own database can't give it,
+# because its flops are already swapped for their larger scan twins.
+set db [ord::get_db]
+foreach macro {fakeram_256x128 fakeram_256x64} {
+    if {[$db findMaster $macro] eq "NULL"} {
+        read_lef $::env(PLATFORM_DIR)/lef/$macro.lef
+    }
+}
+proc netlist_area {file} {
     set db [ord::get_db]
-    set cell_area 0.0
-    set macro_area 0.0
-    set cell_count 0
+    set cells 0.0
+    set macros 0.0
+    set count 0
+    set macro_count 0
     set unknown {}
-    set channel [open $::env(SYNTH_NETLIST)]
+    set channel [open $file]
     while {[gets $channel line] >= 0} {
         if {![regexp {^\s+([A-Za-z_]\w*)\s+\S+\s*\($} $line -> master_name]} continue
+        if {$master_name eq "mvr_engine_pair"} continue
         set master [$db findMaster $master_name]
         if {$master eq "NULL"} {
             lappend unknown $master_name
@@ -142,26 +113,135 @@ if {$stage eq "floorplan"} {
         }
         set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
         if {[$master isBlock]} {
-            set macro_area [expr {$macro_area + $area}]
+            set macros [expr {$macros + $area}]
+            incr macro_count
         } else {
-            set cell_area [expr {$cell_area + $area}]
-            incr cell_count
+            set cells [expr {$cells + $area}]
+            incr count
         }
     }
     close $channel
-    set tap_area 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[string match TAPCELL* [$master getName]]} {
-            set tap_area [expr {$tap_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    list $cells $macros $count $macro_count $unknown
+}
+if {$stage eq "floorplan"} {
+    lassign [netlist_area $::env(SYNTH_NETLIST)] top_cells top_macros top_count top_macro_count top_unknown
+    lassign [netlist_area $::env(PAIR_NETLIST)] pair_cells pair_macros pair_count pair_macro_count pair_unknown
+    set cell_area [expr {$top_cells + 2 * $pair_cells}]
+    set macro_area [expr {$top_macros + 2 * $pair_macros}]
+    set macro_count [expr {$top_macro_count + 2 * $pair_macro_count}]
+    set start [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    set unknown [concat $top_unknown $pair_unknown]
+    check outline:start_utilization [expr {$macro_count == 18 && ![llength $unknown] && $start >= 61.0 && $start <= 63.0}] \
+        [format "%.2f%% of %.0f um2 of core, 61 to 63%% (top %d cells %.0f um2, pair %d cells %.0f um2 twice,\
+            %d macros %.0f um2, %d unknown masters %s)" $start $core_area $top_count $top_cells $pair_count $pair_cells \
+            $macro_count $macro_area [llength $unknown] [lrange $unknown 0 4]]
+}
+
+# MACROS
+# The low pair stands upright on the core's south edge and the high pair mirrored about
+# the x axis at its north edge, both at one x on the reserved M7 pattern. The banks stand
+# in R0 against the east edge of the shared column.
+set low [$block findInst u_pair_low]
+set high [$block findInst u_pair_high]
+lassign [box_um [$low getBBox]] low_lx low_ly low_ux low_uy
+lassign [box_um [$high getBBox]] high_lx high_ly high_ux high_uy
+check macros:fixed [expr {[$low isFixed] && [$high isFixed]}] "[$low getPlacementStatus] [$high getPlacementStatus]"
+check macros:low_pair [expr {[$low getOrient] eq "R0" && abs($low_ly - $core_ly) < 0.05}] \
+    [format "%s at %.3f %.3f" [$low getOrient] $low_lx $low_ly]
+check macros:high_pair [expr {[$high getOrient] eq "MX" && abs($high_uy - $core_uy) < 0.05}] \
+    [format "%s at %.3f %.3f to %.3f" [$high getOrient] $high_lx $high_ly $high_uy]
+set grid_steps [expr {$low_lx / $pair_grid}]
+check macros:m7_grid [expr {[near $low_lx $high_lx] && abs($grid_steps - round($grid_steps)) < 1e-4}] \
+    [format "x %.3f and %.3f, %.2f periods of %.3f um" $low_lx $high_lx $grid_steps $pair_grid]
+set band_height [expr {$high_ly - $low_uy}]
+check macros:band [expr {$band_height >= $clamp_band + $domain_gap - 0.2}] [format "%.3f um between the pairs" $band_height]
+foreach bank {upper lower} {
+    set inst [$block findInst u_packer.u_bank_$bank.u_macro]
+    lassign [box_um [$inst getBBox]] lx ly ux uy
+    check macros:bank_$bank [expr {[$inst getOrient] eq "R0" && $lx >= $column_x && abs($ux - $core_ux) < 0.06}] \
+        [format "%s at %.3f %.3f" [$inst getOrient] $lx $ly]
+}
+
+# HAND-OVER PINS
+# Each out pin of one pair faces the in pin of the same bit on the other across the band,
+# within two M5 tracks, so that both links cross it as short vertical wires.
+proc pin_xy {inst name} {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL"} {
+        return ""
+    }
+    lassign [$iterm getAvgXY] found x y
+    list [um $x] [um $y]
+}
+set facing 0
+set skewed {}
+foreach pin [$low getITerms] {
+    set name [[$pin getMTerm] getName]
+    if {![regexp {^handover_out_(.*)$} $name -> field]} continue
+    foreach {from to} [list $low $high $high $low] {
+        set out [pin_xy $from "handover_out_$field"]
+        set in [pin_xy $to "handover_in_$field"]
+        if {$field eq "ready"} {
+            set out [pin_xy $from handover_in_ready]
+            set in [pin_xy $to handover_out_ready]
+        }
+        if {$out eq "" || $in eq ""} {
+            lappend skewed "$field missing"
+            continue
+        }
+        if {abs([lindex $out 0] - [lindex $in 0]) <= 0.097} {
+            incr facing
+        } else {
+            lappend skewed [format "%s %.3f/%.3f" $field [lindex $out 0] [lindex $in 0]]
         }
     }
-    set core_area [expr {$core_width * $core_height}]
-    set start [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    check outline:start_utilization [expr {$cell_count > 0 && ![llength $unknown] && $start <= 63.0}] \
-        [format "%.2f%% of %.0f um2 of core, at most 63%% (%d cells %.0f um2, macros %.0f um2, taps %.0f um2 more\
-            at %.2f%%, %d instances of unknown masters %s)" $start $core_area $cell_count $cell_area $macro_area $tap_area \
-            [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}] [llength $unknown] [lrange $unknown 0 4]]
+}
+check pins:handover [expr {$facing > 0 && ![llength $skewed]}] "$facing links face across the band, [llength $skewed] apart [lrange $skewed 0 4]"
+
+# PINS
+# Syntax on the west edge, engines 0 and 1 on its south half and 2 and 3 on its north
+# half; records and AXI on the east edge; the rest on the south edge under the shared
+# column.
+set unplaced 0
+set wrong {}
+set die_lx [um [$die xMin]]
+set die_ux [um [$die xMax]]
+set die_ly [um [$die yMin]]
+set die_uy [um [$die yMax]]
+set middle [expr {($die_ly + $die_uy) / 2}]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set placed 0
+    foreach bpin [$bterm getBPins] {
+        if {[$bpin getPlacementStatus] ne "NONE"} {
+            set placed 1
+            lassign [box_um [$bpin getBBox]] lx ly ux uy
+        }
+    }
+    if {!$placed} {
+        incr unplaced
+        continue
+    }
+    set y [expr {($ly + $uy) / 2}]
+    if {[regexp {^syn_(valid|ready|data)\[(\d+)\]$} $name -> port bit]} {
+        set engine [expr {$port eq "data" ? $bit / 64 : $bit}]
+        set ok [expr {[near $lx $die_lx] && ($engine < 2 ? $y < $middle : $y > $middle)}]
+    } elseif {[regexp {^(rec_|axi_)} $name]} {
+        set ok [near $ux $die_ux]
+    } else {
+        set ok [expr {[near $ly $die_ly] && $lx >= $column_x}]
+    }
+    if {!$ok} {
+        lappend wrong $name
+    }
+}
+check pins:placed [expr {$stage eq "floorplan" || $unplaced == 0}] "$unplaced unplaced"
+if {$stage eq "placed"} {
+    check pins:sides [expr {![llength $wrong]}] "[llength $wrong] on the wrong side [lrange $wrong 0 4]"
+}
+
+if {$stage eq "floorplan"} {
     if {$failures} {
         puts "check_floorplan: $failures failed at the floorplan"
         exit 1
@@ -170,10 +250,10 @@ if {$stage eq "floorplan"} {
     exit 0
 }
 
-# PLACED UTILIZATION
+# PLACED DENSITY
+# The top's own cells over the rows that the macros leave free.
 set cell_area 0.0
 set macro_area 0.0
-set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -181,246 +261,67 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } elseif {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
-        if {[string match spare_* [$inst getName]]} {
-            set spare_area [expr {$spare_area + $area}]
-        }
     }
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-check outline:utilization [expr {$utilization >= 60.0 && $utilization <= 80.0}] \
-    [format "%.1f%% (cells %.0f um2 with %.0f um2 of spare cells, macros %.0f um2)" $utilization $cell_area $spare_area $macro_area]
+set free_area [expr {$core_area - $macro_area}]
+set density [expr {100.0 * $cell_area / $free_area}]
+check outline:placed_density [expr {$density <= 70.0}] [format "%.1f%% (cells %.0f um2 over %.0f um2 beside the macros)" $density $cell_area $free_area]
 
-# MACROS
-# Engine SRAMs stand flush with the north edge of the core, upside down (MX facing west,
-# R180 facing east), and no macro lies within 10 um in front of a pin edge. The banks
-# stand in the column, in R0.
-set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] {}]
-check macros:count [expr {[llength $macros] == 4 * $engine_count + 2}] "[llength $macros] macros for $engine_count engines"
-foreach inst $macros {
-    set name [plain_name $inst]
-    set box [$inst getBBox]
-    set lx [um [$box xMin]]; set ly [um [$box yMin]]; set ux [um [$box xMax]]; set uy [um [$box yMax]]
-    set orient [$inst getOrient]
-    set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}}]
-    check macro:$name:fixed $fixed [$inst getPlacementStatus]
-    set engine_macro [regexp {^g_engine\[} $name]
-    check macro:$name:orientation [expr {$engine_macro ? $orient in {MX R180} : $orient eq "R0"}] $orient
-    if {[regexp {^g_engine\[(\d+)\]} $name -> engine]} {
-        set flush [expr {abs($uy - $core_uy) < 0.1}]
-        check macro:$name:edge $flush [format "y %.3f to %.3f" $ly $uy]
-    } else {
-        check macro:$name:column [expr {$lx >= $column_x}] [format "x %.3f, column from %.3f" $lx $column_x]
-    }
-    set west_facing [expr {$orient in {R0 MX}}]
-    set front_lx [expr {$west_facing ? $lx - 10.0 : $ux}]
-    set front_ux [expr {$west_facing ? $lx : $ux + 10.0}]
-    set facing {}
-    foreach other $macros {
-        if {$other eq $inst} continue
-        set other_box [$other getBBox]
-        if {[um [$other_box xMax]] > $front_lx + 0.01 && [um [$other_box xMin]] < $front_ux - 0.01 &&
-            [um [$other_box yMax]] > $ly && [um [$other_box yMin]] < $uy} {
-            lappend facing [plain_name $other]
-        }
-    }
-    check macro:$name:pin_edge [expr {![llength $facing]}] "facing: [expr {[llength $facing] ? $facing : {engine logic}}]"
-}
-
-# PINS
-set sides {
-    west {^syn_}
-    east {^(rec_|axi_)}
-    south {^(ring_in|ring_out|pwr_|scan_|clk$|ring_clk$|rst_n$|ring_rst_n$)}
-}
-set die [$block getDieArea]
-set wrong {}
-set unplaced 0
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    set expected ""
-    dict for {side pattern} $sides {
-        if {[regexp $pattern $name]} { set expected $side }
-    }
-    set pins [$bterm getBPins]
-    if {![llength $pins]} {
-        incr unplaced
-        continue
-    }
-    set box [[lindex [[lindex $pins 0] getBoxes] 0] getBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set side [expr {$x <= [$die xMin] + 100 ? "west" : $x >= [$die xMax] - 100 ? "east" : $y <= [$die yMin] + 100 ? "south" : "north"}]
-    if {$side ne $expected} {
-        lappend wrong "$name ($side)"
-    }
-}
-check pins:placed [expr {$unplaced == 0}] "$unplaced unplaced"
-
-# Every pin has release 1.3's layer and shape at its place, to the database unit.
-set release_pins [dict create]
-foreach pin $outline_pins {
-    lassign $pin name direction layer lx ly ux uy x y
-    dict set release_pins $name [list $layer [expr {$x + $lx}] [expr {$y + $ly}] [expr {$x + $ux}] [expr {$y + $uy}]]
-}
-set moved {}
-set port_count 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    incr port_count
-    set name [$bterm getName]
-    set shapes {}
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    if {![dict exists $release_pins $name]} {
-        lappend moved "$name (not in the release)"
-    } elseif {$shapes ne [list [dict get $release_pins $name]]} {
-        lappend moved "$name ([join $shapes {, }] against [dict get $release_pins $name])"
-    }
-    dict unset release_pins $name
-}
-check pins:release [expr {$port_count > 0 && ![llength $moved] && ![dict size $release_pins]}] \
-    "$port_count ports, [dict size $release_pins] release pins without a port, [llength $moved] off release\
-    $outline_release's places [lrange $moved 0 2] [lrange [dict keys $release_pins] 0 4]"
-check pins:sides [expr {![llength $wrong]}] "[llength $wrong] on the wrong side [lrange $wrong 0 4]"
-lassign [fence_box] fence_lx fence_ly fence_ux fence_uy
-set under_fence {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} continue
-    set box [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getBox]
-    if {[$box yMin] <= [$die yMin] + 100 && [um [$box xMin]] < [lindex [clamp_band_box] 2]} {
-        lappend under_fence [$bterm getName]
-    }
-}
-check pins:south_of_fence [expr {![llength $under_fence]}] "[llength $under_fence] south pins under the fence or the band [lrange $under_fence 0 4]"
-
-# FENCE, CLAMP BAND AND GAP
-proc inside {inst box} {
-    lassign $box lx ly ux uy
-    set bbox [$inst getBBox]
-    expr {[um [$bbox xMin]] >= $lx - 0.001 && [um [$bbox xMax]] <= $ux + 0.001 &&
-          [um [$bbox yMin]] >= $ly - 0.001 && [um [$bbox yMax]] <= $uy + 0.001}
-}
-set fence [list $fence_lx $fence_ly $fence_ux $fence_uy]
-set switched_net [$block findNet VDD_SW]
-set misplaced {}
-set wrong_supply {}
+# FENCE AND GAP
+# The fence holds the high pair alone, and no cell stands in the fence or the gap.
+set fence_group [$block findGroup VDD_SW]
+set members [lmap inst [$fence_group getInsts] { $inst getName }]
+check fence:members [expr {$members eq [list [$high getName]]}] "$members"
 set strays {}
-set switched_cells 0
 foreach inst [$block getInsts] {
-    if {![$inst isPlaced]} continue
-    set group [$inst getGroup]
-    set group_name [expr {$group eq "NULL" ? "" : [$group getName]}]
-    set supply [$inst findITerm VDD]
-    set on_switched [expr {$supply ne "NULL" && [$supply getNet] eq $switched_net}]
-    if {$group_name eq "VDD_SW"} {
-        incr switched_cells
-        if {![inside $inst $fence]} { lappend misplaced [plain_name $inst] }
-        if {$supply ne "NULL" && !$on_switched} { lappend wrong_supply [plain_name $inst] }
-    } elseif {[inside $inst $fence] && ![[$inst getMaster] isBlock]} {
-        # Taps and fill inside the fence are on VDD_SW (fence:supply) without joining its group.
-        if {![regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} { lappend strays [plain_name $inst] }
-    } elseif {$on_switched} {
-        lappend wrong_supply [plain_name $inst]
-    }
-}
-check fence:cells [expr {$switched_cells > 0 && ![llength $misplaced]}] "$switched_cells cells, [llength $misplaced] outside [lrange $misplaced 0 4]"
-check fence:always_on [expr {![llength $strays]}] "[llength $strays] always-on cells inside [lrange $strays 0 4]"
-check fence:supply [expr {![llength $wrong_supply]}] "[llength $wrong_supply] cells on the wrong supply [lrange $wrong_supply 0 4]"
-
-set band [clamp_band_box]
-set gap_ux [lindex $band 0]
-set gap_cells {}
-foreach inst [$block getInsts] {
-    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {[um [$box xMax]] > $fence_ux + 0.001 && [um [$box xMin]] < $gap_ux - 0.001} { lappend gap_cells [plain_name $inst] }
-}
-check keepout:domain_gap [expr {![llength $gap_cells]}] "[llength $gap_cells] cells in the gap [lrange $gap_cells 0 4]"
-
-# Every clamp stands in the band, the scan-out clamps too. The syntax skid buffers are
-# always on, east of the fence.
-set clamp_outside {}
-set clamp_count 0
-set skid_count 0
-foreach inst [$block getInsts] {
-    set name [plain_name $inst]
-    if {[regexp {\.u_syntax_skid\.} $name]} {
-        incr skid_count
-        if {[$inst getGroup] ne "NULL" || [um [[$inst getBBox] xMin]] < $gap_ux} { lappend clamp_outside $name }
-        continue
-    }
-    if {![regexp {u_clamp_} $name]} continue
-    incr clamp_count
-    set group [$inst getGroup]
-    if {$group eq "NULL" || [$group getName] ne "CLAMPS" || ![inside $inst $band]} {
-        lappend clamp_outside $name
-    }
-}
-check clamps:placement [expr {$clamp_count > 0 && $skid_count > 0 && ![llength $clamp_outside]}] \
-    "$clamp_count clamps in the band, $skid_count skid cells east of it, [llength $clamp_outside] misplaced [lrange $clamp_outside 0 4]"
-
-# SPARE CELLS
-# A spare inside the fence belongs to its group and is on VDD_SW, any other is always on.
-# Spare clamps stand in the band. An idle spare drives nothing and takes its inputs from
-# its tie, a flop's clock aside.
-proc idle_spare {inst} {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal]} {
-            if {$net ne "NULL" && [llength [$net getITerms]] > 1 && ![string match TIE* [[$inst getMaster] getName]]} {
-                return 0
-            }
-        } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
-            if {$net eq "NULL"} continue
-            foreach driver [$net getITerms] {
-                if {[$driver isOutputSignal] && ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
-                    return 0
-                }
-            }
+    if {[$inst getMaster] eq [$high getMaster]} continue
+    lassign [box_um [$inst getBBox]] lx ly ux uy
+    foreach box [concat [list [fence_box]] [gap_boxes]] {
+        lassign $box box_lx box_ly box_ux box_uy
+        if {$lx < $box_ux - 0.001 && $ux > $box_lx + 0.001 && $ly < $box_uy - 0.001 && $uy > $box_ly + 0.001} {
+            lappend strays [$inst getName]
+            break
         }
     }
-    return 1
 }
-set spare_counts [dict create VDD_SW 0 VDD 0 band 0]
-set spare_faults {}
-set placed_cells 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
-    incr placed_cells
-    set name [$inst getName]
-    if {![string match spare_* $name]} continue
-    set group [$inst getGroup]
-    set group_name [expr {$group eq "NULL" ? "" : [$group getName]}]
-    set supply [[$inst findITerm VDD] getNet]
-    set supply_name [expr {$supply eq "NULL" ? "none" : [$supply getName]}]
-    if {[string match spare_clamp_* $name]} {
-        set domain band
-        set ok [expr {$group_name eq "CLAMPS" && [inside $inst $band] && $supply_name ne "VDD_SW"}]
-    } elseif {[inside $inst $fence]} {
-        set domain VDD_SW
-        set ok [expr {$group_name eq "VDD_SW" && $supply_name eq "VDD_SW"}]
-    } else {
-        set domain VDD
-        set ok [expr {$group_name ne "VDD_SW" && $supply_name ne "VDD_SW"}]
-    }
-    if {![$inst isPlaced] || ![idle_spare $inst]} {
-        set ok 0
-    }
-    if {!$ok} {
-        lappend spare_faults "$name ($domain, group '$group_name', $supply_name)"
-    }
-    dict incr spare_counts $domain
+check keepout:fence_and_gap [expr {![llength $strays]}] "[llength $strays] cells inside [lrange $strays 0 4]"
+
+# CLAMPS
+# Every clamp of a high pair output stands just outside the edge of its pin: in the band
+# between the pairs for the south edge, within 10 um east of the domain gap for the east
+# edge, and in the west strip for the west edge.
+set high_box [$high getBBox]
+proc pin_edge {iterm pair_box} {
+    lassign [$iterm getAvgXY] found x y
+    set distances [dict create \
+        west [expr {$x - [$pair_box xMin]}] east [expr {[$pair_box xMax] - $x}] \
+        south [expr {$y - [$pair_box yMin]}] north [expr {[$pair_box yMax] - $y}]]
+    lindex [lsort -real -stride 2 -index 1 $distances] 0
 }
-set spare_total [expr {[dict get $spare_counts VDD_SW] + [dict get $spare_counts VDD] + [dict get $spare_counts band]}]
-check spares:domains [expr {$spare_total > 0 && ![llength $spare_faults]}] \
-    [format "%d spare cells (%d in VDD_SW, %d on VDD, %d in the clamp band), %.2f%% of %d placed cells, %d misplaced or in use %s" \
-        $spare_total [dict get $spare_counts VDD_SW] [dict get $spare_counts VDD] [dict get $spare_counts band] \
-        [expr {100.0 * $spare_total / max(1, $placed_cells)}] $placed_cells [llength $spare_faults] [lrange $spare_faults 0 4]]
+lassign [clamp_band_box] band_lx band_ly band_ux band_uy
+set outside {}
+set clamp_count 0
+foreach iterm [$high getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set edge [pin_edge $iterm $high_box]
+    foreach load [[$iterm getNet] getITerms] {
+        set inst [$load getInst]
+        if {$inst eq $high} continue
+        incr clamp_count
+        lassign [box_um [$inst getBBox]] lx ly ux uy
+        switch $edge {
+            south { set ok [expr {$ly >= $band_ly - 0.001 && $uy <= $high_ly + 0.001 && $lx >= $band_lx && $ux <= $band_ux}] }
+            east { set ok [expr {$lx >= $column_x - 0.001 && $ux <= $column_x + 10.0 && $ly >= $high_ly - 0.001}] }
+            west { set ok [expr {$ux <= $pair_x + 0.001 && $ly >= $high_ly - 0.001}] }
+            default { set ok 0 }
+        }
+        if {!$ok || ![regexp {(^|\.)u_clamp_} [plain_name $inst]]} {
+            lappend outside "[plain_name $inst] ($edge)"
+        }
+    }
+}
+check clamps:placement [expr {$clamp_count > 0 && ![llength $outside]}] \
+    "$clamp_count loads of the high pair, [llength $outside] away from their edge [lrange $outside 0 4]"
 
 # RESERVED M7 TRACKS
 set m7 [[ord::get_db_tech] findLayer M7]
@@ -460,8 +361,10 @@ foreach net [$block getNets] {
 check m7:power [expr {$crossing == 0}] "$crossing supply shapes on reserved M7 tracks"
 
 # SCAN CHAINS
-# Each chain runs from scan_in through SI and QN to scan_out, inside one clock and one
-# power domain, and every scan flop lies on exactly one chain.
+# Each of the top's chains runs from scan_in through SI and QN to scan_out, inside one
+# clock and one power domain, and every scan flop of the top lies on exactly one chain.
+# The other chains pass through a pair: scan_in reaches its pin, and its scan_out pin
+# reaches scan_out, through a clamp for the high pair.
 set ::env(DESIGN_DIR) $project/flow
 proc root_of {net} {
     set seen 0
@@ -495,7 +398,7 @@ proc through_cells {net} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
-            if {($pin eq "A" && [regexp {^(BUF|INV|HB|CKINVDC|CKBUF)} $master]) || ($pin eq "A" && [regexp {^u_(clamp_scan_out|scan_out_gate)_} [$inst getName]])} {
+            if {($pin eq "A" && [regexp {^(BUF|INV|HB|CKINVDC|CKBUF)} $master]) || ($pin eq "A" && [regexp {^u_scan_out_gate_|(^|\.)u_clamp_scan\.} [plain_name $inst]])} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL" && ![dict exists $seen [$output getName]]} {
                     dict set seen [$output getName] 1
@@ -532,8 +435,30 @@ foreach inst [$block getInsts] {
 set chain_ports [llength [lsearch -all [lmap b [$block getBTerms] { $b getName }] scan_in*]]
 set on_chains 0
 set bad_chains {}
+set pair_chains 0
+proc pair_pin {net direction} {
+    foreach current [through_cells $net] {
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq "mvr_engine_pair" && [[$iterm getMTerm] getIoType] eq $direction} {
+                return "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return ""
+}
 for {set chain 0} {$chain < $chain_ports} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set into_pair [expr {$net eq "NULL" ? "" : [pair_pin $net INPUT]}]
+    if {$into_pair ne ""} {
+        regexp {^(\w+)/scan_in\[(\d+)\]$} $into_pair -> pair bit
+        set out_net [[[$block findInst $pair] findITerm "scan_out\[$bit\]"] getNet]
+        if {$out_net eq "NULL" || ![reaches_port $out_net "scan_out\[$chain\]"]} {
+            lappend bad_chains "$chain (through $into_pair, scan_out not reached)"
+        }
+        incr pair_chains
+        continue
+    }
     set length 0
     set roots {}
     set domains {}
@@ -559,20 +484,18 @@ for {set chain 0} {$chain < $chain_ports} {incr chain} {
     }
     puts "chain $chain: $length flops, $roots, $domains"
 }
-check scan:chains [expr {$chain_ports == 16 && ![llength $bad_chains]}] "$chain_ports chains, faults: [expr {[llength $bad_chains] ? $bad_chains : {none}}]"
+check scan:chains [expr {$chain_ports == 30 && $pair_chains == 28 && ![llength $bad_chains]}] \
+    "$chain_ports chains, $pair_chains through the pairs, faults: [expr {[llength $bad_chains] ? $bad_chains : {none}}]"
 check scan:coverage [expr {$on_chains == $scan_flops && $scan_flops > 0}] "$on_chains of $scan_flops scan flops on chains"
 
 # The request synchronizer and rail_off stay off the chains, so that a shift or capture
 # with VDD_SW off can't open the clamps.
 set plain_flops 0
-set spare_flops 0
 set unscanned {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] && [$master isSequential] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
-        if {[string match spare_* [$inst getName]] && [idle_spare $inst]} {
-            incr spare_flops
-        } elseif {[regexp {^u_power\.(u_req_sync\.stage[12]|rail_off)\$} [plain_name $inst]]} {
+        if {[regexp {^u_power\.(u_req_sync\.stage[12]|rail_off)\$} [plain_name $inst]]} {
             lappend unscanned [plain_name $inst]
         } else {
             incr plain_flops
@@ -580,7 +503,7 @@ foreach inst [$block getInsts] {
     }
 }
 check scan:swap [expr {$plain_flops == 0 && [llength $unscanned] == 3}] \
-    "$plain_flops flops without scan, [llength $unscanned] of 3 power-control flops kept off the chains, $spare_flops idle spare flops"
+    "$plain_flops flops without scan, [llength $unscanned] of 3 power-control flops kept off the chains"
 
 set scan_enable_loads 0
 set se_pins 0

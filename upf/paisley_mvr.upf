@@ -16,9 +16,9 @@ create_supply_set SS_AON -function {power VDD} -function {ground VSS}
 create_supply_set SS_SW -function {power VDD_SW} -function {ground VSS}
 
 # POWER DOMAINS
-# Everything but the upper engine pair is always on: the syntax skid buffers, the clamps,
-# the shared section, the register ring and power control. The upper pair holds
-# its engines' SRAM wrappers, so those switch with it.
+# Everything but the high engine pair (engines 2 and 3, with their SRAMs) is always on:
+# the syntax skid buffers, the clamps, the shared section, the register ring and power
+# control. The pair is a hardened block whose own UPF has one domain.
 create_power_domain PD_AON -include_scope -supply {primary SS_AON}
 create_power_domain PD_SW -elements {u_pair_high} -supply {primary SS_SW}
 
@@ -37,39 +37,43 @@ add_pst_state sw_off -pst pst_paisley -state {ON OFF ON}
 # register says that the rail may be off. Each group has its own copy of iso_on behind its
 # bit, to keep the fanout of any one register small, so each group has its own strategy.
 # The RTL instantiates the clamps (mvr_clamp, kit AND2 cells), since the kit has no
-# isolation cells, so the strategies name them rather than asking for new ones. VDD_SW scan
-# chains leave through clamps that the layout adds on the bit of iso_sw_flags.
+# isolation cells, so the strategies name them rather than asking for new ones. The high
+# pair's scan outputs pass the flag group's clamps too.
 set_isolation iso_sw_flags -domain PD_SW -applies_to outputs -clamp_value 0 \
     -isolation_supply SS_AON -isolation_signal {clamp_pass[0]} -isolation_sense low -location parent \
     -instance {
-        {g_engine[1].g_clamp.u_clamp_syn_ready data_out}
-        {g_engine[1].g_clamp.u_clamp_col_rsp_ready data_out}
-        {g_engine[1].g_clamp.u_clamp_handover_in_ready data_out}
-        {g_engine[1].g_clamp.u_clamp_status data_out}
+        {u_clamp_flags data_out}
+        {u_clamp_scan data_out}
     }
 
-set_isolation iso_sw_rec -domain PD_SW -applies_to outputs -clamp_value 0 \
+set_isolation iso_sw_rec_first -domain PD_SW -applies_to outputs -clamp_value 0 \
     -isolation_supply SS_AON -isolation_signal {clamp_pass[1]} -isolation_sense low -location parent \
     -instance {
-        {g_engine[1].g_clamp.u_clamp_rec data_out}
+        {u_clamp_rec_first data_out}
+    }
+
+set_isolation iso_sw_rec_second -domain PD_SW -applies_to outputs -clamp_value 0 \
+    -isolation_supply SS_AON -isolation_signal {clamp_pass[2]} -isolation_sense low -location parent \
+    -instance {
+        {u_clamp_rec_second data_out}
     }
 
 set_isolation iso_sw_col_req -domain PD_SW -applies_to outputs -clamp_value 0 \
-    -isolation_supply SS_AON -isolation_signal {clamp_pass[2]} -isolation_sense low -location parent \
+    -isolation_supply SS_AON -isolation_signal {clamp_pass[3]} -isolation_sense low -location parent \
     -instance {
-        {g_engine[1].g_clamp.u_clamp_col_req data_out}
+        {u_clamp_col_req data_out}
     }
 
 set_isolation iso_sw_handover_out -domain PD_SW -applies_to outputs -clamp_value 0 \
-    -isolation_supply SS_AON -isolation_signal {clamp_pass[3]} -isolation_sense low -location parent \
+    -isolation_supply SS_AON -isolation_signal {clamp_pass[4]} -isolation_sense low -location parent \
     -instance {
-        {g_engine[1].g_clamp.u_clamp_handover_out data_out}
+        {u_clamp_handover_out data_out}
     }
 
 set_isolation iso_sw_reg -domain PD_SW -applies_to outputs -clamp_value 0 \
-    -isolation_supply SS_AON -isolation_signal {clamp_pass[4]} -isolation_sense low -location parent \
+    -isolation_supply SS_AON -isolation_signal {clamp_pass[5]} -isolation_sense low -location parent \
     -instance {
-        {g_engine[1].g_clamp.u_clamp_reg data_out}
+        {u_clamp_reg data_out}
     }
 
 # Inputs of the switchable domain need no isolation: they come from VDD, which is on

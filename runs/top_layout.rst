@@ -1,0 +1,179 @@
+Top level with two engine pairs
+===============================
+
+The top (``paisley_mvr``) was laid out at 0.833 ns with both engine pairs as hardened
+blocks, first against an abstract of our own (outline 312 x 108 um), then against the
+pair's routed views. This record covers the floorplan decisions and the runs that
+settled them. Figures are the flow's own, at the slow corner for setup and the fast one
+for hold, with wires estimated up to global routing and extracted after it.
+
+Floorplan
+---------
+
+The die follows from the pair's outline (312.12 x 112.59 um) and the locked area of
+84,000 um2:
+
+- Height: two pairs, the clamp band (2.70 um) and the domain gap (1.62 um), inside a
+  margin of two rows (0.54 um), 230.58 um.
+- Width: the west strip (3.78 um) and the domain gap up to the pair's x, which is
+  rounded up to three M7 pitches (5.952 um), the pair, the domain gap and the shared
+  column. The column takes what the area leaves: 44.01 um, for a die of
+  364.24 x 230.58 um (83,987 um2, 1.580:1).
+- Starting utilization over the whole design, as the floorplan check counts it: the
+  top's 13,223 synthesized cells (2,070 um2), the pair's 80,710 (13,308 um2) twice and
+  the 18 macros (22,775 um2), over the top's core of 83,343 um2, is 61.74%.
+
+The pairs' x lies on three M7 pitches, which keeps their M5 pins on the top's tracks.
+The top's M5 straps and reserved M7 bands take the pairs' phase (the pair's core
+margin plus 0.3 um), so the bands continue those inside the pairs.
+
+Runs
+----
+
+**Column logic in the band.** The first global route with the real band ran 905 nets
+over 535 tracks along the band between the pairs. The placer had left about 200 cells
+over the low pair at its default 10% overflow, and legalizing moved them into the free
+rows of the band, up to 120 um west of the column, together with the repairs' buffers on
+their nets. The fix: a stopping overflow of 3% (``GLOBAL_PLACEMENT_ARGS``), a soft
+blockage over the band west of the clamps, and no rows in the band east of them.
+Regions for the south clamps were dropped, since the legalizer keeps every other cell
+out of a region, the tree's buffers to the west strip too, which left a 310 um wire of
+293 ps on the way. The clamps find the band by their pins. The east clamps keep their
+region, since the placer pulled the scan-out clamps toward the south pins.
+
+**Column width.** With a 39.96 um column and 7.4 um beside the record banks, the global
+route ran over capacity on the vertical layers beside the banks (2,474 tracks). At
+44.82 um (12.2 um beside the banks) it routed with 7. The pair's real outline is 4.6 um
+taller than planned, which left a 38 um column inside the area limit at the first
+margins. The margin went from 1.08 to 0.54 um and the band from 3.24 to 2.70 um to keep
+44.01 um.
+
+**West strip clock.** The tree builder's default skew limit (10% of the period) put
+the west strip's port registers 50 to 95 ps after the column's. With ``-max_skew 30``
+they stand within 10 ps of the mean, and the pairs' clk pins lead by the pairs' own
+insertion delay.
+
+**Chains.** Stitched after the first placement without pins, the chain held an AXI
+port register in the west strip, 310 um from its pin (-21.7 ps). The chains are now
+stitched after the placement with pins.
+
+**Mirrored pair pins.** The high pair is mirrored about the x axis, so its pins move
+by its height. M4 tracks start 12 nm and M6 tracks 16 nm above a multiple of their
+pitches, and no y puts both layers' mirrored pins on track. At the best compromise
+(4 nm off on both) the router found no access point for 915 of the high pair's pins;
+with M4 on track, for its 338 M6 pins. The pair must keep its east and west pins on one
+layer (M4 has a free track for each). The floorplan now places each pair on the tracks of
+the layers its pins use and stops if a mirrored copy has pins on both. The runs below
+used a copy of the pair's abstract with its M6 pins moved to free M4 tracks, which no
+committed file names.
+
+**Record bank pins.** The banks have a data pin on every M4 track of their west edge,
+512 on 47 um. With M6 straps over the banks, most of the 194 router violations sat
+within 10 um of their pin edges, mostly end-of-line keep-outs on M4 and cut spacing on V4
+where neighbouring pins turn up to M5. The M6 straps are cut back from the banks as in
+release 2.1, which left 156, and extraction refused the layout for its 11 shorts.
+Cutting the rows over 2.16 um in front of each pin edge made the global route fail
+(13,996 tracks over, at the lower bank). A soft blockage over the same 2.16 um keeps the
+placer out and leaves the rows to the repairs: the router then finished without a
+violation.
+
+Runs in order (the last row is the layout of this record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Router DRC
+   * - own abstract, regions on both bands
+     - global route
+     - 66 (placed)
+     - -17 (placed)
+     - 44,362
+     -
+   * - own abstract, band fixed, 44.82 um column
+     - detailed route
+     - 62 (placed)
+     - -17 (placed)
+     - 7
+     - 0
+   * - pair views, 40.39 um column
+     - global route
+     -
+     -
+     - 1,491
+     -
+   * - pair views, 44.01 um column
+     - detailed route
+     - 0.7 (global route)
+     -
+     - 21
+     - 194
+   * - M6 cut back over the banks
+     - detailed route
+     -
+     -
+     - 20
+     - 156
+   * - rows cut in front of the banks
+     - global route
+     -
+     -
+     - 13,996
+     -
+   * - soft blockage in front of the banks
+     - final, extracted
+     - 12.7
+     - 7.2
+     - 5
+     - 0
+
+The last layout, by stage and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup slow
+     - Hold slow
+     - Setup fast
+     - Hold fast
+   * - placed (ideal clocks)
+     - 12.6
+     -
+     -
+     - -16.7
+   * - routed (extracted)
+     - 20.1
+     - 19.2
+     - 181.7
+     - 6.8
+   * - final, after the ECO (extracted)
+     - 12.7
+     - 24.6
+     - 177.9
+     - 7.2
+
+On the routed layout the worst setup path was a ring crossing under its one-period
+bound (20.1 ps), and the worst on ``clk`` ran from the low pair to a copy of ``iso_on``
+(28.3 ps); the worst hold path ran from ``scan_in[19]`` to the high pair. The ECO took
+one round (994 cells, no router violation), and its threshold recovery then gave back
+setup slack down to its 10 ps margin. The tree builder balanced the shared column's
+registers (mean arrival 590 ps at SS) to the pairs' insertion delay, and the hold repair
+at the tree added 3,868 buffers, mostly on the crossings from the pairs' outputs.
+``make final`` took 6 min 54 s from synthesis to the merged GDS on 4 threads, 4 min 53 s
+of it in detailed routing.
+
+Not checked
+-----------
+
+- The pair's views came from its first routed layout, before the RTL's last change, and
+  the runs used a copy of its abstract with the M6 pins moved to M4. The merged GDS
+  therefore holds the pair's real cell under an abstract that differs from it at those
+  pins.
+- Sign-off was not run. The clamp check, the flat timing across the levels, the drop
+  added over the levels and the static drop itself were not run on this layout.
+- The top places no spare cells.
