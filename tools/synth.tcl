@@ -81,5 +81,6 @@ write_netlist -flat -paths $out/$top.v
 write_register_record $out/registers.tsv
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
+report_cell_usage > $out/cells_by_module.rpt
 report_design_area > $out/area.rpt
 report_checks -path_count 20 > $out/timing.rpt
