@@ -231,8 +231,9 @@ module mvr_engine_pair
     // Beats of a burst come back to back, and a slower channel would hold the shared AXI
     // read data channel, so the responses keep a full-rate skid.
     mvr_skid #(
-      .WIDTH     (RECORD_BITS + 1),
-      .GATE_DATA (1'b1)
+      .WIDTH      (RECORD_BITS + 1),
+      .GATE_DATA  (1'b1),
+      .PORT_GATES (1'b1)
     ) u_col_rsp_skid (
       .clk       (clk),
       .rst       (engine_rst[local_engine]),
@@ -350,15 +351,16 @@ module mvr_engine_pair
 
   // HAND-OVER BUSY
   // Set while the second engine has a row-mode picture open on the route that pair_alone
-  // gives, while the output slice or the input skid holds a line, and while the skid takes
-  // one from the port. A picture that waits for the other route does not count, so the top
-  // can switch to it.
+  // gives, and while the output slice or the input skid holds a line. A picture that waits
+  // for the other route does not count, so the top can switch to it. A line that the skid
+  // takes from the port in the cycle before a switch needs no cover: the skid keeps the
+  // port open until the first engine has left that line's picture, and the flag, read
+  // from the ports, missed the 30% input budget.
   always_ff @(posedge clk) begin
     if (engine_rst[1]) begin
       handover_busy <= 1'b0;
     end else begin
-      handover_busy <= (eng_handover_busy[1] && route_match) || out_held || in_held ||
-                       (handover_in_valid && handover_in_ready);
+      handover_busy <= (eng_handover_busy[1] && route_match) || out_held || in_held;
     end
   end
 

@@ -2,7 +2,8 @@
 module mvr_skid #(
   parameter int WIDTH      = 64,
   parameter bit CLEAR_DATA = 1'b0,              // clear the output data in reset
-  parameter bit GATE_DATA  = 1'b0               // data registers behind their own clock gates
+  parameter bit GATE_DATA  = 1'b0,              // data registers behind their own clock gates
+  parameter bit PORT_GATES = 1'b0               // gates open on the registered ready alone
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -63,8 +64,16 @@ module mvr_skid #(
   logic head_load;
   logic spare_load;
 
+  // With PORT_GATES the incoming valid reaches no gate enable, since it comes from a
+  // port with 30% of the period left. An empty entry then also loads while nothing
+  // arrives, which its valid bit ignores.
+  logic head_gate;
+  logic spare_gate;
+
   assign head_load  = head_free && (spare_valid || accept);
   assign spare_load = accept && !head_free;
+  assign head_gate  = PORT_GATES ? head_free && (spare_valid || in_ready) : head_load;
+  assign spare_gate = PORT_GATES ? in_ready && head_valid : spare_load;
 
   if (GATE_DATA) begin : g_gated
     // Each entry loads only under its own gates, so the data needs no hold multiplexer.
@@ -72,7 +81,7 @@ module mvr_skid #(
       .WIDTH (WIDTH)
     ) u_head (
       .clk     (clk),
-      .enable  (head_load || (CLEAR_DATA && rst)),
+      .enable  (head_gate || (CLEAR_DATA && rst)),
       .scan_en (scan_en),
       .d       ((CLEAR_DATA && rst) ? '0 : (spare_valid ? spare_data : in_data)),
       .q       (head_data)
@@ -82,7 +91,7 @@ module mvr_skid #(
       .WIDTH (WIDTH)
     ) u_spare (
       .clk     (clk),
-      .enable  (spare_load),
+      .enable  (spare_gate),
       .scan_en (scan_en),
       .d       (in_data),
       .q       (spare_data)
