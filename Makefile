@@ -335,7 +335,13 @@ clamp_enable_timing: $(STAMPS)/final.done
 
 # CHECKS, SIMULATION AND EQUIVALENCE
 # Included last, since their prerequisites name the netlists and stamps set above.
+include pair.mk
 include tools/sim.mk
 include verify.mk
 include tools/equiv.mk
 include power.mk
+
+# PAIR VIEWS AT THE TOP
+# The top reads the pair's routed views, which the pair's own steps write together.
+$(PAIR_LEF) $(PAIR_LIB_SLOW) $(PAIR_LIB_FAST) $(PAIR_GDS): $(PAIR_STAMPS)/views.done
+	@test -s $@ || { echo "pair view $@ missing"; exit 1; }

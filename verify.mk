@@ -25,7 +25,8 @@ CASE_OPTIONS = --unscanned $(RTL_UNSCANNED) --unscanned-reason '$(UNSCANNED_REAS
 	check_clamps check_clamps_final check_clamps_bad check_clamps_rail_bad check_clamps_copy_bad check_clamps_bypass check_vt_share check_vt_share_final \
 	check_vt_share_bad check_scan_chains check_scan_chains_case check_scan_chains_spare_bad check_scan_chains_unscanned_bad \
 	own_checks ci power_down_final reset_x_final lost_state_final lost_state_bad check_outline_lef check_outline_lef_bad \
-	check_handoff_corners check_handoff_corners_bad compare_ports compare_ports_bad drop_sum_case drop_sum_bad
+	check_handoff_corners check_handoff_corners_bad compare_ports compare_ports_bad drop_sum_case drop_sum_bad \
+	bench_signoff_pair mutants_signoff_pair early_signoff_pair check_route_pair check_flow_pair
 
 # MODEL AND CASES
 cases:
@@ -257,11 +258,32 @@ own_checks: check_model check_clamps check_clamps_bad check_clamps_rail_bad chec
 	lost_state lost_state_unlisted lost_state_netlist power_breakdown_case power_breakdown_bad \
 	power_activity_bad power_table_bad drop_sum_case drop_sum_bad
 
+# ENGINE PAIR
+# The pair is tested where it stands, by the top's bench, and its own flow is judged like
+# the top's, under pending keys that start with pair_.
+PAIR_SIGNOFF_CONFIG = signoff/mvr_engine_pair.toml
+
+bench_signoff_pair:
+	$(SIGNOFF) run $(PAIR_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_pair_bench
+
+mutants_signoff_pair:
+	$(SIGNOFF) run $(PAIR_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_pair_mutants
+
+early_signoff_pair: $(PAIR_STAMPS)/place.done
+	$(SIGNOFF) run $(PAIR_SIGNOFF_CONFIG) --early $(PAIR_RESULTS)/3_place.def --out build/signoff_pair_early
+
+check_route_pair: $(PAIR_STAMPS)/route.done
+	python3 scripts/check_flow.py $(PAIR_LOGS) --prefix pair_ --stage route
+
+check_flow_pair: $(PAIR_STAMPS)/final.done
+	python3 scripts/check_flow.py $(PAIR_LOGS) --prefix pair_
+
 # CONTINUOUS INTEGRATION
 # The flow runs through detailed routing, and the synthesized netlist is proved equal to
 # the RTL. The final step, its own checks and the final netlist's proof belong to make
 # signoff, since the ECO step needs a route without markers.
-ci: mutants_signoff own_checks check_flow_bad check_floorplan early_signoff check_route equiv_synth
+ci: mutants_signoff mutants_signoff_pair own_checks check_flow_bad check_floorplan early_signoff early_signoff_pair \
+	check_route_pair check_route equiv_synth
 
 # FLOW RESULTS
 # Slack, electrical and router misses of the final layout fail unless signoff/pending lists them.

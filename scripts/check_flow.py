@@ -41,6 +41,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("logs", type=pathlib.Path, help="the flow's log folder with the stage metrics")
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
+    parser.add_argument("--prefix", default="", help="prefix of this level's keys in the pending list")
     parser.add_argument("--stage", choices=["route", "final"], default="final",
                         help="route judges the router alone, before the final step")
     arguments = parser.parse_args()
@@ -61,8 +62,8 @@ def main():
             failed = True
         elif not bad(value):
             print(f"pass {label}: {value}")
-        elif pending_key in pending:
-            print(f"open {label}: {value}, listed as {pending_key}")
+        elif arguments.prefix + pending_key in pending:
+            print(f"open {label}: {value}, listed as {arguments.prefix + pending_key}")
         else:
             print(f"FAIL {label}: {value}, not listed in {arguments.pending}")
             failed = True

@@ -1,0 +1,6 @@
+# The port registers held at their pins join the legalization again.
+global port_registers
+set block [ord::get_db_block]
+foreach name $port_registers {
+    [$block findInst $name] setPlacementStatus PLACED
+}

@@ -1,0 +1,259 @@
+Engine pair layout
+==================
+
+These are the first layouts of ``mvr_engine_pair`` at 0.833 ns, from synthesis
+to routed views, on the outline of the pair's floorplan notes (312.12 x 112.59
+um). Each run used six threads. Slacks are in ps, setup at the slow corner and
+hold at the fast one. Runs 1 and 2 used the first pair RTL (82,170 cells); runs
+3 to 6 the RTL with ``pair_id``, ``rst`` and register access registered on entry
+(82,259 cells in run 3, 82,255 from run 4 on, about 13,440 um2 of standard cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placed WNS
+     - Routed WNS / TNS
+     - Hold
+     - Overflow
+     - DRC
+   * - P0
+     - first placement
+     - -121.3
+     - not routed
+     -
+     -
+     -
+   * - P1
+     - port registers set at their pins
+     - -21.9
+     - not routed
+     -
+     -
+     -
+   * - 1a
+     - first tree and global route
+     - -21.9
+     - global route failed
+     -
+     - 4,257
+     -
+   * - 1
+     - M6 straps cut back over the SRAMs
+     - -17.4
+     - -78.9 / -21,814
+     - 0.8
+     - 963
+     - 0
+   * - 2
+     - skew bound of 40 ps, repair closes every end within reach
+     - -31.7
+     - -63.9 / -13,118
+     - 0.8
+     - about 1,000
+     - 0
+   * - 3
+     - new RTL, inputs change no sooner than 20 ps
+     - -35.9
+     - -47.3 / -2,462
+     - 9.8
+     - about 950
+     - 0
+   * - 4
+     - outputs back to a minimum of 0, input-enabled clock gates moved later
+     - -32.8
+     - -64.6 / -19,837
+     - 10.6
+     - about 900
+     - 0
+   * - 5
+     - run 4 without the clock gate moves
+     - -32.8
+     - global route failed
+     -
+     - 1,187
+     -
+   * - 6
+     - run 5 with a sixth of M4 in reserve
+     - -32.8
+     - stopped in detailed routing
+     -
+     - 883
+     - 1 after 27 minutes
+   * - 7
+     - run 3's settings again
+     - -20.3
+     - -60.3 / -5,835
+     - 10.3
+     - 1,614
+     - 0
+   * - 8
+     - east pins on M4 alone, the flow as it stands
+     - -55.4 (one end)
+     - global route failed
+     -
+     - not read
+     -
+   * - 9
+     - run 8 with the global route's overflow handed to the router
+     - -55.4 (one end)
+     - stopped in detailed routing
+     -
+     - not read
+     - 1,771 after two iterations
+
+Port paths
+----------
+
+The first placement missed by 121 ps, and every failing path crossed the
+pair's edge. The slices, skids and status registers stood among their
+engine's logic, up to 250 um from their pins, while a port path has only 30%
+of the period (225 ps after uncertainty):
+
+::
+
+    out scan_out        -121.3   13 ends
+    out rec_data        -105.5  102 ends
+    in  reg_addr         -83.3
+    in  pair_id          -62.0
+
+We now set every register within three cells of a data port beside its pin
+before global placement and hold it there while the placer works. The scan
+outputs pass the gate with ``scan_en``, so in the layout's own view they are
+timed at the shift period. Registers that ports on two edges reach (``idle``,
+``handover_busy``) are left to the placer. The placed WNS went to -21.9 ps,
+within the 42 ps that the tree may start from.
+
+Congestion at the SRAM walls
+----------------------------
+
+The first global route stopped with 4,257 tracks over capacity. Its map showed
+columns of horizontal overflow over the SRAMs at every M5 strap, where M6, the
+only horizontal layer over a macro, lost tracks to the M6 straps and the stack
+pads. The router named 4,246 nets across the middle pairs of macros against
+4,051 tracks. As at the top, the M6 straps are now cut back from every macro
+(576 straps), and the next global route ended at 963 tracks, every edge with
+free tracks. The router then closed with no marker in 2.5 minutes.
+
+The margin stays small. In run 5 the same placement with 5,700 hold buffers
+from the tree stopped again at 1,187 tracks, with nine edges short. The band
+above the macro row is 26 um tall, and the wires of each engine's lanes cross
+the macro walls there or on M6.
+
+Skew and repair
+---------------
+
+Run 1 routed at -78.9 ps. A resolver path in engine 1 lost 54 ps to skew
+between two registers of one module (launch at 351 ps, capture at 297 ps), and
+the repair, which went by the handover_busy port path that could not be met,
+gave up on the rest. Run 2 bounds the tree to 40 ps of skew (60 ps reached, 43
+in run 3) and lets repair close every end within reach. The register paths
+then met but for a few ps.
+
+Input hold
+----------
+
+In run 2 most failing ends were inputs, and the hold repair had put up to 140
+ps of slow-corner delay on them, for instance on ``handover_in_mv[154]``:
+
+::
+
+    hold50633/Y (BUFx3)     18.6
+    hold57315/Y (BUFx2)     17.3
+    hold57316/Y (BUFx2)     17.6
+    hold105109/Y (BUFx2)    28.4
+    hold105110/Y (HB2xp67)  56.9
+    slack                  -63.9
+
+With a minimum input delay of 0 at the mean arrival, each input register needs
+the clock's 5% derate, the hold uncertainty and the 10 ps margin from its
+input. Every input is driven from a register, whose output changes no sooner
+than 23 ps after its clock at the fast corner, so the inputs now change no
+sooner than 20 ps after the mean arrival. Run 3 ended at -47.3 ps and -2,462 ps
+of TNS.
+
+Run 3 also asked outputs to hold 20 ps, which added hold buffers on the output
+paths (``rec_data``, ``reg_rdata``, -25 ps). Outputs leave registers and keep
+the 20 ps without it, so run 4 went back to a minimum of 0 there.
+
+Clock gates enabled from inputs
+-------------------------------
+
+The worst ends of run 3 were clock gates whose enable an input reaches: the
+hand-over skid and the collocated response skids load their data while the
+incoming valid is high. A gate's clock pin stands at the head of its branch,
+110 ps before the mean register arrival:
+
+::
+
+    handover_in_valid (in)                 958.3
+    u_handover_in.u_spare...u_icg/ENA     1054.5
+    clock network delay (gate)             252.4
+    slack                                  -47.3
+
+Run 4 moved the 72 such gates to later nets of the tree, up to 48 ps later,
+as far as their registers stayed within 30 ps of the mean. Their registers'
+inputs then needed more hold delay, and the hand-over skid's 583 ends failed by
+up to 64.6 ps. The moves were taken back. The lasting fix is in the RTL: a skid
+whose data registers load without the incoming valid (or on a registered copy
+of it) removes these paths.
+
+Run 5 left the gates in place, reached -24.9 ps after the tree and stopped at
+global route (above). Run 6 kept a sixth of M4 in reserve instead of a quarter.
+The global route passed with 883 tracks over capacity, but its repair took SLVT
+to 27.9%, the share step brought it back to 23% at -171 ps, and the detailed
+router still had one marker after 587, 827 and 229 seconds of its three calls.
+We stopped it and went back to a quarter.
+
+Run 7 repeats run 3's constraints and settings. Its
+netlist came out 4 cells smaller than run 3's, it placed at -20.3 ps and built
+a tree of 39 ps skew, but the repair on the global route took SLVT to 31.2%,
+and the share step brought it back to 23% at -80.8 ps. The ECO recovered to
+-60.3 ps. Its failing ends:
+
+::
+
+    in>reg  u_handover_in                  8 ends   -60.3
+    reg>reg g_engine[0] stores            73 ends   -52.9
+    reg>reg g_engine[1] resolver          98 ends   -49.1
+    reg>reg g_engine[0] register access    3 ends   -43.9
+    in>reg  idle[1]                        1 end    -34.4
+
+East pins on one layer
+----------------------
+
+The top found that the high pair, mirrored about the x axis, had no origin that
+kept both its M4 and its M6 east pins on the top's tracks (M4 tracks start at 12
+nm, M6 at 16 nm), and 338 M6 pins had no access point. Run 8 puts every east pin
+on M4. It placed at -55.4 ps on one end alone (``handover_in_valid`` to the
+skid's ``loop_ready``) and stopped at the global route, at the SRAM walls again
+(137% at x = 130 um). Run 9 let the global route hand its overflow to the
+detailed router. Its repair first took SLVT to 30.6%, which the share step
+undid at -237 ps, and the router still had 1,771 markers after two iterations of
+four minutes, so we stopped it and took the change back.
+
+Open
+----
+
+- The flow as it stands is run 8's, and it does not reliably pass the global
+  route: runs 1 to 4 and 7 passed, runs 5 and 8 stopped, all at the SRAM walls,
+  where the band above the macro row (26 um) and M6 over the macros carry
+  every wire between an engine's lanes. The next trial should widen that path,
+  with a taller outline (the packing would drop from 66% toward 63%) or with
+  lanes arranged so that fewer wires cross the walls.
+
+- Setup at the slow corner is not met. The best routed layout was run 3 (-47.3
+  ps), and the views in ``build/pair/views/final`` are run 7's (-60.3 ps, hold
+  +10.3 ps, no router marker), whose east pins are still on M4 and M6. The
+  placed abstract in ``build/pair/views/early`` is run 8's, with the east pins
+  on M4. Runs 3 and 7 differ by 13 ps with the same
+  settings and netlists 4 cells apart, so a single run does not tell a change
+  of a few ps.
+- The register paths that fail in run 7 meet without the SLVT limit. The repair
+  at the global route wants 31% SLVT against the 23% that the flow holds.
+- The hand-over and collocated response skids load on the incoming valid, and
+  ``idle`` and ``handover_busy`` take ports from two edges. Both are in the RTL
+  and fail in every run.
+- Sign-off, the drop analysis and LVS were not run on the pair. The SPEF of
+  each corner comes from one set of extraction rules, which is all the kit has.
