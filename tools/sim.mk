@@ -16,10 +16,12 @@ SIM_OPTIONS = --timescale 1ns/1ps --threads $(SIM_THREADS) --repeat
 KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 GATE_OPTIONS = $(SIM_OPTIONS) -nospecify $(addprefix -v ,$(KIT_MODELS)) $(addprefix -v ,$(abspath $(wildcard tb/macros/*.sv)))
 
-# $(1): netlist, $(2): copy with RVT cell names
+# The top's netlist and the pair's go into one copy, so that both of the top's pair
+# instances take the one pair module.
+# $(1): netlists, $(2): copy with RVT cell names
 define rvt_netlist
 	@test -n "$(KIT_MODELS)" || { echo "no cell models under $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }
-	@test -f $(1) || { echo "netlist $(1) not found"; exit 1; }
+	@for netlist in $(1); do test -f $$netlist || { echo "netlist $$netlist not found"; exit 1; }; done
 	mkdir -p $(dir $(2))
 	sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(1) > $(2)
 endef
@@ -52,18 +54,20 @@ power_down:
 power_down_open_clamps:
 	$(call poppy_run_fails,$(CHECKS_DIR)/power_down,$(POWER_DOWN_RTL) +open_clamps,POWER DOWN FAIL,open_clamps.log)
 
-POWER_NETLIST ?= build/flow/synth/$(TOP).v
-# With a layout's DEF, the cells that its VDD_SW group adds are forced too.
-POWER_DEF ?=
+# The gate-level runs take the top's netlist (CHECK_NETLIST) with the pair's netlist
+# (CHECK_PAIR_NETLIST) for both of its pair instances. With the top's DEF (CHECK_DEF), the
+# cells that its VDD_SW group adds are forced too.
 POWER_RAIL_OFF ?= $(RTL_RAIL_OFF)
+CHECK_GATES = $(CHECK_NETLIST) $(CHECK_PAIR_NETLIST)
+CLAMP_FORCES = python3 scripts/check_clamps.py $(CHECK_NETLIST) --block $(CHECK_PAIR_NETLIST) $(if $(CHECK_DEF),--def $(CHECK_DEF)) \
+	--rail-off-register $(POWER_RAIL_OFF) --force-file
 POWER_NETLIST_DIR = $(CHECKS_DIR)/power_down_netlist
 POWER_DOWN_GATES = --top power_down_tb $(GATE_OPTIONS) -DGATE_LEVEL +incdir+$(POWER_NETLIST_DIR) netlist.v \
 	$(abspath tb/mvr_tb_axi_slave.sv tests/power_down/power_down_tb.sv) +cases=$(CURDIR)/tests/cases
 
-$(POWER_NETLIST_DIR)/netlist.v: $(POWER_NETLIST) FORCE
-	$(call rvt_netlist,$(POWER_NETLIST),$@)
-	python3 scripts/check_clamps.py $(POWER_NETLIST) $(if $(POWER_DEF),--def $(POWER_DEF)) \
-		--rail-off-register $(POWER_RAIL_OFF) --force-file $(POWER_NETLIST_DIR)/switched_outputs.svh
+$(POWER_NETLIST_DIR)/netlist.v: FORCE
+	$(call rvt_netlist,$(CHECK_GATES),$@)
+	$(CLAMP_FORCES) $(POWER_NETLIST_DIR)/switched_outputs.svh
 
 power_down_netlist: $(POWER_NETLIST_DIR)/netlist.v
 	$(call poppy_run,$(POWER_NETLIST_DIR),$(POWER_DOWN_GATES),POWER DOWN PASS,run.log)
@@ -102,12 +106,11 @@ LOST_NETLIST_DIR = $(CHECKS_DIR)/lost_state_netlist
 LOST_GATES = --top power_down_tb $(GATE_OPTIONS) -DGATE_LEVEL -DLOST_STATE +incdir+$(LOST_NETLIST_DIR) netlist.v \
 	$(abspath tb/mvr_tb_axi_slave.sv tests/power_down/power_down_tb.sv) +cases=$(CURDIR)/tests/cases
 
-$(LOST_NETLIST_DIR)/lost_state.svh: $(POWER_NETLIST) FORCE
-	$(call rvt_netlist,$(POWER_NETLIST),$(LOST_NETLIST_DIR)/netlist.v)
-	python3 scripts/check_clamps.py $(POWER_NETLIST) $(if $(POWER_DEF),--def $(POWER_DEF)) \
-		--rail-off-register $(POWER_RAIL_OFF) --force-file $(LOST_NETLIST_DIR)/switched_outputs.svh
-	python3 scripts/lost_state.py --netlist $(POWER_NETLIST) $(if $(POWER_DEF),--def $(POWER_DEF)) --upf upf/$(TOP).upf \
-		--models $(KIT_MODELS) --out $@
+$(LOST_NETLIST_DIR)/lost_state.svh: FORCE
+	$(call rvt_netlist,$(CHECK_GATES),$(LOST_NETLIST_DIR)/netlist.v)
+	$(CLAMP_FORCES) $(LOST_NETLIST_DIR)/switched_outputs.svh
+	python3 scripts/lost_state.py --netlist $(CHECK_NETLIST) --block $(CHECK_PAIR_NETLIST) $(if $(CHECK_DEF),--def $(CHECK_DEF)) \
+		--upf upf/$(TOP).upf --models $(KIT_MODELS) --out $@
 
 lost_state_netlist_%: $(LOST_NETLIST_DIR)/lost_state.svh
 	$(call poppy_run,$(LOST_NETLIST_DIR),$(LOST_GATES) $(call lost_plusargs,$*),POWER DOWN PASS,$*.log)
@@ -128,37 +131,39 @@ reset_x_short:
 	$(call poppy_run_fails,$(CHECKS_DIR)/reset_x,$(RESET_X_RTL) +rst_cycles=1,RESET X FAIL,short_core.log)
 	$(call poppy_run_fails,$(CHECKS_DIR)/reset_x,$(RESET_X_RTL) +ring_rst_cycles=1,RESET X FAIL,short_ring.log)
 
-RESET_NETLIST ?= build/flow/synth/$(TOP).v
-
-reset_x_netlist: $(RESET_NETLIST) FORCE
-	$(call rvt_netlist,$(RESET_NETLIST),$(CHECKS_DIR)/reset_x_netlist/netlist.v)
+reset_x_netlist: FORCE
+	$(call rvt_netlist,$(CHECK_GATES),$(CHECKS_DIR)/reset_x_netlist/netlist.v)
 	$(call poppy_run,$(CHECKS_DIR)/reset_x_netlist,--top reset_x_tb $(GATE_OPTIONS) netlist.v $(abspath tests/reset_x/reset_x_tb.sv),RESET X PASS,run.log)
 
 # SCAN SHIFT
-# The chain table comes from the netlist check, which must pass first.
-SCAN_NETLIST ?= $(FINAL_DIR)/$(TOP).v
+# The chain table comes from the netlist checks of both levels, which must pass first. The
+# shift runs through all 30 chains of the top's netlist with the pair's netlist in both
+# pair instances.
 SCAN_DEF ?=
 
-# $(1): netlist, $(2): run folder, $(3): chain table
+# The hand-written cases are of the two-engine build.
+CASE_DEFINES = -DSCAN_ENGINES=2 -DSCAN_CHAINS=16
+
+# $(1): netlists, $(2): run folder, $(3): chain table, $(4): defines
 define scan_shift_run
 	$(call rvt_netlist,$(1),$(2)/netlist.v)
-	$(call poppy_run,$(2),--top scan_shift_tb $(GATE_OPTIONS) -initreg random:7 netlist.v $(abspath tests/scan_shift/scan_shift_tb.sv) +chains=$(3),SCAN SHIFT PASS,run.log)
+	$(call poppy_run,$(2),--top scan_shift_tb $(GATE_OPTIONS) $(4) -initreg random:7 netlist.v $(abspath tests/scan_shift/scan_shift_tb.sv) +chains=$(3),SCAN SHIFT PASS,run.log)
 endef
 
-scan_shift: FORCE
+scan_shift: check_scan_chains_pair FORCE
 	python3 scripts/check_scan_chains.py $(SCAN_NETLIST) $(if $(SCAN_DEF),--def $(SCAN_DEF)) $(SCAN_OPTIONS) \
-		--table $(CHECKS_DIR)/scan_shift/chains.txt
-	$(call scan_shift_run,$(SCAN_NETLIST),$(CHECKS_DIR)/scan_shift,$(CHECKS_DIR)/scan_shift/chains.txt)
+		$(SCAN_PAIR_OPTIONS) --table $(CHECKS_DIR)/scan_shift/chains.txt
+	$(call scan_shift_run,$(SCAN_NETLIST) $(SCAN_PAIR_NETLIST),$(CHECKS_DIR)/scan_shift,$(CHECKS_DIR)/scan_shift/chains.txt)
 
 scan_shift_case: FORCE
 	python3 scripts/check_scan_chains.py tests/cases/scan_small/netlist.v $(CASE_OPTIONS) \
 		--table $(CHECKS_DIR)/scan_shift_case/chains.txt
-	$(call scan_shift_run,tests/cases/scan_small/netlist.v,$(CHECKS_DIR)/scan_shift_case,$(CHECKS_DIR)/scan_shift_case/chains.txt)
+	$(call scan_shift_run,tests/cases/scan_small/netlist.v,$(CHECKS_DIR)/scan_shift_case,$(CHECKS_DIR)/scan_shift_case/chains.txt,$(CASE_DEFINES))
 
 # The broken case has a flop whose SE is tied low. It shifts with the good case's table.
 scan_shift_broken: scan_shift_case
 	$(call rvt_netlist,tests/cases/scan_bad/netlist.v,$(CHECKS_DIR)/scan_shift_broken/netlist.v)
-	$(call poppy_run_fails,$(CHECKS_DIR)/scan_shift_broken,--top scan_shift_tb $(GATE_OPTIONS) -initreg random:7 netlist.v \
+	$(call poppy_run_fails,$(CHECKS_DIR)/scan_shift_broken,--top scan_shift_tb $(GATE_OPTIONS) $(CASE_DEFINES) -initreg random:7 netlist.v \
 		$(abspath tests/scan_shift/scan_shift_tb.sv) +chains=$(CHECKS_DIR)/scan_shift_case/chains.txt,SCAN SHIFT FAIL,run.log)
 
 # SCAN WITH THE RAIL OFF
@@ -166,8 +171,7 @@ scan_shift_broken: scan_shift_case
 # one capture and a second shift through the always-on chains. The forces and clamp
 # outputs come from the clamp check, the chain table from the scan check, each with the
 # layout's VDD_SW group.
-RAIL_OFF_NETLIST ?= $(FINAL_DIR)/$(TOP).v
-RAIL_OFF_DEF ?= $(FINAL_DIR)/$(TOP).def
+RAIL_OFF_DEF ?= $(FINAL_TOP_DEF)
 RAIL_OFF_DIR = $(CHECKS_DIR)/scan_rail_off
 RAIL_OFF_BASE_DIR = $(CHECKS_DIR)/scan_rail_off_base
 
@@ -176,11 +180,11 @@ define rail_off_gates
 --top scan_rail_off_tb $(GATE_OPTIONS) +incdir+$(1) netlist.v $(abspath tests/scan_rail_off/scan_rail_off_tb.sv) +chains=$(1)/chains.txt
 endef
 
-scan_rail_off: FORCE
-	$(call rvt_netlist,$(RAIL_OFF_NETLIST),$(RAIL_OFF_DIR)/netlist.v)
-	python3 scripts/check_clamps.py $(RAIL_OFF_NETLIST) --def $(RAIL_OFF_DEF) --rail-off-register $(SCAN_RAIL_OFF) \
-		--force-file $(RAIL_OFF_DIR)/switched_outputs.svh
-	python3 scripts/check_scan_chains.py $(RAIL_OFF_NETLIST) --def $(RAIL_OFF_DEF) $(SCAN_OPTIONS) \
+scan_rail_off: check_scan_chains_pair FORCE
+	$(call rvt_netlist,$(SCAN_NETLIST) $(SCAN_PAIR_NETLIST),$(RAIL_OFF_DIR)/netlist.v)
+	python3 scripts/check_clamps.py $(SCAN_NETLIST) --block $(SCAN_PAIR_NETLIST) --def $(RAIL_OFF_DEF) \
+		--rail-off-register $(SCAN_RAIL_OFF) --force-file $(RAIL_OFF_DIR)/switched_outputs.svh
+	python3 scripts/check_scan_chains.py $(SCAN_NETLIST) --def $(RAIL_OFF_DEF) $(SCAN_OPTIONS) $(SCAN_PAIR_OPTIONS) \
 		--table $(RAIL_OFF_DIR)/chains.txt
 	$(call poppy_run,$(RAIL_OFF_DIR),$(call rail_off_gates,$(RAIL_OFF_DIR)),SCAN RAIL OFF PASS,run.log)
 
