@@ -26,7 +26,7 @@ CASE_OPTIONS = --unscanned $(RTL_UNSCANNED) --unscanned-reason '$(UNSCANNED_REAS
 	check_vt_share_bad check_scan_chains check_scan_chains_case check_scan_chains_spare_bad check_scan_chains_unscanned_bad \
 	own_checks ci power_down_final reset_x_final lost_state_final lost_state_bad check_outline_lef check_outline_lef_bad \
 	check_handoff_corners check_handoff_corners_bad compare_ports compare_ports_bad drop_sum_case drop_sum_bad \
-	bench_signoff_pair mutants_signoff_pair early_signoff_pair check_route_pair check_flow_pair
+	bench_signoff_pair mutants_signoff_pair early_signoff_pair check_route_pair check_flow_pair flat_timing
 
 # MODEL AND CASES
 cases:
@@ -298,3 +298,25 @@ check_route: $(ROUTED_DONE)
 check_flow_bad:
 	python3 scripts/check_flow.py tests/cases/flow_bad --pending tests/cases/flow_bad/pending; test $$? -eq 1
 	python3 scripts/check_flow.py tests/cases/flow_bad --pending tests/cases/flow_bad/pending --stage route; test $$? -eq 1
+
+# FLAT TIMING ACROSS THE LEVELS
+# The top's final netlist with both copies of the pair's, each with the pair's own
+# parasitics, in every mode at both corners. Setup and hold must be at least 0.
+FLAT_DIR = build/flat
+FLAT_MODES = func func_sw_off scan_shift
+FLAT_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+FLAT_SRAM_LIBS = $(addprefix $(FLAT_LIB_DIR)/,fakeram_256x128.lib fakeram_256x64.lib fakeram7_64x256.lib)
+
+flat_timing: $(STAMPS)/final.done $(PAIR_STAMPS)/views.done
+	mkdir -p $(FLAT_DIR)
+	for mode in $(FLAT_MODES); do \
+		for corner in slow fast; do \
+			kit=$$( [ $$corner = slow ] && echo SS || echo FF ); \
+			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(CURDIR)/$(FLAT_DIR)/$${mode}_$$corner.rpt \
+			FLAT_LIBS="$$(ls $(FLAT_LIB_DIR)/asap7sc7p5t_*_$${kit}_nldm_*.lib* | grep -v FAKE) $(FLAT_SRAM_LIBS)" \
+			FLAT_TOP_NETLIST=$(CURDIR)/$(FINAL_DIR)/$(TOP).v FLAT_PAIR_NETLIST=$(CURDIR)/$(PAIR_VIEWS)/final/$(PAIR).v \
+			FLAT_TOP_SPEF=$(CURDIR)/$(FINAL_DIR)/$(TOP).spef FLAT_PAIR_SPEF=$(CURDIR)/$(PAIR_VIEWS)/final/$(PAIR)_$$corner.spef \
+			FLAT_SDC=$(CURDIR)/$(SDC) $(LAYOUT_SHELL) flow/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1; \
+			status=$$?; grep -h 'FLW-098' $(FLAT_DIR)/$${mode}_$$corner.log; test $$status -eq 0 || exit 1; \
+		done; \
+	done
