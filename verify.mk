@@ -3,9 +3,20 @@
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/paisley_mvr.toml
 SIGNOFF_CORES ?= 8
+
+# NETLISTS UNDER CHECK
+# The top's netlist places the engine pair twice, and the pair's own netlist stands for
+# both copies. The final targets take the routed views of both levels.
 CHECK_NETLIST ?= $(NETLIST)
-CLAMP_DEF ?=
-SCAN_NETLIST ?= $(FINAL_DIR)/$(TOP).v
+CHECK_PAIR_NETLIST ?= $(PAIR_SYNTH_NETLIST)
+CHECK_DEF ?=
+FINAL_TOP_NETLIST ?= $(FINAL_DIR)/$(TOP).v
+FINAL_TOP_DEF ?= $(FINAL_DIR)/$(TOP).def
+FINAL_PAIR_NETLIST ?= $(PAIR_VIEW_DIR)/mvr_engine_pair.v
+FINAL_VIEWS = $(FINAL_TOP_NETLIST) $(FINAL_TOP_DEF) $(FINAL_PAIR_NETLIST)
+FINAL_CHECK_INPUTS = CHECK_NETLIST=$(FINAL_TOP_NETLIST) CHECK_PAIR_NETLIST=$(FINAL_PAIR_NETLIST) CHECK_DEF=$(FINAL_TOP_DEF)
+
+$(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).def: $(STAMPS)/final.done
 
 # FLOPS OFF THE CHAINS
 # The request synchronizer and rail_off are kept off the chains, so that a shift or capture
@@ -18,12 +29,25 @@ UNSCANNED_REASON := request synchronizer and rail_off hold the clamps through sh
 CLAMP_RAIL_OFF ?= $(RTL_RAIL_OFF)
 SCAN_RAIL_OFF ?= $(FINAL_RAIL_OFF)
 SCAN_UNSCANNED ?= $(FINAL_UNSCANNED)
-SCAN_OPTIONS = --rail-off-register $(SCAN_RAIL_OFF) --unscanned $(SCAN_UNSCANNED) --unscanned-reason '$(UNSCANNED_REASON)'
-CASE_OPTIONS = --unscanned $(RTL_UNSCANNED) --unscanned-reason '$(UNSCANNED_REASON)'
+SCAN_CHAINS := 30
+SCAN_OPTIONS = --chains $(SCAN_CHAINS) --rail-off-register $(SCAN_RAIL_OFF) --unscanned $(SCAN_UNSCANNED) \
+	--unscanned-reason '$(UNSCANNED_REASON)'
+# The hand-written scan cases are of the two-engine build, whose switchable domain was
+# engine 1 alone, as in the clamp cases.
+CASE_OPTIONS = --upf tests/cases/clamp_bad/domains.upf --unscanned $(RTL_UNSCANNED) --unscanned-reason '$(UNSCANNED_REASON)'
+
+# SCAN VIEWS OF BOTH LEVELS
+SCAN_NETLIST ?= $(FINAL_TOP_NETLIST)
+SCAN_PAIR_NETLIST ?= $(FINAL_PAIR_NETLIST)
+PAIR_ENGINES := 'g_engine[0]' 'g_engine[1]'
+PAIR_SCAN_OPTIONS = --single-domain --chains 14 --confine $(PAIR_ENGINES)
+PAIR_CHAIN_TABLE = $(CHECKS_DIR)/scan_pair/chains.txt
+SCAN_PAIR_OPTIONS = --block $(SCAN_PAIR_NETLIST) --block-table $(PAIR_CHAIN_TABLE)
 
 .PHONY: check_flow check_route check_flow_bad cases check_model bench_signoff mutants_signoff early_signoff signoff \
-	check_clamps check_clamps_final check_clamps_bad check_clamps_rail_bad check_clamps_copy_bad check_clamps_bypass check_vt_share check_vt_share_final \
-	check_vt_share_bad check_scan_chains check_scan_chains_case check_scan_chains_spare_bad check_scan_chains_unscanned_bad \
+	check_clamps check_clamps_final check_clamps_bad check_clamps_rail_bad check_clamps_copy_bad check_clamps_bypass \
+	check_clamps_around check_vt_share check_vt_share_final check_vt_share_bad check_scan_chains check_scan_chains_pair \
+	check_scan_chains_pair_bad check_scan_chains_around check_scan_chains_case check_scan_chains_spare_bad check_scan_chains_unscanned_bad \
 	own_checks ci power_down_final reset_x_final lost_state_final lost_state_bad check_outline_lef check_outline_lef_bad \
 	check_handoff_corners check_handoff_corners_bad compare_ports compare_ports_bad drop_sum_case drop_sum_bad \
 	bench_signoff_pair mutants_signoff_pair early_signoff_pair check_route_pair check_flow_pair flat_timing
@@ -46,47 +70,52 @@ early_signoff: $(EARLY_DONE)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out build/signoff_early
 
 signoff: $(STAMPS)/final.done check_flow equiv_final check_clamps check_clamps_final check_vt_share_final \
-	check_scan_chains check_scan_chains_spare_bad scan_shift scan_rail_off scan_rail_off_base power_down_final reset_x_final \
+	check_scan_chains check_scan_chains_spare_bad check_scan_chains_around scan_shift scan_rail_off scan_rail_off_base power_down_final reset_x_final \
 	lost_state_final lost_state_bad check_outline_lef check_outline_lef_bad check_handoff_corners check_handoff_corners_bad
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff_full
 
 # CLAMPS
-check_clamps: $(CHECK_NETLIST)
-	python3 scripts/check_clamps.py $(CHECK_NETLIST) --upf upf/paisley_mvr.upf $(if $(CLAMP_DEF),--def $(CLAMP_DEF)) \
-		--rail-off-register $(CLAMP_RAIL_OFF)
+# The pair stays a block whose outputs on u_pair_high are VDD_SW's.
+check_clamps: $(CHECK_NETLIST) $(CHECK_PAIR_NETLIST)
+	python3 scripts/check_clamps.py $(CHECK_NETLIST) --block $(CHECK_PAIR_NETLIST) --upf upf/paisley_mvr.upf \
+		$(if $(CHECK_DEF),--def $(CHECK_DEF)) --rail-off-register $(CLAMP_RAIL_OFF)
 
 # The final netlist, with the clamps' places read from the final DEF: timing repair must
 # have left every clamp in place and in the always-on region.
-check_clamps_final: $(STAMPS)/final.done
-	python3 scripts/check_clamps.py $(BUILD)/final/$(TOP).v --upf upf/paisley_mvr.upf --def $(BUILD)/final/$(TOP).def \
-		--rail-off-register $(FINAL_RAIL_OFF)
+check_clamps_final: $(FINAL_VIEWS)
+	python3 scripts/check_clamps.py $(FINAL_TOP_NETLIST) --block $(FINAL_PAIR_NETLIST) --upf upf/paisley_mvr.upf \
+		--def $(FINAL_TOP_DEF) --rail-off-register $(FINAL_RAIL_OFF)
 
 # ISOLATION AND RESET ON THE FINAL NETLIST
 # The four-state runs again on the routed netlist, with the cells that the layout's VDD_SW
 # group holds forced unknown too.
-power_down_final: $(STAMPS)/final.done
-	$(MAKE) power_down_netlist POWER_NETLIST=$(FINAL_DIR)/$(TOP).v POWER_DEF=$(FINAL_DIR)/$(TOP).def \
-		POWER_RAIL_OFF=$(FINAL_RAIL_OFF) CHECKS=$(BUILD)/checks_final
+power_down_final: $(FINAL_VIEWS)
+	$(MAKE) power_down_netlist $(FINAL_CHECK_INPUTS) POWER_RAIL_OFF=$(FINAL_RAIL_OFF) CHECKS=$(BUILD)/checks_final
 
-# The lost-state variants on the routed netlist, with the layout's VDD_SW group, and once
-# on a copy in which engine 3's rec_valid (the upper pair's second engine) is cleared by
-# the core reset but not by the wake-up reset, which must fail. Engine 3's clock is stopped
-# through the core reset, so that copy fails the plain power-down run as well.
+# The lost-state variants on the routed netlists, with the layout's VDD_SW group, and once
+# on copies in which engine 3's rec_valid (the high pair's second engine) is cleared by the
+# core reset but not by the wake-up reset, which must fail. Both pairs share one module and
+# the pair registers its single reset, so the high pair takes a copy of the module whose
+# rec_valid is cleared from a new input driven by the top's core reset register alone.
+# The domain's clock is stopped while the core reset is high, so in the copy nothing clears
+# that register, and it fails from the first wake-up on.
 LOST_BAD = $(BUILD)/checks_final/lost_state_bad
 
-lost_state_final: $(STAMPS)/final.done
-	$(MAKE) lost_state_netlist POWER_NETLIST=$(FINAL_DIR)/$(TOP).v POWER_DEF=$(FINAL_DIR)/$(TOP).def \
-		POWER_RAIL_OFF=$(FINAL_RAIL_OFF) CHECKS=$(BUILD)/checks_final
+lost_state_final: $(FINAL_VIEWS)
+	$(MAKE) lost_state_netlist $(FINAL_CHECK_INPUTS) POWER_RAIL_OFF=$(FINAL_RAIL_OFF) CHECKS=$(BUILD)/checks_final
 
-lost_state_bad: $(STAMPS)/final.done
+lost_state_bad: $(FINAL_VIEWS)
 	mkdir -p $(LOST_BAD)
-	python3 scripts/unreset_register.py $(FINAL_DIR)/$(TOP).v 'u_pair_high.g_engine[1].u_engine.u_decode.rec_valid' \
-		--reset-register u_power.sw_reset_on --keep-register u_rst_ctrl.rst_core --out $(LOST_BAD)/$(TOP).v
-	$(MAKE) lost_state_netlist_fails POWER_NETLIST=$(LOST_BAD)/$(TOP).v POWER_DEF=$(FINAL_DIR)/$(TOP).def \
+	python3 scripts/unreset_register.py $(FINAL_PAIR_NETLIST) 'g_engine[1].u_engine.u_decode.rec_valid' \
+		--reset-register 'engine_rst[1]' --reset-port core_rst_n --module mvr_engine_pair_lost_reset \
+		--out $(LOST_BAD)/mvr_engine_pair_lost_reset.v --top $(FINAL_TOP_NETLIST) --instance u_pair_high \
+		--top-reset u_rst_ctrl.rst_core --top-out $(LOST_BAD)/$(TOP).v
+	$(MAKE) lost_state_netlist_fails CHECK_NETLIST=$(LOST_BAD)/$(TOP).v \
+		CHECK_PAIR_NETLIST="$(FINAL_PAIR_NETLIST) $(LOST_BAD)/mvr_engine_pair_lost_reset.v" CHECK_DEF=$(FINAL_TOP_DEF) \
 		POWER_RAIL_OFF=$(FINAL_RAIL_OFF) CHECKS=$(BUILD)/checks_final/lost_state_bad
 
-reset_x_final: $(STAMPS)/final.done
-	$(MAKE) reset_x_netlist RESET_NETLIST=$(FINAL_DIR)/$(TOP).v CHECKS=$(BUILD)/checks_final
+reset_x_final: $(FINAL_VIEWS)
+	$(MAKE) reset_x_netlist $(FINAL_CHECK_INPUTS) CHECKS=$(BUILD)/checks_final
 
 check_clamps_bad:
 	python3 scripts/check_clamps.py tests/cases/clamp_bad/netlist.v --upf tests/cases/clamp_bad/domains.upf \
@@ -112,10 +141,25 @@ check_clamps_copy_bad:
 	grep -q 'iso_on_copy\[1\].* is no copy of u_power.iso_on: next state' $(CHECKS)/clamps_copy_bad/report.txt
 	grep -q 'iso_on_copy\[2\].* is no copy of u_power.iso_on: clock' $(CHECKS)/clamps_copy_bad/report.txt
 
-check_clamps_bypass: $(CHECK_NETLIST)
+check_clamps_bypass: $(CHECK_NETLIST) $(CHECK_PAIR_NETLIST)
 	mkdir -p $(CHECKS)/clamps_bypass
 	sed '/u_clamp_rec_first\.g_bit\[128\]\.u_and /s/AND2x2_ASAP7_75t_\([LR]\)/OR2x2_ASAP7_75t_\1/' $(CHECK_NETLIST) > $(CHECKS)/clamps_bypass/netlist.v
-	python3 scripts/check_clamps.py $(CHECKS)/clamps_bypass/netlist.v; test $$? -eq 1
+	! cmp -s $(CHECK_NETLIST) $(CHECKS)/clamps_bypass/netlist.v
+	python3 scripts/check_clamps.py $(CHECKS)/clamps_bypass/netlist.v --block $(CHECK_PAIR_NETLIST) \
+		> $(CHECKS)/clamps_bypass/report.txt; status=$$?; tail -4 $(CHECKS)/clamps_bypass/report.txt; test $$status -eq 1
+	grep -q '^violations 1$$' $(CHECKS)/clamps_bypass/report.txt
+	grep -q 'u_clamp_rec_first.g_bit\[128\].u_and (OR2x2' $(CHECKS)/clamps_bypass/report.txt
+
+# Bit 7 of engine 2's record, an output of u_pair_high, reaches the packer straight, with
+# its clamp left open beside it.
+check_clamps_around: $(CHECK_NETLIST) $(CHECK_PAIR_NETLIST)
+	mkdir -p $(CHECKS)/clamps_around
+	python3 scripts/wire_around_clamp.py $(CHECK_NETLIST) 'u_clamp_rec_first.g_bit[7].u_and' --block $(CHECK_PAIR_NETLIST) \
+		--out $(CHECKS)/clamps_around/netlist.v
+	python3 scripts/check_clamps.py $(CHECKS)/clamps_around/netlist.v --block $(CHECK_PAIR_NETLIST) \
+		> $(CHECKS)/clamps_around/report.txt; status=$$?; tail -4 $(CHECKS)/clamps_around/report.txt; test $$status -eq 1
+	grep -q '^violations 1$$' $(CHECKS)/clamps_around/report.txt
+	grep -q 'from u_pair_high: read by .*, which is no clamp' $(CHECKS)/clamps_around/report.txt
 
 # THRESHOLD-VOLTAGE SHARE
 check_vt_share: $(CHECK_NETLIST)
@@ -129,8 +173,29 @@ check_vt_share_bad:
 	python3 scripts/check_vt_share.py tests/cases/vt_unparsed/netlist.v; test $$? -eq 2
 
 # SCAN CHAINS
-check_scan_chains:
-	python3 scripts/check_scan_chains.py $(SCAN_NETLIST) $(SCAN_OPTIONS)
+# The pair's 14 chains are checked in the pair's own netlist, where each must stay in one
+# engine. The top's check passes each of the 28 pair chains through the pair's instance by
+# that check's table, so its 30 chains count the flops of both levels.
+check_scan_chains_pair: $(SCAN_PAIR_NETLIST)
+	python3 scripts/check_scan_chains.py $(SCAN_PAIR_NETLIST) $(PAIR_SCAN_OPTIONS) --table $(PAIR_CHAIN_TABLE)
+
+check_scan_chains: $(SCAN_NETLIST) check_scan_chains_pair
+	python3 scripts/check_scan_chains.py $(SCAN_NETLIST) $(SCAN_OPTIONS) $(SCAN_PAIR_OPTIONS)
+
+# A chain that runs from one engine into the other
+check_scan_chains_pair_bad:
+	python3 scripts/check_scan_chains.py tests/cases/scan_pair_bad/netlist.v --single-domain --chains 2 \
+		--confine $(PAIR_ENGINES); test $$? -eq 1
+
+# Chain 3 of u_pair_high reaches the top's scan output with its clamp left open beside it.
+check_scan_chains_around: $(SCAN_NETLIST) check_scan_chains_pair
+	mkdir -p $(CHECKS)/scan_around
+	python3 scripts/wire_around_clamp.py $(SCAN_NETLIST) 'u_clamp_scan.g_bit[3].u_and' --block $(SCAN_PAIR_NETLIST) \
+		--out $(CHECKS)/scan_around/netlist.v
+	python3 scripts/check_scan_chains.py $(CHECKS)/scan_around/netlist.v $(SCAN_OPTIONS) $(SCAN_PAIR_OPTIONS) \
+		> $(CHECKS)/scan_around/report.txt; status=$$?; tail -3 $(CHECKS)/scan_around/report.txt; test $$status -eq 1
+	grep -q '^violations 1$$' $(CHECKS)/scan_around/report.txt
+	grep -q 'chain 17: leaves VDD_SW without a clamp' $(CHECKS)/scan_around/report.txt
 
 check_scan_chains_case:
 	python3 scripts/check_scan_chains.py tests/cases/scan_small/netlist.v $(CASE_OPTIONS)
@@ -144,20 +209,21 @@ check_scan_chains_unscanned_bad:
 	python3 scripts/check_scan_chains.py tests/cases/scan_unscanned_bad/netlist.v $(CASE_OPTIONS) \
 		> $(UNSCANNED_BAD)/fourth.txt; status=$$?; tail -3 $(UNSCANNED_BAD)/fourth.txt; test $$status -eq 1
 	grep -q '1 flops have no scan input, such as u_power.ack' $(UNSCANNED_BAD)/fourth.txt
-	python3 scripts/check_scan_chains.py tests/cases/scan_small/netlist.v --unscanned u_power.u_req_sync.stage1 \
-		u_power.u_req_sync.stage2 u_power.rail_hold --unscanned-reason '$(UNSCANNED_REASON)' \
+	python3 scripts/check_scan_chains.py tests/cases/scan_small/netlist.v --upf tests/cases/clamp_bad/domains.upf \
+		--unscanned u_power.u_req_sync.stage1 u_power.u_req_sync.stage2 u_power.rail_hold --unscanned-reason '$(UNSCANNED_REASON)' \
 		> $(UNSCANNED_BAD)/missing.txt; status=$$?; tail -4 $(UNSCANNED_BAD)/missing.txt; test $$status -eq 1
 	grep -q 'unscanned flop u_power.rail_hold is missing' $(UNSCANNED_BAD)/missing.txt
-	python3 scripts/check_scan_chains.py tests/cases/scan_small/netlist.v --unscanned $(RTL_UNSCANNED) u_power.iso_on \
+	python3 scripts/check_scan_chains.py tests/cases/scan_small/netlist.v --upf tests/cases/clamp_bad/domains.upf \
+		--unscanned $(RTL_UNSCANNED) u_power.iso_on \
 		--unscanned-reason '$(UNSCANNED_REASON)' > $(UNSCANNED_BAD)/scanned.txt; status=$$?; tail -3 $(UNSCANNED_BAD)/scanned.txt; test $$status -eq 1
 	grep -q 'unscanned flop u_power.iso_on.* is a scan flop' $(UNSCANNED_BAD)/scanned.txt
 
 # A spare flop whose data input a change has taken is a flop without scan like any other.
-check_scan_chains_spare_bad: $(STAMPS)/final.done
+check_scan_chains_spare_bad: $(SCAN_NETLIST) check_scan_chains_pair
 	mkdir -p $(CHECKS)/scan_spare_bad
-	sed '/ spare_x[0-9]*_y[0-9]*_dff_0 (/,/;/s/\.D([^)]*)/.D(scan_en)/' $(FINAL_DIR)/$(TOP).v > $(CHECKS)/scan_spare_bad/netlist.v
-	! cmp -s $(FINAL_DIR)/$(TOP).v $(CHECKS)/scan_spare_bad/netlist.v
-	python3 scripts/check_scan_chains.py $(CHECKS)/scan_spare_bad/netlist.v $(SCAN_OPTIONS); test $$? -eq 1
+	sed '/ spare_x[0-9]*_y[0-9]*_dff_0 (/,/;/s/\.D([^)]*)/.D(scan_en)/' $(SCAN_NETLIST) > $(CHECKS)/scan_spare_bad/netlist.v
+	! cmp -s $(SCAN_NETLIST) $(CHECKS)/scan_spare_bad/netlist.v
+	python3 scripts/check_scan_chains.py $(CHECKS)/scan_spare_bad/netlist.v $(SCAN_OPTIONS) $(SCAN_PAIR_OPTIONS); test $$? -eq 1
 
 # RELEASE OUTLINE
 # The hand-off abstract has release 1.3's size, and every signal pin has its layer and
@@ -252,8 +318,8 @@ drop_sum_bad:
 	python3 scripts/drop_sum.py tests/cases/drop_sum/pair_report.json tests/cases/drop_sum; test $$? -eq 2
 
 # OWN CHECKS ON THE SYNTHESIZED NETLIST AND THE RTL
-own_checks: check_model check_clamps check_clamps_bad check_clamps_rail_bad check_clamps_copy_bad check_vt_share check_vt_share_bad \
-	check_scan_chains_case check_scan_chains_unscanned_bad power_down power_down_open_clamps reset_x reset_x_short \
+own_checks: check_model check_clamps check_clamps_bad check_clamps_rail_bad check_clamps_copy_bad check_clamps_bypass check_clamps_around check_vt_share check_vt_share_bad \
+	check_scan_chains_case check_scan_chains_unscanned_bad check_scan_chains_pair_bad power_down power_down_open_clamps reset_x reset_x_short \
 	scan_shift_case scan_shift_broken power_down_netlist power_down_netlist_open_clamps reset_x_netlist \
 	lost_state lost_state_unlisted lost_state_netlist power_breakdown_case power_breakdown_bad \
 	power_activity_bad power_table_bad drop_sum_case drop_sum_bad

@@ -25,6 +25,7 @@ def arguments():
                         help="unscanned register that holds the clamps while the rail may be off")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--liberty", nargs="*", help="Liberty files, by default the kit's SS views")
+    parser.add_argument("--block", nargs="*", default=[], help="netlists of hardened blocks that the netlist places")
     parser.add_argument("--show", type=int, default=40, help="violations listed")
     parser.add_argument("--force-file", help="simulation tasks that force the crossing nets, for the power-down run")
     parser.add_argument("--scope", default="dut", help="instance of the netlist in that simulation")
@@ -216,6 +217,10 @@ class Checker:
             return lambda values: values[key]
         instance, pin, _ = driver
         cell = self.cells[instance.master]
+        if cell.widths:
+            key = ("block", net)
+            leaves.add(key)
+            return lambda values: values[key]
         polarity = register_leaf(cell, pin) if cell.state else None
         if cell.state:
             if polarity is None:
@@ -334,6 +339,8 @@ class Checker:
                 result = diagrams.variable(("register", instance.name))
                 if polarity == "inverted":
                     result = diagrams.negate(result)
+            elif cell.widths:
+                result = diagrams.variable(("block", net))
             else:
                 if pin not in cell.functions:
                     raise ValueError(f"{instance.name} ({instance.master}) pin {pin} has no function")
@@ -474,7 +481,10 @@ def main():
             raise reader.ParseError("a clamp instance is named by two isolation strategies")
 
         cells = reader.read_liberty(options.liberty or reader.default_liberty())
+        blocks = reader.read_blocks(options.block, cells)
         netlist = reader.read_netlist(options.netlist)
+        if blocks and not reader.block_instances(netlist, blocks):
+            raise reader.ParseError(f"no block given by --block is placed in {options.netlist}")
         connectivity = reader.Connectivity(netlist, cells)
         group_members = set()
         if options.def_file:

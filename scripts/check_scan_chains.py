@@ -16,6 +16,8 @@ def arguments():
     parser = argparse.ArgumentParser(description="Scan chains of a stitched netlist: length, power and clock domain.")
     parser.add_argument("netlist")
     parser.add_argument("--upf", default="upf/paisley_mvr.upf")
+    parser.add_argument("--single-domain", action="store_true",
+                        help="the netlist is one supply domain of its own and takes no UPF, such as the engine pair")
     parser.add_argument("--def", dest="def_file", help="placed DEF whose group adds layout cells to the domain")
     parser.add_argument("--group", default="VDD_SW")
     parser.add_argument("--scan-in", default="scan_in")
@@ -27,6 +29,11 @@ def arguments():
     parser.add_argument("--unscanned-reason", help="why they are kept off, printed with them")
     parser.add_argument("--chains", type=int, default=16, help="expected chain count")
     parser.add_argument("--table", help="chain table written for the shift simulation")
+    parser.add_argument("--block", nargs="*", default=[], help="netlists of hardened blocks that the netlist places")
+    parser.add_argument("--block-table", nargs="*", default=[],
+                        help="chain table of each block, in the order of --block, as its own check wrote it")
+    parser.add_argument("--confine", nargs="*", default=[],
+                        help="instance scopes, such as engines, of which a chain may enter one at most")
     parser.add_argument("--liberty", nargs="*")
     return parser.parse_args()
 
@@ -79,6 +86,7 @@ class Chains:
         self.clock_cache = {}
         self.scan_gates = set()
         self.bad_clamps = {}
+        self.block_chains = {}                  # block -> chain -> (length, inverts)
 
     def is_scan_flop(self, instance):
         cell = self.cells[instance.master]
@@ -153,8 +161,9 @@ class Chains:
     def next_stage(self, net):
         """From a chain net to the next SI pin or scan output, through buffers, inverters and clamps.
 
-        Returns (kind, target, inverted, cells passed) with kind 'flop', 'out' or an
-        error text. Branches that reach neither, such as functional loads, are dropped.
+        Returns (kind, target, inverted, cells passed) with kind 'flop', 'out', 'block' (a
+        block's scan input and the chain's number in it) or an error text. Branches that
+        reach none of them, such as functional loads, are dropped.
         """
         ends = []
         frontier = [(net, False, [])]
@@ -166,8 +175,11 @@ class Chains:
                     if load[1].startswith(self.options.scan_out + "["):
                         ends.append(("out", load[1], inverted, passed))
                     continue
-                instance, pin, _ = load
+                instance, pin, bit = load
                 cell = self.cells[instance.master]
+                if instance.master in self.block_chains and pin == self.options.scan_in:
+                    ends.append(("block", (instance, bit), inverted, passed))
+                    continue
                 if pin == "SI" and self.is_scan_flop(instance):
                     ends.append(("flop", instance, inverted, passed))
                     continue
@@ -190,6 +202,24 @@ class Chains:
         return ends[0]
 
 
+def read_block_table(path, block):
+    """Length and inversion of each chain of a block, from the table that its check wrote."""
+    chains = {}
+    try:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words:
+                    chains[int(words[0])] = (int(words[1]), bool(int(words[2])))
+    except (OSError, ValueError, IndexError) as error:
+        raise reader.ParseError(f"chain table {path} not read: {error}")
+    width = block.widths.get("scan_in")
+    if sorted(chains) != list(range(width or 0)) or block.widths.get("scan_out") != width:
+        raise reader.ParseError(f"chain table {path} has chains {sorted(chains)[:3]}..., "
+                                f"{block.name} has {width} scan inputs")
+    return chains
+
+
 def names_flop(instance_name, name):
     """A flop is named by its register with or without the suffix that synthesis adds."""
     rest = instance_name[len(name):] if instance_name.startswith(name) else None
@@ -201,15 +231,23 @@ def main():
     if options.unscanned and not options.unscanned_reason:
         print("ERROR: --unscanned needs --unscanned-reason")
         return 2
+    if len(options.block_table) != len(options.block):
+        print("ERROR: every --block needs its chain table in --block-table")
+        return 2
     try:
-        domains, _ = reader.read_upf(options.upf)
-        switched_domains = [name for name, domain in domains.items() if domain["elements"]]
-        if len(switched_domains) != 1:
-            raise reader.ParseError(f"expected one power domain with elements, found {len(switched_domains)}")
-        domain_name = switched_domains[0]
-        elements = domains[domain_name]["elements"]
+        elements = []
+        if not options.single_domain:
+            domains, _ = reader.read_upf(options.upf)
+            switched_domains = [name for name, domain in domains.items() if domain["elements"]]
+            if len(switched_domains) != 1:
+                raise reader.ParseError(f"expected one power domain with elements, found {len(switched_domains)}")
+            elements = domains[switched_domains[0]]["elements"]
         cells = reader.read_liberty(options.liberty or reader.default_liberty())
+        blocks = reader.read_blocks(options.block, cells)
+        block_chains = {name: read_block_table(path, blocks[name])
+                        for name, path in zip(blocks, options.block_table)}
         netlist = reader.read_netlist(options.netlist)
+        placed_blocks = reader.block_instances(netlist, blocks)
         connectivity = reader.Connectivity(netlist, cells)
         group_members = set()
         if options.def_file:
@@ -242,17 +280,23 @@ def main():
                                     scan_enable=options.scan_enable)
     checker = Checker(netlist, cells, connectivity, switched, clamp_options)
     chains = Chains(netlist, cells, connectivity, checker, options)
+    chains.block_chains = block_chains
+    if blocks and not placed_blocks:
+        print("ERROR: no block given by --block is placed in the netlist")
+        return 2
 
     # CHAIN WALK
     problems = []
     rows = []
     on_chain = set()
+    block_flops = 0
     for index in range(chain_count):
         net = connectivity.root(f"{options.scan_in}[{index}]")
         flops = []
         inverted = False
         clamps = 0
         passed_clamps = []
+        passages = []
         end = None
         while True:
             kind, target, inversions, passed = chains.next_stage(net)
@@ -270,6 +314,20 @@ def main():
                 inverted ^= shift_inversion(cell, output)
                 net = connectivity.root(target.pins[output][0])
                 continue
+            if kind == "block":
+                # A block's chain runs from its scan input to the scan output of the same
+                # number, as the block's own check has shown.
+                instance, number = target
+                if (instance.name, number) in on_chain:
+                    problems.append(f"chain {index}: chain {number} of {instance.name} is on two chains or loops")
+                    break
+                on_chain.add((instance.name, number))
+                passages.append((instance, number))
+                block_flops += block_chains[instance.master][number][0]
+                inverted ^= block_chains[instance.master][number][1]
+                bits = instance.pins[options.scan_out]
+                net = connectivity.root(bits[len(bits) - 1 - number])
+                continue
             if kind == "out":
                 end = target
             else:
@@ -279,11 +337,14 @@ def main():
             continue
         if end != f"{options.scan_out}[{index}]":
             problems.append(f"chain {index}: starts at {options.scan_in}[{index}] and ends at {end}")
-        if not flops:
+        if not flops and not passages:
             problems.append(f"chain {index}: holds no flop")
             continue
         powers = {"VDD_SW" if flop.name in switched else "VDD" for flop in flops}
+        powers |= {"VDD_SW" if instance.name in switched else "VDD" for instance, _ in passages}
         clocks = {chains.clock_root(connectivity.root(flop.pins["CLK"][0])) for flop in flops}
+        clocks |= {chains.clock_root(connectivity.root(instance.pins["clk"][0])) for instance, _ in passages}
+        length = len(flops) + sum(block_chains[instance.master][number][0] for instance, number in passages)
         if len(powers) != 1:
             problems.append(f"chain {index}: crosses power domains ({', '.join(sorted(powers))})")
         if len(clocks) != 1 or None in clocks:
@@ -296,7 +357,10 @@ def main():
         unshifted = [flop.name for flop in flops if not chains.follows_scan_enable(connectivity.root(flop.pins["SE"][0]))]
         if unshifted:
             problems.append(f"chain {index}: SE of {len(unshifted)} flops, such as {unshifted[0]}, is not {options.scan_enable}")
-        rows.append((index, len(flops), inverted, "/".join(sorted(powers)), "/".join(sorted(str(clock) for clock in clocks)), clamps))
+        scopes = sorted({scope for flop in flops for scope in options.confine if reader.in_scope(flop.name, [scope])})
+        if len(scopes) > 1:
+            problems.append(f"chain {index}: enters {len(scopes)} of the confining scopes ({', '.join(scopes)})")
+        rows.append((index, length, inverted, "/".join(sorted(powers)), "/".join(sorted(str(clock) for clock in clocks)), clamps))
 
     # Idle spare flops hold a tied input and drive nothing, so they belong on no chain. A
     # spare that a change has put to use counts as any other flop.
@@ -310,6 +374,10 @@ def main():
     stray = [instance.name for instance in logic if chains.is_scan_flop(instance) and instance.name not in on_chain]
     if stray:
         problems.append(f"{len(stray)} scan flops lie on no chain, such as {stray[0]}")
+    for instance in placed_blocks:
+        unused = [number for number in block_chains[instance.master] if (instance.name, number) not in on_chain]
+        if unused:
+            problems.append(f"{len(unused)} chains of {instance.name} lie on no chain of the netlist, such as {unused[0]}")
     flops = [instance for instance in logic
              if cells[instance.master].state and "CLK" in cells[instance.master].inputs()
              and "ENA" not in cells[instance.master].inputs()]
@@ -338,7 +406,9 @@ def main():
     print(f"{'chain':>5} {'length':>7} {'inverts':>7} {'power':>7} {'clock':>9} {'clamps':>6}")
     for index, length, inverted, power, clock, clamps in rows:
         print(f"{index:5d} {length:7d} {'yes' if inverted else 'no':>7} {power:>7} {clock:>9} {clamps:6d}")
-    print(f"scan flops {len(on_chain)} on {len(rows)} chains")
+    own_flops = sum(1 for item in on_chain if isinstance(item, str))
+    print(f"scan flops {own_flops + block_flops} on {len(rows)} chains"
+          + (f" ({own_flops} of this level, {block_flops} in blocks)" if placed_blocks else ""))
     print(f"spare cells {len(spares)} idle, {len(spare_flops)} of them flops on no chain; {len(used_spares)} in use")
     if options.unscanned:
         print(f"unscanned by design {len(unscanned)} ({options.unscanned_reason}): {', '.join(sorted(unscanned))}")

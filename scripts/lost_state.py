@@ -28,6 +28,7 @@ def arguments():
     parser = argparse.ArgumentParser(description="Simulation tasks that give VDD_SW's sequential elements a lost state.")
     parser.add_argument("--netlist", help="gate-level netlist")
     parser.add_argument("--models", nargs="*", default=[], help="kit cell models that the simulation reads")
+    parser.add_argument("--block", nargs="*", default=[], help="netlists of hardened blocks that the netlist places")
     parser.add_argument("--def", dest="def_file", help="layout whose group places cells in the domain")
     parser.add_argument("--group", default="VDD_SW")
     parser.add_argument("--rtl", nargs="*", help="RTL and simulation models, elaborated to find the registers")
@@ -78,11 +79,44 @@ def check_models(paths, masters):
                 raise reader.ParseError(f"model of {simulated} has no wire {wire}")
 
 
+class Element:
+    """A cell of the design with its path below the testbench's instance of it."""
+    __slots__ = ("name", "master", "path", "block")
+
+    def __init__(self, name, master, path, block=None):
+        self.name = name
+        self.master = master
+        self.path = path
+        self.block = block
+
+
+def design_cells(options):
+    """Cells of the netlist, with those of each placed block under the block's instance."""
+    netlist = reader.read_netlist(options.netlist)
+    blocks = {}
+    for path in options.block:
+        block = reader.read_netlist(path)
+        blocks[block.name] = block
+    placed = set()
+    elements = []
+    for instance in netlist.instances:
+        if instance.master not in blocks:
+            elements.append(Element(instance.name, instance.master, escaped(instance.name)))
+            continue
+        placed.add(instance.master)
+        for inner in blocks[instance.master].instances:
+            elements.append(Element(f"{instance.name}.{inner.name}", inner.master,
+                                    f"{escaped(instance.name)}.{escaped(inner.name)}", instance.name))
+    unplaced = sorted(set(blocks) - placed)
+    if unplaced:
+        raise reader.ParseError(f"block {unplaced[0]} is not placed in {options.netlist}")
+    return elements
+
+
 def gate_elements(options):
     scopes = switched_scopes(options.upf)
-    netlist = reader.read_netlist(options.netlist)
     sequential = []
-    for instance in netlist.instances:
+    for instance in design_cells(options):
         if MACRO_NAME.match(instance.master):
             continue
         if model_of(instance.master):
@@ -101,6 +135,7 @@ def gate_elements(options):
         if options.group not in groups:
             raise reader.ParseError(f"DEF has no group {options.group}")
         members = set(groups[options.group])
+        members |= {instance.name for instance in sequential if instance.block in members}
         outside = sorted(by_scope - members)
         if outside:
             raise reader.ParseError(f"{len(outside)} sequential cells of the domain lie outside group {options.group}, "
@@ -138,24 +173,24 @@ def write_gates(options, lost, watched, notes):
         handle.write("    lost_value[index] = random_values ? 1'($urandom) : 1'bx;\n  end\n")
         for index, instance in enumerate(lost):
             _, data, pulse, levels, _ = model_of(instance.master)
-            path = f"{scope}.{escaped(instance.name)}"
+            path = f"{scope}.{instance.path}"
             handle.write(f"  force {path}.{data} = lost_value[{index}];\n")
             handle.write(f"  force {path}.{pulse} = {levels[0]};\n")
         handle.write("  #0.01;\n")
         for instance in lost:
             _, _, pulse, levels, _ = model_of(instance.master)
-            handle.write(f"  force {scope}.{escaped(instance.name)}.{pulse} = {levels[1]};\n")
+            handle.write(f"  force {scope}.{instance.path}.{pulse} = {levels[1]};\n")
         handle.write("  #0.01;\n")
         for instance in lost:
             _, data, pulse, _, _ = model_of(instance.master)
-            path = f"{scope}.{escaped(instance.name)}"
+            path = f"{scope}.{instance.path}"
             handle.write(f"  release {path}.{pulse};\n  release {path}.{data};\n")
         handle.write("endtask\n\n")
 
         handle.write("wire [WATCH_COUNT-1:0] watch_state;\n")
         for index, instance in enumerate(watched):
             state = model_of(instance.master)[4]
-            handle.write(f"assign watch_state[{index}] = {scope}.{escaped(instance.name)}.{state};\n")
+            handle.write(f"assign watch_state[{index}] = {scope}.{instance.path}.{state};\n")
         handle.write("\nfunction automatic string watch_name(int index);\n  case (index)\n")
         for index, instance in enumerate(watched):
             handle.write(f"    {index}: return \"{instance.name} ({model_of(instance.master)[0]})\";\n")

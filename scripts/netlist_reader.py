@@ -33,6 +33,7 @@ class Cell:
         self.directions = {}
         self.functions = {}
         self.state = {}                         # state variable -> (partner, next_state)
+        self.widths = {}                        # port -> width, for a hardened block only
 
     def outputs(self):
         return [pin for pin, direction in self.directions.items() if direction == "output"]
@@ -415,6 +416,61 @@ def read_netlist(path):
     for port in netlist.ports:
         netlist.port_bits[port] = netlist.bits(port)
     return netlist
+
+
+# HARDENED BLOCKS
+# A block that the netlist places, such as the engine pair, is read from its own netlist
+# as a cell with pins and no function. Its outputs drive nets, and its inputs are loads.
+BLOCK_PORT = re.compile(r"^\s*(input|output|inout)\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*([^;]*);", re.M)
+
+
+def read_block(path):
+    """A block's module name, port directions and port widths from its netlist."""
+    if not os.path.exists(path):
+        raise ParseError(f"block netlist {path} not found")
+    with open(path) as handle:
+        text = handle.read()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    names = re.findall(r"^\s*module\s+([\w$]+)", text, flags=re.M)
+    if len(names) != 1:
+        raise ParseError(f"{path} holds {len(names)} modules, the block must be one")
+    cell = Cell(names[0])
+    for match in BLOCK_PORT.finditer(text):
+        direction, msb, lsb, port_list = match.groups()
+        width = abs(int(msb) - int(lsb)) + 1 if msb is not None else 1
+        for name in port_list.replace(",", " ").split():
+            cell.directions[name] = direction
+            cell.widths[name] = width
+    if not cell.directions:
+        raise ParseError(f"block {cell.name} in {path} has no ports")
+    return cell
+
+
+def read_blocks(paths, cells):
+    """Add each block to the cells, refusing one that shadows a library cell."""
+    blocks = {}
+    for path in paths or []:
+        cell = read_block(path)
+        if cell.name in cells or cell.name in blocks:
+            raise ParseError(f"block {cell.name} is defined twice")
+        blocks[cell.name] = cell
+    cells.update(blocks)
+    return blocks
+
+
+def block_instances(netlist, blocks):
+    """Placed blocks, each with every pin connected at its full width."""
+    placed = [instance for instance in netlist.instances if instance.master in blocks]
+    for instance in placed:
+        cell = blocks[instance.master]
+        for pin, width in cell.widths.items():
+            bits = instance.pins.get(pin)
+            if bits is None:
+                raise ParseError(f"{instance.name} leaves pin {pin} of {cell.name} unconnected")
+            if len(bits) != width:
+                raise ParseError(f"{instance.name} pin {pin} has {len(bits)} bits, {cell.name} has {width}")
+    return placed
 
 
 # CONNECTIVITY

@@ -24,6 +24,12 @@ def arguments():
     parser.add_argument("--reset-register", default="u_power.sw_reset_on", help="active-high reset register to cut")
     parser.add_argument("--keep-register", help="reset register that stays on the pin, through its inverted output")
     parser.add_argument("--out", required=True, help="netlist copy")
+    parser.add_argument("--reset-port", help="new active-low input of the copy that stays on the pin in place of the register")
+    parser.add_argument("--module", help="module name of the copy, needed with --reset-port")
+    parser.add_argument("--top", help="netlist that places the module, copied with one instance moved to the copy")
+    parser.add_argument("--instance", help="instance in --top that takes the copy")
+    parser.add_argument("--top-reset", help="active-high reset register of --top whose inverted output drives --reset-port")
+    parser.add_argument("--top-out", help="copy of --top")
     parser.add_argument("--liberty", nargs="*", help="Liberty files, by default the kit's SS views")
     return parser.parse_args()
 
@@ -137,6 +143,12 @@ def replacement(netlist, cells, connectivity, options, key, gate, pin, net):
     for values in itertools.product((0, 1), repeat=len(rest)):
         if function({key: 1, **dict(zip(rest, values))}) == idle:
             raise Refusal(f"{key[1]} does not force {gate.name} pin {pin} away from {idle}")
+    if options.reset_port:
+        # The new port is active low, as the kept register's QN is, and its inverse serves a
+        # pin that the reset drives high.
+        if rest:
+            raise Refusal(f"reset cone of {gate.name} pin {pin} has {len(rest)} registers beside {key[1]}")
+        return options.reset_port if idle else f"{options.reset_port}_inverted"
     if not options.keep_register:
         return f"1'b{idle}"
 
@@ -188,8 +200,60 @@ def write_copy(netlist, options, cuts):
         raise Refusal(f"the copy differs from {options.netlist} in lines {changed[:4]}, not only in lines {expected}")
 
 
+# NEW RESET PORT
+def add_reset_port(options):
+    """Rename the copy's module and give it the active-low reset input and its inverse."""
+    with open(options.out) as handle:
+        text = handle.read()
+    port = options.reset_port
+    header = re.search(r"^\s*module\s+([\w$]+)\s*\(", text, flags=re.M)
+    if not header:
+        raise Refusal(f"no module in {options.out}")
+    header_end = text.index(");", header.end())
+    endmodule = text.rindex("endmodule")
+    text = (text[:header.start(1)] + options.module + text[header.end(1):header.end()] + f"{port},\n    "
+            + text[header.end():header_end + 2] + f"\n  input {port};\n  wire {port}_inverted;\n"
+            + text[header_end + 2:endmodule]
+            + f"  INVx1_ASAP7_75t_R {port}_inverter (.A({port}), .Y({port}_inverted));\n" + text[endmodule:])
+    with open(options.out, "w") as handle:
+        handle.write(text)
+    return header.group(1)
+
+
+def move_instance(options, cells, module):
+    """Copy of the top in which the instance takes the renamed module and its reset port."""
+    top = reader.read_netlist(options.top)
+    block = reader.read_block(options.netlist)
+    connectivity = reader.Connectivity(top, dict(cells, **{block.name: block}))
+    reset = single([instance for instance in top.instances if instance.name.startswith(options.top_reset)
+                    and instance.pins and cells[instance.master].state], f"reset register {options.top_reset}")
+    outputs = reset.pins.get("QN", [])
+    if len(outputs) != 1:
+        raise Refusal(f"{reset.name} has no inverted output QN")
+    net = reader.verilog_reference(top, connectivity.root(outputs[0]))
+    with open(options.top) as handle:
+        text = handle.read()
+    reference = options.instance if re.fullmatch(r"[A-Za-z_][\w$]*", options.instance) else "\\" + options.instance
+    header = re.compile(rf"(?<![\w$\\]){re.escape(module)}\s+{re.escape(reference)}(?![\w$\[])\s*\(")
+    found = list(header.finditer(text))
+    if len(found) != 1:
+        raise Refusal(f"instance {options.instance} of {module} appears {len(found)} times in {options.top}")
+    match = found[0]
+    text = text[:match.start()] + f"{options.module} {reference} (.{options.reset_port}({net}),\n    " + text[match.end():]
+    with open(options.top_out, "w") as handle:
+        handle.write(text)
+    return reset.name, net
+
+
 def main():
     options = arguments()
+    moving = [options.top, options.instance, options.top_reset, options.top_out]
+    if options.reset_port and (not options.module or options.keep_register):
+        print("ERROR: --reset-port needs --module and takes no --keep-register")
+        return 2
+    if any(moving) and not (all(moving) and options.reset_port):
+        print("ERROR: --top, --instance, --top-reset and --top-out go together, with --reset-port")
+        return 2
     if os.path.abspath(options.out) == os.path.abspath(options.netlist):
         print("ERROR: the copy would overwrite the netlist")
         return 2
@@ -199,12 +263,25 @@ def main():
         connectivity = reader.Connectivity(netlist, cells)
         flop, cuts = find_cut(netlist, cells, connectivity, options)
         write_copy(netlist, options, cuts)
-    except (reader.ParseError, Refusal, OSError) as error:
+        if options.reset_port:
+            module = add_reset_port(options)
+        if options.top:
+            top_reset, top_net = move_instance(options, cells, module)
+    except (reader.ParseError, Refusal, OSError, ValueError) as error:
         print(f"ERROR: {error}")
         return 2
     for gate, pin, bit, constant in cuts:
-        target = f"tied to {constant}" if constant.startswith("1'b") else f"moved to {constant.strip()}, the kept reset alone"
+        if constant.startswith("1'b"):
+            target = f"tied to {constant}"
+        elif options.reset_port:
+            target = f"moved to {constant}, from the new port alone"
+        else:
+            target = f"moved to {constant.strip()}, the kept reset alone"
         print(f"{flop.name}: gate {gate.name} ({gate.master}) pin {pin}, net {bit} cut, {target}")
+    if options.reset_port:
+        print(f"module {module} copied as {options.module} with the active-low reset input {options.reset_port}")
+    if options.top:
+        print(f"{options.instance} takes {options.module}, its {options.reset_port} driven by {top_net} (QN of {top_reset})")
     return 0
 
 

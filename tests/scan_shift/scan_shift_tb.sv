@@ -1,8 +1,18 @@
 `timescale 1ns/1ps
 
+// The hand-written scan cases are of the two-engine build with 16 chains, and give
+// SCAN_ENGINES and SCAN_CHAINS to match.
+`ifndef SCAN_ENGINES
+`define SCAN_ENGINES 4
+`endif
+`ifndef SCAN_CHAINS
+`define SCAN_CHAINS 30
+`endif
+
 module scan_shift_tb;
 
-  localparam int CHAINS = 16;
+  localparam int ENGINES = `SCAN_ENGINES;
+  localparam int CHAINS = `SCAN_CHAINS;
   localparam real PERIOD = 10.0;                // scan_shift mode, both clocks
   localparam int MAX_CYCLES = 8192;
   localparam int SETTLE_CYCLES = 4;             // edges with the request low before the shift
@@ -10,11 +20,11 @@ module scan_shift_tb;
   logic          clk = 1'b0;
   logic          ring_clk = 1'b0;
   logic          scan_en = 1'b1;
-  logic [15:0]   scan_in = '0;
-  wire  [15:0]   scan_out;
+  logic [CHAINS-1:0] scan_in = '0;
+  wire  [CHAINS-1:0] scan_out;
 
   // UNUSED OUTPUTS
-  wire  [1:0]    syn_ready;
+  wire  [ENGINES-1:0] syn_ready;
   wire           rec_valid;
   wire  [127:0]  rec_data;
   wire           axi_arvalid;
@@ -35,9 +45,9 @@ module scan_shift_tb;
     .ring_clk       (ring_clk),
     .rst_n          (1'b1),
     .ring_rst_n     (1'b1),
-    .syn_valid      (2'b00),
+    .syn_valid      ({ENGINES{1'b0}}),
     .syn_ready      (syn_ready),
-    .syn_data       (128'd0),
+    .syn_data       ({64*ENGINES{1'b0}}),
     .rec_valid      (rec_valid),
     .rec_ready      (1'b0),
     .rec_data       (rec_data),
