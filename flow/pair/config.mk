@@ -75,6 +75,10 @@ export CLOCK_SRAM_LEAD = 65
 export POST_CTS_TCL = $(PAIR_FLOW_DIR)/post_cts.tcl
 
 # ROUTING
+# The global route over the SRAM walls ends with 950 to 4,900 tracks of overflow, and
+# with the same settings it stopped in two runs of seven. It goes on to detailed routing,
+# which judges the route by its markers, until the walls have room (pair layout record).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(PAIR_FLOW_DIR)/pre_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(PAIR_FLOW_DIR)/post_detail_route.tcl
 
