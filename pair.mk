@@ -94,6 +94,9 @@ $(PAIR_STAMPS)/route.done: $(PAIR_STAMPS)/cts.done $(PAIR_STAMPS)/route.inputs
 	touch $@
 
 # ECO ON THE ROUTED LAYOUT
+# Where the ECO's own routing leaves violations, its result is dropped and the routed
+# layout goes on unchanged, so that the top still gets the pair's views. The flow check
+# and sign-off judge the timing that is left.
 pair_eco: $(PAIR_STAMPS)/eco.done
 
 $(PAIR_STAMPS)/eco.inputs: $(PAIR_FLOW)/eco.tcl $(PAIR_FLOW)/pre_final.tcl flow/route_markers.tcl flow/port_skew.tcl \
@@ -102,9 +105,13 @@ $(PAIR_STAMPS)/eco.inputs: $(PAIR_FLOW)/eco.tcl $(PAIR_FLOW)/pre_final.tcl flow/
 
 $(PAIR_STAMPS)/eco.done: $(PAIR_STAMPS)/route.done $(PAIR_STAMPS)/eco.inputs
 	rm -f $(PAIR_RESULTS)/5_4_eco.odb
-	$(PAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/$(PAIR_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(PAIR_RESULTS)/5_4_eco.odb $(PAIR_RESULTS)/5_route.odb
-	head -8 $(PAIR_REPORTS)/5_4_eco.rpt
+	if $(PAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/$(PAIR_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; then \
+		cp $(PAIR_RESULTS)/5_4_eco.odb $(PAIR_RESULTS)/5_route.odb; \
+		head -8 $(PAIR_REPORTS)/5_4_eco.rpt; \
+	else \
+		grep -E 'FLW-0987|ERROR' $(PAIR_LOGS)/5_4_eco.log | tail -3; \
+		echo "the ECO left the route open: the routed layout goes on without it"; \
+	fi
 	touch $@
 
 # FINAL LAYOUT
