@@ -87,8 +87,8 @@ $(STAMPS)/synth.inputs: $(RTL_SOURCES) tools/synth.tcl $(SDC) $(PAIR_LIB_SLOW) F
 
 # The pair stays an instance of its slow view. Cells are counted by level: the top's
 # own, then the pair's synthesized netlist, which stands twice in the design.
-$(NETLIST): export SYNTH_BLACKBOXES = mvr_engine_pair
-$(NETLIST): export SYNTH_BOX_LIBERTY = $(abspath $(PAIR_LIB_SLOW))
+$(NETLIST): private export SYNTH_BLACKBOXES = mvr_engine_pair
+$(NETLIST): private export SYNTH_BOX_LIBERTY = $(abspath $(PAIR_LIB_SLOW))
 $(NETLIST): $(STAMPS)/synth.inputs
 	$(call synthesize,$(SYNTH_DIR))
 	@echo "cells by level: top $$(grep -c '^ *[A-Za-z0-9_]*_ASAP7_75t_[LRS]* ' $@)," \
