@@ -22,6 +22,34 @@ open. Figures below come from release 2.1's run, one ``make all`` and one
 run is named. Every figure that rests on the SRAM views is an estimate,
 because the kit gives those views at a typical corner only.
 
+Release 3.0 for the chip
+------------------------
+
+Release 3.0, in progress, is the four-engine block in two levels, and it is
+**not a drop-in** for release 2.x. The chip keeps release 2.1 until 3.0 is
+released and signed off. What changes at the chip:
+
+- Outline: the die is 364.24 x 230.58 um (83,987 um2, 1.58:1) in place of
+  266.2 x 167.9 um, from the two pairs of 312.12 x 112.59 um stacked north and
+  south with the domain gap and clamp band between them, the always-on strip
+  on the west and the shared column on the east (runs/top_layout.rst).
+- Pins: the syntax ports widen to four engines on the west edge (engines 0
+  and 1 on its south half, 2 and 3 on its north half), and the scan ports to
+  30 chains (``scan_in[29:0]``, ``scan_out[29:0]``) under the shared column on
+  the south edge. Records and AXI stay on the east edge, the ring, power
+  control, clocks and resets on the south edge. Their functions are those of
+  release 2.1.
+- Clock: ``clk`` at 0.833 ns (1.2 GHz), ``ring_clk`` as before.
+- Power: VDD_SW now feeds the whole north pair (engines 2 and 3 and their
+  eight SRAMs); its bumps stand over the fence. The M9 mesh covers the whole
+  die with bumps at 50 um, and the top reaches each pair's M8 supply pins
+  from it. The drop of 2.4% per net is shared 1.2% in the pair and 1.2% at
+  the top.
+- Throughput: four engines resolve 533.5 M PU/s at 9.000 cycles per PU in the
+  workload run. The switchable domain halves it with VDD_SW off.
+- Isolation: 761 outputs of the north pair pass clamps in the always-on
+  region, in six groups, each with its own copy of ``iso_on``.
+
 Release 2.1 for the chip
 ------------------------
 

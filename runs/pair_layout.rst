@@ -233,6 +233,75 @@ detailed router. Its repair first took SLVT to 30.6%, which the share step
 undid at -237 ps, and the router still had 1,771 markers after two iterations of
 four minutes, so we stopped it and took the change back.
 
+Runs 10 to 12
+-------------
+
+Run 10 took a different floorplan: both SRAM pairs of an engine at the pair's
+outer edge, with an outer lane of 8 um (18 um for engine 1, whose lane also
+holds the east ports' registers) and an inner lane of 14 um, so that the
+engines' logic would fill one open region over the pair's middle. The global
+route ended with 19,703 tracks of overflow, about five times run 7's, most of
+it horizontal over engine 0's inner lane and its above-row pair, where the
+lanes' wires now had to cross two macros. We took it back.
+
+Run 11 is run 8's floorplan with four changes: synthesis counts no clock tree
+at the ports (the clock had gone out of reach for the whole pair), the
+collocated-response skids' gates open on their registered ready,
+``handover_busy`` no longer reads the hand-over port, and the views gain a
+typical corner. It placed at +9.5 ps, with no negative slack. The tree took it
+to -49.4 ps, and the repair after the global route wanted 29.7% SLVT, whose
+return to 23% left -102.4 ps. The global route passed and the router ended
+with no marker, but the ECO's own routing left 7 shorts over the above-row
+SRAMs after three rounds, and extraction stopped on them.
+
+Run 12 is run 11 with the global route's overflow (3,295 tracks, 37 edges
+short) handed to the detailed router, and with the ECO's result dropped when
+its routing leaves violations. The router again ended with no marker in 7.4
+minutes. The ECO again left 24 violations (44 faults for extraction) and was
+dropped, so the final layout is the routed one:
+
+::
+
+   setup wns slow -355.8    hold wns fast 5.0    setup wns fast -60.6
+   g_engine[0].u_engine.u_decode.current_y[2] -> u_above.line_addr[4]
+     remap110764/Y (NOR2x1_ASAP7_75t_SL)   393.8 ps
+
+The worst paths run through cells left small by the share step and over the
+detours that the router took around the walls. The whole run took 31 minutes
+on eight threads, beside the continuous-integration trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placed
+     - After the tree
+     - After global route
+     - Overflow
+     - Final (setup / hold)
+     - Router markers
+   * - 10
+     - not read
+     - not read
+     - stopped
+     - 19,703
+     -
+     -
+   * - 11
+     - +9.5
+     - -49.4
+     - -102.4
+     - passed
+     - ECO stopped at extraction
+     - 0 at route, 7 after the ECO
+   * - 12
+     - +9.5
+     - -49.4
+     - -102.8
+     - 3,295
+     - -355.8 / +5.0
+     - 0 (ECO dropped)
+
 Open
 ----
 
