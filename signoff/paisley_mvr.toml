@@ -38,9 +38,9 @@ vars = { SDC_MODE = "scan_shift" }
 # layout, its Liberty from a session of its own for each corner.
 [[macro]]
 name = "mvr_engine_pair"
-lef = "build/pair/views/mvr_engine_pair.lef"
-gds = "build/pair/final/mvr_engine_pair.gds"
-lib = { slow = "build/pair/views/mvr_engine_pair_slow.lib", typical = "build/pair/views/mvr_engine_pair_typical.lib", fast = "build/pair/views/mvr_engine_pair_fast.lib" }
+lef = "build/pair/views/final/mvr_engine_pair.lef"
+gds = "build/pair/views/final/mvr_engine_pair.gds"
+lib = { slow = "build/pair/views/final/mvr_engine_pair_slow.lib", typical = "build/pair/views/final/mvr_engine_pair_typical.lib", fast = "build/pair/views/final/mvr_engine_pair_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
