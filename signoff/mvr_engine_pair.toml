@@ -84,10 +84,11 @@ modes = ["func"]
 input_pct = [2.4, 70]
 output_pct = [0, 70]
 
+# In shift the same 20 ps hold start is 0.2% of the 10 ns period.
 [[timing.port]]
 name = ["*"]
 modes = ["scan_shift"]
-input_pct = [0, 40]
+input_pct = [0.2, 40]
 output_pct = [0, 40]
 
 [[timing.port]]
