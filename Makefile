@@ -71,13 +71,13 @@ define content_stamp
 endef
 
 # EVERYTHING
-# A plain make rebuilds every result from the committed files: the final layout, its
-# own checks, the hand-off views and the picture. The whole sign-off run is make signoff.
-# The port comparison needs release 2.0's commit in the clone's history.
-all: final check_floorplan check_flow check_clamps_final check_vt_share_final scan_shift scan_rail_off power_down_final \
-	lost_state_final lost_state_bad \
-	reset_x_final clock_report handoff check_outline_lef check_outline_lef_bad check_handoff_corners check_handoff_corners_bad \
-	picture clamp_enable_timing compare_ports compare_ports_bad power_estimate
+# A plain make rebuilds every result from the committed files: both levels' final
+# layouts, their own checks, flat timing, the hand-off views and the pictures. The whole
+# sign-off run is make signoff. Release 2.x's outline comparison and port comparison
+# with release 2.0 no longer apply: the outline is new and the ports are four engines'.
+all: final check_floorplan check_flow check_flow_pair check_clamps_final check_vt_share_final scan_shift scan_rail_off \
+	power_down_final lost_state_final lost_state_bad reset_x_final flat_timing clock_report handoff \
+	check_handoff_corners check_handoff_corners_bad picture pair_picture clamp_enable_timing
 
 # SYNTHESIS
 synth: $(NETLIST)

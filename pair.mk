@@ -16,7 +16,7 @@ PAIR_FLOW := flow/pair
 PAIR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(PAIR_FLOW)/config.mk \
 	DESIGN_DIR=$(CURDIR)/flow WORK_HOME=$(PAIR_WORK) NUM_CORES=$(PAIR_THREADS) $(ORFS_TOOLS)
 
-.PHONY: pair_synth pair_floorplan pair_place pair_cts pair_route pair_eco pair_final pair_views
+.PHONY: pair_synth pair_floorplan pair_place pair_cts pair_route pair_eco pair_final pair_views pair_picture
 
 # SYNTHESIS
 # The pair is built without parameter overrides, as sign-off links it.
@@ -161,3 +161,11 @@ $(PAIR_STAMPS)/views.done: $(PAIR_STAMPS)/final.done $(PAIR_STAMPS)/views.inputs
 		test -s $(PAIR_VIEWS)/final/$(PAIR)$$view || { echo "pair view $$view missing"; exit 1; }; \
 	done
 	touch $@
+
+# PICTURE
+# doc/layout_pair.png is written here from the pair's final DEF.
+pair_picture: $(PAIR_STAMPS)/final.done
+	PICTURE_DEF=$(CURDIR)/$(PAIR_FINAL_DIR)/$(PAIR).def PICTURE_PNG=$(CURDIR)/$(PAIR_BUILD)/layout_full.png \
+		PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen $(PICTURE_SHELL) $(PAIR_FLOW)/picture.tcl
+	convert $(PAIR_BUILD)/layout_full.png -resize 720x -colors 64 doc/layout_pair.png
+	test $$(stat -c %s doc/layout_pair.png) -lt 300000

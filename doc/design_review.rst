@@ -957,5 +957,7 @@ at four engines.
        covers the whole open picture. ``link_half`` waits for the low pair's
        flag alone, since a line already in the high pair's skid reaches
        engine 2 on either route.
-     - a case that alternates pictures over all engines and over engines 0
-       and 1 while engines 2 and 3 stream, run by the second bench
+     - second bench ``+test=row_switch``, which fails on a copy with release
+       2.1's rule alone, and ``+test=row_switch_late``, which hung on the
+       first pair RTL until the receiving skid followed engine 0's own picture
+       (runs/verification_pairs.rst)

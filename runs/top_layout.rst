@@ -167,6 +167,29 @@ at the tree added 3,868 buffers, mostly on the crossings from the pairs' outputs
 ``make final`` took 6 min 54 s from synthesis to the merged GDS on 4 threads, 4 min 53 s
 of it in detailed routing.
 
+On the pair's own views
+-----------------------
+
+The runs above used a copy of the pair's first abstract in which the M6 east
+pins had been moved to free M4 tracks by hand. At a092116 the top ran on the
+pair's own views of its run 12, whose east pins all stand on M4 from its own
+pin script, about three M4 tracks (0.136 um) apart. The floorplan check passed
+(62.35% starting utilization, die 364.24 x 230.58 um), placement met at +1.3
+ps (func) and +28.0 ps (func_sw_off), and the global route passed with 9
+tracks of overflow at -37.0 ps. Detailed routing then ended with 257 markers,
+all at the pairs' east edge (x 320 to 340 um):
+
+::
+
+   Lef58EolKeepOut M4   98    Lef58SpacingEndOfLine M4   46
+   Metal Spacing M4     45    Short M6                   17
+   Short M4             12    Cut Spacing V4             10
+
+The ECO's extraction refuses a layout with shorts, so the final step was not
+reached. The hand-edited copy had the same pin count on M4, so the spacing of
+the pair's own pins (or their shapes) is the first suspect; that is not yet
+shown.
+
 Not checked
 -----------
 
