@@ -64,7 +64,7 @@ bench_signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 
 mutants_signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_mutants
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) --out build/signoff_mutants
 
 early_signoff: $(EARLY_DONE)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out build/signoff_early
@@ -162,11 +162,12 @@ check_clamps_around: $(CHECK_NETLIST) $(CHECK_PAIR_NETLIST)
 	grep -q 'from u_pair_high: read by .*, which is no clamp' $(CHECKS)/clamps_around/report.txt
 
 # THRESHOLD-VOLTAGE SHARE
-check_vt_share: $(CHECK_NETLIST)
-	python3 scripts/check_vt_share.py $(CHECK_NETLIST)
+# The pair's netlist counts twice, once for each copy.
+check_vt_share: $(CHECK_NETLIST) $(CHECK_PAIR_NETLIST)
+	python3 scripts/check_vt_share.py $(CHECK_NETLIST) $(CHECK_PAIR_NETLIST):2
 
-check_vt_share_final: $(STAMPS)/final.done
-	python3 scripts/check_vt_share.py $(BUILD)/final/$(TOP).v
+check_vt_share_final: $(STAMPS)/final.done $(PAIR_STAMPS)/views.done
+	python3 scripts/check_vt_share.py $(BUILD)/final/$(TOP).v $(PAIR_VIEWS)/final/$(PAIR).v:2
 
 check_vt_share_bad:
 	python3 scripts/check_vt_share.py tests/cases/vt_bad/netlist.v; test $$? -eq 1
@@ -333,7 +334,7 @@ bench_signoff_pair:
 	$(SIGNOFF) run $(PAIR_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_pair_bench
 
 mutants_signoff_pair:
-	$(SIGNOFF) run $(PAIR_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_pair_mutants
+	$(SIGNOFF) run $(PAIR_SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) --out build/signoff_pair_mutants
 
 early_signoff_pair: $(PAIR_STAMPS)/place.done
 	$(SIGNOFF) run $(PAIR_SIGNOFF_CONFIG) --early $(PAIR_RESULTS)/3_place.def --out build/signoff_pair_early
@@ -348,8 +349,14 @@ check_flow_pair: $(PAIR_STAMPS)/final.done
 # The flow runs through detailed routing, and the synthesized netlist is proved equal to
 # the RTL. The final step, its own checks and the final netlist's proof belong to make
 # signoff, since the ECO step needs a route without markers.
-ci: mutants_signoff mutants_signoff_pair own_checks check_flow_bad check_floorplan early_signoff early_signoff_pair \
-	check_route_pair check_route equiv_synth
+# The two levels' mutant runs and the flows run side by side, four cores each for the
+# mutants beside the pair's six and the top's four layout threads.
+CI_SIGNOFF_CORES ?= 4
+CI_PARTS = mutants_signoff mutants_signoff_pair own_checks check_flow_bad check_floorplan early_signoff early_signoff_pair \
+	check_route_pair check_route equiv_pair_synth equiv_synth
+
+ci:
+	$(MAKE) --no-print-directory -j 3 $(CI_PARTS)
 
 # FLOW RESULTS
 # Slack, electrical and router misses of the final layout fail unless signoff/pending lists them.
