@@ -151,14 +151,14 @@ check_clamps_bypass: $(CHECK_NETLIST) $(CHECK_PAIR_NETLIST)
 	grep -q 'u_clamp_rec_first.g_bit\[128\].u_and (OR2x2' $(CHECKS)/clamps_bypass/report.txt
 
 # Bit 7 of engine 2's record, an output of u_pair_high, reaches the packer straight, with
-# its clamp left open beside it.
+# its clamp left open beside it. A gate that reads the bit on two pins reports it twice.
 check_clamps_around: $(CHECK_NETLIST) $(CHECK_PAIR_NETLIST)
 	mkdir -p $(CHECKS)/clamps_around
 	python3 scripts/wire_around_clamp.py $(CHECK_NETLIST) 'u_clamp_rec_first.g_bit[7].u_and' --block $(CHECK_PAIR_NETLIST) \
 		--out $(CHECKS)/clamps_around/netlist.v
 	python3 scripts/check_clamps.py $(CHECKS)/clamps_around/netlist.v --block $(CHECK_PAIR_NETLIST) \
 		> $(CHECKS)/clamps_around/report.txt; status=$$?; tail -4 $(CHECKS)/clamps_around/report.txt; test $$status -eq 1
-	grep -q '^violations 1$$' $(CHECKS)/clamps_around/report.txt
+	grep -Eq '^violations [1-9][0-9]*$$' $(CHECKS)/clamps_around/report.txt
 	grep -q 'from u_pair_high: read by .*, which is no clamp' $(CHECKS)/clamps_around/report.txt
 
 # THRESHOLD-VOLTAGE SHARE
