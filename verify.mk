@@ -49,7 +49,7 @@ SCAN_PAIR_OPTIONS = --block $(SCAN_PAIR_NETLIST) --block-table $(PAIR_CHAIN_TABL
 	check_clamps_around check_vt_share check_vt_share_final check_vt_share_bad check_scan_chains check_scan_chains_pair \
 	check_scan_chains_pair_bad check_scan_chains_around check_scan_chains_case check_scan_chains_spare_bad check_scan_chains_unscanned_bad \
 	own_checks ci power_down_final reset_x_final lost_state_final lost_state_bad check_outline_lef check_outline_lef_bad \
-	check_handoff_corners check_handoff_corners_bad compare_ports compare_ports_bad drop_sum_case drop_sum_bad \
+	check_handoff_corners check_handoff_corners_bad compare_ports compare_ports_bad drop_sum_case drop_sum_bad ci_chain \
 	bench_signoff_pair mutants_signoff_pair early_signoff_pair check_route_pair check_flow_pair flat_timing
 
 # MODEL AND CASES
@@ -349,14 +349,17 @@ check_flow_pair: $(PAIR_STAMPS)/final.done
 # The flow runs through detailed routing, and the synthesized netlist is proved equal to
 # the RTL. The final step, its own checks and the final netlist's proof belong to make
 # signoff, since the ECO step needs a route without markers.
-# The two levels' mutant runs and the flows run side by side, four cores each for the
-# mutants beside the pair's six and the top's four layout threads.
+# The two levels' mutant runs go beside the rest, which runs in order in a make of its
+# own: several of its netlist runs share a folder and build their inputs unasked.
 CI_SIGNOFF_CORES ?= 4
-CI_PARTS = mutants_signoff mutants_signoff_pair own_checks check_flow_bad check_floorplan early_signoff early_signoff_pair \
-	check_route_pair check_route equiv_pair_synth equiv_synth
+CI_CHAIN = own_checks check_flow_bad check_floorplan early_signoff early_signoff_pair check_route_pair check_route \
+	equiv_pair_synth equiv_synth
 
 ci:
-	$(MAKE) --no-print-directory -j 3 $(CI_PARTS)
+	$(MAKE) --no-print-directory -j 3 mutants_signoff mutants_signoff_pair ci_chain
+
+ci_chain:
+	$(MAKE) --no-print-directory -j 1 $(CI_CHAIN)
 
 # FLOW RESULTS
 # Slack, electrical and router misses of the final layout fail unless signoff/pending lists them.
