@@ -261,3 +261,28 @@ Failed or not run
   would refuse. That target needs another look once a netlist exists.
 - ``tools/equiv.mk``'s bad copy still edits ``u_clamp_rec``, which is now
   ``u_clamp_rec_first``.
+
+Continuous integration at two levels
+------------------------------------
+
+``make ci`` runs both levels' mutant checks beside a chain that lays both
+levels out through detailed routing (the top after the pair's views), runs the
+own checks on the RTL and on both synthesized netlists, early sign-off of each
+level and the proof of both synthesized netlists. Trials of ``.ci/run`` from a
+fresh clone with an empty ``HOME`` found four faults of the new structure, each
+mended before the next trial:
+
+- The top's black-box settings passed to the pair's synthesis, which then
+  read the pair's own missing view.
+- The top's configuration named the pair's views where the view step does not
+  write them, and the pair's shift-mode input budget did not allow the 20 ps
+  hold start (both seen in early sign-off).
+- The clamp bypass case expected exactly one violation, where the packer reads
+  the bypassed bit on two pins of one gate.
+- Under three jobs, netlist runs that share a folder built their inputs at
+  once; only the mutant checks now run beside the rest.
+
+The trial at eeb3e40 passed the lock, design, bench and mutant checks of both
+levels: the pair caught 29 of 30 and 19 of 20, the top 26 of 30 and 19 of 20.
+The trial of the landing commit had not finished when it landed; its result
+is the landing's own CI run.
