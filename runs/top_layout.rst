@@ -187,8 +187,11 @@ all at the pairs' east edge (x 320 to 340 um):
 
 The ECO's extraction refuses a layout with shorts, so the final step was not
 reached. The hand-edited copy had the same pin count on M4, so the spacing of
-the pair's own pins (or their shapes) is the first suspect; that is not yet
-shown.
+the pair's own pins is the first suspect: of its 784 east pins on M4, 146
+neighbours stand two tracks (0.096 um) apart, 605 three tracks and 31 four. Three
+tracks for every pin would take 113 um of an edge that has about 102, so the
+next trial must move some of the east ports to another edge or layer; that is
+not yet tried.
 
 Not checked
 -----------
