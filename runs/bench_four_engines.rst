@@ -8,8 +8,9 @@ the top without parameters, so on the four-engine top it drove only engines 0
 and 1, took engine 1 for the switchable one and read 266.8 M PU/s. We changed
 the bench in the engine count, the chain count and what follows from them,
 made every case again with the reference model for four engines, and kept
-every run and rule. The flat four-engine RTL of this clone stands in for the
-restructured one, and is the reference for it.
+every run and rule. The flat four-engine RTL (release 2.1's top with its
+defaults raised) stood in for the restructured one while that was written, and
+is the reference for it.
 
 Changes to the bench
 --------------------
@@ -55,8 +56,9 @@ ties, and ``tests/power_down`` forces the outputs and clears the SRAMs of
 engines 2 and 3 (one generate block per upper engine), runs
 ``power_before`` and ``power_after`` back to back on engines 0 and 1, and
 watches the ports of engines 2 and 3 through the wake-up. The UPF's
-switchable domain holds ``g_engine[2]`` and ``g_engine[3]`` of the flat
-top, which the lost-state script reads to find VDD_SW's registers.
+switchable domain held ``g_engine[2]`` and ``g_engine[3]`` of the flat
+top, which the lost-state script reads to find VDD_SW's registers; with the
+pairs it holds ``u_pair_high``.
 
 The wake case
 -------------

@@ -91,7 +91,7 @@ of 1. It catches the top's mutant that drops the ERROR write of engine 2.
 Runs
 ----
 
-Each run is on this clone's RTL.
+Each run is on the RTL of commit 2d196f5 unless the text says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +144,7 @@ Mutants and coverage
 --------------------
 
 ``signoff run signoff/NAME.toml --only lock,design,bench,mutants,coverage -j 4``.
-The first runs had the second bench of this clone's start plus ``row_switch``
+The first runs had the second bench of commit 36ed795 plus ``row_switch``
 at the top, and the pair had no second bench. The second runs add the second
 bench to the pair's configuration, ``pic_cut`` at both levels and the ERROR
 clear in the rail top.
