@@ -284,5 +284,9 @@ mended before the next trial:
 
 The trial at eeb3e40 passed the lock, design, bench and mutant checks of both
 levels: the pair caught 29 of 30 and 19 of 20, the top 26 of 30 and 19 of 20.
-The trial of the landing commit had not finished when it landed; its result
-is the landing's own CI run.
+The trial at fc6608f passed in 46.7 minutes: both levels' lock, design, bench
+and mutant checks, every own check on the RTL and both synthesized netlists,
+early sign-off of both levels, the pair routed with no marker, the top routed
+with its 257 markers open as ``flow_drc``, and both levels' synthesized
+netlists proved equal to their RTL. The pair's ECO left violations there too
+and was dropped, as in run 12 of the pair's record.
