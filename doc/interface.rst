@@ -242,12 +242,17 @@ SLICE
      - reserved
      -
 
+In AVC slices ``tmvp``, ``col_from_l0``, ``no_backward`` and ``par_mrg_m2``
+are ignored, and ``mvd_l1_zero`` must be 0.
+
 SCALE
 ~~~~~
 
-One word for each active reference of each list, sent after the SLICE word
-that it belongs to and before the first CTU that uses it. The table holds 16
-entries per list and keeps its contents until overwritten.
+A SCALE word is needed only for an entry that changes, and is sent after
+the SLICE word that it belongs to and before the first CTU that uses it. The
+table holds 16 entries per list and keeps its contents until overwritten. A
+reset of the engine does not clear it, and after one every entry that a
+slice uses must be written again.
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +358,9 @@ PU and INTRA words share their geometry fields. Positions and sizes count in
    * - 41:40
      - ``part_idx``
      - partition index of the PU in its CU (0 to 3); 0 marks the CU's first
-       PU
+       PU. In AVC, ``part_idx`` is mbPartIdx of 16x8 and 8x16 partitions and
+       is free on other PUs, and the macroblock's first PU is the first PU
+       word after its CTU word
    * - 39
      - ``merge``
      - HEVC merge or skip; AVC P_Skip in a P slice, direct in a B slice
@@ -464,12 +471,14 @@ AMVP PUs take the median prediction of H.264 clause 8.4.1.3 with the
 directional rules for 16x8 and 8x16 partitions. ``merge`` selects P_Skip in
 a P slice (clause 8.4.1.1) and spatial direct prediction in a B slice
 (clause 8.4.1.2.2, with direct_8x8_inference). A B_Skip or B_Direct_16x16
-macroblock arrives as four 8x8 PUs with ``merge`` set and ``part_idx`` 0, 1,
-2, 3. Spatial direct uses the macroblock's neighbors A, B, C (D where C is
-unavailable) as captured at the macroblock's first PU, and the colZeroFlag
-bit of the collocated record for the PU's 8x8 quadrant. Inside the current
-macroblock a position is decoded when its z-order index of 4x4 blocks is
-below the PU's. An intra neighbor is available with reference index -1.
+macroblock arrives as four 8x8 PUs with ``merge`` set. Spatial direct uses
+the macroblock's neighbors A, B, C (D where C is unavailable) as captured at
+the macroblock's first PU, and the colZeroFlag bit of the collocated record
+for the PU's 8x8 quadrant. colZeroFlag is 0 when list 1's entry 0 is
+long-term (SCALE ``long_term``), as in H.264 clause 8.4.1.2.2. Inside the
+current macroblock a position is decoded when its z-order index of 4x4
+blocks is below the PU's. An intra neighbor is available with reference
+index -1.
 
 Pipeline and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -548,6 +557,9 @@ and block row by. The record is:
    * - 127:88
      - reserved
 
+Reserved bits and the fields of a list whose prediction flag is 0 are
+ignored.
+
 Each engine fetches the blocks of the CTUs ahead of it in its row, one burst
 per block row of a CTU, into its collocated window (4 block rows by 64 block
 columns, a ring over the CTU row). A CTU starts only when the blocks of its
@@ -611,7 +623,8 @@ flit takes N + 4 ``ring_clk`` cycles from ``ring_in`` to ``ring_out`` (input
 register, framing stage, N + 1 nodes, output register). A valid flit after an
 idle cycle or after a complete packet is a header. A node
 passes packets that are not addressed to it unchanged, and replaces a request
-addressed to it by its response in the same two slots.
+addressed to it by its response in the same two slots. Responses pass every
+node unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -635,19 +648,24 @@ addressed to it by its response in the same two slots.
    * - 7:0
      - register address
 
-Registers in the ring domain answer at once. Core-side registers are reached
+Ring-domain registers answer at once, also while a core-side access of their
+node is open. Core-side registers are reached
 by a four-phase handshake with two-flop synchronizers. The first request
 starts the access and is answered with retry set. The master repeats the
 same request (the same header and, for a write, the same data), and the
 first repeat after the access has finished gets the result with retry clear.
 A different request while an access is open or unclaimed is answered with
 retry and busy set and is not started. A read of an address that the node
-does not have returns error set and data 0. A write to it is ignored with
+does not have returns error set and data 0 at once, also while an access of
+the node is open. A write to it is ignored with
 error set. A response keeps the request's node, write bit and address. Its
 data flit carries the read data, the write data of a write, and 0 when retry,
 busy or error is set. Writes to read-only registers are ignored without an
 error. After a core reset the block waits 8 clk cycles before it serves core-side
 accesses again.
+
+``ring_clk`` may stop while no ring access is open. ``ring_rst_n`` must be
+applied with ``ring_clk`` running before the first access.
 
 Once power control has seen the off request, every request to an upper
 engine's node is answered at once with error set, and an open access to it
@@ -708,7 +726,9 @@ Engine node registers
      - STATUS
      - RO
      - 0x1
-     - bit 0 idle, 1 inside a picture, 2 row mode, 3 waiting for a hand-over
+     - bit 0 idle (no word, PU, record or fetch of the engine in flight, also
+       inside a picture), 1 inside a picture, 2 row mode of the current or
+       last picture, 3 waiting for a hand-over
    * - 0x01
      - ERROR
      - W1C
@@ -719,7 +739,9 @@ Engine node registers
      - DISCARDS
      - RO
      - 0
-     - discarded words, 16 bits, saturating
+     - words that an engine drops outside a picture (after a reset, an END,
+       or an unsupported PIC or SLICE), 16 bits, saturating. A PU2 discarded
+       inside a picture sets ERROR bit 1 only
    * - 0x03
      - PU_COUNT
      - RW
@@ -756,7 +778,8 @@ Error outcomes
        processed as usual
    * - PU2 anywhere else
      - ERROR bit 1; the word is discarded
-   * - PIC inside a picture (no END since the last PIC)
+   * - PIC inside a picture (a PIC after a supported PIC, with no END and no
+       unsupported SLICE since)
      - ERROR bit 1; the open picture is dropped without an end record and
        the new picture starts
    * - an AXI error response
@@ -858,7 +881,10 @@ shows, so every chain shifts.
 
 A request raised again before the acknowledge falls breaks the handshake.
 If it happens during a wake-up, ``rail_off`` stays 0, the wake-up completes,
-the acknowledge falls, and the next Off sequence runs as usual.
+the acknowledge falls, and the next Off sequence runs as usual. The upper
+engines' ``syn_ready`` may then rise for a few cycles before the next Off
+sequence stops the buffers, and the chip must offer them no word while the
+request is high.
 
 ``rail_off`` is seen at the ports only in scan. With ``scan_en`` high the
 ``scan_out`` bits of the upper engines' chains, which leave through clamps,
@@ -892,8 +918,10 @@ logic is in reset. ``syn_ready``, ``rec_valid``, ``axi_arvalid`` and
 ``axi_rready`` fall by the fourth rising ``clk`` edge after ``rst_n`` falls
 (the third after the first edge that samples it low).
 ``ring_out_valid`` falls by the fourth rising ``ring_clk`` edge after
-``ring_rst_n`` falls. The AXI slave and the record writer are reset with
-``rst_n``.
+``ring_rst_n`` falls. The ring input has no ready, so the ring master sends
+its first flit no earlier than the fifth rising ``ring_clk`` edge after
+``ring_rst_n`` rises. Earlier flits can be lost. The AXI slave and the
+record writer are reset with ``rst_n``.
 
 - ``rst_n`` alone. The ring keeps running. A core-side access that is open
   when ``rst_n`` falls is carried out after the reset ends, so its result
