@@ -219,7 +219,8 @@ SLICE
      - MaxNumMergeCand less one, 0 to 4
    * - 47:45
      - ``par_mrg_m2``
-     - Log2ParMrgLevel less two, 0 to 4
+     - Log2ParMrgLevel less two, 0 to 4, at most log2 of the CTU size less 2
+       (H.265 clause 7.4.3.3)
    * - 44
      - ``tmvp``
      - slice_temporal_mvp_enabled_flag
