@@ -3,28 +3,25 @@ Paisley-MVR plan
 
 Paisley-MVR resolves the motion of HEVC and AVC prediction units (PUs) in the
 front stage of the decoder. It sits between the entropy decoders and
-reconstruction. Up to release 2.1 it is built flat as one level,
-``paisley_mvr``, with two engines in ASAP7 (1.2 GHz up to release 1.3,
-1.3 GHz in releases 2.0 and 2.1). From release 3.0 it has four engines in two
-levels at 1.2 GHz, the engine pair ``mvr_engine_pair`` and the top
-``paisley_mvr`` (Four engines in two levels). The block holds ``NUM_ENGINES`` engines (four planned, two to six in
-pairs) and one shared section. Each engine reads a 64-bit syntax stream,
-builds the merge or AMVP predictors of each PU, adds the MVD and writes the
-result back to its neighbor stores. The shared section fetches collocated
-motion over a 128-bit AXI4 read port, packs resolved motion into 128-bit
-records toward the record writer, and holds the register ring, which runs on a
-clock of its own, and the power control.
+reconstruction. The block holds ``NUM_ENGINES`` engines, four as built (the
+architects accept two to six, in pairs), and one shared section. Each engine
+reads a 64-bit syntax stream, builds the merge or AMVP predictors of each PU,
+adds the MVD and writes the result back to its neighbor stores. The shared
+section fetches collocated motion over a 128-bit AXI4 read port, packs
+resolved motion into 128-bit records toward the record writer, and holds the
+register ring, which runs on a clock of its own, and the power control.
 
-The upper engines (``NUM_ENGINES/2`` and up) and their SRAMs run on the
-switchable rail VDD_SW. Everything else is on VDD.
+The block is built in ASAP7 at 1.2 GHz in two levels: the engine pair
+``mvr_engine_pair``, hardened once and placed twice, and the top
+``paisley_mvr`` (Four engines in two levels). The upper engines
+(``NUM_ENGINES/2`` and up, engines 2 and 3) and their SRAMs form the high
+pair and run on the switchable rail VDD_SW. Everything else is on VDD.
 
 What is seen at the ports and in the registers is stated in the Paisley-MVR
-interface specification. This note covers how the block is built: the
-engines, memories, clocks, power, floorplan and the budgets behind them. The
-plan was sized for four engines. Releases 1.0 to 2.1 built two
-(``NUM_ENGINES`` = 2) and ten SRAMs, and Sizes and budgets gives their
-measured figures beside the planned ones. Release 3.0 builds four
-(``NUM_ENGINES`` = 4) with 18 SRAMs.
+interface specification, and the pair's outline, macros, pins, grid and clock
+in the Engine pair floorplan note. This note covers how the block is built:
+the engines, memories, clocks, power, the top's floorplan and the budgets
+behind them.
 
 Engines
 -------
@@ -34,10 +31,10 @@ Syntax
 
 An engine takes either a whole stream (stream mode) or every M-th CTU row of a
 picture that M engines share (row mode, M = ``NUM_ENGINES`` or half of it).
-With the two engines built, row mode over all engines takes both, so it is
-not used while VDD_SW is off. Row mode over the lower half (``row_half`` = 1)
-is M = 1: engine 0 takes every row and hands each bottom line over to itself,
-so it runs with VDD_SW off, and its records are those of stream mode.
+Row mode over all four engines needs VDD_SW on. Row mode over the lower half
+(``row_half`` = 1) is M = 2: engines 0 and 1 take alternate rows, engine 1
+hands its bottom lines back to engine 0, and the upper engines take no row, so
+it runs with VDD_SW off.
 
 Picture, slice and scale-table state arrives in band as PIC, SLICE and SCALE
 words, so a slice change needs no software action. CTU words carry the
@@ -210,11 +207,12 @@ write-back without a separate check.
 
 In row mode engine k takes the rows r with r modulo M equal to k. The bottom
 line of row r is handed over on a link to engine (k + 1) modulo M and written
-into that engine's above-row SRAMs. With the two engines built the links run
-0, 1, 0 between the two neighbouring slabs, across the gap and the clamp band.
-With four engines in the side-by-side order (3, 2, 0, 1 from the west) the
-links 1 to 2 and 3 to 0 would each span a whole slab. The start rule (CTU (r, c) only after CTU (r - 1, c + 1) or the last CTU of
-row r - 1 has been handed over) follows from the full bits.
+into that engine's above-row SRAMs. With M = 4 the links run from engine 0 to
+1 and from 2 to 3 inside the pairs, and from 1 to 2 and from 3 to 0 between
+the pairs, across the clamp band. With M = 2 engine 1's lines loop back to
+engine 0 inside the low pair (Four engines in two levels). The start rule
+(CTU (r, c) only after CTU (r - 1, c + 1) or the last CTU of row r - 1 has
+been handed over) follows from the full bits.
 
 Collocated window
 ~~~~~~~~~~~~~~~~~
@@ -239,14 +237,85 @@ Shared section
   is a 64x256 SRAM used as a FIFO of 64 words of two records. The SRAM is
   single-port, so a bank alternates writes and reads. The output drains the
   banks round-robin.
-- Register ring. A block node and one node per engine pass 32-bit flits on
-  ``ring_clk``. Core-side registers are reached by a four-phase handshake with
-  two-flop synchronizers. Once the off request is synchronized, accesses to an
-  upper engine return at once with the error bit, and isolation ends an open
+- Register ring. A block node and one node per engine (nodes 0 to 4) pass
+  32-bit flits on ``ring_clk``, 8 cycles from ``ring_in`` to ``ring_out``.
+  Core-side registers are reached by a four-phase handshake with two-flop
+  synchronizers. Once the off request is synchronized, accesses to an upper
+  engine return at once with the error bit, and isolation ends an open
   handshake with it, so an access never waits on a domain that is off.
 - Power control. It runs the VDD_SW sequence and drives the clamps, the
   switchable clock gate and the switchable reset.
 - Reset synchronizers and reset sequencing for both clock domains.
+
+Four engines in two levels
+--------------------------
+
+Four engines are about 170,000 synthesized cells flat, past the sign-off
+command's capacity in one level, so the engines are built in hardened pairs.
+``mvr_engine_pair`` holds two engines with their eight SRAMs, the hand-over
+from its first engine to its second, and registers on every port. The top
+``paisley_mvr`` holds the shared section, the four syntax skid buffers in the
+west strip (the upper ones on VDD, stopped by power control before the rail
+goes off), the clamps of the upper pair with their copies of ``iso_on``, the
+switchable clock gate, the two record banks and the two pairs:
+
+- ``u_pair_low``: engines 0 and 1, ``clk``, ``rst_core``, ``pair_id`` 0,
+  ``pair_alone`` from the top's ``link_half`` register.
+- ``u_pair_high``: engines 2 and 3, the switchable clock, ``rst_core`` or the
+  switchable reset, ``pair_id`` 1, ``pair_alone`` tied low.
+
+Sign-off links the hardened pair without parameter overrides, so the pair
+has no parameter and fixes ``NUM_ENGINES`` at 4 inside. The top's
+``NUM_ENGINES`` is 4 by default and it refuses any other value. An engine's
+number is the input ``engine_id``, ``{pair_id, local engine}``, which
+synthesis of the pair keeps as logic (the first row of a row-mode picture and
+the record's engine field).
+
+The boundary splits each crossing 30/40/30: every output of the pair is a
+register output, every input reaches a register through at most 30% of the
+period, and the top's 40% covers its wires, repeaters and clamps. The pair's
+registers, what ``handover_busy`` covers and the latency they add to each
+interface are in the interface specification, section Engine pair. In short:
+
+- Syntax adds no register. The engine's own two-entry input skid takes the
+  pins.
+- Records and collocated requests pass a one-entry slice with registered
+  ready, collocated responses a two-entry skid with gated data, one cycle
+  each. A register request is registered at the pins, one cycle, because
+  the address decode and PU_COUNT's write multiplexer missed the input
+  budget by about 70 ps in a trial synthesis of the pair.
+- ``rst`` is registered beside each engine, so the engines enter and leave
+  reset one cycle after the shared section.
+- The links between the pairs pass a one-entry slice at the sender and a
+  two-entry skid at the receiver (registered ``handover_in_ready``), two
+  cycles. The path through a copy of ``iso_on``, the clamped hand-over valid
+  and the receiver's ready therefore ends at a register in each pair.
+
+Row mode over engines 0 and 1 follows the picture, not the rail (design review
+finding 56). ``link_half`` takes ``row_mode`` and ``row_half`` of the last PIC
+word that engine 1 took from its syntax skid, and changes only while the lower
+pair's ``handover_busy`` is low. The engine's own input skid can hold the
+next PIC word while its picture still has lines to send, so the flag also
+covers engine 1's open row-mode picture, not only a line on the link. Inside
+the pair a multiplexer ahead of the receiving skid returns engine 1's lines
+to engine 0, and the skid's ready to engine 1, while ``pair_alone`` is high
+and engine 0's own picture is one with ``row_half`` set. While
+``pair_alone`` is high the output slice holds ``handover_out_valid`` low. A
+line leaves the second engine only while the pair's registered
+``pair_alone`` matches its own picture's route, so a picture started before
+the switch waits for it. Without that rule, a picture over all engines
+followed by a ``row_half`` one would send engine 1's last line of the first
+picture to engine 0, because the next PIC word reaches engine 1's input skid
+before that line leaves, and engine 2 would then wait for it forever
+(design review finding 61).
+
+Every output of ``u_pair_high`` passes a clamp, 761 nets in six groups with
+a copy of ``iso_on`` each: status, readies and chain ends (22), each engine's
+records (129 each), collocated requests (86), hand-over out (329) and
+register data (66). The pairs' chains run straight between the top's scan
+pins and the pairs' pins, chains 0 to 13 to the lower pair and 14 to 27 to
+the upper pair through their clamps. Chains 28 and 29 hold the top's own
+flops and are stitched in the top's layout.
 
 Memories
 --------
@@ -257,35 +326,33 @@ Memories
    * - Instance group
      - Macro
      - Size (um)
-     - Count, two engines
+     - Count
      - Domain
    * - above-row vectors, two per engine
      - fakeram_256x128
      - 16.72 x 84.0
-     - 4
-     - engine's
+     - 8
+     - the engine's pair
    * - above-row reference indices and flags
      - fakeram_256x64
      - 16.72 x 42.0
-     - 2
-     - engine's
+     - 4
+     - the engine's pair
    * - collocated window
      - fakeram_256x128
      - 16.72 x 84.0
-     - 2
-     - engine's
+     - 4
+     - the engine's pair
    * - record buffer banks
      - fakeram7_64x256
      - 33.25 x 46.8
      - 2
-     - VDD
+     - VDD, in the top
 
-The plan's four engines would have had 18 macros, four per engine and the two
-record-buffer banks.
-
-Each macro sits behind a wrapper that also gates the macro's clock with its
-chip enable. The kit's Verilog model of fakeram7_64x256 is an empty stub, so
-the testbench carries a model of it.
+The eight macros of the high pair stand on VDD_SW with its engines. Each macro
+sits behind a wrapper that also gates the macro's clock with its chip enable.
+The kit's Verilog model of fakeram7_64x256 is an empty stub, so the testbench
+carries a model of it.
 
 The SRAM views have one typical corner only: clock to output 218 ps, setup
 and hold 50 ps, and 1.345 pJ per clock edge. All SRAM timing and power figures
@@ -301,30 +368,30 @@ Clocks, resets and modes
      - Period
      - Source
    * - ``clk``
-     - 0.769 ns (1.3 GHz) at SS, 0.63 V, 100 C, from release 2.0 (0.833 ns
-       before)
+     - 0.833 ns (1.2 GHz) at SS, 0.63 V, 100 C
      - port on the south edge
    * - ``ring_clk``
      - 5.0 ns (200 MHz), asynchronous to ``clk``
      - port on the south edge
    * - switchable clock
-     - ``clk`` through the switchable clock gate
+     - ``clk`` through the switchable clock gate, to the high pair
      - power control
 
 Setup uncertainty is 25 ps and hold uncertainty 8 ps in all modes, with 5%
-OCV derates on cells and nets. The ``clk`` port stands at the middle of the
-south edge, under engine 0, so the farthest sinks (the fence's west corners
-and the shared column's north-east corner) are at about equal reach. The tree
-feeds engine 0, the shared column and the switchable clock gate, which stands
-in the always-on region just east of the clamp band at the middle height of
-the fence's logic. The switchable tree enters the fence across the gap. The
-engine SRAMs stand upside down (MX and R180), so their clock, address and
-enable pins lie at the macro row's south edge, next to the logic band, and
-not at the core's north edge.
-The ring and its nodes sit at the south end of the shared column, so
-``ring_clk`` has a small local tree. Clock nets route on M4 and above. SRAM
+OCV derates on cells and nets. The ``clk`` port stands on the south edge at
+the west end of the shared column, next to the low pair's clock pin. The
+top's tree feeds the shared column, the west strip, the low pair's clock pin
+and the switchable clock gate. The west strip hangs off a branch of about
+400 um through the band between the pairs, and at the tree builder's default
+skew limit its port registers came 50 to 95 ps after the column's, so the
+top's tree is built to 30 ps of skew. The switchable clock gate stands in the
+shared column just east of the domain gap, at the height of the high pair's
+clock pin, so the high pair's own tree starts at the fence's edge. Each pair
+builds its own tree from its clock pin (Engine pair floorplan, Clock). SRAM
 inputs need 50 ps of hold, which we meet by clocking the macros early rather
-than with delay chains.
+than with delay chains: the record banks' clock leads the shared column's
+registers by 65 ps at SS, and the pair's SRAMs lead its registers by as much.
+Clock nets route on M4 and above.
 
 Scan shift has no setup constraint to speak of, but each hop of a chain is a
 hold path whose skew is that between two leaves of the tree. Once the tree is
@@ -345,8 +412,8 @@ reset. No gate takes the raw reset input, so no path runs from an input port
 to an output port. The cost is that output valids fall by the fourth rising
 edge after the reset input falls (the third after the first edge that samples
 it low), as the Paisley-MVR interface specification states in its section
-Resets. The AXI slave and the record writer are
-reset with ``rst_n``, so they ignore those edges.
+Resets. The AXI slave and the record writer are reset with ``rst_n``, so they
+ignore those edges.
 
 .. list-table::
    :header-rows: 1
@@ -356,29 +423,34 @@ reset with ``rst_n``, so they ignore those edges.
    * - ``func``
      - all engines on, clamps open
    * - ``func_sw_off``
-     - VDD_SW off, clamps closed (case analysis on the clamp enable),
-       switchable clock stopped
+     - VDD_SW off, clamps closed (case analysis on the clamp enables). The
+       high pair stays timed as in ``func``, since nothing that it launches
+       passes the closed clamps and an unclocked register would fail the
+       constrained check.
    * - ``scan_shift``
      - ``scan_en`` = 1, clamps open unless ``rail_off`` holds them, clock
        gates on, both clocks at 10 ns
 
-Full scan with 16 chains is inserted in the layout. Each chain lies in one
-clock domain and one power domain. The ``ring_clk`` flops form the last chain
-and the other 15 are shared between VDD and VDD_SW by flop count. Three
-functional flops of power control stay off the chains, the two that
-synchronize ``pwr_sw_off_req`` and ``rail_off`` (see Power domains and
-isolation). With the clamps held while the rail is off, the always-on chains
-can be shifted and captured with VDD_SW off.
+Full scan with 30 chains is inserted in the layout of each level. Each chain
+lies in one level, one clock domain and one power domain. Each pair has 14
+chains, seven an engine (Engine pair floorplan, Scan), and the top's own
+flops take chains 28 and 29, the ``ring_clk`` flops the last. Three functional
+flops of power control stay off the chains, the two that synchronize
+``pwr_sw_off_req`` and ``rail_off`` (see Power domains and isolation). With
+the clamps held while the rail is off, the always-on chains can be shifted and
+captured with VDD_SW off.
 
 Power domains and isolation
 ---------------------------
 
-VDD_SW feeds the upper engines and their SRAMs in one fenced region. Every
-signal leaving VDD_SW passes a clamp, a kit AND gate behind a wrapper in the
-always-on region, which forces it to 0 while isolation is on. Signals into
-VDD_SW need no clamp. The UPF describes the supplies VDD, VDD_SW and VSS, the
-two domains and the isolation strategy on the clamp instances, since the kit
-has no isolation cells or power switches.
+VDD_SW feeds the high pair, engines 2 and 3 with their eight SRAMs, in a
+fenced region that is the pair's outline. Every signal leaving VDD_SW passes a
+clamp, a kit AND gate behind a wrapper in the always-on region, which forces
+it to 0 while isolation is on. Signals into VDD_SW need no clamp. The UPF
+describes the supplies VDD, VDD_SW and VSS, the two domains (PD_SW is
+``u_pair_high``, whose own level has one domain) and one isolation strategy
+for each clamp group on the clamp instances, since the kit has no isolation
+cells or power switches.
 
 Power control answers a four-phase handshake on ``pwr_sw_off_req`` and
 ``pwr_sw_off_ack``, one step per cycle:
@@ -400,43 +472,39 @@ high, the rail is off and the acknowledge rises at once. If it is low, the On
 sequence runs. A core reset therefore has a safe outcome whatever the state of
 the rail, as long as the rail does not change while ``rst_n`` is low.
 
-VDD_SW chains also leave through clamps. ``scan_en`` therefore overrides the
-isolation register at the clamps, and the switchable clock gate takes
-``scan_en`` as its test enable, so a shifted isolation or clock-enable bit
-can never block a chain. In release 1.2 that was the whole enable, and
-``scan_en`` opened the clamps with the rail off too. Scan then needed VDD_SW
-on, because one capture with the rail off would fill always-on flops with
-engine 1's floating outputs.
-
-From release 1.3 the clamps hold whenever VDD_SW may be unpowered, in every
-mode, scan shift and capture included. Power control keeps a register
-``rail_off`` on VDD beside the two flops of ``u_req_sync``, which synchronize
-the request, and the sequencer reads the same synchronized request
-(``req_sync``), so both act on one signal::
+The high pair's chains also leave through clamps. ``scan_en`` therefore
+overrides the isolation register at the clamps, and the switchable clock gate
+takes ``scan_en`` as its test enable, so a shifted isolation or clock-enable
+bit can never block a chain. ``scan_en`` must not open the clamps while the
+rail is off, though, because one capture would then fill always-on flops with
+the high pair's floating outputs. The clamps therefore hold whenever VDD_SW
+may be unpowered, in every mode, scan shift and capture included. Power
+control keeps a register ``rail_off`` on VDD beside the two flops of
+``u_req_sync``, which synchronize the request, and the sequencer reads the
+same synchronized request (``req_sync``), so both act on one signal. Each of
+the six clamp groups has its own copy of ``iso_on``, loaded like ``iso_on``,
+and its bit of ``clamp_pass``::
 
    rail_off <= req_sync && (rail_off || (ack && !sw_clock_on) || rst);
-   clamp_pass = !((iso_on && !scan_en) || rail_off);
+   clamp_pass[group] = !((iso_on_copy[group] && !scan_en) || rail_off);
 
-From release 2.0 each of five clamp groups has its own copy of ``iso_on``,
-loaded like ``iso_on``, and its bit of ``clamp_pass`` is the same function of
-its copy; the clamp check proves each copy's next state equal to
-``iso_on``'s.
+The clamp check proves each copy's next state equal to ``iso_on``'s.
 
 - With the request low, ``rail_off`` is 0 within three ``clk`` edges
-  whatever the scanned flops hold, so the clamps follow release 1.2's rule
-  and every chain shifts with the rail on.
+  whatever the scanned flops hold, so the clamps follow isolation and
+  ``scan_en`` alone, and every chain shifts with the rail on.
 - With the request high, once set by a reset or by the acknowledge with the
   switchable clock stopped, ``rail_off`` stays 1 through every shift and
   capture.
 - A request raised again during a wake-up, after the switchable clock has
   restarted, does not set it. If it did, the wake-up would release isolation
   with the clamps still held, and the next Off sequence would never see
-  engine 1 idle through them (design review finding 44).
+  the upper engines idle through them (design review finding 44).
 - In functional operation ``rail_off`` is 1 only while ``iso_on`` is 1. A
   reset sets both, the acknowledge comes after isolation, and ``rail_off``
   falls with the request, before the wake-up clears ``iso_on``. The
-  functional clamp enable, the power sequence and the ports are therefore
-  unchanged.
+  functional clamp enable, the power sequence and the ports therefore do not
+  depend on it.
 
 The three flops are the block's only functional flops off the scan chains.
 They must stay off, because a shift or capture would otherwise clear
@@ -447,28 +515,37 @@ is on.
 The switchable clock gate's test enable stays ``scan_en``. Clocking an
 unpowered domain drives only gate inputs.
 
-The enable path from ``iso_on`` into the clamps reaches engine 0's
-early-clocked above-row SRAMs and has been critical before. The new logic
-therefore keeps one stage on ``iso_on``'s side, so that path grows by one
-gate and its wires at most. ``rail_off``'s paths to the clamps are declared
-false in ``func`` and ``func_sw_off``, because in functional operation it
-changes only while ``iso_on`` is 1 with ``scan_en`` low and so never changes
-a clamp. A bound assertion in the second bench checks that rule. The paths
-stay timed in ``scan_shift`` (design review finding 42).
+``rail_off``'s paths to the clamps are declared false in ``func`` and
+``func_sw_off``, because in functional operation it changes only while
+``iso_on`` is 1 with ``scan_en`` low and so never changes a clamp. A bound
+assertion in the second bench checks that rule. The paths stay timed in
+``scan_shift`` (design review finding 42).
+
+The wire from each output of the high pair to its clamp gets no repeater,
+because a repeater there would stand on VDD with its input floating while
+VDD_SW is off, ahead of the clamp that is meant to take the floating signal.
 
 Floorplan
 ---------
 
-From release 2.0 the die, core and pin places are release 1.3's, read from
-its DEF, and the floorplan check holds the starting utilization to at most
-63%. Up to release 1.3 the outline was a rectangle of about 1.6:1, sized for
-62% utilization at the floorplan, as the layout flow counts ``CORE_UTILIZATION`` (standard-cell area
-of the synthesized netlist plus macro area, over the core). The flow asks for
-a core 1.6 times as wide as it is tall. Release 1.0 split the domains north
-and south, and its two rows of upright 84 um SRAMs held the core at 176.6 um
-and the ratio at 1.45:1. From release 1.1 the domains stand side by side and
-every engine macro stands in one 84 um row along the north edge, so the height
-follows from the area.
+The top stacks the two pairs, the high pair over the low one, with a narrow
+strip along the west edge and the shared column along the east edge. The die
+follows from the pair's outline of 312.12 x 112.59 um (Engine pair floorplan,
+Outline) and the specification's die area of at most 84,000 um2, inside a core
+margin of two rows (0.54 um):
+
+- Height: two pairs, the clamp band (2.70 um) and the domain gap (1.62 um),
+  229.50 um of core and 230.58 um of die.
+- Width: the west strip (3.78 um) and the domain gap up to the pairs' x, which
+  is rounded up to a multiple of three M7 pitches (5.952 um from the die's
+  edge), then the pair, the domain gap and the shared column. The column takes
+  what the area leaves, 44.01 um, for a die of 364.24 x 230.58 um
+  (83,987 um2, 1.580:1), inside the specification's window of 1.52 to 1.68.
+
+The starting utilization over the whole design, counted as the layout flow
+counts ``CORE_UTILIZATION`` (the top's standard cells, the pair's twice and the
+18 macros, over the top's core), is 62.35%, and the floorplan check holds it
+to 61 to 63%.
 
 .. list-table::
    :header-rows: 1
@@ -476,95 +553,52 @@ follows from the area.
    * - Region
      - Place and size
      - Content
-   * - VDD_SW fence
-     - west end, full core height, about 113 um wide
-     - engine 1 with its SRAMs (the upper engines, with four)
-   * - domain gap
-     - 1.5 um along the fence's east edge
-     - no rows, no cells, no rails
+   * - low pair ``u_pair_low``
+     - south edge, R0
+     - engines 0 and 1, their SRAM row along the die's south edge and their
+       hand-over pins facing north
    * - clamp band
-     - 2 um wide, full height, east of the gap
-     - every clamp: records, fetch requests, register read data, status,
-       the engine 1 to engine 0 hand-over, the upper ready clamps and the
-       scan-out clamps of the VDD_SW chains
-   * - engine 0 slab
-     - east of the band, full height, about 113 um wide
-     - engine 0 with its SRAMs, the syntax port registers and skid buffers
-       of both engines, repeaters of engine 1's traffic
+     - 2.70 um between the pairs
+     - the hand-over clamps, beside the span of the high pair's hand-over
+       pins. West of the span only the tree's buffers and repairs may stand,
+       and east of it the rows are cut.
+   * - domain gap
+     - 1.62 um along the fence's west, south and east edges
+     - no rows, no cells, no rails
+   * - VDD_SW fence, ``u_pair_high``
+     - north edge, mirrored about the x axis (MX)
+     - engines 2 and 3, their SRAM row along the die's north edge and their
+       hand-over pins facing south. No cell of the top stands in the fence.
+   * - west strip
+     - 3.78 um along the west edge, full height
+     - the syntax port registers and skid buffers of all four engines and
+       the ``syn_ready`` clamps of engines 2 and 3
    * - shared column
-     - east edge, 40 um wide, full height
-     - AXI and record port registers at the edge, record-buffer banks in the
-       middle, ring, power control and reset synchronizers at the south end
+     - 44.01 um along the east edge, full height
+     - AXI and record port registers, the record banks at the middle of the
+       east edge, the ring, power control, the reset synchronizers and the
+       switchable clock gate. A band of 3.24 um along the fence's east edge
+       holds the clamps of the high pair's east pins.
 
-The fence stands at the west end because the fewest always-on nets cross it
-there: the 132 syntax port nets, which run as plain wires from the west pins
-to the port registers and skid buffers in engine 0's slab, just east of the
-fence. With the fence between engine 0 and the shared column, engine 0's
-records, collocated requests and responses, register access and status (about
-400 nets) would cross 113 um of fence, where no always-on cell can stand.
-There is no always-on strip at the west edge: cut off by a full-height fence,
-it could be fed VDD only through a long corridor of rails (design review
-finding 12).
+The pair puts out bit k of its hand-over beside in bit k, and mirroring the
+high pair keeps x, so each out pin of one pair stands over the in pin of the
+same bit of the other, and both 330-bit links between the pairs cross the
+band as short wires (design review finding 60). The
+pairs' x lies on three M7 pitches (0.192 um), which keeps their M5 pins on the
+top's tracks, and the top takes its M5 straps and reserved M7 bands in the
+pairs' phase, so the bands continue those inside the pairs (Engine pair
+floorplan, M7 and the top's placement grid).
 
-The fence spans the core's full height, so the always-on region is one piece.
-The clamp band faces engine 0 and the data flow towards the shared column.
-Engine 1's traffic to the shared column (about 210 clamped nets) and from it
-(about 170 nets: collocated responses, register access, ready inputs) crosses
-engine 0's slab in the always-on region. A repeater added on such a net
-outside the fence stays on VDD, which the UPF allows because VDD is on
-whenever VDD_SW is. Only a cell placed inside the fence joins VDD_SW (design
-review finding 14). A repeater on a net from VDD_SW to a clamp joins VDD_SW
-and stands in the fence. Engines 0 and 1 are neighbours, so the two 330-bit
-hand-over links are short.
+The record banks stand against the east edge of the core in the middle of the
+shared column, one above the other with a row between them, pins facing west
+toward the packer. A soft keep-out of 2.16 um in front of their pin edges
+leaves the router room to take each of the 512 data wires up to M5.
 
-The floorplan scripts take any even engine count. The upper engines fill the
-fence from the west, from the highest number down, and the lower engines
-follow east of the band from engine 0. With four engines the order from west
-to east would be engines 3, 2, 0 and 1 and the shared column. The single
-macro row serves two engines. Four would put 16 macros (267.5 um) in the row
-of a core about 363 um wide and leave about 3 um for an outer lane, so four
-engines need a second macro row along the south edge. The macro script stops
-when an outer lane falls below 5 um.
-
-The rows keep 1 um from every macro edge, and the macros stand exactly where
-the script puts them, so no wider keep-out takes rows from the lanes.
-
-Each engine's four SRAMs stand in one row along the north edge of its slab, as
-two back-to-back pairs near the slab's ends. The west macro of a pair faces
-west (MX) and the east one east (R180), so each pin edge faces a lane and none
-faces another macro. Both stand upside down, which brings the clock, address
-and enable pins from the macro's top down to the logic band. The outer lanes
-face one macro each and the inner lane two, so the inner lane is twice as wide
-(about 10.5, 21 and 10.5 um of the 42.5 um that the macros leave). In
-engine 0's slab the west pair holds the two above-row MV macros, and in the
-east pair the collocated window faces the inner lane and the 256x64 macro the
-east lane. The fence's slab is the mirror image, so the above-row pairs of
-both engines stand next to the gap, and the hand-over buses run from one pair
-to the other across the gap and the clamp band. With the fence's pair at its
-west end, both buses crossed the whole slab below the macro row, and the
-global route of the smaller engine ran 89 tracks over capacity (run record
-"Smaller engine in the side-by-side floorplan"). Facing east, the
-window's read data crossed the macro on M6 to reach the engine's logic, and
-the global route ran over capacity along its pin edge. Its writes from the
-fetch unit now reach the inner lane from below the macro row (run record
-"Side-by-side floorplan"). The
-macros of both engines stand along the north edge, so the engines' logic
-fills a band about 84 um tall below them, over the slab's full width. Engine
-1's traffic to and from the shared column crosses engine 0's slab in that
-band on M2 to M7, and never over a macro, where M6 would be the only
-horizontal layer. The south edge is then free for pins under engine 0.
-
-The record-buffer banks stand against the east edge at the centre line, one
-above the other, with their pins facing west.
-
-The syntax ports stand on the west edge below the macro row, one segment per
-engine from the south, so their wires run east at the height of the engines'
-logic. The record port stands on the east edge north of the banks and the AXI
-port south of them. The ring, power control, clocks, resets and scan stand on
-the south edge from the clamp band eastwards, under engine 0 and the shared
-column, and no pin stands under the fence. The switchable clock gate stands in
-the always-on region just east of the clamp band, at the middle height of the
-fence's logic.
+The syntax ports stand on the west edge at the height of the pair pin that
+each port's skid feeds, so each skid stands between its pin and its pair. The
+record port stands on the east edge south of the banks and the AXI port north
+of them. The ring, power control, clocks, resets and scan stand on the south
+edge under the shared column, and the north edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -574,244 +608,67 @@ fence's logic.
      - Pins
    * - west
      - syntax of each engine
-     - 132 (264 with four engines)
+     - 264
    * - east
      - records, AXI4 read
      - 333
    * - south
      - ring, power control, clocks, resets, scan
-     - 105
+     - 133
 
 A third of the M7 tracks is reserved for the chip's buses, as blockages of 28
-tracks in every 84 (one per 5.376 um) over the whole block. Signals route on
-M2 to M7 in what is left, and M8 and M9 carry power. The blockages sit midway
-between M5 strap pairs, so no via stack from M8 crosses them.
+tracks in every 84 (tracks 52 to 79 from the die's west edge, one band per
+5.376 um) over the whole block, pairs included. Signals route on M2 to M7 in
+what is left, and M8 and M9 carry power. The bands sit between M5 strap pairs,
+so no via stack from M8 crosses them.
 
 Power grid and bumps
 --------------------
 
-VDD and VDD_SW each have a grid over their region:
+Each pair has its own grid with its M8 straps as supply pins (Engine pair
+floorplan, Power grid). The top's always-on grid lies under its own cells in
+the west strip, the clamp band and the shared column:
 
 - M1 and M2 follow-pin rails.
-- M5 straps, 0.12 um wide, on the 5.376 um M7 period.
-- M6 straps, 0.160 um wide, on a 5.4 um pitch (0.288 um before release 2.0).
-- M8 straps, 1.6 um wide, on a 10.8 um pitch.
-- M9 straps, 2.0 um wide, on a 10.752 um pitch.
+- M5 straps, 0.12 um wide, every 5.376 um in the pairs' phase.
+- M6 straps, 0.160 um wide, every 5.4 um.
+- M8 straps, 1.6 um wide, every 10.8 um.
 
-With the bumps as the only sources, most of the fence's drop lies in the M5
-straps between the rails and the stacks from M8, and most of the rest in the
-M8 and M9 mesh. Both levers cost routing over the SRAM walls, where M6 is the
-only horizontal layer. Every stack from M8 to M5 puts a pad as tall as the M8
-strap on M6, so wider M8 straps close more M6 tracks across a wall, and wider
-M5 straps widen the pads. M9 carries no signal and is therefore the widest
-that the rules allow (see ``runs/grid_drop.rst``).
+An M9 mesh of 2.0 um straps every 10.752 um covers the whole die, VDD and VSS
+outside the fence and VDD_SW and VSS over it. It crosses the pairs' M8 straps
+and joins them, and the high pair's power pins join VDD_SW. The record banks'
+supply pins are M4 straps, joined to the M5 straps that cross them. VSS is one
+net across both domains.
 
-The fence's grid keeps the same pattern as the always-on grid. VSS is one net
-joined in metal across both domains. The fence reaches the north and south
-core edges, so the two VSS grids meet only across the 1.5 um gap at its east
-edge, which has no rows or rails. There each VSS M8 strap of the fence is
-joined to the always-on VSS strap at the same height by an M8 piece across the
-gap (design review finding 13). The switchable grid's region reaches 0.7 um
-into the gap, so that an M5 strap at the fence's edge keeps its vias to the
-rails that end there. The SRAM supply pins are M4 straps, joined to the M5
-straps that cross them, and an upper engine's macros connect to the VDD_SW
-grid.
-
-Bumps stand on a 50 um array over the whole block, centred on the core in x,
-with rows half a pitch either side of the centre line. Sites over the fence
-carry VDD_SW and VSS, and the others VDD and VSS. The array has five columns
-and four rows, and the two west columns, eight sites, lie over the fence,
-four of them VDD_SW. No pad reaches over the domain gap. The positions are
-listed in the Paisley-MVR power grid and bumps note, section Bump plan.
+Bumps stand on a 50 um array centred on the core in x, with rows half a pitch
+either side of the centre line, which falls in the clamp band. Seven columns
+and four rows give 28 sites, and power and ground alternate as on a
+chessboard. A power site over the fence carries VDD_SW (six sites), the other
+power sites carry VDD (eight), and 14 carry VSS. No pad reaches over the
+domain gap. ``make bump_plan`` writes the feed points under each pad into the
+sign-off configuration, and the hand-off carries them as the bump plan.
 
 The limit is 3% static drop at 1.25 times the peak workload's power. Drop is
 linear in current, so we hold each net to 3% / 1.25 = 2.4% at the workload's
-own power. Sign-off adds the 2.5 mW counted for each SRAM to what the SRAM's
-view gives for its activity, which is stricter than the count alone.
+own power. The drops of the two levels add, so the 2.4% is shared, 1.2% in the
+pair and 1.2% at the top. Most of the drop lies in the pair's M5 straps and the
+stacks below M8 (design review finding 59). The project's check adds the
+pair's worst drop and the top's worst at the pair's pins for each net.
+Sign-off adds the 2.5 mW counted for each SRAM to what the SRAM's view gives
+for its activity, which is stricter than the count alone.
 
 Spare cells
 -----------
 
-Islands of spare cells stand over the logic of both domains, so that a later
-fix can be made in the metal layers alone. The layout inserts them right
-after the first global placement, as fixed cells on legal sites, so that the
-full global placement and every later step place the logic around them.
-
-We aim at about 1% of the placed cells. The layout is expected to hold about
-105,000 placed cells, so the spares come to about 1,050. With an island
-every 40 um or so, nine cells in ten lie within 24 um of an island of their
-own domain, and none lies farther than 60 um.
-Each region has its own grid, so that no island straddles the fence:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - Width x height (um)
-     - Grid
-     - Points
-     - Islands
-   * - VDD_SW fence
-     - 109.4 x 163.6
-     - 3 columns of 36.5 um, 4 rows of 40.9 um
-     - 12
-     - 9
-   * - always-on, east of the clamp band (engine 0 and the shared column)
-     - 149.3 x 163.6
-     - 4 columns of 37.3 um, 4 rows of 40.9 um
-     - 16
-     - 11
-
-An island's point is dropped when its box comes within 2 um of a macro (the
-macros' placement halo), which takes out the points over the two engine macro
-rows and the record-buffer banks. This leaves 20 islands, so an island holds
-about 1,050 / 20 = 52 cells. Every island has the same mix, in LVT, the main
-flavour:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - Count
-     - Inputs tied
-     - Use in a fix
-   * - INVx2_ASAP7_75t_L
-     - 6
-     - low
-     - polarity, a short repeater
-   * - NAND2x1_ASAP7_75t_L
-     - 6
-     - high
-     - gating, a missing product term
-   * - NOR2x1_ASAP7_75t_L
-     - 6
-     - low
-     - gating, a missing sum term
-   * - AOI22x1_ASAP7_75t_L
-     - 3
-     - high
-     - a 2-to-1 multiplexer or an and-or term in one cell
-   * - OAI22x1_ASAP7_75t_L
-     - 3
-     - low
-     - the dual of AOI22
-   * - BUFx4_ASAP7_75t_L
-     - 1
-     - low
-     - a repeater for a long or heavy net
-   * - DFFHQNx1_ASAP7_75t_L
-     - 1
-     - low (D)
-     - a missing register or pipeline bit
-   * - TIEHIx1 or TIELOx1 (LVT)
-     - 26
-     -
-     - one beside each gate, driving all of its inputs
-
-The simple gates make up most of the mix because most fixes are a missing
-term or a wrong polarity. The flop is the kit's plain DFFHQNx1, the register
-that synthesis maps, and not a scan flop. A tie cell for each gate keeps
-every tie net within the gate's own pair of cells, so a fix cuts one short
-net and leaves the other spares untouched. NAND2 and AOI22 are tied high and
-the others low, so each island offers both constants.
-
-Islands in the fence join the fence's group, are on VDD_SW, and their flop
-takes the switchable clock (the switchable clock gate's output, which also
-feeds engine 1's registers). The others are on VDD and ``clk``. The clamp
-band gets one spare clamp (the clamp wrapper's AND2x2_ASAP7_75t_R) at the
-height of each of the fence's four island rows, on VDD with both inputs tied
-low, for a new signal that a fix takes out of VDD_SW.
-
-In all, 20 x 52 + 4 x 2 = 1,048 spare cells with about 77 um2 of cell area,
-0.96% of the 109,323 standard cells of the final layout. Gates and ties are kept from the repairs (do not touch). The flops are not,
-because a flop that is kept stops the clock tree builder. Spares sit on no
-scan chain. The own checks count idle spares apart (a spare that drives
-nothing and takes its inputs from its tie), so a spare flop is not an
-unchained flop, and a spare that a fix puts to use is judged like any other
-cell.
-
-Release 1.3, a metal-only change
---------------------------------
-
-Release 1.3 brings the clamp rule of Power domains and isolation into
-release 1.2's routed layout in metal alone. ``make base`` rebuilds that
-layout from the files of its commit, 2895592, at a fixed thread count so that
-it repeats exactly. The rebuilt base is checked against release 1.2's figures
-before the change is applied to it.
-
-The change uses spare cells that release 1.2 placed, in the always-on
-islands nearest power control:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spare
-     - Use
-   * - ``spare_x4_y0_dff_0``
-     - request synchronizer, stage 1
-   * - one INV of island x4_y0
-     - between the synchronizer stages
-   * - ``spare_x3_y0_dff_0``
-     - request synchronizer, stage 2
-   * - ``spare_x3_y1_dff_0``
-     - ``rail_off``
-   * - four INV, two NAND2 and one OAI22 of island x3_y0
-     - the synchronized request's true value, ``ack``, the set term and
-       next state of ``rail_off``, and ``rail_off`` from the flop's QN
-   * - ``spare_clamp_0``
-     - the AND2 that drives the clamp-enable tree
-
-The three flops are already on ``clk`` and on no chain, and each holds its
-RTL register in the same polarity, which the equivalence check needs. The
-OR2 that drove the clamp-enable tree in release 1.2 stays where it is, next
-to ``iso_on``, and still forms NOT (``iso_on`` AND NOT ``scan_en``). The
-spare clamp ``spare_clamp_0``, an AND2 on VDD a few um from it, takes that
-output and NOT ``rail_off`` and drives the tree, so the path from ``iso_on``
-grows by one gate and its wires. A first version drove the tree from an OAI22
-and an INV of island x3_y0 in place of the OR2. Its detour of about 25 um each
-way cost 78 ps, and the clamp-enable slack in ``func`` at the slow corner
-fell from +59.0 ps to -19.2 ps (run record "Release 1.3"). The rebuilt base's
-worst slack through the clamp enable pins is read before the change and
-after it, in every mode and corner.
-
-The tie nets of the used spares are cut, the old synchronizer flops keep only
-their place on their chain, and nothing is added, moved or resized, so the
-base layers stay as they are. The nets whose pins change (30 of them) are
-routed alone on M2 to M6. Every other wire is held as fixed metal while they
-are routed, so the change touches the masks of M1 to M6 and the cuts V1 to
-V5, and V6 and M7 to M9 keep every shape. Two of the nets that had to be
-routed again, the old synchronizer's output and the core reset's inverted
-leaf beside power control, already ran on M6.
-
-The project's own checks learn the rule in the same change. The clamp check
-takes ``rail_off`` as a third leaf of the clamp enable and compares the
-enable with ``clamp_pass`` of Power domains and isolation over all eight
-input combinations. The scan check accepts the three flops above without
-scan and still fails on any other flop without scan, a spare in use
-included.
-
-The sign-off configuration keeps the same limits and gains a frozen table.
-It starts from the rebuilt base's DEF, keeps the base layers, ports, pins and
-outline, and holds V6 and M7 to M9. The netlist for equivalence is the new
-RTL synthesized.
+Neither level places spare cells yet, so a fix in metal alone has no cell to
+use, and the hand-off's spare table stays empty. This is open.
 
 Sizes and budgets
 -----------------
 
-The plan sized the block for four engines. The first synthesis of the full
-RTL replaced those estimates, and ``NUM_ENGINES`` was set to 2, the count
-nearest the planned 78,000 cells (run record "First synthesis and the engine
-count"). Four engines synthesized to 204,540 cells, far beyond the roughly
-110,000 synthesized cells that the sign-off command can run on this machine.
-Three later attempts at a smaller engine left the best four-engine design at
-168,804 cells, and the smaller engine that release 1.2 takes in comes to about
-169,754 at four engines, so the block stays at two engines and the throughput
-goal stays open (run record "Engine count after the area attempts"). Two is
-the only engine count that the sign-off command can run here.
-
-Unless a row names another run, the measured figures below come from the
-release 1.2 run, one ``make signoff`` from a clean checkout of commit
-2895592 (run record "Release 1.2"), with release 1.1's beside them.
+The measured figures below are those of the README, section Release 3.0 (in
+progress), which names the run of each. Neither level has had a whole
+sign-off run, and the top's final layout is not reached.
 
 Cells and area
 ~~~~~~~~~~~~~~
@@ -820,72 +677,23 @@ Cells and area
    :header-rows: 1
 
    * - Figure
-     - Planned, four engines
-     - Measured, two engines
-   * - synthesized cells, one engine
-     - 19,600
-     - about 47,000 (first synthesis)
-   * - synthesized cells, block
-     - 89,300
-     - 104,753 (first synthesis)
-   * - registers, block
-     - 39,000
-     - 23,842 (first synthesis)
-   * - cell and macro area at synthesis (um2)
-     - 16,900 + 22,775
-     - 28,720 (first synthesis)
-   * - synthesized cells of the netlist laid out
-     -
-     - 96,602
-   * - scan flip-flops in the final netlist
-     -
-     - 23,780
-   * - placed cells
-     - about 100,000
-     - 117,858
-   * - cell area after layout (um2)
-     - 19,800 after scan, before the clock tree
-     - 18,741
+     - Measured
+   * - synthesized cells, engine pair
+     - 84,338
+   * - synthesized cells, top with the pairs as blocks
+     - 13,454
    * - SRAM macros, area (um2)
      - 18, 22,775
-     - 10, 12,944
-   * - core (um)
-     - 320 x 200, 1.6:1
-     - 269.0 x 167.9, 1.60:1 (45,181 um2)
+   * - pair outline (um)
+     - 312.12 x 112.59, packed to 66%
    * - die (um)
-     -
-     - 273.1 x 172.2, 1.586:1 (47,033 um2)
-   * - utilization at the floorplan, final
-     - 62%, about 75%
-     - 62%, 70.56%
+     - 364.24 x 230.58, 1.580:1 (83,987 um2)
+   * - starting utilization over the whole design
+     - 62.35%
 
-An engine came out at about 47,000 cells and 10,300 registers against the
-planned 19,600 and 8,770. The neighbor stores alone take 24,700 cells (6,956
-registers with their read and write multiplexers), the resolver 17,900 and the
-syntax decode with the scale table 4,000. Every register in the kit has only
-an inverted output, which adds an inverter to most of them.
-
-The macro area is that of the ten SRAMs that two engines need:
-2 x (3 x 16.72 x 84.0 + 16.72 x 42.0) + 2 x (33.25 x 46.8)
-= 9,831 + 3,112 = 12,944 um2.
-
-The netlist that was laid out comes from the frozen RTL. Its synthesized
-cell count leaves about 12% of the sign-off command's capacity unused.
-
-Outline
-~~~~~~~
-
-The synthesized netlist that is laid out has 27,789 um2 of cells and SRAMs.
-At 62% it needs 27,789 / 0.62 = 44,820 um2 of core, which at 1.6:1 is
-267.8 x 167.4 um. The floorplan counts a little more area than the synthesis
-report and snaps the core to whole rows and sites, so the core is
-269.0 x 167.9 um (45,181 um2). With a margin of about 2 um the die is
-273.1 x 172.2 um (47,033 um2), 1.586:1. This is within the specification's
-die-area limit of 47,100 um2 and its outline window of 1.52 to 1.68:1.
-
-The height leaves 83.9 um of rows below the 84 um macro row. Each engine slab
-is (269.0 - 40 - 1.5 - 2) / 2 = 112.8 um wide, and its four macros take
-4 x 16.72 = 66.9 um of that width, which leaves 45.9 um of lanes.
+The macro area is that of 18 SRAMs:
+4 x (3 x 16.72 x 84.0 + 16.72 x 42.0) + 2 x (33.25 x 46.8)
+= 19,663 + 3,112 = 22,775 um2.
 
 Stage budget
 ~~~~~~~~~~~~
@@ -897,11 +705,11 @@ we plan about 670 ps. The SRAM read takes 218 x 1.10 = 240 ps of that, which
 leaves about 430 ps after a collocated window read. The SRAM figures here
 are estimates from the typical-only view.
 
-The placed netlist, timed in func and in func_sw_off at the slow corner with ideal
-clocks, the scan flip-flops, clock gates, derates and uncertainty, and wires estimated
-from the placement, may miss by at most 5% of the period, so its worst setup slack must be at
-least -42 ps. The placement step repairs setup before it is judged, and ``make place``
-stops when either mode misses this bound.
+The placed netlist, timed at the slow corner with ideal clocks, the scan
+flip-flops, clock gates, derates and uncertainty, and wires estimated from the
+placement, may miss by at most 5% of the period, so its worst setup slack must
+be at least -41.7 ps. The top is timed so in ``func`` and in ``func_sw_off``,
+and ``make place`` stops when either mode misses this bound.
 
 .. list-table::
    :header-rows: 1
@@ -909,15 +717,15 @@ stops when either mode misses this bound.
    * - Figure
      - Bound
      - Measured
-   * - placed setup slack, func, SS, ideal clocks
-     - at least -42 ps
-     - +15.7 ps
+   * - placed setup slack, SS, ideal clocks
+     - at least -41.7 ps
+     - pair +9.5 ps, top +1.3 ps (``func``) and +28.0 ps (``func_sw_off``)
    * - setup slack, every mode and corner
      - at least 0
-     - +20.4 ps
+     - pair -355.8 ps in its own final timing (not met), top not reached
    * - hold slack, every mode and corner
      - at least 0
-     - +9.7 ps
+     - pair +5.0 ps at FF
 
 Port budgets
 ~~~~~~~~~~~~
@@ -950,10 +758,10 @@ Port budgets
      - 4,000
      - 6,000
 
-Each port is registered at the edge. The internal share covers the route
-from the pin to its register, less the 25 ps of uncertainty. The port
-registers of the released layout lie within 17.8 ps of the mean clock arrival,
-against a limit of 41.65 ps (5% of the period).
+Each port is registered at the edge, in the west strip or the shared column.
+The internal share covers the route from the pin to its register, less the
+25 ps of uncertainty. Port registers must stand within 5% of the period
+(41.7 ps) of the mean clock arrival.
 
 Power and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -963,111 +771,29 @@ Power and threshold voltages
 
    * - Figure
      - Planned, four engines, 18 SRAMs
-     - Release 2.0, two engines, 10 SRAMs
-     - Release 2.1
+     - Measured
    * - power of the standard cells at the workload
      - 30 to 45 mW
-     - 17.77 mW
-     - 12.62 mW (goal at most 15.99)
-   * - the same between the first and the last accepted PU (project's estimate)
-     -
-     - 20.52 mW
-     - 15.27 mW
+     - not run
    * - power of the SRAMs at the workload (estimate)
      - 50 to 60 mW
-     - 28.62 mW
-     - 28.62 mW
-   * - leakage, SRAMs included
-     -
-     - 1.69 mW
-     - 1.52 mW
-   * - SLVT share of the cells
+     - not run
+   * - SLVT share of the cells of both levels
      - at most 25%
-     - 22.83%
-     - 10.79%
+     - not run on a final layout
 
-Sign-off adds the 2.5 mW counted for each macro to its view's power, so 25 mW
+Sign-off adds the 2.5 mW counted for each macro to its view's power, so 45 mW
 of the SRAM figure is the count. The SRAM views are typical only, and the SRAM
 figure and the totals that contain it are estimates. LVT is the main flavour,
-SLVT is held to 25% of the cells (the final netlist's share is measured by
-``make check_vt_share_final``), and RVT serves leakage recovery.
+RVT serves leakage recovery and SLVT late paths. The SLVT limit holds over the
+cells of both levels together, and the pair's repair holds its own share at
+23%.
 
-Release 2.1 gates every register group that took the clock on every edge for
-more than a few bits: a group whose enable is late gets a gate on an earlier
-superset of its load conditions and keeps its own condition behind it, and
-each gate opens in reset and on every condition that changes its registers.
-After the ECO's last round, every SLVT cell whose paths keep 10 ps of setup
-and 5 ps of hold returns to LVT. The standard cells' power is a goal of the
-sign-off configuration.
-
-Four engines in two levels
---------------------------
-
-Four engines are about 170,000 synthesized cells flat, past the sign-off
-command's capacity in one level, so from release 3.0 the engines are built in
-hardened pairs. ``mvr_engine_pair`` holds two engines with their eight SRAMs,
-the hand-over from its first engine to its second, and registers on every
-port. The top ``paisley_mvr`` holds the shared section, the four syntax skid
-buffers in the west strip (the upper ones on VDD, stopped as before), the
-clamps of the upper pair with their copies of ``iso_on``, the switchable clock
-gate, the two record banks and the two pairs:
-
-- ``u_pair_low``: engines 0 and 1, ``clk``, ``rst_core``, ``pair_id`` 0,
-  ``pair_alone`` from the top's ``link_half`` register.
-- ``u_pair_high``: engines 2 and 3, the switchable clock, ``rst_core`` or the
-  switchable reset, ``pair_id`` 1, ``pair_alone`` tied low.
-
-Sign-off links the hardened pair without parameter overrides, so the pair
-has no parameter and fixes ``NUM_ENGINES`` at 4 inside. The top's
-``NUM_ENGINES`` is 4 by default and it refuses any other value. An engine's
-number is the input ``engine_id``, ``{pair_id, local engine}``, which
-synthesis of the pair keeps as logic (the first row of a row-mode picture and
-the record's engine field).
-
-The boundary splits each crossing 30/40/30: every output of the pair is a
-register output, every input reaches a register through at most 30% of the
-period, and the top's 40% covers its wires, repeaters and clamps. The pair's
-registers, what ``handover_busy`` covers and the latency they add to each
-interface are in the interface specification, section Engine pair. In short:
-
-- Syntax keeps release 2.1's register, the engine's input skid, and adds no
-  cycle.
-- Records and collocated requests pass a one-entry slice with registered
-  ready, collocated responses a two-entry skid with gated data, one cycle
-  each. A register request is registered at the pins, one cycle, because
-  the address decode and PU_COUNT's write multiplexer missed the input
-  budget by about 70 ps in a trial synthesis of the pair.
-- ``rst`` is registered beside each engine, so the engines enter and leave
-  reset one cycle after the shared section.
-- The links between the pairs pass a one-entry slice at the sender and a
-  two-entry skid at the receiver (registered ``handover_in_ready``), two
-  cycles. This ends release 2.1's worst path (a copy of ``iso_on``, the
-  clamped hand-over valid, the receiver's ready and the sender's line
-  address) at a register in each pair.
-
-Row mode over engines 0 and 1 follows the picture, not the rail (design review
-finding 33). ``link_half`` takes ``row_mode`` and ``row_half`` of the last PIC
-word that engine 1 took from its syntax skid, and changes only while the lower
-pair's ``handover_busy`` is low. The engine's own input skid can hold the
-next PIC word while its picture still has lines to send, so the flag also
-covers engine 1's open row-mode picture, not only a line on the link. Inside the pair a
-multiplexer ahead of the receiving skid, selected by ``pair_alone``, returns
-engine 1's lines to engine 0 and the skid's ready to engine 1, and the output
-slice holds ``handover_out_valid`` low. A line leaves the second engine only
-while the pair's registered ``pair_alone`` matches its own picture's
-``row_half``, so a picture started before the switch waits for it. With
-release 2.1's rule alone, a picture over all engines followed by a
-``row_half`` one sent engine 1's last line of the first picture to engine 0,
-because the next PIC word had reached engine 1's input skid before that line
-left, and engine 2 then waited for it forever.
-
-Every output of ``u_pair_high`` passes a clamp, 761 nets in six groups with
-a copy of ``iso_on`` each: status, readies and chain ends (22), each engine's
-records (129 each), collocated requests (86), hand-over out (329) and
-register data (66). The pairs' chains run between the top's scan pins
-(0 to 13 the lower pair, 14 to 27 the upper pair through their clamps) and
-the pairs' pins; chains 28 and 29 of the shared section are stitched in the
-layout.
+The RTL gates every register group that would take the clock on every edge
+for more than a few bits: a group whose enable is late gets a gate on an
+earlier superset of its load conditions and keeps its own condition behind it,
+and each gate opens in reset and on every condition that changes its
+registers.
 
 Throughput
 ----------
@@ -1078,23 +804,22 @@ while a PU is in the pipeline and cost no cycle, and a CTU boundary costs none
 because of the second top-row bank. PIC, SLICE and SCALE words wait for an
 empty pipeline and take one cycle each, which is negligible per picture. The
 figure assumes that collocated data and record space are ready. The workload
-run measures 9 cycles per PU (run record "Final whole sign-off run: SIGNOFF
-OPEN").
+run measures 9.000 cycles per PU, 533.5 M PU/s.
 
 The block's worst case is sixteen 4K60 streams in 8x4 partitions:
 16 x 60 x (3840 x 2160 / 32) = 249 M PU/s, about 250 M PU/s. Four engines leave
-a factor of 2.1 for fetch stalls. Four engines do not fit the sign-off
-command's capacity in one level (Sizes and budgets), so releases 1.0 to 2.1
-are built with two, which give 266.8 M PU/s. Release 3.0 builds four in two
-levels. Engines 0 and 1 alone (266.8 M PU/s) serve the eight streams or fewer
-that run while VDD_SW is off (124 M PU/s).
+a factor of 2.1 for fetch stalls. Engines 0 and 1 alone (266.8 M PU/s) serve
+the eight streams or fewer that run while VDD_SW is off (124 M PU/s).
 
 Sign-off
 --------
 
-The level is ``paisley_mvr``, configured in ``signoff/paisley_mvr.toml`` with
-the locked limits in ``signoff/paisley_mvr.limits.toml``. The modes are
-``func``, ``func_sw_off`` and ``scan_shift``, in that order.
+Each level has its own configuration with its locked limits:
+``mvr_engine_pair`` in ``signoff/mvr_engine_pair.toml`` with the modes
+``func`` and ``scan_shift``, and the top ``paisley_mvr`` in
+``signoff/paisley_mvr.toml`` with the modes ``func``, ``func_sw_off`` and
+``scan_shift``, in that order. The top reads the pair's views as a macro.
+The static drop limit is 1.2% at each level.
 
 The testbench's sustained run is ``+test=workload``, in which each engine
 resolves back-to-back 8x4 PUs of HEVC B slices with temporal scaling. It
@@ -1104,12 +829,12 @@ gives the activity for power and prints two figures:
   an engine's first and last accepted PU, divided by its PU count less one.
   The count starts with the first PU word accepted after the engine's first
   record has left, because the port buffers take the first words of the
-  picture while the engine still waits for its first collocated blocks (about
-  70 cycles at picture start in the workload run).
+  picture while the engine still waits for its first collocated blocks.
   The target is at most 9.0.
 - ``FIGURE mpu_per_s``, ``NUM_ENGINES`` x 1000 / (``cycles_per_pu`` x
   period in ns). The target is at least 533.
 
 The project's scripts measure utilization, SLVT share, the reserved M7
 share, the scan chains, the clamp rule (every net leaving VDD_SW passes a
-clamp in the always-on region) and the four-state power-down run.
+clamp in the always-on region), the four-state power-down run, the drop added
+over the two levels and the timing of the design flat across them.
