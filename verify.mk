@@ -44,7 +44,7 @@ PAIR_SCAN_OPTIONS = --single-domain --chains 14 --confine $(PAIR_ENGINES)
 PAIR_CHAIN_TABLE = $(CHECKS_DIR)/scan_pair/chains.txt
 SCAN_PAIR_OPTIONS = --block $(SCAN_PAIR_NETLIST) --block-table $(PAIR_CHAIN_TABLE)
 
-.PHONY: check_flow check_route check_flow_bad cases check_model bench_signoff mutants_signoff early_signoff signoff \
+.PHONY: check_flow check_route check_flow_bad check_route_bad cases check_model bench_signoff mutants_signoff early_signoff signoff \
 	check_clamps check_clamps_final check_clamps_bad check_clamps_rail_bad check_clamps_copy_bad check_clamps_bypass \
 	check_clamps_around check_vt_share check_vt_share_final check_vt_share_bad check_scan_chains check_scan_chains_pair \
 	check_scan_chains_pair_bad check_scan_chains_around check_scan_chains_case check_scan_chains_spare_bad check_scan_chains_unscanned_bad \
@@ -352,7 +352,7 @@ check_flow_pair: $(PAIR_STAMPS)/final.done
 # The two levels' mutant runs go beside the rest, which runs in order in a make of its
 # own: several of its netlist runs share a folder and build their inputs unasked.
 CI_SIGNOFF_CORES ?= 4
-CI_CHAIN = own_checks check_flow_bad check_floorplan early_signoff early_signoff_pair check_route_pair check_route \
+CI_CHAIN = own_checks check_flow_bad check_route_bad check_floorplan early_signoff early_signoff_pair check_route_pair check_route \
 	equiv_pair_synth equiv_synth
 
 ci:
@@ -362,7 +362,9 @@ ci_chain:
 	$(MAKE) --no-print-directory -j 1 $(CI_CHAIN)
 
 # FLOW RESULTS
-# Slack, electrical and router misses of the final layout fail unless signoff/pending lists them.
+# Slack, electrical and router misses of the final layout fail unless signoff/pending lists
+# them. At the route stage, in CI, the global route's setup and hold slack and the router's
+# violations are judged the same way.
 FLOW_LOGS ?= $(ORFS_WORK)/logs/asap7/$(TOP)/$(LAYOUT_VARIANT)
 
 check_flow: $(STAMPS)/final.done
@@ -374,6 +376,23 @@ check_route: $(ROUTED_DONE)
 check_flow_bad:
 	python3 scripts/check_flow.py tests/cases/flow_bad --pending tests/cases/flow_bad/pending; test $$? -eq 1
 	python3 scripts/check_flow.py tests/cases/flow_bad --pending tests/cases/flow_bad/pending --stage route; test $$? -eq 1
+
+# The global route misses setup by 37.0 ps and reports no hold slack, and the router
+# leaves no violation. Both slack figures fail with nothing pending, and the missing hold
+# still fails once the setup miss is listed.
+ROUTE_BAD = $(CHECKS)/route_slack_bad
+
+check_route_bad:
+	mkdir -p $(ROUTE_BAD)
+	python3 scripts/check_flow.py tests/cases/route_slack_bad --pending tests/cases/route_slack_bad/pending --stage route \
+		> $(ROUTE_BAD)/unlisted.txt; status=$$?; cat $(ROUTE_BAD)/unlisted.txt; test $$status -eq 1
+	grep -q '^FAIL setup slack after the global route (ps): -37.0, not listed' $(ROUTE_BAD)/unlisted.txt
+	grep -q '^FAIL hold slack after the global route (ps): globalroute__timing__hold__ws not reported' $(ROUTE_BAD)/unlisted.txt
+	grep -q '^pass router violations: 0$$' $(ROUTE_BAD)/unlisted.txt
+	python3 scripts/check_flow.py tests/cases/route_slack_bad --pending tests/cases/route_slack_bad/pending_listed --stage route \
+		> $(ROUTE_BAD)/listed.txt; status=$$?; cat $(ROUTE_BAD)/listed.txt; test $$status -eq 1
+	grep -q '^open setup slack after the global route (ps): -37.0, listed as flow_setup$$' $(ROUTE_BAD)/listed.txt
+	grep -q '^FAIL hold slack after the global route (ps)' $(ROUTE_BAD)/listed.txt
 
 # FLAT TIMING ACROSS THE LEVELS
 # The top's final netlist with both copies of the pair's, each with the pair's own
