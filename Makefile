@@ -72,8 +72,8 @@ endef
 
 # EVERYTHING
 # A plain make rebuilds every result from the committed files: both levels' final
-# layouts, their own checks, flat timing, the hand-off views and the pictures. The whole
-# sign-off run is make signoff. Release 2.x's outline comparison and port comparison
+# layouts, their own checks, flat timing, the hand-off views and the pictures. Both
+# levels' whole sign-off runs are make signoff. Release 2.x's outline comparison and port comparison
 # with release 2.0 no longer apply: the outline is new and the ports are four engines'.
 all: final check_floorplan check_flow check_flow_pair check_clamps_final check_vt_share_final scan_shift scan_rail_off \
 	power_down_final lost_state_final lost_state_bad reset_x_final flat_timing clock_report handoff \

@@ -69,10 +69,29 @@ mutants_signoff:
 early_signoff: $(EARLY_DONE)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out build/signoff_early
 
-signoff: $(STAMPS)/final.done check_flow equiv_final check_clamps check_clamps_final check_vt_share_final \
+# WHOLE SIGN-OFF
+# Both levels are built first, and nothing else can run without them. The parts after
+# that run in order whatever failed before them, so that one run shows every miss: the
+# own checks and flat timing in a make of their own with -k, then the pair's sign-off run,
+# the top's and the drop sum over both. The recipe notes each part that fails and fails
+# at the end if any did. Only one whole sign-off run goes at a time, and the pair's comes
+# first, because the top's levels and LVS checks look for the pair's report beside their
+# own under build/. Earlier reports are removed first, so that the drop sum never reads a
+# report of an earlier run.
+SIGNOFF_CHECKS = check_flow equiv_final check_clamps check_clamps_final check_vt_share_final \
 	check_scan_chains check_scan_chains_spare_bad check_scan_chains_around scan_shift scan_rail_off scan_rail_off_base power_down_final reset_x_final \
-	lost_state_final lost_state_bad check_outline_lef check_outline_lef_bad check_handoff_corners check_handoff_corners_bad
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff_full
+	lost_state_final lost_state_bad check_outline_lef check_outline_lef_bad check_handoff_corners check_handoff_corners_bad flat_timing
+PAIR_SIGNOFF_OUT = build/signoff_pair
+TOP_SIGNOFF_OUT = build/signoff_full
+
+signoff: $(STAMPS)/final.done $(PAIR_STAMPS)/views.done
+	rm -rf $(PAIR_SIGNOFF_OUT) $(TOP_SIGNOFF_OUT)
+	failed=""; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || failed="$$failed own-checks"; \
+	$(SIGNOFF) run $(PAIR_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(PAIR_SIGNOFF_OUT) || failed="$$failed pair-signoff"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(TOP_SIGNOFF_OUT) || failed="$$failed top-signoff"; \
+	python3 scripts/drop_sum.py $(PAIR_SIGNOFF_OUT)/report.json $(TOP_SIGNOFF_OUT)/ir || failed="$$failed drop-sum"; \
+	test -z "$$failed" || { echo "make signoff failed in:$$failed"; exit 1; }
 
 # CLAMPS
 # The pair stays a block whose outputs on u_pair_high are VDD_SW's.
@@ -396,7 +415,8 @@ check_route_bad:
 
 # FLAT TIMING ACROSS THE LEVELS
 # The top's final netlist with both copies of the pair's, each with the pair's own
-# parasitics, in every mode at both corners. Setup and hold must be at least 0.
+# parasitics, in every mode at both corners. Setup and hold must be at least 0. Every
+# session runs, and the target fails after the last if any missed or stopped.
 FLAT_DIR = build/flat
 FLAT_MODES = func func_sw_off scan_shift
 FLAT_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -404,6 +424,7 @@ FLAT_SRAM_LIBS = $(addprefix $(FLAT_LIB_DIR)/,fakeram_256x128.lib fakeram_256x64
 
 flat_timing: $(STAMPS)/final.done $(PAIR_STAMPS)/views.done
 	mkdir -p $(FLAT_DIR)
+	failed=""; \
 	for mode in $(FLAT_MODES); do \
 		for corner in slow fast; do \
 			kit=$$( [ $$corner = slow ] && echo SS || echo FF ); \
@@ -411,7 +432,9 @@ flat_timing: $(STAMPS)/final.done $(PAIR_STAMPS)/views.done
 			FLAT_LIBS="$$(ls $(FLAT_LIB_DIR)/asap7sc7p5t_*_$${kit}_nldm_*.lib* | grep -v FAKE) $(FLAT_SRAM_LIBS)" \
 			FLAT_TOP_NETLIST=$(CURDIR)/$(FINAL_DIR)/$(TOP).v FLAT_PAIR_NETLIST=$(CURDIR)/$(PAIR_VIEWS)/final/$(PAIR).v \
 			FLAT_TOP_SPEF=$(CURDIR)/$(FINAL_DIR)/$(TOP).spef FLAT_PAIR_SPEF=$(CURDIR)/$(PAIR_VIEWS)/final/$(PAIR)_$$corner.spef \
-			FLAT_SDC=$(CURDIR)/$(SDC) $(LAYOUT_SHELL) flow/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1; \
-			status=$$?; grep -h 'FLW-098' $(FLAT_DIR)/$${mode}_$$corner.log; test $$status -eq 0 || exit 1; \
+			FLAT_SDC=$(CURDIR)/$(SDC) $(LAYOUT_SHELL) flow/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 \
+				|| failed="$$failed $${mode}_$$corner"; \
+			grep -h 'FLW-098' $(FLAT_DIR)/$${mode}_$$corner.log; \
 		done; \
-	done
+	done; \
+	test -z "$$failed" || { echo "flat timing failed in:$$failed"; exit 1; }
