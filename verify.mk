@@ -415,8 +415,9 @@ check_route_bad:
 
 # FLAT TIMING ACROSS THE LEVELS
 # The top's final netlist with both copies of the pair's, each with the pair's own
-# parasitics, in every mode at both corners. Setup and hold must be at least 0. Every
-# session runs, and the target fails after the last if any missed or stopped.
+# parasitics, in every mode at both corners, with every SRAM derated by 10%. Setup and
+# hold must be at least 0. Every session runs, and the target fails after the last if
+# any missed or stopped.
 FLAT_DIR = build/flat
 FLAT_MODES = func func_sw_off scan_shift
 FLAT_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM

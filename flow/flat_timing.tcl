@@ -33,6 +33,19 @@ set ::clock_tree_built 1
 source $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# SRAM DERATES
+# Every SRAM view is typical only, so its arcs carry 10% either way, as each level's
+# constraints give its own SRAMs. The top's constraints can name only the record banks,
+# because the pairs' SRAMs are not seen at the top alone, so all three are derated here.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_64x256}]
+if {[llength $sram_cells] != 3} {
+    error "expected the three SRAM cells in the libraries, found [llength $sram_cells]"
+}
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
+set_timing_derate -late 1.10 -cell_check $sram_cells
+
 # RESULTS
 # An endpoint without a clock or a net without parasitics would hide a path, so both
 # fail the run as a negative slack does.
