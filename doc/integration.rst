@@ -282,14 +282,14 @@ group, each naming its bit of ``clamp_pass`` as the isolation signal.
      - 5 (``iso_sw_reg``)
      - register access done and read data of engines 2 and 3 toward the ring
 
-The 761 clamps cover every output of the high pair. Each stands across the
+The 765 clamps cover every output of the high pair. Each stands across the
 domain gap from its pin: the ``syn_ready`` clamps in the west strip, the
 hand-over clamps in the clamp band beside the high pair's hand-over pins, and
 the clamps of the pair's east edge in a band of 3.24 um along the fence's east
 edge. The wire from a pin of the high pair to its clamp has no repeater, since
 a repeater there would stand on VDD with a floating input while VDD_SW is off.
 
-The clamp check finds a clamp on 761 of 761 outputs of the synthesized top,
+The clamp check finds a clamp on 765 of 765 outputs of the synthesized top,
 with the pair as a block and six proved copies of ``iso_on``. A four-state
 simulation that forces the high pair's outputs unknown mid-workload passes
 on the RTL and on both levels' synthesized netlists, and so do the seven
@@ -466,10 +466,10 @@ Known weaknesses
   write-back of the row above, and each CTU start costs a few cycles. The
   plan estimates about 2.5% of such a picture's throughput. It has not been
   measured.
-- A row-mode picture dropped early (an unsupported PIC or SLICE word, or a
-  PIC word inside a picture) can leave above-row entries full. In stream mode
-  the next PIC word clears them, but in row mode only a reset of the engines
-  recovers.
+- The block hangs without an error bit if the chip breaks the row-mode rule
+  of the interface specification, section Neighbor storage (the same
+  row-mode PIC words on every engine of a route, a picture dropped on all of
+  them or none, at most seven dropped in a row).
 - SRAM timing and power rest on typical-only views and are estimates.
 - No spare cells stand in the block.
 - The wake-up is shown from lost state in simulation without timing. A glitch

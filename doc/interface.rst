@@ -525,8 +525,29 @@ of a CTU is written back as soon as its last PU (``ctu_end``) is resolved.
   writes of one entry therefore alternate, in the order of the rows and
   across pictures too, and the start rule of row mode follows
   from the loads. A picture dropped early (an unsupported PIC or SLICE, or a
-  PIC inside a picture) can leave entries full. In stream mode a PIC word
-  empties every entry. In row mode only a reset of the engines recovers.
+  PIC inside a picture) can leave entries full, so every PIC word empties
+  every entry.
+- Pictures on a link. Each engine counts, for ``row_half`` 0 and 1 apart,
+  the row-mode pictures with a valid PIC word in which a line leaves it (a
+  row below its first row exists) and those in which a line reaches it (it
+  owns a row other than row 0). Both ends of a link count the same
+  pictures, and each entry carries its sender's count modulo 16. The
+  receiver writes an entry only while it is in the row-mode picture of that
+  count. It takes and discards an entry of a picture that it has finished or
+  dropped, so no line of a dropped picture reaches an above-row SRAM,
+  wherever the line was held when the picture was dropped. It holds an entry
+  of a picture up to eight ahead of its own count, in a stream-mode picture
+  too, until it starts that picture.
+
+The engines of a route must take the same row-mode PIC words in the same
+order (a PIC word over all engines goes to engines 0 to N - 1, a
+``row_half`` one to engines 0 to N/2 - 1), and a picture dropped on one of
+them must be dropped on all, or the next engine waits for the dropped
+engine's lines. An entry of a complete picture is at most one picture ahead
+of its receiver, and each picture that the route drops in a row can widen
+that lead, or the lag of an entry that comes late, by one. The chip must
+therefore drop at most seven row-mode pictures of a route in a row, where
+only a complete picture of more than M CTU rows ends a run.
 
 Collocated fetch
 ----------------
@@ -1032,11 +1053,21 @@ its engines take their numbers from the ``pair_id`` pin.
      - in, out, in, in, in
      - 1, 1, 8, 256, 64
      - bottom-line entries to the pair's first engine
+   * - ``handover_out_tag``, ``handover_in_tag``
+     - out, in
+     - 4, 4
+     - picture count of each entry (see Neighbor storage)
    * - ``pair_alone``
      - in
      - 1
      - the second engine's lines go back to the first engine; tied low on the
        upper pair
+   * - ``link_restart``
+     - in
+     - 1
+     - the other pair is in reset, so the counts of the links to and from it
+       start again at the next picture over all engines; the switchable reset
+       on the lower pair, tied low on the upper pair
 
 Every output of the pair is a register output. Every input reaches a
 register through at most 30% of the period, and no path runs from an input to
@@ -1098,16 +1129,15 @@ syntax skid buffer, and changes only in a cycle in which the lower pair's
 ``handover_busy`` is low.
 
 Inside the pair a multiplexer ahead of the receiving skid takes the second
-engine's lines when ``pair_alone`` is high and the first engine's own picture
-is a row-mode picture with ``row_half`` set, and the port otherwise. The
-route can switch as soon as engine 1 is done with a picture over all engines,
-while engine 0 still waits for engine 3's last line of it, so the skid keeps
-taking the port until engine 0 has left that picture. Both readies of the
-skid are registers formed from the same sample of that choice, so the second
-engine gets the skid's ready while the line loops back, and
-``handover_in_ready`` is low. The output slice neither takes
-nor offers a line while ``pair_alone`` is high, so ``handover_out_valid`` stays
-low. A line leaves the second engine only while ``pair_alone``, as the pair
+engine's line when ``pair_alone`` is high and the second engine offers one,
+and the port otherwise. The route can switch as soon as engine 1 is done with
+a picture over all engines, while engine 0 still waits for engine 3's last
+line of it, and that line still gets in. Engine 0 sorts the entries of both
+sources by their counts. Both readies of the skid are registers formed from
+the same sample of that choice, so the second engine gets the skid's ready
+while the line loops back, and ``handover_in_ready`` is low. The output
+slice neither takes nor offers a line while ``pair_alone`` is high, so
+``handover_out_valid`` stays low. A line leaves the second engine only while ``pair_alone``, as the pair
 registered it, equals ``row_mode`` and ``row_half`` of the engine's own
 picture. A picture that the engine starts before the route has switched
 therefore waits for the switch, and no line reaches the wrong engine.

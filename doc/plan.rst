@@ -203,7 +203,8 @@ fixed by three rules:
 A row writes its line only when a row below it exists in the picture, and
 row 0 loads nothing. Reads and writes of one entry then alternate in row
 order, across pictures too, and a load in stream mode waits for a pending
-write-back without a separate check.
+write-back without a separate check. A dropped picture can leave entries
+full, so every PIC word empties them all.
 
 In row mode engine k takes the rows r with r modulo M equal to k. The bottom
 line of row r is handed over on a link to engine (k + 1) modulo M and written
@@ -213,6 +214,35 @@ the pairs, across the clamp band. With M = 2 engine 1's lines loop back to
 engine 0 inside the low pair (Four engines in two levels). The start rule
 (CTU (r, c) only after CTU (r - 1, c + 1) or the last CTU of row r - 1 has
 been handed over) follows from the full bits.
+
+The receiver alone cannot tell a line of its own picture from one of a
+dropped picture, or of a picture that it has yet to start, since the address
+is the same. Each end of a link therefore counts the row-mode pictures that
+put a line on that link, for ``row_half`` 0 and 1 apart, and every entry
+carries a 4-bit copy of its sender's count:
+
+- The receiver writes an entry only while it runs the picture of that count.
+- It discards an entry of a picture that it has left, so a line of a dropped
+  picture, still in the sender, the output slice or the receiving skid when
+  the picture was dropped, never reaches the SRAMs.
+- It holds an entry of a later picture, also through stream-mode pictures,
+  until it starts that picture.
+
+Only the entry at the receiver is compared. Every line of a picture between
+the receiver's and that entry's would stand ahead of it on the link, so an
+entry of a complete picture is at most one picture ahead, whatever the link
+holds. A picture dropped before its first line can widen that lead by one,
+and a receiver that drops pictures can fall behind a late entry by one per
+picture. Holding up to eight ahead and discarding up to seven behind covers
+seven dropped pictures in a row, which the interface specification sets as
+the chip's limit. The compares read registers only and stand beside the
+full-bit read of the hand-over write, which is the longer path.
+
+Only pictures over all engines cross between the pairs. After a wake-up the
+upper pair counts from zero, so the lower pair, told by the switchable
+reset, restarts its counts of those two links at its next picture over all
+engines. The picture that may still run then takes its last lines with the
+old count.
 
 Collocated window
 ~~~~~~~~~~~~~~~~~
@@ -260,9 +290,11 @@ goes off), the clamps of the upper pair with their copies of ``iso_on``, the
 switchable clock gate, the two record banks and the two pairs:
 
 - ``u_pair_low``: engines 0 and 1, ``clk``, ``rst_core``, ``pair_id`` 0,
-  ``pair_alone`` from the top's ``link_half`` register.
+  ``pair_alone`` from the top's ``link_half`` register, ``link_restart``
+  from the switchable reset.
 - ``u_pair_high``: engines 2 and 3, the switchable clock, ``rst_core`` or the
-  switchable reset, ``pair_id`` 1, ``pair_alone`` tied low.
+  switchable reset, ``pair_id`` 1, ``pair_alone`` and ``link_restart`` tied
+  low.
 
 Sign-off links the hardened pair without parameter overrides, so the pair
 has no parameter and fixes ``NUM_ENGINES`` at 4 inside. The top's
@@ -298,9 +330,12 @@ pair's ``handover_busy`` is low. The engine's own input skid can hold the
 next PIC word while its picture still has lines to send, so the flag also
 covers engine 1's open row-mode picture, not only a line on the link. Inside
 the pair a multiplexer ahead of the receiving skid returns engine 1's lines
-to engine 0, and the skid's ready to engine 1, while ``pair_alone`` is high
-and engine 0's own picture is one with ``row_half`` set. While
-``pair_alone`` is high the output slice holds ``handover_out_valid`` low. A
+to engine 0, and the skid's ready to engine 1, while ``pair_alone`` is high,
+and the output slice holds ``handover_out_valid`` low. The skid takes the
+port whenever engine 1 offers no line, so neither a late line of the other
+pair nor one of a ``row_half`` picture that engine 0 has dropped waits for a
+picture of its own kind, and engine 0 sorts them by their counts (see
+Above row). A
 line leaves the second engine only while the pair's registered
 ``pair_alone`` matches its own picture's route, so a picture started before
 the switch waits for it. Without that rule, a picture over all engines
@@ -309,9 +344,9 @@ picture to engine 0, because the next PIC word reaches engine 1's input skid
 before that line leaves, and engine 2 would then wait for it forever
 (design review finding 61).
 
-Every output of ``u_pair_high`` passes a clamp, 761 nets in six groups with
+Every output of ``u_pair_high`` passes a clamp, 765 nets in six groups with
 a copy of ``iso_on`` each: status, readies and chain ends (22), each engine's
-records (129 each), collocated requests (86), hand-over out (329) and
+records (129 each), collocated requests (86), hand-over out (333) and
 register data (66). The pairs' chains run straight between the top's scan
 pins and the pairs' pins, chains 0 to 13 to the lower pair and 14 to 27 to
 the upper pair through their clamps. Chains 28 and 29 hold the top's own

@@ -36,6 +36,7 @@ module mvr_engine
   output logic [7:0]   handover_out_addr,
   output logic [255:0] handover_out_mv,
   output logic [63:0]  handover_out_ref,
+  output logic [TAG_BITS-1:0] handover_out_tag,
 
   // HAND-OVER FROM THE PREVIOUS ENGINE
   input  logic         handover_in_valid,
@@ -43,6 +44,10 @@ module mvr_engine
   input  logic [7:0]   handover_in_addr,
   input  logic [255:0] handover_in_mv,
   input  logic [63:0]  handover_in_ref,
+  input  logic         handover_in_half,
+  input  logic [TAG_BITS-1:0] handover_in_tag,
+  input  logic         restart_in_count,        // the previous engine's pair was reset
+  input  logic         restart_out_count,       // the next engine's pair was reset
 
   // CORE-SIDE REGISTERS
   input  logic         reg_valid,               // one-cycle request
@@ -327,6 +332,7 @@ module mvr_engine
     .scan_en            (scan_en),
     .ctu_size           (ctu_size),
     .row_mode           (row_mode),
+    .row_half           (row_half),
     .ctus_wide          (ctus_wide),
     .ctus_high          (ctus_high),
     .row_step           (row_step),
@@ -364,11 +370,16 @@ module mvr_engine
     .handover_out_addr  (handover_out_addr),
     .handover_out_mv    (handover_out_mv),
     .handover_out_ref   (handover_out_ref),
+    .handover_out_tag   (handover_out_tag),
     .handover_in_valid  (handover_in_valid),
     .handover_in_ready  (handover_in_ready),
     .handover_in_addr   (handover_in_addr),
     .handover_in_mv     (handover_in_mv),
-    .handover_in_ref    (handover_in_ref)
+    .handover_in_ref    (handover_in_ref),
+    .handover_in_half   (handover_in_half),
+    .handover_in_tag    (handover_in_tag),
+    .restart_in_count   (restart_in_count),
+    .restart_out_count  (restart_out_count)
   );
 
   mvr_sram_256x128 u_above_mv0 (

@@ -1,5 +1,6 @@
 // Above-row control: full bits, bank prefetch, bottom-line write-back and the row-mode hand-over.
 module mvr_engine_above
+  import mvr_pkg::*;
   import mvr_engine_pkg::*;
 (
   input  logic           clk,
@@ -9,6 +10,7 @@ module mvr_engine_above
   // PICTURE
   input  logic [1:0]     ctu_size,
   input  logic           row_mode,
+  input  logic           row_half,
   input  logic [8:0]     ctus_wide,
   input  logic [8:0]     ctus_high,
   input  logic [8:0]     row_step,
@@ -56,11 +58,16 @@ module mvr_engine_above
   output logic [7:0]     handover_out_addr,
   output logic [255:0]   handover_out_mv,
   output logic [63:0]    handover_out_ref,
+  output logic [TAG_BITS-1:0] handover_out_tag,
   input  logic           handover_in_valid,
   output logic           handover_in_ready,
   input  logic [7:0]     handover_in_addr,
   input  logic [255:0]   handover_in_mv,
-  input  logic [63:0]    handover_in_ref
+  input  logic [63:0]    handover_in_ref,
+  input  logic           handover_in_half,      // row_half of the entry's picture
+  input  logic [TAG_BITS-1:0] handover_in_tag,
+  input  logic           restart_in_count,      // the sender of row_half 0 lines was reset
+  input  logic           restart_out_count      // the receiver of row_half 0 lines was reset
 );
 
   localparam logic [1:0] LOAD_IDLE    = 2'd0;
@@ -146,16 +153,92 @@ module mvr_engine_above
   assign handover_out_mv    = {line_mv1, line_mv0};
   assign handover_out_ref   = line_ref;
 
+  // PICTURE COUNTS OF THE LINKS
+  // Both ends of a link count, for row_half 0 and 1 apart, the row-mode pictures in which a
+  // line crosses it, so the count that an entry carries names its picture at the receiver.
+  logic [9:0]                    first_row;
+  logic                          link_out;      // the picture's first row hands its line on
+  logic                          link_in;       // a row of the picture takes a line
+  logic [1:0][TAG_BITS-1:0]      out_count;
+  logic [1:0][TAG_BITS-1:0]      in_count;
+  logic [1:0]                    in_link;       // the running picture takes lines, by row_half
+  logic                          restart_in;
+  logic                          restart_out;
+
+  assign first_row = {1'b0, first_pos.y};
+  assign link_out  = row_mode && (first_row + 10'd1 < {1'b0, ctus_high});
+  assign link_in   = row_mode && ((first_row == 10'd0) ? (row_step < ctus_high) :
+                                                      (first_row < {1'b0, ctus_high}));
+
+  // After a reset of the other pair its engines count from zero. The counts of the links to
+  // and from it restart only at the next picture over all engines, because the picture
+  // still running may have lines of the old count to take.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_count   <= '0;
+      in_count    <= '0;
+      restart_in  <= 1'b0;
+      restart_out <= 1'b0;
+    end else begin
+      if (pic_start && row_mode) begin
+        out_count[row_half] <= out_count[row_half] + TAG_BITS'(link_out);
+        in_count[row_half]  <= in_count[row_half] + TAG_BITS'(link_in);
+        if (!row_half && restart_out) begin
+          out_count[0] <= TAG_BITS'(link_out);
+          restart_out  <= 1'b0;
+        end
+        if (!row_half && restart_in) begin
+          in_count[0] <= TAG_BITS'(link_in);
+          restart_in  <= 1'b0;
+        end
+      end
+      if (restart_out_count) begin
+        restart_out <= 1'b1;
+      end
+      if (restart_in_count) begin
+        restart_in <= 1'b1;
+      end
+    end
+  end
+
+  // A PIC waits for line_busy, so every queued line belongs to the running picture.
+  assign handover_out_tag = out_count[row_half];
+
+  // The running picture stops taking lines at its PIC word, and the next one starts a
+  // cycle after pic_start, with its counts.
+  always_ff @(posedge clk) begin
+    if (rst || above_clear) begin
+      in_link <= '0;
+    end else if (pic_start) begin
+      in_link[row_half] <= link_in;
+    end
+  end
+
   // HAND-OVER IN
-  logic handover_write;
+  // An entry of the running picture is written, one of a picture that the engine has left is
+  // taken and discarded, and one up to TAG_AHEAD pictures ahead is held. The compares read
+  // registers only and stand beside the full-bit read, which is the longer path.
+  localparam logic [TAG_BITS-1:0] TAG_AHEAD = TAG_BITS'(1 << (TAG_BITS - 1));
+
+  logic [TAG_BITS-1:0] entry_lead;              // entry's picture less the engine's
+  logic                entry_current;
+  logic                entry_ahead;
+  logic                entry_stale;
+  logic                handover_write;
+
+  assign entry_lead    = handover_in_tag - in_count[handover_in_half];
+  assign entry_current = in_picture && in_link[handover_in_half] &&
+                         (handover_in_tag == in_count[handover_in_half]);
+  assign entry_ahead   = (entry_lead != '0) && (entry_lead <= TAG_AHEAD);
+  assign entry_stale   = !entry_current && !entry_ahead;
 
   // In stream mode the port belongs to the engine's own write-back, so a hand-over is only
-  // taken while no line is waiting. The two writes are never open together, so they share
+  // written while no line is waiting. The two writes are never open together, so they share
   // one full-bit read and one set.
   assign write_addr        = own_line ? line_addr : handover_in_addr;
   assign write_full        = full[write_addr];
-  assign handover_in_ready = !rst && !write_full && !own_line;
-  assign handover_write    = handover_in_valid && handover_in_ready;
+  assign handover_in_ready = !rst && (entry_stale || (entry_current && !write_full && !own_line));
+  assign handover_write    = handover_in_valid && entry_current && !write_full && !own_line;
 
   // PREFETCH
   logic [1:0] load_state;
@@ -255,11 +338,12 @@ module mvr_engine_above
 
   // FULL BITS
   // A load of the CTU's own columns empties the entry, and the above-right load leaves it full.
-  // A picture dropped early can leave entries full, so a stream-mode PIC empties them all.
+  // A picture dropped early can leave entries full, so every PIC empties them all, also over
+  // a hand-over written in the same cycle.
   // The flops hold the empty state, so that their inverted output is the full bit itself.
-  // Sixteen entries share a clock gate. It opens in reset and on a stream-mode PIC, and
-  // whenever a write or a load may reach its entries: the full-bit read that decides the
-  // write or load itself is too late for a gate enable.
+  // Sixteen entries share a clock gate. It opens in reset and on a PIC, and whenever a write
+  // or a load may reach its entries: the full-bit read that decides the write or load itself
+  // is too late for a gate enable.
   localparam int FLAG_GROUPS = 16;
 
   logic write_open;
@@ -284,14 +368,14 @@ module mvr_engine_above
       if (rst) begin
         flags <= '1;
       end else begin
-        if (above_clear) begin
-          flags <= '1;
-        end
         if ((own_write || handover_write) && (write_addr[7:4] == 4'(group))) begin
           flags[write_addr[3:0]] <= 1'b0;
         end
         if (load_read && (load_offset != entries) && (load_addr[7:4] == 4'(group))) begin
           flags[load_addr[3:0]] <= 1'b1;
+        end
+        if (above_clear) begin
+          flags <= '1;
         end
       end
     end

@@ -26,7 +26,7 @@ module mvr_engine_decode
   output logic [8:0]          row_step,
   output logic                in_picture,
   output logic                pic_start,
-  output logic                above_clear,      // a stream-mode PIC empties the above row
+  output logic                above_clear,      // a PIC empties the above row
   output logic [7:0]          last_entry,       // last above-row entry inside the picture
   output ctu_pos_t            first_pos,
   output pu_ctx_t             pu_ctx,
@@ -201,7 +201,7 @@ module mvr_engine_decode
     end
   end
 
-  assign above_clear = pic_take && !syn_data[5];
+  assign above_clear = pic_take;
   assign syn_ready   = !rst && (pic_take || slice_take || scale_take || ctu_take || pu_take || pu_drop ||
                               pu2_take || pu2_stray || end_take || other_discard);
 

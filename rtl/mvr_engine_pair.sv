@@ -52,6 +52,7 @@ module mvr_engine_pair
   output logic [7:0]   handover_out_addr,
   output logic [255:0] handover_out_mv,
   output logic [63:0]  handover_out_ref,
+  output logic [TAG_BITS-1:0] handover_out_tag,
 
   // HAND-OVER IN, TO THE FIRST ENGINE
   input  logic         handover_in_valid,
@@ -59,14 +60,16 @@ module mvr_engine_pair
   input  logic [7:0]   handover_in_addr,
   input  logic [255:0] handover_in_mv,
   input  logic [63:0]  handover_in_ref,
+  input  logic [TAG_BITS-1:0] handover_in_tag,
 
   // ROW MODE WITHOUT THE OTHER PAIR
-  input  logic         pair_alone
+  input  logic         pair_alone,
+  input  logic         link_restart             // the other pair is in reset
 );
 
   // Sign-off links the hardened pair without overrides, so the engine count is fixed here.
   localparam int NUM_ENGINES = 4;
-  localparam int HANDOVER_BITS = 8 + 256 + 64;
+  localparam int HANDOVER_BITS = 8 + 256 + 64 + TAG_BITS;
   localparam int RECORD_BITS = $bits(col_t) - 7;  // col_t less its reserved field
 
   assign scan_out = '0;
@@ -89,6 +92,14 @@ module mvr_engine_pair
     pair_number <= pair_id;
   end
 
+  // RESET OF THE OTHER PAIR
+  // The links to and from the other pair count their pictures from zero again after it.
+  logic restart_held;
+
+  always_ff @(posedge clk) begin
+    restart_held <= link_restart;
+  end
+
   // ENGINE-SIDE SIGNALS
   logic [1:0]                    eng_rec_valid;
   logic [1:0]                    eng_rec_ready;
@@ -108,17 +119,20 @@ module mvr_engine_pair
   logic [1:0][7:0]               eng_out_addr;
   logic [1:0][255:0]             eng_out_mv;
   logic [1:0][63:0]              eng_out_ref;
+  logic [1:0][TAG_BITS-1:0]      eng_out_tag;
   logic [1:0]                    eng_in_valid;
   logic [1:0]                    eng_in_ready;
   logic [1:0][7:0]               eng_in_addr;
   logic [1:0][255:0]             eng_in_mv;
   logic [1:0][63:0]              eng_in_ref;
+  logic [1:0]                    eng_in_half;
+  logic [1:0][TAG_BITS-1:0]      eng_in_tag;
 
   logic [1:0]                    eng_idle;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]                    eng_handover_busy;   // the first engine's link stays inside the pair
-  logic [1:0]                    eng_handover_half;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]                    eng_handover_half;
 
   // ENGINES
   for (genvar local_engine = 0; local_engine < 2; local_engine++) begin : g_engine
@@ -174,11 +188,16 @@ module mvr_engine_pair
       .handover_out_addr  (eng_out_addr[local_engine]),
       .handover_out_mv    (eng_out_mv[local_engine]),
       .handover_out_ref   (eng_out_ref[local_engine]),
+      .handover_out_tag   (eng_out_tag[local_engine]),
       .handover_in_valid  (eng_in_valid[local_engine]),
       .handover_in_ready  (eng_in_ready[local_engine]),
       .handover_in_addr   (eng_in_addr[local_engine]),
       .handover_in_mv     (eng_in_mv[local_engine]),
       .handover_in_ref    (eng_in_ref[local_engine]),
+      .handover_in_half   (eng_in_half[local_engine]),
+      .handover_in_tag    (eng_in_tag[local_engine]),
+      .restart_in_count   (local_engine == 0 && restart_held),
+      .restart_out_count  (local_engine == 1 && restart_held),
       .reg_valid          (reg_valid_held),
       .reg_write          (reg_write_held),
       .reg_addr           (reg_addr_held),
@@ -271,6 +290,8 @@ module mvr_engine_pair
   assign eng_in_addr[1]   = eng_out_addr[0];
   assign eng_in_mv[1]     = eng_out_mv[0];
   assign eng_in_ref[1]    = eng_out_ref[0];
+  assign eng_in_half[1]   = eng_handover_half[0];
+  assign eng_in_tag[1]    = eng_out_tag[0];
   assign eng_out_ready[0] = eng_in_ready[1];
 
   // ROUTE OF THE SECOND ENGINE'S LINES
@@ -311,27 +332,26 @@ module mvr_engine_pair
     .stop      (pair_alone),
     .in_valid  (second_valid),
     .in_ready  (out_ready_slice),
-    .in_data   ({eng_out_addr[1], eng_out_mv[1], eng_out_ref[1]}),
+    .in_data   ({eng_out_addr[1], eng_out_mv[1], eng_out_ref[1], eng_out_tag[1]}),
     .out_valid (handover_out_valid),
     .out_ready (handover_out_ready),
-    .out_data  ({handover_out_addr, handover_out_mv, handover_out_ref}),
+    .out_data  ({handover_out_addr, handover_out_mv, handover_out_ref, handover_out_tag}),
     .full      (out_held)
   );
 
   // HAND-OVER IN AND LOOP-BACK
-  // The skid takes the loop-back only while the first engine's own picture is one over
-  // this pair alone. After a picture over all engines, the top may switch pair_alone as
-  // soon as the second engine is done, while the first engine still waits for the other
-  // pair's last line of that picture, which must still get in. The skid's two readies
-  // come from one sample of that choice, so the second engine sees exactly one of them,
-  // or neither, as its ready.
+  // While pair_alone is high the skid takes the second engine's line whenever there is one,
+  // and the port otherwise, so a line of either source never waits for a picture of its own
+  // kind. The first engine sorts the entries by their picture counts. The skid's two readies
+  // come from one sample of that choice, so the second engine sees exactly one of them, or
+  // neither, as its ready.
   logic in_held;
   logic take_loop;
 
-  assign take_loop = pair_alone && eng_handover_half[0];
+  assign take_loop = pair_alone && (second_valid || !handover_in_valid);
 
   mvr_handover_skid #(
-    .WIDTH (HANDOVER_BITS)
+    .WIDTH (HANDOVER_BITS + 1)
   ) u_handover_in (
     .clk        (clk),
     .rst        (engine_rst[0]),
@@ -339,13 +359,13 @@ module mvr_engine_pair
     .loop       (take_loop),
     .port_valid (handover_in_valid),
     .port_ready (handover_in_ready),
-    .port_data  ({handover_in_addr, handover_in_mv, handover_in_ref}),
+    .port_data  ({1'b0, handover_in_addr, handover_in_mv, handover_in_ref, handover_in_tag}),
     .loop_valid (second_valid),
     .loop_ready (loop_ready),
-    .loop_data  ({eng_out_addr[1], eng_out_mv[1], eng_out_ref[1]}),
+    .loop_data  ({eng_handover_half[1], eng_out_addr[1], eng_out_mv[1], eng_out_ref[1], eng_out_tag[1]}),
     .out_valid  (eng_in_valid[0]),
     .out_ready  (eng_in_ready[0]),
-    .out_data   ({eng_in_addr[0], eng_in_mv[0], eng_in_ref[0]}),
+    .out_data   ({eng_in_half[0], eng_in_addr[0], eng_in_mv[0], eng_in_ref[0], eng_in_tag[0]}),
     .held       (in_held)
   );
 
@@ -353,9 +373,9 @@ module mvr_engine_pair
   // Set while the second engine has a row-mode picture open on the route that pair_alone
   // gives, and while the output slice or the input skid holds a line. A picture that waits
   // for the other route does not count, so the top can switch to it. A line that the skid
-  // takes from the port in the cycle before a switch needs no cover: the skid keeps the
-  // port open until the first engine has left that line's picture, and the flag, read
-  // from the ports, missed the 30% input budget.
+  // takes from the port in the cycle before a switch needs no cover: the skid still takes
+  // the port whenever the loop-back offers nothing, and the flag, read from the ports,
+  // missed the 30% input budget.
   always_ff @(posedge clk) begin
     if (engine_rst[1]) begin
       handover_busy <= 1'b0;

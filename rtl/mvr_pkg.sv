@@ -21,6 +21,11 @@ package mvr_pkg;
 
   localparam int PU_CYCLES = 9;
 
+  // HAND-OVER TAG
+  // Each hand-over entry carries its sender's count of the row-mode pictures on its link,
+  // modulo 2^TAG_BITS.
+  localparam int TAG_BITS = 4;
+
   // MOTION OF A 4X4 BLOCK
   typedef struct packed {
     logic        pf1;

@@ -82,8 +82,8 @@ foreach name $syntax {
 # Out bit k stands beside in bit k on neighbouring M5 tracks, two tracks apart, so that in
 # the copy mirrored about the x axis each out pin faces the in pin of the other copy. A
 # pair of pins never straddles an M5 strap column.
-set handover_out [group_ports {handover_out_valid handover_out_ready handover_out_addr handover_out_mv handover_out_ref}]
-set handover_in [group_ports {handover_in_valid handover_in_ready handover_in_addr handover_in_mv handover_in_ref}]
+set handover_out [group_ports {handover_out_valid handover_out_ready handover_out_addr handover_out_mv handover_out_ref handover_out_tag}]
+set handover_in [group_ports {handover_in_valid handover_in_ready handover_in_addr handover_in_mv handover_in_ref handover_in_tag}]
 if {[llength $handover_out] != [llength $handover_in]} {
     utl::error FLW 1142 "hand-over out has [llength $handover_out] pins and in [llength $handover_in]"
 }
@@ -120,7 +120,7 @@ set east_start [expr {$y + 1.0}]
 # Spread over the rest of the edge on M4 alone. M4 and M6 tracks start at different
 # offsets, so in the copy mirrored about the x axis no origin would keep pins of both
 # layers on the top's tracks.
-set east [group_ports {reg_valid reg_write reg_addr reg_wdata reg_done reg_rdata idle handover_busy pair_alone
+set east [group_ports {reg_valid reg_write reg_addr reg_wdata reg_done reg_rdata idle handover_busy pair_alone link_restart
     col_req_valid col_req_ready col_req_addr col_req_len col_rsp_valid col_rsp_ready col_rsp_data col_rsp_last
     rec_valid rec_ready rec_data}]
 set east_end [expr {$core_uy - 1.0}]
