@@ -385,8 +385,8 @@ For INTRA, bits 43 to 0 other than ``cu_size`` are reserved. The CU's
 position is the PU's position rounded down to a multiple of the CU size.
 Every 4x4 block of every CTU inside the picture must be covered by exactly
 one PU or INTRA word. An INTRA word writes unavailable motion (both
-prediction flags 0) into the neighbor stores over its area and produces no
-record.
+prediction flags 0) into the neighbor stores over its blocks inside the CTU
+and the picture, and produces no record.
 
 PU2
 ~~~
@@ -794,7 +794,8 @@ Error outcomes
        the picture, ``inter_pred_idc`` 3, PRED_L1 or PRED_BI in a P slice,
        ``ref_idx`` beyond the active count, ``merge_idx`` not below
        MaxNumMergeCand, any PU in an I slice
-     - ERROR bit 1; the area is written as intra and no record is emitted
+     - ERROR bit 1; its blocks inside the CTU and the picture are written as
+       intra and no record is emitted
    * - a PRED_BI AMVP PU not followed by PU2
      - ERROR bit 1; the PU is treated as malformed and the next word is
        processed as usual

@@ -135,8 +135,8 @@ module mvr_engine
   logic               write_enable;
   logic [3:0]         write_x4;
   logic [3:0]         write_y4;
-  logic [3:0]         write_w4_m1;
-  logic [3:0]         write_h4_m1;
+  logic [3:0]         write_x_last;
+  logic [3:0]         write_y_last;
   motion_t            write_motion;
   logic               decode_busy;
   logic [2:0]         decode_errors;
@@ -201,8 +201,8 @@ module mvr_engine
     .write_enable    (write_enable),
     .write_x4        (write_x4),
     .write_y4        (write_y4),
-    .write_w4_m1     (write_w4_m1),
-    .write_h4_m1     (write_h4_m1),
+    .write_x_last    (write_x_last),
+    .write_y_last    (write_y_last),
     .write_motion    (write_motion),
     .rec_valid       (rec_valid),
     .rec_ready       (rec_ready),
@@ -300,8 +300,8 @@ module mvr_engine
     .write_enable  (write_enable),
     .write_x4      (write_x4),
     .write_y4      (write_y4),
-    .write_w4_m1   (write_w4_m1),
-    .write_h4_m1   (write_h4_m1),
+    .write_x_last  (write_x_last),
+    .write_y_last  (write_y_last),
     .write_motion  (write_motion),
     .ctu_start     (ctu_start),
     .load_valid    (load_valid),

@@ -65,11 +65,11 @@ module mvr_engine_decode
   input  motion_t             resolved_motion,
   output logic                record_read,      // cycle 8
   input  motion_t             record_motion,
-  output logic                write_enable,     // cycle 8
+  output logic                write_enable,     // cycle 8, blocks inside the CTU and picture
   output logic [3:0]          write_x4,
   output logic [3:0]          write_y4,
-  output logic [3:0]          write_w4_m1,
-  output logic [3:0]          write_h4_m1,
+  output logic [3:0]          write_x_last,
+  output logic [3:0]          write_y_last,
   output motion_t             write_motion,
 
   // RECORDS
@@ -383,7 +383,7 @@ module mvr_engine_decode
   // word carried ctu_end.
   logic line_by_pu;
 
-  assign line_by_pu = write_enable && pu_ctu_end;
+  assign line_by_pu = write_cycle && pu_ctu_end;
   assign line_write = line_by_pu || ((ctu_start || end_fire) && running && !line_done);
   assign line_pos   = '{x: {1'b0, current_x}, y: {1'b0, current_y}};
 
@@ -576,12 +576,42 @@ module mvr_engine_decode
 
   assign record_read  = stage == LAST_STAGE;
   assign final_motion = write_cycle ? resolved : record_motion;
-  assign write_enable = write_cycle;
   assign write_x4     = pu_ctx.x4;
   assign write_y4     = pu_ctx.y4;
-  assign write_w4_m1  = pu_ctx.w4_m1;
-  assign write_h4_m1  = pu_ctx.h4_m1;
   assign write_motion = resolved;
+
+  // WRITE AREA
+  // A malformed PU may reach past the CTU or the picture edge, where its blocks share a row,
+  // column or diagonal of the stores with blocks that later PUs read, so its write is clipped
+  // to the CTU and the picture. The range is registered in cycle 7 to keep the adders off the
+  // store enables of cycle 8.
+  logic [4:0] area_columns;
+  logic [4:0] area_rows;
+  logic [4:0] pu_x_last;
+  logic [4:0] pu_y_last;
+  logic       area_cycle;
+
+  assign area_columns = (limit_x4 < ctu_side) ? limit_x4 : ctu_side;
+  assign area_rows    = (limit_y4 < ctu_side) ? limit_y4 : ctu_side;
+  assign pu_x_last    = {1'b0, pu_ctx.x4} + {1'b0, pu_ctx.w4_m1};
+  assign pu_y_last    = {1'b0, pu_ctx.y4} + {1'b0, pu_ctx.h4_m1};
+  assign area_cycle   = stage == LAST_STAGE - 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_enable <= 1'b0;
+    end else begin
+      write_enable <= area_cycle && ({1'b0, pu_ctx.x4} < area_columns) &&
+                      ({1'b0, pu_ctx.y4} < area_rows);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (area_cycle) begin
+      write_x_last <= (pu_x_last < area_columns) ? pu_x_last[3:0] : 4'(area_columns - 5'd1);
+      write_y_last <= (pu_y_last < area_rows) ? pu_y_last[3:0] : 4'(area_rows - 5'd1);
+    end
+  end
 
   // RECORDS
   logic         record_pu;

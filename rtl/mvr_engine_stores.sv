@@ -29,8 +29,8 @@ module mvr_engine_stores
   input  logic            write_enable,
   input  logic [3:0]      write_x4,
   input  logic [3:0]      write_y4,
-  input  logic [3:0]      write_w4_m1,
-  input  logic [3:0]      write_h4_m1,
+  input  logic [3:0]      write_x_last,     // last column and row, inside the CTU and the picture
+  input  logic [3:0]      write_y_last,
   input  motion_t         write_motion,
 
   // CTU START
@@ -200,9 +200,9 @@ module mvr_engine_stores
   motion_t           write_bus_n;
 
   assign x_first     = {1'b0, write_x4};
-  assign x_last      = {1'b0, write_x4} + {1'b0, write_w4_m1};
+  assign x_last      = {1'b0, write_x_last};
   assign y_first     = {1'b0, write_y4};
-  assign y_last      = {1'b0, write_y4} + {1'b0, write_h4_m1};
+  assign y_last      = {1'b0, write_y_last};
   assign d_first     = $signed({2'b0, x_first}) - $signed({2'b0, y_last});
   assign d_last      = $signed({2'b0, x_last}) - $signed({2'b0, y_first});
   assign write_bus_n = ~write_motion;
