@@ -58,13 +58,14 @@ module mvr_engine_collocated
   assign col_req_len = 2'(blocks - 3'd1);
 
   // COUNTS
+  // The counts wrap at 256 and only their differences are read, which never exceed 64.
+  // Each CTU start ends the CTU before it, so ended takes started's old value there.
   logic [7:0] requested;
   logic [7:0] arrived;
   logic [7:0] started;
   logic [7:0] ended;
   logic [6:0] outstanding;
 
-  assign ended       = (started == 8'd0) ? 8'd0 : started - 8'd1;
   assign arrived_one = (arrived - started) >= 8'd1;
   assign arrived_two = (arrived - started) >= 8'd2;
   assign quiet       = !col_req_valid && (outstanding == 7'd0);
@@ -212,13 +213,16 @@ module mvr_engine_collocated
   always_ff @(posedge clk) begin
     if (rst) begin
       started    <= '0;
+      ended      <= '0;
       next_col   <= '0;
       window_col <= '0;
     end else if (pic_start || reseed) begin
       started  <= '0;
+      ended    <= '0;
       next_col <= '0;
     end else if (ctu_start) begin
       started    <= started + 8'd1;
+      ended      <= started;
       window_col <= next_col;
       next_col   <= next_col + {3'd0, blocks};
     end
