@@ -96,6 +96,7 @@ module mvr_engine
   logic [8:0]         ctus_high;
   logic [8:0]         row_step;
   logic               in_picture;
+  logic               pic_take;
   logic               pic_start;
   logic               above_clear;
   logic [7:0]         last_entry;
@@ -162,6 +163,7 @@ module mvr_engine
     .ctus_high       (ctus_high),
     .row_step        (row_step),
     .in_picture      (in_picture),
+    .pic_take        (pic_take),
     .pic_start       (pic_start),
     .above_clear     (above_clear),
     .last_entry      (last_entry),
@@ -430,6 +432,7 @@ module mvr_engine
     .ctus_high     (ctus_high),
     .row_step      (row_step),
     .in_picture    (in_picture),
+    .pic_take      (pic_take),
     .pic_start     (pic_start),
     .first_pos     (first_pos),
     .ctu_start     (ctu_start),

@@ -14,6 +14,7 @@ module mvr_engine_collocated
   input  logic [8:0]   ctus_high,
   input  logic [8:0]   row_step,
   input  logic         in_picture,
+  input  logic         pic_take,              // a PIC word is taken in this cycle
   input  logic         pic_start,
   input  ctu_pos_t     first_pos,
 
@@ -55,7 +56,6 @@ module mvr_engine_collocated
 
   assign blocks      = 3'd1 << ctu_size;
   assign ring_ctus   = 8'd64 >> ctu_size;
-  assign col_req_len = 2'(blocks - 3'd1);
 
   // COUNTS
   // The counts wrap at 256 and only their differences are read, which never exceed 64.
@@ -71,6 +71,9 @@ module mvr_engine_collocated
   assign quiet       = !col_req_valid && (outstanding == 7'd0);
 
   // REQUESTS
+  // A request yields to a PIC word taken in the same cycle, as it does to a reseed, so no
+  // read of a dropped picture returns into the next picture's window. The length is
+  // registered with the address to keep the CTU size of the request's own picture.
   ctu_pos_t    fetch_ctu;
   logic [1:0]  fetch_row;
   logic        fetch_exists;
@@ -83,8 +86,8 @@ module mvr_engine_collocated
 
   assign fetch_exists   = fetch_ctu.y < ctus_high;
   assign fetch_room     = (requested - ended) < ring_ctus;
-  assign issue          = in_picture && fetch_exists && fetch_room && !reseed && !pic_start &&
-                          (!col_req_valid || col_req_ready);
+  assign issue          = in_picture && fetch_exists && fetch_room && !reseed && !pic_take &&
+                          !pic_start && (!col_req_valid || col_req_ready);
   assign fetch_last_row = ({1'b0, fetch_row} == blocks - 3'd1);
   assign block_row      = 8'(fetch_ctu.y << ctu_size) + {6'd0, fetch_row};
   assign block_col      = 8'(fetch_ctu.x << ctu_size);
@@ -94,6 +97,7 @@ module mvr_engine_collocated
     if (rst) begin
       col_req_valid <= 1'b0;
       col_req_addr  <= '0;
+      col_req_len   <= '0;
       fetch_ctu     <= '0;
       fetch_row     <= '0;
       requested     <= '0;
@@ -112,6 +116,7 @@ module mvr_engine_collocated
       end else if (issue) begin
         col_req_valid <= 1'b1;
         col_req_addr  <= {row_base, block_col, 4'd0};
+        col_req_len   <= 2'(blocks - 3'd1);
         fetch_row     <= fetch_row + 2'd1;
         if (fetch_last_row) begin
           fetch_row <= '0;

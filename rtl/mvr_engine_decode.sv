@@ -25,6 +25,7 @@ module mvr_engine_decode
   output logic [8:0]          ctus_high,
   output logic [8:0]          row_step,
   output logic                in_picture,
+  output logic                pic_take,         // a PIC word is taken in this cycle
   output logic                pic_start,
   output logic                above_clear,      // a PIC empties the above row
   output logic [7:0]          last_entry,       // last above-row entry inside the picture
@@ -150,7 +151,6 @@ module mvr_engine_decode
 
   // WORD ACCEPTANCE
   logic pic_ok;
-  logic pic_take;
   logic slice_take;
   logic scale_take;
   logic ctu_take;
