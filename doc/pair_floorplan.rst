@@ -66,16 +66,21 @@ slab's free width each, and the inner lane, which two macros face, the half.
      - West pair (R0, MY)
      - East pair (R0, MY)
    * - 0 (west slab)
-     - ``u_above_ref``, ``u_col_window``
-     - ``u_above_mv1``, ``u_above_mv0``
+     - ``u_col_window``, ``u_above_mv0``
+     - ``u_above_mv1``, ``u_above_ref``
    * - 1 (east slab)
      - ``u_above_mv0``, ``u_above_mv1``
      - ``u_col_window``, ``u_above_ref``
 
-Engine 0 is the mirror image of engine 1, so both above-row pairs stand at the
-boundary between the engines, where the link from engine 0 to engine 1 runs and
-the hand-over pins stand above. The collocated window faces the inner lane in
-both engines, as in release 2.x.
+The walls are 84 um of a 112.59 um outline, and a wire between two lanes must
+climb over them, on M6 alone across the macros or through the 26 um band
+above. In engine 0 both above-row motion macros face its inner lane, since
+they share the address and their read data meet in the same neighbour
+registers, and the short reference macro faces the channel between the
+engines. Engine 1 keeps one motion macro on that channel, where the link from
+engine 0 and the hand-over pins arrive, because the band east of the channel
+also carries engine 0's ports to the east edge. Its collocated window and
+reference macro face the inner and the outer lane.
 
 Pins
 ----

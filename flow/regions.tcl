@@ -94,15 +94,18 @@ utl::info FLW 920 [format "clamp span of the band %.1f to %.1f um" $span_lx $spa
 # Each record bank has a data pin on every M4 track of its west edge, 512 on 47 um, and
 # the router needs room in front of them to take each wire up to M5 at staggered places.
 # With cells up to the edge, 156 router violations stayed within 10 um of the edges, and
-# with the rows cut there the global route failed. A soft blockage keeps the placer out
-# and leaves the rows to the repairs.
-set pin_edge_keepout 2.16
+# with the rows cut there the global route failed. A soft blockage still let the placer
+# fill the strip with the banks' inverters (about 550 a bank) and left 257 markers at the
+# pin edges, so the strip is a hard placement blockage. It ends short of the rows' end
+# cells, which the tap step places later.
+set pin_edge_keepout 3.24
+set end_cell [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set row_end [expr {[ord::microns_to_dbu [expr {$::env(MACRO_ROWS_HALO_X) + $site_width}]] + [$end_cell getWidth]}]
 foreach inst [$block getInsts] {
     if {[string match fakeram* [[$inst getMaster] getName]]} {
         set box [$inst getBBox]
-        set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - [ord::microns_to_dbu $pin_edge_keepout]}] \
-            [$box yMin] [$box xMin] [$box yMax]]
-        $blockage setSoft
+        odb::dbBlockage_create $block [expr {[$box xMin] - [ord::microns_to_dbu $pin_edge_keepout]}] \
+            [$box yMin] [expr {[$box xMin] - $row_end}] [$box yMax]
     }
 }
 

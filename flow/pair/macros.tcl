@@ -29,14 +29,15 @@ proc place_sram {inst x y orientation} {
 # the west macro of a pair facing west and the east one east, so that every pin edge
 # faces a lane of the engine's logic and never another macro. The outer lanes take a
 # quarter of the free width each and the inner lane, which two macros face, the half.
-# The collocated window faces the inner lane, as in release 2.x, where facing outwards
-# ran its read data across the macro on M6.
 #
-# Engine 0 is the mirror image of engine 1, so that both above-row pairs stand at the
-# boundary between the engines. The link from engine 0 to engine 1 then runs between
-# them, and the hand-over pins on the north edge stand above them.
+# Engine 0's two above-row motion macros face its inner lane, since they share the
+# address and their read data meet in the same neighbour registers, and its short
+# reference macro faces the channel between the engines. Wires between lanes must
+# climb over the 84 um walls. Engine 1 keeps one motion macro on that channel, where
+# the link from engine 0 and the hand-over pins arrive, since the band above the
+# walls east of the channel carries engine 0's ports to the east edge as well.
 set pair_slots {
-    0 {{u_above_ref u_col_window} {u_above_mv1 u_above_mv0}}
+    0 {{u_col_window u_above_mv0} {u_above_mv1 u_above_ref}}
     1 {{u_above_mv0 u_above_mv1} {u_col_window u_above_ref}}
 }
 set outer_lane_share 0.25
