@@ -18,6 +18,6 @@ endef
 ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR)
 LAYOUT_SHELL = $(LAYPNR) -no_splash -threads $(THREADS) -exit
 
-# The engine pair's layout runs at six threads.
-PAIR_THREADS ?= 6
+# The engine pair's layout runs at eight threads.
+PAIR_THREADS ?= 8
 PAIR_SHELL = $(LAYPNR) -no_splash -threads $(PAIR_THREADS) -exit
