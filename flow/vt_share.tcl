@@ -19,7 +19,12 @@
 # ECO does once after its last round. Clock cells and kept cells (clamps, scan-out gates)
 # are left alone. A round may set vt_share_margin, vt_share_recovery,
 # vt_share_recovery_margin and vt_share_hold_margin before it sources this file.
+# A level may set its own target below the limit (VT_SHARE_TARGET), since the limit
+# holds over the cells of both levels together.
 set vt_share_target 23.0     ;# percent of the standard cells
+if {[info exists ::env(VT_SHARE_TARGET)]} {
+    set vt_share_target $::env(VT_SHARE_TARGET)
+}
 if {![info exists vt_share_margin]} {
     set vt_share_margin 10.0 ;# ps of setup slack that the first pass keeps
 }

@@ -13,6 +13,10 @@ export PROJECT_SDC = $(SDC_FILE)
 
 # LIBRARIES
 export ASAP7_USE_VT = LVT RVT SLVT
+# The SLVT limit of 25% holds over both levels, and the pair's repairs after the global
+# route ask for 32%. The pair keeps 24.5% and the top its 23%, so the design stays
+# under 24.5%.
+export VT_SHARE_TARGET = 24.5
 export CORNER = WC
 export CORNERS = slow fast
 SRAM_NAMES = fakeram_256x128 fakeram_256x64
