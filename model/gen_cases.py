@@ -421,7 +421,7 @@ def picture_streams(rng, spec, memory, allocator, engines=None, owner=None):
 
 
 # CASE OUTPUT
-def run_and_write(output, name, streams, memory, error_addresses=()):
+def run_and_write(output, name, streams, memory, error_addresses=(), holds=()):
     engines = run_case(streams, memory, error_addresses)
     for engine in engines:
         if engine.violations:
@@ -441,6 +441,12 @@ def run_and_write(output, name, streams, memory, error_addresses=()):
         for engine in engines:
             error, discards, pu_count = engine.status()
             handle.write('%d %02x %04x %08x\n' % (engine.number, error, discards, pu_count))
+    hold_path = os.path.join(folder, 'hold.hex')
+    if holds:
+        with open(hold_path, 'w') as handle:
+            handle.writelines('%x %x %x %x %x\n' % hold for hold in holds)
+    elif os.path.exists(hold_path):
+        os.remove(hold_path)
     return engines
 
 
@@ -1115,7 +1121,8 @@ def main():
         result = cases[name](args.engines)
         streams, memory = result[0], result[1]
         errors = result[2] if len(result) > 2 else ()
-        engines = run_and_write(output, name, streams, memory, errors)
+        holds = result[3] if len(result) > 3 else ()
+        engines = run_and_write(output, name, streams, memory, errors, holds)
         summary(name, engines, streams)
 
 

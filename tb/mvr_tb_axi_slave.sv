@@ -33,6 +33,7 @@ module mvr_tb_axi_slave #(
   // STATE
   logic [127:0]    memory [longint unsigned];
   bit              error_address [longint unsigned];
+  logic [3:0]      page_lengths [longint unsigned];  // arlen values allowed on each 4 KB page, one bit each
   longint unsigned burst_address [16][$];
   int unsigned     burst_beats [16][$];
   longint unsigned burst_due [16][$];
@@ -97,15 +98,73 @@ module mvr_tb_axi_slave #(
     arready_percent = ready_percent;
   endtask
 
+  // Each 4 KB page of a picture's buffer holds one block row, and a read there must carry
+  // the arlen of that picture's CTU size. A PIC word that the engine refuses (Error
+  // outcomes) fetches nothing and is skipped.
+  function automatic void add_picture(logic [63:0] word);
+    int unsigned ctu_size;
+    int unsigned width;
+    int unsigned height;
+    longint unsigned base;
+    int unsigned pages;
+    if (word[63:61] != 3'd1) begin
+      return;
+    end
+    width = int'(word[57:46]) + 1;
+    height = int'(word[45:34]) + 1;
+    if (word[59:58] == 2'd3 || (word[60] && word[59:58] != 2'd0) || width % 8 != 0 || height % 8 != 0 ||
+        width < 16 || height < 16) begin
+      return;
+    end
+    ctu_size = 16 << word[59:58];
+    base = longint'(word[33:6]);
+    pages = (height + ctu_size - 1) / ctu_size * (ctu_size / 16);
+    for (longint unsigned page = base; page < base + pages; page++) begin
+      if (!page_lengths.exists(page)) begin
+        page_lengths[page] = 4'd0;
+      end
+      page_lengths[page][ctu_size / 16 - 1] = 1'b1;
+    end
+  endfunction
+
+  // Reads the PIC words of every engine's stream in the folder. Returns the number of PIC
+  // words, or -1 when a stream file is missing.
+  task automatic add_pictures(string directory, output int count);
+    int fd;
+    logic [63:0] word;
+    count = 0;
+    for (int k = 0; k < ENGINES; k++) begin
+      fd = $fopen($sformatf("%s/syn%0d.hex", directory, k), "r");
+      if (fd == 0) begin
+        count = -1;
+        return;
+      end
+      while ($fscanf(fd, "%h\n", word) == 1) begin
+        if (word[63:61] == 3'd1) begin
+          add_picture(word);
+          count++;
+        end
+      end
+      $fclose(fd);
+    end
+  endtask
+
   // Returns the number of records, or -1 when a file is missing.
   task automatic load(string directory, output int count);
     int fd;
     int items;
+    int pictures;
     logic [39:0] address;
     logic [127:0] record;
     count = 0;
     memory.delete();
     error_address.delete();
+    page_lengths.delete();
+    add_pictures(directory, pictures);
+    if (pictures < 0) begin
+      count = -1;
+      return;
+    end
     fd = $fopen({directory, "/col.hex"}, "r");
     if (fd == 0) begin
       count = -1;
@@ -201,6 +260,11 @@ module mvr_tb_axi_slave #(
         end
         if (!(axi_arlen inside {8'd0, 8'd1, 8'd3})) begin
           fail($sformatf("arlen %0d is not a CTU size / 16 - 1", axi_arlen));
+        end else if (!page_lengths.exists(longint'(axi_araddr[39:12]))) begin
+          fail($sformatf("read at %010h of engine %0d lies in no picture's buffer", axi_araddr, axi_arid));
+        end else if (!page_lengths[longint'(axi_araddr[39:12])][axi_arlen[1:0]]) begin
+          fail($sformatf("read at %010h of engine %0d has arlen %0d, not that of its picture's CTU size",
+                         axi_araddr, axi_arid, axi_arlen));
         end
         if (axi_arsize != 3'd4 || axi_arburst != 2'b01 || axi_arcache != 4'd0 || axi_arprot != 3'd0) begin
           fail($sformatf("arsize %0d arburst %0d arcache %0d arprot %0d", axi_arsize, axi_arburst,

@@ -59,14 +59,16 @@ module mvr_tb_record_checker #(
     end
   endfunction
 
+  // Two literal formats, since one built by concatenation lost its text in the simulator
+  // that sign-off runs.
   function automatic string describe(logic [127:0] record);
-    return $sformatf({"end %0d engine %0d ctu (%0d,%0d) pu (%0d,%0d) size (%0d,%0d) pred %b%b ",
-                      "ref %0d/%0d serial %0d mv0 (%0d,%0d) mv1 (%0d,%0d) [%032h]"},
-                     record[127], record[126:124], record[123:116], record[115:108],
-                     record[107:104], record[103:100], record[99:96], record[95:92],
-                     record[91], record[90], record[89:86], record[85:82], record[79:64],
-                     $signed(record[63:48]), $signed(record[47:32]),
-                     $signed(record[31:16]), $signed(record[15:0]), record);
+    return {$sformatf("end %0d engine %0d ctu (%0d,%0d) pu (%0d,%0d) size (%0d,%0d) ",
+                      record[127], record[126:124], record[123:116], record[115:108],
+                      record[107:104], record[103:100], record[99:96], record[95:92]),
+            $sformatf("pred %b%b ref %0d/%0d serial %0d mv0 (%0d,%0d) mv1 (%0d,%0d) [%032h]",
+                      record[91], record[90], record[89:86], record[85:82], record[79:64],
+                      $signed(record[63:48]), $signed(record[47:32]),
+                      $signed(record[31:16]), $signed(record[15:0]), record)};
   endfunction
 
   // CONTROL

@@ -11,7 +11,18 @@ module mvr_tb_syntax_driver #(
 
   localparam logic [2:0] TYPE_PU = 3'd5;
 
+  // A held word waits until engine source has delivered the given number of records and
+  // gap cycles have passed since the edge on which the last of them left.
+  typedef struct {
+    longint unsigned position;                  // words accepted before the held one
+    int              source;
+    longint unsigned records;
+    int unsigned     gap;
+    longint unsigned met;                       // cycle in which the records were complete, 0 before
+  } hold_t;
+
   // STATE
+  hold_t           holds [ENGINES][$];
   logic [63:0]     words [ENGINES][$];
   bit              offered [ENGINES];
   longint unsigned limit [ENGINES];           // words offered before the engine is held
@@ -19,6 +30,8 @@ module mvr_tb_syntax_driver #(
   longint unsigned pu_words [ENGINES];
   longint unsigned first_pu_cycle [ENGINES];
   longint unsigned last_pu_cycle [ENGINES];
+  longint unsigned case_start [ENGINES];        // words accepted or pending when the last file was loaded
+  longint unsigned records_left [ENGINES];      // records of each engine that have left the block
   int unsigned     gap_percent = 0;
   int unsigned     rng = 32'h1234_5679;
   longint unsigned cycle = 0;
@@ -31,6 +44,8 @@ module mvr_tb_syntax_driver #(
       offered[k] = 0;
       limit[k] = 64'hffff_ffff_ffff_ffff;
       accepted[k] = 0;
+      case_start[k] = 0;
+      records_left[k] = 0;
       pu_words[k] = 0;
       first_pu_cycle[k] = 0;
       last_pu_cycle[k] = 0;
@@ -72,11 +87,46 @@ module mvr_tb_syntax_driver #(
     limit[engine] = 64'hffff_ffff_ffff_ffff;
   endtask
 
+  // Word index of the file last loaded for the engine waits for records of engine source,
+  // counted from now. The holds of an engine are kept in word order.
+  task automatic hold_word(int engine, longint unsigned index, int source, longint unsigned records,
+                           int unsigned gap);
+    hold_t entry;
+    int place;
+    entry.position = case_start[engine] + index;
+    entry.source = source;
+    entry.records = records_left[source] + records;
+    entry.gap = gap;
+    entry.met = records == 0 ? cycle + 1 : 0;
+    place = holds[engine].size();
+    while (place > 0 && holds[engine][place - 1].position > entry.position) begin
+      place--;
+    end
+    holds[engine].insert(place, entry);
+  endtask
+
+  // The bench calls this half a cycle ahead of the edge on which a record leaves, so the
+  // count is complete when that edge decides the next offer, and the gaps of the holds
+  // that it completes count from that edge.
+  task automatic record_left(int engine);
+    records_left[engine]++;
+    for (int k = 0; k < ENGINES; k++) begin
+      foreach (holds[k][i]) begin
+        if (holds[k][i].met == 0 && holds[k][i].source == engine && records_left[engine] >= holds[k][i].records) begin
+          holds[k][i].met = cycle + 1;
+        end
+      end
+    end
+  endtask
+
   // Called while the engine's port is in reset or idle, so no word is lost half-offered.
   task automatic clear(int engine);
     words[engine].delete();
+    holds[engine].delete();
     offered[engine] = 0;
     accepted[engine] = 0;
+    case_start[engine] = 0;
+    records_left[engine] = 0;
     pu_words[engine] = 0;
     first_pu_cycle[engine] = 0;
     last_pu_cycle[engine] = 0;
@@ -97,6 +147,7 @@ module mvr_tb_syntax_driver #(
       count = -1;
       return;
     end
+    case_start[engine] = accepted[engine] + words[engine].size();
     while (!$feof(fd)) begin
       items = $fscanf(fd, "%h\n", word);
       if (items != 1) begin
@@ -114,6 +165,18 @@ module mvr_tb_syntax_driver #(
 
   function automatic logic [63:0] word_at(int engine, int index);
     return index < words[engine].size() ? words[engine][index] : 64'd0;
+  endfunction
+
+  function automatic bit held(int engine);
+    foreach (holds[engine][i]) begin
+      if (holds[engine][i].position != accepted[engine]) begin
+        break;
+      end
+      if (holds[engine][i].met == 0 || cycle < holds[engine][i].met + holds[engine][i].gap) begin
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   // TRANSFER AND OFFER
@@ -135,10 +198,13 @@ module mvr_tb_syntax_driver #(
         end
         accepted[k]++;
         offered[k] = 0;
+        while (holds[k].size() > 0 && holds[k][0].position < accepted[k]) begin
+          void'(holds[k].pop_front());
+        end
       end
 
       // A word once offered stays until taken, so gaps only open between words.
-      if (words[k].size() == 0 || accepted[k] >= limit[k]) begin
+      if (words[k].size() == 0 || accepted[k] >= limit[k] || held(k)) begin
         offered[k] = 0;
       end else if (!offered[k]) begin
         offered[k] = !(gap_percent != 0 && random_number() % 100 < gap_percent);

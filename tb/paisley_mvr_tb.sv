@@ -153,6 +153,13 @@ module paisley_mvr_tb;
     end
   end
 
+  // Records that will leave on the next edge, for the words that wait on them
+  always @(negedge clk) begin
+    if (rst_n === 1'b1 && rec_valid === 1'b1 && rec_ready === 1'b1 && int'(rec_data[126:124]) < ENGINES) begin
+      u_syntax.record_left(int'(rec_data[126:124]));
+    end
+  end
+
   always @(posedge ring_clk) begin
     ring_cycle++;
     ack_high_ring_cycles = pwr_sw_off_ack === 1'b1 ? ack_high_ring_cycles + 1 : 0;
@@ -441,6 +448,39 @@ module paisley_mvr_tb;
         end
       end
     end
+    load_holds(name, mask);
+  endtask
+
+  // hold.hex is written only for cases in which a word waits for records.
+  task automatic load_holds(string name, int mask);
+    int fd;
+    int items;
+    int engine;
+    int source;
+    longint unsigned index;
+    longint unsigned records;
+    int unsigned gap;
+    string line;
+    fd = $fopen(case_file(name, "hold.hex"), "r");
+    if (fd == 0) begin
+      return;
+    end
+    while ($fgets(line, fd) != 0) begin
+      if (line == "\n" || line == "") begin
+        continue;
+      end
+      items = $sscanf(line, "%h %h %h %h %h", engine, index, source, records, gap);
+      if (items != 5 || engine < 0 || engine >= ENGINES || source < 0 || source >= ENGINES) begin
+        abort($sformatf("unreadable line in %s: %s", case_file(name, "hold.hex"), line));
+      end
+      if (mask[engine]) begin
+        if (!mask[source]) begin
+          abort($sformatf("%s holds engine %0d for engine %0d, which does not run", name, engine, source));
+        end
+        u_syntax.hold_word(engine, index, source, records, gap);
+      end
+    end
+    $fclose(fd);
   endtask
 
   // A case whose first record of the engine has a serial number other than 0 counts from an

@@ -153,10 +153,11 @@ module power_down_tb;
     $fclose(fd);
   endtask
 
-  // The second case's collocated buffers are added to the first's. An address that both
-  // hold with different records would make one of them wrong, so it stops the run.
+  // The second case's collocated buffers and pictures are added to the first's. An address
+  // that both hold with different records would make one of them wrong, so it stops the run.
   task automatic add_collocated(string directory);
     int fd;
+    int pictures;
     logic [39:0] address;
     logic [127:0] record;
     fd = $fopen({directory, "/col.hex"}, "r");
@@ -178,6 +179,10 @@ module power_down_tb;
       u_axi.error_address[longint'(address)] = 1;
     end
     $fclose(fd);
+    u_axi.add_pictures(directory, pictures);
+    if (pictures <= 0) begin
+      $fatal(1, "no PIC word in %s", directory);
+    end
   endtask
 
   // SYNTAX DRIVERS
