@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from mvr_model import (CODEC_AVC, CODEC_HEVC, PRED_BI, PRED_L0, PRED_L1, SLICE_B, SLICE_P,
                        WORD_CTU, WORD_END, WORD_INTRA, WORD_PIC, WORD_PU, WORD_PU2, WORD_SCALE,
-                       WORD_SLICE, COMBINED_ORDER, ColRecord, ScaleEntry, SliceParams, reciprocal,
+                       WORD_SLICE, COMBINED_ORDER, ColRecord, ScaleEntry, SliceParams, bits, reciprocal,
                        run_case)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -1072,6 +1072,228 @@ def case_hevc_edges(engines):
     return streams, memory
 
 
+# MALFORMED PU AREAS
+# A malformed PU is written as intra over its blocks inside both the CTU and the picture,
+# and over nothing else, so the PUs after it in the CTU still see their neighbours. In each
+# setup below one PU reads a neighbour that lies next to a malformed PU's area.
+def malformed_below_words(col_base):
+    """A 32x32 P picture of CTU 16. In CTU (1, 1) a 4x4 merge PU at x4 2, y4 4 lies wholly
+    below the CTU. The AMVP CU at (16, 24) after it has A1 in the CTU at its left and B0 in
+    the CU at (24, 16), and takes B0 with mvp_flag 1."""
+    return [
+        pic_word(CODEC_HEVC, 16, 32, 32, col_base),
+        slice_word(SliceParams(slice_type=SLICE_P, num_ref=(1, 1), max_merge=5, tmvp=0, col_from_l0=0)),
+        scale_word(0, 0, ScaleEntry(3, reciprocal(3), 0, 1)),
+        ctu_word(0, 0, (0, 0, 0, 0)),
+        pu_word(0, 0, 0, 2, 4, 16, 0, 0, PRED_L0, 0, 0, (100, -36)),
+        pu_word(1, 2, 0, 2, 4, 16, 1, 0, PRED_L0, 0, 0, (107, -37)),
+        ctu_word(1, 0, (1, 0, 0, 0)),
+        pu_word(0, 0, 0, 2, 4, 16, 0, 0, PRED_L0, 0, 0, (107, -37)),
+        pu_word(1, 2, 0, 2, 4, 16, 1, 0, PRED_L0, 0, 0, (114, -38)),
+        ctu_word(0, 1, (0, 1, 1, 0)),
+        pu_word(1, 0, 0, 4, 4, 16, 0, 0, PRED_L0, 0, 0, (5, 5)),
+        ctu_word(1, 1, (1, 1, 0, 1)),
+        pu_word(0, 0, 0, 2, 2, 8, 0, 0, PRED_L0, 0, 0, (0, 0)),
+        pu_word(0, 2, 0, 2, 2, 8, 0, 0, PRED_L0, 1, 0, (3, 0)),
+        pu_word(0, 2, 4, 1, 1, 8, 0, 1, index=0),
+        pu_word(0, 0, 2, 2, 2, 8, 0, 0, PRED_L0, 1, 0, (6, 0)),
+        pu_word(1, 2, 2, 2, 2, 8, 0, 0, PRED_L0, 0, 0, (9, 0)),
+        end_word(),
+    ]
+
+
+def malformed_past_width_words(col_base):
+    """A 24x32 P picture of CTU 16. CTU (1, 1) starts with a 4x4 merge PU at x 28, inside the
+    CTU and right of the picture. The merge CU at (16, 24) takes A1, the left CTU at
+    (15, 31), whose motion differs from B1's."""
+    return [
+        pic_word(CODEC_HEVC, 16, 24, 32, col_base),
+        slice_word(SliceParams(slice_type=SLICE_P, num_ref=(1, 1), max_merge=5, tmvp=0, col_from_l0=0)),
+        scale_word(0, 0, ScaleEntry(3, reciprocal(3), 0, 1)),
+        ctu_word(0, 0, (0, 0, 0, 0)),
+        pu_word(0, 0, 0, 2, 4, 16, 0, 0, PRED_L0, 0, 0, (100, -36)),
+        pu_word(1, 2, 0, 2, 4, 16, 1, 0, PRED_L0, 0, 0, (107, -37)),
+        ctu_word(1, 0, (1, 0, 0, 0)),
+        pu_word(0, 0, 0, 2, 2, 8, 0, 0, PRED_L0, 0, 0, (20, 5)),
+        pu_word(1, 0, 2, 2, 2, 8, 0, 0, PRED_L0, 1, 0, (-3, 9)),
+        ctu_word(0, 1, (0, 1, 1, 0)),
+        pu_word(1, 0, 0, 4, 4, 16, 0, 0, PRED_L0, 0, 0, (40, 12)),
+        ctu_word(1, 1, (1, 1, 0, 1)),
+        pu_word(0, 3, 3, 1, 1, 8, 0, 1, index=0),
+        pu_word(0, 0, 0, 2, 2, 8, 0, 0, PRED_L0, 1, 0, (-25, 30)),
+        pu_word(1, 0, 2, 2, 2, 8, 0, 1, index=0),
+        end_word(),
+    ]
+
+
+def malformed_right_below_words(col_base):
+    """A 32x16 P picture of CTU 16. In CTU (1, 0) a 16x40 PU at x4 5, y4 6 lies wholly right
+    of and below the CTU. The merge CU at (16, 8) after it has B2 alone, the left CTU at
+    (15, 7), since A1, B1 and B0 are intra and A0 is below the picture."""
+    return [
+        pic_word(CODEC_HEVC, 16, 32, 16, col_base),
+        slice_word(SliceParams(slice_type=SLICE_P, num_ref=(1, 1), max_merge=5, tmvp=0, col_from_l0=0)),
+        scale_word(0, 0, ScaleEntry(3, reciprocal(3), 0, 1)),
+        ctu_word(0, 0, (0, 0, 0, 0)),
+        pu_word(0, 0, 0, 2, 2, 8, 0, 0, PRED_L0, 0, 0, (-12, 44)),
+        pu_word(0, 2, 0, 2, 2, 8, 0, 0, PRED_L0, 0, 0, (31, -9)),
+        intra_word(0, 0, 2, 2, 2, 8),
+        intra_word(1, 2, 2, 2, 2, 8),
+        ctu_word(1, 0, (1, 0, 0, 0)),
+        intra_word(0, 0, 0, 2, 2, 8),
+        intra_word(0, 2, 0, 2, 2, 8),
+        pu_word(0, 5, 6, 4, 10, 8, 0, 0, PRED_L0, 0, 0, (1, 1)),
+        pu_word(0, 0, 2, 2, 2, 8, 0, 1, index=0),
+        intra_word(1, 2, 2, 2, 2, 8),
+        end_word(),
+    ]
+
+
+# Setup, picture size, the reading PU's record and MVD (None for merge), the record of the
+# neighbour it must take, and that of the one it takes if that neighbour reads as intra
+# (None for the zero candidate).
+MALFORMED_SETUPS = [
+    (malformed_below_words, 32, 32, 7, (6, 0), 6, 4),
+    (malformed_past_width_words, 24, 32, 6, None, 4, 5),
+    (malformed_right_below_words, 32, 16, 2, None, 1, None),
+]
+
+
+def check_malformed_setup(setup, words, memory):
+    _, _, _, reader, mvd, taken, other = setup
+    trace = run_case([words], memory, tracing=True)[0].trace
+    got = trace[reader][3]
+    wanted = trace[taken][3]
+    if mvd is None:
+        follows = got == wanted
+    else:
+        follows = got.mv0 == (wanted.mv0[0] + mvd[0], wanted.mv0[1] + mvd[1])
+    apart = other is None or trace[other][3].mv0 != wanted.mv0
+    if not (follows and apart and wanted.inter):
+        raise SystemExit('malformed_area: %s does not read its neighbour as planned' % setup[0].__name__)
+
+
+def ctu_groups(words):
+    """Index of each CTU word with the indices of its PU and INTRA words."""
+    groups = []
+    for index, word in enumerate(words):
+        if word_kind(word) == WORD_CTU:
+            groups.append((index, []))
+        elif word_kind(word) in (WORD_PU, WORD_INTRA) and groups:
+            groups[-1][1].append(index)
+    return groups
+
+
+def outside_word(rng, size, origin, picture_size):
+    """A PU word wholly outside the CTU or the picture, or None where the CTU gives no room.
+    Positions below or right of the CTU need x4 or y4 past the CTU, which a 64 CTU lacks."""
+    blocks = size // 4
+    inside = [min(blocks, (picture_size[axis] - origin[axis]) // 4) for axis in (0, 1)]
+    choices = []
+    if blocks < 16:
+        choices += ['below', 'right', 'right_below']
+    if inside[0] < blocks:
+        choices.append('past_width')
+    if inside[1] < blocks:
+        choices.append('past_height')
+    if not choices:
+        return None
+    where = rng.choice(choices)
+    x4, y4 = rng.randrange(min(16, blocks)), rng.randrange(min(16, blocks))
+    if where in ('right', 'right_below'):
+        x4 = rng.randrange(blocks, 16)
+    if where in ('below', 'right_below'):
+        y4 = rng.randrange(blocks, 16)
+    if where == 'past_width':
+        x4 = rng.randrange(inside[0], blocks)
+    if where == 'past_height':
+        y4 = rng.randrange(inside[1], blocks)
+    w4, h4 = rng.randint(1, 16), rng.randint(1, 16)
+    if rng.random() < 0.5:
+        return pu_word(0, x4, y4, w4, h4, 8, 0, 1, index=0)
+    return pu_word(0, x4, y4, w4, h4, 8, 0, 0, PRED_L0, rng.randrange(2), 0, (rng.randint(-9, 9), 0))
+
+
+def cu_origin(word):
+    cu_size = 8 << bits(word, 43, 42)
+    cu4 = cu_size // 4
+    return bits(word, 59, 56) // cu4 * cu4, bits(word, 55, 52) // cu4 * cu4, cu_size
+
+
+def widened_word(rng, word, size, origin, picture_size):
+    """One PU word over the CU of the given word that runs past the CTU's or the picture's
+    right or bottom edge, or None where the CU ends on neither."""
+    cu_x4, cu_y4, cu_size = cu_origin(word)
+    cu4 = cu_size // 4
+    right = cu_x4 + cu4 == size // 4 or origin[0] + 4 * (cu_x4 + cu4) == picture_size[0]
+    bottom = cu_y4 + cu4 == size // 4 or origin[1] + 4 * (cu_y4 + cu4) == picture_size[1]
+    w4 = h4 = cu4
+    if right and cu4 < 16 and rng.random() < 0.7:
+        w4 = rng.randint(cu4 + 1, 16)
+    if bottom and cu4 < 16 and (w4 == cu4 or rng.random() < 0.4):
+        h4 = rng.randint(cu4 + 1, 16)
+    if (w4, h4) == (cu4, cu4):
+        return None
+    return pu_word(0, cu_x4, cu_y4, w4, h4, cu_size, 0, 1, index=0)
+
+
+def add_malformed(rng, words, spec):
+    """Puts a PU wholly outside the CTU or the picture into some CTUs, and turns some CUs on
+    the CTU's or the picture's right or bottom edge into one PU that runs past that edge.
+    The last CU of a CTU stays, so that its ctu_end still closes the CTU."""
+    words = list(words)
+    size = spec.ctu_size
+    picture_size = (spec.width, spec.height)
+    for ctu_index, units in reversed(ctu_groups(words)):
+        ctu = words[ctu_index]
+        origin = (bits(ctu, 60, 53) * size, bits(ctu, 52, 45) * size)
+        cus = []
+        for index in units:
+            if not cus or cu_origin(words[index]) != cu_origin(words[cus[-1][0]]):
+                cus.append([index])
+            else:
+                cus[-1].append(index)
+        choice = rng.random()
+        if choice < 0.5:
+            word = outside_word(rng, size, origin, picture_size)
+            if word is not None:
+                words.insert(rng.choice(units), word)
+        elif choice < 0.8 and len(cus) > 1:
+            number = rng.randrange(len(cus) - 1)
+            word = widened_word(rng, words[cus[number][0]], size, origin, picture_size)
+            if word is not None:
+                words[cus[number][0]:cus[number + 1][0]] = [word]
+    return words
+
+
+def case_malformed_area(engines):
+    memory = {}
+    allocator = ColAllocator()
+
+    def build(lane, engine):
+        rng = random.Random(9900 + lane)
+        words = []
+        if lane < len(MALFORMED_SETUPS):
+            setup = MALFORMED_SETUPS[lane]
+            col_base = allocator.take(2)
+            col_buffer(rng, memory, col_base, setup[1], setup[2], 16, ColStyle())
+            words = setup[0](col_base)
+            check_malformed_setup(setup, words, memory)
+        specs = [
+            PictureSpec(ctu_size=16, width=40, height=40, slices=[(0, make_slice(rng, SLICE_B))],
+                        split={16: 0.5}, intra=0.1),
+            PictureSpec(ctu_size=32, width=104, height=72, slices=[(0, make_slice(rng, SLICE_P, max_merge=5))],
+                        split={32: 0.5, 16: 0.5}, intra=0.1),
+            PictureSpec(ctu_size=64, width=136, height=72, slices=[(0, make_slice(rng, SLICE_B))],
+                        split={64: 0.8, 32: 0.5, 16: 0.4}, intra=0.1),
+        ]
+        for spec in specs:
+            picture = picture_streams(rng, spec, memory, allocator, owner=engine)[engine]
+            words.extend(add_malformed(rng, picture, spec))
+        return words
+    return lane_streams(engines, build), memory
+
+
 # MAIN
 def case_list(engines):
     cases = [
@@ -1087,6 +1309,7 @@ def case_list(engines):
         ('row_switch_late', lambda engines: case_row_switch(engines, late_rows=True)),
         ('errors', case_errors),
         ('pic_cut', case_pic_cut),
+        ('malformed_area', case_malformed_area),
         ('axi', case_axi),
         ('power_before', case_power_before),
         ('power_after', case_power_after),
