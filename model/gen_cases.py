@@ -207,7 +207,7 @@ class PictureSpec:
     def __init__(self, codec=CODEC_HEVC, ctu_size=64, width=128, height=64, slices=None,
                  tile_columns=(), tile_rows=(), pattern='random', split=None, intra=0.12,
                  intra_ctu=0.0, merge=0.5, modes=None, col_style=None, row_mode=0, row_half=0,
-                 row_patterns=None, mvd_big=0.05):
+                 row_patterns=None, mvd_big=0.05, fixed_units=None):
         self.codec = codec
         self.ctu_size = ctu_size
         self.width = width
@@ -226,6 +226,7 @@ class PictureSpec:
         self.row_half = row_half
         self.row_patterns = row_patterns or {}
         self.mvd_big = mvd_big
+        self.fixed_units = fixed_units              # (ctu_x, ctu_y) -> units and fields, or None
         self.col_base = None
 
     @property
@@ -407,7 +408,10 @@ def picture_streams(rng, spec, memory, allocator, engines=None, owner=None):
                 words.extend(slice_words(slice_spec))
                 last_slice[engine] = slice_number
             words.append(ctu_word(ctu_x, ctu_y, spec.ctu_flags(ctu_x, ctu_y)))
-            if spec.codec == CODEC_AVC:
+            fixed = spec.fixed_units(ctu_x, ctu_y) if spec.fixed_units else None
+            if fixed is not None:
+                units = fixed
+            elif spec.codec == CODEC_AVC:
                 units = avc_units(rng, spec, slice_spec)
             else:
                 units = [(unit, None if unit[0] == 'intra'
@@ -1294,6 +1298,74 @@ def case_malformed_area(engines):
     return lane_streams(engines, build), memory
 
 
+# TEMPORAL-ONLY CTUS
+# The CUs of a CTU in z-order: intra CUs of the given size, and inter CUs at the given
+# corners and size, each split into two merge PUs (2NxN) with merge_idx 0. With the CTU
+# flags clear, every spatial neighbour of those PUs is intra or unavailable, so each takes
+# the temporal candidate of its own block or of the block at its bottom right.
+def temporal_units(ctu_size, cu_size, inter, inter_size=None):
+    inter_size = inter_size or cu_size
+    units = []
+
+    def quad(x, y, size):
+        if (x, y) in inter and size == inter_size:
+            x4, y4, cu4 = x // 4, y // 4, size // 4
+            units.append((('pu', x4, y4, cu4, cu4 // 2, size, 0), {'merge': 1, 'index': 0}))
+            units.append((('pu', x4, y4 + cu4 // 2, cu4, cu4 // 2, size, 1), {'merge': 1, 'index': 0}))
+        elif size > cu_size:
+            half = size // 2
+            for qy in (0, half):
+                for qx in (0, half):
+                    quad(x + qx, y + qy, half)
+        else:
+            units.append((('intra', x // 4, y // 4, size // 4, size // 4, size, 0), None))
+    quad(0, 0, ctu_size)
+    return units
+
+
+def check_temporal(name, streams, memory, pictures):
+    """Every merge PU of the given pictures (engine and col_base) must take the temporal
+    candidate."""
+    for engine in run_case(streams, memory, tracing=True):
+        for pu, merge, notes, motion, col_base in engine.trace:
+            if (engine.number, col_base) in pictures and merge and notes.get('candidate') != 'Col':
+                raise SystemExit('%s: engine %d merge PU at (%d, %d) takes %s' %
+                                 (name, engine.number, pu.x, pu.y, notes.get('candidate')))
+
+
+# COLLOCATED WINDOW OVER 256 CTUS
+# Pictures of 256 CTUs and more, each CTU a B slice of its own with TMVP, so its flags are
+# clear and its two merge PUs take their temporal candidates. Collocated records are all
+# inter and short-term, so each PU shows which block it read. Engine 0 takes 4096x32 with
+# CTU 16 (CTU (255, 0) is the 256th), engine 1 2640x32 (CTU (90, 1)), engine 2 1024x1088
+# with CTU 64 (CTU (15, 15)) and engine 3 1920x1088 with CTU 64, 510 CTUs. The CTUs of 64
+# hold 16x16 intra CUs, so that each lasts long enough for the fetch to run a whole
+# window ahead of it.
+def case_col_window_wrap(engines):
+    memory = {}
+    allocator = ColAllocator()
+    shapes = [(16, 4096, 32), (16, 2640, 32), (64, 1024, 1088), (64, 1920, 1088)]
+    pictures = set()
+
+    def build(lane, engine):
+        rng = random.Random(9910 + lane)
+        ctu_size, width, height = shapes[lane]
+        columns = width // ctu_size
+        slices = [(address, make_slice(rng, SLICE_B, num_ref=(1, 1), long_term=0.0))
+                  for address in range(columns * (height // ctu_size))]
+        half = ctu_size // 2
+        units = temporal_units(ctu_size, min(half, 16), {(half, half)}, half)
+        spec = PictureSpec(ctu_size=ctu_size, width=width, height=height, slices=slices,
+                           col_style=ColStyle(intra=0.0, long_term=0.0, big=0.5),
+                           fixed_units=lambda x, y: units)
+        words = picture_streams(rng, spec, memory, allocator, owner=engine)[engine]
+        pictures.add((engine, spec.col_base))
+        return words
+    streams = lane_streams(engines, build)
+    check_temporal('col_window_wrap', streams, memory, pictures)
+    return streams, memory
+
+
 # MAIN
 def case_list(engines):
     cases = [
@@ -1310,6 +1382,7 @@ def case_list(engines):
         ('errors', case_errors),
         ('pic_cut', case_pic_cut),
         ('malformed_area', case_malformed_area),
+        ('col_window_wrap', case_col_window_wrap),
         ('axi', case_axi),
         ('power_before', case_power_before),
         ('power_after', case_power_after),

@@ -776,6 +776,14 @@ module paisley_mvr_tb;
     run_case(name, ALL, 400000);
   endtask
 
+  // No syntax gaps, rec_ready high and reads answered within a few cycles, so the words of
+  // a case arrive as fast as the engines take them and its holds set the timing.
+  task automatic test_steady_case(string name);
+    u_syntax.set_gaps(0);
+    u_axi.set_timing(2, 6, 1, 100);
+    run_case(name, ALL, 400000);
+  endtask
+
   // Long record stalls fill the record buffers, and beats of one burst are not interleaved
   // with other IDs.
   task automatic test_stalls(string name);
@@ -1352,6 +1360,7 @@ module paisley_mvr_tb;
       "ring":     test_ring();
       "axi":      test_axi();
       "errors":   test_errors();
+      "col_window_wrap": test_steady_case(test_name);
       default:    test_random_case(test_name);
     endcase
     repeat (100) @(posedge clk);
