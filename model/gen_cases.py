@@ -1177,6 +1177,11 @@ def check_malformed_setup(setup, words, memory):
         raise SystemExit('malformed_area: %s does not read its neighbour as planned' % setup[0].__name__)
 
 
+def record_count(words):
+    """Records of a stream with no malformed word: one for each PU word and each END."""
+    return sum(1 for word in words if word_kind(word) in (WORD_PU, WORD_END))
+
+
 def ctu_groups(words):
     """Index of each CTU word with the indices of its PU and INTRA words."""
     groups = []
@@ -1366,6 +1371,80 @@ def case_col_window_wrap(engines):
     return streams, memory
 
 
+# PICTURE DROPPED AT ITS START
+# PIC A is followed, after a few of its own words, by PIC B and a whole picture B. A's first
+# collocated read may be made or not, but it has A's burst length, and B resolves from B's
+# blocks alone. The cut falls after A's PIC, its SLICE, one or both SCALE words, its first
+# CTU word, the last PU of its first CTU (whose line is then written back) or the CTU word
+# of its second row (whose entries are then loaded). Where PIC B comes within A's first
+# four words, PIC A is held until 2 cycles after the last record before it has left, and
+# PIC B until 0 to 5 cycles after that, so that B meets A's first read in each of its
+# cycles. Each engine takes two CTU sizes (engine 3 one), in both orders. B's first CTU
+# reads block row 0 of its collocated buffer through temporal-only merge PUs, so a block of
+# A taken as B's shows in its records.
+DROP_CUTS = ['pic', 'slice', 'scale', 'scales', 'ctu', 'ctu_end', 'second_row']
+DROP_SIZES = [(64, 16), (64, 32), (32, 16), (16, 16)]
+
+
+def drop_units(ctu_size):
+    if ctu_size == 16:
+        return temporal_units(16, 8, {(0, 0)})
+    return temporal_units(ctu_size, 16, {(0, 0), (32, 0)} if ctu_size == 64 else {(0, 0)})
+
+
+def case_pic_drop_fetch(engines):
+    memory = {}
+    allocator = ColAllocator()
+    first_ctus = {}
+    style = ColStyle(intra=0.0, long_term=0.0, big=0.5)
+    holds = []
+
+    def build(lane, engine):
+        rng = random.Random(9920 + lane)
+        words = []
+        first, second = DROP_SIZES[lane]
+        for size_a, size_b in ((first, second), (second, first)):
+            for cut in DROP_CUTS:
+                early = DROP_CUTS.index(cut) < 4
+                for spacing in range(6) if early else [None]:
+                    spec_a = PictureSpec(ctu_size=size_a, width=2 * size_a, height=2 * size_a,
+                                         slices=[(0, make_slice(rng, SLICE_B, num_ref=(1, 1), long_term=0.0))],
+                                         col_style=style, fixed_units=lambda x, y, size=size_a: drop_units(size))
+                    picture = picture_streams(rng, spec_a, memory, allocator, owner=engine)[engine]
+                    ctus = [index for index, word in enumerate(picture) if word_kind(word) == WORD_CTU]
+                    ends = {'pic': 1, 'slice': 2, 'scale': 3, 'scales': 4, 'ctu': ctus[0] + 1,
+                            'ctu_end': ctus[1], 'second_row': ctus[2] + 1}
+                    if early:
+                        before = record_count(words)
+                        holds.append((engine, len(words), engine, before, 2))
+                        holds.append((engine, len(words) + ends[cut], engine, before, 2 + spacing))
+                    words.extend(picture[:ends[cut]])
+
+                    # The CTUs of B after its first are random, with the flags of one slice, so
+                    # a stale above row shows too.
+                    spec_b = PictureSpec(ctu_size=size_b, width=2 * size_b, height=2 * size_b,
+                                         slices=[(0, make_slice(rng, SLICE_B, long_term=0.0))],
+                                         col_style=style, split={64: 0.5, 32: 0.4, 16: 0.3}, intra=0.05,
+                                         fixed_units=lambda x, y, size=size_b:
+                                         drop_units(size) if (x, y) == (0, 0) else None)
+                    words.extend(picture_streams(rng, spec_b, memory, allocator, owner=engine)[engine])
+                    first_ctus[(engine, spec_b.col_base)] = size_b
+        return words
+    streams = lane_streams(engines, build)
+
+    # The merge PUs of B's first CTU take the temporal candidate.
+    for engine in run_case(streams, memory, tracing=True):
+        for pu, merge, notes, motion, col_base in engine.trace:
+            size = first_ctus.get((engine.number, col_base))
+            if size and pu.x < size and pu.y < size and notes.get('candidate') != 'Col':
+                raise SystemExit('pic_drop_fetch: engine %d merge PU at (%d, %d) takes %s' %
+                                 (engine.number, pu.x, pu.y, notes.get('candidate')))
+        if len(engine.records) != record_count(streams[engine.number]):
+            raise SystemExit('pic_drop_fetch: engine %d has %d records, the words give %d' %
+                             (engine.number, len(engine.records), record_count(streams[engine.number])))
+    return streams, memory, (), holds
+
+
 # MAIN
 def case_list(engines):
     cases = [
@@ -1383,6 +1462,7 @@ def case_list(engines):
         ('pic_cut', case_pic_cut),
         ('malformed_area', case_malformed_area),
         ('col_window_wrap', case_col_window_wrap),
+        ('pic_drop_fetch', case_pic_drop_fetch),
         ('axi', case_axi),
         ('power_before', case_power_before),
         ('power_after', case_power_after),

@@ -1360,7 +1360,7 @@ module paisley_mvr_tb;
       "ring":     test_ring();
       "axi":      test_axi();
       "errors":   test_errors();
-      "col_window_wrap": test_steady_case(test_name);
+      "col_window_wrap", "pic_drop_fetch": test_steady_case(test_name);
       default:    test_random_case(test_name);
     endcase
     repeat (100) @(posedge clk);
