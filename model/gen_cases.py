@@ -1445,6 +1445,111 @@ def case_pic_drop_fetch(engines):
     return streams, memory, (), holds
 
 
+# HAND-OVER INTO ANOTHER PICTURE
+# A line handed over in row mode belongs to its picture, and reaches the receiving engine's
+# above row only in that picture. First, engine 1 and then engine 2 decode stream pictures
+# while the other engines start a row-mode picture over all engines: once one long picture
+# of one CTU column, whose rows read their above row while the line is on its way, and once
+# three one-CTU pictures, whose PIC words come while the line is held. Engine 1 then does
+# the same ahead of a row_half picture.
+#
+# Then row-mode pictures on both routes are cut after each of their CTUs in turn, and every
+# engine of the route takes a stream-mode picture of the same width and two CTU rows. Its
+# PIC word waits until the cut picture's records have left the block and then a gap of 0 to
+# 11 cycles, so that it meets the last line of the cut picture in each stage of its
+# hand-over. Each cut is played twice, once with every engine held so and once with the
+# engine that decoded the last CTU taking its PIC at once. The first two shapes are also
+# played with every gap at one cut. Engines 2 and 3 decode stream pictures of their own
+# beside the row_half pictures.
+HANDOVER_SHAPES = [
+    (0, 64, 16, 136),
+    (1, 64, 64, 136),
+    (0, 32, 64, 96),
+    (0, 16, 64, 80),
+    (0, 64, 128, 192),
+    (1, 32, 64, 160),
+    (1, 16, 32, 48),
+]
+
+
+def handover_cuts():
+    """Shape, cut, gap and whether the last CTU's engine is held, for every cut picture."""
+    cuts = []
+    for number, shape in enumerate(HANDOVER_SHAPES):
+        _, ctu_size, width, height = shape
+        count = ((width + ctu_size - 1) // ctu_size) * ((height + ctu_size - 1) // ctu_size)
+        for cut in range(count):
+            gap = (7 * cut + 5 * number) % 12
+            cuts.append((shape, cut, gap, True))
+            cuts.append((shape, cut, (gap + 6) % 12, False))
+    for shape, cut in ((HANDOVER_SHAPES[0], 0), (HANDOVER_SHAPES[1], 1)):
+        cuts.extend((shape, cut, gap, True) for gap in range(12))
+    return cuts
+
+
+def case_handover_stale(engines):
+    rng = random.Random(9930)
+    memory = {}
+    allocator = ColAllocator()
+    streams = [[] for _ in range(engines)]
+    holds = []
+
+    def b_slice():
+        return make_slice(rng, SLICE_B)
+
+    def add_stream(engine, spec):
+        streams[engine].extend(picture_streams(rng, spec, memory, allocator, owner=engine)[engine])
+
+    def row_streams(spec):
+        return picture_streams(rng, spec, memory, allocator, engines)
+
+    # ENGINES IN STREAM PICTURES
+    for late, half in ((1, 0), (2, 0), (1, 1)):
+        for long_picture in (True, False):
+            if long_picture:
+                add_stream(late, PictureSpec(ctu_size=16, width=16, height=192, slices=[(0, b_slice())],
+                                             split={16: 0.5}, intra=0.0))
+            else:
+                for _ in range(3):
+                    add_stream(late, PictureSpec(ctu_size=16, width=16, height=16, slices=[(0, b_slice())],
+                                                 split={16: 0.5}, intra=0.0))
+            spec = PictureSpec(ctu_size=16, width=32, height=128, slices=[(0, b_slice())],
+                               split={16: 0.5}, intra=0.05, row_mode=1, row_half=half)
+            for engine, words in row_streams(spec).items():
+                streams[engine].extend(words)
+
+    # CUT ROW-MODE PICTURES
+    for number, ((half, ctu_size, width, height), cut, gap, sender_held) in enumerate(handover_cuts()):
+        share = engines // 2 if half else engines
+        columns = (width + ctu_size - 1) // ctu_size
+        spec = PictureSpec(ctu_size=ctu_size, width=width, height=height, slices=[(0, b_slice())],
+                           split={64: 0.3, 32: 0.2, 16: 0.1}, intra=0.05, row_mode=1, row_half=half)
+        counts = {}
+        for engine, words in row_streams(spec).items():
+            kept = [index for index, word in enumerate(words) if word_kind(word) == WORD_CTU
+                    and bits(word, 52, 45) * columns + bits(word, 60, 53) > cut]
+            streams[engine].extend(words[:kept[0]] if kept else words[:-1])
+            counts[engine] = record_count(streams[engine])
+        sender = cut // columns % share
+        stream_size = 16 if ctu_size == 32 else 32
+        for engine in range(share):
+            if sender_held or engine != sender:
+                holds.extend((engine, len(streams[engine]), source, counts[source], gap)
+                             for source in range(share))
+            add_stream(engine, PictureSpec(ctu_size=stream_size, width=width, height=2 * stream_size,
+                                           slices=[(0, b_slice())], split={32: 0.2, 16: 0.1}, intra=0.05))
+        if half and number % 3 == 0:
+            for engine in range(share, engines):
+                add_stream(engine, PictureSpec(ctu_size=32, width=64, height=64, slices=[(0, b_slice())],
+                                               split={32: 0.2, 16: 0.1}))
+
+    for engine in run_case(streams, memory):
+        if len(engine.records) != record_count(streams[engine.number]):
+            raise SystemExit('handover_stale: engine %d has %d records, the words give %d' %
+                             (engine.number, len(engine.records), record_count(streams[engine.number])))
+    return streams, memory, (), holds
+
+
 # MAIN
 def case_list(engines):
     cases = [
@@ -1463,6 +1568,7 @@ def case_list(engines):
         ('malformed_area', case_malformed_area),
         ('col_window_wrap', case_col_window_wrap),
         ('pic_drop_fetch', case_pic_drop_fetch),
+        ('handover_stale', case_handover_stale),
         ('axi', case_axi),
         ('power_before', case_power_before),
         ('power_after', case_power_after),

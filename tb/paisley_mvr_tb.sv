@@ -330,7 +330,8 @@ module paisley_mvr_tb;
     real limit_ns;
     #0;
     limit_ns = 2.0e5;
-    if (test_name == "ring" || test_name == "axi" || test_name == "stalls") begin
+    if (test_name == "ring" || test_name == "axi" || test_name == "stalls" || test_name == "col_window_wrap" ||
+        test_name == "handover_stale") begin
       limit_ns = 4.0e5;
     end else if (test_name == "resets") begin
       limit_ns = 1.0e6;
@@ -1360,7 +1361,7 @@ module paisley_mvr_tb;
       "ring":     test_ring();
       "axi":      test_axi();
       "errors":   test_errors();
-      "col_window_wrap", "pic_drop_fetch": test_steady_case(test_name);
+      "col_window_wrap", "pic_drop_fetch", "handover_stale": test_steady_case(test_name);
       default:    test_random_case(test_name);
     endcase
     repeat (100) @(posedge clk);
