@@ -1354,7 +1354,7 @@ def case_col_window_wrap(engines):
 
     def build(lane, engine):
         rng = random.Random(9910 + lane)
-        ctu_size, width, height = shapes[lane]
+        ctu_size, width, height = shapes[lane % len(shapes)]
         columns = width // ctu_size
         slices = [(address, make_slice(rng, SLICE_B, num_ref=(1, 1), long_term=0.0))
                   for address in range(columns * (height // ctu_size))]
@@ -1397,12 +1397,14 @@ def case_pic_drop_fetch(engines):
     allocator = ColAllocator()
     first_ctus = {}
     style = ColStyle(intra=0.0, long_term=0.0, big=0.5)
-    holds = []
+    lane_words = {}
+    lane_holds = {}
 
     def build(lane, engine):
         rng = random.Random(9920 + lane)
         words = []
-        first, second = DROP_SIZES[lane]
+        holds = lane_holds.setdefault(lane, [])
+        first, second = DROP_SIZES[lane % len(DROP_SIZES)]
         for size_a, size_b in ((first, second), (second, first)):
             for cut in DROP_CUTS:
                 early = DROP_CUTS.index(cut) < 4
@@ -1416,8 +1418,8 @@ def case_pic_drop_fetch(engines):
                             'ctu_end': ctus[1], 'second_row': ctus[2] + 1}
                     if early:
                         before = record_count(words)
-                        holds.append((engine, len(words), engine, before, 2))
-                        holds.append((engine, len(words) + ends[cut], engine, before, 2 + spacing))
+                        holds.append((len(words), before, 2))
+                        holds.append((len(words) + ends[cut], before, 2 + spacing))
                     words.extend(picture[:ends[cut]])
 
                     # The CTUs of B after its first are random, with the flags of one slice, so
@@ -1429,8 +1431,21 @@ def case_pic_drop_fetch(engines):
                                          drop_units(size) if (x, y) == (0, 0) else None)
                     words.extend(picture_streams(rng, spec_b, memory, allocator, owner=engine)[engine])
                     first_ctus[(engine, spec_b.col_base)] = size_b
+        lane_words[lane] = words
         return words
     streams = lane_streams(engines, build)
+
+    # Holds count words and records from the start of the engine's stream, which holds the
+    # lanes before this one when there are fewer engines than lanes.
+    holds = []
+    words_before = [0] * engines
+    records_before = [0] * engines
+    for lane in range(lane_count(engines)):
+        engine = lane % engines
+        holds.extend((engine, words_before[engine] + index, engine, records_before[engine] + records, gap)
+                     for index, records, gap in lane_holds[lane])
+        words_before[engine] += len(lane_words[lane])
+        records_before[engine] += record_count(lane_words[lane])
 
     # The merge PUs of B's first CTU take the temporal candidate.
     for engine in run_case(streams, memory, tracing=True):
@@ -1504,7 +1519,7 @@ def case_handover_stale(engines):
         return picture_streams(rng, spec, memory, allocator, engines)
 
     # ENGINES IN STREAM PICTURES
-    for late, half in ((1, 0), (2, 0), (1, 1)):
+    for late, half in [setup for setup in ((1, 0), (2, 0), (1, 1)) if setup[0] < engines]:
         for long_picture in (True, False):
             if long_picture:
                 add_stream(late, PictureSpec(ctu_size=16, width=16, height=192, slices=[(0, b_slice())],
