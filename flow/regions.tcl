@@ -98,7 +98,7 @@ utl::info FLW 920 [format "clamp span of the band %.1f to %.1f um" $span_lx $spa
 # fill the strip with the banks' inverters (about 550 a bank) and left 257 markers at the
 # pin edges, so the strip is a hard placement blockage. It ends short of the rows' end
 # cells, which the tap step places later.
-set pin_edge_keepout 3.24
+set pin_edge_keepout 2.16
 set end_cell [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
 set row_end [expr {[ord::microns_to_dbu [expr {$::env(MACRO_ROWS_HALO_X) + $site_width}]] + [$end_cell getWidth]}]
 foreach inst [$block getInsts] {
