@@ -1,6 +1,6 @@
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
-THREADS ?= 8
+THREADS ?= 6
 # Synthesis gives a different netlist at another thread count (84,338 and 81,518 cells
 # for the same pair RTL at 8 and 6 threads), so its count is fixed.
 SYNTH_THREAD_COUNT := 4
