@@ -66,6 +66,12 @@ files = [
 ]
 plusargs = ["+test=row1 +seed=12", "+test=merge_pairs +seed=17", "+test=row_switch +seed=19", "+test=row_switch_late +seed=20", "+test=pic_cut +seed=21", "+test=malformed_area +seed=22", "+test=col_window_wrap +seed=23", "+test=pic_drop_fetch +seed=24", "+test=handover_stale +seed=25"]
 
+# RESERVED INPUTS
+[[allow]]
+what = "unread_input"
+names = ["col_rsp_data[121]", "col_rsp_data[122]", "col_rsp_data[123]", "col_rsp_data[124]", "col_rsp_data[125]", "col_rsp_data[126]", "col_rsp_data[127]", "col_rsp_data[249]", "col_rsp_data[250]", "col_rsp_data[251]", "col_rsp_data[252]", "col_rsp_data[253]", "col_rsp_data[254]", "col_rsp_data[255]"]
+reason = "bits 127 to 121 of each engine's collocated record are its reserved field, which the pair does not store"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
