@@ -302,27 +302,145 @@ on eight threads, beside the continuous-integration trial.
      - -355.8 / +5.0
      - 0 (ECO dropped)
 
+Runs 13 to 16: the lanes of the above-row macros
+------------------------------------------------
+
+Run 13 rebuilt run 12 on a fresh machine from the same commit and gave the
+same figures to the tenth of a ps (-355.8 ps final, +5.0 ps hold). The
+global route's own metric, which the route-stage flow check reads, is
+-326.3 ps: the repair step logs -102.8 ps before the router reroutes its
+overflow. Read on the extracted routed layout, half of the 600 worst paths
+pass a net of over 30 fF, and the worst one is a single wire:
+
+::
+
+   g_engine[0].u_engine._42066_/Y (AND4x2)     66.1 fF   99.3 ps
+   remap110764/Y (NOR2x1)                      9.3 fF  393.8 ps
+     net _12361_: driver at (83.7, 6.5) um, load at (135.2, 5.7) um,
+     52 um apart, 283 um routed
+
+Both cells stand at the foot of the macro row, on either side of engine 0's
+east wall (``u_above_mv1`` and ``u_above_mv0``), and the wire climbs over the
+84 um walls. The cause is the macros' lanes: engine 0's reference macro faced
+the outer lane, ``u_above_mv1`` the inner lane and ``u_above_mv0`` the channel
+between the engines, so the address and the read data of the three above-row
+macros, which feed the same neighbour registers, were split three ways. The
+ECO could not help: its first round moved the worst slack from -355.8 to
+-349.5 ps, since buffering a wire that detours does not shorten it.
+
+Runs 14 to 16 kept run 13's netlist and moved only the macros, judged at the
+global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Lanes (engine 0, engine 1)
+     - After the tree
+     - After global route
+     - Negative slack (ns)
+     - Overflow
+     - Router
+   * - 13
+     - run 12's: motion macros split
+     - -49.4
+     - -326.3
+     - -40.7
+     - 3,601
+     - 0 markers
+   * - 14
+     - both engines: motion macros on the inner lane, reference on the channel
+     - -30.1
+     - -101.6
+     - -8.8
+     - 10,169
+     - 6,769 markers, not closed
+   * - 15
+     - both engines: motion macros on the inner lane, reference outside
+     - -65.2
+     - -119.7
+     - -21.2
+     - 23,152
+     - stopped
+   * - 16
+     - engine 0 as run 14, engine 1 as run 13
+     - -52.8
+     - -110.1
+     - -11.0
+     - 3,001
+     - not judged
+
+In runs 14 and 15 the overflow gathered in the band east of the channel (x
+180 to 220 um), which then carries engine 0's ports to the east edge, the link
+from engine 0 to engine 1 and engine 1's hand-over out, all on their way to or
+from engine 1's inner lane. Run 16 turns only engine 0, whose above-row paths
+were the worst, and keeps engine 1's motion macro on the channel below the
+hand-over pins. A second run of the previous trial's router, stopped by its
+make process but not by the router itself, wrote into run 16's folder during
+its detailed route, so run 16's router result is not counted. Run 16's
+floorplan is the one of the release layout that follows.
+
+Runs 17 and 18: the release layout
+----------------------------------
+
+Run 17 is run 16's floorplan on the RTL with the four defect mends
+(runs/rtl_defects_3_0.rst), synthesized at four threads to 81,526 cells. It
+placed at -15.4 ps, reached -49.5 ps after the tree and -75.1 ps after the
+global route (4.8 ns of negative slack, 1,099 tracks of overflow), and the
+router closed with no marker. The routed, extracted layout read -47.6 ps, and
+the ECO, whose routing now left no violation, brought it to -14.5 ps with
++7.6 ps of hold. The worst end is a chain of about 30 cells in engine 1's
+resolver, with no long wire:
+
+::
+
+   g_engine[1].u_engine.u_resolver.c6_col_shifted[17] -> c7_predicted[51]
+   data arrival 1134.6   required 1120.0   slack -14.5
+
+The repair after the global route asked for 32.5% SLVT and the share step
+held 23%. The limit of 25% counts the cells of both levels, so run 18 lets the
+pair keep 24.5% while the top keeps 23%. It gave -74.3 ps after the global
+route and -11.3 ps final (+6.3 ps hold); the ECO's rounds ended at 23.8% SLVT,
+below the target, so the remaining miss is not the share. The threshold
+recovery after the ECO took the pair's share to 14.1%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placed
+     - After the tree
+     - After global route
+     - Overflow
+     - Routed
+     - Final (setup / hold)
+     - Router markers
+   * - 17
+     - -15.4
+     - -49.5
+     - -75.1
+     - 1,099
+     - -47.6
+     - -14.5 / +7.6
+     - 0, and 0 after the ECO
+   * - 18
+     - -15.4
+     - -49.5
+     - -74.3
+     - 1,099
+     - -47.5
+     - -11.3 / +6.3
+     - 0, and 0 after the ECO
+
+Run 18 is the pair's release layout. Each took about 17 minutes on eight
+threads from floorplan to views.
+
 Open
 ----
 
-- The flow as it stands is run 8's, and it does not reliably pass the global
-  route: runs 1 to 4 and 7 passed, runs 5 and 8 stopped, all at the SRAM walls,
-  where the band above the macro row (26 um) and M6 over the macros carry
-  every wire between an engine's lanes. The next trial should widen that path,
-  with a taller outline (the packing would drop from 66% toward 63%) or with
-  lanes arranged so that fewer wires cross the walls.
-
-- Setup at the slow corner is not met. The best routed layout was run 3 (-47.3
-  ps), and the views in ``build/pair/views/final`` are run 7's (-60.3 ps, hold
-  +10.3 ps, no router marker), whose east pins are still on M4 and M6. The
-  placed abstract in ``build/pair/views/early`` is run 8's, with the east pins
-  on M4. Runs 3 and 7 differ by 13 ps with the same
-  settings and netlists 4 cells apart, so a single run does not tell a change
-  of a few ps.
-- The register paths that fail in run 7 meet without the SLVT limit. The repair
-  at the global route wants 31% SLVT against the 23% that the flow holds.
-- The hand-over and collocated response skids load on the incoming valid, and
-  ``idle`` and ``handover_busy`` take ports from two edges. Both are in the RTL
-  and fail in every run.
-- Sign-off, the drop analysis and LVS were not run on the pair. The SPEF of
-  each corner comes from one set of extraction rules, which is all the kit has.
+- Setup at the slow corner misses by 11.3 ps in the pair's own final timing, on
+  resolver logic that the ECO does not shorten further. Three floorplans
+  (runs 10, 14 and 16) and the SLVT share (run 18) were tried.
+- Sign-off of the pair is recorded in runs/release_3_0.rst.
+- The SPEF of each corner comes from one set of extraction rules, which is all
+  the kit has.

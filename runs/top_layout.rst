@@ -186,20 +186,57 @@ all at the pairs' east edge (x 320 to 340 um):
    Short M4             12    Cut Spacing V4             10
 
 The ECO's extraction refuses a layout with shorts, so the final step was not
-reached. The hand-edited copy had the same pin count on M4, so the spacing of
-the pair's own pins is the first suspect: of its 784 east pins on M4, 146
-neighbours stand two tracks (0.096 um) apart, 605 three tracks and 31 four. Three
-tracks for every pin would take 113 um of an edge that has about 102, so the
-next trial must move some of the east ports to another edge or layer; that is
-not yet tried.
+reached. The markers were not at the pairs' pins (x 318.07 um) but all within
+0.05 um of x 330.28 um, the west edge of both record banks, where every M4
+track carries a bank pin. The soft blockage in front of the banks held 569
+and 528 placed cells, mostly the packer's inverters that drive the bank pins,
+so the router had no room to take the pins' wires up to M5 at staggered
+places. The pair's east pins were not the cause.
+
+The strip in front of each bank is now a hard placement blockage, ending
+short of the rows' end cells, which the tap step places after the macros.
+Rerun on the same netlist and the same pair views, the router left 1 marker
+(a short on M4 at the lower bank). A strip of 3.24 um, tried with the pair's
+new views and a top netlist synthesized at eight threads, made the repair
+after the global route insert 9,852 buffers in the column, and the global
+route stopped with 114,619 tracks over; with 2.16 um and the netlist of four
+threads it inserted 2,570 and passed.
+
+On the pair's release views
+---------------------------
+
+The release layout of the top runs on the pair's run 18 views (runs/pair_layout.rst)
+with the top synthesized at four threads (13,229 cells) and laid out at six:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (SS)
+     - Hold (FF)
+   * - placed
+     - -0.3
+     -
+   * - after the tree
+     - +5.9
+     -
+   * - after the global route
+     - +4.0
+     - +10.3
+   * - routed, extracted (ECO before its first round)
+     - -21.4
+     - +8.8
+   * - final, after the ECO's two rounds and the threshold recovery
+     - +11.9
+     - +5.9
+
+The router closed with no marker after one round on its marked nets (60 left
+by its first call), and the ECO's routing left none. Slew and capacitance
+are met.
 
 Not checked
 -----------
 
-- The pair's views came from its first routed layout, before the RTL's last change, and
-  the runs used a copy of its abstract with the M6 pins moved to M4. The merged GDS
-  therefore holds the pair's real cell under an abstract that differs from it at those
-  pins.
-- Sign-off was not run. The clamp check, the flat timing across the levels, the drop
-  added over the levels and the static drop itself were not run on this layout.
+- Earlier runs of this record used a copy of the pair's abstract with its M6 pins moved
+  to M4; the release layout uses the pair's own views.
 - The top places no spare cells.
