@@ -294,7 +294,7 @@ PICTURE_SHELL ?= openroad -no_splash -exit
 
 picture: $(STAMPS)/final.done
 	PICTURE_DEF=$(CURDIR)/$(FINAL_DIR)/$(TOP).def PICTURE_PNG=$(CURDIR)/$(BUILD)/layout_full.png \
-		PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen $(PICTURE_SHELL) flow/picture.tcl
+		PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen $(PAIR_SETTINGS) $(PICTURE_SHELL) flow/picture.tcl
 	convert $(BUILD)/layout_full.png -resize 720x -colors 64 $(PICTURE)
 	test $$(stat -c %s $(PICTURE)) -lt 300000
 
