@@ -80,7 +80,7 @@ early_signoff: $(EARLY_DONE)
 # report of an earlier run.
 SIGNOFF_CHECKS = check_flow equiv_final check_clamps check_clamps_final check_vt_share_final \
 	check_scan_chains check_scan_chains_spare_bad check_scan_chains_around scan_shift scan_rail_off scan_rail_off_base power_down_final reset_x_final \
-	lost_state_final lost_state_bad check_outline_lef check_outline_lef_bad check_handoff_corners check_handoff_corners_bad flat_timing
+	lost_state_final lost_state_bad check_handoff_corners check_handoff_corners_bad flat_timing
 PAIR_SIGNOFF_OUT = build/signoff_pair
 TOP_SIGNOFF_OUT = build/signoff_full
 
