@@ -114,7 +114,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 # PLACEMENT
 place: $(STAMPS)/place.done
 
-PLACE_INPUTS = flow/vt_share.tcl flow/recovery_batches.tcl flow/pins.tcl flow/scan_stitch.tcl flow/report_timing.tcl \
+PLACE_INPUTS = flow/vt_share.tcl flow/recovery_batches.tcl flow/pins.tcl flow/post_global_place.tcl flow/west_clamps.tcl flow/scan_stitch.tcl flow/report_timing.tcl \
 	flow/place_repair.tcl flow/post_detail_place.tcl
 
 $(STAMPS)/place.inputs: $(PLACE_INPUTS) FORCE

@@ -88,7 +88,7 @@ export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
 # Chains are stitched by location after the placement with the pins, not after the first
 # one without them: a port register with no other load had landed in the west strip by
 # then, and its chain held it there, 310 um from its AXI pin.
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/post_detail_place.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
