@@ -27,9 +27,8 @@ receives.
 The block is release 3.0, in progress and **not signed off**. It does not
 drop in where release 2.x sits, since the outline, the pins, the clock period
 and the scan ports differ. The engine pair misses 0.833 ns at the slow corner
-in its own flow, and the top's final step stops on 257 router markers at the
-pairs' east pins, so the top's final layout and its hand-off views are not
-yet written. Figures below name the run that gave them. Every figure that
+by about 11 ps in its sign-off run, and the hand-off views are not written,
+since the top places no spare cells (runs/release_3_0.rst). Figures below name the run that gave them. Every figure that
 rests on the SRAM views is an estimate, because the kit gives those views at
 a typical corner only.
 
@@ -454,11 +453,10 @@ What the views rest on
 Known weaknesses
 ----------------
 
-- The block is not signed off. The pair misses 0.833 ns at SS in its own
-  flow (-355.8 ps in its final timing), its global route runs over capacity
-  over the SRAM walls, and the top's final step stops on its router markers.
-  Timing at the ports, drop, power, DRC and LVS of the final layout are
-  therefore not known.
+- The block is not signed off. The pair misses 0.833 ns at SS by about
+  11 ps (input ports and a resolver chain), one of its clock pins has 63.9
+  ps of slew at TT against 60, and three of its input ports reach logic
+  without a buffer (runs/release_3_0.rst).
 - A CTU word out of raster order within the rows that an engine owns is not
   detected. It can stall the engine until its next reset. Pictures with more
   than one tile column are therefore not supported.

@@ -821,8 +821,8 @@ Sign-off adds the 2.5 mW counted for each macro to its view's power, so 45 mW
 of the SRAM figure is the count. The SRAM views are typical only, and the SRAM
 figure and the totals that contain it are estimates. LVT is the main flavour,
 RVT serves leakage recovery and SLVT late paths. The SLVT limit holds over the
-cells of both levels together, and the pair's repair holds its own share at
-23%.
+cells of both levels together, so the pair's repairs hold its share at
+24.5% and the top's at 23%.
 
 The RTL gates every register group that would take the clock on every edge
 for more than a few bits: a group whose enable is late gets a gate on an

@@ -206,33 +206,37 @@ On the pair's release views
 ---------------------------
 
 The release layout of the top runs on the pair's run 18 views (runs/pair_layout.rst)
-with the top synthesized at four threads (13,229 cells) and laid out at six:
+with the top synthesized at four threads (13,229 cells) and laid out at six. Its
+first run met timing, but the floorplan check found the clamp of engine 3's
+``syn_ready`` in the band between the pairs, 35 um below its pin, drawn there
+by the buffers of its pass enable. Both west-edge clamps are now set beside
+their pins after global placement, and the layout was built again:
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Setup (SS)
-     - Hold (FF)
+     - First run, setup / hold
+     - Release layout, setup / hold
    * - placed
      - -0.3
-     -
+     - +6.9
    * - after the tree
      - +5.9
-     -
+     - +3.2
    * - after the global route
-     - +4.0
-     - +10.3
-   * - routed, extracted (ECO before its first round)
-     - -21.4
-     - +8.8
-   * - final, after the ECO's two rounds and the threshold recovery
-     - +11.9
-     - +5.9
+     - +4.0 / +10.3
+     - +0.7 / +8.9
+   * - routed, extracted
+     - -21.4 / +8.8
+     - -4.3 / -0.4
+   * - final, after the ECO and the threshold recovery
+     - +11.9 / +5.9
+     - +9.4 / +5.4
 
-The router closed with no marker after one round on its marked nets (60 left
-by its first call), and the ECO's routing left none. Slew and capacitance
-are met.
+Setup is at SS and hold at FF. In both the router closed with no marker
+after rerouting its marked nets, and the ECO's routing left none (one round
+in the release layout). Slew and capacitance are met.
 
 Not checked
 -----------

@@ -128,6 +128,13 @@ output_pct = [0, 40]
 
 # CROSSINGS
 [[crossing]]
+scheme = "static"
+from = ["u_pair_high.scan_out", "u_pair_low.scan_out"]
+to = ["scan_out"]
+modes = ["func", "func_sw_off"]
+reason = "each chain of a pair leaves it through an AND with scan_en, so the pairs' scan_out pins hold 0 while scan_en is low in the functional modes, and the pair's timing views carry no arc for them"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_sync.stage1"]

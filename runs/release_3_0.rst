@@ -1,0 +1,235 @@
+Release 3.0 sign-off runs
+=========================
+
+These are the first whole sign-off runs of both levels of the four-engine
+design, on the RTL with the defect mends (runs/rtl_defects_3_0.rst) and the
+layouts of runs/pair_layout.rst (run 18) and runs/top_layout.rst. The pair's
+layout was built at da5c187 and the top's at ba1b855, both at the pinned
+thread counts, and every step ran in this machine's build of that commit,
+not in a fresh clone. The own checks, flat timing and the pictures ran on
+the same layouts.
+
+The engine pair
+---------------
+
+``signoff run signoff/mvr_engine_pair.toml -j 8 --record``, 55 minutes:
+
+::
+
+   SIGNOFF FAIL mvr_engine_pair (not signed off): 23 passed;
+     failed: structure, slack, clocks, electrical
+   fail unread_input: 14 unread inputs not listed under [[allow]]
+   fail setup/func/SS: -0.010983 ns, handover_in_mv[194] to
+     u_handover_in.u_head.g_slice[8].bits[6]; 249 of 46065 endpoints miss
+   fail slew/func/TT: 63.889 ps (at most 60),
+     g_engine[0].u_engine.u_stores.left_n[873]/CLK; 1 of 22118 pins over
+   fail port_buffers: 3 ports meet logic with no buffer or pad between:
+     handover_in_addr[7], handover_in_mv[105], handover_in_mv[24]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, placement, grid, design, crossings, macros, routing
+     - pass
+   * - bench (15 items, tested where the pair stands) and gate-level bench (24)
+     - pass, 533.5 M PU/s
+   * - equivalence, LVS (metal and vias traced to the cells' pins), DRC (77 of 384 windows)
+     - pass
+   * - coverage
+     - pass, lines 98.9%, branches 98.2%
+   * - mutants
+     - pass, 93.3% of all and 90.0% of control
+   * - power and static drop (estimates, SRAM views typical only)
+     - pass, 32.8 mW
+   * - parasitics, corners, sdc, constrained, exceptions
+     - pass
+   * - structure
+     - fail: the 14 reserved bits of the two collocated-response ports, which
+       the pair does not store, were not allowed as unread; the configuration
+       now allows them as the top allows its reserved AXI bits
+   * - slack
+     - fail: setup -11.0 ps at SS (func); hold met (+9.6 ps)
+   * - clocks
+     - fail: one register's clock pin at 63.9 ps of slew at TT, against 60
+   * - electrical
+     - fail: three input ports without a buffer after the ECO's repairs
+
+The setup misses are of two kinds. The hand-over and syntax input ports
+reach registers whose gated clocks stand up to 48 ps before the mean
+arrival, on paths that carry hold buffers for the 20 ps minimum input delay;
+the worst is 46 ps of buffers on ``handover_in_mv[194]``. Inside engine 1,
+a chain of about 30 cells from ``c6_col_shifted`` to ``c7_predicted`` in the
+resolver misses by the same amount, with no long wire. The ECO's rounds ended
+there with the SLVT share under its target. The pair's own final timing read
+-11.3 ps, 0.3 ps from the sign-off's figure.
+
+Flat timing
+-----------
+
+``make flat_timing`` links the top's final netlist with both copies of the
+pair's and reads each level's parasitics, with all three SRAM cells derated
+by 10%. Between registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - func
+     - -10.9
+     - +27.3
+     - +310.1
+     - +5.4
+   * - func_sw_off
+     - -10.9
+     - +28.2
+     - +310.1
+     - +5.4
+
+The setup miss is the pair's resolver chain in the low pair. Every path
+between the levels meets. With the top's port budgets applied flat, the
+AXI inputs read -24.3 ps of hold, because linked flat the ports' reference
+arrival is the mean over both levels' registers, about 110 ps earlier than
+the top's own; the first run judged those and failed, and the script now
+judges the paths between registers and reports the port paths beside them.
+
+Own checks on the final layouts
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flow checks of both levels (final and route stage)
+     - pass, the pair's setup listed as open
+   * - clamps on the synthesized and the final top
+     - pass, 765 of 765
+   * - SLVT share over both final netlists
+     - 12.74%, pass
+   * - scan chains and the shift through all 30
+     - pass
+   * - power-down, reset and the seven lost-state variants on the final netlists
+     - pass; the run with nothing allowed fails as it must
+   * - equivalence of the final top
+     - equivalent
+   * - floorplan check
+     - pass after the west clamps were set beside their pins (one stood in
+       the band between the pairs on the first release layout)
+   * - hand-off views and their corner check
+     - not written: the spare-cell step finds no spare cell
+   * - chain check's spare-cell bad case
+     - cannot run: no spare flop to break
+   * - rail-off scan run on release 1.2's layout
+     - not run: not adapted to four engines
+
+The top
+-------
+
+``signoff run signoff/paisley_mvr.toml -j 8 --record``, on the top's
+release layout and the pair's views of run 18, 40 minutes. The top's own
+timing meets in every mode and corner (+3.7 ps setup, +3.4 ps hold at its
+worst):
+
+::
+
+   FAIL  crossings    8 of 10: 28 crossings with no [[crossing]] entry:
+     u_pair_high.scan_out[13] (asynchronous) to scan_out[27] (clk) ...
+   FAIL  slack        52 of 54: min_period/func/SS: -0.010853 ns, u_pair_high/clk
+   FAIL  constrained  23 of 26: 14 endpoints are unconstrained: scan_out[0] ...
+   FAIL  ir           0 of 3: drop/VDD 5.3363 % (at most 1.2), 37.4 mV at
+     clkbuf_13_2_0_clk (192.078, 115.29); drop/VDD_SW 2.5619 %; drop/VSS 2.8884 %
+   FAIL  drc          3 of 4: rule/M4.W.3: 2040 of 'M4 vertical width may not be
+     an even integer multiple of its minimum width' at (34.27, 180.89) ...
+   FAIL  levels       0 of 1: mvr_engine_pair: report.json says FAIL
+   SIGNOFF FAIL paisley_mvr (not signed off): 23 passed; failed: crossings, ir,
+     drc, slack, constrained, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, placement, grid, size, structure, design, macros, equiv, parasitics, routing, electrical, corners, power, rtl, exceptions, clocks, sdc
+     - pass
+   * - bench (16 items), gate-level bench (24), coverage, LVS
+     - pass; lines 98.9%, branches 98.2%
+   * - mutants
+     - pass, 83.3% of all and 95.0% of control
+   * - goals
+     - pass, period 0.833 ns, die 83,987 um2, aspect 1.580, 533.5 M PU/s
+   * - drc
+     - fail: rule M4.W.3, 2,040 markers in the 178 of 888 windows that the
+       deck drew, all in the high pair's area (first at 34.27, 180.89 um),
+       where power-grid via arrays (``VIA_VIA45_1_2_58_58``) have an M4
+       enclosure 0.096 um tall; the pair's own run passed its 77 windows, and
+       the cause was not analysed
+   * - levels
+     - fail: the pair's report says FAIL
+   * - crossings
+     - fail: the pairs' ``scan_out`` pins have no arc in the pair's views, so
+       the check took them as asynchronous. Each chain leaves its pair through
+       an AND with ``scan_en``, so they hold 0 in the functional modes; the
+       configuration now lists them as static, and ``--only crossings``
+       passes with it
+   * - slack
+     - fail: the pair's view gives ``u_pair_high/clk`` a minimum period 10.9
+       ps over 0.833 ns, the pair's own setup miss; every path of the top
+       meets in both functional modes
+   * - constrained
+     - fail: ``scan_out[0]`` to ``scan_out[13]``, which the low pair's chain
+       ends drive without a gate at the top, have no arc in the pair's views,
+       which are written with ``scan_en`` held low
+   * - ir
+     - fail: 5.34% on VDD at a clock buffer in the band between the pairs,
+       2.56% on VDD_SW and 2.89% on VSS at the pairs' supply pins, against
+       the top's share of 1.2%
+
+The drop is the largest open item of the top. The grid and the bump plan
+were carried over from the first four-engine floorplan and were not judged
+until this run, and the cause of the drop was not analysed in this session.
+``signoff run --only structure`` on the
+pair and ``--only crossings`` on the top pass with the corrected
+configurations.
+
+
+Drop over the levels
+--------------------
+
+``scripts/drop_sum.py`` on the two runs' reports adds the pair's worst drop
+to the top's at each copy's supply pins:
+
+::
+
+   copy         net       pair %    top %    sum %
+   u_pair_low   VDD        0.708    2.695    3.404 OVER
+   u_pair_low   VSS        0.646    2.888    3.534 OVER
+   u_pair_high  VDD_SW     0.708    2.562    3.270 OVER
+   u_pair_high  VSS        0.646    2.664    3.310 OVER
+   DROP SUM FAIL (limit 2.4%)
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone of 850c88e with an empty ``HOME`` passed in
+2,091 s beside the top's sign-off run. Both levels' lock, design, bench and
+mutant checks passed, every own check passed and every bad copy failed, the
+early sign-off passed at both levels, both synthesized netlists were proved
+equal to their RTL, and the flows through detailed routing gave the release
+layouts' figures to the last digit (pair -74.278 ps and top +0.662 ps after
+the global route, hold +0.466 and +8.857 ps, no router marker), so ``make``
+repeats them from the committed files.
+
+Not run or not judged
+---------------------
+
+- Neither sign-off run was made from a fresh clone. The continuous-integration
+  trial rebuilt both flows through detailed routing from a fresh clone with
+  the same figures, the pair's ECO and views included; the top's ECO and
+  final step were not rebuilt there.
+- The release bars (``--release``) were not run, since both levels are open.
