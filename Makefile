@@ -13,6 +13,9 @@ PAIR_LEF ?= $(PAIR_VIEW_DIR)/mvr_engine_pair.lef
 PAIR_LIB_SLOW ?= $(PAIR_VIEW_DIR)/mvr_engine_pair_slow.lib
 PAIR_LIB_FAST ?= $(PAIR_VIEW_DIR)/mvr_engine_pair_fast.lib
 PAIR_GDS ?= $(PAIR_VIEW_DIR)/mvr_engine_pair.gds
+PAIR_MERGE_GDS ?= $(PAIR_VIEW_DIR)/mvr_engine_pair_merge.gds
+# A Python with the klayout module, for the GDS scripts.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PAIR_SYNTH_NETLIST ?= build/pair/synth/mvr_engine_pair.v
 PAIR_OUTLINE ?= flow/pair/outline.tcl
 PAIR_FILES = $(PAIR_LEF) $(PAIR_LIB_SLOW) $(PAIR_LIB_FAST) $(PAIR_OUTLINE)
@@ -218,7 +221,7 @@ FINAL_INPUTS = flow/pre_final.tcl flow/final_timing.tcl
 $(STAMPS)/final.inputs: $(FINAL_INPUTS) FORCE
 	$(call content_stamp,)
 
-$(STAMPS)/final.done: $(LAYOUT_DONE) $(STAMPS)/final.inputs $(NETLIST)
+$(STAMPS)/final.done: $(LAYOUT_DONE) $(STAMPS)/final.inputs $(NETLIST) $(PAIR_MERGE_GDS)
 	$(ORFS) FLOW_VARIANT=$(LAYOUT_VARIANT) do-final do-gds
 	mkdir -p $(FINAL_DIR)
 	for view in gds v sdc spef; do cp $(FINAL_RESULTS)/6_final.$$view $(FINAL_DIR)/$(TOP).$$view; done

@@ -162,6 +162,10 @@ $(PAIR_STAMPS)/views.done: $(PAIR_STAMPS)/final.done $(PAIR_STAMPS)/views.inputs
 	done
 	touch $@
 
+# GDS FOR THE TOP'S MERGE
+$(PAIR_MERGE_GDS): $(PAIR_STAMPS)/views.done $(PAIR_FLOW)/merge_gds.py
+	$(KLAYOUT_PYTHON) $(PAIR_FLOW)/merge_gds.py $(PAIR_GDS) $@ $(PAIR)
+
 # PICTURE
 # doc/layout_pair.png is written here from the pair's final DEF.
 pair_picture: $(PAIR_STAMPS)/final.done

@@ -29,7 +29,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PAIR_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PAIR_LIB_SLOW)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PAIR_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PAIR_LIB_FAST)
-export ADDITIONAL_GDS = $(PAIR_GDS)
+# The merge reads the pair's GDS with its standard cells left to the library (pair.mk).
+export ADDITIONAL_GDS = $(patsubst %.gds,%_merge.gds,$(PAIR_GDS))
 
 # The platform assigns its own list after this file, so ours is an override. DFFHQx4
 # and DFFLQx4 have no scan twin. Scan flops and clock gates come only from our scripts.
