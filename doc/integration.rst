@@ -456,7 +456,10 @@ Known weaknesses
 - The block is not signed off. The pair misses 0.833 ns at SS by about
   11 ps (input ports and a resolver chain), one of its clock pins has 63.9
   ps of slew at TT against 60, and three of its input ports reach logic
-  without a buffer (runs/release_3_0.rst).
+  without a buffer. At the top the static drop is 5.34% on VDD against the
+  top's 1.2%, so the drop over both levels reaches 3.5% against 2.4%, and the
+  rule deck marks the M4 enclosures of the pairs' power-grid vias
+  (runs/release_3_0.rst).
 - A CTU word out of raster order within the rows that an engine owns is not
   detected. It can stall the engine until its next reset. Pictures with more
   than one tile column are therefore not supported.

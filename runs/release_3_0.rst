@@ -131,72 +131,68 @@ Own checks on the final layouts
 The top
 -------
 
-``signoff run signoff/paisley_mvr.toml -j 8 --record``, on the top's
-release layout and the pair's views of run 18, 40 minutes. The top's own
-timing meets in every mode and corner (+3.7 ps setup, +3.4 ps hold at its
-worst):
+``signoff run signoff/paisley_mvr.toml -j 8 --record`` ran twice on the
+top's release layout and the pair's views of run 18. The first run (40
+minutes) ended SIGNOFF FAIL with 23 checks passed; besides the items below it
+failed crossings, since the pairs' ``scan_out`` pins have no arc in the
+pair's views and the check took them as asynchronous. Each chain leaves its
+pair through an AND with ``scan_en``, so they hold 0 in the functional
+modes, and the configuration now lists them as static. The second run, after
+that entry and after the GDS merge below, ended:
 
 ::
 
-   FAIL  crossings    8 of 10: 28 crossings with no [[crossing]] entry:
-     u_pair_high.scan_out[13] (asynchronous) to scan_out[27] (clk) ...
-   FAIL  slack        52 of 54: min_period/func/SS: -0.010853 ns, u_pair_high/clk
-   FAIL  constrained  23 of 26: 14 endpoints are unconstrained: scan_out[0] ...
-   FAIL  ir           0 of 3: drop/VDD 5.3363 % (at most 1.2), 37.4 mV at
-     clkbuf_13_2_0_clk (192.078, 115.29); drop/VDD_SW 2.5619 %; drop/VSS 2.8884 %
-   FAIL  drc          3 of 4: rule/M4.W.3: 2040 of 'M4 vertical width may not be
-     an even integer multiple of its minimum width' at (34.27, 180.89) ...
-   FAIL  levels       0 of 1: mvr_engine_pair: report.json says FAIL
-   SIGNOFF FAIL paisley_mvr (not signed off): 23 passed; failed: crossings, ir,
-     drc, slack, constrained, levels
+   SIGNOFF OPEN paisley_mvr (not signed off): 24 passed;
+     open: ir, drc, slack, constrained, levels
+   fail min_period/func/SS: -0.010853 ns (at least 0), u_pair_high/clk
+   fail endpoints/func: 14 endpoints are unconstrained: scan_out[0] ...
+   fail drop/VDD: 5.3363 % (at most 1.2), 37.4 mV at clkbuf_13_2_0_clk
+     (192.078, 115.29); drop/VDD_SW 2.5619 %; drop/VSS 2.8884 %
+   fail rule/M4.W.3: 2040 of 'M4 vertical width may not be an even integer
+     multiple of its minimum width' at (34.27, 180.89) ...; stock blocks have none
+   fail mvr_engine_pair: report.json says FAIL
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - lock, placement, grid, size, structure, design, macros, equiv, parasitics, routing, electrical, corners, power, rtl, exceptions, clocks, sdc
-     - pass
-   * - bench (16 items), gate-level bench (24), coverage, LVS
-     - pass; lines 98.9%, branches 98.2%
-   * - mutants
-     - pass, 83.3% of all and 95.0% of control
-   * - goals
-     - pass, period 0.833 ns, die 83,987 um2, aspect 1.580, 533.5 M PU/s
-   * - drc
-     - fail: rule M4.W.3, 2,040 markers in the 178 of 888 windows that the
-       deck drew, all in the high pair's area (first at 34.27, 180.89 um),
-       where power-grid via arrays (``VIA_VIA45_1_2_58_58``) have an M4
-       enclosure 0.096 um tall; the pair's own run passed its 77 windows, and
-       the cause was not analysed
-   * - levels
-     - fail: the pair's report says FAIL
-   * - crossings
-     - fail: the pairs' ``scan_out`` pins have no arc in the pair's views, so
-       the check took them as asynchronous. Each chain leaves its pair through
-       an AND with ``scan_en``, so they hold 0 in the functional modes; the
-       configuration now lists them as static, and ``--only crossings``
-       passes with it
+   * - lock, placement, grid, size, structure, design, rtl, parasitics, electrical, corners, crossings, routing, equiv, clocks, exceptions, sdc, macros, power, goals
+     - pass; the top's own timing meets in every mode and corner
+   * - bench (16 items), gate-level bench (24), coverage, LVS, mutants
+     - pass; lines 98.9%, branches 98.2%; mutants 83.3% of all and 95.0% of control
    * - slack
-     - fail: the pair's view gives ``u_pair_high/clk`` a minimum period 10.9
+     - open: the pair's view gives ``u_pair_high/clk`` a minimum period 10.9
        ps over 0.833 ns, the pair's own setup miss; every path of the top
        meets in both functional modes
    * - constrained
-     - fail: ``scan_out[0]`` to ``scan_out[13]``, which the low pair's chain
+     - open: ``scan_out[0]`` to ``scan_out[13]``, which the low pair's chain
        ends drive without a gate at the top, have no arc in the pair's views,
        which are written with ``scan_en`` held low
    * - ir
-     - fail: 5.34% on VDD at a clock buffer in the band between the pairs,
+     - open: 5.34% on VDD at a clock buffer in the band between the pairs,
        2.56% on VDD_SW and 2.89% on VSS at the pairs' supply pins, against
        the top's share of 1.2%
+   * - drc
+     - open: rule M4.W.3, 2,040 markers in the 178 of 888 windows that the
+       deck drew, in both pairs' areas, on the right and left edges of the
+       0.12 x 0.096 um M4 enclosures of the pairs' power-grid vias
+       (``VIA_VIA45_1_2_58_58``)
+   * - levels
+     - open: the pair's report says FAIL
+
+Before the second run the top's GDS held every standard cell and via cell
+twice, with each shape doubled, because the merge adds the pair's copies of
+those cells to the top's own (INVx1_ASAP7_75t_R had 102 shapes against 51).
+The merge now reads a copy of the pair's GDS with its standard cells left to
+the library and its via cells renamed, and the top's GDS holds each shape
+once. The M4.W.3 markers stayed at the same places. The same via geometry
+stands in the pair's own GDS, whose run reported no M4.W.3 marker in its 77
+windows; why the two runs judge it differently was not found.
 
 The drop is the largest open item of the top. The grid and the bump plan
 were carried over from the first four-engine floorplan and were not judged
 until this run, and the cause of the drop was not analysed in this session.
-``signoff run --only structure`` on the
-pair and ``--only crossings`` on the top pass with the corrected
-configurations.
-
 
 Drop over the levels
 --------------------
