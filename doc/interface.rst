@@ -689,7 +689,7 @@ accesses again.
 ``ring_clk`` may stop while no ring access is open. ``ring_rst_n`` must be
 applied with ``ring_clk`` running before the first access.
 
-Once power control has seen the off request, every request to an upper
+Once power control's off request has passed the ring's two-flop synchronizer, every request to an upper
 engine's node is answered at once with error set, and an open access to it
 ends with error set. This lasts until the On sequence drops the acknowledge.
 After the wake-up the registers hold their reset values.
@@ -1080,7 +1080,7 @@ an output. ``rst`` is registered beside each engine before it fans out, and
 
    * - Interface
      - Register in the pair
-     - Latency against release 2.1
+     - Latency it adds
    * - syntax
      - the engine's own two-entry input skid
      - none
@@ -1148,7 +1148,7 @@ therefore waits for the switch, and no line reaches the wrong engine.
 - the second engine in a row-mode picture on the route that ``pair_alone``
   gives, from its PIC until its last line has left the engine,
 - a line held in the output slice,
-- a line held in the receiving skid, or taken from the port in that cycle.
+- a line held in the receiving skid.
 
 On the lower pair this covers engine 1's link up to the upper pair's skid
 while the route leads there, and the whole loop-back while it loops. A line
