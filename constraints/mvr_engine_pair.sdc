@@ -115,5 +115,5 @@ port_budget {col_req_ready* col_rsp_valid* col_rsp_data* col_rsp_last*} {col_req
 port_budget {reg_valid* reg_write* reg_addr* reg_wdata* pair_alone link_restart} {reg_done* reg_rdata* idle* handover_busy}
 
 # HAND-OVER (north, middle)
-port_budget {handover_out_ready handover_in_valid handover_in_addr* handover_in_mv* handover_in_ref* handover_in_tag*} \
-    {handover_out_valid handover_out_addr* handover_out_mv* handover_out_ref* handover_out_tag* handover_in_ready}
+port_budget {handover_out_ready handover_in_valid handover_in_addr* handover_in_mv* handover_in_ref* handover_in_mark*} \
+    {handover_out_valid handover_out_addr* handover_out_mv* handover_out_ref* handover_out_mark* handover_in_ready}

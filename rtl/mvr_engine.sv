@@ -36,7 +36,7 @@ module mvr_engine
   output logic [7:0]   handover_out_addr,
   output logic [255:0] handover_out_mv,
   output logic [63:0]  handover_out_ref,
-  output logic [TAG_BITS-1:0] handover_out_tag,
+  output logic         handover_out_mark,
 
   // HAND-OVER FROM THE PREVIOUS ENGINE
   input  logic         handover_in_valid,
@@ -45,9 +45,8 @@ module mvr_engine
   input  logic [255:0] handover_in_mv,
   input  logic [63:0]  handover_in_ref,
   input  logic         handover_in_half,
-  input  logic [TAG_BITS-1:0] handover_in_tag,
-  input  logic         restart_in_count,        // the previous engine's pair was reset
-  input  logic         restart_out_count,       // the next engine's pair was reset
+  input  logic         handover_in_mark,
+  input  logic         restart_in_count,        // the previous engine's pair is in reset
 
   // CORE-SIDE REGISTERS
   input  logic         reg_valid,               // one-cycle request
@@ -115,6 +114,7 @@ module mvr_engine
   logic               load_ready;
   logic               above_quiet;
   logic               line_busy;
+  logic [1:0]         pic_hold;
   logic               col_quiet;
   logic               arrived_one;
   logic               arrived_two;
@@ -182,6 +182,7 @@ module mvr_engine
     .load_ready      (load_ready),
     .above_quiet     (above_quiet),
     .line_busy       (line_busy),
+    .pic_hold        (pic_hold),
     .col_quiet       (col_quiet),
     .arrived_one     (arrived_one),
     .arrived_two     (arrived_two),
@@ -372,16 +373,16 @@ module mvr_engine
     .handover_out_addr  (handover_out_addr),
     .handover_out_mv    (handover_out_mv),
     .handover_out_ref   (handover_out_ref),
-    .handover_out_tag   (handover_out_tag),
+    .handover_out_mark  (handover_out_mark),
     .handover_in_valid  (handover_in_valid),
     .handover_in_ready  (handover_in_ready),
     .handover_in_addr   (handover_in_addr),
     .handover_in_mv     (handover_in_mv),
     .handover_in_ref    (handover_in_ref),
     .handover_in_half   (handover_in_half),
-    .handover_in_tag    (handover_in_tag),
+    .handover_in_mark   (handover_in_mark),
     .restart_in_count   (restart_in_count),
-    .restart_out_count  (restart_out_count)
+    .pic_hold           (pic_hold)
   );
 
   mvr_sram_256x128 u_above_mv0 (

@@ -58,16 +58,16 @@ module mvr_engine_above
   output logic [7:0]     handover_out_addr,
   output logic [255:0]   handover_out_mv,
   output logic [63:0]    handover_out_ref,
-  output logic [TAG_BITS-1:0] handover_out_tag,
+  output logic           handover_out_mark,     // the transfer opens a picture and carries no line
   input  logic           handover_in_valid,
   output logic           handover_in_ready,
   input  logic [7:0]     handover_in_addr,
   input  logic [255:0]   handover_in_mv,
   input  logic [63:0]    handover_in_ref,
   input  logic           handover_in_half,      // row_half of the entry's picture
-  input  logic [TAG_BITS-1:0] handover_in_tag,
-  input  logic           restart_in_count,      // the sender of row_half 0 lines was reset
-  input  logic           restart_out_count      // the receiver of row_half 0 lines was reset
+  input  logic           handover_in_mark,
+  input  logic           restart_in_count,      // the sender of row_half 0 lines is in reset
+  output logic [1:0]     pic_hold               // a row-mode PIC of that row_half must wait
 );
 
   localparam logic [1:0] LOAD_IDLE    = 2'd0;
@@ -104,14 +104,15 @@ module mvr_engine_above
   logic       line_skip;
   logic       own_line;                         // a line waits for the engine's own SRAMs
   logic       own_write;
+  logic       mark_pending;                     // the running picture's mark has not left
 
   assign line_needed = (line_pos.y + 9'd1) < ctus_high;
   assign line_last   = ({1'b0, line_entry} == entries - 3'd1);
   assign line_skip   = line_valid && (line_addr > last_entry);
   assign own_line    = line_valid && !row_mode;
   assign own_write   = own_line && !line_skip && !write_full;
-  assign line_step   = own_write || line_skip || (handover_out_valid && handover_out_ready);
-  assign line_busy   = line_valid || queue_valid;
+  assign line_step   = own_write || line_skip || (handover_out_valid && handover_out_ready && !mark_pending);
+  assign line_busy   = line_valid || queue_valid || mark_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -148,64 +149,72 @@ module mvr_engine_above
     end
   end
 
-  assign handover_out_valid = line_valid && !line_skip && row_mode;
+  assign handover_out_valid = mark_pending || (line_valid && !line_skip && row_mode);
+  assign handover_out_mark  = mark_pending;
   assign handover_out_addr  = line_addr;
   assign handover_out_mv    = {line_mv1, line_mv0};
   assign handover_out_ref   = line_ref;
 
-  // PICTURE COUNTS OF THE LINKS
-  // Both ends of a link count, for row_half 0 and 1 apart, the row-mode pictures in which a
-  // line crosses it, so the count that an entry carries names its picture at the receiver.
-  logic [9:0]                    first_row;
-  logic                          link_out;      // the picture's first row hands its line on
-  logic                          link_in;       // a row of the picture takes a line
-  logic [1:0][TAG_BITS-1:0]      out_count;
-  logic [1:0][TAG_BITS-1:0]      in_count;
-  logic [1:0]                    in_link;       // the running picture takes lines, by row_half
-  logic                          restart_in;
-  logic                          restart_out;
+  // PICTURE MARKS
+  // A row-mode picture in which a line leaves the engine opens with a mark on the link,
+  // ahead of its lines. The receiver counts the marks against its own pictures in which a
+  // line reaches it, for row_half 0 and 1 apart, so the lead tells in link order how many
+  // pictures the sender is ahead (above zero) or behind (below zero) of the receiver.
+  logic [9:0]                 first_row;
+  logic                       link_out;         // the picture's first row hands its line on
+  logic                       link_in;          // a row of the picture takes a line
+  logic [1:0]                 in_link;          // the running picture takes lines, by row_half
+  logic [1:0][LEAD_BITS-1:0]  lead;
+  logic [1:0]                 lead_top;         // a further mark would overflow the lead
+  logic                       mark_take;
+  logic                       restart_seen;
+  logic                       restart_begin;
 
   assign first_row = {1'b0, first_pos.y};
   assign link_out  = row_mode && (first_row + 10'd1 < {1'b0, ctus_high});
   assign link_in   = row_mode && ((first_row == 10'd0) ? (row_step < ctus_high) :
                                                       (first_row < {1'b0, ctus_high}));
 
-  // After a reset of the other pair its engines count from zero. The counts of the links to
-  // and from it restart only at the next picture over all engines, because the picture
-  // still running may have lines of the old count to take.
+  // A PIC waits for line_busy, so the mark always follows the last line of the picture before.
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_count   <= '0;
-      in_count    <= '0;
-      restart_in  <= 1'b0;
-      restart_out <= 1'b0;
+      mark_pending <= 1'b0;
+    end else if (pic_start && link_out) begin
+      mark_pending <= 1'b1;
+    end else if (handover_out_ready) begin
+      mark_pending <= 1'b0;
+    end
+  end
+
+  // A reset of the other pair leaves its engines with no picture, so the lead of the link
+  // from it starts again from zero in the first cycle of each such reset. Marks that reach
+  // the engine in that cycle were sent before the reset.
+  assign restart_begin = restart_in_count && !restart_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      restart_seen <= 1'b0;
     end else begin
-      if (pic_start && row_mode) begin
-        out_count[row_half] <= out_count[row_half] + TAG_BITS'(link_out);
-        in_count[row_half]  <= in_count[row_half] + TAG_BITS'(link_in);
-        if (!row_half && restart_out) begin
-          out_count[0] <= TAG_BITS'(link_out);
-          restart_out  <= 1'b0;
-        end
-        if (!row_half && restart_in) begin
-          in_count[0] <= TAG_BITS'(link_in);
-          restart_in  <= 1'b0;
-        end
+      restart_seen <= restart_in_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lead <= '0;
+    end else begin
+      for (int half = 0; half < 2; half++) begin
+        lead[half] <= lead[half] + LEAD_BITS'(mark_take && (handover_in_half == 1'(half)))
+                                 - LEAD_BITS'(pic_start && (row_half == 1'(half)) && link_in);
       end
-      if (restart_out_count) begin
-        restart_out <= 1'b1;
-      end
-      if (restart_in_count) begin
-        restart_in <= 1'b1;
+      if (restart_begin) begin
+        lead[0] <= -LEAD_BITS'(pic_start && !row_half && link_in);
       end
     end
   end
 
-  // A PIC waits for line_busy, so every queued line belongs to the running picture.
-  assign handover_out_tag = out_count[row_half];
-
   // The running picture stops taking lines at its PIC word, and the next one starts a
-  // cycle after pic_start, with its counts.
+  // cycle after pic_start, with its lead.
   always_ff @(posedge clk) begin
     if (rst || above_clear) begin
       in_link <= '0;
@@ -214,31 +223,41 @@ module mvr_engine_above
     end
   end
 
+  // A row-mode PIC waits while the engine is LINK_AHEAD pictures ahead of its sender, so
+  // the lead stays within its range however many pictures the route drops. It also waits
+  // in the cycle of pic_start, which is when the lead and the mark take the picture before.
+  localparam logic signed [LEAD_BITS-1:0] LEAD_WAIT = LEAD_BITS'(-LINK_AHEAD);
+  localparam logic [LEAD_BITS-1:0]        LEAD_TOP  = LEAD_BITS'((1 << (LEAD_BITS - 1)) - 1);
+
+  for (genvar half = 0; half < 2; half++) begin : g_hold
+    assign lead_top[half] = lead[half] == LEAD_TOP;
+    assign pic_hold[half] = pic_start || ($signed(lead[half]) <= LEAD_WAIT);
+  end
+
   // HAND-OVER IN
-  // An entry of the running picture is written, one of a picture that the engine has left is
-  // taken and discarded, and one up to TAG_AHEAD pictures ahead is held. The compares read
-  // registers only and stand beside the full-bit read, which is the longer path.
-  localparam logic [TAG_BITS-1:0] TAG_AHEAD = TAG_BITS'(1 << (TAG_BITS - 1));
+  // A mark is taken unless the lead is at its top. A line of the running picture is written,
+  // one of a picture that the engine has left is taken and discarded, and one of a picture
+  // ahead is held. The compares read registers only and stand beside the full-bit read,
+  // which is the longer path.
+  logic [LEAD_BITS-1:0] entry_lead;
+  logic                 entry_current;
+  logic                 entry_stale;
+  logic                 handover_write;
 
-  logic [TAG_BITS-1:0] entry_lead;              // entry's picture less the engine's
-  logic                entry_current;
-  logic                entry_ahead;
-  logic                entry_stale;
-  logic                handover_write;
-
-  assign entry_lead    = handover_in_tag - in_count[handover_in_half];
-  assign entry_current = in_picture && in_link[handover_in_half] &&
-                         (handover_in_tag == in_count[handover_in_half]);
-  assign entry_ahead   = (entry_lead != '0) && (entry_lead <= TAG_AHEAD);
-  assign entry_stale   = !entry_current && !entry_ahead;
+  assign entry_lead    = lead[handover_in_half];
+  assign entry_current = in_picture && in_link[handover_in_half] && (entry_lead == '0);
+  assign entry_stale   = entry_lead[LEAD_BITS-1] || ((entry_lead == '0) && !entry_current);
+  assign mark_take     = handover_in_valid && handover_in_mark && !lead_top[handover_in_half];
 
   // In stream mode the port belongs to the engine's own write-back, so a hand-over is only
   // written while no line is waiting. The two writes are never open together, so they share
   // one full-bit read and one set.
   assign write_addr        = own_line ? line_addr : handover_in_addr;
   assign write_full        = full[write_addr];
-  assign handover_in_ready = !rst && (entry_stale || (entry_current && !write_full && !own_line));
-  assign handover_write    = handover_in_valid && entry_current && !write_full && !own_line;
+  assign handover_in_ready = !rst && (handover_in_mark ? !lead_top[handover_in_half] :
+                                      (entry_stale || (entry_current && !write_full && !own_line)));
+  assign handover_write    = handover_in_valid && !handover_in_mark && entry_current && !write_full &&
+                             !own_line;
 
   // PREFETCH
   logic [1:0] load_state;

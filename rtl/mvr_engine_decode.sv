@@ -46,6 +46,7 @@ module mvr_engine_decode
   input  logic                load_ready,
   input  logic                above_quiet,
   input  logic                line_busy,
+  input  logic [1:0]          pic_hold,         // by row_half, for row-mode PIC words
   input  logic                col_quiet,
   input  logic                arrived_one,
   input  logic                arrived_two,
@@ -163,7 +164,8 @@ module mvr_engine_decode
   logic in_stage1_wait;
 
   assign in_stage1_wait = (stage == 4'd1) && pu_need_pu2;
-  assign pic_ok         = (stage == 4'd0) && !pending && !end_pending && col_quiet && !line_busy;
+  assign pic_ok         = (stage == 4'd0) && !pending && !end_pending && col_quiet && !line_busy &&
+                          !(syn_data[5] && pic_hold[syn_data[4]]);
 
   always_comb begin
     pic_take      = 1'b0;

@@ -52,7 +52,7 @@ module mvr_engine_pair
   output logic [7:0]   handover_out_addr,
   output logic [255:0] handover_out_mv,
   output logic [63:0]  handover_out_ref,
-  output logic [TAG_BITS-1:0] handover_out_tag,
+  output logic         handover_out_mark,
 
   // HAND-OVER IN, TO THE FIRST ENGINE
   input  logic         handover_in_valid,
@@ -60,7 +60,7 @@ module mvr_engine_pair
   input  logic [7:0]   handover_in_addr,
   input  logic [255:0] handover_in_mv,
   input  logic [63:0]  handover_in_ref,
-  input  logic [TAG_BITS-1:0] handover_in_tag,
+  input  logic         handover_in_mark,
 
   // ROW MODE WITHOUT THE OTHER PAIR
   input  logic         pair_alone,
@@ -69,7 +69,7 @@ module mvr_engine_pair
 
   // Sign-off links the hardened pair without overrides, so the engine count is fixed here.
   localparam int NUM_ENGINES = 4;
-  localparam int HANDOVER_BITS = 8 + 256 + 64 + TAG_BITS;
+  localparam int HANDOVER_BITS = 8 + 256 + 64 + 1;
   localparam int RECORD_BITS = $bits(col_t) - 7;  // col_t less its reserved field
 
   assign scan_out = '0;
@@ -93,7 +93,7 @@ module mvr_engine_pair
   end
 
   // RESET OF THE OTHER PAIR
-  // The links to and from the other pair count their pictures from zero again after it.
+  // The first engine counts the link from the other pair from zero again at each of its resets.
   logic restart_held;
 
   always_ff @(posedge clk) begin
@@ -119,14 +119,14 @@ module mvr_engine_pair
   logic [1:0][7:0]               eng_out_addr;
   logic [1:0][255:0]             eng_out_mv;
   logic [1:0][63:0]              eng_out_ref;
-  logic [1:0][TAG_BITS-1:0]      eng_out_tag;
+  logic [1:0]                    eng_out_mark;
   logic [1:0]                    eng_in_valid;
   logic [1:0]                    eng_in_ready;
   logic [1:0][7:0]               eng_in_addr;
   logic [1:0][255:0]             eng_in_mv;
   logic [1:0][63:0]              eng_in_ref;
   logic [1:0]                    eng_in_half;
-  logic [1:0][TAG_BITS-1:0]      eng_in_tag;
+  logic [1:0]                    eng_in_mark;
 
   logic [1:0]                    eng_idle;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -188,16 +188,15 @@ module mvr_engine_pair
       .handover_out_addr  (eng_out_addr[local_engine]),
       .handover_out_mv    (eng_out_mv[local_engine]),
       .handover_out_ref   (eng_out_ref[local_engine]),
-      .handover_out_tag   (eng_out_tag[local_engine]),
+      .handover_out_mark  (eng_out_mark[local_engine]),
       .handover_in_valid  (eng_in_valid[local_engine]),
       .handover_in_ready  (eng_in_ready[local_engine]),
       .handover_in_addr   (eng_in_addr[local_engine]),
       .handover_in_mv     (eng_in_mv[local_engine]),
       .handover_in_ref    (eng_in_ref[local_engine]),
       .handover_in_half   (eng_in_half[local_engine]),
-      .handover_in_tag    (eng_in_tag[local_engine]),
+      .handover_in_mark   (eng_in_mark[local_engine]),
       .restart_in_count   (local_engine == 0 && restart_held),
-      .restart_out_count  (local_engine == 1 && restart_held),
       .reg_valid          (reg_valid_held),
       .reg_write          (reg_write_held),
       .reg_addr           (reg_addr_held),
@@ -291,7 +290,7 @@ module mvr_engine_pair
   assign eng_in_mv[1]     = eng_out_mv[0];
   assign eng_in_ref[1]    = eng_out_ref[0];
   assign eng_in_half[1]   = eng_handover_half[0];
-  assign eng_in_tag[1]    = eng_out_tag[0];
+  assign eng_in_mark[1]   = eng_out_mark[0];
   assign eng_out_ready[0] = eng_in_ready[1];
 
   // ROUTE OF THE SECOND ENGINE'S LINES
@@ -332,17 +331,17 @@ module mvr_engine_pair
     .stop      (pair_alone),
     .in_valid  (second_valid),
     .in_ready  (out_ready_slice),
-    .in_data   ({eng_out_addr[1], eng_out_mv[1], eng_out_ref[1], eng_out_tag[1]}),
+    .in_data   ({eng_out_addr[1], eng_out_mv[1], eng_out_ref[1], eng_out_mark[1]}),
     .out_valid (handover_out_valid),
     .out_ready (handover_out_ready),
-    .out_data  ({handover_out_addr, handover_out_mv, handover_out_ref, handover_out_tag}),
+    .out_data  ({handover_out_addr, handover_out_mv, handover_out_ref, handover_out_mark}),
     .full      (out_held)
   );
 
   // HAND-OVER IN AND LOOP-BACK
   // While pair_alone is high the skid takes the second engine's line whenever there is one,
   // and the port otherwise, so a line of either source never waits for a picture of its own
-  // kind. The first engine sorts the entries by their picture counts. The skid's two readies
+  // kind. The first engine sorts the entries by row_half and by the marks. The skid's two readies
   // come from one sample of that choice, so the second engine sees exactly one of them, or
   // neither, as its ready.
   logic in_held;
@@ -359,13 +358,13 @@ module mvr_engine_pair
     .loop       (take_loop),
     .port_valid (handover_in_valid),
     .port_ready (handover_in_ready),
-    .port_data  ({1'b0, handover_in_addr, handover_in_mv, handover_in_ref, handover_in_tag}),
+    .port_data  ({1'b0, handover_in_addr, handover_in_mv, handover_in_ref, handover_in_mark}),
     .loop_valid (second_valid),
     .loop_ready (loop_ready),
-    .loop_data  ({eng_handover_half[1], eng_out_addr[1], eng_out_mv[1], eng_out_ref[1], eng_out_tag[1]}),
+    .loop_data  ({eng_handover_half[1], eng_out_addr[1], eng_out_mv[1], eng_out_ref[1], eng_out_mark[1]}),
     .out_valid  (eng_in_valid[0]),
     .out_ready  (eng_in_ready[0]),
-    .out_data   ({eng_in_half[0], eng_in_addr[0], eng_in_mv[0], eng_in_ref[0], eng_in_tag[0]}),
+    .out_data   ({eng_in_half[0], eng_in_addr[0], eng_in_mv[0], eng_in_ref[0], eng_in_mark[0]}),
     .held       (in_held)
   );
 

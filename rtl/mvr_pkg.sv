@@ -21,10 +21,13 @@ package mvr_pkg;
 
   localparam int PU_CYCLES = 9;
 
-  // HAND-OVER TAG
-  // Each hand-over entry carries its sender's count of the row-mode pictures on its link,
-  // modulo 2^TAG_BITS.
-  localparam int TAG_BITS = 4;
+  // HAND-OVER LINK
+  // A receiver's lead over its sender spans -LINK_AHEAD to 2^(LEAD_BITS-1) - 1 pictures.
+  // Four links of a route each let their receiver run LINK_AHEAD pictures ahead, so a
+  // sender is at most 3 * LINK_AHEAD pictures ahead of the receiver whose skid it shares
+  // with the loop-back, and a mark never waits there.
+  localparam int LEAD_BITS  = 5;
+  localparam int LINK_AHEAD = 4;
 
   // MOTION OF A 4X4 BLOCK
   typedef struct packed {

@@ -134,13 +134,13 @@ module paisley_mvr
   logic [7:0]   low_out_addr;
   logic [255:0] low_out_mv;
   logic [63:0]  low_out_ref;
-  logic [TAG_BITS-1:0] low_out_tag;
+  logic         low_out_mark;
   logic         high_out_valid;
   logic         high_out_ready;
   logic [7:0]   high_out_addr;
   logic [255:0] high_out_mv;
   logic [63:0]  high_out_ref;
-  logic [TAG_BITS-1:0] high_out_tag;
+  logic         high_out_mark;
   logic         low_in_ready;
   logic         high_in_ready;
 
@@ -283,13 +283,13 @@ module paisley_mvr
     .handover_out_addr  (low_out_addr),
     .handover_out_mv    (low_out_mv),
     .handover_out_ref   (low_out_ref),
-    .handover_out_tag   (low_out_tag),
+    .handover_out_mark  (low_out_mark),
     .handover_in_valid  (high_out_valid),
     .handover_in_ready  (low_in_ready),
     .handover_in_addr   (high_out_addr),
     .handover_in_mv     (high_out_mv),
     .handover_in_ref    (high_out_ref),
-    .handover_in_tag    (high_out_tag),
+    .handover_in_mark   (high_out_mark),
     .pair_alone         (link_half),
     .link_restart       (sw_rst)
   );
@@ -317,7 +317,7 @@ module paisley_mvr
   logic [7:0]             high_raw_out_addr;
   logic [255:0]           high_raw_out_mv;
   logic [63:0]            high_raw_out_ref;
-  logic [TAG_BITS-1:0]    high_raw_out_tag;
+  logic                   high_raw_out_mark;
   logic                   high_raw_in_ready;
 
   assign high_rst = rst_core || sw_rst;
@@ -356,13 +356,13 @@ module paisley_mvr
     .handover_out_addr  (high_raw_out_addr),
     .handover_out_mv    (high_raw_out_mv),
     .handover_out_ref   (high_raw_out_ref),
-    .handover_out_tag   (high_raw_out_tag),
+    .handover_out_mark  (high_raw_out_mark),
     .handover_in_valid  (low_out_valid),
     .handover_in_ready  (high_raw_in_ready),
     .handover_in_addr   (low_out_addr),
     .handover_in_mv     (low_out_mv),
     .handover_in_ref    (low_out_ref),
-    .handover_in_tag    (low_out_tag),
+    .handover_in_mark   (low_out_mark),
     .pair_alone         (1'b0),
     .link_restart       (1'b0)
   );
@@ -410,11 +410,11 @@ module paisley_mvr
   );
 
   mvr_clamp #(
-    .WIDTH (329 + TAG_BITS)
+    .WIDTH (330)
   ) u_clamp_handover_out (
     .pass     (clamp_pass[CLAMP_HANDOVER_OUT]),
-    .data_in  ({high_raw_out_valid, high_raw_out_addr, high_raw_out_mv, high_raw_out_ref, high_raw_out_tag}),
-    .data_out ({high_out_valid, high_out_addr, high_out_mv, high_out_ref, high_out_tag})
+    .data_in  ({high_raw_out_valid, high_raw_out_addr, high_raw_out_mv, high_raw_out_ref, high_raw_out_mark}),
+    .data_out ({high_out_valid, high_out_addr, high_out_mv, high_out_ref, high_out_mark})
   );
 
   mvr_clamp #(

@@ -82,8 +82,8 @@ foreach name $syntax {
 # Out bit k stands beside in bit k on neighbouring M5 tracks, two tracks apart, so that in
 # the copy mirrored about the x axis each out pin faces the in pin of the other copy. A
 # pair of pins never straddles an M5 strap column.
-set handover_out [group_ports {handover_out_valid handover_out_ready handover_out_addr handover_out_mv handover_out_ref handover_out_tag}]
-set handover_in [group_ports {handover_in_valid handover_in_ready handover_in_addr handover_in_mv handover_in_ref handover_in_tag}]
+set handover_out [group_ports {handover_out_valid handover_out_ready handover_out_addr handover_out_mv handover_out_ref handover_out_mark}]
+set handover_in [group_ports {handover_in_valid handover_in_ready handover_in_addr handover_in_mv handover_in_ref handover_in_mark}]
 if {[llength $handover_out] != [llength $handover_in]} {
     utl::error FLW 1142 "hand-over out has [llength $handover_out] pins and in [llength $handover_in]"
 }

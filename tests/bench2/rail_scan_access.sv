@@ -133,7 +133,7 @@ module rail_pair_access (
         force mvr_engine_pair.handover_out_addr = {8{rail_scan_pkg::fill}};
         force mvr_engine_pair.handover_out_mv = {256{rail_scan_pkg::fill}};
         force mvr_engine_pair.handover_out_ref = {64{rail_scan_pkg::fill}};
-        force mvr_engine_pair.handover_out_tag = {4{rail_scan_pkg::fill}};
+        force mvr_engine_pair.handover_out_mark = rail_scan_pkg::fill;
         force mvr_engine_pair.handover_in_ready = rail_scan_pkg::fill;
         wait (!rail_scan_pkg::hold_outputs);
         release mvr_engine_pair.scan_out;
@@ -152,7 +152,7 @@ module rail_pair_access (
         release mvr_engine_pair.handover_out_addr;
         release mvr_engine_pair.handover_out_mv;
         release mvr_engine_pair.handover_out_ref;
-        release mvr_engine_pair.handover_out_tag;
+        release mvr_engine_pair.handover_out_mark;
         release mvr_engine_pair.handover_in_ready;
       end else begin
         wait (!rail_scan_pkg::hold_outputs);

@@ -312,7 +312,7 @@ module power_down_tb;
     force dut.u_pair_high.handover_out_addr = 'x;
     force dut.u_pair_high.handover_out_mv = 'x;
     force dut.u_pair_high.handover_out_ref = 'x;
-    force dut.u_pair_high.handover_out_tag = 'x;
+    force dut.u_pair_high.handover_out_mark = 'x;
     force dut.u_pair_high.handover_in_ready = 'x;
   endtask
 
@@ -333,7 +333,7 @@ module power_down_tb;
     release dut.u_pair_high.handover_out_addr;
     release dut.u_pair_high.handover_out_mv;
     release dut.u_pair_high.handover_out_ref;
-    release dut.u_pair_high.handover_out_tag;
+    release dut.u_pair_high.handover_out_mark;
     release dut.u_pair_high.handover_in_ready;
   endtask
 
