@@ -166,6 +166,186 @@ four-state power-down and reset runs on the final netlist, ``equiv_final``
 (EQUIVALENT), placed timing +15.7 ps in func and func_sw_off, the clock report
 and the hand-off views. The clock-tree log holds no STA-3438 warning.
 
+Grid and bump plan
+------------------
+
+The grid of this release stood on the side-by-side floorplan: the VDD_SW
+fence with engine 1 at the west end, the gap and the clamp band on its east
+edge, engine 0's slab and the shared column. Positions are in um from the
+die's lower-left corner, and the figures come from this floorplan's layout
+and its flow log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Lower left
+     - Upper right
+     - Size (um)
+   * - die
+     - 0, 0
+     - 273.124, 172.203
+     - 273.1 x 172.2
+   * - core
+     - 2.052, 2.160
+     - 271.080, 170.100
+     - 269.0 x 167.9
+   * - VDD_SW fence, engine 1
+     - 2.052, 2.160
+     - 114.804, 170.100
+     - 112.8 x 167.9
+   * - VDD_SW grid region
+     - 2.052, 2.160
+     - 115.504, 170.100
+     - 113.5 x 167.9
+   * - domain gap (no rows)
+     - 114.804, 2.160
+     - 116.316, 170.100
+     - 1.5 x 167.9
+   * - clamp band (VDD)
+     - 116.316, 2.160
+     - 118.314, 170.100
+     - 2.0 x 167.9
+   * - engine 0 slab (VDD)
+     - 118.316, 2.160
+     - 231.080, 170.100
+     - 112.8 x 167.9
+   * - shared column (VDD)
+     - 231.080, 2.160
+     - 271.080, 170.100
+     - 40.0 x 167.9
+
+Five bump columns stood at x = 36.57, 86.57, 136.57, 186.57 and 236.57 and
+four rows at y = 11.13, 61.13, 111.13 and 161.13, about the core's centre
+line at y = 86.13. The two west columns lay over the fence, and four of their
+sites carried VDD_SW. The nearest pad edge was at x = 94.57, 20.2 um west of
+the fence's edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row y
+     - x 36.57
+     - x 86.57
+     - x 136.57
+     - x 186.57
+     - x 236.57
+   * - 161.13
+     - VSS
+     - VDD_SW
+     - VSS
+     - VDD
+     - VSS
+   * - 111.13
+     - VDD_SW
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 61.13
+     - VSS
+     - VDD_SW
+     - VSS
+     - VDD
+     - VSS
+   * - 11.13
+     - VDD_SW
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+The VSS M9 straps stopped at the outermost VSS M8 straps (y = 9.5 and
+162.3), so the VSS sites of the south row lost their lowest feed point and
+those of the north row their highest, and the north-east VSS site, over a
+single strap, kept two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Sites
+     - Feed points
+     - M9 strap x of the feed points
+   * - VDD
+     - 6
+     - 30
+     - 133.064, 143.816, 186.824, 229.832, 240.584
+   * - VDD_SW
+     - 4
+     - 18
+     - 36.296, 79.304, 90.056
+   * - VSS
+     - 10
+     - 45
+     - 30.920, 41.672, 84.680, 95.432, 127.688, 138.440, 181.448, 192.200,
+       235.208
+
+At the domain gap the fence's last M5 pair fell inside the gap (VDD_SW at
+x = 115.248, VSS at 115.440), east of the rails, and joined only the M6 and
+M8 straps. The fence's VDD_SW M8 straps ended at x = 115.308 and the
+always-on VDD M8 straps started at 120.564, 5.26 um apart. The fence's VSS
+was joined to the always-on VSS by M8 pieces from x = 115.500 to 120.756
+(log line ``VSS joined across the domain gap by 15 M8 pieces``). The VSS M9
+strap that the pattern would have put at x = 116.936 belonged to neither
+grid, so the VSS M9 straps on either side stood 21.5 um apart. The layout
+carried 50 M7 blockages across the die.
+
+The M6 cut over the macros removed 658 straps and 840 vias (log line ``M6
+straps cut back from the macros: 658 straps, 840 vias``). The engine SRAMs
+stood upside down (MX facing west, R180 facing east) in one row along the
+north edge of each slab, and the record banks at the shared column's east
+edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Macros
+     - Lower left
+     - Upper right
+     - Supply
+   * - ``sram_switched``
+     - engine 1, west pair
+     - 13.500, 86.088
+     - 46.940, 170.088
+     - VDD_SW, VSS
+   * - ``sram_switched``
+     - engine 1, east pair
+     - 69.876, 86.088
+     - 103.316, 170.088
+     - VDD_SW, VSS
+   * - ``sram``
+     - engine 0, west pair
+     - 129.762, 86.088
+     - 163.202, 170.088
+     - VDD, VSS
+   * - ``sram``
+     - engine 0, east pair
+     - 186.138, 86.088
+     - 219.578, 170.088
+     - VDD, VSS
+   * - ``sram``
+     - lower record-buffer bank
+     - 237.816, 38.880
+     - 271.066, 85.680
+     - VDD, VSS
+   * - ``sram``
+     - upper record-buffer bank
+     - 237.816, 86.112
+     - 271.066, 132.912
+     - VDD, VSS
+
+The 256x64 macro in each engine's east pair spanned only y = 128.088 to
+170.088.
+
+Of the 28.50 mW in the ten SRAMs, 10 x 2.5 = 25 mW is the count per macro and
+3.50 mW came from the views at the workload's activity (3.49 mW in release
+1.0). The layout flow's drop step (``make ir_drop``, every net switching 0.15
+times a cycle) gave 3.82% on VDD, 3.73% on VDD_SW and 5.59% on VSS on run 3
+of the side-by-side floorplan (run record "Side-by-side floorplan"). It
+compares grid variants and does not judge the limit.
+
 What the run did not cover
 --------------------------
 
