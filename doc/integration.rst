@@ -273,7 +273,7 @@ group, each naming its bit of ``clamp_pass`` as the isolation signal.
      - collocated fetch requests of engines 2 and 3: valid, address and
        length
    * - ``u_clamp_handover_out``
-     - 329
+     - 330
      - 4 (``iso_sw_handover_out``)
      - engine 3's bottom lines toward engine 0 in row mode
    * - ``u_clamp_reg``
@@ -281,14 +281,14 @@ group, each naming its bit of ``clamp_pass`` as the isolation signal.
      - 5 (``iso_sw_reg``)
      - register access done and read data of engines 2 and 3 toward the ring
 
-The 765 clamps cover every output of the high pair. Each stands across the
+The 762 clamps cover every output of the high pair. Each stands across the
 domain gap from its pin: the ``syn_ready`` clamps in the west strip, the
 hand-over clamps in the clamp band beside the high pair's hand-over pins, and
 the clamps of the pair's east edge in a band of 3.24 um along the fence's east
 edge. The wire from a pin of the high pair to its clamp has no repeater, since
 a repeater there would stand on VDD with a floating input while VDD_SW is off.
 
-The clamp check finds a clamp on 765 of 765 outputs of the synthesized top,
+The clamp check finds a clamp on 762 of 762 outputs of the synthesized top,
 with the pair as a block and six proved copies of ``iso_on``. A four-state
 simulation that forces the high pair's outputs unknown mid-workload passes
 on the RTL and on both levels' synthesized netlists, and so do the seven
@@ -353,9 +353,10 @@ Routing tracks for the chip
 ---------------------------
 
 A third of the M7 tracks over the block is left to the chip's buses to the
-other decoder: tracks 52 to 79 of every 84, counted from the die's west edge
-(track 0 at x = 0.016 um, pitch 0.064 um), which are bands of 1.792 um every
-5.376 um over the full height of the block, pairs included. The chip may
+other decoder: 28 tracks in every 84, bands of 1.792 um centred at
+x = 4.800 + 5.376k um over the full height of the block, pairs included.
+Counted from the die's west edge (track 0 at x = 0.016 um, pitch 0.064 um),
+the first band holds tracks 61 to 88, and tracks 0 to 4 lie in no band. The chip may
 route on those bands freely. The block uses M2 to M7 for its signals and M8
 and M9 for its power grid, which leaves the chip no track on those layers over
 the block. The abstract leaves the reserved bands open, and the DEF carries
@@ -470,7 +471,7 @@ Known weaknesses
 - The block hangs without an error bit if the chip breaks the row-mode rule
   of the interface specification, section Neighbor storage (the same
   row-mode PIC words on every engine of a route, a picture dropped on all of
-  them or none, at most seven dropped in a row).
+  them or none).
 - SRAM timing and power rest on typical-only views and are estimates.
 - No spare cells stand in the block.
 - The wake-up is shown from lost state in simulation without timing. A glitch

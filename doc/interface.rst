@@ -527,27 +527,36 @@ of a CTU is written back as soon as its last PU (``ctu_end``) is resolved.
   from the loads. A picture dropped early (an unsupported PIC or SLICE, or a
   PIC inside a picture) can leave entries full, so every PIC word empties
   every entry.
-- Pictures on a link. Each engine counts, for ``row_half`` 0 and 1 apart,
-  the row-mode pictures with a valid PIC word in which a line leaves it (a
-  row below its first row exists) and those in which a line reaches it (it
-  owns a row other than row 0). Both ends of a link count the same
-  pictures, and each entry carries its sender's count modulo 16. The
-  receiver writes an entry only while it is in the row-mode picture of that
-  count. It takes and discards an entry of a picture that it has finished or
-  dropped, so no line of a dropped picture reaches an above-row SRAM,
-  wherever the line was held when the picture was dropped. It holds an entry
-  of a picture up to eight ahead of its own count, in a stream-mode picture
-  too, until it starts that picture.
+- Pictures on a link. A row-mode picture with a valid PIC word in which a
+  line leaves an engine (a row below its first row exists) opens on the
+  engine's link with a mark, a transfer that carries no line, ahead of the
+  picture's lines. The receiver counts, for ``row_half`` 0 and 1 apart, the
+  marks it takes less its own row-mode pictures in which a line reaches it
+  (it owns a row other than row 0). Both ends of a link count the same
+  pictures, so this lead says in link order how many pictures the sender is
+  ahead of the receiver, or behind it when negative. At a lead of 0 the
+  receiver writes a line while it is in that picture and discards it
+  otherwise. It discards a line at a negative lead, so no line of a dropped
+  picture reaches an above-row SRAM, wherever the line was held when the
+  picture was dropped. It holds a line at a positive lead, in a stream-mode
+  picture too, until it starts that picture. It takes a mark unless the lead
+  is 15.
+- Pictures in flight. An engine does not take a row-mode PIC word while its
+  lead for that ``row_half`` is -4 or less, nor in the cycle after it took a
+  PIC word. A receiver is therefore at most four row-mode pictures ahead of
+  its sender, and a sender at most twelve ahead of engine 0 over the three
+  other links of a route, however many pictures the route drops. A mark thus
+  never waits at engine 0, where the loop-back and the port share one skid.
+  The lead of engine 0 on the link from the upper pair starts again at 0 in
+  the first cycle of each switchable reset, and the marks that reach engine
+  0 in that cycle are not counted.
 
 The engines of a route must take the same row-mode PIC words in the same
 order (a PIC word over all engines goes to engines 0 to N - 1, a
 ``row_half`` one to engines 0 to N/2 - 1), and a picture dropped on one of
 them must be dropped on all, or the next engine waits for the dropped
-engine's lines. An entry of a complete picture is at most one picture ahead
-of its receiver, and each picture that the route drops in a row can widen
-that lead, or the lag of an entry that comes late, by one. The chip must
-therefore drop at most seven row-mode pictures of a route in a row, where
-only a complete picture of more than M CTU rows ends a run.
+engine's lines. The number of pictures that the route drops, in a row or
+not, is free.
 
 Collocated fetch
 ----------------
@@ -1054,10 +1063,11 @@ its engines take their numbers from the ``pair_id`` pin.
      - in, out, in, in, in
      - 1, 1, 8, 256, 64
      - bottom-line entries to the pair's first engine
-   * - ``handover_out_tag``, ``handover_in_tag``
+   * - ``handover_out_mark``, ``handover_in_mark``
      - out, in
-     - 4, 4
-     - picture count of each entry (see Neighbor storage)
+     - 1, 1
+     - the transfer is a picture's mark and carries no line (see Neighbor
+       storage)
    * - ``pair_alone``
      - in
      - 1
@@ -1066,9 +1076,9 @@ its engines take their numbers from the ``pair_id`` pin.
    * - ``link_restart``
      - in
      - 1
-     - the other pair is in reset, so the counts of the links to and from it
-       start again at the next picture over all engines; the switchable reset
-       on the lower pair, tied low on the upper pair
+     - the other pair is in reset, so the lead of the link from it starts
+       again at 0 (see Neighbor storage); the switchable reset on the lower
+       pair, tied low on the upper pair
 
 Every output of the pair is a register output. Every input reaches a
 register through at most 30% of the period, and no path runs from an input to
@@ -1134,7 +1144,7 @@ engine's line when ``pair_alone`` is high and the second engine offers one,
 and the port otherwise. The route can switch as soon as engine 1 is done with
 a picture over all engines, while engine 0 still waits for engine 3's last
 line of it, and that line still gets in. Engine 0 sorts the entries of both
-sources by their counts. Both readies of the skid are registers formed from
+sources by ``row_half`` and by the marks. Both readies of the skid are registers formed from
 the same sample of that choice, so the second engine gets the skid's ready
 while the line loops back, and ``handover_in_ready`` is low. The output
 slice neither takes nor offers a line while ``pair_alone`` is high, so
@@ -1146,7 +1156,7 @@ therefore waits for the switch, and no line reaches the wrong engine.
 ``handover_busy`` is the register of the OR of:
 
 - the second engine in a row-mode picture on the route that ``pair_alone``
-  gives, from its PIC until its last line has left the engine,
+  gives, from its PIC until its mark and its last line have left the engine,
 - a line held in the output slice,
 - a line held in the receiving skid.
 

@@ -136,9 +136,9 @@ every 84, counted from the die's west edge (track 0 at x = 0.016 um, pitch
 0.064 um). Each band lies between two M5 strap pairs, so no stack crosses it.
 The abstract leaves these bands open and blocks M1 to M6 and the rest of M7.
 
-The top must place both copies with their origin at x = k x 5.376 um in its own
-die frame and reserve the same tracks, 52 to 79 of every 84 from its die's west
-edge, so that the bands continue over the pairs. The M5 pins on the north edge
+The top places both copies at x = 5.952 um and takes the phase of its own M5
+straps and M7 bands from there, so that its bands, centred at
+x = 4.800 + 5.376k um in its frame, continue over the pairs. The M5 pins on the north edge
 then stay on the top's M5 tracks in both copies. The M4 pins on the east and west
 edges stay on the top's M4 tracks (0.012 um plus a multiple of 0.048 um) when the
 R0 copy's origin y is a multiple of 0.048 um and the MX copy's origin y plus

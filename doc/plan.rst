@@ -217,32 +217,36 @@ been handed over) follows from the full bits.
 
 The receiver alone cannot tell a line of its own picture from one of a
 dropped picture, or of a picture that it has yet to start, since the address
-is the same. Each end of a link therefore counts the row-mode pictures that
-put a line on that link, for ``row_half`` 0 and 1 apart, and every entry
-carries a 4-bit copy of its sender's count:
+is the same. The sender therefore opens each row-mode picture that puts a
+line on its link with a mark, a transfer without a line, and the receiver
+keeps for ``row_half`` 0 and 1 apart a lead: the marks taken less its own
+pictures that take a line from that link. The link keeps its order, so the
+lead says which picture a line belongs to, however long the line waited:
 
-- The receiver writes an entry only while it runs the picture of that count.
-- It discards an entry of a picture that it has left, so a line of a dropped
-  picture, still in the sender, the output slice or the receiving skid when
-  the picture was dropped, never reaches the SRAMs.
-- It holds an entry of a later picture, also through stream-mode pictures,
-  until it starts that picture.
+- At a lead of 0 the line is of the receiver's picture and is written.
+- At a negative lead it is of a picture that the receiver has left, and is
+  taken and discarded, so a line of a dropped picture, still in the sender,
+  the output slice or the receiving skid when the picture was dropped, never
+  reaches the SRAMs.
+- At a positive lead it is of a later picture and is held, also through
+  stream-mode pictures, until the receiver starts that picture.
 
-Only the entry at the receiver is compared. Every line of a picture between
-the receiver's and that entry's would stand ahead of it on the link, so an
-entry of a complete picture is at most one picture ahead, whatever the link
-holds. A picture dropped before its first line can widen that lead by one,
-and a receiver that drops pictures can fall behind a late entry by one per
-picture. Holding up to eight ahead and discarding up to seven behind covers
-seven dropped pictures in a row, which the interface specification sets as
-the chip's limit. The compares read registers only and stand beside the
-full-bit read of the hand-over write, which is the longer path.
+A route that drops pictures lets its engines drift apart, since a dropped
+picture waits for no line. An engine therefore takes no row-mode PIC word
+while it is four pictures ahead of its sender (a lead of -4), and none in
+the cycle after a PIC word, when the lead and the mark take the picture
+before. Over a route of four links a sender is then at most twelve pictures
+ahead of its receiver, and a 5-bit lead, whose top of 15 holds a mark back,
+covers every case. A mark never waits at engine 0, whose skid the loop-back
+and the port share: a held mark there would stop the other source. The
+compares read registers only and stand beside the full-bit read of the
+hand-over write, which is the longer path.
 
 Only pictures over all engines cross between the pairs. After a wake-up the
-upper pair counts from zero, so the lower pair, told by the switchable
-reset, restarts its counts of those two links at its next picture over all
-engines. The picture that may still run then takes its last lines with the
-old count.
+upper pair has no picture, so the lower pair, told by the switchable reset,
+sets its lead of the link from engine 3 to 0 in the reset's first cycle.
+The upper pair's own lead starts at 0 with its reset, and a mark that engine
+1 sends meanwhile waits in the output slice until the upper pair takes it.
 
 Collocated window
 ~~~~~~~~~~~~~~~~~
@@ -344,9 +348,9 @@ picture to engine 0, because the next PIC word reaches engine 1's input skid
 before that line leaves, and engine 2 would then wait for it forever
 (design review finding 61).
 
-Every output of ``u_pair_high`` passes a clamp, 765 nets in six groups with
+Every output of ``u_pair_high`` passes a clamp, 762 nets in six groups with
 a copy of ``iso_on`` each: status, readies and chain ends (22), each engine's
-records (129 each), collocated requests (86), hand-over out (333) and
+records (129 each), collocated requests (86), hand-over out (330) and
 register data (66). The pairs' chains run straight between the top's scan
 pins and the pairs' pins, chains 0 to 13 to the lower pair and 14 to 27 to
 the upper pair through their clamps. Chains 28 and 29 hold the top's own
@@ -652,8 +656,8 @@ edge under the shared column, and the north edge has no pins.
      - 133
 
 A third of the M7 tracks is reserved for the chip's buses, as blockages of 28
-tracks in every 84 (tracks 52 to 79 from the die's west edge, one band per
-5.376 um) over the whole block, pairs included. Signals route on M2 to M7 in
+tracks in every 84 (one band of 1.792 um centred at x = 4.800 + 5.376k um,
+tracks 61 to 88 from the die's west edge for the first) over the whole block, pairs included. Signals route on M2 to M7 in
 what is left, and M8 and M9 carry power. The bands sit between M5 strap pairs,
 so no via stack from M8 crosses them.
 
