@@ -425,7 +425,7 @@ def picture_streams(rng, spec, memory, allocator, engines=None, owner=None):
 
 
 # CASE OUTPUT
-def run_and_write(output, name, streams, memory, error_addresses=(), holds=()):
+def run_and_write(output, name, streams, memory, error_addresses=(), holds=(), quiet=()):
     engines = run_case(streams, memory, error_addresses)
     for engine in engines:
         if engine.violations:
@@ -445,12 +445,14 @@ def run_and_write(output, name, streams, memory, error_addresses=(), holds=()):
         for engine in engines:
             error, discards, pu_count = engine.status()
             handle.write('%d %02x %04x %08x\n' % (engine.number, error, discards, pu_count))
-    hold_path = os.path.join(folder, 'hold.hex')
-    if holds:
-        with open(hold_path, 'w') as handle:
-            handle.writelines('%x %x %x %x %x\n' % hold for hold in holds)
-    elif os.path.exists(hold_path):
-        os.remove(hold_path)
+    for file_name, lines, line_format in (('hold.hex', holds, '%x %x %x %x %x\n'),
+                                          ('quiet.hex', quiet, '%x %x %x\n')):
+        path = os.path.join(folder, file_name)
+        if lines:
+            with open(path, 'w') as handle:
+                handle.writelines(line_format % line for line in lines)
+        elif os.path.exists(path):
+            os.remove(path)
     return engines
 
 
@@ -1619,7 +1621,8 @@ def main():
         streams, memory = result[0], result[1]
         errors = result[2] if len(result) > 2 else ()
         holds = result[3] if len(result) > 3 else ()
-        engines = run_and_write(output, name, streams, memory, errors, holds)
+        quiet = result[4] if len(result) > 4 else ()
+        engines = run_and_write(output, name, streams, memory, errors, holds, quiet)
         summary(name, engines, streams)
 
 

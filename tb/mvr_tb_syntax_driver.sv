@@ -12,12 +12,15 @@ module mvr_tb_syntax_driver #(
   localparam logic [2:0] TYPE_PU = 3'd5;
 
   // A held word waits until engine source has delivered the given number of records and
-  // gap cycles have passed since the edge on which the last of them left.
+  // gap cycles have passed since the edge on which the last of them left. A quiet hold
+  // waits instead until no engine has taken a word for gap cycles.
   typedef struct {
     longint unsigned position;                  // words accepted before the held one
+    bit              quiet;
     int              source;
     longint unsigned records;
     int unsigned     gap;
+    longint unsigned start;                     // cycle in which a quiet hold was set
     longint unsigned met;                       // cycle in which the records were complete, 0 before
   } hold_t;
 
@@ -35,6 +38,7 @@ module mvr_tb_syntax_driver #(
   int unsigned     gap_percent = 0;
   int unsigned     rng = 32'h1234_5679;
   longint unsigned cycle = 0;
+  longint unsigned last_taken = 0;              // cycle of the last word that any engine took
   int              errors = 0;
 
   initial begin
@@ -92,12 +96,32 @@ module mvr_tb_syntax_driver #(
   task automatic hold_word(int engine, longint unsigned index, int source, longint unsigned records,
                            int unsigned gap);
     hold_t entry;
-    int place;
     entry.position = case_start[engine] + index;
+    entry.quiet = 0;
     entry.source = source;
     entry.records = records_left[source] + records;
     entry.gap = gap;
+    entry.start = cycle;
     entry.met = records == 0 ? cycle + 1 : 0;
+    insert_hold(engine, entry);
+  endtask
+
+  // Word index waits until no engine has taken a word for the given number of cycles,
+  // counted from now at the earliest.
+  task automatic hold_until_quiet(int engine, longint unsigned index, int unsigned cycles);
+    hold_t entry;
+    entry.position = case_start[engine] + index;
+    entry.quiet = 1;
+    entry.source = engine;
+    entry.records = 0;
+    entry.gap = cycles;
+    entry.start = cycle;
+    entry.met = 0;
+    insert_hold(engine, entry);
+  endtask
+
+  task automatic insert_hold(int engine, hold_t entry);
+    int place;
     place = holds[engine].size();
     while (place > 0 && holds[engine][place - 1].position > entry.position) begin
       place--;
@@ -112,7 +136,8 @@ module mvr_tb_syntax_driver #(
     records_left[engine]++;
     for (int k = 0; k < ENGINES; k++) begin
       foreach (holds[k][i]) begin
-        if (holds[k][i].met == 0 && holds[k][i].source == engine && records_left[engine] >= holds[k][i].records) begin
+        if (!holds[k][i].quiet && holds[k][i].met == 0 && holds[k][i].source == engine &&
+            records_left[engine] >= holds[k][i].records) begin
           holds[k][i].met = cycle + 1;
         end
       end
@@ -172,12 +197,30 @@ module mvr_tb_syntax_driver #(
       if (holds[engine][i].position != accepted[engine]) begin
         break;
       end
-      if (holds[engine][i].met == 0 || cycle < holds[engine][i].met + holds[engine][i].gap) begin
+      if (holds[engine][i].quiet) begin
+        if (holds[engine][i].met == 0) begin
+          return 1;
+        end
+      end else if (holds[engine][i].met == 0 || cycle < holds[engine][i].met + holds[engine][i].gap) begin
         return 1;
       end
     end
     return 0;
   endfunction
+
+  // A quiet hold is met once and stays met, so its word is never withdrawn.
+  task automatic update_quiet_holds(int engine);
+    longint unsigned since;
+    foreach (holds[engine][i]) begin
+      if (holds[engine][i].position != accepted[engine]) begin
+        break;
+      end
+      since = holds[engine][i].start > last_taken ? holds[engine][i].start : last_taken;
+      if (holds[engine][i].quiet && holds[engine][i].met == 0 && cycle >= since + holds[engine][i].gap) begin
+        holds[engine][i].met = cycle;
+      end
+    end
+  endtask
 
   // TRANSFER AND OFFER
   always @(posedge clk) begin
@@ -197,13 +240,17 @@ module mvr_tb_syntax_driver #(
           void'(words[k].pop_front());
         end
         accepted[k]++;
+        last_taken = cycle;
         offered[k] = 0;
         while (holds[k].size() > 0 && holds[k][0].position < accepted[k]) begin
           void'(holds[k].pop_front());
         end
       end
+    end
 
-      // A word once offered stays until taken, so gaps only open between words.
+    // A word once offered stays until taken, so gaps only open between words.
+    for (int k = 0; k < ENGINES; k++) begin
+      update_quiet_holds(k);
       if (words[k].size() == 0 || accepted[k] >= limit[k] || held(k)) begin
         offered[k] = 0;
       end else if (!offered[k]) begin

@@ -71,6 +71,7 @@ module paisley_mvr_tb;
 
   // RUN SETTINGS
   string           test_name = "";
+  string           start_point = "";             // reset or wake: the case starts there
   int unsigned     seed = 1;
   real             period_ns = 0.833;
   real             ring_phase_ns = 1.3;
@@ -84,6 +85,7 @@ module paisley_mvr_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("start=%s", start_point));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     rng = (seed * 32'h2c1b_3c6d) ^ 32'h297a_2d39;
@@ -337,6 +339,9 @@ module paisley_mvr_tb;
       limit_ns = 1.0e6;
     end
     #(limit_ns);
+    for (int k = 0; k < ENGINES; k++) begin
+      note($sformatf("engine %0d: %0d words and %0d records left", k, u_syntax.pending(k), u_records.pending(k)));
+    end
     abort($sformatf("watchdog after %0.0f ns", limit_ns));
   end
 
@@ -432,11 +437,20 @@ module paisley_mvr_tb;
 
   // CASES
   task automatic start_case(string name, int mask);
+    load_memory(name);
+    start_engines(name, mask);
+  endtask
+
+  task automatic load_memory(string name);
     int count;
     u_axi.load({"tests/cases/", name}, count);
     if (count < 0) begin
       abort($sformatf("missing case file %s or %s", case_file(name, "col.hex"), case_file(name, "axi_err.hex")));
     end
+  endtask
+
+  task automatic start_engines(string name, int mask);
+    int count;
     for (int k = 0; k < ENGINES; k++) begin
       if (mask[k]) begin
         u_syntax.load(k, case_file(name, $sformatf("syn%0d.hex", k)), count);
@@ -450,6 +464,7 @@ module paisley_mvr_tb;
       end
     end
     load_holds(name, mask);
+    load_quiet_holds(name, mask);
   endtask
 
   // hold.hex is written only for cases in which a word waits for records.
@@ -479,6 +494,33 @@ module paisley_mvr_tb;
           abort($sformatf("%s holds engine %0d for engine %0d, which does not run", name, engine, source));
         end
         u_syntax.hold_word(engine, index, source, records, gap);
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  // quiet.hex holds a word until every engine has stopped taking words.
+  task automatic load_quiet_holds(string name, int mask);
+    int fd;
+    int items;
+    int engine;
+    longint unsigned index;
+    int unsigned cycles;
+    string line;
+    fd = $fopen(case_file(name, "quiet.hex"), "r");
+    if (fd == 0) begin
+      return;
+    end
+    while ($fgets(line, fd) != 0) begin
+      if (line == "\n" || line == "") begin
+        continue;
+      end
+      items = $sscanf(line, "%h %h %h", engine, index, cycles);
+      if (items != 3 || engine < 0 || engine >= ENGINES) begin
+        abort($sformatf("unreadable line in %s: %s", case_file(name, "quiet.hex"), line));
+      end
+      if (mask[engine]) begin
+        u_syntax.hold_until_quiet(engine, index, cycles);
       end
     end
     $fclose(fd);
@@ -1336,6 +1378,109 @@ module paisley_mvr_tb;
     u_ring.expect_read(BLOCK_NODE, REG_FETCH_ERROR, 32'h0, 32'h1, "FETCH_ERROR cleared");
   endtask
 
+  // FIRST WORDS AFTER A RESET OR A WAKE-UP
+  longint unsigned first_taken [ENGINES];        // cycle of the engine's first word since the mark, 0 before
+  longint unsigned ready_seen [ENGINES];         // first cycle with syn_ready high since the mark, 0 before
+
+  task automatic mark_first_words();
+    for (int k = 0; k < ENGINES; k++) begin
+      first_taken[k] = 0;
+      ready_seen[k] = 0;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    for (int k = 0; k < ENGINES; k++) begin
+      if (ready_seen[k] == 0 && syn_ready[k] === 1'b1) begin
+        ready_seen[k] = cycle;
+      end
+      if (first_taken[k] == 0 && syn_valid[k] === 1'b1 && syn_ready[k] === 1'b1) begin
+        first_taken[k] = cycle;
+      end
+    end
+  end
+
+  task automatic wait_first_words(int mask);
+    longint unsigned start;
+    bit waiting;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      waiting = 0;
+      for (int k = 0; k < ENGINES; k++) begin
+        if (mask[k] && first_taken[k] == 0) begin
+          waiting = 1;
+        end
+      end
+    end while (waiting && cycle - start < 2000);
+  endtask
+
+  // The case is loaded during rst_n, so every engine takes its first word in the first
+  // cycle of its syn_ready, the lower engines while the switchable reset still holds the
+  // upper ones.
+  task automatic test_from_reset(string name);
+    longint unsigned released;
+    u_syntax.set_gaps(0);
+    u_axi.set_timing(2, 6, 1, 100);
+    note($sformatf("case %s from rst_n", name));
+    core_reset(CORE_RESET_CYCLES, name, ALL);
+    released = cycle;
+    mark_first_words();
+    status_from_reset(ALL);
+    wait_first_words(ALL);
+    for (int k = 0; k < ENGINES; k++) begin
+      note($sformatf("engine %0d: syn_ready %0d cycles and first word %0d cycles after rst_n", k,
+                     ready_seen[k] - released, first_taken[k] - released));
+    end
+    for (int k = 0; k < ENGINES / 2; k++) begin
+      for (int upper = ENGINES / 2; upper < ENGINES; upper++) begin
+        if (first_taken[k] == 0 || first_taken[k] >= ready_seen[upper]) begin
+          fail($sformatf("engine %0d took its first word in cycle %0d, not before engine %0d's syn_ready rose in %0d",
+                         k, first_taken[k], upper, ready_seen[upper]));
+        end
+      end
+    end
+    wait_case(name, ALL, 400000);
+    check_status(name, ALL);
+  endtask
+
+  // The lower engines are offered the case as soon as the off request falls and the upper
+  // engines once the acknowledge has fallen, as the On sequence allows.
+  task automatic test_from_wake(string name);
+    longint unsigned request_fell;
+    longint unsigned ack_fell;
+    u_syntax.set_gaps(0);
+    u_axi.set_timing(2, 6, 1, 100);
+    snapshot_status(LOWER);
+    power_off();
+    check_upper_nodes_off();
+    note($sformatf("case %s from a wake-up", name));
+    fork
+      power_on();
+      begin
+        wait (pwr_sw_off_req === 1'b0);
+        request_fell = cycle;
+        mark_first_words();
+        load_memory(name);
+        start_engines(name, LOWER);
+        wait (pwr_sw_off_ack === 1'b0);
+        ack_fell = cycle;
+        start_engines(name, UPPER);
+      end
+    join
+    wait_first_words(ALL);
+    for (int k = 0; k < ENGINES; k++) begin
+      note($sformatf("engine %0d: first word %0d cycles after the request fell, acknowledge after %0d", k,
+                     first_taken[k] - request_fell, ack_fell - request_fell));
+      if (k < ENGINES / 2 && (first_taken[k] == 0 || first_taken[k] >= ack_fell)) begin
+        fail($sformatf("engine %0d took its first word in cycle %0d, not before the acknowledge fell in %0d",
+                       k, first_taken[k], ack_fell));
+      end
+    end
+    wait_case(name, ALL, 400000);
+    check_status(name, ALL);
+  endtask
+
   task automatic test_errors();
     u_syntax.set_gaps(10);
     u_records.ready_random(80);
@@ -1352,18 +1497,26 @@ module paisley_mvr_tb;
     $display("test %s seed %0d clk period %0.3f ns ring phase %0.3f ns", test_name, seed, period_ns,
              ring_phase_ns);
     initial_reset();
-    case (test_name)
-      "workload": test_workload();
-      "row2":     test_row("row2");
-      "stalls":   test_stalls("hevc_mix");
-      "power":    test_power();
-      "resets":   test_resets();
-      "ring":     test_ring();
-      "axi":      test_axi();
-      "errors":   test_errors();
-      "col_window_wrap", "pic_drop_fetch", "handover_stale": test_steady_case(test_name);
-      default:    test_random_case(test_name);
-    endcase
+    if (start_point == "reset") begin
+      test_from_reset(test_name);
+    end else if (start_point == "wake") begin
+      test_from_wake(test_name);
+    end else if (start_point != "") begin
+      abort($sformatf("unknown start point %s", start_point));
+    end else begin
+      case (test_name)
+        "workload": test_workload();
+        "row2":     test_row("row2");
+        "stalls":   test_stalls("hevc_mix");
+        "power":    test_power();
+        "resets":   test_resets();
+        "ring":     test_ring();
+        "axi":      test_axi();
+        "errors":   test_errors();
+        "col_window_wrap", "pic_drop_fetch", "handover_stale": test_steady_case(test_name);
+        default:    test_random_case(test_name);
+      endcase
+    end
     repeat (100) @(posedge clk);
     finish_run();
   end
