@@ -1567,6 +1567,20 @@ def case_handover_stale(engines):
     return streams, memory, (), holds
 
 
+# HAND-OVER AFTER A RESET OF THE UPPER PAIR
+# Three row-mode pictures over all engines, 32x80 with CTU 16, so that every link carries
+# lines and engine 3's last line reaches engine 0. The bench plays the case from a core
+# reset or a wake-up, with the lower engines taking their first PIC word while the upper
+# pair is still in reset.
+def case_handover_restart(engines):
+    rng = random.Random(9940)
+    memory = {}
+    allocator = ColAllocator()
+    specs = [PictureSpec(ctu_size=16, width=32, height=80, slices=[(0, make_slice(rng, SLICE_B))],
+                         split={16: 0.5}, intra=0.05, row_mode=1) for _ in range(3)]
+    return row_mode_streams(rng, specs, memory, allocator, engines), memory
+
+
 # MAIN
 def case_list(engines):
     cases = [
@@ -1586,6 +1600,7 @@ def case_list(engines):
         ('col_window_wrap', case_col_window_wrap),
         ('pic_drop_fetch', case_pic_drop_fetch),
         ('handover_stale', case_handover_stale),
+        ('handover_restart', case_handover_restart),
         ('axi', case_axi),
         ('power_before', case_power_before),
         ('power_after', case_power_after),

@@ -32,9 +32,9 @@ model = ["tb/macros/fakeram_256x64.sv"]
 
 # SECOND BENCH
 # The pair is tested where it stands, so the top's second bench plays the row-mode cases,
-# the combined merge pairs, the cut picture and the cases that the RTL of commit 336a966
-# fails here too. The route-match gate and the loop-back are reached by no run of the
-# locked bench.
+# the combined merge pairs, the cut picture and the cases that the RTL of commits 336a966
+# and bca0c4b fails here too. The route-match gate and the loop-back are reached by no run
+# of the locked bench.
 [[extra_bench]]
 top = "paisley_mvr_tb"
 files = [
@@ -64,7 +64,7 @@ files = [
   "tests/bench2/engine_rules.sv",
   "tests/bench2/power_rules.sv",
 ]
-plusargs = ["+test=row1 +seed=12", "+test=merge_pairs +seed=17", "+test=row_switch +seed=19", "+test=row_switch_late +seed=20", "+test=pic_cut +seed=21", "+test=malformed_area +seed=22", "+test=col_window_wrap +seed=23", "+test=pic_drop_fetch +seed=24", "+test=handover_stale +seed=25"]
+plusargs = ["+test=row1 +seed=12", "+test=merge_pairs +seed=17", "+test=row_switch +seed=19", "+test=row_switch_late +seed=20", "+test=pic_cut +seed=21", "+test=malformed_area +seed=22", "+test=col_window_wrap +seed=23", "+test=pic_drop_fetch +seed=24", "+test=handover_stale +seed=25", "+test=handover_restart +start=reset +seed=26", "+test=handover_restart +start=wake +seed=27"]
 
 # RESERVED INPUTS
 [[allow]]
