@@ -1581,6 +1581,56 @@ def case_handover_restart(engines):
     return row_mode_streams(rng, specs, memory, allocator, engines), memory
 
 
+# RUNS OF DROPPED ROW-MODE PICTURES
+# Each run drops row-mode pictures of 32x96 with CTU 16 on every engine of the route, and
+# every engine of the route decodes a 16x16 stream-mode picture after each of them. A
+# complete row-mode picture follows. One engine of the route is held at the start of the
+# run until no engine has taken a word for QUIET_CYCLES, so that the others get as many
+# pictures ahead of it as the design lets them. Where the held engine is engine 0, it also
+# takes the first dropped picture's SLICE and SCALE words and CTU (0, 0), so the line of
+# that CTU reaches engine 1 after the rest of the run.
+QUIET_CYCLES = 2000
+
+
+def drop_run(rng, memory, allocator, streams, quiet, engines, half, dropped, held):
+    share = engines // 2 if half else engines
+
+    def row_picture():
+        spec = PictureSpec(ctu_size=16, width=32, height=96, slices=[(0, make_slice(rng, SLICE_B))],
+                           split={16: 0.5}, intra=0.05, row_mode=1, row_half=half)
+        return picture_streams(rng, spec, memory, allocator, engines)
+
+    quiet.append((held, len(streams[held]), QUIET_CYCLES))
+    for number in range(dropped):
+        for engine, words in row_picture().items():
+            if number == 0 and held == 0 and engine == 0:
+                ctus = [index for index, word in enumerate(words) if word_kind(word) == WORD_CTU]
+                streams[engine].extend(words[:ctus[1]])
+            else:
+                streams[engine].append(words[0])
+        for engine in range(share):
+            spec = PictureSpec(ctu_size=16, width=16, height=16, slices=[(0, make_slice(rng, SLICE_B))],
+                               split={16: 0.5}, intra=0.0)
+            streams[engine].extend(engine_words(rng, [spec], memory, allocator, engine))
+    for engine, words in row_picture().items():
+        streams[engine].extend(words)
+
+
+def drop_run_case(seed, engines, runs):
+    rng = random.Random(seed)
+    memory = {}
+    allocator = ColAllocator()
+    streams = [[] for _ in range(engines)]
+    quiet = []
+    for half, dropped, held in runs:
+        drop_run(rng, memory, allocator, streams, quiet, engines, half, dropped, min(held, engines - 1))
+    for engine in run_case(streams, memory):
+        if len(engine.records) != record_count(streams[engine.number]):
+            raise SystemExit('drop run: engine %d has %d records, the words give %d' %
+                             (engine.number, len(engine.records), record_count(streams[engine.number])))
+    return streams, memory, (), (), quiet
+
+
 # MAIN
 def case_list(engines):
     cases = [
@@ -1601,6 +1651,10 @@ def case_list(engines):
         ('pic_drop_fetch', case_pic_drop_fetch),
         ('handover_stale', case_handover_stale),
         ('handover_restart', case_handover_restart),
+        ('drop_run', lambda engines: drop_run_case(9950, engines, [(0, 8, 0)])),
+        ('drop_run_late_receiver', lambda engines: drop_run_case(9960, engines, [(0, 8, 1)])),
+        ('drop_run_half', lambda engines: drop_run_case(9970, engines, [(1, 8, 0)])),
+        ('drop_run_long', lambda engines: drop_run_case(9980, engines, [(0, 40, 0), (0, 40, 1), (1, 40, 1)])),
         ('axi', case_axi),
         ('power_before', case_power_before),
         ('power_after', case_power_after),

@@ -1513,7 +1513,8 @@ module paisley_mvr_tb;
         "ring":     test_ring();
         "axi":      test_axi();
         "errors":   test_errors();
-        "col_window_wrap", "pic_drop_fetch", "handover_stale": test_steady_case(test_name);
+        "col_window_wrap", "pic_drop_fetch", "handover_stale", "drop_run", "drop_run_late_receiver",
+        "drop_run_half", "drop_run_long": test_steady_case(test_name);
         default:    test_random_case(test_name);
       endcase
     end
