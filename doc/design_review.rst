@@ -898,8 +898,9 @@ at four engines.
        picture did the same with a freshly reset engine 2.
      - high
      - ``pair_alone`` is release 2.1's ``link_half`` register at the top,
-       taken from the last PIC word engine 1 accepted and switched only
-       while the low pair's ``handover_busy`` is low. The loop-back returns
+       taken from the low pair's ``route_loop`` (the picture that engine 1
+       runs) and switched only while the low pair's ``handover_busy`` is
+       low. The loop-back returns
        engine 0's skid ready to engine 1 and holds the pair's
        ``handover_out_valid`` low.
      - second bench ``+test=row1`` (engines 2 and 3 in stream mode); rail

@@ -1053,6 +1053,11 @@ its engines take their numbers from the ``pair_id`` pin.
      - out
      - 1
      - the second engine's link is in use (below)
+   * - ``route_loop``
+     - out
+     - 1
+     - the second engine runs a row-mode ``row_half`` picture, so its lines
+       loop back (below); left open on the upper pair
    * - ``handover_out_valid``, ``handover_out_ready``, ``handover_out_addr``,
        ``handover_out_mv``, ``handover_out_ref``
      - out, in, out, out, out
@@ -1108,7 +1113,7 @@ an output. ``rst`` is registered beside each engine before it fans out, and
      - request registers at the pins, then the engine's done and read-data
        registers
      - 1 cycle
-   * - ``idle``, ``handover_busy``
+   * - ``idle``, ``handover_busy``, ``route_loop``
      - one register each
      - 1 cycle
    * - hand-over, first to second engine
@@ -1134,10 +1139,12 @@ Hand-over route
 
 Engine 1's lines go to engine 2 in row mode over all engines and back to
 engine 0 with ``row_half`` = 1. The top keeps the route in a register,
-``link_half``, which drives the lower pair's ``pair_alone``. It takes
-``row_mode`` and ``row_half`` of the last PIC word that engine 1 took from its
-syntax skid buffer, and changes only in a cycle in which the lower pair's
-``handover_busy`` is low.
+``link_half``, which drives the lower pair's ``pair_alone``. It takes the
+lower pair's ``route_loop``, the register of ``row_mode`` and ``row_half`` of
+the picture that engine 1 runs, and changes only in a cycle in which the lower
+pair's ``handover_busy`` is low. The route thus follows engine 1's own
+pictures and not the PIC words on their way to it, which can run several
+pictures ahead when pictures are dropped after their PIC word.
 
 Inside the pair a multiplexer ahead of the receiving skid takes the second
 engine's line when ``pair_alone`` is high and the second engine offers one,

@@ -294,11 +294,11 @@ goes off), the clamps of the upper pair with their copies of ``iso_on``, the
 switchable clock gate, the two record banks and the two pairs:
 
 - ``u_pair_low``: engines 0 and 1, ``clk``, ``rst_core``, ``pair_id`` 0,
-  ``pair_alone`` from the top's ``link_half`` register, ``link_restart``
-  from the switchable reset.
+  ``pair_alone`` from the top's ``link_half`` register, which follows the
+  pair's ``route_loop``, ``link_restart`` from the switchable reset.
 - ``u_pair_high``: engines 2 and 3, the switchable clock, ``rst_core`` or the
   switchable reset, ``pair_id`` 1, ``pair_alone`` and ``link_restart`` tied
-  low.
+  low, ``route_loop`` open.
 
 Sign-off links the hardened pair without parameter overrides, so the pair
 has no parameter and fixes ``NUM_ENGINES`` at 4 inside. The top's
@@ -328,18 +328,22 @@ interface are in the interface specification, section Engine pair. In short:
   and the receiver's ready therefore ends at a register in each pair.
 
 Row mode over engines 0 and 1 follows the picture, not the rail (design review
-finding 56). ``link_half`` takes ``row_mode`` and ``row_half`` of the last PIC
-word that engine 1 took from its syntax skid, and changes only while the lower
-pair's ``handover_busy`` is low. The engine's own input skid can hold the
-next PIC word while its picture still has lines to send, so the flag also
-covers engine 1's open row-mode picture, not only a line on the link. Inside
+finding 56). ``link_half`` takes the lower pair's ``route_loop``, the register
+of ``row_mode`` and ``row_half`` of the picture that engine 1 runs, and
+changes only while the lower pair's ``handover_busy`` is low. A route taken
+from the PIC words on their way to engine 1 ran ahead of it: with pictures
+dropped after their PIC word, the route passed a ``row_half`` picture before
+engine 1 started it, and that picture's mark never left. The engine's own
+input skid can hold the next PIC word while its picture still has lines to
+send, so the flag also covers engine 1's open row-mode picture, not only a
+line on the link. Inside
 the pair a multiplexer ahead of the receiving skid returns engine 1's lines
 to engine 0, and the skid's ready to engine 1, while ``pair_alone`` is high,
 and the output slice holds ``handover_out_valid`` low. The skid takes the
 port whenever engine 1 offers no line, so neither a late line of the other
 pair nor one of a ``row_half`` picture that engine 0 has dropped waits for a
-picture of its own kind, and engine 0 sorts them by their counts (see
-Above row). A
+picture of its own kind, and engine 0 sorts them by ``row_half`` and the
+marks (see Above row). A
 line leaves the second engine only while the pair's registered
 ``pair_alone`` matches its own picture's route, so a picture started before
 the switch waits for it. Without that rule, a picture over all engines

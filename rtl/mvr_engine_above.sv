@@ -112,7 +112,6 @@ module mvr_engine_above
   assign own_line    = line_valid && !row_mode;
   assign own_write   = own_line && !line_skip && !write_full;
   assign line_step   = own_write || line_skip || (handover_out_valid && handover_out_ready && !mark_pending);
-  assign line_busy   = line_valid || queue_valid || mark_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -175,7 +174,10 @@ module mvr_engine_above
   assign link_in   = row_mode && ((first_row == 10'd0) ? (row_step < ctus_high) :
                                                       (first_row < {1'b0, ctus_high}));
 
-  // A PIC waits for line_busy, so the mark always follows the last line of the picture before.
+  // A PIC waits for line_busy, so the mark always follows the last line of the picture before,
+  // and leaves before the next PIC word, on its own picture's route and row_half.
+  assign line_busy = line_valid || queue_valid || mark_pending || (pic_start && link_out);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       mark_pending <= 1'b0;

@@ -45,6 +45,7 @@ module mvr_engine_pair
   // STATUS
   output logic [1:0]   idle,
   output logic         handover_busy,           // the second engine's link or the input skid holds a line
+  output logic         route_loop,              // the second engine runs a row_half picture
 
   // HAND-OVER OUT, FROM THE SECOND ENGINE
   output logic         handover_out_valid,
@@ -313,6 +314,17 @@ module mvr_engine_pair
   end
 
   assign route_match      = eng_handover_half[1] == route_alone;
+
+  // The top sets pair_alone from this register, so the route follows the picture that the
+  // second engine runs and not the PIC words on their way to it. A picture of a few words
+  // would otherwise pass before the route had switched to it, and its mark would never leave.
+  always_ff @(posedge clk) begin
+    if (engine_rst[1]) begin
+      route_loop <= 1'b0;
+    end else begin
+      route_loop <= eng_handover_half[1];
+    end
+  end
   assign second_valid     = eng_out_valid[1] && route_match;
   assign eng_out_ready[1] = route_match && (out_ready_slice || loop_ready);
 

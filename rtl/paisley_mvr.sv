@@ -214,31 +214,18 @@ module paisley_mvr
 
   // HAND-OVER ROUTE
   // Engine 1 hands over to engine 2 when all engines share the rows and back to engine 0
-  // when only the lower pair does. The route follows row_mode and row_half of the last PIC
-  // word that engine 1 took, and changes only while the lower pair reports engine 1's link
-  // empty, so a picture still open finishes on the old route. A line already in the upper
-  // pair's skid reaches engine 2 whatever the route.
-  localparam int LINK_SOURCE = HALF - 1;
-
-  logic link_picture;
-  logic link_half_pending;
+  // when only the lower pair does. The route follows the picture that engine 1 runs, as
+  // the lower pair reports it, and changes only while the lower pair reports engine 1's
+  // link empty, so a picture still open finishes on the old route. A line already in the
+  // upper pair's skid reaches engine 2 whatever the route.
+  logic low_route_loop;
   logic link_half;
-
-  assign link_picture = engine_syn_valid[LINK_SOURCE]
-                     && engine_syn_ready[LINK_SOURCE]
-                     && engine_syn_data[LINK_SOURCE][63:61] == WORD_PIC;
 
   always_ff @(posedge clk) begin
     if (rst_core) begin
-      link_half_pending <= 1'b0;
       link_half <= 1'b0;
-    end else begin
-      if (link_picture) begin
-        link_half_pending <= engine_syn_data[LINK_SOURCE][5] && engine_syn_data[LINK_SOURCE][4];
-      end
-      if (!pair_handover_busy[0]) begin
-        link_half <= link_half_pending;
-      end
+    end else if (!pair_handover_busy[0]) begin
+      link_half <= low_route_loop;
     end
   end
 
@@ -278,6 +265,7 @@ module paisley_mvr
     .reg_rdata          (reg_rdata[HALF-1:0]),
     .idle               (engine_idle[HALF-1:0]),
     .handover_busy      (pair_handover_busy[0]),
+    .route_loop         (low_route_loop),
     .handover_out_valid (low_out_valid),
     .handover_out_ready (low_out_ready),
     .handover_out_addr  (low_out_addr),
@@ -351,6 +339,7 @@ module paisley_mvr
     .reg_rdata          (high_reg_rdata),
     .idle               (high_idle),
     .handover_busy      (high_handover_busy),
+    .route_loop         (),                     // the upper pair never loops back
     .handover_out_valid (high_raw_out_valid),
     .handover_out_ready (high_out_ready),
     .handover_out_addr  (high_raw_out_addr),
