@@ -432,15 +432,86 @@ recovery after the ECO took the pair's share to 14.1%.
      - -11.3 / +6.3
      - 0, and 0 after the ECO
 
-Run 18 is the pair's release layout. Each took about 17 minutes on eight
-threads from floorplan to views.
+Run 18 was the pair's layout of release 3.0 until the hand-over changed.
+
+Runs 19 and 20: the picture marks
+---------------------------------
+
+The hand-over's picture counts were replaced by picture marks
+(runs/handover_marks_3_0.rst), on run 16's floorplan and settings. Run 19 took
+the first version of the marks (commit 84db50d). It reached -77.4 ps after the
+global route with 1,235 tracks of overflow, but the router left 56 markers
+after its second call and the three rounds of marked nets: 34 shorts on M6 and
+the rest cut, corner and end-of-line spacing, all within 0.5 um of two SRAM pin
+edges, engine 0's collocated window on its west edge (x = 22.6 to 23.0 um, y =
+60 to 90 um) and engine 1's second motion macro on its east edge (x = 210 to
+215 um, y = 0 to 50 um). The ECO's extraction refused the shorts (RCX-0577,
+68 faults), so run 19 has no final.
+
+Two repairs were tried and neither was taken:
+
+- A hard placement blockage of 2.16 um along every SRAM pin edge, as at the
+  top's record banks. The global route read -135.3 ps with 2,106 tracks of
+  overflow (the SLVT share asked 31.1%), so the run was stopped in its
+  detailed route.
+- A fourth repair round that takes the wires of every net within 2 um of a
+  remaining marker (2,116 nets on run 19) and routes them again. It ended
+  with 94 markers.
+
+Run 20 takes the mended marks with ``route_loop`` (commit 9a0b7d5), whose
+netlist came out at 84,373 cells. It placed at -9.4 ps, reached -36.9 ps after
+the tree and -38.3 ps after the global route with 1,088 tracks of overflow,
+and the router closed with no marker. The routed, extracted layout read
+-48.8 ps and the ECO's three rounds brought it to -13.7 ps with +8.8 ps of
+hold, with no marker after the ECO. The worst end is now an output port of
+the hand-over slice:
+
+::
+
+   u_handover_out.g_gated.u_data.g_slice[2].bits[16] -> handover_out_mv[15]
+   slack -13.7 (output port, 30% budget)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placed
+     - After the tree
+     - After global route
+     - Overflow
+     - Routed
+     - Final (setup / hold)
+     - Router markers
+   * - 19
+     - not read
+     - not read
+     - -77.4
+     - 1,235
+     - not extracted
+     - none
+     - 56
+   * - 20
+     - -9.4
+     - -36.9
+     - -38.3
+     - 1,088
+     - -48.8
+     - -13.7 / +8.8
+     - 0, and 0 after the ECO
+
+Run 20 is the pair's layout of release 3.0. It took 19 minutes on eight
+threads from synthesis to views. The SLVT share after the threshold recovery
+is 13.61% of the pair's cells.
 
 Open
 ----
 
-- Setup at the slow corner misses by 11.3 ps in the pair's own final timing, on
-  resolver logic that the ECO does not shorten further. Three floorplans
-  (runs 10, 14 and 16) and the SLVT share (run 18) were tried.
+- Setup at the slow corner misses by 13.7 ps in the pair's own final timing
+  (run 20), on a hand-over output port; in run 18 it was 11.3 ps on resolver
+  logic that the ECO does not shorten further. Three floorplans (runs 10, 14
+  and 16) and the SLVT share (run 18) were tried.
+- The router's result at the SRAM pin edges varies with the netlist: run 19
+  left 56 markers where runs 18 and 20 left none, on the same floorplan.
 - Sign-off of the pair is recorded in runs/release_3_0.rst.
 - The SPEF of each corner comes from one set of extraction rules, which is all
   the kit has.
