@@ -472,6 +472,10 @@ Known weaknesses
   of the interface specification, section Neighbor storage (the same
   row-mode PIC words on every engine of a route, a picture dropped on all of
   them or none).
+- An engine four row-mode pictures ahead of the engine that hands it lines
+  waits at its next row-mode PIC word until that engine takes one. The chip
+  must therefore not hold back one engine's syntax until another engine of
+  the same route has taken more than four row-mode PIC words ahead of it.
 - SRAM timing and power rest on typical-only views and are estimates.
 - No spare cells stand in the block.
 - The wake-up is shown from lost state in simulation without timing. A glitch

@@ -119,7 +119,9 @@ design 14 of 14, bench 16 of 16, 9.000 cycles per PU, 533.5 M PU/s), and so
 do the nine earlier runs of the second bench on that top (``row1``,
 ``merge_pairs``, ``row_switch``, ``row_switch_late``, ``pic_cut``,
 ``malformed_area``, ``col_window_wrap``, ``pic_drop_fetch``,
-``handover_stale``) and the power-down run on the RTL. The pair's layout with
+``handover_stale``), the five runs of the rail top (``row1`` with the rail
+off before, during, in a scan session, twice, and at a wake-up) and the
+power-down run on the RTL. The pair's layout with
 the marks is run 20 of runs/pair_layout.rst.
 
 Weaknesses
