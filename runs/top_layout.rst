@@ -238,6 +238,32 @@ Setup is at SS and hold at FF. In both the router closed with no marker
 after rerouting its marked nets, and the ECO's routing left none (one round
 in the release layout). Slew and capacitance are met.
 
+Layout on the picture marks
+---------------------------
+
+With the hand-over's picture marks (runs/handover_marks_3_0.rst) the top was
+built again on the pair's run 20 views, synthesized at four threads (13,205
+cells) and laid out at six, with no change of its own flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup / hold
+   * - placed
+     - -14.1
+   * - after the tree
+     - +6.0
+   * - after the global route (6 tracks of overflow)
+     - +33.2
+   * - routed, extracted
+     - +14.8 / +10.1
+   * - final, after the ECO and the threshold recovery
+     - +11.3 / +10.3
+
+The router closed with no marker, and the ECO's routing left none. This is
+the top's layout of release 3.0.
+
 Not checked
 -----------
 
