@@ -1631,6 +1631,37 @@ def drop_run_case(seed, engines, runs):
     return streams, memory, (), (), quiet
 
 
+# ROUTE SWITCH ON A DROPPED ROW_HALF PICTURE
+# Five row-mode pictures are dropped at their PIC words on both routes, and a 16x16
+# stream-mode picture follows on every engine. Engine 1 spends only a cycle or two in the
+# third, a row_half picture of one row, so the route turns to the loop-back just as engine 1
+# offers the mark of the fourth, a picture over all engines, to engine 2.
+ROUTE_DROP_SHAPES = [
+    (1, 32, 64, 96),
+    (0, 16, 16, 32),
+    (1, 64, 128, 64),
+    (0, 16, 32, 96),
+    (0, 32, 128, 248),
+]
+
+
+def case_drop_run_route(engines):
+    rng = random.Random(9990)
+    memory = {}
+    allocator = ColAllocator()
+    streams = [[] for _ in range(engines)]
+    for half, ctu_size, width, height in ROUTE_DROP_SHAPES:
+        spec = PictureSpec(ctu_size=ctu_size, width=width, height=height, slices=[(0, make_slice(rng, SLICE_B))],
+                           split={64: 0.4, 32: 0.3, 16: 0.3}, intra=0.05, row_mode=1, row_half=half)
+        for engine, words in picture_streams(rng, spec, memory, allocator, engines).items():
+            streams[engine].append(words[0])
+    for engine in range(engines):
+        spec = PictureSpec(ctu_size=16, width=16, height=16, slices=[(0, make_slice(rng, SLICE_B))],
+                           split={16: 0.5}, intra=0.0)
+        streams[engine].extend(engine_words(rng, [spec], memory, allocator, engine))
+    return streams, memory
+
+
 # MAIN
 def case_list(engines):
     cases = [
@@ -1655,6 +1686,7 @@ def case_list(engines):
         ('drop_run_late_receiver', lambda engines: drop_run_case(9960, engines, [(0, 8, 1)])),
         ('drop_run_half', lambda engines: drop_run_case(9970, engines, [(1, 8, 0)])),
         ('drop_run_long', lambda engines: drop_run_case(9980, engines, [(0, 40, 0), (0, 40, 1), (1, 40, 1)])),
+        ('drop_run_route', case_drop_run_route),
         ('axi', case_axi),
         ('power_before', case_power_before),
         ('power_after', case_power_after),

@@ -58,7 +58,7 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 # The locked top plays a case by name, so the half-engine row-mode case, the combined merge
 # pairs, the case that switches the hand-over route between pictures and a picture cut in
 # its first row run on the same top. So do the cases that the RTL of commits 336a966 and
-# bca0c4b fails (tb/README.rst).
+# bca0c4b fails, and drop_run_route, which the RTL of 9a0b7d5 fails (tb/README.rst).
 # Both tops also bind the rules between engine units that the stores and the resolver
 # rely on (tests/bench2/engine_rules.sv).
 [[extra_bench]]
@@ -76,7 +76,7 @@ files = [
   "tests/bench2/engine_rules.sv",
   "tests/bench2/power_rules.sv",
 ]
-plusargs = ["+test=row1 +seed=12", "+test=merge_pairs +seed=17", "+test=row_switch +seed=19", "+test=row_switch_late +seed=20", "+test=pic_cut +seed=21", "+test=malformed_area +seed=22", "+test=col_window_wrap +seed=23", "+test=pic_drop_fetch +seed=24", "+test=handover_stale +seed=25", "+test=handover_restart +start=reset +seed=26", "+test=handover_restart +start=wake +seed=27", "+test=drop_run +seed=28", "+test=drop_run_late_receiver +seed=29", "+test=drop_run_half +seed=30", "+test=drop_run_long +seed=31"]
+plusargs = ["+test=row1 +seed=12", "+test=merge_pairs +seed=17", "+test=row_switch +seed=19", "+test=row_switch_late +seed=20", "+test=pic_cut +seed=21", "+test=malformed_area +seed=22", "+test=col_window_wrap +seed=23", "+test=pic_drop_fetch +seed=24", "+test=handover_stale +seed=25", "+test=handover_restart +start=reset +seed=26", "+test=handover_restart +start=wake +seed=27", "+test=drop_run +seed=28", "+test=drop_run_late_receiver +seed=29", "+test=drop_run_half +seed=30", "+test=drop_run_long +seed=31", "+test=drop_run_route +seed=32"]
 
 # Power sequences around a case need their own top, because the locked one runs a named
 # case only with every engine powered.
