@@ -6,7 +6,7 @@ module mvr_slice #(
   input  logic             clk,
   input  logic             rst,
   input  logic             scan_en,
-  input  logic             stop,                // from the next cycle on, neither accept nor offer
+  input  logic             stop,                // from the next cycle on, accept nothing
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -35,7 +35,7 @@ module mvr_slice #(
     end else begin
       full      <= full_next;
       in_ready  <= !stop && !full_next;
-      out_valid <= !stop && full_next;
+      out_valid <= full_next;
     end
   end
 
