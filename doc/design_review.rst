@@ -901,8 +901,8 @@ at four engines.
        taken from the low pair's ``route_loop`` (the picture that engine 1
        runs) and switched only while the low pair's ``handover_busy`` is
        low. The loop-back returns
-       engine 0's skid ready to engine 1 and holds the pair's
-       ``handover_out_valid`` low.
+       engine 0's skid ready to engine 1, and the pair's output slice takes
+       no line while it loops.
      - second bench ``+test=row1`` (engines 2 and 3 in stream mode); rail
        bench ``+test=row1 +off=wake``, which stalls with 352 and 335 words
        left on a copy whose route follows the rail

@@ -1154,8 +1154,10 @@ line of it, and that line still gets in. Engine 0 sorts the entries of both
 sources by ``row_half`` and by the marks. Both readies of the skid are registers formed from
 the same sample of that choice, so the second engine gets the skid's ready
 while the line loops back, and ``handover_in_ready`` is low. The output
-slice neither takes nor offers a line while ``pair_alone`` is high, so
-``handover_out_valid`` stays low. A line leaves the second engine only while ``pair_alone``, as the pair
+slice takes no line while ``pair_alone`` is high. An entry that it took in
+the cycle before the route switched is still offered on
+``handover_out_valid``, and ``handover_busy`` holds the route until it has
+left. A line leaves the second engine only while ``pair_alone``, as the pair
 registered it, equals ``row_mode`` and ``row_half`` of the engine's own
 picture. A picture that the engine starts before the route has switched
 therefore waits for the switch, and no line reaches the wrong engine.

@@ -339,7 +339,9 @@ send, so the flag also covers engine 1's open row-mode picture, not only a
 line on the link. Inside
 the pair a multiplexer ahead of the receiving skid returns engine 1's lines
 to engine 0, and the skid's ready to engine 1, while ``pair_alone`` is high,
-and the output slice holds ``handover_out_valid`` low. The skid takes the
+and the output slice takes no line. An entry that the slice took as the
+route switched still leaves toward engine 2, since the top can switch one
+cycle after the slice took it. The skid takes the
 port whenever engine 1 offers no line, so neither a late line of the other
 pair nor one of a ``row_half`` picture that engine 0 has dropped waits for a
 picture of its own kind, and engine 0 sorts them by ``row_half`` and the

@@ -329,8 +329,9 @@ module mvr_engine_pair
   assign eng_out_ready[1] = route_match && (out_ready_slice || loop_ready);
 
   // HAND-OVER OUT
-  // pair_alone stops the slice, so it neither takes a line nor offers one while the
-  // second engine's lines loop back to the first.
+  // pair_alone stops the slice from taking a line while the second engine's lines loop
+  // back to the first. The top can switch the route one cycle after the slice took the
+  // mark or line of a picture over all engines, and that entry must still leave.
   logic out_held;
 
   mvr_slice #(

@@ -78,6 +78,18 @@ pictures, and a probe on the above-row control showed two causes:
   the register of ``row_mode`` and ``row_half`` of the picture that engine 1
   runs, and ``link_half`` follows it.
 
+Random runs that mix both routes then found a third fault on the RTL of
+commit 9a0b7d5, reduced to the case ``drop_run_route``. Engine 1 left a
+one-row ``row_half`` picture two cycles after taking it, and ``link_half``
+turned to the loop-back from the register of the picture that engine 1 had
+just left. In that cycle the pair's registered route still matched the next
+picture over all engines, so the output slice, whose ready is a register,
+took that picture's mark, and from the next cycle ``pair_alone`` stopped the
+slice from offering it. ``handover_busy`` then held the route for good. The
+slice now only stops taking words while the route loops back: an entry that
+it took as the route switched still leaves toward engine 2, and the route
+returns. That is commit f16c24d.
+
 Results
 -------
 
@@ -88,33 +100,46 @@ Results
      - RTL of bca0c4b
      - 84db50d
      - 9a0b7d5
+     - f16c24d
    * - ``handover_restart +start=reset``
      - stops in picture 2
+     - pass
      - pass
      - pass
    * - ``handover_restart +start=wake``
      - stops in picture 2
      - pass
      - pass
+     - pass
    * - ``drop_run``
      - stops (158, 28, 5, 11 words left)
+     - pass
      - pass
      - pass
    * - ``drop_run_late_receiver``
      - stops (12, 21, 2, 17 words left)
      - pass
      - pass
+     - pass
    * - ``drop_run_half``
      - stops (168, 36 words left)
      - stops (116, 82 words left)
+     - pass
      - pass
    * - ``drop_run_long``
      - stops in its first run
      - stops in its third run (``row_half``)
      - pass
+     - pass
+   * - ``drop_run_route`` (seeds 1 to 4 and 32)
+     - pass
+     - not run
+     - stops (engine 1: 6 words, 3 records left)
+     - pass
 
 The runs were made with the bench built by the simulator as sign-off builds
-it. On 9a0b7d5 the locked bench passes (``signoff run --only design,bench``,
+it. ``drop_run_route`` passes on bca0c4b because its route followed the PIC
+words and not engine 1's picture. On 9a0b7d5 the locked bench passes (``signoff run --only design,bench``,
 design 14 of 14, bench 16 of 16, 9.000 cycles per PU, 533.5 M PU/s), and so
 do the nine earlier runs of the second bench on that top (``row1``,
 ``merge_pairs``, ``row_switch``, ``row_switch_late``, ``pic_cut``,
