@@ -58,6 +58,10 @@ faces west, the east one MY and faces east, so every pin edge faces a lane of
 the engine's logic. Clock, address and enable pins sit at the macro's top, next
 to the band of logic above the macro row. The outer lanes take a quarter of the
 slab's free width each, and the inner lane, which two macros face, the half.
+Each pair of macros then moves by at most half an M5 period, so that both of
+its pin edges stand about 1.9 um from the nearest M5 strap pair. A wire from
+a pin climbs to M5 and M6 beside the edge, and a strap pair there, with the
+M6 pads of its stacks, left the router shorts on M6 at such edges.
 
 .. list-table::
    :header-rows: 1

@@ -41,6 +41,31 @@ set pair_slots {
     1 {{u_above_mv0 u_above_mv1} {u_col_window u_above_ref}}
 }
 set outer_lane_share 0.25
+
+# Each pair of macros is shifted by at most half an M5 period so that both of its pin
+# edges stand midway between the M5 strap pairs that cross the SRAMs. Runs 19 and 21 left
+# their router shorts on M6 beside pin edges with a strap pair within 0.6 um of them,
+# where the stacks' M6 pads leave the wires from the pins no room.
+global m5_pair_width m5_start
+set m5_pair_width 0.312           ;# two straps of 0.12 um, 0.072 um apart (pdn.tcl)
+set m5_start [expr {$core_lx + $m5_offset}]
+proc edge_phase {x} {
+    global m5_start m7_period
+    set phase [expr {fmod($x - $m5_start, $m7_period)}]
+    expr {$phase < 0 ? $phase + $m7_period : $phase}
+}
+proc centre_pin_edges {x} {
+    global sram_width m7_period m5_pair_width
+    set span_phase [expr {fmod(2 * $sram_width, $m7_period)}]
+    set target [expr {($m5_pair_width + $m7_period - $span_phase) / 2}]
+    set shift [expr {$target - [edge_phase $x]}]
+    if {$shift > $m7_period / 2} {
+        set shift [expr {$shift - $m7_period}]
+    } elseif {$shift <= -$m7_period / 2} {
+        set shift [expr {$shift + $m7_period}]
+    }
+    snap_x [expr {$x + $shift}]
+}
 dict for {engine srams} $engine_srams {
     lassign [engine_slab $engine] x0 y0 x1 y1
     set free_width [expr {($x1 - $x0) - 4 * $sram_width}]
@@ -51,6 +76,7 @@ dict for {engine srams} $engine_srams {
     }
     set x [snap_x [expr {$x0 + $outer_lane}]]
     foreach pair [dict get $pair_slots $engine] lane [list $inner_lane $outer_lane] {
+        set x [centre_pin_edges $x]
         foreach wrapper $pair orientation {R0 MY} {
             if {![dict exists $srams $wrapper]} {
                 utl::error FLW 1112 "engine $engine has no SRAM $wrapper"
@@ -62,3 +88,11 @@ dict for {engine srams} $engine_srams {
     }
 }
 utl::info FLW 1113 "placed the SRAMs of [dict size $engine_srams] engines"
+dict for {engine srams} $engine_srams {
+    foreach inst [dict values $srams] {
+        set box [$inst getBBox]
+        set edge [expr {[$inst getOrient] eq "R0" ? [$box xMin] : [$box xMax]}]
+        set phase [edge_phase [ord::dbu_to_microns $edge]]
+        utl::info FLW 1114 [format "%s pin edge %.3f um past an M5 strap pair" [plain_name $inst] [expr {$phase - $m5_pair_width}]]
+    }
+}
