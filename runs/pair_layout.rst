@@ -458,7 +458,7 @@ Two repairs were tried and neither was taken:
   remaining marker (2,116 nets on run 19) and routes them again. It ended
   with 94 markers.
 
-Run 20 takes the mended marks with ``route_loop`` (commit 9a0b7d5), whose
+Run 20 takes the second version of the marks, with ``route_loop`` (commit 9a0b7d5), whose
 netlist came out at 84,373 cells. It placed at -9.4 ps, reached -36.9 ps after
 the tree and -38.3 ps after the global route with 1,088 tracks of overflow,
 and the router closed with no marker. The routed, extracted layout read
@@ -499,19 +499,82 @@ the hand-over slice:
      - -13.7 / +8.8
      - 0, and 0 after the ECO
 
-Run 20 is the pair's layout of release 3.0. It took 19 minutes on eight
-threads from synthesis to views. The SLVT share after the threshold recovery
-is 13.61% of the pair's cells.
+Runs 21 to 23: the slice mend and the pin edges
+-----------------------------------------------
+
+The hand-over slice was mended once more (runs/handover_marks_3_0.rst,
+commit f16c24d), which took the netlist to 84,372 cells. On run 20's
+floorplan, run 21 reached -69.8 ps after the global route with 1,628 tracks
+of overflow, and the router left 32 shorts on M6, in three groups: at engine
+0's collocated window on its west edge (x = 22.6 to 23.4 um, y = 66 to
+81 um), over engine 0's second motion macro at the first M5 strap pair
+inside its west edge (x = 103.2 to 104.0 um), and at engine 1's second
+motion macro on its east edge (x = 200 to 211.5 um). The ECO's extraction
+refused them (63 faults). The first and the third group stand beside pin
+edges with an M5 strap pair within 0.6 um, where run 19's shorts stood too:
+the wires from the pins climb to M5 and M6 beside the edge, and the M6 pads
+of the strap pair's stacks (0.51 um tall, one every 5.4 um) leave them no
+room.
+
+- Run 22 kept cells 2.16 um back from every pin edge with hard placement
+  blockages. It read -98.8 ps after the global route with 2,146 tracks of
+  overflow and still left 32 shorts; not taken.
+- Routing the 63 marked nets of run 21 again from a new incremental global
+  route left 38 violations (M6 spacing); not taken.
+- Run 23 moves each back-to-back pair of macros by at most half an M5 period
+  so that both pin edges stand about 1.9 um from the nearest strap pair
+  (doc/pair_floorplan.rst, Macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placed
+     - After the tree
+     - After global route
+     - Overflow
+     - Routed
+     - Final (setup / hold)
+     - Router markers
+   * - 21
+     - not read
+     - not read
+     - -69.8
+     - 1,628
+     - not extracted
+     - none
+     - 32
+   * - 22
+     - not read
+     - not read
+     - -98.8
+     - 2,146
+     - not extracted
+     - none
+     - 32
+   * - 23
+     - +4.1
+     - -39.4
+     - -34.5
+     - 792
+     - -44.7
+     - -4.6 / +7.3
+     - 0, and 0 after the ECO
+
+Run 23 is the pair's layout of release 3.0. Its worst end after the ECO is a
+hand-over input port (``handover_in_mv[155]`` into the receiving skid, 30%
+budget) at -4.6 ps, with 87.1 ps of negative slack in all. The SLVT share
+after the threshold recovery is 12.56% of the pair's cells.
 
 Open
 ----
 
-- Setup at the slow corner misses by 13.7 ps in the pair's own final timing
-  (run 20), on a hand-over output port; in run 18 it was 11.3 ps on resolver
+- Setup at the slow corner misses by 4.6 ps in the pair's own final timing
+  (run 23), on a hand-over input port; in run 18 it was 11.3 ps on resolver
   logic that the ECO does not shorten further. Three floorplans (runs 10, 14
   and 16) and the SLVT share (run 18) were tried.
-- The router's result at the SRAM pin edges varies with the netlist: run 19
-  left 56 markers where runs 18 and 20 left none, on the same floorplan.
+- Runs 19, 21 and 22 left shorts on M6 beside SRAM pin edges; run 23's macro
+  positions were tried on one netlist only.
 - Sign-off of the pair is recorded in runs/release_3_0.rst.
 - The SPEF of each corner comes from one set of extraction rules, which is all
   the kit has.
