@@ -146,8 +146,23 @@ do the nine earlier runs of the second bench on that top (``row1``,
 ``malformed_area``, ``col_window_wrap``, ``pic_drop_fetch``,
 ``handover_stale``), the five runs of the rail top (``row1`` with the rail
 off before, during, in a scan session, twice, and at a wake-up) and the
-power-down run on the RTL. The pair's layout with
-the marks is run 20 of runs/pair_layout.rst.
+power-down run on the RTL. The pair's layouts with
+the marks are runs 19 to 23 of runs/pair_layout.rst, run 23 on the RTL of
+f16c24d.
+
+Random runs
+-----------
+
+Random cases that mix both routes (complete pictures, pictures dropped after
+the PIC word, after the SLICE words or inside a CTU, runs of 1 to 40 dropped
+pictures with and without stream-mode pictures between them, route switches,
+and engines held back by quiet holds and held words) were made with a scratch
+generator on the reference model, which is not kept. On the RTL of 9a0b7d5,
+1,462 of 1,560 runs passed, 26 failed (the fault of ``drop_run_route``) and
+72 wake-up runs could not start, since the bench refuses a held word whose
+engines stand in different pairs after a wake-up. The same generator's 165
+cases of the second batch, made again, pass on the RTL of f16c24d in all 330
+runs (random traffic with two seeds, or a wake-up start and random traffic).
 
 Weaknesses
 ----------
