@@ -242,27 +242,34 @@ Layout on the picture marks
 ---------------------------
 
 With the hand-over's picture marks (runs/handover_marks_3_0.rst) the top was
-built again on the pair's run 20 views, synthesized at four threads (13,205
-cells) and laid out at six, with no change of its own flow:
+built again, with no change of its own flow. On the pair's run 20 views
+(commit 9a0b7d5, 13,205 cells at the top) it placed at -14.1 ps and ended at
++11.3 ps with +10.3 ps of hold. The release layout takes the pair's run 23
+views (commit 181a305, 13,214 cells at the top):
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Setup / hold
+     - On run 20's views, setup / hold
+     - On run 23's views, setup / hold
    * - placed
      - -14.1
+     - +17.4
    * - after the tree
      - +6.0
-   * - after the global route (6 tracks of overflow)
-     - +33.2
+     - -0.8
+   * - after the global route
+     - +33.2 (6 tracks of overflow)
+     - +33.3 (4 tracks of overflow)
    * - routed, extracted
      - +14.8 / +10.1
+     - +17.3 / +9.2
    * - final, after the ECO and the threshold recovery
      - +11.3 / +10.3
+     - +15.8 / +11.2
 
-The router closed with no marker, and the ECO's routing left none. This is
-the top's layout of release 3.0.
+In both the router closed with no marker, and the ECO's routing left none.
 
 Not checked
 -----------
