@@ -1,6 +1,105 @@
 Release 3.0 sign-off runs
 =========================
 
+Second runs, on the picture marks
+---------------------------------
+
+The second runs take the RTL with the hand-over's picture marks
+(runs/handover_marks_3_0.rst), the pair's run 23 and the top's layout on its
+views (runs/pair_layout.rst, runs/top_layout.rst). Both layouts were built at
+commit 407c0e4 at the pinned thread counts, in this machine's build and not
+in a fresh clone. The top's run was started in the last minutes of the
+pair's, while the pair's timing audit still ran.
+
+The pair: ``signoff run signoff/mvr_engine_pair.toml -j 6 --record``, 83
+minutes:
+
+::
+
+   SIGNOFF FAIL mvr_engine_pair (not signed off): 24 passed;
+     failed: clocks, electrical; open: slack
+   fail pending/port_buffers: nothing fails under the pending row
+     mvr_engine_pair:electrical:port_buffers: remove the row
+   fail pending/slew/*/TT: nothing fails under the pending row
+     mvr_engine_pair:clocks:slew/*/TT: remove the row
+   fail setup/func/SS: -0.015429 ns, scan_in[9] to
+     g_engine[1].u_engine.u_above.line_valid$_SDFFE_PP0P_/SI;
+     762 of 46024 endpoints miss, by 4.048 ns in all [open]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, placement, grid, structure, design, crossings, macros, routing, sdc, corners, parasitics, power, rtl
+     - pass
+   * - bench (15 items, where the pair stands) and gate-level bench (24)
+     - pass, 533.5 M PU/s
+   * - equivalence, LVS (metal and vias traced to the cells' pins), DRC
+     - pass, 0 judged markers
+   * - coverage
+     - pass, lines 98.9%, branches 98.5%
+   * - mutants
+     - pass, 96.7% of all (29 of 30) and 95.0% of control (19 of 20)
+   * - power and static drop (estimates, SRAM views typical only)
+     - pass, 32.6 mW; drop 0.66% on VDD, 0.53% on VSS
+   * - slack
+     - open: setup -15.4 ps at SS (func) at input ports; hold met (+11.7 ps)
+   * - electrical, clocks
+     - fail only on their pending rows: the three unbuffered input ports and
+       the clock pin over 60 ps of slew of the first runs are gone, so the
+       rows were removed
+
+With the two rows removed, the pair's run gives SIGNOFF OPEN; that was not run
+again. The setup misses are input ports: ``scan_in[9]`` into a scan input of
+engine 1's above-row control, and the hand-over inputs into the receiving
+skid, whose registers' clocks stand before the mean arrival and whose paths
+carry hold buffers. The pair's own final timing read -4.6 ps at
+``handover_in_mv[155]``, 10.8 ps from the sign-off's figure.
+
+TOP_SECTION
+
+Flat timing and own checks of the second runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat_timing`` between registers: setup -1.8 ps at SS in func and
+func_sw_off, inside both copies of the pair (engine 0's ``u_decode.stage[2]``
+to ``u_stores.nb_motion[215]``), hold +11.2 ps at FF and +31.6 ps at SS;
+scan_shift meets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flow checks of both levels
+     - pass, the pair's setup listed as open
+   * - floorplan check
+     - pass; starting utilization 62.20% (top 13,210 cells, pair 84,364 cells
+       twice)
+   * - clamps on the synthesized and the final top
+     - pass, 762 of 762
+   * - SLVT share over both final netlists
+     - 11.38%, pass
+   * - scan chains and the shift through all 30
+     - pass; the chain check's wire-around bad case fails as it must
+   * - rail-off scan run on the final top
+     - pass, 16 always-on chains
+   * - power-down, reset and the lost-state variants on the final netlists
+     - pass; the run with nothing allowed fails as it must
+   * - equivalence of the synthesized top
+     - equivalent (``make equiv_synth``)
+   * - equivalence of the final top
+     - no answer (INCONCLUSIVE, exit 2), with and without the reset named;
+       listed in ``signoff/pending``
+   * - hand-off views, the spare-cell bad case, the rail-off run on release
+       1.2's layout
+     - not run, as in the first runs
+
+
+First runs
+----------
+
 These are the first whole sign-off runs of both levels of the four-engine
 design, on the RTL with the defect mends (runs/rtl_defects_3_0.rst) and the
 layouts of runs/pair_layout.rst (run 18) and runs/top_layout.rst. The pair's
@@ -9,8 +108,8 @@ thread counts, and every step ran in this machine's build of that commit,
 not in a fresh clone. The own checks, flat timing and the pictures ran on
 the same layouts.
 
-The engine pair
----------------
+The engine pair, first run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/mvr_engine_pair.toml -j 8 --record``, 55 minutes:
 
@@ -66,7 +165,7 @@ there with the SLVT share under its target. The pair's own final timing read
 -11.3 ps, 0.3 ps from the sign-off's figure.
 
 Flat timing
------------
+~~~~~~~~~~~
 
 ``make flat_timing`` links the top's final netlist with both copies of the
 pair's and reads each level's parasitics, with all three SRAM cells derated
@@ -99,7 +198,7 @@ the top's own; the first run judged those and failed, and the script now
 judges the paths between registers and reports the port paths beside them.
 
 Own checks on the final layouts
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +228,7 @@ Own checks on the final layouts
      - not run: not adapted to four engines
 
 The top
--------
+~~~~~~~
 
 ``signoff run signoff/paisley_mvr.toml -j 8 --record`` ran twice on the
 top's release layout and the pair's views of run 18. The first run (40
@@ -195,7 +294,7 @@ were carried over from the first four-engine floorplan and were not judged
 until this run, and the cause of the drop was not analysed in this session.
 
 Drop over the levels
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 ``scripts/drop_sum.py`` on the two runs' reports adds the pair's worst drop
 to the top's at each copy's supply pins:
@@ -210,7 +309,7 @@ to the top's at each copy's supply pins:
    DROP SUM FAIL (limit 2.4%)
 
 Continuous integration
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``.ci/run`` in a fresh clone of 850c88e with an empty ``HOME`` passed in
 2,091 s beside the top's sign-off run. Both levels' lock, design, bench and
@@ -222,7 +321,7 @@ the global route, hold +0.466 and +8.857 ps, no router marker), so ``make``
 repeats them from the committed files.
 
 Not run or not judged
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 - Neither sign-off run was made from a fresh clone. The continuous-integration
   trial rebuilt both flows through detailed routing from a fresh clone with
