@@ -325,28 +325,27 @@ testbench's sustained workload and adds the 2.5 mW counted for each SRAM to
 what its view gives. The pair's run feeds each net at the pair's M8 supply
 pins, and the top's run at the feed points of the bump plan. The SRAM views
 are typical only, so the power and every drop figure below are estimates. At
-the workload the pair's run gave 32.8 mW and the top's first run 75.8 mW. Both
-of the top's runs gave the drop figures below.
+the workload the pair's run gave 32.6 mW and the top's 75.5 mW, with each
+pair at its own run's power.
 
 .. list-table::
    :header-rows: 1
 
    * - Net
-     - Pair, its sign-off run
-     - Top, its second sign-off run
+     - Pair, its second sign-off run
+     - Top, its power and drop checks after the pair's run
      - Limit per level
    * - VDD
-     - 0.71%
-     - **5.34%** (37.4 mV) at clock buffer ``clkbuf_13_2_0_clk``
-       (192.08, 115.29), in the clamp band
+     - 0.66%
+     - **2.68%** (18.7 mV), at the low pair's supply pins
      - 1.2%
    * - VDD_SW
-     - 0.71% (the pair's VDD, in the high copy)
-     - **2.56%**, at the high pair's supply pins
+     - 0.66% (the pair's VDD, in the high copy)
+     - **2.55%** (17.8 mV), at the high pair's supply pins
      - 1.2%
    * - VSS
-     - 0.65%
-     - **2.89%**, at the pairs' supply pins
+     - 0.53%
+     - **2.87%** (20.1 mV), at the low pair's supply pins
      - 1.2%
 
 ``scripts/drop_sum.py`` adds the pair's worst drop to the top's drop at each
@@ -363,44 +362,41 @@ copy's supply pins, on the reports of the same two runs:
      - Limit
    * - ``u_pair_low``
      - VDD
-     - 0.708%
-     - 2.695%
-     - **3.404%**
+     - 0.661%
+     - 2.678%
+     - **3.338%**
      - 2.4%
    * - ``u_pair_low``
      - VSS
-     - 0.646%
-     - 2.888%
-     - **3.534%**
+     - 0.527%
+     - 2.868%
+     - **3.395%**
      - 2.4%
    * - ``u_pair_high``
      - VDD_SW
-     - 0.708%
-     - 2.562%
-     - **3.270%**
+     - 0.661%
+     - 2.545%
+     - **3.206%**
      - 2.4%
    * - ``u_pair_high``
      - VSS
-     - 0.646%
-     - 2.664%
-     - **3.310%**
+     - 0.527%
+     - 2.646%
+     - **3.173%**
      - 2.4%
 
-All figures come from the release 3.0 sign-off runs (run record "Release 3.0
-sign-off runs", The top and Drop over the levels). The pair meets its share.
-The top is over its share on all three nets, and the sum is over 2.4% at both
-copies, so this grid and bump plan do not meet the specification. The top's
-ir check and the drop sum stand in ``signoff/pending``.
+All figures come from the second release 3.0 runs (run record "Release 3.0
+sign-off runs", Second runs). The pair meets its share. The top is over its
+share on all three nets, and the sum is over 2.4% at both copies, so this
+grid and bump plan do not meet the specification. The top's ir check and
+the drop sum stand in ``signoff/pending``. In the first runs the top's worst
+VDD point was a clock buffer in the clamp band at 5.34%; in the second the
+worst points of every net are the pairs' supply pins.
 
-The cause has not been analysed. The scripts suggest one part of it at the
-worst VDD point. From the M8 offsets in the top's grid script, no M8 strap
-falls in the 2.70 um band, whether an offset places a strap's edge or its
-centre. The nearest VDD strap lies over the low pair and the nearest VSS strap
-above the band. The band's cells then reach the VDD mesh only along its M6
-straps and rails, from the west strip and from the shared column, which stands
-128 um east of the worst point (derived). This reading has not been checked on
-the layout, and it does not explain the drop of 2.56 to 2.89% at the pairs'
-pins.
+The cause has not been analysed. The drop at the pairs' pins is the current
+of a 32.6 mW block fed from the M9 mesh through its M8 straps, with the bump
+sites 50 um apart; no run record splits it between the mesh, the vias and
+the straps.
 
 The layout flow has a drop step of its own (``make ir_drop``). It takes the
 same feed points but lets every net switch 0.15 times a cycle, and serves to
