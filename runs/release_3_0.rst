@@ -57,7 +57,60 @@ skid, whose registers' clocks stand before the mean arrival and whose paths
 carry hold buffers. The pair's own final timing read -4.6 ps at
 ``handover_in_mv[155]``, 10.8 ps from the sign-off's figure.
 
-TOP_SECTION
+The top: ``signoff run signoff/paisley_mvr.toml -j 8 --record``, 34 minutes:
+
+::
+
+   SIGNOFF OPEN paisley_mvr (not signed off): 24 passed;
+     open: ir, drc, slack, constrained, levels
+   fail min_period/func/SS: -0.001848 ns, u_pair_high/clk [open]
+   fail rule/M4.W.3: 2220 of 'M4 vertical width may not be an even integer
+     multiple of its minimum width' at (34.27, 179.35) ... [open]
+   fail endpoints/func: 14 endpoints are unconstrained: scan_out[0] ... [open]
+   fail mvr_engine_pair: no run of its own has judged this GDS [open]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, placement, grid, size, structure, design, crossings, parasitics, electrical, corners, rtl, routing, macros, lvs, sdc, exceptions, clocks, goals
+     - pass
+   * - equivalence (the sign-off's own check of the top)
+     - pass
+   * - bench (16 items) and gate-level bench (24)
+     - pass, 533.5 M PU/s
+   * - coverage, mutants
+     - pass; lines 98.9%, branches 98.2%; mutants 86.7% of all (26 of 30)
+       and 95.0% of control (19 of 20)
+   * - slack
+     - open: the pair's view carries its own miss as a minimum period of
+       -1.8 ps; the top's own paths meet, setup +31.4 ps at SS, hold +5.3 ps
+       at FF
+   * - drc
+     - open: 2,220 M4.W.3 markers at the pairs' power-grid vias (2,040 in
+       the first runs)
+   * - constrained
+     - open: the low pair's 14 ``scan_out`` ends, as in the first runs
+   * - ir
+     - open; the figures of this run are not valid (below)
+   * - levels
+     - open: the pair's verdict (the top's run began before the pair's had
+       recorded its GDS)
+
+The top's run was started while the pair's still ran, and its power check
+read no report of the pair: it counted the pairs at what their Liberty
+states, recorded 10.3 mW in ``runs/signoff.csv`` and gave a drop of 2.43% on
+VDD and 1.98% on VSS with VDD_SW met. Those figures are wrong. The power and
+drop checks were run again once the pair's report stood
+(``signoff run signoff/paisley_mvr.toml --only power,ir --out
+build/signoff_top_ir``, 5 minutes): 75.5 mW with each pair at the 32.58 mW of
+its own run, and a drop of 2.68% on VDD, 2.55% on VDD_SW and 2.87% on VSS,
+each at a pair's supply pins. ``scripts/drop_sum.py`` on that report and the
+pair's gives 3.17 to 3.40% over the levels, against 2.4%. The worst VDD
+point of the first runs, a clock buffer in the clamp band at 5.34%, is gone.
+No whole top run was made after the pair's, so the levels check's figure and
+the recorded power stand as they are.
 
 Flat timing and own checks of the second runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
