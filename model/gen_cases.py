@@ -425,28 +425,50 @@ def picture_streams(rng, spec, memory, allocator, engines=None, owner=None):
 
 
 # CASE OUTPUT
-def run_and_write(output, name, streams, memory, error_addresses=(), holds=(), quiet=()):
+# An engine listed in wake starts again from the word given there after a power-off, so
+# the serial numbers of its later records and its registers count from that word, as they
+# do on the upper engines after a wake-up. Those results come from a second model run
+# without its earlier words.
+def run_and_write(output, name, streams, memory, error_addresses=(), holds=(), quiet=(), offs=(), rail=(),
+                  wake=None):
     engines = run_case(streams, memory, error_addresses)
     for engine in engines:
         if engine.violations:
             raise SystemExit('%s: engine %d: %s' % (name, engine.number, engine.violations[0]))
+    records = [engine.records for engine in engines]
+    status = [engine.status() for engine in engines]
+    if wake:
+        restarted = [words[wake[number]:] if number in wake else words for number, words in enumerate(streams)]
+        for engine in run_case(restarted, memory, error_addresses):
+            if engine.number not in wake:
+                continue
+            if engine.violations:
+                raise SystemExit('%s: engine %d after the wake-up: %s' % (name, engine.number, engine.violations[0]))
+            before = record_count(streams[engine.number][:wake[engine.number]])
+            serial_mask = ~(0xFFFF << 64)
+            if [record & serial_mask for record in engine.records] != \
+                    [record & serial_mask for record in records[engine.number][before:]]:
+                raise SystemExit('%s: engine %d gives other records after the wake-up' % (name, engine.number))
+            records[engine.number] = records[engine.number][:before] + engine.records
+            status[engine.number] = engine.status()
     folder = os.path.join(output, name)
     os.makedirs(folder, exist_ok=True)
     for number, words in enumerate(streams):
         with open(os.path.join(folder, 'syn%d.hex' % number), 'w') as handle:
             handle.writelines('%016x\n' % word for word in words)
         with open(os.path.join(folder, 'rec%d.hex' % number), 'w') as handle:
-            handle.writelines('%032x\n' % record for record in engines[number].records)
+            handle.writelines('%032x\n' % record for record in records[number])
     with open(os.path.join(folder, 'col.hex'), 'w') as handle:
         handle.writelines('%010x %032x\n' % (address, memory[address]) for address in sorted(memory))
     with open(os.path.join(folder, 'axi_err.hex'), 'w') as handle:
         handle.writelines('%010x\n' % address for address in sorted(error_addresses))
     with open(os.path.join(folder, 'status.hex'), 'w') as handle:
-        for engine in engines:
-            error, discards, pu_count = engine.status()
-            handle.write('%d %02x %04x %08x\n' % (engine.number, error, discards, pu_count))
+        for number, (error, discards, pu_count) in enumerate(status):
+            handle.write('%d %02x %04x %08x\n' % (number, error, discards, pu_count))
     for file_name, lines, line_format in (('hold.hex', holds, '%x %x %x %x %x\n'),
-                                          ('quiet.hex', quiet, '%x %x %x\n')):
+                                          ('quiet.hex', quiet, '%x %x %x\n'),
+                                          ('off.hex', offs, '%x %x %x %x %x\n'),
+                                          ('rail.hex', rail, '%x %x %x %x\n')):
         path = os.path.join(folder, file_name)
         if lines:
             with open(path, 'w') as handle:
@@ -1662,6 +1684,80 @@ def case_drop_run_route(engines):
     return streams, memory
 
 
+# POWER-OFF WITH A LOWER ENGINE BEHIND
+# The lower engine behind decodes a 64x64 stream-mode picture while every other engine
+# decodes a 16x16 one. Every engine then takes the PIC word of a 32x80 row-mode picture
+# over all engines, which the PIC word of a complete 16x16 stream-mode picture drops. The
+# off request rises as the engine behind takes the row-mode PIC word, which waits in its
+# syntax buffers behind the end of the 64x64 picture. That picture has merge PUs alone, one
+# word each, so that those words take as long as they can. With row_half, engines 0 and 1
+# then decode a 32x64 row_half picture while the rail is off, and the wake-up waits for the
+# records of its last row. After the last wake-up every engine decodes two 32x80 pictures
+# over all engines.
+# With several power-offs, all but the last are raised EARLY_OFF_WORDS words ahead of the
+# row-mode PIC word, which waits for the wake-up of the last of them and then raises the
+# last power-off. With pic_after_wake every power-off is raised there, so that the engine
+# behind is sent the row-mode PIC word only after the last wake-up. The two-engine build
+# has no lower engine 1, so engine 0 is the one behind there.
+EARLY_OFF_WORDS = 20
+
+
+def case_handover_off(seed, engines, behind, off_cycles, row_half=False, pic_after_wake=False):
+    rng = random.Random(seed)
+    memory = {}
+    allocator = ColAllocator()
+    streams = [[] for _ in range(engines)]
+    lower = range(engines // 2)
+    upper = range(engines // 2, engines)
+    behind = min(behind, engines // 2 - 1)
+
+    def b_slice():
+        return make_slice(rng, SLICE_B)
+
+    def stream_picture(engine, size, slow_end=False):
+        spec = PictureSpec(ctu_size=16, width=size, height=size, slices=[(0, b_slice())], split={16: 0.5},
+                           intra=0.0, merge=1.0 if slow_end else 0.5,
+                           row_patterns={size // 16 - 1: 'dense8x4'} if slow_end else None)
+        streams[engine].extend(picture_streams(rng, spec, memory, allocator, owner=engine)[engine])
+
+    def row_picture(height, half=0):
+        spec = PictureSpec(ctu_size=16, width=32, height=height, slices=[(0, b_slice())], split={16: 0.5},
+                           intra=0.05, row_mode=1, row_half=half)
+        return picture_streams(rng, spec, memory, allocator, engines)
+
+    for engine in range(engines):
+        stream_picture(engine, 64 if engine == behind else 16, slow_end=engine == behind)
+    off_word = len(streams[behind])
+    for engine, words in row_picture(80).items():
+        streams[engine].append(words[0])
+    for engine in range(engines):
+        stream_picture(engine, 16)
+
+    last = len(off_cycles) - 1
+    rail = []
+    wake = {engine: len(streams[engine]) for engine in upper}
+    rail.extend((engine, wake[engine], last, 0) for engine in upper)
+    wait_engine, wait_records = behind, 0
+    if row_half:
+        rail.extend((engine, len(streams[engine]), last, 1) for engine in lower)
+        for engine, words in row_picture(64, half=1).items():
+            streams[engine].extend(words)
+        wait_engine = 3 % (engines // 2)
+        wait_records = record_count(streams[wait_engine])
+    rail.extend((engine, len(streams[engine]), last, 0) for engine in lower)
+    for _ in range(2):
+        for engine, words in row_picture(80).items():
+            streams[engine].extend(words)
+
+    early = len(off_cycles) if pic_after_wake else len(off_cycles) - 1
+    triggers = [off_word - EARLY_OFF_WORDS] * early + [off_word] * (len(off_cycles) - early)
+    offs = [(behind, word, cycles, behind, 0) for word, cycles in zip(triggers, off_cycles)]
+    offs[-1] = offs[-1][:3] + (wait_engine, wait_records)
+    if early:
+        rail.append((behind, off_word, early - 1, 0))
+    return streams, memory, (), (), (), offs, sorted(rail), wake
+
+
 # MAIN
 def case_list(engines):
     cases = [
@@ -1687,6 +1783,14 @@ def case_list(engines):
         ('drop_run_half', lambda engines: drop_run_case(9970, engines, [(1, 8, 0)])),
         ('drop_run_long', lambda engines: drop_run_case(9980, engines, [(0, 40, 0), (0, 40, 1), (1, 40, 1)])),
         ('drop_run_route', case_drop_run_route),
+        ('handover_off_engine0', lambda engines: case_handover_off(9991, engines, 0, [40])),
+        ('handover_off_engine0_three', lambda engines: case_handover_off(9992, engines, 0, [10, 10, 100])),
+        ('handover_off_engine1_short', lambda engines: case_handover_off(9993, engines, 1, [10])),
+        ('handover_off_engine1_pic_after',
+         lambda engines: case_handover_off(9997, engines, 1, [10], pic_after_wake=True)),
+        ('handover_off_engine1_long', lambda engines: case_handover_off(9994, engines, 1, [300])),
+        ('handover_off_engine1_half', lambda engines: case_handover_off(9995, engines, 1, [300], row_half=True)),
+        ('handover_off_engine0_half', lambda engines: case_handover_off(9996, engines, 0, [300], row_half=True)),
         ('axi', case_axi),
         ('power_before', case_power_before),
         ('power_after', case_power_after),
@@ -1723,7 +1827,8 @@ def main():
         errors = result[2] if len(result) > 2 else ()
         holds = result[3] if len(result) > 3 else ()
         quiet = result[4] if len(result) > 4 else ()
-        engines = run_and_write(output, name, streams, memory, errors, holds, quiet)
+        offs, rail, wake = result[5:8] if len(result) > 5 else ((), (), None)
+        engines = run_and_write(output, name, streams, memory, errors, holds, quiet, offs, rail, wake)
         summary(name, engines, streams)
 
 

@@ -13,10 +13,12 @@ module mvr_tb_syntax_driver #(
 
   // A held word waits until engine source has delivered the given number of records and
   // gap cycles have passed since the edge on which the last of them left. A quiet hold
-  // waits instead until no engine has taken a word for gap cycles.
+  // waits instead until no engine has taken a word for gap cycles, and an event hold
+  // until the bench signals its event.
   typedef struct {
     longint unsigned position;                  // words accepted before the held one
     bit              quiet;
+    int              event_number;              // -1 for a hold on records or on quiet
     int              source;
     longint unsigned records;
     int unsigned     gap;
@@ -98,6 +100,7 @@ module mvr_tb_syntax_driver #(
     hold_t entry;
     entry.position = case_start[engine] + index;
     entry.quiet = 0;
+    entry.event_number = -1;
     entry.source = source;
     entry.records = records_left[source] + records;
     entry.gap = gap;
@@ -112,12 +115,38 @@ module mvr_tb_syntax_driver #(
     hold_t entry;
     entry.position = case_start[engine] + index;
     entry.quiet = 1;
+    entry.event_number = -1;
     entry.source = engine;
     entry.records = 0;
     entry.gap = cycles;
     entry.start = cycle;
     entry.met = 0;
     insert_hold(engine, entry);
+  endtask
+
+  // Word index waits until signal_event is called with the same number.
+  task automatic hold_until_event(int engine, longint unsigned index, int event_number);
+    hold_t entry;
+    entry.position = case_start[engine] + index;
+    entry.quiet = 0;
+    entry.event_number = event_number;
+    entry.source = -1;
+    entry.records = 0;
+    entry.gap = 0;
+    entry.start = cycle;
+    entry.met = 0;
+    insert_hold(engine, entry);
+  endtask
+
+  // Called half a cycle ahead of an edge, so the word is offered from that edge.
+  task automatic signal_event(int event_number);
+    for (int k = 0; k < ENGINES; k++) begin
+      foreach (holds[k][i]) begin
+        if (holds[k][i].event_number == event_number && holds[k][i].met == 0) begin
+          holds[k][i].met = cycle + 1;
+        end
+      end
+    end
   endtask
 
   task automatic insert_hold(int engine, hold_t entry);

@@ -303,6 +303,7 @@ module paisley_mvr_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", count);
+      $fatal(1);
     end
     $finish;
     forever @(posedge clk);
@@ -315,7 +316,7 @@ module paisley_mvr_tb;
   task automatic abort(string message);
     $display("%0t ERROR %s: %s", $time, test_name, message);
     $display("BENCH FAIL");
-    $finish;
+    $fatal(1);
     forever @(posedge clk);
   endtask
 
@@ -1481,6 +1482,252 @@ module paisley_mvr_tb;
     check_status(name, ALL);
   endtask
 
+  // POWER-OFFS INSIDE A CASE
+  // The off request rises in the cycle in which a given word is taken, as the chip's
+  // controller would raise it at once, and the words that must not meet the off rail
+  // wait for the acknowledge. No register is read inside the sequence, because a ring
+  // access would stretch the off time that the case sets.
+  typedef struct {
+    int              engine;
+    longint unsigned index;
+    int unsigned     cycles;
+    int              source;
+    longint unsigned records;
+  } power_off_t;
+
+  localparam longint unsigned RAIL_LIMIT = 40000;  // cycles to wait for a word or a record of a rail case
+
+  bit              rail_case = 0;
+  power_off_t      case_offs [$];
+  longint unsigned case_words [ENGINES];
+  longint unsigned case_records [ENGINES];
+  longint unsigned words_before_wake [ENGINES];    // words of an upper engine ahead of its first rail hold
+  longint unsigned records_ahead_of_wake [ENGINES];
+  longint unsigned records_ahead_of_off [$];
+
+  // A PIC word over all engines must not be sent between the off request and the fall of
+  // the acknowledge, so a case that sends one there is itself wrong.
+  always @(posedge clk) begin
+    for (int k = 0; k < ENGINES; k++) begin
+      if (rail_case && (pwr_sw_off_req === 1'b1 || pwr_sw_off_ack === 1'b1) && syn_valid[k] === 1'b1 &&
+          syn_ready[k] === 1'b1 && syn_data[64*k+61 +: 3] == 3'd1 && syn_data[64*k+4 +: 2] == 2'b10) begin
+        fail($sformatf("engine %0d took a PIC word over all engines with VDD_SW off", k));
+      end
+    end
+  end
+
+  function automatic bit has_case_file(string name, string file);
+    int fd;
+    fd = $fopen(case_file(name, file), "r");
+    if (fd == 0) begin
+      return 0;
+    end
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  function automatic longint unsigned delivered(int engine);
+    return case_records[engine] - longint'(u_records.pending(engine));
+  endfunction
+
+  function automatic longint unsigned taken(int engine);
+    return case_words[engine] - longint'(u_syntax.pending(engine));
+  endfunction
+
+  // One record for each PU and END word, as in every case without malformed words.
+  // Called before the engine takes a word of the case.
+  function automatic longint unsigned records_ahead(int engine, longint unsigned index);
+    longint unsigned count;
+    logic [63:0] word;
+    count = 0;
+    for (longint unsigned i = 0; i < index; i++) begin
+      word = u_syntax.word_at(engine, int'(i));
+      if (word[63:61] == 3'd5 || word[63:61] == 3'd7) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic load_offs(string name);
+    int fd;
+    int items;
+    power_off_t entry;
+    string line;
+    case_offs.delete();
+    fd = $fopen(case_file(name, "off.hex"), "r");
+    if (fd == 0) begin
+      abort($sformatf("missing case file %s", case_file(name, "off.hex")));
+    end
+    while ($fgets(line, fd) != 0) begin
+      if (line == "\n" || line == "") begin
+        continue;
+      end
+      items = $sscanf(line, "%h %h %h %h %h", entry.engine, entry.index, entry.cycles, entry.source, entry.records);
+      if (items != 5 || entry.engine < 0 || entry.engine >= ENGINES || entry.source < 0 ||
+          entry.source >= ENGINES || entry.index >= case_words[entry.engine]) begin
+        abort($sformatf("unreadable line in %s: %s", case_file(name, "off.hex"), line));
+      end
+      case_offs.push_back(entry);
+    end
+    $fclose(fd);
+    if (case_offs.size() == 0) begin
+      abort($sformatf("%s holds no power-off", case_file(name, "off.hex")));
+    end
+  endtask
+
+  // Event 2n is the rise of the acknowledge of power-off n, event 2n + 1 its fall.
+  task automatic load_rail_holds(string name);
+    int fd;
+    int items;
+    int engine;
+    longint unsigned index;
+    int number;
+    int level;
+    string line;
+    for (int k = ENGINES / 2; k < ENGINES; k++) begin
+      words_before_wake[k] = case_words[k];
+    end
+    fd = $fopen(case_file(name, "rail.hex"), "r");
+    if (fd == 0) begin
+      return;
+    end
+    while ($fgets(line, fd) != 0) begin
+      if (line == "\n" || line == "") begin
+        continue;
+      end
+      items = $sscanf(line, "%h %h %h %h", engine, index, number, level);
+      if (items != 4 || engine < 0 || engine >= ENGINES || number < 0 || number >= case_offs.size() ||
+          level < 0 || level > 1 || index >= case_words[engine]) begin
+        abort($sformatf("unreadable line in %s: %s", case_file(name, "rail.hex"), line));
+      end
+      u_syntax.hold_until_event(engine, index, 2 * number + 1 - level);
+      if (engine >= ENGINES / 2 && index < words_before_wake[engine]) begin
+        words_before_wake[engine] = index;
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic rail_stall(string what);
+    for (int k = 0; k < ENGINES; k++) begin
+      note($sformatf("engine %0d: %0d words and %0d records left", k, u_syntax.pending(k), u_records.pending(k)));
+    end
+    fail(what);
+    finish_run();
+  endtask
+
+  // The request rises in the cycle after the edge that takes the word, or at once where the
+  // word went in before, which then repeats the power-off directly after the last one.
+  task automatic power_off_in_case(int number);
+    power_off_t entry;
+    longint unsigned start;
+    longint unsigned rose;
+    longint unsigned ahead;
+    bit at_word;
+    entry = case_offs[number];
+    ahead = records_ahead_of_off[number];
+    at_word = 0;
+    start = cycle;
+    forever begin
+      @(negedge clk);
+      if (taken(entry.engine) > entry.index) begin
+        break;
+      end
+      if (taken(entry.engine) == entry.index && syn_valid[entry.engine] === 1'b1 && syn_ready[entry.engine] === 1'b1) begin
+        at_word = 1;
+        break;
+      end
+      if (cycle - start > RAIL_LIMIT) begin
+        rail_stall($sformatf("engine %0d did not take word %0d for power-off %0d", entry.engine, entry.index, number));
+      end
+    end
+    set_request(1'b1);
+    start = cycle;
+    for (int k = ENGINES / 2; k < ENGINES; k++) begin
+      if (taken(k) != words_before_wake[k] || delivered(k) != records_ahead_of_wake[k]) begin
+        abort($sformatf("off request %0d with engine %0d not ended: %0d of %0d words taken, %0d of %0d records left the block",
+                        number, k, taken(k), words_before_wake[k], delivered(k), records_ahead_of_wake[k]));
+      end
+    end
+    do begin
+      @(negedge clk);
+      if (cycle - start >= 4 && syn_ready[ENGINES-1:ENGINES/2] !== '0) begin
+        fail($sformatf("syn_ready %b after the off request was synchronized", syn_ready));
+      end
+    end while (pwr_sw_off_ack !== 1'b1 && cycle - start < 20000);
+    if (pwr_sw_off_ack !== 1'b1) begin
+      rail_stall($sformatf("pwr_sw_off_ack did not rise within 20000 cycles of off request %0d", number));
+    end
+    if (cycle - start < 5) begin
+      fail($sformatf("pwr_sw_off_ack rose %0d cycles after the request", cycle - start));
+    end
+    u_syntax.signal_event(2 * number);
+    rail_off = 1;
+    for (int k = ENGINES / 2; k < ENGINES; k++) begin
+      u_records.restart_serial(k);
+    end
+    rose = cycle;
+    note($sformatf("power-off %0d: ack %0d cycles after the request, engine %0d with %0d of the %0d records ahead of word %0d",
+                   number, cycle - start, entry.engine, delivered(entry.engine), ahead, entry.index));
+
+    // The case needs the engine still in the words ahead of the one that raised the request.
+    if (at_word && delivered(entry.engine) >= ahead) begin
+      fail($sformatf("engine %0d had delivered the %0d records ahead of word %0d when the acknowledge rose",
+                     entry.engine, ahead, entry.index));
+    end
+
+    while (cycle - rose < longint'(entry.cycles) || delivered(entry.source) < entry.records) begin
+      @(negedge clk);
+      if (cycle - rose > RAIL_LIMIT) begin
+        rail_stall($sformatf("engine %0d gave %0d of %0d records with VDD_SW off", entry.source,
+                             delivered(entry.source), entry.records));
+      end
+    end
+    set_request(1'b0);
+    start = cycle;
+    do begin
+      @(negedge clk);
+    end while (pwr_sw_off_ack !== 1'b0 && cycle - start < 1000);
+    if (cycle - start < 19 || cycle - start > 32) begin
+      fail($sformatf("pwr_sw_off_ack fell %0d cycles after the request, not 19 to 32", cycle - start));
+    end
+    u_syntax.signal_event(2 * number + 1);
+    rail_off = 0;
+    status_from_reset(UPPER);
+    note($sformatf("power-on %0d: off for %0d cycles, ack fell %0d cycles after the request, engine %0d with %0d of %0d records",
+                   number, start - rose, cycle - start, entry.engine, delivered(entry.engine), ahead));
+  endtask
+
+  // The case runs with steady traffic and its own power-offs from a start with every engine
+  // powered and idle.
+  task automatic test_rail_case(string name);
+    u_syntax.set_gaps(0);
+    u_axi.set_timing(2, 6, 1, 100);
+    note($sformatf("case %s with power-offs", name));
+    rail_case = 1;
+    snapshot_status(ALL);
+    start_case(name, ALL);
+    for (int k = 0; k < ENGINES; k++) begin
+      case_words[k] = longint'(u_syntax.pending(k));
+      case_records[k] = longint'(u_records.pending(k));
+    end
+    load_offs(name);
+    load_rail_holds(name);
+    records_ahead_of_off.delete();
+    foreach (case_offs[i]) begin
+      records_ahead_of_off.push_back(records_ahead(case_offs[i].engine, case_offs[i].index));
+    end
+    for (int k = ENGINES / 2; k < ENGINES; k++) begin
+      records_ahead_of_wake[k] = records_ahead(k, words_before_wake[k]);
+    end
+    foreach (case_offs[i]) begin
+      power_off_in_case(i);
+    end
+    wait_case(name, ALL, RAIL_LIMIT);
+    check_status(name, ALL);
+  endtask
+
   task automatic test_errors();
     u_syntax.set_gaps(10);
     u_records.ready_random(80);
@@ -1497,6 +1744,9 @@ module paisley_mvr_tb;
     $display("test %s seed %0d clk period %0.3f ns ring phase %0.3f ns", test_name, seed, period_ns,
              ring_phase_ns);
     initial_reset();
+    if (start_point != "" && has_case_file(test_name, "off.hex")) begin
+      abort($sformatf("%s has power-offs of its own and plays from no other start point", test_name));
+    end
     if (start_point == "reset") begin
       test_from_reset(test_name);
     end else if (start_point == "wake") begin
@@ -1515,7 +1765,13 @@ module paisley_mvr_tb;
         "errors":   test_errors();
         "col_window_wrap", "pic_drop_fetch", "handover_stale", "drop_run", "drop_run_late_receiver",
         "drop_run_half", "drop_run_long": test_steady_case(test_name);
-        default:    test_random_case(test_name);
+        default: begin
+          if (has_case_file(test_name, "off.hex")) begin
+            test_rail_case(test_name);
+          end else begin
+            test_random_case(test_name);
+          end
+        end
       endcase
     end
     repeat (100) @(posedge clk);

@@ -279,6 +279,7 @@ module paisley_mvr_rail_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", count);
+      $fatal(1);
     end
     $finish;
     forever @(posedge clk);
@@ -287,7 +288,7 @@ module paisley_mvr_rail_tb;
   task automatic abort(string message);
     $display("%0t ERROR %s: %s", $time, test_name, message);
     $display("BENCH FAIL");
-    $finish;
+    $fatal(1);
     forever @(posedge clk);
   endtask
 
