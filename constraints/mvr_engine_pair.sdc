@@ -112,7 +112,7 @@ port_budget {rec_ready*} {rec_valid* rec_data*}
 port_budget {col_req_ready* col_rsp_valid* col_rsp_data* col_rsp_last*} {col_req_valid* col_req_addr* col_req_len* col_rsp_ready*}
 
 # REGISTER ACCESS AND STATUS (east)
-port_budget {reg_valid* reg_write* reg_addr* reg_wdata* pair_alone link_restart} {reg_done* reg_rdata* idle* handover_busy route_loop}
+port_budget {reg_valid* reg_write* reg_addr* reg_wdata* pair_alone link_restart link_open_in} {reg_done* reg_rdata* idle* handover_busy route_loop link_open}
 
 # HAND-OVER (north, middle)
 port_budget {handover_out_ready handover_in_valid handover_in_addr* handover_in_mv* handover_in_ref* handover_in_mark*} \

@@ -46,7 +46,7 @@ module mvr_engine
   input  logic [63:0]  handover_in_ref,
   input  logic         handover_in_half,
   input  logic         handover_in_mark,
-  input  logic         restart_in_count,        // the previous engine's pair is in reset
+  output logic         link_open,               // a row_half 0 picture that takes lines starts
 
   // CORE-SIDE REGISTERS
   input  logic         reg_valid,               // one-cycle request
@@ -381,7 +381,7 @@ module mvr_engine
     .handover_in_ref    (handover_in_ref),
     .handover_in_half   (handover_in_half),
     .handover_in_mark   (handover_in_mark),
-    .restart_in_count   (restart_in_count),
+    .link_open          (link_open),
     .pic_hold           (pic_hold)
   );
 

@@ -66,7 +66,7 @@ module mvr_engine_above
   input  logic [63:0]    handover_in_ref,
   input  logic           handover_in_half,      // row_half of the entry's picture
   input  logic           handover_in_mark,
-  input  logic           restart_in_count,      // the sender of row_half 0 lines is in reset
+  output logic           link_open,             // a row_half 0 picture that takes lines starts
   output logic [1:0]     pic_hold               // a row-mode PIC of that row_half must wait
 );
 
@@ -166,8 +166,6 @@ module mvr_engine_above
   logic [1:0][LEAD_BITS-1:0]  lead;
   logic [1:0]                 lead_top;         // a further mark would overflow the lead
   logic                       mark_take;
-  logic                       restart_seen;
-  logic                       restart_begin;
 
   assign first_row = {1'b0, first_pos.y};
   assign link_out  = row_mode && (first_row + 10'd1 < {1'b0, ctus_high});
@@ -188,19 +186,8 @@ module mvr_engine_above
     end
   end
 
-  // A reset of the other pair leaves its engines with no picture, so the lead of the link
-  // from it starts again from zero in the first cycle of each such reset. Marks that reach
-  // the engine in that cycle were sent before the reset.
-  assign restart_begin = restart_in_count && !restart_seen;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      restart_seen <= 1'b0;
-    end else begin
-      restart_seen <= restart_in_count;
-    end
-  end
-
+  // The lead is kept over a reset of the other pair. Its engines sent the marks of every
+  // picture they started before the power-off, and this engine catches up on them later.
   always_ff @(posedge clk) begin
     if (rst) begin
       lead <= '0;
@@ -209,11 +196,10 @@ module mvr_engine_above
         lead[half] <= lead[half] + LEAD_BITS'(mark_take && (handover_in_half == 1'(half)))
                                  - LEAD_BITS'(pic_start && (row_half == 1'(half)) && link_in);
       end
-      if (restart_begin) begin
-        lead[0] <= -LEAD_BITS'(pic_start && !row_half && link_in);
-      end
     end
   end
+
+  assign link_open = pic_start && !row_half && link_in;
 
   // The running picture stops taking lines at its PIC word, and the next one starts a
   // cycle after pic_start, with its lead.

@@ -65,7 +65,9 @@ module mvr_engine_pair
 
   // ROW MODE WITHOUT THE OTHER PAIR
   input  logic         pair_alone,
-  input  logic         link_restart             // the other pair is in reset
+  input  logic         link_restart,            // the other pair is in reset
+  output logic         link_open,               // the first engine opened a picture on the link in
+  input  logic         link_open_in             // the other pair's first engine did
 );
 
   // Sign-off links the hardened pair without overrides, so the engine count is fixed here.
@@ -91,14 +93,6 @@ module mvr_engine_pair
 
   always_ff @(posedge clk) begin
     pair_number <= pair_id;
-  end
-
-  // RESET OF THE OTHER PAIR
-  // The first engine counts the link from the other pair from zero again at each of its resets.
-  logic restart_held;
-
-  always_ff @(posedge clk) begin
-    restart_held <= link_restart;
   end
 
   // ENGINE-SIDE SIGNALS
@@ -134,6 +128,9 @@ module mvr_engine_pair
   logic [1:0]                    eng_handover_busy;   // the first engine's link stays inside the pair
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]                    eng_handover_half;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]                    eng_link_open;       // only the first engine's link comes from the other pair
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // ENGINES
   for (genvar local_engine = 0; local_engine < 2; local_engine++) begin : g_engine
@@ -197,7 +194,7 @@ module mvr_engine_pair
       .handover_in_ref    (eng_in_ref[local_engine]),
       .handover_in_half   (eng_in_half[local_engine]),
       .handover_in_mark   (eng_in_mark[local_engine]),
-      .restart_in_count   (local_engine == 0 && restart_held),
+      .link_open          (eng_link_open[local_engine]),
       .reg_valid          (reg_valid_held),
       .reg_write          (reg_write_held),
       .reg_addr           (reg_addr_held),
@@ -325,8 +322,71 @@ module mvr_engine_pair
       route_loop <= eng_handover_half[1];
     end
   end
-  assign second_valid     = eng_out_valid[1] && route_match;
-  assign eng_out_ready[1] = route_match && (out_ready_slice || loop_ready);
+
+  // LINK INTO THE OTHER PAIR OVER ITS RESETS
+  // The other pair's first engine loses its lead in each of its resets. This pair keeps
+  // that lead, with the marks still on their way, as the second engine's marks toward it
+  // less the pictures that the other pair reports opening on the link. In the first cycle
+  // of such a reset the output slice is emptied, and a negative count becomes the number of
+  // the second engine's next marks that are dropped, each with the lines that follow it,
+  // because the other pair had already started those pictures before its reset.
+  localparam int CROSS_BITS = LEAD_BITS + 2;
+
+  logic                  restart_held;
+  logic                  restart_seen;
+  logic                  restart_begin;
+  logic                  open_in_held;
+  logic                  cross_mark;
+  logic                  drop_entry;
+  logic [CROSS_BITS-1:0] cross_lead;
+  logic [CROSS_BITS-1:0] cross_next;
+  logic [CROSS_BITS-2:0] marks_to_drop;
+  logic                  lines_to_drop;
+
+  always_ff @(posedge clk) begin
+    if (engine_rst[1]) begin
+      restart_held <= 1'b1;
+      restart_seen <= 1'b1;
+      open_in_held <= 1'b0;
+    end else begin
+      restart_held <= link_restart;
+      restart_seen <= restart_held;
+      open_in_held <= link_open_in;
+    end
+  end
+
+  assign restart_begin = restart_held && !restart_seen;
+  assign drop_entry    = !eng_handover_half[1] && (eng_out_mark[1] ? (marks_to_drop != '0) : lines_to_drop);
+  assign cross_mark    = eng_out_valid[1] && eng_out_ready[1] && eng_out_mark[1] && !eng_handover_half[1];
+  assign cross_next    = cross_lead + CROSS_BITS'(cross_mark) - CROSS_BITS'(open_in_held);
+
+  always_ff @(posedge clk) begin
+    if (engine_rst[1]) begin
+      cross_lead    <= '0;
+      marks_to_drop <= '0;
+      lines_to_drop <= 1'b0;
+    end else begin
+      cross_lead <= cross_next;
+      if (restart_begin) begin
+        marks_to_drop <= cross_next[CROSS_BITS-1] ? (CROSS_BITS-1)'(-cross_next) : '0;
+        lines_to_drop <= 1'b1;
+      end else if (cross_mark) begin
+        marks_to_drop <= marks_to_drop - (CROSS_BITS-1)'(marks_to_drop != '0);
+        lines_to_drop <= marks_to_drop != '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (engine_rst[0]) begin
+      link_open <= 1'b0;
+    end else begin
+      link_open <= eng_link_open[0];
+    end
+  end
+
+  assign second_valid     = eng_out_valid[1] && route_match && !drop_entry;
+  assign eng_out_ready[1] = route_match && (drop_entry || out_ready_slice || loop_ready);
 
   // HAND-OVER OUT
   // pair_alone stops the slice from taking a line while the second engine's lines loop
@@ -339,7 +399,7 @@ module mvr_engine_pair
     .GATE_DATA (1'b1)
   ) u_handover_out (
     .clk       (clk),
-    .rst       (engine_rst[1]),
+    .rst       (engine_rst[1] || restart_begin),
     .scan_en   (scan_en),
     .stop      (pair_alone),
     .in_valid  (second_valid),

@@ -279,7 +279,9 @@ module paisley_mvr
     .handover_in_ref    (high_out_ref),
     .handover_in_mark   (high_out_mark),
     .pair_alone         (link_half),
-    .link_restart       (sw_rst)
+    .link_restart       (sw_rst),
+    .link_open          (),                     // the upper pair keeps no lead over a reset
+    .link_open_in       (high_link_open)
   );
 
   assign low_out_ready = high_in_ready;
@@ -307,6 +309,8 @@ module paisley_mvr
   logic [63:0]            high_raw_out_ref;
   logic                   high_raw_out_mark;
   logic                   high_raw_in_ready;
+  logic                   high_raw_link_open;
+  logic                   high_link_open;
 
   assign high_rst = rst_core || sw_rst;
 
@@ -353,7 +357,9 @@ module paisley_mvr
     .handover_in_ref    (low_out_ref),
     .handover_in_mark   (low_out_mark),
     .pair_alone         (1'b0),
-    .link_restart       (1'b0)
+    .link_restart       (1'b0),                 // the lower pair is never reset alone
+    .link_open          (high_raw_link_open),
+    .link_open_in       (1'b0)
   );
 
   // ISOLATION CLAMPS
@@ -399,11 +405,12 @@ module paisley_mvr
   );
 
   mvr_clamp #(
-    .WIDTH (330)
+    .WIDTH (331)
   ) u_clamp_handover_out (
     .pass     (clamp_pass[CLAMP_HANDOVER_OUT]),
-    .data_in  ({high_raw_out_valid, high_raw_out_addr, high_raw_out_mv, high_raw_out_ref, high_raw_out_mark}),
-    .data_out ({high_out_valid, high_out_addr, high_out_mv, high_out_ref, high_out_mark})
+    .data_in  ({high_raw_out_valid, high_raw_out_addr, high_raw_out_mv, high_raw_out_ref, high_raw_out_mark,
+                high_raw_link_open}),
+    .data_out ({high_out_valid, high_out_addr, high_out_mv, high_out_ref, high_out_mark, high_link_open})
   );
 
   mvr_clamp #(

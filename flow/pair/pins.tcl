@@ -120,7 +120,7 @@ set east_start [expr {$y + 1.0}]
 # Spread over the rest of the edge on M4 alone. M4 and M6 tracks start at different
 # offsets, so in the copy mirrored about the x axis no origin would keep pins of both
 # layers on the top's tracks.
-set east [group_ports {reg_valid reg_write reg_addr reg_wdata reg_done reg_rdata idle handover_busy route_loop pair_alone link_restart
+set east [group_ports {reg_valid reg_write reg_addr reg_wdata reg_done reg_rdata idle handover_busy route_loop pair_alone link_restart link_open link_open_in
     col_req_valid col_req_ready col_req_addr col_req_len col_rsp_valid col_rsp_ready col_rsp_data col_rsp_last
     rec_valid rec_ready rec_data}]
 set east_end [expr {$core_uy - 1.0}]
