@@ -135,6 +135,7 @@ module rail_pair_access (
         force mvr_engine_pair.handover_out_ref = {64{rail_scan_pkg::fill}};
         force mvr_engine_pair.handover_out_mark = rail_scan_pkg::fill;
         force mvr_engine_pair.handover_in_ready = rail_scan_pkg::fill;
+        force mvr_engine_pair.link_open = rail_scan_pkg::fill;
         wait (!rail_scan_pkg::hold_outputs);
         release mvr_engine_pair.scan_out;
         release mvr_engine_pair.syn_ready;
@@ -154,6 +155,7 @@ module rail_pair_access (
         release mvr_engine_pair.handover_out_ref;
         release mvr_engine_pair.handover_out_mark;
         release mvr_engine_pair.handover_in_ready;
+        release mvr_engine_pair.link_open;
       end else begin
         wait (!rail_scan_pkg::hold_outputs);
       end
