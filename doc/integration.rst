@@ -273,15 +273,16 @@ group, each naming its bit of ``clamp_pass`` as the isolation signal.
      - collocated fetch requests of engines 2 and 3: valid, address and
        length
    * - ``u_clamp_handover_out``
-     - 330
+     - 331
      - 4 (``iso_sw_handover_out``)
-     - engine 3's bottom lines toward engine 0 in row mode
+     - engine 3's bottom lines toward engine 0 in row mode, and the high
+       pair's ``link_open`` toward the low pair
    * - ``u_clamp_reg``
      - 66
      - 5 (``iso_sw_reg``)
      - register access done and read data of engines 2 and 3 toward the ring
 
-The 762 clamps cover every output of the high pair. Each stands across the
+The 763 clamps cover every output of the high pair. Each stands across the
 domain gap from its pin: the ``syn_ready`` clamps in the west strip, the
 hand-over clamps in the clamp band beside the high pair's hand-over pins, and
 the clamps of the pair's east edge in a band of 3.24 um along the fence's east
@@ -472,6 +473,11 @@ Known weaknesses
   of the interface specification, section Neighbor storage (the same
   row-mode PIC words on every engine of a route, a picture dropped on all of
   them or none).
+- The low pair keeps engine 2's lead over a power-off, and drops the marks
+  of pictures that engine 2 started before it, but it sends no mark again.
+  If engine 1 has started a picture over all engines that engines 2 and 3
+  are sent only after the wake-up, a mark that engine 2 took before the
+  power-off is lost with its reset, and row mode over all engines then stops.
 - An engine four row-mode pictures ahead of the engine that hands it lines
   waits at its next row-mode PIC word until that engine takes one. The chip
   must therefore not hold back one engine's syntax until another engine of

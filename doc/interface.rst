@@ -547,9 +547,18 @@ of a CTU is written back as soon as its last PU (``ctu_end``) is resolved.
   its sender, and a sender at most twelve ahead of engine 0 over the three
   other links of a route, however many pictures the route drops. A mark thus
   never waits at engine 0, where the loop-back and the port share one skid.
-  The lead of engine 0 on the link from the upper pair starts again at 0 in
-  the first cycle of each switchable reset, and the marks that reach engine
-  0 in that cycle are not counted.
+- Pictures across a power-off. When VDD_SW goes off, engine 0 or 1 may not
+  yet have started pictures over all engines that engines 2 and 3 have
+  started, and starts them during the off period or after the wake-up.
+  Engine 0 keeps its lead on the link from engine 3 over the switchable
+  reset. The lower pair keeps engine 2's lead on the link from engine 1 as
+  the marks that engine 1 sends toward engine 2 less the pictures that
+  engine 2 opens on that link. In the first cycle of each switchable reset
+  the lower pair discards what its output slice holds, and while that lead
+  is negative (-n) it discards engine 1's next n marks over all engines,
+  each with the lines that follow it. No mark or line of a picture started
+  before a power-off is counted in a picture after it. The lower pair's
+  count spans -64 to 63.
 
 The engines of a route must take the same row-mode PIC words in the same
 order (a PIC word over all engines goes to engines 0 to N - 1, a
@@ -1081,9 +1090,17 @@ its engines take their numbers from the ``pair_id`` pin.
    * - ``link_restart``
      - in
      - 1
-     - the other pair is in reset, so the lead of the link from it starts
-       again at 0 (see Neighbor storage); the switchable reset on the lower
-       pair, tied low on the upper pair
+     - the other pair is in reset, so its first engine's lead on the link
+       from this pair is lost (see Neighbor storage); the switchable reset on
+       the lower pair, tied low on the upper pair
+   * - ``link_open``, ``link_open_in``
+     - out, in
+     - 1, 1
+     - a one-cycle pulse when the pair's first engine starts a row-mode
+       picture over all engines in which a line reaches it from the other
+       pair, and the other pair's pulse; the upper pair's ``link_open``
+       drives the lower pair's ``link_open_in`` through a clamp, and the
+       other two are open or tied low
 
 Every output of the pair is a register output. Every input reaches a
 register through at most 30% of the period, and no path runs from an input to
@@ -1113,7 +1130,8 @@ an output. ``rst`` is registered beside each engine before it fans out, and
      - request registers at the pins, then the engine's done and read-data
        registers
      - 1 cycle
-   * - ``idle``, ``handover_busy``, ``route_loop``
+   * - ``idle``, ``handover_busy``, ``route_loop``, ``link_open``,
+       ``link_open_in``
      - one register each
      - 1 cycle
    * - hand-over, first to second engine

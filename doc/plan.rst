@@ -242,11 +242,29 @@ and the port share: a held mark there would stop the other source. The
 compares read registers only and stand beside the full-bit read of the
 hand-over write, which is the longer path.
 
-Only pictures over all engines cross between the pairs. After a wake-up the
-upper pair has no picture, so the lower pair, told by the switchable reset,
-sets its lead of the link from engine 3 to 0 in the reset's first cycle.
-The upper pair's own lead starts at 0 with its reset, and a mark that engine
-1 sends meanwhile waits in the output slice until the upper pair takes it.
+Only pictures over all engines cross between the pairs. When VDD_SW goes
+off, engines 2 and 3 have started every such picture that reached them, but
+engine 0 or 1 may still be behind, and catches up during the off period or
+after the wake-up. Both links therefore keep their count in the always-on
+pair:
+
+- Engine 0 keeps its lead from engine 3 over the switchable reset. The marks
+  of the pictures that it has yet to start were taken before the off.
+- Engine 2 loses its lead in the reset. The lower pair keeps a copy, the
+  marks that engine 1 sends toward the upper pair less the pictures that the
+  upper pair reports engine 2 opening on the link (``link_open``), so the
+  copy is engine 2's lead with the marks in flight. In the first cycle of
+  each switchable reset the lower pair empties its output slice. A negative
+  copy becomes the number of engine 1's next marks over all engines that are
+  dropped, each with the lines behind it, because engine 2 had started those
+  pictures before the off.
+
+A mark or line of a picture started before the off is thus never counted in
+a picture after it, and nothing bound for the upper pair from such a picture
+waits in the lower pair over the off period, where it would hold the route
+away from a ``row_half`` picture. The copy counts from -64 to 63. Engine 2
+can run at most four pictures ahead of the marks that reach it, so the copy
+holds while engine 1 stays behind over 15 power-offs in a row.
 
 Collocated window
 ~~~~~~~~~~~~~~~~~
@@ -295,10 +313,12 @@ switchable clock gate, the two record banks and the two pairs:
 
 - ``u_pair_low``: engines 0 and 1, ``clk``, ``rst_core``, ``pair_id`` 0,
   ``pair_alone`` from the top's ``link_half`` register, which follows the
-  pair's ``route_loop``, ``link_restart`` from the switchable reset.
+  pair's ``route_loop``, ``link_restart`` from the switchable reset,
+  ``link_open_in`` from the upper pair's ``link_open`` through a clamp, its
+  own ``link_open`` open.
 - ``u_pair_high``: engines 2 and 3, the switchable clock, ``rst_core`` or the
-  switchable reset, ``pair_id`` 1, ``pair_alone`` and ``link_restart`` tied
-  low, ``route_loop`` open.
+  switchable reset, ``pair_id`` 1, ``pair_alone``, ``link_restart`` and
+  ``link_open_in`` tied low, ``route_loop`` open.
 
 Sign-off links the hardened pair without parameter overrides, so the pair
 has no parameter and fixes ``NUM_ENGINES`` at 4 inside. The top's
@@ -354,9 +374,10 @@ picture to engine 0, because the next PIC word reaches engine 1's input skid
 before that line leaves, and engine 2 would then wait for it forever
 (design review finding 61).
 
-Every output of ``u_pair_high`` passes a clamp, 762 nets in six groups with
+Every output of ``u_pair_high`` passes a clamp, 763 nets in six groups with
 a copy of ``iso_on`` each: status, readies and chain ends (22), each engine's
-records (129 each), collocated requests (86), hand-over out (330) and
+records (129 each), collocated requests (86), hand-over out and
+``link_open`` (331) and
 register data (66). The pairs' chains run straight between the top's scan
 pins and the pairs' pins, chains 0 to 13 to the lower pair and 14 to 27 to
 the upper pair through their clamps. Chains 28 and 29 hold the top's own
