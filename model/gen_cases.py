@@ -1699,10 +1699,13 @@ def case_drop_run_route(engines):
 # last power-off. With pic_after_wake every power-off is raised there, so that the engine
 # behind is sent the row-mode PIC word only after the last wake-up. The two-engine build
 # has no lower engine 1, so engine 0 is the one behind there.
+# With cut, each lower engine takes its first row of the row-mode picture before the next
+# PIC word drops it, and the upper engines take its PIC word alone. The engine behind then
+# decodes its row and hands its lines toward the upper pair with the rail off.
 EARLY_OFF_WORDS = 20
 
 
-def case_handover_off(seed, engines, behind, off_cycles, row_half=False, pic_after_wake=False):
+def case_handover_off(seed, engines, behind, off_cycles, row_half=False, pic_after_wake=False, cut=False):
     rng = random.Random(seed)
     memory = {}
     allocator = ColAllocator()
@@ -1725,11 +1728,16 @@ def case_handover_off(seed, engines, behind, off_cycles, row_half=False, pic_aft
                            intra=0.05, row_mode=1, row_half=half)
         return picture_streams(rng, spec, memory, allocator, engines)
 
+    def first_row(words):
+        later = [index for index, word in enumerate(words)
+                 if word_kind(word) == WORD_CTU and bits(word, 52, 45) >= engines]
+        return words[:later[0]] if later else words[:-1]
+
     for engine in range(engines):
         stream_picture(engine, 64 if engine == behind else 16, slow_end=engine == behind)
     off_word = len(streams[behind])
     for engine, words in row_picture(80).items():
-        streams[engine].append(words[0])
+        streams[engine].extend(first_row(words) if cut and engine in lower else words[:1])
     for engine in range(engines):
         stream_picture(engine, 16)
 
@@ -1791,6 +1799,8 @@ def case_list(engines):
         ('handover_off_engine1_long', lambda engines: case_handover_off(9994, engines, 1, [300])),
         ('handover_off_engine1_half', lambda engines: case_handover_off(9995, engines, 1, [300], row_half=True)),
         ('handover_off_engine0_half', lambda engines: case_handover_off(9996, engines, 0, [300], row_half=True)),
+        ('handover_off_engine1_cut',
+         lambda engines: case_handover_off(9998, engines, 1, [300], row_half=True, cut=True)),
         ('axi', case_axi),
         ('power_before', case_power_before),
         ('power_after', case_power_after),
