@@ -962,3 +962,21 @@ at four engines.
        2.1's rule alone, and ``+test=row_switch_late``, which hung on the
        first pair RTL until the receiving skid followed engine 0's own picture
        (runs/verification_pairs.rst)
+   * - 62
+     - The picture marks of the hand-over links treated both pairs as level
+       at a power-off. The chip may turn VDD_SW off while engine 0 or 1 has
+       not yet started a picture over all engines that engines 2 and 3 have
+       started. Engine 0's lead was set to 0 in the switchable reset and
+       engine 2's was lost in it, so after the wake-up both links were one
+       picture apart and row mode over all engines stopped. A mark of the
+       catch-up picture also waited in the low pair's output slice over the
+       off period and held the route away from a ``row_half`` picture.
+     - high
+     - Engine 0 keeps its lead over the switchable reset. The low pair keeps
+       a copy of engine 2's lead from engine 1's marks and the high pair's
+       ``link_open`` pulses, empties its output slice in the reset's first
+       cycle, and drops the marks, with their lines, of the pictures that
+       engine 2 started before the off.
+     - the eight second-bench ``handover_off`` runs (seeds 33 to 40), which
+       stop on the RTL of 10ce0e5; ``handover_off_engine1_cut`` also stops
+       on a copy that drops no line (runs/handover_poweroff_3_0.rst)

@@ -561,20 +561,77 @@ room.
      - -4.6 / +7.3
      - 0, and 0 after the ECO
 
-Run 23 is the pair's layout of release 3.0. Its worst end after the ECO is a
-hand-over input port (``handover_in_mv[155]`` into the receiving skid, 30%
-budget) at -4.6 ps, with 87.1 ps of negative slack in all. The SLVT share
+Run 23 was the pair's layout of release 3.0 up to commit 10ce0e5. Its worst
+end after the ECO is a hand-over input port (``handover_in_mv[155]`` into the
+receiving skid, 30% budget) at -4.6 ps, with 87.1 ps of negative slack in all. The SLVT share
 after the threshold recovery is 12.56% of the pair's cells.
+
+Runs 24 and 25: the hand-over over a power-off
+----------------------------------------------
+
+The links between the pairs keep their count over a power-off
+(runs/handover_poweroff_3_0.rst, commit 5db5f3b), which adds two pins and a
+few registers and took synthesis to 84,958 cells. Run 24 is this RTL on the
+flow of run 23, at eight threads. Its worst ends are input ports: the seven
+chains of engine 0 start at the west end of their strips, so ``scan_in[0]``
+crosses the whole pair to ``u_decode.scale[335]`` inside the input's 30%
+(-24.5 ps), and the hand-over inputs into the receiving skid carry hold
+buffers (``handover_in_mv[144]``, -15.9 ps), 3,293 ps of negative slack in
+all.
+
+Run 25 starts each chain at its engine's flop nearest to the scan input and
+keeps that head when the chains are stitched again by clock leaf. The pair
+improved to -11.4 ps (259 ps in all), but its views raised the hold times of
+its inputs at FF by 15 to 20 ps (``handover_in_mv`` 171 to 189 ps on average),
+and the top's global route on them stopped with GRT-0232 (overflow 17,178 and
+19,084 with the top's chain order of either version, in the channel between
+``u_pair_low`` and the packer's lower bank), where run 24's views route. Run 25
+was not taken, and the flow change was reverted (commit 45c8fa4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placed
+     - After the tree
+     - After global route
+     - Overflow
+     - Routed
+     - Final (setup / hold)
+     - Router markers
+   * - 24
+     - -1.9
+     - -26.6
+     - -66.9
+     - 931
+     - -53.5
+     - -24.5 / +2.5
+     - 0, and 0 after the ECO
+   * - 25
+     - -10.8
+     - -47.7
+     - -48.2
+     - 913
+     - -29.6
+     - -11.4 / +7.4
+     - 0, and 0 after the ECO
+
+Run 24 is the pair's layout of release 3.0 from commit 5db5f3b on. The SLVT
+share after the threshold recovery is 13.83% of its cells (9.85% in run 25).
 
 Open
 ----
 
-- Setup at the slow corner misses by 4.6 ps in the pair's own final timing
-  (run 23), on a hand-over input port; in run 18 it was 11.3 ps on resolver
-  logic that the ECO does not shorten further. Three floorplans (runs 10, 14
-  and 16) and the SLVT share (run 18) were tried.
+- Setup at the slow corner misses by 24.5 ps in the pair's own final timing
+  (run 24), on scan and hand-over input ports; run 23 missed by 4.6 ps on
+  the RTL before, and run 25 by 11.4 ps, whose views the top could not
+  route.
+- Before the change of run 24, in run 23, it missed by 4.6 ps on a hand-over
+  input port; in run 18 it was 11.3 ps on resolver logic that the ECO does
+  not shorten further. Three floorplans (runs 10, 14 and 16) and the SLVT
+  share (run 18) were tried.
 - Runs 19, 21 and 22 left shorts on M6 beside SRAM pin edges; run 23's macro
-  positions were tried on one netlist only.
+  positions routed with no marker on three netlists (runs 23 to 25).
 - Sign-off of the pair is recorded in runs/release_3_0.rst.
 - The SPEF of each corner comes from one set of extraction rules, which is all
   the kit has.

@@ -271,6 +271,36 @@ views (commit 181a305, 13,214 cells at the top):
 
 In both the router closed with no marker, and the ECO's routing left none.
 
+Layout over a power-off mend
+----------------------------
+
+The links between the pairs keep their count over a power-off
+(runs/handover_poweroff_3_0.rst). The top gained one clamp, on the high
+pair's ``link_open``, and has 13,218 cells. It was built on the pair's run 24
+views (commit 5db5f3b) with no change of its own flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup / hold
+   * - placed
+     - -15.0
+   * - after the tree
+     - +2.1
+   * - after the global route
+     - +9.4 (1 track of overflow)
+   * - routed, extracted
+     - -99.5
+   * - final, after the ECO and the threshold recovery
+     - +12.4 / +9.4
+
+The router closed with no marker, and the ECO's routing left none. On the
+pair's run 25 views the top's global route stopped with GRT-0232 (overflow
+17,178), after about 3,900 hold buffers at the tree and 4,300 repair buffers
+at the global route, in the channel between the low pair and the packer's
+lower bank (runs/pair_layout.rst, runs 24 and 25).
+
 Not checked
 -----------
 
