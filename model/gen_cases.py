@@ -1702,10 +1702,19 @@ def case_drop_run_route(engines):
 # With cut, each lower engine takes its first row of the row-mode picture before the next
 # PIC word drops it, and the upper engines take its PIC word alone. The engine behind then
 # decodes its row and hands its lines toward the upper pair with the rail off.
+# With ahead, the lower engines take the whole row-mode picture and nothing drops it. The
+# upper engines end their streams before it and take it after the wake-up, so the lower
+# pair's mark and lines of it must wait for the upper pair over the off period. The engine
+# behind is offered the row-mode PIC word only AHEAD_HOLD_CYCLES cycles after the record of
+# its third last PU has left. Its mark then leaves it in the second cycle of the switchable
+# reset, the first in which the lower pair's output slice must keep what it takes. The
+# figure comes from a trace of the lower pair and holds for the current engine timing only.
 EARLY_OFF_WORDS = 20
+AHEAD_HOLD_CYCLES = 5
 
 
-def case_handover_off(seed, engines, behind, off_cycles, row_half=False, pic_after_wake=False, cut=False):
+def case_handover_off(seed, engines, behind, off_cycles, row_half=False, pic_after_wake=False, cut=False,
+                      ahead=False):
     rng = random.Random(seed)
     memory = {}
     allocator = ColAllocator()
@@ -1736,15 +1745,25 @@ def case_handover_off(seed, engines, behind, off_cycles, row_half=False, pic_aft
     for engine in range(engines):
         stream_picture(engine, 64 if engine == behind else 16, slow_end=engine == behind)
     off_word = len(streams[behind])
-    for engine, words in row_picture(80).items():
-        streams[engine].extend(first_row(words) if cut and engine in lower else words[:1])
-    for engine in range(engines):
-        stream_picture(engine, 16)
+    started = {}
+    holds = []
+    if ahead:
+        started = row_picture(80)
+        for engine in lower:
+            streams[engine].extend(started[engine])
+        holds.append((behind, off_word, behind, record_count(streams[behind][:off_word]) - 3, AHEAD_HOLD_CYCLES))
+    else:
+        for engine, words in row_picture(80).items():
+            streams[engine].extend(first_row(words) if cut and engine in lower else words[:1])
+        for engine in range(engines):
+            stream_picture(engine, 16)
 
     last = len(off_cycles) - 1
     rail = []
     wake = {engine: len(streams[engine]) for engine in upper}
     rail.extend((engine, wake[engine], last, 0) for engine in upper)
+    for engine in upper:
+        streams[engine].extend(started.get(engine, []))
     wait_engine, wait_records = behind, 0
     if row_half:
         rail.extend((engine, len(streams[engine]), last, 1) for engine in lower)
@@ -1763,7 +1782,7 @@ def case_handover_off(seed, engines, behind, off_cycles, row_half=False, pic_aft
     offs[-1] = offs[-1][:3] + (wait_engine, wait_records)
     if early:
         rail.append((behind, off_word, early - 1, 0))
-    return streams, memory, (), (), (), offs, sorted(rail), wake
+    return streams, memory, (), holds, (), offs, sorted(rail), wake
 
 
 # MAIN
@@ -1801,6 +1820,7 @@ def case_list(engines):
         ('handover_off_engine0_half', lambda engines: case_handover_off(9996, engines, 0, [300], row_half=True)),
         ('handover_off_engine1_cut',
          lambda engines: case_handover_off(9998, engines, 1, [300], row_half=True, cut=True)),
+        ('handover_off_engine1_ahead', lambda engines: case_handover_off(9999, engines, 1, [300], ahead=True)),
         ('axi', case_axi),
         ('power_before', case_power_before),
         ('power_after', case_power_after),

@@ -76,7 +76,7 @@ files = [
   "tests/bench2/engine_rules.sv",
   "tests/bench2/power_rules.sv",
 ]
-plusargs = ["+test=row1 +seed=12", "+test=merge_pairs +seed=17", "+test=row_switch +seed=19", "+test=row_switch_late +seed=20", "+test=pic_cut +seed=21", "+test=malformed_area +seed=22", "+test=col_window_wrap +seed=23", "+test=pic_drop_fetch +seed=24", "+test=handover_stale +seed=25", "+test=handover_restart +start=reset +seed=26", "+test=handover_restart +start=wake +seed=27", "+test=drop_run +seed=28", "+test=drop_run_late_receiver +seed=29", "+test=drop_run_half +seed=30", "+test=drop_run_long +seed=31", "+test=drop_run_route +seed=32", "+test=handover_off_engine0 +seed=33", "+test=handover_off_engine0_three +seed=34", "+test=handover_off_engine1_short +seed=35", "+test=handover_off_engine1_pic_after +seed=36", "+test=handover_off_engine1_long +seed=37", "+test=handover_off_engine1_half +seed=38", "+test=handover_off_engine0_half +seed=39", "+test=handover_off_engine1_cut +seed=40"]
+plusargs = ["+test=row1 +seed=12", "+test=merge_pairs +seed=17", "+test=row_switch +seed=19", "+test=row_switch_late +seed=20", "+test=pic_cut +seed=21", "+test=malformed_area +seed=22", "+test=col_window_wrap +seed=23", "+test=pic_drop_fetch +seed=24", "+test=handover_stale +seed=25", "+test=handover_restart +start=reset +seed=26", "+test=handover_restart +start=wake +seed=27", "+test=drop_run +seed=28", "+test=drop_run_late_receiver +seed=29", "+test=drop_run_half +seed=30", "+test=drop_run_long +seed=31", "+test=drop_run_route +seed=32", "+test=handover_off_engine0 +seed=33", "+test=handover_off_engine0_three +seed=34", "+test=handover_off_engine1_short +seed=35", "+test=handover_off_engine1_pic_after +seed=36", "+test=handover_off_engine1_long +seed=37", "+test=handover_off_engine1_half +seed=38", "+test=handover_off_engine0_half +seed=39", "+test=handover_off_engine1_cut +seed=40", "+test=handover_off_engine1_ahead +seed=41"]
 
 # Power sequences around a case need their own top, because the locked one runs a named
 # case only with every engine powered.
