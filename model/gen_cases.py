@@ -1709,12 +1709,17 @@ def case_drop_run_route(engines):
 # its third last PU has left. Its mark then leaves it in the second cycle of the switchable
 # reset, the first in which the lower pair's output slice must keep what it takes. The
 # figure comes from a trace of the lower pair and holds for the current engine timing only.
+# One cycle longer puts the mark in the first cycle of that reset, as the slice is emptied,
+# and four or more cycles longer send it to engine 2 after the off request.
+# The RTL fails both timings, which stand as the listed misses _first and _hang.
 EARLY_OFF_WORDS = 20
 AHEAD_HOLD_CYCLES = 5
+FIRST_CYCLE_HOLD_CYCLES = AHEAD_HOLD_CYCLES + 1
+BEFORE_RESET_HOLD_CYCLES = AHEAD_HOLD_CYCLES + 7
 
 
 def case_handover_off(seed, engines, behind, off_cycles, row_half=False, pic_after_wake=False, cut=False,
-                      ahead=False):
+                      ahead=False, hold_cycles=AHEAD_HOLD_CYCLES):
     rng = random.Random(seed)
     memory = {}
     allocator = ColAllocator()
@@ -1751,7 +1756,7 @@ def case_handover_off(seed, engines, behind, off_cycles, row_half=False, pic_aft
         started = row_picture(80)
         for engine in lower:
             streams[engine].extend(started[engine])
-        holds.append((behind, off_word, behind, record_count(streams[behind][:off_word]) - 3, AHEAD_HOLD_CYCLES))
+        holds.append((behind, off_word, behind, record_count(streams[behind][:off_word]) - 3, hold_cycles))
     else:
         for engine, words in row_picture(80).items():
             streams[engine].extend(first_row(words) if cut and engine in lower else words[:1])
@@ -1821,6 +1826,10 @@ def case_list(engines):
         ('handover_off_engine1_cut',
          lambda engines: case_handover_off(9998, engines, 1, [300], row_half=True, cut=True)),
         ('handover_off_engine1_ahead', lambda engines: case_handover_off(9999, engines, 1, [300], ahead=True)),
+        ('handover_off_engine1_ahead_first',
+         lambda engines: case_handover_off(9999, engines, 1, [300], ahead=True, hold_cycles=FIRST_CYCLE_HOLD_CYCLES)),
+        ('handover_off_engine1_ahead_hang',
+         lambda engines: case_handover_off(9999, engines, 1, [300], ahead=True, hold_cycles=BEFORE_RESET_HOLD_CYCLES)),
         ('axi', case_axi),
         ('power_before', case_power_before),
         ('power_after', case_power_after),
