@@ -455,13 +455,13 @@ What the views rest on
 Known weaknesses
 ----------------
 
-- The block is not signed off. The pair misses 0.833 ns at SS by about
-  11 ps (input ports and a resolver chain), one of its clock pins has 63.9
-  ps of slew at TT against 60, and three of its input ports reach logic
-  without a buffer. At the top the static drop is 5.34% on VDD against the
-  top's 1.2%, so the drop over both levels reaches 3.5% against 2.4%, and the
-  rule deck marks the M4 enclosures of the pairs' power-grid vias
-  (runs/release_3_0.rst).
+- The block is not signed off. The pair misses 0.833 ns at SS by 17.9 ps
+  (input ports and a resolver chain), and at the top the scan input of a
+  chain into the high pair misses by 6.3 ps and 15 port registers of engine
+  1's syntax skid stand 42.7 ps from the mean clock arrival against 41.65.
+  The static drop at the top is 2.69% on VDD against the top's 1.2%, so the
+  drop over both levels reaches 3.55% against 2.4%, and the rule deck marks
+  the M4 enclosures of the pairs' power-grid vias (runs/release_3_0.rst).
 - A CTU word out of raster order within the rows that an engine owns is not
   detected. It can stall the engine until its next reset. Pictures with more
   than one tile column are therefore not supported.
@@ -473,11 +473,16 @@ Known weaknesses
   of the interface specification, section Neighbor storage (the same
   row-mode PIC words on every engine of a route, a picture dropped on all of
   them or none).
-- The low pair keeps engine 2's lead over a power-off, and drops the marks
-  of pictures that engine 2 started before it, but it sends no mark again.
-  If engine 1 has started a picture over all engines that engines 2 and 3
-  are sent only after the wake-up, a mark that engine 2 took before the
-  power-off is lost with its reset, and row mode over all engines then stops.
+- A picture over all engines that engine 1 starts around a power-off, and
+  that engines 2 and 3 are sent only after the wake-up, decodes only if
+  engine 1 offers its mark after the first cycle of the switchable reset. The
+  mark then waits in the low pair's output slice until the wake-up. A mark in
+  the slice in that first cycle is discarded with the slice's content, and a
+  mark that engine 2 took before the power-off is lost with its reset (the low
+  pair sends no mark again), so row mode over all engines stops after the
+  wake-up. If the mark and the picture's lines reach engine 2 before the off,
+  the off sequence waits for them and the acknowledge never rises. The
+  testbench keeps the first and the last outcome as listed misses.
 - An engine four row-mode pictures ahead of the engine that hands it lines
   waits at its next row-mode PIC word until that engine takes one. The chip
   must therefore not hold back one engine's syntax until another engine of
