@@ -1,6 +1,162 @@
 Release 3.0 sign-off runs
 =========================
 
+Third runs, over a power-off
+----------------------------
+
+The third runs take the RTL whose hand-over links keep their count over a
+power-off (runs/handover_poweroff_3_0.rst, commit 5db5f3b), the pair's run 24
+and the top's layout on its views (runs/pair_layout.rst, runs/top_layout.rst).
+Both layouts were built in this machine's build at the pinned thread counts,
+not in a fresh clone. The top's run began after the pair's had ended. The
+second bench grew while the runs went: the pair's run played it up to seed
+39, the top's up to seed 40.
+
+The pair: ``signoff run signoff/mvr_engine_pair.toml -j 8 --record``, 61
+minutes:
+
+::
+
+   SIGNOFF OPEN mvr_engine_pair (not signed off): 26 passed; open: slack
+   fail setup/func/SS: -0.017861 ns (at least 0), scan_in[0] to
+     g_engine[0].u_engine.u_decode.scale[335]$_DFFE_PP_/SI; 51 of 46055
+     endpoints miss, by 0.1361 ns in all [open]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, placement, grid, structure, design, crossings, macros, routing, sdc, corners, parasitics, rtl, electrical, clocks, constrained, exceptions
+     - pass
+   * - bench (15 items, where the pair stands) and gate-level bench (24)
+     - pass, 533.5 M PU/s
+   * - equivalence, LVS (metal and vias traced to the cells' pins), DRC
+     - pass, 0 judged markers
+   * - coverage
+     - pass, lines 98.9%, branches 98.5%
+   * - mutants
+     - pass, 96.7% of all (29 of 30) and 90.0% of control (18 of 20); a
+       new survivor in the link count is answered by a case added after the
+       run (tb/README.rst, Surviving mutants)
+   * - power and static drop (estimates, SRAM views typical only)
+     - pass, 32.73 mW; drop 0.65% on VDD, 0.66% on VSS
+   * - slack
+     - open: setup -17.9 ps at SS (func); hold met (+10.1 ps)
+
+The setup misses: ``scan_in[0]`` into the first flop of engine 0's first
+chain, which stands at the west end of its strip (-17.9 ps),
+``col_rsp_valid[1]`` into ``idle[1]`` (-8.4 ps), engine 1's resolver from
+``u_stores.nb_motion[60]`` to ``u_resolver.c7_predicted`` (-7.4 ps) and the
+hand-over inputs into the receiving skid (-6.6 ps). The pair's own final
+timing read -24.5 ps at the same scan input.
+
+The top: ``signoff run signoff/paisley_mvr.toml -j 8 --record``, 32 minutes:
+
+::
+
+   SIGNOFF FAIL paisley_mvr (not signed off): 23 passed;
+     failed: slack, clocks; open: ir, drc, constrained, levels
+   fail setup/func/SS: -0.006307 ns (at least 0), scan_in[16] to
+     u_pair_high/scan_in[2]; 4 of 11477 endpoints miss
+   fail port_skew/func/SS/clk: 0.042713 ns (at most 0.04165),
+     g_syntax[1].u_syntax_skid.g_gated.u_spare.g_slice[1].bits[17]$_DFF_P_/CLK
+     at 0.5229, mean 0.5657; 15 of 918 port registers over
+   fail min_period/func/SS: -0.015226 ns, u_pair_high/clk [open]
+   fail drop/VDD: 2.69 % (at most 1.2) [open]
+   fail rule/M4.W.3: 2320 of 'M4 vertical width ...' [open]
+   fail endpoints/func: 14 endpoints are unconstrained: scan_out[0] ... [open]
+   fail mvr_engine_pair: .../signoff_pair/report.json says OPEN [open]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, placement, grid, size, structure, design, crossings, parasitics, electrical, corners, rtl, routing, macros, lvs, sdc, exceptions, power, goals
+     - pass
+   * - equivalence (the sign-off's own check of the top)
+     - pass
+   * - bench (16 items) and gate-level bench (24)
+     - pass, 533.5 M PU/s
+   * - coverage, mutants
+     - pass; lines 99.0%, branches 98.8%; mutants 86.7% of all (26 of 30)
+       and 95.0% of control (19 of 20), the survivors of the second runs
+   * - power (estimate)
+     - 75.9 mW, each pair at the 32.73 mW of its own run
+   * - slack
+     - failed, since listed: setup -6.3 ps at SS from ``scan_in[16]`` into
+       the high pair's chain input (-5.1 ps in func_sw_off), whose arc in the
+       pair's view carries the pair's own path to the chain's first flop; the
+       pair's miss as a minimum period of -15.2 ps; hold +2.5 ps at FF
+   * - clocks
+     - failed, since listed: port skew 42.7 ps against 41.65 at SS, 15 of
+       918 port registers, engine 1's syntax skid in the west strip, whose
+       two clock gates had no tree net near the mean arrival within the
+       ECO's reach
+   * - ir
+     - open: 2.69% on VDD, 2.56% on VDD_SW, 2.88% on VSS, each at a pair's
+       supply pins
+   * - drc
+     - open: 2,320 M4.W.3 markers at the pairs' power-grid vias
+   * - constrained
+     - open: the low pair's 14 ``scan_out`` ends
+   * - levels
+     - open: the pair's run ends SIGNOFF OPEN
+
+The two misses that no row listed are now in ``signoff/pending``. The slack
+and clock checks were run again with them
+(``signoff run signoff/paisley_mvr.toml -j 8 --only slack,clocks --out
+build/signoff_top_timing``): both are open. The whole top run was not made
+again, so its recorded verdict stays SIGNOFF FAIL. ``scripts/drop_sum.py`` on
+both runs' reports gives 3.21 to 3.55% over the levels, against 2.4%.
+
+Flat timing and own checks of the third runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat_timing`` between registers: setup -15.2 ps at SS in func and
+func_sw_off (514.2 ps in all), inside both copies of the pair (engine 1's
+``u_stores.nb_motion[60]`` to ``u_resolver.c7_predicted[15]``, -7.4 ps in
+the pair's own sign-off), hold +10.9 ps at FF and +29.7 ps at SS; scan_shift
+meets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flow checks of both levels
+     - pass, the pair's setup listed as open
+   * - floorplan check
+     - pass; starting utilization 62.39% (top 13,218 cells, pair 84,950 cells
+       twice)
+   * - clamps on the synthesized and the final top
+     - pass, 763 of 763
+   * - SLVT share over both final netlists
+     - 12.46%, pass
+   * - scan chains and the shift through all 30
+     - pass; the chain check's wire-around bad case fails as it must
+   * - rail-off scan run on the final top
+     - pass, 16 always-on chains
+   * - power-down, reset and the lost-state variants on the final netlists
+     - pass; the run with nothing allowed fails as it must
+   * - equivalence of the synthesized and of the final top
+     - equivalent (``make equiv_synth equiv_final``); the final top had no
+       answer in the second runs
+   * - clamp-enable timing (``make clamp_enable_timing``)
+     - not judged: its worst setup path in func runs from ``iso_on_copy[0]``
+       through the scan-out clamps to the port ``scan_out[24]`` and reads
+       -529.0 ps at SS, because that script applies the port's output delay
+       with no clock latency, where the sign-off's slack check counts it from
+       the mean arrival and passes it; hold +281.3 ps; none in func_sw_off;
+       scan_shift met
+   * - hand-off views, the spare-cell bad case
+     - fail as in the earlier runs (no spare cells), listed
+   * - rail-off run on release 1.2's layout
+     - not run: its rebuild of release 1.2 stopped at the floorplan, since
+       the own checks ran under ``make -j 2`` and the release's flow started
+       its floorplan before its synthesis had ended
+
 Second runs, on the picture marks
 ---------------------------------
 
