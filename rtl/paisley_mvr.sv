@@ -143,6 +143,7 @@ module paisley_mvr
   logic         high_out_mark;
   logic         low_in_ready;
   logic         high_in_ready;
+  logic         high_link_open;
 
   // POWER CONTROL
   logic       upper_idle;
@@ -310,7 +311,6 @@ module paisley_mvr
   logic                   high_raw_out_mark;
   logic                   high_raw_in_ready;
   logic                   high_raw_link_open;
-  logic                   high_link_open;
 
   assign high_rst = rst_core || sw_rst;
 
