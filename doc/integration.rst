@@ -483,6 +483,11 @@ Known weaknesses
   wake-up. If the mark and the picture's lines reach engine 2 before the off,
   the off sequence waits for them and the acknowledge never rises. The
   testbench keeps the first and the last outcome as listed misses.
+- The off sequence waits while engine 1 has a picture over all engines open.
+  If engine 1 has taken CTUs of such a picture, which engines 2 and 3 have
+  already dropped, and waits for a line of engine 0, which is behind and is
+  sent that picture's PIC word only after the wake-up, the acknowledge never
+  rises. The testbench keeps this case as a listed miss.
 - An engine four row-mode pictures ahead of the engine that hands it lines
   waits at its next row-mode PIC word until that engine takes one. The chip
   must therefore not hold back one engine's syntax until another engine of

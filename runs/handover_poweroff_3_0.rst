@@ -155,3 +155,28 @@ The same case fails on the RTL at two other timings, kept as listed misses
 
 Both need a picture over all engines that the lower engines are sent before
 a power-off and the upper engines after it. Neither is mended here.
+
+Random runs
+-----------
+
+Random cases built with a scratch generator on the reference model and the
+bench's power-offs (not kept) varied which lower engine is behind and by how
+much, whether the pictures over all engines around the off are dropped at
+once, cut after CTUs on the lower engines, or complete, one to three
+power-offs of 10 to 400 cycles, a ``row_half`` picture with the rail off, and
+one to three pictures over all engines after the wake-up. The engine 1 ahead
+direction was left out. Of 318 runs on the RTL of 8bf28bf, 221 passed with
+every record and register right, 93 were refused by the bench's check that
+the engine behind is still busy at the acknowledge, and 4 hung. No run
+mismatched a record.
+
+The four hangs are one case, kept as the listed miss
+``handover_off_engine0_cut_hang`` (tb/README.rst, Known misses): engine 0 is
+behind and is sent the PIC word of a picture P over all engines only after
+the wake-up, while engine 1 has taken CTUs of P, which engines 2 and 3
+dropped at once. Engine 1 waits at CTU (0,1) for engine 0's line, the low
+pair's ``handover_busy`` stays high while engine 1 has P open, and the off
+sequence waits for the hand-over to the upper pair, so the acknowledge never
+rises. The same case with no CTU of P on engine 1 passes. The RTL of 10ce0e5
+hangs on it the same way (the acknowledge does not rise within 20,000
+cycles), so the wait is older than the picture marks.
