@@ -1712,6 +1712,12 @@ def case_drop_run_route(engines):
 # One cycle longer puts the mark in the first cycle of that reset, as the slice is emptied,
 # and four or more cycles longer send it to engine 2 after the off request.
 # The RTL fails both timings, which stand as the listed misses _first and _hang.
+# With first_ctus, lower engine k takes only the first first_ctus[k] CTUs of its row of
+# the cut picture, and none where the list ends. With early_words the early power-offs
+# rise that many words ahead of the row-mode PIC word, and after_wake sets the number of
+# pictures over all engines after the last wake-up. The listed miss
+# handover_off_engine0_cut_hang uses them to leave engine 1 inside P, waiting for engine
+# 0's line, at the off request.
 EARLY_OFF_WORDS = 20
 AHEAD_HOLD_CYCLES = 5
 FIRST_CYCLE_HOLD_CYCLES = AHEAD_HOLD_CYCLES + 1
@@ -1719,7 +1725,8 @@ BEFORE_RESET_HOLD_CYCLES = AHEAD_HOLD_CYCLES + 7
 
 
 def case_handover_off(seed, engines, behind, off_cycles, row_half=False, pic_after_wake=False, cut=False,
-                      ahead=False, hold_cycles=AHEAD_HOLD_CYCLES):
+                      ahead=False, hold_cycles=AHEAD_HOLD_CYCLES, first_ctus=None, early_words=EARLY_OFF_WORDS,
+                      after_wake=2):
     rng = random.Random(seed)
     memory = {}
     allocator = ColAllocator()
@@ -1747,6 +1754,14 @@ def case_handover_off(seed, engines, behind, off_cycles, row_half=False, pic_aft
                  if word_kind(word) == WORD_CTU and bits(word, 52, 45) >= engines]
         return words[:later[0]] if later else words[:-1]
 
+    def first_part(engine, words):
+        row = first_row(words)
+        if first_ctus is None:
+            return row
+        ctus = [index for index, word in enumerate(row) if word_kind(word) == WORD_CTU]
+        count = first_ctus[engine] if engine < len(first_ctus) else 0
+        return row[:ctus[count]] if count < len(ctus) else row
+
     for engine in range(engines):
         stream_picture(engine, 64 if engine == behind else 16, slow_end=engine == behind)
     off_word = len(streams[behind])
@@ -1759,7 +1774,7 @@ def case_handover_off(seed, engines, behind, off_cycles, row_half=False, pic_aft
         holds.append((behind, off_word, behind, record_count(streams[behind][:off_word]) - 3, hold_cycles))
     else:
         for engine, words in row_picture(80).items():
-            streams[engine].extend(first_row(words) if cut and engine in lower else words[:1])
+            streams[engine].extend(first_part(engine, words) if cut and engine in lower else words[:1])
         for engine in range(engines):
             stream_picture(engine, 16)
 
@@ -1777,12 +1792,12 @@ def case_handover_off(seed, engines, behind, off_cycles, row_half=False, pic_aft
         wait_engine = 3 % (engines // 2)
         wait_records = record_count(streams[wait_engine])
     rail.extend((engine, len(streams[engine]), last, 0) for engine in lower)
-    for _ in range(2):
+    for _ in range(after_wake):
         for engine, words in row_picture(80).items():
             streams[engine].extend(words)
 
     early = len(off_cycles) if pic_after_wake else len(off_cycles) - 1
-    triggers = [off_word - EARLY_OFF_WORDS] * early + [off_word] * (len(off_cycles) - early)
+    triggers = [off_word - early_words] * early + [off_word] * (len(off_cycles) - early)
     offs = [(behind, word, cycles, behind, 0) for word, cycles in zip(triggers, off_cycles)]
     offs[-1] = offs[-1][:3] + (wait_engine, wait_records)
     if early:
@@ -1830,6 +1845,9 @@ def case_list(engines):
          lambda engines: case_handover_off(9999, engines, 1, [300], ahead=True, hold_cycles=FIRST_CYCLE_HOLD_CYCLES)),
         ('handover_off_engine1_ahead_hang',
          lambda engines: case_handover_off(9999, engines, 1, [300], ahead=True, hold_cycles=BEFORE_RESET_HOLD_CYCLES)),
+        ('handover_off_engine0_cut_hang',
+         lambda engines: case_handover_off(63078, engines, 0, [40], pic_after_wake=True, cut=True, first_ctus=(2, 1),
+                                           early_words=1, after_wake=1)),
         ('axi', case_axi),
         ('power_before', case_power_before),
         ('power_after', case_power_after),
