@@ -157,6 +157,14 @@ meets.
        the own checks ran under ``make -j 2`` and the release's flow started
        its floorplan before its synthesis had ended
 
+After the runs, a strict SystemVerilog front end refused a use of
+``high_link_open`` before its declaration in the top's RTL, which the
+declaration's move mended (commit aeb95f3). Synthesis then gave
+byte-identical netlists of both levels, and the DEFs, LEF and Liberty views
+are unchanged, but the final stage wrote the GDS files of both levels again:
+the pair's differs from the judged one in 1,920 bytes of time stamps at the
+same size.
+
 Second runs, on the picture marks
 ---------------------------------
 
