@@ -165,6 +165,29 @@ are unchanged, but the final stage wrote the GDS files of both levels again:
 the pair's differs from the judged one in 1,920 bytes of time stamps at the
 same size.
 
+Continuous integration of the third runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` in fresh clones with an empty ``HOME``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Result
+   * - c6007f0
+     - stopped after 26 minutes at the RTL lost-state run, whose elaboration
+       refused ``high_link_open`` used before its declaration (mended in
+       aeb95f3)
+   * - aeb95f3
+     - stopped after 41 minutes at the pair's route-stage flow check: hold
+       -15.8 ps after the global route, not listed (listed in 0a61870 as
+       ``pair_flow_hold``)
+   * - 0a61870
+     - passed in 44 minutes; the global route gave -66.9 ps setup at the pair
+       and +4.9 ps setup and +10.1 ps hold at the top, as in the release
+       layouts
+
 Second runs, on the picture marks
 ---------------------------------
 
