@@ -289,16 +289,16 @@ the clamps of the pair's east edge in a band of 3.24 um along the fence's east
 edge. The wire from a pin of the high pair to its clamp has no repeater, since
 a repeater there would stand on VDD with a floating input while VDD_SW is off.
 
-The clamp check finds a clamp on 762 of 762 outputs of the synthesized top,
-with the pair as a block and six proved copies of ``iso_on``. A four-state
-simulation that forces the high pair's outputs unknown mid-workload passes
-on the RTL and on both levels' synthesized netlists, and so do the seven
-lost-state runs, in which the state of VDD_SW is unknown or random at the
-rail's drop and return. No unknown reaches a block output, and every engine's
-records are checked, those of engines 2 and 3 after the wake-up. On earlier
-final views of both levels the same runs failed inside the pair's final
-netlist (run record "Own netlist checks on the two levels"), so they must be
-repeated on the final views.
+The clamp check finds a clamp on 763 of 763 outputs of the synthesized and the
+final top, with the pair as a block and six proved copies of ``iso_on``. A
+four-state simulation that forces the high pair's outputs unknown mid-workload
+passes on the RTL and on both levels' synthesized netlists, and so do the
+seven lost-state runs, in which the state of VDD_SW is unknown or random at
+the rail's drop and return. No unknown reaches a block output, and every
+engine's records are checked, those of engines 2 and 3 after the wake-up. On
+earlier final views of both levels the same runs failed inside the pair's
+final netlist (run record "Own netlist checks on the two levels"), so they
+must be repeated on the final views.
 
 Power-off and power-on sequences
 --------------------------------
