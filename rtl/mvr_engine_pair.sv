@@ -327,9 +327,13 @@ module mvr_engine_pair
   // The other pair's first engine loses its lead in each of its resets. This pair keeps
   // that lead, with the marks still on their way, as the second engine's marks toward it
   // less the pictures that the other pair reports opening on the link. In the first cycle
-  // of such a reset the output slice is emptied, and a negative count becomes the number of
-  // the second engine's next marks that are dropped, each with the lines that follow it,
-  // because the other pair had already started those pictures before its reset.
+  // of such a reset the output slice is emptied and the second engine offers nothing on the
+  // link. A negative count becomes the number of the second engine's next marks that are
+  // dropped, each with the lines that follow it, because the other pair had already started
+  // those pictures. A positive count becomes the number of marks that are sent again, with
+  // no line, once the reset has ended and ahead of any later entry of the second engine.
+  // Lines are dropped only up to the next mark, and only when the other pair had opened
+  // the second engine's current picture.
   localparam int CROSS_BITS = LEAD_BITS + 2;
 
   logic                  restart_held;
@@ -341,7 +345,10 @@ module mvr_engine_pair
   logic [CROSS_BITS-1:0] cross_lead;
   logic [CROSS_BITS-1:0] cross_next;
   logic [CROSS_BITS-2:0] marks_to_drop;
+  logic [CROSS_BITS-2:0] marks_to_send;
   logic                  lines_to_drop;
+  logic                  hold_second;
+  logic                  send_mark;
 
   always_ff @(posedge clk) begin
     if (engine_rst[1]) begin
@@ -356,6 +363,8 @@ module mvr_engine_pair
   end
 
   assign restart_begin = restart_held && !restart_seen;
+  assign hold_second   = !eng_handover_half[1] && (restart_begin || marks_to_send != '0);
+  assign send_mark     = marks_to_send != '0 && !restart_held && !route_alone;
   assign drop_entry    = !eng_handover_half[1] && (eng_out_mark[1] ? (marks_to_drop != '0) : lines_to_drop);
   assign cross_mark    = eng_out_valid[1] && eng_out_ready[1] && eng_out_mark[1] && !eng_handover_half[1];
   assign cross_next    = cross_lead + CROSS_BITS'(cross_mark) - CROSS_BITS'(open_in_held);
@@ -364,15 +373,22 @@ module mvr_engine_pair
     if (engine_rst[1]) begin
       cross_lead    <= '0;
       marks_to_drop <= '0;
+      marks_to_send <= '0;
       lines_to_drop <= 1'b0;
     end else begin
       cross_lead <= cross_next;
       if (restart_begin) begin
         marks_to_drop <= cross_next[CROSS_BITS-1] ? (CROSS_BITS-1)'(-cross_next) : '0;
-        lines_to_drop <= 1'b1;
-      end else if (cross_mark) begin
-        marks_to_drop <= marks_to_drop - (CROSS_BITS-1)'(marks_to_drop != '0);
-        lines_to_drop <= marks_to_drop != '0;
+        marks_to_send <= cross_next[CROSS_BITS-1] ? '0 : (CROSS_BITS-1)'(cross_next);
+        lines_to_drop <= cross_next[CROSS_BITS-1] || cross_next == '0;
+      end else begin
+        if (cross_mark) begin
+          marks_to_drop <= marks_to_drop - (CROSS_BITS-1)'(marks_to_drop != '0);
+          lines_to_drop <= marks_to_drop != '0;
+        end
+        if (send_mark && out_ready_slice) begin
+          marks_to_send <= marks_to_send - 1'b1;
+        end
       end
     end
   end
@@ -385,14 +401,18 @@ module mvr_engine_pair
     end
   end
 
-  assign second_valid     = eng_out_valid[1] && route_match && !drop_entry;
-  assign eng_out_ready[1] = route_match && (drop_entry || out_ready_slice || loop_ready);
+  assign second_valid     = eng_out_valid[1] && route_match && !drop_entry && !hold_second;
+  assign eng_out_ready[1] = route_match && (drop_entry || (out_ready_slice && !hold_second) || loop_ready);
 
   // HAND-OVER OUT
   // pair_alone stops the slice from taking a line while the second engine's lines loop
   // back to the first. The top can switch the route one cycle after the slice took the
   // mark or line of a picture over all engines, and that entry must still leave.
-  logic out_held;
+  logic                     out_held;
+  logic [HANDOVER_BITS-1:0] out_entry;
+
+  assign out_entry = send_mark ? HANDOVER_BITS'(1)
+                               : {eng_out_addr[1], eng_out_mv[1], eng_out_ref[1], eng_out_mark[1]};
 
   mvr_slice #(
     .WIDTH     (HANDOVER_BITS),
@@ -402,9 +422,9 @@ module mvr_engine_pair
     .rst       (engine_rst[1] || restart_begin),
     .scan_en   (scan_en),
     .stop      (pair_alone),
-    .in_valid  (second_valid),
+    .in_valid  (second_valid || send_mark),
     .in_ready  (out_ready_slice),
-    .in_data   ({eng_out_addr[1], eng_out_mv[1], eng_out_ref[1], eng_out_mark[1]}),
+    .in_data   (out_entry),
     .out_valid (handover_out_valid),
     .out_ready (handover_out_ready),
     .out_data  ({handover_out_addr, handover_out_mv, handover_out_ref, handover_out_mark}),
@@ -447,12 +467,13 @@ module mvr_engine_pair
   // for the other route does not count, so the top can switch to it. A line that the skid
   // takes from the port in the cycle before a switch needs no cover: the skid still takes
   // the port whenever the loop-back offers nothing, and the flag, read from the ports,
-  // missed the 30% input budget.
+  // missed the 30% input budget. An entry that waits in the output slice while the other
+  // pair is in reset does not count either, so the route can loop back meanwhile.
   always_ff @(posedge clk) begin
     if (engine_rst[1]) begin
       handover_busy <= 1'b0;
     end else begin
-      handover_busy <= (eng_handover_busy[1] && route_match) || out_held || in_held;
+      handover_busy <= (eng_handover_busy[1] && route_match) || (out_held && !restart_held) || in_held;
     end
   end
 
