@@ -473,16 +473,11 @@ Known weaknesses
   of the interface specification, section Neighbor storage (the same
   row-mode PIC words on every engine of a route, a picture dropped on all of
   them or none).
-- A picture over all engines that engine 1 starts around a power-off, and
-  that engines 2 and 3 are sent only after the wake-up, decodes only if
-  engine 1 offers its mark after the first cycle of the switchable reset. The
-  mark then waits in the low pair's output slice until the wake-up. A mark in
-  the slice in that first cycle is discarded with the slice's content, and a
-  mark that engine 2 took before the power-off is lost with its reset (the low
-  pair sends no mark again), so row mode over all engines stops after the
-  wake-up. If the mark and the picture's lines reach engine 2 before the off,
-  the off sequence waits for them and the acknowledge never rises. The
-  testbench keeps the first and the last outcome as listed misses.
+- Engine 1 may start a picture over all engines before a power-off that
+  engines 2 and 3 are sent only after the wake-up. If that picture's mark and
+  lines reach engine 2 before the off, engine 2 holds the lines, the off
+  sequence waits for them and the acknowledge never rises. The testbench
+  keeps this case as a listed miss.
 - The off sequence waits while engine 1 has a picture over all engines open.
   If engine 1 has taken CTUs of such a picture, which engines 2 and 3 have
   already dropped, and waits for a line of engine 0, which is behind and is

@@ -547,18 +547,26 @@ of a CTU is written back as soon as its last PU (``ctu_end``) is resolved.
   its sender, and a sender at most twelve ahead of engine 0 over the three
   other links of a route, however many pictures the route drops. A mark thus
   never waits at engine 0, where the loop-back and the port share one skid.
-- Pictures across a power-off. When VDD_SW goes off, engine 0 or 1 may not
-  yet have started pictures over all engines that engines 2 and 3 have
-  started, and starts them during the off period or after the wake-up.
-  Engine 0 keeps its lead on the link from engine 3 over the switchable
-  reset. The lower pair keeps engine 2's lead on the link from engine 1 as
-  the marks that engine 1 sends toward engine 2 less the pictures that
-  engine 2 opens on that link. In the first cycle of each switchable reset
-  the lower pair discards what its output slice holds, and while that lead
-  is negative (-n) it discards engine 1's next n marks over all engines,
-  each with the lines that follow it. No mark or line of a picture started
-  before a power-off is counted in a picture after it. The lower pair's
-  count spans -64 to 63.
+- Pictures across a power-off. When VDD_SW goes off, engine 0 or 1 may be
+  behind engines 2 and 3 on pictures over all engines, or engine 1 may be
+  ahead of engine 2, and each engine catches up during the off period or
+  after the wake-up. Engine 0 keeps its lead on the link from engine 3 over
+  the switchable reset. The lower pair keeps engine 2's lead on the link
+  from engine 1 as the marks that engine 1 sends toward engine 2 less the
+  pictures that engine 2 opens on that link. In the first cycle of each
+  switchable reset the lower pair discards what its output slice holds, and
+  engine 1 offers no entry over all engines in that cycle.
+
+  - A negative lead (-n) discards engine 1's next n marks over all engines,
+    each with the lines that follow it, and a lead of 0 discards the lines
+    up to engine 1's next mark.
+  - A positive lead (n) sends n marks again, with no line, once the reset
+    has ended and the route leads to engine 2, before any later entry of
+    engine 1 over all engines. Engine 1's lines that follow are kept.
+
+  No mark or line of a picture started before a power-off is counted in a
+  picture after it, and no mark that engine 2 has not matched with a picture
+  of its own is lost. The lower pair's count spans -64 to 63.
 
 The engines of a route must take the same row-mode PIC words in the same
 order (a PIC word over all engines goes to engines 0 to N - 1, a
@@ -1184,13 +1192,16 @@ therefore waits for the switch, and no line reaches the wrong engine.
 
 - the second engine in a row-mode picture on the route that ``pair_alone``
   gives, from its PIC until its mark and its last line have left the engine,
-- a line held in the output slice,
+- an entry held in the output slice, except while ``link_restart`` is high,
 - a line held in the receiving skid.
 
 On the lower pair this covers engine 1's link up to the upper pair's skid
 while the route leads there, and the whole loop-back while it loops. A line
 already in the upper pair's skid reaches engine 2 whatever the route, so the
-route does not wait for it. Power control takes the hand-over to the upper
+route does not wait for it. An entry that waits in the lower pair's output
+slice while the upper pair is in reset is left out too, so the route can
+loop back to engine 0 with the rail off, and the entry leaves after the
+wake-up once the route leads to engine 2 again. Power control takes the hand-over to the upper
 engines as idle when ``link_half`` is high or the lower pair's flag is low,
 and the upper pair's flag is low. The upper pair's flag covers its skid
 (lines from engine 1), engine 3's link to engine 0 and engine 3's open

@@ -243,10 +243,10 @@ compares read registers only and stand beside the full-bit read of the
 hand-over write, which is the longer path.
 
 Only pictures over all engines cross between the pairs. When VDD_SW goes
-off, engines 2 and 3 have started every such picture that reached them, but
-engine 0 or 1 may still be behind, and catches up during the off period or
-after the wake-up. Both links therefore keep their count in the always-on
-pair:
+off, engine 0 or 1 may be behind engines 2 and 3 on such pictures, or engine
+1 may have started pictures that engine 2 has not, and each catches up
+during the off period or after the wake-up. Both links therefore keep their
+count in the always-on pair:
 
 - Engine 0 keeps its lead from engine 3 over the switchable reset. The marks
   of the pictures that it has yet to start were taken before the off.
@@ -254,15 +254,22 @@ pair:
   marks that engine 1 sends toward the upper pair less the pictures that the
   upper pair reports engine 2 opening on the link (``link_open``), so the
   copy is engine 2's lead with the marks in flight. In the first cycle of
-  each switchable reset the lower pair empties its output slice. A negative
-  copy becomes the number of engine 1's next marks over all engines that are
-  dropped, each with the lines behind it, because engine 2 had started those
-  pictures before the off.
+  each switchable reset the lower pair empties its output slice, and engine
+  1 offers it nothing over all engines in that cycle.
+- A negative copy becomes the number of engine 1's next marks over all
+  engines that are dropped, each with the lines behind it, because engine 2
+  had started those pictures before the off. At zero, engine 1's lines up to
+  its next mark are dropped.
+- A positive copy becomes the number of marks that the lower pair sends
+  again, with no line, once the reset has ended and the route leads to the
+  upper pair, ahead of engine 1's later entries, because engine 2 lost the
+  marks that it had not yet matched. Engine 1's lines behind them are kept.
 
 A mark or line of a picture started before the off is thus never counted in
-a picture after it, and nothing bound for the upper pair from such a picture
-waits in the lower pair over the off period, where it would hold the route
-away from a ``row_half`` picture. The copy counts from -64 to 63. Engine 2
+a picture after it, and no mark that engine 2 has not matched is lost. An
+entry that waits in the lower pair's output slice during the off period
+does not count in ``handover_busy``, so it cannot hold the route away from a
+``row_half`` picture. The copy counts from -64 to 63. Engine 2
 can run at most four pictures ahead of the marks that reach it, so the copy
 holds while engine 1 stays behind over 15 power-offs in a row.
 
