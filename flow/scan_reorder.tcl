@@ -3,8 +3,9 @@ set band_height 10.0
 
 # Shift paths between flops of different clock leaves carried most of the hold buffers,
 # because the leaves of gated and free branches differ by up to 80 ps at the fast corner.
-# Each chain keeps its flops and its last flop, and is stitched again leaf by leaf, so
-# that only one hop per leaf crosses to another leaf.
+# Each chain keeps its flops, its first flop (chosen near the scan input) and its last
+# flop, and is stitched again leaf by leaf, so that only one hop per leaf crosses to
+# another leaf.
 
 proc driven_loads {net} {
     set loads {}
@@ -86,10 +87,11 @@ set hops_before 0
 set hops_after 0
 foreach chain $chains {
     lassign $chain input_net flops
+    set first [lindex $flops 0]
     set last [lindex $flops end]
     set leaves [dict create]
     set previous ""
-    foreach inst [lrange $flops 0 end-1] {
+    foreach inst [lrange $flops 1 end-1] {
         set leaf [[$inst findITerm CLK] getNet]
         if {$previous ne "" && $leaf ne $previous} {
             incr hops_before
@@ -109,14 +111,14 @@ foreach chain $chains {
         set count [llength $members]
         lappend groups [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $members]
     }
-    set order {}
+    set order [list $first]
     foreach group [serpentine_order $groups $band_height] {
         foreach member [serpentine_order [lindex $group 2] $band_height] {
             lappend order [lindex $member 2]
         }
     }
     lappend order $last
-    incr hops_after [expr {[dict size $leaves] - 1}]
+    incr hops_after [dict size $leaves]
 
     foreach inst $order {
         [$inst findITerm SI] disconnect

@@ -56,8 +56,9 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export PRE_IO_PLACEMENT_TCL = $(PAIR_FLOW_DIR)/pins.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PAIR_FLOW_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PAIR_FLOW_DIR)/port_registers.tcl
+# The chains are stitched after the placement with the pins (scan_stitch.tcl, sourced
+# there), since each starts at the flop nearest to its scan input.
 export POST_GLOBAL_PLACE_TCL = $(PAIR_FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PAIR_FLOW_DIR)/post_detail_place.tcl
 export HOLD_SLACK_MARGIN = 10

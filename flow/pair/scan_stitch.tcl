@@ -86,6 +86,60 @@ proc drive_port {port_name net} {
     $bterm connect $net
 }
 
+# CHAIN HEADS
+# The scan inputs stand on the east edge, far from the west strips' serpentines, and
+# the input's 30% of the period did not carry that wire. Each chain therefore starts at
+# the flop of its engine nearest to its scan input, so that the long hop runs between
+# two flops and has the whole period.
+proc nearest_flop {chains engine x y} {
+    set best {}
+    set best_distance {}
+    foreach chain $chains {
+        lassign $chain chain_engine flops
+        if {$chain_engine != $engine} {
+            continue
+        }
+        foreach inst $flops {
+            lassign [location $inst] flop_x flop_y
+            set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}
+
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    set engine [lindex $chains $index 0]
+    set port [find_port "scan_in\[$index\]"]
+    set placed 0
+    foreach bpin [$port getBPins] {
+        if {[$bpin getPlacementStatus] ne "NONE" && [llength [$bpin getBoxes]]} {
+            set placed 1
+        }
+    }
+    if {!$placed} {
+        utl::error FLW 1154 "scan_in\[$index\] has no pin yet, so its chain has no head"
+    }
+    set box [$port getBBox]
+    set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set head [nearest_flop [lrange $chains $index end] $engine $pin_x $pin_y]
+    set rest {}
+    foreach chain $chains {
+        lassign $chain chain_engine flops
+        set position [lsearch -exact $flops $head]
+        if {$position >= 0} {
+            set flops [lreplace $flops $position $position]
+        }
+        lappend rest [list $chain_engine $flops]
+    }
+    set chains $rest
+    lset chains $index 1 [linsert [lindex $chains $index 1] 0 $head]
+}
+
 set index 0
 foreach chain $chains {
     lassign $chain engine flops
