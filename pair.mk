@@ -94,9 +94,12 @@ $(PAIR_STAMPS)/route.done: $(PAIR_STAMPS)/cts.done $(PAIR_STAMPS)/route.inputs
 	touch $@
 
 # ECO ON THE ROUTED LAYOUT
-# Where the ECO's own routing leaves violations, its result is dropped and the routed
-# layout goes on unchanged, so that the top still gets the pair's views. The flow check
-# and sign-off judge the timing that is left.
+# Up to three rounds run, each on the layout of the one before, until one meets its goal.
+# A later round can end worse than the one before it, since its routing moves wires
+# that the repair did not touch, so the round with the best setup slack among those with
+# no router marker, slew or capacitance miss and no failing hold is taken. Where no round
+# leaves such a layout, the routed layout goes on unchanged, so that the top still gets
+# the pair's views. The flow check and sign-off judge the timing that is left.
 pair_eco: $(PAIR_STAMPS)/eco.done
 
 $(PAIR_STAMPS)/eco.inputs: $(PAIR_FLOW)/eco.tcl $(PAIR_FLOW)/pre_final.tcl flow/route_markers.tcl flow/port_skew.tcl \
@@ -104,13 +107,20 @@ $(PAIR_STAMPS)/eco.inputs: $(PAIR_FLOW)/eco.tcl $(PAIR_FLOW)/pre_final.tcl flow/
 	$(call content_stamp,)
 
 $(PAIR_STAMPS)/eco.done: $(PAIR_STAMPS)/route.done $(PAIR_STAMPS)/eco.inputs
-	rm -f $(PAIR_RESULTS)/5_4_eco.odb
-	if $(PAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/$(PAIR_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; then \
+	rm -f $(PAIR_RESULTS)/5_4_eco*.odb $(PAIR_RESULTS)/5_4_eco_*.result $(PAIR_RESULTS)/5_4_eco_*.goal
+	for round in 1 2 3; do \
+		ECO_STEP=$$round $(PAIR_ORFS) run RUN_SCRIPT=$(CURDIR)/$(PAIR_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round || \
+			{ grep -E 'FLW-0987|ERROR' $(PAIR_LOGS)/5_4_eco_$$round.log | tail -3; break; }; \
+		test -e $(PAIR_RESULTS)/5_4_eco_$$round.goal && break; \
+	done; \
+	best=$$(cat $(PAIR_RESULTS)/5_4_eco_*.result 2>/dev/null | \
+		awk '$$3 >= 0 && $$4 == 0 && $$5 == 0 && $$6 == 0 && (best == "" || $$2 > setup) {best = $$1; setup = $$2} END {print best}'); \
+	if test -n "$$best" && ECO_STEP=power ECO_BEST=5_4_eco_$$best.odb $(PAIR_ORFS) run \
+			RUN_SCRIPT=$(CURDIR)/$(PAIR_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_power; then \
 		cp $(PAIR_RESULTS)/5_4_eco.odb $(PAIR_RESULTS)/5_route.odb; \
-		head -8 $(PAIR_REPORTS)/5_4_eco.rpt; \
+		head -12 $(PAIR_REPORTS)/5_4_eco.rpt; \
 	else \
-		grep -E 'FLW-0987|ERROR' $(PAIR_LOGS)/5_4_eco.log | tail -3; \
-		echo "the ECO left the route open: the routed layout goes on without it"; \
+		echo "no ECO round left a clean layout: the routed layout goes on without it"; \
 	fi
 	touch $@
 

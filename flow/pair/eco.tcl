@@ -1,10 +1,19 @@
+# ECO_STEP is a round (1 to 3), each in a session of its own on the layout that the
+# round before it left, or power, which takes the best round's layout on.
+set step $::env(ECO_STEP)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+if {$step eq "power"} {
+    load_design $::env(ECO_BEST) 5_route.sdc
+} elseif {$step == 1} {
+    load_design 5_3_fillcell.odb 5_route.sdc
+} else {
+    load_design 5_4_eco_[expr {$step - 1}].odb 5_route.sdc
+}
 source $::env(DESIGN_DIR)/route_markers.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set report $::env(REPORTS_DIR)/5_4_eco.rpt
-set channel [open $report w]
+set channel [open $report [expr {$step == 1 ? "w" : "a"}]]
 
 set_opt_config -area_per_period 20 -close_reachable 1
 define_process_corner -ext_model_index 0 X
@@ -26,16 +35,35 @@ proc summary {channel stage} {
     utl::info FLW 1210 $line
 }
 
-# PARASITICS OF THE ROUTED LAYOUT
+# PARASITICS OF THE LAYOUT TAKEN ON
 extract_and_read 5_4_eco_before
-summary $channel before
+if {$step == 1} {
+    summary $channel before
+}
 
-# ROUNDS
-# A round repairs on the extracted parasitics and routes what it touched, and repeats
-# while the extracted result misses. Sign-off's setup slack on a routed layout has come
-# out up to 6 ps below the flow's own, so a round that leaves less repeats too.
-set setup_goal 6.0
-for {set round 1} {$round <= 3} {incr round} {
+# POWER RECOVERY
+# SLVT cells go back to LVT once, on the extracted parasitics of the round taken. A twin
+# of another threshold keeps the cell's pins and wires, so the margins checked here are
+# those that the final views will show.
+if {$step eq "power"} {
+    set vt_share_margin 10.0
+    set vt_share_recovery 1
+    set vt_share_hold_margin 10.0
+    source $::env(DESIGN_DIR)/vt_share.tcl
+    puts $channel "taken: $::env(ECO_BEST)"
+    summary $channel power
+    close $channel
+    report_check_types -max_slew -max_capacitance -violators >> $report
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+} else {
+    # ROUND
+    # A round repairs on the extracted parasitics and routes what it touched. The make
+    # recipe runs the next round while the extracted result misses. Sign-off's setup slack
+    # on a routed layout has come out up to 6 ps below the flow's own, so a round that
+    # leaves less is followed by another too.
+    set setup_goal 6.0
+    set round $step
+
     # REPAIR
     # Every cell's place and master are noted first, so that the nets of new, moved and
     # resized cells can be found afterwards.
@@ -126,25 +154,24 @@ for {set round 1} {$round <= 3} {incr round} {
     # PARASITICS AFTER THE ROUND
     extract_and_read 5_4_eco_after
     summary $channel after
-    if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 &&
-        [worst_slack -min -corner fast] >= 0 && [worst_slack -max -corner slow] >= $setup_goal} {
-        break
+
+    close $channel
+    if {![design_is_routed]} {
+        utl::error FLW 1212 "nets left unrouted by ECO round $round"
+    }
+
+    # The round's result, for the recipe to choose from: a layout with router markers, slew
+    # or capacitance misses or failing hold is never taken, and of the others the best setup
+    # slack is.
+    set slew [sta::max_slew_violation_count]
+    set capacitance [sta::max_capacitance_violation_count]
+    set setup [worst_slack -max -corner slow]
+    set hold [worst_slack -min -corner fast]
+    set result [open $::env(RESULTS_DIR)/5_4_eco_$round.result w]
+    puts $result [format "%d %.3f %.3f %d %d %d" $round $setup $hold $slew $capacitance $markers]
+    close $result
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_$round.odb
+    if {$slew == 0 && $capacitance == 0 && $hold >= 0 && $setup >= $setup_goal} {
+        close [open $::env(RESULTS_DIR)/5_4_eco_$round.goal w]
     }
 }
-
-# POWER RECOVERY
-# SLVT cells go back to LVT once, after the last round, on the extracted parasitics of the
-# routed layout. A twin of another threshold keeps the cell's pins and wires, so the
-# margins checked here are those that the final views will show.
-set vt_share_margin 10.0
-set vt_share_recovery 1
-set vt_share_hold_margin 10.0
-source $::env(DESIGN_DIR)/vt_share.tcl
-summary $channel power
-
-close $channel
-report_check_types -max_slew -max_capacitance -violators >> $report
-if {![design_is_routed]} {
-    utl::error FLW 1212 "nets left unrouted by the ECO"
-}
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
