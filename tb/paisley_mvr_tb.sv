@@ -1495,10 +1495,21 @@ module paisley_mvr_tb;
     longint unsigned records;
   } power_off_t;
 
+  // A request that waits for records rises only once engine source has delivered them and
+  // the given cycles have passed, so it need not rise with its word.
+  typedef struct {
+    int              number;
+    int              source;
+    longint unsigned records;
+    int unsigned     cycles;
+    longint unsigned met;                          // cycle in which the records were complete, 0 before
+  } off_wait_t;
+
   localparam longint unsigned RAIL_LIMIT = 40000;  // cycles to wait for a word or a record of a rail case
 
   bit              rail_case = 0;
   power_off_t      case_offs [$];
+  off_wait_t       case_off_waits [$];
   longint unsigned case_words [ENGINES];
   longint unsigned case_records [ENGINES];
   longint unsigned words_before_wake [ENGINES];    // words of an upper engine ahead of its first rail hold
@@ -1576,6 +1587,48 @@ module paisley_mvr_tb;
     end
   endtask
 
+  task automatic load_off_waits(string name);
+    int fd;
+    int items;
+    off_wait_t entry;
+    string line;
+    case_off_waits.delete();
+    fd = $fopen(case_file(name, "off_wait.hex"), "r");
+    if (fd == 0) begin
+      return;
+    end
+    while ($fgets(line, fd) != 0) begin
+      if (line == "\n" || line == "") begin
+        continue;
+      end
+      items = $sscanf(line, "%h %h %h %h", entry.number, entry.source, entry.records, entry.cycles);
+      if (items != 4 || entry.number < 0 || entry.number >= case_offs.size() || entry.source < 0 ||
+          entry.source >= ENGINES || entry.records > case_records[entry.source]) begin
+        abort($sformatf("unreadable line in %s: %s", case_file(name, "off_wait.hex"), line));
+      end
+      entry.met = 0;
+      case_off_waits.push_back(entry);
+    end
+    $fclose(fd);
+  endtask
+
+  function automatic bit off_waits_met(int number);
+    bit met;
+    met = 1;
+    foreach (case_off_waits[i]) begin
+      if (case_off_waits[i].number != number) begin
+        continue;
+      end
+      if (case_off_waits[i].met == 0 && delivered(case_off_waits[i].source) >= case_off_waits[i].records) begin
+        case_off_waits[i].met = cycle;
+      end
+      if (case_off_waits[i].met == 0 || cycle < case_off_waits[i].met + case_off_waits[i].cycles) begin
+        met = 0;
+      end
+    end
+    return met;
+  endfunction
+
   // Event 2n is the rise of the acknowledge of power-off n, event 2n + 1 its fall.
   task automatic load_rail_holds(string name);
     int fd;
@@ -1618,7 +1671,9 @@ module paisley_mvr_tb;
   endtask
 
   // The request rises in the cycle after the edge that takes the word, or at once where the
-  // word went in before, which then repeats the power-off directly after the last one.
+  // word went in before, which then repeats the power-off directly after the last one. Where
+  // the power-off also waits for records, it rises once they have left, and the check on the
+  // engine that took the word is left out unless the request still rises with the word.
   task automatic power_off_in_case(int number);
     power_off_t entry;
     longint unsigned start;
@@ -1640,6 +1695,13 @@ module paisley_mvr_tb;
       end
       if (cycle - start > RAIL_LIMIT) begin
         rail_stall($sformatf("engine %0d did not take word %0d for power-off %0d", entry.engine, entry.index, number));
+      end
+    end
+    while (!off_waits_met(number)) begin
+      at_word = 0;
+      @(negedge clk);
+      if (cycle - start > RAIL_LIMIT) begin
+        rail_stall($sformatf("records for power-off %0d did not leave", number));
       end
     end
     set_request(1'b1);
@@ -1713,6 +1775,7 @@ module paisley_mvr_tb;
       case_records[k] = longint'(u_records.pending(k));
     end
     load_offs(name);
+    load_off_waits(name);
     load_rail_holds(name);
     records_ahead_of_off.delete();
     foreach (case_offs[i]) begin
