@@ -430,7 +430,7 @@ def picture_streams(rng, spec, memory, allocator, engines=None, owner=None):
 # do on the upper engines after a wake-up. Those results come from a second model run
 # without its earlier words.
 def run_and_write(output, name, streams, memory, error_addresses=(), holds=(), quiet=(), offs=(), rail=(),
-                  wake=None):
+                  wake=None, off_waits=()):
     engines = run_case(streams, memory, error_addresses)
     for engine in engines:
         if engine.violations:
@@ -468,6 +468,7 @@ def run_and_write(output, name, streams, memory, error_addresses=(), holds=(), q
     for file_name, lines, line_format in (('hold.hex', holds, '%x %x %x %x %x\n'),
                                           ('quiet.hex', quiet, '%x %x %x\n'),
                                           ('off.hex', offs, '%x %x %x %x %x\n'),
+                                          ('off_wait.hex', off_waits, '%x %x %x %x\n'),
                                           ('rail.hex', rail, '%x %x %x %x\n')):
         path = os.path.join(folder, file_name)
         if lines:
@@ -1711,7 +1712,18 @@ def case_drop_run_route(engines):
 # figure comes from a trace of the lower pair and holds for the current engine timing only.
 # One cycle longer puts the mark in the first cycle of that reset, as the slice is emptied,
 # and four or more cycles longer send it to engine 2 after the off request.
-# The RTL fails both timings, which stand as the listed misses _first and _hang.
+# The cases _first and _hang play these two timings. The second stays a listed miss,
+# because the off sequence waits for the lines that follow the mark into engine 2.
+# With dropped, the lower engines take the row-mode PIC word alone, and the PIC word of a
+# 16x16 stream-mode picture drops it at once. The upper engines take the same two pictures
+# after the wake-up, so only engine 1's mark of it crosses between the pairs. There
+# REQUEST_HOLD_CYCLES puts the mark in the cycle in which isolation closes, two cycles ahead
+# of the first cycle of the switchable reset, RESET_HOLD_CYCLES in that first cycle, and
+# RAIL_HALF_HOLD_CYCLES three cycles after it. These figures come from traces at the bench
+# seeds of the runs. behind_size sets the size of the first stream-mode picture of the
+# engine behind. With marked, the row-mode PIC word is not held, and the off request rises
+# MARKED_WAIT_CYCLES cycles after the last records of both lower engines ahead of the
+# wake-up have left, long after engine 1's mark has reached engine 2.
 # With first_ctus, lower engine k takes only the first first_ctus[k] CTUs of its row of
 # the cut picture, and none where the list ends. With early_words the early power-offs
 # rise that many words ahead of the row-mode PIC word, and after_wake sets the number of
@@ -1722,11 +1734,15 @@ EARLY_OFF_WORDS = 20
 AHEAD_HOLD_CYCLES = 5
 FIRST_CYCLE_HOLD_CYCLES = AHEAD_HOLD_CYCLES + 1
 BEFORE_RESET_HOLD_CYCLES = AHEAD_HOLD_CYCLES + 7
+MARKED_WAIT_CYCLES = 40
+REQUEST_HOLD_CYCLES = 8
+RESET_HOLD_CYCLES = 6
+RAIL_HALF_HOLD_CYCLES = 2
 
 
 def case_handover_off(seed, engines, behind, off_cycles, row_half=False, pic_after_wake=False, cut=False,
                       ahead=False, hold_cycles=AHEAD_HOLD_CYCLES, first_ctus=None, early_words=EARLY_OFF_WORDS,
-                      after_wake=2):
+                      after_wake=2, dropped=False, behind_size=64, marked=False):
     rng = random.Random(seed)
     memory = {}
     allocator = ColAllocator()
@@ -1763,15 +1779,20 @@ def case_handover_off(seed, engines, behind, off_cycles, row_half=False, pic_aft
         return row[:ctus[count]] if count < len(ctus) else row
 
     for engine in range(engines):
-        stream_picture(engine, 64 if engine == behind else 16, slow_end=engine == behind)
+        stream_picture(engine, behind_size if engine == behind else 16, slow_end=engine == behind)
     off_word = len(streams[behind])
     started = {}
     holds = []
     if ahead:
         started = row_picture(80)
+        if dropped:
+            started = {engine: words[:1] for engine, words in started.items()}
         for engine in lower:
             streams[engine].extend(started[engine])
-        holds.append((behind, off_word, behind, record_count(streams[behind][:off_word]) - 3, hold_cycles))
+            if dropped:
+                stream_picture(engine, 16)
+        if not marked:
+            holds.append((behind, off_word, behind, record_count(streams[behind][:off_word]) - 3, hold_cycles))
     else:
         for engine, words in row_picture(80).items():
             streams[engine].extend(first_part(engine, words) if cut and engine in lower else words[:1])
@@ -1784,6 +1805,12 @@ def case_handover_off(seed, engines, behind, off_cycles, row_half=False, pic_aft
     rail.extend((engine, wake[engine], last, 0) for engine in upper)
     for engine in upper:
         streams[engine].extend(started.get(engine, []))
+        if dropped:
+            stream_picture(engine, 16)
+    off_waits = []
+    if marked:
+        off_word = len(streams[behind]) - 1
+        off_waits = [(0, engine, record_count(streams[engine]), MARKED_WAIT_CYCLES) for engine in lower]
     wait_engine, wait_records = behind, 0
     if row_half:
         rail.extend((engine, len(streams[engine]), last, 1) for engine in lower)
@@ -1796,13 +1823,13 @@ def case_handover_off(seed, engines, behind, off_cycles, row_half=False, pic_aft
         for engine, words in row_picture(80).items():
             streams[engine].extend(words)
 
-    early = len(off_cycles) if pic_after_wake else len(off_cycles) - 1
+    early = len(off_cycles) if pic_after_wake else 0 if marked else len(off_cycles) - 1
     triggers = [off_word - early_words] * early + [off_word] * (len(off_cycles) - early)
     offs = [(behind, word, cycles, behind, 0) for word, cycles in zip(triggers, off_cycles)]
     offs[-1] = offs[-1][:3] + (wait_engine, wait_records)
     if early:
         rail.append((behind, off_word, early - 1, 0))
-    return streams, memory, (), holds, (), offs, sorted(rail), wake
+    return streams, memory, (), holds, (), offs, sorted(rail), wake, off_waits
 
 
 # MAIN
@@ -1845,6 +1872,21 @@ def case_list(engines):
          lambda engines: case_handover_off(9999, engines, 1, [300], ahead=True, hold_cycles=FIRST_CYCLE_HOLD_CYCLES)),
         ('handover_off_engine1_ahead_hang',
          lambda engines: case_handover_off(9999, engines, 1, [300], ahead=True, hold_cycles=BEFORE_RESET_HOLD_CYCLES)),
+        ('handover_off_engine1_ahead_marked',
+         lambda engines: case_handover_off(10001, engines, 1, [150], ahead=True, dropped=True, behind_size=16,
+                                           marked=True)),
+        ('handover_off_engine1_ahead_marked_three',
+         lambda engines: case_handover_off(10002, engines, 1, [10, 40, 300], ahead=True, dropped=True,
+                                           behind_size=16, marked=True)),
+        ('handover_off_engine1_ahead_request',
+         lambda engines: case_handover_off(10003, engines, 1, [300], ahead=True, dropped=True,
+                                           hold_cycles=REQUEST_HOLD_CYCLES)),
+        ('handover_off_engine1_ahead_reset',
+         lambda engines: case_handover_off(10003, engines, 1, [300], ahead=True, dropped=True,
+                                           hold_cycles=RESET_HOLD_CYCLES)),
+        ('handover_off_engine1_ahead_rail_half',
+         lambda engines: case_handover_off(10004, engines, 1, [300], ahead=True, dropped=True, row_half=True,
+                                           hold_cycles=RAIL_HALF_HOLD_CYCLES)),
         ('handover_off_engine0_cut_hang',
          lambda engines: case_handover_off(63078, engines, 0, [40], pic_after_wake=True, cut=True, first_ctus=(2, 1),
                                            early_words=1, after_wake=1)),
@@ -1885,7 +1927,8 @@ def main():
         holds = result[3] if len(result) > 3 else ()
         quiet = result[4] if len(result) > 4 else ()
         offs, rail, wake = result[5:8] if len(result) > 5 else ((), (), None)
-        engines = run_and_write(output, name, streams, memory, errors, holds, quiet, offs, rail, wake)
+        off_waits = result[8] if len(result) > 8 else ()
+        engines = run_and_write(output, name, streams, memory, errors, holds, quiet, offs, rail, wake, off_waits)
         summary(name, engines, streams)
 
 
