@@ -32,9 +32,9 @@ model = ["tb/macros/fakeram_256x64.sv"]
 
 # SECOND BENCH
 # The pair is tested where it stands, so the top's second bench plays the row-mode cases,
-# the combined merge pairs, the cut picture and the cases that the RTL of commits 336a966
-# and bca0c4b fails here too. The route-match gate and the loop-back are reached by no run
-# of the locked bench.
+# the combined merge pairs, the cut picture and the cases that the RTL of commits 336a966,
+# bca0c4b and aeb95f3 fails here too. The route-match gate and the loop-back are reached by
+# no run of the locked bench.
 [[extra_bench]]
 top = "paisley_mvr_tb"
 files = [
@@ -64,7 +64,7 @@ files = [
   "tests/bench2/engine_rules.sv",
   "tests/bench2/power_rules.sv",
 ]
-plusargs = ["+test=row1 +seed=12", "+test=merge_pairs +seed=17", "+test=row_switch +seed=19", "+test=row_switch_late +seed=20", "+test=pic_cut +seed=21", "+test=malformed_area +seed=22", "+test=col_window_wrap +seed=23", "+test=pic_drop_fetch +seed=24", "+test=handover_stale +seed=25", "+test=handover_restart +start=reset +seed=26", "+test=handover_restart +start=wake +seed=27", "+test=drop_run +seed=28", "+test=drop_run_late_receiver +seed=29", "+test=drop_run_half +seed=30", "+test=drop_run_long +seed=31", "+test=drop_run_route +seed=32", "+test=handover_off_engine0 +seed=33", "+test=handover_off_engine0_three +seed=34", "+test=handover_off_engine1_short +seed=35", "+test=handover_off_engine1_pic_after +seed=36", "+test=handover_off_engine1_long +seed=37", "+test=handover_off_engine1_half +seed=38", "+test=handover_off_engine0_half +seed=39", "+test=handover_off_engine1_cut +seed=40", "+test=handover_off_engine1_ahead +seed=41"]
+plusargs = ["+test=row1 +seed=12", "+test=merge_pairs +seed=17", "+test=row_switch +seed=19", "+test=row_switch_late +seed=20", "+test=pic_cut +seed=21", "+test=malformed_area +seed=22", "+test=col_window_wrap +seed=23", "+test=pic_drop_fetch +seed=24", "+test=handover_stale +seed=25", "+test=handover_restart +start=reset +seed=26", "+test=handover_restart +start=wake +seed=27", "+test=drop_run +seed=28", "+test=drop_run_late_receiver +seed=29", "+test=drop_run_half +seed=30", "+test=drop_run_long +seed=31", "+test=drop_run_route +seed=32", "+test=handover_off_engine0 +seed=33", "+test=handover_off_engine0_three +seed=34", "+test=handover_off_engine1_short +seed=35", "+test=handover_off_engine1_pic_after +seed=36", "+test=handover_off_engine1_long +seed=37", "+test=handover_off_engine1_half +seed=38", "+test=handover_off_engine0_half +seed=39", "+test=handover_off_engine1_cut +seed=40", "+test=handover_off_engine1_ahead +seed=41", "+test=handover_off_engine1_ahead_first +seed=42", "+test=handover_off_engine1_ahead_marked +seed=45", "+test=handover_off_engine1_ahead_marked_three +seed=46", "+test=handover_off_engine1_ahead_request +seed=47", "+test=handover_off_engine1_ahead_reset +seed=48", "+test=handover_off_engine1_ahead_rail_half +seed=49"]
 
 # RESERVED INPUTS
 [[allow]]

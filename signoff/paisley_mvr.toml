@@ -58,7 +58,8 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 # The locked top plays a case by name, so the half-engine row-mode case, the combined merge
 # pairs, the case that switches the hand-over route between pictures and a picture cut in
 # its first row run on the same top. So do the cases that the RTL of commits 336a966 and
-# bca0c4b fails, and drop_run_route, which the RTL of 9a0b7d5 fails (tb/README.rst).
+# bca0c4b fails, drop_run_route, which the RTL of 9a0b7d5 fails, and the power-offs with
+# the lower pair ahead, which the RTL of aeb95f3 fails (tb/README.rst).
 # Both tops also bind the rules between engine units that the stores and the resolver
 # rely on (tests/bench2/engine_rules.sv).
 [[extra_bench]]
@@ -76,7 +77,7 @@ files = [
   "tests/bench2/engine_rules.sv",
   "tests/bench2/power_rules.sv",
 ]
-plusargs = ["+test=row1 +seed=12", "+test=merge_pairs +seed=17", "+test=row_switch +seed=19", "+test=row_switch_late +seed=20", "+test=pic_cut +seed=21", "+test=malformed_area +seed=22", "+test=col_window_wrap +seed=23", "+test=pic_drop_fetch +seed=24", "+test=handover_stale +seed=25", "+test=handover_restart +start=reset +seed=26", "+test=handover_restart +start=wake +seed=27", "+test=drop_run +seed=28", "+test=drop_run_late_receiver +seed=29", "+test=drop_run_half +seed=30", "+test=drop_run_long +seed=31", "+test=drop_run_route +seed=32", "+test=handover_off_engine0 +seed=33", "+test=handover_off_engine0_three +seed=34", "+test=handover_off_engine1_short +seed=35", "+test=handover_off_engine1_pic_after +seed=36", "+test=handover_off_engine1_long +seed=37", "+test=handover_off_engine1_half +seed=38", "+test=handover_off_engine0_half +seed=39", "+test=handover_off_engine1_cut +seed=40", "+test=handover_off_engine1_ahead +seed=41"]
+plusargs = ["+test=row1 +seed=12", "+test=merge_pairs +seed=17", "+test=row_switch +seed=19", "+test=row_switch_late +seed=20", "+test=pic_cut +seed=21", "+test=malformed_area +seed=22", "+test=col_window_wrap +seed=23", "+test=pic_drop_fetch +seed=24", "+test=handover_stale +seed=25", "+test=handover_restart +start=reset +seed=26", "+test=handover_restart +start=wake +seed=27", "+test=drop_run +seed=28", "+test=drop_run_late_receiver +seed=29", "+test=drop_run_half +seed=30", "+test=drop_run_long +seed=31", "+test=drop_run_route +seed=32", "+test=handover_off_engine0 +seed=33", "+test=handover_off_engine0_three +seed=34", "+test=handover_off_engine1_short +seed=35", "+test=handover_off_engine1_pic_after +seed=36", "+test=handover_off_engine1_long +seed=37", "+test=handover_off_engine1_half +seed=38", "+test=handover_off_engine0_half +seed=39", "+test=handover_off_engine1_cut +seed=40", "+test=handover_off_engine1_ahead +seed=41", "+test=handover_off_engine1_ahead_first +seed=42", "+test=handover_off_engine1_ahead_marked +seed=45", "+test=handover_off_engine1_ahead_marked_three +seed=46", "+test=handover_off_engine1_ahead_request +seed=47", "+test=handover_off_engine1_ahead_reset +seed=48", "+test=handover_off_engine1_ahead_rail_half +seed=49"]
 
 # Power sequences around a case need their own top, because the locked one runs a named
 # case only with every engine powered.
