@@ -980,3 +980,23 @@ at four engines.
      - the eight second-bench ``handover_off`` runs (seeds 33 to 40), which
        stop on the RTL of 10ce0e5; ``handover_off_engine1_cut`` also stops
        on a copy that drops no line (runs/handover_poweroff_3_0.rst)
+   * - 63
+     - The copy of engine 2's lead was acted on only when negative. When
+       engine 1 had started a picture over all engines that engines 2 and 3
+       are sent only after the wake-up, engine 1's mark of it was lost, taken
+       by engine 2 before its reset or by the output slice in the reset's
+       first cycle, and engine 1's lines behind it were dropped. Row mode over
+       all engines stopped after the wake-up. A mark that waited in the
+       output slice over the off period held the route away from a
+       ``row_half`` picture.
+     - high
+     - A positive copy becomes a count of mark-only entries that the low
+       pair sends again after the reset, ahead of engine 1's later entries.
+       Engine 1 offers nothing over all engines in the reset's first cycle,
+       its lines are dropped only when the copy is zero or negative, and
+       ``handover_busy`` leaves out the output slice while the upper pair is
+       in reset.
+     - the six second-bench runs ``handover_off_engine1_ahead_first`` and
+       ``_ahead_marked``, ``_ahead_marked_three``, ``_ahead_request``,
+       ``_ahead_reset`` and ``_ahead_rail_half`` (seeds 42 and 45 to 49),
+       which stop on the RTL of 291b021 (runs/handover_poweroff_3_0.rst)

@@ -156,6 +156,97 @@ The same case fails on the RTL at two other timings, kept as listed misses
 Both need a picture over all engines that the lower engines are sent before
 a power-off and the upper engines after it. Neither is mended here.
 
+Lower pair ahead
+----------------
+
+The lower pair's copy of engine 2's lead was used only when negative. A
+positive copy means that engine 1 has sent marks of pictures over all
+engines that engine 2 has not opened, and at each reset of the upper pair
+those marks were lost:
+
+- A mark that engine 2 had taken before the off was lost in its reset, and
+  the lower pair sent none again. Engine 2 then opened the picture at -1 and
+  every later picture one behind.
+- A mark that engine 1 offered in the reset's first cycle was taken by the
+  output slice and emptied with it in that cycle.
+- Engine 1's next lines were dropped whatever the copy's sign, though they
+  belonged to a picture that engine 2 had not opened.
+
+A mark that engine 1 offered later in the reset waited in the output slice
+over the off period and kept ``handover_busy`` high, so the route could not
+loop back and a ``row_half`` picture stopped with the rail off.
+
+Mend (commit 75e7112, ``rtl/mvr_engine_pair.sv`` alone):
+
+- In the reset's first cycle a positive copy becomes a count of marks to
+  send again, and engine 1 offers nothing over all engines in that cycle.
+- Once the reset has ended and the route leads to the upper pair, the output
+  slice takes one mark-only entry per count. Engine 1's entries over all
+  engines wait until the count is spent.
+- Engine 1's lines are dropped up to its next mark only when the copy is
+  zero or negative.
+- ``handover_busy`` leaves out the output slice while the upper pair is in
+  reset.
+
+Five new second-bench cases and the earlier listed miss
+``handover_off_engine1_ahead_first`` bind it. In each, engines 0 and 1 take
+the PIC word of a 32x80 picture Q over all engines and, but for the first,
+drop it at once, while engines 2 and 3 are sent Q only after the wake-up.
+Every case ends with two complete 32x80 pictures over all engines. A new
+bench file, ``off_wait.hex``, holds an off request until given records have
+left, so that it can rise after every lower record of the case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Plays
+     - RTL of 291b021
+     - RTL of 75e7112
+   * - ``handover_off_engine1_ahead_first`` (seed 42)
+     - complete Q, its mark in the slice in the reset's first cycle
+     - stops (engine 2 at CTU (0,2) of Q)
+     - passes
+   * - ``handover_off_engine1_ahead_marked`` (45)
+     - engine 2 has taken the mark about 200 cycles before the request, rail
+       off 150 cycles
+     - stops after the wake-up (engines 2, 3, 0 at CTU rows 2, 3, 4 of the
+       first picture, engine 1 at CTU (0,1) of the second)
+     - passes
+   * - ``handover_off_engine1_ahead_marked_three`` (46)
+     - the same over three power-offs
+     - stops after the third wake-up, at the same CTUs
+     - passes
+   * - ``handover_off_engine1_ahead_request`` (47)
+     - the mark offered as isolation closes, two cycles ahead of the reset
+     - stops, at the same CTUs
+     - passes
+   * - ``handover_off_engine1_ahead_reset`` (48)
+     - the mark offered in the reset's first cycle
+     - stops, at the same CTUs
+     - passes
+   * - ``handover_off_engine1_ahead_rail_half`` (49)
+     - the mark offered three cycles into the reset, then a 32x64
+       ``row_half`` picture on engines 0 and 1 with the rail off
+     - stops with the rail off, 123 of 140 records
+     - passes
+
+On the mended RTL the 31 runs of the second bench and its five rail runs
+pass. ``handover_off_engine1_ahead_rail_half`` also stops on a copy with the
+earlier surviving mutant (``restart_seen`` inverted). The two other listed
+misses, ``handover_off_engine1_ahead_hang`` and
+``handover_off_engine0_cut_hang``, stop as before: the first needs Q's lines
+to reach engine 2 before the off, which the off sequence waits for, and is
+not mended here.
+
+``handover_off_engine1_ahead_request`` plays a mark that reaches the upper
+pair between the drain and the reset. At an acknowledge 7 cycles after the
+request that window is about two cycles wide. With the PIC word held 9 to 24 cycles, engine 2 takes the
+mark, but the acknowledge then rises 23 to 26 cycles after the request and
+the bench refuses the case; the mended RTL decodes every picture there.
+The holds of these cases follow the engines' present timing, so a change of
+the engine pipeline can move them.
+
 Random runs
 -----------
 
