@@ -4,11 +4,25 @@ set band_height 10.0              ;# serpentine band of a chain, um
 set chains_per_engine 7
 
 # SCAN DOMAINS
-# Every chain stays inside one engine. A flop of the pair's own logic (boundary
-# registers, hand-over skid) joins the engine in whose slab the placer put it.
+# Every chain stays inside one engine's scope: the engine and the boundary slices and
+# skids named after it, wherever the placer put them beside their pins. A flop of the
+# pair's own logic (hand-over skid and slice, status) joins the engine in whose slab the
+# placer put it.
 proc location {inst} {
     lassign [$inst getLocation] x y
     list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+
+proc engine_scope_of {inst} {
+    global engine_names
+    set name [plain_name $inst]
+    foreach engine {0 1} {
+        set scope [join [lrange [split [lindex $engine_names $engine] .] 0 end-1] .]
+        if {$scope ne "" && [string first "$scope." $name] == 0} {
+            return $engine
+        }
+    }
+    return -1
 }
 
 set domains [dict create 0 {} 1 {}]
@@ -16,7 +30,7 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
-    set engine [engine_of $inst]
+    set engine [engine_scope_of $inst]
     if {$engine < 0} {
         set engine [slab_of_x [lindex [location $inst] 0]]
     }
