@@ -67,6 +67,19 @@ def cone_leaves(connectivity, cells, net):
     return leaves
 
 
+def cuttable(options, key, leaves):
+    """Whether a net's registers are the reset alone, or with the kept register.
+
+    Synthesis can merge the reset with data registers in one small cone, and such a net
+    is not cut: the walk goes on to the gate inputs that carry the reset by itself."""
+    rest = leaves - {key}
+    if options.reset_port:
+        return not rest
+    if options.keep_register:
+        return all(name.startswith(options.keep_register) for _, name in rest)
+    return True
+
+
 def find_cut(netlist, cells, connectivity, options):
     # FLOP AND ITS D DRIVER
     flops = [instance for instance in netlist.instances
@@ -107,7 +120,7 @@ def find_cut(netlist, cells, connectivity, options):
             leaves = cone_leaves(connectivity, cells, net)
             if key not in leaves:
                 continue
-            if all(kind == "register" for kind, _ in leaves) and len(leaves) <= LEAF_LIMIT:
+            if all(kind == "register" for kind, _ in leaves) and len(leaves) <= LEAF_LIMIT and cuttable(options, key, leaves):
                 entries.append((current, pin, bits[0], net))
                 continue
             driver = connectivity.drivers.get(net)
