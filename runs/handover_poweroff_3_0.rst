@@ -176,7 +176,7 @@ A mark that engine 1 offered later in the reset waited in the output slice
 over the off period and kept ``handover_busy`` high, so the route could not
 loop back and a ``row_half`` picture stopped with the rail off.
 
-Mend (commit 75e7112, ``rtl/mvr_engine_pair.sv`` alone):
+Mend (commit 208a6f3, ``rtl/mvr_engine_pair.sv`` alone):
 
 - In the reset's first cycle a positive copy becomes a count of marks to
   send again, and engine 1 offers nothing over all engines in that cycle.
@@ -202,7 +202,7 @@ left, so that it can rise after every lower record of the case.
    * - Run
      - Plays
      - RTL of 291b021
-     - RTL of 75e7112
+     - RTL of 208a6f3
    * - ``handover_off_engine1_ahead_first`` (seed 42)
      - complete Q, its mark in the slice in the reset's first cycle
      - stops (engine 2 at CTU (0,2) of Q)

@@ -619,19 +619,124 @@ was not taken, and the flow change was reverted (commit 45c8fa4).
 Run 24 is the pair's layout of release 3.0 from commit 5db5f3b on. The SLVT
 share after the threshold recovery is 13.83% of its cells (9.85% in run 25).
 
+Runs 26 to 29: the lower pair ahead, chain heads at the pins
+------------------------------------------------------------
+
+The lower pair now sends engine 1's unmatched marks again after a reset of
+the upper pair (runs/handover_poweroff_3_0.rst, Lower pair ahead, commit
+208a6f3). Synthesis gave 84,774 cells.
+
+Run 26 is this RTL on run 24's flow. It placed at -9.0 ps and read -61.9 ps
+after the global route (``scan_in[0]`` to ``u_decode.scale[621]``, the chain
+head at the west end of engine 0 again) with 739 tracks of overflow. The
+ECO's first round reached -22.7 ps, and its second and third, in the same
+session, ended at -26.6 and -26.7 ps, which the ECO kept. Its failing ends
+were ``syn_valid[0]`` into two of engine 0's clock gates (-26.7 ps), a
+store path of engine 1, ``col_rsp_valid[1]`` to ``idle[1]`` and
+``pair_alone`` into the receiving skid's ``loop_ready`` (-13.0 ps).
+
+Run 25's chain heads were chosen after the placement without pins, when the
+scan inputs have no place yet, so every chain started at the flop of its
+engine nearest the die's origin. Run 27 repeated that on the new RTL and
+read -71.6 ps after the global route (``scan_in[12]`` to engine 1's syntax
+skid at x = 22.6 um); it was stopped. The chains are now stitched after the
+placement with the pins, each from the flop of its engine nearest its scan
+input, and the stitching stops if a scan input has no pin (commit 3497eb1).
+
+Run 28 is run 26 with that change. The placement without scan nets also left
+shorter wires: 1,406 mm against 1,636 mm of global routes, 90 tracks of
+overflow against 739, and 46% of the routing resources used against 54%.
+The ECO now runs each round in a session of its own and takes the best clean
+round (commit 65dc61b). Rerun so on run 26's routed layout, its rounds read
+-22.7, -22.6 and -22.4 ps; on run 28 the rounds read -16.6, -14.5 and
+-13.8 ps either way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placed
+     - After the tree
+     - After global route
+     - Overflow
+     - Routed
+     - Final (setup / hold)
+     - Router markers
+   * - 26
+     - -9.0
+     - -23.8
+     - -61.9
+     - 739
+     - -31.2
+     - -26.7 / +5.9, and -22.4 / +8.7 with the ECO of 65dc61b
+     - 0, and 0 after the ECO
+   * - 27
+     - not read
+     - -44.5
+     - -71.6
+     - not read
+     - stopped
+     - none
+     - none
+   * - 28
+     - +14.4
+     - -23.2
+     - -16.2
+     - 90
+     - -29.4
+     - -13.8 / +10.9
+     - 0, and 0 after the ECO
+   * - 29
+     - +22.8
+     - -36.4
+     - -35.3
+     - 60
+     - -12.1
+     - -0.3 / +6.8
+     - 0, and 0 after the ECO
+
+Run 28's failing ends at SS are ports: 480 outputs within -13.8 ps (250
+``rec_data``, 79 ``col_req_addr``, 64 ``reg_rdata``, hand-over outputs) and
+33 inputs of the syntax and hand-over skids within -6.2 ps; no register path
+and no scan input fails. The output paths carry hold buffers (61 ps at SS on
+``rec_data[116]``). Their registers hang on engine 1's short trunk, whose
+cell delay scales with the corner, while the reference at the mean arrival
+hangs on engine 0's long trunk, whose wire does not. At FF the register
+arrives 39 ps before the reference and needs delay for the outputs' 20 ps
+hold, and at SS it arrives 42 ps after it, derates included. Each output
+path therefore pays twice. The port skew step reads the slow corner alone
+and moved none of them.
+
+Run 28 also failed the scan chain check: engine 0's boundary slices
+(``g_engine[0].u_rec_slice`` and the like) stand beside their pins on the
+east edge, in engine 1's slab, and had joined engine 1's chains by place,
+so five chains entered both engines' scopes. Stitched after the placement
+without pins, they had stood in engine 0's half. A flop under an engine's
+scope now joins that engine's chains wherever it stands (commit 4a74add).
+
+Run 29 is run 28 with that change; its placement up to the stitching is run
+28's. It read -35.3 ps after the global route (``idle[1]`` to its output
+port) with 60 tracks of overflow, and -12.1 ps routed. The ECO's rounds read
+-12.9, -11.9 and -0.3 ps, and the third was taken. Its final timing misses
+by 0.3 ps at SS on two inputs, ``col_rsp_data[242]`` into engine 1's
+collocated-response skid and ``handover_in_addr[2]`` into the receiving
+skid, with 0.6 ps of negative slack in all, and holds +6.8 ps at FF. No
+output port fails. Run 29 is the pair's layout of release 3.0 from commit
+4a74add on.
+
 Open
 ----
 
-- Setup at the slow corner misses by 24.5 ps in the pair's own final timing
-  (run 24), on scan and hand-over input ports; run 23 missed by 4.6 ps on
-  the RTL before, and run 25 by 11.4 ps, whose views the top could not
-  route.
-- Before the change of run 24, in run 23, it missed by 4.6 ps on a hand-over
-  input port; in run 18 it was 11.3 ps on resolver logic that the ECO does
-  not shorten further. Three floorplans (runs 10, 14 and 16) and the SLVT
-  share (run 18) were tried.
+- Setup at the slow corner misses by 0.3 ps in the pair's own final timing
+  (run 29) and by 1.7 ps in its sign-off run, on one input of engine 1's
+  collocated-response skid; run 23 missed by 4.6 ps and run 24 by 24.5 ps.
+- Run 29's scan outputs have no port buffer (runs/release_3_0.rst, fourth
+  runs), since the chains are stitched after the flow buffers the ports.
+- The top's layout on run 29's views does not finish (runs/top_layout.rst).
+  The top asks about 200 ps of hold at the pair's inputs, so a few ps more in
+  the pair's views move thousands of the top's hold buffers.
 - Runs 19, 21 and 22 left shorts on M6 beside SRAM pin edges; run 23's macro
-  positions routed with no marker on three netlists (runs 23 to 25).
+  positions routed with no marker in every layout since (runs 23 to 29).
 - Sign-off of the pair is recorded in runs/release_3_0.rst.
 - The SPEF of each corner comes from one set of extraction rules, which is all
   the kit has.

@@ -301,6 +301,90 @@ pair's run 25 views the top's global route stopped with GRT-0232 (overflow
 at the global route, in the channel between the low pair and the packer's
 lower bank (runs/pair_layout.rst, runs 24 and 25).
 
+Layouts on the pair's runs 26 to 29
+-----------------------------------
+
+The lower pair now sends engine 1's unmatched marks again after a reset of the
+upper pair (runs/handover_poweroff_3_0.rst, Lower pair ahead). The top's RTL is
+unchanged, and synthesis gave 13,227 cells. The top ran with no change of its
+own flow but the scan restitching, which now keeps each chain's first flop
+(commit 3497eb1). Its layout depends on the pair's views, whose input hold
+times and output delays move the top's hold repair, and runs 26 to 29 of the
+pair gave four sets of views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 26's views
+     - Run 28's views (ECO in one session)
+     - Run 28's views (ECO in rounds)
+     - Run 29's views
+   * - placed
+     - not read
+     - not read
+     - +9.3
+     - +19.2
+   * - after the tree
+     - -0.2
+     - -29.2
+     - -44.3
+     - +21.0 (3,050 hold buffers)
+   * - after the global route
+     - +18.8 (9 tracks of overflow)
+     - +16.6 (8 tracks)
+     - -24.0 (9 tracks)
+     - +0.2 (13 tracks)
+   * - routed
+     - 0 markers
+     - 0 markers
+     - 0 markers
+     - 3,982 markers
+   * - final, after the ECO and the threshold recovery
+     - stopped
+     - +11.2 / +8.0
+     - +9.7 / +6.9
+     - none
+
+On run 26's views the ECO's detailed route kept two M4 spacing markers for
+over 15 minutes and was stopped, since run 28 had replaced run 26. On run
+28's views the top finished twice, and a run of the sign-off's slack and
+clock checks on the first of them passed both (+9.5 ps setup, +1.8 ps hold,
+port skew within the limit).
+
+On run 29's views the router's first call ended near 1,500 markers and the
+reroute of the marked nets at 3,982, all at the lower record bank's west pin
+edge (x 325 to 335 um, y 60 to 100 um) on M3 to M7. The ECO's extraction
+refused the shorts, so the layout does not finish. The placer had filled 68%
+of the column between the low pair and the bank there, against 62% on run
+28's views, whose router closed. Run 29's views ask the top for about 8 ps
+more hold at the hand-over inputs (``handover_in_mv`` 203.6 ps on average at
+FF, against 195.8 ps), and its output ports no longer carry the hold buffers
+that made run 28 miss, so the hold repair at the top moves cells into that
+column. Three changes were tried, each judged at the stage it reached:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - hard keep-out in front of the bank pins 3.24 um wide instead of 2.16
+     - the global route stopped (GRT-0232, 3,680 tracks of overflow)
+   * - the column beside each bank held to 60% of its area
+     - placed at -283.9 ps (``u_power.iso_on_copy[0]`` to the scan-out clamps
+       of ``scan_out[22]``); stopped
+   * - a strip of 3.24 um in front of the keep-out held to 50%
+     - the global route's repair could not legalize (DPL-0038)
+   * - the HB delay cells freed for hold repair at the tree, the global route
+       and the ECO
+     - 1,477 hold buffers at the tree instead of 3,050, 65% of the column
+       filled, -45.8 ps after the global route; the router's first call still
+       swung between 69 and 232 markers after 46 iterations and was stopped
+
+None was taken, and the top's flow of this commit is the one that ends with
+3,982 markers (``flow_drc`` in ``signoff/pending``). The last finished layout
+of the top is that of commit 291b021, on the pair's run 24 views (above).
+
 Not checked
 -----------
 
