@@ -455,13 +455,14 @@ What the views rest on
 Known weaknesses
 ----------------
 
-- The block is not signed off. The pair misses 0.833 ns at SS by 17.9 ps
-  (input ports and a resolver chain), and at the top the scan input of a
-  chain into the high pair misses by 6.3 ps and 15 port registers of engine
-  1's syntax skid stand 42.7 ps from the mean clock arrival against 41.65.
-  The static drop at the top is 2.69% on VDD against the top's 1.2%, so the
-  drop over both levels reaches 3.55% against 2.4%, and the rule deck marks
-  the M4 enclosures of the pairs' power-grid vias (runs/release_3_0.rst).
+- The block is not signed off. The pair misses 0.833 ns at SS by 1.7 ps on
+  one input port, and its scan outputs have no port buffer. The top's layout
+  does not finish on the pair's current views: the router leaves markers at
+  the lower record bank's pin edge (runs/top_layout.rst). On the last
+  finished top (commit 291b021) the static drop was 2.69% on VDD against the
+  top's 1.2%, so the drop over both levels reached 3.55% against 2.4%, and
+  the rule deck marked the M4 enclosures of the pairs' power-grid vias
+  (runs/release_3_0.rst).
 - A CTU word out of raster order within the rows that an engine owns is not
   detected. It can stall the engine until its next reset. Pictures with more
   than one tile column are therefore not supported.

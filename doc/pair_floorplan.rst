@@ -163,7 +163,12 @@ that mean. The tree is bounded to 40 ps of skew.
 Scan
 ----
 
-Fourteen chains, seven an engine, are stitched by location after the first
-global placement, each inside one engine's flops. A flop of the pair's own
-logic joins the engine in whose slab it stands. Each chain ends in an AND with
-``scan_en`` that drives its ``scan_out`` pin.
+Fourteen chains, seven an engine, are stitched by location after the global
+placement with the pins, each inside one engine's scope: the engine and the
+boundary slices and skids named after it, wherever they stand. A flop of the
+pair's own logic joins the engine in whose slab it stands. Each chain starts
+at the flop of its engine nearest to its ``scan_in`` pin, so that the long
+hop runs between two flops with the whole period and not inside the input's
+30%. Each chain ends in an AND with ``scan_en`` that drives its ``scan_out``
+pin; that gate has no port buffer, since the flow buffers the ports before
+the stitching.

@@ -468,8 +468,9 @@ Clock nets route on M4 and above.
 
 Scan shift has no setup constraint to speak of, but each hop of a chain is a
 hold path whose skew is that between two leaves of the tree. Once the tree is
-built, each chain is therefore stitched again leaf by leaf, keeping its flops
-and its last flop. Only one hop for each leaf then crosses to another leaf.
+built, each chain is therefore stitched again leaf by leaf, keeping its flops,
+its first flop and its last flop. Only one hop for each leaf then crosses to
+another leaf.
 
 Flip-flops reset synchronously, because the kit's scan flops have no
 asynchronous reset. ``rst_n`` and ``ring_rst_n`` each pass a two-flop
