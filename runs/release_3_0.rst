@@ -1,6 +1,109 @@
 Release 3.0 sign-off runs
 =========================
 
+Fourth runs, the lower pair ahead
+---------------------------------
+
+The fourth runs take the RTL whose lower pair sends engine 1's unmatched
+marks again after a reset of the upper pair (runs/handover_poweroff_3_0.rst,
+Lower pair ahead, commit 208a6f3) and the pair's run 29 (runs/pair_layout.rst),
+built in this machine's build at the pinned thread counts, not in a fresh
+clone. The top's layout on run 29's views does not finish (runs/top_layout.rst),
+so the top's sign-off run, flat timing, the drop over the levels and the own
+checks of the final netlists were not run.
+
+The pair: ``signoff run signoff/mvr_engine_pair.toml -j 8 --record``, 164
+minutes, with two top layouts running beside it for most of that time:
+
+::
+
+   SIGNOFF FAIL mvr_engine_pair (not signed off): 25 passed;
+     failed: electrical; open: slack
+   fail port_buffers: 12 ports meet logic with no buffer or pad between:
+     scan_out[10], scan_out[11], scan_out[12], scan_out[13], scan_out[2]
+     and 7 more
+   fail setup/func/SS: -0.001661 ns (at least 0), col_rsp_data[242] to
+     g_engine[1].u_col_rsp_skid.g_gated.u_head.g_slice[3].bits[18]$_DFF_P_/D;
+     1 of 46067 endpoints miss, by 0.001661 ns in all [open]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, placement, grid, structure, design, crossings, macros, routing, corners, parasitics, rtl
+     - pass
+   * - bench (15 items, where the pair stands) and gate-level bench (24)
+     - pass, 533.5 M PU/s (9.000, 9.000, 8.982 and 9.000 cycles per PU)
+   * - equivalence, LVS (metal and vias traced to the cells' pins), DRC
+     - pass, 0 judged markers
+   * - coverage
+     - pass, lines 98.8%, branches 97.7%
+   * - mutants
+     - pass, 93.3% of all and 80.0% of control by the bench alone; two
+       survivors, number 9 (``u_merge_list.earlier[9]`` stuck at 1 in engine
+       1's merge list) and number 107 (``u_above.capture`` stuck at 0 in the
+       term of ``quiet``), the long-standing two whose reasons
+       tb/README.rst gives (Surviving mutants)
+   * - power and static drop (estimates, SRAM views typical only)
+     - pass, 32.60 mW; drop 0.70% on VDD, 0.47% on VSS
+   * - electrical
+     - failed: 12 of the 14 ``scan_out`` ports have no port buffer (below)
+   * - slack
+     - open: setup -1.7 ps at SS (func, 1 end); hold met (+2.6 ps at FF)
+   * - clocks, sdc, constrained, exceptions
+     - pass
+
+The setup miss is one input: ``col_rsp_data[242]`` into engine 1's
+collocated-response skid (``g_slice[3].bits[18]``), 1.7 ps in all. The
+pair's own final timing read -0.3 ps there. The failed check is the
+scan outputs: 12 of the 14 ``scan_out`` ports are driven by their chain's
+scan-out gate with no buffer. Since run 28 the chains are stitched after the
+placement with the pins, and the flow buffers the ports before that
+placement, so the gates that the stitching adds reach the ports directly. The
+row ``mvr_engine_pair:electrical:port_buffers`` lists it; the run itself
+started without it, so its recorded verdict stays as shown.
+
+Own checks on this commit's layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - pair flow checks, route stage and final
+     - pass; setup -33.4 ps after the global route and -0.3 ps final listed as
+       ``pair_flow_setup``, hold +1.1 ps after the global route and +6.8 ps final
+   * - top route-stage flow check
+     - pass with 3,982 router markers listed as ``flow_drc``; setup +0.2 ps,
+       hold +7.8 ps after the global route
+   * - floorplan check
+     - pass; starting utilization 62.43%
+   * - the pair's scan chain check
+     - pass, 14 chains each inside one engine
+   * - equivalence of the pair's final netlist (run 29) and of both
+       synthesized netlists
+     - equivalent (``make equiv_pair_final equiv_pair_synth equiv_synth``)
+   * - own checks of the RTL and the synthesized netlists (``make own_checks``:
+       model, clamps and their bad copies, SLVT share, scan cases, power-down,
+       resets and lost state on the RTL and the synthesized netlists)
+     - pass; clamps 763 of 763 on the synthesized top
+   * - the top's final netlists: clamps, SLVT share, shift, rail-off scan,
+       power-down, lost state, resets, flat timing, hand-off
+     - not run: the top has no final layout
+
+With the pair's run 28 and a top that finished on its views (runs/top_layout.rst),
+the same own checks ran on the final netlists before run 29 replaced run 28:
+flat timing +9.8 ps setup and +8.6 ps hold between registers, clamps 763 of
+763 on the synthesized and the final top, SLVT 8.33%, power-down, resets and
+lost state pass. The pair's scan chain check failed there (five of engine 1's
+chains held engine 0's boundary slices), which run 29 mends, and the
+lost-state bad case could not be built; commit 570f253 mends the copy, whose
+lost-state run needs a final top and was not made. A run of
+the top's slack and clock checks on that top passed both (+9.5 ps setup,
++1.8 ps hold, port skew within the limit; ``signoff run --only
+slack,clocks``).
+
 Third runs, over a power-off
 ----------------------------
 

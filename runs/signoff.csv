@@ -1,18 +1,18 @@
 name,figure,value
 mvr_engine_pair,bench_cycles_per_pu,9
 mvr_engine_pair,bench_mpu_per_s,533.5
-mvr_engine_pair,cell_area_um2,17673.8
+mvr_engine_pair,cell_area_um2,17194.9
 mvr_engine_pair,core_area_um2,34228.9
 mvr_engine_pair,die_area_um2,35141.6
 mvr_engine_pair,excepted_endpoints,0
 mvr_engine_pair,exceptions,2
-mvr_engine_pair,hold_slack_ns,0.010094
+mvr_engine_pair,hold_slack_ns,0.002623
 mvr_engine_pair,period_ns,0.833
-mvr_engine_pair,power_mw,32.728
-mvr_engine_pair,setup_slack_ns,-0.017861
-mvr_engine_pair,synth_cells,84950
-mvr_engine_pair,timed_endpoints,93624
-mvr_engine_pair,wire_length_um,1.34686e+06
+mvr_engine_pair,power_mw,32.6019
+mvr_engine_pair,setup_slack_ns,-0.001661
+mvr_engine_pair,synth_cells,84766
+mvr_engine_pair,timed_endpoints,93648
+mvr_engine_pair,wire_length_um,1.15991e+06
 paisley_mvr,bench_cycles_per_pu,9
 paisley_mvr,bench_mpu_per_s,533.5
 paisley_mvr,cell_area_um2,3522.63
